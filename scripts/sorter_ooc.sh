@@ -16,7 +16,7 @@ rm -rf "$out"
 mkdir -p "$out"
 
 files="rtl/sort/sorter_pkg.sv rtl/sort/lut_fifo.sv rtl/sort/sorter_lane.sv rtl/sort/read_sequencer.sv"
-files="$files rtl/sort/merge_node.sv rtl/sort/lane_merge.sv rtl/sort/counter_bank.sv rtl/sort/sorter.sv"
+files="$files rtl/sort/merge_node.sv rtl/sort/lane_merge.sv rtl/sort/counter_bank.sv rtl/sort/tot_histogram.sv rtl/sort/sorter.sv"
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -125,6 +125,9 @@ module sorter
   hit_t [LANES-1:0]                  hit_read_data;
   logic [LANES-1:0]                  fate_valid;
   fate_t [LANES-1:0]                 fate;
+  logic [LANES-1:0]                  write_tap_valid;
+  link_t [LANES-1:0]                 write_tap_link;
+  logic [LANES-1:0][4:0]             write_tap_bin;
 
   for (genvar k = 0; k < LANES; k++) begin : lane
     sorter_lane lane (
@@ -150,7 +153,10 @@ module sorter
       .hit_read_address   (hit_read_address[k]),
       .hit_read_data      (hit_read_data[k]),
       .fate_valid         (fate_valid[k]),
-      .fate               (fate[k])
+      .fate               (fate[k]),
+      .write_tap_valid    (write_tap_valid[k]),
+      .write_tap_link     (write_tap_link[k]),
+      .write_tap_bin      (write_tap_bin[k])
     );
   end
 
@@ -356,10 +362,28 @@ module sorter
 
   logic        register_done;
   logic [31:0] register_data;
+  logic        histogram_done;
+  logic [31:0] histogram_data;
 
-  // Counter reads are answered by the counter bank, the rest from here
-  assign bus_done      = counter_done | register_done;
-  assign bus_read_data = counter_data | register_data;
+  tot_histogram histograms (
+    .clk           (clk),
+    .por           (por),
+    .write_valid   (write_tap_valid),
+    .write_link    (write_tap_link),
+    .write_bin     (write_tap_bin),
+    .snapshot      (snapshot),
+    .clear         (clear),
+    .read_request  (histogram && !bus_write),
+    .read_snapshot (offset[11]),
+    .read_link     (offset[10:5]),
+    .read_bin      (offset[4:0]),
+    .read_done     (histogram_done),
+    .read_data     (histogram_data)
+  );
+
+  // Counter and histogram reads are answered by their blocks, the rest here
+  assign bus_done      = counter_done | histogram_done | register_done;
+  assign bus_read_data = counter_data | histogram_data | register_data;
 
   always_ff @(posedge clk or posedge por)
     if (por) begin
@@ -403,11 +427,6 @@ module sorter
           end
           default: ;
         endcase
-      end
-
-      if (histogram && !bus_write) begin
-        register_done <= 1'b1;
-        register_data <= '0;
       end
     end
 

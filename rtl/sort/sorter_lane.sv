@@ -41,7 +41,12 @@ module sorter_lane
 
   // Writer outcome of every popped hit
   output logic                  fate_valid,
-  output fate_t                 fate
+  output fate_t                 fate,
+
+  // Hit written at S3, for the histograms
+  output logic                  write_tap_valid,
+  output link_t                 write_tap_link,
+  output logic [4:0]            write_tap_bin
 );
 
   // ==========================================================================
@@ -359,5 +364,19 @@ module sorter_lane
         else $error("lane write to bucket %0d at age %0d", s3_bucket, age_of(now_bucket, s3_bucket));
     end
 `endif
+
+  // ==========================================================================
+  // Histogram tap
+  // ==========================================================================
+
+  always_comb begin
+    write_tap_link = '0;
+    for (int k = 0; k < LINKS; k++)
+      if (s3_link[k])
+        write_tap_link |= link_t'(k);
+  end
+
+  assign write_tap_valid = s3_write;
+  assign write_tap_bin   = s3_hit[4:0];
 
 endmodule

@@ -19,7 +19,7 @@ ROOT = Path(__file__).resolve().parents[3]
 BUILD = ROOT / "build" / "sort" / "faults"
 CASES = ROOT / "tests" / "cases" / "sorter"
 RTL = ["sorter_pkg.sv", "lut_fifo.sv", "sorter_lane.sv", "read_sequencer.sv", "merge_node.sv",
-       "lane_merge.sv", "counter_bank.sv", "sorter.sv"]
+       "lane_merge.sv", "counter_bank.sv", "tot_histogram.sv", "sorter.sv"]
 
 # name, file, original text, faulty text, testbench, cases
 FAULTS = [

@@ -39,6 +39,9 @@ module tb_sorter_lane;
   hit_t                  hit_read_data;
   logic                  fate_valid;
   fate_t                 fate;
+  logic                  write_tap_valid;
+  link_t                 write_tap_link;
+  logic [4:0]            write_tap_bin;
 
   sorter_lane dut (.*);
 
@@ -82,6 +85,10 @@ module tb_sorter_lane;
   int          expected_fates [$];
   int          fate_errors = 0;
   int          fates_seen = 0;
+  bit          tap_last = 1'b0;
+  int          tap_errors = 0;
+  longint      taps = 0;
+  longint      total_writes = 0;
   int          fate_totals [6];
   int          popped_last [$];
   int          pop_order   [$];
@@ -157,6 +164,15 @@ module tb_sorter_lane;
           fifo_size[l]--;
         end
       end
+
+    // The histogram tap leads every WRITE outcome by one cycle
+    if ((fate_valid && fate == FATE_WRITE) != tap_last)
+      tap_errors++;
+    tap_last = write_tap_valid;
+    if (write_tap_valid)
+      taps++;
+    if (fate_valid && fate == FATE_WRITE)
+      total_writes++;
 
     // Outcomes in pop order
     if (fate_valid) begin
@@ -504,6 +520,9 @@ module tb_sorter_lane;
       check_fates("random-fates");
       compare_ring("random-ring");
     end
+
+    check("write-tap", tap_errors == 0 && taps == total_writes,
+          $sformatf("%0d taps, %0d WRITE outcomes, %0d out of step", taps, total_writes, tap_errors));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

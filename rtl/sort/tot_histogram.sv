@@ -1,0 +1,427 @@
+// ============================================================================
+// tot_histogram.sv
+// Time-over-threshold histograms of the 36 links
+// ============================================================================
+
+module tot_histogram
+  import sorter_pkg::*;
+#(
+  parameter int VALUE_WIDTH = 32,
+  parameter int HOLD_DEPTH  = 2
+)
+(
+  input  logic                  clk,
+  input  logic                  por,
+
+  // Hits written at S3, one per lane and cycle
+  input  logic [LANES-1:0]      write_valid,
+  input  link_t [LANES-1:0]     write_link,
+  input  logic [LANES-1:0][4:0] write_bin,
+
+  input  logic                  snapshot,
+  input  logic                  clear,
+
+  // Register read
+  input  logic                  read_request,
+  input  logic                  read_snapshot,
+  input  logic [5:0]            read_link,
+  input  logic [4:0]            read_bin,
+  output logic                  read_done,
+  output logic [31:0]           read_data
+);
+
+  localparam int BINS       = LINKS * 32;
+  localparam int ROWS       = 16;
+  localparam int COLUMNS    = 2 * LINKS;
+  localparam int HOLD_WIDTH = $clog2(HOLD_DEPTH + 1);
+
+  typedef logic [8:0]             bin_index_t;
+  typedef logic [VALUE_WIDTH-1:0] value_t;
+  typedef logic [COLUMNS-1:0]     flag_row_t;
+
+  // ==========================================================================
+  // Flag banks
+  // ==========================================================================
+
+  // Each bin has three flags, kept in rows of 18 bins: touched since the last
+  // SNAPSHOT, and touched since the last CLEAR in each of two banks. A row
+  // flag per row and bank makes a whole bank read as clear in one cycle. The
+  // clear bank counts touches since the last CLEAR. At a SNAPSHOT the
+  // snapshot bank becomes the clear bank, and at the first CLEAR after a
+  // SNAPSHOT the clear bank moves to the other bank, so the snapshot bank
+  // keeps telling which bins held a count at the SNAPSHOT.
+  logic clear_q;
+  logic clear_bank;
+  logic snapshot_bank;
+  logic flash_bank;
+
+  // A CLEAR of cycle E acts with a SNAPSHOT of cycle E + 1, and then first
+  assign flash_bank = (clear_q && snapshot_bank == clear_bank) ? !clear_bank : clear_bank;
+
+  always_ff @(posedge clk or posedge por)
+    if (por) begin
+      clear_q       <= 1'b0;
+      clear_bank    <= 1'b0;
+      snapshot_bank <= 1'b0;
+    end else begin
+      clear_q    <= clear;
+      clear_bank <= flash_bank;
+      if (snapshot)
+        snapshot_bank <= flash_bank;
+    end
+
+  // ==========================================================================
+  // Register read request
+  // ==========================================================================
+
+  logic             read_pending;
+  logic [1:0]       read_lane;
+  bin_index_t       read_index;
+  logic             read_from_snapshot;
+  logic [LANES-1:0] read_taken;
+
+  function automatic logic [1:0] lane_of(input logic [5:0] link);
+    if (link >= 6'(3 * LINKS))
+      return 2'd3;
+    else if (link >= 6'(2 * LINKS))
+      return 2'd2;
+    else if (link >= 6'(LINKS))
+      return 2'd1;
+    return 2'd0;
+  endfunction
+
+  function automatic link_t local_of(input logic [5:0] link);
+    case (lane_of(link))
+      2'd3:    return link_t'(link - 6'(3 * LINKS));
+      2'd2:    return link_t'(link - 6'(2 * LINKS));
+      2'd1:    return link_t'(link - 6'(LINKS));
+      default: return link_t'(link);
+    endcase
+  endfunction
+
+  always_ff @(posedge clk or posedge por)
+    if (por) begin
+      read_pending       <= 1'b0;
+      read_lane          <= '0;
+      read_index         <= '0;
+      read_from_snapshot <= 1'b0;
+    end else begin
+      if (read_taken != '0)
+        read_pending <= 1'b0;
+      if (read_request) begin
+        read_pending       <= 1'b1;
+        read_lane          <= lane_of(read_link);
+        read_index         <= {local_of(read_link), read_bin};
+        read_from_snapshot <= read_snapshot;
+      end
+    end
+
+  // ==========================================================================
+  // Lanes
+  // ==========================================================================
+
+  logic [LANES-1:0]         answer_valid;
+  logic [LANES-1:0]         answer_from_word;
+  value_t [LANES-1:0]       answer_value;
+  logic [LANES-1:0][VALUE_WIDTH:0] answer_word;
+
+  for (genvar k = 0; k < LANES; k++) begin : lane
+
+    // ------------------------------------------------------------------------
+    // Write tap
+    // ------------------------------------------------------------------------
+
+    logic       tap_valid;
+    bin_index_t tap_index;
+
+    always_ff @(posedge clk or posedge por)
+      if (por)
+        tap_valid <= 1'b0;
+      else
+        tap_valid <= write_valid[k];
+
+    always_ff @(posedge clk)
+      tap_index <= {write_link[k], write_bin[k]};
+
+    // ------------------------------------------------------------------------
+    // Take: a read, else the oldest held write, else the tap
+    // ------------------------------------------------------------------------
+
+    // A read takes the lane for one cycle. The write of that cycle is held
+    // and every later write follows it in order, so the held writes drain
+    // only in a cycle without a new write. A read waits while taking it
+    // would hold any write for more than HOLD_DEPTH cycles.
+    bin_index_t                held [HOLD_DEPTH];
+    logic [HOLD_WIDTH:0]       held_age [HOLD_DEPTH];
+    logic [HOLD_WIDTH-1:0]     held_count;
+    logic                      room;
+    logic                      take_read;
+    logic                      take_valid;
+    bin_index_t                take_index;
+    logic                      push;
+    logic                      pop;
+
+    always_comb begin
+      room = !tap_valid || held_count != HOLD_WIDTH'(HOLD_DEPTH);
+      for (int i = 0; i < HOLD_DEPTH; i++)
+        if (i < int'(held_count) && int'(held_age[i]) + i + 1 > HOLD_DEPTH)
+          room = 1'b0;
+    end
+
+    assign take_read  = read_pending && read_lane == 2'(k) && room;
+    assign take_valid = take_read || held_count != '0 || tap_valid;
+    assign take_index = take_read         ? read_index
+                      : held_count != '0  ? held[0]
+                      :                     tap_index;
+    assign push       = tap_valid && (take_read || held_count != '0);
+    assign pop        = !take_read && held_count != '0;
+    assign read_taken[k] = take_read;
+
+    always_ff @(posedge clk or posedge por)
+      if (por)
+        held_count <= '0;
+      else
+        held_count <= held_count + HOLD_WIDTH'(push) - HOLD_WIDTH'(pop);
+
+    always_ff @(posedge clk)
+      for (int i = 0; i < HOLD_DEPTH; i++)
+        if (push && i == int'(held_count) - int'(pop)) begin
+          held[i]     <= tap_index;
+          held_age[i] <= (HOLD_WIDTH + 1)'(1);
+        end else if (pop && i < HOLD_DEPTH - 1) begin
+          held[i]     <= held[(i < HOLD_DEPTH - 1) ? i + 1 : i];
+          held_age[i] <= held_age[(i < HOLD_DEPTH - 1) ? i + 1 : i] + 1'b1;
+        end else
+          held_age[i] <= held_age[i] + 1'b1;
+
+    // ------------------------------------------------------------------------
+    // Memories
+    // ------------------------------------------------------------------------
+
+    // The snapshot word holds the count at the last SNAPSHOT below a zero
+    // flag. Read-during-write order is free, because the update forwards
+    // the two writes still in flight.
+    (* no_rw_check *) value_t                 value_memory [BINS];
+    (* no_rw_check *) logic [VALUE_WIDTH:0]   snapshot_memory [BINS];
+    logic [3*COLUMNS-1:0]                     flags [ROWS];
+
+    value_t               stored_value;
+    logic [VALUE_WIDTH:0] stored_word;
+
+    // ------------------------------------------------------------------------
+    // Lookup: flags of the bin, row update
+    // ------------------------------------------------------------------------
+
+    logic                 lookup_valid;
+    logic                 lookup_read;
+    bin_index_t           lookup_index;
+    logic                 lookup_write;
+    logic [3:0]           row;
+    logic [4:0]           column;
+    flag_row_t            hit;
+    flag_row_t            since_snapshot;
+    flag_row_t            since_clear [2];
+    logic [ROWS-1:0]      snapshot_rows;
+    logic [1:0][ROWS-1:0] clear_rows;
+    logic                 touched_since_snapshot;
+    logic                 touched_since_clear;
+    logic                 touched_before_snapshot;
+    flag_row_t            next_since_snapshot;
+    flag_row_t            next_since_clear [2];
+
+    always_ff @(posedge clk or posedge por)
+      if (por) begin
+        lookup_valid <= 1'b0;
+        lookup_read  <= 1'b0;
+      end else begin
+        lookup_valid <= take_valid;
+        lookup_read  <= take_read;
+      end
+
+    always_ff @(posedge clk) begin
+      lookup_index <= take_index;
+      stored_value <= value_memory[take_index];
+    end
+
+    assign lookup_write = lookup_valid && !lookup_read;
+    assign row          = lookup_index[3:0];
+    assign column       = lookup_index[8:4];
+    assign hit          = flag_row_t'(1) << column;
+
+    assign {since_clear[1], since_clear[0], since_snapshot} = flags[row];
+
+    assign touched_since_snapshot  = snapshot_rows[row] && since_snapshot[column];
+    assign touched_since_clear     = clear_rows[clear_bank][row] && since_clear[clear_bank][column];
+    assign touched_before_snapshot = clear_rows[snapshot_bank][row] && since_clear[snapshot_bank][column];
+
+    always_comb begin
+      next_since_snapshot = (snapshot_rows[row] ? since_snapshot : '0) | hit;
+      for (int b = 0; b < 2; b++)
+        next_since_clear[b] = (b != int'(clear_bank)) ? since_clear[b]
+                            : ((clear_rows[b][row] ? since_clear[b] : '0) | hit);
+    end
+
+    always_ff @(posedge clk)
+      if (lookup_write)
+        flags[row] <= {next_since_clear[1], next_since_clear[0], next_since_snapshot};
+
+    // An event wins over a touch in the same cycle, so the touch counts
+    // as before it
+    always_ff @(posedge clk or posedge por)
+      if (por) begin
+        snapshot_rows <= '0;
+        clear_rows    <= '0;
+      end else begin
+        if (lookup_write) begin
+          snapshot_rows[row]             <= 1'b1;
+          clear_rows[clear_bank][row]    <= 1'b1;
+        end
+        if (clear_q)
+          clear_rows[flash_bank] <= '0;
+        if (snapshot)
+          snapshot_rows <= '0;
+      end
+
+    // ------------------------------------------------------------------------
+    // Update: count, snapshot word, forwarding
+    // ------------------------------------------------------------------------
+
+    logic       update_valid;
+    logic       update_read;
+    bin_index_t update_index;
+    value_t     update_stored;
+    logic       update_zero;
+    logic       update_save;
+    logic       update_save_zero;
+    logic       update_from_word;
+    logic       update_from_first;
+    logic       update_from_second;
+    logic       update_write;
+    value_t     forwarded;
+    value_t     base;
+    value_t     updated;
+
+    logic       written_first;
+    logic       written_read;
+    logic       written_from_word;
+    bin_index_t written_first_index;
+    value_t     written_first_value;
+    value_t     written_second_value;
+
+    always_ff @(posedge clk or posedge por)
+      if (por) begin
+        update_valid <= 1'b0;
+        update_read  <= 1'b0;
+      end else begin
+        update_valid <= lookup_valid;
+        update_read  <= lookup_read;
+      end
+
+    // A snapshot read of a bin untouched since the SNAPSHOT takes the count,
+    // zeroed when a CLEAR came between its last touch and the SNAPSHOT
+    always_ff @(posedge clk) begin
+      update_index       <= lookup_index;
+      update_stored      <= stored_value;
+      update_zero        <= (lookup_read && read_from_snapshot && !touched_since_snapshot)
+                            ? !touched_before_snapshot : !touched_since_clear;
+      update_save        <= lookup_write && !touched_since_snapshot;
+      update_save_zero   <= !touched_before_snapshot;
+      update_from_word   <= read_from_snapshot && touched_since_snapshot;
+      update_from_first  <= update_write && update_index == lookup_index;
+      update_from_second <= written_first && written_first_index == lookup_index;
+    end
+
+    assign update_write = update_valid && !update_read;
+    assign forwarded    = update_from_first  ? written_first_value
+                        : update_from_second ? written_second_value
+                        :                      update_stored;
+    assign base         = update_zero ? '0 : forwarded;
+    assign updated      = base + value_t'(update_write && !(&base));
+
+    always_ff @(posedge clk) begin
+      if (update_write)
+        value_memory[update_index] <= updated;
+      if (update_save)
+        snapshot_memory[update_index] <= {update_save_zero, forwarded};
+      stored_word <= snapshot_memory[update_index];
+    end
+
+    always_ff @(posedge clk or posedge por)
+      if (por) begin
+        written_first     <= 1'b0;
+        written_read      <= 1'b0;
+        written_from_word <= 1'b0;
+      end else begin
+        written_first     <= update_write;
+        written_read      <= update_valid && update_read;
+        written_from_word <= update_valid && update_read && update_from_word;
+      end
+
+    always_ff @(posedge clk) begin
+      written_first_index  <= update_index;
+      written_first_value  <= updated;
+      written_second_value <= written_first_value;
+    end
+
+    assign answer_valid[k]     = written_read;
+    assign answer_from_word[k] = written_from_word;
+    assign answer_value[k]     = written_first_value;
+    assign answer_word[k]      = stored_word;
+
+  end
+
+  // ==========================================================================
+  // Answer
+  // ==========================================================================
+
+  logic                 answer_ready;
+  logic                 answer_use_word;
+  value_t               answer_count;
+  logic [VALUE_WIDTH:0] answer_snapshot;
+
+  always_ff @(posedge clk or posedge por)
+    if (por) begin
+      answer_ready <= 1'b0;
+      read_done    <= 1'b0;
+      read_data    <= '0;
+    end else begin
+      answer_ready <= answer_valid != '0;
+      read_done    <= answer_ready;
+      read_data    <= '0;
+      if (answer_ready)
+        read_data <= 32'(answer_use_word ? (answer_snapshot[VALUE_WIDTH] ? '0 : answer_snapshot[VALUE_WIDTH-1:0])
+                                         : answer_count);
+    end
+
+  always_ff @(posedge clk) begin
+    answer_use_word <= answer_from_word[read_lane];
+    answer_count    <= answer_value[read_lane];
+    answer_snapshot <= answer_word[read_lane];
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  logic [2:0] read_flight;
+
+  always_ff @(posedge clk or posedge por)
+    if (por)
+      read_flight <= '0;
+    else
+      read_flight <= 3'(read_flight + 3'(read_request) - 3'(read_done));
+
+  always_ff @(posedge clk)
+    if (!por) begin
+      assert (!(read_request && read_flight != '0))
+        else $error("tot_histogram read request while a read is in flight");
+      assert (!(read_request && read_link >= 6'(LANES * LINKS)))
+        else $error("tot_histogram read of link %0d", read_link);
+      for (int k = 0; k < LANES; k++)
+        assert (!(write_valid[k] && write_link[k] >= link_t'(LINKS)))
+          else $error("tot_histogram write of lane %0d local link %0d", k, write_link[k]);
+    end
+`endif
+
+endmodule
