@@ -150,6 +150,17 @@ Soft reset of ref_clk while an access is outstanding   The request tags keep the
                                                        domain until its answer arrives.
 Input FIFO write while the sort domain is in reset     Refused and counted in LOST.
 Output FIFO write while the tx domain is in reset      Refused and counted in OUT_REFUSED.
+Histogram read and a hit of its bin                    The read counts exactly the hits that its lane wrote at S3
+                                                       before the cycle in which the read takes the lane, less
+                                                       those held back by an earlier read (section 8.4).
+Histogram read while its lane writes at S3             The write of that cycle is held and counted up to two
+                                                       cycles later, in order. A read waits while it would hold a
+                                                       write longer (section 8.4).
+SNAPSHOT or CLEAR while histogram bins increment       A hit is before the event exactly when it is before it in
+                                                       its lane's WRITES, so the SNAPSHOT copies it or the CLEAR
+                                                       clears it. A hit held back by a read can fall after it.
+SNAPSHOT and CLEAR in one cycle, histograms            The snapshot copies take the counts before the CLEAR, as
+                                                       the counter bank does.
 =====================================================  ==============================================================
 
 8. Unit Boundaries
@@ -211,3 +222,34 @@ sorter reads each input FIFO in first-word-fall-through mode and may discard
 its contents in one request. The sorter writes the output FIFO (specification,
 section 9.7) and sees its free space and the synchronized reset of the tx
 domain. The output FIFO's discard request is not used.
+
+8.4 Histogram write tap
+-----------------------
+
+Each sorter lane gives the histograms the hit it writes at S3 in the same
+cycle, on the signals in the following table.
+
+===============  =====  ==============================================
+Signal           Width  Meaning
+===============  =====  ==============================================
+write_tap_valid  1      a hit is written at S3 (counted in WRITES)
+write_tap_link   4      local link, 0 to 8
+write_tap_bin    5      payload bits 4:0 of the hit
+===============  =====  ==============================================
+
+A hit written at S3 in cycle t is counted in cycle t + 2. A histogram read
+takes its lane's histogram pipeline for one cycle, the cycle after the
+request, and is answered 6 cycles after the request. A write that arrives
+in a cycle taken by a read is held, and later writes follow it in order,
+so each read delays the writes of its lane by one cycle until a cycle
+without a write. No write is held for more than two cycles. A read that
+would hold one longer waits for a cycle without a write.
+
+A read waits only when its lane has written in every cycle since the
+second-last histogram read of that lane. Register accesses are at least one
+SPI frame apart (64 SCK cycles, 426 sort_clk cycles at 12.5 MHz), so that
+would take 852 writes in 10.2 us. The nine links of a lane deliver at most
+9 x 8 Mhit/s x 10.2 us = 737 hits in that time, plus the few words that wait
+in their input FIFOs (section 8.3 of the specification), so a read never
+waits in operation. The unit testbench holds a lane at one write per cycle
+to make a read wait.

@@ -851,9 +851,15 @@ lane + 0x10 + i       FIFO_DISCARD[i]       R     counter of local link i, 0 to 
 0x5000 + 32 l + t     HISTOGRAM[l][t]       R     hits of link l with payload bits 4:0 = t
 ====================  ====================  ====  ===========================================
 
-Histograms are filled at the lane write with the time over threshold of pixel
-hits and the low five energy bits of fiber hits. They are counters, cleared by
-the sort domain's CLEAR, with snapshot copies at 0x5800 + 32 l + t.
+HISTOGRAM[l][t] counts the hits of link l written at S3 (counted in WRITES)
+whose payload bits 4:0 equal t, which are the time over threshold of a pixel
+hit and the low five energy bits of a fiber hit. The 1,152 histograms are
+32-bit saturating counters with snapshot copies at 0x5800 + 32 l + t. They
+are cleared at power-up and by the sort domain's CLEAR, and a sort reset
+leaves them. A SNAPSHOT or CLEAR takes a hit exactly when it takes the hit in
+its lane's WRITES, so below saturation the histograms of a lane's nine links
+add up to its WRITES. The exception is a hit held back by a histogram read,
+which is counted up to two cycles late (interface document, section 8.4).
 
 The tx domain registers are given in the following table.
 

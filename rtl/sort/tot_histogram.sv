@@ -266,20 +266,23 @@ module tot_histogram
         flags[row] <= {next_since_clear[1], next_since_clear[0], next_since_snapshot};
 
     // An event wins over a touch in the same cycle, so the touch counts
-    // as before it
-    always_ff @(posedge clk or posedge por)
-      if (por) begin
-        snapshot_rows <= '0;
-        clear_rows    <= '0;
-      end else begin
-        if (lookup_write) begin
-          snapshot_rows[row]             <= 1'b1;
-          clear_rows[clear_bank][row]    <= 1'b1;
-        end
-        if (clear_q)
-          clear_rows[flash_bank] <= '0;
-        if (snapshot)
-          snapshot_rows <= '0;
+    // as before it. Power-up and the events are synchronous resets, so that
+    // each row flag takes one LUT.
+    logic [ROWS-1:0] row_select;
+
+    assign row_select = ROWS'(lookup_write) << row;
+
+    always_ff @(posedge clk)
+      for (int r = 0; r < ROWS; r++) begin
+        if (por || snapshot)
+          snapshot_rows[r] <= 1'b0;
+        else if (row_select[r])
+          snapshot_rows[r] <= 1'b1;
+        for (int b = 0; b < 2; b++)
+          if (por || (clear_q && flash_bank == 1'(b)))
+            clear_rows[b][r] <= 1'b0;
+          else if (row_select[r] && clear_bank == 1'(b))
+            clear_rows[b][r] <= 1'b1;
       end
 
     // ------------------------------------------------------------------------

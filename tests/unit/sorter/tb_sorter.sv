@@ -262,6 +262,7 @@ module tb_sorter;
 
   // Expected counters
   longint     fate_expected [LANES][6];
+  longint     histogram_expected [LANES * LINKS][32];
   longint     fates_at_snapshot [LANES][6];
   longint     discard_expected [LINK_COUNT];
   longint     hits_delivered = 0;
@@ -469,6 +470,8 @@ module tb_sorter;
         if (hit_fate_cycle[pipe[i]] == cycle) begin
           automatic int id = pipe[i];
           fate_expected[lane_of(hit_link[id])][hit_fate[id]]++;
+          if (hit_fate[id] == FATE_WRITE)
+            histogram_expected[hit_link[id]][id % 32]++;
           hit_state[id] = (hit_fate[id] == FATE_WRITE) ? STATE_WRITTEN : STATE_DROPPED;
           pipe.delete(i);
         end
@@ -816,6 +819,32 @@ module tb_sorter;
     end
     check("snapshot-quiet", ok, "snapshot copies equal the live counters");
 
+    // Histograms of the written hits, whose payload bits 4:0 are their id
+    begin
+      int errors;
+      int unanswered;
+      longint sum;
+      errors     = 0;
+      unanswered = 0;
+      sum        = 0;
+      for (int s = 0; s < 2; s++)
+        for (int l = 0; l < LINK_COUNT; l++)
+          for (int t = 0; t < 32; t++) begin
+            bus_read(15'(16'h5000 + 16'(s) * 16'h800 + 16'(32 * l + t)), value, answered);
+            unanswered += !answered;
+            if (longint'(value) != histogram_expected[l][t]) begin
+              errors++;
+              if (errors < 5)
+                $display("HISTOGRAM[%0d][%0d]%s = %0d, expected %0d", l, t, s ? " snapshot" : "", value,
+                         histogram_expected[l][t]);
+            end
+            sum += (s == 0) ? longint'(value) : 0;
+          end
+      check("histograms", errors == 0 && unanswered == 0,
+            $sformatf("%0d bins live and snapshot, %0d mismatches, %0d unanswered, %0d hits", 2 * 32 * LINK_COUNT,
+                      errors, unanswered, sum));
+    end
+
     // ------------------------------------------------------------------------
     // Configuration registers, histograms, decode errors and CLEAR
     // ------------------------------------------------------------------------
@@ -832,7 +861,8 @@ module tb_sorter;
       bus_read(15'h3FFF, value, answers[4]);
       bus_read(15'h5480, value, answers[5]);
       check("registers", answers[0] && answers[1] && answers[2] && answers[3] && !answers[4] && !answers[5]
-                         && window == 2 && enable == 1 && histogram == 0 && status >= READ_AGE - 1 && status <= 255,
+                         && window == 2 && enable == 1 && histogram == histogram_expected[35][31]
+                         && status >= READ_AGE - 1 && status <= 255,
             $sformatf("window %0d enable %0d status %0d histogram %0d, undecoded answered %0d %0d",
                       window, enable, status, histogram, answers[4], answers[5]));
       bus_write_register(15'h3801, 32'd7);
@@ -860,6 +890,20 @@ module tb_sorter;
       ok &= answered && value == 0;
     end
     check("clear", ok, "every counter and snapshot copy reads 0 after CLEAR");
+
+    // CLEAR leaves the histogram snapshot copies
+    begin
+      int errors;
+      errors = 0;
+      for (int l = 0; l < LINK_COUNT; l++)
+        for (int t = 0; t < 32; t += 3) begin
+          bus_read(15'(16'h5000 + 16'(32 * l + t)), value, answered);
+          errors += !answered || value != 0;
+          bus_read(15'(16'h5800 + 16'(32 * l + t)), value, answered);
+          errors += !answered || longint'(value) != histogram_expected[l][t];
+        end
+      check("histogram-clear", errors == 0, $sformatf("%0d bins wrong after CLEAR", errors));
+    end
 
     // ------------------------------------------------------------------------
     // Writer outcomes against the reference

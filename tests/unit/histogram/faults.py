@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+# ============================================================================
+# faults.py
+# Plants histogram faults and checks that the testbench catches each
+# ============================================================================
+"""Usage: faults.py [NAME ...]
+
+Each fault is one text replacement in a copy of rtl/sort/tot_histogram.sv,
+built and run with tests/unit/histogram/run.sh. A fault counts as caught
+only when the run fails. The unchanged copy is run first and must pass. A
+replacement that does not match exactly once and a fault that the run
+misses are each reported as a failure.
+"""
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+HERE = Path(__file__).resolve().parent
+BUILD = ROOT / "build" / "histogram" / "faults"
+
+# name, original text, faulty text
+FAULTS = [
+    ("no-first-forward",
+     "update_from_first  <= update_write && update_index == lookup_index;",
+     "update_from_first  <= 1'b0;"),
+    ("no-second-forward",
+     "update_from_second <= written_first && written_first_index == lookup_index;",
+     "update_from_second <= 1'b0;"),
+    ("wrapping-count",
+     "assign updated      = base + value_t'(update_write && !(&base));",
+     "assign updated      = base + value_t'(update_write);"),
+    ("clear-bank-kept",
+     "assign flash_bank = (clear_q && snapshot_bank == clear_bank) ? !clear_bank : clear_bank;",
+     "assign flash_bank = clear_bank;"),
+    ("snapshot-rows-kept",
+     "if (por || snapshot)\n          snapshot_rows[r] <= 1'b0;",
+     "if (por)\n          snapshot_rows[r] <= 1'b0;"),
+    ("snapshot-zero-ignored",
+     "snapshot_memory[update_index] <= {update_save_zero, forwarded};",
+     "snapshot_memory[update_index] <= {1'b0, forwarded};"),
+    ("row-flags-not-kept",
+     "next_since_snapshot = (snapshot_rows[row] ? since_snapshot : '0) | hit;",
+     "next_since_snapshot = hit;"),
+    ("tap-before-held",
+     "                      : held_count != '0  ? held[0]",
+     "                      : !tap_valid && held_count != '0 ? held[0]"),
+    ("hold-unbounded",
+     "if (i < int'(held_count) && int'(held_age[i]) + i + 1 > HOLD_DEPTH)",
+     "if (i < int'(held_count) && int'(held_age[i]) + i + 1 > HOLD_DEPTH + 1)"),
+    ("clear-before-touch",
+     "else if (row_select[r] && clear_bank == 1'(b))",
+     "else if (row_select[r] && clear_bank == 1'(b) && !clear_q)"),
+]
+
+
+def run(rtl_dir: Path, build: Path) -> bool:
+    env = dict(os.environ, HISTOGRAM_RTL=str(rtl_dir), HISTOGRAM_BUILD=str(build))
+    result = subprocess.run([str(HERE / "run.sh")], env=env, capture_output=True, text=True)
+    lines = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
+    for line in lines[:3]:
+        print("    " + line)
+    return result.returncode == 0
+
+
+def main() -> int:
+    names = sys.argv[1:]
+    source = (ROOT / "rtl" / "sort" / "tot_histogram.sv").read_text()
+    failures = []
+
+    clean = BUILD / "unchanged"
+    shutil.rmtree(clean, ignore_errors=True)
+    clean.mkdir(parents=True)
+    shutil.copy(ROOT / "rtl" / "sort" / "sorter_pkg.sv", clean)
+    (clean / "tot_histogram.sv").write_text(source)
+    if not run(clean, clean / "build"):
+        print("FAIL unchanged design fails its testbench")
+        return 1
+    print("PASS unchanged design passes")
+
+    for name, original, faulty in FAULTS:
+        if names and name not in names:
+            continue
+        if source.count(original) != 1:
+            failures.append(name)
+            print(f"FAIL {name}: the original text occurs {source.count(original)} times")
+            continue
+        folder = BUILD / name
+        shutil.rmtree(folder, ignore_errors=True)
+        folder.mkdir(parents=True)
+        shutil.copy(ROOT / "rtl" / "sort" / "sorter_pkg.sv", folder)
+        (folder / "tot_histogram.sv").write_text(source.replace(original, faulty))
+        if run(folder, folder / "build"):
+            failures.append(name)
+            print(f"FAIL {name}: not caught")
+        else:
+            print(f"PASS {name}: caught")
+    print(f"{len(FAULTS) - len(failures) if not names else len(names) - len(failures)} caught, "
+          f"{len(failures)} missed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
