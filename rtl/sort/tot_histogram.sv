@@ -207,6 +207,7 @@ module tot_histogram
 
     value_t               stored_value;
     logic [VALUE_WIDTH:0] stored_word;
+    value_t               read_value;
 
     // ------------------------------------------------------------------------
     // Lookup: flags of the bin, row update
@@ -346,8 +347,19 @@ module tot_histogram
         value_memory[update_index] <= updated;
       if (update_save)
         snapshot_memory[update_index] <= {update_save_zero, forwarded};
-      stored_word <= snapshot_memory[update_index];
     end
+
+    // The answers of the lanes that are not read are zero, so that an OR
+    // selects the lane. The snapshot word zero maps onto the block RAM's
+    // output reset.
+    always_ff @(posedge clk)
+      if (update_valid && update_read) begin
+        stored_word <= snapshot_memory[update_index];
+        read_value  <= updated;
+      end else begin
+        stored_word <= '0;
+        read_value  <= '0;
+      end
 
     always_ff @(posedge clk or posedge por)
       if (por) begin
@@ -368,7 +380,7 @@ module tot_histogram
 
     assign answer_valid[k]     = written_read;
     assign answer_from_word[k] = written_from_word;
-    assign answer_value[k]     = written_first_value;
+    assign answer_value[k]     = read_value;
     assign answer_word[k]      = stored_word;
 
   end
@@ -396,10 +408,22 @@ module tot_histogram
                                          : answer_count);
     end
 
+  value_t               any_value;
+  logic [VALUE_WIDTH:0] any_word;
+
+  always_comb begin
+    any_value = '0;
+    any_word  = '0;
+    for (int k = 0; k < LANES; k++) begin
+      any_value |= answer_value[k];
+      any_word  |= answer_word[k];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    answer_use_word <= answer_from_word[read_lane];
-    answer_count    <= answer_value[read_lane];
-    answer_snapshot <= answer_word[read_lane];
+    answer_use_word <= answer_from_word != '0;
+    answer_count    <= any_value;
+    answer_snapshot <= any_word;
   end
 
   // ==========================================================================
