@@ -9,7 +9,8 @@ Each fault is one text replacement in a copy of rtl/sort/tot_histogram.sv,
 built and run with tests/unit/histogram/run.sh. A fault counts as caught
 only when the run fails. The unchanged copy is run first and must pass. A
 replacement that does not match exactly once and a fault that the run
-misses are each reported as a failure.
+misses are each reported as a failure. A fault listed as equivalent must
+pass, and fails the script when it is caught.
 """
 import os
 import shutil
@@ -21,38 +22,44 @@ ROOT = Path(__file__).resolve().parents[3]
 HERE = Path(__file__).resolve().parent
 BUILD = ROOT / "build" / "histogram" / "faults"
 
-# name, original text, faulty text
+# name, original text, faulty text, equivalent
 FAULTS = [
     ("no-first-forward",
      "update_from_first  <= update_write && update_index == lookup_index;",
-     "update_from_first  <= 1'b0;"),
+     "update_from_first  <= 1'b0;", False),
     ("no-second-forward",
      "update_from_second <= written_first && written_first_index == lookup_index;",
-     "update_from_second <= 1'b0;"),
+     "update_from_second <= 1'b0;", False),
     ("wrapping-count",
      "assign updated      = base + value_t'(update_write && !(&base));",
-     "assign updated      = base + value_t'(update_write);"),
+     "assign updated      = base + value_t'(update_write);", False),
     ("clear-bank-kept",
      "assign flash_bank = (clear_q && snapshot_bank == clear_bank) ? !clear_bank : clear_bank;",
-     "assign flash_bank = clear_bank;"),
+     "assign flash_bank = clear_bank;", False),
     ("snapshot-rows-kept",
      "if (por || snapshot)\n          snapshot_rows[r] <= 1'b0;",
-     "if (por)\n          snapshot_rows[r] <= 1'b0;"),
+     "if (por)\n          snapshot_rows[r] <= 1'b0;", False),
     ("snapshot-zero-ignored",
      "snapshot_memory[update_index] <= {update_save_zero, forwarded};",
-     "snapshot_memory[update_index] <= {1'b0, forwarded};"),
+     "snapshot_memory[update_index] <= {1'b0, forwarded};", False),
     ("row-flags-not-kept",
      "next_since_snapshot = (snapshot_rows[row] ? since_snapshot : '0) | hit;",
-     "next_since_snapshot = hit;"),
+     "next_since_snapshot = hit;", False),
     ("tap-before-held",
      "                      : held_count != '0  ? held[0]",
-     "                      : !tap_valid && held_count != '0 ? held[0]"),
+     "                      : !tap_valid && held_count != '0 ? held[0]", False),
     ("hold-unbounded",
      "if (i < int'(held_count) && int'(held_age[i]) + i + 1 > HOLD_DEPTH)",
-     "if (i < int'(held_count) && int'(held_age[i]) + i + 1 > HOLD_DEPTH + 1)"),
+     "if (i < int'(held_count) && int'(held_age[i]) + i + 1 > HOLD_DEPTH + 1)", False),
+    # Equivalent: a touch in the cycle of a CLEAR that moves the clear bank
+    # marks the bank that is frozen, and that bank is only read for bins
+    # untouched since the SNAPSHOT, which the touched bin is not.
     ("clear-before-touch",
      "else if (row_select[r] && clear_bank == 1'(b))",
-     "else if (row_select[r] && clear_bank == 1'(b) && !clear_q)"),
+     "else if (row_select[r] && clear_bank == 1'(b) && !clear_q)", True),
+    ("snapshot-before-clear",
+     "if (snapshot)\n        snapshot_bank <= flash_bank;",
+     "if (snapshot)\n        snapshot_bank <= clear_bank;", False),
 ]
 
 
@@ -80,7 +87,8 @@ def main() -> int:
         return 1
     print("PASS unchanged design passes")
 
-    for name, original, faulty in FAULTS:
+    caught = 0
+    for name, original, faulty, equivalent in FAULTS:
         if names and name not in names:
             continue
         if source.count(original) != 1:
@@ -92,13 +100,19 @@ def main() -> int:
         folder.mkdir(parents=True)
         shutil.copy(ROOT / "rtl" / "sort" / "sorter_pkg.sv", folder)
         (folder / "tot_histogram.sv").write_text(source.replace(original, faulty))
-        if run(folder, folder / "build"):
+        passes = run(folder, folder / "build")
+        if equivalent and passes:
+            print(f"PASS {name}: equivalent, passes")
+        elif equivalent:
+            failures.append(name)
+            print(f"FAIL {name}: listed as equivalent but caught")
+        elif passes:
             failures.append(name)
             print(f"FAIL {name}: not caught")
         else:
+            caught += 1
             print(f"PASS {name}: caught")
-    print(f"{len(FAULTS) - len(failures) if not names else len(names) - len(failures)} caught, "
-          f"{len(failures)} missed")
+    print(f"{caught} caught, {len(failures)} failures")
     return 1 if failures else 0
 
 

@@ -792,6 +792,25 @@ module tb_sorter;
         $display("snapshot MERGED = %0d, expected %0d", value, outputs_at_snapshot);
       end
       check("snapshot-in-run", ok, $sformatf("copies of cycle %0d", snapshot_cycle));
+
+      // The histogram copies of a lane add up to its WRITES copy
+      ok = 1'b1;
+      for (int k = 0; k < LANES; k++) begin
+        longint sum;
+        sum = 0;
+        for (int l = k * LINKS; l < (k + 1) * LINKS; l++)
+          for (int t = 0; t < 32; t++) begin
+            bus_read(15'(16'h5800 + 16'(32 * l + t)), value, answered);
+            ok &= answered;
+            sum += longint'(value);
+          end
+        if (sum != fates_at_snapshot[k][FATE_WRITE]) begin
+          ok = 1'b0;
+          $display("snapshot histograms of lane %0d add up to %0d, WRITES %0d", k, sum,
+                   fates_at_snapshot[k][FATE_WRITE]);
+        end
+      end
+      check("histogram-snapshot-in-run", ok, "each lane's histogram copies add up to its WRITES copy");
     end
 
     @(posedge clk);
