@@ -55,7 +55,7 @@ module tot_histogram
   logic snapshot_bank;
   logic flash_bank;
 
-  // A CLEAR of cycle E acts with a SNAPSHOT of cycle E + 1, and then first
+  // A CLEAR acts in the cycle after its request, ahead of a SNAPSHOT there
   assign flash_bank = (clear_q && snapshot_bank == clear_bank) ? !clear_bank : clear_bank;
 
   always_ff @(posedge clk or posedge por)
