@@ -44,6 +44,28 @@ extraction and row updates) at about 950 LUT4, the forwarding of the two
 writes in flight at about 380 LUT4, and the rest at about 700 LUT4. These
 removal builds were synthesis only and are not part of the script.
 
+## Diagnostic runs of the sorter with histograms
+
+These runs are not part of the script. The whole sort domain (`sorter`, with
+the histograms in its register section, filter position still passing
+through) was synthesized at commit 467fad3 with the same options and placed
+on seeds 1 and 2 side by side. The figures are given in the following table,
+next to the unchanged sorter of `runs/sorter-ooc.md`, which was placed at an
+earlier commit.
+
+| Sorter                         | LUT4  | CCU2C | TRELLIS_COMB | DP16KD | DPR16X4 | Fmax seeds 1 / 2 (MHz) |
+|--------------------------------|-------|-------|--------------|--------|---------|------------------------|
+| Without histograms (earlier)   | 10158 | 773   | 12834        | 81     | 72      | 120.2 / 114.9          |
+| With histograms, 467fad3       | 12065 | 858   | 15275        | 89     | 128     | 107.0 / 110.0          |
+
+Both seeds miss 111 MHz. The worst path of seed 1 runs from the sequencer's
+frontier to the write enable of a bucket queue, 9.35 ns (2.10 ns logic,
+7.25 ns routing), and that of seed 2 from a flop of the sequencer's read
+stream of lane 3 through carry chains and merge logic back into the
+sequencer, 9.09 ns (3.41 ns logic, 5.68 ns routing). Neither passes through
+the histograms, but the sorter grew by 2,441 LUT sites and the sequencer's
+paths now carry more routing than logic.
+
 ## Checks of the script
 
 The summary of the script was run on three altered copies of the output
@@ -53,6 +75,7 @@ with seed 1 at 9 DP16KD (above 8).
 
 ## Not checked
 
-The module was not placed in the whole image or in the whole sorter, and
-speed grade 7 was not run. Its 2,435 LUT sites are well above what the
+The module was not placed in the whole image, and speed grade 7 was not
+run. The unchanged sorter was not placed again at 467fad3's parent, so the
+loss of 5 to 13 MHz in the table above compares runs of different commits. Its 2,435 LUT sites are well above what the
 register bus and monitoring unit has left beside the counter bank.
