@@ -76,6 +76,14 @@ that the testbench expected while the histograms were not built.
 tb_sorter_lane checks that the write tap leads every WRITE outcome by one
 cycle (5,273 taps against 5,273 WRITE outcomes).
 
+## Whole design
+
+`make synth` and `make pack` passed at commit 0cf9aa9, whose RTL differs
+from 467fad3 only in a comment. Synthesis gave 39,711 LUT4, 5,880 CCU2C,
+126 DP16KD and 848 DPR16X4 (51,471 LUT-equivalents against the 48,280 of
+the estimate), and the packed design holds 61,123 TRELLIS_COMB. The pack
+check passed every cell count.
+
 ## Not run
 
 The top-level cases were not run. The reference model does not yet contain
