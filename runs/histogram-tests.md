@@ -68,7 +68,8 @@ snapshot at the end of each case and compares it with the written hits of
 the reference, whose payload bits 4:0 are their ids. After the final CLEAR
 it checks that the live bins read 0 and the snapshot copies keep their
 values. In the case snapshot_in_run it checks that the histogram copies of
-each lane add up to the lane's WRITES copy. The first run of the cases on
+each lane add up to the lane's WRITES copy. All 22 cases and the counter
+bank testbench passed, 464 checks. The first run of the cases on
 the unchanged testbench failed, as it should, in model_queue_lag and
 model_stale_retired, whose HISTOGRAM[35][31] read 3 and 1 against the 0
 that the testbench expected while the histograms were not built.
