@@ -11,7 +11,9 @@
 // snapshot copies every pre-counter into a frozen pre-counter and marks every
 // counter, and the next visit writes the RAM word plus the frozen pre-counter
 // to the snapshot half of the RAM. CLEAR zeroes the pre-counters and marks
-// every counter so that its next visit starts from zero.
+// every counter so that its next visit starts from zero. A snapshot still
+// pending keeps its frozen pre-counter through a CLEAR, and a second mark
+// records whether its live word had been cleared when it was taken.
 //
 // Counter index {global, lane[1:0], offset[4:0]}:
 //   lane    offset 0 WRITES, 1 EPOCH, 2 EARLY, 3 LATE, 4 BUSY, 5 OVERFLOW,
@@ -106,6 +108,7 @@ module counter_bank
   logic           op_walk;
   logic [5:0]     op_link;
   logic           op_base_zero;
+  logic           op_snap_base_zero;
   logic           op_snap_write;
   amount_t        op_add;
   amount_t        op_event;
@@ -123,6 +126,7 @@ module counter_bank
   index_t         sweep_index;
 
   logic [COUNTERS-1:0] snap_pending;
+  logic [COUNTERS-1:0] snap_zero;
   logic [COUNTERS-1:0] cleared;
 
   // ==========================================================================
@@ -191,16 +195,18 @@ module counter_bank
       end
 
   logic pending_selected;
+  logic snap_zero_selected;
   logic cleared_selected;
   logic snap_read;
   logic visit;
 
   assign pending_selected = |(snap_pending & counter_select);
+  assign snap_zero_selected = |(snap_zero & counter_select);
   assign cleared_selected = |(cleared & counter_select);
 
   // A snapshot read takes the snapshot half when it is up to date, and
   // otherwise the live word plus the frozen pre-counter
-  assign snap_read = op_bus && op_bus_snapshot && !pending_selected && !cleared_selected;
+  assign snap_read = op_bus && op_bus_snapshot && !pending_selected;
   assign visit     = capture && !op_bus;
 
   // ==========================================================================
@@ -241,7 +247,7 @@ module counter_bank
       else
         amount_count[a] <= amount_count[a] + amount_increment[a];
 
-    if (por || clear) begin
+    if (por) begin
       unit_frozen   <= '0;
       amount_frozen <= '0;
     end else if (snapshot) begin
@@ -298,7 +304,7 @@ module counter_bank
 
   // One adder serves the live word in STEP_UPDATE and the snapshot in STEP_SNAP
   assign snap_step = step == STEP_SNAP;
-  assign base      = op_base_zero ? 32'd0 : read_word;
+  assign base      = (snap_step ? op_snap_base_zero : op_base_zero) ? 32'd0 : read_word;
   assign sum       = {1'b0, base} + 33'(snap_step ? op_snap_add : op_add);
   assign saturated = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
 
@@ -321,6 +327,7 @@ module counter_bank
       op_walk         <= 1'b0;
       op_link         <= '0;
       op_base_zero    <= 1'b0;
+      op_snap_base_zero <= 1'b0;
       op_snap_write   <= 1'b0;
       op_add          <= '0;
       op_event        <= '0;
@@ -355,15 +362,17 @@ module counter_bank
       case (step)
         STEP_CAPTURE: begin
           step         <= STEP_HOLD;
-          op_base_zero <= cleared_selected;
           if (op_bus) begin
+            op_base_zero  <= op_bus_snapshot ? pending_selected && snap_zero_selected : cleared_selected;
             op_snap_write <= 1'b0;
             op_add        <= !op_bus_snapshot ? selected_count
                            : pending_selected ? selected_frozen
                            : amount_t'(0);
             op_event      <= '0;
           end else begin
-            op_snap_write <= pending_selected || cleared_selected || snapshot;
+            op_base_zero      <= cleared_selected;
+            op_snap_base_zero <= snapshot ? cleared_selected : snap_zero_selected;
+            op_snap_write     <= pending_selected || snapshot;
             op_add        <= selected_count;
             op_event      <= selected_event;
             op_snap_add   <= snapshot ? selected_count
@@ -419,12 +428,18 @@ module counter_bank
   // ==========================================================================
 
   // CLEAR and power-up act as synchronous resets, so that each mark needs one
-  // LUT for its update.
+  // LUT for its update. Power-up leaves a pending snapshot of zero, so that
+  // the snapshot half is written before it is read.
   always_ff @(posedge clk) begin
-    if (por || clear)
-      snap_pending <= '0;
+    if (por)
+      snap_pending <= '1;
     else
       snap_pending <= ~(counter_select & {COUNTERS{visit}}) & (snap_pending | {COUNTERS{snapshot}});
+
+    if (por)
+      snap_zero <= '1;
+    else if (snapshot)
+      snap_zero <= cleared;
 
     if (por || clear)
       cleared <= '1;

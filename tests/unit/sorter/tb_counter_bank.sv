@@ -189,15 +189,13 @@ module tb_counter_bank;
 
       @(posedge clk);
       // Model update at the edge: the snapshot copies the values before this
-      // cycle's events, CLEAR drops this cycle's events
+      // cycle's events, CLEAR drops this cycle's events and leaves the copies
       if (snapshot)
         for (int i = 0; i < 256; i++)
           copy[i] = live[i];
       if (clear) begin
-        for (int i = 0; i < 256; i++) begin
+        for (int i = 0; i < 256; i++)
           live[i] = 0;
-          copy[i] = 0;
-        end
       end else
         apply_events();
       if (discard_start)

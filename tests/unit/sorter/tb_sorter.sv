@@ -891,24 +891,36 @@ module tb_sorter;
       check("register-write", window == 2 && enable == 0, $sformatf("window %0d enable %0d", window, enable));
     end
 
-    bus_write_register(15'h3800, 32'd0);
-    ok = 1'b1;
-    for (int k = 0; k < LANES; k++)
-      for (int r = 0; r < 64; r++)
-        if ((r & 31) <= 7 || ((r & 31) >= 16 && (r & 31) <= 24)) begin
-          bus_read(lane_address(k, r), value, answered);
-          if (!answered || value != 0) begin
-            ok = 1'b0;
-            $display("after CLEAR lane %0d register %0h = %0d", k, r, value);
+    // CLEAR zeroes the live counters and leaves their snapshot copies
+    begin
+      logic [31:0] kept_lane [LANES][32];
+      logic [31:0] kept_global [5];
+      for (int k = 0; k < LANES; k++)
+        for (int r = 0; r < 32; r++)
+          if (r <= 7 || (r >= 16 && r <= 24))
+            bus_read(lane_address(k, r + 32), kept_lane[k][r], answered);
+      for (int g = 0; g < 5; g++)
+        bus_read(15'(16'h3420 + g), kept_global[g], answered);
+
+      bus_write_register(15'h3800, 32'd0);
+      ok = 1'b1;
+      for (int k = 0; k < LANES; k++)
+        for (int r = 0; r < 64; r++)
+          if ((r & 31) <= 7 || ((r & 31) >= 16 && (r & 31) <= 24)) begin
+            bus_read(lane_address(k, r), value, answered);
+            if (!answered || value != (r >= 32 ? kept_lane[k][r & 31] : 32'd0)) begin
+              ok = 1'b0;
+              $display("after CLEAR lane %0d register %0h = %0d", k, r, value);
+            end
           end
-        end
-    for (int g = 0; g < 5; g++) begin
-      bus_read(15'(16'h3400 + g), value, answered);
-      ok &= answered && value == 0;
-      bus_read(15'(16'h3420 + g), value, answered);
-      ok &= answered && value == 0;
+      for (int g = 0; g < 5; g++) begin
+        bus_read(15'(16'h3400 + g), value, answered);
+        ok &= answered && value == 0;
+        bus_read(15'(16'h3420 + g), value, answered);
+        ok &= answered && value == kept_global[g];
+      end
     end
-    check("clear", ok, "every counter and snapshot copy reads 0 after CLEAR");
+    check("clear", ok, "every live counter reads 0 and every snapshot copy keeps its value after CLEAR");
 
     // CLEAR leaves the histogram snapshot copies
     begin
