@@ -4,19 +4,20 @@
 # Out-of-context runs of sorter_lane and sorter at 111 MHz
 # ============================================================================
 # usage: scripts/sorter_ooc.sh [png]
-# Synthesizes sorter_lane and the whole sorter, places and routes sorter_lane
-# on four seeds and sorter on two, side by side, and prints utilization and
-# Fmax. It fails when a report is missing, and when either unit misses
-# 111 MHz on every seed.
+# Synthesizes sorter_lane and the whole sorter with both fiber filters, places
+# and routes each on four seeds side by side, and prints utilization and
+# Fmax. It fails when a report is missing, and when either unit meets 111 MHz
+# on fewer than three of its four seeds. OUT moves the output folder.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/sort/ooc
+out=${OUT:-build/sort/ooc}
 rm -rf "$out"
 mkdir -p "$out"
 
 files="rtl/sort/sorter_pkg.sv rtl/sort/lut_fifo.sv rtl/sort/sorter_lane.sv rtl/sort/read_sequencer.sv"
-files="$files rtl/sort/merge_node.sv rtl/sort/lane_merge.sv rtl/sort/counter_bank.sv rtl/sort/sorter.sv"
+files="$files rtl/sort/merge_node.sv rtl/sort/lane_merge.sv rtl/sort/counter_bank.sv rtl/sort/fiber_filter.sv"
+files="$files rtl/sort/sorter.sv"
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -31,28 +32,25 @@ for job in $(jobs -p); do wait "$job"; done
 # Place and route
 # ----------------------------------------------------------------------------
 
-# A run that misses the frequency exits non-zero and still writes its report
-for seed in 1 2 3 4; do
-    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/sorter_lane.json" \
-        --out-of-context --placer static --freq 111 --seed "$seed" \
-        --report "$out/sorter_lane_$seed.json" --write "$out/sorter_lane_placed_$seed.json" \
-        --log "$out/sorter_lane_$seed.log" > /dev/null 2>&1 &
+# A run that misses the frequency exits non-zero and still writes its report.
+# The sorter seeds run first, then the lane seeds, four at a time.
+for unit in sorter sorter_lane; do
+    for seed in 1 2 3 4; do
+        nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/$unit.json" \
+            --out-of-context --placer static --freq 111 --seed "$seed" \
+            --report "$out/${unit}_$seed.json" --write "$out/${unit}_placed_$seed.json" \
+            --placed-svg "$out/${unit}_placed_$seed.svg" \
+            --log "$out/${unit}_$seed.log" > /dev/null 2>&1 &
+    done
+    wait || true
 done
-for seed in 1 2; do
-    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/sorter.json" \
-        --out-of-context --placer static --freq 111 --seed "$seed" \
-        --report "$out/sorter_$seed.json" --write "$out/sorter_placed_$seed.json" \
-        --log "$out/sorter_$seed.log" > /dev/null 2>&1 &
-done
-wait || true
 
 # ----------------------------------------------------------------------------
 # Placement picture
 # ----------------------------------------------------------------------------
 
 if [[ ${1:-} == png ]]; then
-    python3 scripts/placement_png.py "$out/sorter_placed_1.json" runs/sorter-ooc.png \
-        "lane[0]." "lane[1]." "lane[2]." "lane[3]." "sequencer." "merge."
+    python3 scripts/svg_density_png.py "$out/sorter_placed_1.svg" runs/sorter-filters-ooc.png
 fi
 
 # ----------------------------------------------------------------------------
@@ -64,7 +62,7 @@ import json, re, sys
 from pathlib import Path
 
 out = Path(sys.argv[1])
-seeds = {"sorter_lane": 4, "sorter": 2}
+seeds = {"sorter_lane": 4, "sorter": 4}
 missing, failures = [], []
 for unit in ("sorter_lane", "sorter", "read_sequencer", "lane_merge", "counter_bank"):
     stat = (out / f"{unit}_stat.txt").read_text()
@@ -72,7 +70,7 @@ for unit in ("sorter_lane", "sorter", "read_sequencer", "lane_merge", "counter_b
              for name in ("LUT4", "CCU2C", "TRELLIS_FF", "DP16KD", "TRELLIS_DPR16X4")}
     line = [f"{unit:15s} LUT4 {cells['LUT4']:5d} CCU2C {cells['CCU2C']:4d} FF {cells['TRELLIS_FF']:5d} "
             f"EBR {cells['DP16KD']:3d} DPR16X4 {cells['TRELLIS_DPR16X4']:3d}"]
-    best = 0.0
+    met = 0
     for seed in range(1, seeds.get(unit, 0) + 1):
         report = out / f"{unit}_{seed}.json"
         if not report.exists():
@@ -83,9 +81,9 @@ for unit in ("sorter_lane", "sorter", "read_sequencer", "lane_merge", "counter_b
         if seed == 1:
             line.append(f"COMB {data['utilization']['TRELLIS_COMB']['used']:5d}")
         line.append(f"{fmax:6.1f}")
-        best = max(best, fmax)
-    if unit in seeds and best < 111.0:
-        failures.append(f"{unit} misses 111 MHz on every seed, best {best:.1f} MHz")
+        met += fmax >= 111.0
+    if unit in seeds and met < 3:
+        failures.append(f"{unit} meets 111 MHz on {met} of {seeds[unit]} seeds")
     print("  ".join(line))
 if missing:
     sys.exit("missing reports: " + ", ".join(missing))

@@ -194,28 +194,52 @@ module sorter
   );
 
   // ==========================================================================
-  // Fiber filter position
+  // Fiber cluster filters
   // ==========================================================================
 
-  // The fiber cluster filters of module A (lane 1, local links 5 to 8) and
-  // module B (lane 3, local links 5 to 8) sit on these lane streams. Each
-  // takes its lane's items in bucket order with the lane's oldest busy bucket
-  // and the frontier, and gives the merge filtered items, its own oldest
-  // busy bucket and one FILTER event per dropped hit. Until they are in
-  // place every stream passes straight to the merge.
+  // Module A is filtered on lane 1 and module B on lane 3, lanes 0 and 2
+  // pass straight to the merge
   logic [LANES-1:0]       merge_valid;
   item_t [LANES-1:0]      merge_item;
   logic [LANES-1:0]       merge_pop;
   logic [LANES-1:0]       merge_busy_valid;
   bucket_t [LANES-1:0]    merge_busy_bucket;
   logic [1:0]             filter_drop;
+  logic [1:0]             fiber_window;
+  logic                   fiber_filter_enable;
 
-  assign merge_valid       = read_valid;
-  assign merge_item        = read_item;
-  assign read_pop          = merge_pop;
-  assign merge_busy_valid  = read_busy_valid;
-  assign merge_busy_bucket = read_busy_bucket;
-  assign filter_drop       = 2'b00;
+  for (genvar k = 0; k < LANES; k += 2) begin : straight
+    assign merge_valid[k]       = read_valid[k];
+    assign merge_item[k]        = read_item[k];
+    assign read_pop[k]          = merge_pop[k];
+    assign merge_busy_valid[k]  = read_busy_valid[k];
+    assign merge_busy_bucket[k] = read_busy_bucket[k];
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : filter
+    localparam int K = 2 * m + 1;
+
+    fiber_filter #(
+      .FIRST_LINK (K * LINKS + 5)
+    ) filter (
+      .clk             (clk),
+      .rst             (datapath_reset),
+      .enable          (fiber_filter_enable),
+      .window          (fiber_window),
+      .frontier        (frontier),
+      .in_valid        (read_valid[K]),
+      .in_item         (read_item[K]),
+      .in_pop          (read_pop[K]),
+      .in_busy_valid   (read_busy_valid[K]),
+      .in_busy_bucket  (read_busy_bucket[K]),
+      .out_valid       (merge_valid[K]),
+      .out_item        (merge_item[K]),
+      .out_pop         (merge_pop[K]),
+      .out_busy_valid  (merge_busy_valid[K]),
+      .out_busy_bucket (merge_busy_bucket[K]),
+      .drop            (filter_drop[m])
+    );
+  end
 
   // ==========================================================================
   // Merge
@@ -333,8 +357,6 @@ module sorter
   logic        global_counter;
   logic [4:0]  lane_register;
   logic        histogram;
-  logic [1:0]  fiber_window;
-  logic        fiber_filter_enable;
 
   assign offset      = bus_address[11:0];
   assign sort_access = bus_request && bus_address[14:12] == SORT_DOMAIN;

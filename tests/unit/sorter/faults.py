@@ -19,7 +19,7 @@ ROOT = Path(__file__).resolve().parents[3]
 BUILD = ROOT / "build" / "sort" / "faults"
 CASES = ROOT / "tests" / "cases" / "sorter"
 RTL = ["sorter_pkg.sv", "lut_fifo.sv", "sorter_lane.sv", "read_sequencer.sv", "merge_node.sv",
-       "lane_merge.sv", "counter_bank.sv", "sorter.sv"]
+       "lane_merge.sv", "counter_bank.sv", "fiber_filter.sv", "sorter.sv"]
 
 # name, file, original text, faulty text, testbench, cases
 FAULTS = [
@@ -62,6 +62,22 @@ FAULTS = [
     ("read-margin-two", "sorter_pkg.sv",
      "localparam int READ_AGE   = 178;", "localparam int READ_AGE   = 176;",
      "sorter", ["model_read_margin", "design_load"]),
+    ("filter-window-fixed", "sorter.sv",
+     ".window          (fiber_window),", ".window          (2'd2),",
+     "sorter", ["fiber_filter"]),
+    ("filter-enable-fixed", "sorter.sv",
+     ".enable          (fiber_filter_enable),", ".enable          (1'b1),",
+     "sorter", ["fiber_filter"]),
+    ("filter-drop-uncounted", "sorter.sv",
+     "assign global_event = {filter_drop,", "assign global_event = {2'b00,",
+     "sorter", ["fiber_filter"]),
+    ("filter-links-shifted", "sorter.sv",
+     ".FIRST_LINK (K * LINKS + 5)", ".FIRST_LINK (K * LINKS + 4)",
+     "sorter", ["fiber_filter"]),
+    ("filter-early-release", "fiber_filter.sv",
+     "return !distance[BUCKET_WIDTH-1] && distance[BUCKET_WIDTH-2:1] != '0;",
+     "return !distance[BUCKET_WIDTH-1] && distance != '0;",
+     "sorter", ["fiber_filter"]),
 ]
 
 

@@ -10,7 +10,8 @@ build="$root/build/sort/tb_sorter"
 cases="$root/tests/cases/sorter"
 mkdir -p "$build"
 
-rtl=(sorter_pkg.sv lut_fifo.sv sorter_lane.sv read_sequencer.sv merge_node.sv lane_merge.sv counter_bank.sv sorter.sv)
+rtl=(sorter_pkg.sv lut_fifo.sv sorter_lane.sv read_sequencer.sv merge_node.sv lane_merge.sv counter_bank.sv fiber_filter.sv
+     sorter.sv)
 
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -O2 \
   --top-module tb_sorter -Mdir "$build/obj" -o tb \

@@ -9,7 +9,7 @@ module tb_sorter;
   import sorter_pkg::*;
 
   localparam int LINK_COUNT = LANES * LINKS;
-  localparam int MAX_HITS   = 1 << 18;
+  localparam int MAX_HITS   = 1 << 17;
   localparam int MAX_EVENTS = 4096;
   localparam int FIFO_DEPTH = 512;
 
@@ -68,7 +68,8 @@ module tb_sorter;
   // ==========================================================================
 
   typedef enum int {
-    EVENT_HIT, EVENT_RESET, EVENT_ZERO, EVENT_TX_RESET, EVENT_STALL, EVENT_SNAPSHOT
+    EVENT_HIT, EVENT_RESET, EVENT_ZERO, EVENT_TX_RESET, EVENT_STALL, EVENT_SNAPSHOT, EVENT_WINDOW,
+    EVENT_ENABLE
   } event_kind_t;
 
   typedef struct {
@@ -78,6 +79,7 @@ module tb_sorter;
     int          tick;
     bit          relative;
     bit          old_epoch;
+    int          channel;
     int          length;
   } event_t;
 
@@ -154,7 +156,7 @@ module tb_sorter;
       if (words.size() == 0 || words[0].getc(0) == "#")
         continue;
       word = words[0];
-      e = '{kind: EVENT_HIT, cycle: 0, link: 0, tick: 0, relative: 1'b0, old_epoch: 1'b0, length: 0};
+      e = '{kind: EVENT_HIT, cycle: 0, link: 0, tick: 0, relative: 1'b0, old_epoch: 1'b0, channel: 0, length: 0};
 
       if (word == "cycles" && words.size() == 2)
         run_cycles = words[1].atoi();
@@ -189,14 +191,30 @@ module tb_sorter;
         e.kind  = (word == "zero") ? EVENT_ZERO : EVENT_SNAPSHOT;
         e.cycle = words[1].atoi();
         add_event(e);
-      end else if ((words.size() == 3 || (words.size() == 4 && words[3] == "old"))
-                   && (words[0].atoi() > 0 || words[0] == "0")) begin
-        // <cycle> <link> <timestamp> [old]
+      end else if ((word == "window" || word == "enable") && words.size() == 3) begin
+        // FIBER_WINDOW or FIBER_FILTER_ENABLE written in a cycle
+        e.kind   = (word == "window") ? EVENT_WINDOW : EVENT_ENABLE;
+        e.cycle  = words[1].atoi();
+        e.length = words[2].atoi();
+        add_event(e);
+      end else if (words.size() >= 3 && words.size() <= 5 && (words[0].atoi() > 0 || words[0] == "0")) begin
+        // <cycle> <link> <timestamp> [old] [ch=<ASIC channel>]
+        bit ok;
+        ok          = 1'b1;
         e.cycle     = words[0].atoi();
         e.link      = words[1].atoi();
-        e.old_epoch = words.size() == 4;
         parse_tick(words[2], e.tick, e.relative);
-        if (e.link < 0 || e.link >= LINK_COUNT) begin
+        for (int w = 3; w < words.size(); w++)
+          if (words[w] == "old")
+            e.old_epoch = 1'b1;
+          else if (words[w].len() > 3 && words[w].substr(0, 2) == "ch=")
+            e.channel = words[w].substr(3, words[w].len() - 1).atoi();
+          else
+            ok = 1'b0;
+        if (!ok || e.channel < 0 || e.channel > 31) begin
+          $display("FAIL unparsed case line: %s", line);
+          failed++;
+        end else if (e.link < 0 || e.link >= LINK_COUNT) begin
           $display("FAIL link out of range: %s", line);
           failed++;
         end else
@@ -242,7 +260,7 @@ module tb_sorter;
 
   typedef enum int {
     STATE_FIFO, STATE_PIPE, STATE_WRITTEN, STATE_OUTPUT, STATE_DROPPED, STATE_FLUSHED, STATE_DISCARDED,
-    STATE_LOST
+    STATE_LOST, STATE_FILTERED
   } hit_state_t;
 
   hit_state_t hit_state     [MAX_HITS];
@@ -253,6 +271,8 @@ module tb_sorter;
   int         hit_fate      [MAX_HITS];
   int         hit_fate_cycle[MAX_HITS];
   int         hit_slot      [MAX_HITS];
+  int         hit_channel   [MAX_HITS];
+  longint     hit_tick      [MAX_HITS];
   int         hit_count = 0;
 
   int         pipe [$];
@@ -298,6 +318,93 @@ module tb_sorter;
   function automatic int lane_of(input int link);
     return link / LINKS;
   endfunction
+
+  // ==========================================================================
+  // Fiber filter reference
+  // ==========================================================================
+
+  // Each judgement of a filter is compared, when the segment between two
+  // datapath resets ends, with the pairwise rule over every fiber hit that
+  // entered that filter in the segment. A pair is judged with the window in
+  // force when the later of the two entered.
+  int     window_setting = 2;
+  bit     enable_setting = 1'b1;
+  int     entered [2][$];
+  int     judged [2][$];
+  bit     judged_kept [MAX_HITS];
+  bit     judged_enable [MAX_HITS];
+  int     hit_window [MAX_HITS];
+  int     hit_order [MAX_HITS];
+  int     enter_count = 0;
+  int     pending_drop [2] = '{-1, -1};
+  longint filter_expected [2];
+  longint filter_judged [2];
+  int     filter_errors = 0;
+
+  function automatic int module_of(input int link);
+    return (link >= 14 && link <= 17) ? 0 : (link >= 32 && link <= 35) ? 1 : -1;
+  endfunction
+
+  function automatic int fiber_channel(input int id);
+    return 32 * ((hit_link[id] % LINKS) - 5) + hit_channel[id];
+  endfunction
+
+  function automatic longint tick_distance(input longint a, input longint b);
+    return (a > b) ? a - b : b - a;
+  endfunction
+
+  function automatic bit expected_keep(input int m, input int id);
+    int window;
+    foreach (entered[m][j]) begin
+      automatic int other = entered[m][j];
+      if (other == id)
+        continue;
+      window = (hit_order[other] > hit_order[id]) ? hit_window[other] : hit_window[id];
+      if (tick_distance(hit_tick[id], hit_tick[other]) <= longint'(window)
+          && fiber_channel(id) - fiber_channel(other) <= 1 && fiber_channel(other) - fiber_channel(id) <= 1)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic close_segment();
+    for (int m = 0; m < 2; m++) begin
+      foreach (judged[m][i]) begin
+        automatic int id       = judged[m][i];
+        automatic bit expected = !judged_enable[id] || expected_keep(m, id);
+        if (expected != judged_kept[id]) begin
+          filter_errors++;
+          if (filter_errors < 5)
+            $display("filter %0d judged hit %0d (link %0d channel %0d tick %0d) kept %0d, expected %0d",
+                     m, id, hit_link[id], fiber_channel(id), hit_ts[id], judged_kept[id], expected);
+        end
+      end
+      entered[m].delete();
+      judged[m].delete();
+    end
+  endtask
+
+  // Items taken by a filter from its lane, and judgements of fiber hits
+  task automatic observe_filter(input int m, input bit taken, input item_t item, input bit judging,
+                                input bit discard, input item_t head);
+    int id;
+    if (taken && module_of(int'(item.link)) == m) begin
+      id = int'(item.hit[16:0]);
+      entered[m].push_back(id);
+      hit_window[id] = window_setting;
+      hit_order[id]  = enter_count;
+      enter_count++;
+    end
+    if (judging) begin
+      id = int'(head.hit[16:0]);
+      judged[m].push_back(id);
+      judged_kept[id]   = !discard;
+      judged_enable[id] = enable_setting;
+      filter_judged[m]++;
+      if (discard)
+        pending_drop[m] = id;
+    end
+  endtask
 
   // ==========================================================================
   // Reference writer, evaluated in the S1 cycle of each popped hit
@@ -378,7 +485,7 @@ module tb_sorter;
       return;
     end
 
-    id = int'(word[21:0]);
+    id = int'(word[16:0]);
     if (id >= hit_count) begin
       stream_errors++;
       if (stream_errors < 5) $display("output of unknown hit %0d", id);
@@ -437,6 +544,20 @@ module tb_sorter;
     begin
 
       // ----------------------------------------------------------------------
+      // Drop pulses of the filters' previous judgements
+      // ----------------------------------------------------------------------
+      // A drop pulse that meets the datapath reset is cleared with it, and
+      // its hit is counted in FLUSH with the rest of the segment.
+      for (int m = 0; m < 2; m++)
+        if (pending_drop[m] >= 0) begin
+          if (!datapath_reset) begin
+            hit_state[pending_drop[m]] = STATE_FILTERED;
+            filter_expected[m]++;
+          end
+          pending_drop[m] = -1;
+        end
+
+      // ----------------------------------------------------------------------
       // Flush of everything in flight
       // ----------------------------------------------------------------------
       if (datapath_reset) begin
@@ -450,6 +571,7 @@ module tb_sorter;
           if (hit_state[id] == STATE_WRITTEN)
             hit_state[id] = STATE_FLUSHED;
         overflow_count.delete();
+        close_segment();
         segment++;
         order_valid   = 1'b0;
         frame_any     = 1'b1;
@@ -483,7 +605,7 @@ module tb_sorter;
             stream_errors++;
             $display("pop of empty link %0d", l);
           end else begin
-            id = int'(fifo_front(l)[21:0]);
+            id = int'(fifo_front(l)[16:0]);
             fifo_head[l] = (fifo_head[l] + 1) % FIFO_DEPTH;
             fifo_size[l]--;
             hit_state[id] = STATE_PIPE;
@@ -494,11 +616,20 @@ module tb_sorter;
           pending_discard[l] = fifo_size[l];
           discard_expected[l] += fifo_size[l];
           for (int i = 0; i < fifo_size[l]; i++)
-            hit_state[int'(fifo_memory[l][(fifo_head[l] + i) % FIFO_DEPTH][21:0])] = STATE_DISCARDED;
+            hit_state[int'(fifo_memory[l][(fifo_head[l] + i) % FIFO_DEPTH][16:0])] = STATE_DISCARDED;
           fifo_size[l] = 0;
         end
       end
       discard_answer = in_discard[0];
+
+      if (!datapath_reset) begin
+        observe_filter(0, dut.read_valid[1] && dut.read_pop[1], dut.read_item[1],
+                       dut.filter[0].filter.ready && dut.filter[0].filter.head_fiber,
+                       dut.filter[0].filter.discard, dut.filter[0].filter.head_item);
+        observe_filter(1, dut.read_valid[3] && dut.read_pop[3], dut.read_item[3],
+                       dut.filter[1].filter.ready && dut.filter[1].filter.head_fiber,
+                       dut.filter[1].filter.discard, dut.filter[1].filter.head_item);
+      end
 
       if (out_write) begin
         if (out_level >= FIFO_DEPTH) begin
@@ -580,10 +711,17 @@ module tb_sorter;
           automatic longint tick = events[i].relative ? ticks + events[i].tick : longint'(events[i].tick);
           automatic int     l    = events[i].link;
           automatic bit     e    = events[i].old_epoch ? !epoch_bit : epoch_bit;
+          if (id >= MAX_HITS) begin
+            $display("FAIL case has more than %0d hits", MAX_HITS);
+            $display("%0d passed, %0d failed", passed, failed + 1);
+            $finish;
+          end
           hit_count++;
-          hit_link[id]   = l;
+          hit_link[id]    = l;
+          hit_channel[id] = events[i].channel;
           hit_ts[id]     = int'(tick & 2047);
           hit_bucket[id] = (longint'(zeros) << 40) + (tick >>> 1);
+          hit_tick[id]   = (longint'(zeros) << 40) + tick;
           hit_epoch[id]  = e;
           hit_slot[id]   = 0;
           if (reset_left > 0 || fifo_size[l] >= FIFO_DEPTH)
@@ -592,7 +730,7 @@ module tb_sorter;
             hit_state[id] = STATE_FIFO;
             hits_delivered++;
             fifo_memory[l][(fifo_head[l] + fifo_size[l]) % FIFO_DEPTH] =
-              {1'b0, e, (l % 18) >= 14, 11'(tick & 2047), 22'(id)};
+              {1'b0, e, (l % 18) >= 14, 11'(tick & 2047), 5'(events[i].channel), 17'(id)};
             fifo_size[l]++;
           end
         end
@@ -602,6 +740,16 @@ module tb_sorter;
         EVENT_SNAPSHOT: begin
           snapshot       <= 1'b1;
           snapshot_cycle  = cycle;
+        end
+        EVENT_WINDOW, EVENT_ENABLE: begin
+          bus_request    <= 1'b1;
+          bus_write      <= 1'b1;
+          bus_address    <= (events[i].kind == EVENT_WINDOW) ? 15'h3801 : 15'h3802;
+          bus_write_data <= 32'(events[i].length);
+          if (events[i].kind == EVENT_WINDOW)
+            window_setting = (events[i].length > 2) ? 2 : events[i].length;
+          else
+            enable_setting = events[i].length[0];
         end
         default: ;
       endcase
@@ -832,7 +980,7 @@ module tb_sorter;
       bus_read(15'h3FFF, value, answers[4]);
       bus_read(15'h5480, value, answers[5]);
       check("registers", answers[0] && answers[1] && answers[2] && answers[3] && !answers[4] && !answers[5]
-                         && window == 2 && enable == 1 && histogram == 0 && status >= READ_AGE - 1 && status <= 255,
+                         && window == 32'(window_setting) && enable == 32'(enable_setting) && histogram == 0 && status >= READ_AGE - 1 && status <= 255,
             $sformatf("window %0d enable %0d status %0d histogram %0d, undecoded answered %0d %0d",
                       window, enable, status, histogram, answers[4], answers[5]));
       bus_write_register(15'h3801, 32'd7);
@@ -882,6 +1030,13 @@ module tb_sorter;
       end
     check("fifo-discard", ok, "per link");
 
+    close_segment();
+    check("filter", filter_errors == 0,
+          $sformatf("%0d judgements against the pairwise rule, %0d and %0d fiber hits judged",
+                    filter_errors, filter_judged[0], filter_judged[1]));
+    check("filter-count", global_live[3] == filter_expected[0] && global_live[4] == filter_expected[1],
+          $sformatf("FILTER_A %0d/%0d FILTER_B %0d/%0d", global_live[3], filter_expected[0],
+                    global_live[4], filter_expected[1]));
     check("merged", global_live[0] == outputs, $sformatf("MERGED %0d, hits written to the output FIFO %0d",
                                                           global_live[0], outputs));
     check("stream", stream_errors == 0, $sformatf("%0d unknown, duplicate or unwritten outputs", stream_errors));
@@ -932,6 +1087,10 @@ module tb_sorter;
         actual = global_live[1];
       else if (name == "OUT_REFUSED")
         actual = global_live[2];
+      else if (name == "FILTER_A")
+        actual = global_live[3];
+      else if (name == "FILTER_B")
+        actual = global_live[4];
       else if (name == "FIFO_DISCARD") begin
         actual = 0;
         for (int l = 0; l < LINK_COUNT; l++)
