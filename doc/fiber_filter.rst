@@ -137,23 +137,29 @@ one cycle per dropped hit in between not counted.
 
 The wait for bucket b + 1 is the filter's cost. When lane 1 or lane 3 holds
 36 hits in b + 1, the hits of b on that lane and on every later lane leave up
-to 36 read cycles later than without the filter.
+to 36 read cycles later than without the filter, and the hits of b + 1 on the
+filtered lane leave up to 36 cycles later as well, because none of them is
+released before the last one is read.
 
-3.5 Busy bucket
----------------
+The sorter testbench measures, for each lane, the most cycles from the
+frontier passing a bucket to the output FIFO write of one of its hits. Both
+cases hold one hit of bucket b on every lane, a kept pair of b on link 14 and
+36 hits of b + 1 on one lane, lane 0 in lane_latency and lane 1 in
+filter_latency. The figures are given in the following table.
 
-out_busy_bucket is the oldest bucket the filter may still deliver after its
-output head. Inside the filter that is the second output entry, else the
-read-ahead head, else a floor for the items in the store, else the item in
-the input stage. The floor is the bucket of the last item read from the
-store, or the upstream bound while the store is empty. This inner part is
-registered from the cycle before, which is safe because items only move
-towards the output, so it is never newer than an item still held. When the
-filter holds nothing, out_busy_valid and out_busy_bucket are the input stage
-item or the lane's busy pair without a register, so a bucket newly queued in
-the lane reaches the merge in the same cycle as without the filter. Within
-bucket b the merge therefore takes every lane-1 hit of b before any lane-2
-hit of b.
+=====  =========================  ===========================
+Lane   lane_latency (no filter)   filter_latency (filter A)
+=====  =========================  ===========================
+0      57                         11
+1      20                         93
+2      21                         57
+3      22                         58
+=====  =========================  ===========================
+
+Behind a full bucket b + 1 the filter adds 36 cycles (432 ns) to the hits of
+b on the later lanes (21 and 22 against 57 and 58) and to the hits of b + 1
+on its own lane (57 against 93). A hit of b on a filtered lane leaves at
+least six cycles later than on a lane without filter (17 against 11 cycles).
 
 4. Storage
 ==========
@@ -217,9 +223,8 @@ TRELLIS_DPR16X4    18 (flag FIFO and read-ahead buffer)
 Fmax seeds 1 to 4  174.5, 164.8, 172.8, 150.5 MHz
 =================  ======================================
 
-A copy of the sorter with both filters at the position of section 7 was also
-placed out of context. The worst path of every seed lies in the sorter's own
-logic, outside the filters (runs/fiber-filter-ooc.md).
+The sorter with both filters in place is placed out of context by
+scripts/sorter_ooc.sh (runs/sorter-filters-ooc.md).
 
 7. Connection in the Sorter
 ===========================
@@ -266,3 +271,11 @@ a full window, flag hand-overs and a flush in mid-bucket (also at the ring
 wrap). tests/unit/fiber_filter/faults.py plants the faults of its table in
 copies of the filter and shows that every check of module A fails on at
 least one of them.
+
+Inside the sorter, tests/unit/sorter/run.sh checks every judgement of both
+filters against the pairwise rule over all fiber hits that entered the filter
+between two datapath resets, FILTER_A and FILTER_B against the judged drops,
+and the accounting identity with the filter drops. The case fiber_filter covers
+kept pairs, single hits, the ASIC and link boundaries, pairs across a bucket
+boundary, windows 0, 1 and 2, a FIBER_WINDOW write of 7 and the filter
+disabled and enabled again in mid-run.

@@ -479,13 +479,16 @@ S2       count word arrives; take the word and occupancy bit instead from the hi
          left S3 in the previous cycle if it did, because a read and a write of one
          address in one cycle return the old word
 S3       c = occupancy ? count[link] : 0; if c = 4 drop (OVERFLOW); otherwise write
-         the hit at slot c, write the count word with count[link] = c + 1 into both
-         copies, with every other count cleared when the occupancy bit was clear,
-         and set the occupancy bit
+         the count word with count[link] = c + 1 into both copies, with every other
+         count cleared when the occupancy bit was clear, and set the occupancy bit
+S4       write the hit at slot c unless it overflowed
 =======  ==========================================================================
 
 A forwarded word always counts as occupied. An overflow at S3 forwards its
-count word unchanged. Forwarding compares ring positions, which suffices
+count word unchanged and also writes it back unchanged, so the count write does
+not wait for the overflow test. The hit is written at S4 from registers. The
+sequencer reads a hit at least two cycles after the count word that shows it,
+so the later hit write is never missed. Forwarding compares ring positions, which suffices
 because the write window is shorter than the ring. Back-to-back hits on one
 bucket therefore see each other's counts, and the
 fifth and later hits of one link in one bucket are dropped and counted. The
@@ -502,7 +505,8 @@ are clear in all four lanes, or one occupied bucket. For an occupied bucket
 every lane whose own occupancy bit is set reads its count word from copy S,
 clears its bit and queues one hit-memory read per hit, in link then slot order,
 at one read per cycle. A lane whose own bit is clear reads nothing, because its
-count word may hold an earlier turn.
+count word may hold an earlier turn. The bucket enters the lane's read queue
+one cycle after the pass, and the lane's busy bucket covers it in that cycle.
 
 A bucket that reaches age A before the frontier passes it is retired. Its hits
 are counted in RETIRE, its occupancy bits are cleared and the frontier passes
@@ -629,22 +633,27 @@ at age 256 - 8 = 248 of its previous turn. Retiring at A = 240 leaves eight
 buckets, in which the frontier's pipeline (three cycles) and a queued read
 complete.
 
-The output budget is given in the following table.
+The output budget is given in the following table. The pass of a bucket to
+the output FIFO write of a lone hit takes 11 sort_clk cycles on lanes 0 and 2
+and 17 cycles on the filtered lanes 1 and 3, which includes the wait for the
+frontier to pass b + 1. A filtered lane with 36 hits in b + 1 holds bucket b
+for 36 more cycles. These figures are measured by the sorter testbench (cases
+lane_latency, filter_latency and age_limits).
 
 ==============================================  ===========
 Term                                            Bound
 ==============================================  ===========
 Read at age R, newest tick                      2.840 us
-Merge trailing the frontier by one bucket       0.016 us
-Read and merge pipeline                         0.050 us
-Left for the output FIFO and framer             2.094 us
+Pass to output write, filtered lane             0.204 us
+Filter wait behind a full b + 1                 0.432 us
+Left for the output FIFO and framer             1.524 us
 Framer read to last bit at the pins             0.200 us
 Framer deadline (600 ticks)                     4.800 us
 ==============================================  ===========
 
-At the output capacity of 28.125 Mhit/s the 1.894 us between the read at age R
-and the framer deadline hold 53 hits in the output FIFO before hits are
-dropped.
+At the output capacity of 28.125 Mhit/s the 1.324 us between the output write
+of a hit that has waited behind a full bucket b + 1 and the framer deadline
+hold 37 hits in the output FIFO before hits are dropped.
 
 11. Counters and Drops
 ======================

@@ -56,12 +56,6 @@ module read_sequencer
 
   typedef logic [5:0] total_t;
 
-  // Queued buckets lie less than a ring turn behind the frontier, so the
-  // queues keep the ring index and the turn follows from the frontier
-  function automatic bucket_t bucket_of_ring(input ring_t ring);
-    return {frontier[9:8] - 2'(ring > frontier[7:0]), ring};
-  endfunction
-
   function automatic logic [7:0] set_bits(input logic valid, input ring_t index, input logic [4:0] group);
     return (valid && index[7:3] == group) ? (8'b1 << index[2:0]) : 8'b0;
   endfunction
@@ -207,6 +201,25 @@ module read_sequencer
         occupancy_clear[i] <= clear_high[i/16] & clear_low[i%16];
 
   // ==========================================================================
+  // Bucket queue push
+  // ==========================================================================
+
+  // A passed bucket enters the queues one cycle after the pass, so that the
+  // frontier decision drives no distributed RAM. The busy bucket covers the
+  // pending push, so the merge sees the bucket as early as before.
+  logic [LANES-1:0] passed;
+  bucket_t          passed_bucket;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      passed <= '0;
+    else
+      passed <= own_here & {LANES{pass_occupied}};
+
+  always_ff @(posedge clk)
+    passed_bucket <= frontier;
+
+  // ==========================================================================
   // Read generators
   // ==========================================================================
 
@@ -217,49 +230,44 @@ module read_sequencer
     // ------------------------------------------------------------------------
 
     logic                   head_valid;
-    ring_t                  head_ring;
     bucket_t                head_bucket;
     logic [QUEUE_LOG2:0]    level;
     logic                   fetch;
     logic                   staged;
-    ring_t                  staged_ring;
     bucket_t                staged_bucket;
     logic                   load;
 
     lut_fifo #(
-      .WIDTH      (RING_WIDTH),
+      .WIDTH      (BUCKET_WIDTH),
       .DEPTH_LOG2 (QUEUE_LOG2)
     ) queue (
       .clk        (clk),
       .rst        (rst),
-      .push       (pass_occupied && own_here[k]),
-      .push_data  (frontier[RING_WIDTH-1:0]),
+      .push       (passed[k]),
+      .push_data  (passed_bucket),
       .pop        (fetch),
       .head_valid (head_valid),
-      .head_data  (head_ring),
+      .head_data  (head_bucket),
       .level      (level)
     );
 
-    assign head_bucket = bucket_of_ring(head_ring);
-
-    assign queue_room[k] = level < (QUEUE_LOG2+1)'(QUEUE_DEPTH);
+    assign queue_room[k] = passed[k] ? level < (QUEUE_LOG2+1)'(QUEUE_DEPTH - 1)
+                         :             level < (QUEUE_LOG2+1)'(QUEUE_DEPTH);
 
     // The count word stays in the lane's read register until the next fetch
     assign fetch                 = head_valid && (!staged || load);
     assign count_read[k]         = fetch;
-    assign count_read_address[k] = head_ring;
+    assign count_read_address[k] = head_bucket[RING_WIDTH-1:0];
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        staged      <= 1'b0;
-        staged_ring <= '0;
+        staged        <= 1'b0;
+        staged_bucket <= '0;
       end else if (fetch) begin
-        staged      <= 1'b1;
-        staged_ring <= head_ring;
+        staged        <= 1'b1;
+        staged_bucket <= head_bucket;
       end else if (load)
         staged <= 1'b0;
-
-    assign staged_bucket = bucket_of_ring(staged_ring);
 
     // ------------------------------------------------------------------------
     // Active bucket
@@ -502,8 +510,10 @@ module read_sequencer
           busy_bucket[k] <= active_bucket;
         else if (staged)
           busy_bucket[k] <= staged_bucket;
-        else
-          busy_valid[k] <= head_valid;
+        else if (!head_valid) begin
+          busy_valid[k]  <= passed[k];
+          busy_bucket[k] <= passed_bucket;
+        end
       end
 
 `ifndef SYNTHESIS

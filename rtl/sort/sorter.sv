@@ -125,6 +125,7 @@ module sorter
   hit_t [LANES-1:0]                  hit_read_data;
   logic [LANES-1:0]                  fate_valid;
   fate_t [LANES-1:0]                 fate;
+  logic [LANES-1:0]                  popping;
 
   for (genvar k = 0; k < LANES; k++) begin : lane
     sorter_lane lane (
@@ -137,6 +138,7 @@ module sorter
       .in_valid           (in_valid[k*LINKS +: LINKS]),
       .in_data            (in_data[k*LINKS +: LINKS]),
       .in_pop             (in_pop[k*LINKS +: LINKS]),
+      .in_popping         (popping[k]),
       .group_select       (group_select),
       .occupancy_group    (occupancy_group[k]),
       .set_valid          (set_valid[k]),
@@ -304,7 +306,7 @@ module sorter
           held[k] <= '0;
         else
           held[k] <= held[k]
-                   + 14'(in_pop[k*LINKS +: LINKS] != '0)
+                   + 14'(popping[k])
                    - 14'(fate_valid[k] && fate[k] != FATE_WRITE)
                    - 14'(retire_count[k])
                    - 14'(out_event != OUT_NONE && out_event_lane == 2'(k))

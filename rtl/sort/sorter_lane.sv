@@ -20,6 +20,7 @@ module sorter_lane
   input  logic [LINKS-1:0]      in_valid,
   input  hit_t [LINKS-1:0]      in_data,
   output logic [LINKS-1:0]      in_pop,
+  output logic                  in_popping,
 
   // Occupancy: one group of eight buckets for the sequencer's view
   input  logic [4:0]            group_select,
@@ -51,6 +52,7 @@ module sorter_lane
   // The grant is chosen one cycle ahead from the FIFO valid flags and pops in
   // the next cycle, so that the pop and the data multiplexer take a
   // registered select. A chosen link stays valid until this lane pops it.
+  // The run flag is shared by every lane, so it gates only the registers.
   logic                   run_q;
   logic [LINKS-1:0]       request;
   logic [LINKS-1:0]       above_last;
@@ -63,9 +65,18 @@ module sorter_lane
     return bits & (~bits + 1'b1);
   endfunction
 
+  // Links above the lowest set bit
+  function automatic logic [LINKS-1:0] above(input logic [LINKS-1:0] bits);
+    logic [LINKS-1:0] result;
+    result[0] = 1'b0;
+    for (int k = 1; k < LINKS; k++)
+      result[k] = result[k-1] | bits[k-1];
+    return result;
+  endfunction
+
   // A link popped in this cycle waits for the next decision unless its FIFO
   // shows a further word, which the flag of the next cycle tells.
-  assign request = in_valid & ~grant & {LINKS{run_q}};
+  assign request = in_valid & ~grant;
   assign masked  = request & above_last;
   assign choice  = (masked != '0) ? lowest(masked) : lowest(request);
   assign in_pop  = grant & in_valid;
@@ -80,12 +91,14 @@ module sorter_lane
     if (rst) begin
       run_q      <= 1'b0;
       grant      <= '0;
+      in_popping <= 1'b0;
       above_last <= '0;
     end else begin
-      run_q <= run;
-      grant <= choice;
-      if (choice != '0)
-        above_last <= ~((choice << 1) - 1'b1);
+      run_q      <= run;
+      grant      <= choice & {LINKS{run_q}};
+      in_popping <= run_q && request != '0;
+      if (run_q && request != '0)
+        above_last <= (masked != '0) ? above(masked) : above(request);
     end
 
   // ==========================================================================
@@ -118,6 +131,9 @@ module sorter_lane
   count_word_t      s3_word;
 
   count_word_t      s4_word;
+  hit_t             s4_hit;
+  logic [RING_WIDTH+1:0] s4_address;
+  logic [LINKS-1:0] s4_write;
 
   // ==========================================================================
   // S1: age tests, count W and occupancy read, forwarding compare
@@ -253,9 +269,11 @@ module sorter_lane
           s3_occupied ? s3_word[k*COUNT_WIDTH +: COUNT_WIDTH] : '0;
     end
 
+  // An overflowing hit writes its count word back unchanged, so the count
+  // write enable does not wait for the overflow test
   assign s3_overflow      = s3_count >= COUNT_WIDTH'(SLOTS);
   assign s3_write         = s3_pass && !s3_overflow;
-  assign count_write      = s3_write;
+  assign count_write      = s3_pass;
   assign count_write_data = s3_new_word;
 
   // An overflowing hit finds its bit already set, so the pass alone sets it
@@ -300,19 +318,30 @@ module sorter_lane
   // Hit memory, one 1024 x 36 memory per link
   // ==========================================================================
 
-  logic [RING_WIDTH+1:0] hit_write_address;
   hit_t [LINKS-1:0]      hit_read_word;
   hit_t [LINKS-1:0]      hit_read_held;
   logic [LINKS-1:0]      hit_read_select [2];
 
-  assign hit_write_address = {s3_ring, s3_count[1:0]};
+  // The hit is written one cycle after S3 from registers, so that the
+  // overflow test drives no block RAM. The sequencer reads a hit at least
+  // two cycles after the count word that makes it visible.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      s4_write <= '0;
+    else
+      s4_write <= s3_link & {LINKS{s3_write}};
+
+  always_ff @(posedge clk) begin
+    s4_hit     <= s3_hit;
+    s4_address <= {s3_ring, s3_count[1:0]};
+  end
 
   for (genvar k = 0; k < LINKS; k++) begin : link_memory
     (* no_rw_check *) hit_t memory [RING*SLOTS];
 
     always_ff @(posedge clk) begin
-      if (s3_write && s3_link[k])
-        memory[hit_write_address] <= s3_hit;
+      if (s4_write[k])
+        memory[s4_address] <= s4_hit;
       if (hit_read)
         hit_read_word[k] <= memory[hit_read_address];
     end
@@ -345,6 +374,8 @@ module sorter_lane
 
   always_ff @(posedge clk)
     if (!rst) begin
+      assert (in_popping == (in_pop != '0))
+        else $error("lane granted link %b lost its valid flag before the pop", grant);
       assert (!(s3_pass && occupancy_clear[s3_ring]))
         else $error("lane writer sets and sequencer clears occupancy of ring %0d", s3_ring);
       assert (!(s1_pass && occupancy_clear[s1_ring]))

@@ -60,5 +60,32 @@ def model_queue_lag():
     return lines
 
 
-for name, make in (("burst_all", burst_all), ("design_load", design_load), ("model_queue_lag", model_queue_lag)):
+def latency(header, busy_links, fiber):
+    # One hit of bucket 2060 on every lane and a kept pair on link 14, then
+    # four hits of bucket 2061 on each link of one lane
+    lines = header + ["cycles 400", "complete",
+                      "100 0 4120", "100 9 4120", "100 14 4120 ch=1", "100 14 4121 ch=1",
+                      "100 18 4120", "100 27 4120"]
+    for link in busy_links:
+        for i in range(4):
+            lines.append(f"100 {link} {4122 + i % 2}" + (" ch=5" if fiber else ""))
+    return lines + ["expect outputs 42", "expect FILTER_A 0"]
+
+
+def filter_latency():
+    return latency(["# Latency of module A's filter: bucket 2060 holds one hit on every lane and",
+                    "# a kept pair on link 14, bucket 2061 holds 36 hits on lane 1, all kept.",
+                    "# The filter releases 2060 only after every read of 2061 on lane 1, and",
+                    "# the lane 2 and lane 3 hits of 2060 wait behind it."],
+                   range(9, 18), True)
+
+
+def lane_latency():
+    return latency(["# Reference for filter_latency: the same hits, with the 36 hits of bucket",
+                    "# 2061 on lane 0, which has no filter."],
+                   range(0, 9), False)
+
+
+for name, make in (("burst_all", burst_all), ("design_load", design_load), ("model_queue_lag", model_queue_lag),
+                   ("filter_latency", filter_latency), ("lane_latency", lane_latency)):
     (CASES / f"{name}.txt").write_text(BANNER + "\n".join(make()) + "\n")

@@ -91,7 +91,7 @@ module tb_sorter;
   bit     expect_complete = 1'b0;
   string  expect_names  [$];
   longint expect_values [$];
-  bit     expect_least  [$];
+  int     expect_bound  [$];
 
   // A timestamp is an absolute tick since the last zero, or now+N / now-N
   function automatic void parse_tick(input string text, output int value, output bit relative);
@@ -166,10 +166,10 @@ module tb_sorter;
         drain = words[1].atoi();
       else if (word == "complete" && words.size() == 1)
         expect_complete = 1'b1;
-      else if ((word == "expect" || word == "atleast") && words.size() == 3) begin
+      else if ((word == "expect" || word == "atleast" || word == "atmost") && words.size() == 3) begin
         expect_names.push_back(words[1]);
         expect_values.push_back(longint'(words[2].atoi()));
-        expect_least.push_back(word == "atleast");
+        expect_bound.push_back((word == "atleast") ? 1 : (word == "atmost") ? -1 : 0);
       end else if (word == "burst" && words.size() == 6) begin
         // burst <cycle> <link> <count> <period> <timestamp>
         a      = words[1].atoi();
@@ -287,6 +287,9 @@ module tb_sorter;
   longint     hits_delivered = 0;
   longint     outputs = 0;
   longint     outputs_lane [LANES];
+  int         pass_cycle [1024];
+  int         frontier_last = -1;
+  longint     latency_lane [LANES];
   longint     outputs_at_snapshot = 0;
   bit         snapshot_taken = 1'b0;
   int         snapshot_cycle = -1;
@@ -505,6 +508,8 @@ module tb_sorter;
     hit_state[id] = STATE_OUTPUT;
     outputs++;
     outputs_lane[lane_of(link)]++;
+    if (longint'(cycle - pass_cycle[int'(hit_bucket[id] & 1023)]) > latency_lane[lane_of(link)])
+      latency_lane[lane_of(link)] = longint'(cycle - pass_cycle[int'(hit_bucket[id] & 1023)]);
 
     key = (lane_of(link) * LINKS + link % LINKS) * SLOTS + hit_slot[id];
     if (order_valid && (hit_bucket[id] < last_bucket || (hit_bucket[id] == last_bucket && key <= last_key))) begin
@@ -542,6 +547,17 @@ module tb_sorter;
     datapath_reset = dut.datapath_reset;
     frontier_now   = int'(dut.frontier);
     begin
+
+      // Cycle in which the frontier passed each bucket, for the latency
+      // from the pass to the output write
+      if (!dut.running)
+        frontier_last = -1;
+      else begin
+        if (frontier_last >= 0)
+          for (int b = frontier_last; b != frontier_now; b = (b + 1) & 1023)
+            pass_cycle[b] = cycle;
+        frontier_last = frontier_now;
+      end
 
       // ----------------------------------------------------------------------
       // Drop pulses of the filters' previous judgements
@@ -910,6 +926,8 @@ module tb_sorter;
     for (int k = 0; k < LANES; k++)
       $display("lane %0d: WRITES %0d EPOCH %0d EARLY %0d LATE %0d BUSY %0d OVERFLOW %0d RETIRE %0d FLUSH %0d",
                k, live[k][0], live[k][1], live[k][2], live[k][3], live[k][4], live[k][5], live[k][6], live[k][7]);
+    $display("pass to output, most cycles per lane: %0d %0d %0d %0d",
+             latency_lane[0], latency_lane[1], latency_lane[2], latency_lane[3]);
     $display("MERGED %0d OUT_FULL %0d OUT_REFUSED %0d FILTER_A %0d FILTER_B %0d",
              global_live[0], global_live[1], global_live[2], global_live[3], global_live[4]);
     begin
@@ -1105,8 +1123,13 @@ module tb_sorter;
             actual = live[lane][r];
         if (base == "outputs" && lane >= 0 && lane < LANES)
           actual = outputs_lane[lane];
+        if (base == "latency" && lane >= 0 && lane < LANES)
+          actual = latency_lane[lane];
       end
-      if (expect_least[i])
+      if (expect_bound[i] < 0)
+        check($sformatf("atmost-%s", name), actual >= 0 && actual <= expect_values[i],
+              $sformatf("%0d, expected at most %0d", actual, expect_values[i]));
+      else if (expect_bound[i] > 0)
         check($sformatf("atleast-%s", name), actual >= expect_values[i],
               $sformatf("%0d, expected at least %0d", actual, expect_values[i]));
       else

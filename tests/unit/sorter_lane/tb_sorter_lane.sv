@@ -25,6 +25,7 @@ module tb_sorter_lane;
   logic [LINKS-1:0]      in_valid;
   hit_t [LINKS-1:0]      in_data;
   logic [LINKS-1:0]      in_pop;
+  logic                  in_popping;
   logic [4:0]            group_select;
   logic [7:0]            occupancy_group;
   logic                  set_valid;
