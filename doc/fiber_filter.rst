@@ -159,7 +159,8 @@ Lane   lane_latency (no filter)   filter_latency (filter A)
 Behind a full bucket b + 1 the filter adds 36 cycles (432 ns) to the hits of
 b on the later lanes (21 and 22 against 57 and 58) and to the hits of b + 1
 on its own lane (57 against 93). A hit of b on a filtered lane leaves at
-least six cycles later than on a lane without filter (17 against 11 cycles).
+least six cycles later than on a lane without filter (17 against 11 cycles in
+case age_limits).
 
 4. Storage
 ==========
@@ -277,5 +278,8 @@ filters against the pairwise rule over all fiber hits that entered the filter
 between two datapath resets, FILTER_A and FILTER_B against the judged drops,
 and the accounting identity with the filter drops. The case fiber_filter covers
 kept pairs, single hits, the ASIC and link boundaries, pairs across a bucket
-boundary, windows 0, 1 and 2, a FIBER_WINDOW write of 7 and the filter
-disabled and enabled again in mid-run.
+boundary (one of them with its later hit read behind 20 pixel hits, which
+catches a release one bucket early), windows 0, 1 and 2, a FIBER_WINDOW write
+of 7 and the filter disabled and enabled again in mid-run. Five faults of
+tests/unit/sorter/faults.py (window or enable tied off, drops not counted,
+module links shifted by one, release one bucket early) each fail this case.

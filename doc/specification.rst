@@ -488,12 +488,11 @@ A forwarded word always counts as occupied. An overflow at S3 forwards its
 count word unchanged and also writes it back unchanged, so the count write does
 not wait for the overflow test. The hit is written at S4 from registers. The
 sequencer reads a hit at least two cycles after the count word that shows it,
-so the later hit write is never missed. Forwarding compares ring positions, which suffices
-because the write window is shorter than the ring. Back-to-back hits on one
-bucket therefore see each other's counts, and the
-fifth and later hits of one link in one bucket are dropped and counted. The
-count saturates at 4 and never wraps. A hit is counted as WRITES when it is
-written at S3.
+so the later hit write is never missed. Forwarding compares ring positions,
+which suffices because the write window is shorter than the ring. Back-to-back
+hits on one bucket therefore see each other's counts, and the fifth and later
+hits of one link in one bucket are dropped and counted. The count saturates at
+4 and never wraps. A hit is counted as WRITES when S3 accepts it for writing.
 
 9.4 Read sequencer
 ------------------

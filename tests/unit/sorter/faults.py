@@ -37,7 +37,7 @@ FAULTS = [
      "return count + 1'b1;",
      "sorter", ["nine_in_bucket"]),
     ("ored-occupancy", "read_sequencer.sv",
-     ".push       (pass_occupied && own_here[k]),", ".push       (pass_occupied),",
+     "passed <= own_here & {LANES{pass_occupied}};", "passed <= {LANES{pass_occupied}};",
      "sorter", ["stale_count"]),
     ("busy-as-stated", "sorter_lane.sv",
      "else if (s1_busy_distance <= 0)", "else if (s1_busy_distance >= 0)",

@@ -60,16 +60,18 @@ def model_queue_lag():
     return lines
 
 
-def latency(header, busy_links, fiber):
+def latency(header, busy_links, fiber, bounds):
     # One hit of bucket 2060 on every lane and a kept pair on link 14, then
-    # four hits of bucket 2061 on each link of one lane
+    # four hits of bucket 2061 on each link of one lane. The bounds are the
+    # most cycles from the pass of a bucket to an output write, per lane.
     lines = header + ["cycles 400", "complete",
                       "100 0 4120", "100 9 4120", "100 14 4120 ch=1", "100 14 4121 ch=1",
                       "100 18 4120", "100 27 4120"]
     for link in busy_links:
         for i in range(4):
             lines.append(f"100 {link} {4122 + i % 2}" + (" ch=5" if fiber else ""))
-    return lines + ["expect outputs 42", "expect FILTER_A 0"]
+    return lines + ["expect outputs 42", "expect FILTER_A 0"] + \
+        [f"atmost latency{lane} {cycles}" for lane, cycles in enumerate(bounds)]
 
 
 def filter_latency():
@@ -77,13 +79,13 @@ def filter_latency():
                     "# a kept pair on link 14, bucket 2061 holds 36 hits on lane 1, all kept.",
                     "# The filter releases 2060 only after every read of 2061 on lane 1, and",
                     "# the lane 2 and lane 3 hits of 2060 wait behind it."],
-                   range(9, 18), True)
+                   range(9, 18), True, (11, 93, 57, 58))
 
 
 def lane_latency():
     return latency(["# Reference for filter_latency: the same hits, with the 36 hits of bucket",
                     "# 2061 on lane 0, which has no filter."],
-                   range(0, 9), False)
+                   range(0, 9), False, (57, 20, 21, 22))
 
 
 for name, make in (("burst_all", burst_all), ("design_load", design_load), ("model_queue_lag", model_queue_lag),
