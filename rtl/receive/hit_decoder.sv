@@ -40,11 +40,7 @@ module hit_decoder #(
   output logic        written_event
 );
 
-  localparam logic [1:0]  LINK_TYPE     = FIBER ? 2'b01 : 2'b00;
-  localparam logic [14:0] LATE_LIMIT    = 15'd250;
-  localparam logic [14:0] EARLY_LIMIT   = 15'd16384;
-  localparam logic [14:0] FUTURE_LIMIT  = 15'd32760;
-  localparam logic [15:0] PRE_RESET_GAP = 16'd8;
+  localparam logic [1:0] LINK_TYPE = FIBER ? 2'b01 : 2'b00;
 
   // ==========================================================================
   // Walk table
@@ -92,17 +88,20 @@ module hit_decoder #(
   // Stage 1: table read, parity, type and time differences
   // ==========================================================================
 
+  // The difference now - ts is taken over 16 bits. Its low 15 bits are the
+  // age of the arrival test, and its sign tells a timestamp ahead of now
+  // without wrapping, as the pre-reset test needs.
   logic [14:0] timestamp;
-  logic        future;
+  logic [15:0] difference;
 
-  assign timestamp = {hit_data[28:25], hit_data[39:29]};
-  assign future    = {1'b0, timestamp} > {1'b0, now[14:0]} + PRE_RESET_GAP;
+  assign timestamp  = {hit_data[28:25], hit_data[39:29]};
+  assign difference = {1'b0, now[14:0]} - {1'b0, timestamp};
 
   logic        valid_1;
   logic        bad_1;
   logic [4:0]  walk_1;
   logic [14:0] age_1;
-  logic        future_1;
+  logic        ahead_1;
   logic        small_1;
   logic        young_1;
   logic        epoch_1;
@@ -115,7 +114,7 @@ module hit_decoder #(
       bad_1       <= 1'b0;
       walk_1      <= '0;
       age_1       <= '0;
-      future_1    <= 1'b0;
+      ahead_1     <= 1'b0;
       small_1     <= 1'b0;
       young_1     <= 1'b0;
       epoch_1     <= 1'b0;
@@ -126,8 +125,8 @@ module hit_decoder #(
       if (hit_valid) begin
         bad_1       <= ^hit_data || hit_damaged || hit_data[24:23] != LINK_TYPE;
         walk_1      <= FIBER ? 5'd0 : walk_entry;
-        age_1       <= now[14:0] - timestamp;
-        future_1    <= future;
+        age_1       <= difference[14:0];
+        ahead_1     <= difference[15];
         small_1     <= timestamp[14:5] == '0;
         young_1     <= now_young;
         epoch_1     <= now_epoch;
@@ -139,6 +138,17 @@ module hit_decoder #(
   // ==========================================================================
   // Stage 2: walk subtraction and window compares
   // ==========================================================================
+
+  // The window limits are 250, 2^14 and 2^15 - 8 for the age, and 8 ahead for
+  // the pre-reset test. They are compared on bit fields, which map to a few
+  // LUTs where a compare operator would take a carry chain each.
+  logic late_age;
+  logic future;
+  logic within_8;
+
+  assign within_8 = &age_1[14:3];
+  assign late_age = !age_1[14] && (|age_1[13:8] || (&age_1[7:3] && (age_1[2] || &age_1[1:0])));
+  assign future   = ahead_1 && !within_8;
 
   logic        valid_2;
   logic        bad_2;
@@ -163,9 +173,9 @@ module hit_decoder #(
       valid_2 <= valid_1;
       if (valid_1) begin
         bad_2       <= bad_1;
-        pre_reset_2 <= young_1 && (future_1 || (small_1 && timestamp_1[4:0] < walk_1));
-        late_2      <= age_1 > LATE_LIMIT && age_1 < EARLY_LIMIT;
-        early_2     <= age_1 >= EARLY_LIMIT && age_1 < FUTURE_LIMIT;
+        pre_reset_2 <= young_1 && (future || (small_1 && timestamp_1[4:0] < walk_1));
+        late_2      <= late_age;
+        early_2     <= age_1[14] && !within_8;
         epoch_2     <= epoch_1;
         corrected_2 <= timestamp_1[10:0] - 11'(walk_1);
         payload_2   <= payload_1;
