@@ -18,6 +18,7 @@ module link_counters #(
   input  logic [3:0]          plan_index,
   input  logic [3:0]          plan_base_index,
   input  logic                plan_fold,
+  input  logic                plan_chain,
   output logic [31:0]         visit_sum,
 
   input  logic [3:0]          snapshot_index,
@@ -32,17 +33,17 @@ module link_counters #(
   // Visit stages
   // ==========================================================================
 
-  // Every link keeps its own copy of the choice and the visit, so the shared
-  // plan crosses the side once, from register to register. No visit is ever
-  // planned while a clear is applied, so counter_reset only matters at
-  // power-up, where it gives these registers a defined value.
+  // The plan arrives from a register of the side, and every link keeps its
+  // own choice and visit stages behind it. No visit is ever planned while a
+  // clear is applied, so counter_reset only matters at power-up, where it
+  // gives these registers a defined value.
   logic       choose;
   logic [3:0] choose_index;
   logic [3:0] choose_base_index;
   logic       choose_fold;
+  logic       choose_chain;
   logic       visit;
   logic [3:0] visit_index;
-  logic [3:0] visit_base_index;
   logic       visit_fold;
 
   always_ff @(posedge clk) begin
@@ -50,9 +51,9 @@ module link_counters #(
     choose_index      <= plan_index;
     choose_base_index <= plan_base_index;
     choose_fold       <= plan_fold;
+    choose_chain      <= plan_chain;
     visit             <= choose && !counter_reset;
     visit_index       <= choose_index;
-    visit_base_index  <= choose_base_index;
     visit_fold        <= choose_fold;
   end
 
@@ -62,14 +63,18 @@ module link_counters #(
 
   // Each counter is a 32-bit word in the live RAM plus a small accumulator of
   // events not yet added. The side visits one counter per cycle. The visit is
-  // chosen in one cycle, which moves the accumulator into an addend register,
-  // and performed in the next, which adds it to the RAM word. A visit after a
-  // snapshot folds the snapshot accumulator instead and writes the sum to the
-  // snapshot RAM as well. Word 15 is never written and reads as zero, which is
-  // how a cleared counter is visited. A fast counter sees at most one event in
-  // two cycles and is visited at least every fifteen, twice that across a
-  // fold, so five bits hold its events. The testbench checks that none wraps.
+  // chosen in one cycle, which moves the accumulator into an addend register
+  // and reads the RAM word, and performed in the next, which adds the two and
+  // writes the sum. A visit after a snapshot folds the snapshot accumulator
+  // instead and writes the sum to the snapshot RAM as well. Word 15 is never
+  // written and reads as zero, which is how a cleared counter is visited. A
+  // fast counter sees at most one event in two cycles and is visited at least
+  // every fifteen, twice that across a fold, so five bits hold its events.
+  // The testbench checks that none wraps.
 
+  // A visit chosen in the cycle of a snapshot has taken the accumulator into
+  // its addend, so the snapshot accumulator starts from zero to avoid adding
+  // those events twice.
   logic [FAST_WIDTH-1:0] pending  [16];
   logic [FAST_WIDTH-1:0] captured [16];
 
@@ -93,7 +98,7 @@ module link_counters #(
 
       always_ff @(posedge clk)
         if (take_snapshot)
-          count_at_snapshot <= count;
+          count_at_snapshot <= visited ? '0 : count;
 
       assign pending[k]  = FAST_WIDTH'(count);
       assign captured[k] = FAST_WIDTH'(count_at_snapshot);
@@ -116,28 +121,35 @@ module link_counters #(
       snapshot[i] = '0;
     end
 
-  logic [FAST_WIDTH-1:0] pending_addend;
-  logic [FAST_WIDTH-1:0] captured_addend;
+  // A chained visit follows a visit of the same counter in the previous
+  // cycle, so its RAM word was read before that visit wrote it back. The side
+  // points it at a word that still holds the previous visit's base, and the
+  // previous visit's addend is added as well.
   logic [FAST_WIDTH-1:0] addend;
+  logic [FAST_WIDTH-1:0] chain_addend;
+  logic [FAST_WIDTH:0]   visit_addend;
   logic [31:0]           base;
 
-  always_ff @(posedge clk)
-    if (choose) begin
-      pending_addend  <= pending[choose_index];
-      captured_addend <= captured[choose_index];
-    end
+  always_ff @(posedge clk) begin
+    if (choose)
+      addend <= choose_fold ? captured[choose_index] : pending[choose_index];
+    chain_addend <= choose_chain ? addend : '0;
+    base         <= live[choose_base_index];
+  end
 
-  assign addend = visit_fold ? captured_addend : pending_addend;
+  assign visit_addend = {1'b0, addend} + {1'b0, chain_addend};
 
-  logic [31:0]           total;
-  logic                  saturating;
+  logic [31:0] total;
+  logic        saturating;
+  logic        carry;
 
-  assign base       = live[visit_base_index];
-  assign total      = base + 32'(addend);
+  assign total      = base + 32'(visit_addend);
   assign saturating = SATURATE_WORDS[visit_index];
+  assign carry      = total[16];
 
-  // A saturating word never exceeds 16 bits, so bit 16 is its carry
-  assign visit_sum = saturating ? {16'h0000, total[15:0] | {16{total[16]}}} : total[31:0];
+  // A saturating word never exceeds 16 bits, so bits 31:17 of its sum are
+  // zero and bit 16 is its carry
+  assign visit_sum = {total[31:17], carry && !saturating, total[15:0] | {16{carry && saturating}}};
 
   always_ff @(posedge clk)
     if (visit) begin

@@ -140,10 +140,33 @@ module receive_side #(
   // Domain registers
   // ==========================================================================
 
+  // Writes take effect from registered strobes, a cycle after the decode,
+  // while data_1 still holds the access. The registers reach every link, so
+  // this keeps the decode away from wherever they are placed.
+  logic       step_write;
+  logic       dwell_write;
+  logic       limit_write;
+  logic       control_write;
+  logic       clear_request;
+
+  always_ff @(posedge clk or posedge por)
+    if (por) begin
+      step_write    <= 1'b0;
+      dwell_write   <= 1'b0;
+      limit_write   <= 1'b0;
+      control_write <= 1'b0;
+      clear_request <= 1'b0;
+    end else begin
+      step_write    <= write_1 && is_step;
+      dwell_write   <= write_1 && is_dwell;
+      limit_write   <= write_1 && is_limit;
+      control_write <= write_1 && is_control;
+      clear_request <= write_1 && is_clear;
+    end
+
   logic [4:0] train_step;
   logic [3:0] train_dwell;
   logic [8:0] sync_loss_limit;
-  logic       clear_request;
 
   always_ff @(posedge clk or posedge por)
     if (por) begin
@@ -151,14 +174,10 @@ module receive_side #(
       train_dwell     <= 4'd10;
       sync_loss_limit <= 9'd16;
     end else begin
-      if (write_1 && is_step)  train_step      <= data_1[4:0];
-      if (write_1 && is_dwell) train_dwell     <= data_1[3:0];
-      if (write_1 && is_limit) sync_loss_limit <= data_1[8:0];
+      if (step_write)  train_step      <= data_1[4:0];
+      if (dwell_write) train_dwell     <= data_1[3:0];
+      if (limit_write) sync_loss_limit <= data_1[8:0];
     end
-
-  always_ff @(posedge clk or posedge por)
-    if (por) clear_request <= 1'b0;
-    else     clear_request <= write_1 && is_clear;
 
   // Values outside the documented ranges are clamped, not rejected
   logic [4:0] step_used;
@@ -182,14 +201,14 @@ module receive_side #(
   // ==========================================================================
 
   // One counter of every link is visited per cycle, in turn, or out of turn
-  // for a bus read. A visit is planned in one cycle, chosen in the next, which
-  // moves each link's accumulator into its addend register, and performed in
-  // the third, which reads the RAM word, adds and writes it back. The plan and
-  // the choice are registered because they reach every link. A snapshot or a
-  // clear waits until every counter has been folded after the previous
-  // snapshot, at most about a dozen cycles. It is decided in one cycle and
-  // applied to the accumulators of every link in the next, and no visit is
-  // planned in either cycle.
+  // for a bus read. A visit is planned here, sent to the links from a
+  // register, chosen there in the next cycle, which moves each link's
+  // accumulator into its addend register and reads the RAM word, and
+  // performed in the cycle after, which adds and writes the word back. A
+  // snapshot or a clear waits until every counter has been folded after the
+  // previous snapshot, at most about a dozen cycles. It is decided in one
+  // cycle and applied to the accumulators of every link in the next, and no
+  // visit is planned in either cycle.
 
   logic [3:0]          engine_index;
   logic [COUNTERS-1:0] fold_pending;
@@ -206,11 +225,16 @@ module receive_side #(
   logic [3:0]          plan_index;
   logic [3:0]          plan_base_index;
   logic                plan_fold;
+  logic                plan_cleared;
+  logic                plan_chain;
   logic                counter_reset;
 
-  logic                choose;
-  logic [3:0]          choose_index;
-  logic                choose_fold;
+  logic                send;
+  logic [3:0]          send_index;
+  logic [3:0]          send_base_index;
+  logic                send_fold;
+  logic                send_cleared;
+  logic                send_chain;
 
   logic                counter_read;
   logic                read_snapshot;
@@ -221,13 +245,18 @@ module receive_side #(
   // this cycle.
   logic                folds_done;
 
+  // A visit of the counter sent in the previous cycle is chained. It reads
+  // the word that still holds that visit's base, which is word 15 after a
+  // visit of a cleared counter.
   assign snapshot_decided = (snapshot || snapshot_wait) && folds_done && !force_visit
                             && !take_snapshot && !do_clear;
   assign clear_decided    = (clear_request || clear_wait) && folds_done && !force_visit
                             && !take_snapshot && !do_clear && !snapshot_decided;
   assign plan             = !snapshot_decided && !clear_decided && !take_snapshot && !do_clear;
   assign plan_index       = force_visit ? read_index : engine_index;
-  assign plan_base_index  = cleared[plan_index] ? 4'd15 : plan_index;
+  assign plan_cleared     = cleared[plan_index];
+  assign plan_chain       = send && send_index == plan_index;
+  assign plan_base_index  = plan_cleared || (plan_chain && send_cleared) ? 4'd15 : plan_index;
   assign plan_fold        = fold_pending[plan_index];
   assign counter_reset    = por || do_clear;
 
@@ -241,9 +270,12 @@ module receive_side #(
       folds_done        <= 1'b1;
       take_snapshot     <= 1'b0;
       do_clear          <= 1'b0;
-      choose            <= 1'b0;
-      choose_index      <= '0;
-      choose_fold       <= 1'b0;
+      send              <= 1'b0;
+      send_index        <= '0;
+      send_base_index   <= '0;
+      send_fold         <= 1'b0;
+      send_cleared      <= 1'b0;
+      send_chain        <= 1'b0;
     end else begin
       take_snapshot <= snapshot_decided;
       do_clear      <= clear_decided;
@@ -251,9 +283,12 @@ module receive_side #(
       snapshot_wait <= (snapshot || snapshot_wait) && !snapshot_decided;
       clear_wait    <= (clear_request || clear_wait) && !clear_decided;
 
-      choose            <= plan;
-      choose_index      <= plan_index;
-      choose_fold       <= plan_fold;
+      send            <= plan;
+      send_index      <= plan_index;
+      send_base_index <= plan_base_index;
+      send_fold       <= plan_fold;
+      send_cleared    <= plan_cleared;
+      send_chain      <= plan_chain;
 
       if (plan) begin
         fold_pending[plan_index] <= 1'b0;
@@ -300,22 +335,28 @@ module receive_side #(
   // A counter read forces visits of its counter until one is performed that
   // answers it: a visit that is not a fold for a live read, and for a
   // snapshot read a fold, whose sum is the copy, or any other visit, after
-  // which the snapshot RAM holds the copy. The answer is recognized from the
-  // choice, a cycle before the visit, so that every link receives it as a
-  // register.
+  // which the snapshot RAM holds the copy. The answer is recognized when the
+  // visit is sent and registered, a cycle ahead of the links' choice, so that
+  // every link receives it as a register in the cycle of the visit.
+  logic answer_count;
+  logic answer_snapshot;
   logic capture_any;
 
-  assign read_visit       = counter_read && !capture_any && choose && choose_index == read_index;
-  assign capture_any      = capture_count || capture_snapshot;
-  assign force_visit      = counter_read && !capture_any;
+  assign read_visit  = counter_read && !capture_any && send && send_index == read_index;
+  assign capture_any = answer_count || answer_snapshot;
+  assign force_visit = counter_read && !capture_any;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      answer_count     <= 1'b0;
+      answer_snapshot  <= 1'b0;
       capture_count    <= 1'b0;
       capture_snapshot <= 1'b0;
     end else begin
-      capture_count    <= read_visit && choose_fold == read_snapshot;
-      capture_snapshot <= read_visit && read_snapshot && !choose_fold;
+      answer_count     <= read_visit && send_fold == read_snapshot;
+      answer_snapshot  <= read_visit && read_snapshot && !send_fold;
+      capture_count    <= answer_count;
+      capture_snapshot <= answer_snapshot;
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -348,7 +389,7 @@ module receive_side #(
         counter_read  <= 1'b1;
         read_snapshot <= request_snapshot;
         read_index    <= 4'(request_offset[4:0] - 5'd8);
-      end else if (capture_count || capture_snapshot) begin
+      end else if (capture_any) begin
         counter_read <= 1'b0;
       end
     end
@@ -373,8 +414,8 @@ module receive_side #(
         enable  <= 1'b1;
         retrain <= 1'b0;
       end else begin
-        retrain <= write_1 && is_control && index_1 == 5'(j) && data_1[1];
-        if (write_1 && is_control && index_1 == 5'(j))
+        retrain <= control_write && index_1 == 5'(j) && data_1[1];
+        if (control_write && index_1 == 5'(j))
           enable <= data_1[0];
       end
 
@@ -516,10 +557,11 @@ module receive_side #(
       .counter_reset    (counter_reset),
       .events           (events),
       .take_snapshot    (take_snapshot),
-      .plan             (plan),
-      .plan_index       (plan_index),
-      .plan_base_index  (plan_base_index),
-      .plan_fold        (plan_fold),
+      .plan             (send),
+      .plan_index       (send_index),
+      .plan_base_index  (send_base_index),
+      .plan_fold        (send_fold),
+      .plan_chain       (send_chain),
       .visit_sum        (visit_sum),
       .snapshot_index   (read_index),
       .snapshot_word    (snapshot_word)
@@ -535,8 +577,8 @@ module receive_side #(
         link_count    <= 1'b0;
         link_snapshot <= 1'b0;
       end else begin
-        link_count    <= read_visit && choose_fold == read_snapshot && read_select[j];
-        link_snapshot <= read_visit && read_snapshot && !choose_fold && read_select[j];
+        link_count    <= answer_count && read_select[j];
+        link_snapshot <= answer_snapshot && read_select[j];
       end
 
     logic [31:0] count_capture;

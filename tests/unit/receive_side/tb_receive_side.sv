@@ -580,6 +580,23 @@ module tb_receive_side;
     for (int n = 0; n < 100; n++)
       check_live(busy[$urandom_range(0, 3)], $urandom_range(0, COUNTERS - 1));
 
+    // A read right after a clear finds its counter not yet visited since the
+    // clear, so the second forced visit is chained to a visit of word 15. The
+    // second read shows the word that the chained visit wrote back.
+    for (int k = 0; k < COUNTERS; k++) begin
+      quiet(50);
+      write_register(BASE + 32'hF83, 32'd1);
+      for (int j = 0; j < LINKS; j++)
+        for (int c = 0; c < COUNTERS; c++)
+          count_now[j][c] = 0;
+      expect_register(link_address(busy[k % 4], 8 + k), 32'd0);
+      expect_register(link_address(busy[k % 4], 8 + k), 32'd0);
+      start_traffic(busy);
+      repeat (400) @(posedge clk);
+    end
+    for (int n = 0; n < 50; n++)
+      check_live(busy[$urandom_range(0, 3)], $urandom_range(0, COUNTERS - 1));
+
     // Saturation at 16 bits and wrap at 32 bits, from preloaded words
     quiet(100);
     @(negedge clk);
