@@ -55,6 +55,9 @@ module link_receiver (
   } state_t;
 
   state_t state;
+
+  // A register that is high in SEARCH until the first comma aligns the
+  // gearbox, so the alignment path starts at a flop
   logic   align_enable;
 
   // Settings, registered here because they come from one register per side
@@ -76,6 +79,7 @@ module link_receiver (
   // the bits of the pending symbol, newest first, and stays within 4 to 13.
 
   logic [12:0] bit_window;
+  logic [12:0] next_window;
   logic [3:0]  fill;
   logic [3:0]  comma_at;
   logic [1:0]  comma_start;
@@ -86,11 +90,19 @@ module link_receiver (
   logic        code_valid;
   logic        code_aligned;
 
-  always_comb begin
-    for (int s = 0; s < 4; s++)
-      comma_at[s] = bit_window[s +: 10] == K28_5_NEGATIVE
-                 || bit_window[s +: 10] == K28_5_POSITIVE;
+  assign next_window = {rx_bits, bit_window[12:4]};
 
+  // Comma positions are found in the incoming window and registered beside
+  // it, which keeps the compares out of the alignment path.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      comma_at <= '0;
+    else
+      for (int s = 0; s < 4; s++)
+        comma_at[s] <= next_window[s +: 10] == K28_5_NEGATIVE
+                    || next_window[s +: 10] == K28_5_POSITIVE;
+
+  always_comb begin
     comma_start = 2'd0;
     for (int s = 3; s >= 0; s--)
       if (comma_at[s]) comma_start = 2'(s);
@@ -127,7 +139,7 @@ module link_receiver (
       code_valid   <= 1'b0;
       code_aligned <= 1'b0;
     end else begin
-      bit_window   <= {rx_bits, bit_window[12:4]};
+      bit_window   <= next_window;
       code_valid   <= emit;
       code_aligned <= align;
 
@@ -197,7 +209,6 @@ module link_receiver (
   logic [1:0]  move_phase;
   logic [6:0]  target;
   logic        approach;
-  logic        searched;
   logic [14:0] symbol_count;
   logic        dirty;
 
@@ -246,8 +257,6 @@ module link_receiver (
   assign error_loss = counted && decoded_error && at_limit;
   assign comma_loss = symbol_count[WATCHDOG];
 
-  assign align_enable = state == SEARCH && !searched;
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state           <= DISABLED;
@@ -256,7 +265,7 @@ module link_receiver (
       tap             <= '0;
       target          <= '0;
       approach        <= 1'b0;
-      searched        <= 1'b0;
+      align_enable    <= 1'b0;
       symbol_count    <= '0;
       dirty           <= 1'b0;
       in_run          <= 1'b0;
@@ -278,6 +287,7 @@ module link_receiver (
     end else begin
       delay_move      <= 1'b0;
       sync_loss_event <= 1'b0;
+      align_enable    <= 1'b0;
 
       if (!enable) begin
         state        <= DISABLED;
@@ -328,7 +338,7 @@ module link_receiver (
           SETTLE: begin
             timer <= timer + 1'b1;
             if (timer == 5'(SETTLE_CYCLES - 1)) begin
-              searched     <= 1'b0;
+              align_enable <= 1'b1;
               symbol_count <= '0;
               state        <= SEARCH;
             end
@@ -336,12 +346,12 @@ module link_receiver (
 
           // Word boundary
           SEARCH: begin
-            if (align)
-              searched <= 1'b1;
+            align_enable <= align_enable && !align;
             if (decoded_valid)
               symbol_count <= symbol_count + 1'b1;
 
             if (decoded_aligned) begin
+              align_enable <= 1'b0;
               symbol_count <= '0;
               dirty        <= 1'b0;
               loss_window  <= '0;
@@ -353,10 +363,11 @@ module link_receiver (
                 state <= DWELL;
               end
             end else if (symbol_count[SEARCH_LIMIT] && approach) begin
-              target   <= '0;
-              approach <= 1'b0;
-              timer    <= '0;
-              state    <= LOAD;
+              align_enable <= 1'b0;
+              target       <= '0;
+              approach     <= 1'b0;
+              timer        <= '0;
+              state        <= LOAD;
             end
           end
 
@@ -429,10 +440,11 @@ module link_receiver (
 
         // Setting result, a run ends where the word boundary moves
         if (setting_end) begin
-          clean    <= setting_clean;
-          in_run   <= setting_clean;
-          span     <= run_continues ? tap - run_first : '0;
-          next_tap <= {1'b0, tap} + {3'b000, train_step};
+          align_enable <= 1'b0;
+          clean        <= setting_clean;
+          in_run       <= setting_clean;
+          span         <= run_continues ? tap - run_first : '0;
+          next_tap     <= {1'b0, tap} + {3'b000, train_step};
           if (setting_clean && !run_continues)
             run_first <= tap;
           if (setting_clean)
