@@ -6,9 +6,10 @@
 # usage: scripts/receive_ooc.sh [side] [png]
 # Synthesizes the receive side with one link and each receive block alone,
 # places and routes the one-link side on four seeds side by side, and prints a
-# summary table. With "side" the full 18-link side is also placed on four
-# seeds. It fails when a report is missing or a placed unit misses 133 MHz on
-# every seed.
+# summary table with the critical path of every seed. With "side" the full
+# 18-link side is then placed on four seeds. It fails when a report is missing,
+# the one-link side misses 133 MHz on every seed or the full side meets it on
+# fewer than three.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -45,6 +46,7 @@ for seed in 1 2 3 4; do
         --report "$out/receive_link_$seed.json" --placed-svg "$out/receive_link_$seed.svg" \
         --log "$out/receive_link_$seed.log" > /dev/null 2>&1 &
 done
+wait || true
 if [[ ${1:-} == side ]]; then
     for seed in 1 2 3 4; do
         nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/receive_side.json" \
