@@ -118,3 +118,79 @@ latency.
 No run placed the receive side next to its pins or with the input FIFOs, so the routes from the links on the left
 and right edges to the FIFOs in the middle are not timed here. Hold was not
 examined in these out-of-context runs.
+
+## Counter visits from registers, at b89b5d6
+
+The full side was placed again on seeds 1 to 4 at the start point c6a2dff,
+whose netlist matches that of fcfaedd cell for cell and gave the same four
+figures. Three of the four critical paths started at a register that Yosys
+had merged across the 18 links. On seeds 1 and 3 the merged visit base index
+drove the read address of the live counter RAM of every link (2.6 ns of
+routing to link 3 or 9), and the read went on through the 32-bit adder into
+the RAM write, 35 and 24 cells in all. On seed 2 the forced-visit logic of the
+side reached the merged choice registers through seven LUT levels with 5.6 ns
+of routing. Seed 4 ran inside link 2, from the training state through the
+alignment enable and the comma compare into the gearbox, eight LUT levels.
+
+The fixes keep every shared net between a register and at most one or two
+LUT levels, so a merged register costs no more than its own route.
+
+* The visit plan is registered in the side before it goes to the links, and
+  each link reads its RAM word into a register when the visit is chosen. A
+  visit of the counter visited in the previous cycle is chained: it reads a
+  word that still holds the previous visit's base, and the previous addend is
+  added as well. A visit chosen in the cycle of a snapshot leaves a zero
+  snapshot accumulator. Counter reads now answer in 7 cycles (limit 8).
+* Domain and link-control writes act from registered strobes.
+* Comma positions are registered beside the gearbox window, and the alignment
+  enable is a register.
+* The hit decoder compares its arrival and pre-reset windows on bit fields of
+  one 16-bit difference, which removed 28 CCU2C per link.
+
+The snapshot and clear rules, the counter widths and the hit path latency of
+the specification are unchanged. The receive_side testbench passes on both
+sides (1,528 checks each). It fails on each of three planted faults in the
+new logic: the chained addend dropped (244 failures), the chain after a
+cleared counter pointed at the live word (13 failures, caught by the new
+read-after-clear case), and the snapshot accumulator not zeroed for a visit
+chosen with the snapshot (29 failures). The hit_decoder testbench fails on
+each of three planted faults in the new compares.
+
+The run used the synthesis and full-side placement commands of
+`scripts/receive_ooc.sh`, seeds 1 to 4 side by side. The results are given in
+the following table. The intermediate row had the counter and receiver
+changes only.
+
+| Version                                   | Seeds 1 to 4 (MHz)            | Seeds at 133 MHz | TRELLIS_COMB | COMB per link |
+|-------------------------------------------|-------------------------------|------------------|--------------|---------------|
+| c6a2dff (as fcfaedd)                      | 131.9 / 133.1 / 130.7 / 128.7 | 1                | 19082        | 1060          |
+| counter plan sent from a register         | 131.9 / 131.3 / 133.1 / 130.4 | 1                | 19389        | 1077          |
+| b89b5d6                                   | 145.2 / 153.5 / 133.2 / 152.5 | 4                | 17889        | 994           |
+
+Report lines of b89b5d6, seed 3:
+
+    Info:           TRELLIS_FF:   11776/  83640    14%
+    Info:         TRELLIS_COMB:   17889/  83640    21%
+    Info:         TRELLIS_RAMW:     360/  10455     3%
+    Info: Max frequency for clock 'clk': 133.17 MHz (PASS at 133.00 MHz)
+
+The intermediate run moved the worst paths to the bus decode, from
+`address_1` through the write decode into the training settings, which the
+placer had put next to the links (2.2 ns of routing), which the registered
+strobes fixed. At b89b5d6 no critical path starts at a merged register except
+on seed 1, where the merged choice flag reaches the accumulator resets of
+link 7 through three LUTs of link 11's receiver (145.2 MHz). Seed 3, the
+closest, runs inside link 15 from the receiver's synchronized state through
+the event logic into a counter accumulator, seven cells with 5.9 ns of
+routing. Seeds 2 and 4 run inside the training logic of one link.
+
+Synthesis splits a link into link_receiver 407 sites (323 LUT4, 42 CCU2C),
+frame_parser 95, hit_decoder 106 (58 LUT4, 16 CCU2C, 4 DPR16X4) and
+link_counters 272 (152 LUT4, 28 CCU2C, 16 DPR16X4), 880 together, counting a
+CCU2C as two sites and a DPR16X4 as four. The placed side takes 994 sites per
+link against the 830 of the estimate, 20 % over, so the budget stays in the
+known-issues list. The picture `receive-ooc-pipelined.png` shows seed 1.
+
+Not checked here: the one-link runs and the block synthesis of the script
+were not repeated at b89b5d6, hold was not examined, and the side was not
+placed next to its pins or with the input FIFOs.
