@@ -191,6 +191,13 @@ CCU2C as two sites and a DPR16X4 as four. The placed side takes 994 sites per
 link against the 830 of the estimate, 20 % over, so the budget stays in the
 known-issues list. The picture `receive-ooc-pipelined.png` shows seed 1.
 
-Not checked here: the one-link runs and the block synthesis of the script
-were not repeated at b89b5d6, hold was not examined, and the side was not
-placed next to its pins or with the input FIFOs.
+`scripts/receive_ooc.sh` without `side`, run at 710ad7c (the RTL of
+b89b5d6), places the one-link side at 189.0 / 187.1 / 182.5 / 183.9 MHz on
+seeds 1 to 4 (was 167.7 / 160.7 / 156.9 / 169.6) in 1,274 COMB sites (was
+1,348), and gives the block figures above. Its summary fails on the full-side
+reports of c6a2dff (133 MHz on 1 of 4 seeds, 3 needed) and passes on those of
+b89b5d6.
+
+Not checked here: hold was not examined, and the side was not placed next to
+its pins or with the input FIFOs. The full side was placed with the script's
+commands run alone rather than through the script itself.
