@@ -154,7 +154,11 @@ new logic: the chained addend dropped (244 failures), the chain after a
 cleared counter pointed at the live word (13 failures, caught by the new
 read-after-clear case), and the snapshot accumulator not zeroed for a visit
 chosen with the snapshot (29 failures). The hit_decoder testbench fails on
-each of three planted faults in the new compares.
+each of three planted faults in the new compares. The link_receiver cases
+pass (170 checks), and so does the link training sweep of
+`tests/unit/link_training/run.sh` (1,468 checks, latest synchronization
+833.4 us, smallest sampling margin 600 ps), run with at most five
+simulations at a time.
 
 The run used the synthesis and full-side placement commands of
 `scripts/receive_ooc.sh`, seeds 1 to 4 side by side. The results are given in
