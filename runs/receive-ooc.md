@@ -137,9 +137,9 @@ LUT levels, so a merged register costs no more than its own route.
 
 * The visit plan is registered in the side before it goes to the links, and
   each link reads its RAM word into a register when the visit is chosen. A
-  visit of the counter visited in the previous cycle is chained: it reads a
-  word that still holds the previous visit's base, and the previous addend is
-  added as well. A visit chosen in the cycle of a snapshot leaves a zero
+  chained visit, one of the counter visited in the previous cycle, reads a
+  word that still holds the previous visit's base and adds the previous
+  addend as well. A visit chosen in the cycle of a snapshot leaves a zero
   snapshot accumulator. Counter reads now answer in 7 cycles (limit 8).
 * Domain and link-control writes act from registered strobes.
 * Comma positions are registered beside the gearbox window, and the alignment
@@ -179,11 +179,11 @@ Report lines of b89b5d6, seed 3:
     Info: Max frequency for clock 'clk': 133.17 MHz (PASS at 133.00 MHz)
 
 The intermediate run moved the worst paths to the bus decode, from
-`address_1` through the write decode into the training settings, which the
-placer had put next to the links (2.2 ns of routing), which the registered
-strobes fixed. At b89b5d6 no critical path starts at a merged register except
-on seed 1, where the merged choice flag reaches the accumulator resets of
-link 7 through three LUTs of link 11's receiver (145.2 MHz). Seed 3, the
+`address_1` through the write decode into the training settings. The placer
+had put those registers next to the links, 2.2 ns of routing away, and the
+registered strobes removed the decode from that route. At b89b5d6 only seed 1
+has a critical path from a merged register, where the choice flag reaches an
+accumulator reset of link 7 through three LUTs (145.2 MHz). Seed 3, the
 closest, runs inside link 15 from the receiver's synchronized state through
 the event logic into a counter accumulator, seven cells with 5.9 ns of
 routing. Seeds 2 and 4 run inside the training logic of one link.
