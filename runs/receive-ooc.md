@@ -158,7 +158,8 @@ each of three planted faults in the new compares. The link_receiver cases
 pass (170 checks), and so does the link training sweep of
 `tests/unit/link_training/run.sh` (1,468 checks, latest synchronization
 833.4 us, smallest sampling margin 600 ps), run with at most five
-simulations at a time.
+simulations at a time. The top-level CI list (`tests/run_top.sh --list ci`)
+gives 17 passed and the 3 listed misses at the same RTL.
 
 The run used the synthesis and full-side placement commands of
 `scripts/receive_ooc.sh`, seeds 1 to 4 side by side. The results are given in
