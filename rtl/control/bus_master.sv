@@ -90,6 +90,39 @@ module bus_master (
         end
 
     // ------------------------------------------------------------------------
+    // Held answers
+    // ------------------------------------------------------------------------
+
+    // Each channel's answer is taken into its own registers on the cycle
+    // after its synchronized tag moves, and only these registers are selected
+    // by channel afterwards. A mux or status decode ahead of them would put
+    // logic of four clocks in front of one register.
+
+    logic [3:0][1:0]  answer_seen;
+    logic [3:0]       answer_arrived;
+    logic [3:0][31:0] held_read_data;
+    logic [3:0][1:0]  held_error;
+
+    always_comb
+        for (int index = 0; index < 4; index++)
+            answer_arrived[index] = sync_answer[index] != answer_seen[index];
+
+    always_ff @(posedge clk or posedge por)
+        if (por) answer_seen <= '0;
+        else     answer_seen <= sync_answer;
+
+    for (genvar index = 0; index < 4; index++) begin : hold
+        always_ff @(posedge clk or posedge por)
+            if (por) begin
+                held_read_data[index] <= '0;
+                held_error[index]     <= '0;
+            end else if (answer_arrived[index]) begin
+                held_read_data[index] <= answer_read_data[index];
+                held_error[index]     <= answer_error[index];
+            end
+    end
+
+    // ------------------------------------------------------------------------
     // Address decode
     // ------------------------------------------------------------------------
 
@@ -116,9 +149,10 @@ module bus_master (
     // Outstanding requests
     // ------------------------------------------------------------------------
 
-    // The flag is registered and so lags the tags by a cycle. The first wait
-    // cycle after an issue therefore never takes an answer, which cannot
-    // arrive that soon anyway.
+    // The flag is registered and so lags the tags by a cycle, which puts its
+    // fall on the edge that fills the held answer. The first wait cycle after
+    // an issue therefore never takes an answer, which cannot arrive that soon
+    // anyway.
 
     logic [3:0][1:0] issued_tag;
     logic [3:0]      outstanding;
@@ -216,7 +250,7 @@ module bus_master (
                     REMOTE_WAIT:
                         if ((timer != '0 && !outstanding[channel]) || timer == 6'(REMOTE_TIMEOUT - 1)) begin
                             access_done <= 1'b1;
-                            bus_error   <= outstanding[channel] || answer_error[channel] != 2'b00;
+                            bus_error   <= outstanding[channel] || held_error[channel] != 2'b00;
                             state       <= IDLE;
                         end else begin
                             timer <= timer + 6'd1;
@@ -245,9 +279,9 @@ module bus_master (
                 next_status    = local_done ? STATUS_OK : (STATUS_OK | STATUS_UNDECODED);
             end
             REMOTE_WAIT: begin
-                next_read_data = outstanding[channel] ? '0 : answer_read_data[channel];
+                next_read_data = outstanding[channel] ? '0 : held_read_data[channel];
                 next_status    = outstanding[channel] ? (STATUS_OK | STATUS_TIMEOUT)
-                                                      : answer_status(answer_error[channel]);
+                                                      : answer_status(held_error[channel]);
             end
             default: begin
                 next_read_data = '0;
