@@ -3,8 +3,10 @@
 # check_crossings.py
 # Classifies and bounds every routed clock-domain crossing
 # ============================================================================
-# usage: check_crossings.py <report.json>
-# The report must come from nextpnr --report with --detailed-timing-report.
+# usage: check_crossings.py <report.json> [<routed.json>]
+# The report must come from nextpnr --report with --detailed-timing-report, and
+# the netlist from nextpnr --write on the same run. Without a netlist argument
+# routed.json beside the report is read.
 import collections
 import json
 import os
@@ -23,23 +25,32 @@ RESET_PORTS = {"LSR", "RST"}
 RAM_PORT = re.compile(r"(DI[AB]|AD[AB]|CE[AB]|OCE[AB]|WE[AB]|CS[AB]|RST[AB])\d*$")
 
 # ----------------------------------------------------------------------------
-# Naming rules
+# Naming and structure rules
 # ----------------------------------------------------------------------------
 # Yosys names a flip-flop cell after one alias of its output net, so a
 # register that drives a port can carry a name from another module, and a net
-# can carry a LUT's name. The classes therefore rest on these names:
+# can carry a LUT's name. Only synchronizers and resets are found by name:
 #   sync_              first stage of a synchronizer, kept; one register name
 #                      per synchronized bus and source clock
 #   sync_reset_stages  reset synchronizer stage; the last stage may take the
 #                      parent's net name and is found by its data input
-#   request_*          request payload nets of the register bus (top level)
-#   access_*           bus master registers that take the answer payload
-#   ddr_reset          start-sequence register that resets the DDR I/O cells
+# The reset of a DDR I/O cell from another clock is accepted when every clock
+# of the cell passes an ECLKSYNCB whose STOP comes straight from a register on
+# the clock of the reset register, which is how the start sequence holds the
+# edge clock while it resets the cell. Held data is found from the routed
+# netlist alone. Its register takes the
+# source register straight on its M input, and its clock enable is a function
+# of a later stage of a synchronizer whose first stage samples the same source
+# clock. Its data may launch on the edge that launches the qualifier, so it
+# must arrive within two destination periods.
 SYNC_NAME = "sync_"
 RESET_STAGE_NAME = "sync_reset_stages"
-HELD_SOURCE = re.compile(r"(^|\.)request_(address|write_data|write)(\[|_TRELLIS|$)")
-HELD_DESTINATION = re.compile(r"(^|\.)bus_master\.access_(read_data|status)(\[|_TRELLIS|$)")
-START_SEQUENCE_RESET = re.compile(r"(^|\.)ddr_reset(_TRELLIS|$)")
+
+COMB_INPUTS = ("A", "B", "C", "D", "M", "FCI", "FXA", "FXB", "F1", "DI0", "DI1")
+CLOCK_PATH = {"TRELLIS_ECLKBUF": "ECLKI", "DCCA": "CLKI", "CLKDIVF": "CLKI", "ECLKSYNCB": "ECLKI"}
+IO_REGISTERS = ("IOLOGIC", "SIOLOGIC")
+ENABLE_DEPTH = 12
+STAGE_HOPS = 4
 
 
 Bus = collections.namedtuple("Bus", "name source destination bits latest skew bound ok")
@@ -52,6 +63,112 @@ def stem(cell):
 
 def period(clock):
     return CLOCKS[clock][1]
+
+
+# ----------------------------------------------------------------------------
+# Routed netlist
+# ----------------------------------------------------------------------------
+class Netlist:
+    def __init__(self, path):
+        with open(path) as handle:
+            modules = json.load(handle)["modules"]
+        top = next((m for m in modules.values() if m.get("attributes", {}).get("top")), None)
+        if top is None:
+            if len(modules) != 1:
+                raise ValueError("netlist names no top module")
+            top = next(iter(modules.values()))
+        self.cells = top["cells"]
+        if not self.cells:
+            raise ValueError("netlist holds no cell")
+        self.driver = {}
+        self.loads = collections.defaultdict(list)
+        for name, cell in self.cells.items():
+            for port, bits in cell["connections"].items():
+                direction = cell["port_directions"].get(port)
+                for bit in bits:
+                    if not isinstance(bit, int):
+                        continue
+                    if direction == "output":
+                        self.driver[bit] = (name, port)
+                    else:
+                        self.loads[bit].append((name, port))
+
+    def kind(self, name):
+        return self.cells[name]["type"] if name in self.cells else None
+
+    def input_bit(self, name, port):
+        bits = self.cells.get(name, {}).get("connections", {}).get(port, [])
+        return bits[0] if bits and isinstance(bits[0], int) else None
+
+    def register_loads_only(self, name):
+        """Whether a flip-flop's output goes to flip-flop M inputs and nowhere else."""
+        bit = self.input_bit(name, "Q")
+        return bit is not None and all(self.kind(cell) == "TRELLIS_FF" and port == "M"
+                                       for cell, port in self.loads[bit])
+
+    def enable_registers(self, name):
+        """Flip-flops in the logic cone of a flip-flop's clock enable."""
+        start = self.input_bit(name, "CE")
+        if start is None:
+            return set()
+        found, seen, frontier = set(), {start}, [start]
+        for _ in range(ENABLE_DEPTH):
+            following = []
+            for bit in frontier:
+                cell, port = self.driver.get(bit, (None, None))
+                if self.kind(cell) == "TRELLIS_FF" and port == "Q":
+                    found.add(cell)
+                elif self.kind(cell) == "TRELLIS_COMB":
+                    for comb_input in COMB_INPUTS:
+                        source = self.input_bit(cell, comb_input)
+                        if source is not None and source not in seen:
+                            seen.add(source)
+                            following.append(source)
+            frontier = following
+        return found
+
+    def clock_stops(self, name, port):
+        """ECLKSYNCB cells on the clock path into a cell's clock port."""
+        stops = set()
+        for _ in range(8):
+            bit = self.input_bit(name, port)
+            name, _ = self.driver.get(bit, (None, None)) if bit is not None else (None, None)
+            kind = self.kind(name)
+            if kind not in CLOCK_PATH:
+                break
+            if kind == "ECLKSYNCB":
+                stops.add(name)
+            port = CLOCK_PATH[kind]
+        return stops
+
+    def stopped_from(self, io_cell, register):
+        """Whether every clock of an I/O cell is stopped from the clock of a register."""
+        clock = self.input_bit(register, "CLK")
+        ports = [port for port in ("ECLK", "CLK") if self.input_bit(io_cell, port) is not None]
+        if clock is None or not ports:
+            return False
+        for port in ports:
+            stops = self.clock_stops(io_cell, port)
+            if not stops:
+                return False
+            for stop in stops:
+                bit = self.input_bit(stop, "STOP")
+                driver, driver_port = self.driver.get(bit, (None, None)) if bit is not None else (None, None)
+                if self.kind(driver) != "TRELLIS_FF" or driver_port != "Q" or self.input_bit(driver, "CLK") != clock:
+                    return False
+        return True
+
+    def stage_source(self, name, first_stages):
+        """Source clock of the synchronizer of which a flip-flop is a later stage."""
+        for _ in range(STAGE_HOPS):
+            bit = self.input_bit(name, "M")
+            cell, port = self.driver.get(bit, (None, None)) if bit is not None else (None, None)
+            if self.kind(cell) != "TRELLIS_FF" or port != "Q":
+                return None
+            if cell in first_stages:
+                return first_stages[cell]
+            name = cell
+        return None
 
 
 # ----------------------------------------------------------------------------
@@ -102,7 +219,16 @@ def collect(report):
     return crossings, data_driver, rams, faults
 
 
-def classify(crossing, data_driver, rams):
+def first_stage(crossing, data_driver, rams):
+    """Class (a) candidate: a sync_ register that samples one clock's register."""
+    return (crossing["destination"] is not None and crossing["port"] in DATA_PORTS
+            and SYNC_NAME in crossing["cell"] and crossing["cell"] not in rams
+            and crossing["source"] != "several"
+            and (crossing["driver_port"] == "Q"
+                 or (crossing["driver"].endswith("$tr_io") and crossing["driver_port"] == "O")))
+
+
+def classify(crossing, data_driver, rams, netlist, first_stages):
     cell, port, driver = crossing["cell"], crossing["port"], crossing["driver"]
     several = crossing["source"] == "several"
     from_register = crossing["driver_port"] == "Q" or (driver.endswith("$tr_io") and crossing["driver_port"] == "O")
@@ -114,8 +240,9 @@ def classify(crossing, data_driver, rams):
             return "d", "reset synchronizer stage"
         if SYNC_NAME in cell:
             return "d", "synchronizer stage reset"
-        if cell.endswith("$IOL") and START_SEQUENCE_RESET.search(stem(driver)):
-            return "d", "DDR register reset from the start sequence"
+        if (netlist.kind(cell) in IO_REGISTERS and from_register
+                and netlist.kind(driver) == "TRELLIS_FF" and netlist.stopped_from(cell, driver)):
+            return "d", "DDR register reset while its edge clock is stopped"
         return "e", "asynchronous reset of a register that is no synchronizer stage"
     if cell in rams:
         return "e", "crossing into a block RAM port"
@@ -124,20 +251,27 @@ def classify(crossing, data_driver, rams):
             return "e", "synchronizer fed from several clocks"
         if not from_register:
             return "e", "logic between the source register and the synchronizer"
+        if not netlist.register_loads_only(cell):
+            return "e", "synchronizer first stage drives logic"
         return "a", "synchronizer first stage"
-    if port in DATA_PORTS and (HELD_SOURCE.search(crossing["net"]) or HELD_SOURCE.search(stem(driver))
-                               or HELD_DESTINATION.search(stem(cell))):
-        return "b", "data held under a tag"
-    return "e", "register that is no synchronizer"
+    if port in DATA_PORTS:
+        if several:
+            return "e", "logic of several clocks ahead of a register"
+        if not from_register:
+            return "e", "logic between the source register and a register that is no synchronizer"
+        if port != "M" or netlist.kind(cell) != "TRELLIS_FF":
+            return "e", "register that is no synchronizer and takes its data through logic"
+        sources = {netlist.stage_source(register, first_stages) for register in netlist.enable_registers(cell)}
+        if crossing["source"] in sources:
+            return "b", "data held under a synchronized enable"
+        if sources - {None}:
+            return "e", "register enabled by a synchronizer of another source clock"
+        return "e", "register that is no synchronizer and takes no synchronized enable"
+    return "e", "crossing into a port that is neither data nor reset"
 
 
 def held_bound(crossing):
-    destination = period(crossing["destination"])
-    if crossing["source"] in CLOCKS:
-        source = period(crossing["source"])
-    else:
-        source = min(p for _, p in CLOCKS.values())
-    return source + 2 * destination - SETUP_NS
+    return 2 * period(crossing["destination"]) - SETUP_NS
 
 
 def skew_bound(source, destination):
@@ -150,7 +284,7 @@ def skew_bound(source, destination):
 # ----------------------------------------------------------------------------
 CLASS_NAMES = {
     "a": "(a) synchronizer first stage",
-    "b": "(b) data held under a tag",
+    "b": "(b) held data, synchronized enable",
     "c": "(c) dual-clock block RAM",
     "d": "(d) asynchronous reset input",
     "e": "(e) unsynchronized crossing",
@@ -163,21 +297,34 @@ def name_of(clock):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: check_crossings.py <report.json>")
+    if len(sys.argv) not in (2, 3):
+        sys.exit("usage: check_crossings.py <report.json> [<routed.json>]")
+    report_path = sys.argv[1]
+    netlist_path = sys.argv[2] if len(sys.argv) == 3 else os.path.join(os.path.dirname(report_path),
+                                                                       "routed.json")
     try:
-        with open(sys.argv[1]) as handle:
+        with open(report_path) as handle:
             report = json.load(handle)
         crossings, data_driver, rams, faults = collect(report)
     except (OSError, ValueError, KeyError, TypeError, IndexError) as error:
-        print(f"FAULT cannot read {sys.argv[1]}: {error}")
+        print(f"FAULT cannot read {report_path}: {error}")
+        return 1
+    try:
+        netlist = Netlist(netlist_path)
+    except (OSError, ValueError, KeyError, TypeError, AttributeError, StopIteration) as error:
+        print(f"FAULT cannot read the netlist {netlist_path}: {error}")
         return 1
     if not crossings:
         faults.append("the report holds no crossing at all")
+    missing = sorted({c["cell"] for c in crossings if c["cell"] not in netlist.cells})
+    if missing:
+        faults.append(f"{len(missing)} endpoint cell(s) of the report are not in the netlist, "
+                      f"first {missing[0]}; report and netlist are from different runs")
 
+    first_stages = {c["cell"]: c["source"] for c in crossings if first_stage(c, data_driver, rams)}
     by_class = collections.defaultdict(list)
     for crossing in crossings:
-        crossing["class"], crossing["reason"] = classify(crossing, data_driver, rams)
+        crossing["class"], crossing["reason"] = classify(crossing, data_driver, rams, netlist, first_stages)
         by_class[crossing["class"]].append(crossing)
 
     # Synchronized buses
@@ -238,9 +385,8 @@ def main():
 
     several = [c for c in crossings if c["source"] == "several"]
     if several:
-        print(f"\n{len(several)} endpoint(s) take arrivals from several clocks on one net. The report names")
-        print("only the first, so they are classified by name and held data is bounded with the")
-        print("shortest plan period as its source period.")
+        print(f"\n{len(several)} endpoint(s) take arrivals from several clocks on one net, which only logic")
+        print("ahead of the register can cause, and are listed as unsynchronized.")
 
     print("\nSynchronized buses, skew = latest arrival less earliest arrival")
     print(f"{'Bus':52s} {'From':9s} {'To':9s} {'Bits':>4s} {'Latest':>6s} {'Skew':>6s} {'Bound':>6s}  Result")
@@ -258,7 +404,7 @@ def main():
             key = (name_of(crossing["source"]), name_of(crossing["destination"]))
             if key not in worst or crossing["maximum"] - bound > worst[key][0]["maximum"] - worst[key][1]:
                 worst[key] = (crossing, bound, ok)
-        print("\nHeld data, latest arrival against one source plus two destination periods")
+        print("\nHeld data, latest arrival against two destination periods")
         print(f"{'From':9s} {'To':9s} {'Worst net':46s} {'Max':>6s} {'Bound':>6s}  Result")
         for (source, destination), (crossing, bound, ok) in sorted(worst.items()):
             print(f"{source:9s} {destination:9s} {crossing['net'][:46]:46s} {crossing['maximum']:6.2f} "

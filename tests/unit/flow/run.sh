@@ -101,22 +101,47 @@ expect fail timing_missing_run          "cannot read report.json" \
 # check_crossings.py
 # ----------------------------------------------------------------------------
 crossings=$cases/crossings
+# crossing_case <name>: the case's report and netlist, written by make_cases.py
+crossing_case() {
+    echo "$crossings/$1.json" "$crossings/$1.netlist.json"
+}
 expect pass crossings_good              "0 unsynchronized, 0 fault(s)" \
-    python3 scripts/check_crossings.py "$crossings/good.json"
-expect fail crossings_non_sync          "(register that is no synchronizer)" \
-    python3 scripts/check_crossings.py "$crossings/non_sync.json"
+    python3 scripts/check_crossings.py $(crossing_case good)
+expect fail crossings_non_sync          "(register that is no synchronizer and takes no synchronized enable)" \
+    python3 scripts/check_crossings.py $(crossing_case non_sync)
 expect fail crossings_gray_skew         "skew 8.20 ns against 8.00 ns" \
-    python3 scripts/check_crossings.py "$crossings/skew.json"
+    python3 scripts/check_crossings.py $(crossing_case skew)
 expect fail crossings_logic_before_sync "logic between the source register and the synchronizer" \
-    python3 scripts/check_crossings.py "$crossings/logic_before_sync.json"
-expect fail crossings_held_late         "33.40 ns against 32.00 ns" \
-    python3 scripts/check_crossings.py "$crossings/held_late.json"
+    python3 scripts/check_crossings.py $(crossing_case logic_before_sync)
+expect fail crossings_held_late         "33.40 ns against 24.00 ns" \
+    python3 scripts/check_crossings.py $(crossing_case held_late)
+expect fail crossings_held_no_enable    "sort.threshold_TRELLIS_FF_Q.M (register that is no synchronizer and takes no synchronized enable)" \
+    python3 scripts/check_crossings.py $(crossing_case held_no_enable)
+expect fail crossings_held_other_source "(register enabled by a synchronizer of another source clock)" \
+    python3 scripts/check_crossings.py $(crossing_case held_other_source)
+expect fail crossings_mixed_sources     "unsynchronized several -> ref_clk" \
+    python3 scripts/check_crossings.py $(crossing_case mixed_sources)
+expect fail crossings_first_stage_logic "(synchronizer first stage drives logic)" \
+    python3 scripts/check_crossings.py $(crossing_case first_stage_logic)
+expect fail crossings_reset_non_sync    "(asynchronous reset of a register that is no synchronizer stage)" \
+    python3 scripts/check_crossings.py $(crossing_case reset_non_sync)
+expect fail crossings_ddr_clock_running "link_rx[0]\$tr_io\$IOL.LSR (asynchronous reset of a register that is no synchronizer stage)" \
+    python3 scripts/check_crossings.py $(crossing_case ddr_clock_running)
+expect fail crossings_ram_port          "(crossing into a block RAM port)" \
+    python3 scripts/check_crossings.py $(crossing_case ram_crossing)
 expect fail crossings_discard           "discard: 10.30 ns against 10.00 ns" \
-    python3 scripts/check_crossings.py "$crossings/discard.json"
+    python3 scripts/check_crossings.py $(crossing_case discard)
 expect fail crossings_unknown_clock     "unknown clock net 'clocks.sort_pll'" \
-    python3 scripts/check_crossings.py "$crossings/unknown_clock.json"
+    python3 scripts/check_crossings.py $(crossing_case unknown_clock)
 expect fail crossings_no_detail         "no detailed_net_timings" \
-    python3 scripts/check_crossings.py "$crossings/no_detail.json"
+    python3 scripts/check_crossings.py $(crossing_case no_detail)
+expect fail crossings_no_netlist        "cannot read the netlist" \
+    python3 scripts/check_crossings.py "$crossings/good.json" "$work/no_such_netlist.json"
+expect fail crossings_other_run         "report and netlist are from different runs" \
+    python3 scripts/check_crossings.py $(crossing_case other_run)
+mkdir -p "$work/crossing_cases"
+expect pass crossings_cases_current     "" \
+    bash -c "python3 $crossings/make_cases.py $work/crossing_cases && diff -r -x make_cases.py $crossings $work/crossing_cases"
 
 # ----------------------------------------------------------------------------
 # run_checks.py
