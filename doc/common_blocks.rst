@@ -446,8 +446,9 @@ earlier one is still crossing, and each gives its own discard_done.
 The read address moves in one cycle, but the read pointer seen by the write
 side moves only after a handshake with the write side, so the write side keeps
 counting the dropped words until the freed space reaches full and write_level.
-The delay is bounded in section 8.7. Writes may be refused as full during it,
-and reads continue normally.
+The delay is bounded in section 8.7, and it is longer for a discard that
+follows another closely. Writes may be refused as full during it, and reads
+continue normally.
 
 8.5 Simultaneous requests
 -------------------------
@@ -517,7 +518,9 @@ request fall, from a first stage that sampled the settled pointer. The jump
 thus never reaches a register that the write side uses, and what the write
 side uses is never ahead of the true read pointer.
 
-The steps and their worst cases are given in the following table.
+The steps and their worst cases are given in the following table. Each
+crossing step counts one edge for the first synchronizer stage, one for the
+second and one for a late resolution of the first.
 
 =============================================================  ===========
 Step                                                           At most
@@ -528,8 +531,44 @@ request fall seen by the write side, second stage reloaded     4 Tw
 Discard edge to freed space in full and write_level            7 Tw + 4 Tr
 =============================================================  ===========
 
-For the input FIFOs (Tw = 10 ns, Tr = 12 ns) the bound is 118 ns, and for the
-output FIFO (Tw = 12 ns, Tr = 8 ns) it is 116 ns.
+This bound holds for a discard that finds the handshake idle, which is the
+case when the previous discard lies at least 9 Tw + 12 Tr before it. A discard
+that follows an earlier one more closely may find its handshake under way.
+When it comes before the jump, the jump takes its read address along and its
+space is freed with that of the earlier discard. When it comes on the jump
+edge or later, the release pointer freezes again, but hold_request may rise
+only after the read side has seen the acknowledge fall, because the write side
+must have reloaded its second stage before it holds it again. The delays of
+that case are given in the following table.
+
+=============================================================  ==============
+Step                                                           At most
+=============================================================  ==============
+request fall seen by the write side                            3 Tw
+acknowledge fall seen by the read side                         3 Tr
+hold_request raised again                                      Tr
+new handshake to freed space, as above                         7 Tw + 4 Tr
+Discard edge to freed space, on or after the jump edge         10 Tw + 8 Tr
+=============================================================  ==============
+
+A handshake started by a discard ends at most 6 Tw + 8 Tr after its request
+rises, and a request that rises again does so at most 3 Tw + 4 Tr after the
+discard that caused it. A discard 9 Tw + 12 Tr or more after the previous one
+therefore finds the handshake idle. A word taken from the RAM while the
+release pointer is frozen is released with the jump that ends the freeze,
+within the bound of the discard that froze it.
+
+The bounds for the image's FIFOs are given in the following table.
+
+===================  =======  =======  ==============  ===============
+FIFO                 Tw       Tr       7 Tw + 4 Tr     10 Tw + 8 Tr
+===================  =======  =======  ==============  ===============
+input, rx to sort    10 ns    12 ns    118 ns          196 ns
+output, sort to tx   12 ns    8 ns     116 ns          184 ns
+===================  =======  =======  ==============  ===============
+
+The image discards each FIFO once per sort reset, so only the first bound
+applies to it in operation.
 
 The scheme rests on three routed-delay conditions. The skew between the bits
 of write_pointer_gray at sync_write_gray_first, and between the bits of

@@ -31,6 +31,8 @@ module tb_async_fifo #(
   longint read_slow;
   longint release_bound;
   longint discard_bound;
+  longint overlap_bound;
+  longint overlap_window;
 
   // --------------------------------------------------------------------------
   // Clocks and device under test
@@ -121,6 +123,7 @@ module tb_async_fifo #(
   longint pending_time  [$];
   longint pending_count [$];
   longint last_discard    = NONE;
+  longint last_bound      = 0;
   longint last_head       = NONE;
 
   // Traffic settings, changed by the sequence
@@ -152,6 +155,14 @@ module tb_async_fifo #(
     pending_count.delete();
     last_head = NONE;
     last_discard = NONE;
+    last_bound = 0;
+  endfunction
+
+  // A discard that follows another within the window may wait for the
+  // handshake of the earlier one to finish
+  function automatic longint bound_of_discard(longint time_now);
+    if (last_discard != NONE && time_now - last_discard < overlap_window) return overlap_bound;
+    return discard_bound;
   endfunction
 
   // ==========================================================================
@@ -295,9 +306,10 @@ module tb_async_fifo #(
                          expected));
 
         // Pending releases near a discard wait for its handshake
+        last_bound = bound_of_discard($time);
         foreach (pending_time[i])
-          if (pending_time[i] < $time + discard_bound) pending_time[i] = $time + discard_bound;
-        add_release($time, from_ram, $time + discard_bound);
+          if (pending_time[i] < $time + last_bound) pending_time[i] = $time + last_bound;
+        add_release($time, from_ram, $time + last_bound);
         last_discard = $time;
         if (write_reset)
           `CHECK({label, ".discard_in_write_reset"}, discard_done && discard_count == 0,
@@ -322,8 +334,8 @@ module tb_async_fifo #(
              $sformatf("head %h, expected word %0d (%h) at %0t", read_data, shown, word_of(shown), $time));
         if (shown != last_head) begin
           automatic longint due = $time + release_bound;
-          if (last_discard != NONE && $time - last_discard <= discard_bound && last_discard + discard_bound > due)
-            due = last_discard + discard_bound;
+          if (last_discard != NONE && $time - last_discard <= last_bound && last_discard + last_bound > due)
+            due = last_discard + last_bound;
           add_release($time, 1, due);
           last_head = shown;
           `CHECK({label, ".valid_not_early"}, shown < next_write && seen_edge[shown % RING] + 3 <= active_reads,
@@ -513,6 +525,8 @@ module tb_async_fifo #(
     read_slow = longint'(real'(read_period) * (1.0 + (drift_ppm + wander_ppm) * 1.0e-6)) + 4;
     release_bound = read_slow + 3 * write_slow;
     discard_bound = 7 * write_slow + 4 * read_slow;
+    overlap_bound = 10 * write_slow + 8 * read_slow;
+    overlap_window = 9 * write_slow + 12 * read_slow;
 
     foreach (seen_edge[i]) seen_edge[i] = 0;
     clocks.period_a = real'(write_period);
@@ -579,9 +593,9 @@ module tb_async_fifo #(
     for (int gap = 1; gap <= 16; gap++) begin
       repeat (quick ? ((gap >= 3 && gap <= 6) ? 3 : 1) : ((gap >= 3 && gap <= 6) ? 10 : 3)) begin
         discard_pair(gap, elapsed);
-        `CHECK({label, ".discard_pair_free_time"}, elapsed >= 0 && elapsed <= discard_bound,
+        `CHECK({label, ".discard_pair_free_time"}, elapsed >= 0 && elapsed <= overlap_bound,
              $sformatf("second discard %0d read cycles after the first: space freed after %0d ps, bound %0d ps",
-                       gap, elapsed, discard_bound));
+                       gap, elapsed, overlap_bound));
         if (elapsed > longest) begin
           longest = elapsed;
           worst_gap = gap;
@@ -590,7 +604,7 @@ module tb_async_fifo #(
       end
     end
     describe({label, ".discard_pair_free_time"},
-             $sformatf("longest %0d ps at %0d read cycles apart, against %0d ps", longest, worst_gap, discard_bound));
+             $sformatf("longest %0d ps at %0d read cycles apart, against %0d ps", longest, worst_gap, overlap_bound));
 
     // Long run with drifting phases
     if (long_reads > 0) begin
