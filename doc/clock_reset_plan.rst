@@ -82,45 +82,98 @@ given in section 7 of the specification.
 3. Clock-Domain Crossings
 =========================
 
-Every crossing of the image is given in the following table. Synchronizer
-flops carry ``sync_`` in their names, which the crossing check uses to find
-them in the routed design.
+3.1 Classes
+-----------
 
-======================  ======================  ===============================  ===========================================
-From                    To                      Signal                           Method
-======================  ======================  ===============================  ===========================================
-rx_clk_l, rx_clk_r      sort_clk                hits, 36 links                   input FIFO, Gray pointers, two flops
-sort_clk                rx_clk_l, rx_clk_r      FIFO read pointers               Gray, two flops
-sort_clk                tx_clk                  sorted hits and frame markers    output FIFO, Gray pointers, two flops
-tx_clk                  sort_clk                FIFO read pointer                Gray, two flops
-read side               write side              FIFO discard hold request        two flops, the read pointer held meanwhile
-write side              read side               FIFO discard acknowledge         two flops
-ref_clk                 rx, sort, tx            time_gray (48), hold, epoch      Gray bus, two flops, hold around a zero
-ref_clk                 rx, sort, tx            snapshot toggle                  toggle, two flops, at least 4 cycles apart
-ref_clk                 rx, sort, tx            register request                 Gray tag, two flops, data held one cycle
-                                                                                 ahead of the tag
-rx, sort, tx            ref_clk                 register answer                  Gray tag, two flops, data held one cycle
-                                                                                 ahead of the tag
-rx, sort, tx            ref_clk                 domain in reset                  two flops
-sort_clk                rx_clk_l, rx_clk_r      sort in reset                    two flops
-tx_clk                  sort_clk                tx in reset                      two flops
-ref_clk                 every domain            power-up and soft resets         reset synchronizer
-PLL lock                ref_clk                 lock                             two flops in the start sequencer
-pins                    ref_clk                 SPI_SCK, SPI_CS_N, SPI_MOSI      two flops, oversampled
-pins                    ref_clk                 rc_in                            IDDRX1F, mesochronous, budget in the
-                                                                                 interface document section 6.2
-======================  ======================  ===============================  ===========================================
+Every crossing endpoint of the routed image falls into one of the classes in
+the following table. The crossing check reads the routed report and netlist,
+places each endpoint in its class and bounds it from the routed delays. An
+endpoint that fits no class fails the check, and no endpoint is excused by
+its name. Ts and Td are the source and destination periods, and the setup
+time that nextpnr applies to a flip-flop data input is 0 ns.
 
-Each Gray bus must arrive with a routed skew below the shorter of its source
-and destination periods less setup: 8 ns for the ref_clk buses, 10 ns for the
-input FIFO pointers between rx and sort, and 8 ns for the output FIFO pointers.
-A held data bus must arrive before its tag is taken, which allows one source
-cycle plus two destination cycles. Around a FIFO discard, the longest delay
-from the held read pointer to its synchronizer less the shortest delay of the
-hold request must stay below the write period less setup. A pulse
-synchronizer's source reset clears flops on the destination clock
-asynchronously, which is safe because those flops only lose an event that the
-reset discards anyway. nextpnr is run with ``--ignore-rel-clk``
+=====  ==============================  ========================================  ==========================
+Class  Name                            Recognized by                             Bound
+=====  ==============================  ========================================  ==========================
+(a)    synchronizer first stage        ``sync_`` in the register name, data      skew of the bus below
+                                       straight from one register of one clock,  the shorter of Ts and Td
+                                       output only to flip-flop data inputs
+(b)    held data, synchronized enable  data straight from one register of one    latest arrival below 2 Td
+                                       clock, clock enable a function of a
+                                       later synchronizer stage whose first
+                                       stage samples the same clock
+(c)    dual-clock block RAM            RAM with ports on two clocks              none, see below
+(d)    asynchronous reset input        reset input of a reset synchronizer       none, see below
+                                       stage or synchronizer stage, or of a DDR
+                                       I/O cell whose clocks pass an ECLKSYNCB
+                                       stopped from the reset's clock
+(f)    no destination clock            output pins and clock-control inputs      none
+=====  ==============================  ========================================  ==========================
+
+A Gray bus changes one bit per source cycle, so a skew below the shorter period
+lets every destination edge see either the old or the new value. Held data may
+launch on the edge that launches its qualifier. Its register is enabled at the
+earliest on the third destination edge after that, which leaves two
+destination periods. A block RAM port takes only signals of its own clock, and
+a word is read only after its write pointer has crossed, so the RAM itself
+needs no routed bound. Reset assertion is asynchronous by design and its
+release is synchronized by the stages behind it.
+
+3.2 Crossings of the image
+--------------------------
+
+Every crossing of the image is given in the following table, with its class
+and routed bound. Bounds are those of section 3.1 for the plan periods.
+
+===================  ================  ============================  =====  ==================  ======================================
+From                 To                Signal                        Class  Bound               Method
+===================  ================  ============================  =====  ==================  ======================================
+rx_clk_l, rx_clk_r   sort_clk          hits, 36 links                (c)    none                input FIFO storage
+rx_clk_l, rx_clk_r   sort_clk          FIFO write pointers           (a)    skew 10 ns          Gray, two flops
+sort_clk             rx_clk_l,         FIFO read pointers            (a)    skew 10 ns          Gray, two flops
+                     rx_clk_r
+sort_clk             tx_clk            sorted hits, frame markers    (c)    none                output FIFO storage
+sort_clk             tx_clk            FIFO write pointer            (a)    skew 8 ns           Gray, two flops
+tx_clk               sort_clk          FIFO read pointer             (a)    skew 8 ns           Gray, two flops
+FIFO read side       FIFO write side   discard hold request          (a)    Tw, see below       two flops, read pointer held meanwhile
+FIFO write side      FIFO read side    discard acknowledge           (a)    none, one bit       two flops
+ref_clk              rx, sort, tx      time_gray (48), hold, epoch   (a)    skew 8 ns           Gray bus, two flops, hold around a zero
+ref_clk              rx, sort, tx      snapshot toggle               (a)    none, one bit       toggle, two flops, 4 cycles apart
+ref_clk              rx, sort, tx      register request tag          (a)    skew 8 ns           Gray tag, two flops
+ref_clk              rx, sort, tx      request address, data, write  (b)    20, 24, 16 ns       held from one cycle ahead of the tag,
+                                                                                                taken when the synchronized tag moves
+rx, sort, tx         ref_clk           register answer tag           (a)    skew 8 ns           Gray tag, two flops
+rx, sort, tx         ref_clk           answer data and error         (b)    16 ns               held from one cycle ahead of the tag,
+                                                                                                taken per channel when the
+                                                                                                synchronized tag moves
+rx, sort, tx         ref_clk           domain in reset               (a)    none, one bit       two flops
+sort_clk             rx_clk_l,         sort in reset                 (a)    none, one bit       two flops
+                     rx_clk_r
+tx_clk               sort_clk          tx in reset                   (a)    none, one bit       two flops
+ref_clk              every domain      power-up and soft resets      (d)    none                reset synchronizer
+ref_clk              rx, tx DDR cells  DDR register reset            (d)    none                start sequence, edge clock stopped
+ref_clk              clock control     divider reset, ECLK stop      (f)    none                start sequence
+ref_clk              pins              SPI_MISO                      (f)    interface budget    register, budget in the interface
+                                                                                                document section 6.1
+PLL lock             ref_clk           lock                          (a)    none, one bit       two flops in the start sequencer
+pins                 ref_clk           SPI_SCK, SPI_CS_N, SPI_MOSI   (a)    none, one bit       two flops, oversampled
+pins                 ref_clk           rc_in                         n/a    interface budget    IDDRX1F, mesochronous, budget in the
+                                                                                                interface document section 6.2
+===================  ================  ============================  =====  ==================  ======================================
+
+The bus master takes each channel's answer data and error code into its own
+registers (``held_read_data`` and ``held_error``) on the cycle after that
+channel's synchronized tag moves. The selection by channel and the status
+decode act only on these registers, so no register in ref_clk sees logic fed
+from several clocks. A target takes the request address, data and write flag
+in the same way when its synchronized tag moves.
+
+Around a FIFO discard, the longest delay from the held read pointer to its
+synchronizer less the shortest delay of the hold request must stay below the
+write period less setup (10 ns for the input FIFOs, 12 ns for the output
+FIFO). A pulse synchronizer's source reset clears flops on the destination
+clock asynchronously, which is safe because those flops only lose an event
+that the reset discards anyway. nextpnr is run with ``--ignore-rel-clk``
 because it would otherwise time these paths as synchronous between clocks of
 one PLL, and the release check bounds every crossing from the routed delays
 instead.
