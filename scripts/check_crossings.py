@@ -29,20 +29,21 @@ RAM_PORT = re.compile(r"(DI[AB]|AD[AB]|CE[AB]|OCE[AB]|WE[AB]|CS[AB]|RST[AB])\d*$
 # ----------------------------------------------------------------------------
 # Yosys names a flip-flop cell after one alias of its output net, so a
 # register that drives a port can carry a name from another module, and a net
-# can carry a LUT's name. Only synchronizers and resets are found by name:
+# can carry a LUT's name. Only synchronizers are found by name:
 #   sync_              first stage of a synchronizer, kept; one register name
-#                      per synchronized bus and source clock
+#                      per synchronized bus and source clock. It must feed
+#                      flip-flop data inputs and nothing else.
 #   sync_reset_stages  reset synchronizer stage; the last stage may take the
 #                      parent's net name and is found by its data input
+# Held data is found from the routed netlist alone. Its register takes the
+# source register straight on its M input, and its clock enable is a function
+# of a later stage of a synchronizer whose first stage samples the same source
+# clock. The data may launch on the edge that launches the qualifier, so it
+# must arrive within two destination periods.
 # The reset of a DDR I/O cell from another clock is accepted when every clock
 # of the cell passes an ECLKSYNCB whose STOP comes straight from a register on
 # the clock of the reset register, which is how the start sequence holds the
-# edge clock while it resets the cell. Held data is found from the routed
-# netlist alone. Its register takes the
-# source register straight on its M input, and its clock enable is a function
-# of a later stage of a synchronizer whose first stage samples the same source
-# clock. Its data may launch on the edge that launches the qualifier, so it
-# must arrive within two destination periods.
+# edge clock while it resets the cell.
 SYNC_NAME = "sync_"
 RESET_STAGE_NAME = "sync_reset_stages"
 
