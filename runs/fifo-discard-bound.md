@@ -48,8 +48,14 @@ cycles back, still fails against the new bounds
 `write_level_high` and `discard_free_time` in all six FIFO runs,
 `discard_pair_free_time` in four of six, by 1.6 ns at 100/83.33 MHz.
 
+The 20 planted FIFO faults were run again with
+`tests/unit/common/run.sh --planted --record --only <the fifo faults>`. Each is
+caught as before except `fifo_zero_2`, which no check caught before either. Its
+line was read this time (see its note in the fault table). The recorded counts
+of `write_level_high` rose by one run for six faults and
+`discard_pair_free_time` fell from five runs to four for `fifo_slow_release`.
+
 ## Not checked
 
 Zero-delay simulation never resolves a synchronizer late, so the extra edge
-counted in each step is not exercised. The full planted-fault table of the
-FIFO was not rerun, so its recorded catch counts predate the new bound.
+counted in each step is not exercised.
