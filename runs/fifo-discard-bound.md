@@ -52,7 +52,7 @@ The 20 planted FIFO faults were run again with
 `tests/unit/common/run.sh --planted --record --only <the fifo faults>`. Each is
 caught as before except `fifo_zero_2`, which no check caught before either. Its
 line was read this time (see its note in the fault table). The recorded counts
-of `write_level_high` rose by one run for six faults and
+of `write_level_high` rose by one run for seven faults and
 `discard_pair_free_time` fell from five runs to four for `fifo_slow_release`.
 
 ## Not checked
