@@ -27,28 +27,40 @@ name rules for held data and for the DDR reset register were removed.
 ## Result
 
 The class counts are given in the following table. The first two columns
-are the same routed image of 88aa8d4 seed 3 (report.json and routed.json of
-that run), checked with the check before and after this change. The third is
-`scripts/bus_crossings_ooc.sh` at commit be5bfa2 (bus master and four targets
-on five clocks, out of context, seed 1). The fourth is the same harness with
-the bus master of the parent commit fcc7624.
+are the routed image of 88aa8d4 seed 3 (report.json and routed.json of that
+run), checked with the check before and after this change. The third is a new
+route of 88aa8d4 with only `rtl/control/bus_master.sv` replaced by the one of
+commit 750c37e (`make synth`, then `FIRST_RUN=1 scripts/pnr.sh 8 3`), checked
+with the check of commit 101ba16. The fourth and fifth are
+`scripts/bus_crossings_ooc.sh` (bus master and four targets on five clocks,
+out of context, seed 1) with the new bus master and with that of the parent
+commit fcc7624.
 
-| Class                          | Old check, 88aa8d4 | New check, 88aa8d4 | Harness, new master | Harness, old master |
-|--------------------------------|--------------------|--------------------|---------------------|---------------------|
-| (a) synchronizer first stage   | 1,044              | 1,044              | 16                  | 16                  |
-| (b) held data                  | 149                | 114                | 328                 | 192                 |
-| (c) dual-clock block RAMs      | 37                 | 37                 | 0                   | 0                   |
-| (d) asynchronous reset input   | 55                 | 55                 | 8                   | 8                   |
-| (e) unsynchronized             | 1                  | 36                 | 0                   | 36                  |
-| (f) no destination clock       | 8                  | 8                  | 0                   | 0                   |
+| Class                        | Old check, 88aa8d4 | New check, 88aa8d4 | New route | Harness, new | Harness, old |
+|------------------------------|--------------------|--------------------|-----------|--------------|--------------|
+| (a) synchronizer first stage | 1,044              | 1,044              | 1,044     | 16           | 16           |
+| (b) held data                | 149                | 114                | 250       | 328          | 192          |
+| (c) dual-clock block RAMs    | 37                 | 37                 | 37        | 0            | 0            |
+| (d) asynchronous reset input | 55                 | 55                 | 55        | 8            | 8            |
+| (e) unsynchronized           | 1                  | 36                 | 0         | 0            | 36           |
+| (f) no destination clock     | 8                  | 8                  | 8         | 0            | 0            |
 
-On the image the worst Gray-bus skew is 0.97 ns against 8 ns and the worst
-held-data arrival 1.65 ns against 16 ns. In the harness with the new master
-the worst held arrival is 1.23 ns against 16 ns:
+Report lines of the new route:
 
-    (b) held data, synchronized enable       328            1.23               1.19 of 16.00 ns  pass
+    (a) synchronizer first stage            1044            3.87           skew 1.13 of 8.00 ns  pass
+    (b) held data, synchronized enable       250            1.68               1.68 of 16.00 ns  pass
     (e) unsynchronized crossing                0            0.00                                 pass
-    Crossings: 352 endpoints, 0 unsynchronized, 0 fault(s)
+    Crossings: 1357 endpoints, 0 unsynchronized, 0 fault(s)
+
+The new route used `--timing-allow-fail` and met every clock (ref_clk
+171.97, rx_clk_l 101.79, rx_clk_r 116.96, sort_clk 98.46, tx_clk 127.76 MHz),
+with 35,181 flip-flops and 58,028 TRELLIS_COMB against 35,037 and 58,140 at
+88aa8d4. Synthesis gives 37,136 LUT4 against 37,248, since the mux of four
+answers now sits behind registers. It was run for the crossings only and
+is no timing sign-off. The placement is shown in crossings-held-answers.png.
+
+In the harness with the new master the worst held arrival is 1.23 ns
+against 16 ns, and the check reports 352 endpoints and no fault.
 
 The 36 faults on the image of 88aa8d4 read like this one:
 
