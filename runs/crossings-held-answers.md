@@ -55,9 +55,8 @@ Report lines of the new route:
 The new route used `--timing-allow-fail` and met every clock (ref_clk
 171.97, rx_clk_l 101.79, rx_clk_r 116.96, sort_clk 98.46, tx_clk 127.76 MHz),
 with 35,181 flip-flops and 58,028 TRELLIS_COMB against 35,037 and 58,140 at
-88aa8d4. Synthesis gives 37,136 LUT4 against 37,248, since the mux of four
-answers now sits behind registers. It was run for the crossings only and
-is no timing sign-off. The placement is shown in crossings-held-answers.png.
+88aa8d4. Synthesis gives 37,136 LUT4 against 37,248. The route was made for
+the crossings only and is no timing sign-off. The placement is shown in crossings-held-answers.png.
 
 In the harness with the new master the worst held arrival is 1.23 ns
 against 16 ns, and the check reports 352 endpoints and no fault.
@@ -67,8 +66,8 @@ The 36 faults on the image of 88aa8d4 read like this one:
     FAULT unsynchronized several -> ref_clk: ... to control_path.bus_master.access_status_TRELLIS_FF_Q_3.DI
     (logic of several clocks ahead of a register)
 
-The control block alone (the synthesis and placement of
-`scripts/control_ooc.sh`, seeds 1 and 2) grows from 960 to 986 LUT4 and from
+The control block alone (the control synthesis and placement commands of
+`scripts/control_ooc.sh`, seeds 1 and 2 only) grows from 960 to 986 LUT4 and from
 1,140 to 1,284 flip-flops and reaches 191.8 and 181.9 MHz against 181.7 and
 192.1 MHz before, all above 166 MHz. It has one clock, so the crossing check
 has nothing to classify in it.
