@@ -519,33 +519,30 @@ module fiber_filter
     else if (!stored)
       floor_bucket <= upstream_bucket;
 
-  // The part held inside the filter is registered from the cycle before, so
-  // that the merge sees two multiplexers after flip-flops. Items only move
-  // towards the output, so that bucket is never newer than any item still
-  // held, and it includes the input stage item, which is in the store now.
-  logic    held_busy_valid;
-  bucket_t held_busy_bucket;
-
+  // The whole busy pair is registered from the cycle before, so that the
+  // merge decision starts at flip-flops. Items only move towards the output,
+  // so the bucket is never newer than any item still held or still to
+  // arrive. An idle filter can turn busy only with a bucket that the
+  // frontier passed two cycles earlier, which is newer than every item the
+  // other merge input can show for several more cycles, so the late rise
+  // lets no younger item overtake it.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      held_busy_valid  <= 1'b0;
-      held_busy_bucket <= '0;
+      out_busy_valid  <= 1'b0;
+      out_busy_bucket <= '0;
     end else if (out_count == 2'd2) begin
-      held_busy_valid  <= 1'b1;
-      held_busy_bucket <= bucket_of_item(out_buffer[1]);
+      out_busy_valid  <= 1'b1;
+      out_busy_bucket <= bucket_of_item(out_buffer[1]);
     end else if (ahead_valid) begin
-      held_busy_valid  <= 1'b1;
-      held_busy_bucket <= head_bucket;
+      out_busy_valid  <= 1'b1;
+      out_busy_bucket <= head_bucket;
     end else if (stored) begin
-      held_busy_valid  <= 1'b1;
-      held_busy_bucket <= floor_bucket;
+      out_busy_valid  <= 1'b1;
+      out_busy_bucket <= floor_bucket;
     end else begin
-      held_busy_valid  <= s0_valid;
-      held_busy_bucket <= bucket_of_item(s0_item);
+      out_busy_valid  <= upstream_valid;
+      out_busy_bucket <= upstream_bucket;
     end
-
-  assign out_busy_valid  = held_busy_valid || upstream_valid;
-  assign out_busy_bucket = held_busy_valid ? held_busy_bucket : upstream_bucket;
 
   // ==========================================================================
   // Held items and the input limit

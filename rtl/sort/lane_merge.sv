@@ -38,9 +38,9 @@ module lane_merge
   localparam int OUT_RESERVE = 16;
 
   // The busy bucket reaches the root three cycles after the lane took the
-  // bucket into its queue, so an idle merge follows the frontier of three
-  // cycles before.
-  localparam int BUSY_DELAY = 3;
+  // bucket into its queue, and four through a fiber filter, so an idle merge
+  // follows the frontier of four cycles before.
+  localparam int BUSY_DELAY = 4;
 
   // ==========================================================================
   // Merge tree: lanes 0 and 1, lanes 2 and 3, then both pairs

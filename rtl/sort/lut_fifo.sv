@@ -30,16 +30,18 @@ module lut_fifo #(
     if (push)
       memory[write_pointer] <= push_data;
 
+  // The valid flag is a flop of its own, so that a consumer's decision does
+  // not start with a compare on the level.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       write_pointer <= '0;
       level         <= '0;
+      head_valid    <= 1'b0;
     end else begin
       if (push) write_pointer <= write_pointer + 1'b1;
-      level <= level + (DEPTH_LOG2+1)'(push) - (DEPTH_LOG2+1)'(pop);
+      level      <= level + (DEPTH_LOG2+1)'(push) - (DEPTH_LOG2+1)'(pop);
+      head_valid <= push || (head_valid && !(pop && level == (DEPTH_LOG2+1)'(1)));
     end
-
-  assign head_valid = level != '0;
 
   if (REGISTERED_HEAD) begin : registered
     // The head word sits in flops and the RAM holds the words behind it. A
@@ -79,6 +81,8 @@ module lut_fifo #(
         else $error("lut_fifo push while full");
       assert (!(pop && level == '0))
         else $error("lut_fifo pop while empty");
+      assert (head_valid == (level != '0))
+        else $error("lut_fifo valid flag disagrees with level %0d", level);
     end
 `endif
 

@@ -251,8 +251,33 @@ module read_sequencer
       .level      (level)
     );
 
-    assign queue_room[k] = passed[k] ? level < (QUEUE_LOG2+1)'(QUEUE_DEPTH - 1)
-                         :             level < (QUEUE_LOG2+1)'(QUEUE_DEPTH);
+    // Room is kept in two flags of the next level, with and without the
+    // pending push, so that the frontier decision takes no compare on the
+    // level. The level moves by one at most, so the flags follow from three
+    // equality tests and the late fetch enters only the last gate.
+    logic room_one;
+    logic room_two;
+    logic level_up;
+    logic level_down;
+    logic at_full;
+    logic at_one_below;
+    logic at_two_below;
+
+    assign queue_room[k] = passed[k] ? room_two : room_one;
+    assign level_up      = passed[k] && !fetch;
+    assign level_down    = fetch && !passed[k];
+    assign at_full       = level == (QUEUE_LOG2+1)'(QUEUE_DEPTH);
+    assign at_one_below  = level == (QUEUE_LOG2+1)'(QUEUE_DEPTH - 1);
+    assign at_two_below  = level == (QUEUE_LOG2+1)'(QUEUE_DEPTH - 2);
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        room_one <= 1'b1;
+        room_two <= 1'b1;
+      end else begin
+        room_one <= !((at_full && !level_down) || (at_one_below && level_up));
+        room_two <= !(at_full || (at_one_below && !level_down) || (at_two_below && level_up));
+      end
 
     // The count word stays in the lane's read register until the next fetch
     assign fetch                 = head_valid && (!staged || load);
@@ -531,6 +556,9 @@ module read_sequencer
           else $error("lane %0d stream level exceeds reservations", k);
         assert (!(pass_occupied && own_here[k] && !queue_room[k]))
           else $error("lane %0d bucket queue full", k);
+        assert (room_one == (level < (QUEUE_LOG2+1)'(QUEUE_DEPTH))
+                && room_two == (level < (QUEUE_LOG2+1)'(QUEUE_DEPTH - 1)))
+          else $error("lane %0d queue room flags disagree with level %0d", k, level);
       end
 `endif
 

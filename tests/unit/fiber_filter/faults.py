@@ -68,8 +68,8 @@ FAULTS = [
      "end else if (ahead_valid) begin",
      "end else if (1'b0) begin", 14),
     ("busy-from-second-read-ahead",
-     "      held_busy_bucket <= head_bucket;",
-     "      held_busy_bucket <= head_tag[1][BUCKET_WIDTH-1:0];", 14),
+     "      out_busy_bucket <= head_bucket;",
+     "      out_busy_bucket <= head_tag[1][BUCKET_WIDTH-1:0];", 14),
     ("busy-skips-second-output",
      "end else if (out_count == 2'd2) begin",
      "end else if (1'b0) begin", 14),
@@ -118,6 +118,9 @@ FAULTS = [
     ("flush-counted-as-filter",
      "if (rst)\n      drop <= 1'b0;",
      "if (rst)\n      drop <= 1'b1;", 14),
+    ("idle-ignores-lane-busy",
+     "out_busy_valid  <= upstream_valid;",
+     "out_busy_valid  <= s0_valid;", 14),
 ]
 
 

@@ -221,6 +221,7 @@ module tb_fiber_filter;
   int head_index;
   int promise;
   int frontier_before;
+  int frontier_older;
   bit consumer_ready;
   int max_latency;
   int over_latency;
@@ -244,7 +245,9 @@ module tb_fiber_filter;
   endfunction
 
   // A new head must be released, and no older than any busy bucket
-  // promised before it became the head
+  // promised before it became the head. An idle filter promises the
+  // frontier of two cycles before, because its busy pair is registered
+  // behind the lane's.
   function automatic void monitor();
     if (in_pop && !in_valid)
       empty_pop++;
@@ -274,7 +277,7 @@ module tb_fiber_filter;
     end
 
     begin
-      automatic int bound = out_busy_valid ? unwrap(out_busy_bucket) : frontier_before;
+      automatic int bound = out_busy_valid ? unwrap(out_busy_bucket) : frontier_older;
       if (bound > promise)
         promise = bound;
     end
@@ -290,6 +293,7 @@ module tb_fiber_filter;
         end
     end
 
+    frontier_older  = frontier_before;
     frontier_before = frontier_abs;
   endfunction
 
@@ -417,6 +421,7 @@ module tb_fiber_filter;
     head_present    = 1'b0;
     frontier_abs    = start;
     frontier_before = start;
+    frontier_older  = start;
     time_quarters   = 4 * start + 40;
     hold_left       = 0;
     frontier        = ring(start);
