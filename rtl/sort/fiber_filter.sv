@@ -116,7 +116,6 @@ module fiber_filter
   logic       insert;
 
   assign in_pop = in_valid && accepting;
-  assign insert = s0_valid && s0_fiber;
 
   // Buckets from the latest fiber hit ahead of the lane head to the head,
   // as 0, 1 or 2 for two and more
@@ -124,12 +123,16 @@ module fiber_filter
   assign step_distance   = bucket_of_item(in_item) - previous_bucket;
   assign in_channel      = channel_of_item(in_item);
 
+  // The insert flag has a flop of its own, because it starts the window
+  // shift and the judgement's wait for a falling entry
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       s0_valid    <= 1'b0;
+      insert      <= 1'b0;
       last_bucket <= '0;
     end else begin
       s0_valid <= in_pop;
+      insert   <= in_pop && fiber_link(in_item.link);
       if (insert)
         last_bucket <= bucket_of_item(s0_item);
     end
@@ -455,7 +458,7 @@ module fiber_filter
   logic ready;
 
   assign ready            = ahead_valid && released[0] && out_room
-                         && !(head_fiber && !flag_valid && (behind_valid || (insert && resident[ENTRIES-1])));
+                         && !(head_fiber && !flag_valid && (behind_valid || fall));
   assign kept             = flag_valid ? flag_head : (shifted ? second_keep : oldest_keep);
   assign discard          = ready && head_fiber && enable && !kept;
   assign move             = ready && !discard;
@@ -574,6 +577,8 @@ module fiber_filter
     if (!rst) begin
       assert (!(out_pop && !out_valid))
         else $error("fiber_filter pop while empty");
+      assert (insert == (s0_valid && s0_fiber))
+        else $error("fiber_filter insert flag disagrees with the input stage");
       assert (!(take_window && resident == '0))
         else $error("fiber_filter judges a fiber hit with no window entry");
       assert (!(take_window && (oldest & pending) != '0))

@@ -31,7 +31,14 @@ module lut_fifo #(
       memory[write_pointer] <= push_data;
 
   // The valid flag is a flop of its own, so that a consumer's decision does
-  // not start with a compare on the level.
+  // not start with a compare on the level. The level steps by one, chosen
+  // after both carry chains, so that a late pop enters no adder.
+  logic [DEPTH_LOG2:0] level_up;
+  logic [DEPTH_LOG2:0] level_down;
+
+  assign level_up   = level + 1'b1;
+  assign level_down = level - 1'b1;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       write_pointer <= '0;
@@ -39,7 +46,8 @@ module lut_fifo #(
       head_valid    <= 1'b0;
     end else begin
       if (push) write_pointer <= write_pointer + 1'b1;
-      level      <= level + (DEPTH_LOG2+1)'(push) - (DEPTH_LOG2+1)'(pop);
+      if (push != pop)
+        level <= push ? level_up : level_down;
       head_valid <= push || (head_valid && !(pop && level == (DEPTH_LOG2+1)'(1)));
     end
 

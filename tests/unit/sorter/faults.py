@@ -78,6 +78,14 @@ FAULTS = [
      "return !distance[BUCKET_WIDTH-1] && distance[BUCKET_WIDTH-2:1] != '0;",
      "return !distance[BUCKET_WIDTH-1] && distance != '0;",
      "sorter", ["fiber_filter"]),
+    ("queue-room-wrong-level", "read_sequencer.sv",
+     "assign at_two_below  = level == (QUEUE_LOG2+1)'(QUEUE_DEPTH - 2);",
+     "assign at_two_below  = level == (QUEUE_LOG2+1)'(1);",
+     "sorter", ["design_load"]),
+    ("fifo-valid-late", "lut_fifo.sv",
+     "head_valid <= push || (head_valid && !(pop && level == (DEPTH_LOG2+1)'(1)));",
+     "head_valid <= push || (head_valid && !(pop && level == (DEPTH_LOG2+1)'(2)));",
+     "sorter", ["lane_latency"]),
 ]
 
 
