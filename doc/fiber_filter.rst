@@ -58,16 +58,19 @@ in_busy_bucket   bucket_t  in   oldest bucket the lane may still deliver, as it 
 out_valid        1         out  filtered stream head valid, from a register
 out_item         item_t    out  filtered stream head, from a register
 out_pop          1         in   the merge takes the head, only while out_valid
-out_busy_valid   1         out  the filter may still deliver items after its head
+out_busy_valid   1         out  the filter may still deliver items after its head,
+                                from a register
 out_busy_bucket  bucket_t  out  oldest bucket the filter may still deliver after its
-                                head
+                                head, as it was one cycle before, from a register
 drop             1         out  one cycle high for each dropped fiber hit, from a
                                 register
 ===============  ========  ===  =====================================================
 
 The stream ports follow the protocol of the sequencer's lane streams and of
 ``merge_node``. The head is taken in every cycle in which valid and pop are
-both high, and the busy pair is a lower bound of every later item.
+both high, and the busy pair is a lower bound of every later item. While
+out_busy_valid is low, every later item is at or after the frontier of two
+cycles before, one cycle more than on the lane side (section 3.4).
 
 3. Operation
 ============
@@ -123,7 +126,22 @@ lane's busy bucket still covers it, and it waits longer only while the filter
 refuses input, which happens only when the filter holds far more items than
 two buckets.
 
-3.4 Latency
+3.4 Busy bound
+--------------
+
+The busy pair is registered whole, so that the merge decision starts at
+flip-flops. It takes, in order of priority, the second output buffer entry,
+the read-ahead head, the floor of the item store, the input stage item and
+the lane's busy bucket, and it is low when none of them is present. Items
+only move towards the output, so the bound of one cycle describes every item
+behind the head of the next. An idle lane turns busy only with a bucket that
+the frontier passed two cycles before, and that bucket reaches a lane's
+stream head no sooner than eight cycles after its pass. The one-cycle-late
+rise therefore lets no newer item of the other merge input overtake it.
+Because the path through a filter holds one register more than a plain lane,
+an idle merge follows the frontier of four cycles before.
+
+3.5 Latency
 -----------
 
 The first item of a released bucket reaches out_valid five cycles after the
@@ -224,8 +242,10 @@ TRELLIS_DPR16X4    18 (flag FIFO and read-ahead buffer)
 Fmax seeds 1 to 4  174.5, 164.8, 172.8, 150.5 MHz
 =================  ======================================
 
-The sorter with both filters in place is placed out of context by
-scripts/sorter_ooc.sh (runs/sorter-filters-ooc.md).
+These figures were taken before the busy pair was registered whole and the
+insert flag was given a flip-flop of its own, changes that have been placed
+only inside the sorter. The sorter with both filters in place is placed out
+of context by scripts/sorter_ooc.sh (runs/sorter-filters-ooc.md).
 
 7. Connection in the Sorter
 ===========================
@@ -263,9 +283,10 @@ the busy bucket and a stream buffer of 16 items, timed as the read sequencer
 does, with random read delays and short stops of the time. The expected
 stream comes from a direct pairwise statement of the rule. The checks per
 scenario are the exact output stream, the drop count, no head before its
-release, no head older than a busy bucket promised before, an idle filter
-after the end and the latency of section 3.4. The scenarios cover clusters
-across bucket and ASIC boundaries followed by silence on every link (DR-01),
+release, no head older than a busy bucket promised before (an idle filter
+promises the frontier of two cycles before), an idle filter after the end
+and the latency of section 3.5. The scenarios cover clusters across bucket
+and ASIC boundaries followed by silence on every link (DR-01),
 same-channel pairs, windows 0, 1 and 2, isolated hits, pixel items between
 fiber hits, enable low, dense random traffic with a slow merge, full buckets,
 a full window, flag hand-overs and a flush in mid-bucket (also at the ring

@@ -529,6 +529,17 @@ dropped and counted in OUT_FULL. Frame markers always find room, because hits
 are refused when fewer than 16 words are free. The merge never stalls the
 sequencer.
 
+Each merge input shows its head and a busy bucket, both from flip-flops. The
+busy bucket is a lower bound of every item that the input can still deliver
+after its head. A lane's bound describes the cycle before, and a filter's
+bound is registered once more, so it describes the cycle before that. An
+input that shows no busy bucket delivers nothing older than the frontier of
+one cycle before (a lane) or two cycles before (a filter), and a merge that
+holds no hit and sees no busy bucket follows the frontier of four cycles
+before. A late bound is safe because a bucket reaches a stream head at least
+eight cycles after the frontier passes it, so in the meantime no other input
+can show a newer hit.
+
 9.6 Fiber cluster filter
 ------------------------
 
@@ -637,7 +648,10 @@ the output FIFO write of a lone hit takes 11 sort_clk cycles on lanes 0 and 2
 and 17 cycles on the filtered lanes 1 and 3, which includes the wait for the
 frontier to pass b + 1. A filtered lane with 36 hits in b + 1 holds bucket b
 for 36 more cycles. These figures are measured by the sorter testbench (cases
-lane_latency, filter_latency and age_limits).
+lane_latency, filter_latency and age_limits). The registered busy bucket of
+the filters adds no cycle to them, and the testbench gives the same counts
+with it as without. An idle merge closes a frame one cycle (12 ns) later than
+with the frontier of three cycles before, which the budget does not count.
 
 ==============================================  ===========
 Term                                            Bound
