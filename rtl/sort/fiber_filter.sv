@@ -124,7 +124,7 @@ module fiber_filter
   assign in_channel      = channel_of_item(in_item);
 
   // The insert flag has a flop of its own, because it starts the window
-  // shift and the judgement's wait for a falling entry
+  // shift and the judgement's wait for a falling entry.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       s0_valid    <= 1'b0;

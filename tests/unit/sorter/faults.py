@@ -81,7 +81,7 @@ FAULTS = [
     ("queue-room-wrong-level", "read_sequencer.sv",
      "assign at_two_below  = level == (QUEUE_LOG2+1)'(QUEUE_DEPTH - 2);",
      "assign at_two_below  = level == (QUEUE_LOG2+1)'(1);",
-     "sorter", ["design_load"]),
+     "sorter", ["design_load", "burst_all"]),
     ("fifo-valid-late", "lut_fifo.sv",
      "head_valid <= push || (head_valid && !(pop && level == (DEPTH_LOG2+1)'(1)));",
      "head_valid <= push || (head_valid && !(pop && level == (DEPTH_LOG2+1)'(2)));",

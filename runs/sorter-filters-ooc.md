@@ -102,3 +102,126 @@ cases, the lane testbench and the filter testbench pass at commit 74cac25.
 The sorter was not placed in the whole image or in the floorplan's region, no
 hold or speed grade 7 run was made, and the lane and sequencer changes were
 not put through the Murphi pipeline model, which still writes the hit at S3.
+
+## Merge and frontier decisions from flip-flops
+
+At commit 478d518, with the time-over-threshold histograms in place, the same
+script gave 106.4 / 114.0 / 113.3 / 108.1 MHz and failed with 2 of 4 seeds.
+The worst paths of the two failing seeds were these.
+
+    seed 1  9.40 ns  lane 0 stream level -> lut_fifo level carry -> filter A upstream bucket
+                     multiplexer -> merge_node older() carry -> take_a -> merge_pop[1] -> low
+                     node buffer
+    seed 4  9.25 ns  lane 3 bucket queue level -> carry (queue_room) -> pass_occupied, through
+                     lanes 2, 1 and 0 -> frontier flip-flop enable
+
+Both decisions started with a compare on a FIFO level. In the merge node the
+valid flag of a lane stream came out of the level compare, and the busy
+bucket of a filter was a multiplexer over the input stage, the lane's busy
+bucket and the frontier in front of the node's bucket compare. In the
+sequencer the room test of every bucket queue was a carry chain on the queue
+level, and the frontier decision waits for all four lanes.
+
+Commit ae161cb holds the fix of both paths. `lut_fifo` keeps its valid flag
+in a flip-flop. Each bucket queue keeps two room flags for the next cycle,
+with and without a pending push, formed from three equality tests on the
+level and the fetch. The filter's busy pair is registered whole, so an idle
+filter bounds later items by the frontier of two cycles before, one cycle
+more than a lane, and the idle merge follows the frontier of four cycles
+before instead of three. The argument that the late bound is safe is in
+section 9.5 of the specification and in section 3.4 of the filter datasheet.
+
+That commit met 3 of 4 seeds. Seed 2 failed at 10.00 ns inside filter B
+(s0_valid -> insert -> ready -> take_window -> window shift enable, 8.34 ns of
+routing). With a flip-flop of its own for the filter's insert flag, seed 2
+reached 105.2 MHz, and its worst path then ran from the time step through a
+read generator's fetch into the carry chain of the queue level. Commit
+f71ff97 keeps the insert flop and steps every `lut_fifo` level by one, chosen
+after the increment and decrement carry chains, so that a late pop or fetch
+enters no adder.
+
+The figures of each run are given in the following table.
+
+| Run                               | Commit  | sorter Fmax seeds 1 to 4 (MHz)  | sorter_lane Fmax seeds 1 to 4 (MHz) | Script         |
+|-----------------------------------|---------|---------------------------------|-------------------------------------|----------------|
+| Histograms in, before the change  | 478d518 | 106.4 / 114.0 / 113.3 / 108.1   | 145.1 / 162.0 / 152.6 / 144.0       | fails, 2 of 4  |
+| Registered valid, room and busy   | ae161cb | 117.3 / 100.0 / 114.0 / 113.9   | 145.1 / 162.0 / 152.6 / 144.0       | passes, 3 of 4 |
+| Insert flop only, seed 2 alone    | not kept | - / 105.2 / - / -              | not run                             | not run        |
+| Insert flop and level step        | f71ff97 | 113.8 / 116.1 / 116.7 / 117.5   | 145.1 / 162.0 / 152.6 / 144.0       | passes, 4 of 4 |
+
+The lane's RTL did not change, so its figures are the same. The resources
+are given in the following table, from the script's synthesis statistics and
+the seed 1 report.
+
+| Unit           | Commit  | LUT4  | CCU2C | FF   | DP16KD | DPR16X4 | TRELLIS_COMB |
+|----------------|---------|-------|-------|------|--------|---------|--------------|
+| sorter         | 478d518 | 14241 | 902   | 9570 | 93     | 180     | 17907        |
+| sorter         | ae161cb | 14207 | 886   | 9601 | 93     | 180     | 17817        |
+| sorter         | f71ff97 | 14190 | 935   | 9603 | 93     | 180     | 17950        |
+| read_sequencer | 478d518 | 1978  | 281   | 1344 | 0      | 88      | -            |
+| read_sequencer | f71ff97 | 2014  | 289   | 1360 | 0      | 88      | -            |
+
+Report lines of the sorter at f71ff97, seed 1:
+
+    Info:               DP16KD:      93/    208    44%
+    Info:           TRELLIS_FF:    9603/  83640    11%
+    Info:         TRELLIS_COMB:   17950/  83640    21%
+    Info:         TRELLIS_RAMW:     180/  10455     1%
+    Info: Max frequency for clock 'clk': 113.83 MHz (PASS at 111.00 MHz)
+
+The worst paths of the last run no longer touch the merge decision, the
+frontier or the filter.
+
+    seed 1  8.78 ns  histogram lane 3 update_from_first -> forward -> increment -> value memory DIB
+    seed 2  8.61 ns  histogram lane 3 update_from_second -> forward -> increment -> value memory DIB
+    seed 3  8.57 ns  read generator 0 link walk (current link, slot compare) -> slot enable
+    seed 4  8.51 ns  histogram lane 1 update_from_second -> forward -> increment -> read_value
+
+The histogram update, a read-modify-write of the value memory with a 32-bit
+increment behind a three-way forwarding multiplexer, is the next limit. The
+placement of seed 1 is in `sorter-filters-ooc-registered.png`.
+
+## Checks of this change
+
+The script passed at f71ff97 with 4 of 4 seeds and at ae161cb with 3 of 4.
+Its summary, run on the reports of 478d518, fails with "sorter meets 111 MHz
+on 2 of 4 seeds". At both commits `tests/unit/sorter/run.sh` passes 587
+checks, and every case log equals that of 478d518 line for line, the latency
+figures included (lane_latency 57 / 20 / 21 / 22 and filter_latency
+11 / 93 / 57 / 58 cycles on lanes 0 to 3). The filter testbench passes 248
+checks and `make lint` is clean. The lane testbench (23 checks) and the
+histogram testbench (49 checks) pass at ae161cb, and their RTL is the same at
+f71ff97.
+
+With its earlier promise of the frontier of one cycle before for an idle
+filter, the filter testbench's busy check failed on the registered busy pair
+in 34 scenario checks of both modules (for example "flag_handover.busy 480
+heads older than a busy bucket promised before"), and the promise was moved
+to the frontier of two cycles before. The new planted fault
+idle-ignores-lane-busy, which takes the idle flag from the input stage alone,
+fails that check in 20 scenarios. The sorter's fault table gained
+queue-room-wrong-level and fifo-valid-late.
+
+`tests/unit/sorter/faults.py` at f71ff97 caught 18 of its 19 faults. It
+missed queue-room-wrong-level, whose wrong room flag appears only when a
+queue holding one bucket takes a push without a fetch, which case
+design_load never does. Case burst_all, now listed for that fault as well,
+fails it through the room flag assertion ("lane 0 queue room flags disagree
+with level 2"), and the rerun of that fault passes. fifo-valid-late fails
+case lane_latency through the pop-while-empty assertion of `lut_fifo`.
+`tests/unit/fiber_filter/faults.py` caught every fault but
+flag-reload-not-awaited, whose original text no longer matched, because
+f71ff97 names the falling entry `fall` in the judgement. The row now follows
+that line with the same fault, and its rerun is caught by flag_handover.order.
+Every check of module A fails on at least one fault.
+
+## Not checked in this change
+
+The sorter was again placed only out of context, with no hold, whole-image or
+speed grade 7 run. The filter was not placed on its own after the change, so
+the figures of its datasheet predate it. No test tells an idle merge delay of
+three cycles from one of four, because passing an occupied bucket moves the
+frontier by one, which keeps three cycles safe as well. The Murphi bucket
+model takes a merge read as one atomic event without a busy bound, so it was
+neither changed nor rerun. The comment-only edit of fiber_filter.sv after
+f71ff97 was not rerun.
