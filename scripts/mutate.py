@@ -4,6 +4,7 @@
 # Draws planted faults and checks that CI catches each
 # ============================================================================
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -144,6 +145,22 @@ def apply(copy_root, row):
     return f"line not found (occurrence {row['occurrence']}): {row['line']}"
 
 
+def passed_in_this_run(logs, names):
+    """Checks of the list that passed earlier in the same check run."""
+    run = os.environ.get("CHECK_RUN")
+    passed = set()
+    if not logs or not run:
+        return passed
+    for name in names:
+        try:
+            code, marker = open(os.path.join(logs, name + ".status")).read().splitlines()[:2]
+        except (OSError, ValueError):
+            continue
+        if code == "0" and marker == run:
+            passed.add(name)
+    return passed
+
+
 def run(args):
     rows = [r for r in read_table() if r["status"] == "active"]
     if args.only:
@@ -162,43 +179,57 @@ def run(args):
                 shutil.copy2(os.path.join(ROOT, path), os.path.join(work, path))
         return work
 
-    # Baseline
-    # A mutant counts as caught only if the same checks pass on an unchanged copy.
-    names = sorted({name for row in rows for name in row["checks"].split()})
-    work = copy_tree()
-    result = subprocess.run([sys.executable, "scripts/run_checks.py", "--logs",
-                             os.path.join(work, "build", "checks"), "--only"] + names,
-                            cwd=work, capture_output=True, text=True)
-    print("baseline: " + (result.stdout.strip().splitlines() or ["no output"])[-1])
-    if result.returncode != 0:
-        print(result.stdout)
-        print("mutate: the unchanged copy fails its checks, so no mutant can be judged")
-        return 1
-    shutil.rmtree(work, ignore_errors=True)
+    def run_checks(work, names):
+        command = [sys.executable, "scripts/run_checks.py", "--logs", os.path.join(work, "build", "checks"),
+                   "--jobs", str(len(names)), "--only"] + names
+        return subprocess.run(command, cwd=work, capture_output=True, text=True)
 
-    caught, escaped = 0, []
-    for row in rows:
+    # Baseline
+    # A mutant counts as caught only if the same checks pass on an unchanged
+    # copy. Checks that already passed in this check run on this checkout are
+    # taken from their status files instead of being run again.
+    names = sorted({name for row in rows for name in row["checks"].split()})
+    known = passed_in_this_run(args.baseline_from, names)
+    missing = [name for name in names if name not in known]
+    if known:
+        print("baseline: passed earlier in this check run: " + " ".join(sorted(known)))
+    if missing:
+        work = copy_tree()
+        result = run_checks(work, missing)
+        print("baseline: " + (result.stdout.strip().splitlines() or ["no output"])[-1])
+        if result.returncode != 0:
+            print(result.stdout)
+            print("mutate: the unchanged copy fails its checks, so no mutant can be judged")
+            return 1
+        shutil.rmtree(work, ignore_errors=True)
+
+    # Mutants, side by side
+    def judge(row):
         work = copy_tree()
         problem = apply(work, row)
         if problem:
-            print(f"ERROR  {row['id']}: {problem}")
-            escaped.append(row["id"])
-            continue
-        command = [sys.executable, "scripts/run_checks.py", "--logs", os.path.join(work, "build", "checks"),
-                   "--only"] + row["checks"].split()
-        result = subprocess.run(command, cwd=work, capture_output=True, text=True)
+            return row, "ERROR", [problem], work
+        result = run_checks(work, row["checks"].split())
         summary = [l for l in result.stdout.splitlines() if l.startswith(("FAIL", "PASS", "Checks:"))]
-        if result.returncode != 0 and any(l.startswith("FAIL") for l in summary):
-            caught += 1
-            verdict = "CAUGHT"
-        else:
-            escaped.append(row["id"])
-            verdict = "ESCAPED"
-        print(f"{verdict:8s} {row['id']} {row['file']}: {row['operator']}")
-        for line in summary:
-            print("    " + line)
-        if verdict == "CAUGHT" and not args.keep:
-            shutil.rmtree(work, ignore_errors=True)
+        caught = result.returncode != 0 and any(l.startswith("FAIL") for l in summary)
+        return row, "CAUGHT" if caught else "ESCAPED", summary, work
+
+    caught, escaped = 0, []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for row, verdict, summary, work in pool.map(judge, rows):
+            if verdict == "ERROR":
+                print(f"ERROR  {row['id']}: {summary[0]}")
+                escaped.append(row["id"])
+                continue
+            if verdict == "CAUGHT":
+                caught += 1
+            else:
+                escaped.append(row["id"])
+            print(f"{verdict:8s} {row['id']} {row['file']}: {row['operator']}")
+            for line in summary:
+                print("    " + line)
+            if verdict == "CAUGHT" and not args.keep:
+                shutil.rmtree(work, ignore_errors=True)
     print(f"Mutants: {caught} passed, {len(escaped)} failed")
     return 1 if escaped else 0
 
@@ -215,6 +246,8 @@ def main():
     run_parser.add_argument("--only", nargs="*")
     run_parser.add_argument("--keep", action="store_true")
     run_parser.add_argument("--scratch", default="/tmp")
+    run_parser.add_argument("--jobs", type=int, default=4, help="mutants run side by side")
+    run_parser.add_argument("--baseline-from", help="status files of the current check run")
     args = parser.parse_args()
     return draw(args) if args.command == "draw" else run(args)
 

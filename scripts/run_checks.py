@@ -10,6 +10,7 @@ import subprocess
 import sys
 import threading
 import time
+import uuid
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -118,7 +119,7 @@ def main():
     parser.add_argument("--list", default=os.path.join(ROOT, "tests", "ci_checks.txt"))
     parser.add_argument("--only", nargs="*", default=None)
     parser.add_argument("--logs", default=os.path.join(ROOT, "build", "checks"))
-    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--jobs", type=int, default=None, help="checks at a time, one per core by default")
     args = parser.parse_args()
 
     checks = load_checks(args.list)
@@ -137,6 +138,9 @@ def main():
 
     environment = dict(os.environ)
     environment.setdefault("CHECK_CORES", str(cores()))
+    environment["CHECK_RUN"] = uuid.uuid4().hex
+    if args.jobs is None:
+        args.jobs = int(environment["CHECK_CORES"])
     print(f"checks: {len(checks)}, {args.jobs} at a time, {environment['CHECK_CORES']} cores, "
           f"load average {load_average()}", flush=True)
 
@@ -161,8 +165,9 @@ def main():
             status = "MISS" if not ok else "UNEXPECTED-PASS"
             (surprises if ok else misses).append(name)
         times.append((name, status, seconds, cpu))
+        # The run marker tells a later check of this run which results are its own.
         with open(os.path.join(args.logs, name + ".status"), "w") as handle:
-            handle.write(f"{code}\n")
+            handle.write(f"{code}\n{environment['CHECK_RUN']}\n")
         print(f"{status:16s} {name:24s} {seconds:7.1f} s  cpu {cpu:7.1f} s  "
               f"(exit {code}, log {os.path.relpath(log_path, ROOT)})", flush=True)
         if status in ("FAIL", "UNEXPECTED-PASS") and os.path.exists(log_path):

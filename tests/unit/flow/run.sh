@@ -130,6 +130,12 @@ expect fail checks_unknown_after        "waits for unknown or later check synth"
     python3 scripts/run_checks.py --list "$checks/unknown_after.txt" --logs "$work/checks_unknown_after"
 expect fail checks_failing              "Checks: 1 passed, 1 failed" \
     python3 scripts/run_checks.py --list "$checks/failing.txt" --logs "$work/checks_failing"
+expect fail checks_timeout              "exit timeout" \
+    bash -c "timeout 20 python3 scripts/run_checks.py --list '$checks/timeout.txt' --logs '$work/checks_timeout'"
+expect pass checks_timeout_ends_group   "" \
+    bash -c "! pgrep -f 'time[.]sleep[(]30[)] timeout-probe' >/dev/null"
+expect fail checks_after_list           "not run, second failed" \
+    python3 scripts/run_checks.py --list "$checks/after_list.txt" --logs "$work/checks_after_list"
 
 # ----------------------------------------------------------------------------
 # expect_misses.py
@@ -161,6 +167,21 @@ expect pass mutate_caught               "Mutants: 1 passed, 0 failed" \
 tree=$(mutate_tree gone table_gone.csv)
 expect fail mutate_line_gone            "ERROR  M002: line not found" \
     bash -c "cd '$tree' && python3 scripts/mutate.py run --scratch '$PWD/$tree/scratch'"
+
+# A baseline passed earlier in the same check run is reused, and a result of
+# another run is not, so a copy that fails its checks is still caught.
+tree=$(mutate_tree reuse table_good.csv)
+cp "$cases"/mutate/checks_reuse.txt "$tree"/tests/ci_checks.txt
+git -C "$tree" add tests
+expect pass mutate_baseline_reused      "passed earlier in this check run: unit-text" \
+    bash -c "cd '$tree' && python3 scripts/run_checks.py && cat build/checks/mutants.log"
+tree=$(mutate_tree stale table_good.csv)
+cp "$cases"/mutate/checks_broken.txt "$tree"/tests/ci_checks.txt
+git -C "$tree" add tests
+mkdir -p "$tree"/build/checks
+printf '0\nanother-run\n' > "$tree"/build/checks/unit-text.status
+expect fail mutate_stale_baseline       "the unchanged copy fails its checks" \
+    bash -c "cd '$tree' && CHECK_RUN=this-run python3 scripts/mutate.py run --scratch scratch --baseline-from build/checks"
 
 # ----------------------------------------------------------------------------
 # stage.sh
