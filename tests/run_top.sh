@@ -9,7 +9,7 @@ ROOT=$(pwd)
 export PYTHONPATH=$ROOT/model
 
 usage() {
-    echo "usage: tests/run_top.sh <case name or .yaml> [--icarus] [--limit-us N] [--build-only]" >&2
+    echo "usage: tests/run_top.sh <case name or .yaml> [--icarus] [--limit-us N] [--build-only | --stimulus-only | --stimulus-ready]" >&2
     echo "       tests/run_top.sh --list ci|long [--jobs N]" >&2
     exit 2
 }
@@ -21,14 +21,30 @@ usage() {
 # ----------------------------------------------------------------------------
 if [[ $1 == --list ]]; then
     LIST=tests/cases/top/${2:-ci}_cases.txt
-    JOBS=${4:-8}
+    JOBS=${4:-${CHECK_CORES:-$(nproc)}}
     [[ -f $LIST ]] || usage
-    tests/run_top.sh "$(grep -v '^#' "$LIST" | head -1 | cut -d' ' -f1)" --build-only || exit 1
-    RESULTS=${BUILD:-$ROOT/build}/verify/top/results
+    NAMES=$(grep -v '^#' "$LIST" | cut -d' ' -f1 | grep .)
+    TOP_BUILD=${BUILD:-$ROOT/build}/verify/top
+    RESULTS=$TOP_BUILD/results
     rm -rf "$RESULTS"
     mkdir -p "$RESULTS"
-    grep -v '^#' "$LIST" | cut -d' ' -f1 | \
-        xargs -P "$JOBS" -I{} sh -c 'tests/run_top.sh {} >"$0/{}.log" 2>&1; echo $? >"$0/{}.status"' "$RESULTS"
+
+    # One simulator build, made while the stimuli are written
+    tests/run_top.sh "$(echo "$NAMES" | head -1)" --build-only >"$RESULTS/build.log" 2>&1 &
+    BUILDER=$!
+    echo "$NAMES" | xargs -P "$JOBS" -I{} sh -c 'tests/run_top.sh {} --stimulus-only >"$0/{}.log" 2>&1' "$RESULTS"
+    if ! wait $BUILDER; then
+        cat "$RESULTS/build.log"
+        exit 1
+    fi
+
+    # Longest stimulus first, so that the last cases to start are short ones
+    ORDER=$(for name in $NAMES; do
+                end=$(awk '$1 == "end_ps" {print $2}' "$TOP_BUILD/$name/stimulus/config.txt" 2>/dev/null)
+                echo "${end:-0} $name"
+            done | sort -rn | cut -d' ' -f2)
+    echo "$ORDER" | \
+        xargs -P "$JOBS" -I{} sh -c 'tests/run_top.sh {} --stimulus-ready >>"$0/{}.log" 2>&1; echo $? >"$0/{}.status"' "$RESULTS"
     passed=0
     failed=0
     expected=0
@@ -52,6 +68,9 @@ if [[ $1 == --list ]]; then
             failed=$((failed + 1))
         fi
     done <"$LIST"
+    echo "simulation times, longest first:"
+    grep -h "^simulation of" "$RESULTS"/*.log | sed -E 's/^simulation of ([^:]+): exit ([^,]+), ([0-9]+) s, cpu ([0-9]+) s.*/\4 \3 \1 \2/' | \
+        sort -rn | awk '{printf "    %-24s %6d s cpu %6d s wall  exit %s\n", $3, $1, $2, $4}'
     echo "$expected expected failures"
     echo "$passed passed, $failed failed"
     [[ $failed -eq 0 ]]
@@ -63,12 +82,15 @@ shift
 SIMULATOR=verilator
 LIMIT_US=3000
 BUILD_ONLY=0
+STIMULUS=write
 while [[ $# -gt 0 ]]; do
     case $1 in
-        --icarus)     SIMULATOR=icarus ;;
-        --limit-us)   LIMIT_US=$2; shift ;;
-        --build-only) BUILD_ONLY=1 ;;
-        *)            usage ;;
+        --icarus)         SIMULATOR=icarus ;;
+        --limit-us)       LIMIT_US=$2; shift ;;
+        --build-only)     BUILD_ONLY=1 ;;
+        --stimulus-only)  STIMULUS=only ;;
+        --stimulus-ready) STIMULUS=ready ;;
+        *)                usage ;;
     esac
     shift
 done
@@ -99,21 +121,29 @@ TB=(tb/tb_pkg.sv tb/tb_link_serializer.sv tb/tb_rc_driver.sv tb/tb_spi_master.sv
 # ----------------------------------------------------------------------------
 # Stimulus
 # ----------------------------------------------------------------------------
-rm -rf "$WORK/stimulus" "$WORK/record.txt"
-python3 -m readout_model stimulus "$CASE" "$WORK/stimulus" || { echo "FAIL: stimulus"; exit 1; }
+if [[ $STIMULUS == ready ]]; then
+    [[ -f $WORK/stimulus/config.txt ]] || { echo "FAIL: stimulus of $NAME was not written"; exit 1; }
+    rm -f "$WORK/record.txt"
+elif [[ $BUILD_ONLY == 0 ]]; then
+    rm -rf "$WORK/stimulus" "$WORK/record.txt"
+    python3 -m readout_model stimulus "$CASE" "$WORK/stimulus" || { echo "FAIL: stimulus"; exit 1; }
+    [[ $STIMULUS == only ]] && exit 0
+fi
 
 # ----------------------------------------------------------------------------
 # Simulator, rebuilt when a source changes
 # ----------------------------------------------------------------------------
-VERILATOR_FLAGS=${VERILATOR_FLAGS:-}
-HASH=$( (cat "${PRIMS[@]}" "${SOURCES[@]}" "${TB[@]}"; echo "$VERILATOR_FLAGS") | sha1sum | cut -c1-12)
+# Verilator's -O3 with -O1 for the C++ runs a case 2.4 times faster than -O2
+# with the default -Os, for 1.4 times the compile time.
+VERILATOR_ARGS=(--binary --timing --timescale 1ps/1ps -O3 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style
+                --top-module readout_tb ${VERILATOR_FLAGS:-})
+HASH=$( (cat "${PRIMS[@]}" "${SOURCES[@]}" "${TB[@]}"; echo "${VERILATOR_ARGS[*]}") | sha1sum | cut -c1-12)
 if [[ $SIMULATOR == verilator ]]; then
     OBJ=$BUILD/obj_verilator
     if [[ ! -x $OBJ/Vreadout_tb || $(cat "$OBJ/hash" 2>/dev/null) != "$HASH" ]]; then
         rm -rf "$OBJ"
         echo "building readout_tb with Verilator"
-        if ! verilator --binary --timing --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
-                --top-module readout_tb -Mdir "$OBJ" --build-jobs 8 $VERILATOR_FLAGS \
+        if ! verilator "${VERILATOR_ARGS[@]}" -Mdir "$OBJ" --build-jobs "${CHECK_CORES:-$(nproc)}" \
                 "${PRIMS[@]}" "${SOURCES[@]}" "${TB[@]}" >"$BUILD/verilator_build.log" 2>&1; then
             echo "FAIL: Verilator build, see $BUILD/verilator_build.log"
             exit 1
@@ -141,11 +171,12 @@ fi
 # ----------------------------------------------------------------------------
 # Simulation and comparison
 # ----------------------------------------------------------------------------
-START=$(date +%s)
-"${RUN[@]}" +stimulus="$WORK/stimulus" +record="$WORK/record.txt" +limit_ps=$((LIMIT_US * 1000000)) \
-    >"$WORK/simulation.log" 2>&1
+TIMEFORMAT='%0R %0U %0S'
+{ time "${RUN[@]}" +stimulus="$WORK/stimulus" +record="$WORK/record.txt" +limit_ps=$((LIMIT_US * 1000000)) \
+    >"$WORK/simulation.log" 2>&1; } 2>"$WORK/time.txt"
 STATUS=$?
-echo "simulation of $NAME: exit $STATUS, $(( $(date +%s) - START )) s, log $WORK/simulation.log"
+read -r WALL USER SYSTEM <"$WORK/time.txt"
+echo "simulation of $NAME: exit $STATUS, $WALL s, cpu $((USER + SYSTEM)) s, log $WORK/simulation.log"
 tail -2 "$WORK/simulation.log"
 python3 -m readout_model compare "$CASE" "$WORK/record.txt" | tee "$WORK/compare.log"
 RESULT=$?
