@@ -1,0 +1,125 @@
+# CI time
+
+`.ci/run` was timed on a clean clone with an empty HOME and a real build
+folder, before the change (fcc7624) and after it (e2b6754 and 8aaaa2a). Every
+run was confined to six cores (`taskset -c 9-14`, `nice -n 5`) on the shared
+15-core machine, whose one-minute load average stayed between 20 and 86 from
+other work throughout. Wall times are therefore three to five times what the
+same work takes on idle cores, and CPU time (user plus system of each check
+and every descendant it waited for) is the figure to compare.
+
+    git clone <branch> /tmp/ci-clone && cd /tmp/ci-clone
+    HOME=$(mktemp -d) nice -n 5 taskset -c 9-14 .ci/run
+
+## 1. Result
+
+All 20 checks passed in every run. The totals are given in the following
+table.
+
+| Run                    | Commit  | Wall (s) | CPU (s) | Mean load, 15 cores |
+|------------------------|---------|----------|---------|---------------------|
+| Before                 | fcc7624 | 3,499    | 9,073   | 56                  |
+| After, cases at nice 5 | e2b6754 | 1,808    | 5,347   | 61                  |
+| After                  | 8aaaa2a | 1,393    | 5,368   | 45                  |
+
+The per-check figures are given in the following table, in the order the
+checks now start.
+
+| Check              | Before wall | Before CPU | 8aaaa2a wall | 8aaaa2a CPU |
+|--------------------|-------------|------------|--------------|-------------|
+| synth              | 759         | 749        | 940          | 790         |
+| top-cases          | 3,499       | 5,326      | 1,393        | 2,282       |
+| pack               | 21          | 21         | 19           | 19          |
+| common-unit        | 179         | 356        | 366          | 340         |
+| control-unit       | 154         | 206        | 230          | 196         |
+| transmit-unit      | 71          | 95         | 112          | 95          |
+| pins, pin-cases    | 4           | 4          | 6            | 4           |
+| mutants            | 773         | 1,373      | 342          | 681         |
+| fiber-filter-unit  | 215         | 305        | 339          | 306         |
+| receive-side-unit  | 151         | 218        | 237          | 214         |
+| tb-parts           | 100         | 99         | 156          | 114         |
+| sorter-unit        | 95          | 93         | 164          | 92          |
+| sorter-lane-unit   | 63          | 59         | 105          | 63          |
+| io-unit            | 43          | 53         | 90           | 59          |
+| model-unit         | 42          | 41         | 64           | 40          |
+| link-receiver-unit | 26          | 25         | 25           | 21          |
+| hit-decoder-unit   | 25          | 23         | 27           | 23          |
+| lint               | 23          | 23         | 37           | 25          |
+| flow-unit          | 6           | 5          | 14           | 7           |
+
+In 8aaaa2a the top-level cases were the longest chain. The Verilator build
+took 309 s and design_load then 1,074 s of wall time for 474 s of CPU, as the
+end of the top-cases log shows.
+
+    simulation times, longest first:
+        design_load                 474 s cpu   1074 s wall  exit 0
+        design_load_pixel           166 s cpu    596 s wall  exit 0
+        reset_rx_r                  114 s cpu    491 s wall  exit 0
+
+The unit checks did the same work in both runs, so their CPU times agree
+within the noise of a loaded machine, and their wall times rose with the
+load and with running six at a time instead of three.
+
+## 2. Changes
+
+The top-level testbench was built with Verilator's -O2 and the C++ default
+-Os. It is now built with -O3 and C++ -O1. Five settings were tried on
+bucket_one_link, with identical records from all of them.
+
+| Verilator, C++ | Build CPU (s) | Simulation CPU (s) |
+|----------------|---------------|--------------------|
+| -O2, -Os       | 217           | 101 to 110         |
+| -O2, -O2       | 273           | 68                 |
+| -O3, -O2       | 547           | 42                 |
+| -O3, -Os       | 361           | 52                 |
+| -O3, -O1       | 295           | 45                 |
+
+Over the 20 short cases the simulations went from 5,070 s to 1,999 s of
+CPU. The build now runs beside the writing of the stimuli, and the cases
+start longest stimulus first, so design_load no longer starts last.
+
+The planted faults ran a baseline of five checks and then four mutants one
+after another, after packing. The runner now waits for those five checks in
+the same run and takes their result from their status files, which carry a
+marker of the run, and it runs the mutants side by side. The flow test
+mutate_stale_baseline shows that a status file from another run is not
+trusted.
+
+The check runner starts one check per core instead of three at a time,
+synthesis first. Every check other than synthesis, packing and the top-level
+cases runs at nice 5. In e2b6754 the top-level cases were at nice 5 as well,
+and design_load then took 1,418 s of wall time for 505 s of CPU on the loaded
+machine, longer than synthesis and packing together, so 8aaaa2a runs them at
+the same priority as synthesis. A timeout now ends the whole process group
+of the check, because the previous runner killed only the shell and left its
+simulators running. The flow tests checks_timeout_ends_group,
+checks_after_list and mutate_baseline_reused fail with the previous runner.
+
+Synthesis is unchanged. It gives 38,125 LUT4 before and after.
+
+## 3. What remains
+
+Synthesis and packing form one single-threaded chain of 780 s of CPU, so CI
+cannot finish in less than about 13 minutes on any number of cores. Yosys
+spends 241 s of its 752 s in memory_libmap, then 103 s in opt_expr and 95 s
+in opt_clean (`yosys -d`, fcc7624). A profile of memory_libmap alone shows
+most of it in ModWalker::add_cell and its hash tables, which index the whole
+flattened design, so the index appears to be built once for each of the 199
+memories. Synthesis settings were left alone, because mapping memories before
+flattening or dropping FSM extraction would change the netlist.
+
+design_load is the longest top-level case by far, at 474 s of the 2,282 s
+CPU of top-cases in 8aaaa2a and 1,257 s before. Its stimulus runs 2,526 us
+against 629 us for design_load_pixel, the next longest, and about 1.9 ms of
+the difference comes from its register reads (`final_reads: full`), 480
+lines of SPI stimulus against 118. After the Verilator build, this one case sets the length of the
+top-cases chain, so shortening its final reads in the case generator would
+bring that chain down to the build and about 160 s of CPU.
+
+On this machine the measured wall time stayed above twenty minutes (23
+minutes in 8aaaa2a) because other work kept the load at three to four times
+the core count. From the CPU times, idle cores would give about 13 minutes
+on 15 cores and about 16 minutes on six, but neither was measured. The unit
+testbenches still build with Verilator's default C++ -Os, and common-unit,
+fiber-filter-unit, receive-side-unit and control-unit spend 1,100 s of CPU
+between them.
