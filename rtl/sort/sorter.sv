@@ -125,6 +125,10 @@ module sorter
   hit_t [LANES-1:0]                  hit_read_data;
   logic [LANES-1:0]                  fate_valid;
   fate_t [LANES-1:0]                 fate;
+  logic [LANES-1:0]                  write_tap_valid;
+  link_t [LANES-1:0]                 write_tap_link;
+  logic [LANES-1:0][4:0]             write_tap_bin;
+  logic [LANES-1:0]                  popping;
 
   for (genvar k = 0; k < LANES; k++) begin : lane
     sorter_lane lane (
@@ -137,6 +141,7 @@ module sorter
       .in_valid           (in_valid[k*LINKS +: LINKS]),
       .in_data            (in_data[k*LINKS +: LINKS]),
       .in_pop             (in_pop[k*LINKS +: LINKS]),
+      .in_popping         (popping[k]),
       .group_select       (group_select),
       .occupancy_group    (occupancy_group[k]),
       .set_valid          (set_valid[k]),
@@ -150,7 +155,10 @@ module sorter
       .hit_read_address   (hit_read_address[k]),
       .hit_read_data      (hit_read_data[k]),
       .fate_valid         (fate_valid[k]),
-      .fate               (fate[k])
+      .fate               (fate[k]),
+      .write_tap_valid    (write_tap_valid[k]),
+      .write_tap_link     (write_tap_link[k]),
+      .write_tap_bin      (write_tap_bin[k])
     );
   end
 
@@ -194,28 +202,52 @@ module sorter
   );
 
   // ==========================================================================
-  // Fiber filter position
+  // Fiber cluster filters
   // ==========================================================================
 
-  // The fiber cluster filters of module A (lane 1, local links 5 to 8) and
-  // module B (lane 3, local links 5 to 8) sit on these lane streams. Each
-  // takes its lane's items in bucket order with the lane's oldest busy bucket
-  // and the frontier, and gives the merge filtered items, its own oldest
-  // busy bucket and one FILTER event per dropped hit. Until they are in
-  // place every stream passes straight to the merge.
+  // Module A is filtered on lane 1 and module B on lane 3, lanes 0 and 2
+  // pass straight to the merge
   logic [LANES-1:0]       merge_valid;
   item_t [LANES-1:0]      merge_item;
   logic [LANES-1:0]       merge_pop;
   logic [LANES-1:0]       merge_busy_valid;
   bucket_t [LANES-1:0]    merge_busy_bucket;
   logic [1:0]             filter_drop;
+  logic [1:0]             fiber_window;
+  logic                   fiber_filter_enable;
 
-  assign merge_valid       = read_valid;
-  assign merge_item        = read_item;
-  assign read_pop          = merge_pop;
-  assign merge_busy_valid  = read_busy_valid;
-  assign merge_busy_bucket = read_busy_bucket;
-  assign filter_drop       = 2'b00;
+  for (genvar k = 0; k < LANES; k += 2) begin : straight
+    assign merge_valid[k]       = read_valid[k];
+    assign merge_item[k]        = read_item[k];
+    assign read_pop[k]          = merge_pop[k];
+    assign merge_busy_valid[k]  = read_busy_valid[k];
+    assign merge_busy_bucket[k] = read_busy_bucket[k];
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : filter
+    localparam int K = 2 * m + 1;
+
+    fiber_filter #(
+      .FIRST_LINK (K * LINKS + 5)
+    ) filter (
+      .clk             (clk),
+      .rst             (datapath_reset),
+      .enable          (fiber_filter_enable),
+      .window          (fiber_window),
+      .frontier        (frontier),
+      .in_valid        (read_valid[K]),
+      .in_item         (read_item[K]),
+      .in_pop          (read_pop[K]),
+      .in_busy_valid   (read_busy_valid[K]),
+      .in_busy_bucket  (read_busy_bucket[K]),
+      .out_valid       (merge_valid[K]),
+      .out_item        (merge_item[K]),
+      .out_pop         (merge_pop[K]),
+      .out_busy_valid  (merge_busy_valid[K]),
+      .out_busy_bucket (merge_busy_bucket[K]),
+      .drop            (filter_drop[m])
+    );
+  end
 
   // ==========================================================================
   // Merge
@@ -280,7 +312,7 @@ module sorter
           held[k] <= '0;
         else
           held[k] <= held[k]
-                   + 14'(in_pop[k*LINKS +: LINKS] != '0)
+                   + 14'(popping[k])
                    - 14'(fate_valid[k] && fate[k] != FATE_WRITE)
                    - 14'(retire_count[k])
                    - 14'(out_event != OUT_NONE && out_event_lane == 2'(k))
@@ -333,8 +365,6 @@ module sorter
   logic        global_counter;
   logic [4:0]  lane_register;
   logic        histogram;
-  logic [1:0]  fiber_window;
-  logic        fiber_filter_enable;
 
   assign offset      = bus_address[11:0];
   assign sort_access = bus_request && bus_address[14:12] == SORT_DOMAIN;
@@ -356,10 +386,28 @@ module sorter
 
   logic        register_done;
   logic [31:0] register_data;
+  logic        histogram_done;
+  logic [31:0] histogram_data;
 
-  // Counter reads are answered by the counter bank, the rest from here
-  assign bus_done      = counter_done | register_done;
-  assign bus_read_data = counter_data | register_data;
+  tot_histogram histograms (
+    .clk           (clk),
+    .por           (por),
+    .write_valid   (write_tap_valid),
+    .write_link    (write_tap_link),
+    .write_bin     (write_tap_bin),
+    .snapshot      (snapshot),
+    .clear         (clear),
+    .read_request  (histogram && !bus_write),
+    .read_snapshot (offset[11]),
+    .read_link     (offset[10:5]),
+    .read_bin      (offset[4:0]),
+    .read_done     (histogram_done),
+    .read_data     (histogram_data)
+  );
+
+  // Counter and histogram reads are answered by their blocks, the rest here
+  assign bus_done      = counter_done | histogram_done | register_done;
+  assign bus_read_data = counter_data | histogram_data | register_data;
 
   always_ff @(posedge clk or posedge por)
     if (por) begin
@@ -403,11 +451,6 @@ module sorter
           end
           default: ;
         endcase
-      end
-
-      if (histogram && !bus_write) begin
-        register_done <= 1'b1;
-        register_data <= '0;
       end
     end
 
