@@ -1,26 +1,33 @@
 # CI time
 
 `.ci/run` was timed on a clean clone with an empty HOME and a real build
-folder, before the change (fcc7624) and after it (e2b6754 and 8aaaa2a). Every
-run was confined to six cores (`taskset -c 9-14`, `nice -n 5`) on the shared
-15-core machine, whose one-minute load average stayed between 20 and 86 from
-other work throughout. Wall times are therefore three to five times what the
-same work takes on idle cores, and CPU time (user plus system of each check
-and every descendant it waited for) is the figure to compare.
+folder, before the change (fcc7624) and after it (e2b6754, 8aaaa2a and the
+merge with the filter and histogram work, fa72645). Every run was confined to
+six cores (`taskset -c 9-14`, `nice -n 5`) on the shared 15-core machine,
+whose one-minute load average stayed between 12 and 86 from other work. Wall
+times are therefore up to five times what the same work takes on idle cores,
+and CPU time (user plus system of each check and every descendant it waited
+for) is the figure to compare.
 
     git clone <branch> /tmp/ci-clone && cd /tmp/ci-clone
     HOME=$(mktemp -d) nice -n 5 taskset -c 9-14 .ci/run
 
 ## 1. Result
 
-All 20 checks passed in every run. The totals are given in the following
-table.
+All 20 checks passed in the first three runs. The totals are given in the
+following table.
 
 | Run                    | Commit  | Wall (s) | CPU (s) | Mean load, 15 cores |
 |------------------------|---------|----------|---------|---------------------|
 | Before                 | fcc7624 | 3,499    | 9,073   | 56                  |
 | After, cases at nice 5 | e2b6754 | 1,808    | 5,347   | 61                  |
 | After                  | 8aaaa2a | 1,393    | 5,368   | 45                  |
+| After, merged          | fa72645 | 1,084    | 5,286   | 35                  |
+
+In fa72645 the 21 checks took 18.1 minutes. top-cases failed there, because
+design_load, fiber_clusters and spi_domains now pass and are still listed as
+expected failures, which the list must drop. Its time is that of a full run,
+since every case ran to its end.
 
 The per-check figures are given in the following table, in the order the
 checks now start.
@@ -116,9 +123,8 @@ lines of SPI stimulus against 118. After the Verilator build, this one case sets
 top-cases chain, so shortening its final reads in the case generator would
 bring that chain down to the build and about 160 s of CPU.
 
-On this machine the measured wall time stayed above twenty minutes (23
-minutes in 8aaaa2a) because other work kept the load at three to four times
-the core count. From the CPU times, idle cores would give about 13 minutes
+At a mean load of 45 and above the measured wall time stayed above twenty
+minutes (23 minutes in 8aaaa2a), and at 35 it was 18.1 minutes (fa72645). From the CPU times, idle cores would give about 13 minutes
 on 15 cores and about 16 minutes on six, but neither was measured. The unit
 testbenches still build with Verilator's default C++ -Os, and common-unit,
 fiber-filter-unit, receive-side-unit and control-unit spend 1,100 s of CPU
