@@ -119,13 +119,14 @@ design_load is the longest top-level case by far, at 474 s of the 2,282 s
 CPU of top-cases in 8aaaa2a and 1,257 s before. Its stimulus runs 2,526 us
 against 629 us for design_load_pixel, the next longest, and about 1.9 ms of
 the difference comes from its register reads (`final_reads: full`), 480
-lines of SPI stimulus against 118. After the Verilator build, this one case sets the length of the
-top-cases chain, so shortening its final reads in the case generator would
-bring that chain down to the build and about 160 s of CPU.
+lines of SPI stimulus against 118. After the Verilator build, this one case
+sets the length of the top-cases chain, so shortening its final reads in the
+case generator would bring that chain down to the build and about 160 s of
+CPU.
 
 At a mean load of 45 and above the measured wall time stayed above twenty
-minutes (23 minutes in 8aaaa2a), and at 35 it was 18.1 minutes (fa72645). From the CPU times, idle cores would give about 13 minutes
-on 15 cores and about 16 minutes on six, but neither was measured. The unit
-testbenches still build with Verilator's default C++ -Os, and common-unit,
-fiber-filter-unit, receive-side-unit and control-unit spend 1,100 s of CPU
-between them.
+minutes (23 minutes in 8aaaa2a), and at 35 it was 18.1 minutes (fa72645).
+From the CPU times, idle cores would give about 13 minutes on 15 cores and
+about 16 minutes on six, but neither was measured. The unit testbenches still
+build with Verilator's default C++ -Os, and common-unit, fiber-filter-unit,
+receive-side-unit and control-unit spend 1,100 s of CPU between them.
