@@ -19,7 +19,7 @@ LPF        := constraints/readout.lpf
 CELLS      := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 DEVICE     := --85k --package CABGA381
 
-.PHONY: test lint pins synth pack model pnr pnr-seeds release mutants clean
+.PHONY: test lint pins synth pack model pnr pnr-seeds release long mutants clean
 
 # ----------------------------------------------------------------------------
 # Checks run by CI
@@ -74,6 +74,10 @@ release:
 	$(PYTHON) scripts/check_crossings.py $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)/report.json || status=1; \
 	test -s $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)/readout.bit || { echo "release: no bitstream" >&2; status=1; }; \
 	exit $$status
+
+# Full-length top-level cases, outside CI, four simulations side by side
+long:
+	BUILD=$(BUILD) tests/long/run.sh --jobs 4
 
 model:
 	$(MAKE) -C model/murphi

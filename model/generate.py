@@ -13,6 +13,7 @@ import yaml
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from readout_model import constants as c  # noqa: E402
+from readout_model import registers as reg  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OUT = os.path.join(ROOT, "tests", "cases", "top")
@@ -129,7 +130,7 @@ def burst_one_link(rng):
 
 @case("burst_all_links", "All 36 links bursting for 10 us", long=True)
 def burst_all_links(rng):
-    data = base("burst_all_links", 14, 12000, final_reads="full")
+    data = base("burst_all_links", 14, 12000, final_reads=drop_counter_reads())
     for link in range(c.LINKS):
         if c.is_fiber(link):
             add(data, link, hits=[{"t": 500.0, "age": 20, "channel": 9, "pair": True, "repeat": 30}])
@@ -399,6 +400,87 @@ def early_after_young(rng):
     add(data, 2, hits=[{"t": 263000.0, "age": -20, "label": "20 ticks early"},
                        {"t": 263500.0, "age": -3000, "label": "3000 ticks early"},
                        {"t": 264000.0, "age": 10}])
+    return data
+
+
+# ----------------------------------------------------------------------------
+# Full-length cases
+# ----------------------------------------------------------------------------
+# Each link drifts in a triangle of +-100 ps at 1 ps/us, so after training it
+# moves across its whole range at least once.
+LONG_NS = 225000.0
+LONG_DRIFT = {"drift_rate_ps_per_us": 1.0, "drift_limit_ps": 100}
+RX_DROPS = ("HIT_ERRORS", "PRE_RESET", "LATE", "EARLY", "LOST", "HITS")
+
+
+def drop_counter_reads(faulty_links=()):
+    """Final reads of every drop counter, and of every counter of faulty links."""
+    keys = []
+    for link in range(c.LINKS):
+        names = list(reg.RX_COUNTERS) if link in faulty_links else RX_DROPS
+        keys += [f"rx.{link}.{name}" for name in names]
+    keys += [f"discard.{link}" for link in range(c.LINKS)]
+    for lane in range(c.LANES):
+        keys += [f"lane.{lane}.{name}" for name in reg.LANE_COUNTERS]
+    keys += [f"sort.{name}" for name in reg.IMAGE_COUNTERS]
+    keys += [f"tx.{name}" for name in reg.TX_COUNTERS]
+    return [reg.counter_address(key) for key in keys]
+
+
+def fiber_load(data, rng, links, start_ns, end_ns):
+    """Fiber design load: a third in two-channel clusters, two thirds single."""
+    for link in links:
+        hits = []
+        for time in poisson(rng, 2.0 / 3.0, start_ns, end_ns):
+            channel = rng.randrange(31)
+            age = min(rng.randint(8, 150), int(time / c.TICK_NS) - 12)
+            hits.append({"t": time, "age": age, "channel": channel})
+            hits.append({"t": time, "ts_step": 0, "channel": channel + 1})
+        for time in poisson(rng, 4.0 / 3.0, start_ns, end_ns):
+            age = min(rng.randint(8, 150), int(time / c.TICK_NS) - 12)
+            hits.append({"t": time, "age": age, "channel": rng.randrange(32)})
+        hits.sort(key=lambda h: h["t"])
+        add(data, link, hits=hits)
+
+
+def long_base(name, seed, duration_ns, **extra):
+    data = base(name, seed, duration_ns, **LONG_DRIFT, **extra)
+    data["setup"]["poll_links"] = "all"
+    return data
+
+
+@case("design_load_long", "Design load for 225 us on drifting links", long=True)
+def design_load_long(rng):
+    data = long_base("design_load_long", 33, LONG_NS, requires=["fiber_filter"],
+                     final_reads=drop_counter_reads())
+    background(data, rng, PIXEL_LINKS, 0.7, 300, LONG_NS)
+    fiber_load(data, rng, FIBER_LINKS, 300, LONG_NS)
+    return data
+
+
+@case("output_capacity", "Output saturated by 31.8 Mhit/s of kept hits", long=True)
+def output_capacity(rng):
+    data = long_base("output_capacity", 34, 125000.0, final_reads=drop_counter_reads())
+    background(data, rng, PIXEL_LINKS, 0.85, 300, 125000.0)
+    pairs(data, rng, FIBER_LINKS, 1.0, 300, 125000.0)
+    return data
+
+
+@case("design_load_faults", "Design load with a dead, a recovering and an erroring link", long=True)
+def design_load_faults(rng):
+    faulty = (7, 25, 30)
+    data = long_base("design_load_faults", 35, LONG_NS, requires=["fiber_filter"],
+                     final_reads=drop_counter_reads(faulty))
+    background(data, rng, PIXEL_LINKS, 0.7, 300, LONG_NS)
+    fiber_load(data, rng, FIBER_LINKS, 300, LONG_NS)
+    add(data, 7, events=[{"t": 60000.0, "kind": "dead", "level": 0}])
+    add(data, 30, events=[{"t": 100000.0, "kind": "dead", "duration_ns": 20000.0, "level": 1}])
+
+    # One error of every kind in turn, 2 us apart, far below the sync-loss rate
+    kinds = ("code_error", "disparity_error", "k28_4_outside", "data_outside", "k28_0_inside",
+             "partial_hit_k28_4", "other_k", "fc_skip", "too_long")
+    events = [{"t": 20000.0 + 2000.0 * n, "kind": kinds[n % len(kinds)]} for n in range(100)]
+    add(data, 25, events=events)
     return data
 
 

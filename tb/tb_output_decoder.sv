@@ -28,6 +28,14 @@ module tb_output_decoder #(
   int          frames_out   = 0;
   int          errors_out   = 0;
 
+  // Symbol use for the efficiency figures, written at every frame header
+  // when +stream names a file
+  longint      slots_seen   = 0;
+  longint      idle_slots   = 0;
+  longint      fill_symbols = 0;
+  longint      used_symbols [4];
+  int          stream_fd    = 0;
+
   function automatic void report(input string text);
     errors_out++;
     error(text);
@@ -89,6 +97,12 @@ module tb_output_decoder #(
   endtask
 
   initial begin
+    string stream_path;
+    if ($value$plusargs("stream=%s", stream_path)) begin
+      stream_fd = $fopen(stream_path, "w");
+      $fdisplay(stream_fd, "# time_ps slots idle_slots fill header subheader hit trailer");
+    end
+    for (int kind = 0; kind < 4; kind++) used_symbols[kind] = 0;
     build_decode_table();
     for (int lane = 0; lane < 3; lane++) begin
       last_edge[lane]   = -1;
@@ -155,11 +169,14 @@ module tb_output_decoder #(
       end
       if (late - early > SKEW_PS) report($sformatf("output lane skew %0d ps", late - early));
       for (int lane = 0; lane < 3; lane++) pop(lane);
+      slots_seen++;
       if (is_idle(symbol[0]) && is_idle(symbol[1]) && is_idle(symbol[2])) begin
         since_deskew = 0;
+        idle_slots++;
       end else begin
         since_deskew++;
         if (since_deskew == 64) report("no all-K28.5 slot in 64 slots");
+        for (int lane = 0; lane < 3; lane++) fill_symbols += is_idle(symbol[lane]);
       end
       for (int lane = 0; lane < 3; lane++) parse(symbol[lane], when[lane]);
     end
@@ -189,6 +206,10 @@ module tb_output_decoder #(
     if (symbol[10]) return;
     if (control && symbol[7:0] == K28_5) return;
     if (control && symbol[7:0] == K28_0) begin
+      if (stream_fd != 0)
+        $fdisplay(stream_fd, "S %0d %0d %0d %0d %0d %0d %0d %0d", when, slots_seen, idle_slots, fill_symbols,
+                  used_symbols[0], used_symbols[1], used_symbols[2], used_symbols[3]);
+      used_symbols[0]++;
       if (state != IDLE) begin
         if (hit_bytes != 0) report("partial output hit before K28.0");
         report("output frame without trailer");
@@ -207,6 +228,7 @@ module tb_output_decoder #(
           report("control symbol in an output frame header");
           state = IDLE;
         end else begin
+          used_symbols[0]++;
           frame_time = {frame_time[39:0], symbol[7:0]};
           count++;
           if (count == 6) begin
@@ -221,6 +243,7 @@ module tb_output_decoder #(
           report("control symbol after K28.1");
           state = BODY;
         end else begin
+          used_symbols[1]++;
           subframe  = symbol[7:0];
           hit_bytes = 0;
           state     = BODY;
@@ -229,9 +252,11 @@ module tb_output_decoder #(
       end
       BODY: begin
         if (control && symbol[7:0] == K28_1) begin
+          used_symbols[1]++;
           if (hit_bytes != 0) report("partial output hit before K28.1");
           state = SUBFRAME;
         end else if (control && symbol[7:0] == K28_4) begin
+          used_symbols[3]++;
           if (hit_bytes != 0) report("partial output hit before K28.4");
           state = TRAILER;
           count = 0;
@@ -239,6 +264,7 @@ module tb_output_decoder #(
           report($sformatf("unexpected K 0x%h in an output frame", symbol[7:0]));
         end else begin
           if (subframe < 0) report("output hit before any subheader");
+          used_symbols[2]++;
           hit = {hit[23:0], symbol[7:0]};
           hit_bytes++;
           if (hit_bytes == 4) begin
@@ -253,6 +279,7 @@ module tb_output_decoder #(
           report("control symbol in an output trailer");
           state = IDLE;
         end else begin
+          used_symbols[3]++;
           trailer = {trailer[23:0], symbol[7:0]};
           count++;
           if (count == 4) begin

@@ -1,0 +1,126 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh
+# Full-length top-level cases and their summary
+# ============================================================================
+set -u -o pipefail
+cd "$(dirname "$0")/../.."
+ROOT=$(pwd)
+export PYTHONPATH=$ROOT/model
+
+usage() {
+    echo "usage: tests/long/run.sh [--jobs N] [--summary-only] [case ...]" >&2
+    exit 2
+}
+
+JOBS=4
+SUMMARY_ONLY=0
+CASES=()
+while [[ $# -gt 0 ]]; do
+    case $1 in
+        --jobs)         JOBS=$2; shift ;;
+        --summary-only) SUMMARY_ONLY=1 ;;
+        --one)          ONE=$2; shift ;;
+        -*)             usage ;;
+        *)              CASES+=("$1") ;;
+    esac
+    shift
+done
+[[ ${#CASES[@]} -gt 0 ]] || CASES=($(grep -v '^#' tests/cases/top/long_cases.txt | cut -d' ' -f1))
+[[ ${#CASES[@]} -gt 0 ]] || { echo "FAIL: no long cases" >&2; exit 1; }
+
+OUT=${BUILD:-$ROOT/build}/long
+OBJ=$OUT/obj_verilator
+LIMIT_US=${LIMIT_US:-8000}
+mkdir -p "$OUT"
+
+# ----------------------------------------------------------------------------
+# One case: stimulus and simulation
+# ----------------------------------------------------------------------------
+if [[ -n ${ONE:-} ]]; then
+    WORK=$OUT/$ONE
+    rm -rf "$WORK"
+    mkdir -p "$WORK"
+    python3 -m readout_model stimulus "tests/cases/top/$ONE.yaml" "$WORK/stimulus" >"$WORK/stimulus.log" 2>&1 ||
+        { echo "FAIL: stimulus of $ONE, see $WORK/stimulus.log"; exit 1; }
+    START=$(date +%s)
+    nice -n 5 "$OBJ/Vreadout_tb" +stimulus="$WORK/stimulus" +record="$WORK/record.txt" +stream="$WORK/stream.txt" \
+        +limit_ps=$((LIMIT_US * 1000000)) >"$WORK/simulation.log" 2>&1
+    STATUS=$?
+    echo "$(( $(date +%s) - START ))" >"$WORK/wall_seconds"
+    echo "simulation of $ONE: exit $STATUS, $(cat "$WORK/wall_seconds") s"
+    exit $STATUS
+fi
+
+# ----------------------------------------------------------------------------
+# Sources, in the order the Makefile uses
+# ----------------------------------------------------------------------------
+RTL_DIRS="rtl/common rtl/io rtl/receive rtl/sort rtl/transmit rtl/control rtl/top"
+SOURCES=()
+for dir in $RTL_DIRS; do
+    for file in $(ls "$dir"/*pkg.sv 2>/dev/null | sort); do SOURCES+=("$file"); done
+done
+for dir in $RTL_DIRS; do
+    for file in $(ls "$dir"/*.sv 2>/dev/null | grep -v 'pkg\.sv$' | sort); do SOURCES+=("$file"); done
+done
+PRIMS=($(ls sim/prims/*.sv | sort))
+TB=(tb/tb_pkg.sv tb/tb_link_serializer.sv tb/tb_rc_driver.sv tb/tb_spi_master.sv tb/tb_output_decoder.sv
+    tb/readout_tb.sv)
+
+# ----------------------------------------------------------------------------
+# Simulator
+# ----------------------------------------------------------------------------
+# Verilator's own -O3 and -O2 for the C++ in place of the default -Os. No
+# trace and no coverage are built in.
+FLAGS=(-O3 -CFLAGS -O2)
+HASH=$( (cat "${PRIMS[@]}" "${SOURCES[@]}" "${TB[@]}"; echo "${FLAGS[*]}") | sha1sum | cut -c1-12)
+if [[ $SUMMARY_ONLY == 0 && ( ! -x $OBJ/Vreadout_tb || $(cat "$OBJ/hash" 2>/dev/null) != "$HASH" ) ]]; then
+    rm -rf "$OBJ"
+    echo "building readout_tb with Verilator ${FLAGS[*]}"
+    if ! verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+            --top-module readout_tb -Mdir "$OBJ" --build-jobs "$JOBS" "${FLAGS[@]}" \
+            "${PRIMS[@]}" "${SOURCES[@]}" "${TB[@]}" >"$OUT/verilator_build.log" 2>&1; then
+        echo "FAIL: Verilator build, see $OUT/verilator_build.log"
+        exit 1
+    fi
+    echo "$HASH" >"$OBJ/hash"
+fi
+
+# ----------------------------------------------------------------------------
+# Simulations, side by side
+# ----------------------------------------------------------------------------
+if [[ $SUMMARY_ONLY == 0 ]]; then
+    printf '%s\n' "${CASES[@]}" | xargs -P "$JOBS" -I{} tests/long/run.sh --one {}
+fi
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+SUMMARY=$OUT/summary.md
+COMMIT=$(git rev-parse --short HEAD)
+[[ -z $(git status --porcelain -- rtl sim tb model tests/cases/top tests/long) ]] || COMMIT="$COMMIT with local changes"
+{
+    echo "# Full-length runs"
+    echo
+    echo "Commit $COMMIT, Verilator ${FLAGS[*]}, command tests/long/run.sh ${CASES[*]}"
+    echo
+} >"$SUMMARY"
+failed=0
+for name in "${CASES[@]}"; do
+    WORK=$OUT/$name
+    python3 tests/long/summarize.py "tests/cases/top/$name.yaml" --record "$WORK/record.txt" \
+        --stream "$WORK/stream.txt" --compare-log "$WORK/compare.log" --out "$WORK/summary.md" >/dev/null
+    [[ $? -eq 0 ]] || failed=$((failed + 1))
+    if [[ -s $WORK/summary.md ]]; then
+        cat "$WORK/summary.md" >>"$SUMMARY"
+    else
+        printf '## %s\n\nFAIL: no summary written\n\n%s: FAIL\n' "$name" "$name" >>"$SUMMARY"
+        failed=$((failed + 1))
+    fi
+    SPEED=$(grep -o 'walltime [0-9.]* s; speed [0-9.]* [a-z]*/s' "$WORK/simulation.log" 2>/dev/null)
+    printf '\nSimulation: %s\n\n' "${SPEED:-no Verilator report}" >>"$SUMMARY"
+done
+echo "Long cases: $((${#CASES[@]} - failed)) passed, $failed failed" >>"$SUMMARY"
+grep -E '^[a-z_]+: (PASS|FAIL)|^Long cases' "$SUMMARY"
+echo "summary in $SUMMARY"
+[[ $failed -eq 0 ]]
