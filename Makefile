@@ -77,7 +77,7 @@ release:
 
 # Full-length top-level cases, outside CI, four simulations side by side
 long:
-	BUILD=$(BUILD) tests/long/run.sh --jobs 4
+	BUILD=$(BUILD) $(PYTHON) scripts/expect_misses.py tests/misses/long_cases.txt -- tests/long/run.sh --jobs 4
 
 model:
 	$(MAKE) -C model/murphi

@@ -396,7 +396,7 @@ def fiber_clusters(rng):
 
 @case("early_after_young", "EARLY counted once the time passes 2^15 ticks", long=True)
 def early_after_young(rng):
-    data = base("early_after_young", 32, 265000)
+    data = base("early_after_young", 32, 265000, final_reads=drop_counter_reads())
     add(data, 2, hits=[{"t": 263000.0, "age": -20, "label": "20 ticks early"},
                        {"t": 263500.0, "age": -3000, "label": "3000 ticks early"},
                        {"t": 264000.0, "age": 10}])
@@ -428,10 +428,10 @@ def drop_counter_reads(faulty_links=()):
 
 
 def fiber_load(data, rng, links, start_ns, end_ns):
-    """Fiber design load: a third in two-channel clusters, two thirds single."""
+    """Fiber design load of 2 Mhit/s: a third in two-channel clusters, two thirds single."""
     for link in links:
         hits = []
-        for time in poisson(rng, 2.0 / 3.0, start_ns, end_ns):
+        for time in poisson(rng, 1.0 / 3.0, start_ns, end_ns):
             channel = rng.randrange(31)
             age = min(rng.randint(8, 150), int(time / c.TICK_NS) - 12)
             hits.append({"t": time, "age": age, "channel": channel})

@@ -105,22 +105,22 @@ COMMIT=$(git rev-parse --short HEAD)
     echo "Commit $COMMIT, Verilator ${FLAGS[*]}, command tests/long/run.sh ${CASES[*]}"
     echo
 } >"$SUMMARY"
+printf '%s\n' "${CASES[@]}" | xargs -P "$JOBS" -I{} sh -c \
+    'rm -f "$0/{}/summary.md"; python3 tests/long/summarize.py "tests/cases/top/{}.yaml" --record "$0/{}/record.txt" \
+         --stream "$0/{}/stream.txt" --compare-log "$0/{}/compare.log" --out "$0/{}/summary.md" >/dev/null' "$OUT"
 failed=0
 for name in "${CASES[@]}"; do
     WORK=$OUT/$name
-    python3 tests/long/summarize.py "tests/cases/top/$name.yaml" --record "$WORK/record.txt" \
-        --stream "$WORK/stream.txt" --compare-log "$WORK/compare.log" --out "$WORK/summary.md" >/dev/null
-    [[ $? -eq 0 ]] || failed=$((failed + 1))
+    grep -q "^$name: PASS" "$WORK/summary.md" 2>/dev/null || failed=$((failed + 1))
     if [[ -s $WORK/summary.md ]]; then
         cat "$WORK/summary.md" >>"$SUMMARY"
     else
-        printf '## %s\n\nFAIL: no summary written\n\n%s: FAIL\n' "$name" "$name" >>"$SUMMARY"
-        failed=$((failed + 1))
+        printf '## %s\n\nFAIL: no summary written\n\n%s: FAIL, no summary\n' "$name" "$name" >>"$SUMMARY"
     fi
     SPEED=$(grep -o 'walltime [0-9.]* s; speed [0-9.]* [a-z]*/s' "$WORK/simulation.log" 2>/dev/null)
     printf '\nSimulation: %s\n\n' "${SPEED:-no Verilator report}" >>"$SUMMARY"
 done
 echo "Long cases: $((${#CASES[@]} - failed)) passed, $failed failed" >>"$SUMMARY"
-grep -E '^[a-z_]+: (PASS|FAIL)|^Long cases' "$SUMMARY"
+sed -nE 's/^([a-z_0-9]+): (PASS|FAIL), (.*)/\2 \1: \3/p' "$SUMMARY"
 echo "summary in $SUMMARY"
 [[ $failed -eq 0 ]]

@@ -23,6 +23,12 @@ from readout_model.model import Model  # noqa: E402
 LINE_BYTES_PER_US = 150.0
 DESKEW_PERIOD = 64
 STREAM_FIELDS = ("slots", "idle_slots", "fill", "header", "subheader", "hit", "trailer")
+DROP_COUNTERS = ([f"rx.{link}.{name}" for link in range(c.LINKS)
+                  for name in ("HIT_ERRORS", "PRE_RESET", "LATE", "EARLY", "LOST", "HITS")] +
+                 [f"discard.{link}" for link in range(c.LINKS)] +
+                 [f"lane.{lane}.{name}" for lane in range(c.LANES) for name in reg.LANE_COUNTERS] +
+                 [f"sort.{name}" for name in reg.IMAGE_COUNTERS] +
+                 [f"tx.{name}" for name in ("SENT", "DEADLINE", "EPOCH", "FLUSH")])
 
 
 class Failure(Exception):
@@ -207,19 +213,29 @@ def summarize(args, summary):
     summary.figure("largest latency from the pins", f"{worst_pins[0] / 1000:.3f} us ({worst_pins[1]})")
 
     # Counters
-    values, missing = final_counters(model, record)
-    summary.check("final counter reads", not missing and values, f"{len(values)} read",
-                  "every drop counter" + (f", missing {', '.join(missing[:4])}" if missing else ""))
+    values, failed_reads = final_counters(model, record)
+    unread = [key for key in DROP_COUNTERS if key not in values]
+    summary.check("final counter reads", not unread and not failed_reads, f"{len(values)} read",
+                  "every drop counter" + (f", not read {', '.join((failed_reads + unread)[:4])}"
+                                          if unread or failed_reads else ""))
     totals = {}
+    nonzero = {}
     for key, value in values.items():
         parts = key.split(".")
-        group = parts[0] if parts[0] in ("rx", "lane") else None
-        label = f"{parts[0]} {parts[-1]}" if group else key.replace(".", " ")
+        if parts[0] in ("rx", "discard"):
+            label = f"rx {parts[2]}" if parts[0] == "rx" else "sort FIFO_DISCARD"
+            if value and parts[-1] not in ("HITS", "FRAMES"):
+                nonzero.setdefault(label, []).append(f"link {parts[1]} {value}")
+        elif parts[0] == "lane":
+            label = f"sort lane {parts[2]}"
+            if value:
+                nonzero.setdefault(label, []).append(f"lane {parts[1]} {value}")
+        else:
+            label = " ".join(parts)
         totals[label] = totals.get(label, 0) + value
     for label in sorted(totals):
-        scope = " (sum over links)" if label.startswith("rx ") or label.startswith("discard") else \
-                " (sum over lanes)" if label.startswith("lane ") else ""
-        summary.figure(f"counter {label}{scope}", str(totals[label]))
+        detail = f" ({', '.join(nonzero[label])})" if label in nonzero and label != "sort lane WRITES" else ""
+        summary.figure(f"counter {label}", f"{totals[label]}{detail}")
     # Accounting identities, as the comparison found them
     found = set()
     with open(args.compare_log) as log:
