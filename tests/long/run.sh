@@ -43,6 +43,9 @@ if [[ -n ${ONE:-} ]]; then
     mkdir -p "$WORK"
     python3 -m readout_model stimulus "tests/cases/top/$ONE.yaml" "$WORK/stimulus" >"$WORK/stimulus.log" 2>&1 ||
         { echo "FAIL: stimulus of $ONE, see $WORK/stimulus.log"; exit 1; }
+    STATE=$(git rev-parse --short HEAD)
+    [[ -z $(git status --porcelain -- rtl sim tb model tests/cases/top) ]] || STATE="$STATE with local changes"
+    echo "$STATE" >"$WORK/commit"
     START=$(date +%s)
     nice -n 5 "$OBJ/Vreadout_tb" +stimulus="$WORK/stimulus" +record="$WORK/record.txt" +stream="$WORK/stream.txt" \
         +limit_ps=$((LIMIT_US * 1000000)) >"$WORK/simulation.log" 2>&1
@@ -102,7 +105,7 @@ COMMIT=$(git rev-parse --short HEAD)
 {
     echo "# Full-length runs"
     echo
-    echo "Commit $COMMIT, Verilator ${FLAGS[*]}, command tests/long/run.sh ${CASES[*]}"
+    echo "Summary at commit $COMMIT, Verilator ${FLAGS[*]}, command tests/long/run.sh ${CASES[*]}"
     echo
 } >"$SUMMARY"
 printf '%s\n' "${CASES[@]}" | xargs -P "$JOBS" -I{} sh -c \
@@ -117,10 +120,45 @@ for name in "${CASES[@]}"; do
     else
         printf '## %s\n\nFAIL: no summary written\n\n%s: FAIL, no summary\n' "$name" "$name" >>"$SUMMARY"
     fi
+    printf '\nSimulated at commit %s.' "$(cat "$WORK/commit" 2>/dev/null || echo unknown)" >>"$SUMMARY"
     SPEED=$(grep -o 'walltime [0-9.]* s; speed [0-9.]* [a-z]*/s' "$WORK/simulation.log" 2>/dev/null)
-    printf '\nSimulation: %s\n\n' "${SPEED:-no Verilator report}" >>"$SUMMARY"
+    CPU=$(grep -o 'cpu [0-9.]* s' "$WORK/simulation.log" 2>/dev/null)
+    printf ' Simulation: %s\n\n' "${SPEED:-no Verilator report}${CPU:+; $CPU}" >>"$SUMMARY"
 done
 echo "Long cases: $((${#CASES[@]} - failed)) passed, $failed failed" >>"$SUMMARY"
+
+# ----------------------------------------------------------------------------
+# Bad inputs, each of which the summary must fail
+# ----------------------------------------------------------------------------
+BASE=${CASES[0]}
+for name in "${CASES[@]}"; do [[ $name == early_after_young ]] && BASE=$name; done
+BAD=$OUT/bad_inputs
+rm -rf "$BAD"
+mkdir -p "$BAD"
+if [[ -s $OUT/$BASE/record.txt && -s $OUT/$BASE/stream.txt ]]; then
+    for kind in stream_unparsed stream_missing record_cut final_read_missing; do
+        mkdir -p "$BAD/$kind"
+        cp "$OUT/$BASE/record.txt" "$OUT/$BASE/stream.txt" "$BAD/$kind/"
+    done
+    sed -i '0,/^S /s/^S \([0-9]*\) /S \1 x /' "$BAD/stream_unparsed/stream.txt"
+    rm "$BAD/stream_missing/stream.txt"
+    sed -i '/^END /d' "$BAD/record_cut/record.txt"
+    LAST=$(grep -n '^A ' "$BAD/final_read_missing/record.txt" | tail -1 | cut -d: -f1)
+    sed -i "${LAST}d" "$BAD/final_read_missing/record.txt"
+    for kind in stream_unparsed stream_missing record_cut final_read_missing; do
+        if python3 tests/long/summarize.py "tests/cases/top/$BASE.yaml" --record "$BAD/$kind/record.txt" \
+                --stream "$BAD/$kind/stream.txt" --compare-log "$BAD/$kind/compare.log" \
+                --out "$BAD/$kind/summary.md" >/dev/null; then
+            echo "bad_input_$kind: FAIL, the summary of $BASE passed" >>"$SUMMARY"
+            failed=$((failed + 1))
+        else
+            echo "bad_input_$kind: PASS, the summary of $BASE failed: $(grep -m1 -E '^FAIL|\| FAIL \|' "$BAD/$kind/summary.md" | cut -c1-120)" >>"$SUMMARY"
+        fi
+    done
+else
+    echo "bad_input_checks: FAIL, no record of $BASE to corrupt" >>"$SUMMARY"
+    failed=$((failed + 1))
+fi
 sed -nE 's/^([a-z_0-9]+): (PASS|FAIL), (.*)/\2 \1: \3/p' "$SUMMARY"
 echo "summary in $SUMMARY"
 [[ $failed -eq 0 ]]

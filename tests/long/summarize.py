@@ -166,11 +166,12 @@ def summarize(args, summary):
     else:
         summary.figure("input rate", f"{input_rate:.2f} Mhit/s")
 
-    # Protocol efficiency
-    framing = used["header"] + used["subheader"] + used["trailer"]
-    deskew = 3.0 * used["slots"] / DESKEW_PERIOD
-    efficiency = used["hit"] / (used["hit"] + framing + used["fill"] + deskew) if used["hit"] else 0.0
-    line_share = used["hit"] / (3.0 * used["slots"]) if used["slots"] else 0.0
+    # Protocol efficiency: the share of the line left for hits by the framing
+    # items of the overhead table, with one deskew slot per 64 slots
+    line = 3.0 * used["slots"]
+    framing = used["header"] + used["subheader"] + used["trailer"] + used["fill"] + line / DESKEW_PERIOD
+    efficiency = 1.0 - framing / line if line else 0.0
+    line_share = used["hit"] / line if line else 0.0
     summary.figure("symbols in the window", f"{used['slots']} slots, {used['idle_slots']} idle; hit "
                    f"{used['hit']}, header {used['header']}, subheader {used['subheader']}, "
                    f"trailer {used['trailer']}, fill {used['fill']}")
