@@ -140,8 +140,14 @@ def summarize(args, summary):
     summary.check("frame header spacing", low <= min(gaps) and max(gaps) <= high,
                   f"{min(gaps):.3f} to {max(gaps):.3f} us, mean {sum(gaps) / len(gaps):.4f} us",
                   f"{low} to {high} us")
-    periods = round(span_us / (c.FRAME_TICKS * c.TICK_NS / 1000.0))
-    summary.check("frames in the window", len(gaps) == periods, f"{len(gaps)}", f"{periods}")
+    frames = [f for f in record.frames if f.header_ps >= first_ps][:len(inside)]
+    skipped = [f"0x{b.timestamp:x} after 0x{a.timestamp:x}" for a, b in zip(frames, frames[1:])
+               if b.timestamp - a.timestamp != c.FRAME_TICKS]
+    summary.check("frame periods in order", len(frames) == len(inside) and not skipped,
+                  f"{len(frames)} frames" + (f", {', '.join(skipped[:3])}" if skipped else ""),
+                  "one per period")
+    lags = [(f.header_ps - zero) / 1e6 - f.timestamp * c.TICK_NS / 1000.0 for f in frames]
+    summary.figure("frame header after its period start", f"{min(lags):.3f} to {max(lags):.3f} us")
 
     # Output rate, cross-checked against the symbol counts
     window_hits = [h for h in record.hits if first_ps <= h.frame.header_ps < last_ps]

@@ -1,0 +1,184 @@
+# Full-length top-level runs
+
+`make long` runs the cases of `tests/cases/top/long_cases.txt` on the whole
+image in Verilator, four side by side, and writes `build/long/summary.md`.
+Every case first trains all 36 links (TRAIN_STEP 16, TRAIN_DWELL 2^4) and
+then zeros the timestamp. The links of `design_load_long`,
+`output_capacity` and `design_load_faults` start at random phases and drift
+in a triangle of +-100 ps at 1 ps/us, so each one moves across that range
+after training. `burst_all_links` and `early_after_young` keep the default
+drift of +-40 ps at 0.25 ps/us. Every case reads all drop counters over SPI
+at the end (294 reads, 309 with the faulty links' error counters), and the
+comparison with the reference model checks both accounting identities of
+specification section 11.
+
+The figures below were simulated at commit 4640c18 (the fiber filters wired
+into the sorter, sorter timing changes of 74cac25) with
+`make long`, and summarized again after the frame-order check was changed
+with `tests/long/run.sh --summary-only`.
+
+## Results
+
+Rates are measured between the first and the last frame header of each
+case's window, and latencies over every sent hit of the run. The results
+are given in the following table.
+
+| Case               | Window (us)    | Input (Mhit/s) | Output (Mhit/s) | Efficiency | Hit share of line | Latency from timestamp | Latency from pins | DEADLINE | OUT_FULL | Result |
+|--------------------|----------------|----------------|-----------------|------------|-------------------|------------------------|-------------------|----------|----------|--------|
+| design_load_long   | 10.54 - 221.36 | 35.14          | 24.98           | 78.5 %     | 66.6 %            | 3.832 us               | 3.619 us          | 0        | 0        | pass   |
+| output_capacity    | 8.60 - 119.58  | 32.18          | 29.55           | 80.3 %     | 78.8 %            | 4.960 us               | 4.867 us          | 290      | 0        | pass   |
+| design_load_faults | 10.54 - 221.42 | 35.42          | 25.14           | 78.7 %     | 67.0 %            | 3.816 us               | 3.705 us          | 0        | 0        | pass   |
+| burst_all_links    | 3.14 - 10.44   | 209.32         | 9.86            | 94.3 %     | 26.3 %            | 4.920 us               | 4.807 us          | 1,064    | 0        | miss   |
+| early_after_young  | 5.18 - 259.14  | 0              | 0               | -          | 0                 | 3.212 us               | 3.125 us          | 0        | 0        | pass   |
+
+In `design_load_long` the links delivered 7,921 hits, FILTER_A and FILTER_B
+dropped 1,129 and 1,180 fiber hits, and all 5,612 others were merged and
+sent. Every other drop counter read 0. The case holds 2,319 single fiber
+hits, so 10 of them had a chance partner within the window, as the model
+predicted exactly. Both identities hold (HITS 7,921 against
+7,921 sorter outcomes, MERGED 5,612 against 5,612 tx outcomes), and SENT
+equals the 5,612 hits that the testbench decoded.
+
+`output_capacity` offers 32 Mhit/s of pixel hits and fiber pairs, all of
+which pass the filter. The output sent 29.55 Mhit/s for 111 us, above the
+28.125 Mhit/s of specification section 1. The framer dropped 290 hits as
+DEADLINE and the merge none as OUT_FULL. Frame headers left 3.52 to 5.00 us
+after the start of their period, against 3.24 to 3.79 us at design load.
+
+The simulated times of the runs are given in the following table. Each
+starts with about 260 us of PLL lock and training (77 us in
+`early_after_young`, which polls one link) and ends with about 1.6 ms of
+final register reads at 12.5 MHz.
+
+| Case               | Traffic   | Simulated | CPU time | Wall time |
+|--------------------|-----------|-----------|----------|-----------|
+| design_load_long   | 225 us    | 2,035 us  | 346 s    | 595 s     |
+| output_capacity    | 125 us    | 1,935 us  | 322 s    | 577 s     |
+| design_load_faults | 225 us    | 2,114 us  | 319 s    | 328 s     |
+| burst_all_links    | 12 us     | 1,822 us  | 300 s    | 541 s     |
+| early_after_young  | 265 us    | 1,891 us  | 314 s    | 579 s     |
+
+## Protocol efficiency
+
+Specification section 5.3 counts as framing the header, the subheaders, the
+trailer, the fill of a partial slot and the deskew slot, and sets them
+against the line's 150 Mbyte/s. The summary takes the efficiency as the
+share of the line left for hits by those items, measured over the window:
+
+    efficiency = 1 - (header + subheader + trailer + fill + L / 64) / L
+
+L is three bytes per slot in the window, header, subheader and trailer
+count their K codes and bytes, and fill counts K28.5 in slots that carry
+frame symbols. The deskew term charges one idle slot in 64, the most that
+section 5.1 requires. Idle slots beyond it are spare capacity and not
+framing. With the table's 33 bytes per 1.024 us the formula gives 78.5 %.
+The output decoder counts the symbols (`+stream`). The hit share of the
+line, the hit bytes over L, equals the efficiency only when the line is
+full, and it is checked against 75 % in `output_capacity`.
+
+## Dead and erroring links
+
+In `design_load_faults` link 7 goes dead (held low) at 60 us for the rest of
+the run, link 30 is held high from 100 to 120 us and trains again, and link
+25 takes one protocol or line error every 2 us from 20 us to 218 us (100
+errors of the nine kinds of the scenario format in turn). Links 7 and 30 each
+counted one sync loss with 16 code and 16 protocol errors, and link 25
+counted 12 code, 20 disparity and 109 protocol errors and no sync loss. Every
+frame period in the window had its frame, headers were 0.58 to 1.44 us apart
+(mean 1.0237 us) and left 3.20 to 3.77 us after their period start, so the
+stream was not held by either fault.
+
+## Overload
+
+In `burst_all_links` every link sends at its 6 Mhit/s line limit for 10 us.
+Of 2,160 hits, 1,017 were retired unread at bucket age A, 7 were dropped
+by the filters, 1,064 were dropped by the framer as DEADLINE and 72 were
+sent. Both identities hold, so the lost-hit fault of review finding DR-10
+does not occur. The case stays a listed miss (`tests/misses/long_cases.txt`)
+because the stream stalls: during the burst 254 of 365 slots were idle, frame
+headers came 1.58 to 3.94 us apart and left up to 7.41 us after their period
+start.
+
+The output FIFO is ordered by time, so once it holds more hits than can
+leave within the deadline (53 at capacity, specification section 10) the
+hits at its head are stale. The framer takes the FIFO word by word and
+pushes no symbol for a word it drops, so the line idles while it works
+through stale hits, and the merge keeps the backlog long while the burst
+lasts. The sent rate falls as the offered load rises, as the following
+table shows for three runs. The drop rate of the framer was not measured
+directly.
+
+| Run                                     | Offered to the output | Sent        | DEADLINE |
+|-----------------------------------------|-----------------------|-------------|----------|
+| output_capacity, 4640c18                | 32.2 Mhit/s           | 29.55 Mhit/s| 290      |
+| design_load_long, 16b2436 (no filter)   | 41.2 Mhit/s           | 25.05 Mhit/s| 3,543    |
+| burst_all_links, 4640c18                | 1,136 hits in 10 us   | 9.86 Mhit/s | 1,064    |
+
+A fix would refuse hits at the merge, counted in OUT_FULL, once the output
+FIFO holds more than the deadline allows, or let the framer drop several
+stale words per slot. Neither is made here, because the RTL belongs to the
+transmit and sort units.
+
+## Before and after the filter
+
+The first run at commit 16b2436 had no filter in the sorter, and its fiber
+generator sent clusters at 2/3 Mhit/s (2.67 Mhit/s per fiber link in all)
+instead of 1/3. Commit 8de3f1c fixed the generator, and 9221dd4 brought the
+filters in. The results are given in the following table.
+
+| Case               | Figure              | 16b2436          | 4640c18        |
+|--------------------|---------------------|------------------|----------------|
+| design_load_long   | input               | 41.19 Mhit/s     | 35.14 Mhit/s   |
+| design_load_long   | sent                | 25.05 Mhit/s     | 24.98 Mhit/s   |
+| design_load_long   | DEADLINE            | 3,543            | 0              |
+| design_load_long   | comparison          | 4 failed         | 22 passed      |
+| design_load_faults | DEADLINE            | 3,444            | 0              |
+| design_load_faults | comparison          | 4 failed         | 22 passed      |
+| output_capacity    | sent                | 29.50 Mhit/s     | 29.55 Mhit/s   |
+| burst_all_links    | sent of merged      | 75 of 914        | 72 of 1,136    |
+| burst_all_links    | RETIRE              | 1,246            | 1,017          |
+
+With the filter, lanes 1 and 3 retired 77 and 74 hits in the burst against
+438 and 428 in lanes 0 and 2, where they had retired about 300 each before.
+
+## Simulator speed
+
+`tests/run_top.sh` builds with Verilator's default C++ optimization (-Os)
+and ran at 2.37 us of simulated time per CPU second (`design_load_pixel`,
+889 us in 375 s). The first 60 us of the same stimulus were timed with three
+builds, as given in the following table.
+
+| Build                          | Speed           |
+|--------------------------------|-----------------|
+| -O2 (Verilator), C++ -Os       | 2.58 us/s       |
+| -O3, C++ -O2                   | 5.87 us/s       |
+| -O3, C++ -O2, --threads 2      | 1.67 us/s       |
+
+`tests/long/run.sh` uses -O3 with C++ -O2 and builds no trace or coverage.
+The long runs went at 5.9 to 6.6 us per CPU second. The machine was shared,
+so wall times were up to twice the CPU times.
+
+## Checks of the summary
+
+Every `make long` run corrupts copies of the `early_after_young` outputs
+and requires the summary to fail on each. In the run above it failed on all
+four, with the messages below.
+
+    stream.txt:2: unparsed line 'S 14411000 x 36 35 0 0 0 0 0'
+    no stream file build/long/bad_inputs/stream_missing/stream.txt
+    record has no ZERO or END line, the simulation did not finish
+    | comparison with the model | 21 passed, 1 failed | 0 failed | FAIL |
+
+The first run also showed the read check failing on a real input.
+`early_after_young` then read only 25 counters, and the summary reported
+`every drop counter, not read rx.0.HIT_ERRORS, ...` until the case was
+changed to read them all.
+
+## Not checked
+
+The runs were not repeated with other seeds or phases. Latency from the pins
+takes the arrival time of the hit's last bit from the model's stimulus, not
+from a probe on the serial line. `early_after_young` carries three hits, so
+its rates and efficiency are not meaningful. The design-load output of
+24.98 Mhit/s stays below the capacity, so these runs say nothing about
+overload at design rates beyond the table above.
