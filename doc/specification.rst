@@ -488,12 +488,11 @@ A forwarded word always counts as occupied. An overflow at S3 forwards its
 count word unchanged and also writes it back unchanged, so the count write does
 not wait for the overflow test. The hit is written at S4 from registers. The
 sequencer reads a hit at least two cycles after the count word that shows it,
-so the later hit write is never missed. Forwarding compares ring positions, which suffices
-because the write window is shorter than the ring. Back-to-back hits on one
-bucket therefore see each other's counts, and the
-fifth and later hits of one link in one bucket are dropped and counted. The
-count saturates at 4 and never wraps. A hit is counted as WRITES when it is
-written at S3.
+so the later hit write is never missed. Forwarding compares ring positions,
+which suffices because the write window is shorter than the ring. Back-to-back
+hits on one bucket therefore see each other's counts, and the fifth and later
+hits of one link in one bucket are dropped and counted. The count saturates at
+4 and never wraps. A hit is counted as WRITES when S3 accepts it for writing.
 
 9.4 Read sequencer
 ------------------
@@ -654,6 +653,16 @@ Framer deadline (600 ticks)                     4.800 us
 At the output capacity of 28.125 Mhit/s the 1.324 us between the output write
 of a hit that has waited behind a full bucket b + 1 and the framer deadline
 hold 37 hits in the output FIFO before hits are dropped.
+
+A hit accepted at the arrival limit of 2 us and held behind a full bucket
+b + 1 is therefore written to the output FIFO 3.476 us after its corrected
+timestamp, plus 12 ns for each hit of its own bucket merged ahead of it. The framer takes it by
+the deadline of 4.8 us or drops it and counts it in DEADLINE, and a hit taken
+by then has left the pins by 5.0 us. At the output capacity the 37 hits, six
+frame markers (the 1.324 us touch at most three frame periods) and the 16
+words kept free for markers take 59 of the 512 words of the output FIFO. Only
+a write rate well above the output capacity fills it further, and its hits are
+then refused and counted in OUT_FULL or dropped at the deadline.
 
 11. Counters and Drops
 ======================
@@ -860,9 +869,15 @@ lane + 0x10 + i       FIFO_DISCARD[i]       R     counter of local link i, 0 to 
 0x5000 + 32 l + t     HISTOGRAM[l][t]       R     hits of link l with payload bits 4:0 = t
 ====================  ====================  ====  ===========================================
 
-Histograms are filled at the lane write with the time over threshold of pixel
-hits and the low five energy bits of fiber hits. They are counters, cleared by
-the sort domain's CLEAR, with snapshot copies at 0x5800 + 32 l + t.
+HISTOGRAM[l][t] counts the hits of link l written at S3 (counted in WRITES)
+whose payload bits 4:0 equal t, which are the time over threshold of a pixel
+hit and the low five energy bits of a fiber hit. The 1,152 histograms are
+32-bit saturating counters with snapshot copies at 0x5800 + 32 l + t. They
+are cleared at power-up and by the sort domain's CLEAR, and a sort reset
+leaves them. A SNAPSHOT or CLEAR takes a hit exactly when it takes the hit in
+its lane's WRITES, so below saturation the histograms of a lane's nine links
+add up to its WRITES. The exception is a hit held back by a histogram read,
+which is counted up to two cycles late (interface document, section 8.4).
 
 The tx domain registers are given in the following table.
 

@@ -17,7 +17,7 @@ mkdir -p "$out"
 
 files="rtl/sort/sorter_pkg.sv rtl/sort/lut_fifo.sv rtl/sort/sorter_lane.sv rtl/sort/read_sequencer.sv"
 files="$files rtl/sort/merge_node.sv rtl/sort/lane_merge.sv rtl/sort/counter_bank.sv rtl/sort/fiber_filter.sv"
-files="$files rtl/sort/sorter.sv"
+files="$files rtl/sort/tot_histogram.sv rtl/sort/sorter.sv"
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -19,7 +19,7 @@ ROOT = Path(__file__).resolve().parents[3]
 BUILD = ROOT / "build" / "sort" / "faults"
 CASES = ROOT / "tests" / "cases" / "sorter"
 RTL = ["sorter_pkg.sv", "lut_fifo.sv", "sorter_lane.sv", "read_sequencer.sv", "merge_node.sv",
-       "lane_merge.sv", "counter_bank.sv", "fiber_filter.sv", "sorter.sv"]
+       "lane_merge.sv", "counter_bank.sv", "fiber_filter.sv", "tot_histogram.sv", "sorter.sv"]
 
 # name, file, original text, faulty text, testbench, cases
 FAULTS = [
@@ -37,7 +37,7 @@ FAULTS = [
      "return count + 1'b1;",
      "sorter", ["nine_in_bucket"]),
     ("ored-occupancy", "read_sequencer.sv",
-     ".push       (pass_occupied && own_here[k]),", ".push       (pass_occupied),",
+     "passed <= own_here & {LANES{pass_occupied}};", "passed <= {LANES{pass_occupied}};",
      "sorter", ["stale_count"]),
     ("busy-as-stated", "sorter_lane.sv",
      "else if (s1_busy_distance <= 0)", "else if (s1_busy_distance >= 0)",

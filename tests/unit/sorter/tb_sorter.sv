@@ -282,6 +282,7 @@ module tb_sorter;
 
   // Expected counters
   longint     fate_expected [LANES][6];
+  longint     histogram_expected [LANES * LINKS][32];
   longint     fates_at_snapshot [LANES][6];
   longint     discard_expected [LINK_COUNT];
   longint     hits_delivered = 0;
@@ -607,6 +608,8 @@ module tb_sorter;
         if (hit_fate_cycle[pipe[i]] == cycle) begin
           automatic int id = pipe[i];
           fate_expected[lane_of(hit_link[id])][hit_fate[id]]++;
+          if (hit_fate[id] == FATE_WRITE)
+            histogram_expected[hit_link[id]][id % 32]++;
           hit_state[id] = (hit_fate[id] == FATE_WRITE) ? STATE_WRITTEN : STATE_DROPPED;
           pipe.delete(i);
         end
@@ -955,6 +958,25 @@ module tb_sorter;
         $display("snapshot MERGED = %0d, expected %0d", value, outputs_at_snapshot);
       end
       check("snapshot-in-run", ok, $sformatf("copies of cycle %0d", snapshot_cycle));
+
+      // The histogram copies of a lane add up to its WRITES copy
+      ok = 1'b1;
+      for (int k = 0; k < LANES; k++) begin
+        longint sum;
+        sum = 0;
+        for (int l = k * LINKS; l < (k + 1) * LINKS; l++)
+          for (int t = 0; t < 32; t++) begin
+            bus_read(15'(16'h5800 + 16'(32 * l + t)), value, answered);
+            ok &= answered;
+            sum += longint'(value);
+          end
+        if (sum != fates_at_snapshot[k][FATE_WRITE]) begin
+          ok = 1'b0;
+          $display("snapshot histograms of lane %0d add up to %0d, WRITES %0d", k, sum,
+                   fates_at_snapshot[k][FATE_WRITE]);
+        end
+      end
+      check("histogram-snapshot-in-run", ok, "each lane's histogram copies add up to its WRITES copy");
     end
 
     @(posedge clk);
@@ -982,6 +1004,32 @@ module tb_sorter;
     end
     check("snapshot-quiet", ok, "snapshot copies equal the live counters");
 
+    // Histograms of the written hits, whose payload bits 4:0 are their id
+    begin
+      int errors;
+      int unanswered;
+      longint sum;
+      errors     = 0;
+      unanswered = 0;
+      sum        = 0;
+      for (int s = 0; s < 2; s++)
+        for (int l = 0; l < LINK_COUNT; l++)
+          for (int t = 0; t < 32; t++) begin
+            bus_read(15'(16'h5000 + 16'(s) * 16'h800 + 16'(32 * l + t)), value, answered);
+            unanswered += !answered;
+            if (longint'(value) != histogram_expected[l][t]) begin
+              errors++;
+              if (errors < 5)
+                $display("HISTOGRAM[%0d][%0d]%s = %0d, expected %0d", l, t, s ? " snapshot" : "", value,
+                         histogram_expected[l][t]);
+            end
+            sum += (s == 0) ? longint'(value) : 0;
+          end
+      check("histograms", errors == 0 && unanswered == 0,
+            $sformatf("%0d bins live and snapshot, %0d mismatches, %0d unanswered, %0d hits", 2 * 32 * LINK_COUNT,
+                      errors, unanswered, sum));
+    end
+
     // ------------------------------------------------------------------------
     // Configuration registers, histograms, decode errors and CLEAR
     // ------------------------------------------------------------------------
@@ -998,7 +1046,8 @@ module tb_sorter;
       bus_read(15'h3FFF, value, answers[4]);
       bus_read(15'h5480, value, answers[5]);
       check("registers", answers[0] && answers[1] && answers[2] && answers[3] && !answers[4] && !answers[5]
-                         && window == 32'(window_setting) && enable == 32'(enable_setting) && histogram == 0 && status >= READ_AGE - 1 && status <= 255,
+                         && window == 32'(window_setting) && enable == 32'(enable_setting)
+                         && histogram == histogram_expected[35][31] && status >= READ_AGE - 1 && status <= 255,
             $sformatf("window %0d enable %0d status %0d histogram %0d, undecoded answered %0d %0d",
                       window, enable, status, histogram, answers[4], answers[5]));
       bus_write_register(15'h3801, 32'd7);
@@ -1008,24 +1057,50 @@ module tb_sorter;
       check("register-write", window == 2 && enable == 0, $sformatf("window %0d enable %0d", window, enable));
     end
 
-    bus_write_register(15'h3800, 32'd0);
-    ok = 1'b1;
-    for (int k = 0; k < LANES; k++)
-      for (int r = 0; r < 64; r++)
-        if ((r & 31) <= 7 || ((r & 31) >= 16 && (r & 31) <= 24)) begin
-          bus_read(lane_address(k, r), value, answered);
-          if (!answered || value != 0) begin
-            ok = 1'b0;
-            $display("after CLEAR lane %0d register %0h = %0d", k, r, value);
+    // CLEAR zeroes the live counters and leaves their snapshot copies
+    begin
+      logic [31:0] kept_lane [LANES][32];
+      logic [31:0] kept_global [5];
+      for (int k = 0; k < LANES; k++)
+        for (int r = 0; r < 32; r++)
+          if (r <= 7 || (r >= 16 && r <= 24))
+            bus_read(lane_address(k, r + 32), kept_lane[k][r], answered);
+      for (int g = 0; g < 5; g++)
+        bus_read(15'(16'h3420 + g), kept_global[g], answered);
+
+      bus_write_register(15'h3800, 32'd0);
+      ok = 1'b1;
+      for (int k = 0; k < LANES; k++)
+        for (int r = 0; r < 64; r++)
+          if ((r & 31) <= 7 || ((r & 31) >= 16 && (r & 31) <= 24)) begin
+            bus_read(lane_address(k, r), value, answered);
+            if (!answered || value != (r >= 32 ? kept_lane[k][r & 31] : 32'd0)) begin
+              ok = 1'b0;
+              $display("after CLEAR lane %0d register %0h = %0d", k, r, value);
+            end
           end
-        end
-    for (int g = 0; g < 5; g++) begin
-      bus_read(15'(16'h3400 + g), value, answered);
-      ok &= answered && value == 0;
-      bus_read(15'(16'h3420 + g), value, answered);
-      ok &= answered && value == 0;
+      for (int g = 0; g < 5; g++) begin
+        bus_read(15'(16'h3400 + g), value, answered);
+        ok &= answered && value == 0;
+        bus_read(15'(16'h3420 + g), value, answered);
+        ok &= answered && value == kept_global[g];
+      end
     end
-    check("clear", ok, "every counter and snapshot copy reads 0 after CLEAR");
+    check("clear", ok, "every live counter reads 0 and every snapshot copy keeps its value after CLEAR");
+
+    // CLEAR leaves the histogram snapshot copies
+    begin
+      int errors;
+      errors = 0;
+      for (int l = 0; l < LINK_COUNT; l++)
+        for (int t = 0; t < 32; t += 3) begin
+          bus_read(15'(16'h5000 + 16'(32 * l + t)), value, answered);
+          errors += !answered || value != 0;
+          bus_read(15'(16'h5800 + 16'(32 * l + t)), value, answered);
+          errors += !answered || longint'(value) != histogram_expected[l][t];
+        end
+      check("histogram-clear", errors == 0, $sformatf("%0d bins wrong after CLEAR", errors));
+    end
 
     // ------------------------------------------------------------------------
     // Writer outcomes against the reference
