@@ -12,10 +12,10 @@ at the end (294 reads, 309 with the faulty links' error counters), and the
 comparison with the reference model checks both accounting identities of
 specification section 11.
 
-The figures below were simulated at commit 4640c18 (the fiber filters wired
-into the sorter, sorter timing changes of 74cac25) with
-`make long`, and summarized again after the frame-order check was changed
-with `tests/long/run.sh --summary-only`.
+The figures below come from `make long` at commit 90af7d7, which holds the
+fiber filters, the pipelined sorter and the time-over-threshold histograms.
+The same run at commit 4640c18, before the sorter pipeline and histogram
+changes, wrote byte-identical records.
 
 ## Results
 
@@ -52,11 +52,11 @@ final register reads at 12.5 MHz.
 
 | Case               | Traffic   | Simulated | CPU time | Wall time |
 |--------------------|-----------|-----------|----------|-----------|
-| design_load_long   | 225 us    | 2,035 us  | 346 s    | 595 s     |
-| output_capacity    | 125 us    | 1,935 us  | 322 s    | 577 s     |
-| design_load_faults | 225 us    | 2,114 us  | 319 s    | 328 s     |
-| burst_all_links    | 12 us     | 1,822 us  | 300 s    | 541 s     |
-| early_after_young  | 265 us    | 1,891 us  | 314 s    | 579 s     |
+| design_load_long   | 225 us    | 2,035 us  | 320 s    | 638 s     |
+| output_capacity    | 125 us    | 1,935 us  | 300 s    | 610 s     |
+| design_load_faults | 225 us    | 2,114 us  | 314 s    | 326 s     |
+| burst_all_links    | 12 us     | 1,822 us  | 276 s    | 577 s     |
+| early_after_young  | 265 us    | 1,891 us  | 285 s    | 605 s     |
 
 ## Protocol efficiency
 
@@ -110,9 +110,9 @@ directly.
 
 | Run                                     | Offered to the output | Sent        | DEADLINE |
 |-----------------------------------------|-----------------------|-------------|----------|
-| output_capacity, 4640c18                | 32.2 Mhit/s           | 29.55 Mhit/s| 290      |
+| output_capacity, 90af7d7                | 32.2 Mhit/s           | 29.55 Mhit/s| 290      |
 | design_load_long, 16b2436 (no filter)   | 41.2 Mhit/s           | 25.05 Mhit/s| 3,543    |
-| burst_all_links, 4640c18                | 1,136 hits in 10 us   | 9.86 Mhit/s | 1,064    |
+| burst_all_links, 90af7d7                | 1,136 hits in 10 us   | 9.86 Mhit/s | 1,064    |
 
 A fix would refuse hits at the merge, counted in OUT_FULL, once the output
 FIFO holds more than the deadline allows, or let the framer drop several
@@ -126,7 +126,7 @@ generator sent clusters at 2/3 Mhit/s (2.67 Mhit/s per fiber link in all)
 instead of 1/3. Commit 8de3f1c fixed the generator, and 9221dd4 brought the
 filters in. The results are given in the following table.
 
-| Case               | Figure              | 16b2436          | 4640c18        |
+| Case               | Figure              | 16b2436          | 90af7d7        |
 |--------------------|---------------------|------------------|----------------|
 | design_load_long   | input               | 41.19 Mhit/s     | 35.14 Mhit/s   |
 | design_load_long   | sent                | 25.05 Mhit/s     | 24.98 Mhit/s   |
@@ -155,7 +155,7 @@ builds, as given in the following table.
 | -O3, C++ -O2, --threads 2      | 1.67 us/s       |
 
 `tests/long/run.sh` uses -O3 with C++ -O2 and builds no trace or coverage.
-The long runs went at 5.9 to 6.6 us per CPU second. The machine was shared,
+The long runs went at 5.9 to 6.7 us per CPU second. The machine was shared,
 so wall times were up to twice the CPU times.
 
 ## Checks of the summary
