@@ -84,15 +84,21 @@ module output_framer #(
     RUN
   } mode_t;
 
-  // Two words between the FIFO and the decision. The FIFO's head word comes
-  // straight from its block RAM, late in the cycle, so it is written into
-  // the buffer with no logic in front, and fifo_pop depends on registers
-  // alone. A take only moves the read index. The buffer is kept through a
-  // tx reset and emptied with the FIFO after it.
+  // One input register and two buffered words between the FIFO and the
+  // decision. The FIFO's head word comes straight from its block RAM, late in
+  // the cycle, so it is written into the input register with no logic in
+  // front, and fifo_pop and the move into the buffer depend on registers
+  // alone. A take only moves the read index. The buffer is kept through a tx
+  // reset and emptied with the FIFO after it.
 
   mode_t       mode;
+  logic        input_valid;
+  logic [35:0] input_word;
+  logic        move;
   logic [35:0] buffer_0;
   logic [35:0] buffer_1;
+  logic [35:0] buffer_0_next;
+  logic [35:0] buffer_1_next;
   logic        write_index;
   logic        read_index;
   logic [1:0]  buffer_count;
@@ -100,28 +106,34 @@ module output_framer #(
   logic [35:0] head_data;
   logic        take;
 
-  assign fifo_pop   = fifo_valid && buffer_count != 2'd2 && mode != RELEASE;
+  assign move       = input_valid && buffer_count != 2'd2;
+  assign fifo_pop   = fifo_valid && (!input_valid || move) && mode != RELEASE;
   assign head_valid = buffer_count != 2'd0;
   assign head_data  = read_index ? buffer_1 : buffer_0;
 
+  assign buffer_0_next = move && !write_index ? input_word : buffer_0;
+  assign buffer_1_next = move &&  write_index ? input_word : buffer_1;
+
   always_ff @(posedge clk or posedge por)
     if (por) begin
+      input_valid  <= 1'b0;
       write_index  <= 1'b0;
       read_index   <= 1'b0;
       buffer_count <= '0;
     end else begin
-      if (fifo_pop)
+      input_valid <= fifo_pop || (input_valid && !move);
+      if (move)
         write_index <= !write_index;
       if (take)
         read_index <= !read_index;
-      buffer_count <= buffer_count + 2'(fifo_pop) - 2'(take);
+      buffer_count <= buffer_count + 2'(move) - 2'(take);
     end
 
   always_ff @(posedge clk) begin
-    if (fifo_pop && !write_index)
-      buffer_0 <= fifo_data;
-    if (fifo_pop && write_index)
-      buffer_1 <= fifo_data;
+    if (fifo_pop)
+      input_word <= fifo_data;
+    buffer_0 <= buffer_0_next;
+    buffer_1 <= buffer_1_next;
   end
 
   // ===========================================================================
@@ -198,33 +210,28 @@ module output_framer #(
   // Tests of the buffered words
   // ---------------------------------------------------------------------------
 
-  // The tests are registered per buffer entry from the entry's register, so
-  // a word is judged from its second cycle in the buffer on. The frame test
-  // takes now from the same cycle as the high part of the time below.
+  // The tests are registered per buffer entry from the word that the entry
+  // holds in the next cycle, so a word can be judged and taken in its first
+  // cycle in the buffer, and stale words are dropped at one per cycle. The
+  // frame test takes now from the same cycle as the high part of the time
+  // below.
 
-  logic [1:0]  entry_tested;
   logic [1:0]  entry_late;
   logic [1:0]  entry_ahead;
   logic [1:0]  entry_subheader;
-  logic        head_tested;
   logic        hit_late;
   logic        marker_ahead;
   logic        need_subheader;
   logic [40:0] marker_frame_time;
   logic        marker_before_zero;
 
-  always_ff @(posedge clk or posedge por)
-    if (por) entry_tested <= '0;
-    else     entry_tested <= {!(fifo_pop && write_index), !(fifo_pop && !write_index)};
-
   always_ff @(posedge clk) begin
-    entry_late      <= {late(buffer_1[28:22], late_limit), late(buffer_0[28:22], late_limit)};
-    entry_ahead     <= {buffer_1[32:29] > now[10:7], buffer_0[32:29] > now[10:7]};
-    entry_subheader <= {!subframe_open || subframe != buffer_1[28:26],
-                        !subframe_open || subframe != buffer_0[28:26]};
+    entry_late      <= {late(buffer_1_next[28:22], late_limit), late(buffer_0_next[28:22], late_limit)};
+    entry_ahead     <= {buffer_1_next[32:29] > now[10:7], buffer_0_next[32:29] > now[10:7]};
+    entry_subheader <= {!subframe_open || subframe != buffer_1_next[28:26],
+                        !subframe_open || subframe != buffer_0_next[28:26]};
   end
 
-  assign head_tested  = entry_tested[read_index];
   assign hit_late     = entry_late[read_index];
   assign marker_ahead = entry_ahead[read_index];
 
@@ -389,7 +396,7 @@ module output_framer #(
         if (head_valid) begin
           take         = 1'b1;
           drop_outside = !word_marker;
-        end else if (!fifo_valid) begin
+        end else if (!fifo_valid && !input_valid) begin
           mode_next = GAP;
         end
 
@@ -400,7 +407,7 @@ module output_framer #(
         if (header_pending) begin
           header_second = room_next;
           push          = room_next;
-        end else if (head_valid && head_tested && now_valid) begin
+        end else if (head_valid && now_valid) begin
           if (word_marker) begin
             if (frame == OPEN) begin
               // An end marker closes the frame. A start marker without one
