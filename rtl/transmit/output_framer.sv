@@ -5,6 +5,7 @@
 
 module output_framer #(
   parameter int DEADLINE_TICKS = 600,
+  parameter int SWEEP_TICKS    = 590,
   parameter int DESKEW_SLOTS   = 64,
   parameter int GAP_SLOTS      = 16
 ) (
@@ -193,13 +194,27 @@ module output_framer #(
   // decided in between and decisions that push are never in successive
   // cycles.
 
+  // Outside the deciding cycles (phases 4 and 1) a hit is dropped once its
+  // age exceeds SWEEP_TICKS. The framer then works ahead of the deadline and
+  // a deciding cycle finds a hit that it can still push. With one limit the
+  // head word sits at the deadline under overload, and a third of the
+  // deciding cycles drop a hit instead of pushing one. The limit is
+  // registered two cycles before its test is used, so it takes the phase of
+  // that cycle from the phase of this one.
+  localparam int SWEEP_MARGIN = DEADLINE_TICKS - SWEEP_TICKS;
+
+  logic        sweep;
   logic [10:0] late_limit;
+
+  assign sweep = phase != 3'd2 && phase != 3'd4;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) late_limit <= '0;
-    else     late_limit <= now[10:0] - {frame_number, 7'b0} - 11'(DEADLINE_TICKS - 1);
+    else     late_limit <= now[10:0] - {frame_number, 7'b0} - 11'(DEADLINE_TICKS - 1) +
+                           (sweep ? 11'(SWEEP_MARGIN) : 11'd0);
 
-  // Frame ages from DEADLINE_TICKS + 1 to 2047 give limits up to this value
+  // Frame ages from DEADLINE_TICKS + 1 to 2047 - SWEEP_MARGIN give limits up
+  // to this value in every phase
   localparam logic [10:0] LIMIT_LAST = 11'(2047 - DEADLINE_TICKS - 1);
 
   function automatic logic late(input logic [6:0] tick, input logic [10:0] limit);

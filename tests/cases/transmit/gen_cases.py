@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # gen_cases.py
-# Writes the capacity, burst and burst reset cases
+# Writes the capacity, burst, burst reset and overload cases
 # ============================================================================
 import random
 import sys
@@ -113,9 +113,52 @@ def burst_reset():
                    "expect counter frames    2"]
 
 
+def overload():
+    rng = random.Random(3)
+    script = []
+    payload = 0x200000
+
+    # Two quiet frames, 24 frames at 2.5 times the output capacity and four
+    # quiet frames. The writer's 83.33 MHz keeps up with 72 hits per frame.
+    plan = [10] * 2 + [72] * 24 + [4] * 4
+    first = 16
+    total = 0
+    for index, count in enumerate(plan):
+        frame_tick = (first + index) * 128
+        ticks = sorted(rng.randrange(128) for _ in range(count))
+        hits = []
+        for tick in ticks:
+            payload += 1
+            hits.append((frame_tick + tick, rng.randrange(36), payload))
+        lines, _ = frame_lines(frame_tick, hits, lambda t: (t & ~1) + READ_AGE)
+        script += lines
+        total += count
+    overload_start = (first + 2) * 128 + READ_AGE
+    overload_end = (first + 2 + 24) * 128 + READ_AGE
+    head = banner("overload.txt", "Hits written at 2.5 times the output capacity")
+    head += [f"# {len(plan)} frames, {total} hits, write cycle = bucket start + {READ_AGE}. Hits that",
+             "# cannot leave by the deadline are dropped, so which hits are sent depends",
+             "# on timing. The line must stay at the output capacity, and once the",
+             "# backlog has reached the deadline every overloaded frame must follow the",
+             "# one before within half a period of the period.", "",
+             "origin 0", ""]
+    # Spacings are checked from the time the first overloaded frame reaches
+    # the 600-tick deadline to the header of the last one. Before that the
+    # backlog grows to the deadline, and after it the quiet frames that waited
+    # behind the backlog leave back to back.
+    settled = overload_start + 600 + 128
+    last_header = (first + 2 + 24 - 1) * 128 + 600 + 64
+    tail = ["", "expect stream any",
+            f"expect rate     28.125  {overload_start}  {overload_end + 600}",
+            f"expect spacing  64  192  {settled}  {last_header}",
+            "expect counter epoch     0", "expect counter flush     0",
+            f"expect counter frames    {len(plan)}"]
+    return head + script + tail
+
+
 def main():
     for name, lines in (("capacity.txt", capacity()), ("burst.txt", burst()),
-                        ("burst_reset.txt", burst_reset())):
+                        ("burst_reset.txt", burst_reset()), ("overload.txt", overload())):
         (HERE / name).write_text("\n".join(lines) + "\n")
     return 0
 

@@ -29,7 +29,7 @@ failed=0
 # ----------------------------------------------------------------------------
 # Cases that must pass
 # ----------------------------------------------------------------------------
-for name in frames deadline epoch reset capacity burst burst_reset; do
+for name in frames deadline epoch reset capacity burst burst_reset overload; do
     log=$BUILD/$name.log
     if $BUILD/deskew64/transmit_tb +case=$CASES/$name.txt > $log 2>&1; then
         echo "PASS case $name: $(grep -E '^[0-9]+ passed' $log)"
@@ -69,6 +69,7 @@ bad deskew        "deskew slot every 64"   deskew80 +case=$CASES/burst.txt
 bad line          "lane 1 line code"       deskew64 +case=$CASES/frames.txt +flip_cycle=2100
 bad latency       "read to last nibble"    deskew64 +case=$CASES/burst.txt +latency_limit=8
 bad gap           "idle slots after reset" deskew64 +case=$CASES/reset.txt +gap_slots=24
+bad spacing       "frame spacing"          deskew64 +case=$CASES/overload.txt +spacing_until=6334
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -128,6 +128,14 @@ module transmit_tb;
   string       expected[$];
   longint      expected_counter[string];
   longint      expected_max_run = -1;
+  real         expected_rate    = -1.0;
+  longint      rate_from        = 0;
+  longint      rate_until       = 0;
+  longint      spacing_low      = -1;
+  longint      spacing_high     = -1;
+  longint      spacing_from     = 0;
+  longint      spacing_until    = 0;
+  longint      spacing_until_override = -1;
   bit          compare_items    = 1;
   int          run_cycles = 0;
 
@@ -222,6 +230,16 @@ module transmit_tb;
           expected_counter[words[2]] = number(words[3]);
         else if (words[1] == "maxrun")
           expected_max_run = number(words[2]);
+        else if (words[1] == "rate") begin
+          if ($sscanf(words[2], "%f", expected_rate) != 1) $fatal(1, "%s:%0d: bad rate", path, line_number);
+          rate_from  = number(words[3]);
+          rate_until = number(words[4]);
+        end else if (words[1] == "spacing") begin
+          spacing_low  = number(words[2]);
+          spacing_high = number(words[3]);
+          spacing_from  = number(words[4]);
+          spacing_until = number(words[5]);
+        end
         else if (words[1] == "stream" && words[2] == "any")
           compare_items = 0;
         else
@@ -751,6 +769,8 @@ module transmit_tb;
   longint  max_latency     = -1;
   int      latency_limit   = 16;
   int      gap_slots       = 16;
+  longint  header_cycles[$];
+  longint  hit_cycles[$];
 
   task automatic parse_stream();
     symbol_t stream[$];
@@ -801,6 +821,7 @@ module transmit_tb;
           frame_time = 0;
           for (int n = 1; n < 7; n++) frame_time = (frame_time << 8) | longint'(stream[i + n].value);
           observed.push_back($sformatf("header T=%012h", 48'(frame_time)));
+          header_cycles.push_back(head.cycle);
           if (frame_time[6:0] != 0) error = "frame time not on a frame boundary";
           in_frame   = 1;
           sub_open   = 0;
@@ -838,6 +859,7 @@ module transmit_tb;
           end else begin
             unmatched++;
           end
+          hit_cycles.push_back(head.cycle);
           observed_hits++;
           frame_hits++;
           sub_hits++;
@@ -879,6 +901,56 @@ module transmit_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Sent rate and frame spacing
+  // ---------------------------------------------------------------------------
+
+  // The rate counts the hits that begin between the first and the last frame
+  // header inside the scripted cycles, over the time between those headers.
+  task automatic check_flow();
+    if (expected_rate >= 0.0) begin
+      longint first = -1;
+      longint last  = -1;
+      int     hits  = 0;
+      real    rate  = 0.0;
+      foreach (header_cycles[h])
+        if (header_cycles[h] >= rate_from && header_cycles[h] <= rate_until) begin
+          if (first < 0) first = header_cycles[h];
+          last = header_cycles[h];
+        end
+      foreach (hit_cycles[n])
+        if (hit_cycles[n] >= first && hit_cycles[n] < last) hits++;
+      if (last > first) rate = real'(hits) * 125.0 / real'(last - first);
+      check("sent rate", last > first && rate >= expected_rate,
+            $sformatf("%0d hits in %0d cycles between headers at %0d and %0d, %.2f Mhit/s, at least %.3f",
+                      hits, last - first, first, last, rate, expected_rate));
+    end
+
+    if (spacing_low >= 0) begin
+      longint shortest = -1;
+      longint longest  = -1;
+      int     pairs    = 0;
+      int     outside  = 0;
+      string  first_outside = "";
+      for (int h = 1; h < header_cycles.size(); h++)
+        if (header_cycles[h - 1] >= spacing_from && header_cycles[h] <= spacing_until) begin
+          longint gap = header_cycles[h] - header_cycles[h - 1];
+          pairs++;
+          if (shortest < 0 || gap < shortest) shortest = gap;
+          if (gap > longest) longest = gap;
+          if (gap < spacing_low || gap > spacing_high) begin
+            outside++;
+            if (first_outside == "")
+              first_outside = $sformatf(", first %0d cycles after the header at %0d", gap, header_cycles[h - 1]);
+          end
+        end
+      check("frame spacing", pairs > 0 && outside == 0,
+            $sformatf("%0d spacings from cycle %0d to %0d, %0d to %0d cycles, %0d outside %0d to %0d%s",
+                      pairs, spacing_from, spacing_until, shortest, longest, outside, spacing_low, spacing_high,
+                      first_outside));
+    end
+  endtask
+
   task automatic compare_stream();
     int    mismatch = -1;
     int    length = observed.size() > expected.size() ? observed.size() : expected.size();
@@ -908,11 +980,13 @@ module transmit_tb;
     void'($value$plusargs("latency_limit=%d", latency_limit));
     void'($value$plusargs("gap_slots=%d", gap_slots));
     void'($value$plusargs("flip_cycle=%d", flip_cycle));
+    void'($value$plusargs("spacing_until=%d", spacing_until_override));
     void'($value$plusargs("skip1=%d", lane_skip[1]));
     void'($value$plusargs("skip2=%d", lane_skip[2]));
     $display("case %s, deskew interval %0d", path, DESKEW_SLOTS);
 
     load_case(path);
+    if (spacing_until_override >= 0) spacing_until = spacing_until_override;
     build_decoder();
     run_script();
 
@@ -927,6 +1001,7 @@ module transmit_tb;
     for (int lane = 0; lane < 3; lane++) receive_lane(lane);
     build_slots();
     parse_stream();
+    check_flow();
     compare_stream();
     check_registers(observed_hits, observed_frames);
 
