@@ -569,8 +569,11 @@ lie in the future.
 
 The framer takes a start marker as the frame header, the hits that follow as
 that frame's hits, and an end marker as the trailer. It reads the output FIFO
-through a two-word buffer and drops a hit, counting it in DEADLINE, when its
-age at the take from that buffer exceeds 600 ticks (4.8 us). The path from the
+through an input register and a two-word buffer, at up to one word per tx_clk
+cycle. A hit can be pushed only in a deciding cycle, the cycle before a slot
+(phases 4 and 1). It is dropped and counted in DEADLINE when its age at the
+take from the buffer exceeds 600 ticks (4.8 us) in a deciding cycle, or 590
+ticks (4.72 us) in any other cycle. The path from the
 take to the capture of the hit's last bits in the output cell is at most 16
 tx_clk cycles (128 ns), which with the output cell and the lag of the tx copy
 of the time stays within 200 ns, so every sent hit leaves within 5 us of its
@@ -585,6 +588,23 @@ nothing while its copy of the time is not valid.
 Slots are taken in phases 0 and 2 of five tx_clk cycles. A deskew slot is
 forced after 63 slots without an idle slot. Fill always follows the data
 within a slot, so K28.5 on lane 0 marks an idle slot.
+
+The output FIFO is ordered by time, so under overload the hits at its head
+are the oldest. The framer takes words at up to 125 M/s, against at most
+83.33 M/s written by the merge, so it works off a stale backlog and then sends
+the oldest hits that can still leave in time, at the line rate. The lower limit
+outside the deciding cycles drops the hits that would be late at the next
+deciding cycle and those a few ticks behind them, so a deciding cycle finds a
+hit that it can push even when several hits share one tick. With a single
+limit of 600 ticks the head word sits at the deadline, and up to half of the
+deciding cycles drop a hit instead of pushing one.
+
+In steady overload the line is full, frames follow at their period and their
+headers leave about 4.7 us after the period start. When an overload begins,
+this lag grows once from its value at design load (3.2 to 3.8 us) to the
+deadline, which lengthens the spacing of the frames sent meanwhile. When it
+ends, the frames that waited behind the backlog leave back to back until the
+lag is back at its value at design load.
 
 9.9 Flush
 ---------
@@ -661,8 +681,13 @@ the deadline of 4.8 us or drops it and counts it in DEADLINE, and a hit taken
 by then has left the pins by 5.0 us. At the output capacity the 37 hits, six
 frame markers (the 1.324 us touch at most three frame periods) and the 16
 words kept free for markers take 59 of the 512 words of the output FIFO. Only
-a write rate well above the output capacity fills it further, and its hits are
-then refused and counted in OUT_FULL or dropped at the deadline.
+a write rate above the output capacity fills it further. The framer then drops
+stale words at up to 125 M/s against the merge's 83.33 M/s at most (section
+9.8), so the FIFO holds no hit older than the deadline for long. A hit is
+written at least 2.84 us after its timestamp, so at most 1.96 us of writes at
+83.33 Mhit/s, 163 hits, wait in the FIFO, and with the markers and the 16
+reserved words the FIFO does not fill. A full FIFO refuses hits and counts
+them in OUT_FULL.
 
 11. Counters and Drops
 ======================
@@ -699,7 +724,7 @@ MERGED                      sort      image        hits written to the output FI
 OUT_FULL                    sort      image        hits refused by a full output FIFO
 OUT_REFUSED                 sort      image        hits refused while tx is in reset
 SENT                        tx        image        hits sent
-DEADLINE                    tx        image        hits that could not leave within 5 us
+DEADLINE                    tx        image        hits past the framer's age limit (9.8)
 EPOCH                       tx        image        old-epoch hits at the framer
 FLUSH                       tx        image        hits discarded by a tx reset
 FRAMES                      tx        image        frames sent

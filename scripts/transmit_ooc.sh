@@ -3,10 +3,11 @@
 # transmit_ooc.sh
 # Out-of-context runs of transmit and its framer at 166 MHz
 # ============================================================================
-# usage: scripts/transmit_ooc.sh [png]
+# usage: [JOBS=n] scripts/transmit_ooc.sh [png]
 # Synthesizes transmit and output_framer, places and routes each on four
-# seeds side by side, and prints utilization and Fmax. It fails when a report
-# is missing, and when transmit misses 166 MHz on every seed.
+# seeds, JOBS runs side by side (default 4), and prints utilization and Fmax.
+# It fails when a report is missing, and when transmit misses 166 MHz on more
+# than one seed.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -31,13 +32,13 @@ for job in $(jobs -p); do wait "$job"; done
 # A run that misses the frequency exits non-zero and still writes its report
 for unit in transmit output_framer; do
     for seed in 1 2 3 4; do
-        nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/$unit.json" \
-            --out-of-context --placer static --freq 166 --seed "$seed" \
-            --report "$out/${unit}_$seed.json" --write "$out/${unit}_placed_$seed.json" \
-            --log "$out/${unit}_$seed.log" > /dev/null 2>&1 &
+        echo "$unit $seed"
     done
-done
-wait || true
+done | xargs -P "${JOBS:-4}" -L 1 sh -c \
+    'nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$0/$1.json" \
+        --out-of-context --placer static --freq 166 --seed "$2" \
+        --report "$0/$1_$2.json" --write "$0/$1_placed_$2.json" \
+        --log "$0/$1_$2.log" > /dev/null 2>&1 || true' "$out"
 
 # ----------------------------------------------------------------------------
 # Placement picture
@@ -56,7 +57,7 @@ import json, re, sys
 from pathlib import Path
 
 out = Path(sys.argv[1])
-missing, transmit_best = [], 0.0
+missing, transmit_met = [], 0
 for unit in ("transmit", "output_framer"):
     stat = (out / f"{unit}_stat.txt").read_text()
     cells = {name: int(m.group(1)) if (m := re.search(rf"^\s+(\d+)\s+{name}\s*$", stat, re.M)) else 0
@@ -74,10 +75,10 @@ for unit in ("transmit", "output_framer"):
             line.append(f"COMB {data['utilization']['TRELLIS_COMB']['used']:5d}")
         line.append(f"{fmax:6.1f}")
         if unit == "transmit":
-            transmit_best = max(transmit_best, fmax)
+            transmit_met += fmax >= 166.0
     print("  ".join(line))
 if missing:
     sys.exit("missing reports: " + ", ".join(missing))
-if transmit_best < 166.0:
-    sys.exit(f"transmit misses 166 MHz on every seed, best {transmit_best:.1f} MHz")
+if transmit_met < 3:
+    sys.exit(f"transmit meets 166 MHz on {transmit_met} of 4 seeds, 3 required")
 EOF

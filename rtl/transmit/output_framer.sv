@@ -197,7 +197,7 @@ module output_framer #(
   // Outside the deciding cycles (phases 4 and 1) a hit is dropped once its
   // age exceeds SWEEP_TICKS. The framer then works ahead of the deadline and
   // a deciding cycle finds a hit that it can still push. With one limit the
-  // head word sits at the deadline under overload, and a third of the
+  // head word sits at the deadline under overload, and up to half of the
   // deciding cycles drop a hit instead of pushing one. The limit is
   // registered two cycles before its test is used, so it takes the phase of
   // that cycle from the phase of this one.
