@@ -182,3 +182,70 @@ from a probe on the serial line. `early_after_young` carries three hits, so
 its rates and efficiency are not meaningful. The design-load output of
 24.98 Mhit/s stays below the capacity, so these runs say nothing about
 overload at design rates beyond the table above.
+
+## Framer drop rate, before and after
+
+The framer's drop rate was raised at commit a7b53cc (run record
+`framer-overload.md`). It now takes one word per tx_clk cycle, against two in
+three before, and outside the deciding cycles it drops hits older than
+590 ticks. `tests/long/run.sh --jobs 2 burst_all_links output_capacity` at
+a7b53cc gave the results in the following table, against those above.
+
+| Case            | Figure                        | 90af7d7          | a7b53cc          |
+|-----------------|-------------------------------|------------------|------------------|
+| output_capacity | sent                          | 29.55 Mhit/s     | 30.26 Mhit/s     |
+| output_capacity | SENT, DEADLINE of 4,009       | 3,719, 290       | 3,800, 209       |
+| output_capacity | idle slots in the window      | not recorded     | 86 of 5,546      |
+| output_capacity | frame header spacing          | within target    | 0.680 to 1.440 us|
+| output_capacity | comparison with the model     | 22 passed        | 22 passed        |
+| burst_all_links | sent of merged                | 72 of 1,136      | 74 of 1,136      |
+| burst_all_links | frame header spacing          | 1.58 to 3.94 us  | 1.08 to 3.34 us  |
+| burst_all_links | header after period start     | up to 7.41 us    | 3.18 to 6.58 us  |
+| burst_all_links | comparison with the model     | 22 passed        | 22 passed        |
+
+`output_capacity` now fails only its output rate, 30.26 Mhit/s against the
+range of 28.125 to 30.0 Mhit/s in `tests/long/targets.yaml`. The line was
+full in the window apart from one deskew slot in 64.5 slots, and the framing
+took 7, 15.6 and 5 bytes per frame, so the hits had the rest of the line. The
+frame headers moved from 3.52 to 4.91 us after their period start over the
+window, so the window holds 107 frame periods in 110.92 us and the framing per
+microsecond is lower than at a constant lag. The upper limit of the target lies
+below what the line carries at this mix and was not changed here.
+
+`burst_all_links` is still a miss, and the framer is no longer its cause. A
+copy of the design whose lane merge printed the age of every hit it took (not
+committed, same stimulus and build flags) gave the merge write ages in the
+following table, in ticks of 8 ns after the zero.
+
+| Time after the zero | Hits merged | Age at the merge     | Older than 590 ticks |
+|---------------------|-------------|----------------------|----------------------|
+| 3 to 4 us           | 52          | 383 to 438           | 0                    |
+| 4 to 5 us           | 84          | 439 to 525           | 0                    |
+| 5 to 6 us           | 81          | 525 to 604           | 14                   |
+| 6 to 7 us           | 83          | 603 to 675           | 83                   |
+| 8 to 9 us           | 83          | 683 to 749           | 83                   |
+| 12 to 13 us         | 81          | 869 to 932           | 81                   |
+| 16 to 17 us         | 81          | 906 to 938           | 81                   |
+
+The merge takes one hit per sort_clk cycle, 83.33 Mhit/s, for all four lanes
+together, while the lanes read their hits at up to one per cycle each. The
+read sequencer retires reads at bucket age A (480 ticks), but hits already read
+wait in the lanes' stream FIFOs and in the fiber filters, and nothing limits
+their age there. The merge age grows by about 0.6 us per microsecond of burst
+up to 7.5 us, so from 6 us on every hit reaches the output FIFO older than the
+framer's limit. The first frame sent 74 hits, and the framer dropped every
+later hit at the rate the merge wrote it. Frame headers follow the merge's
+markers, and the end markers of frames 0 to 9 were written 4.8 to 7.5 us after
+the end of their period.
+
+A fix belongs to the sort domain. Stale hits must leave the lanes faster than
+the merge takes them, for example by a retirement at age A at each lane's
+stream head, four per cycle in parallel, or by smaller buffers behind the read.
+Refusing stale hits at the merge itself would count them in the sort domain
+but would not send more, because the merge would still take one hit per cycle.
+
+## Not checked after the framer change
+
+`design_load_long`, `design_load_faults` and `early_after_young` were run at
+a7b53cc separately (section below, if present). The change of the upper output
+limit of `output_capacity` is left open.
