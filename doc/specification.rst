@@ -599,8 +599,9 @@ hit that it can push even when several hits share one tick. With a single
 limit of 600 ticks the head word sits at the deadline, and up to half of the
 deciding cycles drop a hit instead of pushing one.
 
-In steady overload the line is full, frames follow at their period and their
-headers leave about 4.7 us after the period start. When an overload begins,
+While the merge writes more hits than the line carries and the hits reach the
+output FIFO younger than 590 ticks, the line is full, frames follow at their
+period and their headers leave about 4.7 us after the period start. When an overload begins,
 this lag grows once from its value at design load (3.2 to 3.8 us) to the
 deadline, which lengthens the spacing of the frames sent meanwhile. When it
 ends, the frames that waited behind the backlog leave back to back until the

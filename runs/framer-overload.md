@@ -60,6 +60,13 @@ The `deadline` case had its sent hit written 590 ticks old, at the new limit,
 and it now writes it 580 ticks old. All 8 cases and 9 bad inputs pass, and
 `make lint` is clean.
 
+## Top-level cases
+
+`tests/run_top.sh --list ci --jobs 2` at a7b53cc matched the reference model
+in all 20 short cases (22 comparisons each). `design_load`, `spi_domains` and
+`fiber_clusters` pass although they are listed as expected failures, as they
+did before the change. The full-length cases are recorded in `long-runs.md`.
+
 ## Out of context
 
 `JOBS=2 scripts/transmit_ooc.sh` at commit 9d9ca85 (Yosys `synth_ecp5
