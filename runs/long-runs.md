@@ -188,8 +188,10 @@ overload at design rates beyond the table above.
 The framer's drop rate was raised at commit a7b53cc (run record
 `framer-overload.md`). It now takes one word per tx_clk cycle, against two in
 three before, and outside the deciding cycles it drops hits older than
-590 ticks. `tests/long/run.sh --jobs 2 burst_all_links output_capacity` at
-a7b53cc gave the results in the following table, against those above.
+590 ticks. `tests/long/run.sh --jobs 2 burst_all_links output_capacity`
+gave the results in the following table, against those above. The summary
+names commit a7b53cc. The simulator was built from 9d9ca85, whose RTL differs
+from a7b53cc in one comment only.
 
 | Case            | Figure                        | 90af7d7          | a7b53cc          |
 |-----------------|-------------------------------|------------------|------------------|
