@@ -246,8 +246,14 @@ stream head, four per cycle in parallel, or by smaller buffers behind the read.
 Refusing stale hits at the merge itself would count them in the sort domain
 but would not send more, because the merge would still take one hit per cycle.
 
-## Not checked after the framer change
+## Other cases after the framer change
 
-`design_load_long`, `design_load_faults` and `early_after_young` were run at
-a7b53cc separately (section below, if present). The change of the upper output
-limit of `output_capacity` is left open.
+`tests/long/run.sh --jobs 2 design_load_long design_load_faults
+early_after_young` at commit 725f25c (same RTL as a7b53cc) passed all three
+cases. Their figures equal those of the results table above: 24.98 and
+25.14 Mhit/s sent, efficiency 78.5 and 78.7 %, latency 3.832 and 3.816 us,
+headers 3.20 to 3.79 us after their period start, no DEADLINE, 22 comparisons
+passed in each. At design load the framer never reaches either age limit, so
+the change does not show there. The runner's four bad inputs failed the
+summary, as they must. The change of the upper output limit of
+`output_capacity` is left open.
