@@ -7,10 +7,12 @@ BUILD := $(abspath ../../build/murphi)
 RUN   := sh ./run_model.sh
 
 .PHONY: model bucket pipeline bucket-or-occupancy bucket-busy-as-stated \
-        pipeline-no-forward pipeline-s3-forward-only pipeline-read-margin-2 clean
+        pipeline-no-forward pipeline-s3-forward-only pipeline-read-margin-2 \
+        pipeline-hit-read-with-count clean
 
 model: bucket pipeline bucket-or-occupancy bucket-busy-as-stated \
-       pipeline-no-forward pipeline-s3-forward-only pipeline-read-margin-2
+       pipeline-no-forward pipeline-s3-forward-only pipeline-read-margin-2 \
+       pipeline-hit-read-with-count
 
 # ============================================================================
 # Good models
@@ -48,7 +50,12 @@ pipeline-s3-forward-only:
 
 pipeline-read-margin-2:
 	$(RUN) pipeline-read-margin-2 sorter_pipeline.m $(BUILD) "writer sets and sequencer handles one occupancy bit in one cycle" \
-	    's/READ_AGE       : 5;/READ_AGE       : 3;/'
+	    's/READ_AGE       : 4;/READ_AGE       : 2;/'
+
+pipeline-hit-read-with-count:
+	$(RUN) pipeline-hit-read-with-count sorter_pipeline.m $(BUILD) "read of a slot before its hit write" \
+	    's/READ_AGE       : 4;/READ_AGE       : 3;/' \
+	    's/HIT_READ_DELAY : 2;/HIT_READ_DELAY : 0;/'
 
 clean:
 	rm -rf $(BUILD)

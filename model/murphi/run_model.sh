@@ -28,8 +28,8 @@ if [ $# -gt 0 ] && cmp -s "$model" "$source"; then
 fi
 
 # A broken variant runs on one thread, so that its trace is the shortest and
-# the same on every run.
-threads=0
+# the same on every run. MODEL_THREADS limits the good models on a shared host.
+threads=${MODEL_THREADS:-0}
 if [ "$expect" != pass ]; then
     threads=1
 fi

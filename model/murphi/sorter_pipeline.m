@@ -11,13 +11,17 @@ const
   LINKS          : 2;
   SLOTS          : 2;
   RING           : 8;
-  SPAN           : 32;
+  SPAN           : 16;
   FUTURE         : 1;
-  WRITE_AGE      : 1;
-  READ_AGE       : 5;
-  RETIRE_AGE     : 6;
+  WRITE_AGE      : 0;
+  READ_AGE       : 4;
+  RETIRE_AGE     : 5;
   HITS           : 3;
   EPOCH_CHANGES  : 1;
+
+  -- Cycles from the count word read to the hit reads of its bucket
+  HIT_READ_DELAY : 2;
+  READ_STAGES    : 2;
 
   -- Variant switches, rewritten by the Makefile for the broken variants
   FORWARD_S3     : true;
@@ -33,7 +37,7 @@ type
   id_t       : scalarset(HITS);
   word_t     : array [link_t] of count_t;
 
-  fate_t : enum { UNUSED, IN_PIPE, STORED, OUTPUT,
+  fate_t : enum { UNUSED, IN_PIPE, COUNTED, STORED, OUTPUT,
                   DROP_EPOCH, DROP_EARLY, DROP_LATE, DROP_BUSY,
                   DROP_OVERFLOW, DROP_RETIRE, DROP_FLUSH };
 
@@ -56,16 +60,24 @@ type
     occupied  : boolean;
   end;
 
+  -- S4 register: the word for forwarding and the pending hit write
   result_t : record
     valid  : boolean;
     bucket : time_t;
     word   : word_t;
+    write  : boolean;
+    id     : id_t;
   end;
 
   read_t : record
     valid  : boolean;
     bucket : time_t;
     word   : word_t;
+  end;
+
+  occupancy_clear_t : record
+    valid    : boolean;
+    position : position_t;
   end;
 
 -- ============================================================================
@@ -87,7 +99,8 @@ var
   occupancy     : array [position_t] of boolean;
 
   frontier      : time_t;
-  sequencer     : read_t;
+  occupancy_clear : occupancy_clear_t;
+  reads         : array [1..READ_STAGES] of read_t;
 
   hits          : array [id_t] of hit_t;
 
@@ -105,16 +118,27 @@ begin
   return bucket % RING;
 end;
 
+-- A hit counts from its count write at S3, before its hit write at S4
+function counted(id : id_t) : boolean;
+begin
+  return hits[id].fate = COUNTED | hits[id].fate = STORED;
+end;
+
 function live_hits(bucket : time_t; link : link_t) : 0..HITS;
 var n : 0..HITS;
 begin
   n := 0;
   for id : id_t do
-    if hits[id].fate = STORED & hits[id].bucket = bucket & hits[id].link = link then
+    if counted(id) & hits[id].bucket = bucket & hits[id].link = link then
       n := n + 1;
     end;
   end;
   return n;
+end;
+
+function read_pending(bucket : time_t) : boolean;
+begin
+  return exists i : 1..READ_STAGES do reads[i].valid & reads[i].bucket = bucket endexists;
 end;
 
 procedure finish(id : id_t; fate : fate_t);
@@ -131,6 +155,46 @@ begin
   s.valid := false;
 end;
 
+procedure empty_result(var s : result_t);
+begin
+  undefine s;
+  s.valid := false;
+  s.write := false;
+end;
+
+procedure empty_read(var r : read_t);
+begin
+  undefine r;
+  r.valid := false;
+end;
+
+-- Hit memory reads of one bucket, all in one cycle. The memory returns its
+-- content before the writes of this clock edge.
+procedure read_hits(bucket : time_t; word : word_t);
+var
+  p  : position_t;
+  id : id_t;
+begin
+  p := position(bucket);
+  for k : link_t do
+    assert word[k] = live_hits(bucket, k) "count word disagrees with the hits written";
+    for s : slot_t do
+      if s < word[k] then
+        assert !exists g : id_t do
+                  hits[g].fate = COUNTED & hits[g].bucket = bucket & hits[g].link = k & hits[g].slot = s
+                endexists "read of a slot before its hit write";
+        assert !isundefined(hit_memory[p][k][s]) "read of a slot never written";
+        id := hit_memory[p][k][s];
+        assert hits[id].fate != OUTPUT "duplicate output";
+        assert hits[id].fate = STORED "read of a hit that is not stored";
+        assert hits[id].bucket = bucket & hits[id].link = k & hits[id].slot = s
+               "read returned another hit";
+        finish(id, OUTPUT);
+      end;
+    end;
+  end;
+end;
+
 -- ============================================================================
 -- Start
 -- ============================================================================
@@ -142,8 +206,7 @@ begin
   empty_stage(s1);
   empty_stage(s2);
   empty_stage(s3);
-  undefine s4;
-  s4.valid := false;
+  empty_result(s4);
   undefine hit_memory;
   for p : position_t do
     occupancy[p] := false;
@@ -153,8 +216,11 @@ begin
     end;
   end;
   frontier := (SPAN - READ_AGE) % SPAN;
-  undefine sequencer;
-  sequencer.valid := false;
+  undefine occupancy_clear;
+  occupancy_clear.valid := false;
+  for i : 1..READ_STAGES do
+    empty_read(reads[i]);
+  end;
   for id : id_t do
     undefine hits[id];
     hits[id].fate := UNUSED;
@@ -177,7 +243,8 @@ ruleset input : 0..LINKS*5+LINKS; advance : boolean; timestamp_reset : boolean d
   var
     next_s1, next_s2, next_s3 : stage_t;
     next_s4       : result_t;
-    next_seq      : read_t;
+    next_reads    : array [1..READ_STAGES] of read_t;
+    next_occupancy_clear    : occupancy_clear_t;
     s3_result     : result_t;
     hit_age       : age_t;
     fa            : age_t;
@@ -191,42 +258,34 @@ ruleset input : 0..LINKS*5+LINKS; advance : boolean; timestamp_reset : boolean d
     writer_look   : boolean;
     skipped       : 0..8;
     done          : boolean;
-    counted       : 0..LINKS*SLOTS;
+    counted_hits  : 0..LINKS*SLOTS;
     ghosts        : 0..HITS;
   begin
     empty_stage(next_s1);
     empty_stage(next_s2);
     empty_stage(next_s3);
-    undefine next_s4;
-    next_s4.valid := false;
-    undefine s3_result;
-    s3_result.valid := false;
-    undefine next_seq;
-    next_seq.valid := false;
+    empty_result(next_s4);
+    empty_result(s3_result);
+    undefine next_occupancy_clear;
+    next_occupancy_clear.valid := false;
     writer_set := false;
     writer_look := false;
     undefine writer_set_p;
     undefine writer_look_p;
 
-    -- Sequencer hit reads, from the count word read last cycle
-    if sequencer.valid then
-      p := position(sequencer.bucket);
-      for k : link_t do
-        assert sequencer.word[k] = live_hits(sequencer.bucket, k) "count word disagrees with the hits written";
-        for s : slot_t do
-          if s < sequencer.word[k] then
-            id := hit_memory[p][k][s];
-            assert hits[id].fate != OUTPUT "duplicate output";
-            assert hits[id].fate = STORED "read of a hit that is not stored";
-            assert hits[id].bucket = sequencer.bucket & hits[id].link = k & hits[id].slot = s
-                   "read returned another hit";
-            finish(id, OUTPUT);
-          end;
-        end;
+    -- Sequencer hit reads due at this edge, then the read pipeline shifts
+    if reads[1].valid then
+      read_hits(reads[1].bucket, reads[1].word);
+    end;
+    for i : 1..READ_STAGES do
+      if i < READ_STAGES then
+        next_reads[i] := reads[i+1];
+      else
+        empty_read(next_reads[i]);
       end;
     end;
 
-    -- S3: count, slot write and count write
+    -- S3: count, count write of every pass, slot reserved for S4
     if s3.valid then
       p := position(s3.bucket);
       if s3.occupied then
@@ -244,18 +303,24 @@ ruleset input : 0..LINKS*5+LINKS; advance : boolean; timestamp_reset : boolean d
         end;
       end;
 
+      assert age_of(s3.bucket, now) <= age_of(frontier, now) "write behind the read frontier";
+      assert !(occupancy_clear.valid & occupancy_clear.position = p) "writer sets an occupancy bit that the sequencer clears";
+      writer_set := true;
+      writer_set_p := p;
+
+      -- An overflow writes its word back unchanged and sets a bit already set
       if c = SLOTS then
         assert live_hits(s3.bucket, s3.link) = SLOTS "overflow drop with a free slot";
+        assert occupancy[p] "overflow finds its occupancy bit clear";
         finish(s3.id, DROP_OVERFLOW);
       else
-        if !isundefined(hit_memory[p][s3.link][c]) then
-          assert hits[hit_memory[p][s3.link][c]].fate != STORED "slot overwritten before its hit was read";
-        end;
+        assert !exists g : id_t do
+                  counted(g) & hits[g].bucket = s3.bucket & hits[g].link = s3.link & hits[g].slot = c
+                endexists "slot overwritten before its hit was read";
         assert c = live_hits(s3.bucket, s3.link) "count word disagrees with the hits written";
-        assert age_of(s3.bucket, now) <= age_of(frontier, now) "write behind the read frontier";
         s3_result.word[s3.link] := c + 1;
-        writer_set := true;
-        writer_set_p := p;
+        s3_result.write := true;
+        s3_result.id := s3.id;
         hits[s3.id].slot := c;
       end;
     end;
@@ -287,6 +352,7 @@ ruleset input : 0..LINKS*5+LINKS; advance : boolean; timestamp_reset : boolean d
         finish(s1.id, DROP_BUSY);
       else
         p := position(s1.bucket);
+        assert !(occupancy_clear.valid & occupancy_clear.position = p) "writer samples an occupancy bit that the sequencer clears";
         next_s2 := s1;
         next_s2.word := count_w[p];
         next_s2.occupied := occupancy[p];
@@ -320,7 +386,8 @@ ruleset input : 0..LINKS*5+LINKS; advance : boolean; timestamp_reset : boolean d
       hits[id].bucket := next_s1.bucket;
     end;
 
-    -- Sequencer: read, skip or retire at the frontier
+    -- Sequencer: read, skip or retire at the frontier. The count word is
+    -- read at the pass, the earliest read that the bucket queue allows.
     done := false;
     skipped := 0;
     while !done do
@@ -339,39 +406,60 @@ ruleset input : 0..LINKS*5+LINKS; advance : boolean; timestamp_reset : boolean d
             done := true;
           end;
         elsif fa >= RETIRE_AGE then
-          counted := 0;
+          counted_hits := 0;
           for k : link_t do
-            counted := counted + count_s[p][k];
+            counted_hits := counted_hits + count_s[p][k];
           end;
           ghosts := 0;
           for g : id_t do
-            if hits[g].fate = STORED & hits[g].bucket = frontier then
+            if counted(g) & hits[g].bucket = frontier then
               ghosts := ghosts + 1;
               finish(g, DROP_RETIRE);
             end;
           end;
-          assert counted = ghosts "retire count disagrees with the hits held";
-          occupancy[p] := false;
+          assert counted_hits = ghosts "retire count disagrees with the hits held";
+          next_occupancy_clear.valid := true;
+          next_occupancy_clear.position := p;
           frontier := (frontier + 1) % SPAN;
           done := true;
         else
-          next_seq.valid := true;
-          next_seq.bucket := frontier;
-          next_seq.word := count_s[p];
-          occupancy[p] := false;
+          if HIT_READ_DELAY = 0 then
+            read_hits(frontier, count_s[p]);
+          else
+            next_reads[HIT_READ_DELAY].valid := true;
+            next_reads[HIT_READ_DELAY].bucket := frontier;
+            next_reads[HIT_READ_DELAY].word := count_s[p];
+          end;
+          next_occupancy_clear.valid := true;
+          next_occupancy_clear.position := p;
           frontier := (frontier + 1) % SPAN;
           done := true;
         end;
       end;
     end;
 
-    -- Clock edge: RAM and occupancy writes
+    -- Clock edge: S4 hit write, S3 count and occupancy writes, then the
+    -- registered clear of the bucket handled one cycle earlier, which wins
+    if s4.write then
+      id := s4.id;
+      p := position(hits[id].bucket);
+      if !isundefined(hit_memory[p][hits[id].link][hits[id].slot]) then
+        assert hits[hit_memory[p][hits[id].link][hits[id].slot]].fate != STORED
+               "slot overwritten before its hit was read";
+      end;
+      hit_memory[p][hits[id].link][hits[id].slot] := id;
+      hits[id].fate := STORED;
+    end;
     if writer_set then
-      hit_memory[writer_set_p][s3.link][hits[s3.id].slot] := s3.id;
       count_w[writer_set_p] := s3_result.word;
       count_s[writer_set_p] := s3_result.word;
       occupancy[writer_set_p] := true;
-      hits[s3.id].fate := STORED;
+      if s3_result.write then
+        hits[s3.id].fate := COUNTED;
+      end;
+    end;
+    if occupancy_clear.valid then
+      occupancy[occupancy_clear.position] := false;
     end;
     if s3_result.valid then
       next_s4 := s3_result;
@@ -381,7 +469,8 @@ ruleset input : 0..LINKS*5+LINKS; advance : boolean; timestamp_reset : boolean d
     s2 := next_s2;
     s3 := next_s3;
     s4 := next_s4;
-    sequencer := next_seq;
+    reads := next_reads;
+    occupancy_clear := next_occupancy_clear;
     if advance then
       now := (now + 1) % SPAN;
     end;
@@ -394,16 +483,18 @@ ruleset input : 0..LINKS*5+LINKS; advance : boolean; timestamp_reset : boolean d
         s1.old_epoch := true;
       end;
       for g : id_t do
-        if hits[g].fate = STORED | (hits[g].fate = IN_PIPE & !(s1.valid & s1.id = g)) then
+        if counted(g) | (hits[g].fate = IN_PIPE & !(s1.valid & s1.id = g)) then
           finish(g, DROP_FLUSH);
         end;
       end;
       empty_stage(s2);
       empty_stage(s3);
-      undefine s4;
-      s4.valid := false;
-      undefine sequencer;
-      sequencer.valid := false;
+      empty_result(s4);
+      for i : 1..READ_STAGES do
+        empty_read(reads[i]);
+      end;
+      undefine occupancy_clear;
+      occupancy_clear.valid := false;
       for q : position_t do
         occupancy[q] := false;
       end;
@@ -424,8 +515,7 @@ invariant "frontier within the read and retire ages"
 
 invariant "occupancy covers every stored hit"
   forall id : id_t do
-    hits[id].fate = STORED -> occupancy[position(hits[id].bucket)]
-    | (sequencer.valid & sequencer.bucket = hits[id].bucket)
+    counted(id) -> occupancy[position(hits[id].bucket)] | read_pending(hits[id].bucket)
   endforall;
 
 invariant "busy drop never taken"
@@ -456,3 +546,12 @@ cover "one bubble between hits on one bucket"
 
 cover "three hits on one bucket in flight"
   s1.valid & s2.valid & s3.valid & s1.bucket = s2.bucket & s2.bucket = s3.bucket;
+
+cover "hit write in S4 while the next hit of its bucket is in S3"
+  s4.write & s3.valid & s3.bucket = s4.bucket;
+
+cover "hit write pending one bucket before the read age"
+  exists id : id_t do hits[id].fate = COUNTED & age_of(hits[id].bucket, now) = READ_AGE - 1 endexists;
+
+cover "hit reads pending for two buckets"
+  reads[1].valid & reads[2].valid;
