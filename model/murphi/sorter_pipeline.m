@@ -85,24 +85,24 @@ type
 -- ============================================================================
 
 var
-  now           : time_t;
-  epoch_changes : 0..EPOCH_CHANGES;
+  now             : time_t;
+  epoch_changes   : 0..EPOCH_CHANGES;
 
-  s1            : stage_t;
-  s2            : stage_t;
-  s3            : stage_t;
-  s4            : result_t;
+  s1              : stage_t;
+  s2              : stage_t;
+  s3              : stage_t;
+  s4              : result_t;
 
-  hit_memory    : array [position_t] of array [link_t] of array [slot_t] of id_t;
-  count_w       : array [position_t] of word_t;
-  count_s       : array [position_t] of word_t;
-  occupancy     : array [position_t] of boolean;
+  hit_memory      : array [position_t] of array [link_t] of array [slot_t] of id_t;
+  count_w         : array [position_t] of word_t;
+  count_s         : array [position_t] of word_t;
+  occupancy       : array [position_t] of boolean;
 
-  frontier      : time_t;
+  frontier        : time_t;
   occupancy_clear : occupancy_clear_t;
-  reads         : array [1..READ_STAGES] of read_t;
+  reads           : array [1..READ_STAGES] of read_t;
 
-  hits          : array [id_t] of hit_t;
+  hits            : array [id_t] of hit_t;
 
 -- ============================================================================
 -- Ages and ghost queries
@@ -242,24 +242,24 @@ ruleset input : 0..LINKS*5+LINKS; advance : boolean; timestamp_reset : boolean d
   ==>
   var
     next_s1, next_s2, next_s3 : stage_t;
-    next_s4       : result_t;
-    next_reads    : array [1..READ_STAGES] of read_t;
-    next_occupancy_clear    : occupancy_clear_t;
-    s3_result     : result_t;
-    hit_age       : age_t;
-    fa            : age_t;
-    p             : position_t;
-    c             : count_t;
-    id            : id_t;
-    found         : boolean;
-    writer_set    : boolean;
-    writer_set_p  : position_t;
-    writer_look_p : position_t;
-    writer_look   : boolean;
-    skipped       : 0..8;
-    done          : boolean;
-    counted_hits  : 0..LINKS*SLOTS;
-    ghosts        : 0..HITS;
+    next_s4              : result_t;
+    next_reads           : array [1..READ_STAGES] of read_t;
+    next_occupancy_clear : occupancy_clear_t;
+    s3_result            : result_t;
+    hit_age              : age_t;
+    fa                   : age_t;
+    p                    : position_t;
+    c                    : count_t;
+    id                   : id_t;
+    found                : boolean;
+    writer_set           : boolean;
+    writer_set_p         : position_t;
+    writer_look_p        : position_t;
+    writer_look          : boolean;
+    skipped              : 0..8;
+    done                 : boolean;
+    counted_hits         : 0..LINKS*SLOTS;
+    ghosts               : 0..HITS;
   begin
     empty_stage(next_s1);
     empty_stage(next_s2);
@@ -386,8 +386,9 @@ ruleset input : 0..LINKS*5+LINKS; advance : boolean; timestamp_reset : boolean d
       hits[id].bucket := next_s1.bucket;
     end;
 
-    -- Sequencer: read, skip or retire at the frontier. The count word is
-    -- read at the pass, the earliest read that the bucket queue allows.
+    -- Sequencer: read, skip or retire at the frontier. The count word is read
+    -- at the pass, two cycles before the bucket queue would allow, because the
+    -- earliest read is the worst case for the hit write.
     done := false;
     skipped := 0;
     while !done do
@@ -439,7 +440,7 @@ ruleset input : 0..LINKS*5+LINKS; advance : boolean; timestamp_reset : boolean d
     end;
 
     -- Clock edge: S4 hit write, S3 count and occupancy writes, then the
-    -- registered clear of the bucket handled one cycle earlier, which wins
+    -- registered clear of the bucket handled one cycle earlier, which wins.
     if s4.write then
       id := s4.id;
       p := position(hits[id].bucket);
