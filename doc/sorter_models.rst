@@ -12,7 +12,7 @@ Sorter Protocol Models
 
 The sorter's bucket protocol and its write pipeline are checked with two Murphi
 models before the sorter RTL is written. Both are checked with rumur by
-``make model`` in ``model/murphi``, which also runs four broken variants that
+``make model`` in ``model/murphi``, which also runs five broken variants that
 must fail. The models are listed in the following table.
 
 ===========================  ==============================  ==================================
@@ -22,8 +22,10 @@ File                         Level                           Contents
                                                              read sequencer, read queue, merge,
                                                              retirement, timestamp reset
 ``sorter_pipeline.m``        one rule firing per sort_clk    one lane, two links, stages S0 to
-                             cycle                           S3, both count copies, occupancy
-                                                             register, forwarding, sequencer
+                             cycle                           S4, both count copies, hit
+                                                             memory, occupancy register and its
+                                                             registered clear, forwarding,
+                                                             sequencer with delayed hit reads
 ===========================  ==============================  ==================================
 
 1.1 Bucket protocol model
@@ -63,17 +65,30 @@ S1       epoch, early, late and busy checks, count copy W read issued,
          occupancy bit sampled
 S2       count word from the RAM output (content before the writes of the
          cycle in which the read was issued), forwarded from S3 or S4
-S3       count ``c``, overflow drop at ``c`` = slot count, else slot write,
-         count word write to both copies, occupancy set
-S4       result word of the hit that left S3 in the previous cycle, kept only
-         for forwarding
+S3       count ``c``, count word write to both copies and occupancy set for
+         every hit that passed S1; at ``c`` = slot count an overflow drop whose
+         word is written back unchanged, else ``c`` + 1 written and slot ``c``
+         taken
+S4       hit memory write at slot ``c`` from the S4 register, and the result
+         word of S3 kept for forwarding
 =======  ======================================================================
 
 The sequencer in the same cycle skips up to eight empty buckets at or above
-the read age, or reads count copy S of one occupied bucket and clears its bit,
-or retires one bucket at the retire age. The hit memory reads of a bucket are
-made in the cycle after its count read, all at once, because the read queue is
-covered by the bucket protocol model.
+the read age, or reads count copy S of one occupied bucket, or retires one
+bucket at the retire age. The clear of the bucket's occupancy bit is
+registered and lands at the next clock edge, where it wins over a set. The hit
+memory reads of a bucket are made two cycles after its count read, all in one
+cycle, because the read queue is covered by the bucket protocol model.
+
+A hit counts in the count checks from its count write at S3. A hit memory read
+of a slot whose hit has been counted but not yet written at S4 is an error, as
+is a read that returns another hit.
+
+The count word is read at the pass. In the RTL the read comes at least two
+cycles later, through the bucket queue, but any writer access to a bucket after
+its pass is an error in the model, so the later read returns the same word. The
+model's read is the earliest possible one, which is the worst case for a
+missed hit write.
 
 2. Scaling
 ==========
@@ -88,12 +103,13 @@ Lanes                                  4         2             1
 Links per lane                         9         2             2
 Slots per bucket and link              4         2             2
 Ring, buckets                          256       4             8
-Timestamp span, buckets                1024      16            32
+Timestamp span, buckets                1024      16            16
 Future window F                        8         1             1
-Last write age W                       172       0             1
-Read age R                             176       1             5
-Retire age A_ret                       240       2             6
+Last write age W                       174       0             0
+Read age R                             178       1             4
+Retire age A_ret                       240       2             5
 Earliest new-turn write, previous age  248       3             7
+Count read to hit reads, cycles        3         none          2
 Read queue entries                     open      2             none
 Hits per run (hit identities)          unbound   3             3
 Timestamp resets per run               any       1             1
@@ -106,6 +122,14 @@ in cycles of the write pipeline and does not scale. Time advances by zero or
 one bucket per cycle, which covers the 0.75 buckets per cycle of the design
 and every sampling pattern of the timestamp crossing.
 
+The pipeline model keeps two buckets from A_ret to the earliest new-turn write.
+A bucket passed at age A_ret - 1 has its hits read two cycles later, at age 6
+at most, and the clear of a bucket retired at A_ret lands at age 6 at most,
+both before the first write of the next turn at age 7. Its span was cut from
+32 to 16 buckets and W from 1 to 0 when the S4 stage, the registered clear and
+the read pipeline were added, because the earlier model already took 318 s on
+two threads.
+
 3. Properties
 =============
 
@@ -115,8 +139,11 @@ or a liveness property. The properties are given in the following table.
 =========================  ===================================================  =========
 Property                   Check                                                Models
 =========================  ===================================================  =========
-Ownership                  a slot is written only when its previous hit is      both
-                           output, counted, or beyond the retire age
+Ownership                  a slot is taken at S3 and written at S4 only when    both
+                           its previous hit is output, counted, or beyond the
+                           retire age
+Hit write before read      a hit read of a slot between the hit's count write   pipeline
+                           at S3 and its hit write at S4 is an error
 Data                       every hit read carries the identity, bucket, lane,   both
                            link and slot that were written there
 No duplicate               a hit read twice, or read after it was counted,      both
@@ -126,16 +153,17 @@ Order                      merge output in nondecreasing bucket order, and in   
 Count                      the count word used by the writer and read by the    both
                            sequencer equals the hits written, and saturates
                            at the slot count (overflow drop with all slots
-                           full, never a wrap)
+                           full, never a wrap); an overflow finds its
+                           occupancy bit set
 Accounting                 every popped hit ends in exactly one fate: output,   both
                            epoch, early, late, busy, overflow, retire or flush
                            drop, and each retire and queued drop count taken
                            from count words equals the hits it drops
-Occupancy                  every stored hit lies in a bucket whose bit is set   both
-                           or whose count read is in flight
+Occupancy                  every counted or stored hit lies in a bucket whose   both
+                           bit is set or whose hit reads are pending
 Same-cycle bit access      the writer's S1 sample and S3 set never meet a       pipeline
-                           sequencer read, skip, clear or retire of the same
-                           bit in one cycle
+                           sequencer read, skip or retire of the same bit in
+                           one cycle, nor its registered clear one cycle later
 Frontier                   the frontier age stays from R - 1 to A_ret           both
 No deadlock                no state whose only successor is itself              both
                            (stuttering check), in the bucket model from every
@@ -155,7 +183,10 @@ a bucket read while another lane holds a stale count word of an earlier turn,
 a hit read from a slot reused from an earlier turn, a queued entry dropped at
 the retire age (bucket model), back-to-back hits on one bucket from one link
 and from two links, a hit on the bucket written by the hit two cycles ahead,
-and three hits on one bucket in flight (pipeline model).
+three hits on one bucket in flight, a hit write in S4 while the next hit of
+its bucket is in S3, a hit write pending at age R - 1 (one cycle before the
+earliest pass of its bucket), and hit reads pending for two buckets at once
+(pipeline model).
 
 4. Rules Settled by the Models
 ==============================
@@ -207,6 +238,14 @@ settled to write the models. The specification records them.
     timestamp resets looks current. Two resets must be further apart than the
     largest input FIFO latency. The models have one reset and do not check
     this.
+12. The hit is written at S4, one cycle after its count word, from registers.
+    A hit that overflows at S3 writes its count word back unchanged and sets
+    its occupancy bit, which is already set, so neither write enable waits for
+    the overflow test. A hit in S4 when the flush comes is counted as flushed
+    and its write is discarded.
+13. A hit read must come after the S4 write of every hit that its count word
+    shows. R - W and the delay from the count read to the hit reads share
+    this margin (section 6.7).
 
 5. What the Models Leave Out
 ============================
@@ -225,6 +264,21 @@ The models leave out the following, each covered elsewhere or argued here.
 * More than three hits, more than one timestamp reset, and ages far outside
   the window (a hit is at most two buckets early or late).
 * The fiber cluster filter, which trails the frontier.
+* The bucket queue between the pass and the count read in the pipeline model,
+  whose count read at the pass is argued in section 1.2.
+* The push of a passed bucket into the lane's queue one cycle after the pass.
+  The bucket model's read rule is atomic and its merge reads one queue in
+  order, so the delay changes nothing there. The lane's busy bucket, which
+  covers the pending push, orders the lanes at the merge. Neither model
+  contains the per-lane queues or the merge tree, and that order is checked by
+  the sorter testbench.
+* The frontier's stepping. The pipeline model may skip up to eight empty
+  buckets and then read an occupied one in one cycle, while the RTL passes one
+  bucket, or the rest of its group of eight when all of them are clear. The
+  model's frontier is never later than the RTL's, which is the worst case for
+  the writer.
+* The hit read expiry at A_ret in the pipeline model, whose reads come at most
+  two buckets after the pass (section 2).
 
 6. Findings and Counterexamples
 ===============================
@@ -287,11 +341,11 @@ hit was read". The trace is given in the following table.
 =====  =======================================================================
 Cycle  Event (model units, ring 8, ``now`` = 0 throughout)
 =====  =======================================================================
-1      hit A, link 0, bucket 31 (age 1) popped
-2      hit B, link 0, bucket 31 popped (back to back with A)
-4      A in S3 writes slot 0 and count 1, while B in S2 holds the RAM word
-       (count 0) and a clear occupancy bit
-5      B in S3 writes slot 0 over A
+1      hit A, link 0, bucket 0 (age 0) popped
+2      hit B, link 0, bucket 0 popped (back to back with A)
+4      A in S3 writes count 1 and takes slot 0, while B in S2 holds the RAM
+       word (count 0) and a clear occupancy bit
+5      B in S3 takes slot 0 again, which A still holds
 =====  =======================================================================
 
 The testbench case is two hits on link 0 for bucket 99, popped in
@@ -306,13 +360,13 @@ fails on the same property with the following trace.
 =====  =======================================================================
 Cycle  Event (model units, ring 8, ``now`` = 0 throughout)
 =====  =======================================================================
-1      hit A, link 0, bucket 31 (age 1) popped
+1      hit A, link 0, bucket 0 (age 0) popped
 2      no hit popped
-3      hit C, link 0, bucket 31 popped
-4      A in S3 writes slot 0 of bucket 31, and C in S1 reads the count word of
-       bucket 31 in the same cycle, so it gets the old word
-5      C in S2 with A in S4, not forwarded
-6      C in S3 writes slot 0 over A
+3      hit C, link 0, bucket 0 popped
+4      A in S3 writes the count word of bucket 0, and C in S1 reads that word
+       in the same cycle, so it gets the old word
+5      C in S2 with A in S4, not forwarded, while A's hit is written
+6      C in S3 takes slot 0 again, which A holds
 =====  =======================================================================
 
 The testbench case is a hit on link 0 for bucket 99, one idle cycle, and a
@@ -339,38 +393,87 @@ frontier, and checks that every hit is output or counted exactly once.
 
 Variant ``pipeline-read-margin-2`` sets R = W + 2. It fails on "writer sets
 and sequencer handles one occupancy bit in one cycle". Hit A on link 0 for
-bucket 31 is popped at ``now`` = 0 with age 1 = W, passes S1, and time
-advances in each of the next two cycles, so A reaches S3 at age 3 = R, in the
-cycle in which the sequencer reads bucket 31 and clears its bit. The bit is
-set and cleared at one edge, and the count read misses A. The same model passes with
-R = W + 3 (8,131,732 states, 92 s, run once by hand), so the design margin
-of 4 buckets keeps one bucket beyond the minimum, provided the sequencer
-takes the occupancy bit in its first stage. The testbench case is a hit for
-bucket ``t`` - 172 popped at ``t`` with ``now`` advancing in each of the next
-three cycles, which must be output.
+bucket 0 is popped at ``now`` = 0 with age 0 = W, passes S1, and time
+advances in each of the next two cycles, so A reaches S3 at age 2 = R, in the
+cycle in which the sequencer reaches bucket 0. The bit is not yet set, so the
+sequencer skips the bucket while A sets its bit, and A is never read. The
+same model passes with R = W + 3 (section 6.7), so the design margin of 4
+buckets keeps one bucket beyond the minimum, provided the sequencer takes the
+occupancy bit in its first stage. The testbench case is a hit for bucket
+``t`` - 174 popped at ``t`` with ``now`` advancing in each of the next three
+cycles, which must be output.
+
+6.7 Hit read in the count read cycle
+------------------------------------
+
+Variant ``pipeline-hit-read-with-count`` sets R = W + 3 and reads the hits of
+a bucket in the cycle of its count read. It fails on "read of a slot before
+its hit write". The trace is given in the following table.
+
+=====  =======================================================================
+Cycle  Event (model units, ring 8, R = 3)
+=====  =======================================================================
+1      ``now`` = 0: hit A, link 0, bucket 0 (age 0 = W) popped
+2      ``now`` = 0: A in S1 passes the age checks, time advances
+3      ``now`` = 1: A in S2, time advances
+4      ``now`` = 2: A in S3 writes count 1, sets the occupancy bit and takes
+       slot 0, time advances
+5      ``now`` = 3: A in S4 writes its hit, and the sequencer passes bucket 0
+       at age 3 = R, reads the count word (1) and slot 0 at the same edge, so
+       the read returns the slot's content before A's write
+=====  =======================================================================
+
+The hit write at S4 lands one cycle after the count write, so it is missed
+only when the frontier can pass a bucket in the cycle after its last count
+write and the hits are read in the count read cycle. The variants run by hand
+in the following table show how R - W and the read delay share the margin.
+
+======  =================  ==========  =======  =======  ============================
+R - W   Count read to hit  States      Threads  Time     Result
+        reads, cycles
+======  =================  ==========  =======  =======  ============================
+4       2 (model default)  5,169,212   2        172 s    no error
+4       0                  4,599,292   1        399 s    no error (the cover of hit
+                                                         reads pending for two buckets
+                                                         cannot be reached)
+3       2                  4,672,484   1        396 s    no error
+3       1                  4,140,932   2        147 s    no error (the same cover)
+3       0                  34,408      1        2 s      read of a slot before its hit
+                                                         write
+======  =================  ==========  =======  =======  ============================
+
+With the design's R - W = 4 the hit write lands before the frontier can pass
+the bucket, so the delay of three cycles from the count read to the hit reads
+is a second margin. With R - W = 3 a delay of one cycle is enough. The testbench case is ``model_read_margin``, whose hits
+reach S1 at age W with the bucket passed at the earliest, so it carries the
+same stimulus in design units.
 
 7. Runs
 =======
 
 The models were run by ``make model`` with rumur 2025.02.02, the verifier
-compiled by gcc 12 with ``-O2 -mcx16``. The good models ran on all 15 host
-threads and the broken variants on one thread, on a host loaded by other jobs
-(the pipeline model takes 75 s on a quiet host). The results are given in the
-following table, and the run record is ``runs/model-check.md``.
+compiled by gcc 12 with ``-O2 -mcx16``. The good models ran on two threads
+(``MODEL_THREADS=2``) and the broken variants on one thread, on a host loaded
+by other jobs, at commit f8e0110. The results are given in the following
+table, and the run record is ``runs/model-check.md``.
 
-=========================  ===========  ===========  =======  ==================
-Run                        States       Rules fired  Time     Result
-=========================  ===========  ===========  =======  ==================
-bucket                     8,571,072    22,387,904   76 s     no error
-pipeline                   8,835,724    33,965,656   161 s    no error
-bucket-or-occupancy        116,737      283,846      4 s      fails as required
-bucket-busy-as-stated      2            1            < 1 s    fails as required
-pipeline-no-forward        30,545       57,310       1 s      fails as required
-pipeline-s3-forward-only   77,397       148,914      2 s      fails as required
-pipeline-read-margin-2     16,659       46,974       1 s      fails as required
-=========================  ===========  ===========  =======  ==================
+=============================  ===========  ===========  =======  ==================
+Run                            States       Rules fired  Time     Result
+=============================  ===========  ===========  =======  ==================
+bucket                         8,571,072    22,387,904   186 s    no error
+pipeline                       5,169,212    18,371,384   187 s    no error
+bucket-or-occupancy            116,737      283,846      4 s      fails as required
+bucket-busy-as-stated          2            1            < 1 s    fails as required
+pipeline-no-forward            16,817       38,830       < 1 s    fails as required
+pipeline-s3-forward-only       40,593       92,498       2 s      fails as required
+pipeline-read-margin-2         10,331       37,054       < 1 s    fails as required
+pipeline-hit-read-with-count   34,408       120,156      2 s      fails as required
+=============================  ===========  ===========  =======  ==================
 
 Each run stays under five minutes, which the run script enforces with a
-time-out that counts as a failure. A first bucket model with a ring of eight
-buckets and four hits ran for 926 s and 42 GB before it stopped on the
-ordering checker's own age wrap, and was cut to the sizes of section 2.
+time-out that counts as a failure. Without ``MODEL_THREADS`` the good models
+use every host thread. A first bucket model with a ring of eight buckets and
+four hits ran for 926 s and 42 GB before it stopped on the ordering checker's
+own age wrap, and was cut to the sizes of section 2. The pipeline model before
+the S4 stage was added took 318 s on two threads and was cut as section 2
+describes.

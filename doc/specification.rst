@@ -921,4 +921,7 @@ R - W of at least 3 with the occupancy bit sampled in the   pipeline (R - W = 2 
 sequencer's first stage                                     sequencer touch one bit)
 Each lane reads on its own occupancy bit                    bucket (the ORed bit re-read a
                                                             stale count, DR-02)
+Hit write at S4 read only after it lands: R - W of 4, or    pipeline (R - W = 3 with the hits
+R - W of 3 with the hits read after the count read cycle    read in the count read cycle
+                                                            returned the slot's old content)
 ==========================================================  ==================================

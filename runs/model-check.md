@@ -66,3 +66,77 @@ It is not part of `make model`.
 More than three hits per run, more than one timestamp reset, the epoch bit
 aliasing across two resets, the arbiter, the output FIFO, and the rate of the
 merge against time (stated as a guard in the bucket model, not derived).
+
+# Sorter model check at the S4 hit write
+
+The write pipeline now writes the hit at S4, one cycle after the count word,
+and an overflow writes its count word back unchanged and sets its occupancy
+bit. The pipeline model was brought up to this RTL at 755a878 and f8e0110: the
+S4 register holds the pending hit write, a hit counts from its count write, the
+occupancy clear is registered and lands one cycle after the pass, and the hits
+of a bucket are read two cycles after its count word. A hit read of a slot
+whose hit is counted but not yet written is an error ("read of a slot before
+its hit write"). The new variant `pipeline-hit-read-with-count` (R = W + 3,
+hits read in the count read cycle) must fail on it. The bucket model is
+unchanged.
+
+The earlier pipeline model took 318 s on two threads of this host (8,835,724
+states, `/usr/bin/time` 5:18), over the 300 s limit. The new model runs on a
+16-bucket span with W = 0, R = 4 and A_ret = 5, which keeps R - W = 4 and
+leaves two buckets from A_ret to the next turn's first write for the late
+clear and the delayed reads.
+
+## Results
+
+`MODEL_THREADS=2 make model` at f8e0110 (rumur 2025.02.02, gcc 12.4 with
+`-O2 -mcx16`, load average 13 to 28 from other jobs) passed in 437 s of wall
+time.
+
+| Run                           | States     | Rules fired | Time  | Result |
+|-------------------------------|------------|-------------|-------|--------|
+| bucket                        | 8,571,072  | 22,387,904  | 186 s | no error, all covers reached |
+| pipeline                      | 5,169,212  | 18,371,384  | 187 s | no error, all covers reached |
+| bucket-or-occupancy           | 116,737    | 283,846     | 4 s   | fails as required: read of a hit that was not queued |
+| bucket-busy-as-stated         | 2          | 1           | < 1 s | fails as required: busy drop while the ring position holds no unread hit |
+| pipeline-no-forward           | 16,817     | 38,830      | < 1 s | fails as required: slot overwritten before its hit was read |
+| pipeline-s3-forward-only      | 40,593     | 92,498      | 2 s   | fails as required: slot overwritten before its hit was read |
+| pipeline-read-margin-2        | 10,331     | 37,054      | < 1 s | fails as required: writer sets and sequencer handles one occupancy bit in one cycle |
+| pipeline-hit-read-with-count  | 34,408     | 120,156     | 2 s   | fails as required: read of a slot before its hit write |
+
+The failing trace of the new variant is a hit at age W whose time advances in
+each of the next three cycles, so its bucket reaches R = W + 3 in the cycle of
+its S4 write. The sequencer passes the bucket, reads the count word (1) and
+reads slot 0 at the same edge, before the hit is written.
+
+## Margin runs by hand
+
+The pipeline model was also run with other read margins and read delays, by
+hand, with the constants rewritten as in the Makefile. These runs are not part
+of `make model`.
+
+| R - W | Count read to hit reads | States    | Threads | Time  | Result |
+|-------|-------------------------|-----------|---------|-------|--------|
+| 4     | 0 cycles                | 4,599,292 | 1       | 399 s | no property fails; the cover of reads pending for two buckets is not hit |
+| 3     | 2 cycles                | 4,672,484 | 1       | 396 s | no error |
+| 3     | 1 cycle                 | 4,140,932 | 2       | 147 s | no property fails; the same cover is not hit |
+
+With R - W = 4 the hit write lands before the frontier can pass the bucket, so
+the read delay (three cycles in the RTL) is a second margin. The old figure of
+a passing R = W + 3 run (8,131,732 states) belongs to the model before S4.
+
+## Checks of the check
+
+`run_model.sh` was run on the new variant with "pass" expected and gave
+`FAIL selftest-c: 5121 states ... read of a slot before its hit write`, and a
+rewrite of `HIT_READ_DELAY : 3;`, which matches no line, gave
+`FAIL selftest-d: variant rewrite changed nothing`.
+
+## Not checked
+
+The bucket queue between the pass and the count read (the pipeline model reads
+the count word at the pass), the one-cycle push of a passed bucket into the
+lane queue and the busy bucket that covers it (lane order at the merge is left
+to the sorter testbench), the RTL's frontier stepping of one bucket or the rest
+of a group of eight, and the hit read expiry at A_ret in the pipeline model.
+The new counterexample has no testbench case of its own. The existing case
+`model_read_margin` carries its stimulus in design units.
