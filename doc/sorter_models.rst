@@ -268,10 +268,11 @@ The models leave out the following, each covered elsewhere or argued here.
   whose count read at the pass is argued in section 1.2.
 * The push of a passed bucket into the lane's queue one cycle after the pass.
   The bucket model's read rule is atomic and its merge reads one queue in
-  order, so the delay changes nothing there. The lane's busy bucket, which
-  covers the pending push, orders the lanes at the merge. Neither model
-  contains the per-lane queues or the merge tree, and that order is checked by
-  the sorter testbench.
+  order, so the delay changes nothing there. No writer may touch a passed
+  bucket, and the delay of 0.75 buckets is small against A_ret - R = 62
+  buckets. The lane's busy bucket, which covers the pending push, orders the
+  lanes at the merge. Neither model contains the per-lane queues or the merge
+  tree, and that order is checked by the sorter testbench.
 * The frontier's stepping. The pipeline model may skip up to eight empty
   buckets and then read an occupied one in one cycle, while the RTL passes one
   bucket, or the rest of its group of eight when all of them are clear. The
