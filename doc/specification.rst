@@ -117,7 +117,7 @@ K28.0 inside a frame             close the open frame, drop a partial hit, open 
 K28.4 outside a frame            ignore
 K28.4 after a partial hit        drop the partial hit, close the frame
 Data byte outside a frame        ignore the byte (hit outside a frame)
-Any other K code but K28.5      ignore the symbol, frame state unchanged
+Any other K code but K28.5       ignore the symbol, frame state unchanged
 Frame counter skip               accept the frame
 61st hit byte in a frame         drop every further byte up to K28.4 (frame too long)
 ===============================  ========================================================
@@ -592,7 +592,8 @@ within a slot, so K28.5 on lane 0 marks an idle slot.
 A new epoch and the zeroed time are taken by the sort domain on the same
 clock edge. Hits that passed S1 in that cycle and hits in S2 and S3 are counted
 in FLUSH, and the forwarding entry and any count read in flight are discarded.
-A hit popped in that cycle is judged against the new epoch. Clearing the
+A hit popped in that cycle is discarded with them and counted in FLUSH,
+because the lane's datapath is reset for that one cycle. Clearing the
 occupancy bits on the flush wins over an S3 write that sets one in the same
 cycle. Each lane keeps a count of its resident hits, which gives the FLUSH
 increment. The epoch is one bit, so two RESET commands must lie further apart
