@@ -109,6 +109,26 @@ not yet run, and the README lists it among the known issues.
      - A write to a domain in reset can only fail after the last SCK of a 48-bit frame, so its error is never reported.
      - Write frames carry eight turnaround cycles and a status byte (specification 12.1)
      - top case ``write_in_reset`` passes, control unit test passes
+   * - RV-05
+     - moderate
+     - Lane 1 holds four hits of every link in buckets b and b+1 (eight hits per link, within one frame at the line limit). Its first hit of b (link 9, slot 0) is released only after the 35 reads of b behind it and the 36 reads of b+1. These 71 reads add 70 cycles to the 17 of a lone hit, so it is written 87 cycles (1.044 us) after the pass, not 53. With the oldest tick of b 2.856 us old at the pass, the write is at 3.900 us, not 3.476 us, and the 4.8 us deadline leaves room for 25 hits at the output capacity, not 37. The same hits on lane 0 are written from 11 cycles on.
+     - Proposed: count the filter wait in section 10 as every remaining read of the lane up to the end of b+1 (70 cycles, 0.840 us) and take the oldest tick of the bucket. Or pass pixel items and fiber hits whose keep flag is already set without waiting for b+1, so that only an unpartnered fiber hit holds its lane.
+     - open
+   * - RV-06
+     - minor
+     - Lane 0 writes hit h at S3 in cycle c, and a sort reset or a new epoch asserts the datapath reset at the edge that ends c. The lane reset clears the fate register, so h is counted in FLUSH and not in WRITES, but the histogram tap register, reset only at power-up, has taken h. The histograms of lane 0 then add up to WRITES + 1, live and snapshot.
+     - Proposed: clear the histogram tap register with the datapath reset, as the lane clears its fate register, or take the tap from the registered fate.
+     - open
+   * - RV-07
+     - minor
+     - A second SNAPSHOT follows the first by four ref_clk cycles, which section 13 allows. Each receive side takes it only after all eleven counters have been folded since the first, 12 rx_clk cycles (120 ns) after it arrives (receive-side unit test, second snapshot four cycles after the first), while the sort and tx domains take it at once. The rx snapshot copies then hold up to 120 ns more hits than the sort copies (up to 35 hits over 36 links at 8 Mhit/s).
+     - Proposed: when a snapshot finds folds pending, add the live accumulator to the captured one, as the sort counter bank reloads its frozen pre-counter, so that it is taken at once.
+     - open
+   * - RV-08
+     - minor
+     - Lane 0 writes bin 3 of link 0 at S3 in every cycle from cycle 10. A read requested in cycle 40 takes the lane in cycle 41 and returns 30. The contention row of histogram reads (hits written before the cycle in which the read takes the lane) gives 31, because the write of cycle 40 reaches the histogram in cycle 41 and is held.
+     - Proposed: state the outcome as the hits written at S3 before the cycle of the request, less those held back by an earlier read.
+     - open
 
 2. Arithmetic Changed from the Plan
 ===================================
