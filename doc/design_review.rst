@@ -128,7 +128,7 @@ not yet run, and the README lists it among the known issues.
      - minor
      - Lane 0 writes bin 3 of link 0 at S3 in every cycle from cycle 10. A read requested in cycle 40 takes the lane in cycle 41 and returns 30. The contention row of histogram reads (hits written before the cycle in which the read takes the lane) gives 31, because the write of cycle 40 reaches the histogram in cycle 41 and is held.
      - Proposed: state the outcome as the hits written at S3 before the cycle of the request, less those held back by an earlier read.
-     - open
+     - ``doc/interface.rst`` section 7 row corrected; ``tests/unit/histogram`` reads during continuous writes
    * - RV-09
      - moderate
      - The histograms take 1,925 LUT4, 72 CCU2C and 8 DP16KD out of context at 467fad3 (runs/histogram-ooc.md), against 2,500 LUTs and 8 block RAMs for the whole register bus and monitoring unit, whose counter bank already holds one block RAM. The image synthesizes to 51,471 LUT-equivalents at 0cf9aa9 (runs/histogram-tests.md), 3,191 above the 48,280 of the estimate.

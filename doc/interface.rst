@@ -151,8 +151,8 @@ Soft reset of ref_clk while an access is outstanding   The request tags keep the
 Input FIFO write while the sort domain is in reset     Refused and counted in LOST.
 Output FIFO write while the tx domain is in reset      Refused and counted in OUT_REFUSED.
 Histogram read and a hit of its bin                    The read counts exactly the hits that its lane wrote at S3
-                                                       before the cycle in which the read takes the lane, less
-                                                       those held back by an earlier read (section 8.4).
+                                                       before the cycle of the request, less those held back by
+                                                       an earlier read (section 8.4).
 Histogram read while its lane writes at S3             The write of that cycle is held and counted up to two
                                                        cycles later, in order. A read waits while it would hold a
                                                        write longer (section 8.4).
