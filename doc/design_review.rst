@@ -28,7 +28,7 @@ not yet run, and the README lists it among the known issues.
      - serious
      - A fiber cluster straddles buckets b and b+1 and the ASIC boundary (channels 31, 32). The filter cannot judge b before b+1 is read, and with silence after b the stream stalls.
      - Read frontier passes every bucket, filters release b when the frontier passes b+1, merge trails by one bucket (specification 9.5, 9.6)
-     - top case ``fiber_clusters``, open: the filter is not wired in
+     - top case ``fiber_clusters``: straddles of buckets 120/121 and channels 31/32 in both modules, followed by silence on every link of the module, with links 17 and 35 dead; fiber filter unit test. Open while the filter is not wired into the sorter
    * - DR-02
      - serious
      - Lane 0 writes bucket 40 in turn k, only lane 2 in turn k+1. The ORed bit makes lane 0 re-read its stale count and send its hit again 4.096 us late.
@@ -38,7 +38,7 @@ not yet run, and the README lists it among the known issues.
      - serious
      - SPI read of a sort counter at 12.5 MHz needs two synchronizer crossings (88 to 116 ns), longer than the 80 ns before the first data bit.
      - Eight turnaround SCK cycles, 50-cycle timeout inside them (specification 12.1)
-     - top case ``spi_domains`` (domain reads pass, histogram reads miss), control unit test passes
+     - top cases ``spi_domains`` and ``histograms`` (domain reads pass, histogram reads miss while the histograms are not built), control unit test passes
    * - DR-04
      - serious
      - A zero from Gray 0x7FF flips every bit on one edge and a destination samples a mixed code.
@@ -53,12 +53,12 @@ not yet run, and the README lists it among the known issues.
      - serious
      - A sort soft reset with req = ack = 1 replays the last write at release, and every later read is one behind.
      - Gray request tags, target loads its seen tag at release (specification 12.2)
-     - top cases ``reset_rx_l``, ``reset_rx_r``, ``reset_sort``, ``reset_tx`` pass, control unit test passes
+     - top cases ``reset_rx_l``, ``reset_rx_r``, ``reset_sort``, ``reset_tx`` (the earliest access after each release), ``reset_ref`` (a frame in each ref_clk cycle around the release), control unit test
    * - DR-07
      - serious
      - A sort soft reset loses ring, pipeline and refused hits uncounted.
      - Counters cleared only at power-up and by CLEAR, flushes and refusals counted (specification 7, 11)
-     - the same four cases pass their accounting identities
+     - the same four cases check their accounting identities, ``reset_sort`` with an input FIFO write in every rx_clk cycle around the release and ``reset_tx`` with a merge write in every sort_clk cycle around it
    * - DR-08
      - serious
      - Two 256 x 27 count copies in distributed RAM exceed the lane's 1,800 LUTs.
@@ -77,8 +77,8 @@ not yet run, and the README lists it among the known issues.
    * - DR-11
      - moderate
      - The ref_clk soft reset zeros this board's timestamp alone.
-     - Timestamp and run control reset only at power-up and by    t RESET (specification 6.2)
-     - op case ``reset_ref`` passes
+     - Timestamp and run control reset only at power-up and by RESET (specification 6.2)
+     - top case ``reset_ref``
    * - DR-12
      - moderate
      - Nine hits of one link in one bucket wrap the 3-bit count and overwrite slot 0.

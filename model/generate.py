@@ -265,57 +265,134 @@ def sequence(start_ns, items):
     return accesses
 
 
+# A level reset ends when its SOFT_RESET write is issued after SCK 48, 3808 to
+# 3864 ns after the frame starts, plus two edges of the domain's clock. A
+# 48-cycle frame for the clear is followed by the next frame 3960 ns after its
+# start, so the earliest register access, issued after SCK 16 of that frame,
+# reaches the target 1.29 us after the release. The release cycle itself is
+# met by the data ports: input FIFO writes for a sort reset and output FIFO
+# writes for a tx reset.
+CLEAR_SLOT_NS = 48 * 80.0 + 40.0 + 80.0
+RELEASE_NS = 3808.0 + 60.0
+
+
+def chain(start_ns, items):
+    """Register accesses back to back, a 48-cycle frame where an item asks for it."""
+    accesses = []
+    time = start_ns
+    for item in items:
+        op, address, *rest = item
+        entry = {"t": time, "op": op, "addr": address}
+        if op == "write":
+            entry["data"] = rest.pop(0)
+        if rest and isinstance(rest[-1], int):
+            entry["length"] = rest.pop()
+        if rest:
+            entry["label"] = rest[0]
+        accesses.append(entry)
+        time += CLEAR_SLOT_NS if entry.get("length") == 48 else SLOT_NS
+    return accesses, time
+
+
+def staggered(data, links, first_ns, span_ns, count):
+    """Hits of several links whose last bits reach the pins in turn, every span / links ns."""
+    step = c.LINK_SYMBOL_PS * 5 / len(links)
+    for position, link in enumerate(links):
+        offset_ps = int(round(first_ns * 1000 + position * step))
+        data.setdefault("links", {}).setdefault(link, {})["phase_ps"] = offset_ps % c.LINK_SYMBOL_PS
+        hits = [{"t": (offset_ps + n * 5 * c.LINK_SYMBOL_PS) / 1000.0, "age": 20,
+                 "label": f"reaches the pins {position * step / 1000 + 125 * n:.1f} ns into the sweep"}
+                for n in range(count) if n * 125.0 <= span_ns]
+        add(data, link, hits=hits)
+
+
 def _reset_case(name, seed, domain, links, before, during, after, late, duration_ns):
     rng = random.Random(seed)
     data = base(name, seed, duration_ns)
     background(data, rng, links, 1.5, 300, duration_ns - 1000.0)
     bit = {"rx_l": 2, "rx_r": 4, "sort": 8, "tx": 16}[domain]
     items = (before + [("write", 0x003, bit, f"set {domain} reset")] + during +
-             [("write", 0x003, 0, f"clear {domain} reset")] + after)
-    data["spi"] = sequence(300.0, items) + late
-    return data
+             [("write", 0x003, 0, f"clear {domain} reset", 48)] + after)
+    data["spi"], _ = chain(300.0, items)
+    data["spi"] += late
+    clear_ns = [a["t"] for a in data["spi"] if a.get("label") == f"clear {domain} reset"][0]
+    return data, clear_ns + RELEASE_NS
 
 
-@case("reset_rx_l", "Soft reset of rx_l alone in mid-traffic")
+def _quiet_near(data, links, lo_ns, hi_ns):
+    for link in links:
+        entry = data["links"].get(link)
+        if entry and "hits" in entry:
+            entry["hits"] = [h for h in entry["hits"] if not lo_ns <= h["t"] <= hi_ns]
+
+
+@case("reset_rx_l", "Soft reset of rx_l alone in mid-traffic, earliest access after it")
 def reset_rx_l(rng):
-    return _reset_case(
+    data, release = _reset_case(
         "reset_rx_l", 24, "rx_l", [0, 1, 2, 3, 9, 10, 20, 21],
         [("read", 0x1080, "link 1 synchronized"), ("read", 0x004, "time before")],
         [("write", 0x1F82, 20, "write in reset"), ("read", 0x004, "time during reset")],
         [("read", 0x1F80, "first access after reset"), ("read", 0x004, "time after")],
         [{"t": 52000.0, "op": "read", "addr": 0x1080, "label": "link 1 trained again"}], 60000.0)
+    _quiet_near(data, [5], release - 1000.0, release + 1000.0)
+    add(data, 5, hits=[{"t": release - 200.0 + 125.0 * n, "age": 20, "label": "frame across the release"}
+                       for n in range(4)])
+    return data
 
 
-@case("reset_rx_r", "Soft reset of rx_r alone in mid-traffic")
+@case("reset_rx_r", "Soft reset of rx_r alone in mid-traffic, earliest access after it")
 def reset_rx_r(rng):
-    return _reset_case(
+    data, release = _reset_case(
         "reset_rx_r", 25, "rx_r", [0, 1, 18, 19, 20, 27, 28],
         [("read", 0x2080, "link 19 synchronized")],
         [("read", 0x2F81, "read in reset")],
         [("read", 0x2F82, "first access after reset"), ("read", 0x004, "time after")],
         [{"t": 52000.0, "op": "read", "addr": 0x2080, "label": "link 19 trained again"}], 60000.0)
+    add(data, 33, hits=[{"t": release - 200.0 + 125.0 * n, "age": 20, "channel": 4 + n % 2,
+                         "label": "frame across the release"} for n in range(4)])
+    return data
 
 
-@case("reset_sort", "Soft reset of the sort domain alone in mid-traffic")
+@case("reset_sort", "Soft reset of the sort domain in mid-traffic, FIFO writes in every cycle of its release")
 def reset_sort(rng):
-    return _reset_case(
+    data, release = _reset_case(
         "reset_sort", 26, "sort", [0, 1, 2, 10, 11, 20, 29, 30],
         [("write", 0x3801, 1, "window 1"), ("read", 0x3803, "frontier age")],
         [("write", 0x3801, 0, "write in reset")],
         [("read", 0x3801, "first access after reset"), ("read", 0x3803, "frontier restarted"),
          ("read", 0x004, "time after")], [], 45000.0)
+    # The rx side sees the release two rx_clk edges after the sort domain, and
+    # a hit reaches its FIFO up to 90 ns after its last bit, so the sweep of
+    # 14 links per side puts one FIFO write into every 10 ns rx_clk cycle
+    # from 300 ns before to 200 ns after the release.
+    sides = [list(range(0, 14)), list(range(18, 32))]
+    for links in sides:
+        _quiet_near(data, links, release - 1500.0, release + 1500.0)
+        staggered(data, links, release - 390.0, 500.0, 5)
+    return data
 
 
-@case("reset_tx", "Soft reset of the tx domain alone in mid-traffic")
+@case("reset_tx", "Soft reset of the tx domain in mid-traffic, merge writes in every cycle of its release")
 def reset_tx(rng):
-    return _reset_case(
+    data, release = _reset_case(
         "reset_tx", 27, "tx", [0, 1, 2, 10, 20, 30],
         [("read", 0x4004, "frames")],
         [("write", 0x4010, 1, "clear in reset")],
         [("read", 0x4004, "first access after reset"), ("read", 0x004, "time after")], [], 40000.0)
+    # Bucket b is read from (b + 179) x 16 ns on. Two hits in each bucket keep
+    # the merge writing the output FIFO in every sort_clk cycle from 250 ns
+    # before the release, as the sort domain sees it, to 250 ns after.
+    first = int((release - 250.0) / 16.0) - 179
+    links = [(3, 21), (4, 22), (5, 23), (6, 24)]
+    for n in range(32):
+        bucket = first + n
+        for link in links[n % 4]:
+            add(data, link, hits=[{"t": 2 * bucket * c.TICK_NS + 160.0, "ts": 2 * bucket + n % 2,
+                                   "label": f"bucket {bucket}, merged around the release"}])
+    return data
 
 
-@case("reset_ref", "ref_clk soft resets after odd access counts")
+@case("reset_ref", "ref_clk soft resets, a frame started in each cycle around the release")
 def reset_ref(rng):
     data = base("reset_ref", 28, 40000)
     background(data, rng, [0, 1, 19, 30], 1.0, 300, 39000)
@@ -328,18 +405,24 @@ def reset_ref(rng):
         {"t": 600.0, "op": "read", "addr": 0x4004},
         {"t": 600.0, "op": "read", "addr": 0x004, "label": "time before"},
     ]
-    time = 45000.0
-    for offset in (0.0, 24.0, 48.0, 72.0, 96.0):
+    # SPI_CS_N rises 3880 ns after the start of the 48-cycle reset frame. Two
+    # edges later the pulse starts, it lasts 16 cycles, and the domain reset
+    # and the slave's copy of it each take two more edges, so the slave
+    # leaves reset about 24 cycles (192 ns) after SPI_CS_N rises. The next
+    # frame starts 120 to 256 ns after SPI_CS_N rises, one ref_clk cycle
+    # later on each turn and 3 ns off the edge, so one of them falls in the
+    # first cycle after the release.
+    time = 40000.0
+    remote = (0x1F80, 0x3801, 0x2F81, 0x4004)
+    for turn, offset in enumerate(range(120, 257, 8)):
         accesses.append({"t": time, "op": "write", "addr": 0x003, "data": 1, "length": 48,
                          "label": "ref soft reset"})
-        accesses.append({"t": time + 48 * 80.0 + 40.0 + 80.0 + offset, "op": "read", "addr": 0x006,
-                         "label": f"frame {80.0 + offset:.0f} ns after the reset frame"})
-        accesses.append({"t": time + 10000.0, "op": "read", "addr": 0x1F80})
-        accesses.append({"t": time + 10000.0, "op": "read", "addr": 0x3801})
-        accesses.append({"t": time + 10000.0, "op": "read", "addr": 0x2F81})
-        accesses.append({"t": time + 10000.0, "op": "read", "addr": 0x004})
-        time += 40000.0
-    data["spi"] = [dict(a, t=a["t"] - 40000.0) if a["t"] >= 45000.0 else a for a in accesses]
+        accesses.append({"t": time + 48 * 80.0 + 40.0 + offset + 3.0, "op": "read", "addr": 0x006,
+                         "label": f"frame {offset + 3} ns after SPI_CS_N rose"})
+        accesses.append({"t": time + 9500.0, "op": "read", "addr": remote[turn % 4]})
+        time += 15000.0
+    accesses.append({"t": time, "op": "read", "addr": 0x004})
+    data["spi"] = accesses
     data["duration_ns"] = time
     return data
 
@@ -355,6 +438,135 @@ def spi_domains(rng):
     for n, address in enumerate(addresses):
         accesses.append({"t": 6000.0 + 5400.0 * n + (n * 1.7) % 8.0, "op": "read", "addr": address})
     data["spi"] = accesses
+    return data
+
+
+def histogram_bin(link):
+    return link % 32
+
+
+def histogram_hits(link, start_ns, bins):
+    """Hits of one link filling the given bins, fiber hits in pairs."""
+    hits = []
+    for n, value in enumerate(bins):
+        time = start_ns + 300.0 * n
+        if c.is_fiber(link):
+            channel = 2 * n
+            hits.append({"t": time, "age": 20, "channel": channel, "energy": 32 * (n + 1) + value})
+            hits.append({"t": time, "ts_step": 0, "channel": channel + 1, "energy": 32 * (n + 3) + value})
+        else:
+            hits.append({"t": time, "age": 20, "tot": value})
+    return hits
+
+
+@case("histograms", "Histogram bins and snapshot copies with SNAPSHOT and CLEAR")
+def histograms(rng):
+    data = base("histograms", 35, 12000)
+    links = [0, 9, 14, 20, 29, 35]
+    for link in links:
+        bins = [histogram_bin(link)] * 3 + [(histogram_bin(link) + 9) % 32] * 2
+        add(data, link, hits=histogram_hits(link, 300.0, bins))
+    data["run_control"] = [{"t": 3520.0, "cmd": "SNAPSHOT", "label": "after the first traffic"}]
+
+    # live bins, snapshot copies of every link, then every domain cleared
+    # while the image is quiet, so the accounting identities hold afterwards
+    items = [("read", 0x5000 + 32 * link + histogram_bin(link), f"link {link} live") for link in range(18)]
+    items += [("read", 0x5800 + 32 * link + histogram_bin(link), f"link {link} snapshot") for link in range(36)]
+    items += [("write", address, 1, "clear") for address in (0x1F83, 0x2F83, 0x3800, 0x4010, 0x008)]
+    accesses, time = chain(4000.0, items)
+
+    # second traffic after the clears
+    for link in links:
+        bins = [histogram_bin(link)] * 2 + [(histogram_bin(link) + 1) % 32]
+        add(data, link, hits=histogram_hits(link, time + 300.0, bins))
+    items = [("read", 0x5000 + 32 * link + histogram_bin(link), f"link {link} live after the clear")
+             for link in range(18, 36)]
+    items += [("read", 0x5000 + 32 * link + histogram_bin(link), f"link {link} live after the clear")
+              for link in (0, 9, 14)]
+    items += [("write", 0x007, 1, "snapshot")]
+    items += [("read", 0x5800 + 32 * link + histogram_bin(link), f"link {link} second snapshot")
+              for link in links]
+    more, time = chain(time + 3000.0, items)
+    data["spi"] = accesses + more
+    data["duration_ns"] = time
+    return data
+
+
+def _registers_rx(name, seed, walked, other):
+    rng = random.Random(seed)
+    data = base(name, seed, 12000)
+    domain = "rx_l" if walked < 18 else "rx_r"
+    data["walk"] = {walked: [1 + (11 * tot + seed) % 31 for tot in range(32)]}
+    add(data, walked, hits=[{"t": 500.0 + 200.0 * tot, "age": 20, "tot": tot, "label": f"walk[{tot}]"}
+                            for tot in range(32)] +
+        [{"t": 9000.0, "age": 20, "parity": "bad", "label": "bad parity"},
+         {"t": 9500.0, "age": 300, "label": "late"}],
+        events=[{"t": 8000.0, "kind": "code_error"}, {"t": 8500.0, "kind": "data_outside"}])
+    add(data, other, hits=[{"t": 600.0 + 400.0 * n, "age": 20, "channel": 2 * n, "pair": True}
+                           for n in range(6)])
+    background(data, rng, [walked + 1], 1.0, 300, 11000)
+
+    def at(link, offset):
+        return 0x1000 * (1 if link < 18 else 2) + 0x80 * (link % 18) + offset
+
+    def domain_register(offset):
+        return 0x1000 * (1 if walked < 18 else 2) + 0x80 * 31 + offset
+
+    items = [("read", at(walked, 0x60 + tot), f"walk[{tot}]") for tot in range(32)]
+    items += [("read", at(walked, 0x00), "synchronized"), ("read", at(other, 0x00), "synchronized"),
+              ("read", at(walked, 0x01), "enabled"), ("read", at(other, 0x01), "enabled"),
+              ("write", at(walked, 0x01), 1, "enable again"), ("write", at(other, 0x01), 0, "disable"),
+              ("read", at(other, 0x00), "held untrained"), ("read", at(other, 0x01), "disabled"),
+              ("write", at(other, 0x01), 1, "enable"),
+              ("read", domain_register(0x00), "TRAIN_STEP"), ("read", domain_register(0x01), "TRAIN_DWELL"),
+              ("read", domain_register(0x02), "SYNC_LOSS_LIMIT default"),
+              ("write", domain_register(0x02), 24, "SYNC_LOSS_LIMIT"),
+              ("read", domain_register(0x02), "SYNC_LOSS_LIMIT written"),
+              ("read", at(other, 0x00), "trained again"),
+              ("write", 0x007, 1, "snapshot")]
+    for link in (walked, other):
+        items += [("read", at(link, 0x28 + offset), f"{domain} link {link} snapshot")
+                  for offset in range(11)]
+    data["spi"], _ = chain(300.0, items)
+    return data
+
+
+@case("registers_rx_l", "Per-link and domain registers of rx_l, walk table read back")
+def registers_rx_l(rng):
+    return _registers_rx("registers_rx_l", 37, 3, 17)
+
+
+@case("registers_rx_r", "Per-link and domain registers of rx_r, walk table read back")
+def registers_rx_r(rng):
+    return _registers_rx("registers_rx_r", 38, 21, 35)
+
+
+@case("registers_global", "Global registers and the snapshot copies of every domain")
+def registers_global(rng):
+    data = base("registers_global", 39, 12000)
+    add(data, 1, hits=[{"t": 1500.0, "ts": 150 + n % 2, "tot": n, "label": f"hit {n + 1} of 6 in a bucket"}
+                       for n in range(6)])
+    add(data, 22, hits=[{"t": 2000.0, "age": 300, "label": "late"}])
+    add(data, 15, hits=[{"t": 2500.0, "age": 20, "channel": 6, "pair": True}])
+    background(data, rng, [4, 12, 22, 31], 1.0, 300, 11000)
+    data["run_control"] = [{"t": 800.0, "cmd": "RUN_PREPARE"}, {"t": 1600.0, "cmd": "RUN_START"},
+                           {"t": 2400.0, "code": 0x55, "label": "unknown command"}]
+    items = [("read", 0x000, "ID"), ("read", 0x001, "VERSION"), ("read", 0x002, "STATUS"),
+             ("read", 0x003, "SOFT_RESET"), ("read", 0x004, "TIME_LOW"), ("read", 0x005, "TIME_HIGH"),
+             ("write", 0x006, 0xA5C30F96, "SCRATCH"), ("read", 0x006, "SCRATCH"),
+             ("read", 0x3803, "SORT_STATUS"), ("read", 0x6000, "undecoded"), ("read", 0x7FFF, "undecoded"),
+             ("write", 0x010, 5, "write to a counter"),
+             ("read", 0x010, "RC_COMMANDS"), ("read", 0x011, "RC_ERRORS"), ("read", 0x012, "RC_RESETS"),
+             ("read", 0x013, "BUS_ERRORS"), ("write", 0x007, 1, "snapshot")]
+    items += [("read", 0x030 + n, "global snapshot") for n in range(4)]
+    items += [("read", 0x4020 + n, "tx snapshot") for n in range(5)]
+    items += [("read", 0x3420 + n, "merge and filter snapshot") for n in range(5)]
+    for lane in range(c.LANES):
+        items += [("read", 0x3000 + 0x100 * lane + 0x20 + n, f"lane {lane} snapshot") for n in range(8)]
+    for lane in (0, 2):
+        items += [("read", 0x3000 + 0x100 * lane + 0x30 + n, f"lane {lane} FIFO_DISCARD snapshot")
+                  for n in range(9)]
+    data["spi"], _ = chain(300.0, items)
     return data
 
 
@@ -374,22 +586,98 @@ def write_in_reset(rng):
     return data
 
 
-@case("fiber_clusters", "Fiber clusters across bucket and ASIC boundaries")
+def fiber(link, tick, channel, label="", **extra):
+    """A fiber hit stamped at tick, reaching the pins 20 ticks later."""
+    hit = {"t": c.TICK_NS * (tick + 20), "ts": tick, "channel": channel}
+    if label:
+        hit["label"] = label
+    hit.update(extra)
+    return hit
+
+
+@case("fiber_clusters", "Fiber clusters across bucket and ASIC boundaries, then silence")
 def fiber_clusters(rng):
-    data = base("fiber_clusters", 31, 8000, requires=["fiber_filter"],
+    data = base("fiber_clusters", 31, 9000, requires=["fiber_filter"],
                 expect_fail="fiber cluster filter not built yet")
-    b = 100
-    add(data, 14, hits=[{"t": 2000.0, "ts": 2 * b + 1, "channel": 31, "label": "channel 31 kept"},
-                        {"t": 2600.0, "ts": 2 * b + 61, "channel": 7, "label": "single dropped"}])
-    add(data, 15, hits=[{"t": 2000.0, "ts": 2 * b + 2, "channel": 0, "label": "channel 32 kept"},
-                        {"t": 2200.0, "ts": 2 * b + 30, "channel": 4, "label": "window 2 kept"},
-                        {"t": 2200.0, "ts": 2 * b + 32, "channel": 5, "label": "window 2 kept"},
-                        {"t": 2800.0, "ts": 2 * b + 80, "channel": 9, "label": "3 ticks apart dropped"},
-                        {"t": 2800.0, "ts": 2 * b + 83, "channel": 9, "label": "3 ticks apart dropped"}])
-    add(data, 32, hits=[{"t": 2200.0, "ts": 2 * b + 20, "channel": 12}, {"t": 2200.0, "ts": 2 * b + 21, "channel": 12}])
-    add(data, 35, hits=[{"t": 2200.0, "ts": 2 * b + 20, "channel": 31, "label": "module edge, single"}])
-    add(data, 16, hits=[{"t": 2200.0, "ts": 2 * b + 40, "channel": 2, "label": "two channels apart"},
-                        {"t": 2200.0, "ts": 2 * b + 40, "channel": 4, "label": "two channels apart"}])
+    add(data, 0, hits=[pixel_hit(rng, 400.0 + 150.0 * n) for n in range(6)])
+
+    # module A, ending with the straddle of buckets 120 and 121 and channels 31 and 32
+    add(data, 15, hits=[fiber(15, 150, 4, "window 2 kept"), fiber(15, 152, 5, "window 2 kept"),
+                        fiber(15, 170, 9, "3 ticks apart dropped"), fiber(15, 173, 9, "3 ticks apart dropped"),
+                        fiber(15, 210, 31, "channel 63 kept"),
+                        fiber(15, 242, 0, "channel 32, bucket b+1, kept")])
+    add(data, 14, hits=[fiber(14, 180, 7, "single dropped"),
+                        fiber(14, 241, 31, "channel 31, bucket b, kept")])
+    add(data, 16, hits=[fiber(16, 190, 2, "two channels apart dropped"),
+                        fiber(16, 190, 4, "two channels apart dropped"),
+                        fiber(16, 211, 0, "channel 64 kept")])
+    add(data, 17, hits=[fiber(17, 100, 20, "before the link dies, dropped")],
+        events=[{"t": 1300.0, "kind": "dead", "level": 0}])
+
+    # module B, the same straddle with link 35 dead
+    add(data, 32, hits=[fiber(32, 160, 12, "same channel kept"), fiber(32, 161, 12, "same channel kept"),
+                        fiber(32, 245, 31, "channel 31, bucket b, kept")])
+    add(data, 33, hits=[fiber(33, 246, 0, "channel 32, bucket b+1, kept")])
+    add(data, 35, hits=[fiber(35, 160, 31, "module edge, single")],
+        events=[{"t": 1600.0, "kind": "dead", "level": 1}])
+    return data
+
+
+# FIBER_WINDOW and FIBER_FILTER_ENABLE writes started at t take effect 3808 to
+# 4014 ns later, and bucket b is read from (b + 179) x 16 ns on. Hits of tick
+# T are therefore compared and judged around 8 T + 2864 ns.
+def setting_tick(write_ns):
+    return int((write_ns + 3808.0 - 2864.0) / c.TICK_NS)
+
+
+@case("fiber_filter_disabled", "FIBER_FILTER_ENABLE cleared and set again mid-run")
+def fiber_filter_disabled(rng):
+    data = base("fiber_filter_disabled", 33, 16000, requires=["fiber_filter"],
+                expect_fail="fiber cluster filter not built yet")
+    clear_ns, set_ns = 300.0, 300.0 + 2 * SLOT_NS
+    across = [setting_tick(clear_ns), setting_tick(set_ns)]
+    add(data, 14, hits=[fiber(14, 60, 3, "single dropped before the change"),
+                        fiber(14, across[0], 9, "single across the change"),
+                        fiber(14, 220, 3, "single passes"), fiber(14, 260, 20, "single passes"),
+                        fiber(14, 300, 6, "pair passes"), fiber(14, 300, 7, "pair passes"),
+                        fiber(14, across[1], 25, "single across the second change"),
+                        fiber(14, across[1] + 150, 12, "single dropped again")])
+    add(data, 16, hits=[fiber(16, 80, 30, "single dropped before the change"),
+                        fiber(16, 240, 0, "single passes"),
+                        fiber(16, across[1] + 160, 1, "pair kept"), fiber(16, across[1] + 161, 1, "pair kept")])
+    add(data, 34, hits=[fiber(34, 70, 8, "single dropped before the change"),
+                        fiber(34, 230, 8, "single passes"), fiber(34, across[1] + 170, 8, "single dropped again")])
+    add(data, 10, hits=[pixel_hit(rng, 500.0 + 600.0 * n) for n in range(25)])
+    data["spi"] = sequence(clear_ns, [("write", 0x3802, 0, "filter off"), ("read", 0x3802, "reads 0")])
+    data["spi"] += sequence(set_ns, [("write", 0x3802, 1, "filter on"), ("read", 0x3802, "reads 1")])
+    return data
+
+
+@case("fiber_window_change", "FIBER_WINDOW changed from 2 to 0 and to 1 mid-run")
+def fiber_window_change(rng):
+    data = base("fiber_window_change", 34, 16000, requires=["fiber_filter"],
+                expect_fail="fiber cluster filter not built yet")
+    first_ns, second_ns = 300.0, 300.0 + 2 * SLOT_NS
+    across = [setting_tick(first_ns), setting_tick(second_ns)]
+    module_a = []
+    module_b = []
+    for tick, spacing, label in ((60, 2, "2 apart, window 2, kept"), (90, 1, "1 apart, window 2, kept"),
+                                 (across[0], 2, "2 apart across the change to 0"),
+                                 (220, 2, "2 apart, window 0, dropped"), (250, 1, "1 apart, window 0, dropped"),
+                                 (280, 0, "same tick, window 0, kept"),
+                                 (across[1], 1, "1 apart across the change to 1"),
+                                 (across[1] + 150, 2, "2 apart, window 1, dropped"),
+                                 (across[1] + 180, 1, "1 apart, window 1, kept"),
+                                 (across[1] + 210, 0, "same tick, window 1, kept")):
+        channel = rng.randrange(31)
+        module_a += [fiber(15, tick, channel, label), fiber(15, tick + spacing, channel + 1, label)]
+        module_b += [fiber(33, tick + 1, 31, label), fiber(34, tick + 1 + spacing, 0, label)]
+    add(data, 15, hits=module_a)
+    add(data, 33, hits=module_b[0::2])
+    add(data, 34, hits=module_b[1::2])
+    add(data, 2, hits=[pixel_hit(rng, 500.0 + 600.0 * n) for n in range(25)])
+    data["spi"] = sequence(first_ns, [("write", 0x3801, 0, "window 0"), ("read", 0x3801, "reads 0")])
+    data["spi"] += sequence(second_ns, [("write", 0x3801, 1, "window 1"), ("read", 0x3801, "reads 1")])
     return data
 
 

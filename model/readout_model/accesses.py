@@ -7,6 +7,7 @@ from dataclasses import dataclass, field
 
 from . import constants as c
 from . import registers as reg
+from . import stimulus
 from . import timeline as tl
 
 INF = float("inf")
@@ -67,7 +68,7 @@ def expectations(model, entities=None, decide=None):
     for domain in ("rx_l", "rx_r"):
         shadow[reg.train_step_address(domain)] = setup["train_step"]
         shadow[reg.train_dwell_address(domain)] = setup["train_dwell"]
-    for entry in setup["writes"]:
+    for entry in stimulus.setup_writes(model.scenario):
         shadow[int(entry["addr"])] = int(entry["data"])
     clears = {}
     snapshot = None
@@ -142,6 +143,12 @@ def expectations(model, entities=None, decide=None):
                 _apply_write(model, shadow, clears, access, issue)
                 if access.address == reg.ADDR_SNAPSHOT:
                     snapshot = (issue[0], issue[1] + 100.0)
+
+    # A frame shorter than 64 SCK cycles ends before its status byte.
+    for expectation in result:
+        if expectation.access.length < c.SPI_FRAME_BITS and not expectation.unchecked:
+            expectation.unchecked = True
+            expectation.note = "frame ends before its status byte"
     return result
 
 
@@ -189,10 +196,6 @@ def _normal_outcome(model, access, issue, kind, detail, shadow, clears, snapshot
         return Outcome({ok}, c.SORT_R - 8, c.SORT_A + 8, 0xFF)
     if kind in ("counter", "snapshot"):
         key = detail
-        if key == "ref.BUS_ERRORS":
-            return Outcome({ok}, 0, 0, special="bus_errors" if kind == "counter" else "bus_errors_snapshot")
-        if key == "tx.FRAMES":
-            return Outcome({ok}, 0, 0, special="frames" if kind == "counter" else "frames_snapshot")
         if kind == "counter":
             at = (issue[0], issue[1] + 150.0)
         elif snapshot is None:
@@ -200,6 +203,13 @@ def _normal_outcome(model, access, issue, kind, detail, shadow, clears, snapshot
         else:
             at = snapshot
         since = {domain: window for domain, window in clears.items() if window[1] < at[0]}
+        # Bus errors and frames sent are counted from the record.
+        special = {"ref.BUS_ERRORS": "bus_errors", "tx.FRAMES": "frames"}.get(key)
+        if special:
+            outcome = Outcome({ok}, 0, 0, special=special if kind == "counter" else special + "_snapshot")
+            outcome.at = at
+            outcome.since = since.get(reg.counter_domain(key))
+            return outcome
         low, high = model.counter_ranges(at[0], at[1], since, entities).get(key, (0, 0))
         outcome = Outcome({ok}, low, high, counter=key)
         outcome.at = at

@@ -10,6 +10,9 @@ from . import constants as c
 from . import registers as reg
 
 POST_ZERO_NS = 300.0
+WRITE_ISSUE_NS = 3808.0
+FRAME_NS = 5300.0
+INF = float("inf")
 
 
 class Report:
@@ -237,6 +240,7 @@ def compare(model, record, out=print):
     counter_problems = []
     unchecked = []
     final_values = {}
+    tx_cleared = None
     checked = 0
     for expectation in expectations:
         access = expectation.access
@@ -252,6 +256,8 @@ def compare(model, record, out=print):
             key = reg.COUNTER_AT.get(access.address)
             if key:
                 final_values[key] = got.read_data
+                if key == "tx.SENT" and expectation.outcomes:
+                    tx_cleared = (getattr(expectation.outcomes[0], "since", None) or {}).get("tx")
         if expectation.unchecked:
             unchecked.append(f"{name} ({expectation.note})")
             continue
@@ -260,9 +266,10 @@ def compare(model, record, out=print):
         for outcome in expectation.outcomes:
             low, high = outcome.low, outcome.high
             if outcome.special in ("bus_errors", "bus_errors_snapshot"):
-                low, high = _bus_errors(record, got)
+                low, high = _bus_errors(record, zero, got, outcome)
             elif outcome.special in ("frames", "frames_snapshot"):
-                low, high = _frames_sent(record, zero, expectation.issue)
+                window = expectation.issue if outcome.special == "frames" else outcome.at
+                low, high = _frames_sent(record, zero, window, outcome.since)
             value = got.read_data & outcome.mask
             status_ok = got.status in outcome.status
             value_ok = access.write or low <= value <= high
@@ -304,7 +311,9 @@ def compare(model, record, out=print):
         report.check("identity.tx", merged == tx_total, f"MERGED {merged} against tx outcomes {tx_total}")
         unseen = sum(1 for e in entities if e.kind == "hit" and any(a.sent and not a.seen for a in e.alts))
         sent = final_values["tx.SENT"]
-        recorded_hits = sum(1 for h in record.hits if h.frame.epoch >= 0)
+        # SENT counts from the last tx CLEAR, which the cases write while quiet.
+        after = zero + int(tx_cleared[1] * 1000) if tx_cleared else -INF
+        recorded_hits = sum(1 for h in record.hits if h.frame.epoch >= 0 and h.time_ps > after)
         report.check("identity.sent_recorded", recorded_hits <= sent <= recorded_hits + unseen,
                      f"SENT {sent}, {recorded_hits} hits recorded, {unseen} may leave unseen")
         if len(read_links) < c.LINKS:
@@ -315,22 +324,35 @@ def compare(model, record, out=print):
     return report
 
 
-def _bus_errors(record, access):
+def _bus_errors(record, zero, access, outcome):
+    # A clear counts from the frame that wrote it, and a snapshot taken in
+    # the middle of a frame may or may not include that frame.
+    since = outcome.since[0] - WRITE_ISSUE_NS - 100.0 if outcome.since else -INF
     errors = 0
-    abandoned = 0
+    possible = 0
     for other in record.setup + record.accesses:
-        if other.start_ps >= access.start_ps:
+        start = (other.start_ps - zero) / 1000.0
+        if other.start_ps >= access.start_ps or start < since:
             continue
+        failed = not other.status & 0x80 or other.status & 0x0F
+        if outcome.special == "bus_errors_snapshot":
+            if start >= outcome.at[1]:
+                continue
+            if start + FRAME_NS >= outcome.at[0]:
+                possible += 1 if failed else 0
+                continue
         if not other.status & 0x80:
-            abandoned += 1
+            possible += 1
         elif other.status & 0x0F:
             errors += 1
-    return errors, errors + abandoned
+    return errors, errors + possible
 
 
-def _frames_sent(record, zero, issue):
-    lo_ps = zero + int((issue[0] - 300.0) * 1000)
-    hi_ps = zero + int((issue[1] + 400.0) * 1000)
-    low = sum(1 for f in record.frames if f.trailer_ps is not None and f.trailer_ps < lo_ps)
-    high = sum(1 for f in record.frames if f.header_ps < hi_ps)
+def _frames_sent(record, zero, window, since=None):
+    lo_ps = zero + int((window[0] - 300.0) * 1000)
+    hi_ps = zero + int((window[1] + 400.0) * 1000)
+    after_lo = zero + int((since[1] + 300.0) * 1000) if since else -INF
+    after_hi = zero + int((since[0] - 300.0) * 1000) if since else -INF
+    low = sum(1 for f in record.frames if f.trailer_ps is not None and after_lo < f.trailer_ps < lo_ps)
+    high = sum(1 for f in record.frames if f.header_ps < hi_ps and (f.trailer_ps is None or f.trailer_ps > after_hi))
     return max(0, low - 1), high + 1

@@ -49,29 +49,30 @@ def build(model):
         trailers.append(trailer)
     lines += [text for _, text in events]
 
-    # Counter values from the chosen outcomes
-    totals = {}
-    for entity in model.entities:
-        for inc in chosen[id(entity)].incs:
-            totals[inc.key] = totals.get(inc.key, 0) + inc.nmin
-
-    errors = 0
+    errors = []
     for expectation in acc.expectations(model):
         access = expectation.access
         outcome = expectation.outcomes[0] if expectation.outcomes else None
         status = min(outcome.status) if outcome else reg.STATUS_OK
         data = 0
         if outcome and not access.write:
-            if outcome.special == "bus_errors":
-                data = errors
-            elif outcome.special == "frames":
-                data = sum(1 for t in trailers if t < expectation.issue[0] - 300.0)
+            since = getattr(outcome, "since", None)
+            if outcome.special in ("bus_errors", "bus_errors_snapshot"):
+                first = since[0] - 3908.0 if since else -1e18
+                last = access.start_ps / 1000.0 if outcome.special == "bus_errors" else outcome.at[0] - 5300.0
+                data = sum(1 for start in errors if first <= start < last)
+            elif outcome.special in ("frames", "frames_snapshot"):
+                last = expectation.issue[0] if outcome.special == "frames" else outcome.at[0]
+                first = since[1] + 300.0 if since else -1e18
+                data = sum(1 for t in trailers if first < t < last - 300.0)
             elif outcome.counter and access.label == "final":
-                data = totals.get(outcome.counter, 0)
+                cleared = (since or {}).get(reg.counter_domain(outcome.counter))
+                data = sum(inc.nmin for entity in model.entities for inc in chosen[id(entity)].incs
+                           if inc.key == outcome.counter and (cleared is None or inc.lo >= cleared[1]))
             else:
                 data = outcome.low
         if status & 0x0F:
-            errors += 1
+            errors.append(access.start_ps / 1000.0)
         lines.append(f"A {access.index} {access.start_ps + ZERO_PS} {int(access.write)} {access.address:x} "
                      f"{access.data & 0xFFFFFFFF:x} {data:x} {status:x}")
     lines.append(f"END {ps(model.end_ns)}")

@@ -137,11 +137,9 @@ class Model:
             offset = access.address & 0x7F
             domain = reg.domain_of(access.address)
             walk_write = domain in ("rx_l", "rx_r") and 0x60 <= offset and ((access.address >> 7) & 31) < 18
-            fiber_write = access.address in (reg.ADDR_FIBER_WINDOW, reg.ADDR_FIBER_ENABLE)
-            fiber_traffic = any(hit.kind == 1 for hit in self.scenario.hits)
             link = ((access.address >> 7) & 31) + (0 if domain == "rx_l" else 18)
             walk_traffic = walk_write and any(hit.link == link for hit in self.scenario.hits)
-            if walk_traffic or (fiber_write and fiber_traffic):
+            if walk_traffic:
                 self.notes.append(f"configuration write to 0x{access.address:04x} during the run is "
                                   "not modelled; use setup writes")
 
@@ -311,11 +309,14 @@ class Model:
         lane = f"lane.{plan.lane}"
         options = []
 
-        # sort reset between the FIFO write and the pop
+        # sort reset between the FIFO write and the pop, or a FIFO write around
+        # the release that the discard may still take
         for window in self.timeline.windows("sort"):
-            if plan.rx[0] < window.assert_hi and write[1] > window.assert_lo and window.touches(*write):
+            before = plan.rx[0] < window.assert_hi and write[1] > window.assert_lo and window.touches(*write)
+            during = plan.rx[0] < window.release_hi + c.DISCARD_NS and plan.rx[1] > window.release_lo
+            if before or during:
                 options.append(_option("FIFO_DISCARD", [Inc(f"discard.{plan.link}", write[0],
-                                                            window.release_hi + 200.0)]))
+                                                            window.release_hi + 200.0 + c.DISCARD_NS)]))
                 break
 
         # epoch seen by the writer
@@ -474,7 +475,46 @@ class Model:
     # ------------------------------------------------------------------------
     # Fiber cluster filter
     # ------------------------------------------------------------------------
+    def _fiber_settings(self):
+        """Initial value and timed changes of FIBER_WINDOW and FIBER_FILTER_ENABLE."""
+        scenario = self.scenario
+        initial = {reg.ADDR_FIBER_WINDOW: scenario.fiber_window, reg.ADDR_FIBER_ENABLE: scenario.fiber_enable}
+        for entry in scenario.setup["writes"]:
+            if int(entry["addr"]) in initial:
+                initial[int(entry["addr"])] = int(entry["data"])
+        changes = {address: [] for address in initial}
+        for access in self.accesses:
+            if not access.write or access.address not in changes or not tl.frame_issues(access):
+                continue
+            lo, hi = tl.issue_window(access)
+            state = self.timeline.reset_state("sort", lo, hi + c.SETTING_NS)
+            if state == "in":
+                continue
+            changes[access.address].append((lo, hi + c.SETTING_NS, access.data, state == "out"))
+        self.fiber_initial = {a: self._setting_value(a, v) for a, v in initial.items()}
+        self.fiber_changes = {a: [(lo, hi, self._setting_value(a, v), certain) for lo, hi, v, certain in items]
+                              for a, items in changes.items()}
+
+    @staticmethod
+    def _setting_value(address, data):
+        if address == reg.ADDR_FIBER_WINDOW:
+            return min(int(data) & 0xFFFFFFFF, 2)
+        return int(data) & 1
+
+    def fiber_setting(self, address, lo, hi):
+        """Every value the setting can take somewhere in [lo, hi]."""
+        current = {self.fiber_initial[address]}
+        values = set()
+        for change_lo, change_hi, value, certain in self.fiber_changes[address]:
+            if change_lo > hi:
+                break
+            if change_hi >= lo:
+                values |= current
+            current = {value} if certain else current | {value}
+        return values | current
+
     def _plan_filter(self):
+        self._fiber_settings()
         members = {}
         for plan in self.plans:
             if plan.merge is None:
@@ -488,30 +528,45 @@ class Model:
             first = 14 if module == "A" else 32
             plan.channel = 32 * (plan.link - first) + fiber_channel(plan.hit.payload)
             plan.module = module
+            # A hit is compared with the partner window when it enters the
+            # filter and judged when its bucket is released.
+            plan.compare = (plan.read[0], plan.read[1] + c.FILTER_INPUT_NS)
+            plan.judge = (plan.read[0], plan.merge[1] + c.FILTER_RELEASE_NS)
             members.setdefault((module, plan.epoch), []).append((plan, certain))
-        window = self.scenario.fiber_window
         for plan in self.plans:
             if plan.merge is None or not self._alive(plan, len(plan.stages))[1]:
                 continue
-            if getattr(plan, "module", None) is None or not self.scenario.fiber_enable:
+            if getattr(plan, "module", None) is None:
                 plan.stages.append(_stage(_option("PASS_FILTER", go=True)))
                 continue
+            enable = self.fiber_setting(reg.ADDR_FIBER_ENABLE, *plan.judge)
+            if enable == {0}:
+                plan.stages.append(_stage(_option("PASS_FILTER", go=True)))
+                continue
+
+            # The later hit of a pair is compared with the window in force
+            # when it enters, so a pair entering around a change may see
+            # either window.
             partner_certain = False
             partner_possible = False
             for other, certain in members[(plan.module, plan.epoch)]:
-                if other is plan:
+                if other is plan or abs(other.channel - plan.channel) > 1:
                     continue
-                if abs(other.corrected - plan.corrected) <= window and abs(other.channel - plan.channel) <= 1:
-                    partner_possible = True
-                    partner_certain = partner_certain or certain
+                compared = (max(plan.compare[0], other.compare[0]), max(plan.compare[1], other.compare[1]))
+                windows = self.fiber_setting(reg.ADDR_FIBER_WINDOW, *compared)
+                matches = [abs(other.corrected - plan.corrected) <= window for window in windows]
+                partner_possible = partner_possible or any(matches)
+                partner_certain = partner_certain or (certain and all(matches))
             counter = f"sort.FILTER_{plan.module}"
-            drop = _option("FILTER", [Inc(counter, plan.merge[0] - 50.0, plan.merge[1] + 50.0)])
+            drop = _option("FILTER", [Inc(counter, plan.merge[0] - 50.0, plan.merge[1] + c.FILTER_RELEASE_NS)])
+            keep = _option("PASS_FILTER", go=True)
             if partner_certain:
-                plan.stages.append(_stage(_option("PASS_FILTER", go=True)))
-            elif partner_possible:
-                plan.stages.append(_stage(_option("PASS_FILTER", go=True), drop))
+                options = [keep]
+            elif partner_possible or 0 in enable:
+                options = [keep, drop]
             else:
-                plan.stages.append(_stage(drop))
+                options = [drop]
+            plan.stages.append(options)
 
     # ------------------------------------------------------------------------
     # Output FIFO and framer

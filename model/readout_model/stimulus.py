@@ -11,6 +11,20 @@ from . import registers as reg
 SYMBOL_KINDS = {"D": 0, "K": 1, "C": 2, "R": 3}
 
 
+def setup_writes(scenario):
+    """Register writes made during the setup, before the zero."""
+    writes = list(scenario.setup["writes"])
+    for link, row in sorted(scenario.walk.items()):
+        for tot, value in enumerate(row):
+            if value:
+                writes.append({"addr": reg.walk_address(link, tot), "data": value})
+    if scenario.fiber_window != 2:
+        writes.append({"addr": reg.ADDR_FIBER_WINDOW, "data": scenario.fiber_window})
+    if scenario.fiber_enable != 1:
+        writes.append({"addr": reg.ADDR_FIBER_ENABLE, "data": scenario.fiber_enable})
+    return writes
+
+
 def _banner(handle, name, scenario, command):
     handle.write(f"# {name}\n")
     handle.write(f"# Generated from scenario {scenario.name} by: {command}\n")
@@ -29,16 +43,7 @@ def write(model, directory, command="python3 -m readout_model stimulus"):
         handle.write(f"train_wait_ps {int(setup['train_max_ns'] * 1000)}\n")
         for link in setup["poll_links"]:
             handle.write(f"poll {int(link)}\n")
-        writes = list(setup["writes"])
-        for link, row in sorted(scenario.walk.items()):
-            for tot, value in enumerate(row):
-                if value:
-                    writes.append({"addr": reg.walk_address(link, tot), "data": value})
-        if scenario.fiber_window != 2:
-            writes.append({"addr": reg.ADDR_FIBER_WINDOW, "data": scenario.fiber_window})
-        if scenario.fiber_enable != 1:
-            writes.append({"addr": reg.ADDR_FIBER_ENABLE, "data": scenario.fiber_enable})
-        for entry in writes:
+        for entry in setup_writes(scenario):
             handle.write(f"setup_write {int(entry['addr'])} {int(entry['data'])}\n")
         handle.write(f"end_ps {int(model.end_ns * 1000)}\n")
 

@@ -113,6 +113,94 @@ class FilterTest(unittest.TestCase):
         self.assertEqual(outcomes(model, "single"), {"SENT"})
 
 
+class FilterSettingTest(unittest.TestCase):
+    # A write at t = 3000 ns takes effect between 6808 and 7014 ns. Bucket b is
+    # read from (b + 179) x 16 ns, so hits of tick 400 are judged before the
+    # change, tick 490 across it and tick 560 after it.
+    CHANGE = 3000
+
+    def singles(self, **extra):
+        hits = [{"t": 8 * (tick + 20), "ts": tick, "channel": 3 * n, "label": str(tick)}
+                for n, tick in enumerate((400, 490, 560))]
+        return model_of({14: {"hits": hits}}, duration_ns=9000, **extra)
+
+    def test_enable_cleared_mid_run(self):
+        model = self.singles(spi=[{"t": self.CHANGE, "op": "write", "addr": 0x3802, "data": 0}])
+        self.assertEqual(outcomes(model, "400"), {"FILTER"})
+        self.assertEqual(outcomes(model, "490"), {"FILTER", "SENT"})
+        self.assertEqual(outcomes(model, "560"), {"SENT"})
+        self.assertEqual(final(model)["sort.FILTER_A"], (1, 2))
+
+    def test_enable_set_mid_run(self):
+        model = self.singles(fiber={"enable": 0},
+                             spi=[{"t": self.CHANGE, "op": "write", "addr": 0x3802, "data": 1}])
+        self.assertEqual(outcomes(model, "400"), {"SENT"})
+        self.assertEqual(outcomes(model, "490"), {"FILTER", "SENT"})
+        self.assertEqual(outcomes(model, "560"), {"FILTER"})
+
+    def test_window_change(self):
+        hits = []
+        for tick in (400, 490, 560):
+            hits.append({"t": 8 * (tick + 20), "ts": tick, "channel": 10, "label": f"{tick} a"})
+            hits.append({"t": 8 * (tick + 20), "ts": tick + 2, "channel": 11, "label": f"{tick} b"})
+        model = model_of({33: {"hits": hits}}, duration_ns=9000,
+                         spi=[{"t": self.CHANGE, "op": "write", "addr": 0x3801, "data": 0}])
+        for name, expected in (("400", {"SENT"}), ("490", {"SENT", "FILTER"}), ("560", {"FILTER"})):
+            self.assertEqual(outcomes(model, f"{name} a"), expected, name)
+            self.assertEqual(outcomes(model, f"{name} b"), expected, name)
+        self.assertEqual(final(model)["sort.FILTER_B"], (2, 4))
+
+    def test_window_write_above_two(self):
+        model = model_of({}, spi=[{"t": 100, "op": "write", "addr": 0x3801, "data": 7}])
+        self.assertEqual(model.fiber_setting(reg.ADDR_FIBER_WINDOW, 9000, 9000), {2})
+
+    def test_setup_values_read_back(self):
+        model = model_of({}, fiber={"window": 1, "enable": 0},
+                         spi=[{"t": 100, "op": "read", "addr": 0x3801}, {"t": 100, "op": "read", "addr": 0x3802}])
+        result = acc.expectations(model)
+        self.assertEqual([(r.outcomes[0].low, r.outcomes[0].high) for r in result], [(1, 1), (0, 0)])
+
+
+class HistogramTest(unittest.TestCase):
+    def setUp(self):
+        pixel = [{"t": 1500, "ts": 150, "tot": 5, "label": f"tot 5 {n}"} for n in range(6)]
+        pixel.append({"t": 2500, "age": 20, "tot": 9, "label": "tot 9"})
+        fiber = [{"t": 1500, "ts": 150, "channel": 4, "energy": 0x123},
+                 {"t": 1500, "ts": 150, "channel": 5, "energy": 0x3E0}]
+        self.model = model_of({6: {"hits": pixel}, 33: {"hits": fiber}})
+
+    def test_bins(self):
+        ranges = final(self.model)
+        self.assertEqual(ranges["hist.6.5"], (4, 4))
+        self.assertEqual(ranges["hist.6.9"], (1, 1))
+        self.assertEqual(ranges["hist.33.3"], (1, 1))
+        self.assertEqual(ranges["hist.33.0"], (1, 1))
+        self.assertNotIn("hist.6.0", ranges)
+
+    def test_addresses(self):
+        self.assertEqual(reg.decode(0x5000 + 32 * 6 + 5), ("counter", "hist.6.5"))
+        self.assertEqual(reg.decode(0x5800 + 32 * 35 + 31), ("snapshot", "hist.35.31"))
+        self.assertEqual(reg.decode(0x5000 + 32 * 36), (None, None))
+        self.assertEqual(reg.decode(0x5800 + 32 * 36), (None, None))
+        self.assertEqual(reg.decode(0x5020), ("counter", "hist.1.0"))
+        self.assertEqual(reg.counter_domain("hist.6.5"), "sort")
+
+    def test_clear_and_snapshot(self):
+        bin_address = 0x5000 + 32 * 6 + 5
+        model = model_of({6: {"hits": [{"t": 1500, "ts": 150, "tot": 5}, {"t": 1600, "ts": 160, "tot": 5}]}},
+                         duration_ns=30000,
+                         spi=[{"t": 9000, "op": "read", "addr": bin_address},
+                              {"t": 9000, "op": "write", "addr": 0x007, "data": 1},
+                              {"t": 9000, "op": "write", "addr": 0x3800, "data": 1},
+                              {"t": 9000, "op": "read", "addr": bin_address},
+                              {"t": 9000, "op": "read", "addr": bin_address + 0x800}])
+        result = acc.expectations(model)
+        values = [(r.outcomes[0].low, r.outcomes[0].high) for r in result[:5]]
+        self.assertEqual(values[0], (2, 2))
+        self.assertEqual(values[3], (0, 0))
+        self.assertEqual(values[4], (2, 2))
+
+
 class ResetTest(unittest.TestCase):
     def test_hits_from_before_a_reset(self):
         model = model_of({8: {"hits": [{"t": 11300, "ts": 1300, "label": "old"},
