@@ -326,7 +326,7 @@ def _quiet_near(data, links, lo_ns, hi_ns):
             entry["hits"] = [h for h in entry["hits"] if not lo_ns <= h["t"] <= hi_ns]
 
 
-@case("reset_rx_l", "Soft reset of rx_l alone in mid-traffic, earliest access after it")
+@case("reset_rx_l", "Soft reset of rx_l in mid-traffic, a frame across its release, the earliest access 1.29 us after it")
 def reset_rx_l(rng):
     data, release = _reset_case(
         "reset_rx_l", 24, "rx_l", [0, 1, 2, 3, 9, 10, 20, 21],
@@ -340,7 +340,7 @@ def reset_rx_l(rng):
     return data
 
 
-@case("reset_rx_r", "Soft reset of rx_r alone in mid-traffic, earliest access after it")
+@case("reset_rx_r", "Soft reset of rx_r in mid-traffic, a frame across its release, the earliest access 1.29 us after it")
 def reset_rx_r(rng):
     data, release = _reset_case(
         "reset_rx_r", 25, "rx_r", [0, 1, 18, 19, 20, 27, 28],
@@ -353,7 +353,7 @@ def reset_rx_r(rng):
     return data
 
 
-@case("reset_sort", "Soft reset of the sort domain in mid-traffic, FIFO writes in every cycle of its release")
+@case("reset_sort", "Soft reset of the sort domain in mid-traffic, hits reaching the FIFOs in every rx_clk cycle of its release")
 def reset_sort(rng):
     data, release = _reset_case(
         "reset_sort", 26, "sort", [0, 1, 2, 10, 11, 20, 29, 30],
@@ -372,7 +372,7 @@ def reset_sort(rng):
     return data
 
 
-@case("reset_tx", "Soft reset of the tx domain in mid-traffic, merge writes in every cycle of its release")
+@case("reset_tx", "Soft reset of the tx domain in mid-traffic, merge writes in every sort_clk cycle of its release")
 def reset_tx(rng):
     data, release = _reset_case(
         "reset_tx", 27, "tx", [0, 1, 2, 10, 20, 30],
@@ -392,7 +392,7 @@ def reset_tx(rng):
     return data
 
 
-@case("reset_ref", "ref_clk soft resets, a frame started in each cycle around the release")
+@case("reset_ref", "ref_clk soft resets, the next frame one ref_clk cycle later on each turn across the release")
 def reset_ref(rng):
     data = base("reset_ref", 28, 40000)
     background(data, rng, [0, 1, 19, 30], 1.0, 300, 39000)
@@ -405,13 +405,12 @@ def reset_ref(rng):
         {"t": 600.0, "op": "read", "addr": 0x4004},
         {"t": 600.0, "op": "read", "addr": 0x004, "label": "time before"},
     ]
-    # SPI_CS_N rises 3880 ns after the start of the 48-cycle reset frame. Two
-    # edges later the pulse starts, it lasts 16 cycles, and the domain reset
-    # and the slave's copy of it each take two more edges, so the slave
-    # leaves reset about 24 cycles (192 ns) after SPI_CS_N rises. The next
-    # frame starts 120 to 256 ns after SPI_CS_N rises, one ref_clk cycle
-    # later on each turn and 3 ns off the edge, so one of them falls in the
-    # first cycle after the release.
+    # SPI_CS_N rises 3880 ns after the start of the 48-cycle reset frame. The
+    # pulse starts once the slave has seen it, lasts 16 cycles, and the
+    # domain reset and the slave's copy of it take two edges each, so the
+    # slave leaves reset some 21 cycles after SPI_CS_N rises. The next frame
+    # starts 123 to 259 ns after SPI_CS_N rises, one ref_clk cycle later on
+    # each turn, so exactly one of them is the first that the slave takes.
     time = 40000.0
     remote = (0x1F80, 0x3801, 0x2F81, 0x4004)
     for turn, offset in enumerate(range(120, 257, 8)):
@@ -597,8 +596,7 @@ def fiber(link, tick, channel, label="", **extra):
 
 @case("fiber_clusters", "Fiber clusters across bucket and ASIC boundaries, then silence")
 def fiber_clusters(rng):
-    data = base("fiber_clusters", 31, 9000, requires=["fiber_filter"],
-                expect_fail="fiber cluster filter not built yet")
+    data = base("fiber_clusters", 31, 9000, requires=["fiber_filter"])
     add(data, 0, hits=[pixel_hit(rng, 400.0 + 150.0 * n) for n in range(6)])
 
     # module A, ending with the straddle of buckets 120 and 121 and channels 31 and 32
@@ -632,8 +630,7 @@ def setting_tick(write_ns):
 
 @case("fiber_filter_disabled", "FIBER_FILTER_ENABLE cleared and set again mid-run")
 def fiber_filter_disabled(rng):
-    data = base("fiber_filter_disabled", 33, 16000, requires=["fiber_filter"],
-                expect_fail="fiber cluster filter not built yet")
+    data = base("fiber_filter_disabled", 33, 16000, requires=["fiber_filter"])
     clear_ns, set_ns = 300.0, 300.0 + 2 * SLOT_NS
     across = [setting_tick(clear_ns), setting_tick(set_ns)]
     add(data, 14, hits=[fiber(14, 60, 3, "single dropped before the change"),
@@ -655,8 +652,7 @@ def fiber_filter_disabled(rng):
 
 @case("fiber_window_change", "FIBER_WINDOW changed from 2 to 0 and to 1 mid-run")
 def fiber_window_change(rng):
-    data = base("fiber_window_change", 34, 16000, requires=["fiber_filter"],
-                expect_fail="fiber cluster filter not built yet")
+    data = base("fiber_window_change", 34, 16000, requires=["fiber_filter"])
     first_ns, second_ns = 300.0, 300.0 + 2 * SLOT_NS
     across = [setting_tick(first_ns), setting_tick(second_ns)]
     module_a = []
