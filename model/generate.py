@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -474,10 +475,15 @@ def histograms(rng):
     items += [("write", address, 1, "clear") for address in (0x1F83, 0x2F83, 0x3800, 0x4010, 0x008)]
     accesses, time = chain(4000.0, items)
 
-    # second traffic after the clears
+    # second traffic after the clears, 3 us into a turn of the ten-bit bucket
+    # number as the first was. The merge order assertion compares bucket
+    # numbers with the last hit sent, so a silence of more than half a turn
+    # must end in the first half.
+    ring_ns = 1024 * c.BUCKET_TICKS * c.TICK_NS
+    second = math.ceil(time / ring_ns) * ring_ns + 3000.0
     for link in links:
         bins = [histogram_bin(link)] * 2 + [(histogram_bin(link) + 1) % 32]
-        add(data, link, hits=histogram_hits(link, time + 300.0, bins))
+        add(data, link, hits=histogram_hits(link, second, bins))
     items = [("read", 0x5000 + 32 * link + histogram_bin(link), f"link {link} live after the clear")
              for link in range(18, 36)]
     items += [("read", 0x5000 + 32 * link + histogram_bin(link), f"link {link} live after the clear")
@@ -485,7 +491,7 @@ def histograms(rng):
     items += [("write", 0x007, 1, "snapshot")]
     items += [("read", 0x5800 + 32 * link + histogram_bin(link), f"link {link} second snapshot")
               for link in links]
-    more, time = chain(time + 3000.0, items)
+    more, time = chain(second + 3000.0, items)
     data["spi"] = accesses + more
     data["duration_ns"] = time
     return data

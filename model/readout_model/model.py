@@ -674,8 +674,10 @@ class Model:
                         alts.append(Alt("already lost", []))
                     self.entities.append(Entity("event", f"link {link} dead at {time:.0f} ns", alts))
                     continue
+                # An invalid code group can leave the disparity wrong for the
+                # next K28.5, and both symbols then count as data bytes.
                 counts = {
-                    "code_error":        {"CODE_ERRORS": (1, 1), "DISPARITY_ERRORS": (0, 1), "PROTOCOL_ERRORS": (0, 1)},
+                    "code_error":        {"CODE_ERRORS": (1, 1), "DISPARITY_ERRORS": (0, 1), "PROTOCOL_ERRORS": (0, 2)},
                     "disparity_error":   {"DISPARITY_ERRORS": (1, 1), "PROTOCOL_ERRORS": (0, 1)},
                     "k28_4_outside":     {"PROTOCOL_ERRORS": (1, 1)},
                     "data_outside":      {"PROTOCOL_ERRORS": (1, 1)},
