@@ -1,0 +1,86 @@
+# Top cases for the fiber filter, the histograms, every register and the reset releases
+
+The new and changed top cases were run one at a time with
+`tests/run_top.sh <case>` (Verilator 5.046, `VERILATOR_FLAGS="--build-jobs 4"`)
+on three merged states of the design. The register coverage was taken with
+`python3 scripts/check_register_coverage.py`. The machine was shared, so the
+wall times below are two to four times those of an idle core, and the
+simulated time is the better measure of cost.
+
+| State | Design | Model and cases |
+|-------|--------|-----------------|
+| A | main c6a2dff | verify 66865b7 |
+| B | A with sort 8f724e9 (filters wired) | verify 66865b7 |
+| C | B with hist 925d23b (histograms) | verify 66865b7, histograms and reset_sort/reset_tx at 7e03e99 |
+
+## Results
+
+| Case | State | Simulated | Result |
+|------|-------|-----------|--------|
+| reset_rx_l | A | 633 us | 22 passed |
+| reset_rx_r | A | 623 us | 22 passed |
+| reset_sort | A, C | 954 us | 22 passed |
+| reset_tx | A, C | 582 us | 22 passed |
+| reset_ref | A | 653 us | 22 passed |
+| fiber_clusters | B | 456 us | 22 passed, FILTER_A 6, FILTER_B 1 |
+| fiber_filter_disabled | B | 317 us | 22 passed, FILTER_A 4, FILTER_B 2 |
+| fiber_window_change | B | 359 us | 22 passed, FILTER_A 8, FILTER_B 8 |
+| registers_global | B, C | 852 us | 22 passed |
+| registers_rx_l | B | 850 us | 22 passed |
+| registers_rx_r | B | 850 us | 21 passed, 1 failed, then 22 passed on the same record with the model fix |
+| spi_domains | C | 315 us | 22 passed (failed on A: `hist.0.0 got 0, expected 2`) |
+| histograms | C | 901 us | 22 passed, after the timing change below |
+
+reset_rx_l and reset_tx first failed only on the status byte of the 48-cycle
+frame that clears the reset, which ends before its status is shifted out.
+The model now leaves such a frame unchecked (its write still acts), and both
+records pass.
+
+The register coverage is 456 of 456 requirements, from 26 CI cases, 752
+addresses read and 87 written. `tests/unit/register_coverage/run.sh` passes
+its 9 checks, in 8 of which the script must fail (a case set with the
+SYNC_LOSS_LIMIT write of rx_r removed, one WALK read removed, one histogram
+snapshot read removed, a mode RX, an offset 0xZB, the tx table missing, the
+snapshot rule missing and a case list naming a missing case).
+
+## Findings
+
+The old reset_ref never swept. Its seven opening accesses took 37 us, so
+every later reset frame and its probe were pushed back to back and each
+probe started 80 ns after SPI_CS_N rose. The sweep now starts after them.
+Probe frames starting 123 to 163 ns after SPI_CS_N rose were ignored
+(status 0x00) and frames from 171 ns on were taken, so the slave leaves
+reset about 21 ref_clk cycles after SPI_CS_N rises, and the 171 ns frame is
+the first one taken. The model allows either outcome up to 176 ns.
+
+A level reset is cleared by a SOFT_RESET write issued after SCK 48, and the
+next register access can be issued at the earliest after SCK 16 of the next
+frame, 1.29 us later. A register access in the first cycle after the release
+of rx_l, rx_r, sort or tx cannot therefore be made through the SPI port. The
+cases place the earliest possible access, and meet the release cycle at the
+data ports. In reset_sort 14 links per side reach the pins 8.9 ns apart
+across the release: the last three or so hits of each link were LOST, the
+later ones sorted, and one hit of link 11 was emptied by the release
+(FIFO_DISCARD 1), with both identities exact. In reset_tx two hits per bucket
+keep the merge writing through the release: OUT_REFUSED 107, tx FLUSH 15.
+
+registers_rx_r read PROTOCOL_ERRORS 3 on link 21 against 1 to 2: the code
+error, a K28.5 after it with the wrong disparity (DISPARITY_ERRORS 1), and
+the data byte outside a frame. Both error symbols count as data bytes
+outside a frame (specification 3.3), so the model now allows up to two
+protocol errors for a code error.
+
+The first histograms run on state C stopped at 429 us on the assertion in
+rtl/sort/lane_merge.sv, "merge output out of bucket order: 715 after 104".
+The assertion compares the ten-bit bucket of each hit with that of the last
+hit sent, and after a silence of more than 512 buckets (8.2 us) a later
+bucket reads as earlier. The hits were in order. The case now starts its
+second traffic 3 us into a bucket-number turn. The assertion stays wrong for
+any silence of more than 8.2 us followed by traffic in the second half of a
+turn.
+
+## Not run
+
+The full CI list was not run on state C, nor the long cases. design_load,
+fiber_clusters, reset_ref and registers_rx_r were started on state C and are
+reported with the branch. Icarus was not used.
