@@ -327,7 +327,7 @@ def _quiet_near(data, links, lo_ns, hi_ns):
             entry["hits"] = [h for h in entry["hits"] if not lo_ns <= h["t"] <= hi_ns]
 
 
-@case("reset_rx_l", "Soft reset of rx_l in mid-traffic, a frame across its release, the earliest access 1.29 us after it")
+@case("reset_rx_l", "rx_l soft reset in mid-traffic, a frame across its release, earliest access after it")
 def reset_rx_l(rng):
     data, release = _reset_case(
         "reset_rx_l", 24, "rx_l", [0, 1, 2, 3, 9, 10, 20, 21],
@@ -341,7 +341,7 @@ def reset_rx_l(rng):
     return data
 
 
-@case("reset_rx_r", "Soft reset of rx_r in mid-traffic, a frame across its release, the earliest access 1.29 us after it")
+@case("reset_rx_r", "rx_r soft reset in mid-traffic, a frame across its release, earliest access after it")
 def reset_rx_r(rng):
     data, release = _reset_case(
         "reset_rx_r", 25, "rx_r", [0, 1, 18, 19, 20, 27, 28],
@@ -354,7 +354,7 @@ def reset_rx_r(rng):
     return data
 
 
-@case("reset_sort", "Soft reset of the sort domain in mid-traffic, hits reaching the FIFOs in every rx_clk cycle of its release")
+@case("reset_sort", "Sort soft reset in mid-traffic, FIFO writes in every rx_clk cycle around its release")
 def reset_sort(rng):
     data, release = _reset_case(
         "reset_sort", 26, "sort", [0, 1, 2, 10, 11, 20, 29, 30],
@@ -373,7 +373,7 @@ def reset_sort(rng):
     return data
 
 
-@case("reset_tx", "Soft reset of the tx domain in mid-traffic, merge writes in every sort_clk cycle of its release")
+@case("reset_tx", "tx soft reset in mid-traffic, merge writes in every sort_clk cycle around its release")
 def reset_tx(rng):
     data, release = _reset_case(
         "reset_tx", 27, "tx", [0, 1, 2, 10, 20, 30],

@@ -3,14 +3,7 @@
 # check_register_coverage.py
 # Register map against the accesses of the top-level cases
 # ============================================================================
-"""Fail unless every register of the register map is accessed by a top case.
-
-The register tables are read from section 12.3 of the specification. The
-accesses are those of the cases in the CI list, as the model schedules them
-(setup writes, timed accesses and final reads). An access counts only when the
-model expects it to be performed, so reads of a domain in reset, undecoded
-accesses and frames cut by a reset do not.
-"""
+"""Fail unless every register of the register map is accessed by a top case."""
 
 import argparse
 import os
@@ -216,8 +209,10 @@ def parse_spec(path):
             name = name.split("[")[0]
             by_link = [Group([base + 32 * link + t for t in range(BINS)], 1) for link in range(LINKS)]
             by_bin = [Group([base + 32 * link + t for link in range(LINKS)], 1) for t in range(BINS)]
-            snap_link = [Group([histogram_snapshot + 32 * link + t for t in range(BINS)], 1) for link in range(LINKS)]
-            snap_bin = [Group([histogram_snapshot + 32 * link + t for link in range(LINKS)], 1) for t in range(BINS)]
+            snap_link = [Group([histogram_snapshot + 32 * link + t for t in range(BINS)], 1)
+                         for link in range(LINKS)]
+            snap_bin = [Group([histogram_snapshot + 32 * link + t for link in range(LINKS)], 1)
+                        for t in range(BINS)]
             for link in range(LINKS):
                 need(f"{name} of link {link}", mode, [by_link[link]], True, [snap_link[link]])
             for t in range(BINS):
@@ -290,6 +285,8 @@ def case_accesses(case_dir, list_path):
         if setup["train_step"] != 4 or setup["train_dwell"] != 10 or written:
             written += [0x1F80, 0x1F81, 0x2F80, 0x2F81, reg.ADDR_SOFT]
         writes.update(written)
+        # Reads of a domain in reset, undecoded accesses and frames cut by a
+        # reset do not count, because the model does not expect them performed.
         for expectation in acc.expectations(model):
             if expectation.unchecked or not expectation.outcomes:
                 continue
