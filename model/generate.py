@@ -93,8 +93,7 @@ def base(name, seed, duration_ns, **extra):
 # ----------------------------------------------------------------------------
 @case("design_load", "Design load on every link, fiber singles filtered")
 def design_load(rng):
-    data = base("design_load", 11, 12000, requires=["fiber_filter"], final_reads="full",
-                expect_fail="fiber cluster filter not built yet")
+    data = base("design_load", 11, 12000, requires=["fiber_filter"], final_reads="full")
     background(data, rng, PIXEL_LINKS, 0.7, 300, 12000)
     for link in FIBER_LINKS:
         hits = []

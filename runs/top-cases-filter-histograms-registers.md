@@ -11,7 +11,7 @@ simulated time is the better measure of cost.
 |-------|--------|-----------------|
 | A | main c6a2dff | verify 66865b7 |
 | B | A with sort 8f724e9 (filters wired) | verify 66865b7 |
-| C | B with hist 925d23b (histograms) | verify 66865b7, histograms and reset_sort/reset_tx at 7e03e99 |
+| C | B with hist 925d23b (histograms) | verify 66865b7 to 928dbc2 (model changes of 7e03e99 in every compare) |
 
 ## Results
 
@@ -21,15 +21,17 @@ simulated time is the better measure of cost.
 | reset_rx_r | A | 623 us | 22 passed |
 | reset_sort | A, C | 954 us | 22 passed |
 | reset_tx | A, C | 582 us | 22 passed |
-| reset_ref | A | 653 us | 22 passed |
-| fiber_clusters | B | 456 us | 22 passed, FILTER_A 6, FILTER_B 1 |
-| fiber_filter_disabled | B | 317 us | 22 passed, FILTER_A 4, FILTER_B 2 |
+| reset_ref | A, C | 653 us | 22 passed |
+| fiber_clusters | B, C | 456 us | 22 passed, FILTER_A 6, FILTER_B 1 |
+| fiber_filter_disabled | B, C | 317 us | 22 passed, FILTER_A 4, FILTER_B 2 |
 | fiber_window_change | B | 359 us | 22 passed, FILTER_A 8, FILTER_B 8 |
 | registers_global | B, C | 852 us | 22 passed |
 | registers_rx_l | B | 850 us | 22 passed |
 | registers_rx_r | B | 850 us | 21 passed, 1 failed, then 22 passed on the same record with the model fix |
 | spi_domains | C | 315 us | 22 passed (failed on A: `hist.0.0 got 0, expected 2`) |
 | histograms | C | 901 us | 22 passed, after the timing change below |
+| design_load | C | 2786 us | 22 passed, 305 hits sent, HITS 435 against 435 outcomes |
+| link_errors, write_in_reset, arrival_windows | C | 366, 566, 271 us | 22 passed each, unchanged cases against the changed model |
 
 reset_rx_l and reset_tx first failed only on the status byte of the 48-cycle
 frame that clears the reset, which ends before its status is shifted out.
@@ -81,6 +83,9 @@ turn.
 
 ## Not run
 
-The full CI list was not run on state C, nor the long cases. design_load,
-fiber_clusters, reset_ref and registers_rx_r were started on state C and are
-reported with the branch. Icarus was not used.
+The full CI list was not run on state C as one list: design_load_pixel,
+burst_one_link, bucket_several_links, bucket_one_link, stale_count,
+overflow_nine, dead_link, timestamp_reset, late_wrap, reset_rx_l,
+reset_rx_r, registers_rx_l and fiber_window_change were not run there, and
+the long cases not at all. The model unit tests (52 passed) cover every
+committed case against its ideal record. Icarus was not used.
