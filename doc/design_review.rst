@@ -28,7 +28,7 @@ not yet run, and the README lists it among the known issues.
      - serious
      - A fiber cluster straddles buckets b and b+1 and the ASIC boundary (channels 31, 32). The filter cannot judge b before b+1 is read, and with silence after b the stream stalls.
      - Read frontier passes every bucket, filters release b when the frontier passes b+1, merge trails by one bucket (specification 9.5, 9.6)
-     - top case ``fiber_clusters`` passes with the filters wired (sort 8f724e9): straddles of buckets 120/121 and channels 31/32 in both modules, followed by silence on every link of the module, with links 17 and 35 dead; fiber filter unit test
+     - top case ``fiber_clusters`` passes with the filters wired (commit 8f724e9): straddles of buckets 120/121 and channels 31/32 in both modules, followed by silence on every link of the module, with links 17 and 35 dead; fiber filter unit test
    * - DR-02
      - serious
      - Lane 0 writes bucket 40 in turn k, only lane 2 in turn k+1. The ORed bit makes lane 0 re-read its stale count and send its hit again 4.096 us late.
@@ -38,7 +38,7 @@ not yet run, and the README lists it among the known issues.
      - serious
      - SPI read of a sort counter at 12.5 MHz needs two synchronizer crossings (88 to 116 ns), longer than the 80 ns before the first data bit.
      - Eight turnaround SCK cycles, 50-cycle timeout inside them (specification 12.1)
-     - top cases ``spi_domains`` and ``histograms`` pass with the histograms built (hist 925d23b), control unit test passes
+     - top cases ``spi_domains`` and ``histograms`` pass with the histograms built (commit 925d23b), control unit test passes
    * - DR-04
      - serious
      - A zero from Gray 0x7FF flips every bit on one edge and a destination samples a mixed code.

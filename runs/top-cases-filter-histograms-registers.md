@@ -3,15 +3,15 @@
 The new and changed top cases were run one at a time with
 `tests/run_top.sh <case>` (Verilator 5.046, `VERILATOR_FLAGS="--build-jobs 4"`)
 on three merged states of the design. The register coverage was taken with
-`python3 scripts/check_register_coverage.py`. The machine was shared, so the
-wall times below are two to four times those of an idle core, and the
-simulated time is the better measure of cost.
+`python3 scripts/check_register_coverage.py`. The machine was shared, so a
+case took 337 to 2,423 s of wall time, two to four times an idle core, and
+the simulated time in the table below is the better measure of its cost.
 
-| State | Design | Model and cases |
+| State | Design | Model and cases at |
 |-------|--------|-----------------|
-| A | main c6a2dff | verify 66865b7 |
-| B | A with sort 8f724e9 (filters wired) | verify 66865b7 |
-| C | B with hist 925d23b (histograms) | verify 66865b7 to 928dbc2 (model changes of 7e03e99 in every compare) |
+| A | c6a2dff | 66865b7 |
+| B | A merged with 8f724e9 (fiber filters wired) | 66865b7 |
+| C | B merged with 925d23b (histograms built) | 66865b7 to 928dbc2 |
 
 ## Results
 
