@@ -81,11 +81,16 @@ second traffic 3 us into a bucket-number turn. The assertion stays wrong for
 any silence of more than 8.2 us followed by traffic in the second half of a
 turn.
 
+## Every CI case on state C
+
+All 26 cases of tests/cases/top/ci_cases.txt at 85d6687 were then run on
+state C, four at a time, and every one passed its 22 checks. Their simulated
+time adds up to 16.06 ms, of which design_load takes 2.79 ms and the four
+register and histogram cases 3.45 ms. With no expected failure and no listed
+miss left, `tests/run_top.sh --list ci` would pass on this state, but it was
+not run as one list.
+
 ## Not run
 
-The full CI list was not run on state C as one list: design_load_pixel,
-burst_one_link, bucket_several_links, bucket_one_link, stale_count,
-overflow_nine, dead_link, timestamp_reset, late_wrap, reset_rx_l,
-reset_rx_r, registers_rx_l and fiber_window_change were not run there, and
-the long cases not at all. The model unit tests (52 passed) cover every
-committed case against its ideal record. Icarus was not used.
+The long cases were not run, and Icarus was not used. The model unit tests
+(52 passed) cover every committed case against its ideal record.
