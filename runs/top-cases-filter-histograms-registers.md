@@ -90,6 +90,15 @@ register and histogram cases 3.45 ms. With no expected failure and no listed
 miss left, `tests/run_top.sh --list ci` would pass on this state, but it was
 not run as one list.
 
+## After the merge of 478d518
+
+The branch then took in 478d518, which adds the S4 hit write and a longer
+read and filter path (specification section 10). At the merge 446f076,
+fiber_clusters, fiber_filter_disabled, fiber_window_change, reset_tx,
+reset_sort, registers_global and histograms each passed their 22 checks,
+the model unit tests passed 52, and the register coverage stayed at 456 of
+456. The other 19 CI cases were not run again on 446f076.
+
 ## Not run
 
 The long cases were not run, and Icarus was not used. The model unit tests
