@@ -95,9 +95,10 @@ not run as one list.
 The branch then took in 478d518, which adds the S4 hit write and a longer
 read and filter path (specification section 10). At the merge 446f076,
 fiber_clusters, fiber_filter_disabled, fiber_window_change, reset_tx,
-reset_sort, registers_global and histograms each passed their 22 checks,
+reset_sort, registers_global, histograms and design_load each passed their
+22 checks,
 the model unit tests passed 52, and the register coverage stayed at 456 of
-456. The other 19 CI cases were not run again on 446f076.
+456. The other 18 CI cases were not run again on 446f076.
 
 ## Not run
 
