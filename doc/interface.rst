@@ -104,14 +104,76 @@ Every board sees the stream with the same fixed latency from the clock and
 reset distribution, so the arrival window that section 6.2 of the
 specification relies on is this 4 ns skew window.
 
-6.3 Links and output lanes
---------------------------
+6.3 Input links
+---------------
 
-The link inputs are trained per link (section 8.1 of the specification), so no
-static budget applies beyond a data eye of at least 0.5 UI (1.25 ns) at the
-pins (assumed). The output lanes are source-synchronous to nothing, and the
-upstream receiver recovers its own clock. Their budget is the lane-to-lane
-skew of section 3, 4 ns plus the board skew.
+Each link is sampled by its DELAYF and IDDRX2F on the 200 MHz edge clock of
+its side and trained per link (section 8.1 of the specification), so the
+budget is a data eye and a delay range rather than a setup and hold window.
+The figures for one bit of 2,500 ps are given in the following table.
+
+==========================================================  ============
+Item                                                        Value
+==========================================================  ============
+Bit period at 400 Mb/s                                      2,500 ps
+Data eye at the pins, jitter and crosstalk included         1,250 ps
+(assumed)
+Sampling aperture of the input register (assumed, and       100 ps
+used by the training sweep's aperture option)
+Training resolution, TRAIN_STEP 4 taps of 25 ps, half step  50 ps
+Phase wander until the next sync loss (0.1 UI/ms, assumed)  250 ps/ms
+Margin on each side of the sampling point after training    525 ps
+==========================================================  ============
+
+The DELAYF spans 128 taps of 25 ps (taken from the behavioural model of the
+cell), 3,200 ps, which is more than one bit period, so a clean setting exists
+at every link phase. The margin is half the eye less half the aperture and
+the half step. In the training sweep over 103 serializer phases, with drift
+and the 100 ps aperture, every data edge stayed at least 600 ps from the
+sampling instant (link-training run record). A wander beyond the margin costs
+one sync loss and a new training (section 2).
+
+6.4 Output lanes
+----------------
+
+The lanes are driven by ODDRX2F cells on the 250 MHz edge clock of bank 3
+with a bit period of 2,000 ps. The upstream receiver recovers its own clock
+from each lane, so the budget is the skew between lanes and the jitter that
+the receiver must track, as given in the following table.
+
+==========================================================  ============
+Item                                                        Value
+==========================================================  ============
+Lane-to-lane skew inside the image, one tx_eclk cycle       4.0 ns
+Board and cable skew between lanes (assumed)                1.0 ns
+Deskew range of the upstream receiver (assumed)             8.0 ns
+Margin                                                      3.0 ns
+==========================================================  ============
+
+The output jitter is that of PLL_CORE and the output buffer, which the image
+does not measure. The upstream receiver's jitter tolerance must cover it
+(assumed).
+
+6.5 Reference clock
+-------------------
+
+The 125 MHz reference enters on an LVDS pair and drives the ref_clk global
+network and the three PLLs. Its requirements are given in the following
+table.
+
+==========================================================  ============
+Item                                                        Value
+==========================================================  ============
+Frequency                                                   125 MHz
+Frequency tolerance, shared by every board (assumed)        100 ppm
+Duty cycle at the pins (assumed)                            45 to 55 %
+Period jitter within the PLL input limit (assumed)          100 ps
+==========================================================  ============
+
+The links and the run-control stream are mesochronous with this clock, so a
+shared frequency error moves no data relative to it. The timestamp counts its
+edges, and the run-control budget of section 6.2 relies on its skew between
+boards being fixed.
 
 7. Contention Outcomes
 ======================
