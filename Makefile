@@ -19,7 +19,7 @@ LPF        := constraints/readout.lpf
 CELLS      := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 DEVICE     := --85k --package CABGA381
 
-.PHONY: test lint pins synth pack model pnr pnr-seeds release mutants clean
+.PHONY: test lint pins synth pack model pnr pnr-seeds release mutants coverage netlist-smoke four-state clean
 
 # ----------------------------------------------------------------------------
 # Checks run by CI
@@ -80,6 +80,24 @@ model:
 
 mutants:
 	$(PYTHON) scripts/mutate.py run
+
+# ----------------------------------------------------------------------------
+# Release sign-off runs, outside CI
+# ----------------------------------------------------------------------------
+COVERAGE_JOBS ?= 4
+
+coverage:
+	$(PYTHON) scripts/coverage.py --build $(abspath $(BUILD))/coverage --jobs $(COVERAGE_JOBS)
+
+NETLIST_CASES ?= bucket_several_links
+
+netlist-smoke: synth
+	BUILD=$(abspath $(BUILD)) tests/netlist/run.sh $(BUILD)/synth/$(TOP).json $(NETLIST_CASES)
+
+FOUR_STATE_CASE ?= bucket_one_link
+
+four-state:
+	BUILD=$(abspath $(BUILD)) $(PYTHON) tests/four_state/run.py $(FOUR_STATE_CASE)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/checks
