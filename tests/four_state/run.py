@@ -20,15 +20,10 @@ DOMAIN_RESETS = ["rst_ref", "rst_rx_l", "rst_rx_r", "rst_sort", "rst_tx"]
 # Planted faults, each a (file, text, replacement) list applied to a copy of
 # rtl/. The check must fail on every one of them.
 PLANTS = {
-    "miso_no_reset": [
-        ("control/spi_slave.sv",
-         "        if (por) begin\n            shift_out <= '0;\n            spi_miso  <= 1'b0;\n",
-         "        if (por) begin\n            shift_out <= '0;\n"),
-        ("control/spi_slave.sv",
-         "        end else if (reset_synced || !selected || !in_frame) begin\n"
-         "            shift_out <= '0;\n            spi_miso  <= 1'b0;\n",
-         "        end else if (reset_synced || !selected || !in_frame) begin\n"
-         "            shift_out <= '0;\n"),
+    "disparity_no_reset": [
+        ("common/encoder_8b10b.sv",
+         "      invalid_k         <= 1'b0;\n      running_disparity <= 1'b0;\n",
+         "      invalid_k         <= 1'b0;\n"),
     ],
 }
 
@@ -105,7 +100,10 @@ def monitor(ports):
         f"  always @({' or '.join(f'readout_tb.dut.{port}' for port in ports)})",
         "    if (armed) check(\"output change\");",
         "",
-        "  always #10_000_000 $display(\"four-state: at %0t ps, %0d samples, %0d unknown\", $time, samples, unknown);",
+        "  always #10_000_000 begin",
+        "    $display(\"four-state: at %0t ps, %0d samples, %0d unknown\", $time, samples, unknown);",
+        "    $fflush;",
+        "  end",
         "",
         "  final",
         f"    $display(\"four-state summary: ports {' '.join(ports)}, armed %0d at %0t ps, %0d samples, %0d unknown\",",
