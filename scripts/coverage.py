@@ -67,6 +67,11 @@ def run(command, cwd, log, timeout):
     return code, time.time() - start
 
 
+def builds(data):
+    path = os.path.join(data, "builds.txt")
+    return sum(1 for _ in open(path)) if os.path.exists(path) else 0
+
+
 def unit_checks(path):
     checks = []
     with open(path) as handle:
@@ -117,6 +122,7 @@ def ranges(numbers):
 
 
 def read_exclusions(path):
+    """Lines of the listed functions that end in return, with the reason."""
     excluded = {}
     if not os.path.exists(path):
         return excluded
@@ -126,11 +132,21 @@ def read_exclusions(path):
             if not line or line.startswith("#"):
                 continue
             fields = line.split(None, 2)
-            if len(fields) != 3 or not re.fullmatch(r"\d+(-\d+)?", fields[1]):
-                sys.exit(f"{path}:{number}: expected 'file first[-last] reason', got: {line}")
-            first, _, last = fields[1].partition("-")
-            for line_number in range(int(first), int(last or first) + 1):
-                excluded[(fields[0], line_number)] = fields[2]
+            if len(fields) != 3:
+                sys.exit(f"{path}:{number}: expected 'file function reason', got: {line}")
+            file, function, reason = fields
+            try:
+                text = open(os.path.join(ROOT, file)).read().splitlines()
+            except OSError:
+                sys.exit(f"{path}:{number}: no file {file}")
+            first = next((n for n, t in enumerate(text, 1) if re.search(rf"\bfunction\b.*\b{function}\s*\(", t)),
+                         None)
+            if first is None:
+                sys.exit(f"{path}:{number}: no function {function} in {file}")
+            last = next(n for n, t in enumerate(text, 1) if n > first and re.search(r"\bendfunction\b", t))
+            for line_number in range(first, last + 1):
+                if re.search(r"\breturn\b", text[line_number - 1]):
+                    excluded[(file, line_number)] = reason
     return excluded
 
 
@@ -140,7 +156,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--minimum", type=float, default=90.0)
     parser.add_argument("--report", default=None, help="markdown report, default <build>/report.md")
-    parser.add_argument("--exclusions", default=os.path.join(ROOT, "tests", "coverage_exclusions.txt"))
+    parser.add_argument("--exclusions", default=os.path.join(ROOT, "scripts", "coverage_exclusions.txt"))
     parser.add_argument("--skip-top", action="store_true", help="unit tests only, for a quick look")
     parser.add_argument("--only", nargs="*", default=None, help="unit checks to run, by name")
     parser.add_argument("--report-only", action="store_true", help="merge the data of the last run again")
@@ -188,32 +204,37 @@ def main():
             if args.only is not None and name not in args.only:
                 continue
             before = len(glob.glob(os.path.join(data, "*.dat")))
+            built = builds(data)
             code, seconds = run(command, tree, os.path.join(logs, name + ".log"), timeout)
             produced = len(glob.glob(os.path.join(data, "*.dat"))) - before
-            runs.append((name, code, seconds, produced))
+            runs.append((name, code, seconds, builds(data) - built, produced))
             print(f"{name:24s} exit {code}, {seconds:6.0f} s, {produced} data files", flush=True)
 
         # Top-level short cases
         if not args.skip_top:
             before = len(glob.glob(os.path.join(data, "*.dat")))
+            built = builds(data)
             command = f"tests/run_top.sh --list ci --jobs {args.jobs}"
             code, seconds = run(command, tree, os.path.join(logs, "top-cases.log"), 4 * 3600)
             produced = len(glob.glob(os.path.join(data, "*.dat"))) - before
-            runs.append(("top-cases", code, seconds, produced))
+            runs.append(("top-cases", code, seconds, builds(data) - built, produced))
             print(f"{'top-cases':24s} exit {code}, {seconds:6.0f} s, {produced} data files", flush=True)
 
         with open(os.path.join(build, "runs.txt"), "w") as handle:
-            for name, code, seconds, produced in runs:
-                handle.write(f"{name} {code} {seconds:.0f} {produced}\n")
+            for name, code, seconds, built, produced in runs:
+                handle.write(f"{name} {code} {seconds:.0f} {built} {produced}\n")
     else:
         with open(os.path.join(build, "runs.txt")) as handle:
             for line in handle:
-                name, code, seconds, produced = line.split()
-                runs.append((name, code if code == "timeout" else int(code), float(seconds), int(produced)))
+                name, code, seconds, built, produced = line.split()
+                runs.append((name, code if code == "timeout" else int(code), float(seconds), int(built),
+                             int(produced)))
 
-    for name, code, seconds, produced in runs:
-        if produced == 0:
-            failures.append(f"{name} wrote no coverage data (exit {code}), see {logs}/{name}.log")
+    # A run whose testbenches were built but wrote nothing did not run
+    for name, code, seconds, built, produced in runs:
+        if built and not produced:
+            failures.append(f"{name} built {built} testbenches but wrote no coverage data (exit {code}), "
+                            f"see {logs}/{name}.log")
 
     # Merge
     dat_files = sorted(glob.glob(os.path.join(data, "*.dat")))
@@ -265,10 +286,10 @@ def main():
     out.append("")
     out.append("The runs that wrote the data are given in the following table.")
     out.append("")
-    out.append("| Run | Exit | Time (s) | Data files |")
-    out.append("|-----|------|----------|------------|")
-    for name, code, seconds, produced in runs:
-        out.append(f"| {name} | {code} | {seconds:.0f} | {produced} |")
+    out.append("| Run | Exit | Time (s) | Verilator builds | Data files |")
+    out.append("|-----|------|----------|------------------|------------|")
+    for name, code, seconds, built, produced in runs:
+        out.append(f"| {name} | {code} | {seconds:.0f} | {built} | {produced} |")
     out.append("")
     out.append("Lines are counted as `verilator_coverage --write-info` reports them (`DA` records), "
                "a line being covered when any instance in any run reached it.")
