@@ -89,7 +89,7 @@ COVERAGE_JOBS ?= 4
 coverage:
 	$(PYTHON) scripts/coverage.py --build $(abspath $(BUILD))/coverage --jobs $(COVERAGE_JOBS)
 
-NETLIST_CASES ?= bucket_several_links
+NETLIST_CASES ?= tests/cases/netlist/smoke.yaml
 
 netlist-smoke: synth
 	BUILD=$(abspath $(BUILD)) tests/netlist/run.sh $(BUILD)/synth/$(TOP).json $(NETLIST_CASES)
