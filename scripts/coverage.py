@@ -122,7 +122,7 @@ def ranges(numbers):
 
 
 def read_exclusions(path):
-    """Lines of the listed functions that end in return, with the reason."""
+    """Lines of the listed functions, all or those with return, with the reason."""
     excluded = {}
     if not os.path.exists(path):
         return excluded
@@ -131,10 +131,10 @@ def read_exclusions(path):
             line = raw.strip()
             if not line or line.startswith("#"):
                 continue
-            fields = line.split(None, 2)
-            if len(fields) != 3:
-                sys.exit(f"{path}:{number}: expected 'file function reason', got: {line}")
-            file, function, reason = fields
+            fields = line.split(None, 3)
+            if len(fields) != 4 or fields[2] not in ("return", "all"):
+                sys.exit(f"{path}:{number}: expected 'file function return|all reason', got: {line}")
+            file, function, scope, reason = fields
             try:
                 text = open(os.path.join(ROOT, file)).read().splitlines()
             except OSError:
@@ -145,7 +145,7 @@ def read_exclusions(path):
                 sys.exit(f"{path}:{number}: no function {function} in {file}")
             last = next(n for n, t in enumerate(text, 1) if n > first and re.search(r"\bendfunction\b", t))
             for line_number in range(first, last + 1):
-                if re.search(r"\breturn\b", text[line_number - 1]):
+                if scope == "all" or re.search(r"\breturn\b", text[line_number - 1]):
                     excluded[(file, line_number)] = reason
     return excluded
 
@@ -220,6 +220,13 @@ def main():
             runs.append(("top-cases", code, seconds, builds(data) - built, produced))
             print(f"{'top-cases':24s} exit {code}, {seconds:6.0f} s, {produced} data files", flush=True)
 
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True,
+                                text=True).stdout.strip() or "unknown"
+        if subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "rtl", "tests", "tb", "sim"],
+                          cwd=ROOT, capture_output=True, text=True).stdout.strip():
+            commit += " with local changes"
+        with open(os.path.join(build, "commit.txt"), "w") as handle:
+            handle.write(commit + "\n")
         with open(os.path.join(build, "runs.txt"), "w") as handle:
             for name, code, seconds, built, produced in runs:
                 handle.write(f"{name} {code} {seconds:.0f} {built} {produced}\n")
@@ -246,12 +253,20 @@ def main():
                    stdout=subprocess.DEVNULL)
     subprocess.run(["verilator_coverage", "--write-info", info, merged], check=True, stdout=subprocess.DEVNULL)
 
+    # Top-level testbench alone, for comparison
+    top_files = [f for f in dat_files if os.path.basename(f).startswith("Vreadout_tb.")]
+    top_counts = {}
+    if top_files:
+        subprocess.run(["verilator_coverage", "--write-info", os.path.join(build, "top.info")] + top_files,
+                       check=True, stdout=subprocess.DEVNULL)
+        top_counts = read_info(os.path.join(build, "top.info"), tree)
+
     # Per-file totals
     counts = read_info(info, tree)
     excluded = read_exclusions(args.exclusions)
     rtl_files = sorted(os.path.relpath(p, ROOT) for p in glob.glob(os.path.join(ROOT, "rtl", "*", "*.sv")))
     table = []
-    total_found = total_hit = 0
+    total_found = total_hit = total_top_hit = 0
     for name in rtl_files:
         points = {line: count for (file, line), count in counts.items() if file == name}
         missed = [line for line, count in points.items() if count == 0 and (name, line) not in excluded]
@@ -259,30 +274,35 @@ def main():
         found = len(points) - len(skipped)
         hit = found - len(missed)
         if not points:
-            if re.search(r"pkg\.sv$", name):
-                table.append((name, 0, 0, None, "", 0))
+            # Verilator instruments procedural blocks only, so instances,
+            # continuous assignments and package functions carry no points.
+            text = open(os.path.join(ROOT, name)).read()
+            if not re.search(r"\b(always|always_ff|always_comb|always_latch|initial|final)\b", text):
+                table.append((name, 0, 0, None, "", 0, None))
                 continue
-            failures.append(f"{name} has no coverage points, so no test built it")
+            failures.append(f"{name} has procedural blocks but no coverage points, so no test built it")
         total_found += found
         total_hit += hit
-        table.append((name, found, hit, 100.0 * hit / found if found else 0.0, ranges(missed), len(skipped)))
+        top_hit = sum(1 for line, count in points.items()
+                      if (name, line) not in excluded and top_counts.get((name, line), 0) > 0)
+        total_top_hit += top_hit
+        table.append((name, found, hit, 100.0 * hit / found if found else 0.0, ranges(missed), len(skipped),
+                      100.0 * top_hit / found if found else 0.0))
     total = 100.0 * total_hit / total_found if total_found else 0.0
     if total < args.minimum:
         failures.append(f"total line coverage {total:.1f} % is below {args.minimum:.0f} %")
 
     # Report
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True,
-                            text=True).stdout.strip() or "unknown"
-    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "rtl", "tests", "tb"],
-                           cwd=ROOT, capture_output=True, text=True).stdout.strip()
+    commit = open(os.path.join(build, "commit.txt")).read().strip()
     out = []
     out.append("# Line Coverage of rtl/")
     out.append("")
-    out.append(f"Generated by `python3 scripts/coverage.py` (`make coverage`) at commit {commit}"
-               f"{' with local changes' if dirty else ''}, "
+    out.append(f"Generated by `python3 scripts/coverage.py` (`make coverage`) from the runs at commit {commit}, "
                f"{datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC. Do not edit by hand.")
     out.append("")
-    out.append(f"Total: {total_hit} of {total_found} lines, {total:.1f} % against {args.minimum:.0f} %.")
+    out.append(f"Total: {total_hit} of {total_found} lines, {total:.1f} % against {args.minimum:.0f} %. "
+               f"The top-level testbench alone reaches {total_top_hit} lines, "
+               f"{100.0 * total_top_hit / total_found if total_found else 0.0:.1f} %.")
     out.append("")
     out.append("The runs that wrote the data are given in the following table.")
     out.append("")
@@ -292,21 +312,24 @@ def main():
         out.append(f"| {name} | {code} | {seconds:.0f} | {built} | {produced} |")
     out.append("")
     out.append("Lines are counted as `verilator_coverage --write-info` reports them (`DA` records), "
-               "a line being covered when any instance in any run reached it.")
+               "a line being covered when any instance in any run reached it. Verilator places line "
+               "points in procedural blocks only, so instances, continuous assignments and package "
+               "functions are not counted, and a file made of them alone has no line points.")
     out.append("The per-file figures are given in the following table.")
     out.append("")
-    out.append("| File | Lines | Covered | % | Below 90 % | Excluded |")
-    out.append("|------|-------|---------|---|------------|----------|")
-    for name, found, hit, percent, missed, skipped in table:
+    out.append("| File | Lines | Covered | % | Below 90 % | Excluded | % by top cases alone |")
+    out.append("|------|-------|---------|---|------------|----------|----------------------|")
+    for name, found, hit, percent, missed, skipped, top in table:
         if percent is None:
-            out.append(f"| {name} | 0 | 0 | no statements | | |")
+            kind = "package" if name.endswith("pkg.sv") else "structural"
+            out.append(f"| {name} | 0 | 0 | no line points ({kind}) | | | |")
             continue
         below = "yes" if percent < args.minimum else ""
-        out.append(f"| {name} | {found} | {hit} | {percent:.1f} | {below} | {skipped or ''} |")
+        out.append(f"| {name} | {found} | {hit} | {percent:.1f} | {below} | {skipped or ''} | {top:.1f} |")
     out.append("")
     out.append("Lines never reached, by file:")
     out.append("")
-    for name, found, hit, percent, missed, skipped in sorted(table, key=lambda row: (row[3] or 101)):
+    for name, found, hit, percent, missed, skipped, top in sorted(table, key=lambda row: (row[3] or 101)):
         if missed:
             out.append(f"- {name}: {missed}")
     if failures:
@@ -319,10 +342,11 @@ def main():
         handle.write("\n".join(out) + "\n")
 
     print(f"report {report_path}")
-    for name, found, hit, percent, missed, skipped in table:
+    for name, found, hit, percent, missed, skipped, top in table:
         if percent is not None:
-            print(f"{name:36s} {hit:5d} / {found:5d}  {percent:5.1f} %")
-    print(f"{'total':36s} {total_hit:5d} / {total_found:5d}  {total:5.1f} %")
+            print(f"{name:36s} {hit:5d} / {found:5d}  {percent:5.1f} %   top alone {top:5.1f} %")
+    print(f"{'total':36s} {total_hit:5d} / {total_found:5d}  {total:5.1f} %   top alone "
+          f"{100.0 * total_top_hit / total_found if total_found else 0.0:5.1f} %")
     for failure in failures:
         print(f"FAIL {failure}")
     print("coverage: " + ("FAIL" if failures else "PASS"))
