@@ -358,6 +358,8 @@ module tb_control;
         int issues_before;
         int count;
         logic [31:0] commands_before;
+        logic [31:0] errors_before;
+        logic [31:0] resets_before;
         logic [47:0] time_before;
         logic        toggle_before;
 
@@ -419,6 +421,8 @@ module tb_control;
 
         // SNAPSHOT register and snapshot copies
         spi_read(15'h0010, commands_before, status);
+        spi_read(15'h0011, errors_before, status);
+        spi_read(15'h0012, resets_before, status);
         toggle_before = snapshot_toggle;
         expect_write(15'h0007, 32'h0, 8'h80, "SNAPSHOT");
         check(snapshot_toggle != toggle_before, "SNAPSHOT write toggles snapshot_toggle");
@@ -429,6 +433,8 @@ module tb_control;
         expect_read(15'h0010, commands_before + 1, 8'h80, "RC_COMMANDS counts the SNAPSHOT command");
         expect_read(15'h0030, commands_before, 8'h80, "RC_COMMANDS snapshot taken by the command");
         expect_read(15'h0033, 32'h0, 8'h80, "BUS_ERRORS snapshot copy");
+        expect_read(15'h0031, errors_before, 8'h80, "RC_ERRORS snapshot copy");
+        expect_read(15'h0032, resets_before, 8'h80, "RC_RESETS snapshot copy");
 
         // --------------------------------------------------------------------
         // Remote domains

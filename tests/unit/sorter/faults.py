@@ -62,6 +62,10 @@ FAULTS = [
     ("read-margin-two", "sorter_pkg.sv",
      "localparam int READ_AGE   = 178;", "localparam int READ_AGE   = 176;",
      "sorter", ["model_read_margin", "design_load"]),
+    ("undecoded-write-answered", "sorter.sv",
+     "            fiber_filter_enable <= bus_write_data[0];\n          end\n          default: ;",
+     "            fiber_filter_enable <= bus_write_data[0];\n          end\n          default: register_done <= 1'b1;",
+     "sorter", ["stale_count"]),
 ]
 
 

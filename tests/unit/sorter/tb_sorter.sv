@@ -825,6 +825,7 @@ module tb_sorter;
       logic [31:0] status;
       logic [31:0] histogram;
       bit          answers [6];
+      bit          write_answered;
       bus_read(15'h3801, window, answers[0]);
       bus_read(15'h3802, enable, answers[1]);
       bus_read(15'h3803, status, answers[2]);
@@ -840,6 +841,20 @@ module tb_sorter;
       bus_read(15'h3801, window, answers[0]);
       bus_read(15'h3802, enable, answers[1]);
       check("register-write", window == 2 && enable == 0, $sformatf("window %0d enable %0d", window, enable));
+
+      // Write to the read-only STATUS offset
+      write_answered = 1'b0;
+      fork
+        bus_write_register(15'h3803, 32'd1);
+        repeat (10) begin
+          @(negedge clk);
+          if (bus_done) write_answered = 1'b1;
+        end
+      join
+      bus_read(15'h3801, window, answers[0]);
+      bus_read(15'h3802, enable, answers[1]);
+      check("register-write-undecoded", !write_answered && window == 2 && enable == 0,
+            $sformatf("answered %0d, window %0d enable %0d", write_answered, window, enable));
     end
 
     bus_write_register(15'h3800, 32'd0);
