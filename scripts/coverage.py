@@ -37,7 +37,14 @@ for arg in "$@"; do
 done
 [[ $build == 1 ]] || exec "$real" "$@"
 
-"$real" "$@" --coverage-line --build-jobs __JOBS__ || exit
+# Verilator 5.046 with line coverage can place a forked coroutine in another
+# function than its sync variable (tb_control), so a failed build is tried
+# once more without function splitting.
+if ! "$real" "$@" --coverage-line --build-jobs __JOBS__ &&
+   ! "$real" "$@" --coverage-line --build-jobs __JOBS__ --output-split-cfuncs 0; then
+    echo "$mdir" >> "__DATA__/failed_builds.txt"
+    exit 1
+fi
 [[ -n $output ]] || output=V$top
 [[ $output == /* ]] || output=$mdir/$output
 if [[ ! -x $output || ( -z $top && $output == "$mdir/V" ) ]]; then
@@ -236,6 +243,11 @@ def main():
                 name, code, seconds, built, produced = line.split()
                 runs.append((name, code if code == "timeout" else int(code), float(seconds), int(built),
                              int(produced)))
+
+    failed_builds = os.path.join(data, "failed_builds.txt")
+    if os.path.exists(failed_builds):
+        for line in open(failed_builds):
+            failures.append(f"coverage build failed in {line.strip()}")
 
     # A run whose testbenches were built but wrote nothing did not run
     for name, code, seconds, built, produced in runs:

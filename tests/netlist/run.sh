@@ -81,10 +81,10 @@ if [[ ! -x $OBJ/Vreadout_tb || $(cat "$OBJ/hash" 2>/dev/null) != "$HASH" ]]; the
     rm -rf "$OBJ"
     echo "building the netlist testbench with Verilator"
     START=$(date +%s)
-    # Each cell stays a module of its own. Inlined, the 80,000 cells gave 190 MB
-    # of C++ that took hours to compile, where 945 distinct cells are enough.
-    # NO_INCLUDES keeps cells_sim.v from reading its flip-flop and I/O wrappers twice.
-    if ! verilator --binary --timing --timescale 1ps/1ps -O2 -fno-inline -Wno-fatal -Wno-lint -Wno-style \
+    # NO_INCLUDES keeps cells_sim.v from reading its flip-flop and I/O wrappers
+    # a second time. The 80,000 cells give about 190 MB of C++ in 166 files, so
+    # the build wants an otherwise idle machine and NETLIST_JOBS near its cores.
+    if ! verilator --binary --timing --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
             -DNO_INCLUDES --top-module readout_tb -Mdir "$OBJ" --build-jobs "${NETLIST_JOBS:-4}" -I"$CELLS" \
             "$CELLS/cells_sim.v" "${PRIMS[@]}" "$BUILD/readout_top_netlist.v" "${TB[@]}" \
             >"$BUILD/verilator_build.log" 2>&1; then
