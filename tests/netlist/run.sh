@@ -76,7 +76,8 @@ PRIMS=($(ls sim/prims/*.sv | sort))
 TB=(tb/tb_pkg.sv tb/tb_link_serializer.sv tb/tb_rc_driver.sv tb/tb_spi_master.sv tb/tb_output_decoder.sv
     tb/readout_tb.sv)
 OBJ=$BUILD/obj_verilator
-HASH=$( (cat "$BUILD/readout_top_netlist.v" "${PRIMS[@]}" "${TB[@]}" "$CELLS/cells_sim.v") | sha1sum | cut -c1-12)
+HASH=$( (cat "$BUILD/readout_top_netlist.v" "${PRIMS[@]}" "${TB[@]}" "$CELLS/cells_sim.v"; echo "${NETLIST_OPT:-}") \
+    | sha1sum | cut -c1-12)
 if [[ ! -x $OBJ/Vreadout_tb || $(cat "$OBJ/hash" 2>/dev/null) != "$HASH" ]]; then
     rm -rf "$OBJ"
     echo "building the netlist testbench with Verilator"
@@ -84,8 +85,10 @@ if [[ ! -x $OBJ/Vreadout_tb || $(cat "$OBJ/hash" 2>/dev/null) != "$HASH" ]]; the
     # NO_INCLUDES keeps cells_sim.v from reading its flip-flop and I/O wrappers
     # a second time. The 80,000 cells give about 190 MB of C++ in 166 files, so
     # the build wants an otherwise idle machine and NETLIST_JOBS near its cores.
+    # NETLIST_OPT (-O0, for example) trades simulation speed for build time.
     if ! verilator --binary --timing --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
             -DNO_INCLUDES --top-module readout_tb -Mdir "$OBJ" --build-jobs "${NETLIST_JOBS:-4}" -I"$CELLS" \
+            ${NETLIST_OPT:+-MAKEFLAGS OPT_FAST=$NETLIST_OPT -MAKEFLAGS OPT_SLOW=$NETLIST_OPT} \
             "$CELLS/cells_sim.v" "${PRIMS[@]}" "$BUILD/readout_top_netlist.v" "${TB[@]}" \
             >"$BUILD/verilator_build.log" 2>&1; then
         echo "FAIL: Verilator build, see $BUILD/verilator_build.log"
