@@ -50,15 +50,33 @@ behaviour behind each.
 | `receive/link_receiver.sv` 356 to 359 | search limit reached while approaching a boundary, which restarts training from tap 0 |
 | `receive/link_receiver.sv` 427 | `default` of the training state machine (no reachable state) |
 | `control/bus_master.sv` 225, 226 | `default` of the bus master state machine (no reachable state) |
-| `control/global_registers.sv` 200, 201 | reads of the RC_RESETS and BUS_ERRORS snapshot registers |
+| `control/global_registers.sv` 200, 201 | reads of the RC_ERRORS and RC_RESETS snapshot registers |
 | `receive/frame_parser.sv` 107 | K28.0 while a frame is open and its header is not yet complete |
 | `sort/sorter.sv` 386 | write to an undecoded sorter register offset |
 | `sort/read_sequencer.sv` 182 | frontier age saturated at 255 (input far ahead of the read frontier) |
 
-No unit case was added in this run. The snapshot reads and the undecoded
-sorter write are the cheapest to add (tb_control and tb_sorter). The two
-output-buffer cases need either a test that stalls the consumer while the
-producer keeps offering, or a proof that the full buffer never takes.
+Two unit cases were added after the run. tb_control now reads the RC_ERRORS
+and RC_RESETS snapshot copies (0x31, 0x32), and tb_sorter writes to the
+read-only STATUS offset (0x3803) and checks that the write is not answered
+and changes nothing. Each was seen to fail once on a bad copy. With the 0x31
+decode line removed, tb_control reports `FAIL RC_ERRORS snapshot copy: read
+0x0031 = 0x00000000 status 0x88`, and the planted fault
+`undecoded-write-answered` of `tests/unit/sorter/faults.py` is caught by
+`FAIL register-write-undecoded answered 1`.
+
+A partial run at commit 9f523d3 with the new wrapper
+(`scripts/coverage.py --only control-unit sorter-unit --skip-top`) reached
+every line of `global_registers.sv` (91 of 91) and `sorter.sv` (79 of 79).
+In that run the coverage build of tb_control failed once with
+`'__Vfork_1__sync' was not declared`, a Verilator 5.046 fault with line
+coverage and split functions, and the wrapper's second build without
+function splitting passed. The committed report predates these cases, so
+its total (2,422 of 2,438) does not count the three lines yet.
+
+The two output-buffer cases need either a test that stalls the consumer
+while the producer keeps offering, or a proof that a full buffer never
+takes. The two `default` branches are unreachable for a complete state
+encoding.
 
 ## 3. Exclusions
 
