@@ -13,8 +13,8 @@ data. The generated report is `runs/coverage-report.md`.
 ## 1. Run
 
 The run was made on the RTL, testbenches and tests of commit c6a2dff with
-`make coverage COVERAGE_JOBS=3` (Verilator 5.046). It took 6,759 s on the
-shared machine, 1,893 s for the unit testbenches and 4,866 s for the top
+`make coverage COVERAGE_JOBS=3` (Verilator 5.046). It took 6,789 s on the
+shared machine, 1,923 s for the unit testbenches and 4,866 s for the top
 cases. The report was merged again with `--report-only` after the exclusion
 list was settled (section 3). Every run exited 0. The top list ended with
 `17 passed, 0 failed` and `3 expected failures` (design_load, fiber_clusters,
