@@ -54,10 +54,12 @@ for name, count in types.most_common():
 ' "$JSON" > "$BUILD/cell_types.txt" || { echo "FAIL: cannot read $JSON"; exit 1; }
 missing=0
 while read -r count type; do
-    if [[ -f sim/prims/$type.sv ]]; then
+    if [[ -f tests/netlist/$type.sv ]]; then
+        model=tests/netlist/$type.sv
+    elif [[ -f sim/prims/$type.sv ]]; then
         model=sim/prims/$type.sv
-    elif grep -qE "^module $type\b" "$CELLS"/cells_sim.v "$CELLS"/*.vh; then
-        model="Yosys cells_sim.v"
+    elif grep -qE "^module $type\b" "$CELLS"/common_sim.vh "$CELLS"/ccu2c_sim.vh; then
+        model="Yosys $(grep -lE "^module $type\b" "$CELLS"/common_sim.vh "$CELLS"/ccu2c_sim.vh | xargs basename)"
     elif [[ $type == '$scopeinfo' ]]; then
         continue
     else
@@ -72,24 +74,27 @@ done < "$BUILD/cell_types.txt"
 # ----------------------------------------------------------------------------
 # Simulator
 # ----------------------------------------------------------------------------
-PRIMS=($(ls sim/prims/*.sv | sort))
+# The Yosys models are read from the files that cells_sim.v includes, because
+# its own DP16KD has no behaviour and tests/netlist/DP16KD.sv replaces it.
+PRIMS=($(ls sim/prims/*.sv | sort) tests/netlist/DP16KD.sv)
+YOSYS_MODELS=("$CELLS/common_sim.vh" "$CELLS/ccu2c_sim.vh")
 TB=(tb/tb_pkg.sv tb/tb_link_serializer.sv tb/tb_rc_driver.sv tb/tb_spi_master.sv tb/tb_output_decoder.sv
     tb/readout_tb.sv)
 OBJ=$BUILD/obj_verilator
-HASH=$( (cat "$BUILD/readout_top_netlist.v" "${PRIMS[@]}" "${TB[@]}" "$CELLS/cells_sim.v"; echo "${NETLIST_OPT:-}") \
+HASH=$( (cat "$BUILD/readout_top_netlist.v" "${PRIMS[@]}" "${TB[@]}" "${YOSYS_MODELS[@]}"; echo "${NETLIST_OPT:-}") \
     | sha1sum | cut -c1-12)
 if [[ ! -x $OBJ/Vreadout_tb || $(cat "$OBJ/hash" 2>/dev/null) != "$HASH" ]]; then
     rm -rf "$OBJ"
     echo "building the netlist testbench with Verilator"
     START=$(date +%s)
-    # NO_INCLUDES keeps cells_sim.v from reading its flip-flop and I/O wrappers
-    # a second time. The 80,000 cells give about 190 MB of C++ in 166 files, so
+    # NO_INCLUDES leaves out the flip-flop and I/O wrappers, which the netlist
+    # does not use. The 80,000 cells give about 190 MB of C++ in 166 files, so
     # the build wants an otherwise idle machine and NETLIST_JOBS near its cores.
     # NETLIST_OPT (-O0, for example) trades simulation speed for build time.
     if ! verilator --binary --timing --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
             -DNO_INCLUDES --top-module readout_tb -Mdir "$OBJ" --build-jobs "${NETLIST_JOBS:-4}" -I"$CELLS" \
             ${NETLIST_OPT:+-MAKEFLAGS OPT_FAST=$NETLIST_OPT -MAKEFLAGS OPT_SLOW=$NETLIST_OPT} \
-            "$CELLS/cells_sim.v" "${PRIMS[@]}" "$BUILD/readout_top_netlist.v" "${TB[@]}" \
+            "${YOSYS_MODELS[@]}" "${PRIMS[@]}" "$BUILD/readout_top_netlist.v" "${TB[@]}" \
             >"$BUILD/verilator_build.log" 2>&1; then
         echo "FAIL: Verilator build, see $BUILD/verilator_build.log"
         exit 1
