@@ -90,9 +90,11 @@ coverage:
 	$(PYTHON) scripts/coverage.py --build $(abspath $(BUILD))/coverage --jobs $(COVERAGE_JOBS)
 
 NETLIST_CASES ?= tests/cases/netlist/smoke.yaml
+NETLIST_OPT   ?= -O0
 
 netlist-smoke: synth
-	BUILD=$(abspath $(BUILD)) tests/netlist/run.sh $(BUILD)/synth/$(TOP).json $(NETLIST_CASES)
+	BUILD=$(abspath $(BUILD)) NETLIST_OPT=$(NETLIST_OPT) tests/netlist/run.sh $(BUILD)/synth/$(TOP).json \
+	    $(NETLIST_CASES)
 
 FOUR_STATE_CASE ?= bucket_one_link
 

@@ -88,9 +88,9 @@ if [[ ! -x $OBJ/Vreadout_tb || $(cat "$OBJ/hash" 2>/dev/null) != "$HASH" ]]; the
     echo "building the netlist testbench with Verilator"
     START=$(date +%s)
     # NO_INCLUDES leaves out the flip-flop and I/O wrappers, which the netlist
-    # does not use. The 80,000 cells give about 190 MB of C++ in 166 files, so
-    # the build wants an otherwise idle machine and NETLIST_JOBS near its cores.
-    # NETLIST_OPT (-O0, for example) trades simulation speed for build time.
+    # does not use. The 80,000 cells give about 190 MB of C++ in 166 files,
+    # which at the default -Os did not build in 35 minutes. make passes
+    # NETLIST_OPT=-O0, which builds in about 10 minutes on four jobs.
     if ! verilator --binary --timing --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
             -DNO_INCLUDES --top-module readout_tb -Mdir "$OBJ" --build-jobs "${NETLIST_JOBS:-4}" -I"$CELLS" \
             ${NETLIST_OPT:+-MAKEFLAGS OPT_FAST=$NETLIST_OPT -MAKEFLAGS OPT_SLOW=$NETLIST_OPT} \

@@ -2,11 +2,11 @@
 
 `make netlist-smoke` takes the JSON netlist of `make synth` (the flow of
 `scripts/synth.tcl`), writes it as Verilog with Yosys (`read_json`,
-`write_verilog -noattr`) and simulates it at the top level, with all 36
-links, under the top-level testbench. The model compares the record as for
-an RTL case. The default case is `tests/cases/netlist/smoke.yaml`: two hits
-on one pixel link of each sorter lane (links 0, 9, 20 and 27) and only the
-13 final counter reads that the sort and transmit identities need.
+`write_verilog -noattr`) and simulates it in Verilator at the top level, with
+all 36 links, under the top-level testbench. The model compares the record as
+for an RTL case. The default case is `tests/cases/netlist/smoke.yaml`: two
+hits on one pixel link of each sorter lane (links 0, 9, 20 and 27) and only
+the 13 final counter reads that the sort and transmit identities need.
 
 Each cell type of the netlist must have a simulation model, or the script
 stops before the build. The models used for the netlist of this run are given
@@ -14,11 +14,11 @@ in the following table.
 
 | Cell | Count | Model |
 |------|-------|-------|
-| LUT4 | 38,125 | Yosys `ecp5/cells_sim.v` |
-| TRELLIS_FF | 35,535 | Yosys `ecp5/cells_sim.v` |
-| CCU2C | 5,803 | Yosys `ecp5/cells_sim.v` |
-| TRELLIS_DPR16X4 | 792 | Yosys `ecp5/cells_sim.v` |
-| DP16KD | 118 | Yosys `ecp5/cells_sim.v` |
+| LUT4 | 38,125 | Yosys `ecp5/common_sim.vh` |
+| TRELLIS_FF | 35,535 | Yosys `ecp5/common_sim.vh` |
+| CCU2C | 5,803 | Yosys `ecp5/ccu2c_sim.vh` |
+| TRELLIS_DPR16X4 | 792 | Yosys `ecp5/common_sim.vh` |
+| DP16KD | 118 | `tests/netlist/DP16KD.sv` |
 | DELAYF | 36 | `sim/prims/DELAYF.sv` |
 | IDDRX2F | 36 | `sim/prims/IDDRX2F.sv` |
 | ECLKSYNCB | 4 | `sim/prims/ECLKSYNCB.sv` |
@@ -29,36 +29,52 @@ in the following table.
 | IDDRX1F | 1 | `sim/prims/IDDRX1F.sv` |
 
 The Yosys library declares the I/O and clock cells as black boxes only, so
-the behavioural models of `sim/prims` stand in for them. The synthesized
-netlist holds no I/O buffer, because nextpnr inserts the pads, so the pads
-are not simulated. `NO_INCLUDES` is defined, because `cells_sim.v` otherwise
-reads its flip-flop and I/O wrapper files a second time after
-`common_sim.vh` has read them, which Icarus rejects and Verilator reports as
-duplicate modules.
+the behavioural models of `sim/prims` stand in for them. Its `cells_sim.v`
+declares DP16KD with ports and parameters but no behaviour, so
+`tests/netlist/DP16KD.sv` models the two forms that `synth_ecp5` produced
+here: a 512 x 36 simple dual port (46 cells, write on port A with four 9-bit
+enables on ADA[3:0], read on port B) and a 1024 x 18 true dual port with
+read-before-write (72 cells). Any other width, output register, chip-select
+decode, clock inversion or initial contents stops the simulation. The Yosys
+models are read from `common_sim.vh` and `ccu2c_sim.vh`, the files that
+`cells_sim.v` includes, with `NO_INCLUDES` defined. The synthesized netlist
+holds no I/O buffer, because nextpnr inserts the pads, so the pads are not
+simulated.
 
-## 1. Run
+## 1. Runs
 
-Synthesis of the RTL of commit c6a2dff (`make synth`, Yosys 0.69) took
-1,749 s and gave 80,461 cells, and `write_verilog` wrote 59.6 MB. The
-netlist was not simulated in this session. The attempts are given in the
-following table. All of them ran on the shared machine at a load average
-near 44 on 15 cores.
+The netlist is the synthesis of the RTL of commit c6a2dff (`make synth`,
+Yosys 0.69, 1,749 s, 80,461 cells). The runs are given in the following
+table. All of them ran on the shared machine at a load average near 44 on
+15 cores.
 
-| Attempt | Outcome |
-|---------|---------|
-| Verilator 5.046, cells inlined (default), `--build-jobs 2` | 166 C++ files, 190 MB. After about 35 minutes 3 objects were built, and each precompiled header alone took over 3 CPU minutes. Stopped. |
-| Verilator, `-fno-inline` | 3,109 C++ files, 280 MB, larger than inlined. Stopped, and the option was taken out again. |
-| Icarus 13, `cells_sim.v` and the netlist | elaboration still running after 30 minutes. Stopped. |
+| Run | Outcome |
+|-----|---------|
+| Verilator, C++ at the default `-Os`, `--build-jobs 2` | 166 C++ files, 190 MB. After about 35 minutes 3 objects were built. Stopped. |
+| Verilator, `-fno-inline` | 3,109 C++ files, 280 MB. Stopped, option taken out again. |
+| Icarus 13 | elaboration still running after 30 minutes. Stopped. |
+| Verilator, `NETLIST_OPT=-O0`, `NETLIST_JOBS=4`, DP16KD from `cells_sim.v` | built in 640 s, ran 176 us in 207 s. FAIL, 17 passed and 5 failed: 0 frames decoded, MERGED 0 against 8 hits received |
+| the same with `tests/netlist/DP16KD.sv` (commit 1f707ae) | built in 569 s, ran 176 us in 297 s (0.59 us/s). PASS, 22 passed, 0 failed |
 
-The C++ of the inlined build needs an otherwise idle machine. The target is
-meant to be run outside CI, with `NETLIST_JOBS` set near the core count, and
-its build time is not known yet.
+The passing run was made with
 
-The smoke case itself passes on the RTL. It was run with the Verilator build
-of the coverage run (same RTL and testbench): `22 passed, 0 failed`,
-176 us simulated in 86 s.
+    NETLIST_JOBS=4 NETLIST_OPT=-O0 make netlist-smoke
 
-## 2. Failing on bad input
+and its record matches the RTL run of the same case, 8 hits and 156 frames
+decoded with no decoder error in both. The lines of the comparison are:
+
+    PASS hits.required: 8 hits matched, 0 optional
+    PASS identity.sort: HITS 8 against sorter outcomes 8 over links 0..27 (4 read)
+    PASS identity.tx: MERGED 8 against tx outcomes 8
+    PASS smoke: 22 passed, 0 failed
+
+The failing run is the bad input of the check. With every block RAM reading
+0, the receive counters still counted the 8 hits, but nothing was merged, no
+frame was decoded and TX FLUSH read 298, and the comparison failed on
+`frames.present`, `hits.required`, `registers.counters`, `identity.sort` and
+`identity.tx`.
+
+## 2. Other failures of the script
 
 The model check was shown to fail on a netlist with a cell that has no model
 (an 18 by 18 multiplier synthesized with `synth_ecp5`):
@@ -66,12 +82,16 @@ The model check was shown to fail on a netlist with a cell that has no model
     tests/netlist/run.sh mult.json tests/cases/netlist/smoke.yaml
     FAIL: no simulation model for cell type MULT18X18D (1 instances)
 
-A missing JSON, a failing `write_verilog`, a failing build, a simulation
-that does not end and a comparison without its summary line each fail the
-script as well. These paths were not exercised.
+A missing JSON, a failing `write_verilog`, a failing build and a comparison
+without its summary line also fail the script. These paths were not
+exercised.
 
 ## 3. Not checked
 
-- The simulation of the netlist, so the smoke test on the synthesized
-  netlist is open.
+- `DP16KD.sv` has no testbench of its own. It was checked only by this case
+  against the RTL, which does not reach every RAM address or the byte
+  enables separately. Its reading of the pins follows the Yosys mapping
+  files and was not compared with the vendor's model.
 - Timing. The netlist has no delays, and the cell models are zero-delay.
+- Cases other than the smoke case, and the default `-Os` build, whose
+  build time on an idle machine is not known.
