@@ -93,6 +93,7 @@ NETLIST_CASES ?= tests/cases/netlist/smoke.yaml
 NETLIST_OPT   ?= -O0
 
 netlist-smoke: synth
+	BUILD=$(abspath $(BUILD)) tests/netlist/block_ram/run.sh
 	BUILD=$(abspath $(BUILD)) NETLIST_OPT=$(NETLIST_OPT) tests/netlist/run.sh $(BUILD)/synth/$(TOP).json \
 	    $(NETLIST_CASES)
 

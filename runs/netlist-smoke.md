@@ -86,12 +86,28 @@ A missing JSON, a failing `write_verilog`, a failing build and a comparison
 without its summary line also fail the script. These paths were not
 exercised.
 
-## 3. Not checked
+## 3. Block RAM model
 
-- `DP16KD.sv` has no testbench of its own. It was checked only by this case
-  against the RTL, which does not reach every RAM address or the byte
-  enables separately. Its reading of the pins follows the Yosys mapping
-  files and was not compared with the vendor's model.
+`tests/netlist/block_ram/run.sh`, which `make netlist-smoke` runs first,
+synthesizes two memories with `synth_ecp5` (a 512 x 36 memory written and
+read on two clocks, and a 1024 x 36 memory on one clock with `no_rw_check`,
+as in the sorter lane), which gives one 36-bit and two 18-bit read-before-write
+DP16KD cells. It simulates the RTL and the netlist side by side for 200 us on
+random traffic, with clock edges that never meet, and compares every read.
+It passed with 48,571 reads compared and none different. A copy of the model
+that reads the two halves of a 36-bit word from the wrong words failed:
+
+    FAIL wide read at 220801 ps: RTL 615b91979 netlist 615b9856e
+    20182 passed, 28389 failed
+
+A copy without the read-before-write rule of port B passed, because in both
+forms port B only reads. The rule is therefore not checked.
+
+## 4. Not checked
+
+- The byte enables one by one. Every mapped memory ties them together.
+- Initial contents, output registers and chip-select decoding, which the
+  model refuses rather than models.
 - Timing. The netlist has no delays, and the cell models are zero-delay.
 - Cases other than the smoke case, and the default `-Os` build, whose
   build time on an idle machine is not known.
