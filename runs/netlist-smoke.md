@@ -60,7 +60,9 @@ The passing run was made with
 
     NETLIST_JOBS=4 NETLIST_OPT=-O0 make netlist-smoke
 
-and its record matches the RTL run of the same case, 8 hits and 156 frames
+and `make netlist-smoke` at commit 0ac4146 passed again (block RAM check
+48,571 passed, smoke case 22 passed, 319 s on the cached build). The record
+matches the RTL run of the same case, 8 hits and 156 frames
 decoded with no decoder error in both. The lines of the comparison are:
 
     PASS hits.required: 8 hits matched, 0 optional
