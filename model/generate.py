@@ -98,7 +98,8 @@ def design_load(rng):
     background(data, rng, PIXEL_LINKS, 0.7, 300, 12000)
     for link in FIBER_LINKS:
         hits = []
-        for time in poisson(rng, 2.0 / 3.0, 300, 12000):
+        # Two thirds of the 2 Mhit/s are single hits, one third two-hit clusters
+        for time in poisson(rng, 1.0 / 3.0, 300, 12000):
             channel = rng.randrange(31)
             age = min(rng.randint(8, 150), int(time / c.TICK_NS) - 12)
             hits.append({"t": time, "age": age, "channel": channel})
