@@ -346,12 +346,18 @@ module readout_top (
     logic [LINKS-1:0][9:0]           in_discard_count;
 
     for (genvar link = 0; link < LINKS; link++) begin : input_fifos
+        logic write_clk;
+        logic write_reset;
+
+        assign write_clk   = (link < SIDE_LINKS) ? rx_clk_l : rx_clk_r;
+        assign write_reset = (link < SIDE_LINKS) ? por_rx_l : por_rx_r;
+
         async_fifo #(
             .WIDTH      (HIT_WIDTH),
             .DEPTH_LOG2 (9)
         ) fifo (
-            .write_clk     ((link < SIDE_LINKS) ? rx_clk_l : rx_clk_r),
-            .write_reset   ((link < SIDE_LINKS) ? por_rx_l : por_rx_r),
+            .write_clk     (write_clk),
+            .write_reset   (write_reset),
             .write_enable  (fifo_write[link]),
             .write_data    (fifo_write_data[link*HIT_WIDTH +: HIT_WIDTH]),
             .full          (fifo_full[link]),
