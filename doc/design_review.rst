@@ -28,7 +28,7 @@ not yet run, and the README lists it among the known issues.
      - serious
      - A fiber cluster straddles buckets b and b+1 and the ASIC boundary (channels 31, 32). The filter cannot judge b before b+1 is read, and with silence after b the stream stalls.
      - Read frontier passes every bucket, filters release b when the frontier passes b+1, merge trails by one bucket (specification 9.5, 9.6)
-     - top case ``fiber_clusters``, open: the filter is not wired in
+     - top case ``fiber_clusters`` passes with the filters wired (commit 8f724e9): straddles of buckets 120/121 and channels 31/32 in both modules, followed by silence on every link of the module, with links 17 and 35 dead; fiber filter unit test
    * - DR-02
      - serious
      - Lane 0 writes bucket 40 in turn k, only lane 2 in turn k+1. The ORed bit makes lane 0 re-read its stale count and send its hit again 4.096 us late.
@@ -38,7 +38,7 @@ not yet run, and the README lists it among the known issues.
      - serious
      - SPI read of a sort counter at 12.5 MHz needs two synchronizer crossings (88 to 116 ns), longer than the 80 ns before the first data bit.
      - Eight turnaround SCK cycles, 50-cycle timeout inside them (specification 12.1)
-     - top case ``spi_domains`` (domain reads pass, histogram reads miss), control unit test passes
+     - top cases ``spi_domains`` and ``histograms`` pass with the histograms built (commit 925d23b), control unit test passes
    * - DR-04
      - serious
      - A zero from Gray 0x7FF flips every bit on one edge and a destination samples a mixed code.
@@ -53,12 +53,12 @@ not yet run, and the README lists it among the known issues.
      - serious
      - A sort soft reset with req = ack = 1 replays the last write at release, and every later read is one behind.
      - Gray request tags, target loads its seen tag at release (specification 12.2)
-     - top cases ``reset_rx_l``, ``reset_rx_r``, ``reset_sort``, ``reset_tx`` pass, control unit test passes
+     - top cases ``reset_rx_l``, ``reset_rx_r``, ``reset_sort``, ``reset_tx`` (the earliest access after each release), ``reset_ref`` (a frame in each ref_clk cycle around the release), control unit test
    * - DR-07
      - serious
      - A sort soft reset loses ring, pipeline and refused hits uncounted.
      - Counters cleared only at power-up and by CLEAR, flushes and refusals counted (specification 7, 11)
-     - the same four cases pass their accounting identities
+     - the same four cases check their accounting identities, ``reset_sort`` with an input FIFO write in every rx_clk cycle around the release and ``reset_tx`` with a merge write in every sort_clk cycle around it
    * - DR-08
      - serious
      - Two 256 x 27 count copies in distributed RAM exceed the lane's 1,800 LUTs.
@@ -77,8 +77,8 @@ not yet run, and the README lists it among the known issues.
    * - DR-11
      - moderate
      - The ref_clk soft reset zeros this board's timestamp alone.
-     - Timestamp and run control reset only at power-up and by    t RESET (specification 6.2)
-     - op case ``reset_ref`` passes
+     - Timestamp and run control reset only at power-up and by RESET (specification 6.2)
+     - top case ``reset_ref``
    * - DR-12
      - moderate
      - Nine hits of one link in one bucket wrap the 3-bit count and overwrite slot 0.
@@ -109,6 +109,31 @@ not yet run, and the README lists it among the known issues.
      - A write to a domain in reset can only fail after the last SCK of a 48-bit frame, so its error is never reported.
      - Write frames carry eight turnaround cycles and a status byte (specification 12.1)
      - top case ``write_in_reset`` passes, control unit test passes
+   * - RV-05
+     - moderate
+     - Lane 1 holds four hits of every link in buckets b and b+1 (eight hits per link, within one frame at the line limit). Its first hit of b (link 9, slot 0) is released only after the 35 reads of b behind it and the 36 reads of b+1. These 71 reads add 70 cycles to the 17 of a lone hit, so it is written 87 cycles (1.044 us) after the pass, not 53. With the oldest tick of b 2.856 us old at the pass, the write is at 3.900 us, not 3.476 us, and the 4.8 us deadline leaves room for 25 hits at the output capacity, not 37. The same hits on lane 0 are written from 11 cycles on.
+     - Proposed: count the filter wait in section 10 as every remaining read of the lane up to the end of b+1 (70 cycles, 0.840 us) and take the oldest tick of the bucket. Or pass pixel items and fiber hits whose keep flag is already set without waiting for b+1, so that only an unpartnered fiber hit holds its lane.
+     - open
+   * - RV-06
+     - minor
+     - Lane 0 writes hit h at S3 in cycle c, and a sort reset or a new epoch asserts the datapath reset at the edge that ends c. The lane reset clears the fate register, so h is counted in FLUSH and not in WRITES, but the histogram tap register, reset only at power-up, has taken h. The histograms of lane 0 then add up to WRITES + 1, live and snapshot.
+     - Proposed: clear the histogram tap register with the datapath reset, as the lane clears its fate register, or take the tap from the registered fate.
+     - open
+   * - RV-07
+     - minor
+     - A second SNAPSHOT follows the first by four ref_clk cycles, which section 13 allows. Each receive side takes it only after all eleven counters have been folded since the first, 12 rx_clk cycles (120 ns) after it arrives (receive-side unit test, second snapshot four cycles after the first), while the sort and tx domains take it at once. The rx snapshot copies then hold up to 120 ns more hits than the sort copies (up to 35 hits over 36 links at 8 Mhit/s).
+     - Proposed: when a snapshot finds folds pending, add the live accumulator to the captured one, as the sort counter bank reloads its frozen pre-counter, so that it is taken at once.
+     - open
+   * - RV-08
+     - minor
+     - Lane 0 writes bin 3 of link 0 at S3 in every cycle from cycle 10. A read requested in cycle 40 takes the lane in cycle 41 and returns 30. The contention row of histogram reads (hits written before the cycle in which the read takes the lane) gives 31, because the write of cycle 40 reaches the histogram in cycle 41 and is held.
+     - Proposed: state the outcome as the hits written at S3 before the cycle of the request, less those held back by an earlier read.
+     - ``doc/interface.rst`` section 7 row corrected; ``tests/unit/histogram`` reads during continuous writes
+   * - RV-09
+     - moderate
+     - The histograms take 1,925 LUT4, 72 CCU2C and 8 DP16KD out of context at 467fad3 (runs/histogram-ooc.md), against 2,500 LUTs and 8 block RAMs for the whole register bus and monitoring unit, whose counter bank already holds one block RAM. The image synthesizes to 51,471 LUT-equivalents at 0cf9aa9 (runs/histogram-tests.md), 3,191 above the 48,280 of the estimate.
+     - Proposed: give the histograms their own row in the resource budget and recover the excess elsewhere, or give up exact SNAPSHOT and CLEAR of the histograms, whose flag logic takes about 950 LUT4.
+     - open
 
 2. Arithmetic Changed from the Plan
 ===================================

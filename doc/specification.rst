@@ -117,7 +117,7 @@ K28.0 inside a frame             close the open frame, drop a partial hit, open 
 K28.4 outside a frame            ignore
 K28.4 after a partial hit        drop the partial hit, close the frame
 Data byte outside a frame        ignore the byte (hit outside a frame)
-Any other K code but K28.5      ignore the symbol, frame state unchanged
+Any other K code but K28.5       ignore the symbol, frame state unchanged
 Frame counter skip               accept the frame
 61st hit byte in a frame         drop every further byte up to K28.4 (frame too long)
 ===============================  ========================================================
@@ -613,7 +613,8 @@ lag is back at its value at design load.
 A new epoch and the zeroed time are taken by the sort domain on the same
 clock edge. Hits that passed S1 in that cycle and hits in S2 and S3 are counted
 in FLUSH, and the forwarding entry and any count read in flight are discarded.
-A hit popped in that cycle is judged against the new epoch. Clearing the
+A hit popped in that cycle is discarded with them and counted in FLUSH,
+because the lane's datapath is reset for that one cycle. Clearing the
 occupancy bits on the flush wins over an S3 write that sets one in the same
 cycle. Each lane keeps a count of its resident hits, which gives the FLUSH
 increment. The epoch is one bit, so two RESET commands must lie further apart
@@ -957,4 +958,7 @@ R - W of at least 3 with the occupancy bit sampled in the   pipeline (R - W = 2 
 sequencer's first stage                                     sequencer touch one bit)
 Each lane reads on its own occupancy bit                    bucket (the ORed bit re-read a
                                                             stale count, DR-02)
+Hit write at S4 read only after it lands: R - W of 4, or    pipeline (R - W = 3 with the hits
+R - W of 3 with the hits read after the count read cycle    read in the count read cycle
+                                                            returned the slot's old content)
 ==========================================================  ==================================

@@ -78,6 +78,10 @@ FAULTS = [
      "return !distance[BUCKET_WIDTH-1] && distance[BUCKET_WIDTH-2:1] != '0;",
      "return !distance[BUCKET_WIDTH-1] && distance != '0;",
      "sorter", ["fiber_filter"]),
+    ("undecoded-write-answered", "sorter.sv",
+     "            fiber_filter_enable <= bus_write_data[0];\n          end\n          default: ;",
+     "            fiber_filter_enable <= bus_write_data[0];\n          end\n          default: register_done <= 1'b1;",
+     "sorter", ["stale_count"]),
 ]
 
 
