@@ -257,3 +257,15 @@ passed in each. At design load the framer never reaches either age limit, so
 the change does not show there. The runner's four bad inputs failed the
 summary, as they must. The change of the upper output limit of
 `output_capacity` is left open.
+
+## Output-rate bound of output_capacity
+
+The upper end of the output-rate range of `output_capacity` was 30.0 Mhit/s,
+a bound of the test's own and no figure of the specification. With the late-
+hit rule of the framer the line is full apart from deskew slots, and the
+measured 30.26 Mhit/s lay above it. The upper end is now the line limit of
+three lanes at 500 Mb/s with every slot a hit, 37.5 Mhit/s. The lower end
+stays at the specification's output capacity of 28.125 Mhit/s.
+`tests/long/run.sh output_capacity burst_all_links` at commit 2eb0002 plus
+this change gave output_capacity 0 failed checks, and burst_all_links one
+failed check, the listed miss.
