@@ -266,6 +266,6 @@ hit rule of the framer the line is full apart from deskew slots, and the
 measured 30.26 Mhit/s lay above it. The upper end is now the line limit of
 three lanes at 500 Mb/s with every slot a hit, 37.5 Mhit/s. The lower end
 stays at the specification's output capacity of 28.125 Mhit/s.
-`tests/long/run.sh output_capacity burst_all_links` at commit 2eb0002 plus
+`tests/long/run.sh output_capacity burst_all_links` at commit 7454fb5 plus
 this change gave output_capacity 0 failed checks, and burst_all_links one
 failed check, the listed miss.
