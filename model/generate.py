@@ -427,6 +427,93 @@ def reset_ref(rng):
     return data
 
 
+# A lock loss holds its domains in reset like a soft reset, but its release
+# can be placed on any ref_clk cycle. ISSUE_NS is the delay from the start of
+# a frame to the cycle in which the target's synchronized request tag moves,
+# 65 ns after SCK 16 for a read and after SCK 48 for a write. LOCK_RELEASE_NS
+# is the delay from the restored lock to the release of each domain's reset.
+# Both were taken from a first run of the cases with the reset and tag
+# signals printed, and a sweep offset is the release less the tag move.
+ISSUE_NS = {"read": 15 * 80.0 + 40.0 + 65.0, "write": 47 * 80.0 + 40.0 + 65.0}
+LOCK_RELEASE_NS = {"rx_l": 422.0, "rx_r": 422.0, "sort": 16.0, "tx": 416.0}
+LOCK_LOSS_NS = 800.0
+
+
+def lock_sweep(data, pll, domain, start_ns, items, offsets):
+    """One frame per item, each behind its own lock loss released offset ns after its issue."""
+    accesses = sequence(start_ns, items)
+    losses = data.setdefault("lock_losses", [])
+    for access, offset in zip(accesses, offsets):
+        restore = access["t"] + ISSUE_NS[access["op"]] + offset - LOCK_RELEASE_NS[domain]
+        losses.append({"pll": pll, "drop": round(restore - LOCK_LOSS_NS, 1), "restore": round(restore, 1)})
+        if offset < 0:
+            access["label"] = f"{domain} released {-offset:.0f} ns before the request tag moves"
+        elif offset > 0:
+            access["label"] = f"{domain} released {offset:.0f} ns after the request tag moves"
+        else:
+            access["label"] = f"{domain} released as the request tag moves"
+    return accesses
+
+
+def _first_cycle_case(name, seed, pll, links, groups, probe, settle_ns, offsets):
+    """Lock losses of one PLL, each released at one offset from the issue of one access.
+
+    The tx domain has no read-write register, so its writes go to FRAMES, which
+    answers a performed write with the decode flag and changes nothing. A tx
+    CLEAR would break the accounting identities in mid-traffic.
+    """
+    rng = random.Random(seed)
+    accesses = sequence(300.0, [("read", probe[0], probe[1]), ("read", 0x002, "lock lost")])
+    data = base(name, seed, 0)
+    data["lock_losses"] = [{"pll": pll, "drop": accesses[1]["t"] + 600.0, "restore": accesses[1]["t"] + 1800.0}]
+    start = 300.0 + 2 * SLOT_NS
+    last = []
+    for domain, write_address, values, read_address in groups:
+        sweep = []
+        order = []
+        for n, offset in enumerate(offsets):
+            sweep.append(("write", write_address, values[n % len(values)]))
+            sweep.append(("read", read_address))
+            order += [offset, offsets[-1 - n]]
+        accesses += lock_sweep(data, pll, domain, start, sweep, order)
+        start += len(sweep) * SLOT_NS
+        last.append(("read", read_address, "last value"))
+    accesses += sequence(start, last + [("read", 0x002, "locked again")])
+    end = start + (len(last) + 1) * SLOT_NS
+    accesses.append({"t": end + settle_ns, "op": "read", "addr": probe[0], "label": "after the sweep"})
+    data["spi"] = accesses
+    data["duration_ns"] = end + settle_ns + SLOT_NS
+    background(data, rng, links, 1.5, 300, data["duration_ns"] - 1000.0)
+    return data
+
+
+FIRST_CYCLE_OFFSETS = [8.0 * n for n in range(-8, 1)]
+
+
+@case("first_cycle_rx_l", "PLL_RX_L lock losses, each releasing rx_l 64 to 0 ns before the request tag of "
+                          "one SPI read or write moves in the target, in 8 ns steps")
+def first_cycle_rx_l(rng):
+    return _first_cycle_case("first_cycle_rx_l", 41, "PLL_RX_L", [0, 1, 2, 9, 20],
+                             [("rx_l", 0x1F82, [17, 18, 19], 0x1F82)], (0x1080, "link 1 synchronized"),
+                             20000.0, FIRST_CYCLE_OFFSETS)
+
+
+@case("first_cycle_rx_r", "PLL_RX_R lock losses, each releasing rx_r 64 to 0 ns before the request tag of "
+                          "one SPI read or write moves in the target, in 8 ns steps")
+def first_cycle_rx_r(rng):
+    return _first_cycle_case("first_cycle_rx_r", 42, "PLL_RX_R", [1, 18, 19, 27, 28],
+                             [("rx_r", 0x2F82, [21, 22, 23], 0x2F82)], (0x2080, "link 19 synchronized"),
+                             20000.0, FIRST_CYCLE_OFFSETS)
+
+
+@case("first_cycle_core", "PLL_CORE lock losses, each releasing sort or tx 64 to 0 ns before the request tag "
+                          "of one SPI read or write moves in the target, in 8 ns steps")
+def first_cycle_core(rng):
+    return _first_cycle_case("first_cycle_core", 43, "PLL_CORE", [0, 1, 10, 20, 30],
+                             [("sort", 0x3801, [1, 0, 2], 0x3801), ("tx", 0x4004, [1], 0x4004)],
+                             (0x3803, "frontier age"), 3000.0, FIRST_CYCLE_OFFSETS)
+
+
 @case("spi_domains", "SPI reads in every domain at several clock phases")
 def spi_domains(rng):
     data = base("spi_domains", 29, 12000)

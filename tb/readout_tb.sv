@@ -9,6 +9,10 @@
 `define READOUT_TOP readout_top
 `endif
 
+`ifndef READOUT_PLLS
+`define READOUT_PLLS dut.clocks
+`endif
+
 module readout_tb;
   import tb_pkg::*;
 
@@ -56,6 +60,70 @@ module readout_tb;
   tb_rc_driver      run_control (.ref_clk(ref_clk), .rc(rc_in));
   tb_spi_master     spi (.sck(spi_sck), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
   tb_output_decoder output_lanes (.lanes(out_tx));
+
+  // --------------------------------------------------------------------------
+  // PLL lock losses
+  // --------------------------------------------------------------------------
+  // Each line "lock_loss <pll> <drop> <restore>" of config.txt holds LOCK of
+  // PLL_RX_L (0), PLL_RX_R (1) or PLL_CORE (2) low from drop to restore, in
+  // ps after the zero edge. The PLL outputs keep running meanwhile.
+  localparam int MAX_LOCK_LOSSES = 64;
+
+  int     loss_pll     [MAX_LOCK_LOSSES];
+  longint loss_drop    [MAX_LOCK_LOSSES];
+  longint loss_restore [MAX_LOCK_LOSSES];
+  int     loss_count   = 0;
+
+  task automatic set_lock_loss(input int pll, input bit value);
+    case (pll)
+      0:       `READOUT_PLLS.pll_rx_l.lock_loss = value;
+      1:       `READOUT_PLLS.pll_rx_r.lock_loss = value;
+      default: `READOUT_PLLS.pll_core.lock_loss = value;
+    endcase
+  endtask
+
+  task automatic play_lock_loss(input int n);
+    #(zero_ps + loss_drop[n] - $time);
+    set_lock_loss(loss_pll[n], 1'b1);
+    note($sformatf("PLL %0d lock lost", loss_pll[n]));
+    #(loss_restore[n] - loss_drop[n]);
+    set_lock_loss(loss_pll[n], 1'b0);
+    note($sformatf("PLL %0d lock restored", loss_pll[n]));
+  endtask
+
+  initial begin
+    string  text;
+    string  tag;
+    longint v[3];
+    int     fd;
+    wait (record_fd != 0);
+    fd = $fopen(stimulus_file("config.txt"), "r");
+    if (fd != 0) begin
+      while ($fgets(text, fd) > 0) begin
+        v[0] = -1;
+        v[1] = -1;
+        v[2] = -1;
+        void'($sscanf(text, "%s %d %d %d", tag, v[0], v[1], v[2]));
+        if (tag != "lock_loss") continue;
+        if (loss_count == MAX_LOCK_LOSSES || v[0] < 0 || v[0] > 2 || v[1] < 0 || v[2] <= v[1])
+          error($sformatf("setup: lock_loss line not taken: %s", text));
+        else begin
+          loss_pll[loss_count]     = int'(v[0]);
+          loss_drop[loss_count]    = v[1];
+          loss_restore[loss_count] = v[2];
+          loss_count++;
+        end
+      end
+      $fclose(fd);
+    end
+    wait (zero_ps != 0);
+    for (int n = 0; n < loss_count; n++) begin
+      fork
+        automatic int index = n;
+        play_lock_loss(index);
+      join_none
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Zero edge, run length and record

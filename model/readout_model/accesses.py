@@ -41,6 +41,12 @@ def _status_value(model, issue):
     lo, hi = issue
     value = 0x7
     mask = 0xFFFFFFFF & ~(0xF << 8) & ~0x8 & ~(0xFFFFF << 12)
+    for pll, bit in c.PLL_INDEX.items():
+        locked = tl.lock_state(model.scenario, pll, lo, hi + 50.0)
+        if locked == 0:
+            value &= ~(1 << bit)
+        elif locked is None:
+            mask &= ~(1 << bit)
     for domain, bit in reg.STATUS_RESET_BITS.items():
         state = model.timeline.reset_state(domain, lo, hi + 50.0)
         if state == "in":
@@ -64,6 +70,7 @@ def _status_value(model, issue):
 
 def expectations(model, entities=None, decide=None):
     shadow = {}
+    unsure = {}
     setup = model.scenario.setup
     for domain in ("rx_l", "rx_r"):
         shadow[reg.train_step_address(domain)] = setup["train_step"]
@@ -130,6 +137,9 @@ def expectations(model, entities=None, decide=None):
 
         normal = _normal_outcome(model, access, issue, kind, detail, shadow, clears, snapshot, entities)
         expectation.outcomes.append(normal)
+        if kind == "config" and not access.write:
+            for value in unsure.get(access.address, ()):
+                expectation.outcomes.append(_exact(value, mask=normal.mask))
         if state == "maybe":
             expectation.outcomes += refused
         if ignored:
@@ -139,7 +149,12 @@ def expectations(model, entities=None, decide=None):
             if len(expectation.outcomes) > 1:
                 expectation.note = "write may or may not be performed"
                 performed = decide(access) if decide else True
-            if performed:
+            if performed is None and kind == "config":
+                before = shadow.get(access.address, reg.config_default(access.address))
+                unsure.setdefault(access.address, set()).add(before)
+                shadow[access.address] = access.data
+            elif performed:
+                unsure.pop(access.address, None)
                 _apply_write(model, shadow, clears, access, issue)
                 if access.address == reg.ADDR_SNAPSHOT:
                     snapshot = (issue[0], issue[1] + 100.0)

@@ -231,8 +231,11 @@ def compare(model, record, out=print):
     # ------------------------------------------------------------------------
     recorded = {access.index: access for access in record.accesses}
 
+    # A write whose status says the outcome is unknown may have been performed.
     def performed(access):
         got = recorded.get(access.index)
+        if got is not None and got.status & reg.STATUS_TIMEOUT:
+            return None
         return got is not None and got.status == reg.STATUS_OK
 
     expectations = acc.expectations(model, entities, performed)

@@ -101,6 +101,20 @@ DISCARD_NS       = 100.0
 FILTER_INPUT_NS  = 160.0
 FILTER_RELEASE_NS = 300.0
 
+# ----------------------------------------------------------------------------
+# PLL lock
+# ----------------------------------------------------------------------------
+# A lock loss resets the domains behind its PLL. The sort reset follows the
+# lock directly. The rx and tx resets follow the start sequencer on ref_clk,
+# which counts 32 cycles after the synchronized lock and then holds the edge
+# clock for 16 more, so they release some 430 ns after the lock returns.
+PLL_DOMAINS      = {"PLL_RX_L": ("rx_l",), "PLL_RX_R": ("rx_r",), "PLL_CORE": ("sort", "tx")}
+PLL_INDEX        = {"PLL_RX_L": 0, "PLL_RX_R": 1, "PLL_CORE": 2}
+LOCK_ASSERT_NS   = {"rx_l": (0.0, 40.0), "rx_r": (0.0, 40.0), "sort": (0.0, 10.0), "tx": (0.0, 40.0)}
+LOCK_RELEASE_NS  = {"rx_l": (400.0, 450.0), "rx_r": (400.0, 450.0), "sort": (0.0, 40.0),
+                    "tx": (390.0, 450.0)}
+LOCK_STATUS_NS   = (0.0, 40.0)
+
 
 def lane_of(link):
     return link // LINKS_PER_LANE

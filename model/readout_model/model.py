@@ -94,7 +94,7 @@ class Model:
         self.zeros = [z / 1000.0 for z in zero_times_ps(scenario)]
         self.final_addresses = []
         self.accesses, self.spi_end = tl.schedule(scenario, [])
-        self.resets = tl.reset_windows(self.accesses)
+        self.resets = tl.lock_windows(scenario, tl.reset_windows(self.accesses))
         self.outages = tl.link_outages(scenario, self.resets, self.accesses)
         self.timeline = tl.Timeline(self.accesses, self.resets, self.outages, scenario.end_ps / 1000.0)
         self.entities = []

@@ -169,6 +169,7 @@ class Scenario:
     commands: list
     accesses: list
     soft_resets: list
+    lock_losses: list
     final_reads: object
     expect_fail: str
     requires: list
@@ -342,6 +343,16 @@ def normalize(data):
         soft_resets.append({"domain": domain, "set_ps": _ps(entry["set"]),
                             "clear_ps": None if domain == "ref" else _ps(entry["clear"])})
 
+    lock_losses = []
+    for entry in data.get("lock_losses", []) or []:
+        pll = entry["pll"]
+        if pll not in c.PLL_DOMAINS:
+            raise ScenarioError(f"unknown PLL {pll}")
+        drop_ps, restore_ps = _ps(entry["drop"]), _ps(entry["restore"])
+        if not 0 <= drop_ps < restore_ps:
+            raise ScenarioError(f"lock loss of {pll} must drop before it is restored")
+        lock_losses.append({"pll": pll, "drop_ps": drop_ps, "restore_ps": restore_ps})
+
     scenario = Scenario(
         name=str(data.get("name", "unnamed")),
         description=str(data.get("description", "")),
@@ -358,6 +369,7 @@ def normalize(data):
         commands=commands,
         accesses=accesses,
         soft_resets=soft_resets,
+        lock_losses=lock_losses,
         final_reads=data.get("final_reads", "active"),
         expect_fail=str(data.get("expect_fail", "") or ""),
         requires=list(data.get("requires", []) or []),

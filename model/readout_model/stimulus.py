@@ -45,6 +45,8 @@ def write(model, directory, command="python3 -m readout_model stimulus"):
             handle.write(f"poll {int(link)}\n")
         for entry in setup_writes(scenario):
             handle.write(f"setup_write {int(entry['addr'])} {int(entry['data'])}\n")
+        for loss in scenario.lock_losses:
+            handle.write(f"lock_loss {c.PLL_INDEX[loss['pll']]} {loss['drop_ps']} {loss['restore_ps']}\n")
         handle.write(f"end_ps {int(model.end_ns * 1000)}\n")
 
     # Links

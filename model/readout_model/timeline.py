@@ -158,6 +158,34 @@ def reset_windows(accesses):
     return windows
 
 
+def lock_windows(scenario, windows):
+    """Add a reset window to every domain behind a PLL for each loss of its lock."""
+    for loss in scenario.lock_losses:
+        drop = loss["drop_ps"] / 1000.0
+        restore = loss["restore_ps"] / 1000.0
+        for domain in c.PLL_DOMAINS[loss["pll"]]:
+            assert_ns = c.LOCK_ASSERT_NS[domain]
+            release_ns = c.LOCK_RELEASE_NS[domain]
+            windows[domain].append(Window(domain, drop + assert_ns[0], drop + assert_ns[1],
+                                          restore + release_ns[0], restore + release_ns[1]))
+    return windows
+
+
+def lock_state(scenario, pll, lo, hi):
+    """STATUS lock bit of pll over [lo, hi]: 1, 0 or None where it may change."""
+    state = 1
+    for loss in scenario.lock_losses:
+        if loss["pll"] != pll:
+            continue
+        start = loss["drop_ps"] / 1000.0 + c.LOCK_STATUS_NS[0]
+        end = loss["restore_ps"] / 1000.0 + c.LOCK_STATUS_NS[0]
+        if start + c.LOCK_STATUS_NS[1] <= lo and hi <= end:
+            return 0
+        if lo <= end + c.LOCK_STATUS_NS[1] and start <= hi:
+            state = None
+    return state
+
+
 # ----------------------------------------------------------------------------
 # Link outages
 # ----------------------------------------------------------------------------

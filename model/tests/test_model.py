@@ -225,6 +225,71 @@ class ResetTest(unittest.TestCase):
         self.assertEqual(outcomes(model, "during"), {"NOT_RECEIVED"})
 
 
+class LockLossTest(unittest.TestCase):
+    def test_core_lock_resets_sort_and_tx(self):
+        model = model_of({1: {"hits": [{"t": 8000, "age": 20, "label": "during"},
+                                       {"t": 30000, "age": 20, "label": "after"}]}},
+                         lock_losses=[{"pll": "PLL_CORE", "drop": 5000, "restore": 12000}], duration_ns=33000)
+        self.assertEqual(outcomes(model, "during"), {"LOST"})
+        self.assertEqual(outcomes(model, "after"), {"SENT"})
+        self.assertEqual(model.timeline.reset_state("sort", 6000, 11000), "in")
+        self.assertEqual(model.timeline.reset_state("tx", 6000, 12300), "in")
+        self.assertEqual(model.timeline.reset_state("tx", 13000, 14000), "out")
+        self.assertEqual(model.timeline.reset_state("rx_l", 6000, 11000), "out")
+
+    def test_rx_lock_loss_loses_link_until_trained(self):
+        model = model_of({1: {"hits": [{"t": 9000, "age": 20, "label": "during"}]},
+                          20: {"hits": [{"t": 9000, "age": 20, "label": "other side"}]}},
+                         lock_losses=[{"pll": "PLL_RX_L", "drop": 8000, "restore": 10000}], duration_ns=40000)
+        self.assertEqual(outcomes(model, "during"), {"NOT_RECEIVED"})
+        self.assertEqual(outcomes(model, "other side"), {"SENT"})
+        train_max = model.scenario.setup["train_max_ns"]
+        self.assertEqual(model.timeline.link_state(1, 9000, 10000), "no")
+        self.assertEqual(model.timeline.link_state(1, 10000 + c.LOCK_RELEASE_NS["rx_l"][1] + train_max + 1,
+                                                   40000), "yes")
+
+    def test_access_across_the_release(self):
+        release = 12000 + c.LOCK_RELEASE_NS["rx_r"][0]
+        spi = [{"t": 100, "op": "read", "addr": 0x002},
+               {"t": 5000, "op": "read", "addr": 0x2F82},
+               {"t": release - 1260, "op": "read", "addr": 0x2F82},
+               {"t": 20000, "op": "read", "addr": 0x002},
+               {"t": 25000, "op": "read", "addr": 0x2F82}]
+        model = model_of({}, spi=spi, lock_losses=[{"pll": "PLL_RX_R", "drop": 5000, "restore": 12000}],
+                         duration_ns=30000)
+        result = acc.expectations(model)
+        status = [{s for o in r.outcomes for s in o.status} for r in result]
+        self.assertEqual(status[1], {reg.STATUS_OK | reg.STATUS_IN_RESET})
+        self.assertIn(reg.STATUS_OK, status[2])
+        self.assertIn(reg.STATUS_OK | reg.STATUS_IN_RESET, status[2])
+        self.assertEqual(status[4], {reg.STATUS_OK})
+        self.assertEqual(result[0].outcomes[0].low & 0x27, 0x07)
+        self.assertEqual(result[3].outcomes[0].low & 0x27, 0x07)
+
+    def test_status_during_the_loss(self):
+        model = model_of({}, spi=[{"t": 6000, "op": "read", "addr": 0x002}],
+                         lock_losses=[{"pll": "PLL_RX_R", "drop": 5000, "restore": 12000}], duration_ns=20000)
+        outcome = acc.expectations(model)[0].outcomes[0]
+        self.assertEqual(outcome.mask & 0x27, 0x27)
+        self.assertEqual(outcome.low & 0x27, 0x25)
+
+    def test_unknown_write_reads_back_either_value(self):
+        spi = [{"t": 100, "op": "write", "addr": 0x2F82, "data": 20},
+               {"t": 20000, "op": "read", "addr": 0x2F82}]
+        model = model_of({}, spi=spi, lock_losses=[{"pll": "PLL_RX_R", "drop": 1000, "restore": 3500}],
+                         duration_ns=30000)
+        result = acc.expectations(model, decide=lambda access: None)
+        self.assertEqual(sorted(o.low for o in result[1].outcomes), [16, 20])
+        result = acc.expectations(model, decide=lambda access: False)
+        self.assertEqual([o.low for o in result[1].outcomes], [16])
+
+    def test_bad_lock_loss(self):
+        with self.assertRaises(sc.ScenarioError):
+            model_of({}, lock_losses=[{"pll": "PLL_TX", "drop": 0, "restore": 10}])
+        with self.assertRaises(sc.ScenarioError):
+            model_of({}, lock_losses=[{"pll": "PLL_CORE", "drop": 10, "restore": 10}])
+
+
 class AccessTest(unittest.TestCase):
     def test_outcomes(self):
         model = model_of({0: {"hits": [{"t": 500, "age": 10}]}},

@@ -13,7 +13,9 @@
 // SIM_PHASE_PS or +pll_phase_ps=N delays every output by N ps. LOCK rises
 // SIM_LOCK_NS (or +pll_lock_ns=N) after the outputs start, and the outputs
 // stop and LOCK falls when CLKI stops for three input periods or RST is
-// high with PLLRST_ENA "ENABLED". CLKFB, the dynamic phase ports, STDBY and
+// high with PLLRST_ENA "ENABLED". A testbench can set lock_loss to hold
+// LOCK low while the outputs keep running, as a loss of lock that the image
+// must treat as a reset of the domains behind the PLL. CLKFB, the dynamic phase ports, STDBY and
 // the ENCLKx ports are not modelled, and CLKFB is assumed to be connected
 // as FEEDBK_PATH names it.
 /* verilator lint_off UNUSEDPARAM */
@@ -79,7 +81,7 @@ module EHXPLLL #(
     output reg CLKOS,
     output reg CLKOS2,
     output reg CLKOS3,
-    output reg LOCK,
+    output     LOCK,
     output     INTLOCK,
     output     REFCLK,
     output     CLKINTFB
@@ -99,6 +101,12 @@ module EHXPLLL #(
     integer index;
 
     wire reset_active = (PLLRST_ENA == "ENABLED") && (RST === 1'b1);
+
+    // Lock loss set by a testbench
+    reg locked;
+    reg lock_loss;
+
+    assign LOCK = locked && !lock_loss;
 
     function automatic integer zero_phase(input integer cphase, input integer fphase, input integer div);
         zero_phase = 2 * (cphase - (div - 1)) + (fphase + 2) / 4;
@@ -145,7 +153,7 @@ module EHXPLLL #(
         else
             lock_ps = SIM_LOCK_NS * 1000;
 
-        {CLKOP, CLKOS, CLKOS2, CLKOS3, LOCK} = 5'b00000;
+        {CLKOP, CLKOS, CLKOS2, CLKOS3, locked, lock_loss} = 6'b000000;
     end
 
     // ------------------------------------------------------------------------
@@ -238,7 +246,7 @@ module EHXPLLL #(
         begin
             outputs = 4'b0000;
             running = 1'b0;
-            LOCK    = 1'b0;
+            locked  = 1'b0;
         end
     endtask
 
@@ -270,8 +278,8 @@ module EHXPLLL #(
                             ((total_steps - phase[index]) % divider[index] + divider[index]) % divider[index] == 0)
                             outputs[index] = ~outputs[index];
                     total_steps = total_steps + 1;
-                    if (!LOCK && ($time - run_start) >= lock_ps)
-                        LOCK = 1'b1;
+                    if (!locked && ($time - run_start) >= lock_ps)
+                        locked = 1'b1;
                 end
             end
         end
