@@ -53,7 +53,7 @@ not yet run, and the README lists it among the known issues.
      - serious
      - A sort soft reset with req = ack = 1 replays the last write at release, and every later read is one behind.
      - Gray request tags, target loads its seen tag at release (specification 12.2)
-     - top cases ``reset_rx_l``, ``reset_rx_r``, ``reset_sort``, ``reset_tx`` (the earliest access after each release), ``reset_ref`` (a frame in each ref_clk cycle around the release), control unit test
+     - top cases ``reset_rx_l``, ``reset_rx_r``, ``reset_sort``, ``reset_tx`` (the earliest access after each release), ``reset_ref`` (a frame in each ref_clk cycle around the release), ``first_cycle_rx_l``, ``first_cycle_rx_r``, ``first_cycle_core`` (a PLL lock loss released in each of the nine ref_clk cycles up to the one in which the request tag of a read or write moves in the target, for rx_l, rx_r, sort and tx), control unit test
    * - DR-07
      - serious
      - A sort soft reset loses ring, pipeline and refused hits uncounted.

@@ -222,8 +222,9 @@ class Model:
         if not hit.deliver:
             plan.stages.append(_stage(_option("NOT_A_HIT")))
             return
+        # A reset of the rx domain loses a hit until it is in the input FIFO.
         start = hit.frame_start_ps / 1000.0
-        state = self.timeline.link_state(link, start - 30.0, arrival + 30.0)
+        state = self.timeline.link_state(link, start - 30.0, max(arrival + 30.0, rx[1]))
         if state == "no":
             plan.stages.append(_stage(_option("NOT_RECEIVED")))
             return
