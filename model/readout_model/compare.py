@@ -167,6 +167,9 @@ def compare(model, record, out=print):
             reasons = sorted({alt.name.rsplit('>', 1)[-1] for alt in choice.entity.alts})
             forbidden.append(f"link {hit.link} hit {choice.hit.uid} ({choice.hit.label or 'no label'}) "
                              f"expected {'/'.join(reasons)}")
+        # A hit that the model never lets reach the sorter has no place in the order.
+        if choice.order is None:
+            continue
         sequence.append((choice.order, choice, hit))
 
     report.check("hits.before_zero", not before_zero, _list(before_zero))
