@@ -106,7 +106,7 @@ module readout_tb;
         void'($sscanf(text, "%s %d %d %d", tag, v[0], v[1], v[2]));
         if (tag != "lock_loss") continue;
         if (loss_count == MAX_LOCK_LOSSES || v[0] < 0 || v[0] > 2 || v[1] < 0 || v[2] <= v[1])
-          error($sformatf("setup: lock_loss line not taken: %s", text));
+          error($sformatf("setup: lock_loss line not taken: %0d %0d %0d", v[0], v[1], v[2]));
         else begin
           loss_pll[loss_count]     = int'(v[0]);
           loss_drop[loss_count]    = v[1];

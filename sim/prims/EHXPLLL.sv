@@ -15,9 +15,9 @@
 // stop and LOCK falls when CLKI stops for three input periods or RST is
 // high with PLLRST_ENA "ENABLED". A testbench can set lock_loss to hold
 // LOCK low while the outputs keep running, as a loss of lock that the image
-// must treat as a reset of the domains behind the PLL. CLKFB, the dynamic phase ports, STDBY and
-// the ENCLKx ports are not modelled, and CLKFB is assumed to be connected
-// as FEEDBK_PATH names it.
+// must treat as a reset of the domains behind the PLL. CLKFB, the dynamic
+// phase ports, STDBY and the ENCLKx ports are not modelled, and CLKFB is
+// assumed to be connected as FEEDBK_PATH names it.
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off WIDTHEXPAND */
