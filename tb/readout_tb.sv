@@ -9,10 +9,6 @@
 `define READOUT_TOP readout_top
 `endif
 
-`ifndef READOUT_PLLS
-`define READOUT_PLLS dut.clocks
-`endif
-
 module readout_tb;
   import tb_pkg::*;
 
@@ -66,36 +62,15 @@ module readout_tb;
   // --------------------------------------------------------------------------
   // Each line "lock_loss <pll> <drop> <restore>" of config.txt holds LOCK of
   // PLL_RX_L (0), PLL_RX_R (1) or PLL_CORE (2) low from drop to restore, in
-  // ps after the zero edge. The PLL outputs keep running meanwhile.
-  localparam int MAX_LOCK_LOSSES = 64;
-
-  int     loss_pll     [MAX_LOCK_LOSSES];
-  longint loss_drop    [MAX_LOCK_LOSSES];
-  longint loss_restore [MAX_LOCK_LOSSES];
-  int     loss_count   = 0;
-
-  task automatic set_lock_loss(input int pll, input bit value);
-    case (pll)
-      0:       `READOUT_PLLS.pll_rx_l.lock_loss = value;
-      1:       `READOUT_PLLS.pll_rx_r.lock_loss = value;
-      default: `READOUT_PLLS.pll_core.lock_loss = value;
-    endcase
-  endtask
-
-  task automatic play_lock_loss(input int n);
-    #(zero_ps + loss_drop[n] - $time);
-    set_lock_loss(loss_pll[n], 1'b1);
-    note($sformatf("PLL %0d lock lost", loss_pll[n]));
-    #(loss_restore[n] - loss_drop[n]);
-    set_lock_loss(loss_pll[n], 1'b0);
-    note($sformatf("PLL %0d lock restored", loss_pll[n]));
-  endtask
-
+  // ps after the zero edge. A tb_lock_tap bound into each PLL plays them, so
+  // the control reaches the PLLs of the RTL and of the netlist alike.
   initial begin
-    string  text;
-    string  tag;
-    longint v[3];
-    int     fd;
+    string    text;
+    string    tag;
+    longint   v[3];
+    int       fd;
+    bit [2:0] used;
+    used = '0;
     wait (record_fd != 0);
     fd = $fopen(stimulus_file("config.txt"), "r");
     if (fd != 0) begin
@@ -105,24 +80,17 @@ module readout_tb;
         v[2] = -1;
         void'($sscanf(text, "%s %d %d %d", tag, v[0], v[1], v[2]));
         if (tag != "lock_loss") continue;
-        if (loss_count == MAX_LOCK_LOSSES || v[0] < 0 || v[0] > 2 || v[1] < 0 || v[2] <= v[1])
+        if (v[0] < 0 || v[0] > 2 || v[1] < 0 || v[2] <= v[1])
           error($sformatf("setup: lock_loss line not taken: %0d %0d %0d", v[0], v[1], v[2]));
-        else begin
-          loss_pll[loss_count]     = int'(v[0]);
-          loss_drop[loss_count]    = v[1];
-          loss_restore[loss_count] = v[2];
-          loss_count++;
-        end
+        else
+          used[v[0]] = 1'b1;
       end
       $fclose(fd);
     end
-    wait (zero_ps != 0);
-    for (int n = 0; n < loss_count; n++) begin
-      fork
-        automatic int index = n;
-        play_lock_loss(index);
-      join_none
-    end
+    wait (setup_done);
+    for (int pll = 0; pll < 3; pll++)
+      if (used[pll] && !lock_taps[pll])
+        error($sformatf("setup: lock losses of PLL %0d given, but no lock tap in this simulation", pll));
   end
 
   // --------------------------------------------------------------------------
@@ -184,3 +152,71 @@ module readout_tb;
   end
 
 endmodule
+
+// ============================================================================
+// Lock-loss player bound into each PLL
+// ============================================================================
+// The PLL is told by its instance name, which the netlist keeps. Icarus has
+// no bind, so lock losses run under Verilator only, and the check above
+// fails a case that gives them elsewhere.
+module tb_lock_tap (
+  output logic lock_loss
+);
+  import tb_pkg::*;
+
+  localparam int MAX_LOSSES = 64;
+
+  longint drop    [MAX_LOSSES];
+  longint restore [MAX_LOSSES];
+  int     count = 0;
+  int     pll;
+
+  initial begin
+    string  name;
+    string  text;
+    string  tag;
+    longint v[3];
+    int     fd;
+    lock_loss = 1'b0;
+    name = $sformatf("%m");
+    pll  = has_text(name, "pll_rx_l") ? 0 : has_text(name, "pll_rx_r") ? 1 : has_text(name, "pll_core") ? 2 : -1;
+    wait (record_fd != 0);
+    if (pll < 0) begin
+      error($sformatf("setup: lock tap %s belongs to no known PLL", name));
+    end else begin
+      lock_taps[pll] = 1'b1;
+      fd = $fopen(stimulus_file("config.txt"), "r");
+      if (fd != 0) begin
+        while ($fgets(text, fd) > 0) begin
+          v[0] = -1;
+          void'($sscanf(text, "%s %d %d %d", tag, v[0], v[1], v[2]));
+          if (tag != "lock_loss" || v[0] != pll || v[1] < 0 || v[2] <= v[1]) continue;
+          if (count == MAX_LOSSES || (count > 0 && v[1] <= restore[count - 1])) begin
+            error($sformatf("setup: lock loss of PLL %0d at %0d ps not taken", pll, v[1]));
+            continue;
+          end
+          drop[count]    = v[1];
+          restore[count] = v[2];
+          count++;
+        end
+        $fclose(fd);
+      end
+    end
+
+    // play
+    wait (zero_ps != 0);
+    for (int n = 0; n < count; n++) begin
+      #(zero_ps + drop[n] - $time);
+      lock_loss = 1'b1;
+      note($sformatf("PLL %0d lock lost", pll));
+      #(restore[n] - drop[n]);
+      lock_loss = 1'b0;
+      note($sformatf("PLL %0d lock restored", pll));
+    end
+  end
+
+endmodule
+
+`ifdef VERILATOR
+bind EHXPLLL tb_lock_tap lock_tap (.lock_loss(lock_loss));
+`endif

@@ -32,6 +32,7 @@ package tb_pkg;
   longint zero_edge   = 0;
   bit     setup_done  = 0;
   int     record_fd   = 0;
+  bit [2:0] lock_taps = '0;
 
   // --------------------------------------------------------------------------
   // 8b/10b encoder
@@ -147,6 +148,12 @@ package tb_pkg;
     string directory;
     if (!$value$plusargs("stimulus=%s", directory)) directory = ".";
     return {directory, "/", name};
+  endfunction
+
+  function automatic bit has_text(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part) return 1;
+    return 0;
   endfunction
 
   // --------------------------------------------------------------------------

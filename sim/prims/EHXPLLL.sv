@@ -13,11 +13,12 @@
 // SIM_PHASE_PS or +pll_phase_ps=N delays every output by N ps. LOCK rises
 // SIM_LOCK_NS (or +pll_lock_ns=N) after the outputs start, and the outputs
 // stop and LOCK falls when CLKI stops for three input periods or RST is
-// high with PLLRST_ENA "ENABLED". A testbench can set lock_loss to hold
-// LOCK low while the outputs keep running, as a loss of lock that the image
-// must treat as a reset of the domains behind the PLL. CLKFB, the dynamic
-// phase ports, STDBY and the ENCLKx ports are not modelled, and CLKFB is
-// assumed to be connected as FEEDBK_PATH names it.
+// high with PLLRST_ENA "ENABLED". A testbench can drive lock_loss high,
+// through a bound module, to hold LOCK low while the outputs keep running,
+// as a loss of lock that the image must treat as a reset of the domains
+// behind the PLL. Undriven, it leaves LOCK alone. CLKFB, the dynamic phase
+// ports, STDBY and the ENCLKx ports are not modelled, and CLKFB is assumed
+// to be connected as FEEDBK_PATH names it.
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off WIDTHEXPAND */
@@ -102,11 +103,13 @@ module EHXPLLL #(
 
     wire reset_active = (PLLRST_ENA == "ENABLED") && (RST === 1'b1);
 
-    // Lock loss set by a testbench
-    reg locked;
-    reg lock_loss;
+    // Lock loss driven by a testbench
+    reg  locked;
+    /* verilator lint_off UNDRIVEN */
+    wire lock_loss;
+    /* verilator lint_on UNDRIVEN */
 
-    assign LOCK = locked && !lock_loss;
+    assign LOCK = locked && lock_loss !== 1'b1;
 
     function automatic integer zero_phase(input integer cphase, input integer fphase, input integer div);
         zero_phase = 2 * (cphase - (div - 1)) + (fphase + 2) / 4;
@@ -153,7 +156,7 @@ module EHXPLLL #(
         else
             lock_ps = SIM_LOCK_NS * 1000;
 
-        {CLKOP, CLKOS, CLKOS2, CLKOS3, locked, lock_loss} = 6'b000000;
+        {CLKOP, CLKOS, CLKOS2, CLKOS3, locked} = 5'b00000;
     end
 
     // ------------------------------------------------------------------------
