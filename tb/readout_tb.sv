@@ -58,6 +58,42 @@ module readout_tb;
   tb_output_decoder output_lanes (.lanes(out_tx));
 
   // --------------------------------------------------------------------------
+  // PLL lock losses
+  // --------------------------------------------------------------------------
+  // Each line "lock_loss <pll> <drop> <restore>" of config.txt holds LOCK of
+  // PLL_RX_L (0), PLL_RX_R (1) or PLL_CORE (2) low from drop to restore, in
+  // ps after the zero edge. A tb_lock_tap bound into each PLL plays them, so
+  // the control reaches the PLLs of the RTL and of the netlist alike.
+  initial begin
+    string    text;
+    string    tag;
+    longint   v[3];
+    int       fd;
+    bit [2:0] used;
+    used = '0;
+    wait (record_fd != 0);
+    fd = $fopen(stimulus_file("config.txt"), "r");
+    if (fd != 0) begin
+      while ($fgets(text, fd) > 0) begin
+        v[0] = -1;
+        v[1] = -1;
+        v[2] = -1;
+        void'($sscanf(text, "%s %d %d %d", tag, v[0], v[1], v[2]));
+        if (tag != "lock_loss") continue;
+        if (v[0] < 0 || v[0] > 2 || v[1] < 0 || v[2] <= v[1])
+          error($sformatf("setup: lock_loss line not taken: %0d %0d %0d", v[0], v[1], v[2]));
+        else
+          used[v[0]] = 1'b1;
+      end
+      $fclose(fd);
+    end
+    wait (setup_done);
+    for (int pll = 0; pll < 3; pll++)
+      if (used[pll] && !lock_taps[pll])
+        error($sformatf("setup: lock losses of PLL %0d given, but no lock tap in this simulation", pll));
+  end
+
+  // --------------------------------------------------------------------------
   // Zero edge, run length and record
   // --------------------------------------------------------------------------
   // The zero edge must satisfy the link symbol grid (m = 1 mod 25) and the
@@ -116,3 +152,71 @@ module readout_tb;
   end
 
 endmodule
+
+// ============================================================================
+// Lock-loss player bound into each PLL
+// ============================================================================
+// The PLL is told by its instance name, which the netlist keeps. Icarus has
+// no bind, so lock losses run under Verilator only, and the check above
+// fails a case that gives them elsewhere.
+module tb_lock_tap (
+  output logic lock_loss
+);
+  import tb_pkg::*;
+
+  localparam int MAX_LOSSES = 64;
+
+  longint drop    [MAX_LOSSES];
+  longint restore [MAX_LOSSES];
+  int     count = 0;
+  int     pll;
+
+  initial begin
+    string  name;
+    string  text;
+    string  tag;
+    longint v[3];
+    int     fd;
+    lock_loss = 1'b0;
+    name = $sformatf("%m");
+    pll  = has_text(name, "pll_rx_l") ? 0 : has_text(name, "pll_rx_r") ? 1 : has_text(name, "pll_core") ? 2 : -1;
+    wait (record_fd != 0);
+    if (pll < 0) begin
+      error($sformatf("setup: lock tap %s belongs to no known PLL", name));
+    end else begin
+      lock_taps[pll] = 1'b1;
+      fd = $fopen(stimulus_file("config.txt"), "r");
+      if (fd != 0) begin
+        while ($fgets(text, fd) > 0) begin
+          v[0] = -1;
+          void'($sscanf(text, "%s %d %d %d", tag, v[0], v[1], v[2]));
+          if (tag != "lock_loss" || v[0] != pll || v[1] < 0 || v[2] <= v[1]) continue;
+          if (count == MAX_LOSSES || (count > 0 && v[1] <= restore[count - 1])) begin
+            error($sformatf("setup: lock loss of PLL %0d at %0d ps not taken", pll, v[1]));
+            continue;
+          end
+          drop[count]    = v[1];
+          restore[count] = v[2];
+          count++;
+        end
+        $fclose(fd);
+      end
+    end
+
+    // play
+    wait (zero_ps != 0);
+    for (int n = 0; n < count; n++) begin
+      #(zero_ps + drop[n] - $time);
+      lock_loss = 1'b1;
+      note($sformatf("PLL %0d lock lost", pll));
+      #(restore[n] - drop[n]);
+      lock_loss = 1'b0;
+      note($sformatf("PLL %0d lock restored", pll));
+    end
+  end
+
+endmodule
+
+`ifdef VERILATOR
+bind EHXPLLL tb_lock_tap lock_tap (.lock_loss(lock_loss));
+`endif

@@ -94,7 +94,7 @@ class Model:
         self.zeros = [z / 1000.0 for z in zero_times_ps(scenario)]
         self.final_addresses = []
         self.accesses, self.spi_end = tl.schedule(scenario, [])
-        self.resets = tl.reset_windows(self.accesses)
+        self.resets = tl.lock_windows(scenario, tl.reset_windows(self.accesses))
         self.outages = tl.link_outages(scenario, self.resets, self.accesses)
         self.timeline = tl.Timeline(self.accesses, self.resets, self.outages, scenario.end_ps / 1000.0)
         self.entities = []
@@ -222,8 +222,9 @@ class Model:
         if not hit.deliver:
             plan.stages.append(_stage(_option("NOT_A_HIT")))
             return
+        # A reset of the rx domain loses a hit until it is in the input FIFO.
         start = hit.frame_start_ps / 1000.0
-        state = self.timeline.link_state(link, start - 30.0, arrival + 30.0)
+        state = self.timeline.link_state(link, start - 30.0, max(arrival + 30.0, rx[1]))
         if state == "no":
             plan.stages.append(_stage(_option("NOT_RECEIVED")))
             return
