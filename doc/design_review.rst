@@ -112,8 +112,8 @@ not yet run, and the README lists it among the known issues.
    * - RV-05
      - moderate
      - Lane 1 holds four hits of every link in buckets b and b+1 (eight hits per link, within one frame at the line limit). Its first hit of b (link 9, slot 0) is released only after the 35 reads of b behind it and the 36 reads of b+1. These 71 reads add 70 cycles to the 17 of a lone hit, so it is written 87 cycles (1.044 us) after the pass, not 53. With the oldest tick of b 2.856 us old at the pass, the write is at 3.900 us, not 3.476 us, and the 4.8 us deadline leaves room for 25 hits at the output capacity, not 37. The same hits on lane 0 are written from 11 cycles on.
-     - Proposed: count the filter wait in section 10 as every remaining read of the lane up to the end of b+1 (70 cycles, 0.840 us) and take the oldest tick of the bucket. Or pass pixel items and fiber hits whose keep flag is already set without waiting for b+1, so that only an unpartnered fiber hit holds its lane.
-     - open
+     - Section 10 of the specification now takes the oldest tick of the bucket and every read of the lane up to the end of b+1 (87 cycles in all), which leaves room for 25 hits at the output capacity; later hits of such a burst are dropped at the deadline and counted
+     - section 10 re-derived from the measured 87 cycles; sorter cases ``filter_latency`` and ``lane_latency`` bound the lone-hit figures; the case of this finding is not yet a sorter case
    * - RV-06
      - minor
      - Lane 0 writes hit h at S3 in cycle c, and a sort reset or a new epoch asserts the datapath reset at the edge that ends c. The lane reset clears the fate register, so h is counted in FLUSH and not in WRITES, but the histogram tap register, reset only at power-up, has taken h. The histograms of lane 0 then add up to WRITES + 1, live and snapshot.

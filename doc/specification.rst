@@ -654,35 +654,40 @@ at age 256 - 8 = 248 of its previous turn. Retiring at A = 240 leaves eight
 buckets, in which the frontier's pipeline (three cycles) and a queued read
 complete.
 
-The output budget is given in the following table. The pass of a bucket to
-the output FIFO write of a lone hit takes 11 sort_clk cycles on lanes 0 and 2
-and 17 cycles on the filtered lanes 1 and 3, which includes the wait for the
-frontier to pass b + 1. A filtered lane with 36 hits in b + 1 holds bucket b
-for 36 more cycles. These figures are measured by the sorter testbench (cases
+The output budget is given in the following table for the worst case of one
+filtered lane, a bucket b holding 36 hits on lane 1 or 3 and followed by a
+full bucket b + 1. Its first hit leaves the filter only after all 72 reads of
+both buckets have passed it, 87 sort_clk cycles after the frontier passes b.
+A lone hit takes 11 cycles from the pass to the output FIFO write on lanes 0
+and 2 and 17 cycles on lanes 1 and 3, which includes the wait for the frontier
+to pass b + 1. The sorter testbench measures these figures (cases
 lane_latency, filter_latency and age_limits).
 
 ==============================================  ===========
 Term                                            Bound
 ==============================================  ===========
-Read at age R, newest tick                      2.840 us
-Pass to output write, filtered lane             0.204 us
-Filter wait behind a full b + 1                 0.432 us
-Left for the output FIFO and framer             1.524 us
+Read at age R, oldest tick of the bucket        2.856 us
+Pass to output write behind full b and b + 1    1.044 us
+Left for the output FIFO and framer             0.900 us
 Framer read to last bit at the pins             0.200 us
 Framer deadline (600 ticks)                     4.800 us
 ==============================================  ===========
 
-At the output capacity of 28.125 Mhit/s the 1.324 us between the output write
-of a hit that has waited behind a full bucket b + 1 and the framer deadline
-hold 37 hits in the output FIFO before hits are dropped.
+At the output capacity of 28.125 Mhit/s the 0.900 us between that output write
+and the framer deadline hold 25 hits in the output FIFO before hits are
+dropped. Each further hit of the same bucket is written one cycle (12 ns)
+later, so in such a burst the later hits of the bucket are dropped at the
+deadline and counted in DEADLINE. At design load a bucket holds less than one
+hit on average and the same term is 17 cycles, which leaves 1.74 us, or 48
+hits.
 
-A hit accepted at the arrival limit of 2 us and held behind a full bucket
-b + 1 is therefore written to the output FIFO 3.476 us after its corrected
-timestamp, plus 12 ns for each hit of its own bucket merged ahead of it. The framer takes it by
+A hit accepted at the arrival limit of 2 us is therefore written to the
+output FIFO at most 3.900 us after its corrected timestamp in this case, plus
+12 ns for each hit of its own bucket merged ahead of it. The framer takes it by
 the deadline of 4.8 us or drops it and counts it in DEADLINE, and a hit taken
-by then has left the pins by 5.0 us. At the output capacity the 37 hits, six
-frame markers (the 1.324 us touch at most three frame periods) and the 16
-words kept free for markers take 59 of the 512 words of the output FIFO. Only
+by then has left the pins by 5.0 us. At the output capacity the 48 hits, six
+frame markers (1.74 us touch at most three frame periods) and the 16 words
+kept free for markers take 70 of the 512 words of the output FIFO. Only
 a write rate above the output capacity fills it further. The framer then drops
 stale words at up to 125 M/s against the merge's 83.33 M/s at most (section
 9.8), so the FIFO holds no hit older than the deadline for long. A hit is
