@@ -68,12 +68,12 @@ not yet run, and the README lists it among the known issues.
      - moderate
      - Gray bits routed 11 ns and 2 ns apart pass a 12 ns bound but sort_clk decodes a value three ticks off.
      - Bound is the shorter period less setup (interface 8.1)
-     - crossing check on routed delays, worst Gray skew within bound, one endpoint unclassified (open)
+     - crossing check on routed delays of commit 03e050f (``runs/pnr-speed8-03e050f.md``): 1,357 endpoints on seeds 2 and 3, none unclassified, worst Gray bus skew 1.93 of 8.00 ns
    * - DR-10
      - moderate
      - With every link bursting, a writer reads an occupancy bit one cycle before the sequencer clears it and the hit is lost uncounted.
      - Fixed retirement age, BUSY check at the writer (specification 9.3, 9.4, 10)
-     - long top case ``burst_all_links`` (not run), sorter unit burst case passes, Murphi bucket model
+     - long top case ``burst_all_links`` run with trained links (``runs/long-runs.md``): every hit is sent or counted, but the stream misses its frame period because hits read before age A wait at the merge without an age limit (listed miss); sorter unit burst case passes, Murphi bucket model
    * - DR-11
      - moderate
      - The ref_clk soft reset zeros this board's timestamp alone.
