@@ -7,7 +7,7 @@ SHELL      := /bin/bash
 BUILD      ?= build
 TOP        := readout_top
 SPEED      ?= 8
-SEED       ?= 1
+SEED       ?= 2
 SEEDS      ?= 1 2 3 4
 PYTHON     ?= python3
 
