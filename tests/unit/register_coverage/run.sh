@@ -40,20 +40,28 @@ expect() {
     fi
 }
 
-# A copy of the committed cases with one access taken out of one case
+# A copy of the committed cases with one access taken out of every case, so
+# that no other case still covers it
 cases_without() {
-    local directory=$work/$1 case=$2 address=$3 op=$4
+    local directory=$work/$1 address=$2 op=$3
     mkdir -p "$directory"
     cp tests/cases/top/*.yaml tests/cases/top/ci_cases.txt "$directory"/
-    python3 - "$directory/$case.yaml" "$address" "$op" <<'PY'
+    python3 - "$directory" "$address" "$op" <<'PY'
+import glob
 import sys
 import yaml
-path, address, op = sys.argv[1], int(sys.argv[2], 0), sys.argv[3]
-data = yaml.safe_load(open(path))
-before = len(data["spi"])
-data["spi"] = [a for a in data["spi"] if not (a["addr"] == address and a["op"] == op)]
-assert len(data["spi"]) < before, "no such access"
-yaml.safe_dump(data, open(path, "w"), sort_keys=False)
+directory, address, op = sys.argv[1], int(sys.argv[2], 0), sys.argv[3]
+removed = 0
+for path in sorted(glob.glob(f"{directory}/*.yaml")):
+    data = yaml.safe_load(open(path))
+    before = len(data.get("spi", []))
+    if before == 0:
+        continue
+    data["spi"] = [a for a in data["spi"] if not (a["addr"] == address and a["op"] == op)]
+    if len(data["spi"]) < before:
+        removed += before - len(data["spi"])
+        yaml.safe_dump(data, open(path, "w"), sort_keys=False)
+assert removed > 0, "no such access"
 PY
     echo "$directory"
 }
@@ -72,15 +80,15 @@ spec_with() {
 expect pass committed_cases "PASS register coverage" \
     python3 scripts/check_register_coverage.py
 
-no_limit=$(cases_without no_limit_write registers_rx_r 0x2f82 write)
+no_limit=$(cases_without no_limit_write 0x2f82 write)
 expect fail limit_write_removed "MISS rx_r SYNC_LOSS_LIMIT write: 0 of 1 needed" \
     python3 scripts/check_register_coverage.py --cases "$no_limit"
 
-no_walk=$(cases_without no_walk_read registers_rx_l 0x11f5 read)
+no_walk=$(cases_without no_walk_read 0x11f5 read)
 expect fail walk_read_removed "MISS rx_l WALK[21] read: 0 of 1 needed" \
     python3 scripts/check_register_coverage.py --cases "$no_walk"
 
-no_snapshot=$(cases_without no_bin_snapshot histograms 0x5c42 read)
+no_snapshot=$(cases_without no_bin_snapshot 0x5c42 read)
 expect fail histogram_snapshot_removed "MISS HISTOGRAM of link 34 snapshot read" \
     python3 scripts/check_register_coverage.py --cases "$no_snapshot"
 
