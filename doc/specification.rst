@@ -117,7 +117,7 @@ K28.0 inside a frame             close the open frame, drop a partial hit, open 
 K28.4 outside a frame            ignore
 K28.4 after a partial hit        drop the partial hit, close the frame
 Data byte outside a frame        ignore the byte (hit outside a frame)
-Any other K code but K28.5      ignore the symbol, frame state unchanged
+Any other K code but K28.5       ignore the symbol, frame state unchanged
 Frame counter skip               accept the frame
 61st hit byte in a frame         drop every further byte up to K28.4 (frame too long)
 ===============================  ========================================================
@@ -580,8 +580,11 @@ lie in the future.
 
 The framer takes a start marker as the frame header, the hits that follow as
 that frame's hits, and an end marker as the trailer. It reads the output FIFO
-through a two-word buffer and drops a hit, counting it in DEADLINE, when its
-age at the take from that buffer exceeds 600 ticks (4.8 us). The path from the
+through an input register and a two-word buffer, at up to one word per tx_clk
+cycle. A hit can be pushed only in a deciding cycle, the cycle before a slot
+(phases 4 and 1). It is dropped and counted in DEADLINE when its age at the
+take from the buffer exceeds 600 ticks (4.8 us) in a deciding cycle, or 590
+ticks (4.72 us) in any other cycle. The path from the
 take to the capture of the hit's last bits in the output cell is at most 16
 tx_clk cycles (128 ns), which with the output cell and the lag of the tx copy
 of the time stays within 200 ns, so every sent hit leaves within 5 us of its
@@ -597,13 +600,32 @@ Slots are taken in phases 0 and 2 of five tx_clk cycles. A deskew slot is
 forced after 63 slots without an idle slot. Fill always follows the data
 within a slot, so K28.5 on lane 0 marks an idle slot.
 
+The output FIFO is ordered by time, so under overload the hits at its head
+are the oldest. The framer takes words at up to 125 M/s, against at most
+83.33 M/s written by the merge, so it works off a stale backlog and then sends
+the oldest hits that can still leave in time, at the line rate. The lower limit
+outside the deciding cycles drops the hits that would be late at the next
+deciding cycle and those a few ticks behind them, so a deciding cycle finds a
+hit that it can push even when several hits share one tick. With a single
+limit of 600 ticks the head word sits at the deadline, and up to half of the
+deciding cycles drop a hit instead of pushing one.
+
+While the merge writes more hits than the line carries and the hits reach the
+output FIFO younger than 590 ticks, the line is full, frames follow at their
+period and their headers leave about 4.7 us after the period start. When an overload begins,
+this lag grows once from its value at design load (3.2 to 3.8 us) to the
+deadline, which lengthens the spacing of the frames sent meanwhile. When it
+ends, the frames that waited behind the backlog leave back to back until the
+lag is back at its value at design load.
+
 9.9 Flush
 ---------
 
 A new epoch and the zeroed time are taken by the sort domain on the same
 clock edge. Hits that passed S1 in that cycle and hits in S2 and S3 are counted
 in FLUSH, and the forwarding entry and any count read in flight are discarded.
-A hit popped in that cycle is judged against the new epoch. Clearing the
+A hit popped in that cycle is discarded with them and counted in FLUSH,
+because the lane's datapath is reset for that one cycle. Clearing the
 occupancy bits on the flush wins over an S3 write that sets one in the same
 cycle. Each lane keeps a count of its resident hits, which gives the FLUSH
 increment. The epoch is one bit, so two RESET commands must lie further apart
@@ -643,11 +665,13 @@ at age 256 - 8 = 248 of its previous turn. Retiring at A = 240 leaves eight
 buckets, in which the frontier's pipeline (three cycles) and a queued read
 complete.
 
-The output budget is given in the following table. The pass of a bucket to
-the output FIFO write of a lone hit takes 11 sort_clk cycles on lanes 0 and 2
-and 17 cycles on the filtered lanes 1 and 3, which includes the wait for the
-frontier to pass b + 1. A filtered lane with 36 hits in b + 1 holds bucket b
-for 36 more cycles. These figures are measured by the sorter testbench (cases
+The output budget is given in the following table for the worst case of one
+filtered lane, a bucket b holding 36 hits on lane 1 or 3 and followed by a
+full bucket b + 1. Its first hit leaves the filter only after all 72 reads of
+both buckets have passed it, 87 sort_clk cycles after the frontier passes b.
+A lone hit takes 11 cycles from the pass to the output FIFO write on lanes 0
+and 2 and 17 cycles on lanes 1 and 3, which includes the wait for the frontier
+to pass b + 1. The sorter testbench measures these figures (cases
 lane_latency, filter_latency and age_limits). The registered busy bucket of
 the filters adds no cycle to them, and the testbench gives the same counts
 with it as without. An idle merge closes a frame one cycle (12 ns) later than
@@ -656,27 +680,35 @@ with the frontier of three cycles before, which the budget does not count.
 ==============================================  ===========
 Term                                            Bound
 ==============================================  ===========
-Read at age R, newest tick                      2.840 us
-Pass to output write, filtered lane             0.204 us
-Filter wait behind a full b + 1                 0.432 us
-Left for the output FIFO and framer             1.524 us
+Read at age R, oldest tick of the bucket        2.856 us
+Pass to output write behind full b and b + 1    1.044 us
+Left for the output FIFO and framer             0.900 us
 Framer read to last bit at the pins             0.200 us
 Framer deadline (600 ticks)                     4.800 us
 ==============================================  ===========
 
-At the output capacity of 28.125 Mhit/s the 1.324 us between the output write
-of a hit that has waited behind a full bucket b + 1 and the framer deadline
-hold 37 hits in the output FIFO before hits are dropped.
+At the output capacity of 28.125 Mhit/s the 0.900 us between that output write
+and the framer deadline hold 25 hits in the output FIFO before hits are
+dropped. Each further hit of the same bucket is written one cycle (12 ns)
+later, so in such a burst the later hits of the bucket are dropped at the
+deadline and counted in DEADLINE. At design load a bucket holds less than one
+hit on average and the same term is 17 cycles, which leaves 1.74 us, or 48
+hits.
 
-A hit accepted at the arrival limit of 2 us and held behind a full bucket
-b + 1 is therefore written to the output FIFO 3.476 us after its corrected
-timestamp, plus 12 ns for each hit of its own bucket merged ahead of it. The framer takes it by
+A hit accepted at the arrival limit of 2 us is therefore written to the
+output FIFO at most 3.900 us after its corrected timestamp in this case, plus
+12 ns for each hit of its own bucket merged ahead of it. The framer takes it by
 the deadline of 4.8 us or drops it and counts it in DEADLINE, and a hit taken
-by then has left the pins by 5.0 us. At the output capacity the 37 hits, six
-frame markers (the 1.324 us touch at most three frame periods) and the 16
-words kept free for markers take 59 of the 512 words of the output FIFO. Only
-a write rate well above the output capacity fills it further, and its hits are
-then refused and counted in OUT_FULL or dropped at the deadline.
+by then has left the pins by 5.0 us. At the output capacity the 48 hits, six
+frame markers (1.74 us touch at most three frame periods) and the 16 words
+kept free for markers take 70 of the 512 words of the output FIFO. Only
+a write rate above the output capacity fills it further. The framer then drops
+stale words at up to 125 M/s against the merge's 83.33 M/s at most (section
+9.8), so the FIFO holds no hit older than the deadline for long. A hit is
+written at least 2.84 us after its timestamp, so at most 1.96 us of writes at
+83.33 Mhit/s, 163 hits, wait in the FIFO, and with the markers and the 16
+reserved words the FIFO does not fill. A full FIFO refuses hits and counts
+them in OUT_FULL.
 
 11. Counters and Drops
 ======================
@@ -713,7 +745,7 @@ MERGED                      sort      image        hits written to the output FI
 OUT_FULL                    sort      image        hits refused by a full output FIFO
 OUT_REFUSED                 sort      image        hits refused while tx is in reset
 SENT                        tx        image        hits sent
-DEADLINE                    tx        image        hits that could not leave within 5 us
+DEADLINE                    tx        image        hits past the framer's age limit (9.8)
 EPOCH                       tx        image        old-epoch hits at the framer
 FLUSH                       tx        image        hits discarded by a tx reset
 FRAMES                      tx        image        frames sent
@@ -945,4 +977,7 @@ R - W of at least 3 with the occupancy bit sampled in the   pipeline (R - W = 2 
 sequencer's first stage                                     sequencer touch one bit)
 Each lane reads on its own occupancy bit                    bucket (the ORed bit re-read a
                                                             stale count, DR-02)
+Hit write at S4 read only after it lands: R - W of 4, or    pipeline (R - W = 3 with the hits
+R - W of 3 with the hits read after the count read cycle    read in the count read cycle
+                                                            returned the slot's old content)
 ==========================================================  ==================================

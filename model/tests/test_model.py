@@ -113,6 +113,94 @@ class FilterTest(unittest.TestCase):
         self.assertEqual(outcomes(model, "single"), {"SENT"})
 
 
+class FilterSettingTest(unittest.TestCase):
+    # A write at t = 3000 ns takes effect between 6808 and 7014 ns. Bucket b is
+    # read from (b + 179) x 16 ns, so hits of tick 400 are judged before the
+    # change, tick 490 across it and tick 560 after it.
+    CHANGE = 3000
+
+    def singles(self, **extra):
+        hits = [{"t": 8 * (tick + 20), "ts": tick, "channel": 3 * n, "label": str(tick)}
+                for n, tick in enumerate((400, 490, 560))]
+        return model_of({14: {"hits": hits}}, duration_ns=9000, **extra)
+
+    def test_enable_cleared_mid_run(self):
+        model = self.singles(spi=[{"t": self.CHANGE, "op": "write", "addr": 0x3802, "data": 0}])
+        self.assertEqual(outcomes(model, "400"), {"FILTER"})
+        self.assertEqual(outcomes(model, "490"), {"FILTER", "SENT"})
+        self.assertEqual(outcomes(model, "560"), {"SENT"})
+        self.assertEqual(final(model)["sort.FILTER_A"], (1, 2))
+
+    def test_enable_set_mid_run(self):
+        model = self.singles(fiber={"enable": 0},
+                             spi=[{"t": self.CHANGE, "op": "write", "addr": 0x3802, "data": 1}])
+        self.assertEqual(outcomes(model, "400"), {"SENT"})
+        self.assertEqual(outcomes(model, "490"), {"FILTER", "SENT"})
+        self.assertEqual(outcomes(model, "560"), {"FILTER"})
+
+    def test_window_change(self):
+        hits = []
+        for tick in (400, 490, 560):
+            hits.append({"t": 8 * (tick + 20), "ts": tick, "channel": 10, "label": f"{tick} a"})
+            hits.append({"t": 8 * (tick + 20), "ts": tick + 2, "channel": 11, "label": f"{tick} b"})
+        model = model_of({33: {"hits": hits}}, duration_ns=9000,
+                         spi=[{"t": self.CHANGE, "op": "write", "addr": 0x3801, "data": 0}])
+        for name, expected in (("400", {"SENT"}), ("490", {"SENT", "FILTER"}), ("560", {"FILTER"})):
+            self.assertEqual(outcomes(model, f"{name} a"), expected, name)
+            self.assertEqual(outcomes(model, f"{name} b"), expected, name)
+        self.assertEqual(final(model)["sort.FILTER_B"], (2, 4))
+
+    def test_window_write_above_two(self):
+        model = model_of({}, spi=[{"t": 100, "op": "write", "addr": 0x3801, "data": 7}])
+        self.assertEqual(model.fiber_setting(reg.ADDR_FIBER_WINDOW, 9000, 9000), {2})
+
+    def test_setup_values_read_back(self):
+        model = model_of({}, fiber={"window": 1, "enable": 0},
+                         spi=[{"t": 100, "op": "read", "addr": 0x3801}, {"t": 100, "op": "read", "addr": 0x3802}])
+        result = acc.expectations(model)
+        self.assertEqual([(r.outcomes[0].low, r.outcomes[0].high) for r in result], [(1, 1), (0, 0)])
+
+
+class HistogramTest(unittest.TestCase):
+    def setUp(self):
+        pixel = [{"t": 1500, "ts": 150, "tot": 5, "label": f"tot 5 {n}"} for n in range(6)]
+        pixel.append({"t": 2500, "age": 20, "tot": 9, "label": "tot 9"})
+        fiber = [{"t": 1500, "ts": 150, "channel": 4, "energy": 0x123},
+                 {"t": 1500, "ts": 150, "channel": 5, "energy": 0x3E0}]
+        self.model = model_of({6: {"hits": pixel}, 33: {"hits": fiber}})
+
+    def test_bins(self):
+        ranges = final(self.model)
+        self.assertEqual(ranges["hist.6.5"], (4, 4))
+        self.assertEqual(ranges["hist.6.9"], (1, 1))
+        self.assertEqual(ranges["hist.33.3"], (1, 1))
+        self.assertEqual(ranges["hist.33.0"], (1, 1))
+        self.assertNotIn("hist.6.0", ranges)
+
+    def test_addresses(self):
+        self.assertEqual(reg.decode(0x5000 + 32 * 6 + 5), ("counter", "hist.6.5"))
+        self.assertEqual(reg.decode(0x5800 + 32 * 35 + 31), ("snapshot", "hist.35.31"))
+        self.assertEqual(reg.decode(0x5000 + 32 * 36), (None, None))
+        self.assertEqual(reg.decode(0x5800 + 32 * 36), (None, None))
+        self.assertEqual(reg.decode(0x5020), ("counter", "hist.1.0"))
+        self.assertEqual(reg.counter_domain("hist.6.5"), "sort")
+
+    def test_clear_and_snapshot(self):
+        bin_address = 0x5000 + 32 * 6 + 5
+        model = model_of({6: {"hits": [{"t": 1500, "ts": 150, "tot": 5}, {"t": 1600, "ts": 160, "tot": 5}]}},
+                         duration_ns=30000,
+                         spi=[{"t": 9000, "op": "read", "addr": bin_address},
+                              {"t": 9000, "op": "write", "addr": 0x007, "data": 1},
+                              {"t": 9000, "op": "write", "addr": 0x3800, "data": 1},
+                              {"t": 9000, "op": "read", "addr": bin_address},
+                              {"t": 9000, "op": "read", "addr": bin_address + 0x800}])
+        result = acc.expectations(model)
+        values = [(r.outcomes[0].low, r.outcomes[0].high) for r in result[:5]]
+        self.assertEqual(values[0], (2, 2))
+        self.assertEqual(values[3], (0, 0))
+        self.assertEqual(values[4], (2, 2))
+
+
 class ResetTest(unittest.TestCase):
     def test_hits_from_before_a_reset(self):
         model = model_of({8: {"hits": [{"t": 11300, "ts": 1300, "label": "old"},
@@ -135,6 +223,71 @@ class ResetTest(unittest.TestCase):
         model = model_of({1: {"hits": [{"t": 9000, "age": 20, "label": "during"}]}},
                          soft_resets=[{"domain": "rx_l", "set": 0, "clear": 12000}], duration_ns=20000)
         self.assertEqual(outcomes(model, "during"), {"NOT_RECEIVED"})
+
+
+class LockLossTest(unittest.TestCase):
+    def test_core_lock_resets_sort_and_tx(self):
+        model = model_of({1: {"hits": [{"t": 8000, "age": 20, "label": "during"},
+                                       {"t": 30000, "age": 20, "label": "after"}]}},
+                         lock_losses=[{"pll": "PLL_CORE", "drop": 5000, "restore": 12000}], duration_ns=33000)
+        self.assertEqual(outcomes(model, "during"), {"LOST"})
+        self.assertEqual(outcomes(model, "after"), {"SENT"})
+        self.assertEqual(model.timeline.reset_state("sort", 6000, 11000), "in")
+        self.assertEqual(model.timeline.reset_state("tx", 6000, 12300), "in")
+        self.assertEqual(model.timeline.reset_state("tx", 13000, 14000), "out")
+        self.assertEqual(model.timeline.reset_state("rx_l", 6000, 11000), "out")
+
+    def test_rx_lock_loss_loses_link_until_trained(self):
+        model = model_of({1: {"hits": [{"t": 9000, "age": 20, "label": "during"}]},
+                          20: {"hits": [{"t": 9000, "age": 20, "label": "other side"}]}},
+                         lock_losses=[{"pll": "PLL_RX_L", "drop": 8000, "restore": 10000}], duration_ns=40000)
+        self.assertEqual(outcomes(model, "during"), {"NOT_RECEIVED"})
+        self.assertEqual(outcomes(model, "other side"), {"SENT"})
+        train_max = model.scenario.setup["train_max_ns"]
+        self.assertEqual(model.timeline.link_state(1, 9000, 10000), "no")
+        self.assertEqual(model.timeline.link_state(1, 10000 + c.LOCK_RELEASE_NS["rx_l"][1] + train_max + 1,
+                                                   40000), "yes")
+
+    def test_access_across_the_release(self):
+        release = 12000 + c.LOCK_RELEASE_NS["rx_r"][0]
+        spi = [{"t": 100, "op": "read", "addr": 0x002},
+               {"t": 5000, "op": "read", "addr": 0x2F82},
+               {"t": release - 1260, "op": "read", "addr": 0x2F82},
+               {"t": 20000, "op": "read", "addr": 0x002},
+               {"t": 25000, "op": "read", "addr": 0x2F82}]
+        model = model_of({}, spi=spi, lock_losses=[{"pll": "PLL_RX_R", "drop": 5000, "restore": 12000}],
+                         duration_ns=30000)
+        result = acc.expectations(model)
+        status = [{s for o in r.outcomes for s in o.status} for r in result]
+        self.assertEqual(status[1], {reg.STATUS_OK | reg.STATUS_IN_RESET})
+        self.assertIn(reg.STATUS_OK, status[2])
+        self.assertIn(reg.STATUS_OK | reg.STATUS_IN_RESET, status[2])
+        self.assertEqual(status[4], {reg.STATUS_OK})
+        self.assertEqual(result[0].outcomes[0].low & 0x27, 0x07)
+        self.assertEqual(result[3].outcomes[0].low & 0x27, 0x07)
+
+    def test_status_during_the_loss(self):
+        model = model_of({}, spi=[{"t": 6000, "op": "read", "addr": 0x002}],
+                         lock_losses=[{"pll": "PLL_RX_R", "drop": 5000, "restore": 12000}], duration_ns=20000)
+        outcome = acc.expectations(model)[0].outcomes[0]
+        self.assertEqual(outcome.mask & 0x27, 0x27)
+        self.assertEqual(outcome.low & 0x27, 0x25)
+
+    def test_unknown_write_reads_back_either_value(self):
+        spi = [{"t": 100, "op": "write", "addr": 0x2F82, "data": 20},
+               {"t": 20000, "op": "read", "addr": 0x2F82}]
+        model = model_of({}, spi=spi, lock_losses=[{"pll": "PLL_RX_R", "drop": 1000, "restore": 3500}],
+                         duration_ns=30000)
+        result = acc.expectations(model, decide=lambda access: None)
+        self.assertEqual(sorted(o.low for o in result[1].outcomes), [16, 20])
+        result = acc.expectations(model, decide=lambda access: False)
+        self.assertEqual([o.low for o in result[1].outcomes], [16])
+
+    def test_bad_lock_loss(self):
+        with self.assertRaises(sc.ScenarioError):
+            model_of({}, lock_losses=[{"pll": "PLL_TX", "drop": 0, "restore": 10}])
+        with self.assertRaises(sc.ScenarioError):
+            model_of({}, lock_losses=[{"pll": "PLL_CORE", "drop": 10, "restore": 10}])
 
 
 class AccessTest(unittest.TestCase):
