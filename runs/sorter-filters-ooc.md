@@ -215,6 +215,11 @@ f71ff97 names the falling entry `fall` in the judgement. The row now follows
 that line with the same fault, and its rerun is caught by flag_handover.order.
 Every check of module A fails on at least one fault.
 
+After main at 3a6e013 was merged (commit 78bd138), the sorter testbench
+passes 612 checks with every case log equal to that of 3a6e013, the filter
+testbench passes 248 and `make lint` is clean. The merge changed no sort RTL,
+so the placement was not repeated.
+
 ## Not checked in this change
 
 The sorter was again placed only out of context, with no hold, whole-image or
