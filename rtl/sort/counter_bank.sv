@@ -222,8 +222,7 @@ module counter_bank
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      for (int f = 0; f < 6; f++)
-        unit_increment[k*6 + f] = lane_event[k][f];
+      unit_increment[k*6 +: 6] = lane_event[k];
       amount_increment[2*k]     = amount_t'(retire_count[k]);
       amount_increment[2*k + 1] = amount_t'(flush_count[k]);
     end
@@ -387,7 +386,7 @@ module counter_bank
         end
 
         STEP_UPDATE: begin
-          step <= op_snap_write ? STEP_SNAP : STEP_CAPTURE;
+          step <= op_snap_write ? step_t'(STEP_SNAP) : step_t'(STEP_CAPTURE);
           if (op_bus) begin
             read_done <= 1'b1;
             read_data <= saturated;

@@ -204,10 +204,16 @@ module fiber_filter
 
   always_ff @(posedge clk)
     if (insert) begin
-      entry[0] <= '{even_pair: s0_even_pair, odd_pair: s0_odd_pair, tick: tick_new, age: 2'd0};
-      for (int i = 1; i < ENTRIES; i++)
-        entry[i] <= '{even_pair: entry[i-1].even_pair, odd_pair: entry[i-1].odd_pair,
-                      tick: entry[i-1].tick, age: aged[i-1]};
+      entry[0].even_pair <= s0_even_pair;
+      entry[0].odd_pair  <= s0_odd_pair;
+      entry[0].tick      <= tick_new;
+      entry[0].age       <= 2'd0;
+      for (int i = 1; i < ENTRIES; i++) begin
+        entry[i].even_pair <= entry[i-1].even_pair;
+        entry[i].odd_pair  <= entry[i-1].odd_pair;
+        entry[i].tick      <= entry[i-1].tick;
+        entry[i].age       <= aged[i-1];
+      end
     end
 
   // Keep flags take the matches one cycle late, at the entries' new places,

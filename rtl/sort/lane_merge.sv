@@ -244,17 +244,26 @@ module lane_merge
   // ==========================================================================
 
 `ifndef SYNTHESIS
-  bucket_t last_bucket;
-  logic    last_valid;
+  bucket_t     last_bucket;
+  logic        last_valid;
+  logic [9:0]  idle_cycles;
 
+  // The bucket number wraps every 1,024 buckets, so the order check forgets
+  // the last hit after 512 idle cycles (6.1 us), well before half a wrap
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      last_valid <= 1'b0;
-    else if (take) begin
+    if (rst) begin
+      last_valid  <= 1'b0;
+      idle_cycles <= '0;
+    end else if (take) begin
       last_valid  <= 1'b1;
       last_bucket <= root_bucket;
+      idle_cycles <= '0;
       assert (!last_valid || signed'(bucket_t'(root_bucket - last_bucket)) >= 0)
         else $error("merge output out of bucket order: %0d after %0d", root_bucket, last_bucket);
+    end else if (idle_cycles == 10'd512) begin
+      last_valid <= 1'b0;
+    end else begin
+      idle_cycles <= idle_cycles + 1'b1;
     end
 
   always_ff @(posedge clk)

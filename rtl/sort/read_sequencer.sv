@@ -93,7 +93,7 @@ module read_sequencer
     any_bits = '0;
     for (int k = 0; k < LANES; k++) begin
       any_bits    |= group_bits[k];
-      own_here[k]  = group_bits[k][position];
+      own_here[k]  = |((group_bits[k] >> position) & 8'd1);
     end
   end
 

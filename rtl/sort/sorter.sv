@@ -292,9 +292,7 @@ module sorter
 
   always_comb
     for (int k = 0; k < LANES; k++) begin
-      lane_event[k] = '0;
-      if (fate_valid[k])
-        lane_event[k][fate[k]] = 1'b1;
+      lane_event[k] = fate_valid[k] ? 6'(1) << fate[k] : 6'(0);
       flush_count[k] = datapath_reset ? held[k] : 14'd0;
     end
 

@@ -292,8 +292,8 @@ module sorter_lane
     end else begin
       fate_valid <= s3_valid;
       fate       <= !s3_pass    ? s3_fate
-                  : s3_overflow ? FATE_OVERFLOW
-                  : FATE_WRITE;
+                  : s3_overflow ? fate_t'(FATE_OVERFLOW)
+                  : fate_t'(FATE_WRITE);
     end
 
   // ==========================================================================
