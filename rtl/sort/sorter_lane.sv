@@ -291,9 +291,9 @@ module sorter_lane
       fate       <= FATE_WRITE;
     end else begin
       fate_valid <= s3_valid;
-      fate       <= !s3_pass    ? s3_fate
-                  : s3_overflow ? fate_t'(FATE_OVERFLOW)
-                  : fate_t'(FATE_WRITE);
+      fate       <= fate_t'(!s3_pass    ? s3_fate
+                          : s3_overflow ? FATE_OVERFLOW
+                          : FATE_WRITE);
     end
 
   // ==========================================================================
