@@ -31,10 +31,10 @@ figures are given in the following table, in MHz.
 
 The heap runs gain 17 to 25 % on rx_clk_l and 14 to 16 % on sort_clk and
 lose margin only on ref_clk, which keeps 5 % or more. `scripts/pnr.sh` now
-uses this placer setting. Earlier trials of router2 on commit 365d248 routed
-where router1 had not converged, but reached only 69 to 82 MHz on sort_clk
-and 70 to 86 MHz on the rx clocks, with and without `--tmg-ripup`, and two
-of them stayed at one overused wire for over a hundred iterations, so router1
+uses this placer setting. Earlier trials of router2 on commit 365d248 routed where router1 had not
+converged, but reached only 69 to 82 MHz on sort_clk and 70 to 80 MHz on the
+rx clocks. With `--tmg-ripup` two router2 runs stayed at one overused wire
+for over a hundred iterations and were stopped, so router1
 stays.
 
 `runs/placer-heap-03e050f.png` is the placement density of seed 2 with the
