@@ -79,5 +79,5 @@ The run is of commit 03e050f. Later commits change the framer's late-hit
 rule, the input FIFO clock wiring (a local wire, no logic change) and the
 sorter's pipelining, and were not placed in this run. No floorplan was
 applied. Two side runs with `--placer heap --placer-heap-beta 0.75` on seeds
-1 and 2 were still routing when this record was written. Speed grade 7 was
-not run.
+1 and 2 met every clock with far more margin and are compared in
+`runs/placer-heap-03e050f.md`. Speed grade 7 was not run.
