@@ -130,3 +130,12 @@ From the CPU times, idle cores would give about 13 minutes on 15 cores and
 about 16 minutes on six, but neither was measured. The unit testbenches still
 build with Verilator's default C++ -Os, and common-unit, fiber-filter-unit,
 receive-side-unit and control-unit spend 1,100 s of CPU between them.
+
+## 3. Landed head
+
+`.ci/run` on a clean clone of commit 9d938af with an empty HOME, after the
+filters, histograms, first-cycle cases and register-map checks joined the
+list, gave `Checks: 23 passed, 0 failed` in 881 s wall and 7,289 s CPU at a
+load average of 5 to 18. The top-level list (29 cases, 28 passing and
+`first_cycle_core` a listed miss) took 881 s and synthesis 765 s, side by
+side.
