@@ -118,12 +118,12 @@ not yet run, and the README lists it among the known issues.
      - minor
      - Lane 0 writes hit h at S3 in cycle c, and a sort reset or a new epoch asserts the datapath reset at the edge that ends c. The lane reset clears the fate register, so h is counted in FLUSH and not in WRITES, but the histogram tap register, reset only at power-up, has taken h. The histograms of lane 0 then add up to WRITES + 1, live and snapshot.
      - Proposed: clear the histogram tap register with the datapath reset, as the lane clears its fate register, or take the tap from the registered fate.
-     - open, listed among the known issues
+     - open: the failing case above is not yet a sorter case; listed among the known issues
    * - RV-07
      - minor
      - A second SNAPSHOT follows the first by four ref_clk cycles, which section 13 allows. Each receive side takes it only after all eleven counters have been folded since the first, 12 rx_clk cycles (120 ns) after it arrives (receive-side unit test, second snapshot four cycles after the first), while the sort and tx domains take it at once. The rx snapshot copies then hold up to 120 ns more hits than the sort copies (up to 35 hits over 36 links at 8 Mhit/s).
      - Proposed: when a snapshot finds folds pending, add the live accumulator to the captured one, as the sort counter bank reloads its frozen pre-counter, so that it is taken at once.
-     - open, listed among the known issues
+     - open: the receive-side unit test's second snapshot four cycles after the first shows the 12-cycle deferral and passes, because it checks the counts, not the cycle; listed among the known issues
    * - RV-08
      - minor
      - Lane 0 writes bin 3 of link 0 at S3 in every cycle from cycle 10. A read requested in cycle 40 takes the lane in cycle 41 and returns 30. The contention row of histogram reads (hits written before the cycle in which the read takes the lane) gives 31, because the write of cycle 40 reaches the histogram in cycle 41 and is held.
