@@ -23,9 +23,9 @@ record under `runs/` that holds its figures.
 | Pin and bank plan, LPF and its check against iodb.json | met, the check fails on 23 faulty LPFs | `doc/pin_bank_plan.rst`, `tests/cases/pins/` |
 | Murphi models of the bucket protocol and the write pipeline (S4 hit write) | pass in 437 s on two threads at f8e0110, five broken variants fail | `runs/model-check.md` |
 | Place and route, speed grade 8, commit 03e050f, static placer, four seeds without allow-fail | seeds 2, 3 and 4 meet every clock, seed 1 misses rx_clk_l (95.07 against 100 MHz); seed 2: ref_clk 154.70, rx_clk_l 101.46, rx_clk_r 125.87, sort_clk 87.68, tx_clk 144.47 MHz; no hold line; four bitstreams packed | `runs/pnr-speed8-03e050f.md` |
-| Place and route, speed grade 8, commit 9d938af, analytic placer at density 0.75, four seeds without allow-fail | committed seed 2 meets every clock: ref_clk 138.81, rx_clk_l 117.21, rx_clk_r 124.13, sort_clk 105.46, tx_clk 137.93 MHz, bitstream packed, 1,357 crossings all classified; seed 1 misses tx_clk (124.24), seed 3 misses ref_clk (119.79), so the release rule is not met; seed 4 had not finished routing when this was written | `runs/pnr-speed8-9d938af.md` |
+| Place and route, speed grade 8, commit 9d938af, analytic placer at density 0.75, four seeds without allow-fail | committed seed 2 and seed 4 meet every clock, so the release rule is met on this commit; seed 2: ref_clk 138.81, rx_clk_l 117.21, rx_clk_r 124.13, sort_clk 105.46, tx_clk 137.93 MHz; seed 1 misses tx_clk (124.24), seed 3 misses ref_clk (119.79); no hold line; four bitstreams packed | `runs/pnr-speed8-9d938af.md` |
 | Utilization, commit 9d938af | 61,414 TRELLIS_COMB (73 %), 40,332 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 41,472 LUT4 and 5,176 CCU2C | `runs/pnr-speed8-9d938af.md` |
-| Crossing check on routed delays | 1,357 endpoints on seed 2 of 9d938af and on seeds 2 and 3 of 03e050f, none unclassified; on 9d938af worst Gray bus skew 1.23 of 8.00 ns, held data 2.07 of 16.00 ns | `runs/pnr-speed8-9d938af.md`, `runs/pnr-speed8-03e050f.md` |
+| Crossing check on routed delays | 1,357 endpoints on seeds 2 and 4 of 9d938af and on seeds 2 and 3 of 03e050f, none unclassified; on 9d938af worst Gray bus skew 1.23 of 8.00 ns, held data 2.07 of 16.00 ns | `runs/pnr-speed8-9d938af.md`, `runs/pnr-speed8-03e050f.md` |
 | Top-level testbench at 36 links against the reference model | 29 short cases; 28 pass and `first_cycle_core` is a listed miss (clean-clone CI run of 9d938af) | `tests/cases/top/`, `tests/misses/top_cases.txt` |
 | Register map coverage by the top cases | 456 of 456 requirements, every register read and every writable one written | `scripts/check_register_coverage.py` |
 | Access in the first cycle after each domain's reset | rx_l and rx_r pass (`first_cycle_rx_l`, `first_cycle_rx_r`), sort and tx listed miss (`first_cycle_core`, see known issues) | `runs/first-cycle-after-reset.md` |
@@ -99,14 +99,15 @@ committed.
 
 ## Known issues
 
-1. The release rule (the committed seed and one other of four) is not met.
-   On commit 9d938af, with the analytic placer at density 0.75, the
-   committed seed 2 meets every clock with 10 % or more of margin, seed 1
-   misses tx_clk at 124.24 MHz and seed 3 ref_clk at 119.79 MHz, both on
-   routes between the register targets and the bus master or framer
-   (`runs/pnr-speed8-9d938af.md`). Seed 4 had not finished routing when this was written. The static placer on 03e050f
-   met three of four seeds but with only 0.5 to 1.5 % margin on rx_clk_l and
-   sort_clk (`runs/pnr-speed8-03e050f.md`). No floorplan has been written.
+1. Release 1.0 has not been made. On commit 9d938af, with the analytic placer
+   at density 0.75, the committed seed 2 and seed 4 meet every clock with 5 %
+   or more of margin, but seed 1 misses tx_clk at 124.24 MHz and seed 3
+   ref_clk at 119.79 MHz, both on routes between the register targets and
+   the bus master or framer (`runs/pnr-speed8-9d938af.md`). That run was made
+   from a clean clone with `make synth` and `make pnr-seeds`, not yet as
+   `make release` at a release commit. The static placer on 03e050f met
+   three of four seeds with only 0.5 to 1.5 % margin on rx_clk_l and sort_clk
+   (`runs/pnr-speed8-03e050f.md`). No floorplan has been written.
 2. `burst_all_links` (every link at its line limit) is a listed miss. The
    merge takes one hit per cycle for the four lanes together, and hits read
    before age A then wait in the lane streams and filters without an age

@@ -14,21 +14,21 @@ The figures are given in the following table, in MHz.
 
 | Clock     | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |-----------|--------|--------|--------|--------|--------|
-| ref_clk   | 125.00 | 129.87 | 138.81 | 119.79 | - |
-| rx_clk_l  | 100.00 | 120.96 | 117.21 | 130.28 | - |
-| rx_clk_r  | 100.00 | 120.26 | 124.13 | 117.95 | - |
-| sort_clk  | 83.33  | 111.42 | 105.46 | 106.58 | - |
-| tx_clk    | 125.00 | 124.24 | 137.93 | 140.25 | - |
+| ref_clk   | 125.00 | 129.87 | 138.81 | 119.79 | 136.35 |
+| rx_clk_l  | 100.00 | 120.96 | 117.21 | 130.28 | 123.55 |
+| rx_clk_r  | 100.00 | 120.26 | 124.13 | 117.95 | 120.95 |
+| sort_clk  | 83.33  | 111.42 | 105.46 | 106.58 | 109.76 |
+| tx_clk    | 125.00 | 124.24 | 137.93 | 140.25 | 131.63 |
 
-`scripts/check_timing.py` on seeds 2, 1 and 3 printed the lines below.
+`make pnr-seeds` ended with the lines below from `scripts/check_timing.py`
+over all four seeds, the committed seed first.
 
-    Runs meeting every clock and hold: 1 of 3 (committed seed met, others 0 of 2)
-    Release rule (committed seed and at least one other): NOT MET
+    Runs meeting every clock and hold: 2 of 4 (committed seed met, others 1 of 3)
+    Runs with faults: 0
+    Release rule (committed seed and at least one other): met
 
-Seed 4 had not finished routing when this record was written: router1 stood at 55,735 arcs left after 1,628 s, still falling.
-
-Seed 2, the committed seed, meets every clock with 10 % or more of margin, and
-ecppack packed its bitstream. The receive and sort clocks, which were the
+Seeds 2 and 4 meet every clock with 5 % or more of margin, and ecppack
+packed all four bitstreams. The receive and sort clocks, which were the
 limit with the static placer (0.5 to 1.5 % margin on 03e050f), now keep 17 to
 30 % and 26 to 34 %. The misses moved to the ref_clk and tx_clk register
 paths, both by less than 5 %, and both are mostly routing:
@@ -52,13 +52,16 @@ printed a hold violation (nextpnr checks hold inside one clock net only,
 | 1    | 688           | 1,295       | 61,414       | 40,332     | 130    | 900  |
 | 2    | 609           | 1,269       | 61,414       | 40,332     | 130    | 900  |
 | 3    | 614           | 1,392       | 61,414       | 40,332     | 130    | 900  |
+| 4    | 814           | 2,222       | 61,414       | 40,332     | 130    | 900  |
 
 The placement times are those of the final refinement that nextpnr reports.
 
 ## Crossings
 
-`scripts/check_crossings.py report.json routed.json` on seed 2 found 1,357
-endpoints, none unclassified and no fault.
+`scripts/check_crossings.py report.json routed.json` on seeds 2 and 4 found
+1,357 endpoints each, none unclassified and no fault. The table below is seed
+2's. Seed 4 gave a worst bus skew of 1.42 ns and held data at 1.66 of
+16.00 ns.
 
 | Class                              | Endpoints | Worst figure             |
 |------------------------------------|-----------|--------------------------|
@@ -75,6 +78,7 @@ endpoints, none unclassified and no fault.
 
 ## Not checked
 
-The release rule is not met on this commit: besides the committed seed, no
-seed of 1 and 3 meets every clock. Seed 4 is not judged, since it had not finished routing. The crossing check was run on
-seed 2 only. No floorplan was applied. Speed grade 7 was not run.
+The release rule is met on the committed seed 2 and on seed 4, with seeds 1
+and 3 missing by less than 5 %. This run is of the landed RTL, not yet a
+release from a clean checkout with `make release`. The crossing check was run on
+seeds 2 and 4 only. No floorplan was applied. Speed grade 7 was not run.
