@@ -122,8 +122,8 @@ committed.
    cannot reach rx_l, rx_r, sort or tx in the first cycle after a soft reset
    ends (the next SPI access follows 1.29 us later), so the first-cycle cases
    use PLL lock losses, which run under Verilator only.
-4. The image is above its size estimate: 41,501 LUT4 and 5,160 CCU2C after
-   synthesis against 48,280 LUTs, 130 block RAMs against 128. The receive
+4. The image is above its size estimate: 41,472 LUT4 and 5,176 CCU2C after
+   synthesis of 9d938af against 48,280 LUTs, 130 block RAMs against 128. The receive
    path takes 994 LUT sites per link against 830, the histograms 2,435 LUT
    sites of the 2,500 that the register bus and monitoring unit has, and the
    sorter's counter bank 2,094 that the estimate does not list.
