@@ -439,7 +439,10 @@ class Model:
                 slow_last = slow
                 slow_bucket = (plan.epoch, plan.bucket)
             merge = max(fast, merge_last + c.MERGE_HIT_NS)
-            if certain and slow <= retire - 2 * c.TICK_NS:
+            stale = self._bucket_time(plan, c.SORT_M)
+            # A hit that may meet the merge's age limit may leave the merge
+            # early and so holds no later hit back.
+            if certain and slow <= retire - 2 * c.TICK_NS and slow + c.READ_PIPE_NS[1] < stale:
                 merge_last = merge
             plan.read = (fast, slow)
             plan.merge = (merge, slow + c.READ_PIPE_NS[1])
@@ -611,13 +614,22 @@ class Model:
             flush = self._flush_window(plan, plan.read[0], merge[1])
             if flush:
                 options.append(flush)
+
+            # A merge input drops a head whose bucket has reached age M,
+            # unless the merge takes it in that cycle, so a hit whose earliest
+            # output write lies past that cycle and the merge tree is dropped.
+            stale = self._bucket_time(plan, c.SORT_M)
+            stale_certain = merge[0] > stale + c.MERGE_TREE_NS
+            if merge[1] >= stale - c.TICK_NS:
+                lane = f"lane.{plan.lane}"
+                options.append(_option("RETIRE", [Inc(f"{lane}.RETIRE", stale - 50.0, max(merge[1], stale) + 200.0)]))
             occupancy = position - bisect.bisect_right(slow_reads, fast_merges[position], 0, position)
             if occupancy >= c.OUT_FIFO_WORDS - c.OUT_FIFO_GUARD - 32:
                 options.append(_option("OUT_FULL", [Inc("sort.OUT_FULL", *merge)]))
             refused = self.timeline.reset_state("tx", *merge)
             if refused != "out":
                 options.append(_option("OUT_REFUSED", [Inc("sort.OUT_REFUSED", *merge)]))
-            if refused == "in" or (flush and self._flush_certain(plan, plan.read[1], merge[0])):
+            if refused == "in" or stale_certain or (flush and self._flush_certain(plan, plan.read[1], merge[0])):
                 plan.stages.append(options)
                 continue
             options.append(_option("MERGED", [Inc("sort.MERGED", *merge)], go=True))

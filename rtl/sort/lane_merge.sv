@@ -14,6 +14,7 @@ module lane_merge
   input  logic                   running,
   input  bucket_t                frontier,
   input  logic [15:0]            now,
+  input  bucket_t                now_bucket_next,
   input  logic                   now_young,
   input  logic                   epoch,
 
@@ -32,7 +33,10 @@ module lane_merge
 
   // Outcome of the hit presented in the previous cycle
   output out_event_t             out_event,
-  output logic [1:0]             out_event_lane
+  output logic [1:0]             out_event_lane,
+
+  // Stale heads dropped in the previous cycle, one per input
+  output logic [LANES-1:0]       stale_drop
 );
 
   localparam int OUT_RESERVE = 16;
@@ -41,6 +45,38 @@ module lane_merge
   // bucket into its queue, and four through a fiber filter, so an idle merge
   // follows the frontier of four cycles before.
   localparam int BUSY_DELAY = 4;
+
+  // ==========================================================================
+  // Stale heads
+  // ==========================================================================
+
+  // Every input drops a head of age MERGE_AGE or more in the cycle it shows
+  // it, unless its merge node takes it then, so each input drains at least
+  // one hit per cycle while its head is stale. The node still sees the
+  // head, which keeps the age compare out of the merge decision. The limit
+  // bucket is registered, so the compare starts at flip-flops.
+  logic [LANES-1:0] node_pop;
+  logic [LANES-1:0] stale;
+  bucket_t          stale_limit;
+
+  always_ff @(posedge clk)
+    stale_limit <= now_bucket_next - bucket_t'(MERGE_AGE);
+
+  // An item reaches an input at least R old, so a negative distance can
+  // only mean an age below MERGE_AGE
+  for (genvar k = 0; k < LANES; k++) begin : input_head
+    bucket_t distance;
+
+    assign distance      = stale_limit - stream_item[k].hit[BUCKET_TOP:BUCKET_LOW];
+    assign stale[k]      = stream_valid[k] && !distance[BUCKET_WIDTH-1];
+    assign stream_pop[k] = node_pop[k] || stale[k];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      stale_drop <= '0;
+    else
+      stale_drop <= stale & ~node_pop;
 
   // ==========================================================================
   // Merge tree: lanes 0 and 1, lanes 2 and 3, then both pairs
@@ -69,12 +105,12 @@ module lane_merge
     .a_item        (stream_item[0]),
     .a_busy_valid  (busy_valid[0]),
     .a_busy_bucket (busy_bucket[0]),
-    .a_pop         (stream_pop[0]),
+    .a_pop         (node_pop[0]),
     .b_valid       (stream_valid[1]),
     .b_item        (stream_item[1]),
     .b_busy_valid  (busy_valid[1]),
     .b_busy_bucket (busy_bucket[1]),
-    .b_pop         (stream_pop[1]),
+    .b_pop         (node_pop[1]),
     .valid         (low_valid),
     .item          (low_item),
     .busy_valid    (low_busy_valid),
@@ -89,12 +125,12 @@ module lane_merge
     .a_item        (stream_item[2]),
     .a_busy_valid  (busy_valid[2]),
     .a_busy_bucket (busy_bucket[2]),
-    .a_pop         (stream_pop[2]),
+    .a_pop         (node_pop[2]),
     .b_valid       (stream_valid[3]),
     .b_item        (stream_item[3]),
     .b_busy_valid  (busy_valid[3]),
     .b_busy_bucket (busy_bucket[3]),
-    .b_pop         (stream_pop[3]),
+    .b_pop         (node_pop[3]),
     .valid         (high_valid),
     .item          (high_item),
     .busy_valid    (high_busy_valid),
@@ -265,6 +301,19 @@ module lane_merge
     end else begin
       idle_cycles <= idle_cycles + 1'b1;
     end
+
+  // Heads are read at age R or later, and none outlives the stale limit
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int k = 0; k < LANES; k++)
+        if (stream_valid[k]) begin
+          assert (age_of(now[10:1], stream_item[k].hit[BUCKET_TOP:BUCKET_LOW]) >= READ_AGE)
+            else $error("merge input %0d head of bucket %0d at age %0d", k,
+                        stream_item[k].hit[BUCKET_TOP:BUCKET_LOW],
+                        age_of(now[10:1], stream_item[k].hit[BUCKET_TOP:BUCKET_LOW]));
+          assert (stale[k] == (age_of(now[10:1], stream_item[k].hit[BUCKET_TOP:BUCKET_LOW]) >= MERGE_AGE))
+            else $error("merge input %0d stale flag disagrees with the head age", k);
+        end
 
   always_ff @(posedge clk)
     if (!rst && initialized)

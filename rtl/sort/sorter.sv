@@ -253,8 +253,9 @@ module sorter
   // Merge
   // ==========================================================================
 
-  out_event_t  out_event;
-  logic [1:0]  out_event_lane;
+  out_event_t        out_event;
+  logic [1:0]        out_event_lane;
+  logic [LANES-1:0]  stale_drop;
 
   lane_merge merge (
     .clk            (clk),
@@ -262,6 +263,7 @@ module sorter
     .running        (running),
     .frontier       (frontier),
     .now            (now_q),
+    .now_bucket_next (now_bucket_next),
     .now_young      (now_young_q),
     .epoch          (epoch_q),
     .stream_valid   (merge_valid),
@@ -274,8 +276,16 @@ module sorter
     .out_write      (out_write),
     .out_data       (out_data),
     .out_event      (out_event),
-    .out_event_lane (out_event_lane)
+    .out_event_lane (out_event_lane),
+    .stale_drop     (stale_drop)
   );
+
+  // RETIRE of a lane counts its unread hits and its stale merge heads
+  logic [LANES-1:0][5:0] lane_retire;
+
+  always_comb
+    for (int k = 0; k < LANES; k++)
+      lane_retire[k] = retire_count[k] + 6'(stale_drop[k]);
 
   // ==========================================================================
   // Hits held per lane, counted in FLUSH when the datapath resets
@@ -312,7 +322,7 @@ module sorter
           held[k] <= held[k]
                    + 14'(popping[k])
                    - 14'(fate_valid[k] && fate[k] != FATE_WRITE)
-                   - 14'(retire_count[k])
+                   - 14'(lane_retire[k])
                    - 14'(out_event != OUT_NONE && out_event_lane == 2'(k))
                    - 14'((k == 1 && filter_drop[0]) || (k == 3 && filter_drop[1]));
 
@@ -332,7 +342,7 @@ module sorter
     .por           (por),
     .lane_event    (lane_event),
     .global_event  (global_event),
-    .retire_count  (retire_count),
+    .retire_count  (lane_retire),
     .flush_count   (flush_count),
     .discard_start (in_discard_done[0]),
     .discard_count (in_discard_count),
@@ -393,6 +403,7 @@ module sorter
     .write_valid   (write_tap_valid),
     .write_link    (write_tap_link),
     .write_bin     (write_tap_bin),
+    .write_flush   (datapath_reset),
     .snapshot      (snapshot),
     .clear         (clear),
     .read_request  (histogram && !bus_write),

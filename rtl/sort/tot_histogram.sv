@@ -17,6 +17,7 @@ module tot_histogram
   input  logic [LANES-1:0]      write_valid,
   input  link_t [LANES-1:0]     write_link,
   input  logic [LANES-1:0][4:0] write_bin,
+  input  logic                  write_flush,
 
   input  logic                  snapshot,
   input  logic                  clear,
@@ -131,14 +132,20 @@ module tot_histogram
     // Write tap
     // ------------------------------------------------------------------------
 
+    logic       tap_taken;
     logic       tap_valid;
     bin_index_t tap_index;
 
     always_ff @(posedge clk or posedge por)
       if (por)
-        tap_valid <= 1'b0;
+        tap_taken <= 1'b0;
       else
-        tap_valid <= write_valid[k];
+        tap_taken <= write_valid[k];
+
+    // The datapath reset that follows an S3 write clears the lane's fate
+    // register, so that hit counts in FLUSH. The tap drops it in the same
+    // cycle to keep the bins equal to WRITES.
+    assign tap_valid = tap_taken && !write_flush;
 
     always_ff @(posedge clk)
       tap_index <= {write_link[k], write_bin[k]};

@@ -60,6 +60,47 @@ def model_queue_lag():
     return lines
 
 
+def stale_merge():
+    # Every link of every lane, fiber links in same-channel pairs, sends four
+    # hits into each of 12 consecutive buckets, two buckets later on lane 0,
+    # which wins every tie. The merge takes one hit per cycle for all four
+    # inputs, so lane streams and filter outputs back up past MERGE_AGE and
+    # must drop their stale heads, one per input and cycle.
+    random.seed(23)
+    lines = ["# Merge inputs backed up past the age limit: 36 links, four hits of each",
+             "# link in each of 12 consecutive buckets (two later on lane 0), fiber hits",
+             "# in same-channel pairs. Every input must drop a stale head in the cycle",
+             "# it shows it, the drops count in RETIRE, and the output stays in order.",
+             "cycles 1200"]
+    events = []
+    for bucket in range(2300, 2312):
+        for link in range(36):
+            tick = 2 * (bucket + (2 if link < 9 else 0))
+            first = int((tick - 4000) / 1.5) + 1
+            fiber = link % 18 >= 14
+            for _ in range(4):
+                cycle = random.randint(first, first + 200)
+                events.append((cycle, link, tick + random.randint(0, 1), " ch=7" if fiber else ""))
+    lines += [f"{c} {l} {t}{ch}" for c, l, t, ch in sorted(events)]
+    lines += [f"atleast stale{lane} 1" for lane in range(4)]
+    return lines
+
+
+def flush_histogram():
+    # Review finding RV-06: lane 0 writes at S3 in every cycle when a zero
+    # flushes it, so the hit at S3 in the last cycle before the datapath reset
+    # counts in FLUSH and must not reach a histogram bin.
+    lines = ["# Review finding RV-06: lane 0 writes a hit in every cycle when the",
+             "# timestamp is zeroed. The hit at S3 in the cycle before the datapath reset",
+             "# counts in FLUSH, and the histograms must still equal WRITES.",
+             "cycles 900",
+             "snapshot 250"]
+    for link in range(9):
+        lines.append(f"burst {100 + link} {link} 60 3 now-{20 + 2 * link}")
+    lines += ["zero 300", "atleast FLUSH0 1"]
+    return lines
+
+
 def latency(header, busy_links, fiber, bounds):
     # One hit of bucket 2060 on every lane and a kept pair on link 14, then
     # four hits of bucket 2061 on each link of one lane. The bounds are the
@@ -89,5 +130,6 @@ def lane_latency():
 
 
 for name, make in (("burst_all", burst_all), ("design_load", design_load), ("model_queue_lag", model_queue_lag),
-                   ("filter_latency", filter_latency), ("lane_latency", lane_latency)):
+                   ("filter_latency", filter_latency), ("lane_latency", lane_latency),
+                   ("stale_merge", stale_merge), ("flush_histogram", flush_histogram)):
     (CASES / f"{name}.txt").write_text(BANNER + "\n".join(make()) + "\n")

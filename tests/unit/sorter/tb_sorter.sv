@@ -260,7 +260,7 @@ module tb_sorter;
 
   typedef enum int {
     STATE_FIFO, STATE_PIPE, STATE_WRITTEN, STATE_OUTPUT, STATE_DROPPED, STATE_FLUSHED, STATE_DISCARDED,
-    STATE_LOST, STATE_FILTERED
+    STATE_LOST, STATE_FILTERED, STATE_RETIRED
   } hit_state_t;
 
   hit_state_t hit_state     [MAX_HITS];
@@ -344,6 +344,14 @@ module tb_sorter;
   longint filter_expected [2];
   longint filter_judged [2];
   int     filter_errors = 0;
+
+  // Stale heads dropped at the merge inputs, and the sequencer's retirements
+  int     pending_stale [LANES];
+  longint stale_expected [LANES];
+  longint retire_seen [LANES];
+  int     stale_errors = 0;
+  int     stale_cycles = 0;
+  int     stale_busiest = 0;
 
   function automatic int module_of(input int link);
     return (link >= 14 && link <= 17) ? 0 : (link >= 32 && link <= 35) ? 1 : -1;
@@ -532,6 +540,49 @@ module tb_sorter;
   endtask
 
   // ==========================================================================
+  // Stale merge heads
+  // ==========================================================================
+
+  // Every merge input whose head is MERGE_AGE or more buckets old must pop
+  // it in this cycle, by the merge node or as a stale drop, and an input
+  // whose head is younger must not drop it.
+  task automatic observe_stale();
+    int stale_now;
+    stale_now = 0;
+    for (int k = 0; k < LANES; k++) begin
+      automatic item_t head = dut.merge_item[k];
+      automatic int    id   = int'(head.hit[16:0]);
+      automatic int    age;
+      automatic bit    old;
+      automatic bit    dropped;
+      if (!dut.merge_valid[k])
+        continue;
+      age     = signed10(longint'(dut.now_q >> 1) - longint'(head.hit[BUCKET_TOP:BUCKET_LOW]));
+      old     = age >= MERGE_AGE;
+      dropped = dut.merge_pop[k] && !dut.merge.node_pop[k];
+      stale_now += int'(old);
+      if ((old && !dut.merge_pop[k]) || (!old && dropped)) begin
+        stale_errors++;
+        if (stale_errors < 5)
+          $display("merge input %0d head %0d at age %0d: pop %0d, dropped %0d", k, id, age, dut.merge_pop[k],
+                   dropped);
+      end
+      if (dropped) begin
+        if (id >= hit_count || hit_state[id] != STATE_WRITTEN || lane_of(int'(head.link)) != k) begin
+          stale_errors++;
+          if (stale_errors < 5)
+            $display("stale drop of hit %0d in state %0d on input %0d", id, hit_state[id], k);
+        end else
+          pending_stale[k] = id;
+      end
+    end
+    if (stale_now > 0)
+      stale_cycles++;
+    if (stale_now > stale_busiest)
+      stale_busiest = stale_now;
+  endtask
+
+  // ==========================================================================
   // Per-cycle model
   // ==========================================================================
 
@@ -573,6 +624,21 @@ module tb_sorter;
           end
           pending_drop[m] = -1;
         end
+
+      // Stale drops of the previous cycle count in RETIRE unless the reset
+      // meets them, which moves them to FLUSH
+      for (int k = 0; k < LANES; k++) begin
+        if (pending_stale[k] >= 0) begin
+          if (!datapath_reset) begin
+            hit_state[pending_stale[k]] = STATE_RETIRED;
+            stale_expected[k]++;
+          end else
+            hit_state[pending_stale[k]] = STATE_FLUSHED;
+          pending_stale[k] = -1;
+        end
+        if (!datapath_reset)
+          retire_seen[k] += longint'(dut.retire_count[k]);
+      end
 
       // ----------------------------------------------------------------------
       // Flush of everything in flight
@@ -642,6 +708,7 @@ module tb_sorter;
       discard_answer = in_discard[0];
 
       if (!datapath_reset) begin
+        observe_stale();
         observe_filter(0, dut.read_valid[1] && dut.read_pop[1], dut.read_item[1],
                        dut.filter[0].filter.ready && dut.filter[0].filter.head_fiber,
                        dut.filter[0].filter.discard, dut.filter[0].filter.head_item);
@@ -893,6 +960,8 @@ module tb_sorter;
       fifo_head[l]       = 0;
       fifo_size[l]       = 0;
     end
+    for (int k = 0; k < LANES; k++)
+      pending_stale[k] = -1;
     repeat (5) @(posedge clk);
     #1;
     por = 1'b0;
@@ -1145,6 +1214,18 @@ module tb_sorter;
     check("filter-count", global_live[3] == filter_expected[0] && global_live[4] == filter_expected[1],
           $sformatf("FILTER_A %0d/%0d FILTER_B %0d/%0d", global_live[3], filter_expected[0],
                     global_live[4], filter_expected[1]));
+    begin
+      string retire_detail;
+      ok = stale_errors == 0;
+      retire_detail = "";
+      for (int k = 0; k < LANES; k++) begin
+        ok &= longint'(live[k][6]) == retire_seen[k] + stale_expected[k];
+        retire_detail = {retire_detail, $sformatf(" lane %0d %0d = %0d + %0d", k, live[k][6], retire_seen[k],
+                                                  stale_expected[k])};
+      end
+      check("stale", ok, $sformatf("%0d drain errors, stale heads in %0d cycles, at most %0d at once; RETIRE%s",
+                                   stale_errors, stale_cycles, stale_busiest, retire_detail));
+    end
     check("merged", global_live[0] == outputs, $sformatf("MERGED %0d, hits written to the output FIFO %0d",
                                                           global_live[0], outputs));
     check("stream", stream_errors == 0, $sformatf("%0d unknown, duplicate or unwritten outputs", stream_errors));
@@ -1215,6 +1296,8 @@ module tb_sorter;
           actual = outputs_lane[lane];
         if (base == "latency" && lane >= 0 && lane < LANES)
           actual = latency_lane[lane];
+        if (base == "stale" && lane >= 0 && lane < LANES)
+          actual = stale_expected[lane];
       end
       if (expect_bound[i] < 0)
         check($sformatf("atmost-%s", name), actual >= 0 && actual <= expect_values[i],
