@@ -73,7 +73,7 @@ not yet run, and the README lists it among the known issues.
      - moderate
      - With every link bursting, a writer reads an occupancy bit one cycle before the sequencer clears it and the hit is lost uncounted.
      - Fixed retirement age, BUSY check at the writer (specification 9.3, 9.4, 10)
-     - long top case ``burst_all_links`` run with trained links (``runs/long-runs.md``): every hit is sent or counted, but the stream misses its frame period because hits read before age A wait at the merge without an age limit (listed miss); sorter unit burst case passes, Murphi bucket model
+     - long top case ``burst_all_links`` run with trained links (``runs/long-runs.md``): every hit is sent or counted; with stale merge heads retired at age A (specification 9.5) frame headers follow 0.58 to 1.42 us apart from the second frame of the burst on, but the frame that spans the onset follows its predecessor by 3.02 us, above the 1.536 us target (listed miss); sorter cases ``burst_all`` and ``stale_merge`` pass, Murphi bucket model
    * - DR-11
      - moderate
      - The ref_clk soft reset zeros this board's timestamp alone.
@@ -117,8 +117,8 @@ not yet run, and the README lists it among the known issues.
    * - RV-06
      - minor
      - Lane 0 writes hit h at S3 in cycle c, and a sort reset or a new epoch asserts the datapath reset at the edge that ends c. The lane reset clears the fate register, so h is counted in FLUSH and not in WRITES, but the histogram tap register, reset only at power-up, has taken h. The histograms of lane 0 then add up to WRITES + 1, live and snapshot.
-     - Proposed: clear the histogram tap register with the datapath reset, as the lane clears its fate register, or take the tap from the registered fate.
-     - open: the failing case above is not yet a sorter case; listed among the known issues
+     - The histogram ignores its tap register in every cycle of the datapath reset, as the lane clears its fate register (specification 12.3)
+     - sorter case ``flush_histogram`` (lane 0 writes in every cycle across a zero) passes; with the tap taken during the reset (planted fault ``histogram-tap-unflushed``) it fails with one bin high, live and snapshot
    * - RV-07
      - minor
      - A second SNAPSHOT follows the first by four ref_clk cycles, which section 13 allows. Each receive side takes it only after all eleven counters have been folded since the first, 12 rx_clk cycles (120 ns) after it arrives (receive-side unit test, second snapshot four cycles after the first), while the sort and tx domains take it at once. The rx snapshot copies then hold up to 120 ns more hits than the sort copies (up to 35 hits over 36 links at 8 Mhit/s).

@@ -456,7 +456,8 @@ Constant           Value      Meaning
 F                  8          hits with bucket age below -F are dropped as early
 W                  174        hits with bucket age above W are dropped as late
 R                  178        a bucket is read when its age reaches R
-A                  240        a bucket not read by age A is retired
+A                  240        a bucket not read by age A is retired, and so is a merge
+                              input's head that the merge has not taken by age A
 =================  =========  =====================================================
 
 9.3 Write pipeline
@@ -513,7 +514,9 @@ it, whether or not the read queue has room. When a bucket whose reads are
 queued reaches age A, all its remaining reads are dropped in one cycle and
 counted in RETIRE. In retirement the frontier passes at least one bucket per
 cycle, faster than buckets age, so it never falls behind age A by more than the
-pipeline depth.
+pipeline depth. Hits that were read in time but wait too long behind the
+merge are retired at the merge inputs (section 9.5) and counted in the same
+RETIRE.
 
 9.5 Merge and order
 -------------------
@@ -539,6 +542,21 @@ holds no hit and sees no busy bucket follows the frontier of four cycles
 before. A late bound is safe because a bucket reaches a stream head at least
 eight cycles after the frontier passes it, so in the meantime no other input
 can show a newer hit.
+
+The merge takes one hit per cycle for all four inputs, while each lane reads
+up to one hit per cycle into its stream. Every input therefore drops its head
+in any cycle in which the head's bucket age is A or more and its merge node
+does not take it, and counts the hit in RETIRE of its lane. The four inputs
+drop in parallel, whichever input the merge takes, so an input drains at
+least one hit per cycle while its head is stale, as fast as its lane reads or
+its filter releases. Under overload the merge position, and with it the frame
+markers, then follows the time at about age A instead of falling further
+behind. The node still sees a stale head and may take it, which keeps the
+age compare out of the merge decision, so a merged hit can be a few cycles
+older than A. Dropping a head only removes an item, so every busy bucket
+stays a lower bound. A filter's output head is dropped after its judgement,
+which depends only on the hits that entered the filter, so the drop changes
+no partner decision.
 
 9.6 Fiber cluster filter
 ------------------------
@@ -710,6 +728,15 @@ written at least 2.84 us after its timestamp, so at most 1.96 us of writes at
 reserved words the FIFO does not fill. A full FIFO refuses hits and counts
 them in OUT_FULL.
 
+The retirement of stale merge heads at age A leaves this budget intact. In
+its worst case the first hit of b reaches the merge at bucket age 241 and the
+later hits of b follow one per cycle, all past A, but a stale head is dropped
+only in a cycle in which its merge node takes another input's hit or has no
+room. While the rest of the image is quiet the node takes each of them as it
+comes, so all of them are written as above (sorter case filter_latency). They
+are dropped only when another input shows hits as old, that is when the merge
+is already saturated, and then they are counted in RETIRE.
+
 11. Counters and Drops
 ======================
 
@@ -738,7 +765,7 @@ EARLY                       sort      lane         bucket age below -F at the wr
 LATE                        sort      lane         bucket age above W at the writer
 BUSY                        sort      lane         bucket not yet passed in its last turn
 OVERFLOW                    sort      lane         fifth and later hit of a link in a bucket
-RETIRE                      sort      lane         hits not read by age A
+RETIRE                      sort      lane         hits not read, or not merged, by age A
 FLUSH                       sort      lane         hits discarded by a reset or new epoch
 FILTER                      sort      module       fiber hits in single-hit clusters
 MERGED                      sort      image        hits written to the output FIFO
@@ -900,7 +927,7 @@ lane + 0x02           EARLY                 R     counter
 lane + 0x03           LATE                  R     counter
 lane + 0x04           BUSY                  R     counter
 lane + 0x05           OVERFLOW              R     counter
-lane + 0x06           RETIRE                R     counter
+lane + 0x06           RETIRE                R     counter of hits not read, or not merged, by age A
 lane + 0x07           FLUSH                 R     counter
 lane + 0x10 + i       FIFO_DISCARD[i]       R     counter of local link i, 0 to 8
 0x3400                MERGED                R     counter
@@ -922,8 +949,10 @@ hit and the low five energy bits of a fiber hit. The 1,152 histograms are
 are cleared at power-up and by the sort domain's CLEAR, and a sort reset
 leaves them. A SNAPSHOT or CLEAR takes a hit exactly when it takes the hit in
 its lane's WRITES, so below saturation the histograms of a lane's nine links
-add up to its WRITES. The exception is a hit held back by a histogram read,
-which is counted up to two cycles late (interface document, section 8.4).
+add up to its WRITES. A hit at S3 in the cycle before a datapath reset is
+counted in FLUSH and in no bin. The exception is a hit held back by a
+histogram read, which is counted up to two cycles late (interface document,
+section 8.4).
 
 The tx domain registers are given in the following table.
 

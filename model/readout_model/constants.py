@@ -43,7 +43,6 @@ SORT_F           = 8
 SORT_W           = 174
 SORT_R           = 178
 SORT_A           = 240
-SORT_M           = 264
 SLOTS            = 4
 OUT_FIFO_WORDS   = 512
 OUT_FIFO_GUARD   = 16

@@ -439,10 +439,9 @@ class Model:
                 slow_last = slow
                 slow_bucket = (plan.epoch, plan.bucket)
             merge = max(fast, merge_last + c.MERGE_HIT_NS)
-            stale = self._bucket_time(plan, c.SORT_M)
-            # A hit that may meet the merge's age limit may leave the merge
-            # early and so holds no later hit back.
-            if certain and slow <= retire - 2 * c.TICK_NS and slow + c.READ_PIPE_NS[1] < stale:
+            # A hit that may reach a merge input at age A may be dropped there,
+            # and then holds no later hit back.
+            if certain and slow + c.READ_PIPE_NS[1] < retire:
                 merge_last = merge
             plan.read = (fast, slow)
             plan.merge = (merge, slow + c.READ_PIPE_NS[1])
@@ -615,14 +614,13 @@ class Model:
             if flush:
                 options.append(flush)
 
-            # A merge input drops a head whose bucket has reached age M,
-            # unless the merge takes it in that cycle, so a hit whose earliest
-            # output write lies past that cycle and the merge tree is dropped.
-            stale = self._bucket_time(plan, c.SORT_M)
+            # A merge input drops a head of age A unless the merge takes it in
+            # that cycle, so a hit whose earliest write lies past that cycle
+            # and the merge tree is dropped.
+            stale = self._bucket_time(plan, c.SORT_A)
             stale_certain = merge[0] > stale + c.MERGE_TREE_NS
             if merge[1] >= stale - c.TICK_NS:
-                lane = f"lane.{plan.lane}"
-                options.append(_option("RETIRE", [Inc(f"{lane}.RETIRE", stale - 50.0, max(merge[1], stale) + 200.0)]))
+                options.append(_option("RETIRE", [Inc(f"lane.{plan.lane}.RETIRE", stale - 50.0, merge[1] + 200.0)]))
             occupancy = position - bisect.bisect_right(slow_reads, fast_merges[position], 0, position)
             if occupancy >= c.OUT_FIFO_WORDS - c.OUT_FIFO_GUARD - 32:
                 options.append(_option("OUT_FULL", [Inc("sort.OUT_FULL", *merge)]))

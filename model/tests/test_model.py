@@ -85,6 +85,20 @@ class SorterTest(unittest.TestCase):
         ordered = [p.hit.label for p in sorted(model.plans, key=lambda p: p.order)]
         self.assertEqual(ordered, ["b", "c", "a", "d"])
 
+    def test_merge_age_limit(self):
+        # 112 pixel hits of one bucket take the merge 1.34 us, so the last of
+        # them may wait at a merge input until age A and be dropped there
+        links = {link: {"hits": [{"t": 2000, "ts": 200, "label": f"{link}.{n}"} for n in range(4)]}
+                 for link in range(c.LINKS) if not c.is_fiber(link)}
+        model = model_of(links)
+        self.assertEqual(outcomes(model, "0.0"), {"SENT"})
+        self.assertEqual(outcomes(model, "31.3"), {"SENT", "DEADLINE", "RETIRE"})
+        plan = [p for p in model.plans if p.hit.label == "31.3"][0]
+        retire = model._bucket_time(plan, c.SORT_A)
+        windows = [(inc.lo, inc.hi) for alt in plan.entity.alts
+                   for inc in alt.incs if inc.key == "lane.3.RETIRE"]
+        self.assertTrue(any(hi >= plan.merge[1] + 200.0 > retire + 200.0 for lo, hi in windows))
+
     def test_next_turn_other_lane(self):
         ring = c.RING_BUCKETS * c.BUCKET_TICKS
         model = model_of({3: {"hits": [{"t": 1200, "ts": 120, "label": "k"}]},

@@ -50,20 +50,20 @@ module lane_merge
   // Stale heads
   // ==========================================================================
 
-  // Every input drops a head of age MERGE_AGE or more in the cycle it shows
-  // it, unless its merge node takes it then, so each input drains at least
-  // one hit per cycle while its head is stale. The node still sees the
-  // head, which keeps the age compare out of the merge decision. The limit
-  // bucket is registered, so the compare starts at flip-flops.
+  // Every input drops a head of age A or more in the cycle it shows it,
+  // unless its merge node takes it then, so each input drains at least one
+  // hit per cycle while its head is stale. The node still sees the head,
+  // which keeps the age compare out of the merge decision. The limit bucket
+  // is registered, so the compare starts at flip-flops.
   logic [LANES-1:0] node_pop;
   logic [LANES-1:0] stale;
   bucket_t          stale_limit;
 
   always_ff @(posedge clk)
-    stale_limit <= now_bucket_next - bucket_t'(MERGE_AGE);
+    stale_limit <= now_bucket_next - bucket_t'(RETIRE_AGE);
 
   // An item reaches an input at least R old, so a negative distance can
-  // only mean an age below MERGE_AGE
+  // only mean an age below A
   for (genvar k = 0; k < LANES; k++) begin : input_head
     bucket_t distance;
 
@@ -311,7 +311,7 @@ module lane_merge
             else $error("merge input %0d head of bucket %0d at age %0d", k,
                         stream_item[k].hit[BUCKET_TOP:BUCKET_LOW],
                         age_of(now[10:1], stream_item[k].hit[BUCKET_TOP:BUCKET_LOW]));
-          assert (stale[k] == (age_of(now[10:1], stream_item[k].hit[BUCKET_TOP:BUCKET_LOW]) >= MERGE_AGE))
+          assert (stale[k] == (age_of(now[10:1], stream_item[k].hit[BUCKET_TOP:BUCKET_LOW]) >= RETIRE_AGE))
             else $error("merge input %0d stale flag disagrees with the head age", k);
         end
 

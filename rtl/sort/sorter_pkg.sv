@@ -30,7 +30,6 @@ package sorter_pkg;
   localparam int WRITE_AGE  = 174;
   localparam int READ_AGE   = 178;
   localparam int RETIRE_AGE = 240;
-  localparam int MERGE_AGE  = 264;
 
   // ==========================================================================
   // Internal hit word

@@ -64,7 +64,7 @@ def stale_merge():
     # Every link of every lane, fiber links in same-channel pairs, sends four
     # hits into each of 12 consecutive buckets, two buckets later on lane 0,
     # which wins every tie. The merge takes one hit per cycle for all four
-    # inputs, so lane streams and filter outputs back up past MERGE_AGE and
+    # inputs, so lane streams and filter outputs back up past age A and
     # must drop their stale heads, one per input and cycle.
     random.seed(23)
     lines = ["# Merge inputs backed up past the age limit: 36 links, four hits of each",

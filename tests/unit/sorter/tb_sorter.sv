@@ -543,7 +543,7 @@ module tb_sorter;
   // Stale merge heads
   // ==========================================================================
 
-  // Every merge input whose head is MERGE_AGE or more buckets old must pop
+  // Every merge input whose head is RETIRE_AGE or more buckets old must pop
   // it in this cycle, by the merge node or as a stale drop, and an input
   // whose head is younger must not drop it.
   task automatic observe_stale();
@@ -558,7 +558,7 @@ module tb_sorter;
       if (!dut.merge_valid[k])
         continue;
       age     = signed10(longint'(dut.now_q >> 1) - longint'(head.hit[BUCKET_TOP:BUCKET_LOW]));
-      old     = age >= MERGE_AGE;
+      old     = age >= RETIRE_AGE;
       dropped = dut.merge_pop[k] && !dut.merge.node_pop[k];
       stale_now += int'(old);
       if ((old && !dut.merge_pop[k]) || (!old && dropped)) begin
