@@ -269,3 +269,64 @@ stays at the specification's output capacity of 28.125 Mhit/s.
 `tests/long/run.sh output_capacity burst_all_links` at commit 7454fb5 plus
 this change gave output_capacity 0 failed checks, and burst_all_links one
 failed check, the listed miss.
+
+## Stale merge heads retired at age A
+
+Commit b505f87 lets every merge input drop a head whose bucket has reached
+age A unless its merge node takes it in that cycle, and counts the drop in
+RETIRE of the lane (specification 9.5, run record `merge-stale-heads.md`).
+`tests/long/run.sh --jobs 2` on all five cases at b505f87 gave the figures in
+the following table. design_load_long, design_load_faults, output_capacity and
+early_after_young pass and retire no hit at the merge, and their figures
+equal those of the earlier runs. burst_all_links fails one check, the frame
+header spacing.
+
+| Case               | Figure                        | before (a7b53cc)  | b505f87             |
+|--------------------|-------------------------------|-------------------|---------------------|
+| burst_all_links    | frame header spacing          | 1.08 to 3.34 us   | 0.66 to 2.80 us     |
+| burst_all_links    | header after period start     | 3.18 to 6.58 us   | 3.20 to 5.00 us     |
+| burst_all_links    | SENT of MERGED                | 74 of 1,136       | 282 of 851          |
+| burst_all_links    | DEADLINE                      | 1,062             | 569                 |
+| burst_all_links    | RETIRE, all lanes             | 1,017             | 1,309               |
+| burst_all_links    | output rate in the window     | not recorded      | 25.07 Mhit/s        |
+| burst_all_links    | largest latency               | 4.92 us           | 4.94 us             |
+| burst_all_links    | comparison with the model     | 22 passed         | 22 passed           |
+| output_capacity    | sent, frame header spacing    | 30.26 Mhit/s, 0.68 to 1.44 us | 30.26 Mhit/s, 0.68 to 1.44 us |
+| design_load_long   | sent, largest latency         | 24.98 Mhit/s, 3.832 us | 24.98 Mhit/s, 3.832 us |
+| design_load_faults | sent, largest latency         | 25.14 Mhit/s, 3.816 us | 25.14 Mhit/s, 3.816 us |
+
+The merge no longer falls behind during the burst. Frame headers leave 4.5
+to 5.0 us after their period start from the second frame of the burst on,
+0.66 to 1.36 us apart, and three times as many hits are sent. Every hit is
+still sent or counted once. The case stays a listed miss for one spacing,
+that of the first two frames of the burst, shown in the following table
+(header times after the zero).
+
+| Frame | Header   | After period start | Spacing  |
+|-------|----------|--------------------|----------|
+| 0     | 3.200 us | 3.200 us           |          |
+| 1     | 6.000 us | 4.976 us           | 2.800 us |
+| 2     | 6.780 us | 4.732 us           | 0.780 us |
+| 3     | 8.000 us | 4.928 us           | 1.220 us |
+| 4     | 8.760 us | 4.664 us           | 0.760 us |
+
+Frame 0 opened before the burst reached the merge, so its header left at the
+idle lag of 3.2 us. Under overload the header of a frame waits until the
+hits of the frame before it have been sent or dropped. The merge now writes
+them at about age A (3.84 us), and the framer sends or drops them by its
+limit of 590 ticks (4.72 us), so the lag of later headers settles at 4.5 to
+5.0 us. The spacing across the onset is one period plus this rise of the lag,
+about 1.024 + 1.8 us. Any limit that keeps the reads up to age A leaves a
+rise of at least (A - R) x 16 ns = 0.99 us over the idle lag, so the 1.536 us
+target cannot be met at the onset of an overload from an idle stream while an
+idle merge writes its markers at about age R.
+Section 9.8 of the specification describes this single lengthening. Meeting
+the target there would need a header lag at low load within 0.512 us of the
+lag under overload, for example by holding every frame header, and the hits
+behind it, until a fixed lag near 4.3 us after its period start, at the cost
+of about 1 us of latency for every hit at design load. Neither that nor a
+change of the target was made here.
+
+A run of the same case with the limit at 264 buckets (commit 42050a2, record
+`merge-stale-heads.md`) gave spacings of 0.58 to 3.02 us and 245 hits sent.
+The bad inputs of the runner failed the summary as they must.
