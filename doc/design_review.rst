@@ -73,7 +73,7 @@ not yet run, and the README lists it among the known issues.
      - moderate
      - With every link bursting, a writer reads an occupancy bit one cycle before the sequencer clears it and the hit is lost uncounted.
      - Fixed retirement age, BUSY check at the writer (specification 9.3, 9.4, 10)
-     - long top case ``burst_all_links`` run with trained links (``runs/long-runs.md``): every hit is sent or counted; with stale merge heads retired at age A (specification 9.5) frame headers follow 0.58 to 1.42 us apart from the second frame of the burst on, but the frame that spans the onset follows its predecessor by 3.02 us, above the 1.536 us target (listed miss); sorter cases ``burst_all`` and ``stale_merge`` pass, Murphi bucket model
+     - long top case ``burst_all_links`` run with trained links (``runs/long-runs.md``): every hit is sent or counted; with stale merge heads retired at age A (specification 9.5) frame headers follow 0.66 to 1.36 us apart from the second frame of the burst on and 282 of 851 merged hits are sent, but the first frame of the burst follows the idle frame before it by 2.80 us, above the 1.536 us target (listed miss); sorter cases ``burst_all`` and ``stale_merge`` pass, Murphi bucket model
    * - DR-11
      - moderate
      - The ref_clk soft reset zeros this board's timestamp alone.

@@ -230,3 +230,55 @@ frontier by one, which keeps three cycles safe as well. The Murphi bucket
 model takes a merge read as one atomic event without a busy bound, so it was
 neither changed nor rerun. The comment-only edit of fiber_filter.sv after
 f71ff97 was not rerun.
+
+## Stale merge heads and the histogram tap
+
+Commit b505f87 drops the head of every merge input whose bucket has reached
+age A, unless its merge node takes it in that cycle, and masks the histogram
+tap during the datapath reset (run record `merge-stale-heads.md`). The age
+compare is a 10-bit subtraction from two flip-flops, the head's bucket and a
+limit bucket registered from the time of the next cycle, so it runs beside
+the merge node decision and only an OR of its result with the node's pop
+follows that decision. `OUT=<dir> scripts/sorter_ooc.sh png` at b505f87 gave
+the figures in the following table.
+
+| Run                           | Commit  | sorter Fmax seeds 1 to 4 (MHz)  | sorter_lane Fmax seeds 1 to 4 (MHz) | Script         |
+|-------------------------------|---------|---------------------------------|-------------------------------------|----------------|
+| Insert flop and level step    | f71ff97 | 113.8 / 116.1 / 116.7 / 117.5   | 145.1 / 162.0 / 152.6 / 144.0       | passes, 4 of 4 |
+| Stale merge heads, tap mask   | b505f87 | 114.6 / 114.2 / 111.5 / 113.8   | 145.1 / 162.0 / 152.6 / 144.0       | passes, 4 of 4 |
+
+The lane's RTL did not change. The resources are given in the following
+table, from the script's synthesis statistics and the seed 1 report. The
+lane_merge row of f71ff97 was synthesized on its own from that commit's
+sources with the same command.
+
+| Unit       | Commit  | LUT4  | CCU2C | FF   | DP16KD | DPR16X4 | TRELLIS_COMB |
+|------------|---------|-------|-------|------|--------|---------|--------------|
+| sorter     | f71ff97 | 14190 | 935   | 9603 | 93     | 180     | 17950        |
+| sorter     | b505f87 | 14151 | 952   | 9617 | 93     | 180     | 17961        |
+| lane_merge | f71ff97 | 446   | 79    | 359  | 0      | 0       | -            |
+| lane_merge | b505f87 | 455   | 102   | 373  | 0      | 0       | -            |
+
+Report lines of the sorter at b505f87, seed 1:
+
+    Info:           TRELLIS_FF:    9617/  83640    11%
+    Info:         TRELLIS_COMB:   17961/  83640    21%
+    Info:         TRELLIS_RAMW:     180/  10455     1%
+    Info: Max frequency for clock 'clk': 114.60 MHz (PASS at 111.00 MHz)
+
+The worst path of each seed is given below. Only that of seed 1 passes the
+new logic, through the OR of the stale drop into the pop of lane 0's stream.
+
+    seed 1  8.73 ns  filter A output head -> merge node bucket compare -> take -> merge_pop[0] -> lane 0 stream head enable
+    seed 2  8.76 ns  sequencer frontier -> lane 3 S2 occupancy multiplexer
+    seed 3  8.97 ns  histogram lane 1 first written value -> forward -> increment -> value memory DIB
+    seed 4  8.79 ns  lane 2 count copy S DOB -> read generator 2 issue_read
+
+Seed 3 meets 111 MHz with 0.04 ns to spare, on the histogram update that was
+already the next limit. The placement of seed 1 is in `sorter-filters-ooc.png`.
+
+## Not checked in this change
+
+No hold, whole-image or speed grade 7 run was made. The placement of
+commit 42050a2 (limit 264) was not run, and its RTL differs from b505f87 only
+in the constant.
