@@ -765,7 +765,7 @@ EARLY                       sort      lane         bucket age below -F at the wr
 LATE                        sort      lane         bucket age above W at the writer
 BUSY                        sort      lane         bucket not yet passed in its last turn
 OVERFLOW                    sort      lane         fifth and later hit of a link in a bucket
-RETIRE                      sort      lane         hits not read, or not merged, by age A
+RETIRE                      sort      lane         hits not read by age A, or dropped stale at a merge input
 FLUSH                       sort      lane         hits discarded by a reset or new epoch
 FILTER                      sort      module       fiber hits in single-hit clusters
 MERGED                      sort      image        hits written to the output FIFO
@@ -927,7 +927,7 @@ lane + 0x02           EARLY                 R     counter
 lane + 0x03           LATE                  R     counter
 lane + 0x04           BUSY                  R     counter
 lane + 0x05           OVERFLOW              R     counter
-lane + 0x06           RETIRE                R     counter of hits not read, or not merged, by age A
+lane + 0x06           RETIRE                R     counter of hits not read by age A, or dropped stale at a merge input
 lane + 0x07           FLUSH                 R     counter
 lane + 0x10 + i       FIFO_DISCARD[i]       R     counter of local link i, 0 to 8
 0x3400                MERGED                R     counter

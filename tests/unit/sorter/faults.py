@@ -45,7 +45,7 @@ FAULTS = [
     ("late-retire", "read_sequencer.sv",
      "active_age_at_least[j] <= age_of(now_bucket_next, active_bucket) >= RETIRE_AGE - j;",
      "active_age_at_least[j] <= age_of(now_bucket_next, active_bucket) >= RETIRE_AGE + 9 - j;",
-     "sorter", ["burst_all"]),
+     "sorter", ["burst_all", "stale_merge", "model_queue_lag"]),
     ("merge-ignores-b", "merge_node.sv",
      "assign take_a   = room && a_valid && !(b_oldest_valid && older(b_oldest, bucket_of_item(a_item)));",
      "assign take_a   = room && a_valid;",

@@ -68,7 +68,16 @@ Three faults were added to `tests/unit/sorter/faults.py`, and each is caught.
     PASS histogram-tap-unflushed: caught by flush_histogram: FAIL histograms 2304 bins live and snapshot, 2 mismatches
 
 The last one is the RTL before the RV-06 fix, so flush_histogram fails on it
-and passes with the fix. The model test `test_merge_age_limit` fails when the
+and passes with the fix.
+
+The whole table (`python3 tests/unit/sorter/faults.py`, 23 faults) then
+caught 22 and missed late-retire, which lets the read generators read up to
+nine buckets past A. Its only case, burst_all, no longer brings a read
+generator to age A, because the stale drops keep the lane streams draining
+(RETIRE of lane 0 there is 467 merge drops and no read retirement). The fault
+now also lists stale_merge and model_queue_lag, where the sequencer still
+retires 215 and 201 hits of lane 0, and stale_merge catches it through the
+read age assertion ("lane 2 hit memory read of bucket ... at age ..."). The model test `test_merge_age_limit` fails when the
 model's merge-age rule is disabled in a copy ("AssertionError: False is not
 true") and passes with it.
 
