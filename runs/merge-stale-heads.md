@@ -77,7 +77,9 @@ generator to age A, because the stale drops keep the lane streams draining
 (RETIRE of lane 0 there is 467 merge drops and no read retirement). The fault
 now also lists stale_merge and model_queue_lag, where the sequencer still
 retires 215 and 201 hits of lane 0, and stale_merge catches it through the
-read age assertion ("lane 2 hit memory read of bucket ... at age ..."). The model test `test_merge_age_limit` fails when the
+read age assertion ("lane 2 hit memory read of bucket ... at age ...").
+`tests/unit/histogram/faults.py` still catches its 10 faults, with
+clear-before-touch listed as equivalent as before. The model test `test_merge_age_limit` fails when the
 model's merge-age rule is disabled in a copy ("AssertionError: False is not
 true") and passes with it.
 
