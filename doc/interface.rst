@@ -297,7 +297,11 @@ Signal           Width  Meaning
 write_tap_valid  1      a hit is written at S3 (counted in WRITES)
 write_tap_link   4      local link, 0 to 8
 write_tap_bin    5      payload bits 4:0 of the hit
+write_flush      1      the lane's datapath reset (sort reset or new epoch)
 ===============  =====  ==============================================
+
+A hit written at S3 in the cycle before write_flush is asserted is not counted,
+because the lane counts that hit in FLUSH and not in WRITES.
 
 A hit written at S3 in cycle t is counted in cycle t + 2. A histogram read
 takes its lane's histogram pipeline for one cycle, the cycle after the
