@@ -19,7 +19,7 @@ mkdir -p "$out"
 # Synthesis
 # ----------------------------------------------------------------------------
 
-transmit_files="rtl/common/encoder_8b10b.sv rtl/transmit/lane_gearbox.sv rtl/transmit/output_framer.sv rtl/transmit/transmit.sv"
+transmit_files="rtl/common/encoder_8b10b.sv rtl/common/reset_sync.sv rtl/transmit/lane_gearbox.sv rtl/transmit/output_framer.sv rtl/transmit/transmit.sv"
 
 yosys -q -l "$out/transmit_synth.log" -p "read_slang $transmit_files --top transmit; synth_ecp5 -nowidelut -top transmit -json $out/transmit.json; tee -q -o $out/transmit_stat.txt stat" &
 yosys -q -l "$out/output_framer_synth.log" -p "read_slang rtl/transmit/output_framer.sv --top output_framer; synth_ecp5 -nowidelut -top output_framer -json $out/output_framer.json; tee -q -o $out/output_framer_stat.txt stat" &

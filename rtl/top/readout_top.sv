@@ -457,6 +457,7 @@ module readout_top (
         .clk                (tx_clk),
         .rst                (rst_tx),
         .por                (por_tx),
+        .line_reset         (tx_ddr_reset),
         .now                (domain_now[3]),
         .now_epoch          (domain_epoch[3]),
         .now_young          (domain_young[3]),

@@ -12,6 +12,7 @@ module output_framer #(
   input  logic           clk,
   input  logic           rst,
   input  logic           por,
+  input  logic           line_cut,
 
   input  logic [47:0]    now,
   input  logic           now_epoch,
@@ -263,6 +264,8 @@ module output_framer #(
   // ===========================================================================
 
   symbol_t               queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_end;
+  logic [2:0]            flush_pending;
   logic [3:0]            queue_count;
   logic [3:0]            queue_base;
   logic [3:0]            queue_count_next;
@@ -281,9 +284,11 @@ module output_framer #(
   // in this one
   logic [2:0]            push_length;
   symbol_t               push_symbols [PUSH_MAX];
+  logic [PUSH_MAX-1:0]   push_end;
   logic                  item_valid;
   logic [2:0]            item_length;
   symbol_t               item_symbols [PUSH_MAX];
+  logic [PUSH_MAX-1:0]   item_end;
 
   // Two slots in five cycles, taken in phases 0 and 2
   assign slot_take      = phase == 3'd0 || phase == 3'd2;
@@ -291,7 +296,7 @@ module output_framer #(
 
   // A deskew slot is forced after DESKEW_SLOTS - 1 slots that carried data,
   // so every DESKEW_SLOTS consecutive slots hold at least one idle slot.
-  assign slot_pop   = slot_take && !force_idle && queue_count != '0;
+  assign slot_pop   = slot_take && !force_idle && queue_count != '0 && !line_cut;
   assign slot_idle  = slot_take && !slot_pop;
   assign slot_shift = slot_pop && queue_count >= 4'd3;
 
@@ -332,6 +337,7 @@ module output_framer #(
   assign header_time = {header_pending ? frame_time : marker_frame_time, 7'b0};
 
   always_comb begin
+    push_end = '0;
     for (int j = 0; j < PUSH_MAX; j++)
       push_symbols[j] = K28_5;
 
@@ -361,12 +367,14 @@ module output_framer #(
       push_symbols[3] = data_symbol(hit_word[23:16]);
       push_symbols[4] = data_symbol(hit_word[15:8]);
       push_symbols[5] = data_symbol(hit_word[7:0]);
+      push_end[5]     = 1'b1;
     end else begin
       push_length     = 3'd4;
       push_symbols[0] = data_symbol(hit_word[31:24]);
       push_symbols[1] = data_symbol(hit_word[23:16]);
       push_symbols[2] = data_symbol(hit_word[15:8]);
       push_symbols[3] = data_symbol(hit_word[7:0]);
+      push_end[3]     = 1'b1;
     end
   end
 
@@ -400,9 +408,10 @@ module output_framer #(
     drop_outside  = 1'b0;
 
     case (mode)
-      // Nothing is popped or taken while the reset holds the mode here
+      // Nothing is popped or taken while the reset holds the mode here, or
+      // while the hits cut from the line are still being counted
       RELEASE:
-        mode_next = DRAIN;
+        if (flush_pending == '0 && !line_cut) mode_next = DRAIN;
 
       // The FIFO and the buffer are emptied word by word rather than by a
       // discard request, because FLUSH counts hits and a discard count
@@ -526,20 +535,18 @@ module output_framer #(
   // ---------------------------------------------------------------------------
 
   // Kept through a tx reset, as the queue is, so a decision taken in the
-  // cycle before the reset is counted
+  // cycle before the reset is counted. SENT is counted from the slots below.
   always_ff @(posedge clk or posedge por)
     if (por) begin
-      sent_event     <= 1'b0;
       deadline_event <= 1'b0;
       epoch_event    <= 1'b0;
       frame_event    <= 1'b0;
       flush_event    <= 1'b0;
     end else begin
-      sent_event     <= hit_push;
       deadline_event <= drop_deadline;
       epoch_event    <= drop_epoch;
       frame_event    <= close_frame;
-      flush_event    <= drop_outside;
+      flush_event    <= drop_outside || flush_pending != '0;
     end
 
   // ===========================================================================
@@ -547,13 +554,20 @@ module output_framer #(
   // ===========================================================================
 
   // The item, the queue and the slot register are kept through a tx reset,
-  // so symbols already decided still leave and every hit counted as sent is
-  // on the line. The framer decides nothing during the reset, and the slots
-  // turn idle within four slots.
+  // so symbols already decided still leave whole. The framer decides nothing
+  // during the reset, and the slots turn idle within four slots.
+
+  // A PLL_CORE lock loss stops tx_clk and resets the output cells, which may
+  // cut a word on the line. line_cut then holds through the first two cycles
+  // after the restart, which empty the queue, the item and the slots still on
+  // their way to the pins, so no fragment leaves after the restart. Every hit
+  // among them is counted in FLUSH, one per cycle, before the drain of the
+  // FIFO starts.
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < PUSH_MAX; j++)
       item_symbols[j] <= push_symbols[j];
+    item_end    <= push_end;
     item_length <= push_length;
   end
 
@@ -567,39 +581,75 @@ module output_framer #(
   always_ff @(posedge clk)
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (4'(i) < queue_base) begin
-        if (slot_shift && i + 3 < QUEUE_DEPTH)
-          queue[i] <= queue[i + 3];
+        if (slot_shift && i + 3 < QUEUE_DEPTH) begin
+          queue[i]     <= queue[i + 3];
+          queue_end[i] <= queue_end[i + 3];
+        end
       end else begin
         for (int k = 0; k < 3; k++)
-          if (item_offset == 2'(k) && i - k >= 0 && i - k < PUSH_MAX)
-            queue[i] <= item_symbols[i - k];
+          if (item_offset == 2'(k) && i - k >= 0 && i - k < PUSH_MAX) begin
+            queue[i]     <= item_symbols[i - k];
+            queue_end[i] <= item_end[i - k];
+          end
       end
     end
 
+  // ---------------------------------------------------------------------------
+  // Hits on the line
+  // ---------------------------------------------------------------------------
+
+  // A hit counts as sent when the output cells take the last bits of its last
+  // symbol, five cycles after the slot holding that symbol is taken. A slot
+  // holds at most one hit end.
+  logic [2:0] slot_filled;
+  logic       end_taken;
+  logic [3:0] sent_delay;
+  logic       sent_pulse;
+  logic [2:0] cut_hits;
+
+  assign slot_filled = {queue_count > 4'd2, queue_count > 4'd1, queue_count > 4'd0};
+  assign end_taken   = slot_pop && |(queue_end[2:0] & slot_filled);
+  assign sent_event  = sent_pulse && !line_cut;
+
+  always_comb begin
+    cut_hits = 3'(item_valid && |item_end) + 3'(sent_pulse);
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      cut_hits += 3'(queue_end[i] && 4'(i) < queue_count);
+    for (int i = 0; i < 4; i++)
+      cut_hits += 3'(sent_delay[i]);
+  end
+
   always_ff @(posedge clk or posedge por)
     if (por) begin
-      room_next    <= 1'b0;
-      item_valid   <= 1'b0;
-      queue_count  <= '0;
-      queue_base   <= '0;
-      busy_slots   <= '0;
-      force_idle   <= 1'b0;
-      slot_symbols <= {3{K28_5}};
+      room_next     <= 1'b0;
+      item_valid    <= 1'b0;
+      queue_count   <= '0;
+      queue_base    <= '0;
+      busy_slots    <= '0;
+      force_idle    <= 1'b0;
+      slot_symbols  <= {3{K28_5}};
+      sent_delay    <= '0;
+      sent_pulse    <= 1'b0;
+      flush_pending <= '0;
     end else begin
       room_next   <= (phase == 3'd3 || phase == 3'd0) &&
                      queue_count_next <= (force_idle_next ? 4'd2 : 4'd5);
       item_valid  <= push;
-      queue_count <= queue_count_next;
-      queue_base  <= queue_base_next;
+      queue_count <= line_cut ? '0 : queue_count_next;
+      queue_base  <= line_cut ? '0 : queue_base_next;
       force_idle  <= force_idle_next;
 
       if (slot_take)
         busy_slots <= slot_idle ? '0 : busy_slots + 1'b1;
 
-      if (slot_take) begin
+      if (slot_take || line_cut) begin
         for (int j = 0; j < 3; j++)
           slot_symbols[9*j +: 9] <= (slot_pop && 4'(j) < queue_count) ? queue[j] : K28_5;
       end
+
+      sent_delay    <= line_cut ? '0 : {sent_delay[2:0], end_taken};
+      sent_pulse    <= line_cut ? 1'b0 : sent_delay[3];
+      flush_pending <= flush_pending + (line_cut ? cut_hits : 3'd0) - 3'(flush_pending != '0);
     end
 
 endmodule

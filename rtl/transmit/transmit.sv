@@ -9,6 +9,7 @@ module transmit #(
   input  logic           clk,
   input  logic           rst,
   input  logic           por,
+  input  logic           line_reset,
 
   input  logic [47:0]    now,
   input  logic           now_epoch,
@@ -56,6 +57,15 @@ module transmit #(
   // Framer
   // ===========================================================================
 
+  // line_reset is the reset of the output cells, which also stops tx_clk
+  logic line_cut;
+
+  reset_sync line_sync (
+    .clk       (clk),
+    .reset_in  (line_reset),
+    .reset_out (line_cut)
+  );
+
   logic [26:0] slot_symbols;
   logic        sent_event;
   logic        deadline_event;
@@ -69,6 +79,7 @@ module transmit #(
     .clk            (clk),
     .rst            (rst),
     .por            (por),
+    .line_cut       (line_cut),
     .now            (now),
     .now_epoch      (now_epoch),
     .now_valid      (now_valid),
@@ -88,8 +99,8 @@ module transmit #(
   // Lanes
   // ===========================================================================
 
-  // Encoders and gearboxes are reset at power-up only, so the lanes keep
-  // sending K28.5 through a tx reset.
+  // Encoders and gearboxes are reset at power-up and after a stop of tx_clk
+  // only, so the lanes keep sending K28.5 through a tx soft reset.
 
   for (genvar lane = 0; lane < 3; lane++) begin : lanes
     logic [9:0] code;
@@ -98,7 +109,7 @@ module transmit #(
 
     encoder_8b10b encoder (
       .clk               (clk),
-      .reset             (por),
+      .reset             (por || line_cut),
       .enable            (encode),
       .data              (slot_symbols[9*lane +: 8]),
       .is_k              (slot_symbols[9*lane + 8]),
@@ -109,7 +120,7 @@ module transmit #(
 
     lane_gearbox gearbox (
       .clk   (clk),
-      .reset (por),
+      .reset (por || line_cut),
       .phase (phase),
       .code  (code),
       .bits  (lane_bits[4*lane +: 4])

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../../.."
 
 BUILD=build/transmit/unit
 CASES=tests/cases/transmit
-RTL="rtl/common/gray_pkg.sv rtl/common/encoder_8b10b.sv
+RTL="rtl/common/gray_pkg.sv rtl/common/encoder_8b10b.sv rtl/common/reset_sync.sv
      rtl/common/async_fifo.sv rtl/transmit/lane_gearbox.sv rtl/transmit/output_framer.sv
      rtl/transmit/transmit.sv tests/unit/transmit/transmit_tb.sv"
 mkdir -p $BUILD

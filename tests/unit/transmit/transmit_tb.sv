@@ -94,6 +94,7 @@ module transmit_tb;
     .clk                (clk),
     .rst                (rst),
     .por                (por),
+    .line_reset         (1'b0),
     .now                (now),
     .now_epoch          (now_epoch),
     .now_young          (now < 48'h8000),
