@@ -25,6 +25,7 @@ module tb_output_decoder #(
 
   int          symbols_out  = 0;
   int          hits_out     = 0;
+  int          cuts_out     = 0;
   int          frames_out   = 0;
   int          errors_out   = 0;
 
@@ -60,7 +61,10 @@ module tb_output_decoder #(
     shift[lane] = {shift[lane][8:0], value};
     phase[lane] = (phase[lane] + 1) % 10;
     if (is_comma(shift[lane]) && (phase[lane] != 0 || !aligned[lane])) begin
-      if (aligned[lane]) report($sformatf("output lane %0d realigned", lane));
+      if (aligned[lane]) begin
+        report($sformatf("output lane %0d realigned", lane));
+        line_lost();
+      end
       phase[lane]   = 0;
       aligned[lane] = 1;
       rd[lane]      = shift[lane][9];
@@ -89,7 +93,10 @@ module tb_output_decoder #(
     if (last_edge[lane] >= 0 && count <= 12) begin
       for (int n = 0; n < count; n++) take_bit(lane, last_level[lane], last_edge[lane] + (n + 1) * BIT_PS);
     end else if (last_edge[lane] >= 0) begin
-      aligned[lane] = 0;
+      // The line stopped. Its last bits are kept for the alignment after
+      // the restart.
+      if (aligned[0] || aligned[1] || aligned[2]) line_stopped();
+      for (int n = count - 12; n < count; n++) take_bit(lane, last_level[lane], last_edge[lane] + (n + 1) * BIT_PS);
     end
     last_edge[lane]  = $time;
     last_level[lane] = level;
@@ -125,8 +132,10 @@ module tb_output_decoder #(
   // --------------------------------------------------------------------------
   // Slots are taken in lockstep once a slot of three K28.5 has been seen
   // with the lanes within the allowed skew.
-  bit locked = 0;
-  int since_deskew = 0;
+  bit     locked       = 0;
+  int     since_deskew = 0;
+  int     idle_run     = 0;
+  longint last_when    = 0;
 
   function automatic bit is_idle(input logic [10:0] symbol);
     return symbol[8] && symbol[7:0] == K28_5 && !symbol[10] && !symbol[9];
@@ -173,7 +182,11 @@ module tb_output_decoder #(
       if (is_idle(symbol[0]) && is_idle(symbol[1]) && is_idle(symbol[2])) begin
         since_deskew = 0;
         idle_slots++;
+        // The framer sends at most one idle slot inside an item
+        idle_run++;
+        if (idle_run == 2 && item_open()) cut_item();
       end else begin
+        idle_run = 0;
         since_deskew++;
         if (since_deskew == 64) report("no all-K28.5 slot in 64 slots");
         for (int lane = 0; lane < 3; lane++) fill_symbols += is_idle(symbol[lane]);
@@ -203,6 +216,7 @@ module tb_output_decoder #(
     bit control;
     control = symbol[8];
     symbols_out++;
+    last_when = when;
     if (symbol[10]) return;
     if (control && symbol[7:0] == K28_5) return;
     if (control && symbol[7:0] == K28_0) begin
@@ -290,6 +304,56 @@ module tb_output_decoder #(
       end
       default: state = IDLE;
     endcase
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Line outage
+  // --------------------------------------------------------------------------
+  // A line that stops or loses alignment closes the open frame, which then
+  // has no trailer. A partial item is recorded as a cut, never joined to
+  // what follows. The symbols left on the other lanes belong to the same
+  // cut slot and are dropped, and the lanes are deskewed again.
+  function automatic bit item_open();
+    return state == HEADER || state == SUBFRAME || state == TRAILER || (state == BODY && hit_bytes != 0);
+  endfunction
+
+  task automatic cut_item();
+    string kind;
+    int    bytes;
+    if (item_open()) begin
+      case (state)
+        HEADER:   begin kind = "header";    bytes = count;     end
+        SUBFRAME: begin kind = "subheader"; bytes = 0;         end
+        TRAILER:  begin kind = "trailer";   bytes = count;     end
+        default:  begin kind = "hit";       bytes = hit_bytes; end
+      endcase
+      cuts_out++;
+      if (record_fd != 0)
+        $fdisplay(record_fd, "C %0d %s %0d %h", last_when, kind, bytes,
+                  kind == "hit" ? hit & ((32'd1 << (8 * bytes)) - 1) : 32'd0);
+    end
+    state     = IDLE;
+    hit_bytes = 0;
+  endtask
+
+  task automatic line_lost();
+    if (state != IDLE) cut_item();
+    for (int lane = 0; lane < 3; lane++) queue_count[lane] = 0;
+    locked   = 0;
+    idle_run = 0;
+  endtask
+
+  // Every lane finishes the symbol under way at its level before the stop,
+  // as a sampling receiver would, before the frame is closed.
+  task automatic line_stopped();
+    for (int lane = 0; lane < 3; lane++) begin
+      if (aligned[lane] && last_edge[lane] >= 0)
+        for (int n = 0; n < (10 - phase[lane]) % 10; n++)
+          take_bit(lane, last_level[lane], last_edge[lane] + (n + 1) * BIT_PS);
+    end
+    drain();
+    line_lost();
+    for (int lane = 0; lane < 3; lane++) aligned[lane] = 0;
   endtask
 
 endmodule

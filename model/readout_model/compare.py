@@ -12,6 +12,8 @@ from . import registers as reg
 POST_ZERO_NS = 300.0
 WRITE_ISSUE_NS = 3808.0
 FRAME_NS = 5300.0
+CUT_BEFORE_NS = 100.0
+CUT_FATES = ("TX_FLUSH", "SENT_CUT")
 INF = float("inf")
 
 
@@ -190,6 +192,44 @@ def compare(model, record, out=print):
     report.check("hits.required", not missing, _list(missing) or
                  f"{len(matched)} hits matched, {may_count} optional")
 
+    # A PLL_CORE lock loss stops the line, and the decoder records the item
+    # that the stop cuts. A cut lies at such a stop, one at most per stop,
+    # and a cut hit is the head of a hit that was not received whole and may
+    # be cut there.
+    stops = [w for w in tx_windows if w.cause == "lock"]
+    cut_problems = []
+    used_stops = set()
+    cut_plans = set()
+    for cut in record.cuts:
+        time = rel(cut.time_ps)
+        stop = next((n for n, w in enumerate(stops) if w.assert_lo - CUT_BEFORE_NS <= time <= w.assert_hi), None)
+        if stop is None:
+            cut_problems.append(f"{cut.kind} cut at {time:.0f} ns, at no line stop")
+            continue
+        if stop in used_stops:
+            cut_problems.append(f"second cut at the line stop near {time:.0f} ns")
+        used_stops.add(stop)
+        if cut.kind != "hit":
+            continue
+        shift = 8 * (4 - cut.length)
+        choice = None
+        for plan in model.plans:
+            if plan.corrected is None or id(plan) in matched or id(plan) in cut_plans:
+                continue
+            word = (plan.link << 26) | ((plan.corrected & 0xF) << 22) | plan.hit.payload
+            if word >> shift != cut.value:
+                continue
+            if any(alt.name.rsplit(">", 1)[-1] in CUT_FATES for alt in plan.entity.alts):
+                choice = plan
+                break
+        if choice is None:
+            cut_problems.append(f"cut hit 0x{cut.value:x} ({cut.length} bytes) at {time:.0f} ns matches no hit "
+                                "that may be cut")
+        else:
+            cut_plans.add(id(choice))
+    report.check("output.cuts", not cut_problems, _list(cut_problems) or
+                 f"{len(record.cuts)} cuts, {len(cut_plans)} of hits, at {len(stops)} line stops")
+
     disorder = []
     for (first, _, hit_a), (second, plan_b, hit_b) in zip(sequence, sequence[1:]):
         if second <= first:
@@ -226,7 +266,9 @@ def compare(model, record, out=print):
             entities.append(entity)
             continue
         seen = any(id(plan) in matched for plan in model.plans if plan.entity is entity)
-        alts = [alt for alt in entity.alts if alt.seen == seen]
+        cut = any(id(plan) in cut_plans for plan in model.plans if plan.entity is entity)
+        alts = [alt for alt in entity.alts if alt.seen == seen and
+                (not cut or alt.name.rsplit(">", 1)[-1] in CUT_FATES)]
         entities.append(replace(entity, alts=alts or entity.alts))
 
     # ------------------------------------------------------------------------

@@ -196,7 +196,7 @@ class Model:
             finished.append(alt)
         for alt in finished:
             tail = alt.name.rsplit(">", 1)[-1]
-            alt.sent = tail in ("SENT", "SENT_UNSEEN")
+            alt.sent = tail in ("SENT", "SENT_UNSEEN", "SENT_CUT")
             alt.seen = tail == "SENT"
         return finished
 
@@ -636,12 +636,16 @@ class Model:
                 options.append(_option("TX_EPOCH", [Inc("tx.EPOCH", framer[0], max(framer[1], plan.switch[1]))]))
                 if framer[0] > plan.switch[1]:
                     can_send = False
+            # A lock loss stops the line. A hit still on its way to the output
+            # cells is counted in FLUSH at the restart, and one whose last bits
+            # were taken by the cells may still be cut in them, counted in SENT.
             flushed = False
             for window in self.timeline.windows("tx"):
                 if merge[0] < window.assert_hi and framer[1] + 200.0 > window.assert_lo:
                     options.append(_option("TX_FLUSH", [Inc("tx.FLUSH", window.assert_lo,
                                                             window.release_hi + 200.0)]))
-                    options.append(_option("SENT_UNSEEN", [Inc("tx.SENT", *sent_time)]))
+                    unseen = "SENT_CUT" if window.cause == "lock" else "SENT_UNSEEN"
+                    options.append(_option(unseen, [Inc("tx.SENT", *sent_time)]))
                     flushed = merge[0] > window.assert_hi
                 if window.release_lo - 100.0 < merge[1] and merge[0] < window.release_hi + 1200.0:
                     options.append(_option("TX_FLUSH", [Inc("tx.FLUSH", window.release_lo,

@@ -42,6 +42,15 @@ class RecordedFrame:
 
 
 @dataclass
+class RecordedCut:
+    time_ps: int
+    kind: str
+    length: int
+    value: int
+    frame: object = None
+
+
+@dataclass
 class RecordedAccess:
     index: int
     start_ps: int
@@ -60,6 +69,7 @@ class Record:
     setup: list = field(default_factory=list)
     frames: list = field(default_factory=list)
     hits: list = field(default_factory=list)
+    cuts: list = field(default_factory=list)
     errors: list = field(default_factory=list)
     messages: list = field(default_factory=list)
     unparsed: list = field(default_factory=list)
@@ -103,6 +113,15 @@ def parse(path):
                     hit = RecordedHit(int(fields[1]), frame, int(fields[2], 16), int(fields[3], 16))
                     frame.hits.append(hit)
                     record.hits.append(hit)
+                elif tag == "C":
+                    cut = RecordedCut(int(fields[1]), fields[2], int(fields[3]), int(fields[4], 16))
+                    if cut.kind not in ("header", "subheader", "hit", "trailer") or not 0 <= cut.length < 6:
+                        raise ValueError(line)
+                    if frame is not None and frame.trailer_ps is None:
+                        cut.frame = frame
+                        frame.truncated = True
+                        frame = None
+                    record.cuts.append(cut)
                 elif tag == "E":
                     record.errors.append((int(fields[1]), " ".join(fields[2:])))
                 elif tag == "M":

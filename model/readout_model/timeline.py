@@ -26,6 +26,7 @@ class Window:
     assert_hi: float
     release_lo: float
     release_hi: float
+    cause: str = "soft"
 
     def certain(self, lo, hi):
         return self.assert_hi <= lo and hi <= self.release_lo
@@ -167,7 +168,7 @@ def lock_windows(scenario, windows):
             assert_ns = c.LOCK_ASSERT_NS[domain]
             release_ns = c.LOCK_RELEASE_NS[domain]
             windows[domain].append(Window(domain, drop + assert_ns[0], drop + assert_ns[1],
-                                          restore + release_ns[0], restore + release_ns[1]))
+                                          restore + release_ns[0], restore + release_ns[1], "lock"))
     return windows
 
 

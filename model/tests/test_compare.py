@@ -100,6 +100,27 @@ class CompareTest(unittest.TestCase):
         lines.insert(n, f"H {lines[n].split()[1]} 0 {(33 << 26) | 0x123:08x}")
         self.assert_fails(lines, "hits.known")
 
+    def test_joined_word(self):
+        lines = list(self.lines)
+        a = self.hit_lines()[0]
+        head = int(lines[a].split()[3], 16)
+        b = [n for n in self.hit_lines() if int(lines[n].split()[3], 16) >> 26 != head >> 26][0]
+        tail = int(lines[b].split()[3], 16)
+        tag, time, sub, _ = lines[b].split()
+        lines[b] = f"{tag} {time} {sub} {(head & 0xFFFF0000) | (tail & 0xFFFF):08x}"
+        self.assert_fails(lines[:a] + lines[a + 1:], "hits.known")
+
+    def test_cut_without_line_stop(self):
+        lines = list(self.lines)
+        n = self.hit_lines()[0]
+        tag, time, sub, word = lines[n].split()
+        lines[n] = f"C {time} hit 2 {int(word, 16) >> 16:x}"
+        self.assert_fails(lines, "output.cuts")
+
+    def test_bad_cut_line(self):
+        self.assert_fails(self.lines[:-1] + [f"C {self.lines[-1].split()[1]} tail 2 1234", self.lines[-1]],
+                          "record.parsed")
+
     def test_frame_order(self):
         lines = list(self.lines)
         headers = [n for n, l in enumerate(lines) if l.startswith("FH")]

@@ -14,6 +14,7 @@ module lane_loop_tb;
 
   logic [2:0]  lanes = '0;
   logic [8:0]  stream [MAX];
+  bit          dead   [MAX];
   int          length = 0;
   longint      skew [3];
   int          error_slot = -1;
@@ -25,6 +26,9 @@ module lane_loop_tb;
   longint      sent_end   [256];
   int          sent_count = 0;
   int          frames_sent = 0;
+  logic [31:0] cut_value  [4];
+  int          cut_length [4];
+  int          cut_count  = 0;
   int          passed = 0;
   int          failed = 0;
 
@@ -41,7 +45,32 @@ module lane_loop_tb;
   // --------------------------------------------------------------------------
   function automatic void put(input bit control, input logic [7:0] value);
     stream[length] = {control, value};
+    dead[length]   = 0;
     length++;
+  endfunction
+
+  // Slots with the line held low, as while the output cells are in reset
+  function automatic void dead_slots(input int count);
+    while (length % 3) put(1, K28_5);
+    for (int n = 0; n < 3 * count; n++) begin
+      put(1, K28_5);
+      dead[length - 1] = 1;
+    end
+  endfunction
+
+  // A frame header, a subheader and the first bytes of a hit, which is
+  // never finished
+  function automatic void cut_frame(input logic [47:0] stamp, input int bytes);
+    logic [31:0] word;
+    put(1, K28_0);
+    for (int n = 5; n >= 0; n--) put(0, stamp[8 * n +: 8]);
+    put(1, K28_1);
+    put(0, 8'd0);
+    word = 32'h8a5c_3e71 + cut_count;
+    for (int n = 3; n > 3 - bytes; n--) put(0, word[8 * n +: 8]);
+    cut_value[cut_count]  = word >> (8 * (4 - bytes));
+    cut_length[cut_count] = bytes;
+    cut_count++;
   endfunction
 
   function automatic void idle_slots(input int count);
@@ -90,6 +119,12 @@ module lane_loop_tb;
     logic [9:0]  group;
     rd = 0;
     for (int slot = 0; 3 * slot + lane < length; slot++) begin
+      if (dead[3 * slot + lane]) begin
+        #(START + slot * SLOT + skew[lane] - $time);
+        lanes[lane] = 1'b0;
+        rd = 0;
+        continue;
+      end
       coded = encode(stream[3 * slot + lane][7:0], stream[3 * slot + lane][8], rd);
       group = coded[9:0];
       if (lane == 1 && slot == error_slot) group = 10'b0000111101;
@@ -115,6 +150,15 @@ module lane_loop_tb;
     frame(48'h0012_3456_7880, 60, 0);
     idle_slots(5);
     frame(48'h0012_3456_7900, 24, 1);
+    idle_slots(5);
+    cut_frame(48'h0012_3456_7980, 3);
+    dead_slots(60);
+    idle_slots(16);
+    frame(48'h0012_3456_7a80, 5, 1);
+    idle_slots(5);
+    cut_frame(48'h0012_3456_7b00, 2);
+    idle_slots(3);
+    frame(48'h0012_3456_7b80, 4, 1);
     idle_slots(30);
     fork
       transmit(0);
@@ -155,6 +199,10 @@ module lane_loop_tb;
     int     code_errors;
     int     deskew_errors;
     int     other_errors;
+    int     cuts;
+    int     cuts_ok;
+    string  kind;
+    int     bytes;
     if (!$value$plusargs("record=%s", path)) path = "lane_record.txt";
     fd = $fopen(path, "r");
     hits = 0;
@@ -165,6 +213,8 @@ module lane_loop_tb;
     code_errors = 0;
     deskew_errors = 0;
     other_errors = 0;
+    cuts = 0;
+    cuts_ok = 0;
     stamp = 0;
     while ($fgets(text, fd) > 0) begin
       void'($sscanf(text, "%s %d %h %h", tag, time_ps, a, b));
@@ -176,6 +226,10 @@ module lane_loop_tb;
           hits_ok++;
         if (hits < sent_count && time_ps == sent_end[hits]) times_ok++;
         hits++;
+      end else if (tag == "C") begin
+        void'($sscanf(text, "%s %d %s %d %h", tag, time_ps, kind, bytes, a));
+        if (cuts < cut_count && kind == "hit" && bytes == cut_length[cuts] && a == cut_value[cuts]) cuts_ok++;
+        cuts++;
       end else if (tag == "FT") begin
         if (b == 2) trailers_ok++;
       end else if (tag == "E") begin
@@ -185,11 +239,13 @@ module lane_loop_tb;
       end
     end
     $fclose(fd);
-    check("frames decoded", frames == 4, $sformatf("%0d of 4", frames));
+    check("frames decoded", frames == 6 + cut_count, $sformatf("%0d of %0d", frames, 6 + cut_count));
     check("hit words, subframes and frame stamps", hits == sent_count && hits_ok == sent_count,
           $sformatf("%0d of %0d match, %0d decoded", hits_ok, sent_count, hits));
     check("hit end times", times_ok == sent_count, $sformatf("%0d of %0d exact", times_ok, sent_count));
-    check("trailers", trailers_ok == 4, $sformatf("%0d of 4", trailers_ok));
+    check("trailers", trailers_ok == 6, $sformatf("%0d of 6", trailers_ok));
+    check("cut hits recorded as cuts", cuts == cut_count && cuts_ok == cut_count,
+          $sformatf("%0d of %0d match, %0d recorded", cuts_ok, cut_count, cuts));
     check("injected code error reported", code_errors == 1, $sformatf("%0d", code_errors));
     check("missing deskew slot reported", deskew_errors == 1, $sformatf("%0d", deskew_errors));
     check("no other decoder errors", other_errors == 0, $sformatf("%0d", other_errors));
