@@ -93,10 +93,11 @@ module tb_output_decoder #(
     if (last_edge[lane] >= 0 && count <= 12) begin
       for (int n = 0; n < count; n++) take_bit(lane, last_level[lane], last_edge[lane] + (n + 1) * BIT_PS);
     end else if (last_edge[lane] >= 0) begin
-      // The line stopped. Its last bits are kept for the alignment after
-      // the restart.
+      // The line stopped. The shift register takes the level of the outage,
+      // so the first comma after the restart is found where it starts and
+      // no bits from before the stop can make up a false one.
       if (aligned[0] || aligned[1] || aligned[2]) line_stopped();
-      for (int n = count - 12; n < count; n++) take_bit(lane, last_level[lane], last_edge[lane] + (n + 1) * BIT_PS);
+      shift[lane] = {10{last_level[lane]}};
     end
     last_edge[lane]  = $time;
     last_level[lane] = level;
