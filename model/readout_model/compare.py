@@ -13,6 +13,8 @@ POST_ZERO_NS = 300.0
 WRITE_ISSUE_NS = 3808.0
 FRAME_NS = 5300.0
 CUT_BEFORE_NS = 100.0
+RESTART_BEFORE_NS = 50.0
+RESTART_AFTER_NS = 200.0
 CUT_FATES = ("TX_FLUSH", "SENT_CUT")
 INF = float("inf")
 
@@ -69,14 +71,19 @@ def compare(model, record, out=print):
     bad_setup = [f"0x{a.address:04x}={a.status:02x}" for a in record.setup if a.status != reg.STATUS_OK]
     report.check("setup.accesses", not bad_setup, _list(bad_setup) or f"{len(record.setup)} accesses")
 
-    # Output decoder errors after the zero, outside transmit resets
+    # Output decoder errors after the zero, outside transmit resets. At a
+    # lock loss only the code errors of the symbols cut by the stop are
+    # allowed, which the decoder reports when the lanes restart.
     tx_windows = model.timeline.windows("tx")
     decoder_errors = []
     for time_ps, text in record.errors:
         time = rel(time_ps)
         if "setup" in text or time < 0:
             continue
-        if any(w.assert_lo - 100.0 <= time <= w.release_hi + 3000.0 for w in tx_windows):
+        if any(w.cause != "lock" and w.assert_lo - 100.0 <= time <= w.release_hi + 3000.0 for w in tx_windows):
+            continue
+        if any(w.cause == "lock" and w.release_lo - RESTART_BEFORE_NS <= time <= w.release_hi + RESTART_AFTER_NS
+               for w in tx_windows) and ("code error" in text or "disparity error" in text):
             continue
         decoder_errors.append(f"{time:.0f} ns {text}")
     report.check("output.decoder", not decoder_errors, _list(decoder_errors))
