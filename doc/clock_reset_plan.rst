@@ -76,7 +76,10 @@ tx        power-up, PLL_CORE start sequence,  counters, output FIFO read pointer
 
 Within the control path the ref_clk soft reset and each bus target's domain
 reset pass through a two-flop synchronizer and act synchronously, so a reset
-never lands in the middle of a tag update. What a reset of each domain does is
+never lands in the middle of a tag update. The transmit domain also takes the
+reset of its output cells through a synchronizer of its own (line_cut), which
+tells a stop of tx_clk from a soft reset and empties the framer's symbol queue
+after the restart. What a reset of each domain does is
 given in section 7 of the specification.
 
 3. Clock-Domain Crossings
@@ -151,6 +154,7 @@ sort_clk             rx_clk_l,         sort in reset                 (a)    none
                      rx_clk_r
 tx_clk               sort_clk          tx in reset                   (a)    none, one bit       two flops
 ref_clk              every domain      power-up and soft resets      (d)    none                reset synchronizer
+ref_clk              tx_clk            output cell reset to framer   (d)    none                reset synchronizer (line_cut)
 ref_clk              rx, tx DDR cells  DDR register reset            (d)    none                start sequence, edge clock stopped
 ref_clk              clock control     divider reset, ECLK stop      (f)    none                start sequence
 ref_clk              pins              SPI_MISO                      (f)    interface budget    register, budget in the interface

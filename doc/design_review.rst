@@ -58,7 +58,7 @@ not yet run, and the README lists it among the known issues.
      - serious
      - A sort soft reset loses ring, pipeline and refused hits uncounted.
      - Counters cleared only at power-up and by CLEAR, flushes and refusals counted (specification 7, 11)
-     - the same four cases check their accounting identities, ``reset_sort`` with an input FIFO write in every rx_clk cycle around the release and ``reset_tx`` with a merge write in every sort_clk cycle around it
+     - the same four cases check their accounting identities, ``reset_sort`` with an input FIFO write in every rx_clk cycle around the release and ``reset_tx`` with a merge write in every sort_clk cycle around it, and ``first_cycle_core`` checks them over 37 PLL_CORE lock losses, whose cut hits are counted in FLUSH of tx (specification 7.3)
    * - DR-08
      - serious
      - Two 256 x 27 count copies in distributed RAM exceed the lane's 1,800 LUTs.

@@ -46,6 +46,14 @@ The three lanes carry the stream of section 5 of the specification. Symbol
 boundaries are aligned on the three lanes to within one tx_eclk cycle (4 ns)
 at the pins.
 
+During a tx soft reset the lanes finish the symbols already queued and then
+send K28.5, so the receiver keeps its alignment. A loss of PLL_CORE lock holds
+the lanes low from within 40 ns of the drop until about 420 ns after the lock
+returns, and cuts the item on the line (specification 7.3). After the restart
+the lanes send at least 16 idle slots and then the next frame header, and no
+part of an item from before the stop is sent. The receiver must close the cut
+frame, which has no trailer, when a lane loses alignment.
+
 4. Run-Control Input
 ====================
 
@@ -212,6 +220,9 @@ Soft reset of ref_clk while an access is outstanding   The request tags keep the
                                                        domain until its answer arrives.
 Input FIFO write while the sort domain is in reset     Refused and counted in LOST.
 Output FIFO write while the tx domain is in reset      Refused and counted in OUT_REFUSED.
+PLL_CORE lock loss while a hit is on the lanes         The hit is cut and never completed after the restart. It is
+                                                       counted in the tx domain's FLUSH, or in SENT when its last
+                                                       bits were already in the output cells (specification 7.3).
 Histogram read and a hit of its bin                    The read counts exactly the hits that its lane wrote at S3
                                                        before the cycle of the request, less those held back by
                                                        an earlier read (section 8.4).

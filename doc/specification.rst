@@ -201,8 +201,9 @@ on lane *i* mod 3 of slot *i* / 3. The lanes run from one clock in lockstep.
 An idle slot is three K28.5. When the stream stops inside a slot, the remaining
 positions are filled with K28.5, and a receiver discards K28.5 wherever it
 appears. A slot of three K28.5 is sent at least once in every 64 slots, so a
-receiver can deskew the lanes on it. After a transmit reset at least 16 idle
-slots are sent before the first frame.
+receiver can deskew the lanes on it. Inside a header, subheader, hit or
+trailer no two idle slots are sent in a row. After a transmit reset at least
+16 idle slots are sent before the first frame.
 
 5.2 Frames
 ----------
@@ -229,6 +230,11 @@ order. An empty subframe has no subheader. The full timestamp of an output hit
 is T + 16 S + its 4-bit tick. Frames for periods that began before the last
 timestamp zero are never sent. A frame that was open when the sort domain was
 reset is closed with its trailer when the next frame header is due.
+
+A frame cut by a transmit reset has no trailer. A receiver closes such a
+frame when a lane loses alignment, when two idle slots follow each other
+inside an item, or at the next K28.0, and drops the partial item. It never
+joins the bytes before a line outage to those after it.
 
 5.3 Overhead
 ------------
@@ -357,17 +363,38 @@ sort      Writes into the input FIFOs are refused and counted per link in the rx
           dropped is counted per lane in FLUSH. At release each input FIFO is emptied
           and the discarded hits are counted per link in FIFO_DISCARD, the occupancy
           registers are clear, and the read frontier restarts at the current time less R.
-tx        The output lanes finish the symbols already queued (at most four slots of hits
-          already counted in SENT) and then send K28.5. Writes into the output FIFO are
-          refused and counted in OUT_REFUSED. At release the framer empties the output
-          FIFO word by word, counting its hits in the tx domain's FLUSH, sends 16 idle
-          slots and starts with the next frame header.
+tx        The output lanes finish the symbols already queued (at most four slots) and then
+          send K28.5. Writes into the output FIFO are refused and counted in OUT_REFUSED.
+          At release the framer empties the output FIFO word by word, counting its hits
+          in the tx domain's FLUSH, sends 16 idle slots and starts with the next frame
+          header. A loss of PLL_CORE lock also stops the lanes (section 7.3).
 ========  ================================================================================
 
 No port accepts a transfer while the logic behind it is in reset. A register
 access to a domain in reset completes with the error flag (section 12.1). A loss
 of PLL lock acts as a reset of the domains behind that PLL, and STATUS shows
 it.
+
+7.3 Output lanes at a lock loss
+-------------------------------
+
+A loss of PLL_CORE lock makes the start sequencer hold the tx_clk divider and
+the output cells in reset, so tx_clk stops and the lanes are held low from
+within 40 ns of the drop until about 420 ns after the lock returns. The item
+on the line at the stop is cut. Nothing that was decided before the stop
+leaves after it. In the first two tx_clk cycles after the restart, the framer
+empties its symbol queue, the item being pushed and the slots still on their
+way to the pins, and the encoders and gearboxes start again from reset. Every
+hit among them is counted in the tx domain's FLUSH, one per cycle, before the
+output FIFO is emptied as at the release of any tx reset. The lanes then send
+K28.5 for at least 16 slots and start with the next frame header. The cut
+frame gets no trailer and is not counted in FRAMES.
+
+SENT counts a hit when the output cells take the last bits of its last
+symbol, five tx_clk cycles after the slot that holds that symbol. The cells
+send those bits over the next 12 ns (1.5 tx_clk cycles), so a stop in that
+time cuts a hit that is already counted in SENT. Each hit is still counted
+once, in SENT or in FLUSH.
 
 8. Receive Path
 ===============
@@ -593,7 +620,8 @@ follows a marker of an old epoch or of a frame that began before the last
 zero, and sends nothing for such a frame. If a zero comes while a frame is
 open, its later hits count in EPOCH and the frame still gets its trailer. The
 trailer's dropped count covers that frame's DEADLINE and EPOCH drops. FRAMES
-counts trailers, so a frame cut by a reset is not counted. The framer takes
+counts trailers, so a frame cut by a reset is not counted. SENT counts a hit
+when the output cells take its last bits (section 7.3). The framer takes
 nothing while its copy of the time is not valid.
 
 Slots are taken in phases 0 and 2 of five tx_clk cycles. A deskew slot is
@@ -744,17 +772,19 @@ FILTER                      sort      module       fiber hits in single-hit clus
 MERGED                      sort      image        hits written to the output FIFO
 OUT_FULL                    sort      image        hits refused by a full output FIFO
 OUT_REFUSED                 sort      image        hits refused while tx is in reset
-SENT                        tx        image        hits sent
+SENT                        tx        image        hits whose last bits reached the output cells
 DEADLINE                    tx        image        hits past the framer's age limit (9.8)
 EPOCH                       tx        image        old-epoch hits at the framer
-FLUSH                       tx        image        hits discarded by a tx reset
+FLUSH                       tx        image        hits discarded by a tx reset or a stop of tx_clk
 FRAMES                      tx        image        frames sent
 ==========================  ========  ===========  =========================================
 
 Once the image is quiet, verification checks the two accounting identities
 below. FLUSH of a lane counts every hit taken from an input FIFO by that lane
 and then discarded by a reset or a new epoch, wherever it was on the way to the
-output FIFO.
+output FIFO. FLUSH of the tx domain counts the hits emptied from the output
+FIFO after a tx reset and those cut from the line by a stop of tx_clk
+(section 7.3).
 
 * The sum of HITS over all links equals the sum of every FIFO_DISCARD, the
   lanes' EPOCH, EARLY, LATE, BUSY, OVERFLOW, RETIRE and FLUSH, FILTER_A,
