@@ -265,7 +265,7 @@ module output_framer #(
 
   symbol_t               queue [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] queue_end;
-  logic [2:0]            flush_pending;
+  logic [QUEUE_DEPTH+5:0] cut_hits;
   logic [3:0]            queue_count;
   logic [3:0]            queue_base;
   logic [3:0]            queue_count_next;
@@ -411,7 +411,7 @@ module output_framer #(
       // Nothing is popped or taken while the reset holds the mode here, or
       // while the hits cut from the line are still being counted
       RELEASE:
-        if (flush_pending == '0 && !line_cut) mode_next = DRAIN;
+        if (cut_hits == '0 && !line_cut) mode_next = DRAIN;
 
       // The FIFO and the buffer are emptied word by word rather than by a
       // discard request, because FLUSH counts hits and a discard count
@@ -546,7 +546,7 @@ module output_framer #(
       deadline_event <= drop_deadline;
       epoch_event    <= drop_epoch;
       frame_event    <= close_frame;
-      flush_event    <= drop_outside || flush_pending != '0;
+      flush_event    <= drop_outside || cut_hits != '0;
     end
 
   // ===========================================================================
@@ -601,22 +601,24 @@ module output_framer #(
   // A hit counts as sent when the output cells take the last bits of its last
   // symbol, five cycles after the slot holding that symbol is taken. A slot
   // holds at most one hit end.
-  logic [2:0] slot_filled;
-  logic       end_taken;
-  logic [3:0] sent_delay;
-  logic       sent_pulse;
-  logic [2:0] cut_hits;
+  logic [2:0]             slot_filled;
+  logic                   end_taken;
+  logic [3:0]             sent_delay;
+  logic                   sent_pulse;
+  logic [QUEUE_DEPTH+5:0] cut_found;
 
   assign slot_filled = {queue_count > 4'd2, queue_count > 4'd1, queue_count > 4'd0};
   assign end_taken   = slot_pop && |(queue_end[2:0] & slot_filled);
   assign sent_event  = sent_pulse && !line_cut;
 
+  // Hit ends cut by a stop, kept as a vector and counted by clearing its
+  // lowest bit in each cycle, because a sum of them is too slow for tx_clk
   always_comb begin
-    cut_hits = 3'(item_valid && |item_end) + 3'(sent_pulse);
     for (int i = 0; i < QUEUE_DEPTH; i++)
-      cut_hits += 3'(queue_end[i] && 4'(i) < queue_count);
-    for (int i = 0; i < 4; i++)
-      cut_hits += 3'(sent_delay[i]);
+      cut_found[i] = queue_end[i] && 4'(i) < queue_count;
+    cut_found[QUEUE_DEPTH]                 = item_valid && |item_end;
+    cut_found[QUEUE_DEPTH+4:QUEUE_DEPTH+1] = sent_delay;
+    cut_found[QUEUE_DEPTH+5]               = sent_pulse;
   end
 
   always_ff @(posedge clk or posedge por)
@@ -630,7 +632,7 @@ module output_framer #(
       slot_symbols  <= {3{K28_5}};
       sent_delay    <= '0;
       sent_pulse    <= 1'b0;
-      flush_pending <= '0;
+      cut_hits      <= '0;
     end else begin
       room_next   <= (phase == 3'd3 || phase == 3'd0) &&
                      queue_count_next <= (force_idle_next ? 4'd2 : 4'd5);
@@ -649,7 +651,7 @@ module output_framer #(
 
       sent_delay    <= line_cut ? '0 : {sent_delay[2:0], end_taken};
       sent_pulse    <= line_cut ? 1'b0 : sent_delay[3];
-      flush_pending <= flush_pending + (line_cut ? cut_hits : 3'd0) - 3'(flush_pending != '0);
+      cut_hits      <= (line_cut ? cut_found : '0) | (cut_hits & (cut_hits - 1'b1));
     end
 
 endmodule
