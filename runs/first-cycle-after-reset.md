@@ -91,7 +91,7 @@ alignment and joins the head and the tail into one word. The frame has no
 trailer. The case stays in CI as a listed miss. A fix is either to discard the
 framer queue on a lock loss (counted in FLUSH), or to state in the
 specification that a lock loss cuts the frame on the line and let the decoder
-close its frame at a line outage.
+close its frame at a line outage. Both were taken, as section 6 describes.
 
 ## 3. Failing inputs
 
@@ -130,3 +130,106 @@ frequency during a loss, as the model cannot reproduce a real unlocked PLL. The
 generator holds the measured delays (ISSUE_NS, LOCK_RELEASE_NS), so a change of
 the start sequencer or the synchronizers moves the sweep, and the table above
 must then be taken again.
+
+## 6. Lock loss at the output lanes
+
+The tail of the split hit came from the framer's symbol queue. The queue, the
+item being pushed and the slot register were reset at power-up only, so that
+the symbols queued at a soft reset still leave whole. A PLL_CORE lock loss
+holds the CLKDIVF and the ODDRX2F cells in reset, which stops tx_clk with the
+queue frozen, and the queue drained into the lanes when tx_clk restarted. The
+encoder and gearbox registers held the rest of the cut code as well.
+
+The reset of the output cells now also reaches the framer through a reset
+synchronizer of its own (`line_cut`, asserted at the stop, released two tx_clk
+cycles after the restart). Those two cycles empty the queue, the item and the
+slots on their way to the pins, and count every hit among them in FLUSH of the
+tx domain, one per cycle, before the output FIFO is drained. The encoders and
+gearboxes are held in reset meanwhile, so the lanes restart low and then send
+K28.5. SENT now counts a hit when the output cells take the last bits of its
+last symbol, five cycles after its last slot, so a hit in flight at a stop is
+counted once. The output decoder closes the open frame when a lane stops for
+more than 12 bit periods or realigns, or when two idle slots follow each other
+inside an item, and records the partial item as a `C` line. The comparison
+checks each cut against the stops of the line (`output.cuts`) and excuses only
+code errors of the cut symbols at a restart (`output.decoder`). Specification
+7.3 states the behaviour and the counting.
+
+The top-level cases were run with `tests/run_top.sh --list ci --jobs 3`
+(Verilator 5.046) at commit f3772ef, the unit tests with
+`tests/unit/transmit/run.sh` and `tests/unit/tb_parts/run.sh`, and
+first_cycle_core and the unit tests were also run on e82bfcc for the first
+column. The results are given in the following table.
+
+| Check                              | e82bfcc                              | f3772ef                            |
+|------------------------------------|--------------------------------------|------------------------------------|
+| first_cycle_core                   | 21 passed, 1 failed (hits.known)     | 23 passed                          |
+| Items cut at the 37 stops          | not recorded, one word joined        | 3 hits and 1 header recorded       |
+| Decoder errors at the stops        | excused                              | none                               |
+| SENT against hits recorded         | 878 against 857                      | 854 against 854                    |
+| FLUSH of tx                        | 3                                    | 27                                 |
+| MERGED against tx outcomes         | 881 against 881                      | 881 against 881                    |
+| reset_tx, reset_sort, reset_ref    | not rerun (22 passed each at bdcda05) | 23 passed each                    |
+| first_cycle_rx_l, first_cycle_rx_r | not rerun (22 passed each at bdcda05) | 23 passed each                    |
+| design_load                        | not rerun                            | 23 passed                          |
+| all 29 short top cases             | not rerun (28 and a miss at 9d938af) | 29 passed                          |
+| transmit unit test                 | 17 passed                            | 17 passed                          |
+| testbench parts                    | 66 passed                            | 68 passed, with two cut frames     |
+| `make lint`                        |                                      | clean                              |
+
+The extra passed check in every case is `output.cuts`. Every hit counted in
+SENT was decoded, where 21 hits counted in SENT were never decoded before. The
+24 more hits in FLUSH were queued or on their way to the pins at the stops.
+The cases take as long as before (first_cycle_core 122 s of one core,
+design_load 524 s). The model unit tests (`python3 model/tests/run_tests.py`)
+pass, 61 of 61.
+
+The new checks were seen to fail on bad inputs. With the decoder of e82bfcc,
+the decoder loop test fails `cut hits recorded as cuts` (0 of 2) and reports
+the cut frames as code errors. The first_cycle_core record of a6f9982, whose
+cuts and counters equal those of f3772ef, was edited four ways and compared
+with `python3 -m readout_model compare`. An error line `output symbol 0x2b
+outside a frame` 100 ns after a restart fails
+`output.decoder` (a code error line at the same time passes). A cut moved to
+no stop and a cut whose bytes match no hit fail `output.cuts`. The cut hit
+replaced by a joined word fails `hits.known` and `identity.sent_recorded`. The
+model unit tests add a joined word, a cut without a line stop and a bad `C`
+line, each failing its check. The RTL of e82bfcc with the decoder and the
+comparison of a6f9982 (a copy of a6f9982 with `rtl/` checked out from e82bfcc)
+gives 22 passed and 1 failed on first_cycle_core: `output.decoder` reports
+16 symbols outside a frame after the restarts, the tails that the old framer
+sent, and SENT 878 stands against 854 hits recorded.
+
+The planted fault M006 of `tests/mutations/table.csv`, whose line lies in the
+changed register block of the framer, is still caught by the transmit unit
+test (`python3 scripts/mutate.py run --only M006`).
+
+Not checked: the stop falls at one phase of tx_clk in these runs, because
+ref_clk and tx_clk keep a fixed phase in the behavioural models, so the case
+where the output cells cut a hit already counted in SENT (`SENT_CUT`) did not
+occur. The transmit unit test has no stop of its clock, so the discard is
+covered by the top-level cases alone. The lock-loss behaviour was not simulated
+on the synthesized netlist or under Icarus.
+
+### 6.1 Transmit out of context
+
+`scripts/transmit_ooc.sh` (static placer, 166 MHz, four seeds) was run on
+e82bfcc and on the framer change. The first form of the change summed the cut
+hit ends in one cycle, and that sum became the critical path of the framer
+(seven LUT levels from `item_end` to the count register), with transmit at 153
+to 158 MHz. The ends are now kept as a vector and one is cleared per cycle, and
+transmit meets 166 MHz on every seed. Its limiting paths are again the framer's
+buffer test (`entry_late`) and decision (`entry_ahead` to `take`), which the
+change does not touch. The results are given in the following table.
+
+| Unit, commit                  | LUT4  | CCU2C | FF  | Fmax per seed (MHz)           |
+|-------------------------------|-------|-------|-----|-------------------------------|
+| transmit, e82bfcc             | 1,408 | 138   | 881 | 186.6 / 192.1 / 180.1 / 185.4 |
+| transmit, 8d84618, summed     | 1,335 | 138   | 900 | 153.4 / 155.5 / 157.7 / 154.8 |
+| transmit, f3772ef             | 1,516 | 145   | 911 | 187.1 / 186.3 / 183.8 / 168.8 |
+| output_framer, e82bfcc        | 623   | 58    | 466 | 178.4 / 184.6 / 183.9 / 183.8 |
+| output_framer, f3772ef        | 678   | 65    | 502 | 182.1 / 176.7 / 187.2 / 186.6 |
+
+The placement of seed 1 at f3772ef (`--placed-svg`, rendered by
+`scripts/svg_density_png.py`) is `runs/transmit-line-cut-ooc.png`. The whole
+image was not placed and routed for this change.
