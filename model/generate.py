@@ -431,11 +431,11 @@ def reset_ref(rng):
 # A lock loss holds its domains in reset like a soft reset, but its release
 # can be placed on any ref_clk cycle. ISSUE_NS is the delay from the start of
 # a frame to the cycle in which the target's synchronized request tag moves,
-# 65 ns after SCK 16 for a read and after SCK 48 for a write. LOCK_RELEASE_NS
+# 73 ns after SCK 16 for a read and after SCK 48 for a write. LOCK_RELEASE_NS
 # is the delay from the restored lock to the release of each domain's reset.
 # Both were taken from a first run of the cases with the reset and tag
 # signals printed, and a sweep offset is the release less the tag move.
-ISSUE_NS = {"read": 15 * 80.0 + 40.0 + 65.0, "write": 47 * 80.0 + 40.0 + 65.0}
+ISSUE_NS = {"read": 15 * 80.0 + 40.0 + 73.0, "write": 47 * 80.0 + 40.0 + 73.0}
 LOCK_RELEASE_NS = {"rx_l": 422.0, "rx_r": 422.0, "sort": 16.0, "tx": 416.0}
 LOCK_LOSS_NS = 800.0
 

@@ -48,9 +48,10 @@ module bus_master (
     localparam logic [7:0] STATUS_OUTSTANDING = 8'h04;
     localparam logic [7:0] STATUS_UNDECODED   = 8'h08;
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         IDLE,
         DISPATCH,
+        ISSUE,
         LOCAL_WAIT,
         REMOTE_WAIT
     } state_t;
@@ -172,20 +173,54 @@ module bus_master (
     // this sequence, so an asynchronous reset of the sequence could land in
     // the middle of a tag update and send a false request.
 
+    // The channel is held one-hot (selected), and each channel decides its
+    // own issue into a register in DISPATCH. The request registers of a
+    // channel are placed near its target, far from the master, so their
+    // enable must come straight from a register and not from logic shared
+    // with the master's state.
+
     state_t     state;
     logic [5:0] timer;
-    logic [1:0] channel;
     logic       decoded_local;
     logic       decoded_remote;
-    logic       refused;
+    logic [3:0] selected;
+    logic [3:0] issue;
+    logic       refused_in_reset;
+    logic       refused_outstanding;
 
-    assign refused = domain_in_reset[channel] || outstanding[channel];
+    logic        selected_outstanding;
+    logic [1:0]  selected_error;
+    logic [31:0] selected_read_data;
+
+    always_comb begin
+        selected_outstanding = |(selected & outstanding);
+        selected_error       = '0;
+        selected_read_data   = '0;
+        for (int index = 0; index < 4; index++)
+            if (selected[index]) begin
+                selected_error     = selected_error | held_error[index];
+                selected_read_data = selected_read_data | held_read_data[index];
+            end
+    end
+
+    always_ff @(posedge clk or posedge por)
+        if (por) begin
+            issue               <= '0;
+            refused_in_reset    <= 1'b0;
+            refused_outstanding <= 1'b0;
+        end else begin
+            for (int index = 0; index < 4; index++)
+                issue[index] <= state == DISPATCH && !reset_synced && selected[index]
+                                && !domain_in_reset[index] && !outstanding[index];
+            refused_in_reset    <= |(selected & domain_in_reset);
+            refused_outstanding <= |(selected & outstanding);
+        end
 
     always_ff @(posedge clk or posedge por)
         if (por) begin
             state              <= IDLE;
             timer              <= '0;
-            channel            <= '0;
+            selected           <= '0;
             decoded_local      <= 1'b0;
             decoded_remote     <= 1'b0;
             access_done        <= 1'b0;
@@ -194,10 +229,6 @@ module bus_master (
             local_write        <= 1'b0;
             local_address      <= '0;
             local_write_data   <= '0;
-            request_write      <= '0;
-            request_address    <= '0;
-            request_write_data <= '0;
-            issued_tag         <= '0;
         end else begin
             access_done   <= 1'b0;
             bus_error     <= 1'b0;
@@ -211,14 +242,13 @@ module bus_master (
                     IDLE:
                         if (access_request) begin
                             timer          <= '0;
-                            channel        <= target_channel;
                             decoded_local  <= target_local;
                             decoded_remote <= target_remote;
+                            for (int index = 0; index < 4; index++)
+                                selected[index] <= target_remote && target_channel == 2'(index);
                             state          <= DISPATCH;
                         end
 
-                    // The decode is registered first to keep the channel
-                    // select off the request path.
                     DISPATCH:
                         if (decoded_local) begin
                             local_request    <= 1'b1;
@@ -226,16 +256,19 @@ module bus_master (
                             local_address    <= access_address;
                             local_write_data <= access_write_data;
                             state            <= LOCAL_WAIT;
-                        end else if (!decoded_remote || refused) begin
+                        end else begin
+                            state <= ISSUE;
+                        end
+
+                    // The request registers and the tag of the channel are
+                    // written at the end of this cycle, from issue
+                    ISSUE:
+                        if (issue == '0) begin
                             access_done <= 1'b1;
                             bus_error   <= 1'b1;
                             state       <= IDLE;
                         end else begin
-                            request_write[channel]      <= access_write;
-                            request_address[channel]    <= access_address;
-                            request_write_data[channel] <= access_write_data;
-                            issued_tag[channel]         <= gray_next(issued_tag[channel]);
-                            state                       <= REMOTE_WAIT;
+                            state <= REMOTE_WAIT;
                         end
 
                     LOCAL_WAIT:
@@ -248,9 +281,9 @@ module bus_master (
                         end
 
                     REMOTE_WAIT:
-                        if ((timer != '0 && !outstanding[channel]) || timer == 6'(REMOTE_TIMEOUT - 1)) begin
+                        if ((timer != '0 && !selected_outstanding) || timer == 6'(REMOTE_TIMEOUT - 1)) begin
                             access_done <= 1'b1;
-                            bus_error   <= outstanding[channel] || held_error[channel] != 2'b00;
+                            bus_error   <= selected_outstanding || selected_error != 2'b00;
                             state       <= IDLE;
                         end else begin
                             timer <= timer + 6'd1;
@@ -261,6 +294,33 @@ module bus_master (
                 endcase
             end
         end
+
+    // ------------------------------------------------------------------------
+    // Request registers
+    // ------------------------------------------------------------------------
+
+    // Each channel's registers are loaded by its own issue flop, even in the
+    // cycle in which a soft reset arrives. That is harmless, because a
+    // channel is issued only while it has nothing outstanding, so its target
+    // is not reading them. Only the tag, next to the master, is held back by
+    // the reset.
+
+    for (genvar index = 0; index < 4; index++) begin : request
+        always_ff @(posedge clk or posedge por)
+            if (por) begin
+                request_write[index]      <= 1'b0;
+                request_address[index]    <= '0;
+                request_write_data[index] <= '0;
+            end else if (issue[index]) begin
+                request_write[index]      <= access_write;
+                request_address[index]    <= access_address;
+                request_write_data[index] <= access_write_data;
+            end
+
+        always_ff @(posedge clk or posedge por)
+            if (por)                                issued_tag[index] <= '0;
+            else if (issue[index] && !reset_synced) issued_tag[index] <= gray_next(issued_tag[index]);
+    end
 
     // ------------------------------------------------------------------------
     // Result
@@ -279,16 +339,16 @@ module bus_master (
                 next_status    = local_done ? STATUS_OK : (STATUS_OK | STATUS_UNDECODED);
             end
             REMOTE_WAIT: begin
-                next_read_data = outstanding[channel] ? '0 : held_read_data[channel];
-                next_status    = outstanding[channel] ? (STATUS_OK | STATUS_TIMEOUT)
-                                                      : answer_status(held_error[channel]);
+                next_read_data = selected_outstanding ? '0 : selected_read_data;
+                next_status    = selected_outstanding ? (STATUS_OK | STATUS_TIMEOUT)
+                                                      : answer_status(selected_error);
             end
             default: begin
                 next_read_data = '0;
                 next_status    = !decoded_remote ? (STATUS_OK | STATUS_UNDECODED)
                                : STATUS_OK
-                                 | (domain_in_reset[channel] ? STATUS_IN_RESET    : 8'h00)
-                                 | (outstanding[channel]     ? STATUS_OUTSTANDING : 8'h00);
+                                 | (refused_in_reset    ? STATUS_IN_RESET    : 8'h00)
+                                 | (refused_outstanding ? STATUS_OUTSTANDING : 8'h00);
             end
         endcase
 

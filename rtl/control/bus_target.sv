@@ -34,7 +34,9 @@ module bus_target (
     localparam logic [1:0] ANSWER_SKIPPED     = 2'b10;
     localparam logic [1:0] ANSWER_INTERRUPTED = 2'b11;
 
-    localparam int DONE_WINDOW = 8;
+    // A block answers within eight cycles of its strobe, and its answer
+    // reaches the sequence through one more register
+    localparam int DONE_WINDOW = 9;
 
     // ------------------------------------------------------------------------
     // Synchronizers
@@ -63,6 +65,25 @@ module bus_target (
     logic in_reset;
 
     assign in_reset = sync_reset[1];
+
+    // ------------------------------------------------------------------------
+    // Local answer
+    // ------------------------------------------------------------------------
+
+    // The register blocks of a domain can sit far from its target, so their
+    // answer is registered here before it reaches the tag logic.
+
+    logic        local_done;
+    logic [31:0] local_read_data;
+
+    always_ff @(posedge clk or posedge por)
+        if (por) begin
+            local_done      <= 1'b0;
+            local_read_data <= '0;
+        end else begin
+            local_done      <= bus_done;
+            local_read_data <= bus_read_data;
+        end
 
     // ------------------------------------------------------------------------
     // Access sequence
@@ -117,10 +138,10 @@ module bus_target (
                     bus_write_data <= request_write_data;
                 end
 
-            end else if (bus_done) begin
+            end else if (local_done) begin
                 busy             <= 1'b0;
                 finished_tag     <= taken_tag;
-                answer_read_data <= bus_write ? '0 : bus_read_data;
+                answer_read_data <= bus_write ? '0 : local_read_data;
                 answer_error     <= ANSWER_DONE;
 
             end else if (wait_count == 4'(DONE_WINDOW)) begin

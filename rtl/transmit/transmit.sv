@@ -144,7 +144,11 @@ module transmit #(
   logic [31:0] flush_copy;
   logic [31:0] frames_copy;
 
-  assign clear = bus_request && bus_write && bus_address == CLEAR_ADDRESS;
+  // The strobe is decoded into registers first, because the bus target
+  // can be placed far from these counters.
+  always_ff @(posedge clk or posedge por)
+    if (por) clear <= 1'b0;
+    else     clear <= bus_request && bus_write && bus_address == CLEAR_ADDRESS;
 
   // ---------------------------------------------------------------------------
   // Counters
@@ -194,27 +198,44 @@ module transmit #(
   // ---------------------------------------------------------------------------
 
   // Only reads of counters and writes to CLEAR are answered. Every other
-  // access stays silent and becomes a decode error at the bus target.
+  // access stays silent and becomes a decode error at the bus target. A
+  // read is decoded into one-hot selects, as a write into clear, and answered
+  // from them in the next cycle.
 
-  logic        read_hit;
-  logic [31:0] read_value;
+  localparam int READABLE = 10;
+
+  localparam logic [14:0] READ_ADDRESSES [READABLE] = '{
+    SENT_ADDRESS,
+    DEADLINE_ADDRESS,
+    EPOCH_ADDRESS,
+    FLUSH_ADDRESS,
+    FRAMES_ADDRESS,
+    SENT_ADDRESS     + SNAPSHOT_OFFSET,
+    DEADLINE_ADDRESS + SNAPSHOT_OFFSET,
+    EPOCH_ADDRESS    + SNAPSHOT_OFFSET,
+    FLUSH_ADDRESS    + SNAPSHOT_OFFSET,
+    FRAMES_ADDRESS   + SNAPSHOT_OFFSET
+  };
+
+  logic [31:0]         read_words [READABLE];
+  logic [READABLE-1:0] read_select;
+  logic [31:0]         read_value;
+
+  assign read_words = '{sent, deadline, epoch, flush, frames,
+                        sent_copy, deadline_copy, epoch_copy, flush_copy, frames_copy};
+
+  always_ff @(posedge clk or posedge por)
+    if (por)
+      read_select <= '0;
+    else
+      for (int index = 0; index < READABLE; index++)
+        read_select[index] <= bus_request && !bus_write && bus_address == READ_ADDRESSES[index];
 
   always_comb begin
-    read_hit   = 1'b1;
     read_value = '0;
-    case (bus_address)
-      SENT_ADDRESS:                        read_value = sent;
-      DEADLINE_ADDRESS:                    read_value = deadline;
-      EPOCH_ADDRESS:                       read_value = epoch;
-      FLUSH_ADDRESS:                       read_value = flush;
-      FRAMES_ADDRESS:                      read_value = frames;
-      SENT_ADDRESS + SNAPSHOT_OFFSET:      read_value = sent_copy;
-      DEADLINE_ADDRESS + SNAPSHOT_OFFSET:  read_value = deadline_copy;
-      EPOCH_ADDRESS + SNAPSHOT_OFFSET:     read_value = epoch_copy;
-      FLUSH_ADDRESS + SNAPSHOT_OFFSET:     read_value = flush_copy;
-      FRAMES_ADDRESS + SNAPSHOT_OFFSET:    read_value = frames_copy;
-      default:                             read_hit   = 1'b0;
-    endcase
+    for (int index = 0; index < READABLE; index++)
+      if (read_select[index])
+        read_value = read_value | read_words[index];
   end
 
   always_ff @(posedge clk or posedge por)
@@ -222,8 +243,8 @@ module transmit #(
       bus_done      <= 1'b0;
       bus_read_data <= '0;
     end else begin
-      bus_done      <= bus_request && (bus_write ? bus_address == CLEAR_ADDRESS : read_hit);
-      bus_read_data <= (bus_request && !bus_write && read_hit) ? read_value : '0;
+      bus_done      <= clear || read_select != '0;
+      bus_read_data <= read_value;
     end
 
 endmodule
