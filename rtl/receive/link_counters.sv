@@ -69,12 +69,18 @@ module link_counters #(
   // instead and writes the sum to the snapshot RAM as well. Word 15 is never
   // written and reads as zero, which is how a cleared counter is visited. A
   // fast counter sees at most one event in two cycles and is visited at least
-  // every fifteen, twice that across a fold, so five bits hold its events.
-  // The testbench checks that none wraps.
+  // every fifteen cycles, twice that across a fold. Snapshots at their
+  // closest spacing leave one planned visit in three cycles, a visit of each
+  // counter every 33, so five bits still hold its events. The testbench
+  // checks that neither accumulator wraps.
 
-  // A visit chosen in the cycle of a snapshot has taken the accumulator into
-  // its addend, so the snapshot accumulator starts from zero to avoid adding
-  // those events twice.
+  // The snapshot accumulator is emptied by the fold that takes it. A snapshot
+  // that finds it not yet folded adds the live accumulator to it, so the
+  // next fold brings the word up to the later snapshot, which is then taken
+  // at once. Between them the two accumulators still hold only the events
+  // since the counter's last visit. A visit chosen in the cycle of a
+  // snapshot has already taken its accumulator into the addend, which is
+  // therefore not added again.
   logic [FAST_WIDTH-1:0] pending  [16];
   logic [FAST_WIDTH-1:0] captured [16];
 
@@ -85,8 +91,10 @@ module link_counters #(
       logic [WIDTH-1:0] count;
       logic [WIDTH-1:0] count_at_snapshot;
       logic             visited;
+      logic             folded;
 
       assign visited = choose && !choose_fold && choose_index == 4'(k);
+      assign folded  = choose && choose_fold && choose_index == 4'(k);
 
       always_ff @(posedge clk)
         if (counter_reset)
@@ -97,8 +105,12 @@ module link_counters #(
           count <= count + WIDTH'(events[k]);
 
       always_ff @(posedge clk)
-        if (take_snapshot)
-          count_at_snapshot <= visited ? '0 : count;
+        if (counter_reset)
+          count_at_snapshot <= '0;
+        else if (take_snapshot)
+          count_at_snapshot <= (folded ? '0 : count_at_snapshot) + (visited ? '0 : count);
+        else if (folded)
+          count_at_snapshot <= '0;
 
       assign pending[k]  = FAST_WIDTH'(count);
       assign captured[k] = FAST_WIDTH'(count_at_snapshot);

@@ -205,10 +205,18 @@ module receive_side #(
   // register, chosen there in the next cycle, which moves each link's
   // accumulator into its addend register and reads the RAM word, and
   // performed in the cycle after, which adds and writes the word back. A
-  // snapshot or a clear waits until every counter has been folded after the
-  // previous snapshot, at most about a dozen cycles. It is decided in one
-  // cycle and applied to the accumulators of every link in the next, and no
-  // visit is planned in either cycle.
+  // clear waits until every counter has been folded after the previous
+  // snapshot, at most about a dozen cycles. It is decided in one cycle and
+  // applied to the accumulators of every link in the next, and no visit is
+  // planned in either cycle.
+
+  // A snapshot is taken at once, even during a counter read. It is decided
+  // and applied in the same way, but visits go on. Those planned in these
+  // two cycles are chosen after the accumulators have been taken, so they
+  // are folds, and each of them counts as its counter's fold of the new
+  // snapshot. The one exception is a visit chained to a fold planned in the
+  // cycle before, which brings its counter up to date, so that a live read
+  // still answers from the next visit.
 
   logic [3:0]          engine_index;
   logic [COUNTERS-1:0] fold_pending;
@@ -248,16 +256,16 @@ module receive_side #(
   // A visit of the counter sent in the previous cycle is chained. It reads
   // the word that still holds that visit's base, which is word 15 after a
   // visit of a cleared counter.
-  assign snapshot_decided = (snapshot || snapshot_wait) && folds_done && !force_visit
-                            && !take_snapshot && !do_clear;
+  assign snapshot_decided = (snapshot || snapshot_wait) && !take_snapshot && !do_clear;
   assign clear_decided    = (clear_request || clear_wait) && folds_done && !force_visit
                             && !take_snapshot && !do_clear && !snapshot_decided;
-  assign plan             = !snapshot_decided && !clear_decided && !take_snapshot && !do_clear;
+  assign plan             = !clear_decided && !do_clear;
   assign plan_index       = force_visit ? read_index : engine_index;
   assign plan_cleared     = cleared[plan_index];
   assign plan_chain       = send && send_index == plan_index;
   assign plan_base_index  = plan_cleared || (plan_chain && send_cleared) ? 4'd15 : plan_index;
-  assign plan_fold        = fold_pending[plan_index];
+  assign plan_fold        = fold_pending[plan_index] || snapshot_decided
+                            || (take_snapshot && !plan_chain);
   assign counter_reset    = por || do_clear;
 
   always_ff @(posedge clk or posedge por)
@@ -296,8 +304,12 @@ module receive_side #(
         if (!force_visit)
           engine_index <= engine_index == 4'(COUNTERS - 1) ? '0 : engine_index + 1'b1;
       end
-      if (take_snapshot)
+      if (take_snapshot) begin
         fold_pending <= '1;
+        if (send)
+          fold_pending[send_index] <= 1'b0;
+        fold_pending[plan_index] <= 1'b0;
+      end
       if (do_clear)
         cleared <= '1;
     end

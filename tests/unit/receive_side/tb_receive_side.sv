@@ -248,6 +248,18 @@ module tb_receive_side;
             && !dut.link[j].counters.accumulator[k].used.visited && !dut.take_snapshot
             && !dut.counter_reset)
           overflows++;
+
+      // A snapshot adds the live accumulator to a snapshot accumulator not
+      // yet folded
+      always @(posedge clk)
+        if (dut.take_snapshot && !dut.counter_reset) begin
+          int sum;
+          sum = (dut.link[j].counters.accumulator[k].used.folded
+                 ? 0 : int'(dut.link[j].counters.accumulator[k].used.count_at_snapshot))
+              + (dut.link[j].counters.accumulator[k].used.visited
+                 ? 0 : int'(dut.link[j].counters.accumulator[k].used.count));
+          if (sum >= 2 ** $bits(dut.link[j].counters.accumulator[k].used.count)) overflows++;
+        end
     end
   end
 
@@ -525,11 +537,32 @@ module tb_receive_side;
     for (int n = 0; n < 50; n++)
       check_live(busy[$urandom_range(0, 3)], $urandom_range(0, COUNTERS - 1));
 
-    // A second snapshot a few cycles after the first waits for the folds
+    // A second snapshot a few cycles after the first is taken at once, while
+    // the folds of the first are under way
     pulse_snapshot(taken);
     repeat (3) @(posedge clk);
     pulse_snapshot(second);
-    check_snapshot(second, 20, busy);
+    check_snapshot(second, 2, busy);
+
+    // A snapshot that meets a counter read is taken at once, and the read
+    // still answers within the window
+    for (int n = 0; n < 24; n++) begin
+      fork
+        check_live(busy[n % 4], n % COUNTERS);
+        begin
+          repeat (n % 6) @(posedge clk);
+          pulse_snapshot(second);
+        end
+      join
+      check_snapshot(second, 2, busy);
+    end
+
+    // Snapshots at their closest spacing, four ref_clk cycles, for a while
+    for (int n = 0; n < 40; n++) begin
+      pulse_snapshot(second);
+      repeat (2 + n % 2) @(posedge clk);
+    end
+    check_snapshot(second, 2, busy);
 
     // Every link busy
     quiet(200);
@@ -598,11 +631,16 @@ module tb_receive_side;
       check_live(busy[$urandom_range(0, 3)], $urandom_range(0, COUNTERS - 1));
 
     // Saturation at 16 bits and wrap at 32 bits, from preloaded words
+    // The words are written twice, because a visit already chosen when
+    // they are first written would put back the old word.
     quiet(100);
-    @(negedge clk);
-    dut.link[2].counters.live[CODE_ERRORS]     = 32'h0000_FFF0;
-    dut.link[2].counters.live[PROTOCOL_ERRORS] = 32'h0000_FFFE;
-    dut.link[2].counters.live[HITS]            = 32'hFFFF_FFFE;
+    repeat (2) begin
+      @(negedge clk);
+      dut.link[2].counters.live[CODE_ERRORS]     = 32'h0000_FFF0;
+      dut.link[2].counters.live[PROTOCOL_ERRORS] = 32'h0000_FFFE;
+      dut.link[2].counters.live[HITS]            = 32'hFFFF_FFFE;
+      repeat (3) @(negedge clk);
+    end
     preload[2][CODE_ERRORS]     = 32'h0000_FFF0;
     preload[2][PROTOCOL_ERRORS] = 32'h0000_FFFE;
     preload[2][HITS]            = 32'hFFFF_FFFE;
