@@ -79,8 +79,11 @@ module link_counters #(
   // next fold brings the word up to the later snapshot, which is then taken
   // at once. Between them the two accumulators still hold only the events
   // since the counter's last visit. A visit chosen in the cycle of a
-  // snapshot has already taken its accumulator into the addend, which is
-  // therefore not added again.
+  // snapshot has already taken the live accumulator into its addend, and the
+  // snapshot accumulator of that counter is then empty. A fold chosen in that
+  // cycle takes a zero addend instead of the snapshot accumulator, which
+  // keeps the gating off the adders. Its write is overwritten by the fold of
+  // the new snapshot before anything reads it.
   logic [FAST_WIDTH-1:0] pending  [16];
   logic [FAST_WIDTH-1:0] captured [16];
 
@@ -108,7 +111,7 @@ module link_counters #(
         if (counter_reset)
           count_at_snapshot <= '0;
         else if (take_snapshot)
-          count_at_snapshot <= (folded ? '0 : count_at_snapshot) + (visited ? '0 : count);
+          count_at_snapshot <= visited ? '0 : count_at_snapshot + count;
         else if (folded)
           count_at_snapshot <= '0;
 
@@ -144,7 +147,9 @@ module link_counters #(
 
   always_ff @(posedge clk) begin
     if (choose)
-      addend <= choose_fold ? captured[choose_index] : pending[choose_index];
+      addend <= !choose_fold     ? pending[choose_index]
+              : take_snapshot    ? '0
+              :                    captured[choose_index];
     chain_addend <= choose_chain ? addend : '0;
     base         <= live[choose_base_index];
   end

@@ -349,12 +349,15 @@ module receive_side #(
   // snapshot read a fold, whose sum is the copy, or any other visit, after
   // which the snapshot RAM holds the copy. The answer is recognized when the
   // visit is sent and registered, a cycle ahead of the links' choice, so that
-  // every link receives it as a register in the cycle of the visit.
+  // every link receives it as a register in the cycle of the visit. A fold
+  // sent while a snapshot is decided is chosen as it is applied and adds
+  // nothing, so it answers no read.
   logic answer_count;
   logic answer_snapshot;
   logic capture_any;
 
-  assign read_visit  = counter_read && !capture_any && send && send_index == read_index;
+  assign read_visit  = counter_read && !capture_any && send && send_index == read_index
+                       && !(snapshot_decided && send_fold);
   assign capture_any = answer_count || answer_snapshot;
   assign force_visit = counter_read && !capture_any;
 

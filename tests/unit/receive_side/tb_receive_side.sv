@@ -554,7 +554,7 @@ module tb_receive_side;
           pulse_snapshot(second);
         end
       join
-      check_snapshot(second, 2, busy);
+      check_snapshot(second, 1, busy);
     end
 
     // Snapshots at their closest spacing, four ref_clk cycles, for a while
