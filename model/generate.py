@@ -440,11 +440,12 @@ LOCK_RELEASE_NS = {"rx_l": 422.0, "rx_r": 422.0, "sort": 16.0, "tx": 416.0}
 LOCK_LOSS_NS = 800.0
 
 
-def lock_sweep(data, pll, domain, start_ns, items, offsets):
+def lock_sweep(data, pll, domain, start_ns, items, offsets, shift_ns=0.0):
     """One frame per item, each behind its own lock loss released offset ns after its issue."""
     accesses = sequence(start_ns, items)
     losses = data.setdefault("lock_losses", [])
     for access, offset in zip(accesses, offsets):
+        offset += shift_ns
         restore = access["t"] + ISSUE_NS[access["op"]] + offset - LOCK_RELEASE_NS[domain]
         losses.append({"pll": pll, "drop": round(restore - LOCK_LOSS_NS, 1), "restore": round(restore, 1)})
         if offset < 0:
@@ -456,7 +457,7 @@ def lock_sweep(data, pll, domain, start_ns, items, offsets):
     return accesses
 
 
-def _first_cycle_case(name, seed, pll, links, groups, probe, settle_ns, offsets):
+def _first_cycle_case(name, seed, pll, links, groups, probe, settle_ns, offsets, shift_ns=0.0):
     """Lock losses of one PLL, each released at one offset from the issue of one access.
 
     The tx domain has no read-write register, so its writes go to FRAMES, which
@@ -476,7 +477,7 @@ def _first_cycle_case(name, seed, pll, links, groups, probe, settle_ns, offsets)
             sweep.append(("write", write_address, values[n % len(values)]))
             sweep.append(("read", read_address))
             order += [offset, offsets[-1 - n]]
-        accesses += lock_sweep(data, pll, domain, start, sweep, order)
+        accesses += lock_sweep(data, pll, domain, start, sweep, order, shift_ns)
         start += len(sweep) * SLOT_NS
         last.append(("read", read_address, "last value"))
     accesses += sequence(start, last + [("read", 0x002, "locked again")])
@@ -513,6 +514,16 @@ def first_cycle_core(rng):
     return _first_cycle_case("first_cycle_core", 43, "PLL_CORE", [0, 1, 10, 20, 30],
                              [("sort", 0x3801, [1, 0, 2], 0x3801), ("tx", 0x4004, [1], 0x4004)],
                              (0x3803, "frontier age"), 3000.0, FIRST_CYCLE_OFFSETS)
+
+
+# The lock losses of first_cycle_core 8 ns earlier, where the loss at 36,964 ns
+# stops tx_clk while a hit is on the lanes
+@case("core_lock_loss_split", "PLL_CORE lock losses of first_cycle_core 8 ns earlier, one of them "
+                              "while the lanes send a hit")
+def core_lock_loss_split(rng):
+    return _first_cycle_case("core_lock_loss_split", 43, "PLL_CORE", [0, 1, 10, 20, 30],
+                             [("sort", 0x3801, [1, 0, 2], 0x3801), ("tx", 0x4004, [1], 0x4004)],
+                             (0x3803, "frontier age"), 3000.0, FIRST_CYCLE_OFFSETS, -8.0)
 
 
 @case("spi_domains", "SPI reads in every domain at several clock phases")
