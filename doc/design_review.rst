@@ -122,8 +122,8 @@ not yet run, and the README lists it among the known issues.
    * - RV-07
      - minor
      - A second SNAPSHOT follows the first by four ref_clk cycles, which section 13 allows. Each receive side takes it only after all eleven counters have been folded since the first, 12 rx_clk cycles (120 ns) after it arrives (receive-side unit test, second snapshot four cycles after the first), while the sort and tx domains take it at once. The rx snapshot copies then hold up to 120 ns more hits than the sort copies (up to 35 hits over 36 links at 8 Mhit/s).
-     - Proposed: when a snapshot finds folds pending, add the live accumulator to the captured one, as the sort counter bank reloads its frozen pre-counter, so that it is taken at once.
-     - open: the receive-side unit test's second snapshot four cycles after the first shows the 12-cycle deferral and passes, because it checks the counts, not the cycle; listed among the known issues
+     - A snapshot that finds folds pending adds the live accumulator to the snapshot accumulator, which each fold now empties, so it is taken at once. Visits go on while a snapshot is decided and applied and are planned as folds of the new snapshot, so a counter read in progress no longer holds it back either.
+     - receive-side unit test (commit 51e2197): the second snapshot, four rx_clk cycles after the first, matches the counts of the cycle of its pulse (on the previous RTL it matched no cycle within two of the pulse), 24 live reads each met by a snapshot 0 to 5 cycles later answer within 7 cycles with the snapshot taken in the cycle of its pulse or the next, and 40 snapshots at their closest spacing wrap neither accumulator. The accumulate costs 56 LUT4 and 12 CCU2C per link out of context.
    * - RV-08
      - minor
      - Lane 0 writes bin 3 of link 0 at S3 in every cycle from cycle 10. A read requested in cycle 40 takes the lane in cycle 41 and returns 30. The contention row of histogram reads (hits written before the cycle in which the read takes the lane) gives 31, because the write of cycle 40 reaches the histogram in cycle 41 and is held.
