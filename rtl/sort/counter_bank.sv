@@ -386,7 +386,7 @@ module counter_bank
         end
 
         STEP_UPDATE: begin
-          step <= op_snap_write ? step_t'(STEP_SNAP) : step_t'(STEP_CAPTURE);
+          step <= step_t'(op_snap_write ? STEP_SNAP : STEP_CAPTURE);
           if (op_bus) begin
             read_done <= 1'b1;
             read_data <= saturated;

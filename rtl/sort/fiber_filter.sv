@@ -153,14 +153,12 @@ module fiber_filter
   // Channels c and d are equal or adjacent exactly when c / 2 = d / 2 or
   // (c + 1) / 2 = (d + 1) / 2. Ages count buckets back from the latest fiber
   // hit and stop at 2, beyond every partner.
-  typedef struct packed {
-    logic [5:0] even_pair;
-    logic [6:0] odd_pair;
-    logic       tick;
-    logic [1:0] age;
-  } entry_t;
-
-  entry_t                entry [ENTRIES];
+  // The entry fields are kept in separate arrays because Icarus 13 aborts on
+  // a member select of an unpacked array of packed structs.
+  logic [5:0]            entry_even_pair [ENTRIES];
+  logic [6:0]            entry_odd_pair  [ENTRIES];
+  logic [ENTRIES-1:0]    entry_tick;
+  logic [1:0]            entry_age       [ENTRIES];
   logic [ENTRIES-1:0]    keep;
   logic [ENTRIES-1:0]    resident;
   logic [ENTRIES-1:0]    oldest;
@@ -192,27 +190,27 @@ module fiber_filter
 
   always_comb
     for (int i = 0; i < ENTRIES; i++) begin
-      reach[i] = (entry[i].age == 2'd0) ? reach_age0[entry[i].tick]
-               : (entry[i].age == 2'd1) ? reach_age1[entry[i].tick]
+      reach[i] = (entry_age[i] == 2'd0) ? reach_age0[entry_tick[i]]
+               : (entry_age[i] == 2'd1) ? reach_age1[entry_tick[i]]
                :                          1'b0;
       match[i] = resident[i] && reach[i]
-              && (entry[i].even_pair == s0_even_pair || entry[i].odd_pair == s0_odd_pair);
-      aged[i]  = (s0_step == 2'd0) ? entry[i].age
-               : (s0_step == 2'd1 && entry[i].age == 2'd0) ? 2'd1
+              && (entry_even_pair[i] == s0_even_pair || entry_odd_pair[i] == s0_odd_pair);
+      aged[i]  = (s0_step == 2'd0) ? entry_age[i]
+               : (s0_step == 2'd1 && entry_age[i] == 2'd0) ? 2'd1
                :                                             2'd2;
     end
 
   always_ff @(posedge clk)
     if (insert) begin
-      entry[0].even_pair <= s0_even_pair;
-      entry[0].odd_pair  <= s0_odd_pair;
-      entry[0].tick      <= tick_new;
-      entry[0].age       <= 2'd0;
+      entry_even_pair[0] <= s0_even_pair;
+      entry_odd_pair[0]  <= s0_odd_pair;
+      entry_tick[0]      <= tick_new;
+      entry_age[0]       <= 2'd0;
       for (int i = 1; i < ENTRIES; i++) begin
-        entry[i].even_pair <= entry[i-1].even_pair;
-        entry[i].odd_pair  <= entry[i-1].odd_pair;
-        entry[i].tick      <= entry[i-1].tick;
-        entry[i].age       <= aged[i-1];
+        entry_even_pair[i] <= entry_even_pair[i-1];
+        entry_odd_pair[i]  <= entry_odd_pair[i-1];
+        entry_tick[i]      <= entry_tick[i-1];
+        entry_age[i]       <= aged[i-1];
       end
     end
 

@@ -223,7 +223,9 @@ module tot_histogram
     flag_row_t            since_snapshot;
     flag_row_t            since_clear [2];
     logic [ROWS-1:0]      snapshot_rows;
-    logic [1:0][ROWS-1:0] clear_rows;
+    // Bank b of clear_rows sits at bits b * ROWS + r, flat because Icarus 13
+    // cannot select a packed array with two variable indices.
+    logic [2*ROWS-1:0]    clear_rows;
     logic                 touched_since_snapshot;
     logic                 touched_since_clear;
     logic                 touched_before_snapshot;
@@ -252,14 +254,14 @@ module tot_histogram
     assign {since_clear[1], since_clear[0], since_snapshot} = flags[row];
 
     assign touched_since_snapshot  = snapshot_rows[row] && since_snapshot[column];
-    assign touched_since_clear     = clear_rows[clear_bank][row] && since_clear[clear_bank][column];
-    assign touched_before_snapshot = clear_rows[snapshot_bank][row] && since_clear[snapshot_bank][column];
+    assign touched_since_clear     = clear_rows[{clear_bank, row}] && since_clear[clear_bank][column];
+    assign touched_before_snapshot = clear_rows[{snapshot_bank, row}] && since_clear[snapshot_bank][column];
 
     always_comb begin
       next_since_snapshot = (snapshot_rows[row] ? since_snapshot : '0) | hit;
       for (int b = 0; b < 2; b++)
         next_since_clear[b] = (b != int'(clear_bank)) ? since_clear[b]
-                            : ((clear_rows[b][row] ? since_clear[b] : '0) | hit);
+                            : ((clear_rows[b*ROWS + int'(row)] ? since_clear[b] : '0) | hit);
     end
 
     always_ff @(posedge clk)
@@ -281,9 +283,9 @@ module tot_histogram
           snapshot_rows[r] <= 1'b1;
         for (int b = 0; b < 2; b++)
           if (por || (clear_q && flash_bank == 1'(b)))
-            clear_rows[b][r] <= 1'b0;
+            clear_rows[b*ROWS + r] <= 1'b0;
           else if (row_select[r] && clear_bank == 1'(b))
-            clear_rows[b][r] <= 1'b1;
+            clear_rows[b*ROWS + r] <= 1'b1;
       end
 
     // ------------------------------------------------------------------------
