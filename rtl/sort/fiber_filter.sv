@@ -153,20 +153,20 @@ module fiber_filter
   // Channels c and d are equal or adjacent exactly when c / 2 = d / 2 or
   // (c + 1) / 2 = (d + 1) / 2. Ages count buckets back from the latest fiber
   // hit and stop at 2, beyond every partner.
-  // The entry fields are kept in separate arrays because Icarus 13 aborts on
-  // a member select of an unpacked array of packed structs.
-  logic [5:0]            entry_even_pair [ENTRIES];
-  logic [6:0]            entry_odd_pair  [ENTRIES];
-  logic [ENTRIES-1:0]    entry_tick;
-  logic [1:0]            entry_age       [ENTRIES];
-  logic [ENTRIES-1:0]    keep;
-  logic [ENTRIES-1:0]    resident;
-  logic [ENTRIES-1:0]    oldest;
-  logic [ENTRIES-1:0]    reach;
-  logic [ENTRIES-1:0]    match;
-  logic [1:0]            aged [ENTRIES];
-  logic                  take_window;
-  logic                  fall;
+  // Each entry field is a packed array of its own, because Icarus 13 aborts
+  // on a member select of an unpacked array of packed structs.
+  logic [ENTRIES-1:0][5:0] entry_even_pair;
+  logic [ENTRIES-1:0][6:0] entry_odd_pair;
+  logic [ENTRIES-1:0]      entry_tick;
+  logic [ENTRIES-1:0][1:0] entry_age;
+  logic [ENTRIES-1:0]      keep;
+  logic [ENTRIES-1:0]      resident;
+  logic [ENTRIES-1:0]      oldest;
+  logic [ENTRIES-1:0]      reach;
+  logic [ENTRIES-1:0]      match;
+  logic [1:0]              aged [ENTRIES];
+  logic                    take_window;
+  logic                    fall;
 
   // Reach of the new hit into entries of its own bucket (same) and of the
   // bucket before (next), by entry tick. FIBER_WINDOW 3 acts as 2.

@@ -25,6 +25,11 @@ PLANTS = {
          "      invalid_k         <= 1'b0;\n      running_disparity <= 1'b0;\n",
          "      invalid_k         <= 1'b0;\n"),
     ],
+    "miso_unknown_in_header": [
+        ("control/spi_slave.sv",
+         "            end else begin\n                spi_miso  <= 1'b0;\n",
+         "            end else begin\n                spi_miso  <= 1'bx;\n"),
+    ],
 }
 
 
@@ -123,6 +128,9 @@ def main():
     parser.add_argument("--build", default=os.path.join(os.environ.get("BUILD", os.path.join(ROOT, "build")),
                                                        "four_state"))
     args = parser.parse_args()
+    for tool in ("iverilog", "vvp"):
+        if not shutil.which(tool):
+            fail(f"{tool} not found")
 
     case = args.case if os.path.exists(args.case) else os.path.join(ROOT, "tests", "cases", "top",
                                                                     args.case + ".yaml")
