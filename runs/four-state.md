@@ -4,96 +4,129 @@
 top-level testbench with Icarus Verilog 13 (`-g2012 -DSYNTHESIS`), adds a
 monitor module and plays one top-level case (`bucket_one_link` by default).
 The monitor takes its port list from the header of `readout_top`, so every
-output is watched: today these are `out_tx[2:0]` and `spi_miso`, since the
-image has no MISO enable and no status or LED output. It arms on the first
-`ref_clk` edge at which all five domain resets (`rst_ref`, `rst_rx_l`,
+output is watched. These are the three output lanes `out_tx[2:0]` and
+`spi_miso`. The image has no MISO enable, because `spi_miso` is driven low
+while SPI_CS_N is high, and no status or LED output. The monitor arms on the
+first `ref_clk` edge at which all five domain resets (`rst_ref`, `rst_rx_l`,
 `rst_rx_r`, `rst_sort`, `rst_tx`) are low. From then on it samples every
 output on each `ref_clk` edge and on every output change, and counts the
 samples that hold X or Z.
 
-The run fails when Icarus cannot build the image, when the case does not
-reach its end (testbench line `readout_tb: done`), when the run limit is
-reached, when the resets are never all released, when no sample was taken,
-or when any sample is unknown. The comparison with the reference model is
-printed but does not decide the result. `SYNTHESIS` drops the assertion
-blocks, which the Verilator runs check and one of which (`sorter.sv`, group
-view against occupancy) Icarus cannot elaborate.
+The run fails when Icarus or vvp is missing, when Icarus cannot build the
+image, when the case does not reach its end (testbench line `readout_tb:
+done`), when the run limit is reached, when the resets are never all
+released, when no sample was taken, or when any sample is unknown. It ends
+with one line that starts with `PASS four-state` or `FAIL four-state`. The
+comparison with the reference model is printed but does not decide the
+result. `SYNTHESIS` drops the assertion blocks, which the Verilator runs check
+and one of which (`sorter.sv`, group view against occupancy) Icarus cannot
+elaborate.
 
-## 1. Result on the RTL
+## 1. Constructs rewritten for Icarus
 
-The scripts were run at commit 7372d20 and its successor on the RTL of
-commit c6a2dff. `make four-state` fails, because Icarus 13 cannot build the
-image. The sites are given in the following table. Icarus reports the first
-one only, since it stops after the parse error. The others were found by
-rewriting each site in a copy of `rtl/` in the build folder and building again
-with the original of one file at a time.
+Seven sites were rewritten earlier (commit bc09548 and before): the member
+assignment pattern of the filter window, the conditional clock port of
+`readout_top`, the event map of `counter_bank.sv` and `sorter.sv`, two enum
+conditionals, and the occupancy select of `read_sequencer.sv`. Icarus 13 then
+stopped at three further sites, which are given in the following table. It
+reports the abort first and the other errors only once the abort is gone.
 
-| Site | Construct | Icarus 13 message |
-|------|-----------|-------------------|
-| `sort/fiber_filter.sv` 204 to 207 | assignment pattern with member names (`'{even_pair: ...}`) | syntax error |
-| `top/readout_top.sv` 353, 354 | genvar in a conditional port expression (`(link < SIDE_LINKS) ? rx_clk_l : rx_clk_r`), which breaks the genvar selects of the output ports of the same instance (lines 357 to 367) | `link` not allowed in a constant expression |
-| `sort/counter_bank.sv` 220 | bit select with two loop variables (`lane_event[k][f]`) | array index must be constant |
-| `sort/counter_bank.sv` 381 | enum assigned from a conditional of enum constants | explicit cast required |
-| `sort/sorter.sv` 265 | write to `lane_event[k][fate[k]]` | array index must be constant |
-| `sort/sorter_lane.sv` 271 | enum assigned from a conditional of enum constants | explicit cast required |
-| `sort/read_sequencer.sv` 102 | `group_bits[k][position]` in a loop | array index must be constant |
+| Site | Construct | Icarus 13 message | Rewrite |
+|------|-----------|-------------------|---------|
+| `sort/fiber_filter.sv` 195 to 216 | member select and member write of `entry[i]`, an unpacked array of packed structs | `elab_expr.cc:2677: failed assertion`, then `the type of the variable doesn't match the context type` on the writes | one packed array per field (`entry_even_pair`, `entry_odd_pair`, `entry_tick`, `entry_age`) |
+| `sort/tot_histogram.sv` 255, 256, 262, 284, 286 | `clear_rows[bank][row]`, a packed two-dimensional array with two variable indices | `Array index expressions must be constant here` | one flat vector, bank b at bits b x 16 + row |
+| `sort/counter_bank.sv` 389 | conditional of two cast enum constants | `This assignment requires an explicit cast` | one cast around the conditional |
 
-The rewrites that Icarus accepts keep the logic: member-by-member assignment
-of `entry`, a local wire per FIFO for the write clock and reset, a 6-bit part
-select `unit_increment[k*6 +: 6] = lane_event[k]`, casts `step_t'(...)` and
-`fate_t'(...)`, `lane_event[k] = 6'(1) << fate[k]` after the clear, and
-`own_here[k] = |((group_bits[k] >> position) & 8'd1)`. They belong in
-`rtl/`, and `make four-state` stays failing until they are there.
+Every rewrite keeps the logic. At ede41c3 `make lint` passes, the fiber filter
+testbench passes 248 of 248 checks on both modules (in the coverage run), and
+the filter fault `same-channel-only` follows its rewritten line in
+`tests/unit/fiber_filter/faults.py` and is still caught by 58 checks.
 
-## 2. Result on the rewritten copy
+## 2. Result
 
-The same script was run on the rewritten copy, whose `readout_top.sv` also
-declared `fifo_write`, `fifo_full` and the `in_*` FIFO buses as `wire` (not
-needed, as the build of the minimal copy showed):
+`make four-state` was run from a clean clone of commit ede41c3, whose RTL and
+scripts are those of the branch head, with `BUILD` in the cache folder. It
+passed:
 
-    python3 tests/four_state/run.py bucket_one_link --rtl <copy>/rtl
+    make four-state BUILD=<cache>/fs-build
 
-The run passed. It reached the end of the case at 233.65 us after 2,695 s
-(about 0.09 us of simulated time per second on the shared machine), and the
-model comparison passed as well.
+    case bucket_one_link: vvp exit 0, 2595 s
+        four-state: every domain reset released at 13675000 ps
+        four-state summary: ports out_tx spi_miso, armed 1 at 13675000 ps, 84483 samples, 0 unknown
+        comparison with the model: 22 passed, 0 failed
+    PASS four-state: bucket_one_link, 84483 samples of out_tx spi_miso after reset, none unknown
 
-    four-state: every domain reset released at 13675000 ps
-    readout_tb: done at 233651000, 7 hits and 212 frames decoded, 0 decoder errors
-    four-state summary: ports out_tx spi_miso, armed 1 at 13675000 ps, 84475 samples, 0 unknown
-    comparison with the model: 22 passed, 0 failed
-    PASS four-state: bucket_one_link, 84475 samples of out_tx spi_miso after reset, none unknown
+The case ends at 233.65 us with 7 hits and 212 frames decoded and no decoder
+error. The 2,595 s were taken on one core shared with synthesis and place
+and route, which is about 0.09 us of simulated time per second.
+
+An earlier run on commit 53e4d48, whose filter window used unpacked per-field
+arrays, gave the same samples and the same comparison in 1,366 s.
 
 The following table gives the outcome of each run.
 
-| Run | Design | Result |
+| Run | Commit | Result |
 |-----|--------|--------|
-| `make four-state` | `rtl/` at c6a2dff | FAIL, Icarus cannot build the image |
-| `run.py bucket_one_link --rtl <copy>` | rewritten copy | PASS, 84,475 samples after reset, none unknown |
-| `run.py ... --plant disparity_no_reset --limit-us 25` | rewritten copy with the fault | FAIL, 1,453 of 1,453 samples unknown |
+| `make four-state` | ede41c3 | PASS, 84,483 samples after reset, none unknown, model comparison 22 passed |
+| `make four-state` | 53e4d48 | PASS, 84,483 samples after reset, none unknown, model comparison 22 passed |
+| `run.py bucket_one_link --plant miso_unknown_in_header --limit-us 40` | ede41c3 with the fault | FAIL, 6,598 of 10,116 samples unknown |
+| `run.py bucket_one_link --plant disparity_no_reset --limit-us 40` | ede41c3 with the fault | FAIL, 3,390 of 3,390 samples unknown |
 
-## 3. Planted fault
+## 3. Planted faults
 
-The check was run once on a copy with the reset of the running disparity of
-`encoder_8b10b` removed (`--plant disparity_no_reset`), with the run cut at
-25 us to save time. It failed as required:
+Two faults are planted by `tests/four_state/run.py` in a copy of `rtl/`. Both
+runs were cut at 40 us to save time, so the run limit is among the reasons
+for failure, and the count of unknown values is the reason that the fault
+adds. The first, `miso_unknown_in_header`, drives `spi_miso` to X in the
+command and address bits of every SPI frame. The testbench starts a register
+read every 5.24 us from 13 us on, and the frame that is under way when the
+resets end is caught in the first cycle:
 
-    python3 tests/four_state/run.py bucket_one_link --plant disparity_no_reset --limit-us 25 --rtl <copy>/rtl
+    python3 tests/four_state/run.py bucket_one_link --plant miso_unknown_in_header --limit-us 40
+
+    four-state: every domain reset released at 13675000 ps
+    four-state: 13675000 ps spi_miso = x (output change)
+    four-state summary: ports out_tx spi_miso, armed 1 at 13675000 ps, 10116 samples, 6598 unknown
+    FAIL four-state: the run did not reach the end of the case, the run limit was reached,
+         6598 unknown output values after reset
+
+The second, `disparity_no_reset`, removes the reset of the running disparity
+of `encoder_8b10b`, so the output lanes are unknown from reset on:
+
+    python3 tests/four_state/run.py bucket_one_link --plant disparity_no_reset --limit-us 40
 
     four-state: every domain reset released at 13675000 ps
     four-state: 13683000 ps out_tx = xxx (ref_clk sample)
-    four-state summary: ports out_tx spi_miso, armed 1 at 13675000 ps, 1453 samples, 1453 unknown
+    four-state summary: ports out_tx spi_miso, armed 1 at 13675000 ps, 3390 samples, 3390 unknown
     FAIL four-state: the run did not reach the end of the case, the run limit was reached,
-         1453 unknown output values after reset
+         3390 unknown output values after reset
 
-An earlier plant, `spi_miso` without reset in `spi_slave`, was not caught
-and was dropped. The testbench reads the STATUS register from 12 us on, so the
-first SPI frame sets `spi_miso` before the domain resets end at 13.7 us. The
-check only judges what happens after reset, so this is correct behaviour
-and not a miss.
+## 4. Fiber filter out of context
 
-## 4. Not checked
+The filter window rewrite was synthesized and placed out of context with the
+options of `scripts/fiber_filter_ooc.sh` (module A, `synth_ecp5 -nowidelut`,
+`--out-of-context --placer static --freq 111`), next to the filter of commit
+e82bfcc. The figures are given in the following table.
 
-- `make four-state` on the RTL itself, which Icarus cannot build (section 1).
+| Filter                     | LUT4 | CCU2C | FF  | TRELLIS_COMB | Fmax seeds 1 to 4 (MHz)       |
+|----------------------------|------|-------|-----|--------------|-------------------------------|
+| e82bfcc, array of structs  | 993  | 58    | 937 | 1275         | 173.1 / 174.2 / 173.6 / 174.1 |
+| ede41c3, packed per field  | 987  | 58    | 937 | 1269         | 173.2 / 162.6 / 168.2 / 169.4 |
+
+The worst path of e82bfcc seed 2 runs from the insert flag through the bucket
+step compare into `s0_step`, and that of ede41c3 seed 2 from the insert flag
+through the judgement and the read-ahead pop into the flag FIFO's clock
+enable, 4.67 of 6.15 ns in routing. Neither passes through the window
+compare. Two other forms were synthesized only: unpacked per-field arrays
+gave 1,004 LUT4 (1,286 TRELLIS_COMB, 173.0 / 157.0 MHz on seeds 1 and 2), and
+the struct array read through a local copy and written as whole words gave
+1,006 LUT4. The placement of ede41c3 seed 1 is in
+`runs/four-state-fiber-filter-ooc.png`.
+
+## 5. Not checked
+
 - Internal signals. Only the output ports are watched.
-- Cases other than `bucket_one_link`. Soft resets in mid-run were not part of
+- Cases other than `bucket_one_link`. Soft resets in mid-run are not part of
   the case.
+- The first SPI frames, which start at 12 us, before the domain resets end
+  at 13.7 us. The check judges only what follows the release.
