@@ -14,11 +14,11 @@ in the following table.
 
 | Cell | Count | Model |
 |------|-------|-------|
-| LUT4 | 38,125 | Yosys `ecp5/common_sim.vh` |
-| TRELLIS_FF | 35,535 | Yosys `ecp5/common_sim.vh` |
-| CCU2C | 5,803 | Yosys `ecp5/ccu2c_sim.vh` |
-| TRELLIS_DPR16X4 | 792 | Yosys `ecp5/common_sim.vh` |
-| DP16KD | 118 | `tests/netlist/DP16KD.sv` |
+| LUT4 | 41,418 | Yosys `ecp5/common_sim.vh` |
+| TRELLIS_FF | 40,332 | Yosys `ecp5/common_sim.vh` |
+| CCU2C | 5,172 | Yosys `ecp5/ccu2c_sim.vh` |
+| TRELLIS_DPR16X4 | 900 | Yosys `ecp5/common_sim.vh` |
+| DP16KD | 130 | `tests/netlist/DP16KD.sv` |
 | DELAYF | 36 | `sim/prims/DELAYF.sv` |
 | IDDRX2F | 36 | `sim/prims/IDDRX2F.sv` |
 | ECLKSYNCB | 4 | `sim/prims/ECLKSYNCB.sv` |
@@ -32,7 +32,7 @@ The Yosys library declares the I/O and clock cells as black boxes only, so
 the behavioural models of `sim/prims` stand in for them. Its `cells_sim.v`
 declares DP16KD with ports and parameters but no behaviour, so
 `tests/netlist/DP16KD.sv` models the two forms that `synth_ecp5` produced
-here: a 512 x 36 simple dual port (46 cells, write on port A with four 9-bit
+here: a 512 x 36 simple dual port (58 cells, write on port A with four 9-bit
 enables on ADA[3:0], read on port B) and a 1024 x 18 true dual port with
 read-before-write (72 cells). Any other width, output register, chip-select
 decode, clock inversion or initial contents stops the simulation. The Yosys
@@ -43,34 +43,39 @@ simulated.
 
 ## 1. Runs
 
-The netlist is the synthesis of the RTL of commit c6a2dff (`make synth`,
-Yosys 0.69, 1,749 s, 80,461 cells). The runs are given in the following
-table. All of them ran on the shared machine at a load average near 44 on
-15 cores.
+The current run was made from a clean clone of commit ede41c3, which holds
+both fiber filters, the histograms and the later pipelining, with
 
-| Run | Outcome |
-|-----|---------|
-| Verilator, C++ at the default `-Os`, `--build-jobs 2` | 166 C++ files, 190 MB. After about 35 minutes 3 objects were built. Stopped. |
-| Verilator, `-fno-inline` | 3,109 C++ files, 280 MB. Stopped, option taken out again. |
-| Icarus 13 | elaboration still running after 30 minutes. Stopped. |
-| Verilator, `NETLIST_OPT=-O0`, `NETLIST_JOBS=4`, DP16KD from `cells_sim.v` | built in 640 s, ran 176 us in 207 s. FAIL, 17 passed and 5 failed: 0 frames decoded, MERGED 0 against 8 hits received |
-| the same with `tests/netlist/DP16KD.sv` (commit 1f707ae) | built in 569 s, ran 176 us in 297 s (0.59 us/s). PASS, 22 passed, 0 failed |
+    make netlist-smoke BUILD=<cache>/net-build NETLIST_JOBS=1
 
-The passing run was made with
+on one core shared with the four-state runs. Synthesis (Yosys 0.69) took
+2,254 s of wall time and 781 s of CPU and gave 88,040 cells, the block RAM
+check passed again, the Verilator build at `-O0` on one job took 1,391 s,
+and the smoke case ran 176 us in 351 s. The target ended with
 
-    NETLIST_JOBS=4 NETLIST_OPT=-O0 make netlist-smoke
-
-and `make netlist-smoke` at commit 0ac4146 passed again (block RAM check
-48,571 passed, smoke case 22 passed, 319 s on the cached build). The record
-matches the RTL run of the same case, 8 hits and 156 frames
-decoded with no decoder error in both. The lines of the comparison are:
-
+    48571 passed, 0 failed
+    built in 1391 s
+    simulation of smoke on the netlist: exit 0, 351 s
     PASS hits.required: 8 hits matched, 0 optional
     PASS identity.sort: HITS 8 against sorter outcomes 8 over links 0..27 (4 read)
     PASS identity.tx: MERGED 8 against tx outcomes 8
     PASS smoke: 22 passed, 0 failed
 
-The failing run is the bad input of the check. With every block RAM reading
+The record matches the RTL run of the same case, 8 hits and 156 frames
+decoded with no decoder error in both. The runs on the netlist are given in
+the following table.
+
+| Run | Commit | Outcome |
+|-----|--------|---------|
+| Verilator, C++ at the default `-Os`, `--build-jobs 2` | c6a2dff | 166 C++ files, 190 MB. After about 35 minutes 3 objects were built. Stopped. |
+| Verilator, `-fno-inline` | c6a2dff | 3,109 C++ files, 280 MB. Stopped, option taken out again. |
+| Icarus 13 | c6a2dff | elaboration still running after 30 minutes. Stopped. |
+| Verilator, `NETLIST_OPT=-O0`, `NETLIST_JOBS=4`, DP16KD from `cells_sim.v` | c6a2dff | built in 640 s, ran 176 us in 207 s. FAIL, 17 passed and 5 failed: 0 frames decoded, MERGED 0 against 8 hits received |
+| the same with `tests/netlist/DP16KD.sv` | c6a2dff (scripts of 1f707ae) | built in 569 s, ran 176 us in 297 s. PASS, 22 passed, 0 failed |
+| `make netlist-smoke NETLIST_JOBS=1` | ede41c3 | built in 1,391 s, ran 176 us in 351 s. PASS, 22 passed, 0 failed |
+
+The failing run of c6a2dff is the bad input of the check, and it was not
+repeated at ede41c3. With every block RAM reading
 0, the receive counters still counted the 8 hits, but nothing was merged, no
 frame was decoded and TX FLUSH read 298, and the comparison failed on
 `frames.present`, `hits.required`, `registers.counters`, `identity.sort` and
@@ -96,8 +101,9 @@ read on two clocks, and a 1024 x 36 memory on one clock with `no_rw_check`,
 as in the sorter lane), which gives one 36-bit and two 18-bit read-before-write
 DP16KD cells. It simulates the RTL and the netlist side by side for 200 us on
 random traffic, with clock edges that never meet, and compares every read.
-It passed with 48,571 reads compared and none different. A copy of the model
-that reads the two halves of a 36-bit word from the wrong words failed:
+It passed with 48,571 reads compared and none different, at c6a2dff and
+again at ede41c3. A copy of the model that reads the two halves of a 36-bit
+word from the wrong words failed:
 
     FAIL wide read at 220801 ps: RTL 615b91979 netlist 615b9856e
     20182 passed, 28389 failed
