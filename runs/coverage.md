@@ -1,7 +1,7 @@
 # Line coverage
 
 `make coverage` copies the checkout into `build/coverage/tree` and runs every
-unit testbench of `tests/ci_checks.txt` (`tests/unit/*/run.sh`) and the 20
+unit testbench of `tests/ci_checks.txt` (`tests/unit/*/run.sh`) and the 29
 short top-level cases (`tests/run_top.sh --list ci`) there. A wrapper placed
 first on the path adds `--coverage-line` to every Verilator build and gives
 each simulation its own data file. The data are merged with
@@ -12,66 +12,56 @@ data. The generated report is `runs/coverage-report.md`.
 
 ## 1. Run
 
-The run was made on the RTL, testbenches and tests of commit c6a2dff with
-`make coverage COVERAGE_JOBS=3` (Verilator 5.046). It took 6,789 s on the
-shared machine, 1,923 s for the unit testbenches and 4,866 s for the top
-cases. The report was merged again with `--report-only` after the exclusion
-list was settled (section 3). Every run exited 0. The top list ended with
-`17 passed, 0 failed` and `3 expected failures` (design_load, fiber_clusters,
-spi_domains, whose coverage data are counted).
+The run was made from a clean clone of commit ede41c3, which holds both fiber
+filters, the histograms and the later pipelining, with
+
+    make coverage BUILD=<cache>/cov-build COVERAGE_JOBS=2
+
+(Verilator 5.046) on two cores shared with other work. It took about 5,200 s,
+2,745 s for the unit testbenches and 2,456 s for the top cases. Every run
+exited 0. The top list ended with `28 passed, 0 failed` and `1 expected
+failures` (first_cycle_core, whose coverage data are counted). The report was
+merged again with `--report-only` after two exclusions were added
+(section 3), and the script ended with `coverage: PASS`.
 
 The totals are given in the following table.
 
-| Data | Lines covered | Of | % |
-|------|---------------|----|---|
-| unit testbenches and top cases | 2,422 | 2,438 | 99.3 |
-| top cases alone | 2,129 | 2,438 | 87.3 |
+| Data | Commit | Lines covered | Of | % |
+|------|--------|---------------|----|---|
+| unit testbenches and top cases | ede41c3 | 2,676 | 2,690 | 99.5 |
+| the same, before the two histogram exclusions | ede41c3 | 2,676 | 2,699 | 99.1 |
+| top cases alone | ede41c3 | 2,625 | 2,690 | 97.6 |
+| unit testbenches and top cases | c6a2dff | 2,422 | 2,438 | 99.3 |
 
-Every file is at or above 90 % with all data merged. The lowest are
-`merge_node.sv` (93.3 %), `link_receiver.sv` (97.4 %) and
-`global_registers.sv` (97.8 %). The top cases alone leave `fiber_filter.sv`
-and `pulse_sync.sv` at 0 %, because neither is instantiated in `readout_top`
-yet, and `transmit.sv` at 74.1 %.
+Every file is at or above 90 % with all data merged, and every file but
+`pulse_sync.sv` is at or above 90 % from the top cases alone. The lowest are
+`merge_node.sv` (93.3 %), `link_receiver.sv` (97.0 %) and `bus_master.sv`
+(98.5 %). `pulse_sync.sv` is not instantiated in `readout_top` and is covered
+by its unit testbench only.
 
 Verilator places line points in procedural blocks only. Instances,
-continuous assignments and package functions have none, so `readout_top.sv`,
-`control.sv`, `domain_reset.sv`, `link_input.sv`, `lane_output.sv` and the
-two packages have no line points and are listed as such.
+continuous assignments and package functions have none, so `control.sv`,
+`domain_reset.sv`, `link_input.sv`, `lane_output.sv` and the two packages have
+no line points and are listed as such. `readout_top.sv` now has two.
 
 ## 2. Lines never reached
 
-The following table lists the 16 lines that no test reaches and the
+The following table lists the 14 lines that no test reaches and the
 behaviour behind each.
 
 | File and lines | Behaviour not tested |
 |----------------|----------------------|
 | `sort/merge_node.sv` 102, 103 | take and pop in the same cycle with both output buffer entries full |
-| `sort/fiber_filter.sv` 497, 498 | the same case in the filter's output buffer (move and pop with two items held) |
-| `receive/link_receiver.sv` 356 to 359 | search limit reached while approaching a boundary, which restarts training from tap 0 |
-| `receive/link_receiver.sv` 427 | `default` of the training state machine (no reachable state) |
-| `control/bus_master.sv` 225, 226 | `default` of the bus master state machine (no reachable state) |
-| `control/global_registers.sv` 200, 201 | reads of the RC_ERRORS and RC_RESETS snapshot registers |
+| `sort/fiber_filter.sv` 504, 505 | the same case in the filter's output buffer (move and pop with two items held) |
+| `receive/link_receiver.sv` 366 to 370 | search limit reached while approaching a boundary, which restarts training from tap 0 |
+| `receive/link_receiver.sv` 438 | `default` of the training state machine (no reachable state) |
+| `control/bus_master.sv` 259, 260 | `default` of the bus master state machine (no reachable state) |
 | `receive/frame_parser.sv` 107 | K28.0 while a frame is open and its header is not yet complete |
-| `sort/sorter.sv` 386 | write to an undecoded sorter register offset |
-| `sort/read_sequencer.sv` 182 | frontier age saturated at 255 (input far ahead of the read frontier) |
+| `sort/read_sequencer.sv` 176 | frontier age saturated at 255 (input far ahead of the read frontier) |
 
-Two unit cases were added after the run. tb_control now reads the RC_ERRORS
-and RC_RESETS snapshot copies (0x31, 0x32), and tb_sorter writes to the
-read-only STATUS offset (0x3803) and checks that the write is not answered
-and changes nothing. Each was seen to fail once on a bad copy. With the 0x31
-decode line removed, tb_control reports `FAIL RC_ERRORS snapshot copy: read
-0x0031 = 0x00000000 status 0x88`, and the planted fault
-`undecoded-write-answered` of `tests/unit/sorter/faults.py` is caught by
-`FAIL register-write-undecoded answered 1`.
-
-A partial run at commit 9f523d3 with the new wrapper
-(`scripts/coverage.py --only control-unit sorter-unit --skip-top`) reached
-every line of `global_registers.sv` (91 of 91) and `sorter.sv` (79 of 79).
-In that run the coverage build of tb_control failed once with
-`'__Vfork_1__sync' was not declared`, a Verilator 5.046 fault with line
-coverage and split functions, and the wrapper's second build without
-function splitting passed. The committed report predates these cases, so
-its total (2,422 of 2,438) does not count the three lines yet.
+The RC_ERRORS and RC_RESETS snapshot reads of `global_registers.sv` and the
+undecoded sorter register write, which the c6a2dff run missed, are now
+reached by the unit cases added for them. No test was added in this run.
 
 The two output-buffer cases need either a test that stalls the consumer
 while the producer keeps offering, or a proof that a full buffer never
@@ -83,9 +73,12 @@ encoding.
 Verilator 5.046 does not count a function whose branches end in `return`.
 A small test with a four-item case function, called on every cycle from
 `always_comb`, showed 0 on every item, and the same function with
-assignments to its name was counted. The lines of nine functions are left
+assignments to its name was counted. The lines of eleven functions are left
 out for this reason or because the function runs at elaboration only
-(`scripts/coverage_exclusions.txt`, 70 lines in all). Each table function
+(`scripts/coverage_exclusions.txt`). Two functions of `tot_histogram.sv`,
+`lane_of` and `local_of`, were added at ede41c3. Both run on every bin read,
+and their nine lines showed 0 although the histogram testbench reads every
+bin of links 0 to 35 and compares each value. Each table function
 that is left out is checked entry by entry by its unit testbench, as the
 list states.
 
@@ -104,8 +97,16 @@ and once with a bar of 99 % on the full data:
     python3 scripts/coverage.py --report-only --minimum 99
     FAIL total line coverage 98.8 % is below 99 %
 
-The second run was made before the last two exclusions (counter_bank
-next_sweep and receive_side fiber_links) were added.
+Both runs were made at c6a2dff, the second before the exclusions of
+counter_bank next_sweep and receive_side fiber_links were added. On the data
+of ede41c3 a bar of 99.6 % fails in the same way:
+
+    python3 scripts/coverage.py --report-only --minimum 99.6 --report <tmp>
+    FAIL total line coverage 99.5 % is below 99.6 %
+    coverage: FAIL
+
+The bar was printed rounded to a whole percent before (`below 100 %`), and
+is now printed as given.
 
 ## 5. Not checked
 
