@@ -17,8 +17,8 @@ filters, the histograms and the later pipelining, with
 
     make coverage BUILD=<cache>/cov-build COVERAGE_JOBS=2
 
-(Verilator 5.046) on two cores shared with other work. It took about 5,200 s,
-2,745 s for the unit testbenches and 2,456 s for the top cases. Every run
+(Verilator 5.046) on two cores shared with other work. It took about 5,100 s,
+2,665 s for the unit testbenches and 2,456 s for the top cases. Every run
 exited 0. The top list ended with `28 passed, 0 failed` and `1 expected
 failures` (first_cycle_core, whose coverage data are counted). The report was
 merged again with `--report-only` after two exclusions were added

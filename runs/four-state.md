@@ -38,7 +38,8 @@ reports the abort first and the other errors only once the abort is gone.
 | `sort/counter_bank.sv` 389 | conditional of two cast enum constants | `This assignment requires an explicit cast` | one cast around the conditional |
 
 Every rewrite keeps the logic. At ede41c3 `make lint` passes, the fiber filter
-testbench passes 248 of 248 checks on both modules (in the coverage run), and
+testbench passes 248 of 248 checks on both modules (`tests/unit/fiber_filter/run.sh`,
+also in the coverage run), and
 the filter fault `same-channel-only` follows its rewritten line in
 `tests/unit/fiber_filter/faults.py` and is still caught by 58 checks.
 
