@@ -201,8 +201,9 @@ on lane *i* mod 3 of slot *i* / 3. The lanes run from one clock in lockstep.
 An idle slot is three K28.5. When the stream stops inside a slot, the remaining
 positions are filled with K28.5, and a receiver discards K28.5 wherever it
 appears. A slot of three K28.5 is sent at least once in every 64 slots, so a
-receiver can deskew the lanes on it. After a transmit reset at least 16 idle
-slots are sent before the first frame.
+receiver can deskew the lanes on it. Inside a header, subheader, hit or
+trailer no two idle slots are sent in a row. After a transmit reset at least
+16 idle slots are sent before the first frame.
 
 5.2 Frames
 ----------
@@ -229,6 +230,11 @@ order. An empty subframe has no subheader. The full timestamp of an output hit
 is T + 16 S + its 4-bit tick. Frames for periods that began before the last
 timestamp zero are never sent. A frame that was open when the sort domain was
 reset is closed with its trailer when the next frame header is due.
+
+A frame cut by a transmit reset has no trailer. A receiver closes such a
+frame when a lane loses alignment, when two idle slots follow each other
+inside an item, or at the next K28.0, and drops the partial item. It never
+joins the bytes before a line outage to those after it.
 
 5.3 Overhead
 ------------
@@ -357,17 +363,38 @@ sort      Writes into the input FIFOs are refused and counted per link in the rx
           dropped is counted per lane in FLUSH. At release each input FIFO is emptied
           and the discarded hits are counted per link in FIFO_DISCARD, the occupancy
           registers are clear, and the read frontier restarts at the current time less R.
-tx        The output lanes finish the symbols already queued (at most four slots of hits
-          already counted in SENT) and then send K28.5. Writes into the output FIFO are
-          refused and counted in OUT_REFUSED. At release the framer empties the output
-          FIFO word by word, counting its hits in the tx domain's FLUSH, sends 16 idle
-          slots and starts with the next frame header.
+tx        The output lanes finish the symbols already queued (at most four slots) and then
+          send K28.5. Writes into the output FIFO are refused and counted in OUT_REFUSED.
+          At release the framer empties the output FIFO word by word, counting its hits
+          in the tx domain's FLUSH, sends 16 idle slots and starts with the next frame
+          header. A loss of PLL_CORE lock also stops the lanes (section 7.3).
 ========  ================================================================================
 
 No port accepts a transfer while the logic behind it is in reset. A register
 access to a domain in reset completes with the error flag (section 12.1). A loss
 of PLL lock acts as a reset of the domains behind that PLL, and STATUS shows
 it.
+
+7.3 Output lanes at a lock loss
+-------------------------------
+
+A loss of PLL_CORE lock makes the start sequencer hold the tx_clk divider and
+the output cells in reset, so tx_clk stops and the lanes are held low from
+within 40 ns of the drop until about 420 ns after the lock returns. The item
+on the line at the stop is cut. Nothing that was decided before the stop
+leaves after it. In the first two tx_clk cycles after the restart, the framer
+empties its symbol queue, the item being pushed and the slots still on their
+way to the pins, and the encoders and gearboxes start again from reset. Every
+hit among them is counted in the tx domain's FLUSH, one per cycle, before the
+output FIFO is emptied as at the release of any tx reset. The lanes then send
+K28.5 for at least 16 slots and start with the next frame header. The cut
+frame gets no trailer and is not counted in FRAMES.
+
+SENT counts a hit when the output cells take the last bits of its last
+symbol, five tx_clk cycles after the slot that holds that symbol. The cells
+send those bits over the next 12 ns (1.5 tx_clk cycles), so a stop in that
+time cuts a hit that is already counted in SENT. Each hit is still counted
+once, in SENT or in FLUSH.
 
 8. Receive Path
 ===============
@@ -456,7 +483,8 @@ Constant           Value      Meaning
 F                  8          hits with bucket age below -F are dropped as early
 W                  174        hits with bucket age above W are dropped as late
 R                  178        a bucket is read when its age reaches R
-A                  240        a bucket not read by age A is retired
+A                  240        a bucket not read by age A is retired, and so is a merge
+                              input's head that the merge has not taken by age A
 =================  =========  =====================================================
 
 9.3 Write pipeline
@@ -513,7 +541,9 @@ it, whether or not the read queue has room. When a bucket whose reads are
 queued reaches age A, all its remaining reads are dropped in one cycle and
 counted in RETIRE. In retirement the frontier passes at least one bucket per
 cycle, faster than buckets age, so it never falls behind age A by more than the
-pipeline depth.
+pipeline depth. Hits that were read in time but wait too long behind the
+merge are retired at the merge inputs (section 9.5) and counted in the same
+RETIRE.
 
 9.5 Merge and order
 -------------------
@@ -539,6 +569,21 @@ holds no hit and sees no busy bucket follows the frontier of four cycles
 before. A late bound is safe because a bucket reaches a stream head at least
 eight cycles after the frontier passes it, so in the meantime no other input
 can show a newer hit.
+
+The merge takes one hit per cycle for all four inputs, while each lane reads
+up to one hit per cycle into its stream. Every input therefore drops its head
+in any cycle in which the head's bucket age is A or more and its merge node
+does not take it, and counts the hit in RETIRE of its lane. The four inputs
+drop in parallel, whichever input the merge takes, so an input drains at
+least one hit per cycle while its head is stale, as fast as its lane reads or
+its filter releases. Under overload the merge position, and with it the frame
+markers, then follows the time at about age A instead of falling further
+behind. The node still sees a stale head and may take it, which keeps the
+age compare out of the merge decision, so a merged hit can be a few cycles
+older than A. Dropping a head only removes an item, so every busy bucket
+stays a lower bound. A filter's output head is dropped after its judgement,
+which depends only on the hits that entered the filter, so the drop changes
+no partner decision.
 
 9.6 Fiber cluster filter
 ------------------------
@@ -593,7 +638,8 @@ follows a marker of an old epoch or of a frame that began before the last
 zero, and sends nothing for such a frame. If a zero comes while a frame is
 open, its later hits count in EPOCH and the frame still gets its trailer. The
 trailer's dropped count covers that frame's DEADLINE and EPOCH drops. FRAMES
-counts trailers, so a frame cut by a reset is not counted. The framer takes
+counts trailers, so a frame cut by a reset is not counted. SENT counts a hit
+when the output cells take its last bits (section 7.3). The framer takes
 nothing while its copy of the time is not valid.
 
 Slots are taken in phases 0 and 2 of five tx_clk cycles. A deskew slot is
@@ -710,6 +756,15 @@ written at least 2.84 us after its timestamp, so at most 1.96 us of writes at
 reserved words the FIFO does not fill. A full FIFO refuses hits and counts
 them in OUT_FULL.
 
+The retirement of stale merge heads at age A leaves this budget intact. In
+its worst case the first hit of b reaches the merge at bucket age 241 and the
+later hits of b follow one per cycle, all past A, but a stale head is dropped
+only in a cycle in which its merge node takes another input's hit or has no
+room. While the rest of the image is quiet the node takes each of them as it
+comes, so all of them are written as above (sorter case filter_latency). They
+are dropped only when another input shows hits as old, that is when the merge
+is already saturated, and then they are counted in RETIRE.
+
 11. Counters and Drops
 ======================
 
@@ -738,23 +793,25 @@ EARLY                       sort      lane         bucket age below -F at the wr
 LATE                        sort      lane         bucket age above W at the writer
 BUSY                        sort      lane         bucket not yet passed in its last turn
 OVERFLOW                    sort      lane         fifth and later hit of a link in a bucket
-RETIRE                      sort      lane         hits not read by age A
+RETIRE                      sort      lane         hits not read by age A, or dropped stale at a merge input
 FLUSH                       sort      lane         hits discarded by a reset or new epoch
 FILTER                      sort      module       fiber hits in single-hit clusters
 MERGED                      sort      image        hits written to the output FIFO
 OUT_FULL                    sort      image        hits refused by a full output FIFO
 OUT_REFUSED                 sort      image        hits refused while tx is in reset
-SENT                        tx        image        hits sent
+SENT                        tx        image        hits whose last bits reached the output cells
 DEADLINE                    tx        image        hits past the framer's age limit (9.8)
 EPOCH                       tx        image        old-epoch hits at the framer
-FLUSH                       tx        image        hits discarded by a tx reset
+FLUSH                       tx        image        hits discarded by a tx reset or a stop of tx_clk
 FRAMES                      tx        image        frames sent
 ==========================  ========  ===========  =========================================
 
 Once the image is quiet, verification checks the two accounting identities
 below. FLUSH of a lane counts every hit taken from an input FIFO by that lane
 and then discarded by a reset or a new epoch, wherever it was on the way to the
-output FIFO.
+output FIFO. FLUSH of the tx domain counts the hits emptied from the output
+FIFO after a tx reset and those cut from the line by a stop of tx_clk
+(section 7.3).
 
 * The sum of HITS over all links equals the sum of every FIFO_DISCARD, the
   lanes' EPOCH, EARLY, LATE, BUSY, OVERFLOW, RETIRE and FLUSH, FILTER_A,
@@ -900,7 +957,7 @@ lane + 0x02           EARLY                 R     counter
 lane + 0x03           LATE                  R     counter
 lane + 0x04           BUSY                  R     counter
 lane + 0x05           OVERFLOW              R     counter
-lane + 0x06           RETIRE                R     counter
+lane + 0x06           RETIRE                R     counter of hits not read by age A, or dropped stale at a merge input
 lane + 0x07           FLUSH                 R     counter
 lane + 0x10 + i       FIFO_DISCARD[i]       R     counter of local link i, 0 to 8
 0x3400                MERGED                R     counter
@@ -922,8 +979,10 @@ hit and the low five energy bits of a fiber hit. The 1,152 histograms are
 are cleared at power-up and by the sort domain's CLEAR, and a sort reset
 leaves them. A SNAPSHOT or CLEAR takes a hit exactly when it takes the hit in
 its lane's WRITES, so below saturation the histograms of a lane's nine links
-add up to its WRITES. The exception is a hit held back by a histogram read,
-which is counted up to two cycles late (interface document, section 8.4).
+add up to its WRITES. A hit at S3 in the cycle before a datapath reset is
+counted in FLUSH and in no bin. The exception is a hit held back by a
+histogram read, which is counted up to two cycles late (interface document,
+section 8.4).
 
 The tx domain registers are given in the following table.
 

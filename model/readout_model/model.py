@@ -196,7 +196,7 @@ class Model:
             finished.append(alt)
         for alt in finished:
             tail = alt.name.rsplit(">", 1)[-1]
-            alt.sent = tail in ("SENT", "SENT_UNSEEN")
+            alt.sent = tail in ("SENT", "SENT_UNSEEN", "SENT_CUT")
             alt.seen = tail == "SENT"
         return finished
 
@@ -439,7 +439,9 @@ class Model:
                 slow_last = slow
                 slow_bucket = (plan.epoch, plan.bucket)
             merge = max(fast, merge_last + c.MERGE_HIT_NS)
-            if certain and slow <= retire - 2 * c.TICK_NS:
+            # A hit that may reach a merge input at age A may be dropped there,
+            # and then holds no later hit back.
+            if certain and slow + c.READ_PIPE_NS[1] < retire:
                 merge_last = merge
             plan.read = (fast, slow)
             plan.merge = (merge, slow + c.READ_PIPE_NS[1])
@@ -611,13 +613,21 @@ class Model:
             flush = self._flush_window(plan, plan.read[0], merge[1])
             if flush:
                 options.append(flush)
+
+            # A merge input drops a head of age A unless the merge takes it in
+            # that cycle, so a hit whose earliest write lies past that cycle
+            # and the merge tree is dropped.
+            stale = self._bucket_time(plan, c.SORT_A)
+            stale_certain = merge[0] > stale + c.MERGE_TREE_NS
+            if merge[1] >= stale - c.TICK_NS:
+                options.append(_option("RETIRE", [Inc(f"lane.{plan.lane}.RETIRE", stale - 50.0, merge[1] + 200.0)]))
             occupancy = position - bisect.bisect_right(slow_reads, fast_merges[position], 0, position)
             if occupancy >= c.OUT_FIFO_WORDS - c.OUT_FIFO_GUARD - 32:
                 options.append(_option("OUT_FULL", [Inc("sort.OUT_FULL", *merge)]))
             refused = self.timeline.reset_state("tx", *merge)
             if refused != "out":
                 options.append(_option("OUT_REFUSED", [Inc("sort.OUT_REFUSED", *merge)]))
-            if refused == "in" or (flush and self._flush_certain(plan, plan.read[1], merge[0])):
+            if refused == "in" or stale_certain or (flush and self._flush_certain(plan, plan.read[1], merge[0])):
                 plan.stages.append(options)
                 continue
             options.append(_option("MERGED", [Inc("sort.MERGED", *merge)], go=True))
@@ -636,12 +646,16 @@ class Model:
                 options.append(_option("TX_EPOCH", [Inc("tx.EPOCH", framer[0], max(framer[1], plan.switch[1]))]))
                 if framer[0] > plan.switch[1]:
                     can_send = False
+            # A lock loss stops the line. A hit still on its way to the output
+            # cells is counted in FLUSH at the restart, and one whose last bits
+            # were taken by the cells may still be cut in them, counted in SENT.
             flushed = False
             for window in self.timeline.windows("tx"):
                 if merge[0] < window.assert_hi and framer[1] + 200.0 > window.assert_lo:
                     options.append(_option("TX_FLUSH", [Inc("tx.FLUSH", window.assert_lo,
                                                             window.release_hi + 200.0)]))
-                    options.append(_option("SENT_UNSEEN", [Inc("tx.SENT", *sent_time)]))
+                    unseen = "SENT_CUT" if window.cause == "lock" else "SENT_UNSEEN"
+                    options.append(_option(unseen, [Inc("tx.SENT", *sent_time)]))
                     flushed = merge[0] > window.assert_hi
                 if window.release_lo - 100.0 < merge[1] and merge[0] < window.release_hi + 1200.0:
                     options.append(_option("TX_FLUSH", [Inc("tx.FLUSH", window.release_lo,
