@@ -6,6 +6,7 @@
 # usage: pnr.sh <speed grade> <seed> <run directory>
 # FIRST_RUN=1 adds --timing-allow-fail so that a failing run still reports.
 # NETLIST overrides the synthesized netlist (default build/synth/readout_top.json).
+# FLOORPLAN=1 gives the placer the regions of scripts/floorplan.py.
 set -euo pipefail
 
 speed=$1
@@ -22,7 +23,13 @@ if [[ ${FIRST_RUN:-0} == 1 ]]; then
     options+=(--timing-allow-fail)
 fi
 
-scripts/stage.sh "$dir" "$netlist" "$lpf" scripts/pnr.sh -- bash -c "
+inputs=("$netlist" "$lpf" scripts/pnr.sh)
+if [[ ${FLOORPLAN:-0} == 1 ]]; then
+    options+=(--pre-place scripts/floorplan.py)
+    inputs+=(scripts/floorplan.py)
+fi
+
+scripts/stage.sh "$dir" "${inputs[@]}" -- bash -c "
     nextpnr-ecp5 ${options[*]} --json $netlist --lpf $lpf \
         --report $dir/report.json --detailed-timing-report \
         --placed-svg $dir/placed.svg --textcfg $dir/readout.config \
