@@ -3,6 +3,7 @@
 # Placement regions of the full image for nextpnr
 # ============================================================================
 # Run by nextpnr-ecp5 --pre-place. ctx is the nextpnr context.
+import sys
 
 # ----------------------------------------------------------------------------
 # Regions
@@ -93,5 +94,9 @@ for name, x0, y0, x1, y1, prefixes, types, files, minimum in REGIONS:
     summary = ", ".join(f"{count} {kind}" for kind, count in counts.items())
     print(f"floorplan: region {name:10s} X{x0}-{x1} Y{y0}-{y1}: {summary}, {left_free} left free")
 
+# A region that matches no cells or lies off the grid stops the run, so a
+# renamed unit cannot leave the placer silently unconstrained.
 if errors:
-    raise RuntimeError("floorplan: " + "; ".join(errors))
+    for error in errors:
+        print(f"floorplan: ERROR {error}", file=sys.stderr)
+    sys.exit(1)

@@ -243,5 +243,16 @@ expect pass svg_density                 "1 of 2 tiles hold placed cells" \
 expect fail svg_no_cells                "no cells found" \
     python3 scripts/svg_density_png.py "$cases/svg/empty.svg" "$work/empty.png"
 
+# ----------------------------------------------------------------------------
+# floorplan.py
+# ----------------------------------------------------------------------------
+floorplan=$work/floorplan
+mkdir -p "$floorplan"
+expect pass floorplan_netlist           "" \
+    yosys -q -p "read_slang $cases/floorplan/counter.sv --top counter; synth_ecp5 -top counter -json $floorplan/counter.json"
+expect fail floorplan_missing_units     "floorplan: ERROR region receive_l matches 0 cells, expected at least 20000" \
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$floorplan/counter.json" \
+        --pre-place scripts/floorplan.py
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
