@@ -9,6 +9,7 @@ TOP        := readout_top
 SPEED      ?= 8
 SEED       ?= 2
 SEEDS      ?= 1 2 3 4
+FLOORPLAN  ?= 0
 PYTHON     ?= python3
 
 RTL_DIRS   := rtl/common rtl/io rtl/receive rtl/sort rtl/transmit rtl/control rtl/top
@@ -53,13 +54,14 @@ pack: synth
 # ----------------------------------------------------------------------------
 # Place and route, outside CI
 # ----------------------------------------------------------------------------
+# FLOORPLAN=1 gives the placer the regions of doc/floorplan.rst.
 pnr: synth
-	scripts/pnr.sh $(SPEED) $(SEED) $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)
+	FLOORPLAN=$(FLOORPLAN) scripts/pnr.sh $(SPEED) $(SEED) $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)
 
 # The committed seed comes first, as check_timing.py expects.
 pnr-seeds: synth
 	for s in $(SEEDS); do \
-	    NETLIST=$(BUILD)/synth/$(TOP).json scripts/pnr.sh $(SPEED) $$s $(BUILD)/pnr/speed$(SPEED)_seed$$s & \
+	    FLOORPLAN=$(FLOORPLAN) NETLIST=$(BUILD)/synth/$(TOP).json scripts/pnr.sh $(SPEED) $$s $(BUILD)/pnr/speed$(SPEED)_seed$$s & \
 	done; wait
 	$(PYTHON) scripts/check_timing.py \
 	    $(foreach s,$(SEED) $(filter-out $(SEED),$(SEEDS)),$(BUILD)/pnr/speed$(SPEED)_seed$(s))

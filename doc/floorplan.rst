@@ -1,0 +1,158 @@
+.. ============================================================================
+.. floorplan.rst
+.. Placement of the units on the device grid
+.. ============================================================================
+
+=========
+Floorplan
+=========
+
+1. Device Grid
+==============
+
+The LFE5U-85F is a grid of 127 columns (X 0 to 126) by 96 rows (Y 0 to 95) in
+nextpnr's coordinates, with row 0 at the top. The I/O cells take the outer
+ring, so logic sits in columns 2 to 124. Block RAM and multiplier tiles take
+whole rows, which leaves 85 rows of logic tiles between rows 2 and 93. The
+sites that the floorplan works with are given in the following table.
+
+==============  =========  ===================================================================
+Site            Count      Position
+==============  =========  ===================================================================
+LUT4 and FF     83,640     columns 2 to 124, 85 rows between 2 and 93
+DP16KD          208        rows 22, 46, 70 and 82, 52 columns from 4 to 120 (none in 65 to 68)
+MULT18X18D      156        rows 10, 34 and 58 (unused by the image)
+EHXPLLL         4          UL X1/Y4, UR X125/Y4, LL X2/Y94, LR X124/Y94
+ECLKSYNCB       10         X0/Y46 to Y47 (left), X126/Y46 to Y47 (right)
+CLKDIVF         4          X0/Y46 (left), X126/Y46 (right)
+DCCA            56         X3/Y46 (left), X123/Y46 (right), X67/Y0 and X67/Y95
+I/O cells       365        112 left, 112 right, 104 top, 37 bottom
+==============  =========  ===================================================================
+
+The block RAM columns come in groups of four, two columns apart. No DP16KD
+column lies in columns 65 to 68 around the centre column 67, where the
+top and bottom DCCA sites are.
+
+The table is printed from the installed device database at build time by
+
+    nextpnr-ecp5 --85k --package CABGA381 --run scripts/floorplan_grid.py
+
+and no part of the database is kept in the repository.
+
+2. Unit Placement
+=================
+
+2.1 Anchors
+-----------
+
+The committed pins fix the ends of the data path. Links 0 to 17 enter on the
+left edge (X0) in rows 20 to 56, and links 18 to 35 on the right edge (X126)
+in the same rows. The output lanes leave on the right edge in rows 83 to 89,
+and the SPI and run-control pins sit on the top edge at columns 54 to 58.
+PLL_RX_L takes the LL site, PLL_RX_R the LR site and PLL_CORE the UR site. The
+edge clocks and their dividers sit in row 46 of each side. Each link's IDDRX2F
+and DELAYF are in the I/O cell of its pin.
+
+2.2 Units
+---------
+
+The area that each unit takes is given in the following table. The columns
+and rows are the 10th to 90th percentile of the unit's cells in seed 2 of
+commit 9d938af without a floorplan, as printed by
+``scripts/floorplan_report.py`` from the routed netlist. The last column names
+the region of section 3 that the placer is given.
+
+=====================  =======  ==========  ========  ======  ==============
+Unit                   Cells    Columns     Rows      DP16KD  Region
+=====================  =======  ==========  ========  ======  ==============
+receive_left           28,486   5 to 34     12 to 84  0       receive_l
+receive_right          28,492   90 to 121   8 to 81   0       receive_r
+input FIFOs 0 to 17    5,268    38 to 63    4 to 60   18      none
+input FIFOs 18 to 35   3,988    66 to 91    5 to 57   18      none
+sort.lane[0]           2,286    38 to 58    12 to 65  20      lane_ram (RAM)
+sort.lane[1]           3,573    36 to 66    13 to 84  20      lane_ram (RAM)
+sort.lane[2]           2,501    42 to 87    8 to 44   20      lane_ram (RAM)
+sort.lane[3]           2,046    40 to 92    23 to 68  20      lane_ram (RAM)
+sort.sequencer         3,786    46 to 76    42 to 79  0       none
+sort.merge             734      58 to 77    57 to 81  0       none
+sort.filter[0] and 1   4,406    49 to 74    75 to 91  4       none
+sort.histograms        3,455    44 to 82    24 to 40  8       none
+sort.counters          2,392    51 to 66    29 to 44  1       none
+output_fifo            159      77 to 80    85 to 92  1       none
+transmitter.framer     1,671    80 to 90    71 to 90  0       none
+transmitter.lanes      263      117 to 124  88 to 92  0       none
+bus_master             582      53 to 77    36 to 51  0       control
+control, other         1,742    63 to 77    23 to 66  0       control
+access[0] (rx_l)       421      34 to 78    40 to 75  0       none
+access[1] (rx_r)       402      78 to 92    35 to 72  0       none
+access[2] (sort)       718      61 to 89    32 to 81  0       none
+access[3] (tx)         495      77 to 91    55 to 83  0       none
+=====================  =======  ==========  ========  ======  ==============
+
+Cell names come from Yosys net names after flattening, so a few cells of one
+unit carry the name of another (a bus master flop that captures a target's
+answer is named after the answer net). The percentiles keep those few cells
+from widening a unit's span.
+
+Without a floorplan each receive side stays near its own edge and the sorter,
+control and transmit logic fill the middle third. The lane RAMs are the
+exception: they spread over columns 4 to 120, so a lane fed from one edge can
+keep some of its RAMs at the other (lane 2 at column 15 in seed 2, lane 0 at
+column 105 in seed 3). The bus master of seed 3 of that commit was split into
+two groups 29 columns apart, which made its ref_clk miss.
+
+3. Regions
+==========
+
+The placer is given the four rectangular regions in the following table. Each
+region holds at least 1.6 times the sites of its constrained cells and leaves
+room for the unconstrained logic that shares it. The analytic placer enforces
+a region in its strict legalization, so a tight region leaves it little room
+to spread. Only loose regions were tried.
+
+==========  ===========  ========  ===============================  ============  =============
+Region      Columns      Rows      Cells                            Constrained   Sites
+==========  ===========  ========  ===============================  ============  =============
+receive_l   2 to 62      2 to 93   receive_left                     22,503 logic  41,480 LUT4
+receive_r   65 to 124    2 to 93   receive_right                    22,508 logic  40,800 LUT4
+lane_ram    26 to 100    2 to 93   DP16KD of sort.lane[0] to [3]    80 DP16KD     132 DP16KD
+control     50 to 80     4 to 60   control_path                     2,118 logic   12,896 LUT4
+==========  ===========  ========  ===============================  ============  =============
+
+The receive regions keep each side on its own half, so that neither side's
+error counters and register read path reach across the spine. The lane_ram
+region keeps every lane RAM within the middle 75 columns, between the input
+FIFOs that write it and the sequencer that reads its counts. The control
+region keeps the bus master, global registers, SPI slave and run control in
+one block between the SPI pins and the centre, so the bus master cannot split
+as it did in seed 3. Only the lane RAMs are constrained in the sorter, and
+its logic follows them.
+
+The input FIFOs, the sequencer, merge, filters, histograms, counter bank,
+output FIFO, framer, output lanes and the four bus targets get no region. Each
+of them sits between two anchored units, and the placer already puts them
+there.
+
+3.1 Cell selection
+------------------
+
+``scripts/floorplan.py`` runs before placement (nextpnr ``--pre-place``). It
+takes every unplaced TRELLIS_COMB and TRELLIS_FF whose name starts with the
+region's prefix, and every DP16KD for lane_ram. Two kinds of cell stay free:
+
+- a flop whose ``src`` attribute names an RTL file outside the unit, since its
+  name comes from a net of the unit but the flop belongs to another;
+- a cell that the packer split off (carry pairs, distributed RAM halves),
+  whose name holds a ``$``, since it is placed with its cluster root.
+
+The script stops the run with an error when a region lies outside the grid,
+matches fewer cells than its minimum or holds more cells of a type than it
+has sites. A renamed unit therefore fails the run instead of leaving the
+placer silently unconstrained.
+
+4. Use
+======
+
+``FLOORPLAN=1`` applies the regions in ``scripts/pnr.sh`` and in the
+``make pnr`` and ``make pnr-seeds`` targets, and adds ``scripts/floorplan.py``
+to the inputs of the stage hash.
