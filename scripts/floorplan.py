@@ -3,6 +3,8 @@
 # Placement regions of the full image for nextpnr
 # ============================================================================
 # Run by nextpnr-ecp5 --pre-place. ctx is the nextpnr context.
+# FLOORPLAN_REGIONS, when set, names the regions to apply (default all).
+import os
 import sys
 
 # ----------------------------------------------------------------------------
@@ -27,6 +29,10 @@ REGIONS = [
     ("control",     50,   4,  80,  60, ("control_path.",),              LOGIC,       CONTROL_FILES, 1500),
 ]
 
+
+names = [name for name, *_ in REGIONS]
+selected = (os.environ.get("FLOORPLAN_REGIONS") or " ".join(names)).split()
+errors = [f"unknown region {name}" for name in selected if name not in names]
 
 # ----------------------------------------------------------------------------
 # Device sites
@@ -59,8 +65,9 @@ def source_files(cell):
 # Cells that the packer split off (carry pairs, distributed RAM halves) carry
 # a '$' and follow their cluster root, so they are never constrained.
 
-errors = []
 for name, x0, y0, x1, y1, prefixes, types, files, minimum in REGIONS:
+    if name not in selected:
+        continue
     if not (0 <= x0 <= x1 < width and 0 <= y0 <= y1 < height):
         errors.append(f"region {name} ({x0},{y0})-({x1},{y1}) lies outside the {width} x {height} grid")
         continue

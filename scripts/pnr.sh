@@ -6,7 +6,8 @@
 # usage: pnr.sh <speed grade> <seed> <run directory>
 # FIRST_RUN=1 adds --timing-allow-fail so that a failing run still reports.
 # NETLIST overrides the synthesized netlist (default build/synth/readout_top.json).
-# FLOORPLAN=1 gives the placer the regions of scripts/floorplan.py.
+# FLOORPLAN=1 gives the placer the regions of scripts/floorplan.py, and
+# FLOORPLAN_REGIONS limits them to the regions it names.
 set -euo pipefail
 
 speed=$1
@@ -24,13 +25,17 @@ if [[ ${FIRST_RUN:-0} == 1 ]]; then
 fi
 
 inputs=("$netlist" "$lpf" scripts/pnr.sh)
+regions=
 if [[ ${FLOORPLAN:-0} == 1 ]]; then
     options+=(--pre-place scripts/floorplan.py)
     inputs+=(scripts/floorplan.py)
+    if [[ -n ${FLOORPLAN_REGIONS:-} ]]; then
+        regions="FLOORPLAN_REGIONS='$FLOORPLAN_REGIONS'"
+    fi
 fi
 
 scripts/stage.sh "$dir" "${inputs[@]}" -- bash -c "
-    nextpnr-ecp5 ${options[*]} --json $netlist --lpf $lpf \
+    $regions nextpnr-ecp5 ${options[*]} --json $netlist --lpf $lpf \
         --report $dir/report.json --detailed-timing-report \
         --placed-svg $dir/placed.svg --textcfg $dir/readout.config \
         --write $dir/routed.json \

@@ -253,6 +253,9 @@ expect pass floorplan_netlist           "" \
 expect fail floorplan_missing_units     "floorplan: ERROR region receive_l matches 0 cells, expected at least 20000" \
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$floorplan/counter.json" \
         --pre-place scripts/floorplan.py
+expect fail floorplan_unknown_region    "floorplan: ERROR unknown region lane_rams" \
+    env FLOORPLAN_REGIONS="control lane_rams" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+        --json "$floorplan/counter.json" --pre-place scripts/floorplan.py
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
