@@ -155,4 +155,22 @@ placer silently unconstrained.
 
 ``FLOORPLAN=1`` applies the regions in ``scripts/pnr.sh`` and in the
 ``make pnr`` and ``make pnr-seeds`` targets, and adds ``scripts/floorplan.py``
-to the inputs of the stage hash.
+to the inputs of the stage hash. ``FLOORPLAN_REGIONS`` limits the run to the
+regions that it names (for example ``"lane_ram control"``). The floorplan is
+off by default.
+
+5. Results
+==========
+
+On the netlist of commit e82bfcc, seeds 1, 2 and 3 with the four regions
+meet every clock, where seed 1 missed tx_clk and seed 3 ref_clk without
+them. The worst of those three seeds rises on ref_clk from 119.79 to
+133.35 MHz and on tx_clk from 124.24 to 127.80 MHz, and falls on sort_clk
+from 105.46 to 102.40 MHz. The committed seed 2 loses 4 to 7 % on ref_clk,
+rx_clk_r and tx_clk and keeps 2.2 % of margin on tx_clk. The router needs 4 to
+17 % more iterations. The runs are recorded in ``runs/floorplan-e82bfcc.md``.
+
+The floorplan stays off by default because the committed seed loses margin
+and the worst of four seeds is not yet known. It does not remove the ref_clk
+detour through the bus master's select logic, which lies inside the control
+region.
