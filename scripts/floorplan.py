@@ -3,7 +3,7 @@
 # Placement regions of the full image for nextpnr
 # ============================================================================
 # Run by nextpnr-ecp5 --pre-place. ctx is the nextpnr context.
-# FLOORPLAN_REGIONS, when set, names the regions to apply (default all).
+# FLOORPLAN_REGIONS, when set, names the regions to apply.
 import os
 import sys
 
@@ -30,8 +30,12 @@ REGIONS = [
 ]
 
 
+# The receive halves cost the committed seed 4 to 7 % on three clocks and
+# are left out unless named.
+DEFAULT = "lane_ram control"
+
 names = [name for name, *_ in REGIONS]
-selected = (os.environ.get("FLOORPLAN_REGIONS") or " ".join(names)).split()
+selected = (os.environ.get("FLOORPLAN_REGIONS") or DEFAULT).split()
 errors = [f"unknown region {name}" for name in selected if name not in names]
 
 # ----------------------------------------------------------------------------

@@ -250,9 +250,12 @@ floorplan=$work/floorplan
 mkdir -p "$floorplan"
 expect pass floorplan_netlist           "" \
     yosys -q -p "read_slang $cases/floorplan/counter.sv --top counter; synth_ecp5 -top counter -json $floorplan/counter.json"
-expect fail floorplan_missing_units     "floorplan: ERROR region receive_l matches 0 cells, expected at least 20000" \
+expect fail floorplan_missing_units     "floorplan: ERROR region lane_ram matches 0 cells, expected at least 80" \
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$floorplan/counter.json" \
         --pre-place scripts/floorplan.py
+expect fail floorplan_receive_halves    "floorplan: ERROR region receive_l matches 0 cells, expected at least 20000" \
+    env FLOORPLAN_REGIONS="receive_l receive_r" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+        --json "$floorplan/counter.json" --pre-place scripts/floorplan.py
 expect fail floorplan_unknown_region    "floorplan: ERROR unknown region lane_rams" \
     env FLOORPLAN_REGIONS="control lane_rams" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
         --json "$floorplan/counter.json" --pre-place scripts/floorplan.py
