@@ -104,7 +104,9 @@ two groups 29 columns apart, which made its ref_clk miss.
 3. Regions
 ==========
 
-The placer is given the four rectangular regions in the following table. Each
+The floorplan defines the four rectangular regions in the following table.
+By default the placer is given lane_ram and control, and the receive halves
+are applied only when named (section 5). Each
 region holds at least 1.6 times the sites of its constrained cells and leaves
 room for the unconstrained logic that shares it. The analytic placer enforces
 a region in its strict legalization, so a tight region leaves it little room
@@ -156,21 +158,24 @@ placer silently unconstrained.
 ``FLOORPLAN=1`` applies the regions in ``scripts/pnr.sh`` and in the
 ``make pnr`` and ``make pnr-seeds`` targets, and adds ``scripts/floorplan.py``
 to the inputs of the stage hash. ``FLOORPLAN_REGIONS`` limits the run to the
-regions that it names (for example ``"lane_ram control"``). The floorplan is
-off by default.
+regions that it names (for example ``"lane_ram control"``). Without
+``FLOORPLAN_REGIONS`` the regions lane_ram and control apply. The floorplan
+is off by default.
 
 5. Results
 ==========
 
-On the netlist of commit e82bfcc, seeds 1, 2 and 3 with the four regions
+On the netlist of commit e82bfcc, seeds 1, 2 and 3 with all four regions
 meet every clock, where seed 1 missed tx_clk and seed 3 ref_clk without
 them. The worst of those three seeds rises on ref_clk from 119.79 to
 133.35 MHz and on tx_clk from 124.24 to 127.80 MHz, and falls on sort_clk
-from 105.46 to 102.40 MHz. The committed seed 2 loses 4 to 7 % on ref_clk,
-rx_clk_r and tx_clk and keeps 2.2 % of margin on tx_clk. The router needs 4 to
-17 % more iterations. The runs are recorded in ``runs/floorplan-e82bfcc.md``.
+from 105.46 to 102.40 MHz, but the committed seed 2 loses 4 to 7 % on
+ref_clk, rx_clk_r and tx_clk. With lane_ram and control only, seeds 2 and 3
+meet every clock and seed 2 gains 12 % on ref_clk, 8 % on rx_clk_l and 4 % on
+rx_clk_r, and loses 3 % on sort_clk. The router needs 5 to 22 % more
+iterations with either set. The runs are recorded in
+``runs/floorplan-e82bfcc.md``.
 
-The floorplan stays off by default because the committed seed loses margin
-and the worst of four seeds is not yet known. It does not remove the ref_clk
-detour through the bus master's select logic, which lies inside the control
-region.
+The floorplan stays off by default until the worst of four seeds is known for
+the two-region set. The control region does not remove the ref_clk detour
+through the bus master's select logic, which lies inside it.

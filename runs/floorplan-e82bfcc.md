@@ -49,9 +49,24 @@ without a floorplan is 16 MHz on tx_clk and 19 MHz on ref_clk, so a change of
 that size on one seed is within the seed noise, but it is a loss on the seed
 that a release is made from.
 
-Seed 3 with lane_ram and control only reached ref_clk 149.23, rx_clk_l 123.90,
-rx_clk_r 126.94, sort_clk 104.44 and tx_clk 146.13 MHz, every clock met. Its
-seed 2 had not finished routing.
+The two-region set (lane_ram and control) is compared with the run without a
+floorplan in the following table, in MHz.
+
+| Clock    | Seed 2 none | Seed 2 two | Change  | Seed 3 none | Seed 3 two | Change  |
+|----------|-------------|------------|---------|-------------|------------|---------|
+| ref_clk  | 138.81      | 155.93     | +12.3 % | 119.79      | 149.23     | +24.6 % |
+| rx_clk_l | 117.21      | 126.07     | +7.6 %  | 130.28      | 123.90     | -4.9 %  |
+| rx_clk_r | 124.13      | 129.27     | +4.1 %  | 117.95      | 126.94     | +7.6 %  |
+| sort_clk | 105.46      | 102.36     | -2.9 %  | 106.58      | 104.44     | -2.0 %  |
+| tx_clk   | 137.93      | 137.12     | -0.6 %  | 140.25      | 146.13     | +4.2 %  |
+
+Both seeds meet every clock. On the committed seed 2 the two-region set gains
+on ref_clk and both receive clocks and loses 2.9 % on sort_clk, which keeps
+23 % of margin, and 0.6 % on tx_clk. The receive halves are therefore the
+part of the four-region set that cost seed 2 its margin, and
+`scripts/floorplan.py` now applies lane_ram and control unless
+`FLOORPLAN_REGIONS` names others. Seeds 1 and 4 of the two-region set were
+started later and were still routing when this record was written.
 
 `scripts/check_timing.py` over the floorplan runs, the committed seed first,
 ended with
@@ -62,9 +77,10 @@ ended with
 
 No run printed a hold violation or a post-placement validity warning.
 `scripts/check_crossings.py` on seeds 1, 2 and 3 with all regions and on
-seed 3 with two found 1,357 endpoints each, none unsynchronized and no
-fault. The worst Gray bus skew was 1.65 of 8.00 ns and the worst held data
-2.11 of 16.00 ns (seed 2, 1.54 and 2.11 ns).
+seeds 2 and 3 with two found 1,357 endpoints each, none unsynchronized and
+no fault. The worst Gray bus skew was 1.68 of 8.00 ns and the worst held data
+2.11 of 16.00 ns. `scripts/check_timing.py` passed every clock and hold on
+seeds 2 and 3 of the two-region set.
 
 ## Critical paths
 
@@ -79,7 +95,9 @@ worst of every seed, but shorter on seeds 1 and 3:
       access[0].target.answer_error -> bus_master.target_remote (57,38)
       -> bus_master.issued_tag (78,24)
 
-The ref_clk round trip remains on seed 3. The control region holds the bus
+The ref_clk round trip remains on seed 3 with four regions. With two it is
+no longer the worst ref_clk path on seeds 2 and 3, where the run-control
+decoder (6.41 ns on seed 2) and the SPI slave (6.70 ns on seed 3) are. The control region holds the bus
 master in columns 50 to 80, so the select logic that the placer pulls
 towards the rx_l target still sits 21 columns from the tag registers. The
 region bounds that detour but cannot remove it. Registering the select in the
@@ -110,6 +128,10 @@ without it at the same iteration (116,067 against 98,534 at 316,000).
 | 3    | 517        | 660       | 1,392        | 2,580       | 446,000          | 475,000         |
 | 4    | 629        | 565       | 2,222        | routing     | 498,000          | routing         |
 
+The two-region runs took 549 and 845 s of HeAP placement and 2,754 and
+1,803 s of routing on seeds 2 and 3, with 513,516 and 469,550 router
+iterations (22 and 5 % more than without a floorplan).
+
 ## Placement
 
 `runs/floorplan-e82bfcc.png` is the placement density of seed 2 with all four
@@ -117,10 +139,9 @@ regions (`scripts/svg_density_png.py` on its `placed.svg`).
 
 ## Not checked
 
-Seed 4 with the floorplan and seed 2 with lane_ram and control were still
-routing when this record was written, so the worst of four seeds and the
-release rule over four seeds are open. Seeds 1 and 4 were not run with
-lane_ram and control only. Tighter regions, regions for the transmitter and
+Seed 4 with four regions and seeds 1 and 4 with two were still routing when
+this record was written, so the worst of four seeds and the release rule
+over four seeds are open for both sets. `make release` was not run. Tighter regions, regions for the transmitter and
 the bus targets, and fixed block RAM sites were not tried. The floorplan was
 not run on speed grade 7. The exit status of the `scripts/pnr.sh` wrapper
 of the four-region runs was lost because the script was edited while they
