@@ -60,7 +60,7 @@ The area that each unit takes is given in the following table. The columns
 and rows are the 10th to 90th percentile of the unit's cells in seed 2 of
 commit 9d938af without a floorplan, as printed by
 ``scripts/floorplan_report.py`` from the routed netlist. The last column names
-the region of section 3 that the placer is given.
+the region of section 3 that covers the unit.
 
 =====================  =======  ==========  ========  ======  ==============
 Unit                   Cells    Columns     Rows      DP16KD  Region
@@ -122,7 +122,8 @@ control     50 to 80     4 to 60   control_path                     2,118 logic 
 ==========  ===========  ========  ===============================  ============  =============
 
 The receive regions keep each side on its own half, so that neither side's
-error counters and register read path reach across the spine. The lane_ram
+error counters and register read path reach across the centre. They cost the
+committed seed margin (section 5), so they apply only when named. The lane_ram
 region keeps every lane RAM within the middle 75 columns, between the input
 FIFOs that write it and the sequencer that reads its counts. The control
 region keeps the bus master, global registers, SPI slave and run control in
