@@ -106,11 +106,10 @@ two groups 29 columns apart, which made its ref_clk miss.
 
 The floorplan defines the four rectangular regions in the following table.
 By default the placer is given lane_ram and control, and the receive halves
-are applied only when named (section 5). Each
-region holds at least 1.6 times the sites of its constrained cells and leaves
-room for the unconstrained logic that shares it. The analytic placer enforces
-a region in its strict legalization, so a tight region leaves it little room
-to spread. Only loose regions were tried.
+are applied only when named (section 5). Each region holds at least 1.6
+times the sites of its constrained cells and leaves room for the
+unconstrained logic that shares it. A tight region leaves the analytic placer
+little room to spread, and only loose regions were tried.
 
 ==========  ===========  ========  ===============================  ============  =============
 Region      Columns      Rows      Cells                            Constrained   Sites
@@ -127,8 +126,9 @@ committed seed margin (section 5), so they apply only when named. The lane_ram
 region keeps every lane RAM within the middle 75 columns, between the input
 FIFOs that write it and the sequencer that reads its counts. The control
 region keeps the bus master, global registers, SPI slave and run control in
-one block between the SPI pins and the centre, so the bus master cannot split
-as it did in seed 3. Only the lane RAMs are constrained in the sorter, and
+one block between the SPI pins and the centre. This bounds how far the bus
+master can split (29 columns in seed 3 without it), but a split inside the
+region remains possible. Only the lane RAMs are constrained in the sorter, and
 its logic follows them.
 
 The input FIFOs, the sequencer, merge, filters, histograms, counter bank,
@@ -158,9 +158,9 @@ placer silently unconstrained.
 
 ``FLOORPLAN=1`` applies the regions in ``scripts/pnr.sh`` and in the
 ``make pnr`` and ``make pnr-seeds`` targets, and adds ``scripts/floorplan.py``
-to the inputs of the stage hash. ``FLOORPLAN_REGIONS`` limits the run to the
-regions that it names (for example ``"lane_ram control"``). Without
-``FLOORPLAN_REGIONS`` the regions lane_ram and control apply. The floorplan
+to the inputs of the stage hash. ``FLOORPLAN_REGIONS`` names the regions to
+apply (``"receive_l receive_r lane_ram control"`` for all four). Without it
+the regions lane_ram and control apply. The floorplan
 is off by default.
 
 5. Results
