@@ -134,8 +134,11 @@ iterations (22 and 5 % more than without a floorplan).
 
 ## Placement
 
-`runs/floorplan-e82bfcc.png` is the placement density of seed 2 with all four
-regions (`scripts/svg_density_png.py` on its `placed.svg`).
+`runs/floorplan-e82bfcc.png` is the placement density of seed 2 with lane_ram
+and control (`scripts/svg_density_png.py` on its `placed.svg`). Unit spans of
+the routed netlists are printed by `scripts/floorplan_report.py`. With four
+regions, seed 1 kept the bus master in columns 66 to 79 (10th to 90th
+percentile) against 53 to 77 without a floorplan.
 
 ## Not checked
 
