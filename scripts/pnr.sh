@@ -7,7 +7,7 @@
 # FIRST_RUN=1 adds --timing-allow-fail so that a failing run still reports.
 # NETLIST overrides the synthesized netlist (default build/synth/readout_top.json).
 # FLOORPLAN=1 gives the placer the regions of scripts/floorplan.py, and
-# FLOORPLAN_REGIONS limits them to the regions it names.
+# FLOORPLAN_REGIONS names the regions in place of its default set.
 set -euo pipefail
 
 speed=$1
