@@ -171,12 +171,12 @@ meet every clock, where seed 1 missed tx_clk and seed 3 ref_clk without
 them. The worst of those three seeds rises on ref_clk from 119.79 to
 133.35 MHz and on tx_clk from 124.24 to 127.80 MHz, and falls on sort_clk
 from 105.46 to 102.40 MHz, but the committed seed 2 loses 4 to 7 % on
-ref_clk, rx_clk_r and tx_clk. With lane_ram and control only, seeds 2 and 3
-meet every clock and seed 2 gains 12 % on ref_clk, 8 % on rx_clk_l and 4 % on
-rx_clk_r, and loses 3 % on sort_clk. The router needs 5 to 22 % more
-iterations with either set. The runs are recorded in
+ref_clk, rx_clk_r and tx_clk. With lane_ram and control only, seeds 2, 3
+and 4 meet every clock, the worst of those seeds rises by 3 to 6 % on
+ref_clk, both receive clocks and tx_clk and falls by 3 % on sort_clk, and
+seed 2 gains 12 % on ref_clk, 8 % on rx_clk_l and 4 % on rx_clk_r. The runs are recorded in
 ``runs/floorplan-e82bfcc.md``.
 
-The floorplan stays off by default until the worst of four seeds is known for
-the two-region set. The control region does not remove the ref_clk detour
+The floorplan stays off by default until seed 1 of the two-region set
+completes the worst of four seeds. The control region does not remove the ref_clk detour
 through the bus master's select logic, which lies inside it.

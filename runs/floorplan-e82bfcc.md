@@ -52,21 +52,25 @@ that a release is made from.
 The two-region set (lane_ram and control) is compared with the run without a
 floorplan in the following table, in MHz.
 
-| Clock    | Seed 2 none | Seed 2 two | Change  | Seed 3 none | Seed 3 two | Change  |
-|----------|-------------|------------|---------|-------------|------------|---------|
-| ref_clk  | 138.81      | 155.93     | +12.3 % | 119.79      | 149.23     | +24.6 % |
-| rx_clk_l | 117.21      | 126.07     | +7.6 %  | 130.28      | 123.90     | -4.9 %  |
-| rx_clk_r | 124.13      | 129.27     | +4.1 %  | 117.95      | 126.94     | +7.6 %  |
-| sort_clk | 105.46      | 102.36     | -2.9 %  | 106.58      | 104.44     | -2.0 %  |
-| tx_clk   | 137.93      | 137.12     | -0.6 %  | 140.25      | 146.13     | +4.2 %  |
+| Clock    | Seed 2 none | Seed 2 two | Seed 3 none | Seed 3 two | Seed 4 none | Seed 4 two | Worst of 2-4, none | Worst of 2-4, two |
+|----------|-------------|------------|-------------|------------|-------------|------------|--------------------|-------------------|
+| ref_clk  | 138.81      | 155.93     | 119.79      | 149.23     | 136.35      | 127.15     | 119.79             | 127.15            |
+| rx_clk_l | 117.21      | 126.07     | 130.28      | 123.90     | 123.55      | 131.89     | 117.21             | 123.90            |
+| rx_clk_r | 124.13      | 129.27     | 117.95      | 126.94     | 120.95      | 124.15     | 117.95             | 124.15            |
+| sort_clk | 105.46      | 102.36     | 106.58      | 104.44     | 109.76      | 110.24     | 105.46             | 102.36            |
+| tx_clk   | 137.93      | 137.12     | 140.25      | 146.13     | 131.63      | 135.98     | 131.63             | 135.98            |
 
-Both seeds meet every clock. On the committed seed 2 the two-region set gains
+Seeds 2, 3 and 4 meet every clock. Over those three seeds the worst figure
+rises on four clocks (ref_clk by 6.1 %, the receive clocks by 5.3 to 5.7 %,
+tx_clk by 3.3 %) and falls 2.9 % on sort_clk, which keeps 23 % of margin.
+Seed 4 loses 6.7 % on ref_clk on the bus master round trip, whose select
+logic sits 17 columns from its tag registers inside the control region. On the committed seed 2 the two-region set gains
 on ref_clk and both receive clocks and loses 2.9 % on sort_clk, which keeps
 23 % of margin, and 0.6 % on tx_clk. The receive halves are therefore the
 part of the four-region set that cost seed 2 its margin, and
 `scripts/floorplan.py` now applies lane_ram and control unless
-`FLOORPLAN_REGIONS` names others. Seeds 1 and 4 of the two-region set were
-started later and were still routing when this record was written.
+`FLOORPLAN_REGIONS` names others. Seed 1 of the two-region set was
+started later and was still routing when this record was written.
 
 `scripts/check_timing.py` over the floorplan runs, the committed seed first,
 ended with
@@ -77,10 +81,10 @@ ended with
 
 No run printed a hold violation or a post-placement validity warning.
 `scripts/check_crossings.py` on seeds 1, 2 and 3 with all regions and on
-seeds 2 and 3 with two found 1,357 endpoints each, none unsynchronized and
-no fault. The worst Gray bus skew was 1.68 of 8.00 ns and the worst held data
-2.11 of 16.00 ns. `scripts/check_timing.py` passed every clock and hold on
-seeds 2 and 3 of the two-region set.
+seeds 2, 3 and 4 with two found 1,357 endpoints each, none unsynchronized
+and no fault. The worst Gray bus skew was 1.68 of 8.00 ns and the worst held
+data 2.11 of 16.00 ns. `scripts/check_timing.py` passed every clock and hold
+on seeds 2, 3 and 4 of the two-region set.
 
 ## Critical paths
 
@@ -128,9 +132,10 @@ without it at the same iteration (116,067 against 98,534 at 316,000).
 | 3    | 517        | 660       | 1,392        | 2,580       | 446,000          | 475,000         |
 | 4    | 629        | 565       | 2,222        | routing     | 498,000          | routing         |
 
-The two-region runs took 549 and 845 s of HeAP placement and 2,754 and
-1,803 s of routing on seeds 2 and 3, with 513,516 and 469,550 router
-iterations (22 and 5 % more than without a floorplan).
+The two-region runs took 549, 845 and 347 s of HeAP placement and 2,754,
+1,803 and 1,221 s of routing on seeds 2, 3 and 4, with about 513,000,
+469,000 and 419,000 router iterations (22 % and 5 % more, and 16 % fewer,
+than without a floorplan).
 
 ## Placement
 
@@ -142,9 +147,8 @@ percentile) against 53 to 77 without a floorplan.
 
 ## Not checked
 
-Seed 4 with four regions and seeds 1 and 4 with two were still routing when
-this record was written, so the worst of four seeds and the release rule
-over four seeds are open for both sets. `make release` was not run. Tighter regions, regions for the transmitter and
+Seed 4 with four regions and seed 1 with two were still routing when this
+record was written, so the worst of four seeds is open for both sets. `make release` was not run. Tighter regions, regions for the transmitter and
 the bus targets, and fixed block RAM sites were not tried. The floorplan was
 not run on speed grade 7. The exit status of the `scripts/pnr.sh` wrapper
 of the four-region runs was lost because the script was edited while they
