@@ -9,7 +9,7 @@ TOP        := readout_top
 SPEED      ?= 8
 SEED       ?= 2
 SEEDS      ?= 1 2 3 4
-FLOORPLAN  ?= 0
+FLOORPLAN  ?= 1
 PYTHON     ?= python3
 
 RTL_DIRS   := rtl/common rtl/io rtl/receive rtl/sort rtl/transmit rtl/control rtl/top
@@ -54,7 +54,7 @@ pack: synth
 # ----------------------------------------------------------------------------
 # Place and route, outside CI
 # ----------------------------------------------------------------------------
-# FLOORPLAN=1 gives the placer the regions of doc/floorplan.rst.
+# FLOORPLAN=0 leaves out the placement regions of doc/floorplan.rst.
 pnr: synth
 	FLOORPLAN=$(FLOORPLAN) scripts/pnr.sh $(SPEED) $(SEED) $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)
 

@@ -166,17 +166,17 @@ is off by default.
 5. Results
 ==========
 
-On the netlist of commit e82bfcc, seeds 1, 2 and 3 with all four regions
-meet every clock, where seed 1 missed tx_clk and seed 3 ref_clk without
-them. The worst of those three seeds rises on ref_clk from 119.79 to
-133.35 MHz and on tx_clk from 124.24 to 127.80 MHz, and falls on sort_clk
-from 105.46 to 102.40 MHz, but the committed seed 2 loses 4 to 7 % on
-ref_clk, rx_clk_r and tx_clk. With lane_ram and control only, seeds 2, 3
-and 4 meet every clock, the worst of those seeds rises by 3 to 6 % on
-ref_clk, both receive clocks and tx_clk and falls by 3 % on sort_clk, and
-seed 2 gains 12 % on ref_clk, 8 % on rx_clk_l and 4 % on rx_clk_r. The runs are recorded in
-``runs/floorplan-e82bfcc.md``.
+On the netlist of commit e82bfcc, seeds 1 to 4 with all four regions meet
+every clock, where seed 1 missed tx_clk and seed 3 ref_clk without them. The
+worst of four rises on ref_clk from 119.79 to 133.35 MHz and on tx_clk from
+124.24 to 127.80 MHz and falls on sort_clk from 105.46 to 100.26 MHz, but the
+committed seed 2 loses 4 to 7 % on ref_clk, rx_clk_r and tx_clk, and seed 4
+took 6,405 s to route against 2,222 s. With lane_ram and control only, all four
+seeds meet every clock, the worst of four rises by 2.5 to 6.1 % on ref_clk,
+rx_clk_l and tx_clk, stays within 0.5 % on rx_clk_r and falls by 2.9 % on
+sort_clk, and seed 2 gains 12 % on ref_clk, 8 % on rx_clk_l and 4 % on
+rx_clk_r. The runs are recorded in ``runs/floorplan-e82bfcc.md``.
 
-The floorplan stays off by default until seed 1 of the two-region set
-completes the worst of four seeds. The control region does not remove the ref_clk detour
-through the bus master's select logic, which lies inside it.
+The flow applies the two-region set by default. The control region does not
+remove the ref_clk detour through the bus master's select logic, which lies
+inside it.

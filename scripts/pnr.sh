@@ -6,7 +6,7 @@
 # usage: pnr.sh <speed grade> <seed> <run directory>
 # FIRST_RUN=1 adds --timing-allow-fail so that a failing run still reports.
 # NETLIST overrides the synthesized netlist (default build/synth/readout_top.json).
-# FLOORPLAN=1 gives the placer the regions of scripts/floorplan.py, and
+# FLOORPLAN=0 leaves out the regions of scripts/floorplan.py, and
 # FLOORPLAN_REGIONS names the regions in place of its default set.
 set -euo pipefail
 
@@ -26,7 +26,7 @@ fi
 
 inputs=("$netlist" "$lpf" scripts/pnr.sh)
 regions=
-if [[ ${FLOORPLAN:-0} == 1 ]]; then
+if [[ ${FLOORPLAN:-1} == 1 ]]; then
     options+=(--pre-place scripts/floorplan.py)
     inputs+=(scripts/floorplan.py)
     if [[ -n ${FLOORPLAN_REGIONS:-} ]]; then

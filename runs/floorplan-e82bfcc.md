@@ -12,8 +12,8 @@ with the flow of `scripts/pnr.sh` (analytic placer, density 0.75,
 The regions were those of commit ebe176f (receive_l, receive_r, lane_ram,
 control). Later commits changed only the error path and added the region
 subset of `FLOORPLAN_REGIONS`. A second set, with lane_ram and control only
-(`FLOORPLAN_REGIONS="lane_ram control"`, commit e4d56de), ran on seeds 2 and
-3 to separate the effect of the receive halves.
+(`FLOORPLAN_REGIONS="lane_ram control"`, commit e4d56de), ran on seeds 1 to
+4 to separate the effect of the receive halves.
 
 ## Timing
 
@@ -23,26 +23,26 @@ the four regions.
 
 | Clock    | Target | Seed 1 none | Seed 1 all | Seed 2 none | Seed 2 all | Seed 3 none | Seed 3 all | Seed 4 none | Seed 4 all |
 |----------|--------|-------------|------------|-------------|------------|-------------|------------|-------------|------------|
-| ref_clk  | 125.00 | 129.87      | 136.54     | 138.81      | 133.35     | 119.79      | 135.06     | 136.35      | routing    |
-| rx_clk_l | 100.00 | 120.96      | 131.49     | 117.21      | 125.36     | 130.28      | 124.86     | 123.55      | routing    |
-| rx_clk_r | 100.00 | 120.26      | 130.24     | 124.13      | 117.40     | 117.95      | 127.05     | 120.95      | routing    |
-| sort_clk | 83.33  | 111.42      | 111.79     | 105.46      | 105.42     | 106.58      | 102.40     | 109.76      | routing    |
-| tx_clk   | 125.00 | 124.24      | 131.32     | 137.93      | 127.80     | 140.25      | 144.49     | 131.63      | routing    |
+| ref_clk  | 125.00 | 129.87      | 136.54     | 138.81      | 133.35     | 119.79      | 135.06     | 136.35      | 149.86     |
+| rx_clk_l | 100.00 | 120.96      | 131.49     | 117.21      | 125.36     | 130.28      | 124.86     | 123.55      | 122.59     |
+| rx_clk_r | 100.00 | 120.26      | 130.24     | 124.13      | 117.40     | 117.95      | 127.05     | 120.95      | 121.30     |
+| sort_clk | 83.33  | 111.42      | 111.79     | 105.46      | 105.42     | 106.58      | 102.40     | 109.76      | 100.26     |
+| tx_clk   | 125.00 | 124.24      | 131.32     | 137.93      | 127.80     | 140.25      | 144.49     | 131.63      | 144.57     |
 
-The worst of seeds 1 to 3 is given in the following table, in MHz, because
-seed 4 with the floorplan had not finished routing when this record was
-written.
+The worst of the four seeds is given in the following table, in MHz, for no
+floorplan, all four regions and the two regions lane_ram and control (the
+default set, whose seeds are in the next table).
 
-| Clock    | Worst, none | Worst, all | Change  |
-|----------|-------------|------------|---------|
-| ref_clk  | 119.79      | 133.35     | +11.3 % |
-| rx_clk_l | 117.21      | 124.86     | +6.5 %  |
-| rx_clk_r | 117.95      | 117.40     | -0.5 %  |
-| sort_clk | 105.46      | 102.40     | -2.9 %  |
-| tx_clk   | 124.24      | 127.80     | +2.9 %  |
+| Clock    | Worst, none | Worst, all | Change  | Worst, two | Change  |
+|----------|-------------|------------|---------|------------|---------|
+| ref_clk  | 119.79      | 133.35     | +11.3 % | 127.15     | +6.1 %  |
+| rx_clk_l | 117.21      | 122.59     | +4.6 %  | 123.90     | +5.7 %  |
+| rx_clk_r | 117.95      | 117.40     | -0.5 %  | 117.32     | -0.5 %  |
+| sort_clk | 105.46      | 100.26     | -4.9 %  | 102.36     | -2.9 %  |
+| tx_clk   | 124.24      | 127.80     | +2.9 %  | 127.36     | +2.5 %  |
 
-With the floorplan, seeds 1, 2 and 3 meet every clock, where seed 1 missed
-tx_clk and seed 3 ref_clk without it. The committed seed 2 meets every clock
+With either set every seed meets every clock, where seed 1 missed tx_clk and
+seed 3 ref_clk without a floorplan. The committed seed 2 meets every clock
 but loses 3.9 % on ref_clk, 5.4 % on rx_clk_r and 7.3 % on tx_clk, and keeps
 2.2 % of margin on tx_clk where it had 10.3 %. The spread between seeds
 without a floorplan is 16 MHz on tx_clk and 19 MHz on ref_clk, so a change of
@@ -52,39 +52,42 @@ that a release is made from.
 The two-region set (lane_ram and control) is compared with the run without a
 floorplan in the following table, in MHz.
 
-| Clock    | Seed 2 none | Seed 2 two | Seed 3 none | Seed 3 two | Seed 4 none | Seed 4 two | Worst of 2-4, none | Worst of 2-4, two |
-|----------|-------------|------------|-------------|------------|-------------|------------|--------------------|-------------------|
-| ref_clk  | 138.81      | 155.93     | 119.79      | 149.23     | 136.35      | 127.15     | 119.79             | 127.15            |
-| rx_clk_l | 117.21      | 126.07     | 130.28      | 123.90     | 123.55      | 131.89     | 117.21             | 123.90            |
-| rx_clk_r | 124.13      | 129.27     | 117.95      | 126.94     | 120.95      | 124.15     | 117.95             | 124.15            |
-| sort_clk | 105.46      | 102.36     | 106.58      | 104.44     | 109.76      | 110.24     | 105.46             | 102.36            |
-| tx_clk   | 137.93      | 137.12     | 140.25      | 146.13     | 131.63      | 135.98     | 131.63             | 135.98            |
+| Clock    | Seed 1 none | Seed 1 two | Seed 2 none | Seed 2 two | Seed 3 none | Seed 3 two | Seed 4 none | Seed 4 two |
+|----------|-------------|------------|-------------|------------|-------------|------------|-------------|------------|
+| ref_clk  | 129.87      | 142.19     | 138.81      | 155.93     | 119.79      | 149.23     | 136.35      | 127.15     |
+| rx_clk_l | 120.96      | 129.02     | 117.21      | 126.07     | 130.28      | 123.90     | 123.55      | 131.89     |
+| rx_clk_r | 120.26      | 117.32     | 124.13      | 129.27     | 117.95      | 126.94     | 120.95      | 124.15     |
+| sort_clk | 111.42      | 105.67     | 105.46      | 102.36     | 106.58      | 104.44     | 109.76      | 110.24     |
+| tx_clk   | 124.24      | 127.36     | 137.93      | 137.12     | 140.25      | 146.13     | 131.63      | 135.98     |
 
-Seeds 2, 3 and 4 meet every clock. Over those three seeds the worst figure
-rises on four clocks (ref_clk by 6.1 %, the receive clocks by 5.3 to 5.7 %,
-tx_clk by 3.3 %) and falls 2.9 % on sort_clk, which keeps 23 % of margin.
-Seed 4 loses 6.7 % on ref_clk on the bus master round trip, whose select
+All four seeds meet every clock. The worst of four rises on ref_clk, rx_clk_l
+and tx_clk, stays within 0.5 % on rx_clk_r and falls 2.9 % on sort_clk, which
+keeps 23 % of margin. Seed 4 loses 6.7 % on ref_clk on the bus master round trip, whose select
 logic sits 17 columns from its tag registers inside the control region. On the committed seed 2 the two-region set gains
 on ref_clk and both receive clocks and loses 2.9 % on sort_clk, which keeps
 23 % of margin, and 0.6 % on tx_clk. The receive halves are therefore the
-part of the four-region set that cost seed 2 its margin, and
-`scripts/floorplan.py` now applies lane_ram and control unless
-`FLOORPLAN_REGIONS` names others. Seed 1 of the two-region set was
-started later and was still routing when this record was written.
+part of the four-region set that cost seed 2 its margin, and the four-region
+set also lost the most on sort_clk and took 6,405 s to route seed 4.
+`scripts/floorplan.py` applies lane_ram and control unless
+`FLOORPLAN_REGIONS` names others, and the flow now applies the floorplan by
+default (`FLOORPLAN ?= 1` in the Makefile, `FLOORPLAN=0` leaves it out),
+because the two-region set meets the release rule on all four seeds against
+two, raises the worst of four on three clocks and keeps the committed seed
+within noise on the clocks it loses.
 
 `scripts/check_timing.py` over the floorplan runs, the committed seed first,
 ended with
 
-    Runs meeting every clock and hold: 3 of 3 (committed seed met, others 2 of 2)
+    Runs meeting every clock and hold: 4 of 4 (committed seed met, others 3 of 3)
     Runs with faults: 0
     Release rule (committed seed and at least one other): met
 
+for each set.
+
 No run printed a hold violation or a post-placement validity warning.
-`scripts/check_crossings.py` on seeds 1, 2 and 3 with all regions and on
-seeds 2, 3 and 4 with two found 1,357 endpoints each, none unsynchronized
-and no fault. The worst Gray bus skew was 1.68 of 8.00 ns and the worst held
-data 2.11 of 16.00 ns. `scripts/check_timing.py` passed every clock and hold
-on seeds 2, 3 and 4 of the two-region set.
+`scripts/check_crossings.py` on all eight runs found 1,357 endpoints each,
+none unsynchronized and no fault. The worst Gray bus skew was 1.68 of
+8.00 ns and the worst held data 2.38 of 16.00 ns.
 
 ## Critical paths
 
@@ -130,12 +133,13 @@ without it at the same iteration (116,067 against 98,534 at 316,000).
 | 1    | 562        | 748       | 1,295        | 2,280       | 441,000          | 461,000         |
 | 2    | 795        | 592       | 1,269        | 2,801       | 420,000          | 492,000         |
 | 3    | 517        | 660       | 1,392        | 2,580       | 446,000          | 475,000         |
-| 4    | 629        | 565       | 2,222        | routing     | 498,000          | routing         |
+| 4    | 629        | 565       | 2,222        | 6,405       | 498,000          | 540,000         |
 
-The two-region runs took 549, 845 and 347 s of HeAP placement and 2,754,
-1,803 and 1,221 s of routing on seeds 2, 3 and 4, with about 513,000,
-469,000 and 419,000 router iterations (22 % and 5 % more, and 16 % fewer,
-than without a floorplan).
+The two-region runs took 324, 549, 845 and 347 s of HeAP placement and
+1,756, 2,754, 1,803 and 1,221 s of routing on seeds 1 to 4, with about
+436,000, 513,000, 469,000 and 419,000 router iterations (1 % fewer, 22 % and
+5 % more, and 16 % fewer than without a floorplan). Seeds 1 and 4 of that set
+ran at a lower load than the others.
 
 ## Placement
 
@@ -147,8 +151,7 @@ percentile) against 53 to 77 without a floorplan.
 
 ## Not checked
 
-Seed 4 with four regions and seed 1 with two were still routing when this
-record was written, so the worst of four seeds is open for both sets. `make release` was not run. Tighter regions, regions for the transmitter and
+`make release` was not run with the floorplan on. Tighter regions, regions for the transmitter and
 the bus targets, and fixed block RAM sites were not tried. The floorplan was
 not run on speed grade 7. The exit status of the `scripts/pnr.sh` wrapper
 of the four-region runs was lost because the script was edited while they
