@@ -9,11 +9,13 @@ with the flow of `scripts/pnr.sh` (analytic placer, density 0.75,
     FLOORPLAN=1 NETLIST=build/synth/readout_top.json \
         scripts/pnr.sh 8 <seed> build/pnr-fpA/speed8_seed<seed>
 
-The regions were those of commit ebe176f (receive_l, receive_r, lane_ram,
-control). Later commits changed only the error path and added the region
-subset of `FLOORPLAN_REGIONS`. A second set, with lane_ram and control only
+The first set used all four regions of commit ebe176f (receive_l, receive_r,
+lane_ram, control). A second set, with lane_ram and control only
 (`FLOORPLAN_REGIONS="lane_ram control"`, commit e4d56de), ran on seeds 1 to
-4 to separate the effect of the receive halves.
+4 to separate the effect of the receive halves. Later commits made the
+second set the default of `scripts/floorplan.py` and the floorplan the
+default of the flow, without changing a region, so `make pnr-seeds` at
+53c973a applies the same constraints as the second set.
 
 ## Timing
 
