@@ -72,9 +72,12 @@ release:
 	    { echo "release: the checkout is not clean" >&2; git status --short >&2; exit 1; }
 	rm -rf $(BUILD)/synth $(BUILD)/pnr
 	status=0; \
-	$(MAKE) pnr-seeds || status=1; \
-	$(PYTHON) scripts/check_crossings.py $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)/report.json || status=1; \
-	test -s $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)/readout.bit || { echo "release: no bitstream" >&2; status=1; }; \
+	FIRST_RUN=0 $(MAKE) pnr-seeds || status=1; \
+	for s in $(SEEDS); do \
+	    echo "release: crossings of seed $$s"; \
+	    $(PYTHON) scripts/check_crossings.py $(BUILD)/pnr/speed$(SPEED)_seed$$s/report.json || status=1; \
+	    test -s $(BUILD)/pnr/speed$(SPEED)_seed$$s/readout.bit || { echo "release: no bitstream for seed $$s" >&2; status=1; }; \
+	done; \
 	exit $$status
 
 # Full-length top-level cases, outside CI, four simulations side by side
