@@ -61,6 +61,11 @@ The case ends at 233.65 us with 7 hits and 212 frames decoded and no decoder
 error. The 2,595 s were taken on one core shared with synthesis and place
 and route, which is about 0.09 us of simulated time per second.
 
+After main was merged (commit 30e20d3, with the lane merge, framer and
+histogram changes of main), Icarus still built the image and `make
+four-state` passed again from a clean clone in 1,003 s with the same 84,483
+samples, none unknown, and the model comparison at 23 passed, 0 failed.
+
 An earlier run on commit 53e4d48, whose filter window used unpacked per-field
 arrays, gave the same samples and the same comparison in 1,366 s.
 
@@ -69,6 +74,7 @@ The following table gives the outcome of each run.
 | Run | Commit | Result |
 |-----|--------|--------|
 | `make four-state` | ede41c3 | PASS, 84,483 samples after reset, none unknown, model comparison 22 passed |
+| `make four-state` | 30e20d3 (main merged) | PASS, 84,483 samples after reset, none unknown, model comparison 23 passed |
 | `make four-state` | 53e4d48 | PASS, 84,483 samples after reset, none unknown, model comparison 22 passed |
 | `run.py bucket_one_link --plant miso_unknown_in_header --limit-us 40` | ede41c3 with the fault | FAIL, 6,598 of 10,116 samples unknown |
 | `run.py bucket_one_link --plant disparity_no_reset --limit-us 40` | ede41c3 with the fault | FAIL, 3,390 of 3,390 samples unknown |
