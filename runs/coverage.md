@@ -110,6 +110,9 @@ is now printed as given.
 
 ## 5. Not checked
 
+- The RTL of commit 30e20d3, which merges changes of the lane merge, sorter,
+  histograms, framer and transmit path into ede41c3. Coverage was not rerun
+  there.
 - Branch, toggle and expression coverage were not measured.
 - The link training sweep (`tests/unit/link_training`, about 25 minutes) and
   the long top cases are outside CI and were not part of the run.
