@@ -62,7 +62,11 @@ and the smoke case ran 176 us in 351 s. The target ended with
     PASS smoke: 22 passed, 0 failed
 
 The record matches the RTL run of the same case, 8 hits and 156 frames
-decoded with no decoder error in both. The runs on the netlist are given in
+decoded with no decoder error in both. After main was merged (commit
+30e20d3), the target passed again from a clean clone with `NETLIST_JOBS=2`:
+synthesis 885 s (88,278 cells, 41,570 LUT4, 130 DP16KD in the same two
+forms), block RAM check 48,571 passed, build 668 s, smoke case 176 us in
+303 s, `PASS smoke: 23 passed, 0 failed`. The runs on the netlist are given in
 the following table.
 
 | Run | Commit | Outcome |
@@ -73,6 +77,7 @@ the following table.
 | Verilator, `NETLIST_OPT=-O0`, `NETLIST_JOBS=4`, DP16KD from `cells_sim.v` | c6a2dff | built in 640 s, ran 176 us in 207 s. FAIL, 17 passed and 5 failed: 0 frames decoded, MERGED 0 against 8 hits received |
 | the same with `tests/netlist/DP16KD.sv` | c6a2dff (scripts of 1f707ae) | built in 569 s, ran 176 us in 297 s. PASS, 22 passed, 0 failed |
 | `make netlist-smoke NETLIST_JOBS=1` | ede41c3 | built in 1,391 s, ran 176 us in 351 s. PASS, 22 passed, 0 failed |
+| `make netlist-smoke NETLIST_JOBS=2` | 30e20d3 (main merged) | built in 668 s, ran 176 us in 303 s. PASS, 23 passed, 0 failed |
 
 The failing run of c6a2dff is the bad input of the check, and it was not
 repeated at ede41c3. With every block RAM reading
