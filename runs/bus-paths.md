@@ -69,7 +69,16 @@ with the lines below.
     Runs meeting every clock and hold: 2 of 2 (committed seed met, others 1 of 1)
     Runs with faults: 0
 
-The run times and the utilization are given in the following table.
+Seed 1 was also placed and routed on the netlist of e48851a, with the
+smaller snapshot accumulate, in the same way. It meets every clock: ref_clk
+146.65, rx_clk_l 127.91, rx_clk_r 126.79, sort_clk 97.39 and tx_clk 152.70
+MHz, with 64,477 TRELLIS_COMB, placement 942 s and routing 1,069 s. No rx
+path of it passes through link_counters. Its sort_clk path runs from
+`read_sequencer.sv` line 395 to the count RAM of lane 2 (10.27 ns), which
+the change did not touch.
+
+The run times and the utilization of the c026bfc runs are given in the
+following table.
 
 | Seed | Placement (s) | Routing (s) | TRELLIS_COMB | TRELLIS_FF | DP16KD | RAMW |
 |------|---------------|-------------|--------------|------------|--------|------|
@@ -185,10 +194,9 @@ against 151 and 28 at 9d938af. The full image synthesizes to 43,079 LUT4,
 ## 6. Not checked
 
 Only seeds 1 and 3 were placed, and only the netlist of c026bfc, with the
-first, larger form of the snapshot accumulate. A run of seed 1 on the netlist
-of e48851a had not finished routing when this record was written. Seeds 2 and
-4 were not run, so the release rule over four seeds is not shown for this
-RTL. Routing took two to two and a half times as long as at 9d938af, partly
+first, larger form of the snapshot accumulate, and seed 1 of e48851a (section
+3). Seeds 2 and 4 were not run, so the release rule over four seeds is not
+shown for this RTL. Routing took two to two and a half times as long as at 9d938af, partly
 from the load of the machine and partly from the 5,270 more combinational
 cells. The crossing check was not run on
 these runs, and the out-of-context runs of control, bus_target, transmit and
