@@ -188,10 +188,16 @@ def main():
     met = [r["met"] for r in results]
     faulty = sum(1 for r in results if r["faults"])
     others = met[1:]
-    rule = met[0] and (not others or any(others))
     print(f"Runs meeting every clock and hold: {sum(met)} of {len(met)} "
           f"(committed seed {'met' if met[0] else 'missed'}, others {sum(others)} of {len(others)})")
     print(f"Runs with faults: {faulty}")
+
+    # One run cannot show the release rule, so it is judged on its own
+    if not others:
+        print("Release rule (committed seed and at least one other): not judged, one run given")
+        return 0 if met[0] and not faulty else 1
+
+    rule = met[0] and any(others)
     print(f"Release rule (committed seed and at least one other): {'met' if rule else 'NOT MET'}")
     return 0 if rule and not faulty else 1
 

@@ -63,7 +63,11 @@ done
 timing=$work/timing
 
 expect pass timing_good                 "Release rule (committed seed and at least one other): met" \
+    python3 scripts/check_timing.py "$good" "$good"
+expect pass timing_one_run              "not judged, one run given" \
     python3 scripts/check_timing.py "$good"
+expect fail timing_others_all_fail      "NOT MET" \
+    python3 scripts/check_timing.py "$good" "$timing/failing_clock" "$timing/failing_clock"
 expect pass timing_one_other_seed_fails "others 1 of 2" \
     python3 scripts/check_timing.py "$good" "$timing/failing_clock" "$good"
 expect fail timing_committed_seed_fails "NOT MET" \
