@@ -215,25 +215,27 @@ module transmit #(
 
   localparam int READABLE = 10;
 
-  localparam logic [14:0] READ_ADDRESSES [READABLE] = '{
-    SENT_ADDRESS,
-    DEADLINE_ADDRESS,
-    EPOCH_ADDRESS,
-    FLUSH_ADDRESS,
-    FRAMES_ADDRESS,
-    SENT_ADDRESS     + SNAPSHOT_OFFSET,
-    DEADLINE_ADDRESS + SNAPSHOT_OFFSET,
-    EPOCH_ADDRESS    + SNAPSHOT_OFFSET,
+  // Packed, with entry 0 last, because Icarus takes no unpacked array
+  // parameter
+  localparam logic [READABLE-1:0][14:0] READ_ADDRESSES = {
+    FRAMES_ADDRESS   + SNAPSHOT_OFFSET,
     FLUSH_ADDRESS    + SNAPSHOT_OFFSET,
-    FRAMES_ADDRESS   + SNAPSHOT_OFFSET
+    EPOCH_ADDRESS    + SNAPSHOT_OFFSET,
+    DEADLINE_ADDRESS + SNAPSHOT_OFFSET,
+    SENT_ADDRESS     + SNAPSHOT_OFFSET,
+    FRAMES_ADDRESS,
+    FLUSH_ADDRESS,
+    EPOCH_ADDRESS,
+    DEADLINE_ADDRESS,
+    SENT_ADDRESS
   };
 
-  logic [31:0]         read_words [READABLE];
-  logic [READABLE-1:0] read_select;
-  logic [31:0]         read_value;
+  logic [READABLE-1:0][31:0] read_words;
+  logic [READABLE-1:0]       read_select;
+  logic [31:0]               read_value;
 
-  assign read_words = '{sent, deadline, epoch, flush, frames,
-                        sent_copy, deadline_copy, epoch_copy, flush_copy, frames_copy};
+  assign read_words = {frames_copy, flush_copy, epoch_copy, deadline_copy, sent_copy,
+                       frames, flush, epoch, deadline, sent};
 
   always_ff @(posedge clk or posedge por)
     if (por)
