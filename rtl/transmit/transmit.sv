@@ -136,10 +136,6 @@ module transmit #(
   // ===========================================================================
 
   localparam logic [14:0] SENT_ADDRESS     = 15'h4000;
-  localparam logic [14:0] DEADLINE_ADDRESS = 15'h4001;
-  localparam logic [14:0] EPOCH_ADDRESS    = 15'h4002;
-  localparam logic [14:0] FLUSH_ADDRESS    = 15'h4003;
-  localparam logic [14:0] FRAMES_ADDRESS   = 15'h4004;
   localparam logic [14:0] CLEAR_ADDRESS    = 15'h4010;
   localparam logic [14:0] SNAPSHOT_OFFSET  = 15'h0020;
 
@@ -213,22 +209,8 @@ module transmit #(
   // read is decoded into one-hot selects, as a write into clear, and answered
   // from them in the next cycle.
 
-  localparam int READABLE = 10;
-
-  // Packed, with entry 0 last, because Icarus takes no unpacked array
-  // parameter
-  localparam logic [READABLE-1:0][14:0] READ_ADDRESSES = {
-    FRAMES_ADDRESS   + SNAPSHOT_OFFSET,
-    FLUSH_ADDRESS    + SNAPSHOT_OFFSET,
-    EPOCH_ADDRESS    + SNAPSHOT_OFFSET,
-    DEADLINE_ADDRESS + SNAPSHOT_OFFSET,
-    SENT_ADDRESS     + SNAPSHOT_OFFSET,
-    FRAMES_ADDRESS,
-    FLUSH_ADDRESS,
-    EPOCH_ADDRESS,
-    DEADLINE_ADDRESS,
-    SENT_ADDRESS
-  };
+  localparam int COUNTERS = 5;
+  localparam int READABLE = 2 * COUNTERS;
 
   logic [READABLE-1:0][31:0] read_words;
   logic [READABLE-1:0]       read_select;
@@ -237,12 +219,18 @@ module transmit #(
   assign read_words = {frames_copy, flush_copy, epoch_copy, deadline_copy, sent_copy,
                        frames, flush, epoch, deadline, sent};
 
+  // The live counters lie at SENT_ADDRESS onwards in the order above, and
+  // their copies one snapshot offset higher
   always_ff @(posedge clk or posedge por)
     if (por)
       read_select <= '0;
     else
-      for (int index = 0; index < READABLE; index++)
-        read_select[index] <= bus_request && !bus_write && bus_address == READ_ADDRESSES[index];
+      for (int index = 0; index < COUNTERS; index++) begin
+        read_select[index]            <= bus_request && !bus_write
+                                         && bus_address == SENT_ADDRESS + 15'(index);
+        read_select[COUNTERS + index] <= bus_request && !bus_write
+                                         && bus_address == SENT_ADDRESS + SNAPSHOT_OFFSET + 15'(index);
+      end
 
   always_comb begin
     read_value = '0;

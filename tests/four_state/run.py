@@ -166,10 +166,10 @@ def main():
             [os.path.join(ROOT, "tb", f) for f in TB] + [os.path.join(work, "four_state_monitor.sv")]
     with open(os.path.join(work, "icarus_build.log"), "w") as log:
         if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            errors = [line for line in open(os.path.join(work, "icarus_build.log")) if "error" in line]
+            errors = [line for line in open(os.path.join(work, "icarus_build.log")) if "error" in line or "sorry" in line]
             sites = sorted({re.match(r"\S+?:\d+", line).group(0) for line in errors if re.match(r"\S+?:\d+", line)})
             print("\n".join(f"    {site}" for site in sites[:20]))
-            fail(f"Icarus cannot build the image ({len(errors)} error lines at {len(sites)} sites), "
+            fail(f"Icarus cannot build the image ({len(errors)} error or sorry lines at {len(sites)} sites), "
                  f"see {work}/icarus_build.log")
 
     # Stimulus and run
