@@ -130,7 +130,24 @@ the struct array read through a local copy and written as whole words gave
 1,006 LUT4. The placement of ede41c3 seed 1 is in
 `runs/four-state-fiber-filter-ooc.png`.
 
-## 5. Not checked
+## 5. Release commit
+
+The register-bus change added a table of read addresses to
+`rtl/transmit/transmit.sv` as an array parameter, which Icarus 13 rejects in
+both its unpacked and packed forms (`sorry: unpacked array parameters are
+not supported yet`, then the same for packed). The run failed at its build
+step on 297e0f6 and on 1c7a2f0. Commit 21e5a76 decodes the counters from
+their consecutive addresses instead, and `make four-state` on a clean clone
+of 21e5a76 gave the lines below (779 s of simulation).
+
+    four-state summary: ports out_tx spi_miso, armed 1 at 13675000 ps, 84483 samples, 0 unknown
+    comparison with the model: 23 passed, 0 failed
+    PASS four-state: bucket_one_link, 84483 samples of out_tx spi_miso after reset, none unknown
+
+The build failure on 297e0f6 printed "0 error lines at 0 sites", because
+Icarus words such stops as "sorry". The run now counts those lines too.
+
+## 6. Not checked
 
 - Internal signals. Only the output ports are watched.
 - Cases other than `bucket_one_link`. Soft resets in mid-run are not part of
