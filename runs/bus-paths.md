@@ -167,6 +167,11 @@ above. The results are given in the following table.
 | spi_domains, registers_global              | 22 passed each                          |
 | registers_rx_l, registers_rx_r, histograms | 22 passed each                          |
 
+With the line cut at a PLL_CORE lock loss merged (specification 7.3), the
+clean-clone `make test` of ab1d523 reported `PASS first_cycle_core: 23
+passed, 0 failed` and `PASS core_lock_loss_split: 23 passed, 0 failed`, so
+neither case is a listed miss from that commit on.
+
 `python3 scripts/check_register_coverage.py` reports 456 of 456 register
 requirements covered by 30 cases. The control and transmit unit tests pass
 at f0da297 with their negative controls, and `make lint` is clean at
