@@ -330,3 +330,25 @@ change of the target was made here.
 A run of the same case with the limit at 264 buckets (commit 42050a2, record
 `merge-stale-heads.md`) gave spacings of 0.58 to 3.02 us and 245 hits sent.
 The bad inputs of the runner failed the summary as they must.
+
+## Release commit 21e5a76
+
+`make long` on a clean clone of 21e5a76, which holds the stale-head drop,
+the line cut at a PLL_CORE lock loss and the register-bus change, ended with
+`Known misses: 1, other failures: 0` in 934 s wall (four jobs). The five bad
+inputs of the summary failed as they must. Every case's comparison with the
+model gave 23 passed, 0 failed, and both accounting identities held in every
+case. The figures are given in the following table.
+
+| Case               | Input (Mhit/s) | Output (Mhit/s) | Efficiency | Header spacing (us) | Latency (us) | DEADLINE | OUT_FULL | Result |
+|--------------------|----------------|-----------------|------------|---------------------|--------------|----------|----------|--------|
+| design_load_long   | 35.14          | 24.98           | 78.5 %     | 0.800 - 1.420       | 3.832        | 0        | 0        | pass   |
+| output_capacity    | 32.19          | 30.26           | 80.7 %     | 0.680 - 1.440       | 4.936        | 209      | 0        | pass   |
+| design_load_faults | 35.42          | 25.14           | 78.7 %     | 0.580 - 1.440       | 3.816        | 0        | 0        | pass   |
+| burst_all_links    | 199.47         | 25.07           | 85.6 %     | 0.660 - 2.800       | 4.940        | 569      | 0        | listed miss |
+| early_after_young  | 0              | 0               | 90.6 %     | 1.000 - 1.040       | 3.212        | 0        | 0        | pass   |
+
+The latency is the largest from the corrected timestamp over every sent
+hit. `burst_all_links` gave the figures of b505f87 exactly (RETIRE 1,309,
+DEADLINE 569, SENT 282 of 851 merged). Its only failed check is the header
+spacing at the onset of the burst, as the listed miss states.
