@@ -131,6 +131,14 @@ a passing R = W + 3 run (8,131,732 states) belongs to the model before S4.
 rewrite of `HIT_READ_DELAY : 3;`, which matches no line, gave
 `FAIL selftest-d: variant rewrite changed nothing`.
 
+## Release commit
+
+`make model` on a clean clone of 21e5a76 (models unchanged since f8e0110)
+passed in 146 s wall on a host at a load of about 9: bucket 8,571,072 states
+in 48 s, pipeline 5,169,212 states in 31 s, and all six broken variants
+failed with their expected assertions. The stale-head drop at the merge
+inputs (specification 9.5) lies after the lane reads and is not modelled.
+
 ## Not checked
 
 The bucket queue between the pass and the count read (the pipeline model reads
