@@ -78,6 +78,7 @@ the following table.
 | the same with `tests/netlist/DP16KD.sv` | c6a2dff (scripts of 1f707ae) | built in 569 s, ran 176 us in 297 s. PASS, 22 passed, 0 failed |
 | `make netlist-smoke NETLIST_JOBS=1` | ede41c3 | built in 1,391 s, ran 176 us in 351 s. PASS, 22 passed, 0 failed |
 | `make netlist-smoke NETLIST_JOBS=2` | 30e20d3 (main merged) | built in 668 s, ran 176 us in 303 s. PASS, 23 passed, 0 failed |
+| `make netlist-smoke` (release commit) | 21e5a76 | 43,130 LUT4, 40,528 FF, 5,650 CCU2C, 130 DP16KD; block RAM check 48,571 passed; built in 627 s, ran 176 us in 308 s. PASS, 23 passed, 0 failed |
 
 The failing run of c6a2dff is the bad input of the check, and it was not
 repeated at ede41c3. With every block RAM reading
