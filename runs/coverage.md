@@ -28,6 +28,8 @@ The totals are given in the following table.
 
 | Data | Commit | Lines covered | Of | % |
 |------|--------|---------------|----|---|
+| unit testbenches and top cases | 21e5a76 (release) | 2,750 | 2,764 | 99.5 |
+| top cases alone | 21e5a76 (release) | 2,699 | 2,764 | 97.6 |
 | unit testbenches and top cases | ede41c3 | 2,676 | 2,690 | 99.5 |
 | the same, before the two histogram exclusions | ede41c3 | 2,676 | 2,699 | 99.1 |
 | top cases alone | ede41c3 | 2,625 | 2,690 | 97.6 |
@@ -55,7 +57,7 @@ behaviour behind each.
 | `sort/fiber_filter.sv` 504, 505 | the same case in the filter's output buffer (move and pop with two items held) |
 | `receive/link_receiver.sv` 366 to 370 | search limit reached while approaching a boundary, which restarts training from tap 0 |
 | `receive/link_receiver.sv` 438 | `default` of the training state machine (no reachable state) |
-| `control/bus_master.sv` 259, 260 | `default` of the bus master state machine (no reachable state) |
+| `control/bus_master.sv` 259, 260 (292, 293 at 21e5a76) | `default` of the bus master state machine (no reachable state) |
 | `receive/frame_parser.sv` 107 | K28.0 while a frame is open and its header is not yet complete |
 | `sort/read_sequencer.sv` 176 | frontier age saturated at 255 (input far ahead of the read frontier) |
 
@@ -112,7 +114,11 @@ is now printed as given.
 
 - The RTL of commit 30e20d3, which merges changes of the lane merge, sorter,
   histograms, framer and transmit path into ede41c3. Coverage was not rerun
-  there.
+  there, but `make coverage` (four jobs) on a clean clone of the release
+  commit 21e5a76, which holds those changes and the register-bus change,
+  ended with `coverage: PASS` in 2,265 s wall and found the same 14 lines
+  unreached, with the bus master's `default` branch moved to lines 292 and 293.
+  `runs/coverage-report.md` is that run's report.
 - Branch, toggle and expression coverage were not measured.
 - The link training sweep (`tests/unit/link_training`, about 25 minutes) and
   the long top cases are outside CI and were not part of the run.
