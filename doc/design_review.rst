@@ -10,9 +10,10 @@ Design Review
 1. Findings
 ===========
 
-The plan was read against the requirements by reviewers who had no part in
-it. Each finding below has a concrete failing case, the fix taken into the
-specification, and the test or run that covers it. A cover marked *open* is
+The plan was read against the requirements before the RTL was written, and
+the design again as units were added. Each finding below has a concrete
+failing case, the fix taken into the specification, and the test or run that
+covers it. Section 2 gives the result of every cover at the release commit. A cover marked *open* is
 not yet run, and the README lists it among the known issues.
 
 .. list-table::
@@ -133,9 +134,29 @@ not yet run, and the README lists it among the known issues.
      - moderate
      - The histograms take 1,925 LUT4, 72 CCU2C and 8 DP16KD out of context at 467fad3 (runs/histogram-ooc.md), against 2,500 LUTs and 8 block RAMs for the whole register bus and monitoring unit, whose counter bank already holds one block RAM. The image synthesizes to 51,471 LUT-equivalents at 0cf9aa9 (runs/histogram-tests.md), 3,191 above the 48,280 of the estimate.
      - Proposed: give the histograms their own row in the resource budget and recover the excess elsewhere, or give up exact SNAPSHOT and CLEAR of the histograms, whose flag logic takes about 950 LUT4.
-     - synthesis and placement of commit 03e050f (``runs/pnr-speed8-03e050f.md``): 41,501 LUT4, 5,160 CCU2C and 130 DP16KD; the overrun stands and is listed among the known issues
+     - synthesis and placement of commit 03e050f (``runs/pnr-speed8-03e050f.md``): 41,501 LUT4, 5,160 CCU2C and 130 DP16KD; at the release commit 21e5a76 (``runs/release-1.0-speed8.md``) 43,130 LUT4, 5,650 CCU2C and 130 DP16KD; the overrun stands and is listed among the known issues
 
-2. Arithmetic Changed from the Plan
+2. Results at the Release Commit
+================================
+
+Every cover named in section 1 was run again on clean clones of commit
+21e5a76, release 1.0, with the commands in the following table. ``make test``
+ran on commit d47b9a0, which differs from 21e5a76 in run records only.
+
+==============================================  ====================  =========================================
+Covers                                          Command               Result at 21e5a76
+==============================================  ====================  =========================================
+top cases, unit tests, planted faults           ``make test``         23 checks pass, 30 top cases, no miss
+long cases (DR-10)                              ``make long``         four pass, ``burst_all_links`` listed miss
+Murphi models and broken variants               ``make model``        pass, six variants fail as expected
+crossing check on routed delays (DR-09)         ``make release``      1,359 endpoints per seed, none failing
+sorter cases of RV-05 and RV-06                 ``make test``         pass (sorter unit test)
+==============================================  ====================  =========================================
+
+DR-12 (a burst at speed grade 7) belongs to release 2.0 and was not run. The
+straddle case of RV-05 is still not a sorter case of its own.
+
+3. Arithmetic Changed from the Plan
 ===================================
 
 The plan's read point of 176 buckets did not include the lag of the receive

@@ -10,31 +10,49 @@ ports, registers and contention outcomes in `doc/interface.rst`.
 
 ## Status
 
-The figures below come from the commits that each row names. The RTL and
-flow of the landed head are those of commit 9d938af, whose four-seed place
-and route is recorded in `runs/pnr-speed8-9d938af.md`. Every row names the
+Release 1.0 is commit 21e5a76. Its RTL, constraints and flow were placed and
+routed by `make release` from a clean checkout (`runs/release-1.0-speed8.md`),
+and the sign-off runs below were made on clean clones of the same commit.
+Later commits change documents and run records only. Every row names the
 record under `runs/` that holds its figures.
+
+The sign-off targets of release 1.0 are given in the following table.
+
+| Target | Measured at 21e5a76 | Result | Record |
+|--------|---------------------|--------|--------|
+| Every clock on the committed seed 2 and on one of three others, no allow-fail | seeds 1, 2 and 3 meet every clock, seed 4 misses ref_clk at 117.51 MHz; committed seed 2: ref_clk 139.47, rx_clk_l 120.92, rx_clk_r 128.14, sort_clk 93.40, tx_clk 146.33 MHz; the three passing seeds keep 11 % or more of margin on every clock | met (3 of 4) | `runs/release-1.0-speed8.md` |
+| Hold | no hold line on any of the four seeds; nextpnr checks hold inside one clock net only, and paths between clocks are bounded by the crossing check | met as far as checked (known issue 12) | `runs/release-1.0-speed8.md`, `runs/nextpnr-hold-check.md` |
+| Every clock crossing listed, synchronized and bounded on routed delays | 1,359 endpoints on each of the four seeds, none unsynchronized; worst Gray bus skew 1.94 of 8.00 ns, worst held data 2.12 of 16.00 ns | met | `runs/release-1.0-speed8.md`, `doc/clock_reset_plan.rst` |
+| Bitstream packs | ecppack packed all four seeds | met | `runs/release-1.0-speed8.md` |
+| Every port has its pin and I/O standard | pin check against iodb.json passes, 23 faulty LPFs fail | met | `doc/pin_bank_plan.rst`, `tests/cases/pins/` |
+| Timing budget of each external interface, assumed figures marked | links, output lanes, reference clock, run control, SPI | met | `doc/interface.rst` section 6 |
+| Line coverage of `rtl/` at least 90 % | 99.5 % (2,750 of 2,764 lines), 97.6 % from the top cases alone, every file at or above 90 % | met | `runs/coverage.md`, `runs/coverage-report.md` |
+| Smoke test on the synthesized netlist | 23 checks pass at all 36 links | met | `runs/netlist-smoke.md` |
+| Four-state Icarus run, no unknown control output after reset | 84,483 samples of `out_tx` and `spi_miso`, none unknown | met | `runs/four-state.md` |
+| Full-length rates (`make long`) | design load 35.14 Mhit/s in, 24.98 out, efficiency 78.5 % against 75 %, largest latency 3.83 us; output capacity 30.26 Mhit/s sustained; dead and erroring links keep every frame period | met, with `burst_all_links` a listed miss on one header spacing (known issue 1) | `runs/long-runs.md` |
+| Murphi models | bucket and pipeline models pass in 146 s, six broken variants fail | met | `runs/model-check.md` |
+| Speed grade 7 (release 2.0) | not run | open | known issue 18 |
+
+The other items are given in the following table.
 
 | Item | State | Evidence |
 |------|-------|----------|
-| Full-size RTL: 36 receivers with training, 8b/10b and error counters, hit decoders with time walk, four sorter lanes, sequencer and merge, both fiber cluster filters, time-over-threshold histograms, framer and three transmit lanes, run control, timestamp, SPI and register bus, real PLLs, edge clocks and I/O cells on the committed pins | built | `rtl/` |
-| Fiber cluster filters | wired between lanes 1 and 3 and the merge; 248 filter checks and 612 sorter checks pass; top cases `fiber_clusters` (with the straddle of review finding DR-01), `fiber_filter_disabled`, `fiber_window_change` and `design_load` pass | `doc/fiber_filter.rst`, `runs/sorter-filters-ooc.md`, `runs/top-cases-filter-histograms-registers.md` |
-| Time-over-threshold histograms | built: 1,152 saturating bins in 8 DP16KD, SNAPSHOT and CLEAR exact in one cycle, reads answered in 6 cycles; 49 unit checks pass, 10 planted faults caught; top cases `histograms` and `spi_domains` pass | `runs/histogram-tests.md`, `runs/histogram-ooc.md` |
-| Pin and bank plan, LPF and its check against iodb.json | met, the check fails on 23 faulty LPFs | `doc/pin_bank_plan.rst`, `tests/cases/pins/` |
-| Murphi models of the bucket protocol and the write pipeline (S4 hit write) | pass in 437 s on two threads at f8e0110, five broken variants fail | `runs/model-check.md` |
-| Place and route, speed grade 8, commit 03e050f, static placer, four seeds without allow-fail | seeds 2, 3 and 4 meet every clock, seed 1 misses rx_clk_l (95.07 against 100 MHz); seed 2: ref_clk 154.70, rx_clk_l 101.46, rx_clk_r 125.87, sort_clk 87.68, tx_clk 144.47 MHz; no hold line; four bitstreams packed | `runs/pnr-speed8-03e050f.md` |
-| Place and route, speed grade 8, commit 9d938af, analytic placer at density 0.75, four seeds without allow-fail | committed seed 2 and seed 4 meet every clock, so the release rule is met on this commit; seed 2: ref_clk 138.81, rx_clk_l 117.21, rx_clk_r 124.13, sort_clk 105.46, tx_clk 137.93 MHz; seed 1 misses tx_clk (124.24), seed 3 misses ref_clk (119.79); no hold line; four bitstreams packed | `runs/pnr-speed8-9d938af.md` |
-| Utilization, commit 9d938af | 61,414 TRELLIS_COMB (73 %), 40,332 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 41,472 LUT4 and 5,176 CCU2C | `runs/pnr-speed8-9d938af.md` |
-| Crossing check on routed delays | 1,357 endpoints on seeds 2 and 4 of 9d938af and on seeds 2 and 3 of 03e050f, none unclassified; on 9d938af worst Gray bus skew 1.23 of 8.00 ns, held data 2.07 of 16.00 ns | `runs/pnr-speed8-9d938af.md`, `runs/pnr-speed8-03e050f.md` |
-| Top-level testbench at 36 links against the reference model | 29 short cases; 28 pass and `first_cycle_core` is a listed miss (clean-clone CI run of 9d938af) | `tests/cases/top/`, `tests/misses/top_cases.txt` |
+| Full-size RTL: 36 receivers with training, 8b/10b and error counters, hit decoders with time walk, four sorter lanes, sequencer and merge with stale-head drop, both fiber cluster filters, time-over-threshold histograms, framer and three transmit lanes, run control, timestamp, SPI and register bus, real PLLs, edge clocks and I/O cells on the committed pins | built | `rtl/` |
+| Utilization at 21e5a76 | 64,632 TRELLIS_COMB (77 %), 40,528 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 43,130 LUT4 and 5,650 CCU2C | `runs/release-1.0-speed8.md` |
+| Floorplan | lane RAM and control regions, on by default; on e82bfcc all four seeds met every clock with it against two of four without | `doc/floorplan.rst`, `runs/floorplan-e82bfcc.md` |
+| Register-bus routes | the per-channel issue flops and the registered answers removed the ref_clk and tx_clk misses of seeds 1 and 3 of 9d938af | `runs/bus-paths.md` |
+| Top-level testbench at 36 links against the reference model | 30 short cases, all pass, no listed miss (clean-clone `make test`, see CI time) | `tests/cases/top/`, `tests/misses/top_cases.txt` |
 | Register map coverage by the top cases | 456 of 456 requirements, every register read and every writable one written | `scripts/check_register_coverage.py` |
-| Access in the first cycle after each domain's reset | rx_l and rx_r pass (`first_cycle_rx_l`, `first_cycle_rx_r`), sort and tx listed miss (`first_cycle_core`, see known issues) | `runs/first-cycle-after-reset.md` |
-| Full-length runs (`make long`) | design load 35.1 Mhit/s in, 25.0 out, efficiency 78.5 % against 75 %, largest latency 3.83 us, only filter drops, both accounting identities hold; output capacity 30.26 Mhit/s sustained; a dead and an erroring link keep every frame period; `early_after_young` passes; `burst_all_links` is a listed miss | `runs/long-runs.md`, `runs/framer-overload.md` |
-| Line coverage of `rtl/` | 99.3 % (2,422 of 2,438 lines) at c6a2dff, before the filters and histograms were wired in; 70 lines excluded with reasons | `runs/coverage.md`, `runs/coverage-report.md` |
-| Smoke test on the synthesized netlist | passes at c6a2dff: all 36 links, 22 checks, with a DP16KD model of the project's own | `runs/netlist-smoke.md` |
-| Four-state Icarus run | fails: Icarus 13 aborts on the fiber filter's partner window, after seven other constructs were rewritten; a rewritten copy of c6a2dff showed no unknown output after reset | `runs/four-state.md` |
-| CI time (`make test`) | 881 s wall, 7,289 s CPU, 23 checks pass, on a clean clone of 9d938af at a load of 5 to 18 | `runs/ci-time.md` |
-| Release 1.0 checks (floorplan, release rule at the release commit, coverage, netlist and four-state runs at the release commit, speed grade 7) | open | known issues |
+| Access in the first cycle after each domain's reset | rx_l, rx_r, sort and tx pass (`first_cycle_rx_l`, `first_cycle_rx_r`, `first_cycle_core`); a PLL_CORE lock loss cuts the word on the line and the cut hits are counted in FLUSH of tx (`core_lock_loss_split`) | `runs/first-cycle-after-reset.md`, `runs/bus-paths.md` |
+| Design review | every finding names its case or run; RV-06 and RV-07 fixed | `doc/design_review.rst` |
+| CI time (`make test`) | 788 s wall, 7,493 s CPU, 23 checks pass, on a clean clone of d47b9a0 (the release RTL) with an empty HOME at a load of 2 to 13 | `runs/ci-time.md` |
+
+Every figure of the first table is rebuilt from a clean checkout of 21e5a76
+with `make release` (about 70 minutes on four cores), `make long` (about 16
+minutes with four jobs), `make coverage COVERAGE_JOBS=4` (about 38 minutes),
+`make netlist-smoke` (about 30 minutes), `make four-state` (about 13
+minutes), `make model` and `make pins`, each with `BUILD` set to an empty
+folder.
 
 Out-of-context timing of each unit, a third above its clock, is given in the
 following table.
@@ -42,13 +60,13 @@ following table.
 | Unit | Target (MHz) | Fmax per seed (MHz) | Record |
 |------|--------------|---------------------|--------|
 | receive_side, one link | 133 | 189.0 / 187.1 / 182.5 / 183.9 | `runs/receive-ooc.md` (commit 710ad7c) |
-| receive_side, 18 links | 133 | 145.2 / 153.5 / 133.2 / 152.5 | `runs/receive-ooc.md` (commit b89b5d6) |
+| receive_side, 18 links | 133 | 145.2 / 153.5 / 133.2 / 152.5 | `runs/receive-ooc.md` (commit b89b5d6, before the snapshot accumulate) |
 | sorter_lane | 111 | 145.1 / 162.0 / 152.6 / 144.0 | `runs/sorter-filters-ooc.md` (commit f71ff97) |
-| sorter, with both filters and the histograms | 111 | 113.8 / 116.1 / 116.7 / 117.5 | `runs/sorter-filters-ooc.md` (commit f71ff97) |
+| sorter, with both filters and the histograms | 111 | 114.6 / 114.2 / 111.5 / 113.8 | `runs/sorter-filters-ooc.md` (commit b505f87) |
 | tot_histogram | 111 | 124.5 / 123.9 / 126.5 / 125.5 | `runs/histogram-ooc.md` (commit 467fad3) |
-| fiber_filter | 111 | 174.5 / 164.8 / 172.8 / 150.5 | `runs/fiber-filter-ooc.md` (before the registered busy pair) |
-| transmit | 166 | 186.6 / 192.1 / 180.1 / 185.4 | `runs/framer-overload.md` (commit 9d9ca85) |
-| control | 166 | 191.8 / 181.9 (seeds 1 and 2) | `runs/crossings-held-answers.md` |
+| fiber_filter | 111 | 173.2 / 162.6 / 168.2 / 169.4 | `runs/four-state.md` (commit ede41c3) |
+| transmit | 166 | 187.1 / 186.3 / 183.8 / 168.8 | `runs/first-cycle-after-reset.md` (commit f3772ef, before the registered read decode) |
+| control | 166 | 191.8 / 181.9 (seeds 1 and 2) | `runs/crossings-held-answers.md` (before the register-bus change) |
 
 ## Use
 
@@ -68,10 +86,11 @@ table.
 
 | Target | Action |
 |--------|--------|
-| `make model` | rumur runs of the Murphi models and their broken variants (outside CI, about 8 minutes on two threads) |
+| `make model` | rumur runs of the Murphi models and their broken variants (outside CI, 146 s at 21e5a76) |
 | `make synth`, `make pack` | synthesis and packing, rerun only when their inputs' content changes |
-| `make pnr SEED=n SPEED=8` | place and route of one seed with `--placer static` |
-| `make release` | synthesis, four seeds side by side, the timing and crossing checks and the bitstream, from a clean checkout (committed seed 2) |
+| `make pnr SEED=n SPEED=8` | place and route of one seed with the analytic placer and the floorplan (`FLOORPLAN=0` leaves the floorplan out) |
+| `make pnr-seeds` | seeds 1 to 4 side by side and the timing check over all four |
+| `make release` | from a clean checkout: synthesis, four seeds side by side, the timing check (committed seed 2 and at least one other), the crossing check and a bitstream for every seed |
 | `make long` | full-length Verilator runs: design load, output capacity, faulty links, `burst_all_links`, `early_after_young` |
 | `make coverage` | line coverage of `rtl/` from the unit testbenches and the short top cases |
 | `make netlist-smoke` | the smoke case on the synthesized netlist |
@@ -91,6 +110,7 @@ committed.
 | `doc/interface.rst` | ports, external timing budgets, contention outcomes, unit boundaries |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/pin_bank_plan.rst` | banks, pins, standards |
+| `doc/floorplan.rst` | device grid, placement of the units, the regions given to the placer |
 | `doc/clock_reset_plan.rst` | PLLs, edge clocks, resets, every clock crossing with its class and bound |
 | `doc/fiber_filter.rst` | the fiber cluster filter |
 | `doc/sorter_models.rst` | the Murphi models and what they leave out |
@@ -99,76 +119,87 @@ committed.
 
 ## Known issues
 
-1. Release 1.0 has not been made. On commit 9d938af, with the analytic placer
-   at density 0.75, the committed seed 2 and seed 4 meet every clock with 5 %
-   or more of margin, but seed 1 misses tx_clk at 124.24 MHz and seed 3
-   ref_clk at 119.79 MHz, both on routes between the register targets and
-   the bus master or framer (`runs/pnr-speed8-9d938af.md`). That run was made
-   from a clean clone with `make synth` and `make pnr-seeds`, not yet as
-   `make release` at a release commit. The static placer on 03e050f met
-   three of four seeds with only 0.5 to 1.5 % margin on rx_clk_l and sort_clk
-   (`runs/pnr-speed8-03e050f.md`). No floorplan has been written.
-2. `burst_all_links` (every link at its line limit) is a listed miss. The
-   merge takes one hit per cycle for the four lanes together, and hits read
-   before age A then wait in the lane streams and filters without an age
-   limit, so merged hits reach 7.5 us of age. 74 of 1,136 merged hits are
-   sent and frame headers come 1.1 to 3.3 us apart. Every hit is still sent
-   or counted. Dropping stale hits at each lane's stream head in parallel
-   would fix it (`tests/misses/long_cases.txt`, `runs/long-runs.md`).
-3. `first_cycle_core` is a listed miss. A PLL_CORE lock loss stops tx_clk with
-   the output DDR cells, so the hit on the line at the drop is split by about
-   1.2 us of dead line and the frame gets no trailer. The register accesses
-   of the case all behave as the contention table allows. A register access
-   cannot reach rx_l, rx_r, sort or tx in the first cycle after a soft reset
-   ends (the next SPI access follows 1.29 us later), so the first-cycle cases
-   use PLL lock losses, which run under Verilator only.
-4. The image is above its size estimate: 41,472 LUT4 and 5,176 CCU2C after
-   synthesis of 9d938af against 48,280 LUTs, 130 block RAMs against 128. The receive
-   path takes 994 LUT sites per link against 830, the histograms 2,435 LUT
-   sites of the 2,500 that the register bus and monitoring unit has, and the
-   sorter's counter bank 2,094 that the estimate does not list.
-5. The whole sorter meets 111 MHz out of context with 0.23 to 0.49 ns to
-   spare. The histogram value-memory update is its next limit.
-6. A hit at S3 in the cycle before a sort reset or a new epoch is counted in
-   its histogram but not in WRITES (review finding RV-06), and a SNAPSHOT that
-   follows another within about 13 rx_clk cycles is taken up to 120 ns late
-   by the receive sides (RV-07).
-7. `make four-state` fails. Icarus 13 aborts while elaborating the fiber
-   filter's partner window (a packed struct member of an unpacked array read
-   in a loop), after seven other constructs were rewritten. On a rewritten
-   copy of c6a2dff, without the filter, no output was unknown after reset.
-8. Coverage (99.3 %) and the netlist smoke test were measured at c6a2dff,
-   before the filters, histograms and later pipelining, and have not been
-   rerun. Verilator does not count functions that end in `return`, and their
-   lines are excluded with reasons (`scripts/coverage_exclusions.txt`). The
-   Yosys ECP5 library has no behaviour for DP16KD, so the netlist run uses
-   `tests/netlist/DP16KD.sv`.
+1. `burst_all_links` (every link at its line limit) is a listed miss on the
+   spacing of the first frame header of the burst. Each merge input drops a
+   head of bucket age A or more in parallel with the merge (specification
+   9.5), so the stream follows time, 282 of 851 merged hits are sent, every
+   hit is sent or counted and headers come 0.66 to 1.36 us apart from the
+   second frame of the burst on. The first header under the burst follows
+   the idle one by 2.80 us against the 1.536 us of `tests/long/targets.yaml`,
+   because the header lag rises once from 3.2 us to the framer's deadline
+   (specification 9.8). Reads are kept until age A, so that rise is at least
+   0.99 us. Meeting the target would take a fixed header lag at low load
+   (about 1 us more latency for every hit) or sending fewer hits than can
+   leave in time, and neither was made (`runs/long-runs.md`,
+   `runs/merge-stale-heads.md`).
+2. Seed 4 of the release misses ref_clk at 117.51 MHz. The SPI slave's
+   `access_write` enable logic was placed 35 rows from its flip-flops, next
+   to the bus master that it also feeds (`runs/release-1.0-speed8.md`).
+   Seeds 1 to 3 meet every clock, so the release rule holds. A flip-flop
+   enable with a copy of the access registers for the bus master, or a
+   region for the SPI slave at its pins, was not tried.
+3. The image is above its size estimate: 43,130 LUT4 and 5,650 CCU2C after
+   synthesis of 21e5a76 against 48,280 LUTs, and 130 block RAMs against 128
+   (review finding RV-09). The receive path takes about 1,000 LUT sites per
+   link against 830, the histograms about 2,400 of the 2,500 that the register
+   bus and monitoring unit has, and the sorter's counter bank about 2,100
+   that the estimate does not list. The receive sides' snapshot accumulate,
+   which takes a second SNAPSHOT at once (RV-07), added about 1,600 LUT4.
+4. The whole sorter meets 111 MHz out of context on four of four seeds at
+   b505f87, seed 3 with 0.04 ns to spare on the histogram value-memory
+   update, which is its next limit.
+5. A register access cannot reach rx_l, rx_r, sort or tx in the first cycle
+   after a soft reset ends (the next SPI access follows 1.29 us later), so
+   the first-cycle cases use PLL lock losses, which run under Verilator only.
+   A hit whose last bits the output cells already hold when PLL_CORE loses
+   lock is counted in SENT although the stop cuts it. The cases never hit
+   that 12 ns window, because ref_clk and tx_clk keep one phase in the
+   behavioural models. Lock losses are not simulated on the netlist.
+6. The floorplan assigns cells to regions by name prefix. Yosys names cells
+   after nets, so a few cells of one unit are constrained with another
+   (flops are checked against their source file). The receive-half regions
+   cost the committed seed 4 to 7 % on three clocks on e82bfcc and are applied
+   only when named in `FLOORPLAN_REGIONS`.
+7. The four-state run watches the output ports (`out_tx` and `spi_miso`, the
+   image has no other control output) in `bucket_one_link` only, which has
+   no soft reset in mid-run, and SPI frames that start before the domain
+   resets end are not judged.
+8. Fourteen lines of `rtl/` are never reached (`runs/coverage.md`): the
+   output buffers of `merge_node` and `fiber_filter` taking and popping with
+   both entries full, a training search limit met near a boundary, a K28.0
+   inside an incomplete header, the saturated frontier age and two `default`
+   branches. Verilator does not count functions that end in `return`, and
+   their lines are excluded with reasons (`scripts/coverage_exclusions.txt`).
+   The Yosys ECP5 library has no behaviour for DP16KD, so the netlist run
+   uses `tests/netlist/DP16KD.sv`.
 9. A FIFO discard that follows another within 9 Tw + 12 Tr may take up to
    10 Tw + 8 Tr (196 ns input, 184 ns output FIFO) to free its space. The
    image discards each FIFO once per sort reset.
 10. After a RESET, a hit stamped before the zero still enters the new run
-    when the old count stood within 2.25 us after a multiple of 2^15 ticks,
-    because its 15-bit timestamp cannot be told from a new one.
+   when the old count stood within 2.25 us after a multiple of 2^15 ticks,
+   because its 15-bit timestamp cannot be told from a new one.
 11. The run-control latency counts from the IDDRX1F output. The cell's
     internal latency from the pin is taken from the behavioural model.
 12. nextpnr-ecp5 checks hold only inside one clock net, and its term for
     related clocks has the wrong sign (`runs/nextpnr-hold-check.md`). Paths
-    between clocks are bounded by the crossing check. Synchronizers are found
-    by their `sync_` names, and the held-data bound assumes data launches no
-    later than its tag.
+    between clocks are bounded by the crossing check on routed delays.
+    Synchronizers are found by their `sync_` names, and the held-data bound
+    assumes data launches no later than its tag.
 13. The link training sweep over 103 bit phases (`tests/unit/link_training/`,
     about 25 minutes) runs outside CI.
 14. The Murphi pipeline model reads the count word at the pass and leaves out
-    the bucket queue and its one-cycle push, the frontier's stepping and read
-    expiry at A. The registered busy bound of the filters (frontier of two
-    cycles before) was not model-checked. Each model takes about 190 s on two
-    threads of a loaded host against the 300 s limit.
+    the bucket queue and its one-cycle push, the frontier's stepping, read
+    expiry at A and the stale-head drop at the merge inputs. The registered
+    busy bound of the filters (frontier of two cycles before) was not
+    model-checked.
 15. The ref_clk reset case passes with 5 ns of margin: the first SPI frame
     taken starts 171 ns after SPI_CS_N rises, and the model allows frames to
     be ignored up to 176 ns.
-16. CI took 881 s on a clean clone at a low load and 18 to 23 minutes at a
-    load of 35 to 45. Synthesis with packing (about 750 s of one core) and
-    the top-level cases are its two longest chains.
-17. Speed grade 7 and release 2.0 have not been started. The first full place
+16. The fiber filter's window is held in packed per-field arrays, which
+    Icarus needs. Out of context it places 3 to 7 % slower on three of four
+    seeds (162.6 to 169.4 MHz against 173.6 to 174.2) with 6 fewer LUT sites.
+17. The model's unit tests take about 520 s of one core at a load of 35
+    (CI guard 1,200 s).
+18. Speed grade 7 and release 2.0 have not been started. The first full place
     and route (`runs/pnr-first-speed8.md`) was built from a working tree
     between two commits and cannot be rebuilt exactly.
