@@ -139,3 +139,12 @@ list, gave `Checks: 23 passed, 0 failed` in 881 s wall and 7,289 s CPU at a
 load average of 5 to 18. The top-level list (29 cases, 28 passing and
 `first_cycle_core` a listed miss) took 881 s and synthesis 765 s, side by
 side.
+
+## 4. Release
+
+`.ci/run` on a clean clone of commit d47b9a0 (the RTL of release 21e5a76)
+with an empty HOME gave `Checks: 23 passed, 0 failed` in 788 s wall and
+7,493 s CPU at a load average of 2 to 13. The top-level list, now 30 cases
+with `core_lock_loss_split`, took 721 s and synthesis 772 s, side by side.
+The model's unit tests took 522 s against their guard of 1,200 s. An earlier
+clean-clone run of ab1d523 at a load of 28 to 35 took 1,167 s.
