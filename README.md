@@ -31,7 +31,7 @@ The sign-off targets of release 1.0 are given in the following table.
 | Four-state Icarus run, no unknown control output after reset | 84,483 samples of `out_tx` and `spi_miso`, none unknown | met | `runs/four-state.md` |
 | Full-length rates (`make long`) | design load 35.14 Mhit/s in, 24.98 out, efficiency 78.5 % against 75 %, largest latency 3.83 us; output capacity 30.26 Mhit/s sustained; dead and erroring links keep every frame period | met, with `burst_all_links` a listed miss on one header spacing (known issue 1) | `runs/long-runs.md` |
 | Murphi models | bucket and pipeline models pass in 146 s, six broken variants fail | met | `runs/model-check.md` |
-| Speed grade 7 (release 2.0) | not run | open | known issue 18 |
+| Speed grade 7 (release 2.0) | first run of the release netlist: seeds 1, 3 and 4 meet every clock with 0.3 to 3.2 % of least margin, seed 2 stopped unrouted | open | `runs/pnr-speed7-21e5a76.md`, known issue 18 |
 
 The other items are given in the following table.
 
@@ -200,6 +200,9 @@ committed.
     seeds (162.6 to 169.4 MHz against 173.6 to 174.2) with 6 fewer LUT sites.
 17. The model's unit tests take about 520 s of one core at a load of 35
     (CI guard 1,200 s).
-18. Speed grade 7 and release 2.0 have not been started. The first full place
-    and route (`runs/pnr-first-speed8.md`) was built from a working tree
-    between two commits and cannot be rebuilt exactly.
+18. Release 2.0 at speed grade 7 is not made. A first run of the release
+    netlist at speed grade 7 (`runs/pnr-speed7-21e5a76.md`) met every clock
+    on seeds 1, 3 and 4 with as little as 0.3 % of margin on tx_clk (seed 1)
+    and 1 % on ref_clk (seed 4), and seed 2 was stopped unrouted. The first
+    full place and route (`runs/pnr-first-speed8.md`) was built from a
+    working tree between two commits and cannot be rebuilt exactly.
