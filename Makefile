@@ -7,7 +7,9 @@ SHELL      := /bin/bash
 BUILD      ?= build
 TOP        := readout_top
 SPEED      ?= 8
-SEED       ?= 2
+SEED_8     := 2
+SEED_7     := 1
+SEED       ?= $(SEED_$(SPEED))
 SEEDS      ?= 1 2 3 4
 FLOORPLAN  ?= 1
 PYTHON     ?= python3
@@ -19,6 +21,10 @@ PRIMS      := $(sort $(wildcard sim/prims/*.sv))
 LPF        := constraints/readout.lpf
 CELLS      := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 DEVICE     := --85k --package CABGA381
+
+ifeq ($(filter 7 8,$(SPEED)),)
+    $(error SPEED is $(SPEED), the image is built for speed grades 7 and 8 only)
+endif
 
 .PHONY: test lint pins synth pack model pnr pnr-seeds release long mutants coverage netlist-smoke four-state clean
 

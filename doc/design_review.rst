@@ -128,12 +128,12 @@ not yet run, and the README lists it among the known issues.
    * - RV-08
      - minor
      - Lane 0 writes bin 3 of link 0 at S3 in every cycle from cycle 10. A read requested in cycle 40 takes the lane in cycle 41 and returns 30. The contention row of histogram reads (hits written before the cycle in which the read takes the lane) gives 31, because the write of cycle 40 reaches the histogram in cycle 41 and is held.
-     - Proposed: state the outcome as the hits written at S3 before the cycle of the request, less those held back by an earlier read.
-     - ``doc/interface.rst`` section 7 row corrected; ``tests/unit/histogram`` reads during continuous writes
+     - The contention row of a histogram read now gives the hits written at S3 before the cycle of the request, less those held back by an earlier read, and the write tap's hold rule is stated (interface, sections 7 and 8.4)
+     - histogram unit test, scenarios of reads of a bin written in every cycle and of writes in every cycle with the third read waiting, passes against its reference
    * - RV-09
      - moderate
      - The histograms take 1,925 LUT4, 72 CCU2C and 8 DP16KD out of context at 467fad3 (runs/histogram-ooc.md), against 2,500 LUTs and 8 block RAMs for the whole register bus and monitoring unit, whose counter bank already holds one block RAM. The image synthesizes to 51,471 LUT-equivalents at 0cf9aa9 (runs/histogram-tests.md), 3,191 above the 48,280 of the estimate.
-     - Proposed: give the histograms their own row in the resource budget and recover the excess elsewhere, or give up exact SNAPSHOT and CLEAR of the histograms, whose flag logic takes about 950 LUT4.
+     - None. The overrun is accepted, because exact SNAPSHOT and CLEAR of the histograms are register-map functions and the device holds the image with room to spare (77 % of its logic, 62 % of its block RAM at 21e5a76). It is listed among the known issues.
      - synthesis and placement of commit 03e050f (``runs/pnr-speed8-03e050f.md``): 41,501 LUT4, 5,160 CCU2C and 130 DP16KD; at the release commit 21e5a76 (``runs/release-1.0-speed8.md``) 43,130 LUT4, 5,650 CCU2C and 130 DP16KD; the overrun stands and is listed among the known issues
 
 2. Results at the Release Commit

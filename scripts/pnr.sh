@@ -8,6 +8,8 @@
 # NETLIST overrides the synthesized netlist (default build/synth/readout_top.json).
 # FLOORPLAN=0 leaves out the regions of scripts/floorplan.py, and
 # FLOORPLAN_REGIONS names the regions in place of its default set.
+# ROUTER picks nextpnr's router (router1 unless set). PNR_TIMEOUT (seconds,
+# 7200 unless set) stops a run that has not finished, which then fails.
 set -euo pipefail
 
 speed=$1
@@ -19,7 +21,9 @@ lpf=constraints/readout.lpf
 # The analytic placer at a density limit of 0.75 gave 17 to 25 % more rx_clk
 # margin than the static placer on the same netlist and seeds.
 options=(--85k --package CABGA381 --speed "$speed" --seed "$seed"
-         --placer heap --placer-heap-beta 0.75 --threads 2 --ignore-rel-clk)
+         --placer heap --placer-heap-beta 0.75 --threads 2 --ignore-rel-clk
+         --router "${ROUTER:-router1}")
+limit=${PNR_TIMEOUT:-7200}
 if [[ ${FIRST_RUN:-0} == 1 ]]; then
     options+=(--timing-allow-fail)
 fi
@@ -34,11 +38,18 @@ if [[ ${FLOORPLAN:-1} == 1 ]]; then
     fi
 fi
 
+# A run stopped by the time limit leaves its log and fails with status 124.
 scripts/stage.sh "$dir" "${inputs[@]}" -- bash -c "
-    $regions nextpnr-ecp5 ${options[*]} --json $netlist --lpf $lpf \
+    status=0
+    $regions timeout $limit nextpnr-ecp5 ${options[*]} --json $netlist --lpf $lpf \
         --report $dir/report.json --detailed-timing-report \
         --placed-svg $dir/placed.svg --textcfg $dir/readout.config \
         --write $dir/routed.json \
-        --log $dir/nextpnr.log > $dir/nextpnr.stdout 2>&1
+        --log $dir/nextpnr.log > $dir/nextpnr.stdout 2>&1 || status=\$?
+    if [[ \$status == 124 ]]; then
+        echo 'pnr.sh: seed $seed stopped after $limit s, unrouted' >&2
+        exit 124
+    fi
+    [[ \$status == 0 ]] || exit \$status
     ecppack --compress $dir/readout.config $dir/readout.bit
 "

@@ -264,5 +264,20 @@ expect fail floorplan_unknown_region    "floorplan: ERROR unknown region lane_ra
     env FLOORPLAN_REGIONS="control lane_rams" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
         --json "$floorplan/counter.json" --pre-place scripts/floorplan.py
 
+# ----------------------------------------------------------------------------
+# pnr.sh, with stand-ins for nextpnr and ecppack
+# ----------------------------------------------------------------------------
+fake_path=$PWD/$cases/fake_tools:$PATH
+pnr_netlist=$cases/floorplan/counter.sv
+expect pass pnr_router_default          "--router router1" \
+    bash -c "PATH=$fake_path FLOORPLAN=0 NETLIST=$pnr_netlist scripts/pnr.sh 7 1 $work/pnr/default \
+             && cat $work/pnr/default/nextpnr.log"
+expect pass pnr_router_chosen           "--router router2" \
+    bash -c "PATH=$fake_path FLOORPLAN=0 ROUTER=router2 NETLIST=$pnr_netlist scripts/pnr.sh 7 1 $work/pnr/router2 \
+             && cat $work/pnr/router2/nextpnr.log"
+expect fail pnr_time_limit              "pnr.sh: seed 3 stopped after 1 s, unrouted" \
+    env PATH="$fake_path" FLOORPLAN=0 PNR_TIMEOUT=1 FAKE_NEXTPNR_SECONDS=5 NETLIST=$pnr_netlist \
+        scripts/pnr.sh 7 3 $work/pnr/limit
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
