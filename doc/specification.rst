@@ -527,7 +527,9 @@ hits of one link in one bucket are dropped and counted. The count saturates at
 
 The read sequencer follows time, not data. It keeps a read frontier that
 passes every bucket in order. A bucket may be passed when its age is at least
-R. In one cycle the sequencer passes up to eight buckets whose occupancy bits
+R. Both the sort copy of the time and the frontier are registered, so the
+frontier passes a bucket two cycles (24 ns) after the sort copy of the time
+first shows it at age R, or later when an occupied bucket waits ahead of it. In one cycle the sequencer passes up to eight buckets whose occupancy bits
 are clear in all four lanes, or one occupied bucket. For an occupied bucket
 every lane whose own occupancy bit is set reads its count word from copy S,
 clears its bit and queues one hit-memory read per hit, in link then slot order,
@@ -697,8 +699,9 @@ Largest corrected age at the write                                      348
 A corrected age of 348 ticks is a bucket age of at most 174, so W = 174. From
 the age test at S1 to the count write being visible to the sequencer takes
 three sort_clk cycles (36 ns, 2.25 buckets), so the first read of a bucket
-waits until age R = W + 4 = 178. The newest tick of a bucket read at age R is
-355 ticks (2.84 us) old.
+waits until age R = W + 4 = 178. The newest tick of a bucket at age R is
+355 ticks (2.84 us) old, and the frontier passes the bucket 24 ns later, when
+that tick is 2.864 us old (section 9.4).
 
 The worst case from pins to the write is made of 90 ns in the receiver and
 decoder, 48 ns across the input FIFO, 108 ns of round-robin wait and 24 ns to
@@ -718,7 +721,9 @@ both buckets have passed it, 87 sort_clk cycles after the frontier passes b.
 A lone hit takes 11 cycles from the pass to the output FIFO write on lanes 0
 and 2 and 17 cycles on lanes 1 and 3, which includes the wait for the frontier
 to pass b + 1. The sorter testbench measures these figures (cases
-lane_latency, filter_latency and age_limits). The registered busy bucket of
+lane_latency, filter_latency and age_limits) and checks every release time of
+this case against the budget below (case lane_straddle_read, and
+lane_straddle_read_lane0 for the same hits on lane 0). The registered busy bucket of
 the filters adds no cycle to them, and the testbench gives the same counts
 with it as without. An idle merge closes a frame one cycle (12 ns) later than
 with the frontier of three cycles before, which the budget does not count.
@@ -726,44 +731,46 @@ with the frontier of three cycles before, which the budget does not count.
 ==============================================  ===========
 Term                                            Bound
 ==============================================  ===========
-Read at age R, oldest tick of the bucket        2.856 us
+Age R, oldest tick of the bucket                2.856 us
+Age R to the pass of the frontier               0.024 us
 Pass to output write behind full b and b + 1    1.044 us
-Left for the output FIFO and framer             0.900 us
+Left for the output FIFO and framer             0.876 us
 Framer read to last bit at the pins             0.200 us
 Framer deadline (600 ticks)                     4.800 us
 ==============================================  ===========
 
-At the output capacity of 28.125 Mhit/s the 0.900 us between that output write
-and the framer deadline hold 25 hits in the output FIFO before hits are
+At the output capacity of 28.125 Mhit/s the 0.876 us between that output write
+and the framer deadline hold 24 hits in the output FIFO before hits are
 dropped. Each further hit of the same bucket is written one cycle (12 ns)
 later, so in such a burst the later hits of the bucket are dropped at the
-deadline and counted in DEADLINE. At design load a bucket holds less than one
-hit on average and the same term is 17 cycles, which leaves 1.74 us, or 48
-hits.
+deadline and counted in DEADLINE. On lanes 0 and 2 the same hits are written
+from 11 cycles after the pass, which leaves 1.788 us, or 50 hits. At design
+load a bucket holds less than one hit on average and the same term is 17
+cycles, which leaves 1.716 us, or 48 hits.
 
 A hit accepted at the arrival limit of 2 us is therefore written to the
-output FIFO at most 3.900 us after its corrected timestamp in this case, plus
-12 ns for each hit of its own bucket merged ahead of it. The framer takes it by
-the deadline of 4.8 us or drops it and counts it in DEADLINE, and a hit taken
-by then has left the pins by 5.0 us. At the output capacity the 48 hits, six
-frame markers (1.74 us touch at most three frame periods) and the 16 words
-kept free for markers take 70 of the 512 words of the output FIFO. Only
-a write rate above the output capacity fills it further. The framer then drops
-stale words at up to 125 M/s against the merge's 83.33 M/s at most (section
-9.8), so the FIFO holds no hit older than the deadline for long. A hit is
-written at least 2.84 us after its timestamp, so at most 1.96 us of writes at
-83.33 Mhit/s, 163 hits, wait in the FIFO, and with the markers and the 16
-reserved words the FIFO does not fill. A full FIFO refuses hits and counts
-them in OUT_FULL.
+output FIFO at most 3.924 us after its corrected timestamp in this case, plus
+12 ns for each hit merged ahead of it. The framer takes it by the deadline of
+4.8 us or drops it and counts it in DEADLINE, and a hit taken by then has left
+the pins by 5.0 us. At the output capacity the 48 hits, six frame markers
+(1.716 us touch at most three frame periods) and the 16 words kept free for
+markers take 70 of the 512 words of the output FIFO. Only a write rate above
+the output capacity fills it further. The framer then drops stale words at up
+to 125 M/s against the merge's 83.33 M/s at most (section 9.8), so the FIFO
+holds no hit older than the deadline for long. A hit is written at least
+2.864 us after its timestamp, so at most 1.936 us of writes at 83.33 Mhit/s,
+161 hits, wait in the FIFO, and with the markers and the 16 reserved words the
+FIFO does not fill. A full FIFO refuses hits and counts them in OUT_FULL.
 
 The retirement of stale merge heads at age A leaves this budget intact. In
-its worst case the first hit of b reaches the merge at bucket age 241 and the
+its worst case the first hit of b reaches the merge at bucket age 242 and the
 later hits of b follow one per cycle, all past A, but a stale head is dropped
 only in a cycle in which its merge node takes another input's hit or has no
 room. While the rest of the image is quiet the node takes each of them as it
-comes, so all of them are written as above (sorter case filter_latency). They
-are dropped only when another input shows hits as old, that is when the merge
-is already saturated, and then they are counted in RETIRE.
+comes, so all of them are written as above (sorter cases filter_latency and
+lane_straddle_read). They are dropped only when another input shows hits as
+old, that is when the merge is already saturated, and then they are counted in
+RETIRE.
 
 11. Counters and Drops
 ======================

@@ -129,7 +129,47 @@ def lane_latency():
                    range(0, 9), False, (57, 20, 21, 22))
 
 
+def straddle(header, lane, bounds):
+    # Review finding RV-05: four hits of every link of one lane in bucket
+    # 2060 and four in 2061, eight back to back per link at the line limit
+    # (one every 14 cycles), arriving 0.49 to 1.74 us after their timestamp.
+    # Fiber hits come in same-channel pairs, so all are kept. The bounds are
+    # the output budget of the specification, section 10, in ns from the
+    # timestamp, and the hits a framer at the output capacity takes by the
+    # 4.8 us deadline.
+    lines = header + ["cycles 400", "complete"]
+    for local in range(9):
+        link = 9 * lane + local
+        fiber = " ch=5" if link % 18 >= 14 else ""
+        for i in range(8):
+            lines.append(f"{120 + 14 * i + local} {link} {4120 + 2 * (i // 4) + i % 2}{fiber}")
+    lines += ["expect outputs 72", "expect FILTER_A 0", "expect pass_lag 2"]
+    return lines + [f"{kind} {name} {value}" for kind, name, value in bounds]
+
+
+def lane_straddle_read():
+    return straddle(["# Review finding RV-05: lane 1 holds four hits of every link in buckets",
+                     "# 2060 and 2061. Module A's filter releases 2060 only after all 72 reads,",
+                     "# so its first hit is written 87 cycles after the pass. Every release time",
+                     "# is checked against the output budget of the specification, section 10."],
+                    1, (("atmost", "pass_age_ns", 2880), ("atmost", "first_delay", 87),
+                        ("atmost", "first_write_ns", 3924), ("atleast", "time_left_ns", 876),
+                        ("atmost", "release_ns", 3924), ("atmost", "write_age_ns", 4800),
+                        ("atleast", "framer_taken", 24)))
+
+
+def lane_straddle_read_lane0():
+    return straddle(["# Lane 0 variant of lane_straddle_read: the same 72 hits on links 0 to 8,",
+                     "# which have no filter, so the first hit of 2060 is written 11 cycles after",
+                     "# the pass."],
+                    0, (("atmost", "pass_age_ns", 2880), ("atmost", "first_delay", 11),
+                        ("atmost", "first_write_ns", 3012), ("atleast", "time_left_ns", 1788),
+                        ("atmost", "release_ns", 3012), ("atmost", "write_age_ns", 4800),
+                        ("atleast", "framer_taken", 50)))
+
+
 for name, make in (("burst_all", burst_all), ("design_load", design_load), ("model_queue_lag", model_queue_lag),
                    ("filter_latency", filter_latency), ("lane_latency", lane_latency),
-                   ("stale_merge", stale_merge), ("flush_histogram", flush_histogram)):
+                   ("stale_merge", stale_merge), ("flush_histogram", flush_histogram),
+                   ("lane_straddle_read", lane_straddle_read), ("lane_straddle_read_lane0", lane_straddle_read_lane0)):
     (CASES / f"{name}.txt").write_text(BANNER + "\n".join(make()) + "\n")

@@ -292,6 +292,20 @@ module tb_sorter;
   int         frontier_last = -1;
   longint     latency_lane [LANES];
   longint     outputs_at_snapshot = 0;
+
+  // Release times against the output budget. Ages are in ns of the case's
+  // time, which runs at 1.5 ticks per cycle from start_tick until a zero.
+  int         reach_cycle [1024];
+  longint     reach_bucket = -1;
+  bit         bucket_written [longint];
+  longint     pass_lag_most = -1;
+  longint     pass_age_most = -1;
+  longint     first_delay_most = -1;
+  longint     first_write_most = -1;
+  longint     write_age_most = -1;
+  longint     release_most = -1;
+  longint     framer_free = 0;
+  longint     framer_taken = 0;
   bit         snapshot_taken = 1'b0;
   int         snapshot_cycle = -1;
 
@@ -321,6 +335,12 @@ module tb_sorter;
 
   function automatic int lane_of(input int link);
     return link / LINKS;
+  endfunction
+
+  // Age in ns of a tick in a cycle, exact to 4 ns since the sort copy of
+  // the time is the case time rounded down to a tick
+  function automatic longint age_ns(input int at_cycle, input longint tick);
+    return 4 * (2 * longint'(start_tick) + 3 * longint'(at_cycle + 1) - 2 * tick);
   endfunction
 
   // ==========================================================================
@@ -515,6 +535,40 @@ module tb_sorter;
       return;
     end
     hit_state[id] = STATE_OUTPUT;
+
+    // Release time of the hit and of the first hit of its bucket, less one
+    // cycle for every hit merged ahead of it. The cases that check these
+    // hold nothing but the hits of one burst.
+    if (zeros == 0) begin
+      automatic int     ring  = int'(hit_bucket[id] & 1023);
+      automatic longint age   = age_ns(cycle, hit_tick[id]);
+      automatic longint first;
+      write_age_most = (age > write_age_most) ? age : write_age_most;
+      release_most   = (age - 12 * outputs > release_most) ? age - 12 * outputs : release_most;
+      if (!bucket_written.exists(hit_bucket[id])) begin
+        bucket_written[hit_bucket[id]] = 1'b1;
+        first = age_ns(cycle, 2 * hit_bucket[id]) - 12 * outputs;
+        first_write_most = (first > first_write_most) ? first : first_write_most;
+        if (longint'(cycle - pass_cycle[ring]) - outputs > first_delay_most)
+          first_delay_most = longint'(cycle - pass_cycle[ring]) - outputs;
+        if (age_ns(pass_cycle[ring], 2 * hit_bucket[id]) > pass_age_most)
+          pass_age_most = age_ns(pass_cycle[ring], 2 * hit_bucket[id]);
+        if (longint'(pass_cycle[ring] - reach_cycle[ring]) > pass_lag_most)
+          pass_lag_most = longint'(pass_cycle[ring] - reach_cycle[ring]);
+      end
+
+      // A framer at the output capacity (28.125 Mhit/s, 320/9 ns a hit)
+      // takes the hit when free, or drops it past the 600-tick deadline.
+      // Times are in ninths of a ns.
+      begin
+        automatic longint written = 9 * 12 * longint'(cycle + 1);
+        automatic longint take    = (written > framer_free) ? written : framer_free;
+        if (9 * age + take - written <= 9 * 4800) begin
+          framer_taken++;
+          framer_free = take + 320;
+        end
+      end
+    end
     outputs++;
     outputs_lane[lane_of(link)]++;
     if (longint'(cycle - pass_cycle[int'(hit_bucket[id] & 1023)]) > latency_lane[lane_of(link)])
@@ -610,6 +664,13 @@ module tb_sorter;
             pass_cycle[b] = cycle;
         frontier_last = frontier_now;
       end
+
+      // Cycle in which the sort copy of the time first shows each bucket at
+      // age R
+      if (reach_bucket < 0)
+        reach_bucket = (longint'(now) >> 1) - READ_AGE;
+      for (; reach_bucket <= (longint'(now) >> 1) - READ_AGE; reach_bucket++)
+        reach_cycle[int'(reach_bucket & 1023)] = cycle;
 
       // ----------------------------------------------------------------------
       // Drop pulses of the filters' previous judgements
@@ -1000,6 +1061,11 @@ module tb_sorter;
                k, live[k][0], live[k][1], live[k][2], live[k][3], live[k][4], live[k][5], live[k][6], live[k][7]);
     $display("pass to output, most cycles per lane: %0d %0d %0d %0d",
              latency_lane[0], latency_lane[1], latency_lane[2], latency_lane[3]);
+    $display("age R to pass %0d cycles, oldest tick at the pass %0d ns, pass to first write %0d cycles",
+             pass_lag_most, pass_age_most, first_delay_most);
+    $display("first write %0d ns after the oldest tick, latest write %0d ns, release %0d ns + 12 ns a hit ahead",
+             first_write_most, write_age_most, release_most);
+    $display("framer at the output capacity takes %0d of %0d hits within 4800 ns", framer_taken, outputs);
     $display("MERGED %0d OUT_FULL %0d OUT_REFUSED %0d FILTER_A %0d FILTER_B %0d",
              global_live[0], global_live[1], global_live[2], global_live[3], global_live[4]);
     begin
@@ -1299,6 +1365,22 @@ module tb_sorter;
         if (base == "stale" && lane >= 0 && lane < LANES)
           actual = stale_expected[lane];
       end
+      if (name == "pass_lag")
+        actual = pass_lag_most;
+      else if (name == "pass_age_ns")
+        actual = pass_age_most;
+      else if (name == "first_delay")
+        actual = first_delay_most;
+      else if (name == "first_write_ns")
+        actual = first_write_most;
+      else if (name == "time_left_ns")
+        actual = (first_write_most < 0) ? -1 : 4800 - first_write_most;
+      else if (name == "write_age_ns")
+        actual = write_age_most;
+      else if (name == "release_ns")
+        actual = release_most;
+      else if (name == "framer_taken")
+        actual = (write_age_most < 0) ? -1 : framer_taken;
       if (expect_bound[i] < 0)
         check($sformatf("atmost-%s", name), actual >= 0 && actual <= expect_values[i],
               $sformatf("%0d, expected at most %0d", actual, expect_values[i]));
