@@ -89,7 +89,7 @@ not yet run, and the README lists it among the known issues.
      - moderate
      - At 62.5 MHz nine links in frames (72 Mhit/s) outrun the lane.
      - PLL_CORE VCO at 750 MHz, release 2.0 may use 75 MHz (specification 2)
-     - release 2.0 burst case, open
+     - top case ``burst_one_lane`` at 83.33 MHz (``runs/rv05-dr13-cases.md``): the nine links of lane 0 send five frames back to back, and all 540 hits are written (none dropped at the writer), 356 are sent, every one within 5 us (4.956 us at most), and 184 are counted in DEADLINE. The same case at 75 MHz belongs to release 2.0 and is open
    * - RV-01
      - serious
      - A pixel link sends 110 hits of one timestamp at 6 Mhit/s. Hit 100 arrives 16.67 us late, the 11-bit age reads 0.28 us, and it is sent 16.384 us off.
@@ -113,8 +113,8 @@ not yet run, and the README lists it among the known issues.
    * - RV-05
      - moderate
      - Lane 1 holds four hits of every link in buckets b and b+1 (eight hits per link, within one frame at the line limit). Its first hit of b (link 9, slot 0) is released only after the 35 reads of b behind it and the 36 reads of b+1. These 71 reads add 70 cycles to the 17 of a lone hit, so it is written 87 cycles (1.044 us) after the pass, not 53. With the oldest tick of b 2.856 us old at the pass, the write is at 3.900 us, not 3.476 us, and the 4.8 us deadline leaves room for 25 hits at the output capacity, not 37. The same hits on lane 0 are written from 11 cycles on.
-     - Section 10 of the specification now takes the oldest tick of the bucket and every read of the lane up to the end of b+1 (87 cycles in all), which leaves room for 25 hits at the output capacity; later hits of such a burst are dropped at the deadline and counted
-     - section 10 re-derived from the measured 87 cycles; sorter cases ``filter_latency`` and ``lane_latency`` bound the lone-hit figures; the case of this finding is not yet a sorter case
+     - Section 10 of the specification now takes the oldest tick of the bucket and every read of the lane up to the end of b+1 (87 cycles in all), which leaves room for 24 hits at the output capacity once the 24 ns of RV-10 are counted. Later hits of such a burst are dropped at the deadline and counted.
+     - sorter cases ``lane_straddle_read`` (this case) and ``lane_straddle_read_lane0`` (the same hits on lane 0) pass: the first hit of b is written 87 and 11 cycles after the pass, and every release time is within section 10; sorter cases ``filter_latency`` and ``lane_latency`` bound the lone-hit figures
    * - RV-06
      - minor
      - Lane 0 writes hit h at S3 in cycle c, and a sort reset or a new epoch asserts the datapath reset at the edge that ends c. The lane reset clears the fate register, so h is counted in FLUSH and not in WRITES, but the histogram tap register, reset only at power-up, has taken h. The histograms of lane 0 then add up to WRITES + 1, live and snapshot.
@@ -135,6 +135,11 @@ not yet run, and the README lists it among the known issues.
      - The histograms take 1,925 LUT4, 72 CCU2C and 8 DP16KD out of context at 467fad3 (runs/histogram-ooc.md), against 2,500 LUTs and 8 block RAMs for the whole register bus and monitoring unit, whose counter bank already holds one block RAM. The image synthesizes to 51,471 LUT-equivalents at 0cf9aa9 (runs/histogram-tests.md), 3,191 above the 48,280 of the estimate.
      - Proposed: give the histograms their own row in the resource budget and recover the excess elsewhere, or give up exact SNAPSHOT and CLEAR of the histograms, whose flag logic takes about 950 LUT4.
      - synthesis and placement of commit 03e050f (``runs/pnr-speed8-03e050f.md``): 41,501 LUT4, 5,160 CCU2C and 130 DP16KD; at the release commit 21e5a76 (``runs/release-1.0-speed8.md``) 43,130 LUT4, 5,650 CCU2C and 130 DP16KD; the overrun stands and is listed among the known issues
+   * - RV-10
+     - minor
+     - Sorter case ``lane_straddle_read`` (the case of RV-05). The frontier passes bucket b two sort_clk cycles (24 ns) after the sort copy of the time first shows b at age R, because the time is registered once in the sort domain (``now_q``) and the frontier once more. The oldest tick of b is then 2.880 us old at the pass, not 2.856 us, and the first hit of b is written at 3.924 us, not 3.900 us, which leaves 0.876 us and 24 hits at the output capacity, not 0.900 us and 25. On lane 0 the first write is at 3.012 us. The 5 us bound holds, because the framer drops every hit past its deadline.
+     - Section 10 of the specification gains a row of 24 ns from age R to the pass, and section 9.4 states when the frontier passes. The time left (0.876 us, 24 hits), the lane 0 figure (1.788 us, 50 hits), the design-load term (1.716 us, 48 hits), the earliest write (2.864 us, 161 hits in the output FIFO) and the merge age of the first hit of b (242) follow from it. The RTL and the 5 us bound are unchanged.
+     - sorter cases ``lane_straddle_read`` and ``lane_straddle_read_lane0`` check the 2-cycle lag, the age at the pass, the first write, every release time, the time left and the hits a framer at the output capacity takes by the deadline against the corrected figures; with the previous figures four checks of each case fail (``runs/rv05-dr13-cases.md``)
 
 2. Results at the Release Commit
 ================================
@@ -153,8 +158,12 @@ crossing check on routed delays (DR-09)         ``make release``      1,359 endp
 sorter cases of RV-05 and RV-06                 ``make test``         pass (sorter unit test)
 ==============================================  ====================  =========================================
 
-DR-12 (a burst at speed grade 7) belongs to release 2.0 and was not run. The
-straddle case of RV-05 is still not a sorter case of its own.
+The burst of DR-13 at speed grade 7 belongs to release 2.0 and was not run.
+The sorter cases of RV-05 and RV-10 and the top case ``burst_one_lane`` of
+DR-13 were added after the release, on RTL identical to 21e5a76. They were run
+alone with ``tests/unit/sorter/run.sh`` and ``tests/run_top.sh burst_one_lane``,
+not in a full ``make test``, and their results are in
+``runs/rv05-dr13-cases.md``.
 
 3. Arithmetic Changed from the Plan
 ===================================
@@ -164,3 +173,8 @@ copy of the time (four ticks) in the largest corrected age at the write. With
 it the largest age is 348 ticks, the write cut-off is W = 174 buckets, and the
 read point is R = 178 buckets (specification, section 10). The output budget
 left for the output FIFO falls from 2.168 us to 2.094 us.
+
+The plan's output budget also took the read of a bucket at the moment it
+reaches age R. The sort copy of the time and the frontier are each registered,
+so the frontier passes the bucket 24 ns later (RV-10). With the 87 cycles of
+RV-05 the worst case leaves 0.876 us for the output FIFO and framer.

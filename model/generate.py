@@ -131,13 +131,12 @@ def burst_one_link(rng):
 
 @case("burst_one_lane", "Nine links of lane 0 sending frames back to back, 72 Mhit/s inside frames")
 def burst_one_lane(rng):
-    # Every link of lane 0 sends three full frames back to back at its line
+    # Every link of lane 0 sends five full frames back to back at its line
     # limit, so the lane sees 72 Mhit/s while the frames overlap. The lane
     # writes them all, and the output line sends what it can by the deadline.
-    data = base("burst_one_lane", 36, 10000)
+    data = base("burst_one_lane", 36, 12000)
     for link in range(9):
-        add(data, link, hits=[{"t": 500.0, "age": 8 + 4 * link, "repeat": 36}])
-    background(data, rng, [20, 30], 0.7, 300, 9000)
+        add(data, link, hits=[{"t": 500.0, "age": 8 + 4 * link, "repeat": 60}])
     return data
 
 

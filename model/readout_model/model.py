@@ -584,27 +584,26 @@ class Model:
                 queue.append((plan.order, plan, certain))
         queue.sort(key=lambda item: item[0])
 
+        # The earliest read takes line time only for hits that cannot be
+        # dropped on the way, because a hit dropped at the merge or at the
+        # deadline takes none and the next hit may then be read at once.
+        # The latest read charges every hit that may be sent.
         fast_end = -INF
         slow_end = -INF
         last_frame = None
         last_subframe = None
         slow_reads = []
-        fast_merges = []
-        for _, plan, certain in queue:
+        for position, (_, plan, certain) in enumerate(queue):
             frame = (plan.epoch, plan.corrected // c.FRAME_TICKS)
             subframe = (frame, (plan.corrected % c.FRAME_TICKS) // c.SUBFRAME_TICKS)
             size = 4 + (2 if subframe != last_subframe else 0) + (14 if frame != last_frame else 0)
             last_frame, last_subframe = frame, subframe
             fast_read = max(plan.merge[0] + c.FIFO_TRANSIT_NS[0], fast_end)
-            if certain:
-                fast_end = fast_read + 4 * c.OUT_BYTE_NS
             slow_read = max(plan.merge[1] + c.FIFO_TRANSIT_NS[1], slow_end)
             slow_end = slow_read + size * c.OUT_BYTE_NS * 1.06
             plan.framer = (fast_read, slow_read)
             slow_reads.append(slow_read)
-            fast_merges.append(plan.merge[0])
 
-        for position, (_, plan, certain) in enumerate(queue):
             options = []
             merge = plan.merge
             framer = plan.framer
@@ -621,7 +620,7 @@ class Model:
             stale_certain = merge[0] > stale + c.MERGE_TREE_NS
             if merge[1] >= stale - c.TICK_NS:
                 options.append(_option("RETIRE", [Inc(f"lane.{plan.lane}.RETIRE", stale - 50.0, merge[1] + 200.0)]))
-            occupancy = position - bisect.bisect_right(slow_reads, fast_merges[position], 0, position)
+            occupancy = position - bisect.bisect_right(slow_reads, merge[0], 0, position)
             if occupancy >= c.OUT_FIFO_WORDS - c.OUT_FIFO_GUARD - 32:
                 options.append(_option("OUT_FULL", [Inc("sort.OUT_FULL", *merge)]))
             refused = self.timeline.reset_state("tx", *merge)
@@ -632,6 +631,7 @@ class Model:
                 continue
             options.append(_option("MERGED", [Inc("sort.MERGED", *merge)], go=True))
             plan.stages.append(options)
+            merged_certain = len(options) == 1
 
             # framer
             options = []
@@ -664,6 +664,8 @@ class Model:
                 options.append(_option("SENT", [Inc("tx.SENT", *sent_time)], go=True))
             plan.sent_time = sent_time
             plan.stages.append(options)
+            if certain and merged_certain and [name for name, _, _ in options] == ["SENT"]:
+                fast_end = fast_read + 4 * c.OUT_BYTE_NS
 
     # ------------------------------------------------------------------------
     # Link counters other than hits

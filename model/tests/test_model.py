@@ -99,6 +99,17 @@ class SorterTest(unittest.TestCase):
                    for inc in alt.incs if inc.key == "lane.3.RETIRE"]
         self.assertTrue(any(hi >= plan.merge[1] + 200.0 > retire + 200.0 for lo, hi in windows))
 
+    def test_deadline_drops_take_no_line_time(self):
+        # The nine links of lane 0 send three frames back to back. The line
+        # falls behind and drops old hits at the deadline, which takes no
+        # line time, so a later hit may still be sent.
+        links = {link: {"hits": [{"t": 500.0, "age": 8 + 4 * link, "repeat": 36}]} for link in range(9)}
+        model = model_of(links, duration_ns=12000)
+        fates = [{alt.name.rsplit(">", 1)[-1] for alt in plan.entity.alts} for plan in model.plans]
+        self.assertEqual(len(fates), 324)
+        self.assertEqual([f for f in fates if "SENT" not in f], [])
+        self.assertGreater(sum("DEADLINE" in f for f in fates), 100)
+
     def test_next_turn_other_lane(self):
         ring = c.RING_BUCKETS * c.BUCKET_TICKS
         model = model_of({3: {"hits": [{"t": 1200, "ts": 120, "label": "k"}]},
