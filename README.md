@@ -41,10 +41,10 @@ The other items are given in the following table.
 | Utilization at 21e5a76 | 64,632 TRELLIS_COMB (77 %), 40,528 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 43,130 LUT4 and 5,650 CCU2C | `runs/release-1.0-speed8.md` |
 | Floorplan | lane RAM and control regions, on by default; on e82bfcc all four seeds met every clock with it against two of four without | `doc/floorplan.rst`, `runs/floorplan-e82bfcc.md` |
 | Register-bus routes | the per-channel issue flops and the registered answers removed the ref_clk and tx_clk misses of seeds 1 and 3 of 9d938af | `runs/bus-paths.md` |
-| Top-level testbench at 36 links against the reference model | 30 short cases, all pass, no listed miss (clean-clone `make test`, see CI time) | `tests/cases/top/`, `tests/misses/top_cases.txt` |
+| Top-level testbench at 36 links against the reference model | 30 short cases, all pass, no listed miss (clean-clone `make test`, see CI time); `burst_one_lane` (nine links of one lane at 72 Mhit/s inside frames) added since and passes when run alone | `tests/cases/top/`, `tests/misses/top_cases.txt`, `runs/rv05-dr13-cases.md` |
 | Register map coverage by the top cases | 456 of 456 requirements, every register read and every writable one written | `scripts/check_register_coverage.py` |
 | Access in the first cycle after each domain's reset | rx_l, rx_r, sort and tx pass (`first_cycle_rx_l`, `first_cycle_rx_r`, `first_cycle_core`); a PLL_CORE lock loss cuts the word on the line and the cut hits are counted in FLUSH of tx (`core_lock_loss_split`) | `runs/first-cycle-after-reset.md`, `runs/bus-paths.md` |
-| Design review | every finding names its case or run; RV-06 and RV-07 fixed | `doc/design_review.rst` |
+| Design review | every finding names its case or run; RV-06 and RV-07 fixed; RV-10 adds the 24 ns from age R to the frontier's pass to the output budget (specification 10) | `doc/design_review.rst`, `runs/rv05-dr13-cases.md` |
 | CI time (`make test`) | 788 s wall, 7,493 s CPU, 23 checks pass, on a clean clone of d47b9a0 (the release RTL) with an empty HOME at a load of 2 to 13 | `runs/ci-time.md` |
 
 Every figure of the first table is rebuilt from a clean checkout of 21e5a76
@@ -206,3 +206,9 @@ committed.
     and 1 % on ref_clk (seed 4), and seed 2 was stopped unrouted. The first
     full place and route (`runs/pnr-first-speed8.md`) was built from a
     working tree between two commits and cannot be rebuilt exactly.
+19. The reference model allows either DEADLINE or SENT for 461 of the 540
+    hits of `burst_one_lane`, so that case checks the counts, the order and
+    the 5 us bound but not which hits are sent. The output budget of section
+    10 compares ages in the sort copy of the time with the framer deadline in
+    the tx copy, and the lag between the two copies is not in it
+    (`runs/rv05-dr13-cases.md`).
