@@ -527,13 +527,14 @@ hits of one link in one bucket are dropped and counted. The count saturates at
 
 The read sequencer follows time, not data. It keeps a read frontier that
 passes every bucket in order. A bucket may be passed when its age is at least
-R. Both the sort copy of the time and the frontier are registered, so the
-frontier passes a bucket two cycles (24 ns) after the sort copy of the time
-first shows it at age R, or later when an occupied bucket waits ahead of it. In one cycle the sequencer passes up to eight buckets whose occupancy bits
-are clear in all four lanes, or one occupied bucket. For an occupied bucket
-every lane whose own occupancy bit is set reads its count word from copy S,
-clears its bit and queues one hit-memory read per hit, in link then slot order,
-at one read per cycle. A lane whose own bit is clear reads nothing, because its
+R. The sequencer takes ages from the sort copy of the time registered once
+more, and the frontier is itself a register, so the frontier passes a bucket
+two cycles (24 ns) after the sort copy first shows it at age R, or later when
+occupied buckets wait ahead of it. In one cycle the sequencer passes up to
+eight buckets whose occupancy bits are clear in all four lanes, or one
+occupied bucket. For an occupied bucket every lane whose own occupancy bit is
+set reads its count word from copy S, clears its bit and queues one hit-memory
+read per hit, in link then slot order, at one read per cycle. A lane whose own bit is clear reads nothing, because its
 count word may hold an earlier turn. The bucket enters the lane's read queue
 one cycle after the pass, and the lane's busy bucket covers it in that cycle.
 
@@ -723,9 +724,9 @@ and 2 and 17 cycles on lanes 1 and 3, which includes the wait for the frontier
 to pass b + 1. The sorter testbench measures these figures (cases
 lane_latency, filter_latency and age_limits) and checks every release time of
 this case against the budget below (case lane_straddle_read, and
-lane_straddle_read_lane0 for the same hits on lane 0). The registered busy bucket of
-the filters adds no cycle to them, and the testbench gives the same counts
-with it as without. An idle merge closes a frame one cycle (12 ns) later than
+lane_straddle_read_lane0 for the same hits on lane 0). The registered busy
+bucket of the filters adds no cycle to them, and the testbench gives the same
+counts with it as without. An idle merge closes a frame one cycle (12 ns) later than
 with the frontier of three cycles before, which the budget does not count.
 
 ==============================================  ===========
