@@ -144,9 +144,10 @@ not yet run, and the README lists it among the known issues.
 2. Results at the Release Commit
 ================================
 
-Every cover named in section 1 was run again on clean clones of commit
-21e5a76, release 1.0, with the commands in the following table. ``make test``
-ran on commit d47b9a0, which differs from 21e5a76 in run records only.
+Every cover that section 1 named at the release was run again on clean clones
+of commit 21e5a76, release 1.0, with the commands in the following table.
+``make test`` ran on commit d47b9a0, which differs from 21e5a76 in run records
+only.
 
 ==============================================  ====================  =========================================
 Covers                                          Command               Result at 21e5a76
