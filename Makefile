@@ -20,7 +20,7 @@ LPF        := constraints/readout.lpf
 CELLS      := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 DEVICE     := --85k --package CABGA381
 
-.PHONY: test lint pins synth pack model pnr pnr-seeds release long mutants coverage netlist-smoke four-state clean
+.PHONY: test lint pins synth pack model pnr pnr-seeds release long mutants coverage netlist-smoke four-state unit-size clean
 
 # ----------------------------------------------------------------------------
 # Checks run by CI
@@ -110,6 +110,15 @@ FOUR_STATE_CASE ?= bucket_one_link
 
 four-state:
 	BUILD=$(abspath $(BUILD)) $(PYTHON) tests/four_state/run.py $(FOUR_STATE_CASE)
+
+# ----------------------------------------------------------------------------
+# Unit sizes against a base commit, outside CI
+# ----------------------------------------------------------------------------
+UNIT_BASE ?= 21e5a76
+UNIT_HEAD ?= HEAD
+
+unit-size:
+	$(PYTHON) scripts/unit_size.py --base $(UNIT_BASE) --head $(UNIT_HEAD) --build $(BUILD) --doc doc/unit_size.rst
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/checks

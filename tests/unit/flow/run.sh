@@ -264,5 +264,49 @@ expect fail floorplan_unknown_region    "floorplan: ERROR unknown region lane_ra
     env FLOORPLAN_REGIONS="control lane_rams" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
         --json "$floorplan/counter.json" --pre-place scripts/floorplan.py
 
+# ----------------------------------------------------------------------------
+# unit_size.py
+# ----------------------------------------------------------------------------
+sizes=$cases/unit_size
+# unit_size <head statistics> <line figures>, against the base statistics
+unit_size() {
+    python3 scripts/unit_size.py --base-stat "$sizes/base_stat.json" --head-stat "$sizes/$1" --lines "$sizes/$2"
+}
+expect pass unit_size_good              "every unit within 10 % of the base" \
+    unit_size head_good_stat.json lines_good.json
+expect fail unit_size_over              "OVER Fiber cluster filter: size 2616 -> 2916 LUT-equivalents, +11.5% against 10%" \
+    unit_size head_over_stat.json lines_good.json
+expect fail unit_size_lines_over        "OVER Hit decoder: 30 RTL lines changed of 219, 13.7% against 10%" \
+    unit_size head_good_stat.json lines_over.json
+expect fail unit_size_missing_unit      "unit 'Fiber cluster filter' matches no cell" \
+    unit_size head_missing_stat.json lines_good.json
+expect fail unit_size_totals            "units hold 30364 LUT4, the design 30365" \
+    unit_size head_totals_stat.json lines_good.json
+mkdir -p "$work/unit_size_cases"
+expect pass unit_size_cases_current     "" \
+    bash -c "python3 $sizes/make_cases.py $work/unit_size_cases && diff -r -x make_cases.py $sizes $work/unit_size_cases"
+expect fail unit_size_no_stat           "cannot read statistics tests/cases/flow/unit_size/no_such_stat.json" \
+    unit_size no_such_stat.json lines_good.json
+
+# Line figures from git, in a small repository holding the script and one
+# unit's file: three lines of 20 rewritten, then a file that no unit owns.
+lines_tree=$work/unit_size_lines
+mkdir -p "$lines_tree"/scripts "$lines_tree"/rtl/receive
+cp scripts/unit_size.py "$lines_tree"/scripts/
+seq 1 20 > "$lines_tree"/rtl/receive/hit_decoder.sv
+lines_git() { git -C "$lines_tree" -c user.name=flowcheck -c user.email=flowcheck@localhost "$@"; }
+lines_git init -q
+lines_git add scripts rtl && lines_git commit -q -m base && lines_git tag base
+sed -i 's/^1[234]$/changed/' "$lines_tree"/rtl/receive/hit_decoder.sv
+lines_git commit -q -am edit && lines_git tag edit
+echo "module new_block; endmodule" > "$lines_tree"/rtl/receive/new_block.sv
+lines_git add rtl && lines_git commit -q -m new && lines_git tag new
+expect pass unit_size_lines_same        "every unit within 10 % of the base" \
+    python3 "$lines_tree"/scripts/unit_size.py --lines-only --base base --head base
+expect fail unit_size_lines_git         "OVER Hit decoder: 6 RTL lines changed of 20, 30.0% against 10%" \
+    python3 "$lines_tree"/scripts/unit_size.py --lines-only --base base --head edit
+expect fail unit_size_unowned_file      "RTL files that no unit owns: rtl/receive/new_block.sv" \
+    python3 "$lines_tree"/scripts/unit_size.py --lines-only --base base --head new
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
