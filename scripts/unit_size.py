@@ -414,6 +414,7 @@ A unit fails when its size differs from the base by more than 10 % either
 way, or when more than 10 % of its RTL lines at the base are changed (lines
 added plus lines deleted in ``git diff --numstat`` of its files). The top
 level holds only the glue between the units and is listed without a bound.
+The run that wrote the committed copy is recorded in ``runs/unit-size.md``.
 
 2. Units
 ========
