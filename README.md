@@ -45,7 +45,7 @@ The other items are given in the following table.
 | Register map coverage by the top cases | 456 of 456 requirements, every register read and every writable one written | `scripts/check_register_coverage.py` |
 | Access in the first cycle after each domain's reset | rx_l, rx_r, sort and tx pass (`first_cycle_rx_l`, `first_cycle_rx_r`, `first_cycle_core`); a PLL_CORE lock loss cuts the word on the line and the cut hits are counted in FLUSH of tx (`core_lock_loss_split`) | `runs/first-cycle-after-reset.md`, `runs/bus-paths.md` |
 | Design review | every finding names its case or run; RV-06 and RV-07 fixed | `doc/design_review.rst` |
-| Unit sizes against release 1.0 (`make unit-size`) | every unit within 10 % in size and RTL lines at af4e0bb, whose RTL is that of 21e5a76; units given in LUT-equivalents (LUT4, 2 per CCU2C, 6 per DPR16X4) from a synthesis that keeps the unit boundaries | `doc/unit_size.rst`, `runs/unit-size.md` |
+| Unit sizes against release 1.0 (`make unit-size`) | every unit within 10 % in size and RTL lines at 49e94a8, whose RTL is that of 21e5a76; units given in LUT-equivalents (LUT4, 2 per CCU2C, 6 per DPR16X4) from a synthesis that keeps the unit boundaries | `doc/unit_size.rst`, `runs/unit-size.md` |
 | CI time (`make test`) | 788 s wall, 7,493 s CPU, 23 checks pass, on a clean clone of d47b9a0 (the release RTL) with an empty HOME at a load of 2 to 13 | `runs/ci-time.md` |
 
 Every figure of the first table is rebuilt from a clean checkout of 21e5a76

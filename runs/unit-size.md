@@ -5,9 +5,9 @@ size. `make unit-size` measures this: it synthesizes the base and the head
 commit side by side with `scripts/unit_size.tcl` (`read_slang
 --keep-hierarchy`, the unit modules kept, `synth_ecp5 -nowidelut`), counts
 LUT4, CCU2C, TRELLIS_DPR16X4, TRELLIS_FF and DP16KD per unit and counts the
-RTL lines changed in each unit's files. It was run on a clone of af4e0bb,
-whose `rtl/` is that of 21e5a76, with Yosys 0.69 on a 15-core host at a load
-of 12 to 17 from other work:
+RTL lines changed in each unit's files. The committed document was written
+at head 49e94a8, whose `rtl/` is that of 21e5a76, with Yosys 0.69 on a
+15-core host at a load of 12 to 17 from other work:
 
     make unit-size BUILD=<cache>/unitsize
 
@@ -28,7 +28,8 @@ The run times are given in the following table.
 | Run | Commits | Synthesized | Wall (s) | CPU (s) |
 |-----|---------|-------------|----------|---------|
 | First | 21e5a76 against a71ba76 | both, side by side | 212 | 422 |
-| Regeneration of the committed document | 21e5a76 against af4e0bb | head, base from the cache | 231 | 223 |
+| Regeneration | 21e5a76 against af4e0bb | head, base from the cache | 231 | 223 |
+| Committed document | 21e5a76 against 49e94a8 | head, base from the cache | 240 | 233 |
 | Both commits in the cache | 21e5a76 against a71ba76 | none | 0.3 | - |
 
 The cache is keyed by commit hash, so every new head commit is synthesized
