@@ -26,7 +26,7 @@ ifeq ($(filter 7 8,$(SPEED)),)
     $(error SPEED is $(SPEED), the image is built for speed grades 7 and 8 only)
 endif
 
-.PHONY: test lint pins synth pack model pnr pnr-seeds release long mutants coverage netlist-smoke four-state clean
+.PHONY: test lint pins synth pack model pnr pnr-seeds release long mutants coverage netlist-smoke four-state unit-size clean
 
 # ----------------------------------------------------------------------------
 # Checks run by CI
@@ -116,6 +116,15 @@ FOUR_STATE_CASE ?= bucket_one_link
 
 four-state:
 	BUILD=$(abspath $(BUILD)) $(PYTHON) tests/four_state/run.py $(FOUR_STATE_CASE)
+
+# ----------------------------------------------------------------------------
+# Unit sizes against a base commit, outside CI
+# ----------------------------------------------------------------------------
+UNIT_BASE ?= 21e5a76
+UNIT_HEAD ?= HEAD
+
+unit-size:
+	$(PYTHON) scripts/unit_size.py --base $(UNIT_BASE) --head $(UNIT_HEAD) --build $(BUILD) --doc doc/unit_size.rst
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/checks
