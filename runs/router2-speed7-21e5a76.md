@@ -16,7 +16,7 @@ shows (MHz).
 
 | Clock    | Target | Router2, grade 7 | Router1, grade 8 (release seed 2) |
 |----------|--------|------------------|-----------------------------------|
-| ref_clk  | 125.00 | 121.36           | 139.47                            |
+| ref_clk  | 125.00 | 125.41           | 139.47                            |
 | rx_clk_l | 100.00 | 82.51            | 120.92                            |
 | rx_clk_r | 100.00 | 88.35            | 128.14                            |
 | sort_clk | 83.33  | 67.27            | 93.40                             |
@@ -32,7 +32,7 @@ weights pull this seed into a denser and longer placement.
 ## Decision
 
 Router1 stays the release router. Router2 is no fix for seed 2, because it
-trades the unrouted run for misses of 3 to 19 % on every clock. The cause is
+trades the unrouted run for misses of 10 to 19 % on four of the five clocks. The cause is
 the placement, and the fix is in the RTL and the floorplan of release 2.0.
 `pnr.sh` now takes `ROUTER` for such comparisons and stops a run after
 `PNR_TIMEOUT` seconds (7,200 unless set) with status 124, so that a seed that
