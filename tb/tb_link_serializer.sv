@@ -27,9 +27,12 @@ module tb_link_serializer #(
   longint phase_ps     = 0;
   longint drift_rate   = 0;
   longint drift_limit  = 0;
-  longint drift_fs     = 0;
+  longint drift_as     = 0;
   int     drift_sign   = 1;
   longint max_drift_ps = 0;
+  longint wander_start = -1;
+  longint wander_end   = -1;
+  longint wander_ps    = 0;
 
   // --------------------------------------------------------------------------
   // Stimulus file
@@ -42,6 +45,7 @@ module tb_link_serializer #(
     longint a;
     longint b;
     longint d;
+    longint e;
     path = stimulus_file($sformatf("link_%02d.txt", LINK));
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -53,11 +57,18 @@ module tb_link_serializer #(
       a = 0;
       b = 0;
       d = 0;
-      void'($sscanf(text, "%s %d %d %d", tag, a, b, d));
+      e = 0;
+      void'($sscanf(text, "%s %d %d %d %d", tag, a, b, d, e));
       if (tag == "phase") phase_ps = a;
       else if (tag == "drift") begin
-        drift_rate  = a;
+        drift_sign  = a < 0 ? -1 : 1;
+        drift_rate  = a < 0 ? -a : a;
         drift_limit = b;
+        drift_as    = d * 1_000_000;
+      end else if (tag == "W") begin
+        wander_start = a;
+        wander_end   = b;
+        wander_ps    = d;
       end else if (tag == "S") begin
         if (symbol_count == MAX_SYMBOLS) begin
           error($sformatf("setup: link %0d has more than %0d symbols", LINK, MAX_SYMBOLS));
@@ -80,20 +91,28 @@ module tb_link_serializer #(
   // --------------------------------------------------------------------------
   // Drift, a triangle bounded by drift_limit
   // --------------------------------------------------------------------------
-  // The rate is in thousandths of a ps per us, so one symbol of 25 ns adds
-  // rate x 25 fs.
+  // The rate is in fs per us and one symbol lasts 0.025 us, so a symbol adds
+  // rate x 25 attoseconds. A negative rate in the stimulus starts falling.
   function automatic longint drift_step();
-    drift_fs += drift_sign * drift_rate * 25;
-    if (drift_fs > drift_limit * 1000) begin
-      drift_fs   = drift_limit * 1000;
+    drift_as += drift_sign * drift_rate * 25;
+    if (drift_as > drift_limit * 1_000_000) begin
+      drift_as   = drift_limit * 1_000_000;
       drift_sign = -1;
-    end else if (drift_fs < -drift_limit * 1000) begin
-      drift_fs   = -drift_limit * 1000;
+    end else if (drift_as < -drift_limit * 1_000_000) begin
+      drift_as   = -drift_limit * 1_000_000;
       drift_sign = 1;
     end
-    if (drift_fs / 1000 > max_drift_ps) max_drift_ps = drift_fs / 1000;
-    if (-drift_fs / 1000 > max_drift_ps) max_drift_ps = -drift_fs / 1000;
-    return drift_fs / 1000;
+    if (drift_as / 1_000_000 > max_drift_ps) max_drift_ps = drift_as / 1_000_000;
+    if (-drift_as / 1_000_000 > max_drift_ps) max_drift_ps = -drift_as / 1_000_000;
+    return drift_as / 1_000_000;
+  endfunction
+
+  // Wander, a ramp of wander_ps over symbols wander_start to wander_end after
+  // the zero, held from then on
+  function automatic longint wander_offset(input longint relative);
+    if (wander_start < 0 || relative < wander_start) return 0;
+    if (relative >= wander_end) return wander_ps;
+    return wander_ps * (relative - wander_start) / (wander_end - wander_start);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -104,6 +123,7 @@ module tb_link_serializer #(
   longint relative;
   longint first;
   longint start;
+  longint offset;
   int     next_symbol;
   int     dead;
   bit     rd;
@@ -118,12 +138,13 @@ module tb_link_serializer #(
     next_symbol = 0;
     rd          = 1'b0;
     forever begin
-      start    = origin + absolute * LINK_SYMBOL_PS + drift_step();
       relative = -1;
       if (zero_ps != 0) begin
         first    = (zero_ps - REF_OFFSET_PS - REF_PERIOD_PS) / LINK_SYMBOL_PS;
         relative = absolute - first;
       end
+      offset = drift_step() + wander_offset(relative);
+      start  = origin + absolute * LINK_SYMBOL_PS + offset;
 
       // dead line
       dead = -1;
@@ -165,8 +186,8 @@ module tb_link_serializer #(
         end
       end
       absolute++;
-      if (origin + absolute * LINK_SYMBOL_PS - 2 * LINK_BIT_PS > $time)
-        #(origin + absolute * LINK_SYMBOL_PS - 2 * LINK_BIT_PS - $time);
+      if (origin + absolute * LINK_SYMBOL_PS + offset - 2 * LINK_BIT_PS > $time)
+        #(origin + absolute * LINK_SYMBOL_PS + offset - 2 * LINK_BIT_PS - $time);
     end
   end
 

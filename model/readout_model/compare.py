@@ -131,8 +131,28 @@ def compare(model, record, out=print):
                       if f.must and (f.epoch, f.number) not in seen_frames]
     report.check("frames.present", not missing_frames, _list(missing_frames) or
                  f"{sum(f.must for f in model.frames)} required frames")
-    late_frames = [f for f in record.frames if getattr(f, "epoch", -1) >= 0 and
-                   rel(f.header_ps) < model.zeros[f.epoch] + POST_ZERO_NS]
+
+    # Every frame away from a reset keeps its period: its header leaves no
+    # earlier than the release of its first bucket and no later than the
+    # framer's deadline and the path to the pins allow.
+    lag_low = 2 * (c.SORT_R + 1) * c.TICK_NS - 1.0
+    lag_high = c.DEADLINE_TICKS * c.TICK_NS + c.FRAMER_TO_PINS_NS[1]
+    lags = []
+    off_period = []
+    for frame in record.frames:
+        expected = expected_frames.get((frame.epoch, frame.timestamp // c.FRAME_TICKS))
+        if frame.epoch < 0 or expected is None or not expected.must:
+            continue
+        lag = rel(frame.header_ps) - model.zeros[frame.epoch] - frame.timestamp * c.TICK_NS
+        lags.append(lag)
+        if not lag_low <= lag <= lag_high:
+            off_period.append(f"T=0x{frame.timestamp:x} header {lag:.0f} ns after its period start")
+    if not lags:
+        report.check("frames.period", False, "no frame away from a reset to judge")
+    else:
+        report.check("frames.period", not off_period, _list(off_period) or
+                     f"{len(lags)} headers {min(lags):.0f} to {max(lags):.0f} ns after their period start, "
+                     f"bounds {lag_low + 1.0:.0f} to {lag_high:.0f} ns")
 
     # ------------------------------------------------------------------------
     # Hits

@@ -675,19 +675,21 @@ class Model:
             for event in stream.events:
                 time = event.time_ps / 1000.0
                 window = (time, time + 200.0)
-                if event.kind == "dead":
-                    state = self.timeline.link_state(link, time - 30.0, time)
+                if event.kind in ("dead", "wander"):
+                    # The state just before the event, so that its own outage
+                    # does not make its sync loss optional
+                    state = self.timeline.link_state(link, time - 30.0, time - 1.0)
                     if state == "no":
                         continue
-                    loss = (time, time + 1700.0)
+                    loss = (time, (event.end_ps / 1000.0 if event.kind == "wander" else time) + 1700.0)
                     incs = [Inc(f"{key}.SYNC_LOSSES", *loss),
                             Inc(f"{key}.CODE_ERRORS", *loss, nmin=limit - 2, nmax=limit + 4),
                             Inc(f"{key}.DISPARITY_ERRORS", *loss, nmin=0, nmax=limit + 4),
                             Inc(f"{key}.PROTOCOL_ERRORS", *loss, nmin=0, nmax=limit + 4)]
-                    alts = [Alt("dead", incs)]
+                    alts = [Alt(event.kind, incs)]
                     if state == "maybe":
                         alts.append(Alt("already lost", []))
-                    self.entities.append(Entity("event", f"link {link} dead at {time:.0f} ns", alts))
+                    self.entities.append(Entity("event", f"link {link} {event.kind} at {time:.0f} ns", alts))
                     continue
                 # An invalid code group can leave the disparity wrong for the
                 # next K28.5, and both symbols then count as data bytes.

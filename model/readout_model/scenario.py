@@ -100,6 +100,7 @@ class LinkEvent:
     hits: list = field(default_factory=list)
     time_ps: int = None
     end_ps: int = None
+    shift_ps: int = 0
 
 
 @dataclass
@@ -108,17 +109,30 @@ class LinkStream:
     phase_ps: int
     drift_rate: float
     drift_limit_ps: int
+    drift_start_ps: int = 0
+    drift_sign: int = 1
     symbols: list = field(default_factory=list)
     dead: list = field(default_factory=list)
+    wander: list = field(default_factory=list)
     frames: list = field(default_factory=list)
     events: list = field(default_factory=list)
     hits: list = field(default_factory=list)
 
+    def wander_ps(self, index):
+        """Phase added by a wander to the symbol at index, as the serializer ramps it."""
+        offset = 0
+        for start, end, shift in self.wander:
+            if index >= end:
+                offset += shift
+            elif index > start:
+                offset += int(shift * (index - start) / (end - start))
+        return offset
+
     def symbol_end_ps(self, index):
-        return self.phase_ps + (index + 1) * c.LINK_SYMBOL_PS
+        return self.phase_ps + (index + 1) * c.LINK_SYMBOL_PS + self.wander_ps(index)
 
     def symbol_start_ps(self, index):
-        return self.phase_ps + index * c.LINK_SYMBOL_PS
+        return self.phase_ps + index * c.LINK_SYMBOL_PS + self.wander_ps(index)
 
     def index_ending_at_or_after(self, time_ps):
         return max(0, math.ceil((time_ps - self.phase_ps) / c.LINK_SYMBOL_PS) - 1)
@@ -257,16 +271,26 @@ def normalize(data):
                                     label=entry.get("label", "")))
     commands.sort(key=lambda cmd: cmd.act_tick)
 
+    # Each link starts its drift at its own point of the triangle and in its
+    # own direction, drawn apart from the phases so that those stay as they were.
     links = {}
+    drift_rng = random.Random(int(data.get("seed", 1)) * 104729 + 5)
     for link in range(c.LINKS):
         spec = (data.get("links", {}) or {}).get(link) or (data.get("links", {}) or {}).get(str(link)) or {}
         drift = spec.get("drift", {}) or {}
+        limit = int(drift.get("limit_ps", data.get("drift_limit_ps", 250)))
+        start = drift_rng.randint(-limit, limit)
+        sign = drift_rng.choice((-1, 1))
         links[link] = LinkStream(
             link=link,
             phase_ps=int(spec.get("phase_ps", rng.randrange(c.LINK_SYMBOL_PS))),
             drift_rate=float(drift.get("rate_ps_per_us", data.get("drift_rate_ps_per_us", 0.25))),
-            drift_limit_ps=int(drift.get("limit_ps", data.get("drift_limit_ps", 40))),
+            drift_limit_ps=limit,
+            drift_start_ps=int(drift.get("start_ps", start)),
+            drift_sign=int(drift.get("sign", sign)),
         )
+        if not -limit <= links[link].drift_start_ps <= limit or links[link].drift_sign not in (-1, 1):
+            raise ScenarioError(f"drift of link {link} must start within its limit with sign -1 or 1")
 
     hits = []
     events = []
@@ -318,6 +342,9 @@ def normalize(data):
             if kind == "dead":
                 event.duration_ps = None if entry.get("duration_ns") is None else _ps(entry["duration_ns"])
                 event.level = int(entry.get("level", 0))
+            if kind == "wander":
+                event.duration_ps = _ps(entry.get("duration_ns", 500))
+                event.shift_ps = int(entry.get("shift_ps", c.LINK_BIT_PS))
             needed = {"k28_0_inside": 3, "partial_hit_k28_4": 2, "other_k": 2,
                       "fc_skip": 1, "too_long": 13}.get(kind, 0)
             given = entry.get("hits", []) or []
@@ -325,7 +352,7 @@ def normalize(data):
                 hit_entry = dict(given[n]) if n < len(given) else {"age": 12}
                 hit_entry.setdefault("t", entry["t"])
                 event.hits.append(make_hit(link, hit_entry))
-            if kind not in ("dead", "code_error", "disparity_error", "k28_4_outside", "data_outside",
+            if kind not in ("dead", "wander", "code_error", "disparity_error", "k28_4_outside", "data_outside",
                             "k28_0_inside", "partial_hit_k28_4", "other_k", "fc_skip", "too_long"):
                 raise ScenarioError(f"unknown link event {kind}")
             events.append(event)
@@ -495,6 +522,16 @@ class _Builder:
             event.time_ps = self.stream.symbol_end_ps(index)
             self.next_free = index + 1
             self.next_frame = max(self.next_frame, index + 4)
+            return
+        if kind == "wander":
+            # The line keeps its symbols and only moves in phase.
+            start = max(self.next_free, target)
+            end = start + max(1, math.ceil(event.duration_ps / c.LINK_SYMBOL_PS))
+            if self.stream.wander:
+                raise ScenarioError(f"link {self.stream.link}: the serializer takes one wander per link")
+            self.stream.wander.append((start, end, event.shift_ps))
+            event.time_ps = self.stream.symbol_start_ps(start)
+            event.end_ps = self.stream.symbol_start_ps(end)
             return
         if kind == "dead":
             start = max(self.next_free, target)

@@ -54,11 +54,15 @@ def write(model, directory, command="python3 -m readout_model stimulus"):
         with open(os.path.join(directory, f"link_{link:02d}.txt"), "w") as handle:
             _banner(handle, f"link_{link:02d}.txt", scenario, command)
             handle.write(f"phase {stream.phase_ps}\n")
-            handle.write(f"drift {int(round(stream.drift_rate * 1000))} {stream.drift_limit_ps}\n")
+            # Rate in fs/us, its sign the first direction, then limit and start in ps
+            rate = stream.drift_sign * int(round(stream.drift_rate * 1000))
+            handle.write(f"drift {rate} {stream.drift_limit_ps} {stream.drift_start_ps}\n")
             for index, kind, value in stream.symbols:
                 handle.write(f"S {index} {SYMBOL_KINDS[kind]} {value}\n")
             for start, end, level in stream.dead:
                 handle.write(f"Z {start} {-1 if end is None else end} {level}\n")
+            for start, end, shift in stream.wander:
+                handle.write(f"W {start} {end} {shift}\n")
 
     # Run control
     with open(os.path.join(directory, "rc.txt"), "w") as handle:

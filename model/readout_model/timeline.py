@@ -210,6 +210,18 @@ def link_outages(scenario, windows, accesses):
                 end_lo, end_hi = end_ns, end_ns + 2 * train_max
             outages[link].append(Outage(start_ns, loss_ns, end_lo, end_hi, "dead", (1, 1)))
 
+        # A wander of one bit or more moves a data edge across the sampling
+        # point somewhere in its ramp. Every symbol after that is misaligned,
+        # so the sync loss follows within SYNC_LOSS_LIMIT symbols, and the new
+        # training takes at least one dwell at each setting.
+        for start, end, _ in stream.wander:
+            start_ns = stream.symbol_start_ps(start) / 1000.0
+            loss_ns = stream.symbol_start_ps(end) / 1000.0 + 1500.0
+            settings = math.ceil(128 / scenario.setup["train_step"])
+            sweep_ns = settings * (1 << scenario.setup["train_dwell"]) * c.LINK_SYMBOL_PS / 1000.0
+            outages[link].append(Outage(start_ns, loss_ns, start_ns + sweep_ns, loss_ns + train_max,
+                                        "wander", (1, 1)))
+
     disabled = {}
     for access in accesses:
         if not access.write or not frame_issues(access):

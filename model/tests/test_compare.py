@@ -133,6 +133,13 @@ class CompareTest(unittest.TestCase):
                                             if not l.startswith(("FH", "FT", "H "))]
         self.assert_fails(lines, "frames.present")
 
+    def test_frame_off_its_period(self):
+        lines = list(self.lines)
+        n = [n for n, l in enumerate(lines) if l.startswith("FH")][2]
+        tag, time, stamp = lines[n].split()
+        lines[n] = f"{tag} {int(time) - 200000} {stamp}"
+        self.assert_fails(lines, "frames.period")
+
     def test_trailer_count(self):
         lines = list(self.lines)
         n = [n for n, l in enumerate(lines) if l.startswith("FT") and l.split()[2] != "0"][0]

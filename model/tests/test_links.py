@@ -52,6 +52,33 @@ class LinkStreamTest(unittest.TestCase):
         self.assertFalse(scenario.hits[0].deliver)
         self.assertEqual(scenario.links[7].dead[0][1], None)
 
+    def test_wander_moves_later_symbols(self):
+        scenario = build({6: {"phase_ps": 0, "hits": [{"t": 500, "age": 10}, {"t": 6000, "age": 10}],
+                              "events": [{"t": 2000, "kind": "wander", "duration_ns": 500, "shift_ps": 2500}]}})
+        stream = scenario.links[6]
+        start, end, shift = stream.wander[0]
+        self.assertEqual((end - start, shift), (20, 2500))
+        self.assertEqual(stream.symbol_start_ps(start), start * c.LINK_SYMBOL_PS)
+        self.assertEqual(stream.symbol_start_ps(start + 10), (start + 10) * c.LINK_SYMBOL_PS + 1250)
+        first, second = stream.hits
+        self.assertEqual(first.arrival_ps % c.LINK_SYMBOL_PS, 0)
+        self.assertEqual(second.arrival_ps % c.LINK_SYMBOL_PS, 2500)
+
+    def test_one_wander_per_link(self):
+        events = [{"t": 1000, "kind": "wander"}, {"t": 5000, "kind": "wander"}]
+        with self.assertRaises(sc.ScenarioError):
+            build({6: {"events": events}})
+
+    def test_drift_start_and_sign_per_link(self):
+        scenario = build({}, seed=4)
+        starts = {stream.drift_start_ps for stream in scenario.links.values()}
+        signs = {stream.drift_sign for stream in scenario.links.values()}
+        self.assertGreater(len(starts), 30)
+        self.assertEqual(signs, {-1, 1})
+        self.assertTrue(all(abs(stream.drift_start_ps) <= 250 for stream in scenario.links.values()))
+        with self.assertRaises(sc.ScenarioError):
+            build({1: {"drift": {"limit_ps": 40, "start_ps": 60}}})
+
     def test_pair_shares_the_timestamp(self):
         scenario = build({15: {"hits": [{"t": 2000, "age": 20, "channel": 4, "pair": True},
                                         {"t": 2000, "ts_step": 1, "channel": 6}]}})

@@ -239,6 +239,25 @@ class ResetTest(unittest.TestCase):
         self.assertEqual(outcomes(model, "during"), {"NOT_RECEIVED"})
 
 
+class LinkLossTest(unittest.TestCase):
+    def test_wander_costs_one_sync_loss(self):
+        model = model_of({5: {"hits": [{"t": 3900, "age": 20, "label": "training"},
+                                       {"t": 22000, "age": 20, "label": "rejoined"}],
+                              "events": [{"t": 1500, "kind": "wander", "duration_ns": 500}]}},
+                         duration_ns=23000)
+        self.assertEqual(outcomes(model, "training"), {"NOT_RECEIVED"})
+        self.assertEqual(outcomes(model, "rejoined"), {"SENT"})
+        ranges = final(model)
+        self.assertEqual(ranges["rx.5.SYNC_LOSSES"], (1, 1))
+        self.assertEqual(ranges["rx.5.HITS"], (1, 1))
+        self.assertNotIn("rx.5.LOST", ranges)
+
+    def test_dead_line_costs_one_sync_loss(self):
+        model = model_of({7: {"events": [{"t": 1000, "kind": "dead", "duration_ns": 3000}]}},
+                         duration_ns=30000)
+        self.assertEqual(final(model)["rx.7.SYNC_LOSSES"], (1, 1))
+
+
 class LockLossTest(unittest.TestCase):
     def test_core_lock_resets_sort_and_tx(self):
         model = model_of({1: {"hits": [{"t": 8000, "age": 20, "label": "during"},

@@ -110,20 +110,21 @@ module tb_training_link #(
   // --------------------------------------------------------------------------
   // Drift, a triangle as in the top-level serializer
   // --------------------------------------------------------------------------
-  // The rate is in thousandths of a ps per us. Odd links start falling.
-  longint drift_fs   = 0;
+  // The rate is in fs per us, so a symbol of 0.025 us adds rate x 25
+  // attoseconds. Odd links start falling.
+  longint drift_as   = 0;
   int     drift_sign = (INDEX % 2 == 0) ? 1 : -1;
 
   function automatic longint drift_step();
-    drift_fs += drift_sign * drift_rate * 25;
-    if (drift_fs > drift_limit * 1000) begin
-      drift_fs   = drift_limit * 1000;
+    drift_as += drift_sign * drift_rate * 25;
+    if (drift_as > drift_limit * 1_000_000) begin
+      drift_as   = drift_limit * 1_000_000;
       drift_sign = -1;
-    end else if (drift_fs < -drift_limit * 1000) begin
-      drift_fs   = -drift_limit * 1000;
+    end else if (drift_as < -drift_limit * 1_000_000) begin
+      drift_as   = -drift_limit * 1_000_000;
       drift_sign = 1;
     end
-    return drift_fs / 1000;
+    return drift_as / 1_000_000;
   endfunction
 
   // --------------------------------------------------------------------------

@@ -23,6 +23,9 @@ module link_checker #(
   int     dead_count = 0;
   longint phase_ps   = 0;
   longint drift_limit = 0;
+  longint wander_start = -1;
+  longint wander_end   = -1;
+  longint wander_ps    = 0;
 
   int checked = 0;
   int wrong = 0;
@@ -34,6 +37,8 @@ module link_checker #(
   int dead_edges = 0;
   longint max_offset = 0;
   longint last_index = -1;
+  longint last_offset = 0;
+  longint last_shift  = 0;
 
   initial begin
     string text;
@@ -57,6 +62,11 @@ module link_checker #(
         expected_value[expected_count] = int'(d);
         expected_count++;
       end
+      if (tag == "W") begin
+        wander_start = a;
+        wander_end   = b;
+        wander_ps    = d;
+      end
       if (tag == "Z") begin
         dead_start[dead_count] = a;
         dead_end[dead_count]   = b;
@@ -69,6 +79,12 @@ module link_checker #(
   function automatic int find(input longint index);
     for (int n = 0; n < expected_count; n++) if (expected_index[n] == index) return n;
     return -1;
+  endfunction
+
+  function automatic longint wander(input longint index);
+    if (wander_start < 0 || index < wander_start) return 0;
+    if (index >= wander_end) return wander_ps;
+    return wander_ps * (index - wander_start) / (wander_end - wander_start);
   endfunction
 
   function automatic bit in_dead(input longint index);
@@ -97,8 +113,10 @@ module link_checker #(
     rd      = decoded[11];
     if (zero_ps == 0 || end_time < zero_ps) return;
     index   = (end_time - zero_ps - phase_ps + LINK_SYMBOL_PS / 2) / LINK_SYMBOL_PS - 1;
-    nominal = zero_ps + phase_ps + (index + 1) * LINK_SYMBOL_PS;
+    nominal = zero_ps + phase_ps + (index + 1) * LINK_SYMBOL_PS + wander(index);
     offset  = end_time - nominal;
+    last_offset = offset;
+    last_shift  = end_time - (zero_ps + phase_ps + (index + 1) * LINK_SYMBOL_PS);
     if (offset < 0) offset = -offset;
     if (offset > max_offset) max_offset = offset;
     if (offset > drift_limit + 1) timing_wrong++;
@@ -155,14 +173,22 @@ endmodule
 module link_loop_tb;
   import tb_pkg::*;
 
-  wire [1:0] lines;
+  wire [3:0] lines;
   int passed = 0;
   int failed = 0;
+  longint drift_early;
+  longint drift_late;
+  longint wander_before;
+  longint wander_after;
 
   tb_link_serializer #(.LINK(3))  first  (.line(lines[0]));
   tb_link_serializer #(.LINK(20)) second (.line(lines[1]));
+  tb_link_serializer #(.LINK(30)) third  (.line(lines[2]));
+  tb_link_serializer #(.LINK(31)) fourth (.line(lines[3]));
   link_checker       #(.LINK(3))  check_first  (.line(lines[0]));
   link_checker       #(.LINK(20)) check_second (.line(lines[1]));
+  link_checker       #(.LINK(30)) check_third  (.line(lines[2]));
+  link_checker       #(.LINK(31)) check_fourth (.line(lines[3]));
 
   task automatic check(input string name, input bit ok, input string detail);
     if (ok) passed++;
@@ -174,7 +200,16 @@ module link_loop_tb;
     build_decode_table();
     zero_edge = 101;
     zero_ps   = REF_OFFSET_PS + zero_edge * REF_PERIOD_PS;
-    #(zero_ps + 40_000_000);
+
+    // Link 30 rises at 10 ps/us from -100 ps, and link 31 moves by one bit
+    // in 0.5 us from 10 us on.
+    #(zero_ps + 5_000_000 - $time);
+    drift_early   = check_third.last_offset;
+    wander_before = check_fourth.last_shift;
+    #(zero_ps + 25_000_000 - $time);
+    drift_late    = check_third.last_offset;
+    wander_after  = check_fourth.last_shift;
+    #(zero_ps + 40_000_000 - $time);
     check("link 3 scheduled symbols", check_first.checked == check_first.expected_count - 0 &&
           check_first.wrong == 0, $sformatf("%0d of %0d decoded, %0d wrong", check_first.checked,
           check_first.expected_count, check_first.wrong));
@@ -193,6 +228,16 @@ module link_loop_tb;
           $sformatf("last symbol %0d", check_second.last_index));
     check("link 20 idle", check_second.idle_wrong == 0 && check_second.unexpected_errors == 0,
           $sformatf("%0d non-idle, %0d unexpected errors", check_second.idle_wrong, check_second.unexpected_errors));
+    check("link 30 drift of 10 ps/us", drift_late - drift_early >= 198 && drift_late - drift_early <= 202,
+          $sformatf("%0d ps at 5 us, %0d ps at 25 us after the zero", drift_early, drift_late));
+    check("link 30 drift turns at its limit", check_third.timing_wrong == 0 && check_third.max_offset == 250,
+          $sformatf("largest offset %0d ps, bound %0d ps", check_third.max_offset, check_third.drift_limit));
+    check("link 31 wander of one bit", wander_before == 0 && wander_after == 2500 &&
+          check_fourth.timing_wrong == 0 && check_fourth.max_offset <= 1,
+          $sformatf("edges %0d ps late at 5 us, %0d ps at 25 us, within %0d ps of the ramp", wander_before, wander_after,
+                    check_fourth.max_offset));
+    check("link 31 idle through the wander", check_fourth.idle_wrong == 0 && check_fourth.unexpected_errors == 0,
+          $sformatf("%0d non-idle, %0d unexpected errors", check_fourth.idle_wrong, check_fourth.unexpected_errors));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
