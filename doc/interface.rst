@@ -139,7 +139,14 @@ at every link phase. The margin is half the eye less half the aperture and
 the half step. In the training sweep over 103 serializer phases, with drift
 and the 100 ps aperture, every data edge stayed at least 600 ps from the
 sampling instant (link-training run record). A wander beyond the margin costs
-one sync loss and a new training (section 2).
+one sync loss and a new training (section 2). In the top-level testbench a
+wander of one bit on one link, made in 0.5 us, cost 16 code errors, one sync
+loss 0.39 us after the first error and a new training of 10.7 us at
+TRAIN_STEP 16 and TRAIN_DWELL 4, while the other 35 links and the stream went
+on and every frame kept its period (drifting-links run record). Hits that the
+sensor sends from the slip until the link is synchronized again are lost and
+not counted, because hits are taken only from a synchronized link
+(section 8.1 of the specification).
 
 6.4 Output lanes
 ----------------

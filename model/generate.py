@@ -836,8 +836,8 @@ def link_phase_wander(rng):
 # ----------------------------------------------------------------------------
 # Full-length cases
 # ----------------------------------------------------------------------------
-# Each link drifts in a triangle of +-100 ps at 1 ps/us, so after training it
-# moves across its whole range at least once.
+# Each link drifts in a triangle of +-100 ps at 1 ps/us, so in 225 us of
+# traffic it moves by 225 ps and turns at a limit at least once.
 LONG_NS = 225000.0
 LONG_DRIFT = {"drift_rate_ps_per_us": 1.0, "drift_limit_ps": 100}
 RX_DROPS = ("HIT_ERRORS", "PRE_RESET", "LATE", "EARLY", "LOST", "HITS")
