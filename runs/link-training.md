@@ -57,7 +57,8 @@ top-level phases. Every link must lock within 30 us at step 16 and dwell 2^4,
 or within 1,000 us with the defaults. While locked, every data edge must stay at
 least 400 ps from a sampling instant, every frame of 12 hits must arrive intact
 and no sync loss or line error may occur. Drift is the top-level triangle of
-0.25 ps/us up to 40 ps, and the window sweep adds a 100 ps sampling aperture.
+up to 40 ps, configured at 0.25 ps/us but applied at 250 ps/us in these runs
+(section Drift rate), and the window sweep adds a 100 ps sampling aperture.
 The results before and after the fix are given in the following table. The
 before runs used the parent of fcfaedd with the corrected IDDRX2F model.
 
@@ -75,6 +76,27 @@ inputs (a 1,300 ps margin bound, a corrupted hit byte, a 2 us lock bound and an
 aperture expected with none set) each fail their own check. The drift sweep at
 step 16 was also run with taps of 20 and 32 ps (`+delayf_tap_ps`). Both passed
 all 412 checks, with smallest margins of 480 and 792 ps.
+
+## Drift rate
+
+The serializer of this sweep, like the top-level one, added the configured
+rate in fs/us times 25 as femtoseconds per 25 ns symbol, which is 1,000 times
+the rate. Every run above with drift therefore drifted at 250 ps/us and
+crossed the 80 ps of its +-40 ps triangle every 0.32 us. With the arithmetic
+corrected (drift kept in attoseconds, a symbol adds the rate times 25 as), the
+full run was repeated at the true 0.25 ps/us, in which a link moves 40 ps in
+160 us and turns at its limit. It gives 1,468 passed and 0 failed in 3 min
+43 s on four cores, and its four bad inputs fail their own checks again. The
+sweeps with drift changed as given in the following table, and those without
+drift gave the same figures as before.
+
+| Sweep                                    | Margin at 250 ps/us | Margin at 0.25 ps/us | Latest lock at 250 ps/us | Latest lock at 0.25 ps/us |
+|------------------------------------------|---------------------|----------------------|--------------------------|---------------------------|
+| step 16, dwell 4, drift                  | 610 ps              | 610 ps               | 11.4 us                  | 11.4 us                   |
+| step 16, dwell 4, drift, 100 ps aperture | 710 ps              | 710 ps               | 12.0 us                  | 12.6 us                   |
+| step 4, dwell 10, drift                  | 810 ps              | 768 ps               | 833.4 us                 | 833.4 us                  |
+
+The runs with taps of 20 and 32 ps were not repeated at the true rate.
 
 ## Top-level cases
 

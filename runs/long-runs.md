@@ -352,3 +352,12 @@ The latency is the largest from the corrected timestamp over every sent
 hit. `burst_all_links` gave the figures of b505f87 exactly (RETIRE 1,309,
 DEADLINE 569, SENT 282 of 851 merged). Its only failed check is the header
 spacing at the onset of the burst, as the listed miss states.
+
+## Drift rate
+
+Every run in this record was made with the testbench serializer that applied
+1,000 times the configured drift rate (drifting-links run record). The links of
+`design_load_long`, `output_capacity` and `design_load_faults` therefore moved
+at 1,000 ps/us in their +-100 ps triangle instead of 1 ps/us, and those of
+`burst_all_links` and `early_after_young` at 250 ps/us within +-40 ps. The
+full-length cases were not repeated at the true rates.
