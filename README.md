@@ -41,7 +41,7 @@ The other items are given in the following table.
 | Utilization at 21e5a76 | 64,632 TRELLIS_COMB (77 %), 40,528 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 43,130 LUT4 and 5,650 CCU2C | `runs/release-1.0-speed8.md` |
 | Floorplan | lane RAM and control regions, on by default; on e82bfcc all four seeds met every clock with it against two of four without | `doc/floorplan.rst`, `runs/floorplan-e82bfcc.md` |
 | Register-bus routes | the per-channel issue flops and the registered answers removed the ref_clk and tx_clk misses of seeds 1 and 3 of 9d938af | `runs/bus-paths.md` |
-| Top-level testbench at 36 links against the reference model | 30 short cases, all pass, no listed miss (clean-clone `make test`, see CI time) | `tests/cases/top/`, `tests/misses/top_cases.txt` |
+| Top-level testbench at 36 links against the reference model | 31 short cases, every link drifting at 0.25 ps/us within +-250 ps from its own start and direction, one link in `link_phase_wander` losing sync after a one-bit wander and training again in 10.7 us; all pass, no listed miss, 8 min 47 s with four jobs (`tests/run_top.sh --list ci`) | `tests/cases/top/`, `tests/misses/top_cases.txt`, `runs/drifting-links.md` |
 | Register map coverage by the top cases | 456 of 456 requirements, every register read and every writable one written | `scripts/check_register_coverage.py` |
 | Access in the first cycle after each domain's reset | rx_l, rx_r, sort and tx pass (`first_cycle_rx_l`, `first_cycle_rx_r`, `first_cycle_core`); a PLL_CORE lock loss cuts the word on the line and the cut hits are counted in FLUSH of tx (`core_lock_loss_split`) | `runs/first-cycle-after-reset.md`, `runs/bus-paths.md` |
 | Design review | every finding names its case or run; RV-06 and RV-07 fixed | `doc/design_review.rst` |
@@ -206,3 +206,20 @@ committed.
     and 1 % on ref_clk (seed 4), and seed 2 was stopped unrouted. The first
     full place and route (`runs/pnr-first-speed8.md`) was built from a
     working tree between two commits and cannot be rebuilt exactly.
+19. Hits that a sensor sends while its link is not synchronized, from a slip
+    of the sampling point until the new training ends, are lost and counted
+    nowhere. The specification allows it, since hits are taken only from a
+    synchronized link (section 8.1) and its accounting starts with the hits
+    that enter the image. In `link_phase_wander` 13 of the 20 hits of the
+    wandering link were lost in this way (`runs/drifting-links.md`). Only
+    SYNC_LOSSES shows the loss, because the frame counter, which would give
+    the number of frames lost, is not checked on the first frame after
+    synchronization.
+20. At the 0.25 ps/us of the link budget a short case moves each link by only
+    3 to 15 ps during its traffic, so the short cases test phase offsets
+    spread over +-250 ps rather than motion. A data edge crossing the
+    sampling point is tested only by `link_phase_wander`, at 20,000 times the
+    budget rate, on one link and in one direction. The model does not add the
+    drift to its arrival times. Until the drift fix the serializers drifted
+    at 1,000 times the configured rate, and of the records made before it only
+    the link-training sweep was repeated (`runs/drifting-links.md`).

@@ -105,7 +105,20 @@ not checked on the first frame after the link synchronizes again.
 
 ## CI list
 
-LIST_TIME_PARAGRAPH
+`tests/run_top.sh --list ci --jobs 4` ran the 31 cases in 8 min 47 s of wall
+time and 1,969 s of CPU (the list, every case and its comparison) on the
+shared 15-core machine at a one-minute load of 10 to 18. The Verilator build
+was already made from the same sources and is not included. All 31 cases
+passed with 24 checks each, and none is a listed miss. The longest cases are
+given in the following table. The check's timeout in `make test` is 3,600 s.
+
+| Case              | CPU (s) | Wall (s) |
+|-------------------|---------|----------|
+| design_load       | 270     | 285      |
+| link_phase_wander | 95      | 96       |
+| reset_sort        | 91      | 95       |
+| design_load_pixel | 90      | 91       |
+| bucket_one_link   | 20      | 20       |
 
 ## Not checked
 
