@@ -103,6 +103,13 @@ hits that enter the image (section 11). The loss is visible only as one sync
 loss, and the frame counter, which would show how many frames were lost, is
 not checked on the first frame after the link synchronizes again.
 
+The same record compared with the case without its wander event fails 6 of
+24 checks, among them `hits.required` for the 13 lost hits, `registers.accesses`
+for the LINK_STATUS read during the training and `hits.timestamp` for two hits
+whose arrival moved by the 2,500 ps of the wander. `frames.period` fails on an
+ideal record with one header moved 200 ns early (model unit test
+`test_frame_off_its_period`).
+
 ## CI list
 
 `tests/run_top.sh --list ci --jobs 4` ran the 31 cases in 8 min 47 s of wall
