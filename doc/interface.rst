@@ -141,7 +141,7 @@ and the 100 ps aperture, every data edge stayed at least 600 ps from the
 sampling instant (link-training run record). A wander beyond the margin costs
 one sync loss and a new training (section 2). In the top-level testbench a
 wander of one bit on one link, made in 0.5 us, cost 16 code errors, one sync
-loss 0.39 us after the first error and a new training of 10.7 us at
+loss 0.38 us after the first error and a new training of 10.7 us at
 TRAIN_STEP 16 and TRAIN_DWELL 4, while the other 35 links and the stream went
 on and every frame kept its period (drifting-links run record). Hits that the
 sensor sends from the slip until the link is synchronized again are lost and
