@@ -20,7 +20,7 @@ LPF        := constraints/readout.lpf
 CELLS      := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 DEVICE     := --85k --package CABGA381
 
-.PHONY: test lint pins synth pack model pnr pnr-seeds release long mutants coverage netlist-smoke four-state clean
+.PHONY: test lint pins synth pack model pnr pnr-seeds release floorplan-picture long mutants coverage netlist-smoke four-state clean
 
 # ----------------------------------------------------------------------------
 # Checks run by CI
@@ -79,6 +79,16 @@ release:
 	    test -s $(BUILD)/pnr/speed$(SPEED)_seed$$s/readout.bit || { echo "release: no bitstream for seed $$s" >&2; status=1; }; \
 	done; \
 	exit $$status
+
+# The picture of a routed seed, with the same FLOORPLAN and FLOORPLAN_REGIONS
+# as its run. The script stops when an applied region lost a cell.
+PICTURE ?= doc/floorplan-speed$(SPEED)-seed$(SEED).png
+
+floorplan-picture:
+	set -o pipefail; FLOORPLAN=$(FLOORPLAN) $(PYTHON) scripts/floorplan_picture.py \
+	    $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)/routed.json $(PICTURE) \
+	    --title "readout_top, speed grade $(SPEED), seed $(SEED)" \
+	    | tee $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)/floorplan_picture.txt
 
 # Full-length top-level cases, outside CI, four simulations side by side
 long:

@@ -248,6 +248,29 @@ expect fail svg_no_cells                "no cells found" \
     python3 scripts/svg_density_png.py "$cases/svg/empty.svg" "$work/empty.png"
 
 # ----------------------------------------------------------------------------
+# floorplan_picture.py
+# ----------------------------------------------------------------------------
+picture=$cases/picture
+expect pass picture_good                "lane_ram   yes      X26-100 Y2-93            2        0" \
+    python3 scripts/floorplan_picture.py "$picture/good.json" "$work/picture_good.png"
+expect pass picture_unit_counts         "control and bus targets            6       0" \
+    cat "$work/picture_good.log"
+expect pass picture_unapplied_outside   "receive_r  no       X65-124 Y2-93            2        1" \
+    cat "$work/picture_good.log"
+expect pass picture_written             "" \
+    bash -c "head -c 8 '$work/picture_good.png' | od -An -c | grep -q 'P   N   G'"
+expect fail picture_missing_file        "floorplan_picture: ERROR cannot read $work/no_such_routed.json" \
+    python3 scripts/floorplan_picture.py "$work/no_such_routed.json" "$work/picture_missing.png"
+expect fail picture_no_bel              "ERROR 1 cell(s) without a NEXTPNR_BEL, first sort.merge.head_LUT4_Z" \
+    python3 scripts/floorplan_picture.py "$picture/no_bel.json" "$work/picture_no_bel.png"
+expect fail picture_unknown_unit        "ERROR 1 cell(s) of no known unit, first spare_logic.state_TRELLIS_FF_Q" \
+    python3 scripts/floorplan_picture.py "$picture/unknown_unit.json" "$work/picture_unknown_unit.png"
+expect fail picture_outside_region      "ERROR applied region holds cells outside its box: lane_ram (1, first sort.lane[1]" \
+    python3 scripts/floorplan_picture.py "$picture/outside_region.json" "$work/picture_outside_region.png"
+expect fail picture_unknown_region      "ERROR unknown region lane_rams" \
+    python3 scripts/floorplan_picture.py "$picture/good.json" "$work/picture_region.png" --applied "control lane_rams"
+
+# ----------------------------------------------------------------------------
 # floorplan.py
 # ----------------------------------------------------------------------------
 floorplan=$work/floorplan
