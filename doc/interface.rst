@@ -73,40 +73,65 @@ the pad delay.
 6. External Timing Budgets
 ==========================
 
-Figures marked *assumed* are board or partner figures that the image cannot
-check. The others come from the device or the design.
+Each budget is given for speed grade 8 and speed grade 7. Figures marked
+*assumed* are board or partner figures that the image cannot check. Figures
+marked *model* are the maximum values of the Trellis timing model installed
+with nextpnr (database ECP5, timing, speed_8 and speed_7). The others come
+from the design. Section 6.6 gives the part of these paths that nextpnr
+times.
 
 6.1 SPI
 -------
 
-The SPI budget at 12.5 MHz is given in the following table.
+The SPI budget at 12.5 MHz is given in the following table. SCK passes the
+input buffer to the first synchronizer stage in the fabric, and MISO leaves a
+fabric flip-flop through the output buffer.
 
-=========================================================  ==========
-Item                                                       Value
-=========================================================  ==========
-SCK half period                                            40 ns
-SCK falling edge to MISO change, synchronizer and logic    24 ns
-Output pad and trace to the crate controller (assumed)     8 ns
-Crate controller input setup (assumed)                     5 ns
-Margin                                                     3 ns
-=========================================================  ==========
+=========================================================  =========  =========
+Item (ns)                                                  Grade 8    Grade 7
+=========================================================  =========  =========
+SCK half period                                            40.00      40.00
+SCK input buffer, LVCMOS33 pad to fabric (model)           0.97       1.06
+SCK falling edge to MISO change, synchronizer and logic    24.00      24.00
+MISO flip-flop clock to output (model)                     0.40       0.46
+MISO output buffer, LVCMOS33 fabric to pad (model)         2.19       2.43
+Routes in the device and trace to the controller           5.81       5.81
+(assumed)
+Crate controller input setup (assumed)                     5.00       5.00
+Margin                                                     1.63       1.24
+=========================================================  =========  =========
+
+The 24 ns are three ref_clk cycles: up to one cycle until the first stage
+samples the falling edge, one in the second stage and one to the MISO
+flip-flop. An 8 ns allowance for the output pad and trace is split into the
+model's buffer delay and 5.81 ns of assumed routes and trace. At grade 7 the
+margin shrinks by 0.39 ns to 1.24 ns, all of it in the model's buffer and
+flip-flop delays.
 
 6.2 Run control
 ---------------
 
-The run-control bit is captured in the input register on ref_clk. The budget is
-given in the following table for one bit of 8 ns.
+The run-control bit is captured in the IDDRX1F of its pin on the rising
+ref_clk edge. The budget is given in the following table for one bit of
+8 ns.
 
-=========================================================  ==========
-Item                                                       Value
-=========================================================  ==========
-Bit period                                                 8.0 ns
-Input register setup plus hold at the pad (assumed)        1.5 ns
-Jitter of reference and stream at the board (assumed)      0.5 ns
-Skew of the stream against ref_clk, fixed per board        4.0 ns
+=========================================================  =========  =========
+Item (ns)                                                  Grade 8    Grade 7
+=========================================================  =========  =========
+Bit period                                                 8.00       8.00
+IDDRX1F setup plus hold at D (model)                       0.50       0.57
+Spread of the LVCMOS33 input buffer delay (model)          0.05       0.10
+Clock insertion to the input cell, its variation           0.95       0.95
+(assumed)
+Jitter of reference and stream at the board (assumed)      0.50       0.50
+Skew of the stream against ref_clk, fixed per board        4.00       4.00
 (assumed, set by the clock and reset distribution)
-Margin                                                     2.0 ns
-=========================================================  ==========
+Margin                                                     2.00       1.88
+=========================================================  =========  =========
+
+The capture window at the pad is taken as 1.5 ns at grade 8 (assumed). The
+model accounts for 0.55 ns of it, and the remaining 0.95 ns is an assumed
+allowance for the clock insertion, which is kept at grade 7.
 
 Every board sees the stream with the same fixed latency from the clock and
 reset distribution, so the arrival window that section 6.2 of the
@@ -120,26 +145,32 @@ its side and trained per link (section 8.1 of the specification), so the
 budget is a data eye and a delay range rather than a setup and hold window.
 The figures for one bit of 2,500 ps are given in the following table.
 
-==========================================================  ============
-Item                                                        Value
-==========================================================  ============
-Bit period at 400 Mb/s                                      2,500 ps
-Data eye at the pins, jitter and crosstalk included         1,250 ps
+==========================================================  =========  =========
+Item (ps)                                                   Grade 8    Grade 7
+==========================================================  =========  =========
+Bit period at 400 Mb/s                                      2,500      2,500
+Data eye at the pins, jitter and crosstalk included         1,250      1,250
 (assumed)
-Sampling aperture of the input register (assumed, and       100 ps
-used by the training sweep's aperture option)
-Training resolution, TRAIN_STEP 4 taps of 25 ps, half step  50 ps
-Phase wander until the next sync loss (0.1 UI/ms, assumed)  250 ps/ms
-Margin on each side of the sampling point after training    525 ps
-==========================================================  ============
+Sampling aperture, IDDRX2F setup plus hold at D (model)     382        420
+Training resolution, TRAIN_STEP 4 taps of 25 ps, half step  50         50
+Phase wander until the next sync loss (0.1 UI/ms, assumed)  250/ms     250/ms
+Edge clock half period                                      2,500      2,500
+Minimum edge clock pulse width of IDDRX2F (model)           1,250      1,524
+Margin on each side of the sampling point after training    384        365
+==========================================================  =========  =========
 
-The DELAYF spans 128 taps of 25 ps (taken from the behavioural model of the
-cell), 3,200 ps, which is more than one bit period, so a clean setting exists
-at every link phase. The margin is half the eye less half the aperture and
-the half step. In the training sweep over 103 serializer phases, with drift
-and the 100 ps aperture, every data edge stayed at least 600 ps from the
-sampling instant (link-training run record). A wander beyond the margin costs
-one sync loss and a new training (section 2).
+The margin is half the eye less half the aperture and the half step. The
+training places the sampling point by the edges it observes, so the split of
+the aperture into setup and hold (284 and 98 ps at grade 8, 365 and 55 ps at
+grade 7) does not enter the margin, only its width. The DELAYF spans 128 taps
+of 25 ps (taken from the behavioural model of the cell, since the timing
+model gives no DELAYF figure), 3,200 ps, which is more than one bit period,
+so a clean setting exists at every link phase. In the training sweep over 103
+serializer phases, with drift and an aperture of 100 ps, every data edge
+stayed at least 600 ps from the sampling instant (link-training run record).
+That sweep used an aperture narrower than the model's, so it does not check
+the margin of this table. A wander beyond the margin costs one sync loss and
+a new training (section 2).
 
 6.4 Output lanes
 ----------------
@@ -149,25 +180,31 @@ with a bit period of 2,000 ps. The upstream receiver recovers its own clock
 from each lane, so the budget is the skew between lanes and the jitter that
 the receiver must track, as given in the following table.
 
-==========================================================  ============
-Item                                                        Value
-==========================================================  ============
-Lane-to-lane skew inside the image, one tx_eclk cycle       4.0 ns
-Board and cable skew between lanes (assumed)                1.0 ns
-Deskew range of the upstream receiver (assumed)             8.0 ns
-Margin                                                      3.0 ns
-==========================================================  ============
+==========================================================  =========  =========
+Item (ns)                                                   Grade 8    Grade 7
+==========================================================  =========  =========
+Lane-to-lane skew inside the image, one tx_eclk cycle       4.00       4.00
+Spread of the ODDRX2F and LVDS buffer delay (model)         0.01       0.01
+Board and cable skew between lanes (assumed)                1.00       1.00
+Deskew range of the upstream receiver (assumed)             8.00       8.00
+Margin                                                      2.99       2.99
+Edge clock half period                                      2.00       2.00
+Minimum edge clock pulse width of ODDRX2F (model)           1.25       1.43
+==========================================================  =========  =========
 
-The output jitter is that of PLL_CORE and the output buffer, which the image
-does not measure. The upstream receiver's jitter tolerance must cover it
-(assumed).
+The delay from the edge clock to the pad through the ODDRX2F and the LVDS
+output buffer is 1.94 ns at grade 8 and 2.15 ns at grade 7 (model). It is the
+same on the three lanes and only its spread (6 ps and 12 ps) enters the
+skew. The output jitter is that of PLL_CORE and the output buffer, which the
+image does not measure. The upstream receiver's jitter tolerance must cover
+it (assumed).
 
 6.5 Reference clock
 -------------------
 
 The 125 MHz reference enters on an LVDS pair and drives the ref_clk global
 network and the three PLLs. Its requirements are given in the following
-table.
+table and are the same at both grades.
 
 ==========================================================  ============
 Item                                                        Value
@@ -181,7 +218,24 @@ Period jitter within the PLL input limit (assumed)          100 ps
 The links and the run-control stream are mesochronous with this clock, so a
 shared frequency error moves no data relative to it. The timestamp counts its
 edges, and the run-control budget of section 6.2 relies on its skew between
-boards being fixed.
+boards being fixed. The LVDS input buffer adds 0.44 ns at grade 8 and 0.47 ns
+at grade 7 (model), which shifts ref_clk and the PLL inputs alike.
+
+6.6 Paths timed by nextpnr
+--------------------------
+
+nextpnr-ecp5 0.11.1 times an I/O cell (IOLOGIC) only on its fabric side. The
+ports on the SCLK side are taken as registers with a fixed clock to output
+of 0.5 ns and a fixed setup of 0.1 ns at every speed grade, in place of the
+model's figures (0.28 and 0.32 ns clock to output of IDDRX1F at grades 8 and
+7). The pad side, the DELAYF, the edge clock side and the minimum pulse
+widths are not timed. A path from an input pad to a fabric flip-flop (SCK,
+MOSI, SPI_CS_N) is reported as an unconstrained maximum delay. The budgets of
+this section therefore cover the pad side at both grades, and nextpnr's
+result covers the fabric side. This was seen in a probe run of an IDDRX1F
+and an ODDRX1F at both grades (runs/iologic-timing-probe.md). The treatment
+of IDDRX2F and ODDRX2F is taken from nextpnr's timing code and was not seen
+in a run.
 
 7. Contention Outcomes
 ======================
