@@ -22,7 +22,8 @@ import zlib
 # ----------------------------------------------------------------------------
 
 # A cell belongs to the first unit with a pattern that matches the start of
-# its name. I/O cells carry the name of their port.
+# its name. I/O cells and the MISO flip-flop carry the name of their port, and
+# the global buffers that nextpnr inserts the name of their net.
 LEFT_LINKS = r"(?:[0-9]|1[0-7])"
 RIGHT_LINKS = r"(?:1[89]|2[0-9]|3[0-5])"
 
@@ -34,15 +35,16 @@ UNITS = [
                                                                        rf"link_rx\[{RIGHT_LINKS}\]\$", r"sort_state_r\.")),
     ("input_fifos",   "input FIFOs",                (174, 199, 232),  (r"input_fifos\[",)),
     ("sorter_lanes",  "sorter lanes",               (44, 160, 44),    (r"sort\.lane\[",)),
-    ("sequencer",     "sequencer and merge",        (214, 39, 40),    (r"sort\.sequencer\.", r"sort\.merge\.", r"sort\.straight\[")),
+    ("sequencer",     "sequencer and merge",        (214, 39, 40),    (r"sort\.sequencer\.", r"sort\.merge\.")),
     ("filters",       "fiber filters",              (255, 127, 14),   (r"sort\.filter\[",)),
     ("sorter_other",  "histograms, counters",       (188, 189, 34),   (r"sort\.",)),
     ("transmit",      "transmit",                   (148, 103, 189),  (r"transmitter\.", r"output_fifo\.", r"lane_cells\[",
                                                                        r"out_tx\[\d+\]\$", r"tx_state\.")),
     ("control",       "control and bus targets",    (140, 86, 75),    (r"control_path\.", r"access\[", r"rc_capture",
-                                                                       r"rc_in\$", r"spi_(sck|cs_n|mosi|miso)\$")),
+                                                                       r"rc_in\$", r"spi_(sck|cs_n|mosi|miso)[$_]")),
     ("clocking",      "clocks, resets, constants",  (127, 127, 127),  (r"clocks\.", r"(ref|sort|tx)_reset\.",
-                                                                       r"rx_reset_[lr]\.", r"ref_clk\$", r"\$PACKER_")),
+                                                                       r"rx_reset_[lr]\.", r"ref_clk\$", r"\$PACKER_",
+                                                                       r"\$gbuf\$")),
 ]
 RAM_TYPE = "DP16KD"
 BEL = re.compile(r"X(\d+)/Y(\d+)/")

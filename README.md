@@ -91,6 +91,7 @@ table.
 | `make pnr SEED=n SPEED=8` | place and route of one seed with the analytic placer and the floorplan (`FLOORPLAN=0` leaves the floorplan out) |
 | `make pnr-seeds` | seeds 1 to 4 side by side and the timing check over all four |
 | `make release` | from a clean checkout: synthesis, four seeds side by side, the timing check (committed seed 2 and at least one other), the crossing check and a bitstream for every seed |
+| `make floorplan-picture SPEED=n SEED=n` | the placement picture of a routed seed, units coloured and regions outlined, with the count of each region's cells placed outside it (`doc/floorplan.rst` section 6) |
 | `make long` | full-length Verilator runs: design load, output capacity, faulty links, `burst_all_links`, `early_after_young` |
 | `make coverage` | line coverage of `rtl/` from the unit testbenches and the short top cases |
 | `make netlist-smoke` | the smoke case on the synthesized netlist |
