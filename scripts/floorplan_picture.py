@@ -247,7 +247,7 @@ def inside(cell, box):
 # Drawing
 # ----------------------------------------------------------------------------
 
-def draw(cells, regions, applied, title, path):
+def draw(cells, regions, applied, results, title, path):
     colours = {key: colour for key, _, colour, _ in UNITS}
     tiles = {}
     rams = {}
@@ -260,7 +260,8 @@ def draw(cells, regions, applied, title, path):
 
     top = BORDER + 10 * TEXT_SCALE
     map_width, map_height = COLUMNS * TILE, ROWS * TILE
-    canvas = Canvas(BORDER + map_width + BORDER + LEGEND_WIDTH, top + map_height + BORDER)
+    legend_height = 38 * len(UNITS) + 128 + 20 * len(regions) + 16
+    canvas = Canvas(BORDER + map_width + BORDER + LEGEND_WIDTH, top + max(map_height, legend_height) + BORDER)
     canvas.text(BORDER, BORDER, title)
 
     # Tiles
@@ -302,16 +303,26 @@ def draw(cells, regions, applied, title, path):
     for key, label, colour, _ in UNITS:
         canvas.fill(x, y, 14, 14, colour)
         canvas.text(x + 20, y, label)
-        canvas.text(x + 20, y + 18, f"{totals[key]} cells", UNAPPLIED)
-        y += 42
+        canvas.text(x + 20, y + 17, f"{totals[key]} cells", UNAPPLIED)
+        y += 38
     canvas.fill(x, y, 14, 14, darker(colours["sorter_lanes"]))
-    canvas.text(x + 20, y, "block RAM (dark)")
+    canvas.text(x + 20, y, "block RAM, dark shade")
+    y += 24
+    canvas.fill(x, y, 14, 14, EMPTY)
+    canvas.text(x + 20, y, "tile without cells")
     y += 30
     canvas.outline(x, y, 14, 14, BLACK)
     canvas.text(x + 20, y, "region applied")
     y += 24
     canvas.outline(x, y, 14, 14, UNAPPLIED, dash=3)
     canvas.text(x + 20, y, "region not applied", UNAPPLIED)
+    y += 30
+    canvas.text(x, y, f"{'region':10s}{'cells':>7s}{'outside':>8s}")
+    for region in regions:
+        y += 20
+        total, outside = results[region["name"]]
+        colour = BLACK if region["name"] in applied else UNAPPLIED
+        canvas.text(x, y, f"{region['name']:10s}{total:7d}{outside:8d}", colour)
     canvas.write_png(path)
 
 
@@ -351,9 +362,11 @@ def main():
     print()
     print(f"{'Region':10s} {'Applied':8s} {'Box':18s} {'Cells':>7s} {'Outside':>8s}")
     misplaced = []
+    results = {}
     for region in regions:
         chosen = region_cells(region, cells)
         outside = [cell for cell in chosen if not inside(cell, region["box"])]
+        results[region["name"]] = (len(chosen), len(outside))
         x0, y0, x1, y1 = region["box"]
         is_applied = region["name"] in applied
         print(f"{region['name']:10s} {'yes' if is_applied else 'no':8s} {f'X{x0}-{x1} Y{y0}-{y1}':18s} "
@@ -361,7 +374,7 @@ def main():
         if is_applied and outside:
             misplaced.append(f"{region['name']} ({len(outside)}, first {outside[0]['name']})")
 
-    draw(cells, regions, applied, arguments.title, arguments.output)
+    draw(cells, regions, applied, results, arguments.title, arguments.output)
     print(f"\n{arguments.output}: {len(cells)} cells, {os.path.getsize(arguments.output)} bytes")
 
     # The placer must keep every cell of an applied region inside it.
