@@ -82,12 +82,13 @@ release:
 
 # The picture of a routed seed, with the same FLOORPLAN and FLOORPLAN_REGIONS
 # as its run. The script stops when an applied region lost a cell.
-PICTURE ?= doc/floorplan-speed$(SPEED)-seed$(SEED).png
+PICTURE       ?= doc/floorplan-speed$(SPEED)-seed$(SEED).png
+PICTURE_TITLE ?= readout_top, speed grade $(SPEED), seed $(SEED)
 
 floorplan-picture:
 	set -o pipefail; FLOORPLAN=$(FLOORPLAN) $(PYTHON) scripts/floorplan_picture.py \
 	    $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)/routed.json $(PICTURE) \
-	    --title "readout_top, speed grade $(SPEED), seed $(SEED)" \
+	    --title "$(PICTURE_TITLE)" \
 	    | tee $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)/floorplan_picture.txt
 
 # Full-length top-level cases, outside CI, four simulations side by side

@@ -23,7 +23,7 @@ import zlib
 
 # A cell belongs to the first unit with a pattern that matches the start of
 # its name. I/O cells and the MISO flip-flop carry the name of their port, and
-# the global buffers that nextpnr inserts the name of their net.
+# the global and edge clock buffers that nextpnr inserts the name of their net.
 LEFT_LINKS = r"(?:[0-9]|1[0-7])"
 RIGHT_LINKS = r"(?:1[89]|2[0-9]|3[0-5])"
 
@@ -44,8 +44,10 @@ UNITS = [
                                                                        r"rc_in\$", r"spi_(sck|cs_n|mosi|miso)[$_]")),
     ("clocking",      "clocks, resets, constants",  (127, 127, 127),  (r"clocks\.", r"(ref|sort|tx)_reset\.",
                                                                        r"rx_reset_[lr]\.", r"ref_clk\$", r"\$PACKER_",
-                                                                       r"\$gbuf\$")),
+                                                                       r"\$gbuf\$", r"(rx|tx)_eclk")),
 ]
+DERIVED = "$nextpnr_CCU2C_"
+CONSTANTS = "$PACKER_"
 RAM_TYPE = "DP16KD"
 BEL = re.compile(r"X(\d+)/Y(\d+)/")
 
@@ -62,6 +64,7 @@ WHITE = (255, 255, 255)
 BLACK = (0, 0, 0)
 EMPTY = (232, 232, 232)
 UNAPPLIED = (110, 110, 110)
+STRAY = (230, 0, 180)
 
 # 5 x 7 glyphs, one byte per row, bit 4 on the left
 GLYPHS = {
@@ -189,22 +192,55 @@ def read_cells(path):
 
     patterns = [(key, re.compile("|".join(f"(?:{pattern})" for pattern in unit_patterns)))
                 for key, _, _, unit_patterns in UNITS]
-    cells, unplaced, unknown = [], [], []
-    for name, cell in modules[0].get("cells", {}).items():
+    netlist = modules[0].get("cells", {})
+    cells, unplaced, derived = [], [], {}
+    for name, cell in netlist.items():
         attributes = cell.get("attributes", {})
         match = BEL.match(str(attributes.get("NEXTPNR_BEL", "")))
         if not match:
             unplaced.append(name)
             continue
         unit = next((key for key, pattern in patterns if pattern.match(name)), None)
-        if unit is None:
-            unknown.append(name)
-            continue
         sources = [part.split(":")[0] for part in str(attributes.get("src", "")).split("|")]
         cells.append({"name": name, "type": cell.get("type", ""), "unit": unit,
                       "x": int(match.group(1)), "y": int(match.group(2)),
                       "sources": [source for source in sources if source.startswith("rtl/")]})
+        if unit is None and name.startswith(DERIVED):
+            derived[name] = cells[-1]
 
+    # Carry cells that nextpnr adds take the unit of their neighbour on the
+    # carry chain: the cell that drives their carry input, or the cell that
+    # their carry output drives where the chain starts from a constant.
+    if derived:
+        units = {cell["name"]: cell["unit"] for cell in cells}
+        drivers, sinks = {}, {}
+        for name, cell in netlist.items():
+            if name.startswith(CONSTANTS):
+                continue
+            directions = cell.get("port_directions", {})
+            for port, bits in cell.get("connections", {}).items():
+                for bit in bits:
+                    if directions.get(port) == "output":
+                        drivers[bit] = name
+                    else:
+                        sinks.setdefault(bit, []).append(name)
+        pending = dict(derived)
+        while pending:
+            resolved = {}
+            for name in pending:
+                connections = netlist[name].get("connections", {})
+                neighbours = [drivers.get(bit) for bit in connections.get("FCI", [])]
+                neighbours += [sink for bit in connections.get("FCO", []) for sink in sinks.get(bit, [])]
+                unit = next((units[other] for other in neighbours if units.get(other)), None)
+                if unit is not None:
+                    resolved[name] = unit
+            if not resolved:
+                break
+            for name, unit in resolved.items():
+                pending.pop(name)["unit"] = unit
+                units[name] = unit
+
+    unknown = [cell["name"] for cell in cells if cell["unit"] is None]
     if unplaced:
         fail(f"{len(unplaced)} cell(s) without a NEXTPNR_BEL, first {', '.join(unplaced[:3])}")
     if unknown:
@@ -260,7 +296,7 @@ def draw(cells, regions, applied, results, title, path):
 
     top = BORDER + 10 * TEXT_SCALE
     map_width, map_height = COLUMNS * TILE, ROWS * TILE
-    legend_height = 38 * len(UNITS) + 128 + 20 * len(regions) + 16
+    legend_height = 38 * len(UNITS) + 152 + 20 * len(regions) + 16
     canvas = Canvas(BORDER + map_width + BORDER + LEGEND_WIDTH, top + max(map_height, legend_height) + BORDER)
     canvas.text(BORDER, BORDER, title)
 
@@ -277,6 +313,15 @@ def draw(cells, regions, applied, results, title, path):
             else:
                 colour = EMPTY
             canvas.fill(BORDER + column * TILE, top + row * TILE, TILE - 1, TILE - 1, colour)
+
+    # Cells outside their applied region
+    for region in regions:
+        if region["name"] not in applied:
+            continue
+        for cell in region_cells(region, cells):
+            if not inside(cell, region["box"]):
+                canvas.outline(BORDER + (cell["x"] - 1) * TILE - 1, top + (cell["y"] - 1) * TILE - 1,
+                               3 * TILE + 1, 3 * TILE + 1, STRAY)
 
     # Region outlines
     for region in regions:
@@ -310,6 +355,9 @@ def draw(cells, regions, applied, results, title, path):
     y += 24
     canvas.fill(x, y, 14, 14, EMPTY)
     canvas.text(x + 20, y, "tile without cells")
+    y += 24
+    canvas.outline(x, y, 14, 14, STRAY)
+    canvas.text(x + 20, y, "outside its region")
     y += 30
     canvas.outline(x, y, 14, 14, BLACK)
     canvas.text(x + 20, y, "region applied")

@@ -255,6 +255,10 @@ expect pass picture_good                "lane_ram   yes      X26-100 Y2-93      
     python3 scripts/floorplan_picture.py "$picture/good.json" "$work/picture_good.png"
 expect pass picture_unit_counts         "control and bus targets            6       0" \
     cat "$work/picture_good.log"
+expect pass picture_carry_followed      "histograms, counters               3       1" \
+    cat "$work/picture_good.log"
+expect pass picture_carry_from_constant "transmit                           4       0" \
+    cat "$work/picture_good.log"
 expect pass picture_unapplied_outside   "receive_r  no       X65-124 Y2-93            2        1" \
     cat "$work/picture_good.log"
 expect pass picture_written             "" \
@@ -265,6 +269,8 @@ expect fail picture_no_bel              "ERROR 1 cell(s) without a NEXTPNR_BEL, 
     python3 scripts/floorplan_picture.py "$picture/no_bel.json" "$work/picture_no_bel.png"
 expect fail picture_unknown_unit        "ERROR 1 cell(s) of no known unit, first spare_logic.state_TRELLIS_FF_Q" \
     python3 scripts/floorplan_picture.py "$picture/unknown_unit.json" "$work/picture_unknown_unit.png"
+expect fail picture_unresolved_carry    "ERROR 1 cell(s) of no known unit, first \$nextpnr_CCU2C_3\$CCU2_COMB0" \
+    python3 scripts/floorplan_picture.py "$picture/unresolved_carry.json" "$work/picture_unresolved_carry.png"
 expect fail picture_outside_region      "ERROR applied region holds cells outside its box: lane_ram (1, first sort.lane[1]" \
     python3 scripts/floorplan_picture.py "$picture/outside_region.json" "$work/picture_outside_region.png"
 expect fail picture_unknown_region      "ERROR unknown region lane_rams" \
