@@ -123,8 +123,9 @@ control     50 to 80     4 to 60   control_path                     2,118 logic 
 The receive regions keep each side on its own half, so that neither side's
 error counters and register read path reach across the centre. They cost the
 committed seed margin (section 5), so they apply only when named. The lane_ram
-region keeps every lane RAM within the middle 75 columns, between the input
-FIFOs that write it and the sequencer that reads its counts. The control
+region is meant to keep every lane RAM within the middle 75 columns, between
+the input FIFOs that write it and the sequencer that reads its counts, but
+the placer did not hold all of them there on the committed seed (section 6). The control
 region keeps the bus master, global registers, SPI slave and run control in
 one block between the SPI pins and the centre. This bounds how far the bus
 master can split (29 columns in seed 3 without it), but a split inside the
@@ -180,3 +181,80 @@ rx_clk_r. The runs are recorded in ``runs/floorplan-e82bfcc.md``.
 The flow applies the two-region set by default. The control region does not
 remove the ref_clk detour through the bus master's select logic, which lies
 inside it.
+
+6. Routed Placement
+===================
+
+6.1 Picture
+-----------
+
+The placement of the committed seed is shown in the following figure. It
+was drawn from the routed netlist of commit 21e5a76 at speed grade 8, seed 2,
+with the default regions lane_ram and control applied, by
+
+    make floorplan-picture SPEED=8 SEED=2 PICTURE_TITLE="readout_top 21e5a76, speed grade 8, seed 2"
+
+which runs ``scripts/floorplan_picture.py`` on
+``$(BUILD)/pnr/speed8_seed2/routed.json``.
+
+.. image:: floorplan-speed8-seed2.png
+   :alt: Placement of seed 2 at speed grade 8, coloured by unit
+
+Each tile takes the colour of the unit with the most cells in it, and a block
+RAM site takes a dark shade of its unit's colour. The regions of section 3 are
+outlined, solid where applied and dashed where not, and a cell placed outside
+its applied region is ringed.
+
+6.2 Units
+---------
+
+Cells are assigned to units by the start of their hierarchical name, as given
+in the following table. I/O cells carry the name of their port, and the carry
+cells that nextpnr adds (``$nextpnr_CCU2C_``) take the unit of their neighbour
+on the carry chain. A cell of no unit, or one without a placement, stops the
+script.
+
+==========================  =====================================================  =======  ======
+Unit                        Instances                                              Cells    DP16KD
+==========================  =====================================================  =======  ======
+receive, left side          receive_left, link_cells[0] to [17], their pins        31,486   0
+receive, right side         receive_right, link_cells[18] to [35], their pins      31,528   0
+input FIFOs                 input_fifos[0] to [35]                                 8,450    36
+sorter lanes                sort.lane[0] to [3]                                    9,063    80
+sequencer and merge         sort.sequencer, sort.merge                             6,691    0
+fiber filters               sort.filter[0] and [1]                                 4,993    4
+histograms, counters        sort.histograms, sort.counters, other sort cells       6,411    9
+transmit                    transmitter, output_fifo, lane_cells, out_tx           2,841    1
+control and bus targets     control_path, access[0] to [3], rc_capture, SPI pins   4,617    0
+clocks, resets, constants   clocks, domain resets, clock buffers, constants        215      0
+==========================  =====================================================  =======  ======
+
+6.3 Region occupancy
+--------------------
+
+The cells of each region are chosen as ``scripts/floorplan.py`` chooses them
+(section 3.1). The number placed outside each region on the committed seed is
+given in the following table.
+
+==========  =======  ===============  ========  =======
+Region      Applied  Box              Cells     Outside
+==========  =======  ===============  ========  =======
+receive_l   no       X2-62, Y2-93     23,324    0
+receive_r   no       X65-124, Y2-93   23,366    14
+lane_ram    yes      X26-100, Y2-93   80        11
+control     yes      X50-80, Y4-60    2,127     0
+==========  =======  ===============  ========  =======
+
+The lane_ram region does not hold its cells. Eleven of its 80 block RAMs lie
+in columns 4 to 22, left of the region, although nextpnr constrained all 80 to
+it and logged no warning. Five belong to sort.lane[0] (row 22) and six to
+sort.lane[1] (row 70), next to input FIFO RAMs of the left links. The control
+region holds every one of its cells. The receive regions are not applied, and
+receive_r has 14 flip-flops of two hit decoders in columns 63 and 64.
+
+Two probe designs with 16 block RAMs constrained to the same box, one with
+12 free block RAMs fed from the left edge, kept every constrained RAM inside
+the box on every seed tried, so the cause is not known
+(``runs/floorplan-picture-21e5a76.md``). Because an applied region lost
+cells, ``make floorplan-picture`` stops with an error on this seed after it
+has written the picture.
