@@ -104,9 +104,12 @@ Margin                                                     1.63       1.24
 The 24 ns are three ref_clk cycles: up to one cycle until the first stage
 samples the falling edge, one in the second stage and one to the MISO
 flip-flop. An 8 ns allowance for the output pad and trace is split into the
-model's buffer delay and 5.81 ns of assumed routes and trace. At grade 7 the
-margin shrinks by 0.39 ns to 1.24 ns, all of it in the model's buffer and
-flip-flop delays.
+model's buffer delay and 5.81 ns of assumed routes and trace. On the committed
+seed at grade 8 the routes take 2.65 ns (1.06 ns from the SCK buffer to the
+first stage, 1.59 ns from the MISO flip-flop to its buffer), which leaves
+3.16 ns for the trace. At grade 7 the margin shrinks by 0.39 ns to 1.24 ns,
+all of it in the model's buffer and flip-flop delays, and the routes were not
+measured.
 
 6.2 Run control
 ---------------

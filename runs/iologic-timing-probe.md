@@ -38,6 +38,21 @@ from an input pad to a fabric flip-flop is reported as an `<async>` maximum
 delay without a requirement. The hold figure of the fabric side is taken as
 zero in nextpnr's timing code, which was read but not seen in a report.
 
+## SPI routes of the image
+
+The routed report of 21e5a76 at grade 8, seed 2 (the run of
+`runs/floorplan-picture-21e5a76.md`) gives the two SPI routes that the
+budget's assumed routes cover. Its detailed net timings, with arrival times
+from the launching clock edge in ns:
+
+    spi_sck$tr_io O <async> -> control_path.spi_slave.sync_sck_TRELLIS_FF_Q_1 M  [1.055, 1.055]
+    spi_miso_TRELLIS_FF_Q Q posedge clock_ref -> spi_miso$tr_io I                  [1.919, 1.985]
+
+The MISO figure holds the flip-flop's clock to output (0.329 to 0.395 ns), so
+its route is 1.59 ns. Together the routes take 2.65 ns of the 5.81 ns that
+the SPI budget assumes for routes and trace. They were not measured at
+grade 7 or on other seeds.
+
 ## Not checked
 
 Only the single-rate cells (IDDRX1F, ODDRX1F) were probed. The IDDRX2F and
