@@ -171,7 +171,7 @@ def read_regions(path):
             except Exception:
                 continue
     if "REGIONS" not in constants or "DEFAULT" not in constants:
-        fail(f"{path} defines no REGIONS or DEFAULT")
+        fail(f"{path} has no REGIONS or DEFAULT that can be read without nextpnr")
     regions = []
     for entry in constants["REGIONS"]:
         name, x0, y0, x1, y1, prefixes, types, files, _ = entry

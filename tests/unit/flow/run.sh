@@ -273,6 +273,9 @@ expect fail picture_unresolved_carry    "ERROR 1 cell(s) of no known unit, first
     python3 scripts/floorplan_picture.py "$picture/unresolved_carry.json" "$work/picture_unresolved_carry.png"
 expect fail picture_outside_region      "ERROR applied region holds cells outside its box: lane_ram (1, first sort.lane[1]" \
     python3 scripts/floorplan_picture.py "$picture/outside_region.json" "$work/picture_outside_region.png"
+expect fail picture_no_regions          "ERROR cannot read the regions from $work/no_such_floorplan.py" \
+    python3 scripts/floorplan_picture.py "$picture/good.json" "$work/picture_regions.png" \
+        --floorplan "$work/no_such_floorplan.py"
 expect fail picture_unknown_region      "ERROR unknown region lane_rams" \
     python3 scripts/floorplan_picture.py "$picture/good.json" "$work/picture_region.png" --applied "control lane_rams"
 
