@@ -25,7 +25,7 @@ The sign-off targets of release 1.0 are given in the following table.
 | Every clock crossing listed, synchronized and bounded on routed delays | 1,359 endpoints on each of the four seeds, none unsynchronized; worst Gray bus skew 1.94 of 8.00 ns, worst held data 2.12 of 16.00 ns | met | `runs/release-1.0-speed8.md`, `doc/clock_reset_plan.rst` |
 | Bitstream packs | ecppack packed all four seeds | met | `runs/release-1.0-speed8.md` |
 | Every port has its pin and I/O standard | pin check against iodb.json passes, 23 faulty LPFs fail | met | `doc/pin_bank_plan.rst`, `tests/cases/pins/` |
-| Timing budget of each external interface, assumed figures marked | links, output lanes, reference clock, run control, SPI | met | `doc/interface.rst` section 6 |
+| Timing budget of each external interface, assumed figures marked | links, output lanes, reference clock, run control, SPI, at grades 8 and 7 with the I/O cell figures of the Trellis timing model; least margins SPI 1.63 / 1.24 ns, links 384 / 365 ps per side | met | `doc/interface.rst` section 6, `runs/iologic-timing-probe.md` |
 | Line coverage of `rtl/` at least 90 % | 99.5 % (2,750 of 2,764 lines), 97.6 % from the top cases alone, every file at or above 90 % | met | `runs/coverage.md`, `runs/coverage-report.md` |
 | Smoke test on the synthesized netlist | 23 checks pass at all 36 links | met | `runs/netlist-smoke.md` |
 | Four-state Icarus run, no unknown control output after reset | 84,483 samples of `out_tx` and `spi_miso`, none unknown | met | `runs/four-state.md` |
@@ -39,7 +39,7 @@ The other items are given in the following table.
 |------|-------|----------|
 | Full-size RTL: 36 receivers with training, 8b/10b and error counters, hit decoders with time walk, four sorter lanes, sequencer and merge with stale-head drop, both fiber cluster filters, time-over-threshold histograms, framer and three transmit lanes, run control, timestamp, SPI and register bus, real PLLs, edge clocks and I/O cells on the committed pins | built | `rtl/` |
 | Utilization at 21e5a76 | 64,632 TRELLIS_COMB (77 %), 40,528 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 43,130 LUT4 and 5,650 CCU2C | `runs/release-1.0-speed8.md` |
-| Floorplan | lane RAM and control regions, on by default; on e82bfcc all four seeds met every clock with it against two of four without | `doc/floorplan.rst`, `runs/floorplan-e82bfcc.md` |
+| Floorplan | lane RAM and control regions, on by default; on e82bfcc all four seeds met every clock with it against two of four without; on 21e5a76 seed 2, 11 of the 80 lane RAMs lie outside lane_ram | `doc/floorplan.rst`, `runs/floorplan-e82bfcc.md`, `runs/floorplan-picture-21e5a76.md` |
 | Register-bus routes | the per-channel issue flops and the registered answers removed the ref_clk and tx_clk misses of seeds 1 and 3 of 9d938af | `runs/bus-paths.md` |
 | Top-level testbench at 36 links against the reference model | 30 short cases, all pass, no listed miss (clean-clone `make test`, see CI time) | `tests/cases/top/`, `tests/misses/top_cases.txt` |
 | Register map coverage by the top cases | 456 of 456 requirements, every register read and every writable one written | `scripts/check_register_coverage.py` |
