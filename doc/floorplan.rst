@@ -252,9 +252,15 @@ sort.lane[1] (row 70), next to input FIFO RAMs of the left links. The control
 region holds every one of its cells. The receive regions are not applied, and
 receive_r has 14 flip-flops of two hit decoders in columns 63 and 64.
 
-Two probe designs with 16 block RAMs constrained to the same box, one with
-12 free block RAMs fed from the left edge, kept every constrained RAM inside
-the box on every seed tried, so the cause is not known
-(``runs/floorplan-picture-21e5a76.md``). Because an applied region lost
+The fault was reproduced in a probe design with 16 block RAMs in the same box
+and 12 free block RAMs at the left edge that write them
+(``tests/cases/flow/region_probe``). Up to four of the 16 left the box on three
+of four seeds, with the annealing refinement and with the parallel one, and
+none did when the free RAMs were given the same region. The refinement swaps
+a moved cell with the cell that holds its target site, and only the moved
+cell is tested against its region, so a constrained cell can be pushed out
+to the site of a free one. The input FIFO RAMs are free and sit where the
+misplaced lane RAMs lie. Giving every DP16KD the lane_ram box would close
+this gap and was not tried on the image. Because an applied region lost
 cells, ``make floorplan-picture`` stops with an error on this seed after it
-has written the picture.
+has written the picture (``runs/floorplan-picture-21e5a76.md``).

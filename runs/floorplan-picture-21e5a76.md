@@ -45,25 +45,38 @@ and 64. That region is not applied.
 
 ## Probe of the region constraint
 
-To find whether nextpnr-ecp5 0.11.1 keeps block RAMs in a region at all, a
-probe with 16 constrained and 12 free DP16KD was placed with the flow's
-placer settings (`tests/cases/flow/region_probe`). The free RAMs are written
-from the left-edge pins and were placed in columns 4 to 24, where the
-misplaced lane RAMs lie.
+A probe places 16 DP16KD constrained to the lane_ram box and 12 free DP16KD
+written from the left-edge pins, with the flow's placer settings
+(`tests/cases/flow/region_probe`). With `FEED=1` the free RAMs write the
+constrained ones, so the free RAMs are pulled towards the box and the
+constrained ones towards the pins, as the input FIFO RAMs and lane RAMs of
+the image are. `REGION_PROBE_ALL=1` gives the free RAMs the same region.
 
+    yosys -p "read_verilog region_probe.v; chparam -set FEED <0|1> region_probe;
+              synth_ecp5 -nowidelut -top region_probe -json probe.json"
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --seed <n> --placer heap
-                 --placer-heap-beta 0.75 --threads 2 --json probe.json
-                 --lpf region_probe.lpf --pre-place region_probe.py --write routed.json
+                 --placer-heap-beta 0.75 --threads 2 [--parallel-refine]
+                 --json probe.json --lpf region_probe.lpf --pre-place region_probe.py
+                 --write routed.json
+    count_outside.py routed.json
 
-| Design                                   | Seeds   | Constrained RAMs outside |
-|------------------------------------------|---------|--------------------------|
-| full image, 21e5a76                      | 2       | 11 of 80                 |
-| probe, 16 constrained RAMs only          | 1, 2    | 0 of 16                  |
-| probe, 16 constrained and 12 free RAMs   | 1, 2, 3 | 0 of 16                  |
+The constrained RAMs placed outside the box are given in the following table.
 
-The probes did not reproduce the fault, so its cause is not known. The
-first probe (without free RAMs, at 100 MHz) missed its clock, which does not
-bear on the placement.
+| Probe                                         | Refinement | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|-----------------------------------------------|------------|--------|--------|--------|--------|
+| FEED=0                                        | annealing  | 0      | 0      | 1      | 0      |
+| FEED=1                                        | annealing  | 3      | 3      | 4      | 0      |
+| FEED=1                                        | parallel   | 2      | 3      | 2      | 0      |
+| FEED=1, free RAMs in the region too           | annealing  | 0      | 0      | 0      | 0      |
+
+Every misplaced RAM lies in row 22 at columns 17 to 24, among the free RAMs.
+In the annealing placer's code, a cell that moves to an occupied site swaps
+with the cell there, and only the moving cell is tested against its region
+(the displaced one is checked for site validity only), which fits what the
+probe and the image show. The refinement step was read in the code, not
+traced in a run. Giving every DP16KD of the image the lane_ram box, as in
+the last row, would close the gap. It was not tried on the image, because that
+needs a new place and route.
 
 ## Not checked
 
