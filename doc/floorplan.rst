@@ -248,7 +248,8 @@ control     yes      X50-80, Y4-60    2,127     0
 The lane_ram region does not hold its cells. Eleven of its 80 block RAMs lie
 in columns 4 to 22, left of the region, although nextpnr constrained all 80 to
 it and logged no warning. Five belong to sort.lane[0] (row 22) and six to
-sort.lane[1] (row 70), next to input FIFO RAMs of the left links. The control
+sort.lane[1] (row 70), beside the RAMs of input FIFOs 0 to 17, which lie in
+columns 19 to 40 of the same rows. The control
 region holds every one of its cells. The receive regions are not applied, and
 receive_r has 14 flip-flops of two hit decoders in columns 63 and 64.
 
@@ -259,8 +260,9 @@ of four seeds, with the annealing refinement and with the parallel one, and
 none did when the free RAMs were given the same region. The refinement swaps
 a moved cell with the cell that holds its target site, and only the moved
 cell is tested against its region, so a constrained cell can be pushed out
-to the site of a free one. The input FIFO RAMs are free and sit where the
-misplaced lane RAMs lie. Giving every DP16KD the lane_ram box would close
-this gap and was not tried on the image. Because an applied region lost
+to the site of a free one. The input FIFO RAMs are free, and the misplaced
+lane RAMs lie just outside the columns they hold. Giving every DP16KD of the
+image the lane_ram box, as the probe's last case did, was not tried, because
+it needs a new place and route. Because an applied region lost
 cells, ``make floorplan-picture`` stops with an error on this seed after it
 has written the picture (``runs/floorplan-picture-21e5a76.md``).
