@@ -26,7 +26,7 @@ ifeq ($(filter 7 8,$(SPEED)),)
     $(error SPEED is $(SPEED), the image is built for speed grades 7 and 8 only)
 endif
 
-.PHONY: test lint pins synth pack model pnr pnr-seeds release long mutants coverage netlist-smoke four-state unit-size clean
+.PHONY: test lint pins synth pack model pnr pnr-seeds release floorplan-picture long mutants coverage netlist-smoke four-state unit-size clean
 
 # ----------------------------------------------------------------------------
 # Checks run by CI
@@ -85,6 +85,17 @@ release:
 	    test -s $(BUILD)/pnr/speed$(SPEED)_seed$$s/readout.bit || { echo "release: no bitstream for seed $$s" >&2; status=1; }; \
 	done; \
 	exit $$status
+
+# The picture of a routed seed, with the same FLOORPLAN and FLOORPLAN_REGIONS
+# as its run. The script stops when an applied region lost a cell.
+PICTURE       ?= doc/floorplan-speed$(SPEED)-seed$(SEED).png
+PICTURE_TITLE ?= readout_top, speed grade $(SPEED), seed $(SEED)
+
+floorplan-picture:
+	set -o pipefail; FLOORPLAN=$(FLOORPLAN) $(PYTHON) scripts/floorplan_picture.py \
+	    $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)/routed.json $(PICTURE) \
+	    --title "$(PICTURE_TITLE)" \
+	    | tee $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)/floorplan_picture.txt
 
 # Full-length top-level cases, outside CI, four simulations side by side
 long:
