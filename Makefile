@@ -20,7 +20,7 @@ LPF        := constraints/readout.lpf
 CELLS      := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 DEVICE     := --85k --package CABGA381
 
-.PHONY: test lint pins synth pack model pnr pnr-seeds release long mutants coverage netlist-smoke four-state clean
+.PHONY: test lint pins synth pack model pnr pnr-seeds release long mutants coverage netlist-smoke four-state four-state-plants clean
 
 # ----------------------------------------------------------------------------
 # Checks run by CI
@@ -106,10 +106,14 @@ netlist-smoke: synth
 	BUILD=$(abspath $(BUILD)) NETLIST_OPT=$(NETLIST_OPT) tests/netlist/run.sh $(BUILD)/synth/$(TOP).json \
 	    $(NETLIST_CASES)
 
-FOUR_STATE_CASE ?= bucket_one_link
+FOUR_STATE_CASES ?= reset_rx_l reset_rx_r reset_sort reset_tx
+FOUR_STATE_JOBS  ?= 4
 
 four-state:
-	BUILD=$(abspath $(BUILD)) $(PYTHON) tests/four_state/run.py $(FOUR_STATE_CASE)
+	BUILD=$(abspath $(BUILD)) $(PYTHON) tests/four_state/run.py --jobs $(FOUR_STATE_JOBS) $(FOUR_STATE_CASES)
+
+four-state-plants:
+	BUILD=$(abspath $(BUILD)) $(PYTHON) tests/four_state/run.py --jobs $(FOUR_STATE_JOBS) --self-test
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/checks
