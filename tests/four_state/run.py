@@ -52,7 +52,7 @@ PLANTS = {
              "    if (rst) begin\n      mode           <= RELEASE;\n",
              "    if (rst) begin\n"),
         ],
-        "case": "reset_tx", "limit_us": 120, "caught_by": "unknown",
+        "case": "reset_tx", "limit_us": 40, "caught_by": "unknown",
     },
     "target_tag_no_reset": {
         "edits": [
@@ -60,7 +60,7 @@ PLANTS = {
              "            taken_tag        <= '0;\n            finished_tag     <= '0;\n",
              ""),
         ],
-        "case": "reset_sort", "limit_us": 0, "caught_by": "model",
+        "case": "reset_sort", "limit_us": 40, "caught_by": "unknown",
     },
     "framer_mode_power_up_only": {
         "edits": [
@@ -298,6 +298,13 @@ def run_case(case, image, ports, work, limit_us, timeout):
         except subprocess.TimeoutExpired:
             code = "timeout"
     result["seconds"] = time.time() - start
+    return judge(case, ports, work, code, result)
+
+
+def judge(case, ports, work, code, result):
+    env = dict(os.environ, PYTHONPATH=os.path.join(ROOT, "model"))
+    record = os.path.join(work, "record.txt")
+    log_path = os.path.join(work, "simulation.log")
     text = open(log_path).read()
 
     # comparison with the model
@@ -314,7 +321,7 @@ def run_case(case, image, ports, work, limit_us, timeout):
     zero = re.search(r"^ZERO (\d+)", open(record).read(), re.M) if os.path.exists(record) else None
     zero_ps = int(zero.group(1)) if zero else None
     armed = {m.group(1): int(m.group(2)) for m in re.finditer(r"^four-state armed (\w+) (\d+)$", text, re.M)}
-    events = [(m.group(1), int(m.group(2)), int(m.group(3)), int(m.group(4)), int(m.group(5)))
+    events = [(m.group(1), m.group(2), int(m.group(3)), int(m.group(4)), int(m.group(5)))
               for m in re.finditer(r"^four-state reset (\w+) (\S+) (\d+) (\d+) (\d+)$", text, re.M)]
     frames = [tuple(int(v) for v in m.groups())
               for m in re.finditer(r"^four-state frame (\d+) (\d+) (\d+) (\d+) (\d+)$", text, re.M)]
@@ -342,18 +349,20 @@ def run_case(case, image, ports, work, limit_us, timeout):
         if domain not in powered:
             powered.add(domain)
         elif level == "1":
-            assertions.append(at)
-            result["lines"].append(f"rst_{domain} asserted at {at_us(at)}")
+            assertions.append((at, samples, unknown))
         else:
             releases.append((at, domain, samples, unknown))
+    notes = [(at, f"rst_{domain} asserted at {at_us(at)}") for domain, level, at, _, _ in events
+             if level == "1" and domain in powered]
     for at, domain, samples, unknown in releases:
-        until = min((a for a in assertions if a > at), default=None)
-        after = [f for f in judged if f[0] >= at and (until is None or f[0] < until)]
-        result["lines"].append(f"rst_{domain} released at {at_us(at)}, then {result['samples'] - samples} "
-                               f"samples and {len(after)} SPI frames judged, "
-                               f"{result['unknown'] - unknown} and {sum(1 for f in after if f[4])} unknown")
+        until = min((a for a in assertions if a[0] > at), default=(None, result["samples"], result["unknown"]))
+        after = [f for f in judged if f[0] >= at and (until[0] is None or f[0] < until[0])]
+        notes.append((at, f"rst_{domain} released at {at_us(at)}, then {until[1] - samples} samples and "
+                          f"{len(after)} SPI frames judged up to the next reset, {until[2] - unknown} and "
+                          f"{sum(1 for f in after if f[4])} unknown"))
         if not after:
             result["problems"].append(f"no SPI frame judged after the release of rst_{domain} at {at_us(at)}")
+    result["lines"] += [text for _, text in sorted(notes)]
     for domain, windows in expected.items():
         seen = sum(1 for r in releases if r[1] == domain and zero_ps is not None and r[0] > zero_ps)
         if domain != "ref" and seen < len(windows):
