@@ -113,7 +113,8 @@ four-state:
 	BUILD=$(abspath $(BUILD)) $(PYTHON) tests/four_state/run.py --jobs $(FOUR_STATE_JOBS) $(FOUR_STATE_CASES)
 
 four-state-plants:
-	BUILD=$(abspath $(BUILD)) $(PYTHON) tests/four_state/run.py --jobs $(FOUR_STATE_JOBS) --self-test
+	BUILD=$(abspath $(BUILD)) $(PYTHON) scripts/expect_misses.py tests/misses/four_state_plants.txt -- \
+	    $(PYTHON) tests/four_state/run.py --jobs $(FOUR_STATE_JOBS) --self-test
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/checks

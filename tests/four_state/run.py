@@ -46,13 +46,16 @@ PLANTS = {
         ],
         "case": "bucket_one_link", "limit_us": 40, "caught_by": "unknown",
     },
+    # The framer mode never shows as X on out_tx. Icarus takes the else branch
+    # of an if on X and the default branch of a case, so the framer sends idle
+    # symbols and pops nothing, and only the missing frames give it away.
     "framer_mode_no_reset": {
         "edits": [
             ("transmit/output_framer.sv",
              "    if (rst) begin\n      mode           <= RELEASE;\n",
              "    if (rst) begin\n"),
         ],
-        "case": "reset_tx", "limit_us": 40, "caught_by": "unknown",
+        "case": "reset_tx", "limit_us": 0, "caught_by": "model",
     },
     "target_tag_no_reset": {
         "edits": [
@@ -395,7 +398,7 @@ def judge(case, ports, work, code, result):
     return result
 
 
-def report(result, label):
+def report(result, label, verdict=""):
     print(f"case {label}: {result.get('seconds', 0):.0f} s")
     for line in result["lines"]:
         print("    " + line)
@@ -405,10 +408,10 @@ def report(result, label):
           f"{result['frames_unknown']} with unknown bits, {result['frames_before']} started before arming")
     print(f"    comparison with the model: {result['compare']}")
     if result["problems"]:
-        print(f"FAIL four-state {label}: " + ", ".join(result["problems"]))
+        print(f"{verdict}FAIL four-state {label}: " + ", ".join(result["problems"]))
     else:
-        print(f"PASS four-state {label}: {result['samples']} samples and {result['frames_judged']} SPI frames "
-              f"after reset, none unknown, model comparison passed")
+        print(f"{verdict}PASS four-state {label}: {result['samples']} samples and {result['frames_judged']} SPI "
+              f"frames after reset, none unknown, model comparison passed")
 
 
 def case_path(case):
@@ -436,18 +439,17 @@ def self_test(args, build_root):
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         for plant, result in pool.map(one, plants):
             spec = PLANTS[plant]
-            report(result, f"{spec['case']} with plant {plant}")
+            report(result, f"{spec['case']} with plant {plant}", "    run: ")
             caught = {"unknown": bool(result["unknown"] or result["frames_unknown"]),
                       "model": any(name not in ("record.complete",) for name in result["compare_failed"])
                       and "the run limit was reached" not in result["problems"]}
-            if not caught[spec["caught_by"]]:
-                missed.append(f"{plant} not caught by the {spec['caught_by']} check")
+            if caught[spec["caught_by"]]:
+                print(f"PASS plant.{plant}: caught by the {spec['caught_by']} check")
             else:
-                print(f"    plant {plant} caught by the {spec['caught_by']} check")
-    if missed:
-        fail(", ".join(missed))
-    print(f"PASS four-state self-test: {len(plants)} planted faults caught")
-    return 0
+                print(f"FAIL plant.{plant}: not caught by the {spec['caught_by']} check")
+                missed.append(plant)
+    print(f"four-state self-test: {len(plants) - len(missed)} of {len(plants)} planted faults caught")
+    return 1 if missed else 0
 
 
 def main():

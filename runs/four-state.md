@@ -2,24 +2,38 @@
 
 `make four-state` builds the image, the primitive models of `sim/prims` and the
 top-level testbench with Icarus Verilog 13 (`-g2012 -DSYNTHESIS`), adds a
-monitor module and plays one top-level case (`bucket_one_link` by default).
-The monitor takes its port list from the header of `readout_top`, so every
-output is watched. These are the three output lanes `out_tx[2:0]` and
-`spi_miso`. The image has no MISO enable, because `spi_miso` is driven low
-while SPI_CS_N is high, and no status or LED output. The monitor arms on the
-first `ref_clk` edge at which all five domain resets (`rst_ref`, `rst_rx_l`,
-`rst_rx_r`, `rst_sort`, `rst_tx`) are low. From then on it samples every
-output on each `ref_clk` edge and on every output change, and counts the
-samples that hold X or Z.
+monitor module and plays the cases of `FOUR_STATE_CASES` side by side,
+`FOUR_STATE_JOBS` (4) at a time. The default cases are `reset_rx_l`,
+`reset_rx_r`, `reset_sort` and `reset_tx`, each of which sets and clears the
+soft reset of its domain in mid-traffic and reads a register in the first
+SPI frame that the model allows after the release. The monitor takes its
+port list from the header of `readout_top`, so every output is watched. These
+are the three output lanes `out_tx[2:0]` and `spi_miso`. The image has no
+MISO enable, because `spi_miso` is driven low while SPI_CS_N is high, and no
+status or LED output.
 
-The run fails when Icarus or vvp is missing, when Icarus cannot build the
-image, when the case does not reach its end (testbench line `readout_tb:
-done`), when the run limit is reached, when the resets are never all
-released, when no sample was taken, or when any sample is unknown. It ends
-with one line that starts with `PASS four-state` or `FAIL four-state`. The
-comparison with the reference model is printed but does not decide the
-result. `SYNTHESIS` drops the assertion blocks, which the Verilator runs check
-and one of which (`sorter.sv`, group view against occupancy) Icarus cannot
+Each port is judged from the end of the power-up reset of the domain that
+drives it (`spi_miso` from `rst_ref`, about 8.2 us, and `out_tx` from
+`rst_tx`, about 13.6 us). From then on the monitor samples it on every
+`ref_clk` edge and on every change, through every later soft reset, and
+counts the samples that hold X or Z. Every SPI frame is judged on the MISO
+bits that the master takes at the rising SCK edges. The monitor also logs
+each edge of the five domain resets, so the run reports the samples and SPI
+frames judged after every release up to the next reset. The first SPI frame
+starts at 12 us, after `rst_ref` is released, so no frame is left unjudged.
+
+The run of a case fails when Icarus or vvp is missing, when Icarus cannot
+build the image, when the case does not reach its end (testbench line
+`readout_tb: done`), when the run limit is reached, when a port is never
+armed or never sampled, when any sample or SPI bit is unknown, when no SPI
+frame is judged after a soft reset release, when the monitor sees fewer soft
+resets than the case holds, or when the comparison with the reference model
+fails. The comparison decides the data, with the full final register reads
+of each case (no reads were cut, because every case reaches its end in
+Icarus). Each case ends with one line that starts with `PASS four-state` or
+`FAIL four-state`, and the run with a summary and its wall time.
+`SYNTHESIS` drops the assertion blocks, which the Verilator runs check and
+one of which (`sorter.sv`, group view against occupancy) Icarus cannot
 elaborate.
 
 ## 1. Constructs rewritten for Icarus
