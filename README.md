@@ -13,8 +13,8 @@ ports, registers and contention outcomes in `doc/interface.rst`.
 Release 1.0 is commit 21e5a76. Its RTL, constraints and flow were placed and
 routed by `make release` from a clean checkout (`runs/release-1.0-speed8.md`),
 and the sign-off runs below were made on clean clones of the same commit.
-Later commits change documents and run records only. Every row names the
-record under `runs/` that holds its figures.
+Later commits change documents, run records and the four-state run script
+only. Every row names the record under `runs/` that holds its figures.
 
 The sign-off targets of release 1.0 are given in the following table.
 
@@ -28,7 +28,7 @@ The sign-off targets of release 1.0 are given in the following table.
 | Timing budget of each external interface, assumed figures marked | links, output lanes, reference clock, run control, SPI | met | `doc/interface.rst` section 6 |
 | Line coverage of `rtl/` at least 90 % | 99.5 % (2,750 of 2,764 lines), 97.6 % from the top cases alone, every file at or above 90 % | met | `runs/coverage.md`, `runs/coverage-report.md` |
 | Smoke test on the synthesized netlist | 23 checks pass at all 36 links | met | `runs/netlist-smoke.md` |
-| Four-state Icarus run, no unknown control output after reset | 84,483 samples of `out_tx` and `spi_miso`, none unknown | met | `runs/four-state.md` |
+| Four-state Icarus run, no unknown control output after reset | 84,483 samples of `out_tx` and `spi_miso` in `bucket_one_link`, none unknown; on a09de6d (same RTL) the soft reset of each domain in mid-traffic (`reset_rx_l`, `reset_rx_r`, `reset_sort`, `reset_tx`): 1,409,169 samples and 494 SPI frames, none unknown, model comparison passes in all four | met | `runs/four-state.md` |
 | Full-length rates (`make long`) | design load 35.14 Mhit/s in, 24.98 out, efficiency 78.5 % against 75 %, largest latency 3.83 us; output capacity 30.26 Mhit/s sustained; dead and erroring links keep every frame period | met, with `burst_all_links` a listed miss on one header spacing (known issue 1) | `runs/long-runs.md` |
 | Murphi models | bucket and pipeline models pass in 146 s, six broken variants fail | met | `runs/model-check.md` |
 | Speed grade 7 (release 2.0) | first run of the release netlist: seeds 1, 3 and 4 meet every clock with 0.3 to 3.2 % of least margin, seed 2 stopped unrouted | open | `runs/pnr-speed7-21e5a76.md`, known issue 18 |
@@ -50,8 +50,8 @@ The other items are given in the following table.
 Every figure of the first table is rebuilt from a clean checkout of 21e5a76
 with `make release` (about 70 minutes on four cores), `make long` (about 16
 minutes with four jobs), `make coverage COVERAGE_JOBS=4` (about 38 minutes),
-`make netlist-smoke` (about 30 minutes), `make four-state` (about 13
-minutes), `make model` and `make pins`, each with `BUILD` set to an empty
+`make netlist-smoke` (about 30 minutes), `make four-state` (about 25
+minutes with four jobs), `make model` and `make pins`, each with `BUILD` set to an empty
 folder.
 
 Out-of-context timing of each unit, a third above its clock, is given in the
@@ -94,7 +94,8 @@ table.
 | `make long` | full-length Verilator runs: design load, output capacity, faulty links, `burst_all_links`, `early_after_young` |
 | `make coverage` | line coverage of `rtl/` from the unit testbenches and the short top cases |
 | `make netlist-smoke` | the smoke case on the synthesized netlist |
-| `make four-state` | a short whole-image case in Icarus, checking for unknown outputs after reset |
+| `make four-state` | the soft reset cases of each domain in Icarus, side by side (`FOUR_STATE_CASES`, `FOUR_STATE_JOBS`), checking for unknown outputs and SPI bits after reset and comparing with the model |
+| `make four-state-plants` | the planted faults of the four-state run, each of which its named check must catch |
 | `tests/run_top.sh <case>` | one top-level case: stimulus, Verilator run, comparison |
 
 The tools are Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11.1, ecppack,
@@ -160,10 +161,14 @@ committed.
    (flops are checked against their source file). The receive-half regions
    cost the committed seed 4 to 7 % on three clocks on e82bfcc and are applied
    only when named in `FLOORPLAN_REGIONS`.
-7. The four-state run watches the output ports (`out_tx` and `spi_miso`, the
-   image has no other control output) in `bucket_one_link` only, which has
-   no soft reset in mid-run, and SPI frames that start before the domain
-   resets end are not judged.
+7. The four-state run watches the output ports and the SPI frames only
+   (`out_tx` and `spi_miso`, the image has no other control output). Icarus
+   takes an `if` on X as false and a `case` on X as its default, so a
+   missing reset can stay hidden. The framer mode without any reset leaves
+   `out_tx` at known idle symbols and is found only by the model comparison,
+   and the framer mode cleared by power-up alone passes `reset_tx` (listed
+   in `tests/misses/four_state_plants.txt`). The ref_clk soft reset and the
+   PLL lock losses are not part of the run.
 8. Fourteen lines of `rtl/` are never reached (`runs/coverage.md`): the
    output buffers of `merge_node` and `fiber_filter` taking and popping with
    both entries full, a training search limit met near a boundary, a K28.0

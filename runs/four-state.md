@@ -161,10 +161,77 @@ of 21e5a76 gave the lines below (779 s of simulation).
 The build failure on 297e0f6 printed "0 error lines at 0 sites", because
 Icarus words such stops as "sorry". The run now counts those lines too.
 
-## 6. Not checked
+## 6. Soft reset of each domain
 
-- Internal signals. Only the output ports are watched.
-- Cases other than `bucket_one_link`. Soft resets in mid-run are not part of
-  the case.
-- The first SPI frames, which start at 12 us, before the domain resets end
-  at 13.7 us. The check judges only what follows the release.
+Sections 2 to 5 played `bucket_one_link` only, which has no soft reset after
+the zero, and judged nothing before every domain reset had ended. The run now
+plays the four domain reset cases of the top-level set, judges each port from
+its own domain's power-up release and compares every case with the model.
+
+`make four-state` was run on a clone of a09de6d with `BUILD` in the cache
+folder, four cases side by side on a host at a load of 10 to 18. Every case
+passed and the run took 1,511 s of wall time. The monitor of a09de6d is the
+one of the branch head. Its verdict mislabelled the soft reset edges (an
+assertion was printed as a release), so the lines below were derived again
+from the same simulation logs by the verdict of the branch head, which gave
+the same PASS for every case.
+
+    make four-state BUILD=<cache>/fourstate
+
+    case reset_sort: 1507 s
+        rst_rx_l released at -165.87 us, then 93336 samples and 31 SPI frames judged up to the next reset, 0 and 0 unknown
+        rst_rx_r released at -165.87 us, then 93336 samples and 31 SPI frames judged up to the next reset, 0 and 0 unknown
+        rst_sort asserted at 14.95 us
+        rst_sort released at 25.77 us, then 363510 samples and 133 SPI frames judged up to the next reset, 0 and 0 unknown
+        armed: out_tx at 13643000 ps, spi_miso at 8219000 ps
+        482746 samples, 0 unknown; 174 SPI frames judged, 0 with unknown bits, 0 started before arming
+        comparison with the model: 23 passed, 0 failed
+    PASS four-state reset_sort: 482746 samples and 174 SPI frames after reset, none unknown, model comparison passed
+    four-state: 4 cases, 4 passed, 0 failed, 1511 s wall with 4 jobs
+
+The releases before the zero are those of the retraining in the testbench
+setup. The results of the four cases are given in the following table. Times
+of the soft reset are in us after the zero edge, and the samples and frames
+after the release count to the end of the case.
+
+| Case | Soft reset set, released (us) | Samples after power-up | Samples after the soft release | SPI frames judged (after the release) | Unknown | Model comparison | Simulation (s) |
+|------------|---------------|---------|---------|-----------|---|--------------------|-------|
+| reset_rx_l | 14.95, 31.16  | 319,739 | 248,090 | 111 (88)  | 0 | 23 passed, 0 failed | 1,014 |
+| reset_rx_r | 9.55, 20.36   | 314,577 | 251,737 | 107 (87)  | 0 | 23 passed, 0 failed | 987   |
+| reset_sort | 14.95, 25.77  | 482,746 | 363,510 | 174 (133) | 0 | 23 passed, 0 failed | 1,507 |
+| reset_tx   | 9.55, 20.36   | 292,107 | 213,732 | 102 (76)  | 0 | 23 passed, 0 failed | 875   |
+| Total      |               | 1,409,169 | 1,077,069 | 494 (384) | 0 | | 1,511 wall |
+
+Every case reached its end, so the final register reads were not cut, and
+the accounting identities were checked on them. The write that clears each
+soft reset is a 48-bit frame that ends before its status byte. The model
+leaves its status unchecked, but its MISO bits are judged like every other
+frame. `reset_tx` saw one decoder error, which falls inside the 3 us after
+the tx reset that the model excuses. The HITS and FIFO_DISCARD counters of
+links without traffic are not read and are taken as zero (8 to 22 links per
+case).
+
+## 7. Planted faults of the self-test
+
+`make four-state-plants` runs every planted fault of `tests/four_state/run.py`
+on its own copy of `rtl/` and requires the check named with it to catch it:
+`unknown` for an X or Z output sample or SPI bit, `model` for a failed
+comparison with the model, on a case that reaches its end. A fault that is
+not caught fails the target unless it is listed in
+`tests/misses/four_state_plants.txt` with its reason. The faults and their
+results are given in the following table.
+
+PLANT_TABLE
+
+## 8. Not checked
+
+- Internal signals. Only the output ports and the SPI frames are watched. A
+  missing reset whose X stops at an `if` or `case` is found only when the
+  model sees its effect, as with `framer_mode_no_reset`.
+- Cases other than the four domain resets, in particular the ref_clk soft
+  reset (`reset_ref`) and `bucket_one_link`, which the earlier sections ran.
+  PLL lock losses cannot be played in Icarus, which has no `bind`.
+- The check that an SPI frame is judged after every soft reset release and
+  the check that the monitor sees every soft reset of the case were not seen
+  to fail on a run that reached its end. The second failed on the runs that
+  were cut at 40 us, before the reset.
