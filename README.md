@@ -167,8 +167,9 @@ committed.
    missing reset can stay hidden. The framer mode without any reset leaves
    `out_tx` at known idle symbols and is found only by the model comparison,
    and the framer mode cleared by power-up alone passes `reset_tx` (listed
-   in `tests/misses/four_state_plants.txt`). The ref_clk soft reset and the
-   PLL lock losses are not part of the run.
+   in `tests/misses/four_state_plants.txt`), because neither the output
+   decoder nor the model checks the 16 idle slots after a tx release. The
+   ref_clk soft reset and the PLL lock losses are not part of the run.
 8. Fourteen lines of `rtl/` are never reached (`runs/coverage.md`): the
    output buffers of `merge_node` and `fiber_filter` taking and popping with
    both entries full, a training search limit met near a boundary, a K28.0

@@ -95,7 +95,8 @@ The following table gives the outcome of each run.
 
 ## 3. Planted faults
 
-Two faults are planted by `tests/four_state/run.py` in a copy of `rtl/`. Both
+Two faults were planted by `tests/four_state/run.py` in a copy of `rtl/`
+at first. Section 7 gives their results with the present monitor. Both
 runs were cut at 40 us to save time, so the run limit is among the reasons
 for failure, and the count of unknown values is the reason that the fault
 adds. The first, `miso_unknown_in_header`, drives `spi_miso` to X in the
@@ -221,7 +222,44 @@ not caught fails the target unless it is listed in
 `tests/misses/four_state_plants.txt` with its reason. The faults and their
 results are given in the following table.
 
-PLANT_TABLE
+| Fault | Edit in the copy of `rtl/` | Case, run limit | Result | Caught by |
+|-------|----------------------------|-----------------|--------|-----------|
+| `disparity_no_reset` | running disparity of `encoder_8b10b` left out of its reset | `bucket_one_link`, 40 us | 3,378 of 7,369 samples unknown, `out_tx` X from 13.67 us | unknown |
+| `miso_unknown_in_header` | `spi_miso` driven X in the command and address bits | `bucket_one_link`, 40 us | 2,358 of 14,095 samples unknown, 5 of 5 SPI frames with unknown bits | unknown |
+| `target_tag_no_reset` | `taken_tag` and `finished_tag` of every `bus_target` left out of the power-up reset | `reset_sort`, 40 us | 33 of 14,083 samples unknown, 3 of 5 SPI frames with unknown bits from 27.46 us | unknown |
+| `framer_mode_no_reset` | framer `mode` left out of its reset | `reset_tx`, whole case (1,020 s) | no unknown sample or bit, 0 hits and 0 frames decoded, comparison 19 passed, 4 failed (`frames.present`, `hits.required`, `registers.counters`, `identity.tx`: MERGED 209 against tx outcomes 0) | model |
+| `framer_mode_power_up_only` | framer `mode` cleared by power-up only, not by the tx reset | `reset_tx`, whole case (1,019 s) | no unknown sample or bit, comparison 23 passed, 0 failed | not caught, listed miss |
+
+`make four-state-plants` took 1,022 s of wall time (four jobs, same host
+load) and ended with the lines below.
+
+    PASS plant.disparity_no_reset: caught by the unknown check
+    PASS plant.framer_mode_no_reset: caught by the model check
+    FAIL plant.framer_mode_power_up_only: not caught by the model check
+    PASS plant.miso_unknown_in_header: caught by the unknown check
+    PASS plant.target_tag_no_reset: caught by the unknown check
+    four-state self-test: 4 of 5 planted faults caught
+    MISS plant.framer_mode_power_up_only: reset_tx passes with the framer mode cleared by power-up only ...
+    Known misses: 1, other failures: 0
+
+The runs cut at 40 us also fail on the run limit and on the incomplete
+record. The count of unknown values is the reason that the fault adds.
+
+The framer mode without a reset shows the weakness of the X check in Icarus.
+The mode is X from power-up, and Icarus takes the false branch of an `if`
+on X and the default branch of a `case`, so `fifo_pop` never acts, the
+framer sends idle symbols and `out_tx` stays known. The output FIFO fills
+(OUT_FULL 80) and no frame leaves, which the model comparison finds. A fault
+of this kind in a path that the model does not observe would pass.
+
+The framer mode cleared by power-up alone is not caught. It stays in RUN
+through the tx reset while the reset holds the frame state at NO_FRAME, so
+the framer pops the output FIFO during the reset and counts each hit in
+FLUSH as a drop outside a frame, which is the count that DRAIN gives after
+the release. What the fault removes is the 16 idle slots before the first
+header after the release, and neither the output decoder nor the model
+checks that gap. This explanation comes from reading `output_framer.sv` and
+was not traced in a waveform.
 
 ## 8. Not checked
 
