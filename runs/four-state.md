@@ -207,8 +207,9 @@ Every case reached its end, so the final register reads were not cut, and
 the accounting identities were checked on them. The write that clears each
 soft reset is a 48-bit frame that ends before its status byte. The model
 leaves its status unchecked, but its MISO bits are judged like every other
-frame. `reset_tx` saw one decoder error, which falls inside the 3 us after
-the tx reset that the model excuses. The HITS and FIFO_DISCARD counters of
+frame. `reset_tx` saw one decoder error, a frame without trailer at
+20.94 us, 0.58 us after the tx release, and the model excuses decoder errors
+up to 3 us after a tx reset. The HITS and FIFO_DISCARD counters of
 links without traffic are not read and are taken as zero (8 to 22 links per
 case).
 
@@ -247,9 +248,10 @@ record. The count of unknown values is the reason that the fault adds.
 
 The framer mode without a reset shows the weakness of the X check in Icarus.
 The mode is X from power-up, and Icarus takes the false branch of an `if`
-on X and the default branch of a `case`, so `fifo_pop` never acts, the
-framer sends idle symbols and `out_tx` stays known. The output FIFO fills
-(OUT_FULL 80) and no frame leaves, which the model comparison finds. A fault
+on X and the default branch of a `case`, so the framer takes no word from
+the output FIFO, sends idle symbols and leaves `out_tx` known. The tx
+outcome counters read 0, OUT_FULL reads 80 and no frame leaves, which the
+model comparison finds. A fault
 of this kind in a path that the model does not observe would pass.
 
 The framer mode cleared by power-up alone is not caught. It stays in RUN
