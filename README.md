@@ -169,7 +169,8 @@ committed.
    and the framer mode cleared by power-up alone passes `reset_tx` (listed
    in `tests/misses/four_state_plants.txt`), because neither the output
    decoder nor the model checks the 16 idle slots after a tx release. The
-   ref_clk soft reset and the PLL lock losses are not part of the run.
+   ref_clk soft reset case passes in Icarus but is not in the default list,
+   and PLL lock losses cannot be played in Icarus.
 8. Fourteen lines of `rtl/` are never reached (`runs/coverage.md`): the
    output buffers of `merge_node` and `fiber_filter` taking and popping with
    both entries full, a training search limit met near a boundary, a K28.0

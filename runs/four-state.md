@@ -213,6 +213,15 @@ up to 3 us after a tx reset. The HITS and FIFO_DISCARD counters of
 links without traffic are not read and are taken as zero (8 to 22 links per
 case).
 
+The ref_clk soft reset case was run on its own with the same script
+(`tests/four_state/run.py reset_ref`, one job, 1,079 s). It pulses the ref_clk
+soft reset 17 times between 43.90 and 299.04 us and starts the next SPI frame
+one ref_clk cycle later on each turn. It passed with 327,513 samples and 120
+SPI frames judged, none unknown, two or three frames after each pulse and 49
+after the last, and the model comparison at 23 passed, 0 failed. It is not in
+the default list of `make four-state`, which would otherwise take a fifth
+run of about 18 minutes after the first four.
+
 ## 7. Planted faults of the self-test
 
 `make four-state-plants` runs every planted fault of `tests/four_state/run.py`
@@ -268,8 +277,8 @@ was not traced in a waveform.
 - Internal signals. Only the output ports and the SPI frames are watched. A
   missing reset whose X stops at an `if` or `case` is found only when the
   model sees its effect, as with `framer_mode_no_reset`.
-- Cases other than the four domain resets, in particular the ref_clk soft
-  reset (`reset_ref`) and `bucket_one_link`, which the earlier sections ran.
+- Cases other than the four domain resets and `reset_ref`, among them
+  `bucket_one_link`, which the earlier sections ran with the earlier monitor.
   PLL lock losses cannot be played in Icarus, which has no `bind`.
 - The check that an SPI frame is judged after every soft reset release and
   the check that the monitor sees every soft reset of the case were not seen
