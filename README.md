@@ -28,7 +28,7 @@ The sign-off targets of release 1.0 are given in the following table.
 | Timing budget of each external interface, assumed figures marked | links, output lanes, reference clock, run control, SPI | met | `doc/interface.rst` section 6 |
 | Line coverage of `rtl/` at least 90 % | 99.5 % (2,750 of 2,764 lines), 97.6 % from the top cases alone, every file at or above 90 % | met | `runs/coverage.md`, `runs/coverage-report.md` |
 | Smoke test on the synthesized netlist | 23 checks pass at all 36 links | met | `runs/netlist-smoke.md` |
-| Four-state Icarus run, no unknown control output after reset | 84,483 samples of `out_tx` and `spi_miso` in `bucket_one_link`, none unknown; on a09de6d (same RTL) the soft reset of each domain in mid-traffic (`reset_rx_l`, `reset_rx_r`, `reset_sort`, `reset_tx`): 1,409,169 samples and 494 SPI frames, none unknown, model comparison passes in all four | met | `runs/four-state.md` |
+| Four-state Icarus run, no unknown control output after reset | 84,483 samples of `out_tx` and `spi_miso` in `bucket_one_link`, none unknown; with the same RTL, the soft reset of each domain in mid-traffic (`reset_rx_l`, `reset_rx_r`, `reset_sort`, `reset_tx`): 1,409,169 samples and 494 SPI frames, none unknown, model comparison passes in all four | met | `runs/four-state.md` |
 | Full-length rates (`make long`) | design load 35.14 Mhit/s in, 24.98 out, efficiency 78.5 % against 75 %, largest latency 3.83 us; output capacity 30.26 Mhit/s sustained; dead and erroring links keep every frame period | met, with `burst_all_links` a listed miss on one header spacing (known issue 1) | `runs/long-runs.md` |
 | Murphi models | bucket and pipeline models pass in 146 s, six broken variants fail | met | `runs/model-check.md` |
 | Speed grade 7 (release 2.0) | first run of the release netlist: seeds 1, 3 and 4 meet every clock with 0.3 to 3.2 % of least margin, seed 2 stopped unrouted | open | `runs/pnr-speed7-21e5a76.md`, known issue 18 |

@@ -169,17 +169,19 @@ the zero, and judged nothing before every domain reset had ended. The run now
 plays the four domain reset cases of the top-level set, judges each port from
 its own domain's power-up release and compares every case with the model.
 
-`make four-state` was run on a clone of a09de6d with `BUILD` in the cache
-folder, four cases side by side on a host at a load of 10 to 18. Every case
-passed and the run took 1,511 s of wall time. The monitor of a09de6d is the
-one of the branch head. Its verdict mislabelled the soft reset edges (an
-assertion was printed as a release), so the lines below were derived again
-from the same simulation logs by the verdict of the branch head, which gave
-the same PASS for every case.
+`make four-state` was run twice with `BUILD` in the cache folder, on a host
+at a load of 10 to 19. The first run, on a09de6d with four jobs, passed every
+case in 1,511 s of wall time, but its verdict printed the soft reset
+assertions as releases. The second, on d1d1a82 (whose run script and RTL are
+those of the branch head) with two jobs because four other Icarus runs
+were planned next to it, passed every case again in 2,615 s and gave the
+same samples, frames and comparisons. Its lines for `reset_sort` follow.
 
-    make four-state BUILD=<cache>/fourstate
+    make four-state BUILD=<cache>/final FOUR_STATE_JOBS=2
 
-    case reset_sort: 1507 s
+    case reset_sort: 1504 s
+        rst_rx_l asserted at -171.12 us
+        rst_rx_r asserted at -171.12 us
         rst_rx_l released at -165.87 us, then 93336 samples and 31 SPI frames judged up to the next reset, 0 and 0 unknown
         rst_rx_r released at -165.87 us, then 93336 samples and 31 SPI frames judged up to the next reset, 0 and 0 unknown
         rst_sort asserted at 14.95 us
@@ -188,20 +190,21 @@ the same PASS for every case.
         482746 samples, 0 unknown; 174 SPI frames judged, 0 with unknown bits, 0 started before arming
         comparison with the model: 23 passed, 0 failed
     PASS four-state reset_sort: 482746 samples and 174 SPI frames after reset, none unknown, model comparison passed
-    four-state: 4 cases, 4 passed, 0 failed, 1511 s wall with 4 jobs
+    four-state: 4 cases, 4 passed, 0 failed, 2615 s wall with 2 jobs
+    PASS four-state: 4 cases
 
 The releases before the zero are those of the retraining in the testbench
 setup. The results of the four cases are given in the following table. Times
 of the soft reset are in us after the zero edge, and the samples and frames
 after the release count to the end of the case.
 
-| Case | Soft reset set, released (us) | Samples after power-up | Samples after the soft release | SPI frames judged (after the release) | Unknown | Model comparison | Simulation (s) |
-|------------|---------------|---------|---------|-----------|---|--------------------|-------|
-| reset_rx_l | 14.95, 31.16  | 319,739 | 248,090 | 111 (88)  | 0 | 23 passed, 0 failed | 1,014 |
-| reset_rx_r | 9.55, 20.36   | 314,577 | 251,737 | 107 (87)  | 0 | 23 passed, 0 failed | 987   |
-| reset_sort | 14.95, 25.77  | 482,746 | 363,510 | 174 (133) | 0 | 23 passed, 0 failed | 1,507 |
-| reset_tx   | 9.55, 20.36   | 292,107 | 213,732 | 102 (76)  | 0 | 23 passed, 0 failed | 875   |
-| Total      |               | 1,409,169 | 1,077,069 | 494 (384) | 0 | | 1,511 wall |
+| Case | Soft reset set, released (us) | Samples after power-up | Samples after the soft release | SPI frames judged (after the release) | Unknown | Model comparison | Simulation, 4 / 2 jobs (s) |
+|------------|---------------|-----------|-----------|-----------|---|---------------------|---------------|
+| reset_rx_l | 14.95, 31.16  | 319,739   | 248,090   | 111 (88)  | 0 | 23 passed, 0 failed | 1,014 / 1,144 |
+| reset_rx_r | 9.55, 20.36   | 314,577   | 251,737   | 107 (87)  | 0 | 23 passed, 0 failed | 987 / 1,106   |
+| reset_sort | 14.95, 25.77  | 482,746   | 363,510   | 174 (133) | 0 | 23 passed, 0 failed | 1,507 / 1,504 |
+| reset_tx   | 9.55, 20.36   | 292,107   | 213,732   | 102 (76)  | 0 | 23 passed, 0 failed | 875 / 961     |
+| Total      |               | 1,409,169 | 1,077,069 | 494 (384) | 0 |                     | wall 1,511 / 2,615 |
 
 Every case reached its end, so the final register reads were not cut, and
 the accounting identities were checked on them. The write that clears each
@@ -213,8 +216,8 @@ up to 3 us after a tx reset. The HITS and FIFO_DISCARD counters of
 links without traffic are not read and are taken as zero (8 to 22 links per
 case).
 
-The ref_clk soft reset case was run on its own with the same script
-(`tests/four_state/run.py reset_ref`, one job, 1,079 s). It pulses the ref_clk
+The ref_clk soft reset case was run on its own with the same script on
+d1d1a82 (`tests/four_state/run.py reset_ref`, one job, 1,079 s). It pulses the ref_clk
 soft reset 17 times between 43.90 and 299.04 us and starts the next SPI frame
 one ref_clk cycle later on each turn. It passed with 327,513 samples and 120
 SPI frames judged, none unknown, two or three frames after each pulse and 49
