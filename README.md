@@ -50,9 +50,11 @@ The other items are given in the following table.
 Every figure of the first table is rebuilt from a clean checkout of 21e5a76
 with `make release` (about 70 minutes on four cores), `make long` (about 16
 minutes with four jobs), `make coverage COVERAGE_JOBS=4` (about 38 minutes),
-`make netlist-smoke` (about 30 minutes), `make four-state` (about 25
-minutes with four jobs), `make model` and `make pins`, each with `BUILD` set to an empty
-folder.
+`make netlist-smoke` (about 30 minutes), `make four-state` (about 13
+minutes), `make model` and `make pins`, each with `BUILD` set to an empty
+folder. The four-state figures of the soft reset cases need the run script
+of a later commit, whose `make four-state` takes about 25 minutes with four
+jobs and `make four-state-plants` about 17 minutes.
 
 Out-of-context timing of each unit, a third above its clock, is given in the
 following table.
