@@ -284,6 +284,9 @@ was not traced in a waveform.
   `bucket_one_link`, which the earlier sections ran with the earlier monitor.
   PLL lock losses cannot be played in Icarus, which has no `bind`.
 - The check that an SPI frame is judged after every soft reset release and
-  the check that the monitor sees every soft reset of the case were not seen
-  to fail on a run that reached its end. The second failed on the runs that
-  were cut at 40 us, before the reset.
+  the check that the monitor sees every soft reset of the case were seen to
+  fail only on runs cut short, never on one that reached its end. The first
+  failed on `reset_tx` cut at 166 us, 0.43 us after the tx release and before
+  the next frame ends (`run.py reset_tx --limit-us 166`, "no SPI frame judged
+  after the release of rst_tx at 20.36 us"). The second failed on the runs
+  cut at 40 us, before the reset.
