@@ -26,7 +26,7 @@ ifeq ($(filter 7 8,$(SPEED)),)
     $(error SPEED is $(SPEED), the image is built for speed grades 7 and 8 only)
 endif
 
-.PHONY: test lint pins synth pack model pnr pnr-seeds release floorplan-picture long mutants coverage netlist-smoke four-state unit-size clean
+.PHONY: test lint pins synth pack model pnr pnr-seeds release floorplan-picture long mutants coverage netlist-smoke four-state four-state-plants unit-size clean
 
 # ----------------------------------------------------------------------------
 # Checks run by CI
@@ -123,10 +123,15 @@ netlist-smoke: synth
 	BUILD=$(abspath $(BUILD)) NETLIST_OPT=$(NETLIST_OPT) tests/netlist/run.sh $(BUILD)/synth/$(TOP).json \
 	    $(NETLIST_CASES)
 
-FOUR_STATE_CASE ?= bucket_one_link
+FOUR_STATE_CASES ?= reset_rx_l reset_rx_r reset_sort reset_tx
+FOUR_STATE_JOBS  ?= 4
 
 four-state:
-	BUILD=$(abspath $(BUILD)) $(PYTHON) tests/four_state/run.py $(FOUR_STATE_CASE)
+	BUILD=$(abspath $(BUILD)) $(PYTHON) tests/four_state/run.py --jobs $(FOUR_STATE_JOBS) $(FOUR_STATE_CASES)
+
+four-state-plants:
+	BUILD=$(abspath $(BUILD)) $(PYTHON) scripts/expect_misses.py tests/misses/four_state_plants.txt -- \
+	    $(PYTHON) tests/four_state/run.py --jobs $(FOUR_STATE_JOBS) --self-test
 
 # ----------------------------------------------------------------------------
 # Unit sizes against a base commit, outside CI
