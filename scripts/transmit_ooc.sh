@@ -3,15 +3,21 @@
 # transmit_ooc.sh
 # Out-of-context runs of transmit and its framer at 166 MHz
 # ============================================================================
-# usage: [JOBS=n] scripts/transmit_ooc.sh [png]
+# usage: [JOBS=n] [SPEED=8|7] [BUILD=dir] scripts/transmit_ooc.sh [png]
 # Synthesizes transmit and output_framer, places and routes each on four
-# seeds, JOBS runs side by side (default 4), and prints utilization and Fmax.
-# It fails when a report is missing, and when transmit misses 166 MHz on more
-# than one seed.
+# seeds, JOBS runs side by side (default 2, two threads each), and prints
+# utilization and Fmax. It fails when a report is missing, and when transmit
+# misses 166 MHz on more than one seed.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/transmit/ooc
+speed=${SPEED:-8}
+case $speed in
+    7|8) ;;
+    *) echo "transmit_ooc.sh: SPEED must be 7 or 8, not '$speed'" >&2; exit 2 ;;
+esac
+
+out=${BUILD:-build}/transmit/ooc_speed$speed
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -34,18 +40,19 @@ for unit in transmit output_framer; do
     for seed in 1 2 3 4; do
         echo "$unit $seed"
     done
-done | xargs -P "${JOBS:-4}" -L 1 sh -c \
-    'nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$0/$1.json" \
-        --out-of-context --placer static --freq 166 --seed "$2" \
-        --report "$0/$1_$2.json" --write "$0/$1_placed_$2.json" \
-        --log "$0/$1_$2.log" > /dev/null 2>&1 || true' "$out"
+done | xargs -P "${JOBS:-2}" -L 1 sh -c \
+    'nextpnr-ecp5 --85k --package CABGA381 --speed "$1" --json "$0/$2.json" \
+        --out-of-context --placer static --freq 166 --seed "$3" --threads 2 \
+        --report "$0/$2_$3.json" --write "$0/$2_placed_$3.json" \
+        --placed-svg "$0/$2_placed_$3.svg" \
+        --log "$0/$2_$3.log" > /dev/null 2>&1 || true' "$out" "$speed"
 
 # ----------------------------------------------------------------------------
 # Placement picture
 # ----------------------------------------------------------------------------
 
 if [[ ${1:-} == png ]]; then
-    python3 scripts/placement_png.py "$out/transmit_placed_1.json" runs/transmit-ooc.png "framer." "lanes["
+    python3 scripts/placement_png.py "$out/transmit_placed_1.json" "$out/transmit_1.png" "framer." "lanes["
 fi
 
 # ----------------------------------------------------------------------------
