@@ -226,27 +226,50 @@ module output_framer #(
   // Tests of the buffered words
   // ---------------------------------------------------------------------------
 
-  // The tests are registered per buffer entry from the word that the entry
+  // The tests are registered per buffer entry for the word that the entry
   // holds in the next cycle, so a word can be judged and taken in its first
   // cycle in the buffer, and stale words are dropped at one per cycle. The
   // frame test takes now from the same cycle as the high part of the time
   // below.
 
+  // Each test is made on the input register and on both entries from their
+  // registers, and the move then selects a result. Testing the moved word
+  // instead put the move and the write multiplexer in front of the 7-bit
+  // compare, the longest path of the framer.
+
   logic [1:0]  entry_late;
   logic [1:0]  entry_ahead;
   logic [1:0]  entry_subheader;
+  logic [2:0]  word_late;
+  logic [2:0]  word_ahead;
+  logic [2:0]  word_subheader;
+  logic [1:0]  entry_load;
   logic        hit_late;
   logic        marker_ahead;
   logic        need_subheader;
   logic [40:0] marker_frame_time;
   logic        marker_before_zero;
 
-  always_ff @(posedge clk) begin
-    entry_late      <= {late(buffer_1_next[28:22], late_limit), late(buffer_0_next[28:22], late_limit)};
-    entry_ahead     <= {buffer_1_next[32:29] > now[10:7], buffer_0_next[32:29] > now[10:7]};
-    entry_subheader <= {!subframe_open || subframe != buffer_1_next[28:26],
-                        !subframe_open || subframe != buffer_0_next[28:26]};
+  always_comb begin
+    word_late      = {late(input_word[28:22], late_limit),
+                      late(buffer_1[28:22],   late_limit),
+                      late(buffer_0[28:22],   late_limit)};
+    word_ahead     = {input_word[32:29] > now[10:7],
+                      buffer_1[32:29]   > now[10:7],
+                      buffer_0[32:29]   > now[10:7]};
+    word_subheader = {!subframe_open || subframe != input_word[28:26],
+                      !subframe_open || subframe != buffer_1[28:26],
+                      !subframe_open || subframe != buffer_0[28:26]};
   end
+
+  assign entry_load = {move && write_index, move && !write_index};
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 2; i++) begin
+      entry_late[i]      <= entry_load[i] ? word_late[2]      : word_late[i];
+      entry_ahead[i]     <= entry_load[i] ? word_ahead[2]     : word_ahead[i];
+      entry_subheader[i] <= entry_load[i] ? word_subheader[2] : word_subheader[i];
+    end
 
   assign hit_late     = entry_late[read_index];
   assign marker_ahead = entry_ahead[read_index];
@@ -510,16 +533,28 @@ module output_framer #(
       if (!header_pending)
         frame_time <= marker_frame_time;
 
-      if (open_frame) begin
-        frame_number   <= marker_frame;
-        frame_epoch    <= marker_epoch;
+      // Number and epoch follow the head word outside a frame, so they hold
+      // the opening marker's fields once the frame opens. Neither is read
+      // outside a frame, and the decision no longer enables them.
+      if (frame != OPEN) begin
+        frame_number <= marker_frame;
+        frame_epoch  <= marker_epoch;
+      end
+
+      // The frame's counters and subframe are cleared while its header is
+      // pending, a cycle after the opening decision. Nothing is pushed or
+      // dropped in that state, and the subframe test is read two decisions
+      // later.
+      if (open_frame)
         header_pending <= 1'b1;
-        subframe_open  <= 1'b0;
-        frame_sent     <= '0;
-        frame_dropped  <= '0;
+      else if (header_second)
+        header_pending <= 1'b0;
+
+      if (header_pending) begin
+        subframe_open <= 1'b0;
+        frame_sent    <= '0;
+        frame_dropped <= '0;
       end else begin
-        if (header_second)
-          header_pending <= 1'b0;
         if (hit_push) begin
           subframe      <= hit_time[6:4];
           subframe_open <= 1'b1;
