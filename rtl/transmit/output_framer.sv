@@ -299,6 +299,8 @@ module output_framer #(
   logic                  slot_pop;
   logic                  slot_shift;
   logic                  pop_next;
+  logic                  pop_ready;
+  logic                  shift_ready;
   logic                  room_next;
   logic                  slot_take;
   logic                  slot_take_next;
@@ -319,9 +321,12 @@ module output_framer #(
 
   // A deskew slot is forced after DESKEW_SLOTS - 1 slots that carried data,
   // so every DESKEW_SLOTS consecutive slots hold at least one idle slot.
-  assign slot_pop   = slot_take && !force_idle && queue_count != '0 && !line_cut;
+  // Whether a slot pops, and whether it shifts the queue, is registered in
+  // the cycle before from the count and flag that the slot will see
+  // (pop_next), so the queue's enables start at a register.
+  assign slot_pop   = pop_ready && !line_cut;
   assign slot_idle  = slot_take && !slot_pop;
-  assign slot_shift = slot_pop && queue_count >= 4'd3;
+  assign slot_shift = shift_ready && !line_cut;
 
   // queue_base is the register copy of what is left after this cycle's slot.
   // Slots are never taken in successive cycles, so the next slot sees
@@ -659,6 +664,8 @@ module output_framer #(
   always_ff @(posedge clk or posedge por)
     if (por) begin
       room_next     <= 1'b0;
+      pop_ready     <= 1'b0;
+      shift_ready   <= 1'b0;
       item_valid    <= 1'b0;
       queue_count   <= '0;
       queue_base    <= '0;
@@ -671,6 +678,8 @@ module output_framer #(
     end else begin
       room_next   <= (phase == 3'd3 || phase == 3'd0) &&
                      queue_count_next <= (force_idle_next ? 4'd2 : 4'd5);
+      pop_ready   <= pop_next && !line_cut;
+      shift_ready <= pop_next && !line_cut && queue_count_next >= 4'd3;
       item_valid  <= push;
       queue_count <= line_cut ? '0 : queue_count_next;
       queue_base  <= line_cut ? '0 : queue_base_next;

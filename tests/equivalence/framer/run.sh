@@ -1,0 +1,116 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh
+# Output framer compared with its release 1.0 reference
+# ============================================================================
+# usage: [BUILD=dir] [REFERENCE=commit] run.sh [random] [bad] [bmc] [pdr]
+# With no task, random and bad run. bmc and pdr run the SymbiYosys tasks of
+# framer_equivalence.sby and take far longer.
+set -uo pipefail
+cd "$(dirname "$0")"
+here=$(pwd)
+rtl=$here/../../../rtl
+
+reference=${REFERENCE:-21e5a76}
+work=$(realpath -m "${BUILD:-../../../build}")/equivalence/framer
+rm -rf "$work"
+mkdir -p "$work"
+
+# ----------------------------------------------------------------------------
+# Reference framer, renamed, and a copy with a planted fault
+# ----------------------------------------------------------------------------
+
+git show "$reference:rtl/transmit/output_framer.sv" \
+    | sed 's/^module output_framer /module output_framer_reference /' > "$work/output_framer_reference.sv"
+grep -q '^module output_framer_reference ' "$work/output_framer_reference.sv" \
+    || { echo "FAIL reference: no framer at $reference"; exit 1; }
+
+sed 's/frame_sent    <= frame_sent + 1.b1;/frame_sent    <= frame_sent + 2'"'"'d2;/' \
+    "$work/output_framer_reference.sv" > "$work/output_framer_planted.sv"
+cmp -s "$work/output_framer_reference.sv" "$work/output_framer_planted.sv" \
+    && { echo "FAIL bad: the planted fault found no line"; exit 1; }
+
+passed=0
+failed=0
+
+build() {
+    local name=$1 reference_file=$2
+    shift 2
+    verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal --top-module framer_random_tb \
+        -Mdir "$work/$name" -o framer_random_tb "$@" \
+        framer_random_tb.sv framer_miter.sv "$rtl/transmit/output_framer.sv" "$reference_file" \
+        > "$work/build_$name.log" 2>&1
+}
+
+random_run() {
+    local name=$1 seed=$2 cycles=$3
+    "$work/$name/framer_random_tb" +seed="$seed" +cycles="$cycles" > "$work/${name}_$seed.log" 2>&1
+    grep -q '^PASS outputs equal' "$work/${name}_$seed.log"
+}
+
+for task in ${@:-random bad}; do
+    case $task in
+
+    # ------------------------------------------------------------------------
+    # Random stimulus, short deskew and gap, then the image's parameters
+    # ------------------------------------------------------------------------
+    random)
+        for shape in small full; do
+            if [[ $shape == small ]]; then
+                build $shape "$work/output_framer_reference.sv" -GDESKEW_SLOTS=4 -GGAP_SLOTS=2
+            else
+                build $shape "$work/output_framer_reference.sv" -GDESKEW_SLOTS=64 -GGAP_SLOTS=16
+            fi || { echo "FAIL random $shape: build"; failed=$((failed + 1)); continue; }
+            for seed in 1 2 3 4; do
+                if random_run $shape $seed 500000; then
+                    echo "PASS random $shape seed $seed: $(sed -n 2p "$work/${shape}_$seed.log")"
+                    passed=$((passed + 1))
+                else
+                    echo "FAIL random $shape seed $seed"
+                    sed 's/^/    /' "$work/${shape}_$seed.log" | head -8
+                    failed=$((failed + 1))
+                fi
+            done
+        done ;;
+
+    # ------------------------------------------------------------------------
+    # Bad input: a reference that counts two hits per push must be told apart
+    # ------------------------------------------------------------------------
+    bad)
+        if ! build planted "$work/output_framer_planted.sv" -GDESKEW_SLOTS=4 -GGAP_SLOTS=2; then
+            echo "FAIL bad: build"
+            failed=$((failed + 1))
+        elif random_run planted 1 500000; then
+            echo "FAIL bad: the planted fault passed"
+            failed=$((failed + 1))
+        elif grep -q -E '^FAIL outputs differ|Assertion failed' "$work/planted_1.log"; then
+            echo "PASS bad: planted fault found, $(grep -m1 -E '^mismatch|Assertion failed' "$work/planted_1.log")"
+            passed=$((passed + 1))
+        else
+            echo "FAIL bad: no mismatch reported"
+            failed=$((failed + 1))
+        fi ;;
+
+    # ------------------------------------------------------------------------
+    # SymbiYosys: bounded check from reset, and an unbounded proof
+    # ------------------------------------------------------------------------
+    bmc|pdr)
+        cp framer_equivalence.sby framer_miter.sv "$work/"
+        sed -i "s|^\.\./\.\./\.\./rtl/|$rtl/|" "$work/framer_equivalence.sby"
+        if (cd "$work" && sby -f framer_equivalence.sby "$task" > "$task.log" 2>&1); then
+            echo "PASS $task: $(grep -m1 -E 'DONE \(PASS' "$work/$task.log" | sed 's/.*engine_0: //')"
+            passed=$((passed + 1))
+        else
+            echo "FAIL $task: $(grep -m1 -E 'DONE \(' "$work/$task.log" | sed 's/.*summary: //' || echo 'no result')"
+            grep -E 'Assert failed|ERROR' "$work/$task.log" | head -5 | sed 's/^/    /'
+            failed=$((failed + 1))
+        fi ;;
+
+    *)
+        echo "FAIL $task: unknown task"
+        failed=$((failed + 1)) ;;
+    esac
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
