@@ -58,21 +58,25 @@ module output_framer #(
 
   // Registered from the same sample of now as the frame test of the buffered
   // words below, so the high part, its predecessor and that test always
-  // belong together.
+  // belong together. Bits 36:13 of the high part go into the K28.0 symbols
+  // and are registered per buffer entry with the test, bits 12:0 go into the
+  // second half of the header through frame_time.
 
-  logic [36:0] now_high;
-  logic [36:0] now_high_previous;
-  logic        now_high_zero;
+  logic [36:0] high_previous;
+  logic        high_zero;
+  logic [12:0] now_high;
+  logic [12:0] now_high_previous;
+
+  assign high_previous = now[47:11] - 1'b1;
+  assign high_zero     = now[47:11] == '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       now_high          <= '0;
       now_high_previous <= '0;
-      now_high_zero     <= 1'b1;
     end else begin
-      now_high          <= now[47:11];
-      now_high_previous <= now[47:11] - 1'b1;
-      now_high_zero     <= now[47:11] == '0;
+      now_high          <= now[23:11];
+      now_high_previous <= high_previous[12:0];
     end
 
   // ===========================================================================
@@ -173,11 +177,12 @@ module output_framer #(
   frame_t      frame;
   logic [3:0]  frame_number;
   logic        frame_epoch;
-  logic [40:0] frame_time;
+  logic [16:0] frame_time;
   logic        header_pending;
   logic [2:0]  subframe;
   logic        subframe_open;
   logic [15:0] frame_sent;
+  logic        sent_pending;
   logic [15:0] frame_dropped;
   logic [$clog2(GAP_SLOTS+1)-1:0] gap_count;
 
@@ -240,14 +245,18 @@ module output_framer #(
   logic [1:0]  entry_late;
   logic [1:0]  entry_ahead;
   logic [1:0]  entry_subheader;
+  logic [1:0]  entry_before_zero;
+  logic [23:0] entry_high [2];
   logic [2:0]  word_late;
   logic [2:0]  word_ahead;
   logic [2:0]  word_subheader;
+  logic [23:0] word_high [3];
   logic [1:0]  entry_load;
   logic        hit_late;
   logic        marker_ahead;
   logic        need_subheader;
-  logic [40:0] marker_frame_time;
+  logic [16:0] marker_frame_time;
+  logic [23:0] marker_high;
   logic        marker_before_zero;
 
   always_comb begin
@@ -260,6 +269,8 @@ module output_framer #(
     word_subheader = {!subframe_open || subframe != input_word[28:26],
                       !subframe_open || subframe != buffer_1[28:26],
                       !subframe_open || subframe != buffer_0[28:26]};
+    for (int i = 0; i < 3; i++)
+      word_high[i] = word_ahead[i] ? high_previous[36:13] : now[47:24];
   end
 
   assign entry_load = {move && write_index, move && !write_index};
@@ -269,7 +280,12 @@ module output_framer #(
       entry_late[i]      <= entry_load[i] ? word_late[2]      : word_late[i];
       entry_ahead[i]     <= entry_load[i] ? word_ahead[2]     : word_ahead[i];
       entry_subheader[i] <= entry_load[i] ? word_subheader[2] : word_subheader[i];
+      entry_high[i]      <= entry_load[i] ? word_high[2]      : word_high[i];
     end
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 2; i++)
+      entry_before_zero[i] <= (entry_load[i] ? word_ahead[2] : word_ahead[i]) && high_zero;
 
   assign hit_late     = entry_late[read_index];
   assign marker_ahead = entry_ahead[read_index];
@@ -280,7 +296,8 @@ module output_framer #(
 
   // Latest frame with this number that does not lie in the future
   assign marker_frame_time  = {marker_ahead ? now_high_previous : now_high, marker_frame};
-  assign marker_before_zero = marker_ahead && now_high_zero;
+  assign marker_high        = entry_high[read_index];
+  assign marker_before_zero = entry_before_zero[read_index];
 
   // ===========================================================================
   // Symbol queue and slots
@@ -360,10 +377,6 @@ module output_framer #(
   // The content follows from the head word and the frame state alone. Room
   // and the drop tests only decide whether the item is pushed.
 
-  logic [47:0] header_time;
-
-  assign header_time = {header_pending ? frame_time : marker_frame_time, 7'b0};
-
   always_comb begin
     push_end = '0;
     for (int j = 0; j < PUSH_MAX; j++)
@@ -371,9 +384,9 @@ module output_framer #(
 
     if (header_pending) begin
       push_length     = 3'd3;
-      push_symbols[0] = data_symbol(header_time[23:16]);
-      push_symbols[1] = data_symbol(header_time[15:8]);
-      push_symbols[2] = data_symbol(header_time[7:0]);
+      push_symbols[0] = data_symbol(frame_time[16:9]);
+      push_symbols[1] = data_symbol(frame_time[8:1]);
+      push_symbols[2] = data_symbol({frame_time[0], 7'b0});
     end else if (word_marker && frame == OPEN) begin
       push_length     = 3'd5;
       push_symbols[0] = K28_4;
@@ -384,9 +397,9 @@ module output_framer #(
     end else if (word_marker) begin
       push_length     = 3'd4;
       push_symbols[0] = K28_0;
-      push_symbols[1] = data_symbol(header_time[47:40]);
-      push_symbols[2] = data_symbol(header_time[39:32]);
-      push_symbols[3] = data_symbol(header_time[31:24]);
+      push_symbols[1] = data_symbol(marker_high[23:16]);
+      push_symbols[2] = data_symbol(marker_high[15:8]);
+      push_symbols[3] = data_symbol(marker_high[7:0]);
     end else if (need_subheader) begin
       push_length     = 3'd6;
       push_symbols[0] = K28_1;
@@ -525,6 +538,7 @@ module output_framer #(
       subframe       <= '0;
       subframe_open  <= 1'b0;
       frame_sent     <= '0;
+      sent_pending   <= 1'b0;
       frame_dropped  <= '0;
       gap_count      <= '0;
     end else begin
@@ -555,6 +569,11 @@ module output_framer #(
       else if (header_second)
         header_pending <= 1'b0;
 
+      // A pushed hit is counted a cycle late. The trailer that reads the
+      // count is pushed by a later decision, and pushes are never in
+      // successive cycles.
+      sent_pending <= hit_push;
+
       if (header_pending) begin
         subframe_open <= 1'b0;
         frame_sent    <= '0;
@@ -563,8 +582,9 @@ module output_framer #(
         if (hit_push) begin
           subframe      <= hit_time[6:4];
           subframe_open <= 1'b1;
-          frame_sent    <= frame_sent + 1'b1;
         end
+        if (sent_pending)
+          frame_sent <= frame_sent + 1'b1;
         if (drop_in_frame && frame_dropped != '1)
           frame_dropped <= frame_dropped + 1'b1;
       end

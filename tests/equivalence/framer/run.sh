@@ -3,9 +3,9 @@
 # run.sh
 # Output framer compared with its release 1.0 reference
 # ============================================================================
-# usage: [BUILD=dir] [REFERENCE=commit] run.sh [random] [bad] [bmc] [pdr]
-# With no task, random and bad run. bmc and pdr run the SymbiYosys tasks of
-# framer_equivalence.sby and take far longer.
+# usage: [BUILD=dir] [REFERENCE=commit] run.sh [random] [bad] [bmc] [pdr] [pdr_full] [bad_pdr]
+# With no task, random and bad run. The other tasks run SymbiYosys on
+# framer_equivalence.sby and take minutes each.
 set -uo pipefail
 cd "$(dirname "$0")"
 here=$(pwd)
@@ -92,17 +92,36 @@ for task in ${@:-random bad}; do
         fi ;;
 
     # ------------------------------------------------------------------------
-    # SymbiYosys: bounded check from reset, and an unbounded proof
+    # SymbiYosys: bounded check from reset, unbounded proofs with short and
+    # full deskew and gap, and the proof against the planted fault
     # ------------------------------------------------------------------------
-    bmc|pdr)
-        cp framer_equivalence.sby framer_miter.sv "$work/"
-        sed -i "s|^\.\./\.\./\.\./rtl/|$rtl/|" "$work/framer_equivalence.sby"
-        if (cd "$work" && sby -f framer_equivalence.sby "$task" > "$task.log" 2>&1); then
-            echo "PASS $task: $(grep -m1 -E 'DONE \(PASS' "$work/$task.log" | sed 's/.*engine_0: //')"
+    bmc|pdr|pdr_full|bad_pdr)
+        sby_task=${task#bad_}
+        proof=$work/proof_$task
+        mkdir -p "$proof"
+        cp framer_equivalence.sby framer_miter.sv "$proof/"
+        sed -i "s|^\.\./\.\./\.\./rtl/|$rtl/|" "$proof/framer_equivalence.sby"
+        if [[ $task == bad_* ]]; then
+            cp "$work/output_framer_planted.sv" "$proof/output_framer_reference.sv"
+        else
+            cp "$work/output_framer_reference.sv" "$proof/"
+        fi
+        (cd "$proof" && sby -f framer_equivalence.sby "$sby_task" > "$task.log" 2>&1)
+        result=$(grep -m1 -E 'DONE \(' "$proof/$task.log" | sed 's/.*\] //')
+        if [[ $task == bad_* ]]; then
+            if grep -q 'DONE (FAIL' "$proof/$task.log" && grep -q 'Assert failed' "$proof/$task.log"; then
+                echo "PASS $task: planted fault found, $result"
+                passed=$((passed + 1))
+            else
+                echo "FAIL $task: planted fault not found, ${result:-no result}"
+                failed=$((failed + 1))
+            fi
+        elif grep -q 'DONE (PASS' "$proof/$task.log"; then
+            echo "PASS $task: $result, $(grep -m1 'Elapsed clock time' "$proof/$task.log" | sed 's/.*: //')"
             passed=$((passed + 1))
         else
-            echo "FAIL $task: $(grep -m1 -E 'DONE \(' "$work/$task.log" | sed 's/.*summary: //' || echo 'no result')"
-            grep -E 'Assert failed|ERROR' "$work/$task.log" | head -5 | sed 's/^/    /'
+            echo "FAIL $task: ${result:-no result}"
+            grep -E 'Assert failed|ERROR' "$proof/$task.log" | head -5 | sed 's/^/    /'
             failed=$((failed + 1))
         fi ;;
 
