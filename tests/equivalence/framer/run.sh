@@ -109,8 +109,11 @@ for task in ${@:-random bad}; do
         (cd "$proof" && sby -f framer_equivalence.sby "$sby_task" > "$task.log" 2>&1)
         result=$(grep -m1 -E 'DONE \(' "$proof/$task.log" | sed 's/.*\] //')
         if [[ $task == bad_* ]]; then
-            if grep -q 'DONE (FAIL' "$proof/$task.log" && grep -q 'Assert failed' "$proof/$task.log"; then
-                echo "PASS $task: planted fault found, $result"
+            # The engine's FAIL is taken, because yosys-witness can stop while
+            # it converts the trace, which turns the summary into ERROR
+            if grep -q -E 'engine_0 \(abc pdr\) returned FAIL' "$proof/$task.log"; then
+                echo "PASS $task: planted fault found, output $(grep -h -m1 -o 'asserted in frame [0-9]*' \
+                    "$proof"/framer_equivalence_*/engine_0/logfile.txt)"
                 passed=$((passed + 1))
             else
                 echo "FAIL $task: planted fault not found, ${result:-no result}"
