@@ -66,6 +66,7 @@ following table.
 | tot_histogram | 111 | 124.5 / 123.9 / 126.5 / 125.5 | `runs/histogram-ooc.md` (commit 467fad3) |
 | fiber_filter | 111 | 173.2 / 162.6 / 168.2 / 169.4 | `runs/four-state.md` (commit ede41c3) |
 | transmit | 166 | 187.1 / 186.3 / 183.8 / 168.8 | `runs/first-cycle-after-reset.md` (commit f3772ef, before the registered read decode) |
+| transmit, speed grade 7 | 166 | 175.3 / 182.3 / 170.9 / 179.7 | `runs/transmit-ooc-speed7.md` (commit b1df005, against 147.5 / 167.3 / 153.2 / 147.8 at release 1.0) |
 | control | 166 | 191.8 / 181.9 (seeds 1 and 2) | `runs/crossings-held-answers.md` (before the register-bus change) |
 
 ## Use
@@ -203,6 +204,10 @@ committed.
 18. Release 2.0 at speed grade 7 is not made. A first run of the release
     netlist at speed grade 7 (`runs/pnr-speed7-21e5a76.md`) met every clock
     on seeds 1, 3 and 4 with as little as 0.3 % of margin on tx_clk (seed 1)
-    and 1 % on ref_clk (seed 4), and seed 2 was stopped unrouted. The first
+    and 1 % on ref_clk (seed 4), and seed 2 was stopped unrouted. The
+    framer's paths have since been cut from six LUT levels to five, and
+    transmit alone meets 166 MHz at grade 7 on four of four seeds
+    (`runs/transmit-ooc-speed7.md`), but the whole image has not been placed
+    again at grade 7 with the new framer. The first
     full place and route (`runs/pnr-first-speed8.md`) was built from a
     working tree between two commits and cannot be rebuilt exactly.
