@@ -78,7 +78,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the checks of `tests/ci_checks.txt`, one per core with synthesis and
 the top-level cases first, and ends with `Checks: N passed, N failed`: the pin
 check and its faulty inputs, lint, the model's unit tests, every unit
-testbench, the short top-level cases against the reference model, the
+testbench, the short top-level cases against the reference model, a
+random-stimulus comparison of the output framer with that of release 1.0, the
 register-map coverage check, the flow scripts' self-tests, whole-design
 synthesis (`synth_ecp5 -nowidelut`), `nextpnr-ecp5 --pack-only` with the
 cell-count check, and the planted faults of `tests/mutations/table.csv`, each
@@ -97,6 +98,7 @@ table.
 | `make netlist-smoke` | the smoke case on the synthesized netlist |
 | `make four-state` | a short whole-image case in Icarus, checking for unknown outputs after reset |
 | `tests/run_top.sh <case>` | one top-level case: stimulus, Verilator run, comparison |
+| `tests/equivalence/framer/run.sh pdr pdr_full bad_pdr` | SymbiYosys proofs that the output framer equals that of release 1.0 (about 15 minutes) |
 
 The tools are Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11.1, ecppack,
 Verilator 5.046, Icarus Verilog 13, Python 3.11 with PyYAML, and rumur from
