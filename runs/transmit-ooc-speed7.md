@@ -69,13 +69,26 @@ with
     output_framer  LUT4   759 CCU2C   68 FF   482 EBR 0 DPR16X4 0  COMB   941   181.8   174.3   189.6   180.4
 
 and the same script on the release 1.0 framer ended with
-`transmit meets 166 MHz on 1 of 4 seeds, 3 required` and exit code 1. The
+`transmit meets 166 MHz on 1 of 4 seeds, 3 required` and exit code 1. Any
+grade other than 7 or 8 stops the script before synthesis with exit code 2
+(tried with `SPEED=6`). The
 critical paths now have five LUT levels (1.50 ns of logic, 3.99 to 4.35 ns of
 routing). Seeds 2 and 4 end in the code register of the lane 2 encoder, seed 1
 in an enable driven by the decision and seed 3 in the item register.
 `transmit-ooc-speed7.png`, drawn by `scripts/placement_png.py` from the
 placement of seed 1, shows the tiles of the framer (blue), the lanes (orange)
 and the registers (grey).
+
+The same script at speed grade 8 (`SPEED=8`) gave the figures in the
+following table, so the change does not cost the first release's grade.
+
+| transmit at speed grade 8 | Fmax seeds 1 to 4 (MHz)       |
+|---------------------------|-------------------------------|
+| Release 1.0 framer        | 186.6 / 163.6 / 173.9 / 181.3 |
+| Final framer              | 213.4 / 211.0 / 209.4 / 218.5 |
+
+`make synth` of the whole image at b1df005 gave 43,225 LUT4, 5,657 CCU2C and
+40,508 flip-flops, against 43,130, 5,650 and 40,528 at release 1.0.
 
 ## Equivalence
 
