@@ -3,7 +3,7 @@
 # run.sh
 # Output framer compared with its release 1.0 reference
 # ============================================================================
-# usage: [BUILD=dir] [REFERENCE=commit] run.sh [random] [bad] [bmc] [pdr] [pdr_full] [bad_pdr]
+# usage: [BUILD=dir] [REFERENCE=commit] run.sh [random] [bad] [pdr] [pdr_full] [bad_pdr]
 # With no task, random and bad run. The other tasks run SymbiYosys on
 # framer_equivalence.sby and take minutes each.
 set -uo pipefail
@@ -92,10 +92,10 @@ for task in ${@:-random bad}; do
         fi ;;
 
     # ------------------------------------------------------------------------
-    # SymbiYosys: bounded check from reset, unbounded proofs with short and
-    # full deskew and gap, and the proof against the planted fault
+    # SymbiYosys: unbounded proofs with short and full deskew and gap, and
+    # the proof against the planted fault
     # ------------------------------------------------------------------------
-    bmc|pdr|pdr_full|bad_pdr)
+    pdr|pdr_full|bad_pdr)
         sby_task=${task#bad_}
         proof=$work/proof_$task
         mkdir -p "$proof"

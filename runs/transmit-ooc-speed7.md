@@ -95,23 +95,28 @@ following table, so the change does not cost the first release's grade.
 `tests/equivalence/framer/run.sh` compares the framer with that of release
 1.0, both fed the same inputs, with the slot phase of transmit and with both
 resets in the first cycle. The `pdr` task of SymbiYosys (`abc pdr`) proved
-every output equal in every cycle for all input sequences, with deskew and gap
-shortened to 4 and 2 slots (175 s), and with the image's 64 and 16 slots in
-the `pdr_full` task (600 s). Against a reference with a planted fault (two
-counted per pushed hit) the engine failed the assertion in frame 19, and a
-random-stimulus run of the same miter in Verilator found the fault too. Four
-random seeds of 500,000 cycles each, with both parameter sets, gave equal
-outputs. The proofs leave `now` free, so they cover any time sequence, but a
-power-up reset is assumed to bring the soft reset with it, as `domain_reset`
-does.
+every output equal in every cycle, for all input sequences from reset, with
+deskew and gap shortened to 4 and 2 slots (197 s). The `pdr_full` task proved
+the same with the image's 64 and 16 slots (421 s). Both ran in one call of
+`run.sh pdr bad_pdr pdr_full` at f7a158f. Against a reference with a planted
+fault (two counted per pushed hit) the engine failed the assertion in frame 19,
+and a random-stimulus run of the same miter in Verilator found the fault too.
+Four random seeds of 500,000 cycles each, with both parameter sets, gave equal
+outputs. The proofs leave `now` and the FIFO inputs free, so they cover any
+time sequence and any FIFO behaviour, but a power-up reset is assumed to bring
+the soft reset with it, as `domain_reset` does. A bounded check with
+smtbmc and yices was tried first and stopped after 14 minutes at step 16, so
+it was dropped for PDR.
 
 ## Other checks
 
 `tests/unit/transmit/run.sh` passes all 8 cases and 9 bad inputs, `make lint`
 is clean, and `tests/run_top.sh` passes `design_load`, `bucket_one_link`,
 `late_wrap`, `reset_tx`, `core_lock_loss_split` and `first_cycle_core` (23 of
-23 comparisons each). Row M006 of the mutation table still finds its line in
-the framer.
+23 comparisons each). The random comparison and its planted fault run in CI as
+`framer-equivalence` (25 s). Row M006 of the mutation table still finds its
+line in the framer, and `scripts/mutate.py run --only M006` reported it caught
+by `transmit-unit`.
 
 ## Not checked
 
