@@ -98,7 +98,7 @@ table.
 | `make netlist-smoke` | the smoke case on the synthesized netlist |
 | `make four-state` | a short whole-image case in Icarus, checking for unknown outputs after reset |
 | `tests/run_top.sh <case>` | one top-level case: stimulus, Verilator run, comparison |
-| `tests/equivalence/framer/run.sh pdr pdr_full bad_pdr` | SymbiYosys proofs that the output framer equals that of release 1.0 (about 15 minutes) |
+| `tests/equivalence/framer/run.sh pdr pdr_full bad_pdr` | SymbiYosys proofs that the output framer equals that of release 1.0 (about 11 minutes) |
 
 The tools are Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11.1, ecppack,
 Verilator 5.046, Icarus Verilog 13, Python 3.11 with PyYAML, and rumur from
