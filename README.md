@@ -209,7 +209,10 @@ committed.
     and 1 % on ref_clk (seed 4), and seed 2 was stopped unrouted. The
     framer's paths have since been cut from six LUT levels to five, and
     transmit alone meets 166 MHz at grade 7 on four of four seeds
-    (`runs/transmit-ooc-speed7.md`), but the whole image has not been placed
-    again at grade 7 with the new framer. The first
+    (`runs/transmit-ooc-speed7.md`). With the new framer the whole image at
+    grade 7 reaches 140.35 and 139.28 MHz on tx_clk on seeds 1 and 3, but
+    ref_clk falls to 125.16 MHz on seed 1 (power-up reset route) and misses
+    at 119.12 MHz on seed 3 (the SPI slave's `access_write` enable of known
+    issue 2). The first
     full place and route (`runs/pnr-first-speed8.md`) was built from a
     working tree between two commits and cannot be rebuilt exactly.

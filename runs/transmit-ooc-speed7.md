@@ -118,38 +118,45 @@ is clean, and `tests/run_top.sh` passes `design_load`, `bucket_one_link`,
 line in the framer, and `scripts/mutate.py run --only M006` reported it caught
 by `transmit-unit`.
 
-## Whole image, seed 1
+## Whole image, seeds 1 and 3
 
-The whole image of b1df005 was placed and routed at grade 7 on seed 1 with
-`make pnr SEED=1 SPEED=7` (heap placer, default floorplan, `--threads 2`, no
-allow-fail option). The figures are given in the following table, in MHz,
-against seed 1 of `pnr-speed7-21e5a76.md`.
+The whole image of b1df005 was placed and routed at grade 7 on seeds 1 and 3
+with `make pnr SEED=n SPEED=7` (heap placer, default floorplan, `--threads 2`,
+no allow-fail option), side by side. The figures are given in the following
+table, in MHz, against the same seeds in `pnr-speed7-21e5a76.md`.
 
-| Clock    | Target | Release 1.0 framer | Final framer |
-|----------|--------|--------------------|--------------|
-| ref_clk  | 125.00 | 133.24             | 125.16       |
-| rx_clk_l | 100.00 | 114.06             | 110.55       |
-| rx_clk_r | 100.00 | 116.88             | 118.79       |
-| sort_clk | 83.33  | 92.07              | 92.18        |
-| tx_clk   | 125.00 | 125.41             | 140.35       |
+| Clock    | Target | Seed 1 before | Seed 1 after | Seed 3 before | Seed 3 after |
+|----------|--------|---------------|--------------|---------------|--------------|
+| ref_clk  | 125.00 | 133.24        | 125.16       | 129.02        | 119.12       |
+| rx_clk_l | 100.00 | 114.06        | 110.55       | 114.21        | 102.41       |
+| rx_clk_r | 100.00 | 116.88        | 118.79       | 113.95        | 112.64       |
+| sort_clk | 83.33  | 92.07         | 92.18        | 88.83         | 89.02        |
+| tx_clk   | 125.00 | 125.41        | 140.35       | 139.02        | 139.28       |
 
-`scripts/check_timing.py` ended with `Runs meeting every clock and hold: 1 of
-1` and `Runs with faults: 0`, and `scripts/check_crossings.py` with
-`Crossings: 1359 endpoints, 0 unsynchronized, 0 fault(s)`. tx_clk gains 12 %
-and its critical path stays in the framer, from the decision into the enable of
-a frame count (1.92 ns of logic, 5.21 ns of routing). ref_clk lost its margin
-on a route that the framer does not touch. The power-up hold flop drives the
-reset input of the ref_clk power-up synchronizer across the device, (5,93) to
-(65,7), with 7.17 ns of routing.
+`scripts/check_timing.py` over both runs ended with
+
+    Runs meeting every clock and hold: 1 of 2 (committed seed met, others 0 of 1)
+    Runs with faults: 0
+
+and `scripts/check_crossings.py` on each with `Crossings: 1359 endpoints, 0
+unsynchronized, 0 fault(s)`. tx_clk gains 12 % on seed 1, and its critical
+path stays in the framer, from the decision into the enable of a frame count
+(1.92 ns of logic, 5.21 ns of routing). Seed 3 misses ref_clk on the SPI
+slave's `access_write` enable (1.71 ns of logic, 6.69 ns of routing), the path
+of the known issue of release 1.0 seed 4 at grade 8. On seed 1, ref_clk keeps
+0.1 % on the route from the power-up hold flop to the reset input of the
+ref_clk power-up synchronizer, (5,93) to (65,7), with 7.17 ns of routing. The
+framer touches neither path. The changed transmit netlist moved the placement
+of both.
 
     Info: Max frequency for clock '$glbnet$domain_clk[3]': 140.35 MHz (PASS at 125.00 MHz)
-    Info: Max frequency for clock             'clock_ref': 125.16 MHz (PASS at 125.00 MHz)
+    ERROR: Max frequency for clock             'clock_ref': 119.12 MHz (FAIL at 125.00 MHz)
 
 ## Not checked
 
-Only seed 1 of the whole image was placed at grade 7 with the new framer, and
-the 0.1 % margin of ref_clk on it was not worked on. nextpnr printed no hold
-analysis for the out-of-context runs. The FIFO and the time copy lie outside `transmit`, and the paths
+Seeds 2 and 4 of the whole image were not placed at grade 7 with the new
+framer, and the ref_clk paths of seeds 1 and 3 were not worked on. nextpnr printed no hold analysis for the
+out-of-context runs. The FIFO and the time copy lie outside `transmit`, and the paths
 from the time copy into the framer, which the full-image path also crossed,
 are not timed out of context. yosys-witness stopped while it converted the
 counterexample of the planted fault, so no trace of it was written.
