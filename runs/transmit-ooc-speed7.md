@@ -11,8 +11,9 @@ four seeds. The framer of release 1.0 met it on one seed.
 
 ## Cause
 
-Every critical path of the release framer had six LUT levels, with 1.5 to
-1.7 ns of logic and 4.1 to 5.1 ns of routing. Seed 1 ended in an entry test:
+The critical path of transmit with the release framer lay in the framer on
+every seed, with 1.71 ns of logic and 4.27 to 5.07 ns of routing. Seed 1 ended
+in an entry test:
 
     clk-to-q  0.46  0.46 Source framer.move_LUT4_C_Z_TRELLIS_FF_DI.Q
        setup  0.00  6.78 Source framer.entry_late_TRELLIS_FF_Q.DI
