@@ -58,21 +58,25 @@ module output_framer #(
 
   // Registered from the same sample of now as the frame test of the buffered
   // words below, so the high part, its predecessor and that test always
-  // belong together.
+  // belong together. Bits 36:13 of the high part go into the K28.0 symbols
+  // and are registered per buffer entry with the test, bits 12:0 go into the
+  // second half of the header through frame_time.
 
-  logic [36:0] now_high;
-  logic [36:0] now_high_previous;
-  logic        now_high_zero;
+  logic [36:0] high_previous;
+  logic        high_zero;
+  logic [12:0] now_high;
+  logic [12:0] now_high_previous;
+
+  assign high_previous = now[47:11] - 1'b1;
+  assign high_zero     = now[47:11] == '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       now_high          <= '0;
       now_high_previous <= '0;
-      now_high_zero     <= 1'b1;
     end else begin
-      now_high          <= now[47:11];
-      now_high_previous <= now[47:11] - 1'b1;
-      now_high_zero     <= now[47:11] == '0;
+      now_high          <= now[23:11];
+      now_high_previous <= high_previous[12:0];
     end
 
   // ===========================================================================
@@ -173,11 +177,12 @@ module output_framer #(
   frame_t      frame;
   logic [3:0]  frame_number;
   logic        frame_epoch;
-  logic [40:0] frame_time;
+  logic [16:0] frame_time;
   logic        header_pending;
   logic [2:0]  subframe;
   logic        subframe_open;
   logic [15:0] frame_sent;
+  logic        sent_pending;
   logic [15:0] frame_dropped;
   logic [$clog2(GAP_SLOTS+1)-1:0] gap_count;
 
@@ -226,27 +231,61 @@ module output_framer #(
   // Tests of the buffered words
   // ---------------------------------------------------------------------------
 
-  // The tests are registered per buffer entry from the word that the entry
+  // The tests are registered per buffer entry for the word that the entry
   // holds in the next cycle, so a word can be judged and taken in its first
   // cycle in the buffer, and stale words are dropped at one per cycle. The
   // frame test takes now from the same cycle as the high part of the time
   // below.
 
+  // Each test is made on the input register and on both entries from their
+  // registers, and the move then selects a result. Testing the moved word
+  // instead put the move and the write multiplexer in front of the 7-bit
+  // compare, the longest path of the framer.
+
   logic [1:0]  entry_late;
   logic [1:0]  entry_ahead;
   logic [1:0]  entry_subheader;
+  logic [1:0]  entry_before_zero;
+  logic [23:0] entry_high [2];
+  logic [2:0]  word_late;
+  logic [2:0]  word_ahead;
+  logic [2:0]  word_subheader;
+  logic [23:0] word_high [3];
+  logic [1:0]  entry_load;
   logic        hit_late;
   logic        marker_ahead;
   logic        need_subheader;
-  logic [40:0] marker_frame_time;
+  logic [16:0] marker_frame_time;
+  logic [23:0] marker_high;
   logic        marker_before_zero;
 
-  always_ff @(posedge clk) begin
-    entry_late      <= {late(buffer_1_next[28:22], late_limit), late(buffer_0_next[28:22], late_limit)};
-    entry_ahead     <= {buffer_1_next[32:29] > now[10:7], buffer_0_next[32:29] > now[10:7]};
-    entry_subheader <= {!subframe_open || subframe != buffer_1_next[28:26],
-                        !subframe_open || subframe != buffer_0_next[28:26]};
+  always_comb begin
+    word_late      = {late(input_word[28:22], late_limit),
+                      late(buffer_1[28:22],   late_limit),
+                      late(buffer_0[28:22],   late_limit)};
+    word_ahead     = {input_word[32:29] > now[10:7],
+                      buffer_1[32:29]   > now[10:7],
+                      buffer_0[32:29]   > now[10:7]};
+    word_subheader = {!subframe_open || subframe != input_word[28:26],
+                      !subframe_open || subframe != buffer_1[28:26],
+                      !subframe_open || subframe != buffer_0[28:26]};
+    for (int i = 0; i < 3; i++)
+      word_high[i] = word_ahead[i] ? high_previous[36:13] : now[47:24];
   end
+
+  assign entry_load = {move && write_index, move && !write_index};
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 2; i++) begin
+      entry_late[i]      <= entry_load[i] ? word_late[2]      : word_late[i];
+      entry_ahead[i]     <= entry_load[i] ? word_ahead[2]     : word_ahead[i];
+      entry_subheader[i] <= entry_load[i] ? word_subheader[2] : word_subheader[i];
+      entry_high[i]      <= entry_load[i] ? word_high[2]      : word_high[i];
+    end
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 2; i++)
+      entry_before_zero[i] <= (entry_load[i] ? word_ahead[2] : word_ahead[i]) && high_zero;
 
   assign hit_late     = entry_late[read_index];
   assign marker_ahead = entry_ahead[read_index];
@@ -257,7 +296,8 @@ module output_framer #(
 
   // Latest frame with this number that does not lie in the future
   assign marker_frame_time  = {marker_ahead ? now_high_previous : now_high, marker_frame};
-  assign marker_before_zero = marker_ahead && now_high_zero;
+  assign marker_high        = entry_high[read_index];
+  assign marker_before_zero = entry_before_zero[read_index];
 
   // ===========================================================================
   // Symbol queue and slots
@@ -276,6 +316,8 @@ module output_framer #(
   logic                  slot_pop;
   logic                  slot_shift;
   logic                  pop_next;
+  logic                  pop_ready;
+  logic                  shift_ready;
   logic                  room_next;
   logic                  slot_take;
   logic                  slot_take_next;
@@ -296,9 +338,12 @@ module output_framer #(
 
   // A deskew slot is forced after DESKEW_SLOTS - 1 slots that carried data,
   // so every DESKEW_SLOTS consecutive slots hold at least one idle slot.
-  assign slot_pop   = slot_take && !force_idle && queue_count != '0 && !line_cut;
+  // Whether a slot pops, and whether it shifts the queue, is registered in
+  // the cycle before from the count and flag that the slot will see
+  // (pop_next), so the queue's enables start at a register.
+  assign slot_pop   = pop_ready && !line_cut;
   assign slot_idle  = slot_take && !slot_pop;
-  assign slot_shift = slot_pop && queue_count >= 4'd3;
+  assign slot_shift = shift_ready && !line_cut;
 
   // queue_base is the register copy of what is left after this cycle's slot.
   // Slots are never taken in successive cycles, so the next slot sees
@@ -332,10 +377,6 @@ module output_framer #(
   // The content follows from the head word and the frame state alone. Room
   // and the drop tests only decide whether the item is pushed.
 
-  logic [47:0] header_time;
-
-  assign header_time = {header_pending ? frame_time : marker_frame_time, 7'b0};
-
   always_comb begin
     push_end = '0;
     for (int j = 0; j < PUSH_MAX; j++)
@@ -343,9 +384,9 @@ module output_framer #(
 
     if (header_pending) begin
       push_length     = 3'd3;
-      push_symbols[0] = data_symbol(header_time[23:16]);
-      push_symbols[1] = data_symbol(header_time[15:8]);
-      push_symbols[2] = data_symbol(header_time[7:0]);
+      push_symbols[0] = data_symbol(frame_time[16:9]);
+      push_symbols[1] = data_symbol(frame_time[8:1]);
+      push_symbols[2] = data_symbol({frame_time[0], 7'b0});
     end else if (word_marker && frame == OPEN) begin
       push_length     = 3'd5;
       push_symbols[0] = K28_4;
@@ -356,9 +397,9 @@ module output_framer #(
     end else if (word_marker) begin
       push_length     = 3'd4;
       push_symbols[0] = K28_0;
-      push_symbols[1] = data_symbol(header_time[47:40]);
-      push_symbols[2] = data_symbol(header_time[39:32]);
-      push_symbols[3] = data_symbol(header_time[31:24]);
+      push_symbols[1] = data_symbol(marker_high[23:16]);
+      push_symbols[2] = data_symbol(marker_high[15:8]);
+      push_symbols[3] = data_symbol(marker_high[7:0]);
     end else if (need_subheader) begin
       push_length     = 3'd6;
       push_symbols[0] = K28_1;
@@ -497,6 +538,7 @@ module output_framer #(
       subframe       <= '0;
       subframe_open  <= 1'b0;
       frame_sent     <= '0;
+      sent_pending   <= 1'b0;
       frame_dropped  <= '0;
       gap_count      <= '0;
     end else begin
@@ -510,21 +552,39 @@ module output_framer #(
       if (!header_pending)
         frame_time <= marker_frame_time;
 
-      if (open_frame) begin
-        frame_number   <= marker_frame;
-        frame_epoch    <= marker_epoch;
+      // Number and epoch follow the head word outside a frame, so they hold
+      // the opening marker's fields once the frame opens. Neither is read
+      // outside a frame, and the decision no longer enables them.
+      if (frame != OPEN) begin
+        frame_number <= marker_frame;
+        frame_epoch  <= marker_epoch;
+      end
+
+      // The frame's counters and subframe are cleared while its header is
+      // pending, a cycle after the opening decision. Nothing is pushed or
+      // dropped in that state, and the subframe test is read two decisions
+      // later.
+      if (open_frame)
         header_pending <= 1'b1;
-        subframe_open  <= 1'b0;
-        frame_sent     <= '0;
-        frame_dropped  <= '0;
+      else if (header_second)
+        header_pending <= 1'b0;
+
+      // A pushed hit is counted a cycle late. The trailer that reads the
+      // count is pushed by a later decision, and pushes are never in
+      // successive cycles.
+      sent_pending <= hit_push;
+
+      if (header_pending) begin
+        subframe_open <= 1'b0;
+        frame_sent    <= '0;
+        frame_dropped <= '0;
       end else begin
-        if (header_second)
-          header_pending <= 1'b0;
         if (hit_push) begin
           subframe      <= hit_time[6:4];
           subframe_open <= 1'b1;
-          frame_sent    <= frame_sent + 1'b1;
         end
+        if (sent_pending)
+          frame_sent <= frame_sent + 1'b1;
         if (drop_in_frame && frame_dropped != '1)
           frame_dropped <= frame_dropped + 1'b1;
       end
@@ -624,6 +684,8 @@ module output_framer #(
   always_ff @(posedge clk or posedge por)
     if (por) begin
       room_next     <= 1'b0;
+      pop_ready     <= 1'b0;
+      shift_ready   <= 1'b0;
       item_valid    <= 1'b0;
       queue_count   <= '0;
       queue_base    <= '0;
@@ -636,6 +698,8 @@ module output_framer #(
     end else begin
       room_next   <= (phase == 3'd3 || phase == 3'd0) &&
                      queue_count_next <= (force_idle_next ? 4'd2 : 4'd5);
+      pop_ready   <= pop_next && !line_cut;
+      shift_ready <= pop_next && !line_cut && queue_count_next >= 4'd3;
       item_valid  <= push;
       queue_count <= line_cut ? '0 : queue_count_next;
       queue_base  <= line_cut ? '0 : queue_base_next;

@@ -69,6 +69,7 @@ following table.
 | tot_histogram | 111 | 124.5 / 123.9 / 126.5 / 125.5 | `runs/histogram-ooc.md` (commit 467fad3) |
 | fiber_filter | 111 | 173.2 / 162.6 / 168.2 / 169.4 | `runs/four-state.md` (commit ede41c3) |
 | transmit | 166 | 187.1 / 186.3 / 183.8 / 168.8 | `runs/first-cycle-after-reset.md` (commit f3772ef, before the registered read decode) |
+| transmit, speed grade 7 | 166 | 175.3 / 182.3 / 170.9 / 179.7 | `runs/transmit-ooc-speed7.md` (commit b1df005, against 147.5 / 167.3 / 153.2 / 147.8 at release 1.0) |
 | control | 166 | 191.8 / 181.9 (seeds 1 and 2) | `runs/crossings-held-answers.md` (before the register-bus change) |
 
 ## Use
@@ -80,7 +81,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the checks of `tests/ci_checks.txt`, one per core with synthesis and
 the top-level cases first, and ends with `Checks: N passed, N failed`: the pin
 check and its faulty inputs, lint, the model's unit tests, every unit
-testbench, the short top-level cases against the reference model, the
+testbench, the short top-level cases against the reference model, a
+random-stimulus comparison of the output framer with that of release 1.0, the
 register-map coverage check, the flow scripts' self-tests, whole-design
 synthesis (`synth_ecp5 -nowidelut`), `nextpnr-ecp5 --pack-only` with the
 cell-count check, and the planted faults of `tests/mutations/table.csv`, each
@@ -102,6 +104,7 @@ table.
 | `make four-state` | the soft reset cases of each domain in Icarus, side by side (`FOUR_STATE_CASES`, `FOUR_STATE_JOBS`), checking for unknown outputs and SPI bits after reset and comparing with the model |
 | `make four-state-plants` | the planted faults of the four-state run, each of which its named check must catch |
 | `tests/run_top.sh <case>` | one top-level case: stimulus, Verilator run, comparison |
+| `tests/equivalence/framer/run.sh pdr pdr_full bad_pdr` | SymbiYosys proofs that the output framer equals that of release 1.0 (about 11 minutes) |
 
 The tools are Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11.1, ecppack,
 Verilator 5.046, Icarus Verilog 13, Python 3.11 with PyYAML, and rumur from
@@ -216,7 +219,14 @@ committed.
 18. Release 2.0 at speed grade 7 is not made. A first run of the release
     netlist at speed grade 7 (`runs/pnr-speed7-21e5a76.md`) met every clock
     on seeds 1, 3 and 4 with as little as 0.3 % of margin on tx_clk (seed 1)
-    and 1 % on ref_clk (seed 4), and seed 2 was stopped unrouted. The first
+    and 1 % on ref_clk (seed 4), and seed 2 was stopped unrouted. The
+    framer's paths have since been cut from six LUT levels to five, and
+    transmit alone meets 166 MHz at grade 7 on four of four seeds
+    (`runs/transmit-ooc-speed7.md`). With the new framer the whole image at
+    grade 7 reaches 140.35 and 139.28 MHz on tx_clk on seeds 1 and 3, but
+    ref_clk falls to 125.16 MHz on seed 1 (power-up reset route) and misses
+    at 119.12 MHz on seed 3 (the SPI slave's `access_write` enable of known
+    issue 2). The first
     full place and route (`runs/pnr-first-speed8.md`) was built from a
     working tree between two commits and cannot be rebuilt exactly.
 19. The reference model allows either DEADLINE or SENT for 461 of the 540
