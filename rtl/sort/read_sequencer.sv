@@ -18,6 +18,8 @@ module read_sequencer
   input  bucket_t                             now_bucket_next,
   output logic                                running,
   output bucket_t                             frontier,
+  output bucket_t [LANES-1:0]                 frontier_lane,
+  output bucket_t                             frontier_merge,
   output logic [7:0]                          frontier_age,
 
   // Lane occupancy, one group of eight buckets per lane
@@ -56,6 +58,15 @@ module read_sequencer
 
   typedef logic [5:0] total_t;
 
+  // Bits with a set bit below them
+  function automatic logic [LINKS-1:0] any_below(input logic [LINKS-1:0] bits);
+    logic [LINKS-1:0] result;
+    result[0] = 1'b0;
+    for (int k = 1; k < LINKS; k++)
+      result[k] = result[k-1] | bits[k-1];
+    return result;
+  endfunction
+
   function automatic logic [7:0] set_bits(input logic valid, input ring_t index, input logic [4:0] group);
     return (valid && index[7:3] == group) ? (8'b1 << index[2:0]) : 8'b0;
   endfunction
@@ -72,6 +83,7 @@ module read_sequencer
   logic [LANES-1:0][7:0]            group_bits;
 
   logic [2:0]                       position;
+  logic [7:0]                       here;
   logic [4:0]                       group;
   logic [7:0]                       any_bits;
   logic [7:0]                       from_position;
@@ -84,6 +96,11 @@ module read_sequencer
   bucket_t                          frontier_next;
   logic signed [10:0]               avail_next;
   bucket_t                          delta;
+  logic                             restart;
+  bucket_t                          restart_bucket;
+
+  assign restart        = !running;
+  assign restart_bucket = now_bucket_next - bucket_t'(READ_AGE);
 
   assign position     = frontier[2:0];
   assign group        = frontier[7:3];
@@ -93,12 +110,11 @@ module read_sequencer
     any_bits = '0;
     for (int k = 0; k < LANES; k++) begin
       any_bits    |= group_bits[k];
-      own_here[k]  = |((group_bits[k] >> position) & 8'd1);
+      own_here[k]  = |(group_bits[k] & here);
     end
   end
 
-  assign from_position = 8'hFF << position;
-  assign occupied_here = any_bits[position];
+  assign occupied_here = |(any_bits & here);
   assign passable      = !avail[10];
 
   // In one cycle the frontier stays, passes one bucket, or passes the rest
@@ -132,7 +148,7 @@ module read_sequencer
   assign avail_stay    = avail + 11'(delta);
   assign avail_step    = avail + 11'(delta) - 11'sd1;
   assign avail_jump    = avail + 11'(delta) + 11'(position) - 11'sd8;
-  assign moving        = jump || (step_one && position == 3'd7);
+  assign moving        = jump || (step_one && here[7]);
   assign frontier_next = moving   ? {frontier[9:3] + 1'b1, 3'b000}
                        : step_one ? frontier + 1'b1
                        :            frontier;
@@ -147,9 +163,9 @@ module read_sequencer
       group_bits <= '0;
     end else if (!running) begin
       running    <= 1'b1;
-      frontier   <= now_bucket_next - bucket_t'(READ_AGE);
+      frontier   <= restart_bucket;
       avail      <= '0;
-      group_next <= 5'((now_bucket_next - bucket_t'(READ_AGE)) >> 3) + 1'b1;
+      group_next <= 5'(restart_bucket >> 3) + 1'b1;
       group_bits <= '0;
     end else begin
       frontier   <= frontier_next;
@@ -167,6 +183,24 @@ module read_sequencer
           group_bits[k] <= group_bits[k] | set_bits(set_valid[k], set_index[k], group);
     end
 
+  // The frontier's place in its group is also held one-hot (here) and as a
+  // mask of it and the buckets above (from_position), so that the decision
+  // reads the group bits through an AND-OR instead of a multiplexer.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      here          <= 8'd1;
+      from_position <= 8'hFF;
+    end else if (restart) begin
+      here          <= 8'd1 << restart_bucket[2:0];
+      from_position <= 8'hFF << restart_bucket[2:0];
+    end else if (moving) begin
+      here          <= 8'd1;
+      from_position <= 8'hFF;
+    end else if (step_one) begin
+      here          <= here << 1;
+      from_position <= from_position << 1;
+    end
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
       frontier_age <= '0;
@@ -178,27 +212,56 @@ module read_sequencer
       frontier_age <= 8'(avail + 11'(READ_AGE));
 
   // ==========================================================================
+  // Frontier copies
+  // ==========================================================================
+
+  // Every lane and the merge take a copy of the frontier, so that its
+  // compares sit next to them and the original drives only the decision.
+  // A copy steps from its own value under the same decision, which keeps it
+  // equal to the frontier and stops synthesis from merging the two.
+  for (genvar k = 0; k <= LANES; k++) begin : copy
+    bucket_t value;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        value <= '0;
+      else if (restart)
+        value <= restart_bucket;
+      else if (moving)
+        value <= {value[9:3] + 1'b1, 3'b000};
+      else if (step_one)
+        value <= value + 1'b1;
+
+    if (k < LANES) begin : lane_copy
+      assign frontier_lane[k] = value;
+    end else begin : merge_copy
+      assign frontier_merge = value;
+    end
+  end
+
+  // ==========================================================================
   // Occupied bucket: clear
   // ==========================================================================
 
-  logic [15:0] clear_high;
-  logic [15:0] clear_low;
+  // The clear is registered as a row and a column of the ring and decoded
+  // in the lanes, so that the pass decision drives 16 flops instead of 256.
+  logic [15:0] clear_row;
+  logic [15:0] clear_column;
 
-  always_comb begin
-    clear_high = '0;
-    clear_low  = '0;
-    clear_high[frontier[7:4]] = pass_occupied;
-    clear_low[frontier[3:0]]  = 1'b1;
-  end
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      clear_row    <= '0;
+      clear_column <= '0;
+    end else begin
+      clear_row    <= 16'(pass_occupied) << frontier[7:4];
+      clear_column <= 16'd1 << frontier[3:0];
+    end
 
   // Every lane's bit is cleared, since clearing a clear bit is harmless. The
   // clear lands one cycle after the pass, long before the next turn's write.
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      occupancy_clear <= '0;
-    else
-      for (int i = 0; i < RING; i++)
-        occupancy_clear[i] <= clear_high[i/16] & clear_low[i%16];
+  always_comb
+    for (int i = 0; i < RING; i++)
+      occupancy_clear[i] = clear_row[i/16] & clear_column[i%16];
 
   // ==========================================================================
   // Bucket queue push
@@ -309,7 +372,6 @@ module read_sequencer
     logic                   stream_room;
     logic [LINKS-1:0]       current;
     link_t                  current_link;
-    logic [COUNT_WIDTH-1:0] current_count;
     logic                   issue_read;
     logic                   retire;
     logic                   finishing;
@@ -345,18 +407,27 @@ module read_sequencer
 
     assign stream_room = reserved < (STREAM_LOG2+1)'(STREAM_DEPTH);
 
-    // Reads go link by link and slot by slot; a priority encoder over the
-    // links with reads left skips empty links at no cost.
-    assign current = links_left & (~links_left + 1'b1);
+    // Reads go link by link and slot by slot. The lowest link with reads
+    // left comes from a prefix OR, and the last-slot test of every link runs
+    // beside it, so that the walk's decision holds no carry chain.
+    logic [LINKS-1:0] below;
+    logic [LINKS-1:0] last_slot;
+    logic             link_done;
+
+    assign below = any_below(links_left);
+
+    always_comb
+      for (int link = 0; link < LINKS; link++)
+        last_slot[link] = 3'(slot) + 3'd1 == counts[link*COUNT_WIDTH +: COUNT_WIDTH];
+
+    assign current   = links_left & ~below;
+    assign link_done = |(current & last_slot);
 
     always_comb begin
-      current_link  = '0;
-      current_count = '0;
+      current_link = '0;
       for (int link = 0; link < LINKS; link++)
-        if (current[link]) begin
-          current_link  |= link_t'(link);
-          current_count |= counts[link*COUNT_WIDTH +: COUNT_WIDTH];
-        end
+        if (current[link])
+          current_link |= link_t'(link);
     end
 
     // The count word leaves the block RAM 4.1 ns after the clock, so a load
@@ -419,7 +490,7 @@ module read_sequencer
         if (active)
           remaining <= issue_read ? total_now - 1'b1 : total_now;
         if (issue_read) begin
-          if (3'(slot) + 3'd1 == current_count) begin
+          if (link_done) begin
             links_left <= links_left & ~current;
             slot       <= '0;
           end else
@@ -576,6 +647,10 @@ module read_sequencer
                     age_of(now_bucket, frontier));
       assert (!(occupied_here && passable && !pass_occupied))
         else $error("sequencer frontier held at bucket %0d by a full queue", frontier);
+      assert (here == 8'd1 << position && from_position == 8'hFF << position)
+        else $error("sequencer position flags %b %b disagree with the frontier %0d", here, from_position, frontier);
+      assert (frontier_lane == {LANES{frontier}} && frontier_merge == frontier)
+        else $error("sequencer frontier copies disagree with the frontier %0d", frontier);
     end
 `endif
 

@@ -109,6 +109,8 @@ module sorter
 
   logic                              running;
   bucket_t                           frontier;
+  bucket_t [LANES-1:0]               frontier_lane;
+  bucket_t                           frontier_merge;
   logic [7:0]                        frontier_age;
 
   logic [4:0]                        group_select;
@@ -137,7 +139,7 @@ module sorter
       .run                (running),
       .now_bucket         (now_bucket),
       .epoch              (epoch_q),
-      .frontier           (frontier),
+      .frontier           (frontier_lane[k]),
       .in_valid           (in_valid[k*LINKS +: LINKS]),
       .in_data            (in_data[k*LINKS +: LINKS]),
       .in_pop             (in_pop[k*LINKS +: LINKS]),
@@ -180,6 +182,8 @@ module sorter
     .now_bucket_next    (now_bucket_next),
     .running            (running),
     .frontier           (frontier),
+    .frontier_lane      (frontier_lane),
+    .frontier_merge     (frontier_merge),
     .frontier_age       (frontier_age),
     .group_select       (group_select),
     .occupancy_group    (occupancy_group),
@@ -261,7 +265,7 @@ module sorter
     .clk            (clk),
     .rst            (datapath_reset),
     .running        (running),
-    .frontier       (frontier),
+    .frontier       (frontier_merge),
     .now            (now_q),
     .now_bucket_next (now_bucket_next),
     .now_young      (now_young_q),

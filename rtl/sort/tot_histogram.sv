@@ -313,6 +313,7 @@ module tot_histogram
     value_t     forwarded;
     value_t     base;
     value_t     updated;
+    logic [VALUE_WIDTH:0] incremented;
 
     logic       written_first;
     logic       written_read;
@@ -349,7 +350,11 @@ module tot_histogram
                         : update_from_second ? written_second_value
                         :                      update_stored;
     assign base         = update_zero ? '0 : forwarded;
-    assign updated      = base + value_t'(update_write && !(&base));
+
+    // A full count keeps its value through the carry out of the increment,
+    // so that no wide AND lies in front of the carry chain
+    assign incremented  = {1'b0, base} + (VALUE_WIDTH+1)'(update_write);
+    assign updated      = incremented[VALUE_WIDTH-1:0] | {VALUE_WIDTH{incremented[VALUE_WIDTH]}};
 
     always_ff @(posedge clk) begin
       if (update_write)
