@@ -58,6 +58,10 @@ module read_sequencer
 
   typedef logic [5:0] total_t;
 
+  function automatic logic [1:0] bit_count(input logic a, input logic b, input logic c);
+    return {(a & b) | (a & c) | (b & c), a ^ b ^ c};
+  endfunction
+
   // Bits with a set bit below them
   function automatic logic [LINKS-1:0] any_below(input logic [LINKS-1:0] bits);
     logic [LINKS-1:0] result;
@@ -430,11 +434,19 @@ module read_sequencer
           current_link |= link_t'(link);
     end
 
-    // The count word leaves the block RAM 4.1 ns after the clock, so a load
-    // takes only the word, its nonzero links and three partial sums;
-    // the bucket's total is formed in its first active cycle (fresh), whose
-    // control takes the partial sums directly.
-    logic [2:0][3:0]        part;
+    // The count word leaves the block RAM 5.1 ns after the clock at speed
+    // grade 7, so a load takes only the word, its nonzero links, the number
+    // of links in each group of three that have each count bit set (plane)
+    // and whether the group holds no hit or exactly one. Each of these is
+    // one or two LUTs deep. The bucket's total is formed in its first active
+    // cycle (fresh), whose control takes the group flags directly.
+    logic [2:0][2:0][1:0]   plane;
+    logic [2:0]             group_zero;
+    logic [2:0]             group_one;
+    logic [2:0][2:0][1:0]   load_plane;
+    logic [2:0]             load_zero;
+    logic [2:0]             load_one;
+    logic [3:0]             plane_sum [3];
     logic                   fresh;
     total_t                 total_now;
     logic                   single_fresh;
@@ -443,9 +455,25 @@ module read_sequencer
     logic                   any_left;
     logic                   single;
 
-    assign total_now    = fresh ? total_t'(part[0]) + total_t'(part[1]) + total_t'(part[2]) : remaining;
-    assign single_fresh = (part[0] == 4'd1 && part[2:1] == '0) || (part[1] == 4'd1 && part[0] == '0 && part[2] == '0)
-                        || (part[2] == 4'd1 && part[1:0] == '0);
+    // Bit counts of three links, written out so that no carry chain follows
+    // the block RAM
+    for (genvar g = 0; g < 3; g++) begin : group
+      for (genvar b = 0; b < 3; b++) begin : count_bit
+        assign load_plane[g][b] = bit_count(count_read_data[k][9*g + b], count_read_data[k][9*g + 3 + b],
+                                            count_read_data[k][9*g + 6 + b]);
+      end
+      assign load_zero[g] = count_read_data[k][9*g +: 9] == '0;
+      assign load_one[g]  = load_plane[g][0] == 2'd1 && load_plane[g][1] == '0 && load_plane[g][2] == '0;
+    end
+
+    always_comb
+      for (int b = 0; b < 3; b++)
+        plane_sum[b] = 4'(plane[0][b]) + 4'(plane[1][b]) + 4'(plane[2][b]);
+
+    assign total_now    = fresh ? total_t'(plane_sum[0]) + (total_t'(plane_sum[1]) << 1) + (total_t'(plane_sum[2]) << 2)
+                                : remaining;
+    assign single_fresh = (group_one[0] && group_zero[1] && group_zero[2]) || (group_zero[0] && group_one[1] && group_zero[2])
+                        || (group_zero[0] && group_zero[1] && group_one[2]);
 
     // An owned bucket always holds at least one hit, so a fresh bucket has
     // reads left; later cycles take flags registered one cycle ahead.
@@ -471,7 +499,9 @@ module read_sequencer
         links_left    <= '0;
         slot          <= '0;
         remaining     <= '0;
-        part          <= '0;
+        plane         <= '0;
+        group_zero    <= '0;
+        group_one     <= '0;
         fresh         <= 1'b0;
       end else if (load) begin
         active        <= 1'b1;
@@ -480,9 +510,9 @@ module read_sequencer
         links_left    <= staged_links;
         slot          <= '0;
         fresh         <= 1'b1;
-        for (int g = 0; g < 3; g++)
-          part[g] <= 4'(count_read_data[k][9*g +: 3]) + 4'(count_read_data[k][9*g+3 +: 3])
-                   + 4'(count_read_data[k][9*g+6 +: 3]);
+        plane         <= load_plane;
+        group_zero    <= load_zero;
+        group_one     <= load_one;
       end else begin
         fresh <= 1'b0;
         if (finishing)
