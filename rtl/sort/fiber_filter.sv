@@ -458,17 +458,22 @@ module fiber_filter
   // from the distributed RAM behind it, so that the flag FIFO push never
   // depends on the judgement. Every judgement waits for room in the output
   // buffer, a dropped hit too, so that no flag or window move depends on
-  // the flag's value.
+  // the flag's value. A hit whose flag already waits in the register never
+  // stalls, so the flag pop, and with it the flag FIFO pop, is formed
+  // without the stall term and does not wait for the insert flag.
   logic ready;
+  logic judge_ready;
+  logic flag_moving;
 
-  assign ready            = ahead_valid && released[0] && out_room
-                         && !(head_fiber && !flag_valid && (behind_valid || fall));
+  assign judge_ready      = ahead_valid && released[0] && out_room;
+  assign flag_moving      = head_fiber && !flag_valid && (behind_valid || fall);
+  assign ready            = judge_ready && !flag_moving;
   assign kept             = flag_valid ? flag_head : (shifted ? second_keep : oldest_keep);
   assign discard          = ready && head_fiber && enable && !kept;
   assign move             = ready && !discard;
   assign ahead_pop        = ready;
-  assign flag_pop         = ready && head_fiber && flag_valid;
-  assign take_window      = ready && head_fiber && !flag_valid;
+  assign flag_pop         = judge_ready && head_fiber && flag_valid;
+  assign take_window      = judge_ready && head_fiber && !flag_valid && !flag_moving;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -583,6 +588,8 @@ module fiber_filter
         else $error("fiber_filter pop while empty");
       assert (insert == (s0_valid && s0_fiber))
         else $error("fiber_filter insert flag disagrees with the input stage");
+      assert (flag_pop == (ready && head_fiber && flag_valid) && take_window == (ready && head_fiber && !flag_valid))
+        else $error("fiber_filter flag pop or window shift disagrees with the judgement");
       assert (!(take_window && resident == '0))
         else $error("fiber_filter judges a fiber hit with no window entry");
       assert (!(take_window && (oldest & pending) != '0))

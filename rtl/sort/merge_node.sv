@@ -72,12 +72,23 @@ module merge_node
   logic [1:0] count;
   item_t      buffer [2];
 
+  // The head and busy buckets are compared in parallel and the valid flags
+  // only select the result, so that no multiplexer lies in front of a carry
+  // chain
+  logic b_head_older;
+  logic b_busy_older;
+  logic b_head_older_than_busy;
+
+  assign b_head_older           = older(bucket_of_item(b_item), bucket_of_item(a_item));
+  assign b_busy_older           = older(b_busy_bucket, bucket_of_item(a_item));
+  assign b_head_older_than_busy = older(bucket_of_item(b_item), a_busy_bucket);
+
   // The room test uses the buffer level only, so that no decision waits for
   // the node above
   assign room     = count != 2'd2;
-  assign take_a   = room && a_valid && !(b_oldest_valid && older(b_oldest, bucket_of_item(a_item)));
+  assign take_a   = room && a_valid && !(b_oldest_valid && (b_valid ? b_head_older : b_busy_older));
   assign take_b   = room && b_valid && !take_a
-                 && !(a_oldest_valid && !older(bucket_of_item(b_item), a_oldest));
+                 && !(a_oldest_valid && !(a_valid ? b_head_older : b_head_older_than_busy));
   assign take     = take_a || take_b;
   assign incoming = take_a ? a_item : b_item;
   assign a_pop    = take_a;
@@ -126,6 +137,9 @@ module merge_node
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (!rst) begin
+      assert (take_a == (room && a_valid && !(b_oldest_valid && older(b_oldest, bucket_of_item(a_item))))
+              && take_b == (room && b_valid && !take_a && !(a_oldest_valid && !older(bucket_of_item(b_item), a_oldest))))
+        else $error("merge_node parallel compares disagree with the oldest buckets");
       assert (!(pop && count == '0))
         else $error("merge_node pop while empty");
       assert (!(count == 2'd2 && older(bucket_of_item(buffer[1]), bucket_of_item(buffer[0]))))

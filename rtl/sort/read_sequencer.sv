@@ -62,6 +62,10 @@ module read_sequencer
     return {(a & b) | (a & c) | (b & c), a ^ b ^ c};
   endfunction
 
+  function automatic logic exactly_one(input logic a, input logic b, input logic c);
+    return (a ^ b ^ c) && !(a && b && c);
+  endfunction
+
   // Bits with a set bit below them
   function automatic logic [LINKS-1:0] any_below(input logic [LINKS-1:0] bits);
     logic [LINKS-1:0] result;
@@ -376,6 +380,7 @@ module read_sequencer
     logic                   stream_room;
     logic [LINKS-1:0]       current;
     link_t                  current_link;
+    logic [5:0]             current_image_link;
     logic                   issue_read;
     logic                   retire;
     logic                   finishing;
@@ -427,11 +432,16 @@ module read_sequencer
     assign current   = links_left & ~below;
     assign link_done = |(current & last_slot);
 
+    // The image's link number is encoded directly, without an adder, and
+    // is that of the lane's first link when no link is left
     always_comb begin
-      current_link = '0;
+      current_link       = '0;
+      current_image_link = 6'(k * LINKS);
       for (int link = 0; link < LINKS; link++)
-        if (current[link])
-          current_link |= link_t'(link);
+        if (current[link]) begin
+          current_link       |= link_t'(link);
+          current_image_link  = 6'(k * LINKS + link);
+        end
     end
 
     // The count word leaves the block RAM 5.1 ns after the clock at speed
@@ -463,7 +473,8 @@ module read_sequencer
                                             count_read_data[k][9*g + 6 + b]);
       end
       assign load_zero[g] = count_read_data[k][9*g +: 9] == '0;
-      assign load_one[g]  = load_plane[g][0] == 2'd1 && load_plane[g][1] == '0 && load_plane[g][2] == '0;
+      assign load_one[g]  = exactly_one(count_read_data[k][9*g], count_read_data[k][9*g + 3], count_read_data[k][9*g + 6])
+                          && (count_read_data[k][9*g +: 9] & 9'b110_110_110) == '0;
     end
 
     always_comb
@@ -567,7 +578,7 @@ module read_sequencer
       end
 
     always_ff @(posedge clk) begin
-      request_link        <= 6'(k * LINKS) + 6'(current_link);
+      request_link        <= current_image_link;
       request_bucket      <= active_bucket;
       hit_read_link[k]    <= current_link;
       hit_read_address[k] <= {active_bucket[RING_WIDTH-1:0], slot};

@@ -82,6 +82,7 @@ module sorter
   logic datapath_reset;
   /* verilator lint_on SYNCASYNCNET */
   logic released;
+  logic histogram_flush;
   logic discard_pending;
   logic discard_busy;
   logic discard_issue;
@@ -102,6 +103,16 @@ module sorter
         discard_pending <= 1'b0;
       datapath_reset <= discard_pending || !now_valid || epoch_change;
     end
+
+  // The histograms' tap takes a copy of the datapath reset, whose own net
+  // spans the whole domain. The discard stays pending until after release,
+  // so the extra term changes nothing, and it keeps synthesis from merging
+  // the copy with the original.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      histogram_flush <= 1'b1;
+    else
+      histogram_flush <= discard_pending || !released || !now_valid || epoch_change;
 
   // ==========================================================================
   // Lanes
@@ -407,7 +418,7 @@ module sorter
     .write_valid   (write_tap_valid),
     .write_link    (write_tap_link),
     .write_bin     (write_tap_bin),
-    .write_flush   (datapath_reset),
+    .write_flush   (histogram_flush),
     .snapshot      (snapshot),
     .clear         (clear),
     .read_request  (histogram && !bus_write),
@@ -490,6 +501,8 @@ module sorter
     if (!rst) begin
       assert (in_discard_done == {(LANES*LINKS){discard_issued}})
         else $error("sorter FIFO discard answered out of step: done %h issued %0d", in_discard_done, discard_issued);
+      assert (histogram_flush == datapath_reset)
+        else $error("sorter histogram flush copy disagrees with the datapath reset");
       assert (!(datapath_reset && in_pop != '0))
         else $error("sorter pops an input FIFO during its reset");
       if (running)

@@ -47,7 +47,7 @@ FAULTS = [
      "active_age_at_least[j] <= age_of(now_bucket_next, active_bucket) >= RETIRE_AGE + 9 - j;",
      "sorter", ["burst_all", "stale_merge", "model_queue_lag"]),
     ("merge-ignores-b", "merge_node.sv",
-     "assign take_a   = room && a_valid && !(b_oldest_valid && older(b_oldest, bucket_of_item(a_item)));",
+     "assign take_a   = room && a_valid && !(b_oldest_valid && (b_valid ? b_head_older : b_busy_older));",
      "assign take_a   = room && a_valid;",
      "sorter", ["same_bucket_links", "design_load"]),
     ("stale-busy-ignored", "merge_node.sv",
