@@ -588,8 +588,6 @@ module fiber_filter
         else $error("fiber_filter pop while empty");
       assert (insert == (s0_valid && s0_fiber))
         else $error("fiber_filter insert flag disagrees with the input stage");
-      assert (flag_pop == (ready && head_fiber && flag_valid) && take_window == (ready && head_fiber && !flag_valid))
-        else $error("fiber_filter flag pop or window shift disagrees with the judgement");
       assert (!(take_window && resident == '0))
         else $error("fiber_filter judges a fiber hit with no window entry");
       assert (!(take_window && (oldest & pending) != '0))

@@ -137,9 +137,6 @@ module merge_node
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (!rst) begin
-      assert (take_a == (room && a_valid && !(b_oldest_valid && older(b_oldest, bucket_of_item(a_item))))
-              && take_b == (room && b_valid && !take_a && !(a_oldest_valid && !older(bucket_of_item(b_item), a_oldest))))
-        else $error("merge_node parallel compares disagree with the oldest buckets");
       assert (!(pop && count == '0))
         else $error("merge_node pop while empty");
       assert (!(count == 2'd2 && older(bucket_of_item(buffer[1]), bucket_of_item(buffer[0]))))

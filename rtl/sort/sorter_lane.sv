@@ -122,6 +122,7 @@ module sorter_lane
   ring_t            s2_ring;
   fate_t            s2_fate;
   logic             s2_pass;
+  logic [15:0]      s2_occupancy_row;
   logic             s2_occupied;
   logic             s2_from_s3;
   logic             s2_from_s4;
@@ -190,16 +191,16 @@ module sorter_lane
     end
 
   always_ff @(posedge clk) begin
-    s1_hit      <= granted_hit;
-    s1_link     <= in_pop;
+    s1_hit           <= granted_hit;
+    s1_link          <= in_pop;
 
-    s2_hit      <= s1_hit;
-    s2_link     <= s1_link;
-    s2_ring     <= s1_ring;
-    s2_fate     <= s1_fate;
-    s2_occupied <= occupancy[s1_ring];
-    s2_from_s3  <= s2_pass && s2_ring == s1_ring;
-    s2_from_s4  <= s3_pass && s3_ring == s1_ring;
+    s2_hit           <= s1_hit;
+    s2_link          <= s1_link;
+    s2_ring          <= s1_ring;
+    s2_fate          <= s1_fate;
+    s2_occupancy_row <= occupancy[{s1_ring[7:4], 4'b0000} +: 16];
+    s2_from_s3       <= s2_pass && s2_ring == s1_ring;
+    s2_from_s4       <= s3_pass && s3_ring == s1_ring;
   end
 
   // ==========================================================================
@@ -230,6 +231,11 @@ module sorter_lane
   // ==========================================================================
 
   count_word_t s3_new_word;
+
+  // The occupancy bit is read as a row of 16 at S1 and a bit of that row at
+  // S2, so that neither stage holds the whole 256-way multiplexer. The row
+  // is taken at S1, so the bit is that of the same cycle as before.
+  assign s2_occupied = s2_occupancy_row[s2_ring[3:0]];
 
   always_ff @(posedge clk) begin
     s3_hit      <= s2_hit;

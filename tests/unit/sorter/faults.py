@@ -24,13 +24,13 @@ RTL = ["sorter_pkg.sv", "lut_fifo.sv", "sorter_lane.sv", "read_sequencer.sv", "m
 # name, file, original text, faulty text, testbench, cases
 FAULTS = [
     ("no-s4-forward", "sorter_lane.sv",
-     "s2_from_s4  <= s3_pass && s3_ring == s1_ring;", "s2_from_s4  <= 1'b0;",
+     "s2_from_s4       <= s3_pass && s3_ring == s1_ring;", "s2_from_s4       <= 1'b0;",
      "sorter", ["model_s3_forward_only"]),
     ("no-s3-forward", "sorter_lane.sv",
-     "s2_from_s3  <= s2_pass && s2_ring == s1_ring;", "s2_from_s3  <= 1'b0;",
+     "s2_from_s3       <= s2_pass && s2_ring == s1_ring;", "s2_from_s3       <= 1'b0;",
      "sorter", ["model_no_forward", "same_bucket_links"]),
     ("no-s4-forward-lane", "sorter_lane.sv",
-     "s2_from_s4  <= s3_pass && s3_ring == s1_ring;", "s2_from_s4  <= 1'b0;",
+     "s2_from_s4       <= s3_pass && s3_ring == s1_ring;", "s2_from_s4       <= 1'b0;",
      "lane", []),
     ("count-wraps", "sorter_lane.sv",
      "return (count >= COUNT_WIDTH'(SLOTS)) ? COUNT_WIDTH'(SLOTS) : count + 1'b1;",
