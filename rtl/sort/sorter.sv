@@ -310,6 +310,10 @@ module sorter
   // output FIFO or dropped. It lives on por, and in the first cycle of a
   // datapath reset, when every event source is already cleared, it moves
   // to FLUSH.
+  //
+  // The count takes the retire count and the stale drop as terms of its own
+  // sum instead of their sum for RETIRE, so that no carry chain lies in front
+  // of its adder. A bucket holds at most 36 hits, so that sum never wraps.
   logic [LANES-1:0][13:0] held;
   logic [LANES-1:0][13:0] flush_count;
   logic [LANES-1:0][5:0]  lane_event;
@@ -337,7 +341,8 @@ module sorter
           held[k] <= held[k]
                    + 14'(popping[k])
                    - 14'(fate_valid[k] && fate[k] != FATE_WRITE)
-                   - 14'(lane_retire[k])
+                   - 14'(retire_count[k])
+                   - 14'(stale_drop[k])
                    - 14'(out_event != OUT_NONE && out_event_lane == 2'(k))
                    - 14'((k == 1 && filter_drop[0]) || (k == 3 && filter_drop[1]));
 
@@ -501,6 +506,9 @@ module sorter
     if (!rst) begin
       assert (in_discard_done == {(LANES*LINKS){discard_issued}})
         else $error("sorter FIFO discard answered out of step: done %h issued %0d", in_discard_done, discard_issued);
+      for (int k = 0; k < LANES; k++)
+        assert (int'(retire_count[k]) + int'(stale_drop[k]) < 64)
+          else $error("sorter lane %0d RETIRE term wraps", k);
       assert (histogram_flush == datapath_reset)
         else $error("sorter histogram flush copy disagrees with the datapath reset");
       assert (!(datapath_reset && in_pop != '0))
