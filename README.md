@@ -63,6 +63,8 @@ following table.
 | receive_side, 18 links | 133 | 145.2 / 153.5 / 133.2 / 152.5 | `runs/receive-ooc.md` (commit b89b5d6, before the snapshot accumulate) |
 | sorter_lane | 111 | 145.1 / 162.0 / 152.6 / 144.0 | `runs/sorter-filters-ooc.md` (commit f71ff97) |
 | sorter, with both filters and the histograms | 111 | 114.6 / 114.2 / 111.5 / 113.8 | `runs/sorter-filters-ooc.md` (commit b505f87) |
+| sorter_lane, speed grade 7 | 111 | 146.3 / 146.9 / 144.1 / 144.2 | `runs/sorter-ooc-speed7.md` (commit 1e94b11) |
+| sorter, with both filters and the histograms, speed grade 7 | 111 | 99.8 / 109.0 / 111.0 / 107.8 | `runs/sorter-ooc-speed7.md` (commit 1e94b11) |
 | tot_histogram | 111 | 124.5 / 123.9 / 126.5 / 125.5 | `runs/histogram-ooc.md` (commit 467fad3) |
 | fiber_filter | 111 | 173.2 / 162.6 / 168.2 / 169.4 | `runs/four-state.md` (commit ede41c3) |
 | transmit | 166 | 187.1 / 186.3 / 183.8 / 168.8 | `runs/first-cycle-after-reset.md` (commit f3772ef, before the registered read decode) |
@@ -206,3 +208,10 @@ committed.
     and 1 % on ref_clk (seed 4), and seed 2 was stopped unrouted. The first
     full place and route (`runs/pnr-first-speed8.md`) was built from a
     working tree between two commits and cannot be rebuilt exactly.
+19. The whole sorter does not meet 111 MHz out of context at speed grade 7.
+    At 1e94b11 it reaches 99.8 / 109.0 / 111.0 / 107.8 MHz on seeds 1 to 4
+    (88.4 to 105.8 MHz with the RTL of release 1.0), so one seed of four
+    passes (`runs/sorter-ooc-speed7.md`). Routing takes 70 to 80 % of every
+    worst path: the histogram's take into its value memory address, the
+    frontier decision, the merge take and the filter judgement. The whole
+    image at speed grade 7 has not been placed with this RTL.
