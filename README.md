@@ -61,8 +61,8 @@ following table.
 |------|--------------|---------------------|--------|
 | receive_side, one link | 133 | 189.0 / 187.1 / 182.5 / 183.9 | `runs/receive-ooc.md` (commit 710ad7c) |
 | receive_side, 18 links | 133 | 145.2 / 153.5 / 133.2 / 152.5 | `runs/receive-ooc.md` (commit b89b5d6, before the snapshot accumulate) |
-| sorter_lane | 111 | 145.1 / 162.0 / 152.6 / 144.0 | `runs/sorter-filters-ooc.md` (commit f71ff97) |
-| sorter, with both filters and the histograms | 111 | 114.6 / 114.2 / 111.5 / 113.8 | `runs/sorter-filters-ooc.md` (commit b505f87) |
+| sorter_lane | 111 | 172.7 / 174.8 / 168.3 / 168.0 | `runs/sorter-ooc-speed7.md` (commit 1e94b11) |
+| sorter, with both filters and the histograms | 111 | 111.3 / 125.1 / 115.1 / 116.2 | `runs/sorter-ooc-speed7.md` (commit 1e94b11) |
 | sorter_lane, speed grade 7 | 111 | 146.3 / 146.9 / 144.1 / 144.2 | `runs/sorter-ooc-speed7.md` (commit 1e94b11) |
 | sorter, with both filters and the histograms, speed grade 7 | 111 | 99.8 / 109.0 / 111.0 / 107.8 | `runs/sorter-ooc-speed7.md` (commit 1e94b11) |
 | tot_histogram | 111 | 124.5 / 123.9 / 126.5 / 125.5 | `runs/histogram-ooc.md` (commit 467fad3) |
@@ -148,8 +148,9 @@ committed.
    that the estimate does not list. The receive sides' snapshot accumulate,
    which takes a second SNAPSHOT at once (RV-07), added about 1,600 LUT4.
 4. The whole sorter meets 111 MHz out of context on four of four seeds at
-   b505f87, seed 3 with 0.04 ns to spare on the histogram value-memory
-   update, which is its next limit.
+   1e94b11, seed 1 with 0.03 ns to spare on the read generator's expiry from
+   the time register into a count block RAM enable
+   (`runs/sorter-ooc-speed7.md`).
 5. A register access cannot reach rx_l, rx_r, sort or tx in the first cycle
    after a soft reset ends (the next SPI access follows 1.29 us later), so
    the first-cycle cases use PLL lock losses, which run under Verilator only.

@@ -109,6 +109,25 @@ d7697f5 removed. At 6f209ff seed 1 was limited by the read generator's expiry
 from the time register into the bucket queue pop (9.49 ns, 7.37 ns routing)
 and seed 2 by the held counter (9.57 ns), which 1e94b11 took off.
 
+## Speed grade 8
+
+The same RTL was run at speed grade 8 with `SPEED=8`, the sorter and the lane
+each on seeds 1 to 4. The figures are given in the following table, in MHz,
+with those of the last record at speed grade 8 (`sorter-filters-ooc.md`,
+which ran without `--threads`).
+
+| Unit        | Commit  | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|-------------|---------|--------|--------|--------|--------|
+| sorter      | b505f87 | 114.6  | 114.2  | 111.5  | 113.8  |
+| sorter      | 1e94b11 | 111.3  | 125.1  | 115.1  | 116.2  |
+| sorter_lane | f71ff97 | 145.1  | 162.0  | 152.6  | 144.0  |
+| sorter_lane | 1e94b11 | 172.7  | 174.8  | 168.3  | 168.0  |
+
+Both units meet 111 MHz on four of four seeds. Seed 1 of the sorter keeps
+0.03 ns, on the read generator's expiry from the time register through the
+load and the fetch into the enable of a count block RAM 2.61 ns away (8.98
+ns, 1.91 ns logic).
+
 ## Resources
 
 The units were synthesized alone by the script. The figures are given in the
@@ -152,7 +171,9 @@ still found.
 
 The sorter was placed only out of context with the static placer, not in the
 whole image, on the analytic placer or in the floorplan, and no hold check
-was made. The intermediate runs stopped early give only the seeds shown. The
+was made. Line coverage, the four-state run of the whole image, the netlist
+smoke test and the Murphi models were not rerun, and the models still leave
+out the read generator's load and the frontier's stepping. The intermediate runs stopped early give only the seeds shown. The
 counter bank's pre-counters and the registered discard counts were not
 changed, because no counter-bank path limited any run. The read generator's
 expiry from the time register and the frontier decision remain within about
