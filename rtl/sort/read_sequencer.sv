@@ -496,7 +496,13 @@ module read_sequencer
     assign issue_read = active && !expired && any_left && stream_room;
     assign retire     = active && (expired || !any_left);
     assign finishing  = retire || (issue_read && single);
-    assign load       = staged && (!active || finishing);
+
+    // The expiry arrives last, from this cycle's time step, so the load is
+    // written as a term without it and the expiry's own term.
+    logic load_unexpired;
+
+    assign load_unexpired = staged && (!active || !any_left || (stream_room && single));
+    assign load           = load_unexpired || (staged && expired);
 
     always_comb
       for (int link = 0; link < LINKS; link++)
