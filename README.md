@@ -62,9 +62,9 @@ following table.
 | receive_side, one link | 133 | 189.0 / 187.1 / 182.5 / 183.9 | `runs/receive-ooc.md` (commit 710ad7c) |
 | receive_side, 18 links | 133 | 145.2 / 153.5 / 133.2 / 152.5 | `runs/receive-ooc.md` (commit b89b5d6, before the snapshot accumulate) |
 | sorter_lane | 111 | 172.7 / 174.8 / 168.3 / 168.0 | `runs/sorter-ooc-speed7.md` (commit 1e94b11) |
-| sorter, with both filters and the histograms | 111 | 111.3 / 125.1 / 115.1 / 116.2 | `runs/sorter-ooc-speed7.md` (commit 1e94b11) |
+| sorter, with both filters and the histograms | 111 | 111.6 / 120.8 / 122.9 / 125.1 | `runs/sorter-ooc-speed7.md` (commit 62d50d5) |
 | sorter_lane, speed grade 7 | 111 | 146.3 / 146.9 / 144.1 / 144.2 | `runs/sorter-ooc-speed7.md` (commit 1e94b11) |
-| sorter, with both filters and the histograms, speed grade 7 | 111 | 99.8 / 109.0 / 111.0 / 107.8 | `runs/sorter-ooc-speed7.md` (commit 1e94b11) |
+| sorter, with both filters and the histograms, speed grade 7 | 111 | 105.7 / 111.4 / 107.6 / 105.1 | `runs/sorter-ooc-speed7.md` (commit 62d50d5) |
 | tot_histogram | 111 | 124.5 / 123.9 / 126.5 / 125.5 | `runs/histogram-ooc.md` (commit 467fad3) |
 | fiber_filter | 111 | 173.2 / 162.6 / 168.2 / 169.4 | `runs/four-state.md` (commit ede41c3) |
 | transmit | 166 | 187.1 / 186.3 / 183.8 / 168.8 | `runs/first-cycle-after-reset.md` (commit f3772ef, before the registered read decode) |
@@ -148,8 +148,7 @@ committed.
    that the estimate does not list. The receive sides' snapshot accumulate,
    which takes a second SNAPSHOT at once (RV-07), added about 1,600 LUT4.
 4. The whole sorter meets 111 MHz out of context on four of four seeds at
-   1e94b11, seed 1 with 0.03 ns to spare on the read generator's expiry from
-   the time register into a count block RAM enable
+   62d50d5, seed 1 with 0.05 ns to spare on the histogram's row flag lookup
    (`runs/sorter-ooc-speed7.md`).
 5. A register access cannot reach rx_l, rx_r, sort or tx in the first cycle
    after a soft reset ends (the next SPI access follows 1.29 us later), so
@@ -210,9 +209,9 @@ committed.
     full place and route (`runs/pnr-first-speed8.md`) was built from a
     working tree between two commits and cannot be rebuilt exactly.
 19. The whole sorter does not meet 111 MHz out of context at speed grade 7.
-    At 1e94b11 it reaches 99.8 / 109.0 / 111.0 / 107.8 MHz on seeds 1 to 4
+    At 62d50d5 it reaches 105.7 / 111.4 / 107.6 / 105.1 MHz on seeds 1 to 4
     (88.4 to 105.8 MHz with the RTL of release 1.0), so one seed of four
-    passes (`runs/sorter-ooc-speed7.md`). Routing takes 70 to 80 % of every
-    worst path: the histogram's take into its value memory address, the
-    frontier decision, the merge take and the filter judgement. The whole
-    image at speed grade 7 has not been placed with this RTL.
+    passes (`runs/sorter-ooc-speed7.md`). Routing takes 77 to 80 % of each
+    failing path: the histogram's row flag lookup on two seeds and the read
+    generator's expiry into the load on the third. The whole image at speed
+    grade 7 has not been placed with this RTL.
