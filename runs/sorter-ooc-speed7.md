@@ -45,8 +45,7 @@ seed 1.
 ## Causes and fixes
 
 At speed grade 7 the block RAM output comes 4.85 to 5.05 ns after the clock
-in these reports, against the 4.1 ns that the RTL comments give for speed
-grade 8. The worst paths before the change were these.
+in these reports, against about 4.1 ns at speed grade 8. The worst paths before the change were these.
 
     seed 1   9.90 ns (2.12 logic)  frontier -> pass decision -> 256 registered occupancy clear bits
     seed 2  11.31 ns (1.71 logic)  filter A insert flag -> judgement stall term -> window shift enable
@@ -56,26 +55,25 @@ grade 8. The worst paths before the change were these.
 Each of the following changes keeps the behaviour cycle for cycle. Where a
 copy or a rewritten term rests on an invariant, the testbench asserts it.
 
-| Unit           | Change                                                                                                                   |
-|----------------|--------------------------------------------------------------------------------------------------------------------------|
-| read_sequencer | occupancy clear registered as a row and a column of 16 (32 flops instead of 256), ANDed at each bit                        |
-| read_sequencer | link walk by a prefix OR with a last-slot test per link, no carry chain, image link number encoded without an adder      |
-| read_sequencer | frontier position also held one-hot and as a mask, so the group bits are read through an AND-OR                           |
-| read_sequencer | frontier copies for each lane and the merge, each stepped from its own value, so that synthesis does not merge them       |
-| read_sequencer | a load takes per-group bit counts and zero and one flags (one or two LUTs behind the count block RAM) instead of sums   |
-| read_sequencer | the load is written as a term without the expiry and the expiry's own term, since the expiry comes last                 |
-| sorter_lane    | occupancy read as a row of 16 at S1 and its bit at S2                                                                    |
-| merge_node     | head and busy compares formed in parallel, the valid flags select the result                                              |
-| fiber_filter   | flag pop and window shift written without the stall term, which never applies to them                                    |
-| tot_histogram  | saturation from the carry out of the increment instead of a 32-bit AND in front of the carry chain                        |
-| sorter         | histogram flush from a copy of the datapath reset, held counter with the retire count and the stale drop as own terms     |
+| Unit           | Change                                                                                                                |
+|----------------|-----------------------------------------------------------------------------------------------------------------------|
+| read_sequencer | occupancy clear registered as a row and a column of 16 (32 flops instead of 256), ANDed at each bit                   |
+| read_sequencer | link walk by a prefix OR with a last-slot test per link, no carry chain, image link number encoded without an adder   |
+| read_sequencer | frontier position also held one-hot and as a mask, so the group bits are read through an AND-OR                       |
+| read_sequencer | frontier copies for each lane and the merge, each stepped from its own value, so that synthesis does not merge them   |
+| read_sequencer | a load takes per-group bit counts and zero and one flags (one or two LUTs behind the count block RAM) instead of sums |
+| read_sequencer | the load is written as a term without the expiry and the expiry's own term, since the expiry comes last               |
+| sorter_lane    | occupancy read as a row of 16 at S1 and its bit at S2                                                                 |
+| merge_node     | head and busy compares formed in parallel, the valid flags select the result                                          |
+| fiber_filter   | flag pop and window shift written without the stall term, which never applies to them                                 |
+| tot_histogram  | saturation from the carry out of the increment instead of a 32-bit AND in front of the carry chain                    |
+| sorter         | histogram flush from a copy of the datapath reset, held counter with the retire count and the stale drop as own terms |
 
 In a small test, Yosys 0.69 merged a flip-flop with an identical one even
 with `keep` on its signal or on the cell, so a plain copy does not survive
-synthesis. The frontier copies step
-from their own value under the shared decision. The histogram's flush copy
-takes an extra term (the discard stays pending until after release) that
-changes nothing.
+synthesis. The frontier copies step from their own value under the shared
+decision. The histogram's flush copy takes an extra term (the discard stays
+pending until after release) that changes nothing.
 
 The worst paths after the change are these.
 
@@ -139,15 +137,15 @@ keeps 0.05 ns, on the histogram's row flag lookup of lane 1 into update_zero
 The units were synthesized alone by the script. The figures are given in the
 following table. LUT sites count a CCU2C as two.
 
-| Unit           | LUT sites c91eaf6 | LUT sites 62d50d5 | Change  | FF c91eaf6 | FF 62d50d5 |
-|----------------|-------------------|-------------------|---------|------------|------------|
-| sorter         | 16,046            | 16,459            | +2.6 %  | 9,617      | 9,570      |
-| sorter_lane    | 1,564             | 1,553             | -0.7 %  | 908        | 923        |
-| read_sequencer | 2,560             | 2,745             | +7.2 %  | 1,360      | 1,242      |
-| lane_merge     | 659               | 693               | +5.2 %  | 373        | 373        |
-| counter_bank   | 2,154             | 2,154             | 0       | 1,294      | 1,294      |
-| fiber_filter   | 1,103             | 1,113             | +0.9 %  | 937        | 937        |
-| tot_histogram  | 2,032             | 2,060             | +1.4 %  | 1,126      | 1,126      |
+| Unit           | LUT sites c91eaf6 | LUT sites 62d50d5 | Change | FF c91eaf6 | FF 62d50d5 |
+|----------------|-------------------|-------------------|--------|------------|------------|
+| sorter         | 16,046            | 16,459            | +2.6 % | 9,617      | 9,570      |
+| sorter_lane    | 1,564             | 1,553             | -0.7 % | 908        | 923        |
+| read_sequencer | 2,560             | 2,745             | +7.2 % | 1,360      | 1,242      |
+| lane_merge     | 659               | 693               | +5.2 % | 373        | 373        |
+| counter_bank   | 2,154             | 2,154             | 0      | 1,294      | 1,294      |
+| fiber_filter   | 1,103             | 1,113             | +0.9 % | 937        | 937        |
+| tot_histogram  | 2,032             | 2,060             | +1.4 % | 1,126      | 1,126      |
 
 Every unit stays within a tenth of its release 1.0 size. The block RAM and
 distributed RAM counts did not change (93 DP16KD and 180 DPR16X4 in the
