@@ -223,8 +223,8 @@ module read_sequencer
   // Frontier copies
   // ==========================================================================
 
-  // Every lane and the merge take a copy of the frontier, so that its
-  // compares sit next to them and the original drives only the decision.
+  // Every lane and the merge take a copy of the frontier, so that their
+  // compares need not reach the decision's own register.
   // A copy steps from its own value under the same decision, which keeps it
   // equal to the frontier and stops synthesis from merging the two.
   for (genvar k = 0; k <= LANES; k++) begin : copy

@@ -234,7 +234,7 @@ module sorter_lane
 
   // The occupancy bit is read as a row of 16 at S1 and a bit of that row at
   // S2, so that neither stage holds the whole 256-way multiplexer. The row
-  // is taken at S1, so the bit is that of the same cycle as before.
+  // is taken at S1, so the bit is the one that S1 sees.
   assign s2_occupied = s2_occupancy_row[s2_ring[3:0]];
 
   always_ff @(posedge clk) begin
