@@ -82,6 +82,7 @@ module sorter
   logic datapath_reset;
   /* verilator lint_on SYNCASYNCNET */
   logic released;
+  logic histogram_flush;
   logic discard_pending;
   logic discard_busy;
   logic discard_issue;
@@ -103,12 +104,24 @@ module sorter
       datapath_reset <= discard_pending || !now_valid || epoch_change;
     end
 
+  // The histograms' tap takes a copy of the datapath reset, whose own net
+  // spans the whole domain. The discard stays pending until after release,
+  // so the extra term changes nothing, and it keeps synthesis from merging
+  // the copy with the original.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      histogram_flush <= 1'b1;
+    else
+      histogram_flush <= discard_pending || !released || !now_valid || epoch_change;
+
   // ==========================================================================
   // Lanes
   // ==========================================================================
 
   logic                              running;
   bucket_t                           frontier;
+  bucket_t [LANES-1:0]               frontier_lane;
+  bucket_t                           frontier_merge;
   logic [7:0]                        frontier_age;
 
   logic [4:0]                        group_select;
@@ -137,7 +150,7 @@ module sorter
       .run                (running),
       .now_bucket         (now_bucket),
       .epoch              (epoch_q),
-      .frontier           (frontier),
+      .frontier           (frontier_lane[k]),
       .in_valid           (in_valid[k*LINKS +: LINKS]),
       .in_data            (in_data[k*LINKS +: LINKS]),
       .in_pop             (in_pop[k*LINKS +: LINKS]),
@@ -180,6 +193,8 @@ module sorter
     .now_bucket_next    (now_bucket_next),
     .running            (running),
     .frontier           (frontier),
+    .frontier_lane      (frontier_lane),
+    .frontier_merge     (frontier_merge),
     .frontier_age       (frontier_age),
     .group_select       (group_select),
     .occupancy_group    (occupancy_group),
@@ -261,7 +276,7 @@ module sorter
     .clk            (clk),
     .rst            (datapath_reset),
     .running        (running),
-    .frontier       (frontier),
+    .frontier       (frontier_merge),
     .now            (now_q),
     .now_bucket_next (now_bucket_next),
     .now_young      (now_young_q),
@@ -295,6 +310,10 @@ module sorter
   // output FIFO or dropped. It lives on por, and in the first cycle of a
   // datapath reset, when every event source is already cleared, it moves
   // to FLUSH.
+  //
+  // The count takes the retire count and the stale drop as terms of its own
+  // sum instead of their sum for RETIRE, so that no carry chain lies in front
+  // of its adder. A bucket holds at most 36 hits, so that sum never wraps.
   logic [LANES-1:0][13:0] held;
   logic [LANES-1:0][13:0] flush_count;
   logic [LANES-1:0][5:0]  lane_event;
@@ -322,7 +341,8 @@ module sorter
           held[k] <= held[k]
                    + 14'(popping[k])
                    - 14'(fate_valid[k] && fate[k] != FATE_WRITE)
-                   - 14'(lane_retire[k])
+                   - 14'(retire_count[k])
+                   - 14'(stale_drop[k])
                    - 14'(out_event != OUT_NONE && out_event_lane == 2'(k))
                    - 14'((k == 1 && filter_drop[0]) || (k == 3 && filter_drop[1]));
 
@@ -403,7 +423,7 @@ module sorter
     .write_valid   (write_tap_valid),
     .write_link    (write_tap_link),
     .write_bin     (write_tap_bin),
-    .write_flush   (datapath_reset),
+    .write_flush   (histogram_flush),
     .snapshot      (snapshot),
     .clear         (clear),
     .read_request  (histogram && !bus_write),
@@ -486,6 +506,11 @@ module sorter
     if (!rst) begin
       assert (in_discard_done == {(LANES*LINKS){discard_issued}})
         else $error("sorter FIFO discard answered out of step: done %h issued %0d", in_discard_done, discard_issued);
+      for (int k = 0; k < LANES; k++)
+        assert (int'(retire_count[k]) + int'(stale_drop[k]) < 64)
+          else $error("sorter lane %0d RETIRE term wraps", k);
+      assert (histogram_flush == datapath_reset)
+        else $error("sorter histogram flush copy disagrees with the datapath reset");
       assert (!(datapath_reset && in_pop != '0))
         else $error("sorter pops an input FIFO during its reset");
       if (running)

@@ -64,8 +64,10 @@ following table.
 |------|--------------|---------------------|--------|
 | receive_side, one link | 133 | 189.0 / 187.1 / 182.5 / 183.9 | `runs/receive-ooc.md` (commit 710ad7c) |
 | receive_side, 18 links | 133 | 145.2 / 153.5 / 133.2 / 152.5 | `runs/receive-ooc.md` (commit b89b5d6, before the snapshot accumulate) |
-| sorter_lane | 111 | 145.1 / 162.0 / 152.6 / 144.0 | `runs/sorter-filters-ooc.md` (commit f71ff97) |
-| sorter, with both filters and the histograms | 111 | 114.6 / 114.2 / 111.5 / 113.8 | `runs/sorter-filters-ooc.md` (commit b505f87) |
+| sorter_lane | 111 | 172.7 / 174.8 / 168.3 / 168.0 | `runs/sorter-ooc-speed7.md` (commit 1e94b11) |
+| sorter, with both filters and the histograms | 111 | 111.6 / 120.8 / 122.9 / 125.1 | `runs/sorter-ooc-speed7.md` (commit 62d50d5) |
+| sorter_lane, speed grade 7 | 111 | 146.3 / 146.9 / 144.1 / 144.2 | `runs/sorter-ooc-speed7.md` (commit 1e94b11) |
+| sorter, with both filters and the histograms, speed grade 7 | 111 | 105.7 / 111.4 / 107.6 / 105.1 | `runs/sorter-ooc-speed7.md` (commit 62d50d5) |
 | tot_histogram | 111 | 124.5 / 123.9 / 126.5 / 125.5 | `runs/histogram-ooc.md` (commit 467fad3) |
 | fiber_filter | 111 | 173.2 / 162.6 / 168.2 / 169.4 | `runs/four-state.md` (commit ede41c3) |
 | transmit | 166 | 187.1 / 186.3 / 183.8 / 168.8 | `runs/first-cycle-after-reset.md` (commit f3772ef, before the registered read decode) |
@@ -156,8 +158,8 @@ committed.
    that the estimate does not list. The receive sides' snapshot accumulate,
    which takes a second SNAPSHOT at once (RV-07), added about 1,600 LUT4.
 4. The whole sorter meets 111 MHz out of context on four of four seeds at
-   b505f87, seed 3 with 0.04 ns to spare on the histogram value-memory
-   update, which is its next limit.
+   62d50d5, seed 1 with 0.05 ns to spare on the histogram's row flag lookup
+   (`runs/sorter-ooc-speed7.md`).
 5. A register access cannot reach rx_l, rx_r, sort or tx in the first cycle
    after a soft reset ends (the next SPI access follows 1.29 us later), so
    the first-cycle cases use PLL lock losses, which run under Verilator only.
@@ -252,3 +254,10 @@ committed.
     drift to its arrival times. Until the drift fix the serializers drifted
     at 1,000 times the configured rate, and of the records made before it only
     the link-training sweep was repeated (`runs/drifting-links.md`).
+22. The whole sorter does not meet 111 MHz out of context at speed grade 7.
+    At 62d50d5 it reaches 105.7 / 111.4 / 107.6 / 105.1 MHz on seeds 1 to 4
+    (88.4 to 105.8 MHz with the RTL of release 1.0), so one seed of four
+    passes (`runs/sorter-ooc-speed7.md`). Routing takes 77 to 80 % of each
+    failing path: the histogram's row flag lookup on two seeds and the read
+    generator's expiry into the load on the third. The whole image at speed
+    grade 7 has not been placed with this RTL.
