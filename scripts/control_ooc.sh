@@ -3,14 +3,16 @@
 # control_ooc.sh
 # Out-of-context runs of the control units at 166 MHz
 # ============================================================================
-# usage: scripts/control_ooc.sh [png]
+# usage: [SPEED=8] [BUILD=build] [JOBS=4] scripts/control_ooc.sh [png]
 # Synthesizes control, bus_target and a 48-bit time_receiver, places and
-# routes each on four seeds side by side, and prints a summary table. It
-# fails when a report is missing or a unit misses 166 MHz on every seed.
+# routes each on four seeds at speed grade SPEED, JOBS runs side by side, and
+# prints a summary table. It fails when a report is missing or a unit meets
+# 166 MHz on fewer than three of the four seeds.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/control/ooc
+speed=${SPEED:-8}
+out=${BUILD:-build}/control/ooc_speed$speed
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -35,40 +37,25 @@ for job in $(jobs -p); do wait "$job"; done
 # A run that misses the frequency exits non-zero and still writes its report
 for unit in control bus_target time_receiver; do
     for seed in 1 2 3 4; do
-        nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/$unit.json" \
-            --out-of-context --placer static --freq 166 --seed "$seed" \
-            --report "$out/${unit}_$seed.json" --placed-svg "$out/${unit}_$seed.svg" \
-            --log "$out/${unit}_$seed.log" > /dev/null 2>&1 &
+        echo "$unit $seed"
     done
-done
-wait || true
-
-# ----------------------------------------------------------------------------
-# Summary
-# ----------------------------------------------------------------------------
-
-python3 scripts/control_ooc_summary.py "$out"
+done | xargs -P "${JOBS:-4}" -L 1 sh -c \
+    'nextpnr-ecp5 --85k --package CABGA381 --speed "$1" --json "$0/$2.json" \
+        --out-of-context --placer static --freq 166 --seed "$3" \
+        --report "$0/$2_$3.json" --write "$0/$2_placed_$3.json" \
+        --log "$0/$2_$3.log" > /dev/null 2>&1 || true' "$out" "$speed"
 
 # ----------------------------------------------------------------------------
 # Placement picture
 # ----------------------------------------------------------------------------
 
 if [[ ${1:-} == png ]]; then
-    python3 - "$out" <<'EOF'
-import re, sys
-from pathlib import Path
-
-out = Path(sys.argv[1])
-source = (out / "control_1.svg").read_text()
-size = re.search(r'viewBox="0 0 ([\d.]+) ([\d.]+)"', source)
-width, height = float(size.group(1)), float(size.group(2))
-cells = re.findall(r'<rect x="([\d.]+)" y="([\d.]+)"[^>]*fill="#FF8080"', source)
-lines = [f'<svg xmlns="http://www.w3.org/2000/svg" viewBox="0 0 {width} {height}">',
-         f'<rect width="{width}" height="{height}" fill="#ffffff" stroke="#606060" stroke-width="8"/>']
-for x, y in cells:
-    lines.append(f'<rect x="{float(x) - 8}" y="{float(y) - 8}" width="16" height="16" fill="#c03030"/>')
-lines.append("</svg>")
-(out / "control_cells.svg").write_text("\n".join(lines))
-EOF
-    rsvg-convert -w 640 "$out/control_cells.svg" -o runs/control-ooc.png
+    python3 scripts/placement_png.py "$out/control_placed_1.json" "runs/control-ooc-speed$speed.png" \
+        "spi_slave." "bus_master." "run_control." "global_registers."
 fi
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+python3 scripts/control_ooc_summary.py "$out"

@@ -5,7 +5,7 @@
 # ============================================================================
 # usage: control_ooc_summary.py <run directory>
 # Fails when a statistics file or report is missing or unreadable, or when a
-# placed unit misses 166 MHz on every seed.
+# placed unit meets 166 MHz on fewer than three of the four seeds.
 
 import json
 import re
@@ -14,6 +14,7 @@ from pathlib import Path
 
 TARGET_MHZ = 166.0
 SEEDS = range(1, 5)
+SEEDS_NEEDED = 3
 PLACED = ["control", "bus_target", "time_receiver"]
 SYNTHESIZED = ["control", "run_control", "bus_target", "time_receiver"]
 
@@ -53,14 +54,16 @@ def main():
                 data = json.loads(report.read_text())
                 fmax.append(float(data["fmax"]["clk"]["achieved"]))
                 comb = data["utilization"]["TRELLIS_COMB"]["used"]
-            if max(fmax) < TARGET_MHZ:
-                failed.append(unit)
+            met = sum(value >= TARGET_MHZ for value in fmax)
+            if met < SEEDS_NEEDED:
+                failed.append((unit, met))
         text = " / ".join(f"{value:.1f}" for value in fmax) if fmax else "synthesis only"
         print(f"| {unit} | {lut4} | {cell_count(stat, 'CCU2C')} | "
               f"{cell_count(stat, 'TRELLIS_FF')} | {comb} | {text} |")
 
-    for unit in failed:
-        print(f"FAIL {unit} below {TARGET_MHZ:.0f} MHz on every seed")
+    for unit, met in failed:
+        print(f"FAIL {unit} meets {TARGET_MHZ:.0f} MHz on {met} of {len(SEEDS)} seeds, "
+              f"{SEEDS_NEEDED} needed")
     sys.exit(1 if failed else 0)
 
 

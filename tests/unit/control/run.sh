@@ -84,4 +84,5 @@ run_negative control_plant_target_reset "$BUILD/tb_control/tb_control" +seed=$SE
 run control_reset vvp -N "$BUILD/tb_control_reset.vvp" || status=1
 run_negative control_reset_no_por vvp -N "$BUILD/tb_control_reset.vvp" +no_por || status=1
 run_negative ooc_summary_slow python3 "$ROOT/scripts/control_ooc_summary.py" "$ROOT/tests/cases/control/ooc_slow" || status=1
+run_negative ooc_summary_two_seeds python3 "$ROOT/scripts/control_ooc_summary.py" "$ROOT/tests/cases/control/ooc_two_seeds" || status=1
 exit $status
