@@ -156,13 +156,16 @@ module bus_master (
     // anyway.
 
     logic [3:0][1:0] issued_tag;
+    logic [3:0]      outstanding_next;
     logic [3:0]      outstanding;
+
+    always_comb
+        for (int index = 0; index < 4; index++)
+            outstanding_next[index] = issued_tag[index] != sync_answer[index];
 
     always_ff @(posedge clk or posedge por)
         if (por) outstanding <= '0;
-        else
-            for (int index = 0; index < 4; index++)
-                outstanding[index] <= issued_tag[index] != sync_answer[index];
+        else     outstanding <= outstanding_next;
 
     // ------------------------------------------------------------------------
     // Access sequence
@@ -192,8 +195,16 @@ module bus_master (
     logic [1:0]  selected_error;
     logic [31:0] selected_read_data;
 
+    // The selected channel's flag has its own register beside the wait
+    // decision. It is built from the flags' next values and the present
+    // channel, which stays fixed from ISSUE on, so in REMOTE_WAIT it equals
+    // the selected bit of outstanding.
+
+    always_ff @(posedge clk or posedge por)
+        if (por) selected_outstanding <= 1'b0;
+        else     selected_outstanding <= |(selected & outstanding_next);
+
     always_comb begin
-        selected_outstanding = |(selected & outstanding);
         selected_error       = '0;
         selected_read_data   = '0;
         for (int index = 0; index < 4; index++)
@@ -239,23 +250,26 @@ module bus_master (
 
             end else begin
                 case (state)
+                    // The local bus takes its address and data here, one
+                    // cycle ahead of local_request, because the global
+                    // registers decode them in that cycle.
                     IDLE:
                         if (access_request) begin
-                            timer          <= '0;
-                            decoded_local  <= target_local;
-                            decoded_remote <= target_remote;
+                            local_write      <= access_write;
+                            local_address    <= access_address;
+                            local_write_data <= access_write_data;
+                            timer            <= '0;
+                            decoded_local    <= target_local;
+                            decoded_remote   <= target_remote;
                             for (int index = 0; index < 4; index++)
                                 selected[index] <= target_remote && target_channel == 2'(index);
-                            state          <= DISPATCH;
+                            state            <= DISPATCH;
                         end
 
                     DISPATCH:
                         if (decoded_local) begin
-                            local_request    <= 1'b1;
-                            local_write      <= access_write;
-                            local_address    <= access_address;
-                            local_write_data <= access_write_data;
-                            state            <= LOCAL_WAIT;
+                            local_request <= 1'b1;
+                            state         <= LOCAL_WAIT;
                         end else begin
                             state <= ISSUE;
                         end

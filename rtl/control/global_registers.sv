@@ -64,34 +64,63 @@ module global_registers (
     // Decode
     // ------------------------------------------------------------------------
 
+    // The bus master sets the address and direction one cycle before
+    // bus_request, so each write target and the read select are decoded
+    // into flops ahead of the strobe, which then only gates them.
+
     logic [11:0] offset;
     logic        in_space;
-    logic        write_strobe;
-    logic        read_strobe;
+    logic        write_soft_reset_hit;
+    logic        write_scratch_hit;
+    logic        write_snapshot_hit;
+    logic        write_clear_hit;
+    logic        write_any_hit;
 
-    assign offset       = bus_address[11:0];
-    assign in_space     = bus_address[14:12] == 3'd0;
-    assign write_strobe = bus_request && bus_write && in_space;
-    assign read_strobe  = bus_request && !bus_write && in_space;
+    assign offset   = bus_address[11:0];
+    assign in_space = bus_address[14:12] == 3'd0;
+
+    always_ff @(posedge clk or posedge por)
+        if (por) begin
+            write_soft_reset_hit <= 1'b0;
+            write_scratch_hit    <= 1'b0;
+            write_snapshot_hit   <= 1'b0;
+            write_clear_hit      <= 1'b0;
+            write_any_hit        <= 1'b0;
+        end else begin
+            write_soft_reset_hit <= bus_write && in_space && offset == ADDRESS_SOFT_RESET;
+            write_scratch_hit    <= bus_write && in_space && offset == ADDRESS_SCRATCH;
+            write_snapshot_hit   <= bus_write && in_space && offset == ADDRESS_SNAPSHOT;
+            write_clear_hit      <= bus_write && in_space && offset == ADDRESS_CLEAR;
+            write_any_hit        <= bus_write && in_space
+                                 && (offset == ADDRESS_SOFT_RESET || offset == ADDRESS_SCRATCH
+                                     || offset == ADDRESS_SNAPSHOT || offset == ADDRESS_CLEAR);
+        end
 
     // ------------------------------------------------------------------------
     // BUS_ERRORS
     // ------------------------------------------------------------------------
 
+    // The saturation flag is registered, as in the run-control counters
+
     logic [31:0] bus_errors;
     logic [31:0] bus_errors_snapshot;
+    logic        bus_errors_full;
 
     always_ff @(posedge clk or posedge por)
         if (por) begin
             bus_errors          <= '0;
             bus_errors_snapshot <= '0;
+            bus_errors_full     <= 1'b0;
         end else begin
             if (snapshot_now)
                 bus_errors_snapshot <= bus_errors;
-            if (counter_clear)
-                bus_errors <= '0;
-            else if (bus_error && bus_errors != '1)
-                bus_errors <= bus_errors + 32'd1;
+            if (counter_clear) begin
+                bus_errors      <= '0;
+                bus_errors_full <= 1'b0;
+            end else if (bus_error && !bus_errors_full) begin
+                bus_errors      <= bus_errors + 32'd1;
+                bus_errors_full <= bus_errors == 32'hFFFF_FFFE;
+            end
         end
 
     // ------------------------------------------------------------------------
@@ -119,10 +148,10 @@ module global_registers (
             snapshot_request  <= 1'b0;
             counter_clear     <= 1'b0;
         end else begin
-            snapshot_request <= write_strobe && offset == ADDRESS_SNAPSHOT;
-            counter_clear    <= write_strobe && offset == ADDRESS_CLEAR;
+            snapshot_request <= bus_request && write_snapshot_hit;
+            counter_clear    <= bus_request && write_clear_hit;
 
-            if (write_strobe && offset == ADDRESS_SCRATCH)
+            if (bus_request && write_scratch_hit)
                 scratch <= bus_write_data;
 
             if (ref_reset_count != '0) begin
@@ -134,7 +163,7 @@ module global_registers (
                 ref_reset_pulse   <= 1'b1;
             end
 
-            if (write_strobe && offset == ADDRESS_SOFT_RESET) begin
+            if (bus_request && write_soft_reset_hit) begin
                 reset_levels <= bus_write_data[4:1];
                 if (bus_write_data[0])
                     ref_reset_pending <= 1'b1;
@@ -177,7 +206,7 @@ module global_registers (
 
     logic [READ_SOURCES-1:0] read_select;
     logic [READ_SOURCES-1:0] read_decode;
-    logic                    write_hit;
+    logic [READ_SOURCES-1:0] read_hit;
     logic [31:0]             time_low_latch;
     logic [15:0]             time_high_latch;
     logic                    write_answer;
@@ -204,8 +233,10 @@ module global_registers (
         endcase
     end
 
-    assign write_hit = offset == ADDRESS_SOFT_RESET || offset == ADDRESS_SCRATCH
-                    || offset == ADDRESS_SNAPSHOT   || offset == ADDRESS_CLEAR;
+
+    always_ff @(posedge clk or posedge por)
+        if (por) read_hit <= '0;
+        else     read_hit <= (!bus_write && in_space) ? read_decode : '0;
 
     always_ff @(posedge clk or posedge por)
         if (por) begin
@@ -214,9 +245,9 @@ module global_registers (
             time_low_latch  <= '0;
             time_high_latch <= '0;
         end else begin
-            read_select  <= read_strobe ? read_decode : '0;
-            write_answer <= write_strobe && write_hit;
-            if (read_strobe && read_decode[READ_TIME_LOW]) begin
+            read_select  <= bus_request ? read_hit : '0;
+            write_answer <= bus_request && write_any_hit;
+            if (bus_request && read_hit[READ_TIME_LOW]) begin
                 time_low_latch  <= time_count[31:0];
                 time_high_latch <= time_count[47:32];
             end

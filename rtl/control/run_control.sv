@@ -72,10 +72,11 @@ module run_control (
     };
 
     // Edge n captures the last bit of a symbol. Edge n + 1 shifts it in, edge
-    // n + 2 registers the match and edge n + 3 loads delay stage 0, so a
-    // command sits in stage k during the cycle before edge n + 4 + k.
+    // n + 2 registers the form matches, edge n + 3 the action and edge n + 4
+    // loads delay stage 0, so a command sits in stage k during the cycle
+    // before edge n + 5 + k.
 
-    localparam int DECODE_EDGES     = 3;
+    localparam int DECODE_EDGES     = 4;
     localparam int COMMAND_EDGES    = 32;
     localparam int HOLD_EDGES       = 16;
     localparam int HOLD_CYCLES      = 32;
@@ -116,10 +117,44 @@ module run_control (
     // ------------------------------------------------------------------------
 
     // A full decoder would be about ten LUT levels deep here, so the group is
-    // matched against the six accepted forms of the current disparity
-    // instead. The disparity then follows the sub-block rule for every
-    // group, valid or not: more ones, 000111 or 0011 end positive, more
-    // zeros, 111000 or 1100 end negative, and any other keeps the value.
+    // matched against the six accepted forms of each disparity instead. The
+    // matches and the sub-block classes are registered at the strobe, and the
+    // current disparity picks among them one cycle later. The disparity then
+    // follows the sub-block rule for every group, valid or not: more ones,
+    // 000111 or 0011 end positive, more zeros, 111000 or 1100 end negative,
+    // and any other keeps the value.
+
+    logic [SYMBOLS-1:0] hit_negative;
+    logic [SYMBOLS-1:0] hit_positive;
+    logic               six_high;
+    logic               six_low;
+    logic               four_high;
+    logic               four_low;
+    logic               decode_strobe;
+    logic               decode_aligned;
+
+    always_ff @(posedge clk or posedge por)
+        if (por) begin
+            hit_negative   <= '0;
+            hit_positive   <= '0;
+            six_high       <= 1'b0;
+            six_low        <= 1'b0;
+            four_high      <= 1'b0;
+            four_low       <= 1'b0;
+            decode_strobe  <= 1'b0;
+            decode_aligned <= 1'b0;
+        end else begin
+            for (int index = 0; index < SYMBOLS; index++) begin
+                hit_negative[index] <= shift == FORM_NEGATIVE[index*10 +: 10];
+                hit_positive[index] <= shift == FORM_POSITIVE[index*10 +: 10];
+            end
+            six_high       <= $countones(shift[9:4]) > 3 || shift[9:4] == 6'b000111;
+            six_low        <= $countones(shift[9:4]) < 3 || shift[9:4] == 6'b111000;
+            four_high      <= $countones(shift[3:0]) > 2 || shift[3:0] == 4'b0011;
+            four_low       <= $countones(shift[3:0]) < 2 || shift[3:0] == 4'b1100;
+            decode_strobe  <= symbol_strobe;
+            decode_aligned <= aligned;
+        end
 
     logic    disparity;
     logic    disparity_6b;
@@ -131,23 +166,23 @@ module run_control (
         match_action = ACTION_NONE;
         match_found  = 1'b0;
         for (int index = 0; index < SYMBOLS; index++)
-            if (shift == (disparity ? FORM_POSITIVE[index*10 +: 10] : FORM_NEGATIVE[index*10 +: 10])) begin
+            if (disparity ? hit_positive[index] : hit_negative[index]) begin
                 match_action = action_t'(index);
                 match_found  = 1'b1;
             end
     end
 
     always_comb begin
-        if ($countones(shift[9:4]) > 3 || shift[9:4] == 6'b000111)
+        if (six_high)
             disparity_6b = 1'b1;
-        else if ($countones(shift[9:4]) < 3 || shift[9:4] == 6'b111000)
+        else if (six_low)
             disparity_6b = 1'b0;
         else
             disparity_6b = disparity;
 
-        if ($countones(shift[3:0]) > 2 || shift[3:0] == 4'b0011)
+        if (four_high)
             disparity_4b = 1'b1;
-        else if ($countones(shift[3:0]) < 2 || shift[3:0] == 4'b1100)
+        else if (four_low)
             disparity_4b = 1'b0;
         else
             disparity_4b = disparity_6b;
@@ -167,9 +202,9 @@ module run_control (
         end else begin
             symbol_action <= ACTION_NONE;
             symbol_error  <= 1'b0;
-            if (symbol_strobe) begin
+            if (decode_strobe) begin
                 disparity <= disparity_4b;
-                if (aligned) begin
+                if (decode_aligned) begin
                     symbol_action <= match_action;
                     symbol_error  <= !match_found;
                 end
@@ -192,13 +227,36 @@ module run_control (
                 stage[index] <= stage[index-1];
         end
 
+    // Each flag below is decoded from the stage before its own and
+    // registered, so it is a flop that acts on the same edge as that stage
+    // would.
+
     action_t apply_action;
     logic    hold_start;
     logic    zero_now;
+    logic    command_applied;
+    logic    command_snapshot;
+    logic    snapshot_due;
 
     assign apply_action = stage[APPLY_STAGE];
-    assign hold_start   = stage[HOLD_STAGE] == ACTION_RESET;
-    assign zero_now     = apply_action == ACTION_RESET;
+
+    always_ff @(posedge clk or posedge por)
+        if (por) begin
+            hold_start       <= 1'b0;
+            zero_now         <= 1'b0;
+            command_applied  <= 1'b0;
+            command_snapshot <= 1'b0;
+            snapshot_due     <= 1'b0;
+        end else begin
+            hold_start       <= stage[HOLD_STAGE-1] == ACTION_RESET;
+            zero_now         <= stage[APPLY_STAGE-1] == ACTION_RESET;
+            command_applied  <= stage[APPLY_STAGE-1] != ACTION_NONE;
+            command_snapshot <= stage[APPLY_STAGE-1] == ACTION_SNAPSHOT;
+            snapshot_due     <= 1'b0;
+            for (int index = APPLY_STAGE - SNAPSHOT_SPACING; index < APPLY_STAGE - 1; index++)
+                if (stage[index] == ACTION_SNAPSHOT)
+                    snapshot_due <= 1'b1;
+        end
 
     // ------------------------------------------------------------------------
     // Timestamp
@@ -265,20 +323,9 @@ module run_control (
     // and for any command snapshot due within it, and a command snapshot
     // that comes first serves the request too.
 
-    logic       command_snapshot;
-    logic       snapshot_due;
     logic       snapshot_pending;
     logic [1:0] quiet_count;
     logic       register_fire;
-
-    assign command_snapshot = apply_action == ACTION_SNAPSHOT;
-
-    always_comb begin
-        snapshot_due = 1'b0;
-        for (int index = APPLY_STAGE - SNAPSHOT_SPACING + 1; index < APPLY_STAGE; index++)
-            if (stage[index] == ACTION_SNAPSHOT)
-                snapshot_due = 1'b1;
-    end
 
     assign register_fire = snapshot_pending && quiet_count == '0 && !snapshot_due;
     assign snapshot_now  = command_snapshot || register_fire;
@@ -302,11 +349,17 @@ module run_control (
     // Counters
     // ------------------------------------------------------------------------
 
-    logic count_command;
-    logic count_reset;
+    // Each counter keeps a registered flag for its saturation, so the
+    // enable of its 32 flops does not wait on a 32-bit compare. The flag is
+    // set by the increment that reaches the maximum and cleared with the
+    // counter.
 
-    assign count_command = apply_action != ACTION_NONE;
-    assign count_reset   = zero_now;
+    logic count_reset;
+    logic commands_full;
+    logic errors_full;
+    logic resets_full;
+
+    assign count_reset = zero_now;
 
     always_ff @(posedge clk or posedge por)
         if (por) begin
@@ -316,6 +369,9 @@ module run_control (
             rc_commands_snapshot <= '0;
             rc_errors_snapshot   <= '0;
             rc_resets_snapshot   <= '0;
+            commands_full        <= 1'b0;
+            errors_full          <= 1'b0;
+            resets_full          <= 1'b0;
         end else begin
             if (snapshot_now) begin
                 rc_commands_snapshot <= rc_commands;
@@ -324,13 +380,25 @@ module run_control (
             end
 
             if (counter_clear) begin
-                rc_commands <= '0;
-                rc_errors   <= '0;
-                rc_resets   <= '0;
+                rc_commands   <= '0;
+                rc_errors     <= '0;
+                rc_resets     <= '0;
+                commands_full <= 1'b0;
+                errors_full   <= 1'b0;
+                resets_full   <= 1'b0;
             end else begin
-                if (count_command && rc_commands != '1) rc_commands <= rc_commands + 32'd1;
-                if (symbol_error  && rc_errors   != '1) rc_errors   <= rc_errors   + 32'd1;
-                if (count_reset   && rc_resets   != '1) rc_resets   <= rc_resets   + 32'd1;
+                if (command_applied && !commands_full) begin
+                    rc_commands   <= rc_commands + 32'd1;
+                    commands_full <= rc_commands == 32'hFFFF_FFFE;
+                end
+                if (symbol_error && !errors_full) begin
+                    rc_errors   <= rc_errors + 32'd1;
+                    errors_full <= rc_errors == 32'hFFFF_FFFE;
+                end
+                if (count_reset && !resets_full) begin
+                    rc_resets   <= rc_resets + 32'd1;
+                    resets_full <= rc_resets == 32'hFFFF_FFFE;
+                end
             end
         end
 

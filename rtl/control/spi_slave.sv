@@ -67,20 +67,15 @@ module spi_slave (
 
     assign frame_active = selected;
 
-    // The rising edge is registered once more with its MOSI bit. Only the
-    // falling edge, which moves MISO, is used straight from the synchronizer.
+    // The MOSI bit is registered once more, so it lines up with the step
+    // flag of its rising edge below. Only the falling edge, which moves MISO,
+    // is used straight from the synchronizer.
 
-    logic sck_rise;
     logic mosi;
 
     always_ff @(posedge clk or posedge por)
-        if (por) begin
-            sck_rise <= 1'b0;
-            mosi     <= 1'b0;
-        end else begin
-            sck_rise <= sync_sck[1] && !sck_previous;
-            mosi     <= sync_mosi[1];
-        end
+        if (por) mosi <= 1'b0;
+        else     mosi <= sync_mosi[1];
 
     // ------------------------------------------------------------------------
     // Receive and issue
@@ -95,56 +90,92 @@ module spi_slave (
     logic        read_frame;
     logic [30:0] shift_in;
 
+    // The flags of each registered SCK rise are decided one cycle ahead from
+    // the frame state, so the shift and capture enables are flops next to
+    // their registers. Only the reset and select of the rise cycle itself
+    // still gate the step and the request.
+
+    logic       rise_next;
+    logic       rise_kept;
+    logic       rise_fresh;
+
+    logic       step;
+    logic       first_bit;
+    logic       capture_address;
+    logic       capture_data;
+    logic       capture_write;
+    logic       take;
+
+    // A rise either continues the frame (rise_kept, count unchanged) or
+    // follows a deselect that clears the count (rise_fresh). A count other
+    // than zero implies in_frame, so the capture points need no frame term.
+
+    assign rise_next  = sync_sck[1] && !sck_previous && !reset_synced;
+    assign rise_kept  = rise_next && selected;
+    assign rise_fresh = rise_next && !selected;
+
     always_ff @(posedge clk or posedge por)
         if (por) begin
-            armed             <= 1'b0;
-            in_frame          <= 1'b0;
-            bit_count         <= '0;
-            read_frame        <= 1'b0;
-            shift_in          <= '0;
+            step            <= 1'b0;
+            first_bit       <= 1'b0;
+            capture_address <= 1'b0;
+            capture_data    <= 1'b0;
+            capture_write   <= 1'b0;
+        end else begin
+            step            <= rise_fresh || (rise_kept && (armed || in_frame) && bit_count != 7'(FRAME_BITS));
+            first_bit       <= rise_fresh || (rise_kept && (armed || in_frame) && bit_count == 7'd0);
+            capture_address <= rise_kept && bit_count == 7'(ADDRESS_LAST - 1);
+            capture_data    <= rise_kept && bit_count == 7'(WRITE_LAST - 1) && !read_frame;
+            capture_write   <= rise_kept && (read_frame ? bit_count == 7'(ADDRESS_LAST - 1)
+                                                        : bit_count == 7'(WRITE_LAST - 1));
+        end
+
+    assign take = step && selected && !reset_synced;
+
+    always_ff @(posedge clk or posedge por)
+        if (por) begin
+            armed      <= 1'b0;
+            in_frame   <= 1'b0;
+            bit_count  <= '0;
+            read_frame <= 1'b0;
+            shift_in   <= '0;
+        end else if (reset_synced) begin
+            armed     <= 1'b0;
+            in_frame  <= 1'b0;
+            bit_count <= '0;
+        end else if (!selected) begin
+            armed     <= 1'b1;
+            in_frame  <= 1'b0;
+            bit_count <= '0;
+        end else if (armed || in_frame) begin
+            armed    <= 1'b0;
+            in_frame <= 1'b1;
+            if (step) begin
+                bit_count <= bit_count + 7'd1;
+                shift_in  <= {shift_in[29:0], mosi};
+                if (first_bit)
+                    read_frame <= mosi;
+            end
+        end
+
+    // The access registers load on their flag alone, even in a rise cycle
+    // that a reset or deselect cuts. No request follows such a load, and
+    // every request loads the registers that its access uses.
+
+    always_ff @(posedge clk or posedge por)
+        if (por) begin
             access_request    <= 1'b0;
             access_write      <= 1'b0;
             access_address    <= '0;
             access_write_data <= '0;
         end else begin
-            access_request <= 1'b0;
-
-            if (reset_synced) begin
-                armed     <= 1'b0;
-                in_frame  <= 1'b0;
-                bit_count <= '0;
-
-            end else if (!selected) begin
-                armed     <= 1'b1;
-                in_frame  <= 1'b0;
-                bit_count <= '0;
-
-            end else if (armed || in_frame) begin
-                armed    <= 1'b0;
-                in_frame <= 1'b1;
-
-                if (sck_rise && bit_count != 7'(FRAME_BITS)) begin
-                    bit_count <= bit_count + 7'd1;
-                    shift_in  <= {shift_in[29:0], mosi};
-
-                    if (bit_count == 7'd0)
-                        read_frame <= mosi;
-
-                    if (bit_count == 7'(ADDRESS_LAST - 1)) begin
-                        access_address <= {shift_in[13:0], mosi};
-                        if (read_frame) begin
-                            access_request <= 1'b1;
-                            access_write   <= 1'b0;
-                        end
-                    end
-
-                    if (bit_count == 7'(WRITE_LAST - 1) && !read_frame) begin
-                        access_write_data <= {shift_in, mosi};
-                        access_request    <= 1'b1;
-                        access_write      <= 1'b1;
-                    end
-                end
-            end
+            access_request <= capture_write && take;
+            if (capture_address)
+                access_address <= {shift_in[13:0], mosi};
+            if (capture_data)
+                access_write_data <= {shift_in, mosi};
+            if (capture_write)
+                access_write <= !read_frame;
         end
 
     // ------------------------------------------------------------------------
