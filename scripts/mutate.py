@@ -128,21 +128,55 @@ def draw(args):
 # ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
-def apply(copy_root, row):
+def find_line(copy_root, row):
+    """The file's lines and the index of the row's line, or a problem text."""
     path = os.path.join(copy_root, row["file"])
     if not os.path.exists(path):
-        return f"file {row['file']} is gone"
+        return None, f"file {row['file']} is gone"
     lines = open(path).read().split("\n")
     count = 0
     for index, text in enumerate(lines):
         if text.strip() == row["line"]:
             count += 1
             if count == int(row["occurrence"]):
-                indent = text[:len(text) - len(text.lstrip())]
-                lines[index] = indent + row["mutated"]
-                open(path, "w").write("\n".join(lines))
-                return None
-    return f"line not found (occurrence {row['occurrence']}): {row['line']}"
+                return (lines, index), None
+    return None, f"line not found (occurrence {row['occurrence']}): {row['line']}"
+
+
+def apply(copy_root, row):
+    found, problem = find_line(copy_root, row)
+    if problem:
+        return problem
+    lines, index = found
+    text = lines[index]
+    indent = text[:len(text) - len(text.lstrip())]
+    lines[index] = indent + row["mutated"]
+    open(os.path.join(copy_root, row["file"]), "w").write("\n".join(lines))
+    return None
+
+
+# ----------------------------------------------------------------------------
+# Lines
+# ----------------------------------------------------------------------------
+# Every active row must still find its line in this checkout, and its mutated
+# text must differ from it, without building anything.
+def check_lines(args):
+    rows = [r for r in read_table() if r["status"] == "active"]
+    if not rows:
+        print("mutate: the table has no active row")
+        return 1
+    missing = 0
+    for row in rows:
+        _, problem = find_line(ROOT, row)
+        if not problem and row["mutated"].strip() == row["line"]:
+            problem = "mutated text equals the line"
+        if problem:
+            missing += 1
+            print(f"MISSING {row['id']} {row['file']}: {problem}")
+        else:
+            print(f"FOUND   {row['id']} {row['file']}: {row['line']}")
+    print(f"Rows: {len(rows) - missing} found, {missing} missing")
+    return 1 if missing else 0
 
 
 def passed_in_this_run(logs, names):
@@ -248,7 +282,10 @@ def main():
     run_parser.add_argument("--scratch", default="/tmp")
     run_parser.add_argument("--jobs", type=int, default=4, help="mutants run side by side")
     run_parser.add_argument("--baseline-from", help="status files of the current check run")
+    sub.add_parser("lines")
     args = parser.parse_args()
+    if args.command == "lines":
+        return check_lines(args)
     return draw(args) if args.command == "draw" else run(args)
 
 

@@ -196,6 +196,11 @@ expect pass mutate_caught               "Mutants: 1 passed, 0 failed" \
 tree=$(mutate_tree gone table_gone.csv)
 expect fail mutate_line_gone            "ERROR  M002: line not found" \
     bash -c "cd '$tree' && python3 scripts/mutate.py run --scratch '$PWD/$tree/scratch'"
+expect fail mutate_lines_gone           "MISSING M002 rtl/unit.sv: line not found" \
+    bash -c "cd '$tree' && python3 scripts/mutate.py lines"
+tree=$(mutate_tree lines table_good.csv)
+expect pass mutate_lines_found          "Rows: 1 found, 0 missing" \
+    bash -c "cd '$tree' && python3 scripts/mutate.py lines"
 
 # A baseline passed earlier in the same check run is reused, and a result of
 # another run is not, so a copy that fails its checks is still caught.
