@@ -57,7 +57,12 @@ first edge. A loss of lock repeats the sequence.
 
 The power-up reset lasts 1024 ref_clk cycles after configuration. Every domain
 derives two resets from it, as given in the following table. Both assert
-asynchronously and release on two edges of the domain's clock.
+asynchronously and release on two edges of the domain's clock. The ref_clk
+domain takes the power-up reset from its own counter, which releases on the
+same edge as the shared one that holds the PLLs, the start sequencers and
+the other domains. A single hold flip-flop is placed between its loads at
+the device edges, and its route to the ref_clk reset synchronizer is timed
+as a ref_clk path.
 
 ========  ==================================  ====================================================
 Domain    Domain reset sources                Power-up reset (por) holds

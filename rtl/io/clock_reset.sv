@@ -10,6 +10,7 @@ module clock_reset #(
 
     output logic ref_clk,
     output logic power_up_reset,
+    output logic power_up_reset_ref,
 
     output logic rx_eclk_l,
     output logic rx_clk_l,
@@ -61,6 +62,24 @@ module clock_reset #(
     end
 
     assign power_up_reset = power_up_hold;
+
+    // The ref_clk domain's resets take their own counter and hold, equal to
+    // the shared one cycle for cycle. The shared hold also drives the PLLs and
+    // start sequencers at the device edges, and its route back to the ref_clk
+    // reset synchronizer was timed as a ref_clk path of 5.5 ns.
+
+    /* verilator lint_off PROCASSINIT */
+    logic [POWER_UP_BITS-1:0] ref_hold_count = '0;
+    logic                     ref_hold       = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge ref_clk) begin
+        if (ref_hold_count != POWER_UP_BITS'(POWER_UP_CYCLES))
+            ref_hold_count <= ref_hold_count + 1'b1;
+        ref_hold <= (ref_hold_count != POWER_UP_BITS'(POWER_UP_CYCLES));
+    end
+
+    assign power_up_reset_ref = ref_hold;
 
     // ------------------------------------------------------------------------
     // PLLs

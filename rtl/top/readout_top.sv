@@ -24,28 +24,30 @@ module readout_top (
 
     logic clock_ref;
     logic power_up;
+    logic power_up_ref;
     logic rx_eclk_l, rx_clk_l, rx_lock_l, rx_ddr_reset_l;
     logic rx_eclk_r_bank2, rx_eclk_r_bank3, rx_clk_r, rx_lock_r, rx_ddr_reset_r;
     logic sort_clk, tx_eclk, tx_clk, core_lock, tx_ddr_reset;
 
     clock_reset clocks (
-        .ref_clk_pad     (ref_clk),
-        .ref_clk         (clock_ref),
-        .power_up_reset  (power_up),
-        .rx_eclk_l       (rx_eclk_l),
-        .rx_clk_l        (rx_clk_l),
-        .rx_lock_l       (rx_lock_l),
-        .rx_ddr_reset_l  (rx_ddr_reset_l),
-        .rx_eclk_r_bank2 (rx_eclk_r_bank2),
-        .rx_eclk_r_bank3 (rx_eclk_r_bank3),
-        .rx_clk_r        (rx_clk_r),
-        .rx_lock_r       (rx_lock_r),
-        .rx_ddr_reset_r  (rx_ddr_reset_r),
-        .sort_clk        (sort_clk),
-        .tx_eclk         (tx_eclk),
-        .tx_clk          (tx_clk),
-        .core_lock       (core_lock),
-        .tx_ddr_reset    (tx_ddr_reset)
+        .ref_clk_pad        (ref_clk),
+        .ref_clk            (clock_ref),
+        .power_up_reset     (power_up),
+        .power_up_reset_ref (power_up_ref),
+        .rx_eclk_l          (rx_eclk_l),
+        .rx_clk_l           (rx_clk_l),
+        .rx_lock_l          (rx_lock_l),
+        .rx_ddr_reset_l     (rx_ddr_reset_l),
+        .rx_eclk_r_bank2    (rx_eclk_r_bank2),
+        .rx_eclk_r_bank3    (rx_eclk_r_bank3),
+        .rx_clk_r           (rx_clk_r),
+        .rx_lock_r          (rx_lock_r),
+        .rx_ddr_reset_r     (rx_ddr_reset_r),
+        .sort_clk           (sort_clk),
+        .tx_eclk            (tx_eclk),
+        .tx_clk             (tx_clk),
+        .core_lock          (core_lock),
+        .tx_ddr_reset       (tx_ddr_reset)
     );
 
     // ------------------------------------------------------------------------
@@ -61,7 +63,7 @@ module readout_top (
 
     domain_reset ref_reset (
         .clk       (clock_ref),
-        .power_up  (power_up),
+        .power_up  (power_up_ref),
         .clock_bad (1'b0),
         .soft_request (soft_reset[0]),
         .por       (por_ref),

@@ -16,6 +16,7 @@ module place_top (
 
     logic clock;
     logic unused_power_up_reset;
+    logic unused_power_up_reset_ref;
     logic rx_eclk_l, rx_clk_l, rx_lock_l, rx_ddr_reset_l;
     logic rx_eclk_r_bank2, rx_eclk_r_bank3, rx_clk_r, rx_lock_r, rx_ddr_reset_r;
     logic sort_clk, tx_eclk, tx_clk, core_lock, tx_ddr_reset;
@@ -24,6 +25,7 @@ module place_top (
         .ref_clk_pad    (ref_clk),
         .ref_clk        (clock),
         .power_up_reset (unused_power_up_reset),
+        .power_up_reset_ref (unused_power_up_reset_ref),
         .rx_eclk_l      (rx_eclk_l),
         .rx_clk_l       (rx_clk_l),
         .rx_lock_l      (rx_lock_l),

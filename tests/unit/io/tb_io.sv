@@ -27,6 +27,8 @@ module tb_io;
     localparam longint TX_WORD_LAG_PS = 12000;
 
     int passed = 0;
+    int hold_copy_cycles = 0;
+    int hold_copy_errors = 0;
     int failed = 0;
 
     task automatic report(input string name, input bit ok, input string detail);
@@ -47,7 +49,7 @@ module tb_io;
 
     always #(REF_HALF_PS) ref_clk_pad = ~ref_clk_pad;
 
-    logic ref_clk, power_up_reset;
+    logic ref_clk, power_up_reset, power_up_reset_ref;
     logic rx_eclk_l, rx_clk_l, rx_lock_l, rx_ddr_reset_l;
     logic rx_eclk_r_bank2, rx_eclk_r_bank3, rx_clk_r, rx_lock_r, rx_ddr_reset_r;
     logic sort_clk, tx_eclk, tx_clk, core_lock, tx_ddr_reset;
@@ -58,6 +60,7 @@ module tb_io;
         .ref_clk_pad     (ref_clk_pad),
         .ref_clk         (ref_clk),
         .power_up_reset  (power_up_reset),
+        .power_up_reset_ref (power_up_reset_ref),
         .rx_eclk_l       (rx_eclk_l),
         .rx_clk_l        (rx_clk_l),
         .rx_lock_l       (rx_lock_l),
@@ -222,6 +225,13 @@ module tb_io;
         .pad       (lane_pin)
     );
 
+    // ref_clk copy of the power-up hold
+    always @(negedge ref_clk) begin
+        hold_copy_cycles++;
+        if (power_up_reset_ref !== power_up_reset)
+            hold_copy_errors++;
+    end
+
     always @(posedge tx_clk) begin
         if (!tx_ddr_reset) begin
             if (lane_start == 0)
@@ -360,6 +370,9 @@ module tb_io;
         wait (lane_bits >= 400);
         report("lane output, D0 first", lane_errors == 0 && lane_bits >= 400,
                $sformatf("%0d of %0d bits wrong", lane_errors, lane_bits));
+
+        report("ref_clk power-up hold equals the shared one", hold_copy_cycles > 64 && hold_copy_errors == 0,
+               $sformatf("%0d of %0d cycles differ", hold_copy_errors, hold_copy_cycles));
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
