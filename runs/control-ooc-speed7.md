@@ -71,6 +71,11 @@ after the first adds its change to the one above.
 | Applied-command and saturation flags                   | 187.8  | 180.7  | 178.5  | 166.1  | 4 of 4       |
 | Local-bus decode ahead (committed)                     | 193.8  | 192.2  | 193.5  | 189.1  | 4 of 4       |
 
+At speed grade 8 the same script (`SPEED=8`) gives 201.4 / 199.5 / 198.8 /
+196.2 MHz for the release RTL and 222.8 / 212.3 / 220.5 / 202.9 MHz for the
+committed one. The committed rows were run again at commit d5df3e5 with the
+same figures.
+
 The third row lost seed 3 to the applied-command decode, which the symbol
 match had hidden. The fourth row's limit was the global registers' decode
 of the local bus on every seed.
@@ -98,8 +103,50 @@ The least margin is now the bus master's state decision into the enables of
 its own registers (seeds 1 and 4, 5.16 and 5.29 ns) and the run-control
 sub-block class compare into its flop (seeds 2 and 3, 5.20 ns, 2.04 ns of
 logic through one carry chain). `runs/control-ooc-speed7.png` is the
-placement of seed 1: SPI slave blue, bus master orange, run control green,
-global registers red, other cells grey.
+placement of seed 1 (`scripts/placement_png.py`): SPI slave blue, bus master
+orange, run control green, global registers red, other cells grey. Cells are
+coloured by name prefix, and Yosys names cells after nets, so a few show in
+the colour of a neighbouring unit.
+
+## Whole image
+
+The whole image with these control changes (commit 89c6ced, `make synth`,
+43,210 LUT4, 5,648 CCU2C, 40,577 FF against 43,130, 5,650 and 40,528 at
+release 1.0) was placed and routed on seed 4, the seed of release 1.0's
+ref_clk miss, with the release flow (`scripts/pnr.sh <grade> 4`, floorplan
+on). The figures are given in the following table, in MHz.
+
+| Clock    | Target | Release 1.0, grade 8 | 89c6ced, grade 8 |
+|----------|--------|----------------------|------------------|
+| ref_clk  | 125.00 | 117.51 (miss)        | 152.11           |
+| rx_clk_l | 100.00 | 123.56               | 124.77           |
+| rx_clk_r | 100.00 | 127.37               | 123.76           |
+| sort_clk | 83.33  | 88.23                | 104.81           |
+| tx_clk   | 125.00 | 153.73               | 156.35           |
+
+`scripts/check_timing.py` reported every clock met and no hold line, and
+`scripts/check_crossings.py` ended with `Crossings: 1359 endpoints, 0
+unsynchronized, 0 fault(s)`. The SPI slave's enable no longer appears. The
+ref_clk critical path is now the power-up hold:
+
+    Source clocks.power_up_hold_TRELLIS_FF_Q.Q
+    Net power_up (91,88) -> (57,7)
+    Sink ref_reset.domain_sync.sync_reset_stages_TRELLIS_FF_Q.LSR
+    0.86 ns logic, 5.71 ns routing
+
+The one hold flip-flop drives the three PLL resets, the three start
+sequencers at the device edges and the reset synchronizers of every domain,
+and nextpnr times its route to the ref_clk synchronizer as a ref_clk path.
+Commit d5df3e5 gives the ref_clk domain its own counter and hold, equal to
+the shared one cycle for cycle (the io testbench compares them every cycle,
+and fails when the copy releases one cycle late). The other domains'
+synchronizers are on other clocks, so their inputs from the shared hold are
+asynchronous and were left on it.
+
+The grade 7 run of 89c6ced, seed 4, was stopped after 682 s of placement
+and 2,123 s of routing with about 18,000 wires still overused, to free the
+cores for the runs above. The release 1.0 netlist needed 1,891 s of routing
+on the same seed at grade 7 (`runs/pnr-speed7-21e5a76.md`).
 
 ## Checks
 
@@ -124,6 +171,8 @@ registers gave 20,739 MISO mismatches there.
 The saturation flags were not reached in simulation, as a 32-bit count
 would take too long. They hold the invariant that each flag equals its
 counter being all ones, by induction over power-up, clear and increment.
-The placement of the whole image at grade 7 decides the release, and the
-out-of-context figures leave out the routes to the pins and the bus targets.
-No hold analysis was printed for these runs.
+The whole image was not routed at grade 7 with these changes, so the four
+seed rule at grade 7 is not shown. Seed 4 at grade 8 is the only whole-image
+run, and d5df3e5's power-up hold copy was not placed and routed. The
+out-of-context figures leave out the routes to the pins and the bus
+targets. No hold analysis was printed for the out-of-context runs.
