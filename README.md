@@ -136,9 +136,11 @@ committed.
 2. Seed 4 of the release misses ref_clk at 117.51 MHz. The SPI slave's
    `access_write` enable logic was placed 35 rows from its flip-flops, next
    to the bus master that it also feeds (`runs/release-1.0-speed8.md`).
-   Seeds 1 to 3 meet every clock, so the release rule holds. A flip-flop
-   enable with a copy of the access registers for the bus master, or a
-   region for the SPI slave at its pins, was not tried.
+   Seeds 1 to 3 meet every clock, so the release rule holds. The SPI slave
+   now decides its capture enables one cycle ahead into flip-flops, and seed
+   4 of commit 89c6ced meets ref_clk at 152.11 MHz at grade 8, with the
+   power-up hold as its next ref_clk path (`runs/control-ooc-speed7.md`).
+   Only that seed was routed.
 3. The image is above its size estimate: 43,130 LUT4 and 5,650 CCU2C after
    synthesis of 21e5a76 against 48,280 LUTs, and 130 block RAMs against 128
    (review finding RV-09). The receive path takes about 1,000 LUT sites per
