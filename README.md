@@ -73,6 +73,7 @@ following table.
 | transmit | 166 | 187.1 / 186.3 / 183.8 / 168.8 | `runs/first-cycle-after-reset.md` (commit f3772ef, before the registered read decode) |
 | transmit, speed grade 7 | 166 | 175.3 / 182.3 / 170.9 / 179.7 | `runs/transmit-ooc-speed7.md` (commit b1df005, against 147.5 / 167.3 / 153.2 / 147.8 at release 1.0) |
 | control | 166 | 191.8 / 181.9 (seeds 1 and 2) | `runs/crossings-held-answers.md` (before the register-bus change) |
+| control, speed grade 7 | 166 | 193.8 / 192.2 / 193.5 / 189.1 | `runs/control-ooc-speed7.md` (commit 89c6ced; release 1.0 RTL 171.5 / 161.7 / 172.1 / 190.1) |
 
 ## Use
 
@@ -147,9 +148,11 @@ committed.
 2. Seed 4 of the release misses ref_clk at 117.51 MHz. The SPI slave's
    `access_write` enable logic was placed 35 rows from its flip-flops, next
    to the bus master that it also feeds (`runs/release-1.0-speed8.md`).
-   Seeds 1 to 3 meet every clock, so the release rule holds. A flip-flop
-   enable with a copy of the access registers for the bus master, or a
-   region for the SPI slave at its pins, was not tried.
+   Seeds 1 to 3 meet every clock, so the release rule holds. The SPI slave
+   now decides its capture enables one cycle ahead into flip-flops, and seed
+   4 of commit 89c6ced meets ref_clk at 152.11 MHz at grade 8, with the
+   power-up hold as its next ref_clk path (`runs/control-ooc-speed7.md`).
+   Only that seed was routed.
 3. The image is above its size estimate: 43,130 LUT4 and 5,650 CCU2C after
    synthesis of 21e5a76 against 48,280 LUTs, and 130 block RAMs against 128
    (review finding RV-09). The receive path takes about 1,000 LUT sites per
