@@ -76,3 +76,25 @@ The hierarchical netlist was not simulated or packed, since only its cell
 counts are used. `read_slang --keep-hierarchy` is marked experimental by its
 help text. Flip-flops and block RAMs are listed but not bounded, and the top
 level (11 LUT-equivalents of glue) is listed without a bound.
+
+## At the release 2.0 commit
+
+`make unit-size UNIT_HEAD=3c0f255` (base 21e5a76 synthesized afresh, 230 s
+wall on a host running two place-and-route releases and CI) wrote the
+committed `doc/unit_size.rst` and exited with status 1. Every unit stays
+within a tenth of its size, and four units exceed the bound on RTL lines
+changed (lines added plus lines deleted):
+
+    Read sequencer and lane merge       1    2949    476    88    1705    0    4220    4429   +5.0%   256/1638   OVER
+    Output framer and transmitter       1    1518    178     0    1008    1    1758    1874   +6.6%   140/1176   OVER
+    Run control and timestamp           1     695     99     0    1362    0     864     893   +3.4%   159/950    OVER
+    Register bus and monitoring         1    4485    343    56    3865    9    5465    5507   +0.8%   255/2180   OVER
+    unit_size: 4 bound(s) exceeded
+
+The lines are those of the grade-7 timing fixes (`runs/control-ooc-speed7.md`,
+`runs/transmit-ooc-speed7.md`, `runs/sorter-ooc-speed7.md`), which rewrite
+enables and decisions into registered forms. Counting a rewritten line once
+(the larger of the lines added and deleted in each diff hunk) still leaves
+run control at about 14 % and the read sequencer and merge at about 13 %, so
+the line bound is a listed miss of release 2.0, while the size bound is met
+by every unit.
