@@ -361,3 +361,25 @@ Every run in this record was made with the testbench serializer that applied
 at 1,000 ps/us in their +-100 ps triangle instead of 1 ps/us, and those of
 `burst_all_links` and `early_after_young` at 250 ps/us within +-40 ps. The
 full-length cases were not repeated at the true rates.
+
+## At the release 2.0 commit
+
+`make long` on a clean clone of 042a5e1 (the grade-7 timing fixes of the
+control, framer and sorter RTL, and the serializer drift at its configured
+rate), with `BUILD` set to an empty folder, took 553 s wall while two
+place-and-route releases ran on the same host. Lines of its summary:
+
+| Case               | Output (Mhit/s) | Input (Mhit/s) | Efficiency | Largest latency | Header spacing      | Model     | Result |
+|--------------------|-----------------|----------------|------------|-----------------|---------------------|-----------|--------|
+| design_load_long   | 24.98           | 35.14          | 78.5 %     | 3.832 us        | 0.800 to 1.420 us   | 24 pass   | pass   |
+| output_capacity    | 30.26           | 32.19          | 80.7 %     | 4.936 us        | 0.680 to 1.440 us   | 24 pass   | pass   |
+| design_load_faults | 25.14           | 35.42          | 78.7 %     | 3.816 us        | 0.580 to 1.440 us   | 24 pass   | pass   |
+| burst_all_links    | 25.07           | 199.47         | 85.6 %     | 4.940 us        | 0.660 to 2.800 us   | 24 pass   | miss   |
+| early_after_young  | 0               | 0              | 90.6 %     | 3.212 us        | 1.000 to 1.040 us   | 24 pass   | pass   |
+
+The run ended with `Known misses: 1, other failures: 0`, the miss being the
+first header spacing of `burst_all_links` as before. The rates and latencies
+of the design-load and capacity cases equal those of release 1.0, so the
+timing fixes changed no outcome at the stream. The bad-input self-tests of
+the summary (an unparsed stream line, a missing stream, a cut record, a
+missing final read) each failed as expected.
