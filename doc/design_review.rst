@@ -11,7 +11,10 @@ Design Review
 ===========
 
 The plan was read against the requirements before the RTL was written, and
-the design again as units were added. Each finding below has a concrete
+the design again as units were added. The changes of release 2.0 to sections
+2, 9.4 and 10 of the specification were reviewed again against the
+requirements alone, with concrete cases worked through them, and RV-11 to
+RV-13 are the faults that review showed. Each finding below has a concrete
 failing case, the fix taken into the specification, and the test or run that
 covers it. Section 2 gives the result of every cover at the release commit. A cover marked *open* is
 not yet run, and the README lists it among the known issues.
@@ -88,8 +91,8 @@ not yet run, and the README lists it among the known issues.
    * - DR-13
      - moderate
      - At 62.5 MHz nine links in frames (72 Mhit/s) outrun the lane.
-     - PLL_CORE VCO at 750 MHz, release 2.0 may use 75 MHz (specification 2)
-     - top case ``burst_one_lane`` at 83.33 MHz (``runs/rv05-dr13-cases.md``): the nine links of lane 0 send five frames back to back, and all 540 hits are written (none dropped at the writer), 356 are sent, every one within 5 us (4.956 us at most), and 184 are counted in DEADLINE. The same case at 75 MHz belongs to release 2.0 and is open
+     - PLL_CORE VCO at 750 MHz, sort_clk 83.33 MHz at both speed grades, with 75 MHz (VCO / 10) the only lower setting above the floor of section 8.3 (specification 2)
+     - top case ``burst_one_lane`` at 83.33 MHz (``runs/rv05-dr13-cases.md``): the nine links of lane 0 send five frames back to back, and all 540 hits are written (none dropped at the writer), 356 are sent, every one within 5 us (4.956 us at most), and 184 are counted in DEADLINE. The sort clock stays at 83.33 MHz at speed grade 7 (specification 2, RV-13), so no case at 75 MHz is needed
    * - RV-01
      - serious
      - A pixel link sends 110 hits of one timestamp at 6 Mhit/s. Hit 100 arrives 16.67 us late, the 11-bit age reads 0.28 us, and it is sent 16.384 us off.
@@ -138,8 +141,23 @@ not yet run, and the README lists it among the known issues.
    * - RV-10
      - minor
      - Sorter case ``lane_straddle_read`` (the case of RV-05). The frontier passes bucket b two sort_clk cycles (24 ns) after the sort copy of the time first shows b at age R, because the time is registered once in the sort domain (``now_q``) and the frontier once more. The oldest tick of b is then 2.880 us old at the pass, not 2.856 us, and the first hit of b is written at 3.924 us, not 3.900 us, which leaves 0.876 us and 24 hits at the output capacity, not 0.900 us and 25. On lane 0 the first write is at 3.012 us. The 5 us bound holds, because the framer drops every hit past its deadline.
-     - Section 10 of the specification gains a row of 24 ns from age R to the pass, and section 9.4 states when the frontier passes. The time left (0.876 us, 24 hits), the lane 0 figure (1.788 us, 50 hits), the design-load term (1.716 us, 48 hits), the earliest write (2.864 us, 161 hits in the output FIFO) and the merge age of the first hit of b (242) follow from it. The RTL and the 5 us bound are unchanged.
+     - Section 10 of the specification gains a row of 24 ns from age R to the pass, and section 9.4 states when the frontier passes. The time left (0.876 us, 24 hits), the lane 0 figure (1.788 us, 50 hits), the design-load term (1.716 us, 48 hits), the earliest write (2.864 us, 161 hits in the output FIFO) and the merge age of the first hit of b follow from it (the age was corrected again by RV-11). The RTL and the 5 us bound are unchanged.
      - sorter cases ``lane_straddle_read`` and ``lane_straddle_read_lane0`` check the 2-cycle lag, the age at the pass, the first write, every release time, the time left and the hits a framer at the output capacity takes by the deadline against the corrected figures; with the previous figures four checks of each case fail (``runs/rv05-dr13-cases.md``)
+   * - RV-11
+     - minor
+     - The first hit of b in the case of RV-10 reaches the merge 2 + 87 = 89 sort_clk cycles (1.068 us, 66.75 buckets) after the sort copy of the time shows b at age R, so its bucket age is 244, or 245 when the copy skips a tick. Section 10 gave 242, the old 241 plus the 24 ns of RV-10, and release 1.0 gave 241 where its own figures gave 243.
+     - Section 10 states the 89 cycles and ages 244 and 245. Its conclusion, that all hits of b are past A = 240, is unchanged.
+     - arithmetic of this finding; no case measures the age at the merge (the sorter cases check the release times of RV-10)
+   * - RV-12
+     - minor
+     - Lanes 0 and 2 leave 1.788 us and 50 hits between the output write and the framer deadline (RV-10), but the output FIFO occupancy of section 10 used the 48 hits and 1.716 us of design load, 70 words. With 50 hits, six frame markers and 16 reserved words the FIFO holds 72 words.
+     - Section 10 takes the largest window, 72 of the 512 words.
+     - arithmetic of this finding; the FIFO depth leaves 440 words of margin either way
+   * - RV-13
+     - minor
+     - Section 2 allowed any sort clock with one write per peak hit (54 Mhit/s per lane). PLL_CORE at 750/11 = 68.18 MHz meets that with 1.26 writes per peak hit, but gives each link 68.18/9 = 7.58 M reads per second against the 8 Mhit/s that a link sends inside a frame, so the round-robin argument of section 8.3 that the input FIFO does not fill no longer holds.
+     - Section 2 states the floor of 9 x 8 = 72 MHz from section 8.3, so 75 MHz is the only lower setting of the VCO, and keeps 83.33 MHz at both grades.
+     - release 2.0 runs at 83.33 MHz at both grades (``runs/release-2.0.md``); top case ``burst_one_lane`` at 83.33 MHz
 
 2. Results at the Release Commit
 ================================

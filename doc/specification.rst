@@ -66,10 +66,31 @@ tx_clk     125 MHz     CLKDIVF /2 of tx_eclk            output framer and encode
 =========  ==========  ===============================  ============================================
 
 Every domain is asynchronous to every other, including ref_clk against tx_clk
-and the two receive word clocks against each other. Release 2.0 may lower
-sort_clk to 75 MHz (VCO / 10). That still gives each lane 1.39 writes per peak
-hit and stays above the 72 Mhit/s that nine links send back to back inside
-frames.
+and the two receive word clocks against each other.
+
+Both releases run the clocks of this table from one RTL and one set of PLL
+settings, at speed grades 8 and 7. The sort clock could come down at grade 7
+as long as each nine-link lane keeps at least one write per peak hit, and the
+arithmetic is given in the following table.
+
+===============================================  ==========  ==========
+Figure                                           83.33 MHz   75 MHz
+===============================================  ==========  ==========
+PLL_CORE divider from the 750 MHz VCO            9           10
+Peak input of one lane, 9 links at 6 Mhit/s      54 Mhit/s   54 Mhit/s
+Writes per peak hit                              1.54        1.39
+Nine links back to back inside frames            72 Mhit/s   72 Mhit/s
+Writes per hit inside frames                     1.16        1.04
+===============================================  ==========  ==========
+
+Section 8.3 sets a floor above the requirement's. The round-robin reads give
+each link sort_clk / 9 reads per second, which must cover the 8 Mhit/s of a
+link inside a frame, so sort_clk may not fall below 9 x 8 = 72 MHz. From the
+750 MHz VCO only the divider of 10 (75 MHz) lies between that floor and 83.33
+MHz. The sort clock stays at 83.33 MHz at grade 7, because the full image
+meets it there (release 2.0 run record). No figure of this document therefore
+depends on the speed grade, and the lower clock, which would move every
+sort-domain figure of sections 9 and 10, is not used.
 
 3. Link Protocol
 ================
@@ -749,29 +770,31 @@ from 11 cycles after the pass, which leaves 1.788 us, or 50 hits. At design
 load a bucket holds less than one hit on average and the same term is 17
 cycles, which leaves 1.716 us, or 48 hits.
 
-A hit accepted at the arrival limit of 2 us is therefore written to the
-output FIFO at most 3.924 us after its corrected timestamp in this case, plus
-12 ns for each hit merged ahead of it. The framer takes it by the deadline of
-4.8 us or drops it and counts it in DEADLINE, and a hit taken by then has left
-the pins by 5.0 us. At the output capacity the 48 hits, six frame markers
-(1.716 us touch at most three frame periods) and the 16 words kept free for
-markers take 70 of the 512 words of the output FIFO. Only a write rate above
-the output capacity fills it further. The framer then drops stale words at up
-to 125 M/s against the merge's 83.33 M/s at most (section 9.8), so the FIFO
-holds no hit older than the deadline for long. A hit is written at least
-2.864 us after its timestamp, so at most 1.936 us of writes at 83.33 Mhit/s,
-161 hits, wait in the FIFO, and with the markers and the 16 reserved words the
-FIFO does not fill. A full FIFO refuses hits and counts them in OUT_FULL.
+A hit accepted at the arrival limit of 2 us is therefore written to the output
+FIFO at most 3.924 us after its corrected timestamp in this case, plus 12 ns
+for each hit merged ahead of it. The framer takes it by the deadline of 4.8 us
+or drops it and counts it in DEADLINE, and a hit taken by then has left the
+pins by 5.0 us. At the output capacity the largest of these windows, the 50
+hits of lanes 0 and 2, six frame markers (1.788 us touch at most three frame
+periods) and the 16 words kept free for markers take 72 of the 512 words of
+the output FIFO. Only a write rate above the output capacity fills it further.
+The framer then drops stale words at up to 125 M/s against the merge's 83.33
+M/s at most (section 9.8), so the FIFO holds no hit older than the deadline
+for long. A hit is written at least 2.864 us after its timestamp, so at most
+1.936 us of writes at 83.33 Mhit/s, 161 hits, wait in the FIFO, and with the
+markers and the 16 reserved words the FIFO does not fill. A full FIFO refuses
+hits and counts them in OUT_FULL.
 
-The retirement of stale merge heads at age A leaves this budget intact. In
-its worst case the first hit of b reaches the merge at bucket age 242 and the
-later hits of b follow one per cycle, all past A, but a stale head is dropped
-only in a cycle in which its merge node takes another input's hit or has no
-room. While the rest of the image is quiet the node takes each of them as it
-comes, so all of them are written as above (sorter cases filter_latency and
-lane_straddle_read). They are dropped only when another input shows hits as
-old, that is when the merge is already saturated, and then they are counted in
-RETIRE.
+The retirement of stale merge heads at age A leaves this budget intact. In its
+worst case the first hit of b reaches the merge 89 cycles (1.068 us, 66.75
+buckets) after the sort copy of the time shows age R, at bucket age 244, or
+245 when that copy skips a tick, and the later hits of b follow one per cycle,
+all past A, but a stale head is dropped only in a cycle in which its merge
+node takes another input's hit or has no room. While the rest of the image is
+quiet the node takes each of them as it comes, so all of them are written as
+above (sorter cases filter_latency and lane_straddle_read). They are dropped
+only when another input shows hits as old, that is when the merge is already
+saturated, and then they are counted in RETIRE.
 
 11. Counters and Drops
 ======================
