@@ -148,3 +148,24 @@ to the sorter testbench), the RTL's frontier stepping of one bucket or the rest
 of a group of eight, and the hit read expiry at A_ret in the pipeline model.
 The new counterexample has no testbench case of its own. The existing case
 `model_read_margin` carries its stimulus in design units.
+
+## At the release 2.0 commit
+
+`make model` on a clean clone of 042a5e1 with rumur 2025.02.02 from Debian
+(installed for this run, since the host did not have it; the first attempt
+failed with `rumur: not found`, as a check that cannot run must) took 113 s
+of wall time and passed:
+
+    PASS bucket: 8571072 states, 22387904 rules fired in 45s, 45 s wall
+    PASS pipeline: 5169212 states, 18371384 rules fired in 35s, 35 s wall
+    PASS bucket-or-occupancy: ... fails as expected
+    PASS bucket-busy-as-stated: ... fails as expected
+    PASS pipeline-no-forward: ... fails as expected
+    PASS pipeline-s3-forward-only: ... fails as expected
+    PASS pipeline-read-margin-2: ... fails as expected
+    PASS pipeline-hit-read-with-count: 34408 states, ... fails as expected
+
+The pipeline model has 5,169,212 states where the table above has 8,835,724,
+because the models were cut down after that table was written
+(doc/sorter_models.rst). The models are not changed by the grade-7 timing
+fixes, which keep the sorter cycle for cycle (`runs/sorter-ooc-speed7.md`).
