@@ -166,6 +166,6 @@ of wall time and passed:
     PASS pipeline-hit-read-with-count: 34408 states, ... fails as expected
 
 The pipeline model has 5,169,212 states where the table above has 8,835,724,
-because the models were cut down after that table was written
+because the pipeline model was changed to the S4 hit write after that table
 (doc/sorter_models.rst). The models are not changed by the grade-7 timing
 fixes, which keep the sorter cycle for cycle (`runs/sorter-ooc-speed7.md`).
