@@ -124,3 +124,22 @@ is now printed as given.
   the long top cases are outside CI and were not part of the run.
 - Icarus runs in the unit scripts (control reset, I/O, testbench parts) add
   no data.
+
+## At the release 2.0 commit
+
+`make coverage COVERAGE_JOBS=3` on a clean clone of 042a5e1 with `BUILD` set
+to an empty folder took 1,469 s of wall time, on a host that also ran both
+place-and-route releases and other sign-off runs, and ended with
+`coverage: PASS`. It ran the unit testbenches and the 32 short top cases of
+the CI list, the drifting-link cases and `burst_one_lane` among them. The
+generated `runs/coverage-report.md` is that run's report.
+
+| Data | Commit | Lines covered | Of | % |
+|------|--------|---------------|----|---|
+| unit testbenches and top cases | 042a5e1 (release 2.0) | 2,900 | 2,914 | 99.5 |
+| top cases alone | 042a5e1 (release 2.0) | 2,852 | 2,914 | 97.9 |
+
+Every file is at or above 90 %, the lowest being `merge_node.sv` at 93.3 %.
+The 14 lines never reached are the same branches as at 21e5a76 (section 2 of
+the report), at the line numbers of the changed RTL. The 150 lines more than
+at 21e5a76 come from the grade-7 timing fixes.

@@ -290,3 +290,19 @@ was not traced in a waveform.
   the next frame ends (`run.py reset_tx --limit-us 166`, "no SPI frame judged
   after the release of rst_tx at 20.36 us"). The second failed on the runs
   cut at 40 us, before the reset.
+
+## At the release 2.0 commit
+
+`make four-state` on a clean clone of 042a5e1 with `BUILD` set to an empty
+folder ran the four soft-reset cases side by side in Icarus (four jobs) and
+passed in 1,796 s of wall time:
+
+    PASS four-state reset_rx_l: 319761 samples and 111 SPI frames after reset, none unknown, model comparison passed
+    PASS four-state reset_rx_r: 314567 samples and 107 SPI frames after reset, none unknown, model comparison passed
+    PASS four-state reset_sort: 482736 samples and 174 SPI frames after reset, none unknown, model comparison passed
+    PASS four-state reset_tx: 292105 samples and 102 SPI frames after reset, none unknown, model comparison passed
+
+That is 1,409,169 samples of `out_tx` and `spi_miso` and 494 SPI frames,
+none unknown, with the model comparison at 24 of 24 checks in each case.
+`make four-state-plants` was not run again at this commit; its figures
+above are those of the run script's own commit.

@@ -125,3 +125,12 @@ forms port B only reads. The rule is therefore not checked.
 - Timing. The netlist has no delays, and the cell models are zero-delay.
 - Cases other than the smoke case, and the default `-Os` build, whose
   build time on an idle machine is not known.
+
+## At the release 2.0 commit
+
+`make netlist-smoke` on a clean clone of 042a5e1 with `BUILD` set to an empty
+folder synthesized the image again, ran the block RAM check and the smoke
+case on the synthesized netlist at all 36 links, and ended with
+`PASS smoke: 24 passed, 0 failed` after 1,045 s of wall time on a loaded
+host. The case gained its 24th check (the frame period) with the comparison
+changes of the drifting-link work.
