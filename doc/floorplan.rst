@@ -266,3 +266,36 @@ image the lane_ram box, as the probe's last case did, was not tried, because
 it needs a new place and route. Because an applied region lost
 cells, ``make floorplan-picture`` stops with an error on this seed after it
 has written the picture (``runs/floorplan-picture-21e5a76.md``).
+
+6.4 Release 2.0 at speed grade 7
+--------------------------------
+
+The placement of the committed grade-7 seed is shown in the following
+figure. It was drawn from the routed netlist of commit 042a5e1 at speed grade
+7, seed 1, by
+
+    make floorplan-picture SPEED=7 SEED=1 PICTURE_TITLE="readout_top 042a5e1, speed grade 7, seed 1"
+
+.. image:: floorplan-speed7-seed1.png
+   :alt: Placement of seed 1 at speed grade 7, coloured by unit
+
+The region occupancy of the committed seeds of release 2.0 is given in the
+following table (``runs/release-2.0-speed7.md``, ``runs/release-2.0-speed8.md``).
+
+==========  =======  ============================  ============================
+Region      Applied  Outside, grade 7, seed 1      Outside, grade 8, seed 2
+==========  =======  ============================  ============================
+receive_l   no       0 of 23,372                   0 of 23,372
+receive_r   no       15 of 23,361                  7 of 23,361
+lane_ram    yes      24 of 80                      17 of 80
+control     yes      0 of 2,186                    0 of 2,186
+==========  =======  ============================  ============================
+
+The lane_ram fault of section 6.3 is larger at grade 7. The misplaced lane
+RAMs lie at both ends of two block RAM rows, outside the columns of the input
+FIFO RAMs. Every clock is met on all four seeds of both grades with the
+regions as they are, and the receive clocks, whose cells the regions do not
+touch, set the least margin at grade 7. The floorplan was not revisited for
+grade 7: no run without the regions, and none with every block RAM
+constrained, was made on the release 2.0 netlist, so the gain of the regions
+at grade 7 is not measured.

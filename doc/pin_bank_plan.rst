@@ -379,16 +379,17 @@ testbench in Verilator (with and without a 1.3 ns PLL phase) and Icarus, the
 planted faults of ``tests/cases/io/faults.txt`` and the pin check cases of
 ``tests/cases/pins``. The testbench checks every clock period, recovered bits
 at 13 delay settings including both ends and the taps where a bit boundary
-crosses the sampling instant, CFLAG, LOADN, DEL_VALUE and the output lane. The
-results are given in the following table.
+crosses the sampling instant, CFLAG, LOADN, DEL_VALUE, the output lane and
+the ref_clk domain's own power-up hold against the shared one. The results of
+the run at 3c0f255 (the RTL of release 2.0) are given in the following table.
 
 =======================================  =====================
 Run                                      Result
 =======================================  =====================
 Lint, Verilator ``-Wall``                clean
-Testbench, Verilator                     31 passed, 0 failed
-Testbench, Verilator, +pll_phase_ps      31 passed, 0 failed
-Testbench, Icarus                        31 passed, 0 failed
+Testbench, Verilator                     33 passed, 0 failed
+Testbench, Verilator, +pll_phase_ps      33 passed, 0 failed
+Testbench, Icarus                        33 passed, 0 failed
 Planted faults, each caught              8 passed, 0 failed
 Pin check cases                          31 passed, 0 failed
 Placement and routing, seed 1            routed, every clock met
