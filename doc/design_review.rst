@@ -162,27 +162,28 @@ not yet run, and the README lists it among the known issues.
 2. Results at the Release Commit
 ================================
 
-Every cover that section 1 named at the release was run again on clean clones
-of commit 21e5a76, release 1.0, with the commands in the following table.
-``make test`` ran on commit d47b9a0, which differs from 21e5a76 in run records
-only.
+Every cover named in section 1 was run again on clean clones of commit
+042a5e1, release 2.0, with the commands in the following table. The
+results at release 1.0 (21e5a76) are given beside them.
 
-==============================================  ====================  =========================================
-Covers                                          Command               Result at 21e5a76
-==============================================  ====================  =========================================
-top cases, unit tests, planted faults           ``make test``         23 checks pass, 30 top cases, no miss
-long cases (DR-10)                              ``make long``         four pass, ``burst_all_links`` listed miss
-Murphi models and broken variants               ``make model``        pass, six variants fail as expected
-crossing check on routed delays (DR-09)         ``make release``      1,359 endpoints per seed, none failing
-sorter cases of RV-05 and RV-06                 ``make test``         pass (sorter unit test)
-==============================================  ====================  =========================================
+==============================================  =====================  ==============================================  =========================================
+Covers                                          Command                Result at 042a5e1                               Result at 21e5a76
+==============================================  =====================  ==============================================  =========================================
+top cases, unit tests, planted faults           ``make test``          24 checks pass, 32 top cases, no miss           23 checks pass, 30 top cases, no miss
+sorter cases of RV-05, RV-06 and RV-10          ``make test``          pass (sorter unit test)                         RV-06 pass, RV-05 and RV-10 not yet cases
+top case of DR-13 (``burst_one_lane``)          ``make test``          pass, 83.33 MHz                                 not yet a case
+long cases (DR-10)                              ``make long``          four pass, ``burst_all_links`` listed miss      four pass, ``burst_all_links`` listed miss
+Murphi models and broken variants               ``make model``         pass, six variants fail as expected             pass, six variants fail as expected
+crossing check on routed delays (DR-09)         ``make release``       1,359 endpoints per seed at both grades,        1,359 endpoints per seed, none failing
+                                                                       none failing
+sort clock at grade 7 (DR-13, RV-13)            ``make release``       83.33 MHz met on four of four seeds             grade 7 not released
+                                                ``SPEED=7``            (91.12 to 94.40 MHz)
+arithmetic covers (RV-11, RV-12)                none                   text corrected, no run                          not yet found
+==============================================  =====================  ==============================================  =========================================
 
-The burst of DR-13 at speed grade 7 belongs to release 2.0 and was not run.
-The sorter cases of RV-05 and RV-10 and the top case ``burst_one_lane`` of
-DR-13 were added after the release, on RTL identical to 21e5a76. They were run
-alone with ``tests/unit/sorter/run.sh`` and ``tests/run_top.sh burst_one_lane``,
-not in a full ``make test``, and their results are in
-``runs/rv05-dr13-cases.md``.
+The runs are recorded in ``runs/release-2.0-speed7.md``,
+``runs/release-2.0-speed8.md``, ``runs/long-runs.md``, ``runs/model-check.md``
+and ``runs/ci-time.md``.
 
 3. Arithmetic Changed from the Plan
 ===================================

@@ -10,70 +10,81 @@ ports, registers and contention outcomes in `doc/interface.rst`.
 
 ## Status
 
-Release 1.0 is commit 21e5a76. Its RTL, constraints and flow were placed and
-routed by `make release` from a clean checkout (`runs/release-1.0-speed8.md`),
-and the sign-off runs below were made on clean clones of the same commit.
-Later commits change documents, run records and the four-state run script
-only. Every row names the record under `runs/` that holds its figures.
+Release 2.0 is commit 042a5e1. It closes the same function, pins, rates and
+interface clocks as release 1.0 (commit 21e5a76) on speed grade 7, and the
+same commit closes on speed grade 8, so boards of either grade take one
+image. `make release SPEED=7` and `make release SPEED=8` placed and routed it
+from clean checkouts, and the sign-off runs below were made on clean clones
+of the same commit. Later commits change documents and run records only.
+Every row names the record under `runs/` that holds its figures.
 
-The sign-off targets of release 1.0 are given in the following table.
+The sign-off targets of release 2.0 are given in the following table.
 
-| Target | Measured at 21e5a76 | Result | Record |
+| Target | Measured at 042a5e1 | Result | Record |
 |--------|---------------------|--------|--------|
-| Every clock on the committed seed 2 and on one of three others, no allow-fail | seeds 1, 2 and 3 meet every clock, seed 4 misses ref_clk at 117.51 MHz; committed seed 2: ref_clk 139.47, rx_clk_l 120.92, rx_clk_r 128.14, sort_clk 93.40, tx_clk 146.33 MHz; the three passing seeds keep 11 % or more of margin on every clock | met (3 of 4) | `runs/release-1.0-speed8.md` |
-| Hold | no hold line on any of the four seeds; nextpnr checks hold inside one clock net only, and paths between clocks are bounded by the crossing check | met as far as checked (known issue 12) | `runs/release-1.0-speed8.md`, `runs/nextpnr-hold-check.md` |
-| Every clock crossing listed, synchronized and bounded on routed delays | 1,359 endpoints on each of the four seeds, none unsynchronized; worst Gray bus skew 1.94 of 8.00 ns, worst held data 2.12 of 16.00 ns | met | `runs/release-1.0-speed8.md`, `doc/clock_reset_plan.rst` |
-| Bitstream packs | ecppack packed all four seeds | met | `runs/release-1.0-speed8.md` |
-| Every port has its pin and I/O standard | pin check against iodb.json passes, 23 faulty LPFs fail | met | `doc/pin_bank_plan.rst`, `tests/cases/pins/` |
-| Timing budget of each external interface, assumed figures marked | links, output lanes, reference clock, run control, SPI, at grades 8 and 7 with the I/O cell figures of the Trellis timing model; least margins SPI 1.63 / 1.24 ns, links 384 / 365 ps per side | met | `doc/interface.rst` section 6, `runs/iologic-timing-probe.md` |
-| Line coverage of `rtl/` at least 90 % | 99.5 % (2,750 of 2,764 lines), 97.6 % from the top cases alone, every file at or above 90 % | met | `runs/coverage.md`, `runs/coverage-report.md` |
-| Smoke test on the synthesized netlist | 23 checks pass at all 36 links | met | `runs/netlist-smoke.md` |
-| Four-state Icarus run, no unknown control output after reset | 84,483 samples of `out_tx` and `spi_miso` in `bucket_one_link`, none unknown; with the same RTL, the soft reset of each domain in mid-traffic (`reset_rx_l`, `reset_rx_r`, `reset_sort`, `reset_tx`): 1,409,169 samples and 494 SPI frames, none unknown, model comparison passes in all four | met | `runs/four-state.md` |
-| Full-length rates (`make long`) | design load 35.14 Mhit/s in, 24.98 out, efficiency 78.5 % against 75 %, largest latency 3.83 us; output capacity 30.26 Mhit/s sustained; dead and erroring links keep every frame period | met, with `burst_all_links` a listed miss on one header spacing (known issue 1) | `runs/long-runs.md` |
-| Murphi models | bucket and pipeline models pass in 146 s, six broken variants fail | met | `runs/model-check.md` |
-| Speed grade 7 (release 2.0) | first run of the release netlist: seeds 1, 3 and 4 meet every clock with 0.3 to 3.2 % of least margin, seed 2 stopped unrouted | open | `runs/pnr-speed7-21e5a76.md`, known issue 18 |
+| Every clock at grade 7 on the committed seed 1 and one of three others, no allow-fail | four of four seeds meet every clock; committed seed 1: ref_clk 143.25, rx_clk_l 104.62, rx_clk_r 117.27, sort_clk 94.40, tx_clk 146.31 MHz; least margin 4.6 % (rx_clk_l, seed 1) | met (4 of 4) | `runs/release-2.0-speed7.md` |
+| Every clock at grade 8, same commit, committed seed 2 | four of four seeds meet every clock; committed seed 2: ref_clk 187.93, rx_clk_l 119.06, rx_clk_r 131.23, sort_clk 104.50, tx_clk 163.11 MHz; least margin 12.0 % (rx_clk_l, seed 1) | met (4 of 4) | `runs/release-2.0-speed8.md` |
+| Hold | no hold line on any of the eight runs; nextpnr checks hold inside one clock net only, and paths between clocks are bounded by the crossing check | met as far as checked (known issue 12) | `runs/release-2.0-speed7.md`, `runs/nextpnr-hold-check.md` |
+| Every clock crossing listed, synchronized and bounded on routed delays | 1,359 endpoints on every seed of both grades, none unsynchronized; worst Gray bus skew 2.42 of 8.00 ns (grade 7, seed 3), worst held data 2.38 of 16.00 ns (grade 7, seed 4) | met | `runs/release-2.0-speed7.md`, `runs/release-2.0-speed8.md` |
+| Bitstream packs | ecppack packed all eight runs | met | the same records |
+| Pins, banks and I/O standards of release 1.0 | `constraints/` identical to 21e5a76 (`git diff 21e5a76 042a5e1 -- constraints` empty), pin check against iodb.json passes, 23 faulty LPFs fail | met | `runs/release-2.0-speed7.md`, `doc/pin_bank_plan.rst` |
+| Rates and interface clocks of release 1.0 | ref_clk 125, rx_clk 100 (edge 200), tx_clk 125 (edge 250), sort_clk 83.33 MHz at both grades; 400 Mb/s links, 500 Mb/s lanes, 125 Mb/s run control | met | `doc/specification.rst` section 2 |
+| Sort clock at grade 7 | kept at 83.33 MHz, 1.54 writes per peak hit and 1.16 per hit inside frames; the floor is 72 MHz (section 8.3), so 75 MHz was the only lower setting, and it was not needed | decided | `doc/specification.rst` section 2, review findings DR-13, RV-13 |
+| Each unit within a tenth of its release 1.0 size | every unit within 10 % in LUT-equivalents (largest +6.6 %, output framer); RTL lines changed over 10 % in four units (run control 16.7 %, sequencer and merge 15.6 %, framer 11.9 %, register bus 11.7 %) | size met, lines not met (known issue 23) | `doc/unit_size.rst`, `runs/unit-size.md` |
+| Timing budget of each external interface at both grades, assumed figures marked | links 384 / 365 ps per side, SPI 1.63 / 1.24 ns, run control 2.00 / 1.88 ns, output lanes 2.99 ns (grade 8 / grade 7), I/O cell figures from the Trellis timing model | met | `doc/interface.rst` section 6, `runs/iologic-timing-probe.md` |
+| Line coverage of `rtl/` at least 90 % per file | 99.5 % (2,900 of 2,914 lines), 97.9 % from the top cases alone, lowest file 93.3 % | met | `runs/coverage.md`, `runs/coverage-report.md` |
+| Smoke test on the synthesized netlist | 24 checks pass at all 36 links | met | `runs/netlist-smoke.md` |
+| Four-state Icarus run, no unknown control output after reset | soft reset of each domain in mid-traffic (`reset_rx_l`, `reset_rx_r`, `reset_sort`, `reset_tx`): 1,409,169 samples of `out_tx` and `spi_miso` and 494 SPI frames, none unknown, model comparison 24 of 24 in each | met | `runs/four-state.md` |
+| Full-length rates (`make long`) | design load 35.14 Mhit/s in, 24.98 out, efficiency 78.5 % against 75 %, largest latency 3.83 us; output capacity 30.26 Mhit/s; dead and erroring links keep every frame period | met, with `burst_all_links` a listed miss on one header spacing (known issue 1) | `runs/long-runs.md` |
+| Murphi models | bucket and pipeline models pass in 113 s, six broken variants fail | met | `runs/model-check.md` |
+| CI (`make test`) | see the CI time row below | met | `runs/ci-time.md` |
+
+Release 1.0 met its targets at speed grade 8 on seeds 1, 2 and 3 of four,
+with seed 4 missing ref_clk at 117.51 MHz (`runs/release-1.0-speed8.md`).
+Its coverage, netlist smoke, four-state, long and model runs are recorded
+beside those of release 2.0 in the same files.
 
 The other items are given in the following table.
 
 | Item | State | Evidence |
 |------|-------|----------|
 | Full-size RTL: 36 receivers with training, 8b/10b and error counters, hit decoders with time walk, four sorter lanes, sequencer and merge with stale-head drop, both fiber cluster filters, time-over-threshold histograms, framer and three transmit lanes, run control, timestamp, SPI and register bus, real PLLs, edge clocks and I/O cells on the committed pins | built | `rtl/` |
-| Utilization at 21e5a76 | 64,632 TRELLIS_COMB (77 %), 40,528 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 43,130 LUT4 and 5,650 CCU2C | `runs/release-1.0-speed8.md` |
-| Floorplan | lane RAM and control regions, on by default; on e82bfcc all four seeds met every clock with it against two of four without; on 21e5a76 seed 2, 11 of the 80 lane RAMs lie outside lane_ram | `doc/floorplan.rst`, `runs/floorplan-e82bfcc.md`, `runs/floorplan-picture-21e5a76.md` |
-| Register-bus routes | the per-channel issue flops and the registered answers removed the ref_clk and tx_clk misses of seeds 1 and 3 of 9d938af | `runs/bus-paths.md` |
-| Top-level testbench at 36 links against the reference model | 31 short cases, every link drifting at 0.25 ps/us within +-250 ps from its own start and direction, one link in `link_phase_wander` losing sync after a one-bit wander and training again in 10.7 us; all pass, no listed miss, 8 min 47 s with four jobs (`tests/run_top.sh --list ci`) | `tests/cases/top/`, `tests/misses/top_cases.txt`, `runs/drifting-links.md` |
+| Utilization at 042a5e1 | 65,227 TRELLIS_COMB (77 %), 40,522 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 43,585 LUT4 and 5,703 CCU2C (43,130 and 5,650 at 21e5a76) | `runs/release-2.0-speed7.md` |
+| Timing fixes for grade 7 | SPI slave enables and bus decisions registered, ref_clk power-up hold of its own; framer decisions a cycle ahead, proved equal to release 1.0 by PDR; sorter frontier copies, occupancy clear by row and column, count load per group | `runs/control-ooc-speed7.md`, `runs/transmit-ooc-speed7.md`, `runs/sorter-ooc-speed7.md` |
+| Router | router1; router2 routed the seed that router1 left unrouted at 21e5a76 but missed four clocks by 10 to 19 % | `runs/router2-speed7-21e5a76.md` |
+| Floorplan | lane RAM and control regions, on by default; the control region holds, lane_ram loses 24 and 17 of its 80 RAMs on the committed seeds of grades 7 and 8 (known issue 6) | `doc/floorplan.rst` section 6, `runs/floorplan-picture-21e5a76.md` |
+| Top-level testbench at 36 links against the reference model | 32 short cases, every link drifting at 0.25 ps/us within +-250 ps, one link in `link_phase_wander` losing sync after a one-bit wander and training again in 10.7 us, nine links of one lane at 72 Mhit/s in `burst_one_lane`; all pass, no listed miss | `tests/cases/top/`, `runs/drifting-links.md`, `runs/rv05-dr13-cases.md` |
 | Register map coverage by the top cases | 456 of 456 requirements, every register read and every writable one written | `scripts/check_register_coverage.py` |
 | Access in the first cycle after each domain's reset | rx_l, rx_r, sort and tx pass (`first_cycle_rx_l`, `first_cycle_rx_r`, `first_cycle_core`); a PLL_CORE lock loss cuts the word on the line and the cut hits are counted in FLUSH of tx (`core_lock_loss_split`) | `runs/first-cycle-after-reset.md`, `runs/bus-paths.md` |
-| Design review | every finding names its case or run; RV-06 and RV-07 fixed; RV-10 adds the 24 ns from age R to the frontier's pass to the output budget (specification 10) | `doc/design_review.rst`, `runs/rv05-dr13-cases.md` |
-| Unit sizes against release 1.0 (`make unit-size`) | every unit within 10 % in size and RTL lines at 49e94a8, whose RTL is that of 21e5a76; units given in LUT-equivalents (LUT4, 2 per CCU2C, 6 per DPR16X4) from a synthesis that keeps the unit boundaries | `doc/unit_size.rst`, `runs/unit-size.md` |
-| CI time (`make test`) | 788 s wall, 7,493 s CPU, 23 checks pass, on a clean clone of d47b9a0 (the release RTL) with an empty HOME at a load of 2 to 13 | `runs/ci-time.md` |
+| Design review | every finding names its case or run and its result at 042a5e1; RV-10 to RV-13 correct the output budget and the sort-clock rule after a review of the changed specification | `doc/design_review.rst` |
+| CI time (`make test`) | CI_TIME_ROW | `runs/ci-time.md` |
 
-Every figure of the first table is rebuilt from a clean checkout of 21e5a76
-with `make release` (about 70 minutes on four cores), `make long` (about 16
-minutes with four jobs), `make coverage COVERAGE_JOBS=4` (about 38 minutes),
-`make netlist-smoke` (about 30 minutes), `make four-state` (about 13
-minutes), `make model` and `make pins`, each with `BUILD` set to an empty
-folder. The four-state figures of the soft reset cases need the run script
-of a later commit, whose `make four-state` takes about 25 minutes with four
-jobs and `make four-state-plants` about 17 minutes.
+Every figure of the first table is rebuilt from a clean checkout of 042a5e1
+with `make release SPEED=7` and `make release SPEED=8` (about 45 and 55
+minutes side by side on a shared host), `make long` (about 9 minutes),
+`make coverage COVERAGE_JOBS=3` (about 25 minutes), `make netlist-smoke`
+(about 17 minutes), `make four-state` (about 30 minutes with four jobs),
+`make model`, `make unit-size` and `make pins`, each with `BUILD` set to an
+empty folder.
 
 Out-of-context timing of each unit, a third above its clock, is given in the
 following table.
 
 | Unit | Target (MHz) | Fmax per seed (MHz) | Record |
 |------|--------------|---------------------|--------|
-| receive_side, one link | 133 | 189.0 / 187.1 / 182.5 / 183.9 | `runs/receive-ooc.md` (commit 710ad7c) |
-| receive_side, 18 links | 133 | 145.2 / 153.5 / 133.2 / 152.5 | `runs/receive-ooc.md` (commit b89b5d6, before the snapshot accumulate) |
-| sorter_lane | 111 | 172.7 / 174.8 / 168.3 / 168.0 | `runs/sorter-ooc-speed7.md` (commit 1e94b11) |
-| sorter, with both filters and the histograms | 111 | 111.6 / 120.8 / 122.9 / 125.1 | `runs/sorter-ooc-speed7.md` (commit 62d50d5) |
-| sorter_lane, speed grade 7 | 111 | 146.3 / 146.9 / 144.1 / 144.2 | `runs/sorter-ooc-speed7.md` (commit 1e94b11) |
-| sorter, with both filters and the histograms, speed grade 7 | 111 | 105.7 / 111.4 / 107.6 / 105.1 | `runs/sorter-ooc-speed7.md` (commit 62d50d5) |
-| tot_histogram | 111 | 124.5 / 123.9 / 126.5 / 125.5 | `runs/histogram-ooc.md` (commit 467fad3) |
-| fiber_filter | 111 | 173.2 / 162.6 / 168.2 / 169.4 | `runs/four-state.md` (commit ede41c3) |
-| transmit | 166 | 187.1 / 186.3 / 183.8 / 168.8 | `runs/first-cycle-after-reset.md` (commit f3772ef, before the registered read decode) |
-| transmit, speed grade 7 | 166 | 175.3 / 182.3 / 170.9 / 179.7 | `runs/transmit-ooc-speed7.md` (commit b1df005, against 147.5 / 167.3 / 153.2 / 147.8 at release 1.0) |
-| control | 166 | 191.8 / 181.9 (seeds 1 and 2) | `runs/crossings-held-answers.md` (before the register-bus change) |
-| control, speed grade 7 | 166 | 193.8 / 192.2 / 193.5 / 189.1 | `runs/control-ooc-speed7.md` (commit 89c6ced; release 1.0 RTL 171.5 / 161.7 / 172.1 / 190.1) |
+| receive_side, one link | 133 | 189.0 / 187.1 / 182.5 / 183.9 | `runs/receive-ooc.md` (commit 710ad7c, grade 8) |
+| receive_side, 18 links | 133 | 145.2 / 153.5 / 133.2 / 152.5 | `runs/receive-ooc.md` (commit b89b5d6, grade 8, before the snapshot accumulate) |
+| sorter_lane, grade 8 | 111 | 172.7 / 174.8 / 168.3 / 168.0 | `runs/sorter-ooc-speed7.md` (commit 1e94b11) |
+| sorter_lane, grade 7 | 111 | 146.3 / 146.9 / 144.1 / 144.2 | `runs/sorter-ooc-speed7.md` (commit 1e94b11) |
+| sorter with both filters and the histograms, grade 8 | 111 | 111.6 / 120.8 / 122.9 / 125.1 | `runs/sorter-ooc-speed7.md` (commit 62d50d5) |
+| sorter with both filters and the histograms, grade 7 | 111 | 105.7 / 111.4 / 107.6 / 105.1 (1 of 4) | `runs/sorter-ooc-speed7.md` (commit 62d50d5), known issue 4 |
+| tot_histogram | 111 | 124.5 / 123.9 / 126.5 / 125.5 | `runs/histogram-ooc.md` (commit 467fad3, grade 8) |
+| fiber_filter | 111 | 173.2 / 162.6 / 168.2 / 169.4 | `runs/four-state.md` (commit ede41c3, grade 8) |
+| transmit, grade 8 | 166 | 213.4 / 211.0 / 209.4 / 218.5 | `runs/transmit-ooc-speed7.md` (commit b1df005) |
+| transmit, grade 7 | 166 | 175.3 / 182.3 / 170.9 / 179.7 | `runs/transmit-ooc-speed7.md` (commit b1df005; release 1.0 RTL 147.5 / 167.3 / 153.2 / 147.8) |
+| control, grade 8 | 166 | 222.8 / 212.3 / 220.5 / 202.9 | `runs/control-ooc-speed7.md` (commit 89c6ced) |
+| control, grade 7 | 166 | 193.8 / 192.2 / 193.5 / 189.1 | `runs/control-ooc-speed7.md` (commit 89c6ced; release 1.0 RTL 171.5 / 161.7 / 172.1 / 190.1) |
+| receive_side, grade 7 | 133 | not run | known issue 24 |
 
 ## Use
 
@@ -94,11 +105,11 @@ table.
 
 | Target | Action |
 |--------|--------|
-| `make model` | rumur runs of the Murphi models and their broken variants (outside CI, 146 s at 21e5a76) |
+| `make model` | rumur runs of the Murphi models and their broken variants (outside CI, 113 s at 042a5e1) |
 | `make synth`, `make pack` | synthesis and packing, rerun only when their inputs' content changes |
-| `make pnr SEED=n SPEED=8` | place and route of one seed with the analytic placer and the floorplan (`FLOORPLAN=0` leaves the floorplan out) |
+| `make pnr SPEED=7 SEED=n` | place and route of one seed at speed grade 7 or 8 (8 unless set) with the analytic placer and the floorplan; `FLOORPLAN=0` leaves the floorplan out, `ROUTER` picks nextpnr's router (router1), and a run longer than `PNR_TIMEOUT` seconds (7,200) stops and fails |
 | `make pnr-seeds` | seeds 1 to 4 side by side and the timing check over all four |
-| `make release` | from a clean checkout: synthesis, four seeds side by side, the timing check (committed seed 2 and at least one other), the crossing check and a bitstream for every seed |
+| `make release SPEED=7` | from a clean checkout: synthesis, four seeds side by side, the timing check (the committed seed, 1 at grade 7 and 2 at grade 8, and at least one other), the crossing check and a bitstream for every seed |
 | `make floorplan-picture SPEED=n SEED=n` | the placement picture of a routed seed, units coloured and regions outlined, with the count of each region's cells placed outside it (`doc/floorplan.rst` section 6) |
 | `make long` | full-length Verilator runs: design load, output capacity, faulty links, `burst_all_links`, `early_after_young` |
 | `make coverage` | line coverage of `rtl/` from the unit testbenches and the short top cases |
@@ -145,24 +156,31 @@ committed.
    (about 1 us more latency for every hit) or sending fewer hits than can
    leave in time, and neither was made (`runs/long-runs.md`,
    `runs/merge-stale-heads.md`).
-2. Seed 4 of the release misses ref_clk at 117.51 MHz. The SPI slave's
-   `access_write` enable logic was placed 35 rows from its flip-flops, next
-   to the bus master that it also feeds (`runs/release-1.0-speed8.md`).
-   Seeds 1 to 3 meet every clock, so the release rule holds. The SPI slave
-   now decides its capture enables one cycle ahead into flip-flops, and seed
-   4 of commit 89c6ced meets ref_clk at 152.11 MHz at grade 8, with the
-   power-up hold as its next ref_clk path (`runs/control-ooc-speed7.md`).
-   Only that seed was routed.
-3. The image is above its size estimate: 43,130 LUT4 and 5,650 CCU2C after
-   synthesis of 21e5a76 against 48,280 LUTs, and 130 block RAMs against 128
-   (review finding RV-09). The receive path takes about 1,000 LUT sites per
-   link against 830, the histograms about 2,400 of the 2,500 that the register
-   bus and monitoring unit has, and the sorter's counter bank about 2,100
-   that the estimate does not list. The receive sides' snapshot accumulate,
-   which takes a second SNAPSHOT at once (RV-07), added about 1,600 LUT4.
-4. The whole sorter meets 111 MHz out of context on four of four seeds at
-   62d50d5, seed 1 with 0.05 ns to spare on the histogram's row flag lookup
-   (`runs/sorter-ooc-speed7.md`).
+2. The least margin of release 2.0 is rx_clk_l at speed grade 7, 4.6 % on the
+   committed seed 1 (104.62 MHz). Its path runs from the rx_l time copy's
+   stage-valid flip-flop in the middle of the device to the synchronized-state
+   logic of link 8 at the left edge, 8.06 of 9.56 ns in routing
+   (`runs/release-2.0-speed7.md`). The receive side was not changed for grade
+   7 and was not timed out of context at grade 7 (known issue 24). Release
+   1.0's ref_clk miss on seed 4 at grade 8 (117.51 MHz, the SPI slave's
+   `access_write` enable) is gone: that seed reaches 178.99 MHz at grade 8 and
+   157.80 MHz at grade 7 (`runs/release-2.0-speed8.md`).
+3. The image is above its size estimate: 43,585 LUT4 and 5,703 CCU2C after
+   synthesis of 042a5e1 (43,130 and 5,650 at 21e5a76) against 48,280 LUTs, and
+   130 block RAMs against 128 (review finding RV-09). The receive path takes
+   about 1,000 LUT sites per link against 830, the histograms about 2,400 of
+   the 2,500 that the register bus and monitoring unit has, and the sorter's
+   counter bank about 2,100 that the estimate does not list. The receive
+   sides' snapshot accumulate, which takes a second SNAPSHOT at once (RV-07),
+   added about 1,600 LUT4.
+4. The whole sorter, with both filters and the histograms, does not meet
+   111 MHz out of context at speed grade 7: 105.7 / 111.4 / 107.6 / 105.1 MHz
+   on seeds 1 to 4 at 62d50d5, one of four (88.4 to 105.8 MHz with the RTL of
+   release 1.0), and at grade 8 seed 1 passes with 0.05 ns to spare
+   (`runs/sorter-ooc-speed7.md`). Routing takes 77 to 80 % of each failing
+   path: the histogram's row flag lookup and the read generator's expiry into
+   the load. In the full image sort_clk meets 83.33 MHz with at least 9.3 %
+   at grade 7 and 24.7 % at grade 8 on every seed.
 5. A register access cannot reach rx_l, rx_r, sort or tx in the first cycle
    after a soft reset ends (the next SPI access follows 1.29 us later), so
    the first-cycle cases use PLL lock losses, which run under Verilator only.
@@ -172,9 +190,16 @@ committed.
    behavioural models. Lock losses are not simulated on the netlist.
 6. The floorplan assigns cells to regions by name prefix. Yosys names cells
    after nets, so a few cells of one unit are constrained with another
-   (flops are checked against their source file). The receive-half regions
-   cost the committed seed 4 to 7 % on three clocks on e82bfcc and are applied
-   only when named in `FLOORPLAN_REGIONS`.
+   (flops are checked against their source file). The lane_ram region does
+   not hold its block RAMs: 11 of 80 lie outside it on release 1.0's seed 2,
+   24 and 17 on the committed seeds of release 2.0 at grades 7 and 8, with no
+   warning from nextpnr. A probe design shows the annealing refinement
+   pushing a constrained cell out when it swaps it with a free one
+   (`doc/floorplan.rst` section 6). Constraining every block RAM was not
+   tried, and the floorplan was not revisited at grade 7, so the gain of the
+   regions there is not measured. The receive-half regions cost the
+   committed seed 4 to 7 % on three clocks on e82bfcc and are applied only
+   when named in `FLOORPLAN_REGIONS`.
 7. The four-state run watches the output ports and the SPI frames only
    (`out_tx` and `spi_miso`, the image has no other control output). Icarus
    takes an `if` on X as false and a `case` on X as its default, so a
@@ -221,19 +246,13 @@ committed.
     seeds (162.6 to 169.4 MHz against 173.6 to 174.2) with 6 fewer LUT sites.
 17. The model's unit tests take about 520 s of one core at a load of 35
     (CI guard 1,200 s).
-18. Release 2.0 at speed grade 7 is not made. A first run of the release
-    netlist at speed grade 7 (`runs/pnr-speed7-21e5a76.md`) met every clock
-    on seeds 1, 3 and 4 with as little as 0.3 % of margin on tx_clk (seed 1)
-    and 1 % on ref_clk (seed 4), and seed 2 was stopped unrouted. The
-    framer's paths have since been cut from six LUT levels to five, and
-    transmit alone meets 166 MHz at grade 7 on four of four seeds
-    (`runs/transmit-ooc-speed7.md`). With the new framer the whole image at
-    grade 7 reaches 140.35 and 139.28 MHz on tx_clk on seeds 1 and 3, but
-    ref_clk falls to 125.16 MHz on seed 1 (power-up reset route) and misses
-    at 119.12 MHz on seed 3 (the SPI slave's `access_write` enable of known
-    issue 2). The first
-    full place and route (`runs/pnr-first-speed8.md`) was built from a
-    working tree between two commits and cannot be rebuilt exactly.
+18. The first full place and route (`runs/pnr-first-speed8.md`) was built
+    from a working tree between two commits and cannot be rebuilt exactly.
+    Seed 2 of the release 1.0 netlist did not finish routing at grade 7 with
+    router1. Router2 routed it and missed four clocks, and its placement had
+    3 % more wire than at grade 8 (`runs/router2-speed7-21e5a76.md`). With
+    the RTL of release 2.0 the same seed routes in 938 s, so the cause was
+    not isolated further.
 19. The reference model allows either DEADLINE or SENT for 461 of the 540
     hits of `burst_one_lane`, so that case checks the counts, the order and
     the 5 us bound but not which hits are sent. The output budget of section
@@ -255,12 +274,42 @@ committed.
     sampling point is tested only by `link_phase_wander`, at 20,000 times the
     budget rate, on one link and in one direction. The model does not add the
     drift to its arrival times. Until the drift fix the serializers drifted
-    at 1,000 times the configured rate, and of the records made before it only
-    the link-training sweep was repeated (`runs/drifting-links.md`).
-22. The whole sorter does not meet 111 MHz out of context at speed grade 7.
-    At 62d50d5 it reaches 105.7 / 111.4 / 107.6 / 105.1 MHz on seeds 1 to 4
-    (88.4 to 105.8 MHz with the RTL of release 1.0), so one seed of four
-    passes (`runs/sorter-ooc-speed7.md`). Routing takes 77 to 80 % of each
-    failing path: the histogram's row flag lookup on two seeds and the read
-    generator's expiry into the load on the third. The whole image at speed
-    grade 7 has not been placed with this RTL.
+    at 1,000 times the configured rate. The link-training sweep and the
+    release 2.0 runs of `make long`, coverage, the netlist smoke test and the
+    four-state run were made after the fix, while the older records of those
+    runs drifted at the faster rate (`runs/drifting-links.md`).
+22. Some grade-7 fixes rest on invariants that only a testbench checks. In
+    Yosys 0.69 a plain register copy is merged away, so the sorter's frontier
+    copies step from their own value and the histogram flush copy carries a
+    redundant term, with the equality asserted in the sorter testbench but
+    not proved. The global registers take their address a cycle before
+    `bus_request`, which the bus master guarantees and a code comment
+    states, without an assertion. The registered counter saturation flags of
+    run control were never reached in simulation. RC_ERRORS counts an error
+    one ref_clk cycle later than in release 1.0, which the specification
+    allows (`runs/control-ooc-speed7.md`).
+23. Four units change more than a tenth of their RTL lines against release
+    1.0 (lines added plus deleted): run control and timestamp 16.7 %, read
+    sequencer and merge 15.6 %, output framer 11.9 %, register bus and
+    monitoring 11.7 %. Their sizes stay within the tenth (largest +6.6 %),
+    which is the requirement's bound (`runs/unit-size.md`). Counting a
+    rewritten line once still leaves run control near 14 % and the sequencer
+    near 13 %. The unit sizes come from a synthesis that keeps unit
+    boundaries, 6 to 10 % above the flat one, with `read_slang
+    --keep-hierarchy`, which its help marks experimental.
+24. The receive side was not timed out of context at grade 7, and the
+    interface budgets at grade 7 rest partly on assumptions: the SPI budget
+    leaves 1.24 ns with 5.81 ns assumed for routes and board traces, nextpnr
+    times the I/O cells with fixed figures at both grades, and the link
+    margin of 365 ps per side uses the timing model's sampling window, while
+    the training sweep that found 600 ps used an aperture of 100 ps
+    (`doc/interface.rst` section 6, `runs/iologic-timing-probe.md`).
+25. The CI check `framer-equivalence` reads the output framer of 21e5a76 from
+    the repository's history, so a shallow clone fails it. Its PDR proofs
+    (outside CI) assume that a power-up reset always comes with the soft
+    reset and leave the FIFO, time and line-cut inputs free
+    (`runs/transmit-ooc-speed7.md`).
+26. Review findings RV-11 and RV-12 (the merge age of the straddle case and
+    the output FIFO words of lanes 0 and 2) are covered by their arithmetic
+    only. No case measures the age at the merge or fills the output FIFO
+    with the 50 hits of section 10.

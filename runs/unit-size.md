@@ -98,3 +98,7 @@ enables and decisions into registered forms. Counting a rewritten line once
 run control at about 14 % and the read sequencer and merge at about 13 %, so
 the line bound is a listed miss of release 2.0, while the size bound is met
 by every unit.
+
+`make unit-size UNIT_HEAD=042a5e1` (the release 2.0 commit, whose RTL is that
+of 3c0f255) gave the same table in 193 s with the base from the cache, and
+wrote the committed `doc/unit_size.rst`.
