@@ -29,8 +29,8 @@ PLL_CORE    UR       1         2          750 MHz   250 MHz     CLKOP_DIV 3
                                                     83.33 MHz   CLKOS_DIV 9
 ==========  =======  ========  =========  ========  ==========  =====================
 
-Release 2.0 may set CLKOS_DIV to 10 for a 75 MHz sort_clk without changing the
-VCO. sort_clk leaves the PLL through a global buffer.
+Both releases keep CLKOS_DIV at 9 at speed grades 8 and 7 (specification,
+section 2). sort_clk leaves the PLL through a global buffer.
 
 The edge clocks and dividers are given in the following table. nextpnr places
 tx_eclk first on ECLK0 of bank 3, so the right receive clock needs one
