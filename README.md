@@ -37,7 +37,7 @@ The sign-off targets of release 2.0 are given in the following table.
 | Four-state Icarus run, no unknown control output after reset | soft reset of each domain in mid-traffic (`reset_rx_l`, `reset_rx_r`, `reset_sort`, `reset_tx`): 1,409,169 samples of `out_tx` and `spi_miso` and 494 SPI frames, none unknown, model comparison 24 of 24 in each | met | `runs/four-state.md` |
 | Full-length rates (`make long`) | design load 35.14 Mhit/s in, 24.98 out, efficiency 78.5 % against 75 %, largest latency 3.83 us; output capacity 30.26 Mhit/s; dead and erroring links keep every frame period | met, with `burst_all_links` a listed miss on one header spacing (known issue 1) | `runs/long-runs.md` |
 | Murphi models | bucket and pipeline models pass in 113 s, six broken variants fail | met | `runs/model-check.md` |
-| CI (`make test`) | see the CI time row below | met | `runs/ci-time.md` |
+| CI (`make test`) | 24 checks pass, 32 top cases, 431 s wall | met | `runs/ci-time.md` |
 
 Release 1.0 met its targets at speed grade 8 on seeds 1, 2 and 3 of four,
 with seed 4 missing ref_clk at 117.51 MHz (`runs/release-1.0-speed8.md`).
@@ -57,7 +57,7 @@ The other items are given in the following table.
 | Register map coverage by the top cases | 456 of 456 requirements, every register read and every writable one written | `scripts/check_register_coverage.py` |
 | Access in the first cycle after each domain's reset | rx_l, rx_r, sort and tx pass (`first_cycle_rx_l`, `first_cycle_rx_r`, `first_cycle_core`); a PLL_CORE lock loss cuts the word on the line and the cut hits are counted in FLUSH of tx (`core_lock_loss_split`) | `runs/first-cycle-after-reset.md`, `runs/bus-paths.md` |
 | Design review | every finding names its case or run and its result at 042a5e1; RV-10 to RV-13 correct the output budget and the sort-clock rule after a review of the changed specification | `doc/design_review.rst` |
-| CI time (`make test`) | CI_TIME_ROW | `runs/ci-time.md` |
+| CI time (`make test`) | 431 s wall, 3,995 s CPU, 24 checks pass, on a clean clone of 042a5e1 with an empty HOME at a load of 5 to 13 | `runs/ci-time.md` |
 
 Every figure of the first table is rebuilt from a clean checkout of 042a5e1
 with `make release SPEED=7` and `make release SPEED=8` (about 45 and 55

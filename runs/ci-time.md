@@ -148,3 +148,13 @@ with an empty HOME gave `Checks: 23 passed, 0 failed` in 788 s wall and
 with `core_lock_loss_split`, took 721 s and synthesis 772 s, side by side.
 The model's unit tests took 522 s against their guard of 1,200 s. An earlier
 clean-clone run of ab1d523 at a load of 28 to 35 took 1,167 s.
+
+## At the release 2.0 commit
+
+`make test` on a clean clone of 042a5e1 with an empty HOME and an empty build
+folder passed 24 of 24 checks in 431 s wall and 3,995 s CPU on 15 cores, with
+a load average of 5 to 13 from the four-state planted-fault run beside it.
+The top cases (32, all passing) took 431 s and synthesis and packing ran in
+parallel. The same command on 3c0f255 took 545 s and failed one check
+(`model-unit`): the committed `burst_one_lane` case lacked the drift keys
+that the merged generator writes, and 042a5e1 regenerated it.

@@ -304,5 +304,9 @@ passed in 1,796 s of wall time:
 
 That is 1,409,169 samples of `out_tx` and `spi_miso` and 494 SPI frames,
 none unknown, with the model comparison at 24 of 24 checks in each case.
-`make four-state-plants` was not run again at this commit; its figures
-above are those of the run script's own commit.
+
+`make four-state-plants` on the same clone of 042a5e1 took 931 s and ended
+with `Known misses: 1, other failures: 0`: disparity_no_reset,
+miso_unknown_in_header and target_tag_no_reset were caught by the unknown
+check, framer_mode_no_reset by the model check, and
+framer_mode_power_up_only was not caught (the listed miss of known issue 7).
