@@ -3,7 +3,7 @@
 # receive_ooc.sh
 # Out-of-context runs of the receive path at 133 MHz
 # ============================================================================
-# usage: scripts/receive_ooc.sh [side] [png]
+# usage: [SPEED=7|8] [BUILD=dir] scripts/receive_ooc.sh [side] [png]
 # Synthesizes the receive side with one link and each receive block alone,
 # places and routes the one-link side on four seeds side by side, and prints a
 # summary table with the critical path of every seed. With "side" the full
@@ -13,7 +13,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/receive/ooc
+speed=${SPEED:-8}
+[[ $speed == 7 || $speed == 8 ]] || { echo "receive_ooc.sh: SPEED is $speed, not 7 or 8" >&2; exit 2; }
+out=${BUILD:-build}/receive/ooc_speed$speed
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -41,7 +43,7 @@ for job in $(jobs -p); do wait "$job"; done
 
 # A run that misses the frequency exits non-zero and still writes its report
 for seed in 1 2 3 4; do
-    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/receive_link.json" \
+    nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --json "$out/receive_link.json" \
         --out-of-context --placer static --freq 133 --seed "$seed" \
         --report "$out/receive_link_$seed.json" --placed-svg "$out/receive_link_$seed.svg" \
         --log "$out/receive_link_$seed.log" > /dev/null 2>&1 &
@@ -49,7 +51,7 @@ done
 wait || true
 if [[ ${1:-} == side ]]; then
     for seed in 1 2 3 4; do
-        nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/receive_side.json" \
+        nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --json "$out/receive_side.json" \
             --out-of-context --placer static --freq 133 --seed "$seed" \
             --report "$out/receive_side_$seed.json" --placed-svg "$out/receive_side_$seed.svg" \
             --log "$out/receive_side_$seed.log" > /dev/null 2>&1 &
@@ -64,7 +66,7 @@ wait || true
 if [[ ${*: -1} == png ]]; then
     picture=receive_link_1
     [[ ${1:-} == side ]] && picture=receive_side_1
-    python3 scripts/svg_density_png.py "$out/$picture.svg" runs/receive-ooc.png
+    python3 scripts/svg_density_png.py "$out/$picture.svg" "runs/receive-ooc$([[ $speed == 8 ]] || echo "-speed$speed").png"
 fi
 
 # ----------------------------------------------------------------------------
