@@ -84,7 +84,8 @@ following table.
 | transmit, grade 7 | 166 | 175.3 / 182.3 / 170.9 / 179.7 | `runs/transmit-ooc-speed7.md` (commit b1df005; release 1.0 RTL 147.5 / 167.3 / 153.2 / 147.8) |
 | control, grade 8 | 166 | 222.8 / 212.3 / 220.5 / 202.9 | `runs/control-ooc-speed7.md` (commit 89c6ced) |
 | control, grade 7 | 166 | 193.8 / 192.2 / 193.5 / 189.1 | `runs/control-ooc-speed7.md` (commit 89c6ced; release 1.0 RTL 171.5 / 161.7 / 172.1 / 190.1) |
-| receive_side, grade 7 | 133 | not run | known issue 24 |
+| receive_side, one link, grade 7 | 133 | 165.0 / 148.9 / 165.5 / 162.6 | `runs/receive-ooc-speed7.md` (commit 042a5e1) |
+| receive_side, 18 links, grade 7 | 133 | 111.2 / 110.3 / 130.6 / 126.1 (0 of 4) | `runs/receive-ooc-speed7.md` (commit 042a5e1), known issue 24 |
 
 ## Use
 
@@ -161,7 +162,7 @@ committed.
    stage-valid flip-flop in the middle of the device to the synchronized-state
    logic of link 8 at the left edge, 8.06 of 9.56 ns in routing
    (`runs/release-2.0-speed7.md`). The receive side was not changed for grade
-   7 and was not timed out of context at grade 7 (known issue 24). Release
+   7, and out of context it misses its bar there (known issue 24). Release
    1.0's ref_clk miss on seed 4 at grade 8 (117.51 MHz, the SPI slave's
    `access_write` enable) is gone: that seed reaches 178.99 MHz at grade 8 and
    157.80 MHz at grade 7 (`runs/release-2.0-speed8.md`).
@@ -297,8 +298,12 @@ committed.
     near 13 %. The unit sizes come from a synthesis that keeps unit
     boundaries, 6 to 10 % above the flat one, with `read_slang
     --keep-hierarchy`, which its help marks experimental.
-24. The receive side was not timed out of context at grade 7, and the
-    interface budgets at grade 7 rest partly on assumptions: the SPI budget
+24. The 18-link receive side misses 133 MHz out of context at grade 7 on
+    every seed (110.3 to 130.6 MHz at 042a5e1), because the counter engine's
+    choice of link fans out to the counter inputs of all 18 links with 6 to
+    7 ns of routing (`runs/receive-ooc-speed7.md`). A copy per group of links
+    was not made. The full image meets rx_clk at both grades. The interface
+    budgets at grade 7 rest partly on assumptions: the SPI budget
     leaves 1.24 ns with 5.81 ns assumed for routes and board traces, nextpnr
     times the I/O cells with fixed figures at both grades, and the link
     margin of 365 ps per side uses the timing model's sampling window, while
