@@ -295,7 +295,9 @@ The lane_ram fault of section 6.3 is larger at grade 7. The misplaced lane
 RAMs lie at both ends of two block RAM rows, outside the columns of the input
 FIFO RAMs. Every clock is met on all four seeds of both grades with the
 regions as they are, and the receive clocks, whose cells the regions do not
-touch, set the least margin at grade 7. The floorplan was not revisited for
-grade 7: no run without the regions, and none with every block RAM
-constrained, was made on the release 2.0 netlist, so the gain of the regions
-at grade 7 is not measured.
+touch, set the least margin at grade 7. Without the regions the release 2.0
+netlist also meets every clock at grade 7 on four of four seeds, with least
+margins of 9.6, 4.5, 4.4 and 7.2 % against 4.6, 7.6, 9.0 and 9.3 % with them
+and sort_clk down to 87.60 MHz against 91.12 MHz (floorplan grade-7 run
+record). The regions are kept. A run with every block RAM constrained was
+not made.

@@ -52,7 +52,7 @@ The other items are given in the following table.
 | Utilization at 042a5e1 | 65,227 TRELLIS_COMB (77 %), 40,522 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 43,585 LUT4 and 5,703 CCU2C (43,130 and 5,650 at 21e5a76) | `runs/release-2.0-speed7.md` |
 | Timing fixes for grade 7 | SPI slave enables and bus decisions registered, ref_clk power-up hold of its own; framer decisions a cycle ahead, proved equal to release 1.0 by PDR; sorter frontier copies, occupancy clear by row and column, count load per group | `runs/control-ooc-speed7.md`, `runs/transmit-ooc-speed7.md`, `runs/sorter-ooc-speed7.md` |
 | Router | router1; router2 routed the seed that router1 left unrouted at 21e5a76 but missed four clocks by 10 to 19 % | `runs/router2-speed7-21e5a76.md` |
-| Floorplan | lane RAM and control regions, on by default; the control region holds, lane_ram loses 24 and 17 of its 80 RAMs on the committed seeds of grades 7 and 8 (known issue 6) | `doc/floorplan.rst` section 6, `runs/floorplan-picture-21e5a76.md` |
+| Floorplan | lane RAM and control regions, on by default; the control region holds, lane_ram loses 24 and 17 of its 80 RAMs on the committed seeds of grades 7 and 8 (known issue 6); at grade 7 four of four seeds meet with and without the regions, the regions keeping a worst least margin of 4.6 % against 4.4 % | `doc/floorplan.rst` section 6, `runs/floorplan-picture-21e5a76.md`, `runs/floorplan-speed7-042a5e1.md` |
 | Top-level testbench at 36 links against the reference model | 32 short cases, every link drifting at 0.25 ps/us within +-250 ps, one link in `link_phase_wander` losing sync after a one-bit wander and training again in 10.7 us, nine links of one lane at 72 Mhit/s in `burst_one_lane`; all pass, no listed miss | `tests/cases/top/`, `runs/drifting-links.md`, `runs/rv05-dr13-cases.md` |
 | Register map coverage by the top cases | 456 of 456 requirements, every register read and every writable one written | `scripts/check_register_coverage.py` |
 | Access in the first cycle after each domain's reset | rx_l, rx_r, sort and tx pass (`first_cycle_rx_l`, `first_cycle_rx_r`, `first_cycle_core`); a PLL_CORE lock loss cuts the word on the line and the cut hits are counted in FLUSH of tx (`core_lock_loss_split`) | `runs/first-cycle-after-reset.md`, `runs/bus-paths.md` |
@@ -197,8 +197,10 @@ committed.
    warning from nextpnr. A probe design shows the annealing refinement
    pushing a constrained cell out when it swaps it with a free one
    (`doc/floorplan.rst` section 6). Constraining every block RAM was not
-   tried, and the floorplan was not revisited at grade 7, so the gain of the
-   regions there is not measured. The receive-half regions cost the
+   tried. At grade 7 the image meets every clock on four of four seeds with
+   and without the regions, and the regions raise the worst least margin
+   from 4.4 to 4.6 % and the worst sort_clk from 87.60 to 91.12 MHz, within
+   the spread of the seeds (`runs/floorplan-speed7-042a5e1.md`). The receive-half regions cost the
    committed seed 4 to 7 % on three clocks on e82bfcc and are applied only
    when named in `FLOORPLAN_REGIONS`.
 7. The four-state run watches the output ports and the SPI frames only
