@@ -139,14 +139,15 @@ K28.4 outside a frame            ignore
 K28.4 after a partial hit        drop the partial hit, close the frame
 Data byte outside a frame        ignore the byte (hit outside a frame)
 Any other K code but K28.5       ignore the symbol, frame state unchanged
-Frame counter skip               accept the frame
+Frame counter skip               accept the frame, count the frames missed (section 8.4)
 61st hit byte in a frame         drop every further byte up to K28.4 (frame too long)
 ===============================  ========================================================
 
 K28.5 is an idle anywhere, also inside a frame, and is never a protocol
 error. FRAMES counts every K28.0, a frame that is too long is counted once,
 and a data byte outside a frame once per byte. The frame counter is not
-checked on the first frame after the link gains synchronization. Code and disparity errors are counted separately
+checked on the first frame after the link gains synchronization, and the
+frames missed before it are counted in LOST_FRAMES instead (section 8.4). Code and disparity errors are counted separately
 (section 8.1) and the symbol is treated as a data byte of unknown value, so the
 hit that contains it fails its parity check or its frame is broken.
 
@@ -470,6 +471,33 @@ Each link has a FIFO of 512 words of 36 bits in one block RAM, written on the
 link's rx clock and read on sort_clk. It never fills in normal operation,
 because a lane offers each of its nine links one read in every nine cycles
 (9.26 Mhit/s) and a link delivers at most 8 Mhit/s.
+
+8.4 Lost frames
+---------------
+
+Each link keeps the counter value it expects in the next frame, which is the
+last frame counter received plus one. LOST_FRAMES adds, on each frame whose
+counter bytes arrive without a code error, the difference between the
+received and the expected value modulo 2^16. A frame counter skip while the
+link is synchronized therefore adds the frames missed and also counts one
+protocol error. The first frame after the link trains again adds the frames
+sent while it was out of synchronization and counts no protocol error. A
+frame that was open when synchronization was lost was received, and the hits
+it still carried are lost without a count.
+
+The expected value is lost by a reset of the rx domain and while the link is
+disabled. The first frame after either, and so the first frame after the first
+training, sets it and adds nothing. A sync loss, a retrain command and a
+CLEAR keep it. A frame whose counter bytes carry a code error, or that is cut
+before them, is taken to carry the expected value, so the next frame is
+checked against that value plus one. The protocol check of section 3.3 skips
+that next frame, as it does the first frame after synchronization.
+
+A gap is counted modulo 2^16. A link that misses 2^16 frames or more (32.8 ms
+of empty frames of 20 symbols, 131 ms of full ones) adds the remainder only, and a sensor
+whose counter steps back by s adds 2^16 - s. Both also count a protocol error
+when the link stayed synchronized. LOST_FRAMES is 32 bits, saturates and has
+a snapshot copy like every other counter.
 
 9. Sorter
 =========
@@ -817,6 +845,7 @@ LATE                        rx        link         hits more than 2 us old at ar
 EARLY                       rx        link         hits more than 64 ns in the future
 LOST                        rx        link         FIFO full or sort domain in reset
 HITS                        rx        link         hits written to the input FIFO
+LOST_FRAMES                 rx        link         frames missed by their frame counter (8.4)
 FIFO_DISCARD                sort      link         hits emptied from an input FIFO
 WRITES                      sort      lane         hits written to the ring
 EPOCH                       sort      lane         old-epoch hits at the writer
@@ -850,7 +879,9 @@ FIFO after a tx reset and those cut from the line by a stop of tx_clk
 * MERGED equals SENT, DEADLINE, EPOCH and FLUSH of the tx domain.
 
 Hit and frame counters are 32 bits and wrap. Error and drop counters of the rx
-domain are 16 bits and saturate. All others are 32 bits and saturate.
+domain are 16 bits and saturate, except LOST_FRAMES, which adds up to 65,535
+at once and is 32 bits. All others are 32 bits and saturate. LOST_FRAMES
+counts frames, not hits, so it stands outside the accounting identities.
 
 12. Register Bus
 ================
@@ -932,7 +963,7 @@ every counter in every domain is read at the counter's address plus 0x20.
 Offset   Name          Mode  Content
 =======  ============  ====  ==========================================================
 0x000    ID            R     0x52444F31
-0x001    VERSION       R     0x00010000
+0x001    VERSION       R     31:16 release major, 15:0 release minor (0x00020001)
 0x002    STATUS        R     0 PLL_RX_L lock, 1 PLL_RX_R lock, 2 PLL_CORE lock,
                              4 to 7 rx_l, rx_r, sort, tx in reset, 8 epoch,
                              9 hold, 11:10 run state
@@ -942,6 +973,8 @@ Offset   Name          Mode  Content
 0x006    SCRATCH       RW    any value
 0x007    SNAPSHOT      W     any write takes a snapshot in every domain
 0x008    CLEAR         W     any write clears the global counters
+0x009    BUILD_ID      R     bits 159:128 of the git tree hash of rtl/ as synthesized
+0x00A    BUILD_STATE   R     1:0 state of rtl/ at synthesis (section 12.4)
 0x010    RC_COMMANDS   R     run-control commands decoded
 0x011    RC_ERRORS     R     run-control code, disparity and unknown-command errors
 0x012    RC_RESETS     R     RESET commands applied
@@ -967,6 +1000,7 @@ Offset         Name                Mode  Content
 0x10           EARLY               R     counter
 0x11           LOST                R     counter
 0x12           HITS                R     counter
+0x13           LOST_FRAMES         R     counter of frames missed (section 8.4)
 0x60-0x7F      WALK[0..31]         RW    correction in ticks for time over threshold 0 to 31
 31, 0x00       TRAIN_STEP          RW    tap step, 1 to 16, default 4
 31, 0x01       TRAIN_DWELL         RW    log2 of symbols per setting, 4 to 14, default 10
@@ -1031,6 +1065,30 @@ Address  Name          Mode  Content
 Reading an address that no register decodes, or a write-only register,
 returns 0 with status bit 3. Writing a read-only register changes nothing and
 sets status bit 3. Addresses 0x6000 to 0x7FFF return status bit 3 at once.
+
+12.4 Image identification
+--------------------------
+
+VERSION gives the release of the image, 2.1 in this release. BUILD_ID holds
+the first eight hexadecimal digits of the git tree hash of the rtl/ folder
+from which the image was synthesized. The hash covers the content of the files
+only, so an image rebuilt from unchanged RTL keeps its identifier. The
+synthesis flow computes it from the checkout and hashes uncommitted changes as
+they are. BUILD_STATE tells how the identifier was obtained, as given in the
+following table.
+
+=====  ===============================================================
+Value  State of rtl/ at synthesis
+=====  ===============================================================
+0      unknown: no git repository, BUILD_ID reads 0
+1      clean: equal to the commit checked out
+2      modified: uncommitted changes, BUILD_ID hashes them as they are
+=====  ===============================================================
+
+A zero in BUILD_STATE therefore marks an image of unknown origin, whatever
+BUILD_ID reads. A release is built only from state 1. The bitstream carries
+BUILD_ID as its USERCODE, so a JTAG station reads it without the register
+port.
 
 13. Snapshot
 ============
