@@ -21,12 +21,21 @@ CONTROL_FILES = ("rtl/control/bus_master.sv", "rtl/control/control.sv",
                  "rtl/control/spi_slave.sv", "rtl/common/")
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF")
 
+# Every block RAM outside the lanes, by owner
+LEFT_FIFOS  = tuple(f"input_fifos[{link}]." for link in range(18))
+RIGHT_FIFOS = tuple(f"input_fifos[{link}]." for link in range(18, 36))
+SORT_RAMS   = ("sort.histograms.", "sort.filter[", "sort.counters.")
+
 #  name            x0   y0   x1   y1  prefixes                          types        files          minimum
 REGIONS = [
     ("receive_l",    2,   2,  62,  93, ("receive_left.",),              LOGIC,       RECEIVE_FILES, 20000),
     ("receive_r",   65,   2, 124,  93, ("receive_right.",),             LOGIC,       RECEIVE_FILES, 20000),
     ("lane_ram",    26,   2, 100,  93, ("sort.lane[",),                 ("DP16KD",), None,          80),
     ("control",     50,   4,  80,  60, ("control_path.",),              LOGIC,       CONTROL_FILES, 1500),
+    ("fifo_ram_l",   2,   2,  62,  93, LEFT_FIFOS,                      ("DP16KD",), None,          18),
+    ("fifo_ram_r",  65,   2, 124,  93, RIGHT_FIFOS,                     ("DP16KD",), None,          18),
+    ("sort_ram",    26,   2, 100,  93, SORT_RAMS,                       ("DP16KD",), None,          13),
+    ("output_ram",  60,  60, 124,  93, ("output_fifo.",),               ("DP16KD",), None,          1),
 ]
 
 

@@ -167,7 +167,7 @@ def read_regions(path):
         if isinstance(node, ast.Assign) and len(node.targets) == 1 and isinstance(node.targets[0], ast.Name):
             try:
                 constants[node.targets[0].id] = eval(compile(ast.Expression(node.value), path, "eval"),
-                                                     {"__builtins__": {}}, dict(constants))
+                                                     {"__builtins__": {"tuple": tuple, "range": range}}, dict(constants))
             except Exception:
                 continue
     if "REGIONS" not in constants or "DEFAULT" not in constants:
