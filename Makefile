@@ -138,9 +138,13 @@ four-state-plants:
 # ----------------------------------------------------------------------------
 UNIT_BASE ?= 21e5a76
 UNIT_HEAD ?= HEAD
+UNIT_DOC  ?= doc/unit_size.rst
+# UNIT_LINES=recorded records the RTL lines changed without bounding them
+UNIT_LINES ?= bounded
 
 unit-size:
-	$(PYTHON) scripts/unit_size.py --base $(UNIT_BASE) --head $(UNIT_HEAD) --build $(BUILD) --doc doc/unit_size.rst
+	$(PYTHON) scripts/unit_size.py --base $(UNIT_BASE) --head $(UNIT_HEAD) --build $(BUILD) --doc $(UNIT_DOC) \
+	    $(if $(filter recorded,$(UNIT_LINES)),--lines-recorded)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/checks

@@ -281,8 +281,13 @@ def line_change(line):
     return 0.0 if line["changed"] == 0 else float("inf")
 
 
+# The lines bound applied to the second release. Later comparisons record
+# the line change and bound the size only.
+LINES_BOUNDED = True
+
+
 def line_fault(line):
-    if line_change(line) > BOUND:
+    if LINES_BOUNDED and line_change(line) > BOUND:
         return (f"{line['changed']} RTL lines changed of {line['base']}, "
                 f"{line_change(line):.1%} against {BOUND:.0%}")
     return None
@@ -371,6 +376,8 @@ def write_document(path, rows, base, head, faults, command):
         module_rows.append([unit.name, modules])
     file_rows = [[unit.name, ", ".join(Path(name).name for name in unit.files)] for unit in UNITS]
 
+    lines_rule = (", or when more than 10 % of its RTL lines at the base are changed" if LINES_BOUNDED
+                  else ". The RTL lines changed are recorded and not bounded")
     totals = {cell: sum(row["head"][cell] for row in rows) for cell in COUNTED}
     verdict = "Every unit is within its bound." if not faults else \
         "The following units are over their bound:\n\n" + "\n".join(f"* {fault}" for fault in faults)
@@ -408,10 +415,10 @@ slices, two in RAM mode and one that holds its write port, so it takes six
 LUT sites. Flip-flops and block RAMs are listed but not bounded.
 
 A unit fails when its size differs from the base by more than 10 % either
-way, or when more than 10 % of its RTL lines at the base are changed (lines
-added plus lines deleted in ``git diff --numstat`` of its files). The top
+way{lines_rule}. The RTL lines changed are lines added plus lines deleted in
+``git diff --numstat`` of the unit's files. The top
 level holds only the glue between the units and is listed without a bound.
-The run that wrote the committed copy is recorded in ``runs/unit-size.md``.
+The run that wrote the committed copy is recorded under ``runs/``.
 
 2. Units
 ========
@@ -535,6 +542,8 @@ def run(arguments):
                        f"--head-stat {arguments.head_stat} --lines {arguments.lines}")
         else:
             command = f"make unit-size UNIT_BASE={arguments.base} UNIT_HEAD={arguments.head}"
+            if arguments.lines_recorded:
+                command += " UNIT_LINES=recorded"
         write_document(arguments.doc, rows, base, head, faults, command)
         print(f"unit_size: wrote {arguments.doc}")
     for fault in faults:
@@ -556,7 +565,11 @@ def main():
     parser.add_argument("--head-stat", help="Yosys stat -json of the head, instead of synthesis")
     parser.add_argument("--lines", help="JSON of changed and base lines per unit, instead of git")
     parser.add_argument("--lines-only", action="store_true", help="RTL line bound only, no synthesis")
+    parser.add_argument("--lines-recorded", action="store_true",
+                        help="record the RTL line change without bounding it")
     arguments = parser.parse_args()
+    global LINES_BOUNDED
+    LINES_BOUNDED = not arguments.lines_recorded
     started = time.time()
     try:
         status = run(arguments)

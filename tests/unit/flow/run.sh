@@ -328,6 +328,12 @@ expect fail unit_size_over              "OVER Fiber cluster filter: size 2616 ->
     unit_size head_over_stat.json lines_good.json
 expect fail unit_size_lines_over        "OVER Hit decoder: 30 RTL lines changed of 219, 13.7% against 10%" \
     unit_size head_good_stat.json lines_over.json
+expect pass unit_size_lines_recorded    "every unit within 10 % of the base" \
+    python3 scripts/unit_size.py --base-stat "$sizes/base_stat.json" --head-stat "$sizes/head_good_stat.json" \
+    --lines "$sizes/lines_over.json" --lines-recorded
+expect fail unit_size_over_recorded     "OVER Fiber cluster filter: size 2616 -> 2916 LUT-equivalents, +11.5% against 10%" \
+    python3 scripts/unit_size.py --base-stat "$sizes/base_stat.json" --head-stat "$sizes/head_over_stat.json" \
+    --lines "$sizes/lines_good.json" --lines-recorded
 expect fail unit_size_missing_unit      "unit 'Fiber cluster filter' matches no cell" \
     unit_size head_missing_stat.json lines_good.json
 expect fail unit_size_totals            "units hold 30364 LUT4, the design 30365" \
