@@ -137,17 +137,20 @@ Condition                        Action
 K28.0 inside a frame             close the open frame, drop a partial hit, open a new one
 K28.4 outside a frame            ignore
 K28.4 after a partial hit        drop the partial hit, close the frame
+K28.4 before the frame counter   close the frame (counter not read, section 8.4)
 Data byte outside a frame        ignore the byte (hit outside a frame)
 Any other K code but K28.5       ignore the symbol, frame state unchanged
 Frame counter skip               accept the frame, count the frames missed (section 8.4)
-61st hit byte in a frame         drop every further byte up to K28.4 (frame too long)
+61st hit byte in a frame         drop every further byte up to K28.4 or K28.0 (frame too long)
 ===============================  ========================================================
 
 K28.5 is an idle anywhere, also inside a frame, and is never a protocol
 error. FRAMES counts every K28.0, a frame that is too long is counted once,
 and a data byte outside a frame once per byte. The frame counter is not
-checked on the first frame after the link gains synchronization, and the
-frames missed before it are counted in LOST_FRAMES instead (section 8.4). Code and disparity errors are counted separately
+checked on the first frame after the link gains synchronization, nor on the
+first frame after a frame whose counter was not read, and the frames missed
+before it are counted in LOST_FRAMES instead, unless the expected value was
+lost (section 8.4). Code and disparity errors are counted separately
 (section 8.1) and the symbol is treated as a data byte of unknown value, so the
 hit that contains it fails its parity check or its frame is broken.
 
@@ -475,29 +478,46 @@ because a lane offers each of its nine links one read in every nine cycles
 8.4 Lost frames
 ---------------
 
-Each link keeps the counter value it expects in the next frame, which is the
-last frame counter received plus one. LOST_FRAMES adds, on each frame whose
-counter bytes arrive without a code error, the difference between the
-received and the expected value modulo 2^16. A frame counter skip while the
-link is synchronized therefore adds the frames missed and also counts one
-protocol error. The first frame after the link trains again adds the frames
-sent while it was out of synchronization and counts no protocol error. A
-frame that was open when synchronization was lost was received, and the hits
-it still carried are lost without a count.
+Each link keeps the counter value E that it expects in the next frame, which
+is the last frame counter read plus one. A counter is read when both of its
+bytes arrive without a code or disparity error. On each frame whose counter
+is read, LOST_FRAMES adds the difference d = (received - E) mod 2^16, and E
+becomes the received value plus one. A frame counter skip while the link is
+synchronized therefore adds the frames missed and also counts one protocol
+error (section 3.3). The first frame after the link trains again adds the
+frames sent while it was out of synchronization and counts no protocol error.
+A frame that was open when synchronization was lost was received, and the
+hits it still carried are lost without a count.
 
-The expected value is lost by a reset of the rx domain and while the link is
-disabled. The first frame after either, and so the first frame after the first
-training, sets it and adds nothing. A sync loss, a retrain command and a
-CLEAR keep it. A frame whose counter bytes carry a code error, or that is cut
-before them, is taken to carry the expected value, so the next frame is
-checked against that value plus one. The protocol check of section 3.3 skips
-that next frame, as it does the first frame after synchronization.
+A frame whose counter is not read, because a counter byte has an error or the
+frame ends or restarts before it, leaves E unchanged. It may be a received
+frame or a spurious K28.0, so the next frame whose counter is read adds d - 1
+when d is at least one and nothing when d is zero. Several such frames in a
+row are taken as one. That next frame is not checked for a skip (section
+3.3).
 
-A gap is counted modulo 2^16. A link that misses 2^16 frames or more (32.8 ms
-of empty frames of 20 symbols, 131 ms of full ones) adds the remainder only, and a sensor
-whose counter steps back by s adds 2^16 - s. Both also count a protocol error
-when the link stayed synchronized. LOST_FRAMES is 32 bits, saturates and has
-a snapshot copy like every other counter.
+E is lost by a reset of the rx domain and while the link is disabled. The
+first frame whose counter is read after either, and so the first after the
+first training, sets E and adds nothing. A sync loss, a retrain command and a
+CLEAR keep E.
+
+The count is exact while fewer than 2^16 frames are missed in a row. A gap is
+taken modulo 2^16, so a link that misses 2^16 frames or more (32.8 ms of empty
+frames of 20 symbols, 131 ms of full ones) adds the remainder only, and a
+skip counts a protocol error only when that remainder is not zero. One
+training pass takes 128 / TRAIN_STEP settings of 2^TRAIN_DWELL symbols,
+0.82 ms at the defaults and 52.4 ms at TRAIN_STEP 1 and TRAIN_DWELL 14, so
+settings whose pass exceeds 32.8 ms can wrap the count of a link that sends
+empty frames. A counter that is received s below E (1 <= s < 2^16), as from a
+sensor that restarts its count, adds 2^16 - s. A counter byte corrupted into
+another valid code group is read as sent and adds a wrong difference, which
+shows as a protocol error.
+
+LOST_FRAMES is 32 bits, saturates and has a snapshot copy like every other
+counter. It counts frames, not hits, so it stands outside the accounting
+identities of section 11. A SNAPSHOT, CLEAR or read that meets an add follows
+the rules of the other counters (interface document, section 7), and the add
+and the protocol error of one frame may fall on either side of a snapshot.
 
 9. Sorter
 =========
@@ -880,8 +900,7 @@ FIFO after a tx reset and those cut from the line by a stop of tx_clk
 
 Hit and frame counters are 32 bits and wrap. Error and drop counters of the rx
 domain are 16 bits and saturate, except LOST_FRAMES, which adds up to 65,535
-at once and is 32 bits. All others are 32 bits and saturate. LOST_FRAMES
-counts frames, not hits, so it stands outside the accounting identities.
+at once and is 32 bits. All others are 32 bits and saturate.
 
 12. Register Bus
 ================
@@ -957,7 +976,8 @@ Address          Domain    Content
 ===============  ========  =============================================
 
 The global registers are given in the following table. The snapshot copy of
-every counter in every domain is read at the counter's address plus 0x20.
+every counter in every domain is read at the counter's address plus 0x20,
+except for the histograms, whose copies are given with them.
 
 =======  ============  ====  ==========================================================
 Offset   Name          Mode  Content
@@ -972,7 +992,7 @@ Offset   Name          Mode  Content
 0x005    TIME_HIGH     R     timestamp 47:32 as latched
 0x006    SCRATCH       RW    any value
 0x007    SNAPSHOT      W     any write takes a snapshot in every domain
-0x008    CLEAR         W     any write clears the global counters
+0x008    CLEAR         W     any write clears RC_COMMANDS, RC_ERRORS, RC_RESETS, BUS_ERRORS
 0x009    BUILD_ID      R     bits 159:128 of the git tree hash of rtl/ as synthesized
 0x00A    BUILD_STATE   R     1:0 state of rtl/ at synthesis (section 12.4)
 0x010    RC_COMMANDS   R     run-control commands decoded
@@ -1071,24 +1091,27 @@ sets status bit 3. Addresses 0x6000 to 0x7FFF return status bit 3 at once.
 
 VERSION gives the release of the image, 2.1 in this release. BUILD_ID holds
 the first eight hexadecimal digits of the git tree hash of the rtl/ folder
-from which the image was synthesized. The hash covers the content of the files
-only, so an image rebuilt from unchanged RTL keeps its identifier. The
-synthesis flow computes it from the checkout and hashes uncommitted changes as
-they are. BUILD_STATE tells how the identifier was obtained, as given in the
-following table.
+from which the image was synthesized. The hash covers the names, modes and
+content of the files, so an image rebuilt from unchanged RTL keeps its
+identifier whatever the commit. The synthesis flow computes it from the
+checkout, with uncommitted and untracked files hashed as they are.
+BUILD_STATE tells how the identifier was obtained, as given in the following
+table.
 
-=====  ===============================================================
+=====  ================================================================
 Value  State of rtl/ at synthesis
-=====  ===============================================================
-0      unknown: no git repository, BUILD_ID reads 0
+=====  ================================================================
+0      unknown: no git repository or no commit, and BUILD_ID reads 0
 1      clean: equal to the commit checked out
-2      modified: uncommitted changes, BUILD_ID hashes them as they are
-=====  ===============================================================
+2      modified: uncommitted or untracked files, hashed as they are
+3      reserved
+=====  ================================================================
 
-A zero in BUILD_STATE therefore marks an image of unknown origin, whatever
-BUILD_ID reads. A release is built only from state 1. The bitstream carries
-BUILD_ID as its USERCODE, so a JTAG station reads it without the register
-port.
+A BUILD_STATE of 0 marks an image of unknown origin. A release is built only
+from state 1, with no file under rtl/ that git ignores. The identifier names
+the RTL, not the constraints or the speed grade, which the release package
+records. The bitstream carries BUILD_ID as its USERCODE, so a JTAG station
+reads it without the register port.
 
 13. Snapshot
 ============
@@ -1096,12 +1119,14 @@ port.
 A SNAPSHOT command or a write to SNAPSHOT makes every domain copy all its
 counters at once into their snapshot registers. Snapshot requests are spaced
 at least four ref_clk cycles apart, and a register write that comes within that
-gap of a command joins its snapshot. CLEAR clears live counters, not their
-snapshot copies. Each domain does so on the
-first edge of its own clock at which it sees the synchronized command, so all
-counters of one domain are taken in the same cycle, and the domains within
-four cycles of their clocks of one another (48 ns). A RUN-control SNAPSHOT acts
-on the same reference edge on every board.
+gap of a command joins its snapshot. Each domain copies on the first edge of
+its own clock at which it sees the synchronized command, so all counters of
+one domain are taken in the same cycle, and the domains within four cycles of
+their clocks of one another (48 ns). A RUN-control SNAPSHOT acts on the same
+reference edge on every board.
+
+Each CLEAR register clears the live counters of its own domain, and the
+global CLEAR those of the ref_clk domain. Snapshot copies are kept.
 
 14. Model Checking
 ==================
