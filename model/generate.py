@@ -240,7 +240,7 @@ def dead_link(rng):
         events=[{"t": 1500.0, "kind": "dead", "level": 0}])
     add(data, 25, hits=[{"t": 1000.0, "age": 15}, {"t": 3000.0, "age": 15, "label": "on dead link"},
                         {"t": 37000.0, "age": 15, "label": "after recovery"}],
-        events=[{"t": 2000.0, "kind": "dead", "duration_ns": 2000.0, "level": 1}])
+        events=[{"t": 2000.0, "kind": "dead", "duration_ns": 2000.0, "level": 1, "frames": 3}])
     background(data, rng, [0, 1, 2, 8, 18, 30], 0.7, 300, 39000)
     return data
 
@@ -646,7 +646,7 @@ def _registers_rx(name, seed, walked, other):
               ("write", 0x007, 1, "snapshot")]
     for link in (walked, other):
         items += [("read", at(link, 0x28 + offset), f"{domain} link {link} snapshot")
-                  for offset in range(11)]
+                  for offset in range(len(reg.RX_COUNTERS))]
     data["spi"], _ = chain(300.0, items)
     return data
 
@@ -810,15 +810,20 @@ def early_after_young(rng):
 # The wander moves one link by one bit in 0.5 us, 20,000 times the 0.25 ps/us
 # that the link budget assumes, so that the sampling point crosses a data edge
 # inside a short case. The link is quiet from 1 us before the ramp until the
-# sync loss, because misaligned symbols can form hits of any value.
+# sync loss, because misaligned symbols can form hits of any value. It stays
+# quiet from the frames sent while it surely trains until it is surely
+# synchronized again, so that its count of lost frames is exact.
 WANDER_LINK = 5
 WANDER_NOTE = """\
 Link 5 moves by one bit (2,500 ps) in 0.5 us, 20,000 times the 0.25 ps/us that
 the link budget assumes, so that its sampling point crosses a data edge within
 a short case. The link must count one sync loss, train again and rejoin, while
 the other links and the stream go on. Hits sent while it trains are lost
-without a count (specification, section 8.1)."""
+without a count (specification, section 8.1), and their two frames are counted
+in LOST_FRAMES by the first frame after the new training (section 8.4), which
+reads 0 on every other link."""
 WANDER_NS = 1500.0
+WANDER_QUIET_NS = 19500.0
 
 
 @case("link_phase_wander", "One link wanders by a bit, loses sync and trains again while the rest go on")
@@ -829,9 +834,11 @@ def link_phase_wander(rng):
     background(data, rng, PIXEL_LINKS, 0.7, 300, end_ns)
     pairs(data, rng, FIBER_LINKS, 2.0 / 3.0, 300, end_ns)
     entry = data["links"][WANDER_LINK]
-    entry["hits"] = [hit for hit in entry["hits"] if not WANDER_NS - 1000.0 <= hit["t"] < WANDER_NS + 2200.0]
+    entry["hits"] = [hit for hit in entry["hits"] if not WANDER_NS - 1200.0 <= hit["t"] < WANDER_QUIET_NS]
+    entry["hits"] += [{"t": WANDER_NS - 1200.0, "age": 20, "label": "before the wander"}]
     entry["hits"] += [{"t": WANDER_NS + 2300.0 + 100.0 * n, "age": 20, "label": "sent while training"}
                       for n in range(3)]
+    entry["hits"] += [{"t": WANDER_NS + 2800.0, "age": 20, "label": "sent while training, second frame"}]
     entry["hits"] += [{"t": end_ns - 700.0 + 200.0 * n, "age": 20, "label": "after the new training"}
                       for n in range(2)]
     entry["hits"].sort(key=lambda hit: hit["t"])
@@ -840,7 +847,66 @@ def link_phase_wander(rng):
     status = reg.link_status_address(WANDER_LINK)
     data["spi"] = sequence(WANDER_NS + 1000.0, [("read", status, "training")])
     data["spi"] += sequence(end_ns - 500.0, [("read", status, "synchronized again")])
+    data["spi"] += sequence(end_ns + 5000.0, [("read", reg.counter_address(f"rx.{link}.LOST_FRAMES"),
+                                               f"link {link} lost frames")
+                                              for link in range(c.LINKS) if link != WANDER_LINK])
     data["note"] = WANDER_NOTE
+    return data
+
+
+# Frame counter skips on links that stay synchronized. Link 3 misses one frame
+# before the snapshot and two more as its first frame after the clears, which
+# keep the expected value. Link 22 misses a burst of six frames and then two.
+# Link 30 wraps without a loss, link 31 misses three frames across the wrap,
+# and the counter of link 12 steps back twice, each adding 2^16 - 1, so that
+# its count passes the 16 bits of the other receive counters. Link 21 sends a
+# frame that ends before its counter, so its next frame, two counter values
+# on, adds one and is not checked for a skip.
+SKIP_LINKS = (3, 12, 21, 22, 30, 31)
+
+
+@case("frame_counter_skips", "Frame counter skips, a burst, a wrap, a step back and an unread counter on "
+                             "synchronized links")
+def frame_counter_skips(rng):
+    data = base("frame_counter_skips", 44, 0)
+    data["links"] = {30: {"frame_counter": 0xFFFE}, 31: {"frame_counter": 0xFFFD}}
+
+    def frames(times, label=""):
+        return [{"t": time, "age": 20, **({"label": label} if label else {})} for time in times]
+
+    add(data, 3, hits=frames([500.0, 1300.0, 5200.0, 6000.0]),
+        events=[{"t": 2100.0, "kind": "fc_skip"}])
+    add(data, 22, hits=frames([600.0, 1400.0, 3000.0, 6100.0]),
+        events=[{"t": 2200.0, "kind": "fc_skip", "skip": 6}, {"t": 5000.0, "kind": "fc_skip", "skip": 2}])
+    add(data, 12, hits=frames([700.0, 1500.0, 3100.0]),
+        events=[{"t": 2300.0, "kind": "fc_skip", "skip": -1}, {"t": 3900.0, "kind": "fc_skip", "skip": -1}])
+    add(data, 21, hits=frames([650.0, 3150.0]),
+        events=[{"t": 1450.0, "kind": "counter_cut"}, {"t": 2250.0, "kind": "fc_skip", "skip": 1}])
+    add(data, 30, hits=frames([800.0, 1600.0, 2400.0, 3200.0, 5400.0], "counter 0xfffe onwards"))
+    add(data, 31, hits=frames([900.0, 1700.0, 3300.0]),
+        events=[{"t": 2500.0, "kind": "fc_skip", "skip": 3}])
+    data["run_control"] = [{"t": 4480.0, "cmd": "SNAPSHOT", "label": "after the first skips"}]
+
+    # live counts and snapshot copies, then every domain cleared while the
+    # image is quiet, so that the accounting identities hold afterwards
+    lost = [reg.counter_address(f"rx.{link}.LOST_FRAMES") for link in SKIP_LINKS]
+    items = [("read", address, "live before the clear") for address in lost]
+    items += [("read", address + reg.SNAPSHOT_OFFSET, "snapshot") for address in lost]
+    items += [("write", address, 1, "clear") for address in (0x1F83, 0x2F83, 0x3800, 0x4010, 0x008)]
+    accesses, time = chain(12000.0, items)
+
+    # Second traffic 3 us into a turn of the bucket number, as in histograms
+    ring_ns = 1024 * c.BUCKET_TICKS * c.TICK_NS
+    second = math.ceil(time / ring_ns) * ring_ns + 3000.0
+    add(data, 3, hits=frames([second + 1200.0]),
+        events=[{"t": second, "kind": "fc_skip", "skip": 2}])
+    add(data, 22, hits=frames([second + 100.0, second + 900.0]))
+    add(data, 30, hits=frames([second + 200.0]))
+    items = [("read", address, "live after the clear") for address in lost]
+    items += [("read", address + reg.SNAPSHOT_OFFSET, "snapshot after the clear") for address in lost]
+    more, time = chain(second + 3000.0, items)
+    data["spi"] = accesses + more
+    data["duration_ns"] = time
     return data
 
 

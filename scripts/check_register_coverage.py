@@ -173,7 +173,7 @@ def parse_spec(path):
                     need(f"{side} {array_match.group(1)}[{entry}]", mode, [Group(addresses, 1)], False)
             else:
                 offset = _hex(offset_text, where)
-                counter = content == "counter"
+                counter = content.startswith("counter")
                 addresses = [base + link_stride * index + offset for index in range(count)]
                 need(f"{side} {name}", mode, [Group(addresses, LINKS_PER_SIDE)], counter,
                      [Group([a + snapshot for a in addresses], LINKS_PER_SIDE)])

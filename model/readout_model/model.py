@@ -104,6 +104,7 @@ class Model:
         self._check_config_writes()
         self._plan_hits()
         self._link_events()
+        self._lost_frames()
         self._run_control()
         self.final_addresses = self._final_addresses()
         self.accesses, self.spi_end = tl.schedule(scenario, self.final_addresses)
@@ -704,14 +705,19 @@ class Model:
                     "partial_hit_k28_4": {"PROTOCOL_ERRORS": (1, 1)},
                     "other_k":           {"PROTOCOL_ERRORS": (1, 1)},
                     "fc_skip":           {"PROTOCOL_ERRORS": (1, 1)},
+                    "counter_cut":       {"PROTOCOL_ERRORS": (1, 1)},
                     "too_long":          {"PROTOCOL_ERRORS": (1, 5)},
                 }[event.kind]
                 start = time - 2500.0 if event.hits else time - 30.0
                 state = self.timeline.link_state(link, start, time)
                 if state == "no":
                     continue
-                if event.kind == "fc_skip" and not self._frame_checked(stream, event):
-                    counts = {"PROTOCOL_ERRORS": (0, 1)}
+                if event.kind == "fc_skip":
+                    checked = self._frame_checked(stream, event)
+                    if checked is None:
+                        counts = {"PROTOCOL_ERRORS": (0, 0)}
+                    elif not checked:
+                        counts = {"PROTOCOL_ERRORS": (0, 1)}
                 incs = [Inc(f"{key}.{name}", *window, nmin=lo, nmax=hi) for name, (lo, hi) in counts.items()]
                 alts = [Alt(event.kind, incs)]
                 if state == "maybe":
@@ -732,6 +738,110 @@ class Model:
                                     nmax=frame.get("end", frame["start"]) - frame["start"] + 2))
                 self.entities.append(Entity("event", f"link {link} frame {frame['fc']}", [Alt("frame", incs)]))
 
+    # ------------------------------------------------------------------------
+    # Lost frames
+    # ------------------------------------------------------------------------
+    def _lost_frames(self):
+        for link, stream in self.scenario.links.items():
+            for lo, hi, low, high in self.lost_frame_steps(link):
+                self.entities.append(Entity("event", f"link {link} frames lost before {hi - 200.0:.0f} ns",
+                                            [Alt("lost", [Inc(f"rx.{link}.LOST_FRAMES", lo, hi, low, high)])]))
+
+    def lost_frame_steps(self, link):
+        """LOST_FRAMES additions of one link as (lo, hi, nmin, nmax).
+
+        The expected value E is followed over every way in which the frames
+        of uncertain reception may have been taken: counter read, frame
+        missed, or frame opened and cut before its counter, which leaves E
+        and makes the next read counter add one less. The link loses and
+        regains synchronization only inside the windows of its outages, so a
+        frame after a received one is missed only where a loss may fall
+        between them, and a frame after a missed one is received only where
+        a regain may. A frame that is surely read ends a step, and the
+        additions of one step land between its first frame that may be
+        received and the counter of that frame.
+        """
+        stream = self.scenario.links[link]
+        outages = self.timeline.outages.get(link, [])
+        forgets = [w.assert_hi for w in self.timeline.windows(c.rx_domain(link))]
+        forgets += [o.start_hi for o in outages if o.cause == "disabled"]
+        forgets.sort()
+
+        def may_lose(lo, hi):
+            return any(o.start_lo <= hi and lo <= o.start_hi for o in outages)
+
+        def may_regain(lo, hi):
+            return any(o.end_lo <= hi and lo <= o.end_hi for o in outages)
+
+        def merge(table, key, lo, hi):
+            old = table.get(key, (lo, hi))
+            table[key] = (min(old[0], lo), max(old[1], hi))
+
+        # state: (E, synchronized after the last frame, a counter unread since the last read)
+        steps = []
+        states = {(None, "sync", False): (0, 0), (None, "out", False): (0, 0)}
+        previous = None
+        first = None
+        last = None
+        for frame in sorted(stream.frames, key=lambda f: f["start"]):
+            start = stream.symbol_start_ps(frame["start"]) / 1000.0
+            counter_end = stream.symbol_end_ps(frame["start"] + 2) / 1000.0
+            # A frame received within the slack of a reset came before it.
+            while forgets and forgets[0] <= start - 30.0:
+                forgets.pop(0)
+                forgotten = {}
+                for (_, mode, _), (lo, hi) in states.items():
+                    merge(forgotten, (None, mode, False), lo, hi)
+                states = forgotten
+            state = self.timeline.link_state(link, start - 30.0, counter_end)
+            readable = frame["kind"] != "counter_cut"
+
+            # (mode on entering the frame, mode after it, counter read)
+            options = []
+            if state != "no":
+                options.append(("sync", "sync", readable))
+            if state != "yes":
+                options.append(("out", "out", None))
+                if state == "maybe" and may_lose(start - 30.0, counter_end):
+                    options.append(("sync", "out", False))
+            # The order of losses and regains is dropped where it would leave no way at all.
+            constrained = previous is not None and any(
+                mode == entry or (may_lose if entry == "out" else may_regain)(previous - 30.0, counter_end)
+                for (_, mode, _) in states for entry, _, _ in options)
+            grown = {}
+            fc = frame["fc"]
+            for (expected, mode, unread), (lo, hi) in states.items():
+                for entry, after, read in options:
+                    if constrained and mode != entry:
+                        change = may_lose if entry == "out" else may_regain
+                        if not change(previous - 30.0, counter_end):
+                            continue
+                    if read:
+                        added = 0 if expected is None else (fc - expected) & 0xFFFF
+                        if unread and added:
+                            added -= 1
+                        merge(grown, ((fc + 1) & 0xFFFF, after, False), lo + added, hi + added)
+                    elif read is None:
+                        merge(grown, (expected, after, unread), lo, hi)
+                    else:
+                        merge(grown, (expected, after, expected is not None), lo, hi)
+            states = grown
+            previous = start
+            if state == "no":
+                continue
+            first = start if first is None else first
+            last = counter_end
+            if state == "yes" and len(states) == 1:
+                (key, (lo, hi)), = states.items()
+                if hi:
+                    steps.append((first, last + c.PINS_TO_RX_NS[1], lo, hi))
+                states = {key: (0, 0)}
+                first = None
+        high = max(hi for _, hi in states.values())
+        if first is not None and high:
+            steps.append((first, last + c.PINS_TO_RX_NS[1], min(lo for lo, _ in states.values()), high))
+        return steps
+
     def _frame_checked(self, stream, event):
         link = stream.link
         index = None
@@ -742,6 +852,9 @@ class Model:
         if not index:
             return False
         before = stream.frames[index - 1]
+        # A frame after an unread counter is never checked (None).
+        if before["kind"] == "counter_cut":
+            return None
         lo = stream.symbol_start_ps(before["start"]) / 1000.0
         hi = stream.symbol_end_ps(stream.frames[index]["end"]) / 1000.0
         return self.timeline.link_state(link, lo, hi) == "yes"

@@ -20,8 +20,10 @@ RX_COUNTERS = {
     "EARLY":            0x10,
     "LOST":             0x11,
     "HITS":             0x12,
+    "LOST_FRAMES":      0x13,
 }
 RX_WRAPPING = {"FRAMES", "HITS"}
+RX_WIDE = {"LOST_FRAMES"}
 
 LANE_COUNTERS = {
     "WRITES":   0x00,
@@ -147,6 +149,8 @@ def counter_address(key):
 
 def counter_width(key):
     parts = key.split(".")
+    if parts[0] == "rx" and parts[2] in RX_WIDE:
+        return 32, True
     if parts[0] == "rx" and parts[2] not in RX_WRAPPING:
         return 16, True
     if parts[0] == "rx" or parts[-1] == "FRAMES":

@@ -101,6 +101,8 @@ class LinkEvent:
     time_ps: int = None
     end_ps: int = None
     shift_ps: int = 0
+    skip: int = 1
+    frames: int = 0
 
 
 @dataclass
@@ -111,6 +113,7 @@ class LinkStream:
     drift_limit_ps: int
     drift_start_ps: int = 0
     drift_sign: int = 1
+    first_fc: int = None
     symbols: list = field(default_factory=list)
     dead: list = field(default_factory=list)
     wander: list = field(default_factory=list)
@@ -288,6 +291,7 @@ def normalize(data):
             drift_limit_ps=limit,
             drift_start_ps=int(drift.get("start_ps", start)),
             drift_sign=int(drift.get("sign", sign)),
+            first_fc=None if spec.get("frame_counter") is None else int(spec["frame_counter"]) & 0xFFFF,
         )
         if not -limit <= links[link].drift_start_ps <= limit or links[link].drift_sign not in (-1, 1):
             raise ScenarioError(f"drift of link {link} must start within its limit with sign -1 or 1")
@@ -342,6 +346,13 @@ def normalize(data):
             if kind == "dead":
                 event.duration_ps = None if entry.get("duration_ns") is None else _ps(entry["duration_ns"])
                 event.level = int(entry.get("level", 0))
+                event.frames = int(entry.get("frames", 0))
+                if event.frames < 0:
+                    raise ScenarioError(f"link {link}: a dead line cannot lose {event.frames} frames")
+            if kind == "fc_skip":
+                event.skip = int(entry.get("skip", 1))
+                if event.skip % (1 << 16) == 0:
+                    raise ScenarioError(f"link {link}: a frame counter skip of {event.skip} is no skip")
             if kind == "wander":
                 event.duration_ps = _ps(entry.get("duration_ns", 500))
                 event.shift_ps = int(entry.get("shift_ps", c.LINK_BIT_PS))
@@ -353,7 +364,7 @@ def normalize(data):
                 hit_entry.setdefault("t", entry["t"])
                 event.hits.append(make_hit(link, hit_entry))
             if kind not in ("dead", "wander", "code_error", "disparity_error", "k28_4_outside", "data_outside",
-                            "k28_0_inside", "partial_hit_k28_4", "other_k", "fc_skip", "too_long"):
+                            "k28_0_inside", "partial_hit_k28_4", "other_k", "fc_skip", "counter_cut", "too_long"):
                 raise ScenarioError(f"unknown link event {kind}")
             events.append(event)
 
@@ -436,6 +447,8 @@ class _Builder:
         self.scenario = scenario
         self.stream = stream
         self.frame_counter = rng.randrange(1 << 16)
+        if stream.first_fc is not None:
+            self.frame_counter = (stream.first_fc - 1) & 0xFFFF
         self.next_free = 0
         self.next_frame = 0
         self.frame = None
@@ -539,6 +552,8 @@ class _Builder:
             if event.duration_ps is not None:
                 end = start + max(1, math.ceil(event.duration_ps / c.LINK_SYMBOL_PS))
             self.stream.dead.append((start, end, event.level))
+            # frames that the sensor sends into the dead line
+            self.frame_counter = (self.frame_counter + event.frames) & 0xFFFF
             event.time_ps = self.stream.symbol_start_ps(start)
             event.end_ps = None if end is None else self.stream.symbol_start_ps(end)
             self.next_free = end if end is not None else 1 << 40
@@ -549,8 +564,14 @@ class _Builder:
         start = max(self.next_frame, target)
         hits = event.hits
         if kind == "fc_skip":
-            self.open_frame(start, skip=1)
+            self.open_frame(start, skip=event.skip)
             self.add_to_frame(hits[0])
+        elif kind == "counter_cut":
+            # K28.0 and then K28.4 in place of the counter, which the sensor counts as sent
+            self.frame_counter = (self.frame_counter + 1) & 0xFFFF
+            self.emit(start, "K", code.K28_0)
+            self.frame = {"start": start, "cursor": start + 1, "hits": [], "fc": self.frame_counter}
+            self.stream.frames.append(self.frame)
         elif kind == "other_k":
             self.open_frame(start)
             self.add_to_frame(hits[0])

@@ -52,6 +52,19 @@ class LinkStreamTest(unittest.TestCase):
         self.assertFalse(scenario.hits[0].deliver)
         self.assertEqual(scenario.links[7].dead[0][1], None)
 
+    def test_frame_counters(self):
+        scenario = build({9: {"frame_counter": 0xFFFF, "hits": [{"t": 500, "age": 10}, {"t": 9000, "age": 10}],
+                              "events": [{"t": 1500, "kind": "fc_skip", "skip": 4},
+                                         {"t": 3000, "kind": "dead", "duration_ns": 2000, "frames": 7}]}})
+        self.assertEqual([f["fc"] for f in scenario.links[9].frames], [0xFFFF, 4, 12])
+        symbols = {index: value for index, _, value in scenario.links[9].symbols}
+        start = scenario.links[9].frames[1]["start"]
+        self.assertEqual((symbols[start + 1], symbols[start + 2]), (0, 4))
+        with self.assertRaises(sc.ScenarioError):
+            build({9: {"events": [{"t": 1500, "kind": "fc_skip", "skip": 1 << 16}]}})
+        with self.assertRaises(sc.ScenarioError):
+            build({9: {"events": [{"t": 1500, "kind": "dead", "frames": -1}]}})
+
     def test_wander_moves_later_symbols(self):
         scenario = build({6: {"phase_ps": 0, "hits": [{"t": 500, "age": 10}, {"t": 6000, "age": 10}],
                               "events": [{"t": 2000, "kind": "wander", "duration_ns": 500, "shift_ps": 2500}]}})

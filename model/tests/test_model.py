@@ -269,6 +269,115 @@ class LinkLossTest(unittest.TestCase):
         self.assertEqual(final(model)["rx.7.SYNC_LOSSES"], (1, 1))
 
 
+class LostFramesTest(unittest.TestCase):
+    def lost(self, model, link):
+        return final(model).get(f"rx.{link}.LOST_FRAMES", (0, 0))
+
+    def test_skips_on_a_synchronized_link(self):
+        model = model_of({3: {"hits": [{"t": 500, "age": 10}, {"t": 5000, "age": 10}],
+                              "events": [{"t": 1500, "kind": "fc_skip"}, {"t": 3000, "kind": "fc_skip", "skip": 6}]}})
+        self.assertEqual(self.lost(model, 3), (7, 7))
+        self.assertEqual(final(model)["rx.3.PROTOCOL_ERRORS"], (2, 2))
+
+    def test_first_frame_sets_the_expected_value(self):
+        model = model_of({3: {"frame_counter": 0x1234, "events": [{"t": 1500, "kind": "fc_skip", "skip": 9}]}})
+        self.assertEqual(model.scenario.links[3].frames[0]["fc"], 0x1234 + 9)
+        self.assertEqual(self.lost(model, 3), (0, 0))
+
+    def test_wrap_without_loss(self):
+        model = model_of({30: {"frame_counter": 0xFFFE, "hits": [{"t": 500 + 800 * n, "age": 10} for n in range(4)]}})
+        self.assertEqual([f["fc"] for f in model.scenario.links[30].frames], [0xFFFE, 0xFFFF, 0, 1])
+        self.assertEqual(self.lost(model, 30), (0, 0))
+
+    def test_skip_across_the_wrap(self):
+        model = model_of({31: {"frame_counter": 0xFFFD, "hits": [{"t": 500, "age": 10}, {"t": 1300, "age": 10}],
+                               "events": [{"t": 2500, "kind": "fc_skip", "skip": 3}]}})
+        self.assertEqual(model.scenario.links[31].frames[-1]["fc"], 0x0002)
+        self.assertEqual(self.lost(model, 31), (3, 3))
+
+    def test_step_back_adds_the_rest_of_the_turn(self):
+        # A counter s below the expected value adds 2^16 - s, and the count
+        # is 32 bits wide, not the 16 of the other receive counters.
+        hits = [{"t": 500, "age": 10}, {"t": 6000, "age": 10}]
+        events = [{"t": 1500, "kind": "fc_skip", "skip": -1}, {"t": 3000, "kind": "fc_skip", "skip": -5}]
+        model = model_of({12: {"hits": hits, "events": events}})
+        self.assertEqual(self.lost(model, 12), ((1 << 16) - 1 + (1 << 16) - 5,) * 2)
+        self.assertEqual(reg.counter_width("rx.12.LOST_FRAMES"), (32, True))
+        self.assertEqual(reg.counter_width("rx.12.LOST"), (16, True))
+
+    def test_unread_counter_takes_one_frame(self):
+        # A frame closed before its counter leaves E, and the next counter
+        # read adds one less than its difference, unchecked for a skip.
+        events = [{"t": 1500, "kind": "counter_cut"}, {"t": 3000, "kind": "fc_skip", "skip": 2}]
+        model = model_of({4: {"hits": [{"t": 500, "age": 10}, {"t": 5000, "age": 10}], "events": events}})
+        self.assertEqual([f["kind"] for f in model.scenario.links[4].frames],
+                         ["normal", "counter_cut", "fc_skip", "normal"])
+        self.assertEqual(self.lost(model, 4), (2, 2))
+        self.assertEqual(final(model)["rx.4.PROTOCOL_ERRORS"], (1, 1))
+        self.assertEqual(final(model)["rx.4.FRAMES"], (4, 4))
+        events = [{"t": 1500, "kind": "counter_cut"}, {"t": 2200, "kind": "counter_cut"}]
+        model = model_of({4: {"hits": [{"t": 500, "age": 10}, {"t": 5000, "age": 10}], "events": events}})
+        self.assertEqual(self.lost(model, 4), (1, 1))
+
+    def test_dead_line_wraps_modulo_two_to_the_sixteen(self):
+        # 2^16 + 3 frames into a dead line add 3, and exactly 2^16 add nothing
+        for frames, expected in ((3, 3), ((1 << 16) + 3, 3), (1 << 16, 0), (70000, 70000 - (1 << 16))):
+            model = model_of({7: {"hits": [{"t": 500, "age": 10}, {"t": 38000, "age": 10}],
+                                  "events": [{"t": 1000, "kind": "dead", "duration_ns": 3000, "frames": frames}]}},
+                             duration_ns=40000)
+            self.assertEqual(self.lost(model, 7), (expected, expected), frames)
+
+    def test_frames_sent_while_training(self):
+        # The sync loss lies within 1.5 us of the ramp's end and training
+        # takes at least one dwell per setting, so the two frames between
+        # are surely lost, and the first frame after train_max_ns counts them.
+        hits = [{"t": 300, "age": 20}] + [{"t": 3800 + 100 * n, "age": 20} for n in range(3)]
+        hits += [{"t": 4300, "age": 20}, {"t": 21000, "age": 20}]
+        model = model_of({5: {"hits": hits, "events": [{"t": 1500, "kind": "wander", "duration_ns": 500}]}},
+                         duration_ns=23000)
+        self.assertEqual(self.lost(model, 5), (2, 2))
+
+        # A frame while training may end adds one frame of doubt, never a
+        # received frame followed by a missed one.
+        hits.insert(-1, {"t": 9000, "age": 20})
+        hits.insert(-1, {"t": 9800, "age": 20})
+        model = model_of({5: {"hits": hits, "events": [{"t": 1500, "kind": "wander", "duration_ns": 500}]}},
+                         duration_ns=23000)
+        self.assertEqual(self.lost(model, 5), (2, 4))
+
+    def test_rx_reset_and_disable_forget_the_expected_value(self):
+        hits = [{"t": 500, "age": 10}, {"t": 30000, "age": 10}]
+        events = [{"t": 29000, "kind": "fc_skip", "skip": 4}]
+        model = model_of({2: {"hits": hits, "events": events}},
+                         soft_resets=[{"domain": "rx_l", "set": 2000, "clear": 6000}], duration_ns=32000)
+        self.assertEqual(self.lost(model, 2), (0, 0))
+        control = reg.link_control_address(2)
+        model = model_of({2: {"hits": hits, "events": events}}, duration_ns=32000,
+                         spi=[{"t": 2000, "op": "write", "addr": control, "data": 0},
+                              {"t": 2000, "op": "write", "addr": control, "data": 1}])
+        self.assertEqual(self.lost(model, 2), (0, 0))
+        model = model_of({2: {"hits": hits, "events": events}}, duration_ns=32000,
+                         spi=[{"t": 2000, "op": "write", "addr": control, "data": 3}])
+        self.assertEqual(self.lost(model, 2), (4, 4))
+
+    def test_snapshot_and_clear(self):
+        address = reg.counter_address("rx.3.LOST_FRAMES")
+        self.assertEqual(address, 0x1193)
+        self.assertEqual(reg.decode(address + reg.SNAPSHOT_OFFSET), ("snapshot", "rx.3.LOST_FRAMES"))
+        model = model_of({3: {"hits": [{"t": 500, "age": 10}, {"t": 40000, "age": 10}],
+                              "events": [{"t": 1500, "kind": "fc_skip", "skip": 2},
+                                         {"t": 39000, "kind": "fc_skip", "skip": 5}]}},
+                         duration_ns=42000,
+                         spi=[{"t": 3000, "op": "write", "addr": 0x007, "data": 1},
+                              {"t": 3000, "op": "write", "addr": 0x1F83, "data": 1},
+                              {"t": 3000, "op": "read", "addr": address},
+                              {"t": 45000, "op": "read", "addr": address},
+                              {"t": 45000, "op": "read", "addr": address + reg.SNAPSHOT_OFFSET}])
+        result = acc.expectations(model)
+        values = [(r.outcomes[0].low, r.outcomes[0].high) for r in result[2:5]]
+        self.assertEqual(values, [(0, 0), (5, 5), (2, 2)])
+
+
 class LockLossTest(unittest.TestCase):
     def test_core_lock_resets_sort_and_tx(self):
         model = model_of({1: {"hits": [{"t": 8000, "age": 20, "label": "during"},

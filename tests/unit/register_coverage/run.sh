@@ -40,8 +40,9 @@ expect() {
     fi
 }
 
-# A copy of the committed cases with one access taken out of every case, so
-# that no other case still covers it
+# A copy of the committed cases with the accesses to one or more addresses
+# (comma separated) taken out of every case, so that no other case still
+# covers them
 cases_without() {
     local directory=$work/$1 address=$2 op=$3
     mkdir -p "$directory"
@@ -50,14 +51,15 @@ cases_without() {
 import glob
 import sys
 import yaml
-directory, address, op = sys.argv[1], int(sys.argv[2], 0), sys.argv[3]
+directory, op = sys.argv[1], sys.argv[3]
+addresses = {int(address, 0) for address in sys.argv[2].split(",")}
 removed = 0
 for path in sorted(glob.glob(f"{directory}/*.yaml")):
     data = yaml.safe_load(open(path))
     before = len(data.get("spi", []))
     if before == 0:
         continue
-    data["spi"] = [a for a in data["spi"] if not (a["addr"] == address and a["op"] == op)]
+    data["spi"] = [a for a in data["spi"] if not (a["addr"] in addresses and a["op"] == op)]
     if len(data["spi"]) < before:
         removed += before - len(data["spi"])
         yaml.safe_dump(data, open(path, "w"), sort_keys=False)
@@ -91,6 +93,10 @@ expect fail walk_read_removed "MISS rx_l WALK[21] read: 0 of 1 needed" \
 no_snapshot=$(cases_without no_bin_snapshot 0x5c42 read)
 expect fail histogram_snapshot_removed "MISS HISTOGRAM of link 34 snapshot read" \
     python3 scripts/check_register_coverage.py --cases "$no_snapshot"
+
+no_lost_snapshot=$(cases_without no_lost_frames_snapshot 0x11b3,0x1633 read)
+expect fail lost_frames_snapshot_removed "MISS rx_l LOST_FRAMES snapshot read: 1 of 2 needed" \
+    python3 scripts/check_register_coverage.py --cases "$no_lost_snapshot"
 
 bad_mode=$(spec_with bad_mode 's/^0x4003   FLUSH         R  /0x4003   FLUSH         RX /')
 expect fail unparsed_mode "tx register FLUSH: mode 'RX' is not R, W or RW" \
