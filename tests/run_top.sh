@@ -115,6 +115,7 @@ for dir in $RTL_DIRS; do
 done
 PRIMS=($(ls sim/prims/*.sv | sort))
 TB=(tb/tb_pkg.sv tb/tb_link_serializer.sv tb/tb_rc_driver.sv tb/tb_spi_master.sv tb/tb_output_decoder.sv
+    tb/tb_register_bus_check.sv
     tb/readout_tb.sv)
 [[ -f rtl/top/readout_top.sv ]] || { echo "FAIL: rtl/top/readout_top.sv does not exist yet" >&2; exit 1; }
 

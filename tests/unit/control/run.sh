@@ -63,7 +63,8 @@ build tb_control \
     "$COMMON/sync_bit.sv" "$COMMON/reset_sync.sv" \
     "$RTL/run_control.sv" "$RTL/spi_slave.sv" "$RTL/bus_master.sv" \
     "$RTL/global_registers.sv" "$RTL/control.sv" "$RTL/bus_target.sv" \
-    "$UNIT/tb_rc_driver.sv" "$UNIT/tb_register_block.sv" "$UNIT/tb_control.sv"
+    "$UNIT/tb_rc_driver.sv" "$UNIT/tb_register_block.sv" "$UNIT/tb_control.sv" \
+    "$ROOT/tb/tb_register_bus_check.sv"
 
 # Four-state run in Icarus
 iverilog -g2012 -o "$BUILD/tb_control_reset.vvp" -s tb_control_reset \
@@ -76,11 +77,13 @@ status=0
 run run_control "$BUILD/tb_run_control/tb_run_control" +seed=$SEED || status=1
 run_negative run_control_latency_33 "$BUILD/tb_run_control/tb_run_control" +seed=$SEED +edge_shift=-1 || status=1
 run_negative run_control_latency_31 "$BUILD/tb_run_control/tb_run_control" +seed=$SEED +edge_shift=1 || status=1
+run_negative run_control_flag_stuck "$BUILD/tb_run_control/tb_run_control" +seed=$SEED +plant_flag_stuck || status=1
 run time_receiver "$BUILD/tb_time_receiver/tb_time_receiver" +seed=$SEED || status=1
 run_negative time_receiver_ignore_hold "$BUILD/tb_time_receiver/tb_time_receiver" +seed=$SEED +ignore_hold || status=1
 run control "$BUILD/tb_control/tb_control" +seed=$SEED || status=1
 run_negative control_plant_tag_reset "$BUILD/tb_control/tb_control" +seed=$SEED +plant_tag_reset || status=1
 run_negative control_plant_target_reset "$BUILD/tb_control/tb_control" +seed=$SEED +plant_target_reset || status=1
+run_negative control_plant_address_late "$BUILD/tb_control/tb_control" +seed=$SEED +plant_address_late || status=1
 run control_reset vvp -N "$BUILD/tb_control_reset.vvp" || status=1
 run_negative control_reset_no_por vvp -N "$BUILD/tb_control_reset.vvp" +no_por || status=1
 run_negative ooc_summary_slow python3 "$ROOT/scripts/control_ooc_summary.py" "$ROOT/tests/cases/control/ooc_slow" || status=1

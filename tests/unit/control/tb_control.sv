@@ -259,6 +259,7 @@ module tb_control;
     int          seed;
     bit          plant_tag_reset = 0;
     bit          plant_target_reset = 0;
+    bit          plant_address_late = 0;
 
     task automatic expect_read(input logic [14:0] address, input logic [31:0] expected,
                                input logic [7:0] expected_status, input string name);
@@ -277,6 +278,20 @@ module tb_control;
     endtask
 
     localparam logic [14:0] CHANNEL_BASE [4] = '{15'h1000, 15'h2000, 15'h3000, 15'h4000};
+
+    // The address shows another global register in the cycle before
+    // bus_request (DISPATCH, state 1) and the right one in the request cycle
+    task automatic plant_late_address();
+        logic [14:0] address;
+        do @(negedge ref_clk);
+        while (!(dut.bus_master.state == 3'd1 && dut.bus_master.decoded_local));
+        address = dut.bus_master.local_address;
+        force dut.bus_master.local_address = address ^ 15'h0001;
+        @(negedge ref_clk);
+        force dut.bus_master.local_address = address;
+        @(negedge ref_clk);
+        release dut.bus_master.local_address;
+    endtask
 
     // ------------------------------------------------------------------------
     // Target reset around the issue
@@ -369,7 +384,15 @@ module tb_control;
         if ($test$plusargs("plant_tag_reset")) plant_tag_reset = 1;
         // Planted hazard: the domain reset clears the target's tag synchronizer
         if ($test$plusargs("plant_target_reset")) plant_target_reset = 1;
-        $display("seed %0d, plant_tag_reset %0d, plant_target_reset %0d", seed, plant_tag_reset, plant_target_reset);
+        // Planted hazard: the first local access moves its address with
+        // bus_request instead of a cycle before
+        if ($test$plusargs("plant_address_late")) plant_address_late = 1;
+        $display("seed %0d, plant_tag_reset %0d, plant_target_reset %0d, plant_address_late %0d", seed,
+                 plant_tag_reset, plant_target_reset, plant_address_late);
+        if (plant_address_late)
+            fork
+                plant_late_address();
+            join_none
 
         driver.push_idles(3);
         repeat (8) @(posedge ref_clk);

@@ -120,7 +120,22 @@ module tb_run_control;
     logic [31:0] previous_errors;
     logic [31:0] previous_resets;
     logic        previous_toggle;
+    logic        clear_taken = 1'b0;
+    bit          step_skip = 0;
     int          cycle_failures = 0;
+    int          counter_failures = 0;
+
+    always @(posedge clk) clear_taken = counter_clear;
+
+    // A counter steps by at most one per edge and only CLEAR takes it back,
+    // and its saturation flag is set exactly while it reads the maximum
+    function automatic bit counter_step_ok(input logic [31:0] now_value, input logic [31:0] last_value,
+                                           input logic full);
+        if (full != (now_value == 32'hFFFF_FFFF)) return 0;
+        if (clear_taken) return now_value == 0;
+        if (step_skip) return 1;
+        return now_value == last_value || {1'b0, now_value} == {1'b0, last_value} + 33'd1;
+    endfunction
 
     always @(negedge clk) begin
         if (model_active) begin
@@ -153,6 +168,16 @@ module tb_run_control;
                 check_quiet(rc_commands_snapshot == previous_commands && rc_errors_snapshot == previous_errors
                             && rc_resets_snapshot == previous_resets,
                             $sformatf("snapshot copies at edge %0d", e));
+
+            if (!counter_step_ok(rc_commands, previous_commands, dut.commands_full)
+                || !counter_step_ok(rc_errors, previous_errors, dut.errors_full)
+                || !counter_step_ok(rc_resets, previous_resets, dut.resets_full)) begin
+                counter_failures++;
+                check_quiet(0, $sformatf("counters at edge %0d: commands 0x%08h after 0x%08h full %b, errors 0x%08h after 0x%08h full %b, resets 0x%08h after 0x%08h full %b, clear %b",
+                    e, rc_commands, previous_commands, dut.commands_full, rc_errors, previous_errors,
+                    dut.errors_full, rc_resets, previous_resets, dut.resets_full, clear_taken));
+            end
+            step_skip = 0;
         end
         previous_commands = rc_commands;
         previous_errors   = rc_errors;
@@ -231,6 +256,7 @@ module tb_run_control;
     // ------------------------------------------------------------------------
 
     int         seed;
+    bit         plant_flag_stuck;
     int         offset_bits;
     int         symbol;
     int         first_reset;
@@ -243,8 +269,10 @@ module tb_run_control;
     initial begin
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("edge_shift=%d", edge_shift)) edge_shift = 0;
+        // Planted fault: the saturation flags never set, so the counters wrap
+        plant_flag_stuck = $test$plusargs("plant_flag_stuck");
         void'($urandom(seed));
-        $display("seed %0d, edge shift %0d", seed, edge_shift);
+        $display("seed %0d, edge shift %0d, plant_flag_stuck %0d", seed, edge_shift, plant_flag_stuck);
 
         // Random bit offset before the first comma
         offset_bits = int'($urandom_range(13, 0));
@@ -468,10 +496,93 @@ module tb_run_control;
         check(time_count == 48'd32768 && time_young == 0, "not young at time 32768");
 
         // --------------------------------------------------------------------
+        // Counter saturation
+        // --------------------------------------------------------------------
+
+        // 2^32 events cannot be simulated, so each counter is forced to three
+        // below its maximum for one cycle and released, which it keeps until
+        // its next increment. Its flag stays clear, as after 2^32 - 3
+        // increments. The per-edge comparison above checks every step.
+
+        drain();
+        @(negedge clk);
+        #1;
+        step_skip = 1;
+        force dut.rc_commands = 32'hFFFF_FFFC;
+        force dut.rc_errors   = 32'hFFFF_FFFC;
+        force dut.rc_resets   = 32'hFFFF_FFFC;
+        @(negedge clk);
+        #1;
+        release dut.rc_commands;
+        release dut.rc_errors;
+        release dut.rc_resets;
+        if (plant_flag_stuck) begin
+            force dut.commands_full = 1'b0;
+            force dut.errors_full   = 1'b0;
+            force dut.resets_full   = 1'b0;
+        end
+        repeat (3) @(negedge clk);
+        check(rc_commands == 32'hFFFF_FFFC && rc_errors == 32'hFFFF_FFFC && rc_resets == 32'hFFFF_FFFC
+              && !dut.commands_full && !dut.errors_full && !dut.resets_full,
+              "counters preloaded to 0xFFFFFFFC with their flags clear");
+
+        // A RESET counts in RC_COMMANDS and RC_RESETS, the unknown byte in
+        // RC_ERRORS
+        for (int step = 1; step <= 5; step++) begin
+            logic [31:0] expected;
+            expected = (step >= 3) ? 32'hFFFF_FFFF : 32'hFFFF_FFFC + 32'(step);
+            symbol = push_command(8'h30);
+            idles(1);
+            void'(push_command(8'h55));
+            drain();
+            check(rc_commands == expected && rc_errors == expected && rc_resets == expected,
+                  $sformatf("saturation step %0d: RC_COMMANDS 0x%08h, RC_ERRORS 0x%08h, RC_RESETS 0x%08h, expected 0x%08h",
+                            step, rc_commands, rc_errors, rc_resets, expected));
+            check(dut.commands_full == (step >= 3) && dut.errors_full == (step >= 3) && dut.resets_full == (step >= 3),
+                  $sformatf("saturation step %0d: flags %b%b%b", step, dut.commands_full, dut.errors_full,
+                            dut.resets_full));
+        end
+
+        // Snapshot of the saturated counters
+        toggle_checked = 0;
+        @(negedge clk);
+        snapshot_request = 1'b1;
+        @(negedge clk);
+        snapshot_request = 1'b0;
+        repeat (8) @(negedge clk);
+        model_toggle = snapshot_toggle;
+        toggle_checked = 1;
+        check(rc_commands_snapshot == 32'hFFFF_FFFF && rc_errors_snapshot == 32'hFFFF_FFFF
+              && rc_resets_snapshot == 32'hFFFF_FFFF, "snapshot copies hold the saturated counters");
+
+        // CLEAR takes the counters and flags to zero, and they count again
+        @(negedge clk);
+        counter_clear = 1'b1;
+        @(negedge clk);
+        counter_clear = 1'b0;
+        check(rc_commands == 0 && rc_errors == 0 && rc_resets == 0
+              && !dut.commands_full && !dut.errors_full && !dut.resets_full,
+              "CLEAR zeros the saturated counters and their flags");
+        symbol = push_command(8'h30);
+        idles(1);
+        void'(push_command(8'h55));
+        drain();
+        check(rc_commands == 1 && rc_errors == 1 && rc_resets == 1,
+              $sformatf("counting resumes after CLEAR: %0d %0d %0d", rc_commands, rc_errors, rc_resets));
+        check(rc_commands_snapshot == 32'hFFFF_FFFF, "CLEAR leaves the snapshot copies");
+        if (plant_flag_stuck) begin
+            release dut.commands_full;
+            release dut.errors_full;
+            release dut.resets_full;
+        end
+
+        // --------------------------------------------------------------------
         // Result
         // --------------------------------------------------------------------
 
         drain();
+        check(counter_failures == 0, $sformatf("per-edge counter and flag comparison, %0d mismatching edges",
+                                               counter_failures));
         check(cycle_failures == 0, $sformatf("per-cycle model comparison, %0d mismatching cycles", cycle_failures));
         check(quiet_failed == 0, $sformatf("per-cycle snapshot copy checks, %0d failures", quiet_failed));
         if (report() != 0) $fatal(1, "run_control testbench failed");

@@ -129,20 +129,25 @@ def lane_latency():
                    range(0, 9), False, (57, 20, 21, 22))
 
 
-def straddle(header, lane, bounds):
-    # Review finding RV-05: four hits of every link of one lane in bucket
-    # 2060 and four in 2061, eight back to back per link at the line limit
+def straddle_hits(lane, bucket=2060, first=120):
+    # Review finding RV-05: four hits of every link of one lane in a bucket
+    # and four in the next, eight back to back per link at the line limit
     # (one every 14 cycles), arriving 0.49 to 1.74 us after their timestamp.
-    # Fiber hits come in same-channel pairs, so all are kept. The bounds are
-    # the output budget of the specification, section 10, in ns from the
-    # timestamp, and the hits a framer at the output capacity takes by the
-    # 4.8 us deadline.
-    lines = header + ["cycles 400", "complete"]
+    # Fiber hits come in same-channel pairs, so all are kept.
+    lines = []
     for local in range(9):
         link = 9 * lane + local
         fiber = " ch=5" if link % 18 >= 14 else ""
         for i in range(8):
-            lines.append(f"{120 + 14 * i + local} {link} {4120 + 2 * (i // 4) + i % 2}{fiber}")
+            lines.append(f"{first + 14 * i + local} {link} {2 * bucket + 2 * (i // 4) + i % 2}{fiber}")
+    return lines
+
+
+def straddle(header, lane, bounds):
+    # The bounds are the output budget of the specification, section 10, in
+    # ns from the timestamp, and the hits a framer at the output capacity
+    # takes by the 4.8 us deadline.
+    lines = header + ["cycles 400", "complete"] + straddle_hits(lane)
     lines += ["expect outputs 72", "expect FILTER_A 0", "expect pass_lag 2"]
     return lines + [f"{kind} {name} {value}" for kind, name, value in bounds]
 
@@ -168,8 +173,50 @@ def lane_straddle_read_lane0():
                         ("atleast", "framer_taken", 50)))
 
 
+def straddle_merge_age():
+    # Review finding RV-11, measured on the hits of lane_straddle_read
+    return ["# Review finding RV-11: the hits of lane_straddle_read. The first hit of",
+            "# bucket 2060 is written by the merge at most 89 cycles after the sort copy",
+            "# of the time shows the bucket at age R, at bucket age 244, or 245 when the",
+            "# copy skips a tick (specification, section 10). It heads its merge input",
+            "# past A = 240, and with the rest of the image quiet no head is dropped.",
+            "cycles 400",
+            "complete"] + straddle_hits(1) + \
+           ["expect outputs 72", "expect stale1 0", "atleast merge_head_age 240",
+            "atmost merge_write_cycles 89", "atmost merge_write_age 245", "atleast merge_write_age 240"]
+
+
+def output_fifo_window():
+    # Review finding RV-12: the worst case of one unfiltered lane, on lane 0
+    # and then on lane 2 once the output FIFO has emptied
+    return ["# Review finding RV-12: the hits of lane_straddle_read on lane 0, then on",
+            "# lane 2 in buckets 2285 and 2286. Each burst is written from 11 cycles",
+            "# after the pass, which leaves 1.788 us, or 50 hits at the output capacity,",
+            "# before the framer deadline. A framer model reads the output FIFO, which",
+            "# holds at most those 50 hits and six frame markers, 56 words, or 72 of 512",
+            "# with the 16 reserved words (specification, section 10).",
+            "cycles 800",
+            "complete",
+            "framer"] + straddle_hits(0) + straddle_hits(2, 2285, 420) + \
+           ["expect outputs 144", "expect OUT_FULL 0", "atmost out_peak 56", "atleast line_sent 100"]
+
+
+def output_fifo_two_lanes():
+    # The same worst case on lanes 0 and 2 at once, which is twice the write
+    # rate above the output capacity that one burst gives
+    return ["# The hits of lane_straddle_read on lanes 0 and 2 at once. The merge writes",
+            "# above the output capacity for twice as long as in output_fifo_window, so",
+            "# the output FIFO may hold more than one lane's window. Section 10 bounds it",
+            "# by 161 hits, six markers and 16 reserved words, and no hit is refused.",
+            "cycles 400",
+            "framer"] + straddle_hits(0) + straddle_hits(2) + \
+           ["expect OUT_FULL 0", "atmost out_peak_hits 161", "atleast line_sent 50"]
+
+
 for name, make in (("burst_all", burst_all), ("design_load", design_load), ("model_queue_lag", model_queue_lag),
                    ("filter_latency", filter_latency), ("lane_latency", lane_latency),
                    ("stale_merge", stale_merge), ("flush_histogram", flush_histogram),
-                   ("lane_straddle_read", lane_straddle_read), ("lane_straddle_read_lane0", lane_straddle_read_lane0)):
+                   ("lane_straddle_read", lane_straddle_read), ("lane_straddle_read_lane0", lane_straddle_read_lane0),
+                   ("straddle_merge_age", straddle_merge_age), ("output_fifo_window", output_fifo_window),
+                   ("output_fifo_two_lanes", output_fifo_two_lanes)):
     (CASES / f"{name}.txt").write_text(BANNER + "\n".join(make()) + "\n")

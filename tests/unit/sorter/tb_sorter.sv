@@ -88,6 +88,7 @@ module tb_sorter;
   int     run_cycles  = 2000;
   int     start_tick  = 4000;
   int     drain       = 3;
+  bit     framer_model = 1'b0;
   bit     expect_complete = 1'b0;
   string  expect_names  [$];
   longint expect_values [$];
@@ -166,6 +167,8 @@ module tb_sorter;
         drain = words[1].atoi();
       else if (word == "complete" && words.size() == 1)
         expect_complete = 1'b1;
+      else if (word == "framer" && words.size() == 1)
+        framer_model = 1'b1;
       else if ((word == "expect" || word == "atleast" || word == "atmost") && words.size() == 3) begin
         expect_names.push_back(words[1]);
         expect_values.push_back(longint'(words[2].atoi()));
@@ -308,6 +311,34 @@ module tb_sorter;
   longint     framer_taken = 0;
   bit         snapshot_taken = 1'b0;
   int         snapshot_cycle = -1;
+
+  // Merge age of the first hit that reaches the merge: its bucket age in the
+  // sort copy of the time, and the cycles since that copy first showed the
+  // bucket at age R, when it first heads a merge input and when it is
+  // written to the output FIFO
+  int         first_merge_id = -1;
+  longint     merge_head_age = -1;
+  longint     merge_head_age_q = -1;
+  longint     merge_head_cycles = -1;
+  longint     merge_write_age = -1;
+  longint     merge_write_cycles = -1;
+
+  // Framer model reading the output FIFO. A hit in time takes 320/9 ns of
+  // line time (28.125 Mhit/s), a marker or a hit past the 4.8 us deadline one
+  // tx_clk cycle (8 ns). Times are in ninths of a ns.
+  typedef struct {
+    bit     marker;
+    longint tick;
+    longint written;
+  } out_word_t;
+
+  out_word_t  out_queue [$];
+  int         out_queue_hits = 0;
+  int         out_peak = 0;
+  int         out_peak_hits = 0;
+  longint     line_free = 0;
+  longint     line_sent = 0;
+  longint     line_deadline = 0;
 
   // Output stream checks
   int         order_errors = 0;
@@ -544,6 +575,10 @@ module tb_sorter;
       automatic longint age   = age_ns(cycle, hit_tick[id]);
       automatic longint first;
       write_age_most = (age > write_age_most) ? age : write_age_most;
+      if (id == first_merge_id) begin
+        merge_write_age    = signed10((longint'(now) >> 1) - hit_bucket[id]);
+        merge_write_cycles = longint'(cycle - reach_cycle[ring]);
+      end
       release_most   = (age - 12 * outputs > release_most) ? age - 12 * outputs : release_most;
       if (!bucket_written.exists(hit_bucket[id])) begin
         bucket_written[hit_bucket[id]] = 1'b1;
@@ -769,6 +804,15 @@ module tb_sorter;
       discard_answer = in_discard[0];
 
       if (!datapath_reset) begin
+        if (first_merge_id < 0 && zeros == 0)
+          for (int k = 0; k < LANES; k++)
+            if (first_merge_id < 0 && dut.merge_valid[k]) begin
+              automatic int id = int'(dut.merge_item[k].hit[16:0]);
+              first_merge_id    = id;
+              merge_head_age    = signed10((longint'(now) >> 1) - hit_bucket[id]);
+              merge_head_age_q  = signed10((longint'(dut.now_q) >> 1) - hit_bucket[id]);
+              merge_head_cycles = longint'(cycle - reach_cycle[int'(hit_bucket[id] & 1023)]);
+            end
         observe_stale();
         observe_filter(0, dut.read_valid[1] && dut.read_pop[1], dut.read_item[1],
                        dut.filter[0].filter.ready && dut.filter[0].filter.head_fiber,
@@ -784,6 +828,14 @@ module tb_sorter;
           $display("output FIFO written while full");
         end else
           out_level++;
+        if (framer_model) begin
+          automatic int id = int'(out_data[16:0]);
+          out_queue.push_back('{marker: out_data[35], tick: (out_data[35] || id >= hit_count) ? 0 : hit_tick[id],
+                                written: 9 * 12 * longint'(cycle + 1)});
+          out_queue_hits += int'(!out_data[35]);
+          out_peak      = (out_level > out_peak) ? out_level : out_peak;
+          out_peak_hits = (out_queue_hits > out_peak_hits) ? out_queue_hits : out_peak_hits;
+        end
         output_word(out_data, ticks_at[(cycle + 6) % 8], epoch_previous);
       end
 
@@ -809,6 +861,35 @@ module tb_sorter;
       epoch_previous = epoch_q_model;
       if (now_valid)
         epoch_q_model = now_epoch;
+    end
+  endtask
+
+  // ==========================================================================
+  // Framer model
+  // ==========================================================================
+
+  // Takes every word written up to the start of this cycle that the line has
+  // room for. Ages follow age_ns, so the model holds only before a zero.
+  task automatic framer_read();
+    longint limit;
+    limit = 9 * 12 * longint'(cycle);
+    while (stall_left == 0 && out_queue.size() > 0) begin
+      automatic out_word_t word = out_queue[0];
+      automatic longint    take = (word.written > line_free) ? word.written : line_free;
+      if (take > limit)
+        break;
+      if (word.marker)
+        line_free = take + 72;
+      else if (72 * (longint'(start_tick) - word.tick) + take > 9 * 4800) begin
+        line_deadline++;
+        line_free = take + 72;
+      end else begin
+        line_sent++;
+        line_free = take + 320;
+      end
+      out_queue_hits -= int'(!word.marker);
+      void'(out_queue.pop_front());
+      out_level--;
     end
   endtask
 
@@ -903,10 +984,14 @@ module tb_sorter;
     end
 
     // Output FIFO read by the framer
-    drain_phase++;
-    if (stall_left == 0 && drain_phase >= drain && out_level > 0) begin
-      drain_phase = 0;
-      out_level--;
+    if (framer_model)
+      framer_read();
+    else begin
+      drain_phase++;
+      if (stall_left == 0 && drain_phase >= drain && out_level > 0) begin
+        drain_phase = 0;
+        out_level--;
+      end
     end
 
     for (int l = 0; l < LINK_COUNT; l++) begin
@@ -1066,6 +1151,12 @@ module tb_sorter;
     $display("first write %0d ns after the oldest tick, latest write %0d ns, release %0d ns + 12 ns a hit ahead",
              first_write_most, write_age_most, release_most);
     $display("framer at the output capacity takes %0d of %0d hits within 4800 ns", framer_taken, outputs);
+    if (first_merge_id >= 0)
+      $display("first hit at the merge: bucket age %0d (%0d in now_q) %0d cycles after age R, written at age %0d %0d cycles after",
+               merge_head_age, merge_head_age_q, merge_head_cycles, merge_write_age, merge_write_cycles);
+    if (framer_model)
+      $display("framer model: %0d sent, %0d past the deadline, output FIFO at most %0d words, %0d of them hits",
+               line_sent, line_deadline, out_peak, out_peak_hits);
     $display("MERGED %0d OUT_FULL %0d OUT_REFUSED %0d FILTER_A %0d FILTER_B %0d",
              global_live[0], global_live[1], global_live[2], global_live[3], global_live[4]);
     begin
@@ -1318,6 +1409,11 @@ module tb_sorter;
             $sformatf("HITS %0d, counted %0d, left in FIFOs %0d", hits_delivered, dropped, fifo_left));
     end
 
+    if (framer_model)
+      check("framer-drained", out_queue.size() == 0 && line_sent + line_deadline == outputs && zeros == 0,
+            $sformatf("%0d words left, %0d sent and %0d past the deadline of %0d written, %0d zeros", out_queue.size(),
+                      line_sent, line_deadline, outputs, zeros));
+
     if (expect_complete) begin
       longint written_left;
       written_left = 0;
@@ -1381,6 +1477,22 @@ module tb_sorter;
         actual = release_most;
       else if (name == "framer_taken")
         actual = (write_age_most < 0) ? -1 : framer_taken;
+      else if (name == "merge_head_age")
+        actual = merge_head_age;
+      else if (name == "merge_head_cycles")
+        actual = merge_head_cycles;
+      else if (name == "merge_write_age")
+        actual = merge_write_age;
+      else if (name == "merge_write_cycles")
+        actual = merge_write_cycles;
+      else if (name == "out_peak" && framer_model)
+        actual = out_peak;
+      else if (name == "out_peak_hits" && framer_model)
+        actual = out_peak_hits;
+      else if (name == "line_sent" && framer_model)
+        actual = line_sent;
+      else if (name == "line_deadline" && framer_model)
+        actual = line_deadline;
       if (expect_bound[i] < 0)
         check($sformatf("atmost-%s", name), actual >= 0 && actual <= expect_values[i],
               $sformatf("%0d, expected at most %0d", actual, expect_values[i]));
