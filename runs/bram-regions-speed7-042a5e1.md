@@ -36,9 +36,13 @@ Seed 3 missed rx_clk_l (`ERROR: Max frequency for clock
 seeds met every clock against four of four with the default regions. The new
 regions held all their RAMs on every seed, while lane_ram still lost 14 to 21
 of its 80, so the swap that pushes a constrained cell out is not only a swap
-with a free cell. The regions cost sort_clk 2 to 6 MHz on every seed and
-rx_clk_r up to 16 MHz, because each input FIFO is pinned to its own half
-while its read side runs on sort_clk in the middle.
+with a free cell. Sort_clk lost 2 to 6 MHz on every seed, and seed 4's sort_clk path
+starts at a histogram update flop (`sort.histograms.lane[1].update_from_second`,
+8.95 ns of routing). The failing rx_clk_l path of seed 3 and the rx_clk_r
+path of seed 1 start at the time copy's stage-valid flop
+(`access[n].time_copy.stage_valid`), the path of release 2.0's least margin
+(README known issue 2), which the block RAM regions do not touch. Only those
+three critical paths were read.
 
 The default set (lane_ram and control) is kept. The added regions stay in
 the script, applied only when named in `FLOORPLAN_REGIONS`. The comparison is
