@@ -8,6 +8,7 @@ module frame_parser (
   input  logic        rst,
 
   input  logic        link_up,
+  input  logic        link_enabled,
   input  logic        symbol_valid,
   input  logic [7:0]  symbol_data,
   input  logic        symbol_is_k,
@@ -18,7 +19,9 @@ module frame_parser (
   output logic        hit_damaged,
 
   output logic        frame_event,
-  output logic        protocol_error_event
+  output logic        protocol_error_event,
+  output logic        lost_frames_event,
+  output logic [15:0] lost_frames
 );
 
   localparam logic [7:0] K28_0 = 8'h1C;
@@ -67,10 +70,34 @@ module frame_parser (
   logic        damaged;
 
   logic [15:0] counter_received;
+  logic        counter_match;
   logic        header_open;
+  logic        header_cut;
 
   assign counter_received = {counter_high, symbol_data};
+  assign counter_match    = counter_received == counter_expected;
   assign header_open      = field != HITS;
+  assign header_cut       = in_frame && header_open;
+
+  // ==========================================================================
+  // Lost frames
+  // ==========================================================================
+
+  // counter_expected also serves LOST_FRAMES, which keeps it across sync
+  // losses. It is written only when a counter is read, so the protocol check
+  // sees the same value as before whenever counter_known is set.
+  logic        expected_known;
+  logic        counter_unread;
+
+  // Bit 0 of the difference is the borrow bit and is not used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0] counter_gap;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // A frame without a readable counter since the last one read takes one
+  // off the gap. It enters as the borrow of a bit below the counters, which
+  // keeps the subtraction to one carry chain.
+  assign counter_gap = {counter_received, 1'b0} - {counter_expected, counter_unread};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -90,21 +117,30 @@ module frame_parser (
       hit_damaged          <= 1'b0;
       frame_event          <= 1'b0;
       protocol_error_event <= 1'b0;
+      expected_known       <= 1'b0;
+      counter_unread       <= 1'b0;
+      lost_frames_event    <= 1'b0;
+      lost_frames          <= '0;
     end else begin
       hit_valid            <= 1'b0;
       frame_event          <= 1'b0;
       protocol_error_event <= 1'b0;
+      lost_frames_event    <= 1'b0;
 
       if (!link_up) begin
         in_frame      <= 1'b0;
         counter_known <= 1'b0;
+        if (header_cut)
+          counter_unread <= 1'b1;
 
       // K28.0 opens a frame and closes an open one
       end else if (frame_start) begin
         frame_event          <= 1'b1;
         protocol_error_event <= in_frame;
-        if (in_frame && header_open)
-          counter_known <= 1'b0;
+        if (header_cut) begin
+          counter_known  <= 1'b0;
+          counter_unread <= 1'b1;
+        end
         in_frame    <= 1'b1;
         field       <= COUNTER_HIGH;
         frame_bytes <= '0;
@@ -115,8 +151,10 @@ module frame_parser (
       // K28.4 closes a frame, and a partial hit or header is an error
       end else if (frame_end) begin
         protocol_error_event <= !in_frame || header_open || hit_byte != '0;
-        if (in_frame && header_open)
-          counter_known <= 1'b0;
+        if (header_cut) begin
+          counter_known  <= 1'b0;
+          counter_unread <= 1'b1;
+        end
         in_frame <= 1'b0;
 
       // K28.5 idles are allowed anywhere, every other K code is an error
@@ -135,11 +173,16 @@ module frame_parser (
         end else if (field == COUNTER_LOW) begin
           field <= HITS;
           if (counter_high_damaged || symbol_error) begin
-            counter_known <= 1'b0;
+            counter_known  <= 1'b0;
+            counter_unread <= 1'b1;
           end else begin
-            protocol_error_event <= counter_known && counter_received != counter_expected;
+            protocol_error_event <= counter_known && !counter_match;
             counter_known        <= 1'b1;
             counter_expected     <= counter_received + 1'b1;
+            lost_frames_event    <= expected_known && !(counter_unread && counter_match);
+            lost_frames          <= counter_gap[16:1];
+            expected_known       <= 1'b1;
+            counter_unread       <= 1'b0;
           end
 
         // Hit bytes
@@ -163,6 +206,10 @@ module frame_parser (
           end
         end
       end
+
+      // A disabled link forgets the expected counter
+      if (!link_enabled)
+        expected_known <= 1'b0;
     end
 
 endmodule

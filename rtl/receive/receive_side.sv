@@ -77,6 +77,8 @@ module receive_side #(
   localparam logic [6:0] COUNTER_LAST    = 7'h12;
   localparam logic [6:0] SNAPSHOT_FIRST  = 7'h28;
   localparam logic [6:0] SNAPSHOT_LAST   = 7'h32;
+  localparam logic [6:0] LOST_FRAMES     = 7'h13;
+  localparam logic [6:0] LOST_SNAPSHOT   = 7'h33;
   localparam logic [4:0] DOMAIN_INDEX    = 5'd31;
   localparam logic [6:0] TRAIN_STEP      = 7'h00;
   localparam logic [6:0] TRAIN_DWELL     = 7'h01;
@@ -410,11 +412,31 @@ module receive_side #(
     end
 
   // ==========================================================================
+  // Lost frames reads
+  // ==========================================================================
+
+  // LOST_FRAMES is kept in registers of its own in each link, because a frame
+  // can add up to 65,535 at once. A read selects the link's live value or
+  // copy straight into the read data, timed like a status read.
+  logic lost_read;
+  logic lost_copy_read;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      lost_read      <= 1'b0;
+      lost_copy_read <= 1'b0;
+    end else begin
+      lost_read      <= request_1 && read_1 && link_hit && offset_1 == LOST_FRAMES;
+      lost_copy_read <= request_1 && read_1 && link_hit && offset_1 == LOST_SNAPSHOT;
+    end
+
+  // ==========================================================================
   // Links
   // ==========================================================================
 
   logic [31:0] link_word [LINKS];
   logic [LINKS-1:0] walk_done;
+  logic [LINKS-1:0] lost_full;
 
   for (genvar j = 0; j < LINKS; j++) begin : link
 
@@ -489,11 +511,14 @@ module receive_side #(
     logic        hit_damaged;
     logic        frame_event;
     logic        protocol_error_event;
+    logic        lost_frames_event;
+    logic [15:0] lost_frames;
 
     frame_parser parser (
       .clk                  (clk),
       .rst                  (rst),
       .link_up              (synced && now_valid),
+      .link_enabled         (enable),
       .symbol_valid         (symbol_valid),
       .symbol_data          (symbol_data),
       .symbol_is_k          (symbol_is_k),
@@ -502,7 +527,9 @@ module receive_side #(
       .hit_data             (hit_data),
       .hit_damaged          (hit_damaged),
       .frame_event          (frame_event),
-      .protocol_error_event (protocol_error_event)
+      .protocol_error_event (protocol_error_event),
+      .lost_frames_event    (lost_frames_event),
+      .lost_frames          (lost_frames)
     );
 
     // Hits
@@ -582,6 +609,51 @@ module receive_side #(
       .snapshot_word    (snapshot_word)
     );
 
+    // Lost frames
+    logic [31:0] lost_count;
+    logic        lost_saturated;
+    logic [31:0] lost_copy;
+    logic        lost_copy_saturated;
+    logic [32:0] lost_sum;
+
+    assign lost_sum = {1'b0, lost_count} + 33'(lost_frames);
+
+    // The count itself wraps, and a flag that the read data applies marks
+    // saturation. This keeps the carry out of the sum off the 32 count bits.
+    always_ff @(posedge clk)
+      if (counter_reset) begin
+        lost_count     <= '0;
+        lost_saturated <= 1'b0;
+      end else if (lost_frames_event) begin
+        lost_count     <= lost_sum[31:0];
+        lost_saturated <= lost_saturated || lost_sum[32];
+      end
+
+    always_ff @(posedge clk)
+      if (por) begin
+        lost_copy           <= '0;
+        lost_copy_saturated <= 1'b0;
+      end else if (take_snapshot) begin
+        lost_copy           <= lost_count;
+        lost_copy_saturated <= lost_saturated;
+      end
+
+    logic        lost_select;
+    logic        lost_copy_select;
+    logic [31:0] lost_word;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        lost_select      <= 1'b0;
+        lost_copy_select <= 1'b0;
+      end else begin
+        lost_select      <= lost_read && read_select[j];
+        lost_copy_select <= lost_copy_read && read_select[j];
+      end
+
+    assign lost_word    = lost_select ? lost_count : lost_copy_select ? lost_copy : '0;
+    assign lost_full[j] = lost_select && lost_saturated || lost_copy_select && lost_copy_saturated;
+
     // Read capture, zero unless this link answers. The answer flags are
     // registered per link, so each drives only its own link's captures.
     logic        link_count;
@@ -609,7 +681,7 @@ module receive_side #(
     end
 
     assign link_word[j] = count_capture | snapshot_capture | {16'h0000, status_capture}
-                        | {27'h0, walk_data} | {31'h0, control_capture};
+                        | {27'h0, walk_data} | {31'h0, control_capture} | lost_word;
   end
 
   // ==========================================================================
@@ -625,6 +697,7 @@ module receive_side #(
   logic [31:0]       domain_word;
   logic              gathered;
   logic [31:0]       gathered_word;
+  logic              gathered_full;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -644,20 +717,23 @@ module receive_side #(
       captured      <= 1'b0;
       gathered      <= 1'b0;
       domain_word   <= '0;
+      gathered_full <= 1'b0;
       bus_done      <= 1'b0;
       bus_read_data <= '0;
       for (int g = 0; g < GROUPS; g++)
         group_word[g] <= '0;
     end else begin
-      captured <= capture_status || capture_control || capture_count || capture_snapshot;
+      captured <= capture_status || capture_control || capture_count || capture_snapshot
+                  || lost_read || lost_copy_read;
       gathered <= captured || domain_captured || |walk_done;
 
-      domain_word <= domain_capture;
+      domain_word   <= domain_capture;
+      gathered_full <= |lost_full;
       for (int g = 0; g < GROUPS; g++)
         group_word[g] <= group_or[g];
 
       bus_done      <= gathered || (request_1 && write_hit_1);
-      bus_read_data <= gathered ? gathered_word : '0;
+      bus_read_data <= gathered ? gathered_word | {32{gathered_full}} : '0;
     end
 
 endmodule

@@ -20,6 +20,7 @@ module tb_hit_decoder;
   logic        now_young     = 1'b0;
   logic        now_epoch     = 1'b0;
   logic        link_up       = 1'b1;
+  logic        link_enabled  = 1'b1;
   logic        sort_in_reset = 1'b0;
   logic        fifo_full     = 1'b0;
 
@@ -44,6 +45,8 @@ module tb_hit_decoder;
   logic [1:0]  hit_damaged;
   logic [1:0]  frame_event;
   logic [1:0]  protocol_error_event;
+  logic [1:0]  lost_frames_event;
+  logic [15:0] lost_frames [2];
   logic [1:0]  walk_read_done;
   logic [4:0]  walk_read_data [2];
   logic [1:0]  fifo_write;
@@ -60,6 +63,7 @@ module tb_hit_decoder;
       .clk                  (clk),
       .rst                  (rst),
       .link_up              (link_up),
+      .link_enabled         (link_enabled),
       .symbol_valid         (symbol_valid && selected[l]),
       .symbol_data          (symbol_data),
       .symbol_is_k          (symbol_is_k),
@@ -68,7 +72,9 @@ module tb_hit_decoder;
       .hit_data             (hit_data[l]),
       .hit_damaged          (hit_damaged[l]),
       .frame_event          (frame_event[l]),
-      .protocol_error_event (protocol_error_event[l])
+      .protocol_error_event (protocol_error_event[l]),
+      .lost_frames_event    (lost_frames_event[l]),
+      .lost_frames          (lost_frames[l])
     );
 
     hit_decoder #(
@@ -124,6 +130,7 @@ module tb_hit_decoder;
 
   int          frames          [2];
   int          protocol_errors [2];
+  longint      lost            [2];
   int          hit_errors      [2];
   int          pre_resets      [2];
   int          lates           [2];
@@ -137,7 +144,7 @@ module tb_hit_decoder;
 
   initial
     for (int l = 0; l < 2; l++) begin
-      frames[l] = 0; protocol_errors[l] = 0; hit_errors[l] = 0; pre_resets[l] = 0;
+      frames[l] = 0; protocol_errors[l] = 0; lost[l] = 0; hit_errors[l] = 0; pre_resets[l] = 0;
       lates[l] = 0; earlies[l] = 0; losts[l] = 0; hits[l] = 0; outcomes[l] = 0;
       words[l] = 0; word_mismatches[l] = 0;
     end
@@ -147,6 +154,7 @@ module tb_hit_decoder;
       int count;
       if (frame_event[l])          frames[l]++;
       if (protocol_error_event[l]) protocol_errors[l]++;
+      if (lost_frames_event[l])    lost[l] += lost_frames[l];
       if (hit_error_event[l])      hit_errors[l]++;
       if (pre_reset_event[l])      pre_resets[l]++;
       if (late_event[l])           lates[l]++;
@@ -248,6 +256,7 @@ module tb_hit_decoder;
     case (name)
       "frames":          return frames[l];
       "protocol_errors": return protocol_errors[l];
+      "lost_frames":     return lost[l];
       "hit_errors":      return hit_errors[l];
       "pre_reset":       return pre_resets[l];
       "late":            return lates[l];
@@ -325,6 +334,14 @@ module tb_hit_decoder;
         "young":    begin void'($fscanf(file, "%d", a)); drain(); now_young = a[0]; end
         "epoch":    begin void'($fscanf(file, "%d", a)); drain(); now_epoch = a[0]; end
         "up":       begin void'($fscanf(file, "%d", a)); drain(); link_up = a[0]; end
+        "enabled":  begin void'($fscanf(file, "%d", a)); drain(); link_enabled = a[0]; end
+        "reset": begin
+          drain();
+          @(negedge clk);
+          rst = 1'b1;
+          @(negedge clk);
+          rst = 1'b0;
+        end
         "full":     begin void'($fscanf(file, "%d", a)); drain(); fifo_full = a[0]; end
         "sort_reset": begin
           void'($fscanf(file, "%d", a)); drain(); sort_in_reset = a[0];
@@ -372,6 +389,15 @@ module tb_hit_decoder;
           push(8'(a), 1'b0, 1'b0);
         end
         "end": push(8'h9C, 1'b1, 1'b0);
+
+        // damaged_frame COUNTER BYTE: frame start and counter, byte 0 (high)
+        // or 1 (low) with a code error
+        "damaged_frame": begin
+          void'($fscanf(file, "%h %d", a, b));
+          push(8'h1C, 1'b1, 1'b0);
+          push(8'(a >> 8), 1'b0, b == 0);
+          push(8'(a), 1'b0, b == 1);
+        end
 
         // hit TIMESTAMP TYPE PAYLOAD: a hit that must pass
         // drop TIMESTAMP TYPE PAYLOAD: a hit that must not reach the FIFO

@@ -29,6 +29,11 @@ module tb_receive_side;
 
   localparam logic [COUNTERS-1:0] SATURATE = 11'b011_1110_1111;
 
+  // LOST_FRAMES is kept apart from the counter engine and follows its
+  // counters at index 11, offset 0x13
+  localparam int LOST_FRAMES = COUNTERS;
+  localparam int TRACKED     = COUNTERS + 1;
+
   // ==========================================================================
   // Clock, time and device under test
   // ==========================================================================
@@ -263,17 +268,26 @@ module tb_receive_side;
     end
   end
 
-  int count_now  [LINKS][COUNTERS];
-  int count_ring [LINKS][COUNTERS][HISTORY];
-  int writes     [LINKS];
+  logic [LINKS-1:0] lost_frames_event;
+  logic [15:0]      lost_frames [LINKS];
+
+  for (genvar j = 0; j < LINKS; j++) begin : lost_probe
+    assign lost_frames_event[j] = dut.link[j].lost_frames_event;
+    assign lost_frames[j]       = dut.link[j].lost_frames;
+  end
+
+  longint count_now  [LINKS][TRACKED];
+  longint count_ring [LINKS][TRACKED][HISTORY];
+  int     writes     [LINKS];
 
   initial forever begin
     @(posedge clk);
     for (int j = 0; j < LINKS; j++) begin
-      for (int k = 0; k < COUNTERS; k++) begin
+      for (int k = 0; k < COUNTERS; k++)
         if (link_events[j][k]) count_now[j][k]++;
+      if (lost_frames_event[j]) count_now[j][LOST_FRAMES] += lost_frames[j];
+      for (int k = 0; k < TRACKED; k++)
         count_ring[j][k][(cycle + 1) % HISTORY] = count_now[j][k];
-      end
       if (fifo_write[j]) writes[j]++;
     end
   end
@@ -286,10 +300,12 @@ module tb_receive_side;
     return count_ring[link][counter][at % HISTORY];
   endfunction
 
-  longint preload [LINKS][COUNTERS];
+  longint preload [LINKS][TRACKED];
 
   function automatic logic [31:0] value_at(input int link, input int counter, input longint at);
     longint total = preload[link][counter] + count_at(link, counter, at);
+    if (counter == LOST_FRAMES)
+      return total > 64'hFFFF_FFFF ? 32'hFFFF_FFFF : 32'(total);
     if (SATURATE[counter])
       return total > 65535 ? 32'd65535 : 32'(total);
     return 32'(total);
@@ -318,14 +334,14 @@ module tb_receive_side;
 
   // Every snapshot copy of the given links must match one common cycle
   task automatic check_snapshot(input longint taken, input int span, input int links [$]);
-    logic [31:0] copy [LINKS][COUNTERS];
+    logic [31:0] copy [LINKS][TRACKED];
     bit          answered;
     longint      requested;
     longint      done_at;
     int          matching = 0;
     longint      earliest = -1;
     foreach (links[i])
-      for (int k = 0; k < COUNTERS; k++) begin
+      for (int k = 0; k < TRACKED; k++) begin
         access(1'b0, link_address(links[i], 8'h28 + k), '0, copy[links[i]][k], answered,
                requested, done_at);
         if (!answered) begin
@@ -336,7 +352,7 @@ module tb_receive_side;
     for (longint t = taken; t <= taken + span; t++) begin
       bit all = 1'b1;
       foreach (links[i])
-        for (int k = 0; k < COUNTERS; k++)
+        for (int k = 0; k < TRACKED; k++)
           if (value_at(links[i], k, t) != copy[links[i]][k]) all = 1'b0;
       if (all) begin
         matching++;
@@ -351,7 +367,7 @@ module tb_receive_side;
       failed++;
       $display("FAIL snapshot of %0d links matching no single cycle", links.size());
       foreach (links[i])
-        for (int k = 0; k < COUNTERS; k++)
+        for (int k = 0; k < TRACKED; k++)
           $display("  link %0d counter %0d copy %0d count %0d..%0d", links[i], k,
                    copy[links[i]][k], value_at(links[i], k, taken),
                    value_at(links[i], k, taken + span));
@@ -441,6 +457,42 @@ module tb_receive_side;
   endtask
 
   // ==========================================================================
+  // Lost frames
+  // ==========================================================================
+
+  // Frame with a counter and no hits, byte 0 or 1 of the counter damaged
+  task automatic push_frame(input int link, input logic [15:0] counter, input int damaged = -1);
+    while (waiting(link) > RING - 8) @(posedge clk);
+    push(link, 8'h1C, 1'b1);
+    push(link, counter[15:8], 1'b0, damaged == 0);
+    push(link, counter[7:0], 1'b0, damaged == 1);
+    push(link, 8'h9C, 1'b1);
+  endtask
+
+  task automatic read_lost(input int link, output longint value);
+    logic [31:0] data;
+    read_register(link_address(link, 8'h13), data);
+    value = longint'(data);
+  endtask
+
+  task automatic expect_lost(input string name, input int link, input longint expected);
+    logic [31:0] data;
+    read_register(link_address(link, 8'h13), data);
+    check($sformatf("link %0d LOST_FRAMES, %s", link, name), data, expected);
+  endtask
+
+  task automatic wait_synced(input int link, input int limit);
+    logic [31:0] data;
+    int          waited = 0;
+    do begin
+      repeat (1000) @(posedge clk);
+      waited += 1000;
+      read_register(link_address(link, 0), data);
+    end while (!data[0] && waited < limit);
+    check($sformatf("link %0d synchronized within %0d cycles", link, limit), data[0], 1);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -450,7 +502,7 @@ module tb_receive_side;
     longint      second;
     int          busy [$] = '{0, 5, 14, 17};
     int          all  [$];
-    logic [31:0] kept [COUNTERS];
+    logic [31:0] kept [TRACKED];
     logic [31:0] hits_before [2];
     logic [31:0] errors_before [2];
 
@@ -458,12 +510,12 @@ module tb_receive_side;
       ring_head[j]      = 0;
       ring_tail[j]      = 0;
       line_disparity[j] = 1'b0;
-      for (int k = 0; k < COUNTERS; k++) count_now[j][k] = 0;
+      for (int k = 0; k < TRACKED; k++) count_now[j][k] = 0;
       traffic[j]    = 1'b0;
       writes[j]     = 0;
       frame_next[j] = 16'(j * 1000);
       all.push_back(j);
-      for (int k = 0; k < COUNTERS; k++) preload[j][k] = 0;
+      for (int k = 0; k < TRACKED; k++) preload[j][k] = 0;
       line_bits[j] = 64'($urandom_range(0, 1023));
       line_fill[j] = j % 10;
     end
@@ -507,8 +559,10 @@ module tb_receive_side;
     expect_silent(1'b0, link_address(18, 0));
     expect_silent(1'b0, link_address(30, 1));
     expect_silent(1'b0, link_address(0, 8'h02));
-    expect_silent(1'b0, link_address(0, 8'h13));
-    expect_silent(1'b0, link_address(0, 8'h33));
+    expect_silent(1'b0, link_address(0, 8'h14));
+    expect_silent(1'b0, link_address(0, 8'h34));
+    expect_silent(1'b1, link_address(0, 8'h13));
+    expect_silent(1'b1, link_address(0, 8'h33));
     expect_silent(1'b0, link_address(0, 8'h40));
     expect_silent(1'b0, BASE + 32'hF83);
     expect_silent(1'b0, BASE + 32'hF84);
@@ -527,7 +581,7 @@ module tb_receive_side;
     start_traffic(busy);
     repeat (3000) @(posedge clk);
     for (int n = 0; n < 300; n++)
-      check_live(busy[$urandom_range(0, 3)], $urandom_range(0, COUNTERS - 1));
+      check_live(busy[$urandom_range(0, 3)], $urandom_range(0, TRACKED - 1));
 
     // Snapshot under traffic, read while the folds are still under way
     pulse_snapshot(taken);
@@ -535,7 +589,7 @@ module tb_receive_side;
     repeat (500) @(posedge clk);
     check_snapshot(taken, 2, busy);
     for (int n = 0; n < 50; n++)
-      check_live(busy[$urandom_range(0, 3)], $urandom_range(0, COUNTERS - 1));
+      check_live(busy[$urandom_range(0, 3)], $urandom_range(0, TRACKED - 1));
 
     // A second snapshot a few cycles after the first is taken at once, while
     // the folds of the first are under way
@@ -548,7 +602,7 @@ module tb_receive_side;
     // still answers within the window
     for (int n = 0; n < 24; n++) begin
       fork
-        check_live(busy[n % 4], n % COUNTERS);
+        check_live(busy[n % 4], n % TRACKED);
         begin
           repeat (n % 6) @(posedge clk);
           pulse_snapshot(second);
@@ -569,7 +623,7 @@ module tb_receive_side;
     start_traffic(all);
     repeat (5000) @(posedge clk);
     for (int n = 0; n < 200; n++)
-      check_live($urandom_range(0, LINKS - 1), $urandom_range(0, COUNTERS - 1));
+      check_live($urandom_range(0, LINKS - 1), $urandom_range(0, TRACKED - 1));
     pulse_snapshot(taken);
     repeat (30) @(posedge clk);
     check_snapshot(taken, 2, all);
@@ -597,30 +651,30 @@ module tb_receive_side;
     quiet(200);
 
     // Clear: every counter reads zero, the snapshot copies stay
-    for (int k = 0; k < COUNTERS; k++)
+    for (int k = 0; k < TRACKED; k++)
       read_register(link_address(0, 8'h28 + k), kept[k]);
     write_register(BASE + 32'hF83, 32'd1);
     repeat (30) @(posedge clk);
     for (int j = 0; j < LINKS; j++)
-      for (int k = 0; k < COUNTERS; k++) begin
+      for (int k = 0; k < TRACKED; k++) begin
         count_now[j][k] = 0;
         expect_register(link_address(j, 8 + k), 32'd0);
       end
-    for (int k = 0; k < COUNTERS; k++)
+    for (int k = 0; k < TRACKED; k++)
       expect_register(link_address(0, 8'h28 + k), kept[k]);
     start_traffic(busy);
     repeat (2000) @(posedge clk);
     for (int n = 0; n < 100; n++)
-      check_live(busy[$urandom_range(0, 3)], $urandom_range(0, COUNTERS - 1));
+      check_live(busy[$urandom_range(0, 3)], $urandom_range(0, TRACKED - 1));
 
     // A read right after a clear finds its counter not yet visited since the
     // clear, so the second forced visit is chained to a visit of word 15. The
     // second read shows the word that the chained visit wrote back.
-    for (int k = 0; k < COUNTERS; k++) begin
+    for (int k = 0; k < TRACKED; k++) begin
       quiet(50);
       write_register(BASE + 32'hF83, 32'd1);
       for (int j = 0; j < LINKS; j++)
-        for (int c = 0; c < COUNTERS; c++)
+        for (int c = 0; c < TRACKED; c++)
           count_now[j][c] = 0;
       expect_register(link_address(busy[k % 4], 8 + k), 32'd0);
       expect_register(link_address(busy[k % 4], 8 + k), 32'd0);
@@ -628,7 +682,7 @@ module tb_receive_side;
       repeat (400) @(posedge clk);
     end
     for (int n = 0; n < 50; n++)
-      check_live(busy[$urandom_range(0, 3)], $urandom_range(0, COUNTERS - 1));
+      check_live(busy[$urandom_range(0, 3)], $urandom_range(0, TRACKED - 1));
 
     // Saturation at 16 bits and wrap at 32 bits, from preloaded words
     // The words are written twice, because a visit already chosen when
@@ -713,7 +767,150 @@ module tb_receive_side;
     check("link 13 is a pixel link", dut.FIBER[13], 0);
     check("link 14 is a fiber link", dut.FIBER[14], 1);
 
+    // LOST_FRAMES: skips of one and several frames and across the wrap
+    begin
+      longint base;
+      push_frame(11, 16'h2000);
+      quiet(50);
+      read_lost(11, base);
+      push_frame(11, 16'h2002);
+      quiet(50);
+      expect_lost("skip of one", 11, base + 1);
+      push_frame(11, 16'h2008);
+      quiet(50);
+      expect_lost("skip of five", 11, base + 6);
+      push_frame(11, 16'hFFFE);
+      quiet(50);
+      expect_lost("step to FFFE", 11, base + 6 + 16'hDFF5);
+      push_frame(11, 16'h0002);
+      quiet(50);
+      expect_lost("skip across the wrap", 11, base + 6 + 16'hDFF5 + 3);
+      check_live(11, LOST_FRAMES);
+    end
+
+    // LOST_FRAMES: a damaged counter byte, then d = 1 adds nothing and d = 3
+    // adds two
+    begin
+      longint base;
+      logic [31:0] errors;
+      push_frame(10, 16'h0700);
+      quiet(50);
+      read_lost(10, base);
+      read_register(link_address(10, 8 + CODE_ERRORS), errors);
+      push_frame(10, 16'h0701, 1);
+      push_frame(10, 16'h0702);
+      quiet(50);
+      expect_lost("damaged low byte, next frame", 10, base);
+      expect_register(link_address(10, 8 + CODE_ERRORS), errors + 1);
+      push_frame(10, 16'h0703, 0);
+      push_frame(10, 16'h0706);
+      quiet(50);
+      expect_lost("damaged high byte, two missed", 10, base + 2);
+    end
+
+    // LOST_FRAMES: frames sent during a retrain are counted by the first
+    // frame after it, without a protocol error or sync loss
+    begin
+      longint      base;
+      logic [31:0] protocol;
+      logic [31:0] losses;
+      push_frame(10, 16'h0800);
+      quiet(50);
+      read_lost(10, base);
+      read_register(link_address(10, 8 + PROTOCOL_ERRORS), protocol);
+      read_register(link_address(10, 8 + SYNC_LOSSES), losses);
+      write_register(link_address(10, 1), 32'd3);
+      repeat (50) @(posedge clk);
+      for (int f = 1; f <= 5; f++) push_frame(10, 16'h0800 + 16'(f));
+      quiet(50);
+      wait_synced(10, 60000);
+      push_frame(10, 16'h0806);
+      quiet(50);
+      expect_lost("five frames during a retrain", 10, base + 5);
+      expect_register(link_address(10, 8 + PROTOCOL_ERRORS), protocol);
+      expect_register(link_address(10, 8 + SYNC_LOSSES), losses);
+    end
+
+    // LOST_FRAMES: a sync loss from 4096 symbols without K28.5, in a run of
+    // back-to-back frames. Every frame after 0600 is either counted in
+    // FRAMES or in LOST_FRAMES.
+    begin
+      longint      base;
+      longint      after;
+      logic [31:0] frames;
+      logic [31:0] frames_after;
+      logic [31:0] losses;
+      logic [15:0] last = 16'h0600 + 16'd1100;
+      push_frame(12, 16'h0600);
+      quiet(50);
+      read_lost(12, base);
+      read_register(link_address(12, 8 + FRAMES), frames);
+      read_register(link_address(12, 8 + SYNC_LOSSES), losses);
+      for (int f = 1; f <= 1100; f++) push_frame(12, 16'h0600 + 16'(f));
+      quiet(50);
+      wait_synced(12, 200000);
+      push_frame(12, last + 16'd50);
+      quiet(50);
+      read_lost(12, after);
+      read_register(link_address(12, 8 + FRAMES), frames_after);
+      expect_register(link_address(12, 8 + SYNC_LOSSES), losses + 1);
+      $display("link 12 sync loss: %0d frames in FRAMES, %0d in LOST_FRAMES", frames_after - frames,
+               after - base);
+      check("link 12 frames missed in the sync loss", after - base > 50, 1);
+      check("link 12 frames counted in FRAMES or LOST_FRAMES",
+            (after - base) + longint'(frames_after - frames), 1100 + 50);
+      check_live(12, LOST_FRAMES);
+    end
+
+    // LOST_FRAMES near saturation, preloaded for the test only by writing
+    // the link's count register from the testbench
+    begin
+      longint copy;
+      push_frame(3, 16'h0100);
+      quiet(50);
+      @(negedge clk);
+      dut.link[3].lost_count = 32'hFFFF_FF00;
+      preload[3][LOST_FRAMES] = 64'hFFFF_FF00 - count_now[3][LOST_FRAMES];
+      push_frame(3, 16'h0110);
+      quiet(50);
+      expect_lost("below the limit", 3, 64'hFFFF_FF0F);
+      push_frame(3, 16'h0200);
+      quiet(50);
+      expect_lost("one below the limit", 3, 64'hFFFF_FFFE);
+      push_frame(3, 16'h0203);
+      quiet(50);
+      expect_lost("saturated", 3, 64'hFFFF_FFFF);
+      check_live(3, LOST_FRAMES);
+      pulse_snapshot(copy);
+      repeat (20) @(posedge clk);
+      expect_register(link_address(3, 8'h33), 32'hFFFF_FFFF);
+      push_frame(3, 16'h0205);
+      quiet(50);
+      expect_lost("held at the limit", 3, 64'hFFFF_FFFF);
+
+      // CLEAR clears the count and keeps the snapshot copy and the expected
+      // counter
+      write_register(BASE + 32'hF83, 32'd1);
+      repeat (30) @(posedge clk);
+      for (int j = 0; j < LINKS; j++)
+        for (int k = 0; k < TRACKED; k++) begin
+          count_now[j][k] = 0;
+          preload[j][k]   = 0;
+        end
+      expect_lost("after CLEAR", 3, 0);
+      expect_register(link_address(3, 8'h33), 32'hFFFF_FFFF);
+      push_frame(3, 16'h0208);
+      quiet(50);
+      expect_lost("first frame after CLEAR", 3, 2);
+      pulse_snapshot(copy);
+      repeat (20) @(posedge clk);
+      expect_register(link_address(3, 8'h33), 32'd2);
+      check_snapshot(copy, 2, '{3, 11});
+    end
+
     // Disable and retrain
+    push_frame(9, 16'h3000);
+    quiet(50);
     write_register(link_address(9, 1), 32'd0);
     repeat (10) @(posedge clk);
     expect_register(link_address(9, 0), {16'h0000, 7'd112, 7'd0, 1'b0, 1'b0});
@@ -725,6 +922,39 @@ module tb_receive_side;
     repeat (30000) @(posedge clk);
     expect_register(link_address(9, 0), {16'h0000, 7'd112, 7'd56, 1'b0, 1'b1});
     expect_register(link_address(9, 8 + SYNC_LOSSES), 32'd0);
+
+    // A disabled link forgets the expected counter
+    begin
+      longint base;
+      read_lost(9, base);
+      push_frame(9, 16'h7000);
+      quiet(50);
+      expect_lost("first frame after enable", 9, base);
+      push_frame(9, 16'h7003);
+      quiet(50);
+      expect_lost("skip after enable", 9, base + 2);
+    end
+
+    // An rx domain reset keeps LOST_FRAMES and forgets the expected counter
+    begin
+      longint base;
+      push_frame(11, 16'h4000);
+      quiet(50);
+      read_lost(11, base);
+      @(negedge clk);
+      rst = 1'b1;
+      repeat (10) @(negedge clk);
+      rst = 1'b0;
+      wait_synced(11, 60000);
+      expect_lost("after an rx reset", 11, base);
+      push_frame(11, 16'h9000);
+      quiet(50);
+      expect_lost("first frame after an rx reset", 11, base);
+      push_frame(11, 16'h9002);
+      quiet(50);
+      expect_lost("skip after an rx reset", 11, base + 1);
+      check_live(11, LOST_FRAMES);
+    end
 
     check("no accumulator wrapped", overflows, 0);
     check("longest answer within 8 cycles", longest_answer <= 8, 1);
