@@ -180,6 +180,8 @@ while the other 35 links and the stream went on and every frame kept its
 period (drifting-links run record). Hits that the sensor sends from the slip
 until the link is synchronized again are lost and not counted, because hits
 are taken only from a synchronized link (section 8.1 of the specification).
+The frames that carried them are counted in LOST_FRAMES by the first frame
+whose counter is read after the training (section 8.4 of the specification).
 
 6.4 Output lanes
 ----------------
@@ -269,6 +271,12 @@ Counter read while the counter increments              The read returns the valu
                                                        cycle.
 Counter clear while the counter increments             The clear wins, and the increment is lost.
 Snapshot while a counter increments                    The snapshot holds the value before or after, as for a read.
+LOST_FRAMES add and a read, SNAPSHOT or CLEAR of its   A frame's add, up to 65,535, is made in one rx_clk cycle, the
+link                                                   cycle in which its PROTOCOL_ERRORS count is taken. A read or
+                                                       snapshot holds the count before or after the whole add, and a
+                                                       snapshot takes the protocol error of that frame on the same
+                                                       side. A CLEAR in the cycle of the add wins, and the add is
+                                                       lost. The expected frame counter is kept.
 Access to a domain during its reset                    Not performed. Status bit 0, read data 0.
 Access in the first cycles after a domain's reset      Performed once with status 0x80, not performed with status
 ends, or as its reset begins                           bit 0, or reported with bit 1 (outcome unknown). It is never
