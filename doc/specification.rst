@@ -381,7 +381,9 @@ ref_clk   The SPI slave abandons the frame in progress and waits for SPI_CS_N hi
           bus master issues nothing to a domain until that domain's outstanding request
           has been answered. Timestamp, epoch and run control keep running.
 rx_l      Links 0 to 17 lose synchronization and train again after release. A partial hit
-          is lost with the link. Hits already in the input FIFOs stay and are sorted.
+          is lost with the link. Hits already in the input FIFOs stay and are sorted. The
+          link counters keep their values, the expected frame counters are lost
+          (section 8.4), and the loss is not counted in SYNC_LOSSES.
 rx_r      The same for links 18 to 35.
 sort      Writes into the input FIFOs are refused and counted per link in the rx domain.
           Every hit taken from an input FIFO and not yet written to the output FIFO or
