@@ -47,9 +47,13 @@ pins:
 # ----------------------------------------------------------------------------
 # Synthesis and packing
 # ----------------------------------------------------------------------------
+# The identifier goes into the stage's command line, so a new BUILD_ID or
+# BUILD_STATE resynthesizes while a commit outside rtl/ does not.
 synth:
+	$(PYTHON) scripts/build_id.py $(BUILD)/synth/build_id.json
+	identifier=$$($(PYTHON) scripts/build_id.py --read $(BUILD)/synth/build_id.json) && set -- $$identifier && \
 	RTL="$(RTL)" CELLS=$(CELLS) OUT=$(BUILD)/synth TOP=$(TOP) scripts/stage.sh $(BUILD)/synth $(RTL) scripts/synth.tcl -- \
-	    yosys -q -l $(BUILD)/synth/yosys.log -c scripts/synth.tcl
+	    env BUILD_ID=$$1 BUILD_STATE=$$2 yosys -q -l $(BUILD)/synth/yosys.log -c scripts/synth.tcl
 
 pack: synth
 	mkdir -p $(BUILD)/pack

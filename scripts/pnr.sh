@@ -6,6 +6,7 @@
 # usage: pnr.sh <speed grade> <seed> <run directory>
 # FIRST_RUN=1 adds --timing-allow-fail so that a failing run still reports.
 # NETLIST overrides the synthesized netlist (default build/synth/readout_top.json).
+# BUILD_ID_FILE overrides its identification (default build_id.json beside it).
 # FLOORPLAN=0 leaves out the regions of scripts/floorplan.py, and
 # FLOORPLAN_REGIONS names the regions in place of its default set.
 # ROUTER picks nextpnr's router (router1 unless set). PNR_TIMEOUT (seconds,
@@ -17,6 +18,12 @@ seed=$2
 dir=$3
 netlist=${NETLIST:-build/synth/readout_top.json}
 lpf=constraints/readout.lpf
+
+# The bitstream's USERCODE is the netlist's BUILD_ID. The value goes into the
+# stage's command, because the file itself changes with every commit.
+build_file=${BUILD_ID_FILE:-$(dirname "$netlist")/build_id.json}
+identifier=$(python3 scripts/build_id.py --read "$build_file")
+read -r build_id _ <<< "$identifier"
 
 # The analytic placer at a density limit of 0.75 gave 17 to 25 % more rx_clk
 # margin than the static placer on the same netlist and seeds.
@@ -51,5 +58,6 @@ scripts/stage.sh "$dir" "${inputs[@]}" -- bash -c "
         exit 124
     fi
     [[ \$status == 0 ]] || exit \$status
-    ecppack --compress $dir/readout.config $dir/readout.bit
+    cp $build_file $dir/build_id.json
+    ecppack --compress --usercode $build_id $dir/readout.config $dir/readout.bit
 "

@@ -3,7 +3,10 @@
 // Run control, timestamp and register bus of ref_clk
 // ============================================================================
 
-module control (
+module control #(
+    parameter logic [31:0] BUILD_ID    = '0,
+    parameter logic [1:0]  BUILD_STATE = '0
+) (
     input  logic             clk,
     input  logic             rst,
     input  logic             por,
@@ -185,7 +188,10 @@ module control (
     // Global registers
     // ------------------------------------------------------------------------
 
-    global_registers global_registers (
+    global_registers #(
+        .BUILD_ID    (BUILD_ID),
+        .BUILD_STATE (BUILD_STATE)
+    ) global_registers (
         .clk                  (clk),
         .por                  (por),
         .bus_request          (local_request),

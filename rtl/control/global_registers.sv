@@ -3,7 +3,10 @@
 // Global registers of the ref_clk domain
 // ============================================================================
 
-module global_registers (
+module global_registers #(
+    parameter logic [31:0] BUILD_ID    = '0,
+    parameter logic [1:0]  BUILD_STATE = '0
+) (
     input  logic        clk,
     input  logic        por,
 
@@ -49,6 +52,8 @@ module global_registers (
     localparam logic [11:0] ADDRESS_SCRATCH     = 12'h006;
     localparam logic [11:0] ADDRESS_SNAPSHOT    = 12'h007;
     localparam logic [11:0] ADDRESS_CLEAR       = 12'h008;
+    localparam logic [11:0] ADDRESS_BUILD_ID    = 12'h009;
+    localparam logic [11:0] ADDRESS_BUILD_STATE = 12'h00A;
     localparam logic [11:0] ADDRESS_RC_COMMANDS = 12'h010;
     localparam logic [11:0] ADDRESS_RC_ERRORS   = 12'h011;
     localparam logic [11:0] ADDRESS_RC_RESETS   = 12'h012;
@@ -56,7 +61,7 @@ module global_registers (
     localparam logic [11:0] SNAPSHOT_OFFSET     = 12'h020;
 
     localparam logic [31:0] VALUE_ID      = 32'h52444F31;
-    localparam logic [31:0] VALUE_VERSION = 32'h00010000;
+    localparam logic [31:0] VALUE_VERSION = 32'h00020001;
 
     localparam int REF_RESET_CYCLES = 16;
 
@@ -188,6 +193,8 @@ module global_registers (
     typedef enum int {
         READ_ID,
         READ_VERSION,
+        READ_BUILD_ID,
+        READ_BUILD_STATE,
         READ_STATUS,
         READ_SOFT_RESET,
         READ_TIME_LOW,
@@ -216,6 +223,8 @@ module global_registers (
         case (offset)
             ADDRESS_ID:                            read_decode[READ_ID]                   = 1'b1;
             ADDRESS_VERSION:                       read_decode[READ_VERSION]              = 1'b1;
+            ADDRESS_BUILD_ID:                      read_decode[READ_BUILD_ID]             = 1'b1;
+            ADDRESS_BUILD_STATE:                   read_decode[READ_BUILD_STATE]          = 1'b1;
             ADDRESS_STATUS:                        read_decode[READ_STATUS]               = 1'b1;
             ADDRESS_SOFT_RESET:                    read_decode[READ_SOFT_RESET]           = 1'b1;
             ADDRESS_TIME_LOW:                      read_decode[READ_TIME_LOW]             = 1'b1;
@@ -267,6 +276,8 @@ module global_registers (
         read_value = '0;
         if (read_select[READ_ID])                   read_value |= VALUE_ID;
         if (read_select[READ_VERSION])              read_value |= VALUE_VERSION;
+        if (read_select[READ_BUILD_ID])             read_value |= BUILD_ID;
+        if (read_select[READ_BUILD_STATE])          read_value |= {30'h0, BUILD_STATE};
         if (read_select[READ_STATUS])               read_value |= status_word;
         if (read_select[READ_SOFT_RESET])           read_value |= {27'h0, soft_reset};
         if (read_select[READ_TIME_LOW])             read_value |= time_low_latch;

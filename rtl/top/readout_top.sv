@@ -3,7 +3,10 @@
 // Front-end readout image top level
 // ============================================================================
 
-module readout_top (
+module readout_top #(
+    parameter logic [31:0] BUILD_ID    = '0,
+    parameter logic [1:0]  BUILD_STATE = '0
+) (
     input  logic        ref_clk,
     input  logic [35:0] link_rx,
     output logic [2:0]  out_tx,
@@ -133,7 +136,10 @@ module readout_top (
         .Q1   (rc_falling_sample)
     );
 
-    control control_path (
+    control #(
+        .BUILD_ID    (BUILD_ID),
+        .BUILD_STATE (BUILD_STATE)
+    ) control_path (
         .clk                (clock_ref),
         .rst                (rst_ref),
         .por                (por_ref),
