@@ -66,7 +66,8 @@ pack: synth
 # ----------------------------------------------------------------------------
 # FLOORPLAN=0 leaves out the placement regions of doc/floorplan.rst.
 pnr: synth
-	FLOORPLAN=$(FLOORPLAN) scripts/pnr.sh $(SPEED) $(SEED) $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)
+	FLOORPLAN=$(FLOORPLAN) NETLIST=$(BUILD)/synth/$(TOP).json scripts/pnr.sh $(SPEED) $(SEED) \
+	    $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)
 
 # The committed seed comes first, as check_timing.py expects.
 pnr-seeds: synth
@@ -81,6 +82,7 @@ release:
 	@test -z "$$(git status --porcelain)" || \
 	    { echo "release: the checkout is not clean" >&2; git status --short >&2; exit 1; }
 	rm -rf $(BUILD)/synth $(BUILD)/pnr
+	$(PYTHON) scripts/build_id.py --require-clean $(BUILD)/release_build_id.json
 	status=0; \
 	FIRST_RUN=0 $(MAKE) pnr-seeds || status=1; \
 	for s in $(SEEDS); do \

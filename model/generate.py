@@ -671,7 +671,8 @@ def registers_global(rng):
     background(data, rng, [4, 12, 22, 31], 1.0, 300, 11000)
     data["run_control"] = [{"t": 800.0, "cmd": "RUN_PREPARE"}, {"t": 1600.0, "cmd": "RUN_START"},
                            {"t": 2400.0, "code": 0x55, "label": "unknown command"}]
-    items = [("read", 0x000, "ID"), ("read", 0x001, "VERSION"), ("read", 0x002, "STATUS"),
+    items = [("read", 0x000, "ID"), ("read", 0x001, "VERSION"), ("read", 0x009, "BUILD_ID"),
+             ("read", 0x00A, "BUILD_STATE"), ("write", 0x009, 0, "write to BUILD_ID"), ("read", 0x002, "STATUS"),
              ("read", 0x003, "SOFT_RESET"), ("read", 0x004, "TIME_LOW"), ("read", 0x005, "TIME_HIGH"),
              ("write", 0x006, 0xA5C30F96, "SCRATCH"), ("read", 0x006, "SCRATCH"),
              ("read", 0x3803, "SORT_STATUS"), ("read", 0x6000, "undecoded"), ("read", 0x7FFF, "undecoded"),

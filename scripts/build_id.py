@@ -8,7 +8,7 @@
 BUILD_ID is bits 159:128 of the git tree hash of rtl/ as it is in the working
 tree, uncommitted and untracked files included. BUILD_STATE is 1 when that
 tree equals HEAD's rtl/, 2 when it differs, and 0 (with BUILD_ID 0) when
-there is no git repository or no git.
+there is no git, no repository or no commit.
 """
 
 import argparse
@@ -60,30 +60,32 @@ def identify(root):
     except NoRepository as reason:
         print(f"build_id: {reason}, so BUILD_ID 0 and BUILD_STATE 0 (unknown)", file=sys.stderr)
         return 0, 0, "", ""
-
-    # A repository without a commit has no HEAD to compare with.
     head = git(root, "rev-parse", "--verify", "--quiet", "HEAD^{commit}", allowed=(0, 1)).stdout.strip()
-    head_tree = ""
-    if head:
-        found = git(root, "rev-parse", "--verify", "--quiet", f"{head}:{prefix}rtl", allowed=(0, 1))
-        head_tree = found.stdout.strip()
+    if not head:
+        print("build_id: the repository has no commit, so BUILD_ID 0 and BUILD_STATE 0 (unknown)",
+              file=sys.stderr)
+        return 0, 0, "", ""
+    found = git(root, "rev-parse", "--verify", "--quiet", f"{head}:{prefix}rtl", allowed=(0, 1))
+    head_tree = found.stdout.strip()
 
     # The tree is written from a temporary index, so the checkout's own index
-    # is left alone. Ignored files are added too, because synthesis reads
-    # every file of its folders whatever git ignores.
+    # is left alone.
     with tempfile.TemporaryDirectory(prefix="build_id.") as scratch:
         env = dict(os.environ, GIT_INDEX_FILE=os.path.join(scratch, "index"))
-        if head:
-            git(root, "read-tree", head, env=env)
-        else:
-            git(root, "read-tree", "--empty", env=env)
-        git(root, "add", "--all", "--force", "--", "rtl", env=env)
+        git(root, "read-tree", head, env=env)
+        git(root, "add", "--all", "--", "rtl", env=env)
         tree = git(root, "write-tree", f"--prefix={prefix}rtl/", env=env).stdout.strip()
 
     if not re.fullmatch(r"[0-9a-f]{40}|[0-9a-f]{64}", tree):
         raise BuildIdError(f"git write-tree gave '{tree}', not a tree hash")
     state = 1 if tree == head_tree else 2
     return int(tree[:8], 16), state, tree, head
+
+
+def ignored_files(root):
+    """Files under rtl/ that git ignores, which the hash leaves out."""
+    listed = git(root, "ls-files", "--others", "--ignored", "--exclude-standard", "--", "rtl")
+    return listed.stdout.split()
 
 
 def release_version(root):
@@ -148,6 +150,7 @@ def main():
     try:
         version = release_version(args.root)
         build_id, state, tree, commit = identify(os.path.abspath(args.root))
+        ignored = ignored_files(os.path.abspath(args.root)) if state else []
     except BuildIdError as error:
         print(f"build_id: ERROR {error}", file=sys.stderr)
         return 1
@@ -164,9 +167,15 @@ def main():
 
     print(f"build_id: VERSION 0x{version:08x}, BUILD_ID 0x{build_id:08x}, BUILD_STATE {state} ({STATES[state]}), "
           f"rtl tree {tree or 'unknown'}, commit {commit or 'none'}")
+    if ignored:
+        print(f"build_id: WARNING {len(ignored)} file(s) under rtl/ that git ignores are not in BUILD_ID, "
+              f"first {ignored[0]}", file=sys.stderr)
     if args.require_clean and state != 1:
         print(f"build_id: ERROR BUILD_STATE is {state} ({STATES[state]}), a release needs 1 (clean)",
               file=sys.stderr)
+        return 1
+    if args.require_clean and ignored:
+        print("build_id: ERROR a release needs rtl/ without ignored files", file=sys.stderr)
         return 1
     return 0
 

@@ -24,7 +24,9 @@ common=rtl/common
 rtl=rtl/control
 control_files="$common/sync_bit.sv $rtl/run_control.sv $rtl/spi_slave.sv $rtl/bus_master.sv $rtl/global_registers.sv $rtl/control.sv"
 
-yosys -q -l "$out/control_synth.log" -p "read_slang $control_files --top control; synth_ecp5 -nowidelut -top control -json $out/control.json; tee -q -o $out/control_stat.txt stat" &
+# The identification takes values with both bit levels in every byte, as a
+# build would, so its read sources are not folded away as zeros.
+yosys -q -l "$out/control_synth.log" -p "read_slang $control_files --top control -G BUILD_ID=32'hA5C30F96 -G BUILD_STATE=2'd2; synth_ecp5 -nowidelut -top control -json $out/control.json; tee -q -o $out/control_stat.txt stat" &
 yosys -q -l "$out/run_control_synth.log" -p "read_slang $rtl/run_control.sv --top run_control; synth_ecp5 -nowidelut -top run_control -json $out/run_control.json; tee -q -o $out/run_control_stat.txt stat" &
 yosys -q -l "$out/bus_target_synth.log" -p "read_slang $rtl/bus_target.sv --top bus_target; synth_ecp5 -nowidelut -top bus_target -json $out/bus_target.json; tee -q -o $out/bus_target_stat.txt stat" &
 yosys -q -l "$out/time_receiver_synth.log" -p "read_slang $rtl/time_receiver.sv --top time_receiver -G WIDTH=48; synth_ecp5 -nowidelut -top time_receiver -json $out/time_receiver.json; tee -q -o $out/time_receiver_stat.txt stat" &

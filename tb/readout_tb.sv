@@ -9,7 +9,16 @@
 `define READOUT_TOP readout_top
 `endif
 
-module readout_tb;
+// A synthesized netlist has its identification built in and takes no
+// parameters, so its runs define READOUT_TOP_PARAMETERS empty.
+`ifndef READOUT_TOP_PARAMETERS
+`define READOUT_TOP_PARAMETERS #(.BUILD_ID(BUILD_ID), .BUILD_STATE(BUILD_STATE))
+`endif
+
+module readout_tb #(
+  parameter logic [31:0] BUILD_ID    = '0,
+  parameter logic [1:0]  BUILD_STATE = '0
+);
   import tb_pkg::*;
 
   // --------------------------------------------------------------------------
@@ -38,7 +47,7 @@ module readout_tb;
   wire        spi_mosi;
   wire        spi_miso;
 
-  `READOUT_TOP dut (
+  `READOUT_TOP `READOUT_TOP_PARAMETERS dut (
     .ref_clk  (ref_clk),
     .link_rx  (link_rx),
     .out_tx   (out_tx),

@@ -132,13 +132,29 @@ elif [[ $BUILD_ONLY == 0 ]]; then
 fi
 
 # ----------------------------------------------------------------------------
-# Simulator, rebuilt when a source changes
+# Image identification
+# ----------------------------------------------------------------------------
+# The simulator gets the values that synthesis would set, and its build
+# keeps the file for the comparison.
+if ! python3 scripts/build_id.py "$WORK/build_id.json" >"$WORK/build_id.log" 2>&1 ||
+        ! IDENTIFIER=$(python3 scripts/build_id.py --read "$WORK/build_id.json" 2>>"$WORK/build_id.log"); then
+    cat "$WORK/build_id.log"
+    echo "FAIL: image identification, see $WORK/build_id.log"
+    exit 1
+fi
+read -r BUILD_ID BUILD_STATE <<< "$IDENTIFIER"
+
+# ----------------------------------------------------------------------------
+# Simulator, rebuilt when a source or the identification changes
 # ----------------------------------------------------------------------------
 # Verilator's -O3 with -O1 for the C++ runs a case 2.4 times faster than -O2
 # with the default -Os, for 1.4 times the compile time.
 VERILATOR_ARGS=(--binary --timing --timescale 1ps/1ps -O3 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style
-                --top-module readout_tb ${VERILATOR_FLAGS:-})
-HASH=$( (cat "${PRIMS[@]}" "${SOURCES[@]}" "${TB[@]}"; echo "${VERILATOR_ARGS[*]}") | sha1sum | cut -c1-12)
+                --top-module readout_tb -GBUILD_ID=32\'d$BUILD_ID -GBUILD_STATE=2\'d$BUILD_STATE
+                ${VERILATOR_FLAGS:-})
+ICARUS_ARGS=(-g2012 -s readout_tb -Preadout_tb.BUILD_ID=$BUILD_ID -Preadout_tb.BUILD_STATE=$BUILD_STATE)
+HASH=$( (cat "${PRIMS[@]}" "${SOURCES[@]}" "${TB[@]}"; echo "${VERILATOR_ARGS[*]} ${ICARUS_ARGS[*]}") \
+    | sha1sum | cut -c1-12)
 if [[ $SIMULATOR == verilator ]]; then
     OBJ=$BUILD/obj_verilator
     if [[ ! -x $OBJ/Vreadout_tb || $(cat "$OBJ/hash" 2>/dev/null) != "$HASH" ]]; then
@@ -149,6 +165,7 @@ if [[ $SIMULATOR == verilator ]]; then
             echo "FAIL: Verilator build, see $BUILD/verilator_build.log"
             exit 1
         fi
+        cp "$WORK/build_id.json" "$OBJ/build_id.json"
         echo "$HASH" >"$OBJ/hash"
     fi
     RUN=("$OBJ/Vreadout_tb")
@@ -157,11 +174,12 @@ else
     mkdir -p "$OBJ"
     if [[ ! -f $OBJ/readout_tb.vvp || $(cat "$OBJ/hash" 2>/dev/null) != "$HASH" ]]; then
         echo "building readout_tb with Icarus"
-        if ! iverilog -g2012 -o "$OBJ/readout_tb.vvp" -s readout_tb \
+        if ! iverilog "${ICARUS_ARGS[@]}" -o "$OBJ/readout_tb.vvp" \
                 "${PRIMS[@]}" "${SOURCES[@]}" "${TB[@]}" >"$BUILD/icarus_build.log" 2>&1; then
             echo "FAIL: Icarus build, see $BUILD/icarus_build.log"
             exit 1
         fi
+        cp "$WORK/build_id.json" "$OBJ/build_id.json"
         echo "$HASH" >"$OBJ/hash"
     fi
     RUN=(vvp -n "$OBJ/readout_tb.vvp")
@@ -179,7 +197,8 @@ STATUS=$?
 read -r WALL USER SYSTEM <"$WORK/time.txt"
 echo "simulation of $NAME: exit $STATUS, $WALL s, cpu $((USER + SYSTEM)) s, log $WORK/simulation.log"
 tail -2 "$WORK/simulation.log"
-python3 -m readout_model compare "$CASE" "$WORK/record.txt" | tee "$WORK/compare.log"
+READOUT_BUILD_ID_FILE=$OBJ/build_id.json python3 -m readout_model compare "$CASE" "$WORK/record.txt" \
+    | tee "$WORK/compare.log"
 RESULT=$?
 XFAIL=$(python3 -c "import yaml,sys; print(yaml.safe_load(open(sys.argv[1])).get('expect_fail') or '')" "$CASE")
 if [[ $RESULT -ne 0 && -n $XFAIL ]]; then

@@ -6,6 +6,7 @@
 from dataclasses import dataclass, field
 
 from . import constants as c
+from . import identification
 from . import registers as reg
 from . import stimulus
 from . import timeline as tl
@@ -178,6 +179,12 @@ def _normal_outcome(model, access, issue, kind, detail, shadow, clears, snapshot
         return Outcome({bad}, 0, 0)
     if kind == "const":
         return _exact(detail)
+    if kind == "build":
+        # Data 1..0 matches nothing, so a read that cannot be predicted fails.
+        try:
+            return _exact(identification.load()[detail])
+        except identification.Unavailable:
+            return Outcome({ok}, 1, 0, special="build_unknown")
     if kind == "config":
         value = shadow.get(access.address, reg.config_default(access.address))
         mask = reg.config_mask(access.address)

@@ -7,6 +7,7 @@ from dataclasses import replace
 
 from . import accesses as acc
 from . import constants as c
+from . import identification
 from . import registers as reg
 
 POST_ZERO_NS = 300.0
@@ -358,6 +359,15 @@ def compare(model, record, out=print):
             counter_problems.append(f"{options[0][1].counter}: {text}")
         else:
             problems.append(text)
+    identified = [e for e in expectations if not e.access.write and reg.decode(e.access.address)[0] == "build"]
+    if identified:
+        try:
+            values = identification.load()
+            report.check("registers.build_identification", True,
+                         f"BUILD_ID 0x{values['build_id']:08x}, BUILD_STATE {values['build_state']} "
+                         f"expected by {len(identified)} read(s)")
+        except identification.Unavailable as error:
+            report.check("registers.build_identification", False, str(error))
     report.check("registers.accesses", not problems, _list(problems) or f"{checked} accesses checked")
     report.check("registers.counters", not counter_problems, _list(counter_problems, 12))
     if unchecked:

@@ -61,9 +61,11 @@ SNAPSHOT_OFFSET = 0x20
 # Global registers
 # ----------------------------------------------------------------------------
 ID_VALUE       = 0x52444F31
-VERSION_VALUE  = 0x00010000
+VERSION_VALUE  = 0x00020001
 ADDR_ID        = 0x000
 ADDR_VERSION   = 0x001
+ADDR_BUILD_ID    = 0x009
+ADDR_BUILD_STATE = 0x00A
 ADDR_STATUS    = 0x002
 ADDR_SOFT      = 0x003
 ADDR_TIME_LOW  = 0x004
@@ -215,8 +217,9 @@ def domain_of(address):
 def decode(address):
     """Return (kind, detail) for an address.
 
-    kind is one of counter, snapshot, config, const, status, time, write_only,
-    link_status, sort_status or None for an address that no register decodes.
+    kind is one of counter, snapshot, config, const, build, status, time,
+    write_only, link_status, sort_status or None for an address that no
+    register decodes.
     """
     if address in COUNTER_AT:
         return "counter", COUNTER_AT[address]
@@ -228,6 +231,10 @@ def decode(address):
         return "const", ID_VALUE
     if address == ADDR_VERSION:
         return "const", VERSION_VALUE
+    if address == ADDR_BUILD_ID:
+        return "build", "build_id"
+    if address == ADDR_BUILD_STATE:
+        return "build", "build_state"
     if address == ADDR_STATUS:
         return "status", None
     if address in (ADDR_SOFT, ADDR_SCRATCH):

@@ -4,13 +4,16 @@
 # ============================================================================
 
 import filecmp
+import json
 import os
 import subprocess
 import sys
 import tempfile
 import unittest
+from unittest import mock
 
 from readout_model import compare
+from readout_model import identification
 from readout_model import ideal
 from readout_model import record
 from readout_model import scenario as sc
@@ -32,7 +35,17 @@ class GenerateTest(unittest.TestCase):
                 self.assertTrue(filecmp.cmp(os.path.join(out, name), os.path.join(CASES, name), shallow=False),
                                 f"{name} differs from the generator output")
 
+    # The cases that read BUILD_ID need the build's file, so one is made up.
     def test_every_case_against_its_ideal_record(self):
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "build_id.json")
+            with open(path, "w") as handle:
+                json.dump({"version": 0x00020001, "build_id": 0x12345678, "build_state": 2,
+                           "rtl_tree": "12345678" + "0" * 32, "commit": ""}, handle)
+            with mock.patch.dict(os.environ, {identification.VARIABLE: path}):
+                self.compare_every_case()
+
+    def compare_every_case(self):
         for name in sorted(os.listdir(CASES)):
             if not name.endswith(".yaml") or name in SLOW:
                 continue

@@ -29,6 +29,11 @@ done
 [[ ${#CASES[@]} -gt 0 ]] || usage
 [[ -s $JSON ]] || { echo "FAIL: no synthesized netlist $JSON, run make synth" >&2; exit 1; }
 
+# The identification that synthesis built into the netlist
+export READOUT_BUILD_ID_FILE=${BUILD_ID_FILE:-$(dirname "$JSON")/build_id.json}
+python3 scripts/build_id.py --read "$READOUT_BUILD_ID_FILE" >/dev/null \
+    || { echo "FAIL: no identification of $JSON" >&2; exit 1; }
+
 BUILD=${BUILD:-$ROOT/build}/netlist
 mkdir -p "$BUILD"
 CELLS=$(yosys-config --datdir)/ecp5
@@ -92,7 +97,7 @@ if [[ ! -x $OBJ/Vreadout_tb || $(cat "$OBJ/hash" 2>/dev/null) != "$HASH" ]]; the
     # which at the default -Os did not build in 35 minutes. make passes
     # NETLIST_OPT=-O0, which builds in about 10 minutes on four jobs.
     if ! verilator --binary --timing --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
-            -DNO_INCLUDES --top-module readout_tb -Mdir "$OBJ" --build-jobs "${NETLIST_JOBS:-4}" -I"$CELLS" \
+            -DNO_INCLUDES -DREADOUT_TOP_PARAMETERS= --top-module readout_tb -Mdir "$OBJ" --build-jobs "${NETLIST_JOBS:-4}" -I"$CELLS" \
             ${NETLIST_OPT:+-MAKEFLAGS OPT_FAST=$NETLIST_OPT -MAKEFLAGS OPT_SLOW=$NETLIST_OPT} \
             "${YOSYS_MODELS[@]}" "${PRIMS[@]}" "$BUILD/readout_top_netlist.v" "${TB[@]}" \
             >"$BUILD/verilator_build.log" 2>&1; then
@@ -130,6 +135,19 @@ for CASE in "${CASES[@]}"; do
     else
         echo "FAIL $NAME: simulation exit $STATUS, comparison ${SUMMARY:-without a summary}, see $WORK/compare.log"
         grep -E '^FAIL' "$WORK/compare.log" | head -10
+        failed=1
+    fi
+
+    # The same record against another build's BUILD_ID must fail
+    grep -q "^PASS registers.build_identification" "$WORK/compare.log" || continue
+    python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["build_id"] ^= 1; json.dump(d, open(sys.argv[2], "w"))' \
+        "$READOUT_BUILD_ID_FILE" "$WORK/build_id_other.json"
+    READOUT_BUILD_ID_FILE=$WORK/build_id_other.json python3 -m readout_model compare "$CASE" "$WORK/record.txt" \
+        >"$WORK/compare_other_build.log" 2>&1
+    if [[ $? -ne 0 ]] && grep -qE '^FAIL registers.accesses: .*read 0x0009' "$WORK/compare_other_build.log"; then
+        echo "PASS $NAME: fails against another BUILD_ID ($(grep -E '^[0-9]+ passed' "$WORK/compare_other_build.log"))"
+    else
+        echo "FAIL $NAME: passes against another BUILD_ID, see $WORK/compare_other_build.log"
         failed=1
     fi
 done

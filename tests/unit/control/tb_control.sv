@@ -80,7 +80,14 @@ module tb_control;
     logic [3:0][31:0] answer_read_data;
     logic [3:0][1:0]  answer_error;
 
-    control dut (
+    // Identification values with every bit position of each byte used
+    localparam logic [31:0] BUILD_ID    = 32'hA5C30F96;
+    localparam logic [1:0]  BUILD_STATE = 2'd2;
+
+    control #(
+        .BUILD_ID    (BUILD_ID),
+        .BUILD_STATE (BUILD_STATE)
+    ) dut (
         .clk                (ref_clk),
         .rst                (ref_rst),
         .por                (por),
@@ -404,7 +411,14 @@ module tb_control;
         // --------------------------------------------------------------------
 
         expect_read(15'h0000, 32'h52444F31, 8'h80, "ID");
-        expect_read(15'h0001, 32'h00010000, 8'h80, "VERSION");
+        expect_read(15'h0001, 32'h00020001, 8'h80, "VERSION");
+        expect_read(15'h0009, BUILD_ID, 8'h80, "BUILD_ID");
+        expect_read(15'h000A, 32'(BUILD_STATE), 8'h80, "BUILD_STATE");
+        expect_write(15'h0009, 32'h0, 8'h88, "write to read-only BUILD_ID");
+        expect_write(15'h000A, 32'h1, 8'h88, "write to read-only BUILD_STATE");
+        expect_read(15'h0009, BUILD_ID, 8'h80, "BUILD_ID unchanged by the write");
+        expect_read(15'h000A, 32'(BUILD_STATE), 8'h80, "BUILD_STATE unchanged by the write");
+        expect_read(15'h000B, 32'h0, 8'h88, "offset after BUILD_STATE not decoded");
         expect_write(15'h0006, 32'hCAFE1234, 8'h80, "SCRATCH");
         expect_read(15'h0006, 32'hCAFE1234, 8'h80, "SCRATCH");
         expect_read(15'h0002, 32'h00000005, 8'h80, "STATUS with PLL_RX_L and PLL_CORE locked");

@@ -306,15 +306,103 @@ expect fail floorplan_unknown_region    "floorplan: ERROR unknown region lane_ra
 # ----------------------------------------------------------------------------
 fake_path=$PWD/$cases/fake_tools:$PATH
 pnr_netlist=$cases/floorplan/counter.sv
+pnr_build_id=$cases/package/build_id.json
 expect pass pnr_router_default          "--router router1" \
-    bash -c "PATH=$fake_path FLOORPLAN=0 NETLIST=$pnr_netlist scripts/pnr.sh 7 1 $work/pnr/default \
-             && cat $work/pnr/default/nextpnr.log"
+    bash -c "PATH=$fake_path FLOORPLAN=0 NETLIST=$pnr_netlist BUILD_ID_FILE=$pnr_build_id \
+             scripts/pnr.sh 7 1 $work/pnr/default && cat $work/pnr/default/nextpnr.log"
 expect pass pnr_router_chosen           "--router router2" \
-    bash -c "PATH=$fake_path FLOORPLAN=0 ROUTER=router2 NETLIST=$pnr_netlist scripts/pnr.sh 7 1 $work/pnr/router2 \
-             && cat $work/pnr/router2/nextpnr.log"
+    bash -c "PATH=$fake_path FLOORPLAN=0 ROUTER=router2 NETLIST=$pnr_netlist BUILD_ID_FILE=$pnr_build_id \
+             scripts/pnr.sh 7 1 $work/pnr/router2 && cat $work/pnr/router2/nextpnr.log"
+expect pass pnr_usercode                "--usercode 2781024150 " \
+    cat "$work/pnr/default/readout.bit"
+expect pass pnr_build_id_kept           "" \
+    cmp "$pnr_build_id" "$work/pnr/default/build_id.json"
+expect fail pnr_no_build_id             "build_id: ERROR cannot read $work/no_such_build_id.json" \
+    env PATH="$fake_path" FLOORPLAN=0 NETLIST=$pnr_netlist BUILD_ID_FILE=$work/no_such_build_id.json \
+        scripts/pnr.sh 7 1 $work/pnr/no_build_id
 expect fail pnr_time_limit              "pnr.sh: seed 3 stopped after 1 s, unrouted" \
     env PATH="$fake_path" FLOORPLAN=0 PNR_TIMEOUT=1 FAKE_NEXTPNR_SECONDS=5 NETLIST=$pnr_netlist \
-        scripts/pnr.sh 7 3 $work/pnr/limit
+        BUILD_ID_FILE=$pnr_build_id scripts/pnr.sh 7 3 $work/pnr/limit
+
+# ----------------------------------------------------------------------------
+# build_id.py
+# ----------------------------------------------------------------------------
+# A small repository holding one RTL file. GIT_CEILING_DIRECTORIES keeps git
+# from finding this checkout above the folder that has no repository.
+identity=$work/build_id
+repository=$identity/repository
+mkdir -p "$repository"/rtl/control "$identity"/plain/rtl/control
+echo "localparam logic [31:0] VALUE_VERSION = 32'h00020001;" > "$repository"/rtl/control/global_registers.sv
+cp "$repository"/rtl/control/global_registers.sv "$identity"/plain/rtl/control/
+echo "build/" > "$repository"/.gitignore
+identity_git() { git -C "$repository" -c user.name=flowcheck -c user.email=flowcheck@localhost "$@"; }
+identity_git init -q
+build_id() { python3 scripts/build_id.py --root "$repository" "$@"; }
+# field <file> <key>
+field() { python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))[sys.argv[2]])' "$1" "$2"; }
+
+expect pass build_id_no_commit          "BUILD_ID 0x00000000, BUILD_STATE 0 (unknown)" \
+    build_id "$identity/no_commit.json"
+identity_git add -A && identity_git commit -q -m base
+head_tree=$(identity_git rev-parse HEAD:rtl)
+expect pass build_id_clean              "BUILD_ID 0x${head_tree:0:8}, BUILD_STATE 1 (clean)" \
+    build_id "$identity/clean.json"
+expect pass build_id_clean_file         "" \
+    test "$(field "$identity/clean.json" build_id)" = "$((16#${head_tree:0:8}))" \
+        -a "$(field "$identity/clean.json" rtl_tree)" = "$head_tree" \
+        -a "$(field "$identity/clean.json" commit)" = "$(identity_git rev-parse HEAD)"
+expect pass build_id_read               "$((16#${head_tree:0:8})) 1" \
+    python3 scripts/build_id.py --read "$identity/clean.json"
+expect pass build_id_require_clean      "BUILD_STATE 1 (clean)" \
+    build_id --require-clean "$identity/release.json"
+echo "// changed" >> "$repository"/rtl/control/global_registers.sv
+expect pass build_id_modified           "BUILD_STATE 2 (modified)" \
+    build_id "$identity/modified.json"
+expect pass build_id_modified_differs   "" \
+    test "$(field "$identity/modified.json" rtl_tree)" != "$head_tree"
+expect fail build_id_release_modified   "a release needs 1 (clean)" \
+    build_id --require-clean "$identity/release_modified.json"
+identity_git checkout -q -- rtl
+echo "module spare; endmodule" > "$repository"/rtl/control/spare.sv
+expect pass build_id_untracked          "BUILD_STATE 2 (modified)" \
+    build_id "$identity/untracked.json"
+rm "$repository"/rtl/control/spare.sv
+mkdir -p "$repository"/rtl/build
+echo "module ignored; endmodule" > "$repository"/rtl/build/ignored.sv
+expect pass build_id_ignored            "WARNING 1 file(s) under rtl/ that git ignores are not in BUILD_ID" \
+    build_id "$identity/ignored.json"
+expect pass build_id_ignored_not_hashed "BUILD_ID 0x${head_tree:0:8}, BUILD_STATE 1 (clean)" \
+    cat "$work/build_id_ignored.log"
+expect fail build_id_release_ignored    "a release needs rtl/ without ignored files" \
+    build_id --require-clean "$identity/release_ignored.json"
+rm -r "$repository"/rtl/build
+expect pass build_id_restored           "BUILD_ID 0x${head_tree:0:8}, BUILD_STATE 1 (clean)" \
+    build_id "$identity/restored.json"
+expect pass build_id_index_untouched    "" \
+    bash -c "test -z \"\$(git -C '$repository' status --porcelain)\""
+expect pass build_id_no_repository      "BUILD_ID 0x00000000, BUILD_STATE 0 (unknown)" \
+    env GIT_CEILING_DIRECTORIES="$PWD/$identity" python3 scripts/build_id.py --root "$identity/plain" \
+        "$identity/plain.json"
+mkdir -p "$identity/bin"
+ln -sf "$(python3 -c 'import sys; print(sys.executable)')" "$identity/bin/python3"
+expect pass build_id_no_git             "git is not installed" \
+    env PATH="$PWD/$identity/bin" python3 scripts/build_id.py --root "$repository" "$identity/no_git.json"
+expect fail build_id_git_error          "build_id: ERROR git rev-parse --show-prefix: fatal: bad object HEAD" \
+    env PATH="$PWD/$cases/fake_git:$PATH" python3 scripts/build_id.py --root "$repository" "$identity/git_error.json"
+expect pass build_id_git_error_no_file  "" \
+    test ! -e "$identity/git_error.json"
+expect fail build_id_read_missing       "build_id: ERROR cannot read $identity/no_such.json" \
+    python3 scripts/build_id.py --read "$identity/no_such.json"
+python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["build_id"] ^= 1; json.dump(d, open(sys.argv[2], "w"))' \
+    "$identity/clean.json" "$identity/other_id.json"
+expect fail build_id_read_other_tree    "is not the start of rtl tree" \
+    python3 scripts/build_id.py --read "$identity/other_id.json"
+python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["build_state"] = 0; json.dump(d, open(sys.argv[2], "w"))' \
+    "$identity/clean.json" "$identity/unknown_with_id.json"
+expect fail build_id_read_unknown_id    "BUILD_STATE 0 with BUILD_ID" \
+    python3 scripts/build_id.py --read "$identity/unknown_with_id.json"
+
+# ----------------------------------------------------------------------------
 # unit_size.py
 # ----------------------------------------------------------------------------
 sizes=$cases/unit_size
