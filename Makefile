@@ -26,7 +26,7 @@ ifeq ($(filter 7 8,$(SPEED)),)
     $(error SPEED is $(SPEED), the image is built for speed grades 7 and 8 only)
 endif
 
-.PHONY: test lint pins synth pack model pnr pnr-seeds release floorplan-picture long mutants coverage netlist-smoke four-state four-state-plants unit-size clean
+.PHONY: test lint pins synth pack model pnr pnr-seeds release package floorplan-picture long mutants coverage netlist-smoke four-state four-state-plants unit-size clean
 
 # ----------------------------------------------------------------------------
 # Checks run by CI
@@ -78,10 +78,12 @@ pnr-seeds: synth
 	    $(foreach s,$(SEED) $(filter-out $(SEED),$(SEEDS)),$(BUILD)/pnr/speed$(SPEED)_seed$(s))
 
 # Both checks run even when one fails, so that a release reports everything.
+# The package of the committed seed comes last, from its finished run alone,
+# so that a failed run is not routed again.
 release:
 	@test -z "$$(git status --porcelain)" || \
 	    { echo "release: the checkout is not clean" >&2; git status --short >&2; exit 1; }
-	rm -rf $(BUILD)/synth $(BUILD)/pnr
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/package
 	$(PYTHON) scripts/build_id.py --require-clean $(BUILD)/release_build_id.json
 	status=0; \
 	FIRST_RUN=0 $(MAKE) pnr-seeds || status=1; \
@@ -90,7 +92,31 @@ release:
 	    $(PYTHON) scripts/check_crossings.py $(BUILD)/pnr/speed$(SPEED)_seed$$s/report.json || status=1; \
 	    test -s $(BUILD)/pnr/speed$(SPEED)_seed$$s/readout.bit || { echo "release: no bitstream for seed $$s" >&2; status=1; }; \
 	done; \
+	if test -f $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)/done; then $(MAKE) package || status=1; \
+	else echo "release: no package, the committed seed's run did not finish" >&2; status=1; fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Package of the committed seed, outside CI
+# ----------------------------------------------------------------------------
+# The bitstream and its SVF come from one ecppack call on the routed run, and
+# the bitstream must equal the run's own. ecpunpack reads its USERCODE back.
+PACKAGE     := $(BUILD)/package/speed$(SPEED)
+PACKAGE_RUN := $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)
+
+package: pnr
+	@test "$(SEED)" = "$(SEED_$(SPEED))" || \
+	    { echo "package: seed $(SEED) is not the committed seed $(SEED_$(SPEED)) of grade $(SPEED)" >&2; exit 1; }
+	rm -rf $(PACKAGE)
+	mkdir -p $(PACKAGE)
+	set -o pipefail; $(PYTHON) scripts/check_timing.py $(PACKAGE_RUN) | tee $(PACKAGE)/timing.txt
+	identifier=$$($(PYTHON) scripts/build_id.py --read $(PACKAGE_RUN)/build_id.json) && set -- $$identifier && \
+	ecppack --compress --usercode $$1 --svf $(PACKAGE)/readout.svf $(PACKAGE_RUN)/readout.config $(PACKAGE)/readout.bit
+	cmp $(PACKAGE)/readout.bit $(PACKAGE_RUN)/readout.bit
+	ecpunpack --verbose $(PACKAGE)/readout.bit $(BUILD)/package/unpacked.config > $(PACKAGE)/ecpunpack.log 2>&1
+	rm -f $(BUILD)/package/unpacked.config
+	$(PYTHON) scripts/package_manifest.py --run $(PACKAGE_RUN) --speed $(SPEED) --seed $(SEED) \
+	    --input $(LPF) --input scripts/pnr.sh $(if $(filter 1,$(FLOORPLAN)),--input scripts/floorplan.py) $(PACKAGE)
 
 # The picture of a routed seed, with the same FLOORPLAN and FLOORPLAN_REGIONS
 # as its run. The script stops when an applied region lost a cell.
@@ -153,4 +179,4 @@ unit-size:
 	    $(if $(filter recorded,$(UNIT_LINES)),--lines-recorded)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/checks
+	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/package $(BUILD)/checks

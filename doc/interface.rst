@@ -401,3 +401,43 @@ would take 852 writes in 10.2 us. The nine links of a lane deliver at most
 in their input FIFOs (section 8.3 of the specification), so a read never
 waits in operation. The unit testbench holds a lane at one write per cycle
 to make a read wait.
+
+9. Image Identification
+=======================
+
+VERSION, BUILD_ID and BUILD_STATE (specification, sections 12.3 and 12.4) are
+constants of the image. They are read over the SPI port like any global
+register, and a write to BUILD_ID or BUILD_STATE changes nothing and returns
+status bit 3. The synthesis flow (``make synth``) computes BUILD_ID and
+BUILD_STATE from the checkout with ``scripts/build_id.py`` and sets them as
+parameters of readout_top. Place and route packs BUILD_ID into the bitstream
+as its USERCODE, which the JTAG port returns once the device is configured,
+without the register port. The values are seen in the places given in the
+following table.
+
+===========  ============  ========  =====================================
+Value        SPI address   JTAG      Package manifest
+===========  ============  ========  =====================================
+VERSION      0x0001        none      Release line
+BUILD_ID     0x0009        USERCODE  BUILD_ID line, USERCODE line
+BUILD_STATE  0x000A        none      BUILD_STATE line
+===========  ============  ========  =====================================
+
+A board is identified by comparing BUILD_ID or the USERCODE with the
+manifest of the package that was loaded. An image of state 2 was built from
+uncommitted RTL and can be traced only to the tree recorded in its manifest.
+
+``make package`` writes the package of the committed seed of a speed grade,
+with the files given in the following table. The bitstream and the SVF come
+from one ecppack call on the routed configuration, so both carry the same
+USERCODE.
+
+==============  ==============================================================
+File            Content
+==============  ==============================================================
+readout.bit     compressed bitstream, equal to the place-and-route run's own
+readout.svf     the same bitstream as an SVF file for a JTAG player
+manifest.txt    commit, identification, seed, clocks, utilization, SHA-256 sums
+timing.txt      output of the timing check on the run
+ecpunpack.log   ecpunpack of readout.bit, with the USERCODE it reads back
+==============  ==============================================================

@@ -403,6 +403,79 @@ expect fail build_id_read_unknown_id    "BUILD_STATE 0 with BUILD_ID" \
     python3 scripts/build_id.py --read "$identity/unknown_with_id.json"
 
 # ----------------------------------------------------------------------------
+# package_manifest.py
+# ----------------------------------------------------------------------------
+# A package case is the good timing run with build_id.json, and a package
+# folder with the ecpunpack log and stand-ins for the bitstream and SVF, each
+# with the case's change applied.
+package_case() {
+    local name=$1 run=$work/package/$1/pnr/speed8_seed2 folder=$work/package/$1/package
+    mkdir -p "$run" "$folder"
+    cp "$cases"/timing/good/* "$run"/
+    cp "$cases"/package/build_id.json "$run"/
+    cp "$cases"/package/ecpunpack.log "$folder"/
+    echo "bitstream stand-in" > "$folder"/readout.bit
+    echo "! SVF stand-in" > "$folder"/readout.svf
+    echo "$run"
+}
+package_timing() { python3 scripts/check_timing.py "$1" > "$2/timing.txt"; }
+# manifest <case> [option...]
+manifest() { python3 scripts/package_manifest.py --run "$work/package/$1/pnr/speed8_seed2" --speed 8 --seed 2 \
+                 "${@:2}" "$work/package/$1/package"; }
+
+run=$(package_case good); package_timing "$run" "$work/package/good/package"
+expect pass package_good                "sort_clk   domain_clk[2]                       90.10         83.33         8.1" \
+    manifest good --input "$cases/package/build_id.json"
+expect pass package_good_written        "BUILD_ID      0xa5c30f96" \
+    cat "$work/package/good/package/manifest.txt"
+expect pass package_good_hash           "$(echo "! SVF stand-in" | sha256sum | cut -d' ' -f1)  readout.svf" \
+    cat "$work/package/good/package/manifest.txt"
+expect pass package_good_input          "$(sha256sum "$cases/package/build_id.json" | cut -d' ' -f1)  $cases/package/build_id.json" \
+    cat "$work/package/good/package/manifest.txt"
+expect fail package_missing_input       "cannot read $work/no_such.lpf" \
+    manifest good --input "$work/no_such.lpf"
+run=$(package_case missing_report); package_timing "$run" "$work/package/missing_report/package"
+rm "$run/report.json"
+expect fail package_missing_report      "cannot read nextpnr report $run/report.json" \
+    manifest missing_report
+expect pass package_no_manifest_left    "" \
+    test ! -e "$work/package/missing_report/package/manifest.txt"
+run=$(package_case missed_clock); cp "$cases"/timing/failing_clock/* "$run"/
+package_timing "$run" "$work/package/missed_clock/package"
+expect fail package_missed_clock        "clock target missed: sort_clk reaches 80.40 MHz against its target of 83.33 MHz" \
+    manifest missed_clock
+run=$(package_case hold_violation); cp "$cases"/timing/hold_violation/* "$run"/
+package_timing "$run" "$work/package/hold_violation/package"
+expect fail package_timing_check_fails  "timing check: does not meet timing" \
+    manifest hold_violation
+run=$(package_case no_timing)
+expect fail package_no_timing_output    "cannot read timing check output" \
+    manifest no_timing
+run=$(package_case other_timing); package_timing "$work/package/good/pnr/speed8_seed2" "$work/package/other_timing/package"
+expect fail package_other_run_timing    "does not report run" \
+    manifest other_timing
+run=$(package_case stale_timing); cp "$cases"/timing/failing_clock/* "$run"/
+cp "$work/package/good/package/timing.txt" "$work/package/stale_timing/package/timing.txt"
+sed -i "s|^== .*|== $run|" "$work/package/stale_timing/package/timing.txt"
+expect fail package_stale_timing        "so they are from different runs" \
+    manifest stale_timing
+run=$(package_case other_usercode); package_timing "$run" "$work/package/other_usercode/package"
+cp "$cases"/package/ecpunpack_other.log "$work/package/other_usercode/package/ecpunpack.log"
+expect fail package_other_usercode      "readout.bit carries USERCODE 0xa5c30f97, BUILD_ID is 0xa5c30f96" \
+    manifest other_usercode
+run=$(package_case unknown_state); package_timing "$run" "$work/package/unknown_state/package"
+cp "$cases"/package/build_id_unknown.json "$run/build_id.json"
+expect fail package_unknown_state       "BUILD_STATE 0, the image's origin is unknown" \
+    manifest unknown_state
+run=$(package_case no_svf); package_timing "$run" "$work/package/no_svf/package"
+rm "$work/package/no_svf/package/readout.svf"
+expect fail package_no_svf              "readout.svf is missing or empty" \
+    manifest no_svf
+run=$(package_case other_grade); package_timing "$run" "$work/package/other_grade/package"
+expect fail package_other_grade         "records arch.speed '8', expected '7'" \
+    python3 scripts/package_manifest.py --run "$run" --speed 7 --seed 2 "$work/package/other_grade/package"
+
+# ----------------------------------------------------------------------------
 # unit_size.py
 # ----------------------------------------------------------------------------
 sizes=$cases/unit_size
