@@ -26,7 +26,7 @@ ifeq ($(filter 7 8,$(SPEED)),)
     $(error SPEED is $(SPEED), the image is built for speed grades 7 and 8 only)
 endif
 
-.PHONY: test lint pins synth pack model pnr pnr-seeds release floorplan-picture long mutants coverage netlist-smoke four-state four-state-plants unit-size clean
+.PHONY: test lint pins synth pack model pnr pnr-seeds release floorplan-picture long mutants coverage netlist-smoke four-state four-state-plants top-plants unit-size clean
 
 # ----------------------------------------------------------------------------
 # Checks run by CI
@@ -138,6 +138,10 @@ four-state:
 four-state-plants:
 	BUILD=$(abspath $(BUILD)) $(PYTHON) scripts/expect_misses.py tests/misses/four_state_plants.txt -- \
 	    $(PYTHON) tests/four_state/run.py --jobs $(FOUR_STATE_JOBS) --self-test
+
+# Framer faults that a top-level case must catch, each on its own copy
+top-plants:
+	BUILD=$(abspath $(BUILD)) $(PYTHON) tests/top_plants/run.py --jobs 2
 
 # ----------------------------------------------------------------------------
 # Unit sizes against a base commit, outside CI

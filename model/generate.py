@@ -410,6 +410,27 @@ def reset_tx(rng):
     return data
 
 
+@case("reset_tx_gap", "tx soft reset released 130 ns before a start marker reaches the framer, 16 idle slots first")
+def reset_tx_gap(rng):
+    data = base("reset_tx_gap", 44, 26000.0)
+    # With the line quiet, the start marker of frame k reaches the framer
+    # about 3.03 us after the period starts, and the release follows the
+    # start of the clearing frame by RELEASE_NS. The release is set 130 ns
+    # before the marker, after which the sort domain writes it, so the header
+    # is ready before the idle slots after the release are sent.
+    release = 14 * c.FRAME_TICKS * c.TICK_NS + 3030.0 - 130.0
+    background(data, rng, [0, 1, 10, 20, 30], 1.5, 300, 25000.0)
+    _quiet_near(data, [0, 1, 10, 20, 30], release - 4500.0, release + 500.0)
+    data["spi"] = [
+        {"t": 300.0, "op": "read", "addr": 0x4004, "label": "frames"},
+        {"t": 6000.0, "op": "write", "addr": 0x003, "data": 16, "label": "set tx reset"},
+        {"t": release - RELEASE_NS, "op": "write", "addr": 0x003, "data": 0, "length": 48,
+         "label": "clear tx reset"},
+        {"t": release + 1500.0, "op": "read", "addr": 0x4004, "label": "frames after"},
+    ]
+    return data
+
+
 @case("reset_ref", "ref_clk soft resets, the next frame one ref_clk cycle later on each turn across the release")
 def reset_ref(rng):
     data = base("reset_ref", 28, 40000)

@@ -64,7 +64,11 @@ module readout_tb #(
 
   tb_rc_driver      run_control (.ref_clk(ref_clk), .rc(rc_in));
   tb_spi_master     spi (.sck(spi_sck), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
-  tb_output_decoder output_lanes (.lanes(out_tx));
+  // The decoder takes the tx domain reset from the design to count the idle
+  // slots after each release. The netlist keeps the net's name.
+  wire tx_reset = dut.rst_tx;
+
+  tb_output_decoder output_lanes (.lanes(out_tx), .tx_reset(tx_reset));
 
   // --------------------------------------------------------------------------
   // PLL lock losses

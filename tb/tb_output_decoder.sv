@@ -6,10 +6,12 @@
 `timescale 1ps/1ps
 
 module tb_output_decoder #(
-  parameter longint BIT_PS  = 2000,
-  parameter longint SKEW_PS = 4500
+  parameter longint BIT_PS    = 2000,
+  parameter longint SKEW_PS   = 4500,
+  parameter int     GAP_SLOTS = 16
 ) (
-  input logic [2:0] lanes
+  input logic [2:0] lanes,
+  input logic       tx_reset
 );
   import tb_pkg::*;
 
@@ -124,6 +126,22 @@ module tb_output_decoder #(
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Idle slots after a tx release
+  // --------------------------------------------------------------------------
+  // Every edge of the tx domain reset is recorded. From a release on, the
+  // all-K28.5 slots that end after it are counted, and the next K28.0 must
+  // follow at least GAP_SLOTS of them.
+  longint release_time = -1;
+  int     release_idle = 0;
+
+  always @(tx_reset) begin
+    if ($time > 0 && record_fd != 0 && !$isunknown(tx_reset))
+      $fdisplay(record_fd, "TXR %0d %0d", $time, tx_reset);
+    release_time = tx_reset === 1'b0 && $time > 0 ? $time : -1;
+    release_idle = 0;
+  end
+
   always @(lanes[0]) take_edge(0, lanes[0]);
   always @(lanes[1]) take_edge(1, lanes[1]);
   always @(lanes[2]) take_edge(2, lanes[2]);
@@ -183,6 +201,7 @@ module tb_output_decoder #(
       if (is_idle(symbol[0]) && is_idle(symbol[1]) && is_idle(symbol[2])) begin
         since_deskew = 0;
         idle_slots++;
+        if (release_time >= 0 && late > release_time) release_idle++;
         // The framer sends at most one idle slot inside an item
         idle_run++;
         if (idle_run == 2 && item_open()) cut_item();
@@ -225,6 +244,13 @@ module tb_output_decoder #(
         $fdisplay(stream_fd, "S %0d %0d %0d %0d %0d %0d %0d %0d", when, slots_seen, idle_slots, fill_symbols,
                   used_symbols[0], used_symbols[1], used_symbols[2], used_symbols[3]);
       used_symbols[0]++;
+      if (release_time >= 0) begin
+        if (record_fd != 0) $fdisplay(record_fd, "GAP %0d %0d", when, release_idle);
+        if (release_idle < GAP_SLOTS)
+          report($sformatf("output frame header after %0d idle slots following the tx release at %0d ps",
+                           release_idle, release_time));
+        release_time = -1;
+      end
       if (state != IDLE) begin
         if (hit_bytes != 0) report("partial output hit before K28.0");
         report("output frame without trailer");

@@ -3,6 +3,7 @@
 # Check a testbench record against the model
 # ============================================================================
 
+import bisect
 from dataclasses import replace
 
 from . import accesses as acc
@@ -88,6 +89,47 @@ def compare(model, record, out=print):
             continue
         decoder_errors.append(f"{time:.0f} ns {text}")
     report.check("output.decoder", not decoder_errors, _list(decoder_errors))
+
+    # Idle slots after a tx release. The decoder records every edge of the tx
+    # domain reset (TXR) and, at the first frame header after a release, the
+    # idle slots seen since (GAP). Every release after the zero lies in a tx
+    # reset window of the model and every window holds one. After every
+    # release, the power-up one included, the first header follows at least
+    # GAP_SLOTS idle slots. Decoder errors near a tx reset are excused above,
+    # so this check does not rely on them.
+    gap_problems = []
+    edges = sorted(record.tx_resets)
+    releases = [time_ps for time_ps, level in edges if level == 0]
+    closed = [w for w in tx_windows if w.release_hi < INF]
+    if not releases:
+        gap_problems.append("no release of the tx reset recorded")
+    for window in closed:
+        if not any(window.release_lo <= rel(t) <= window.release_hi for t in releases):
+            gap_problems.append(f"no tx release recorded from {window.release_lo:.0f} to {window.release_hi:.0f} ns")
+    for time_ps in releases:
+        if rel(time_ps) > 0 and not any(w.release_lo <= rel(time_ps) <= w.release_hi for w in closed):
+            gap_problems.append(f"tx release at {rel(time_ps):.0f} ns outside the model's reset windows")
+    least = None
+    for index, (time_ps, level) in enumerate(edges):
+        if level != 0:
+            continue
+        until = edges[index + 1][0] if index + 1 < len(edges) else INF
+        gaps = [(at, slots) for at, slots in record.gaps if time_ps < at < until]
+        header = min((f.header_ps for f in record.frames if time_ps < f.header_ps < until), default=None)
+        if header is not None and (not gaps or gaps[0][0] > header):
+            gap_problems.append(f"header at {rel(header):.0f} ns after the tx release at {rel(time_ps):.0f} ns "
+                                "has no idle slot count")
+        if len(gaps) > 1:
+            gap_problems.append(f"{len(gaps)} idle slot counts after the tx release at {rel(time_ps):.0f} ns")
+        if gaps:
+            least = gaps[0][1] if least is None else min(least, gaps[0][1])
+            if gaps[0][1] < c.GAP_SLOTS:
+                gap_problems.append(f"header at {rel(gaps[0][0]):.0f} ns after {gaps[0][1]} idle slots from the tx "
+                                    f"release at {rel(time_ps):.0f} ns")
+    report.check("output.release_gap", not gap_problems, _list(gap_problems) or
+                 f"{len(releases)} tx releases, {sum(rel(t) > 0 for t in releases)} after the zero, "
+                 + (f"at least {least} idle slots before the next header" if least is not None
+                    else "no header after any of them"))
 
     # ------------------------------------------------------------------------
     # Frames
@@ -404,6 +446,59 @@ def compare(model, record, out=print):
         if len(read_links) < c.LINKS:
             report.skip("identity.idle_links", f"HITS and FIFO_DISCARD of {c.LINKS - len(read_links)} idle links "
                         "not read, taken as zero")
+
+    # ------------------------------------------------------------------------
+    # Deadline drops
+    # ------------------------------------------------------------------------
+    # A hit dropped by the framer at its deadline was older than SWEEP_TICKS
+    # in the tx copy of the time at its take. That copy lags the time, and
+    # every item behind the hit in the output FIFO was taken later, so the
+    # first of them to reach the pins (a later hit or the frame's trailer)
+    # left at least TAKE_TO_PINS_MIN_NS after that moment. A hit is judged
+    # when DEADLINE is the only fate left to it, or when the final DEADLINE
+    # count, with no tx CLEAR in the case, equals the hits that may have been
+    # dropped there. Sent hits are held to the deadline by hits.deadline.
+    narrowed = {id(old): new for old, new in zip(model.entities, entities)}
+    certain = []
+    possible = []
+    for plan in model.plans:
+        if plan.order is None or id(plan) in matched or id(plan) in cut_plans:
+            continue
+        fates = {alt.name.rsplit(">", 1)[-1] for alt in narrowed[id(plan.entity)].alts}
+        if "DEADLINE" in fates:
+            possible.append(plan)
+            if fates == {"DEADLINE"}:
+                certain.append(plan)
+    counted = final_values.get("tx.DEADLINE")
+    drops = possible if counted == len(possible) and tx_cleared is None else certain
+    ordered = sorted((order, hit.time_ps) for order, _, hit in sequence)
+    order_keys = [order for order, _ in ordered]
+    trailers = {(frame.epoch, frame.timestamp // c.FRAME_TICKS): frame.trailer_ps for frame in record.frames
+                if frame.epoch >= 0 and frame.trailer_ps is not None}
+    early_drops = []
+    unjudged = 0
+    margin = INF
+    for plan in drops:
+        behind = []
+        position = bisect.bisect_right(order_keys, plan.order)
+        if position < len(ordered):
+            behind.append(ordered[position][1])
+        trailer = trailers.get((plan.epoch, plan.corrected // c.FRAME_TICKS))
+        if trailer is not None:
+            behind.append(trailer)
+        if not behind:
+            unjudged += 1
+            continue
+        first = rel(min(behind))
+        limit = model.zeros[plan.epoch] + (plan.corrected + c.SWEEP_TICKS + 1) * c.TICK_NS + c.TAKE_TO_PINS_MIN_NS
+        margin = min(margin, first - limit)
+        if first < limit:
+            early_drops.append(f"link {plan.link} hit {plan.hit.uid} dropped at the deadline, but an item behind it "
+                               f"left {limit - first:.0f} ns before the hit could be {c.SWEEP_TICKS + 1} ticks old")
+    report.check("hits.deadline_drops", not early_drops, _list(early_drops) or
+                 f"{len(drops) - unjudged} of {len(possible)} possible deadline drops judged"
+                 + (f", least margin {margin:.0f} ns" if margin < INF else "")
+                 + (f", {unjudged} with nothing behind them" if unjudged else ""))
 
     out(f"{report.passed} passed, {report.failed} failed")
     return report

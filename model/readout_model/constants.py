@@ -47,6 +47,7 @@ SLOTS            = 4
 OUT_FIFO_WORDS   = 512
 OUT_FIFO_GUARD   = 16
 DEADLINE_TICKS   = 600
+SWEEP_TICKS      = 590
 OUTPUT_LIMIT_NS  = 5000.0
 
 # ----------------------------------------------------------------------------
@@ -57,6 +58,7 @@ OUT_BIT_PS       = 2000
 OUT_SLOT_NS      = 20.0
 OUT_BYTE_NS      = OUT_SLOT_NS / OUT_LANES
 DESKEW_SLOTS     = 64
+GAP_SLOTS        = 16
 
 # ----------------------------------------------------------------------------
 # Run control and SPI
@@ -93,6 +95,9 @@ MERGE_BUCKET_NS  = (0.0, 12.0)
 MERGE_TREE_NS    = 200.0
 FIFO_TRANSIT_NS  = (10.0, 80.0)
 FRAMER_TO_PINS_NS = (20.0, 200.0)
+# A taken hit needs at least 11 tx_clk cycles to its last bit at the pins
+# (96 ns seen in burst_one_lane). The deadline-drop check keeps a margin.
+TAKE_TO_PINS_MIN_NS = 80.0
 AGE_SLACK_TICKS  = 24
 SYNC_DELAY_NS    = (0.0, 120.0)
 SPI_ISSUE_NS     = (8.0, 64.0)

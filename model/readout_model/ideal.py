@@ -31,6 +31,22 @@ def build(model):
     for plan in model.plans:
         if chosen[id(plan.entity)].seen:
             sent.setdefault((plan.epoch, plan.corrected // c.FRAME_TICKS), []).append(plan)
+    # A hit dropped at the deadline was past SWEEP_TICKS at its take, so
+    # nothing behind it leaves before the earliest time that allows
+    drops = sorted((plan.order, model.zeros[plan.epoch] + (plan.corrected + c.SWEEP_TICKS + 1) * c.TICK_NS
+                    + c.TAKE_TO_PINS_MIN_NS + 1.0)
+                   for plan in model.plans if plan.order is not None and
+                   chosen[id(plan.entity)].name.rsplit(">", 1)[-1] == "DEADLINE")
+    floor = -float("inf")
+    taken = 0
+
+    def after_drops(key):
+        nonlocal floor, taken
+        while taken < len(drops) and drops[taken][0] < key:
+            floor = max(floor, drops[taken][1])
+            taken += 1
+        return floor
+
     events = []
     trailers = []
     for frame in model.frames:
@@ -41,13 +57,30 @@ def build(model):
         events.append((ps(header), f"FH {ps(header)} {frame.timestamp:x}"))
         time = header
         for plan in plans:
-            time = max(time + 30.0, plan.sent_time[0])
+            time = max(time + 30.0, plan.sent_time[0], after_drops(plan.order))
             subframe = (plan.corrected - frame.timestamp) // c.SUBFRAME_TICKS
             events.append((ps(time), f"H {ps(time)} {subframe:x} {plan.word:08x}"))
-        trailer = max(time + 30.0, frame.trailer_ns[0])
+        last_bucket = ((frame.number + 1) * c.FRAME_TICKS) // c.BUCKET_TICKS
+        trailer = max(time + 30.0, frame.trailer_ns[0], after_drops((frame.epoch, last_bucket)))
         events.append((ps(trailer), f"FT {ps(trailer)} {len(plans):x} 0"))
         trailers.append(trailer)
     lines += [text for _, text in events]
+
+    # tx reset edges, the power-up release first, and the idle slots before
+    # the first header after each release
+    edges = [(ZERO_PS - 5_000_000, 1), (ZERO_PS - 4_000_000, 0)]
+    for window in model.timeline.windows("tx"):
+        edges.append((ps(window.assert_lo), 1))
+        if window.release_hi < float("inf"):
+            edges.append((ps((window.release_lo + window.release_hi) / 2), 0))
+    edges.sort()
+    headers = sorted(time for time, text in events if text.startswith("FH"))
+    for index, (time, level) in enumerate(edges):
+        lines.append(f"TXR {time} {level}")
+        until = edges[index + 1][0] if index + 1 < len(edges) else float("inf")
+        header = next((h for h in headers if time < h < until), None)
+        if level == 0 and header is not None:
+            lines.append(f"GAP {header} {c.GAP_SLOTS}")
 
     errors = []
     for expectation in acc.expectations(model):

@@ -72,6 +72,8 @@ class Record:
     cuts: list = field(default_factory=list)
     errors: list = field(default_factory=list)
     messages: list = field(default_factory=list)
+    tx_resets: list = field(default_factory=list)
+    gaps: list = field(default_factory=list)
     unparsed: list = field(default_factory=list)
 
 
@@ -126,6 +128,14 @@ def parse(path):
                     record.errors.append((int(fields[1]), " ".join(fields[2:])))
                 elif tag == "M":
                     record.messages.append((int(fields[1]), " ".join(fields[2:])))
+                elif tag == "TXR":
+                    if fields[2] not in ("0", "1") or len(fields) != 3:
+                        raise ValueError(line)
+                    record.tx_resets.append((int(fields[1]), int(fields[2])))
+                elif tag == "GAP":
+                    if len(fields) != 3:
+                        raise ValueError(line)
+                    record.gaps.append((int(fields[1]), int(fields[2])))
                 else:
                     record.unparsed.append((number, line.rstrip()))
             except (IndexError, ValueError):

@@ -184,6 +184,39 @@ class CompareTest(unittest.TestCase):
     def test_setup_failure(self):
         self.assert_fails(["E 100 setup: link 4 not synchronized"] + self.lines, "setup.links_synchronized")
 
+    def test_short_gap_after_tx_release(self):
+        lines = [f"GAP {l.split()[1]} 12" if l.startswith("GAP") else l for l in self.lines]
+        self.assert_fails(lines, "output.release_gap")
+
+    def test_no_tx_release(self):
+        self.assert_fails([l for l in self.lines if not l.startswith(("TXR", "GAP"))], "output.release_gap")
+
+
+class DeadlineDropTest(unittest.TestCase):
+    """Nine links of lane 0 with three frames each, so hits are dropped at the deadline."""
+
+    @classmethod
+    def setUpClass(cls):
+        links = {link: {"hits": [{"t": 500.0, "age": 8 + 4 * link, "repeat": 36}]} for link in range(9)}
+        cls.model = Model(sc.normalize({"duration_ns": 12000, "links": links}))
+        cls.lines = ideal.build(cls.model)
+
+    run_lines = CompareTest.run_lines
+    assert_fails = CompareTest.assert_fails
+
+    def test_ideal_record_passes(self):
+        report, failures = self.run_lines(self.lines)
+        self.assertEqual(failures, [])
+
+    def test_hits_behind_a_drop_too_early(self):
+        lines = []
+        for line in self.lines:
+            fields = line.split()
+            if fields[0] in ("H", "FT"):
+                fields[1] = str(int(fields[1]) - 400_000)
+            lines.append(" ".join(fields))
+        self.assert_fails(lines, "hits.deadline_drops")
+
 
 if __name__ == "__main__":
     unittest.main()

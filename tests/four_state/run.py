@@ -29,6 +29,21 @@ PORT_DOMAIN = {"out_tx": "tx", "spi_miso": "ref"}
 # case that runs it, a run limit in us (0 for the whole case) and the check
 # that must catch it: "unknown" (an X or Z output sample or SPI bit) or
 # "model" (the comparison with the reference model).
+FRAMER_MODE_POWER_UP_ONLY = [
+    ("transmit/output_framer.sv",
+     "    if (rst) begin\n      mode           <= RELEASE;\n",
+     "    if (rst) begin\n"),
+    ("transmit/output_framer.sv",
+     "      mode  <= mode_next;\n",
+     ""),
+    ("transmit/output_framer.sv",
+     "  assign drop_in_frame = drop_deadline || (drop_epoch && frame == OPEN);\n",
+     "  assign drop_in_frame = drop_deadline || (drop_epoch && frame == OPEN);\n\n"
+     "  always_ff @(posedge clk or posedge por)\n"
+     "    if (por) mode <= RELEASE;\n"
+     "    else     mode <= mode_next;\n"),
+]
+
 PLANTS = {
     "disparity_no_reset": {
         "edits": [
@@ -65,22 +80,17 @@ PLANTS = {
         ],
         "case": "reset_sort", "limit_us": 40, "caught_by": "unknown",
     },
+    # The mode stays in RUN through a tx reset, so the framer skips the 16
+    # idle slots after the release. Only a header that is ready before those
+    # slots end shows it, as in reset_tx_gap. In reset_tx the next start
+    # marker comes later.
     "framer_mode_power_up_only": {
-        "edits": [
-            ("transmit/output_framer.sv",
-             "    if (rst) begin\n      mode           <= RELEASE;\n",
-             "    if (rst) begin\n"),
-            ("transmit/output_framer.sv",
-             "      mode  <= mode_next;\n",
-             ""),
-            ("transmit/output_framer.sv",
-             "  assign drop_in_frame = drop_deadline || (drop_epoch && frame == OPEN);\n",
-             "  assign drop_in_frame = drop_deadline || (drop_epoch && frame == OPEN);\n\n"
-             "  always_ff @(posedge clk or posedge por)\n"
-             "    if (por) mode <= RELEASE;\n"
-             "    else     mode <= mode_next;\n"),
-        ],
+        "edits": FRAMER_MODE_POWER_UP_ONLY,
         "case": "reset_tx", "limit_us": 0, "caught_by": "model",
+    },
+    "framer_mode_power_up_only_gap": {
+        "edits": FRAMER_MODE_POWER_UP_ONLY,
+        "case": "reset_tx_gap", "limit_us": 0, "caught_by": "model",
     },
 }
 

@@ -3,9 +3,12 @@
 # run.sh
 # Output framer compared with its release 1.0 reference
 # ============================================================================
-# usage: [BUILD=dir] [REFERENCE=commit] run.sh [random] [bad] [pdr] [pdr_full] [bad_pdr]
-# With no task, random and bad run. The other tasks run SymbiYosys on
-# framer_equivalence.sby and take minutes each.
+# usage: [BUILD=dir] [REFERENCE=commit] run.sh [reference] [random] [bad] [pdr] [pdr_full] [bad_pdr]
+# With no task, reference, random and bad run. The reference framer is the
+# committed reference/output_framer_<commit>.sv, written by make_reference.sh.
+# The reference task compares it with the commit's framer when the history
+# holds that commit and reports it not checked otherwise. The pdr tasks run
+# SymbiYosys on framer_equivalence.sby and take minutes each.
 set -uo pipefail
 cd "$(dirname "$0")"
 here=$(pwd)
@@ -20,10 +23,10 @@ mkdir -p "$work"
 # Reference framer, renamed, and a copy with a planted fault
 # ----------------------------------------------------------------------------
 
-git show "$reference:rtl/transmit/output_framer.sv" \
-    | sed 's/^module output_framer /module output_framer_reference /' > "$work/output_framer_reference.sv"
+cp "reference/output_framer_$reference.sv" "$work/output_framer_reference.sv" \
+    || { echo "FAIL reference: no committed framer of $reference, write it with make_reference.sh"; exit 1; }
 grep -q '^module output_framer_reference ' "$work/output_framer_reference.sv" \
-    || { echo "FAIL reference: no framer at $reference"; exit 1; }
+    || { echo "FAIL reference: no module output_framer_reference in reference/output_framer_$reference.sv"; exit 1; }
 
 sed 's/frame_sent    <= frame_sent + 1.b1;/frame_sent    <= frame_sent + 2'"'"'d2;/' \
     "$work/output_framer_reference.sv" > "$work/output_framer_planted.sv"
@@ -48,8 +51,25 @@ random_run() {
     grep -q '^PASS outputs equal' "$work/${name}_$seed.log"
 }
 
-for task in ${@:-random bad}; do
+for task in ${@:-reference random bad}; do
     case $task in
+
+    # ------------------------------------------------------------------------
+    # Committed reference against the history, where the history has it
+    # ------------------------------------------------------------------------
+    reference)
+        ./make_reference.sh --check "$reference" > "$work/reference.log" 2>&1
+        status=$?
+        if [[ $status == 0 ]]; then
+            echo "PASS reference: reference/output_framer_$reference.sv equals the framer at $reference"
+            passed=$((passed + 1))
+        elif [[ $status == 2 ]]; then
+            echo "NOT CHECKED reference: commit $reference is not in this clone, the committed copy is used as it is"
+        else
+            echo "FAIL reference: $(head -1 "$work/reference.log")"
+            sed -n '2,$p' "$work/reference.log" | sed 's/^/    /'
+            failed=$((failed + 1))
+        fi ;;
 
     # ------------------------------------------------------------------------
     # Random stimulus, short deskew and gap, then the image's parameters

@@ -13,6 +13,9 @@ module lane_loop_tb;
   localparam longint SLOT   = 20000;
 
   logic [2:0]  lanes = '0;
+  logic        tx_reset = 1'b1;
+  int          reset_slot [2];
+  int          release_slot [2];
   logic [8:0]  stream [MAX];
   bit          dead   [MAX];
   int          length = 0;
@@ -32,7 +35,7 @@ module lane_loop_tb;
   int          passed = 0;
   int          failed = 0;
 
-  tb_output_decoder decoder (.lanes(lanes));
+  tb_output_decoder decoder (.lanes(lanes), .tx_reset(tx_reset));
 
   task automatic check(input string name, input bit ok, input string detail);
     if (ok) passed++;
@@ -136,10 +139,24 @@ module lane_loop_tb;
     end
   endtask
 
+  // tx reset edges at the start of their slots
+  task automatic play_reset();
+    for (int n = 0; n < 2; n++) begin
+      if (n > 0) begin
+        #(START + reset_slot[n] * SLOT - $time);
+        tx_reset = 1'b1;
+      end
+      #(START + release_slot[n] * SLOT - $time);
+      tx_reset = 1'b0;
+    end
+  endtask
+
   initial begin
     skew[0] = 0;
     skew[1] = 1500;
     skew[2] = 3000;
+    reset_slot[0]   = 0;
+    release_slot[0] = 2;
     idle_slots(20);
     frame(48'h0000_0000_0080, 7, 1);
     idle_slots(5);
@@ -159,11 +176,17 @@ module lane_loop_tb;
     cut_frame(48'h0012_3456_7b00, 2);
     idle_slots(3);
     frame(48'h0012_3456_7b80, 4, 1);
+    idle_slots(10);
+    reset_slot[1] = length / 3;
+    idle_slots(14);
+    release_slot[1] = length / 3 - 6;
+    frame(48'h0012_3456_7c00, 2, 1);
     idle_slots(30);
     fork
       transmit(0);
       transmit(1);
       transmit(2);
+      play_reset();
     join
     #(100_000);
     $fclose(record_fd);
@@ -201,6 +224,10 @@ module lane_loop_tb;
     int     other_errors;
     int     cuts;
     int     cuts_ok;
+    int     gap_errors;
+    int     releases;
+    int     gaps;
+    int     gap_count [2];
     string  kind;
     int     bytes;
     if (!$value$plusargs("record=%s", path)) path = "lane_record.txt";
@@ -215,6 +242,9 @@ module lane_loop_tb;
     other_errors = 0;
     cuts = 0;
     cuts_ok = 0;
+    gap_errors = 0;
+    releases = 0;
+    gaps = 0;
     stamp = 0;
     while ($fgets(text, fd) > 0) begin
       void'($sscanf(text, "%s %d %h %h", tag, time_ps, a, b));
@@ -232,22 +262,36 @@ module lane_loop_tb;
         cuts++;
       end else if (tag == "FT") begin
         if (b == 2) trailers_ok++;
+      end else if (tag == "TXR") begin
+        void'($sscanf(text, "%s %d %d", tag, time_ps, a));
+        if (a == 0) releases++;
+      end else if (tag == "GAP") begin
+        void'($sscanf(text, "%s %d %d", tag, time_ps, a));
+        if (gaps < 2) gap_count[gaps] = a;
+        gaps++;
       end else if (tag == "E") begin
         if (text.len() > 0 && index_of(text, "code error") >= 0) code_errors++;
         else if (index_of(text, "all-K28.5") >= 0) deskew_errors++;
+        else if (index_of(text, "following the tx release") >= 0) gap_errors++;
         else other_errors++;
       end
     end
     $fclose(fd);
-    check("frames decoded", frames == 6 + cut_count, $sformatf("%0d of %0d", frames, 6 + cut_count));
+    check("frames decoded", frames == 7 + cut_count, $sformatf("%0d of %0d", frames, 7 + cut_count));
     check("hit words, subframes and frame stamps", hits == sent_count && hits_ok == sent_count,
           $sformatf("%0d of %0d match, %0d decoded", hits_ok, sent_count, hits));
     check("hit end times", times_ok == sent_count, $sformatf("%0d of %0d exact", times_ok, sent_count));
-    check("trailers", trailers_ok == 6, $sformatf("%0d of 6", trailers_ok));
+    check("trailers", trailers_ok == 7, $sformatf("%0d of 7", trailers_ok));
     check("cut hits recorded as cuts", cuts == cut_count && cuts_ok == cut_count,
           $sformatf("%0d of %0d match, %0d recorded", cuts_ok, cut_count, cuts));
     check("injected code error reported", code_errors == 1, $sformatf("%0d", code_errors));
     check("missing deskew slot reported", deskew_errors == 1, $sformatf("%0d", deskew_errors));
+    // Slot s ends after a release at the start of slot r when s >= r - 1,
+    // because lane 2 lags by 3 ns
+    check("idle slots after the tx releases", releases == 2 && gaps == 2 && gap_count[0] == 19 && gap_count[1] == 7,
+          $sformatf("%0d releases, %0d counts, first %0d and %0d, expected 19 and 7", releases, gaps,
+                    gap_count[0], gap_count[1]));
+    check("short gap after a tx release reported", gap_errors == 1, $sformatf("%0d", gap_errors));
     check("no other decoder errors", other_errors == 0, $sformatf("%0d", other_errors));
   endtask
 
