@@ -118,8 +118,10 @@ table.
 | `make unit-size` | size and RTL lines changed of every unit against `UNIT_BASE` (21e5a76) at `UNIT_HEAD` (HEAD), failing above 10 %, written to `doc/unit_size.rst` (outside CI, about 4 minutes on two cores) |
 | `make four-state` | the soft reset cases of each domain in Icarus, side by side (`FOUR_STATE_CASES`, `FOUR_STATE_JOBS`), checking for unknown outputs and SPI bits after reset and comparing with the model |
 | `make four-state-plants` | the planted faults of the four-state run, each of which its named check must catch |
+| `make top-plants` | framer faults planted in copies of the checkout, each of which a named check of its top-level case must catch (`tests/top_plants/run.py`) |
 | `tests/run_top.sh <case>` | one top-level case: stimulus, Verilator run, comparison |
 | `tests/equivalence/framer/run.sh pdr pdr_full bad_pdr` | SymbiYosys proofs that the output framer equals that of release 1.0 (about 11 minutes) |
+| `tests/equivalence/framer/make_reference.sh` | rewrites the committed release 1.0 framer `tests/equivalence/framer/reference/output_framer_21e5a76.sv` from the history (`--check` compares it) |
 
 The tools are Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11.1, ecppack,
 Verilator 5.046, Icarus Verilog 13, Python 3.11 with PyYAML, and rumur from

@@ -310,3 +310,13 @@ with `Known misses: 1, other failures: 0`: disparity_no_reset,
 miso_unknown_in_header and target_tag_no_reset were caught by the unknown
 check, framer_mode_no_reset by the model check, and
 framer_mode_power_up_only was not caught (the listed miss of known issue 7).
+
+## After release 2.0
+
+The decoder now counts the idle slots after every tx release, and the model
+check `output.release_gap` fails a header after fewer than 16. The fault
+`framer_mode_power_up_only` still passes `reset_tx`, whose next start marker
+reaches the framer late enough that the faulty framer sends 20 idle slots. On
+the new case `reset_tx_gap`, whose release comes 130 ns before a start
+marker, the same edits (`framer_mode_power_up_only_gap`) are caught with 12
+idle slots in Icarus (transmit checks run record).
