@@ -533,9 +533,10 @@ the lane. Fiber module A is links 14 to 17 (lane 1) and fiber module B is links
 32 to 35 (lane 3).
 
 Each lane holds a hit memory of 256 buckets x 9 links x 4 slots of 36 bits
-(18 block RAMs), two copies of a count memory of 256 words of nine 3-bit counts
-(one block RAM each, written together, copy W read by the writer and copy S by
-the sequencer) and an occupancy register of 256 bits.
+(18 block RAMs), two copies of a count memory of 256 words (one block RAM each,
+written together, copy W read by the writer and copy S by the sequencer) and an
+occupancy register of 256 bits. A count word holds nine 3-bit counts and their
+6-bit total, and in copy S a flag that the total is one.
 
 9.2 Ages
 --------
@@ -578,8 +579,9 @@ S2       count word arrives; take the word and occupancy bit instead from the hi
          left S3 in the previous cycle if it did, because a read and a write of one
          address in one cycle return the old word
 S3       c = occupancy ? count[link] : 0; if c = 4 drop (OVERFLOW); otherwise write
-         the count word with count[link] = c + 1 into both copies, with every other
-         count cleared when the occupancy bit was clear, and set the occupancy bit
+         the count word with count[link] = c + 1 and the total one higher into both
+         copies, with every other count cleared and the total one when the
+         occupancy bit was clear, and set the occupancy bit
 S4       write the hit at slot c unless it overflowed
 =======  ==========================================================================
 

@@ -211,10 +211,14 @@ module lane_merge
   // Hit selection
   // ==========================================================================
 
-  logic take;
+  // The frontier must have passed the bucket after the root's. The test
+  // reads the sign and the upper bits of one difference, so that no second
+  // carry chain compares it with 2.
+  logic    take;
+  bucket_t lead;
 
-  assign take     = initialized && !crossing && root_valid
-                 && signed'(bucket_t'(frontier - root_bucket)) >= 2;
+  assign lead     = frontier - root_bucket;
+  assign take     = initialized && !crossing && root_valid && !lead[BUCKET_WIDTH-1] && lead[BUCKET_WIDTH-2:1] != '0;
   assign root_pop = take;
 
   // ==========================================================================

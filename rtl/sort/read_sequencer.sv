@@ -33,6 +33,8 @@ module read_sequencer
   output logic [LANES-1:0]                    count_read,
   output ring_t [LANES-1:0]                   count_read_address,
   input  count_word_t [LANES-1:0]             count_read_data,
+  input  total_t [LANES-1:0]                  count_read_total,
+  input  logic [LANES-1:0]                    count_read_single,
   output logic [LANES-1:0]                    hit_read,
   output link_t [LANES-1:0]                   hit_read_link,
   output logic [LANES-1:0][RING_WIDTH+1:0]    hit_read_address,
@@ -55,16 +57,6 @@ module read_sequencer
 
   // Reads of an old turn must end before the next turn's writes can start
   localparam int LAST_READ_AGE = RING - FUTURE - 1;
-
-  typedef logic [5:0] total_t;
-
-  function automatic logic [1:0] bit_count(input logic a, input logic b, input logic c);
-    return {(a & b) | (a & c) | (b & c), a ^ b ^ c};
-  endfunction
-
-  function automatic logic exactly_one(input logic a, input logic b, input logic c);
-    return (a ^ b ^ c) && !(a && b && c);
-  endfunction
 
   // Bits with a set bit below them
   function automatic logic [LINKS-1:0] any_below(input logic [LINKS-1:0] bits);
@@ -385,34 +377,31 @@ module read_sequencer
     logic                   retire;
     logic                   finishing;
     logic [LINKS-1:0]       staged_links;
-    logic [2:0]             active_age_at_least;
-    logic [2:0]             staged_age_at_least;
-    logic                   loaded;
+    logic [2:0]             active_age_next;
+    logic [2:0]             staged_age_next;
     logic [2:0]             age_at_least;
     logic [1:0]             step;
 
     // A read issued now takes place in the next cycle, at the age of the
-    // next cycle. The age against the current time is kept in three flags
-    // computed a cycle ahead (at least A, A - 1, A - 2), for the active and
-    // for the staged bucket, and the time step to the next cycle, at most
-    // two buckets, selects among them.
-    assign age_at_least = loaded ? staged_age_at_least : active_age_at_least;
-    assign step         = now_bucket_next[1:0] - now_bucket[1:0];
-    assign expired      = age_at_least[0] || (age_at_least[1] && step != 2'd0)
-                        || (age_at_least[2] && step[1]);
+    // next cycle. The age of the active bucket against the current time is
+    // kept in three flags computed a cycle ahead (at least A, A - 1, A - 2),
+    // from the staged bucket when it is loaded, and the time step to the
+    // next cycle, at most two buckets, selects among them.
+    assign step    = now_bucket_next[1:0] - now_bucket[1:0];
+    assign expired = age_at_least[0] || (age_at_least[1] && step != 2'd0)
+                   || (age_at_least[2] && step[1]);
+
+    always_comb
+      for (int j = 0; j < 3; j++) begin
+        active_age_next[j] = age_of(now_bucket_next, active_bucket) >= RETIRE_AGE - j;
+        staged_age_next[j] = age_of(now_bucket_next, staged_bucket) >= RETIRE_AGE - j;
+      end
 
     always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        active_age_at_least <= '0;
-        staged_age_at_least <= '0;
-        loaded              <= 1'b0;
-      end else begin
-        loaded <= load;
-        for (int j = 0; j < 3; j++) begin
-          active_age_at_least[j] <= age_of(now_bucket_next, active_bucket) >= RETIRE_AGE - j;
-          staged_age_at_least[j] <= age_of(now_bucket_next, staged_bucket) >= RETIRE_AGE - j;
-        end
-      end
+      if (rst)
+        age_at_least <= '0;
+      else
+        age_at_least <= load ? staged_age_next : active_age_next;
 
     assign stream_room = reserved < (STREAM_LOG2+1)'(STREAM_DEPTH);
 
@@ -445,69 +434,32 @@ module read_sequencer
     end
 
     // The count word leaves the block RAM 5.1 ns after the clock at speed
-    // grade 7, so a load takes only the word, its nonzero links, the number
-    // of links in each group of three that have each count bit set (plane)
-    // and whether the group holds no hit or exactly one. Each of these is
-    // one or two LUTs deep. The bucket's total is formed in its first active
-    // cycle (fresh), whose control takes the group flags directly.
-    logic [2:0][2:0][1:0]   plane;
-    logic [2:0]             group_zero;
-    logic [2:0]             group_one;
-    logic [2:0][2:0][1:0]   load_plane;
-    logic [2:0]             load_zero;
-    logic [2:0]             load_one;
-    logic [3:0]             plane_sum [3];
-    logic                   fresh;
-    total_t                 total_now;
-    logic                   single_fresh;
-    logic                   single_q;
-    logic                   any_left_q;
-    logic                   any_left;
-    logic                   single;
-
-    // Bit counts of three links, written out so that no carry chain follows
-    // the block RAM
-    for (genvar g = 0; g < 3; g++) begin : group
-      for (genvar b = 0; b < 3; b++) begin : count_bit
-        assign load_plane[g][b] = bit_count(count_read_data[k][9*g + b], count_read_data[k][9*g + 3 + b],
-                                            count_read_data[k][9*g + 6 + b]);
-      end
-      assign load_zero[g] = count_read_data[k][9*g +: 9] == '0;
-      assign load_one[g]  = exactly_one(count_read_data[k][9*g], count_read_data[k][9*g + 3], count_read_data[k][9*g + 6])
-                          && (count_read_data[k][9*g +: 9] & 9'b110_110_110) == '0;
-    end
-
-    always_comb
-      for (int b = 0; b < 3; b++)
-        plane_sum[b] = 4'(plane[0][b]) + 4'(plane[1][b]) + 4'(plane[2][b]);
-
-    assign total_now    = fresh ? total_t'(plane_sum[0]) + (total_t'(plane_sum[1]) << 1) + (total_t'(plane_sum[2]) << 2)
-                                : remaining;
-    assign single_fresh = (group_one[0] && group_zero[1] && group_zero[2]) || (group_zero[0] && group_one[1] && group_zero[2])
-                        || (group_zero[0] && group_zero[1] && group_one[2]);
-
-    // An owned bucket always holds at least one hit, so a fresh bucket has
-    // reads left; later cycles take flags registered one cycle ahead.
-    assign any_left = fresh || any_left_q;
-    assign single   = fresh ? single_fresh : single_q;
+    // grade 7, so a load takes the counts, the total and the single flag
+    // that the writer keeps with them, and the nonzero links one LUT behind
+    // the block RAM. The flags of the remaining count are registered one
+    // cycle ahead, so control starts at flip-flops.
+    logic single_q;
+    logic any_left_q;
 
     // Control takes the remaining count, not the link walk, to stay short.
     // An overdue bucket is dropped at once, without a stream item.
-    assign issue_read = active && !expired && any_left && stream_room;
-    assign retire     = active && (expired || !any_left);
-    assign finishing  = retire || (issue_read && single);
+    assign issue_read = active && !expired && any_left_q && stream_room;
+    assign retire     = active && (expired || !any_left_q);
+    assign finishing  = retire || (issue_read && single_q);
 
     // The expiry arrives last, from this cycle's time step, so the load is
     // written as a term without it and the expiry's own term.
     logic load_unexpired;
 
-    assign load_unexpired = staged && (!active || !any_left || (stream_room && single));
+    assign load_unexpired = staged && (!active || !any_left_q || (stream_room && single_q));
     assign load           = load_unexpired || (staged && expired);
 
     always_comb
       for (int link = 0; link < LINKS; link++)
         staged_links[link] = count_read_data[k][link*COUNT_WIDTH +: COUNT_WIDTH] != '0;
 
+    // An owned bucket always holds at least one hit, so a loaded bucket has
+    // reads left
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
         active        <= 1'b0;
@@ -516,26 +468,24 @@ module read_sequencer
         links_left    <= '0;
         slot          <= '0;
         remaining     <= '0;
-        plane         <= '0;
-        group_zero    <= '0;
-        group_one     <= '0;
-        fresh         <= 1'b0;
+        single_q      <= 1'b0;
+        any_left_q    <= 1'b0;
       end else if (load) begin
         active        <= 1'b1;
         active_bucket <= staged_bucket;
         counts        <= count_read_data[k];
         links_left    <= staged_links;
         slot          <= '0;
-        fresh         <= 1'b1;
-        plane         <= load_plane;
-        group_zero    <= load_zero;
-        group_one     <= load_one;
+        remaining     <= count_read_total[k];
+        single_q      <= count_read_single[k];
+        any_left_q    <= 1'b1;
       end else begin
-        fresh <= 1'b0;
         if (finishing)
           active <= 1'b0;
         if (active)
-          remaining <= issue_read ? total_now - 1'b1 : total_now;
+          remaining <= remaining - total_t'(issue_read);
+        single_q   <= issue_read ? remaining == total_t'(2) : remaining == total_t'(1);
+        any_left_q <= issue_read ? remaining >= total_t'(2) : remaining != '0;
         if (issue_read) begin
           if (link_done) begin
             links_left <= links_left & ~current;
@@ -549,17 +499,8 @@ module read_sequencer
       if (rst)
         retire_count[k] <= '0;
       else
-        retire_count[k] <= retire ? total_now : 6'd0;
+        retire_count[k] <= retire ? remaining : 6'd0;
 
-    // Flags of the next cycle's remaining count, chosen by this cycle's read
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        single_q   <= 1'b0;
-        any_left_q <= 1'b0;
-      end else begin
-        single_q   <= issue_read ? total_now == 6'd2 : total_now == 6'd1;
-        any_left_q <= issue_read ? total_now >= 6'd2 : total_now != 6'd0;
-      end
 
     // ------------------------------------------------------------------------
     // Read request and item pipeline
@@ -660,8 +601,20 @@ module read_sequencer
       end
 
 `ifndef SYNTHESIS
+    int word_total;
+
+    always_comb begin
+      word_total = 0;
+      for (int link = 0; link < LINKS; link++)
+        word_total += int'(count_read_data[k][link*COUNT_WIDTH +: COUNT_WIDTH]);
+    end
+
     always_ff @(posedge clk)
       if (!rst) begin
+        assert (!(load && (int'(count_read_total[k]) != word_total || word_total == 0
+                           || count_read_single[k] != (word_total == 1))))
+          else $error("lane %0d count word of bucket %0d carries total %0d single %0d for %0d hits", k,
+                      staged_bucket, count_read_total[k], count_read_single[k], word_total);
         assert (!(hit_read[k] && age_of(now_bucket, request_bucket) >= RETIRE_AGE))
           else $error("lane %0d hit memory read of bucket %0d at age %0d", k, request_bucket,
                       age_of(now_bucket, request_bucket));

@@ -132,6 +132,8 @@ module sorter
   logic [LANES-1:0]                  count_read;
   ring_t [LANES-1:0]                 count_read_address;
   count_word_t [LANES-1:0]           count_read_data;
+  total_t [LANES-1:0]                count_read_total;
+  logic [LANES-1:0]                  count_read_single;
   logic [LANES-1:0]                  hit_read;
   link_t [LANES-1:0]                 hit_read_link;
   logic [LANES-1:0][RING_WIDTH+1:0]  hit_read_address;
@@ -163,6 +165,8 @@ module sorter
       .count_read         (count_read[k]),
       .count_read_address (count_read_address[k]),
       .count_read_data    (count_read_data[k]),
+      .count_read_total   (count_read_total[k]),
+      .count_read_single  (count_read_single[k]),
       .hit_read           (hit_read[k]),
       .hit_read_link      (hit_read_link[k]),
       .hit_read_address   (hit_read_address[k]),
@@ -204,6 +208,8 @@ module sorter
     .count_read         (count_read),
     .count_read_address (count_read_address),
     .count_read_data    (count_read_data),
+    .count_read_total   (count_read_total),
+    .count_read_single  (count_read_single),
     .hit_read           (hit_read),
     .hit_read_link      (hit_read_link),
     .hit_read_address   (hit_read_address),

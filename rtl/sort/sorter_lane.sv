@@ -33,6 +33,8 @@ module sorter_lane
   input  logic                  count_read,
   input  ring_t                 count_read_address,
   output count_word_t           count_read_data,
+  output total_t                count_read_total,
+  output logic                  count_read_single,
 
   // Hit memory read, data three cycles after the request
   input  logic                  hit_read,
@@ -110,6 +112,14 @@ module sorter_lane
   // Pipeline registers
   // ==========================================================================
 
+  // A count word holds the count of each link and their total. The writer
+  // keeps the total, and copy S also whether it is one, so that the
+  // sequencer takes both straight from the block RAM.
+  typedef struct packed {
+    total_t      total;
+    count_word_t counts;
+  } count_entry_t;
+
   logic [RING-1:0]  occupancy;
 
   logic             s1_valid;
@@ -134,9 +144,9 @@ module sorter_lane
   fate_t            s3_fate;
   logic             s3_pass;
   logic             s3_occupied;
-  count_word_t      s3_word;
+  count_entry_t     s3_word;
 
-  count_word_t      s4_word;
+  count_entry_t     s4_word;
   hit_t             s4_hit;
   logic [RING_WIDTH+1:0] s4_address;
   logic [LINKS-1:0] s4_write;
@@ -209,28 +219,29 @@ module sorter_lane
 
   // Both copies take the same write. Read-during-write ordering is free,
   // because the write pipeline forwards every write still in flight.
-  (* no_rw_check *) count_word_t count_w [RING];
-  (* no_rw_check *) count_word_t count_s [RING];
+  (* no_rw_check *) count_entry_t                count_w [RING];
+  (* no_rw_check *) logic [$bits(count_entry_t):0] count_s [RING];
 
-  count_word_t count_w_data;
-  logic        count_write;
-  count_word_t count_write_data;
+  count_entry_t count_w_data;
+  logic         count_write;
+  count_entry_t count_write_data;
+  logic         count_write_single;
 
   always_ff @(posedge clk) begin
     if (count_write) begin
       count_w[s3_ring] <= count_write_data;
-      count_s[s3_ring] <= count_write_data;
+      count_s[s3_ring] <= {count_write_single, count_write_data};
     end
     count_w_data <= count_w[s1_ring];
     if (count_read)
-      count_read_data <= count_s[count_read_address];
+      {count_read_single, count_read_total, count_read_data} <= count_s[count_read_address];
   end
 
   // ==========================================================================
   // S2: take the count word from the newest write in flight
   // ==========================================================================
 
-  count_word_t s3_new_word;
+  count_entry_t s3_new_word;
 
   // The occupancy bit is read as a row of 16 at S1 and a bit of that row at
   // S2, so that neither stage holds the whole 256-way multiplexer. The row
@@ -265,27 +276,37 @@ module sorter_lane
     s3_count = '0;
     for (int k = 0; k < LINKS; k++)
       if (s3_link[k] && s3_occupied)
-        s3_count |= s3_word[k*COUNT_WIDTH +: COUNT_WIDTH];
+        s3_count |= s3_word.counts[k*COUNT_WIDTH +: COUNT_WIDTH];
   end
 
   // A clear occupancy bit means the word holds an earlier turn, so every
-  // other count is written as zero.
+  // other count is written as zero and the total restarts at one.
+  count_word_t s3_new_counts;
+  total_t      s3_total_up;
+  total_t      s3_new_total;
+
   always_comb
     for (int k = 0; k < LINKS; k++) begin
       if (s3_link[k])
-        s3_new_word[k*COUNT_WIDTH +: COUNT_WIDTH] =
-          s3_occupied ? saturating_increment(s3_word[k*COUNT_WIDTH +: COUNT_WIDTH]) : COUNT_WIDTH'(1);
+        s3_new_counts[k*COUNT_WIDTH +: COUNT_WIDTH] =
+          s3_occupied ? saturating_increment(s3_word.counts[k*COUNT_WIDTH +: COUNT_WIDTH]) : COUNT_WIDTH'(1);
       else
-        s3_new_word[k*COUNT_WIDTH +: COUNT_WIDTH] =
-          s3_occupied ? s3_word[k*COUNT_WIDTH +: COUNT_WIDTH] : '0;
+        s3_new_counts[k*COUNT_WIDTH +: COUNT_WIDTH] =
+          s3_occupied ? s3_word.counts[k*COUNT_WIDTH +: COUNT_WIDTH] : '0;
     end
+
+  // Total of the lane's hits in the bucket
+  assign s3_total_up  = s3_word.total + 1'b1;
+  assign s3_new_total = !s3_occupied ? total_t'(1) : s3_overflow ? s3_word.total : s3_total_up;
+  assign s3_new_word  = '{total: s3_new_total, counts: s3_new_counts};
 
   // An overflowing hit writes its count word back unchanged, so the count
   // write enable does not wait for the overflow test
   assign s3_overflow      = s3_count >= COUNT_WIDTH'(SLOTS);
   assign s3_write         = s3_pass && !s3_overflow;
-  assign count_write      = s3_pass;
-  assign count_write_data = s3_new_word;
+  assign count_write        = s3_pass;
+  assign count_write_data   = s3_new_word;
+  assign count_write_single = !s3_occupied;
 
   // An overflowing hit finds its bit already set, so the pass alone sets it
   assign set_valid = s3_pass;

@@ -19,6 +19,7 @@ package sorter_pkg;
   localparam int HIT_WIDTH        = 36;
   localparam int COUNT_WIDTH      = 3;
   localparam int COUNT_WORD_WIDTH = LINKS * COUNT_WIDTH;
+  localparam int TOTAL_WIDTH      = 6;
   localparam int BUCKET_WIDTH     = 10;
   localparam int RING_WIDTH       = 8;
 
@@ -43,6 +44,7 @@ package sorter_pkg;
   typedef logic [BUCKET_WIDTH-1:0]     bucket_t;
   typedef logic [RING_WIDTH-1:0]       ring_t;
   typedef logic [COUNT_WORD_WIDTH-1:0] count_word_t;
+  typedef logic [TOTAL_WIDTH-1:0]      total_t;
   typedef logic [3:0]                  link_t;
 
   /* verilator lint_off UNUSEDSIGNAL */

@@ -75,11 +75,10 @@ module tot_histogram
   // Register read request
   // ==========================================================================
 
-  logic             read_pending;
-  logic [1:0]       read_lane;
-  bin_index_t       read_index;
-  logic             read_from_snapshot;
-  logic [LANES-1:0] read_taken;
+  logic [LANES-1:0]       read_pending;
+  bin_index_t [LANES-1:0] read_index;
+  logic                   read_from_snapshot;
+  logic [LANES-1:0]       read_taken;
 
   function automatic logic [1:0] lane_of(input logic [5:0] link);
     if (link >= 6'(3 * LINKS))
@@ -100,20 +99,22 @@ module tot_histogram
     endcase
   endfunction
 
+  // The pending read and its bin are held in the lane that takes it, next
+  // to that lane's take logic
   always_ff @(posedge clk or posedge por)
     if (por) begin
-      read_pending       <= 1'b0;
-      read_lane          <= '0;
+      read_pending       <= '0;
       read_index         <= '0;
       read_from_snapshot <= 1'b0;
     end else begin
-      if (read_taken != '0)
-        read_pending <= 1'b0;
+      read_pending <= read_pending & ~read_taken;
       if (read_request) begin
-        read_pending       <= 1'b1;
-        read_lane          <= lane_of(read_link);
-        read_index         <= {local_of(read_link), read_bin};
         read_from_snapshot <= read_snapshot;
+        for (int k = 0; k < LANES; k++)
+          if (lane_of(read_link) == 2'(k)) begin
+            read_pending[k] <= 1'b1;
+            read_index[k]   <= {local_of(read_link), read_bin};
+          end
       end
     end
 
@@ -175,9 +176,9 @@ module tot_histogram
           room = 1'b0;
     end
 
-    assign take_read  = read_pending && read_lane == 2'(k) && room;
+    assign take_read  = read_pending[k] && room;
     assign take_valid = take_read || held_count != '0 || tap_valid;
-    assign take_index = take_read         ? read_index
+    assign take_index = take_read         ? read_index[k]
                       : held_count != '0  ? held[0]
                       :                     tap_index;
     assign push       = tap_valid && (take_read || held_count != '0);
@@ -223,9 +224,10 @@ module tot_histogram
     logic                 lookup_valid;
     logic                 lookup_read;
     bin_index_t           lookup_index;
+    logic [ROWS-1:0]      lookup_row;
+    flag_row_t            lookup_column;
     logic                 lookup_write;
     logic [3:0]           row;
-    logic [4:0]           column;
     flag_row_t            hit;
     flag_row_t            since_snapshot;
     flag_row_t            since_clear [2];
@@ -233,6 +235,10 @@ module tot_histogram
     // Bank b of clear_rows sits at bits b * ROWS + r, flat because Icarus 13
     // cannot select a packed array with two variable indices.
     logic [2*ROWS-1:0]    clear_rows;
+    logic                 row_since_snapshot;
+    logic [1:0]           row_since_clear;
+    logic                 bin_since_snapshot;
+    logic [1:0]           bin_since_clear;
     logic                 touched_since_snapshot;
     logic                 touched_since_clear;
     logic                 touched_before_snapshot;
@@ -248,27 +254,40 @@ module tot_histogram
         lookup_read  <= take_read;
       end
 
+    // The row and the column are also held one-hot, so that the flags of
+    // the bin are picked by AND-OR trees instead of multiplexers behind the
+    // distributed RAM.
     always_ff @(posedge clk) begin
-      lookup_index <= take_index;
-      stored_value <= value_memory[take_index];
+      lookup_index  <= take_index;
+      lookup_row    <= ROWS'(1) << take_index[3:0];
+      lookup_column <= flag_row_t'(1) << take_index[8:4];
+      stored_value  <= value_memory[take_index];
     end
 
     assign lookup_write = lookup_valid && !lookup_read;
     assign row          = lookup_index[3:0];
-    assign column       = lookup_index[8:4];
-    assign hit          = flag_row_t'(1) << column;
+    assign hit          = lookup_column;
 
     assign {since_clear[1], since_clear[0], since_snapshot} = flags[row];
 
-    assign touched_since_snapshot  = snapshot_rows[row] && since_snapshot[column];
-    assign touched_since_clear     = clear_rows[{clear_bank, row}] && since_clear[clear_bank][column];
-    assign touched_before_snapshot = clear_rows[{snapshot_bank, row}] && since_clear[snapshot_bank][column];
+    always_comb begin
+      row_since_snapshot = |(snapshot_rows & lookup_row);
+      bin_since_snapshot = |(since_snapshot & lookup_column);
+      for (int b = 0; b < 2; b++) begin
+        row_since_clear[b] = |(clear_rows[b*ROWS +: ROWS] & lookup_row);
+        bin_since_clear[b] = |(since_clear[b] & lookup_column);
+      end
+    end
+
+    assign touched_since_snapshot  = row_since_snapshot && bin_since_snapshot;
+    assign touched_since_clear     = row_since_clear[clear_bank] && bin_since_clear[clear_bank];
+    assign touched_before_snapshot = row_since_clear[snapshot_bank] && bin_since_clear[snapshot_bank];
 
     always_comb begin
-      next_since_snapshot = (snapshot_rows[row] ? since_snapshot : '0) | hit;
+      next_since_snapshot = (row_since_snapshot ? since_snapshot : '0) | hit;
       for (int b = 0; b < 2; b++)
         next_since_clear[b] = (b != int'(clear_bank)) ? since_clear[b]
-                            : ((clear_rows[b*ROWS + int'(row)] ? since_clear[b] : '0) | hit);
+                            : ((row_since_clear[b] ? since_clear[b] : '0) | hit);
     end
 
     always_ff @(posedge clk)
@@ -280,7 +299,7 @@ module tot_histogram
     // each row flag takes one LUT.
     logic [ROWS-1:0] row_select;
 
-    assign row_select = ROWS'(lookup_write) << row;
+    assign row_select = lookup_write ? lookup_row : '0;
 
     always_ff @(posedge clk)
       for (int r = 0; r < ROWS; r++) begin
@@ -302,16 +321,17 @@ module tot_histogram
     logic       update_valid;
     logic       update_read;
     bin_index_t update_index;
-    value_t     update_stored;
+    value_t     update_base;
+    logic       update_snapshot_read;
+    logic       update_touched;
+    logic       update_clear_since;
+    logic       update_clear_before;
     logic       update_zero;
     logic       update_save;
-    logic       update_save_zero;
     logic       update_from_word;
-    logic       update_from_first;
-    logic       update_from_second;
     logic       update_write;
-    value_t     forwarded;
-    value_t     base;
+    logic       forward_first;
+    logic       forward_second;
     value_t     updated;
     logic [VALUE_WIDTH:0] incremented;
 
@@ -320,7 +340,6 @@ module tot_histogram
     logic       written_from_word;
     bin_index_t written_first_index;
     value_t     written_first_value;
-    value_t     written_second_value;
 
     always_ff @(posedge clk or posedge por)
       if (por) begin
@@ -331,36 +350,43 @@ module tot_histogram
         update_read  <= lookup_read;
       end
 
-    // A snapshot read of a bin untouched since the SNAPSHOT takes the count,
-    // zeroed when a CLEAR came between its last touch and the SNAPSHOT
+    // The count before the update is chosen at the lookup, from the update
+    // in progress, the one before it or the block RAM, so that the carry
+    // chain starts at a register. The block RAM returns the old word for a
+    // write in the cycle of its read.
+    assign forward_first  = update_write && update_index == lookup_index;
+    assign forward_second = written_first && written_first_index == lookup_index;
+
     always_ff @(posedge clk) begin
-      update_index       <= lookup_index;
-      update_stored      <= stored_value;
-      update_zero        <= (lookup_read && read_from_snapshot && !touched_since_snapshot)
-                            ? !touched_before_snapshot : !touched_since_clear;
-      update_save        <= lookup_write && !touched_since_snapshot;
-      update_save_zero   <= !touched_before_snapshot;
-      update_from_word   <= read_from_snapshot && touched_since_snapshot;
-      update_from_first  <= update_write && update_index == lookup_index;
-      update_from_second <= written_first && written_first_index == lookup_index;
+      update_index         <= lookup_index;
+      update_base          <= forward_first  ? updated
+                            : forward_second ? written_first_value
+                            :                  stored_value;
+      update_snapshot_read <= lookup_read && read_from_snapshot;
+      update_touched       <= touched_since_snapshot;
+      update_clear_since   <= !touched_since_clear;
+      update_clear_before  <= !touched_before_snapshot;
+      update_save          <= lookup_write && !touched_since_snapshot;
+      update_from_word     <= read_from_snapshot && touched_since_snapshot;
     end
 
+    // A snapshot read of a bin untouched since the SNAPSHOT takes the count,
+    // zeroed when a CLEAR came between its last touch and the SNAPSHOT. A
+    // zeroed count is chosen behind the carry chain.
+    assign update_zero  = (update_snapshot_read && !update_touched) ? update_clear_before : update_clear_since;
     assign update_write = update_valid && !update_read;
-    assign forwarded    = update_from_first  ? written_first_value
-                        : update_from_second ? written_second_value
-                        :                      update_stored;
-    assign base         = update_zero ? '0 : forwarded;
 
     // A full count keeps its value through the carry out of the increment,
     // so that no wide AND lies in front of the carry chain
-    assign incremented  = {1'b0, base} + (VALUE_WIDTH+1)'(update_write);
-    assign updated      = incremented[VALUE_WIDTH-1:0] | {VALUE_WIDTH{incremented[VALUE_WIDTH]}};
+    assign incremented  = {1'b0, update_base} + (VALUE_WIDTH+1)'(update_write);
+    assign updated      = update_zero ? value_t'(update_write)
+                        : incremented[VALUE_WIDTH-1:0] | {VALUE_WIDTH{incremented[VALUE_WIDTH]}};
 
     always_ff @(posedge clk) begin
       if (update_write)
         value_memory[update_index] <= updated;
       if (update_save)
-        snapshot_memory[update_index] <= {update_save_zero, forwarded};
+        snapshot_memory[update_index] <= {update_clear_before, update_base};
     end
 
     // The answers of the lanes that are not read are zero, so that an OR
@@ -387,9 +413,8 @@ module tot_histogram
       end
 
     always_ff @(posedge clk) begin
-      written_first_index  <= update_index;
-      written_first_value  <= updated;
-      written_second_value <= written_first_value;
+      written_first_index <= update_index;
+      written_first_value <= updated;
     end
 
     assign answer_valid[k]     = written_read;

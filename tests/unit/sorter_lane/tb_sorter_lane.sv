@@ -34,6 +34,8 @@ module tb_sorter_lane;
   logic                  count_read;
   ring_t                 count_read_address;
   count_word_t           count_read_data;
+  total_t                count_read_total;
+  logic                  count_read_single;
   logic                  hit_read;
   link_t                 hit_read_link;
   logic [RING_WIDTH+1:0] hit_read_address;
@@ -300,6 +302,7 @@ module tb_sorter_lane;
     hit_t        data;
     int          errors;
     int          slots;
+    int          total;
     errors = 0;
     slots  = 0;
     for (int r = 0; r < RING; r++) begin
@@ -312,6 +315,14 @@ module tb_sorter_lane;
       if (!model_occupied[r])
         continue;
       read_count(r, word);
+      total = 0;
+      for (int k = 0; k < LINKS; k++)
+        total += model_count[r][k];
+      if (int'(count_read_total) != total || count_read_single != (total == 1)) begin
+        errors++;
+        if (errors < 6) $display("ring %0d total %0d single %0d, expected %0d", r, count_read_total,
+                                 count_read_single, total);
+      end
       for (int k = 0; k < LINKS; k++) begin
         if (int'(word[k*COUNT_WIDTH +: COUNT_WIDTH]) != model_count[r][k]) begin
           errors++;
@@ -475,8 +486,9 @@ module tb_sorter_lane;
     push_hit(5, 100);
     drain();
     read_count((int'(now_bucket) - 100) & 255, word);
-    check("stale-count", word == count_word_t'(1) << (5 * COUNT_WIDTH),
-          $sformatf("count word %h after a new turn with one hit of link 5", word));
+    check("stale-count", word == count_word_t'(1) << (5 * COUNT_WIDTH) && count_read_total == total_t'(1)
+          && count_read_single, $sformatf("count word %h total %0d single %0d after a new turn with one hit of link 5",
+                                          word, count_read_total, count_read_single));
     check_fates("stale-fates");
     compare_ring("stale-ring");
 
