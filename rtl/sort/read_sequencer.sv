@@ -654,4 +654,10 @@ module read_sequencer
     end
 `endif
 
+  // The copies are also proved equal to the frontier for any inputs
+`ifdef FORMAL
+  always_ff @(posedge clk)
+    assert (frontier_lane == {LANES{frontier}} && frontier_merge == frontier);
+`endif
+
 endmodule

@@ -527,4 +527,10 @@ module sorter
     end
 `endif
 
+  // The flush copy is also proved equal to the datapath reset for any inputs
+`ifdef FORMAL
+  always_ff @(posedge clk)
+    assert (histogram_flush == datapath_reset);
+`endif
+
 endmodule
