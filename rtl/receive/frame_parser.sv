@@ -99,6 +99,17 @@ module frame_parser (
   // keeps the subtraction to one carry chain.
   assign counter_gap = {counter_received, 1'b0} - {counter_expected, counter_unread};
 
+  // The gap is zero outside the cycle of its event, as the receive side's
+  // adder needs. It has no asynchronous reset, so that the clear is the
+  // flip-flops' own synchronous reset.
+  logic counter_read;
+
+  assign counter_read = link_up && data_byte && in_frame && field == COUNTER_LOW
+                        && !counter_high_damaged && !symbol_error;
+
+  always_ff @(posedge clk)
+    lost_frames <= counter_read ? counter_gap[16:1] : '0;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       in_frame             <= 1'b0;
@@ -120,7 +131,6 @@ module frame_parser (
       expected_known       <= 1'b0;
       counter_unread       <= 1'b0;
       lost_frames_event    <= 1'b0;
-      lost_frames          <= '0;
     end else begin
       hit_valid            <= 1'b0;
       frame_event          <= 1'b0;
@@ -180,7 +190,6 @@ module frame_parser (
             counter_known        <= 1'b1;
             counter_expected     <= counter_received + 1'b1;
             lost_frames_event    <= expected_known && !(counter_unread && counter_match);
-            lost_frames          <= counter_gap[16:1];
             expected_known       <= 1'b1;
             counter_unread       <= 1'b0;
           end

@@ -420,14 +420,26 @@ module receive_side #(
   // copy straight into the read data, timed like a status read.
   logic lost_read;
   logic lost_copy_read;
+  logic lost_window;
+  logic lost_captured;
+  logic lost_answer;
+  logic lost_merge;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       lost_read      <= 1'b0;
       lost_copy_read <= 1'b0;
+      lost_window    <= 1'b0;
+      lost_captured  <= 1'b0;
+      lost_answer    <= 1'b0;
+      lost_merge     <= 1'b0;
     end else begin
       lost_read      <= request_1 && read_1 && link_hit && offset_1 == LOST_FRAMES;
       lost_copy_read <= request_1 && read_1 && link_hit && offset_1 == LOST_SNAPSHOT;
+      lost_window    <= request_1 && read_1 && link_hit && offset_1 == LOST_FRAMES || lost_read;
+      lost_captured  <= lost_read || lost_copy_read;
+      lost_answer    <= lost_captured;
+      lost_merge     <= lost_answer;
     end
 
   // ==========================================================================
@@ -612,11 +624,19 @@ module receive_side #(
     // Lost frames
     logic [31:0] lost_count;
     logic        lost_saturated;
-    logic [31:0] lost_copy;
-    logic        lost_copy_saturated;
-    logic [32:0] lost_sum;
+    logic        lost_carry;
+    logic        lost_high;
 
-    assign lost_sum = {1'b0, lost_count} + 33'(lost_frames);
+    // Bit 0 of the sum only carries the carry in
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [17:0] lost_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // One 16-bit adder serves both halves of the count, which rotates by 16
+    // bits on each of two steps. The gap enters in the cycle of its event
+    // and the carry in the next, when the parser has cleared the gap. The
+    // half below the adder carries the carry in, which keeps it in the chain.
+    assign lost_sum = {1'b0, lost_count[15:0], lost_carry} + {1'b0, lost_frames, lost_carry};
 
     // The count itself wraps, and a flag that the read data applies marks
     // saturation. This keeps the carry out of the sum off the 32 count bits.
@@ -624,35 +644,54 @@ module receive_side #(
       if (counter_reset) begin
         lost_count     <= '0;
         lost_saturated <= 1'b0;
-      end else if (lost_frames_event) begin
-        lost_count     <= lost_sum[31:0];
-        lost_saturated <= lost_saturated || lost_sum[32];
+        lost_high      <= 1'b0;
+        lost_carry     <= 1'b0;
+      end else begin
+        lost_high  <= lost_frames_event;
+        lost_carry <= lost_frames_event && lost_sum[17];
+        if (lost_frames_event || lost_high)
+          lost_count <= {lost_sum[16:1], lost_count[31:16]};
+        if (lost_high && lost_sum[17])
+          lost_saturated <= 1'b1;
       end
+
+    // The halves are swapped in the cycle of the high step, so a snapshot
+    // there is copied one cycle later, when the add is complete
+    logic [31:0] lost_copy;
+    logic        lost_copy_saturated;
+    logic        lost_copy_late;
 
     always_ff @(posedge clk)
       if (por) begin
         lost_copy           <= '0;
         lost_copy_saturated <= 1'b0;
-      end else if (take_snapshot) begin
-        lost_copy           <= lost_count;
-        lost_copy_saturated <= lost_saturated;
+        lost_copy_late      <= 1'b0;
+      end else begin
+        lost_copy_late <= take_snapshot && lost_high;
+        if (take_snapshot && !lost_high || lost_copy_late) begin
+          lost_copy           <= lost_count;
+          lost_copy_saturated <= lost_saturated;
+        end
       end
 
-    logic        lost_select;
+    // A live read shows the count in the two cycles of its window, except in
+    // a high step, and the side merges them. A gap in the cycle before is
+    // what starts a high step.
+    logic        lost_shown;
     logic        lost_copy_select;
     logic [31:0] lost_word;
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        lost_select      <= 1'b0;
+        lost_shown       <= 1'b0;
         lost_copy_select <= 1'b0;
       end else begin
-        lost_select      <= lost_read && read_select[j];
+        lost_shown       <= lost_window && read_select[j] && !lost_frames_event;
         lost_copy_select <= lost_copy_read && read_select[j];
       end
 
-    assign lost_word    = lost_select ? lost_count : lost_copy_select ? lost_copy : '0;
-    assign lost_full[j] = lost_select && lost_saturated || lost_copy_select && lost_copy_saturated;
+    assign lost_word    = lost_shown ? lost_count : lost_copy_select ? lost_copy : '0;
+    assign lost_full[j] = lost_shown && lost_saturated || lost_copy_select && lost_copy_saturated;
 
     // Read capture, zero unless this link answers. The answer flags are
     // registered per link, so each drives only its own link's captures.
@@ -698,6 +737,8 @@ module receive_side #(
   logic              gathered;
   logic [31:0]       gathered_word;
   logic              gathered_full;
+  logic [31:0]       gathered_previous;
+  logic              gathered_previous_full;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -712,6 +753,12 @@ module receive_side #(
       gathered_word = gathered_word | group_word[g];
   end
 
+  // A LOST_FRAMES read merges the two cycles of its window
+  always_ff @(posedge clk) begin
+    gathered_previous      <= gathered_word;
+    gathered_previous_full <= gathered_full;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       captured      <= 1'b0;
@@ -724,7 +771,7 @@ module receive_side #(
         group_word[g] <= '0;
     end else begin
       captured <= capture_status || capture_control || capture_count || capture_snapshot
-                  || lost_read || lost_copy_read;
+                  || lost_captured;
       gathered <= captured || domain_captured || |walk_done;
 
       domain_word   <= domain_capture;
@@ -733,7 +780,9 @@ module receive_side #(
         group_word[g] <= group_or[g];
 
       bus_done      <= gathered || (request_1 && write_hit_1);
-      bus_read_data <= gathered ? gathered_word | {32{gathered_full}} : '0;
+      bus_read_data <= !gathered ? '0
+                     : !lost_merge ? gathered_word
+                     : gathered_word | gathered_previous | {32{gathered_full || gathered_previous_full}};
     end
 
 endmodule

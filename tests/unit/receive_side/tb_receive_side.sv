@@ -276,6 +276,21 @@ module tb_receive_side;
     assign lost_frames[j]       = dut.link[j].lost_frames;
   end
 
+  // The count adds in two steps, so no gap may arrive in the second.
+  // Snapshots and live reads that meet the second step are counted, so that
+  // the sequence is seen to reach them.
+  int lost_overlaps     = 0;
+  int lost_late_copies  = 0;
+  int lost_blanked_read = 0;
+
+  for (genvar j = 0; j < LINKS; j++) begin : lost_steps
+    always @(posedge clk) begin
+      if (dut.link[j].lost_frames_event && dut.link[j].lost_high) lost_overlaps++;
+      if (dut.link[j].lost_copy_late) lost_late_copies++;
+      if (dut.lost_window && dut.read_select[j] && dut.link[j].lost_frames_event) lost_blanked_read++;
+    end
+  end
+
   longint count_now  [LINKS][TRACKED];
   longint count_ring [LINKS][TRACKED][HISTORY];
   int     writes     [LINKS];
@@ -862,6 +877,32 @@ module tb_receive_side;
       check_live(12, LOST_FRAMES);
     end
 
+    // LOST_FRAMES: live reads and snapshots while every frame of a run adds
+    // one, so that some meet the second step of an add
+    begin
+      bit          streaming = 1'b1;
+      longint      taken;
+      fork
+        begin
+          for (int f = 0; f < 600; f++) push_frame(13, 16'h3000 + 16'(2 * f));
+          quiet(50);
+          streaming = 1'b0;
+        end
+        begin
+          int n = 0;
+          while (streaming) begin
+            check_live(13, LOST_FRAMES);
+            if (n % 4 == 0) begin
+              pulse_snapshot(taken);
+              check_snapshot(taken, 2, '{13});
+            end
+            repeat (n % 7) @(posedge clk);
+            n++;
+          end
+        end
+      join
+    end
+
     // LOST_FRAMES near saturation, preloaded for the test only by writing
     // the link's count register from the testbench
     begin
@@ -957,6 +998,11 @@ module tb_receive_side;
     end
 
     check("no accumulator wrapped", overflows, 0);
+    check("no lost frames gap in a high step", lost_overlaps, 0);
+    check("snapshots met a high step", lost_late_copies > 0, 1);
+    check("live reads met a high step", lost_blanked_read > 0, 1);
+    $display("lost frames: %0d snapshots and %0d read cycles met a high step", lost_late_copies,
+             lost_blanked_read);
     check("longest answer within 8 cycles", longest_answer <= 8, 1);
     $display("longest answer %0d cycles", longest_answer);
     $display("%0d passed, %0d failed", passed, failed);
