@@ -271,12 +271,12 @@ Counter read while the counter increments              The read returns the valu
                                                        cycle.
 Counter clear while the counter increments             The clear wins, and the increment is lost.
 Snapshot while a counter increments                    The snapshot holds the value before or after, as for a read.
-LOST_FRAMES add and a read, SNAPSHOT or CLEAR of its   A frame's add, up to 65,535, is made in one rx_clk cycle, the
-link                                                   cycle in which its PROTOCOL_ERRORS count is taken. A read or
-                                                       snapshot holds the count before or after the whole add, and a
-                                                       snapshot takes the protocol error of that frame on the same
-                                                       side. A CLEAR in the cycle of the add wins, and the add is
-                                                       lost. The expected frame counter is kept.
+LOST_FRAMES add and a read, SNAPSHOT or CLEAR of its   A frame's add, up to 65,535, is taken in the rx_clk cycle in
+link                                                   which its PROTOCOL_ERRORS count is taken. A read or snapshot
+                                                       holds the count before or after the whole add, never a part of
+                                                       it, and a snapshot takes the protocol error of that frame on
+                                                       the same side. A CLEAR in the cycle of the add wins, and the
+                                                       add is lost. The expected frame counter is kept.
 Access to a domain during its reset                    Not performed. Status bit 0, read data 0.
 Access in the first cycles after a domain's reset      Performed once with status 0x80, not performed with status
 ends, or as its reset begins                           bit 0, or reported with bit 1 (outcome unknown). It is never
