@@ -31,7 +31,11 @@ and clear.
 
 `tests/run_top.sh --list ci --jobs 4` on 0e2a70b passed 33 of 33 cases, 24
 checks each, the longest design_load at 338 s of CPU. `design_load_faults`
-(long list) passed 24 of 24. The LOST_FRAMES reads of the links that exercise the
+(long list) passed 24 of 24. The list was repeated on f0d6e6c, which adds
+the image identification and the case reset_tx_gap, and passed 34 of 34.
+`scripts/check_register_coverage.py` there covers 462 of 462 requirements,
+LOST_FRAMES and its snapshot copy included, and the model unit tests pass 92
+of 92. The LOST_FRAMES reads of the links that exercise the
 count are given in the following table.
 
 | Case                | Link     | Source                                       | Model         | Read    |
