@@ -113,7 +113,7 @@ def sources(rtl):
 
 def output_ports(top_file):
     text = open(top_file).read()
-    header = re.search(r"module\s+readout_top\s*\((.*?)\);", text, re.S)
+    header = re.search(r"module\s+readout_top\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?\((.*?)\);", text, re.S)
     if not header:
         fail(f"no port list of readout_top in {top_file}")
     ports = []

@@ -4,8 +4,11 @@ Three checks of the transmit side were left open at release 2.0: nothing
 judged the idle slots after a tx release, the model let the framer send any
 of 461 hits of `burst_one_lane`, and the framer equivalence read release 1.0
 from the repository's history. The checks below were changed in the
-testbench, the model and the test scripts. `rtl/` is unchanged. The runs were
-made on commit 54cf60a, whose checks are those of the delivered commits.
+testbench, the model and the test scripts. `rtl/` is unchanged. The checks
+were first written and run on main at 259f61f (commit 54cf60a, with the probe,
+the mutant and the first plant runs below) and delivered rebased as 09fb63c
+to 4842435. The CI cases, unit tests, planted faults and clone runs were
+repeated on 4842435, where the results are the same.
 
 ## 1. Idle slots after a tx release
 
@@ -60,7 +63,9 @@ plant stays listed in `tests/misses/four_state_plants.txt` with this reason,
 and the same edits run on `reset_tx_gap` as `framer_mode_power_up_only_gap`.
 The unchanged RTL passes `reset_tx_gap` in Icarus (`tests/four_state/run.py
 reset_tx_gap`, 762 s): 211,588 samples and 73 SPI frames after reset, none
-unknown, comparison 26 of 26.
+unknown, comparison 26 of 26. The three Icarus runs were repeated on 4842435
+with the port-list fix of section 4 and gave the same counts (862, 881 and
+1,202 s).
 
 The decoder part has two new checks in `tests/unit/tb_parts`
 (`lane_loop_tb`): a release two slots into the first idle run gives 19 idle
@@ -114,8 +119,9 @@ of `burst_all_links` with 68 ns. Those records have no `TXR` lines, so
 The mutation table was not used for this fault. Its rows are drawn by
 `scripts/mutate.py` from a fixed list of operators, and a fault placed by hand
 does not fit it. `make top-plants` runs both framer faults of this record,
-each on its own copy of the checkout, outside CI (3 minutes for both on
-54cf60a, one Verilator build and one case each).
+each on its own copy of the checkout, outside CI (one Verilator build and
+one case each, a few minutes in all). Both were caught on 54cf60a and again
+on 4842435.
 
 ## 3. Reference framer of release 1.0
 
@@ -131,17 +137,30 @@ it not checked otherwise.
 | Run | Result |
 |-----|--------|
 | `git clone --depth 1` of main before the change, `run.sh random bad` | `FAIL reference: no framer at 21e5a76`, exit 1 |
-| `git clone --depth 1` of 54cf60a, `run.sh reference random bad` | reference not checked, 8 random runs and `bad` pass (9 passed) |
-| full clone of 54cf60a, same tasks | 10 passed |
+| `git clone --depth 1` of main at 4842435, `run.sh reference random bad` | reference not checked, 8 random runs and `bad` pass (9 passed) |
+| full clone at 4842435, same tasks | 10 passed |
 | committed copy with `SWEEP_TICKS = 580`, `run.sh reference` | `FAIL reference: ... differs from the framer at 21e5a76` |
 
 The `bad` task still finds its planted reference (two hits counted per push)
 with the committed file: `Assertion failed in framer_random_tb.miter`. The PDR
 proofs read the same copy and were not run again.
 
-## 4. Not run
+## 4. Other checks run
+
+At 4842435 `tests/run_top.sh --list ci` passes all 34 cases (26 checks each,
+27 in `registers_global`), `tests/unit/tb_parts/run.sh` 80 of 80,
+`model/tests/run_tests.py` 92 tests, `scripts/check_register_coverage.py` 462
+of 462 requirements and `framer-equivalence` 10 of 10. The testbench with the
+decoder's new input elaborates on the synthesized netlist of 042a5e1 (Verilator
+`--lint-only` with `-DREADOUT_TOP_PARAMETERS=`, 283 s).
+
+`tests/four_state/run.py` stopped at its first step on main since the top level
+took parameters (`no port list of readout_top`), because it read the port
+list right after the module name. It now skips a parameter list first.
+
+## 5. Not run
 
 `make four-state` and `make four-state-plants` were not run in full, only the
 two plants above and `reset_tx_gap` on the unchanged RTL. The netlist smoke
-test was not run; its testbench reads `rst_tx` from the synthesized netlist,
-which holds that net. `make long` was not run again.
+test was not simulated and `make long` was not run again. The full `make test`
+was not run in a clone without history, only `framer-equivalence`.
