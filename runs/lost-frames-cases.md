@@ -35,7 +35,9 @@ checks each, the longest design_load at 338 s of CPU. `design_load_faults`
 the image identification and the case reset_tx_gap, and passed 34 of 34.
 `scripts/check_register_coverage.py` there covers 462 of 462 requirements,
 LOST_FRAMES and its snapshot copy included, and the model unit tests pass 92
-of 92. The LOST_FRAMES reads of the links that exercise the
+of 92. After the count was rebuilt on one 16-bit adder (ccf5cd9), the list
+passed 34 of 34 again on 870d02f, with every LOST_FRAMES read equal to the
+table below. The LOST_FRAMES reads of the links that exercise the
 count are given in the following table.
 
 | Case                | Link     | Source                                       | Model         | Read    |
