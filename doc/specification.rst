@@ -495,7 +495,8 @@ A frame whose counter is not read, because a counter byte has an error or the
 frame ends or restarts before it, leaves E unchanged. It may be a received
 frame or a spurious K28.0, so the next frame whose counter is read adds d - 1
 when d is at least one and nothing when d is zero. Several such frames in a
-row are taken as one. That next frame is not checked for a skip (section
+row are taken as one, so k received frames without a readable counter leave
+the count k - 1 high. That next frame is not checked for a skip (section
 3.3).
 
 E is lost by a reset of the rx domain and while the link is disabled. The
@@ -512,8 +513,10 @@ training pass takes 128 / TRAIN_STEP settings of 2^TRAIN_DWELL symbols,
 settings whose pass exceeds 32.8 ms can wrap the count of a link that sends
 empty frames. A counter that is received s below E (1 <= s < 2^16), as from a
 sensor that restarts its count, adds 2^16 - s. A counter byte corrupted into
-another valid code group is read as sent and adds a wrong difference, which
-shows as a protocol error.
+another valid code group is read as sent and adds a wrong difference. It shows
+as a protocol error only on a frame that is checked for a skip, so on the
+first frame after training, or after a frame without a readable counter, it
+goes unseen.
 
 LOST_FRAMES is 32 bits, saturates and has a snapshot copy like every other
 counter. It counts frames, not hits, so it stands outside the accounting
