@@ -129,7 +129,8 @@ The unit stays within its tenth, with about 540 LUT-equivalents left.
 
 `tests/run_top.sh --list ci --jobs 4` on the receive files of ccf5cd9 with
 the sorter before 27dbd39, in a clean worktree: 33 passed, 0 failed, 527 s
-wall. A first run of the list was spoiled by RTL edits
+wall. After the rebase, at 3f2b540, the list of 34 cases passed, 34 of 34, in
+1,019 s wall. A first run of the list was spoiled by RTL edits
 made while it was rebuilding and is not counted.
 
 ## Not checked
