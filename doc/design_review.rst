@@ -14,7 +14,10 @@ The plan was read against the requirements before the RTL was written, and
 the design again as units were added. The changes of release 2.0 to sections
 2, 9.4 and 10 of the specification were reviewed again against the
 requirements alone, with concrete cases worked through them, and RV-11 to
-RV-13 are the faults that review showed. Each finding below has a concrete
+RV-13 are the faults that review showed. The sections of release 2.1 on lost
+frames and image identification (3.3, 8.1, 8.4, 11, 12.3, 12.4 and 13) were
+reviewed in the same way before their RTL was tested, and RV-14 to RV-31 are
+its findings. Each finding below has a concrete
 failing case, the fix taken into the specification, and the test or run that
 covers it. Section 2 gives the result of every cover at the release commit. A cover marked *open* is
 not yet run, and the README lists it among the known issues.
@@ -147,17 +150,107 @@ not yet run, and the README lists it among the known issues.
      - minor
      - The first hit of b in the case of RV-10 reaches the merge 2 + 87 = 89 sort_clk cycles (1.068 us, 66.75 buckets) after the sort copy of the time shows b at age R, so its bucket age is 244, or 245 when the copy skips a tick. Section 10 gave 242, the old 241 plus the 24 ns of RV-10, and release 1.0 gave 241 where its own figures gave 243.
      - Section 10 states the 89 cycles and ages 244 and 245. Its conclusion, that all hits of b are past A = 240, is unchanged.
-     - arithmetic of this finding; no case measures the age at the merge (the sorter cases check the release times of RV-10)
+     - sorter case ``straddle_merge_age`` (``runs/checks-2.1.md``): the first hit of b is written to the output FIFO 89 cycles after age R at bucket age 245, and reaches the merge input at 86 cycles, age 243 (242 in the merge's own copy of the time); 72 of 72 hits written, none dropped stale; a planted R of 180 gives age 246 and fails the case
    * - RV-12
      - minor
      - Lanes 0 and 2 leave 1.788 us and 50 hits between the output write and the framer deadline (RV-10), but the output FIFO occupancy of section 10 used the 48 hits and 1.716 us of design load, 70 words. With 50 hits, six frame markers and 16 reserved words the FIFO holds 72 words.
      - Section 10 takes the largest window, 72 of the 512 words.
-     - arithmetic of this finding; the FIFO depth leaves 440 words of margin either way
+     - sorter case ``output_fifo_window`` (``runs/checks-2.1.md``): bursts of lane 0 and then lane 2 fill the output FIFO to at most 49 words (48 hits) against 56 (72 with the reserve), no OUT_FULL, and a planted larger reserve fails the case. Case ``output_fifo_two_lanes``, both lanes at once, reaches 62 words (78 with the reserve), so the 72 words hold for one lane's burst at a time; section 10 allows more while the write rate exceeds the output capacity, and the FIFO depth leaves 434 words
    * - RV-13
      - minor
      - Section 2 allowed any sort clock with one write per peak hit (54 Mhit/s per lane). PLL_CORE at 750/11 = 68.18 MHz meets that with 1.26 writes per peak hit, but gives each link 68.18/9 = 7.58 M reads per second against the 8 Mhit/s that a link sends inside a frame, so the round-robin argument of section 8.3 that the input FIFO does not fill no longer holds.
      - Section 2 states the floor of 9 x 8 = 72 MHz from section 8.3, so 75 MHz is the only lower setting of the VCO, and keeps 83.33 MHz at both grades.
      - release 2.0 runs at 83.33 MHz at both grades (``runs/release-2.0.md``); top case ``burst_one_lane`` at 83.33 MHz
+   * - RV-14
+     - serious
+     - A code error turns an idle into K28.0, and the real frame that follows carries the expected counter E. Taken to carry E, the spurious frame moves E to E + 1, and the real frame then adds 65,535 lost frames with no frame lost.
+     - A frame whose counter is not read leaves E unchanged, and the next frame whose counter is read adds d - 1 when d is at least one and nothing when d is zero (specification 8.4). A counter byte corrupted into another valid code group still adds a wrong difference, which the specification states.
+     - hit decoder cases ``hit_lost_frames`` and ``bad/hit_lost_wrap``, receive-side unit test (``runs/lost-frames-rtl.md``); top case ``frame_counter_skips`` with a counter-cut frame (``runs/lost-frames-cases.md``)
+   * - RV-15
+     - moderate
+     - A frame with a damaged counter byte is followed by a frame that skips. One paragraph of section 8.4 counted a protocol error for every skip while synchronized, another skipped the check after a damaged counter.
+     - Section 3.3 and 8.4 state that the frame after a frame without a readable counter is not checked for a skip, and that only the frame counter row is skipped.
+     - hit decoder case ``hit_lost_frames`` (a damaged high counter byte, then two frames missed)
+   * - RV-16
+     - moderate
+     - A disparity error on a counter byte. Section 8.4 named code errors only, so the byte would be read, although section 3.3 gives a symbol with a disparity error an unknown value.
+     - A counter is read only when both bytes arrive without a code or disparity error (specification 8.4). The receiver's symbol error flag is the OR of both.
+     - hit decoder case ``hit_lost_frames`` (damaged high and low counter bytes, given to the parser as the receiver's symbol error flag); the OR of the two error kinds is read from the RTL, no case sends a disparity error on a counter byte
+   * - RV-17
+     - moderate
+     - A frame K28.0, FC high, K28.4 matched no row of section 3.3, and a damaged counter on the first frame after a reset had no expected value to carry.
+     - Section 3.3 gains the row K28.4 before the frame counter, and section 8.4 leaves an unset E unset until a counter is read.
+     - hit decoder case ``hit_lost_frames``, receive-side unit test (reset and disable cases)
+   * - RV-18
+     - moderate
+     - A SNAPSHOT or CLEAR in the rx_clk cycle of an add of 4,095 lost frames, and the PROTOCOL_ERRORS count of the same frame one cycle away from it.
+     - The interface document (section 7) gives the outcome: a read or snapshot holds the count before or after the whole add, a CLEAR in the cycle of the add wins, and the add and its protocol error are taken in one cycle.
+     - receive-side unit test, snapshot and clear mid-add with planted faults (``runs/lost-frames-rtl.md``)
+   * - RV-19
+     - moderate
+     - TRAIN_STEP 1 and TRAIN_DWELL 14 give a training pass of 52.4 ms, longer than the 32.8 ms of 2^16 empty frames, so the count after the training is short by 65,536 and nothing shows it.
+     - None in the design. Section 8.4 states that the count is exact while fewer than 2^16 frames are missed in a row and which training settings can exceed it. The defaults give 0.82 ms, and timing each outage would take a 22-bit counter per link.
+     - model unit tests of the wrap (3, 2^16 + 3, 2^16 and 70,000 frames into a dead line add 3, 3, 0 and 4,464); no top case, since 32.8 ms of line time takes about an hour of simulation (``runs/lost-frames-cases.md``)
+   * - RV-20
+     - moderate
+     - An untracked file under rtl/ in a clean checkout. A generator that compares with HEAD reads state 1, one that hashes the working tree reads state 2, and a repository with no commit has no state.
+     - Section 12.4 hashes untracked files as state 2, gives state 0 without a repository or commit, and builds a release only from state 1 with no ignored file under rtl/.
+     - flow unit tests of ``scripts/build_id.py`` (``runs/image-identification.md``)
+   * - RV-21
+     - minor
+     - An rx reset during training. Section 3.3 counted the frames missed before the first frame after synchronization, section 8.4 added nothing after a reset.
+     - Section 3.3 adds "unless the expected value was lost", and section 7.2 states what an rx reset does to the counters and to E.
+     - receive-side unit test (reset case)
+   * - RV-22
+     - minor
+     - A link misses exactly 2^16 frames. The next counter equals E, so no design can count the protocol error that section 8.4 promised.
+     - A skip counts a protocol error only when the remainder is not zero (specification 8.4).
+     - model unit test of the wrap
+   * - RV-23
+     - minor
+     - A sensor repeats its last counter. The text gave 2^16 - s with s counted from the last counter, one more than the design adds.
+     - Section 8.4 counts s below E, which adds 2^16 - s.
+     - top case ``frame_counter_skips`` (two step-backs)
+   * - RV-24
+     - minor
+     - Whether a retrain, a disable or an rx reset counts in SYNC_LOSSES, and whether an rx reset clears the rx counters, was not stated in the reviewed sections.
+     - Section 8.1 names the only causes of a sync loss. Section 7.2 now states that an rx reset keeps the link counters and counts no sync loss.
+     - text; ``reset_rx_l`` and ``reset_rx_r`` top cases compare every counter with the model
+   * - RV-25
+     - minor
+     - A frame too long whose K28.4 is lost. It was not stated whether a K28.0 ends the drop of further bytes.
+     - The row of section 3.3 reads "up to K28.4 or K28.0", which is what the parser does.
+     - text; the parser takes K28.0 ahead of every data byte
+   * - RV-26
+     - minor
+     - The rule that a snapshot copy is at the counter's address plus 0x20 collides with the histograms (0x5020 is HISTOGRAM[1][0]).
+     - Section 12.3 excepts the histograms, whose copies are at 0x5800.
+     - text
+   * - RV-27
+     - none
+     - The reference "interface document, section 8.4" in section 12.3 seemed to land on the new section 8.4 of the specification.
+     - None. The reference is to the interface document, whose section 8.4 is the histogram write tap.
+     - text
+   * - RV-28
+     - minor
+     - The global CLEAR (0x008) cleared "the global counters" while section 13 spoke of CLEAR clearing live counters.
+     - Section 12.3 lists the four counters of the global CLEAR, and section 13 states that each CLEAR clears its own domain.
+     - text; top case ``registers_global``
+   * - RV-29
+     - minor
+     - "The hash covers the content of the files only" is wrong, because a rename or a mode change alters a git tree hash.
+     - Section 12.4 says that the hash covers names, modes and content.
+     - text
+   * - RV-30
+     - minor
+     - Grade 8 and grade 7 images of one commit, and an image with changed constraints, read the same BUILD_ID and BUILD_STATE 1.
+     - None. The identifier names the RTL by design, so unchanged RTL keeps it. The release package manifest records the commit, speed grade and seed of each bitstream.
+     - ``make package`` manifest (``runs/package-speed8-2ed651a.md``)
+   * - RV-31
+     - minor
+     - State 0 said "BUILD_ID reads 0" and also "whatever BUILD_ID reads", and value 3 was not assigned.
+     - Section 12.4 gives BUILD_ID 0 in state 0 and marks value 3 reserved.
+     - text; netlist smoke test and top case ``registers_global`` read both registers
 
 2. Results at the Release Commit
 ================================
