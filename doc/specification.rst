@@ -495,7 +495,8 @@ A frame whose counter is not read, because a counter byte has an error or the
 frame ends or restarts before it, leaves E unchanged. It may be a received
 frame or a spurious K28.0, so the next frame whose counter is read adds d - 1
 when d is at least one and nothing when d is zero. Several such frames in a
-row are taken as one. That next frame is not checked for a skip (section
+row are taken as one, so k received frames without a readable counter leave
+the count k - 1 high. That next frame is not checked for a skip (section
 3.3).
 
 E is lost by a reset of the rx domain and while the link is disabled. The
@@ -512,8 +513,10 @@ training pass takes 128 / TRAIN_STEP settings of 2^TRAIN_DWELL symbols,
 settings whose pass exceeds 32.8 ms can wrap the count of a link that sends
 empty frames. A counter that is received s below E (1 <= s < 2^16), as from a
 sensor that restarts its count, adds 2^16 - s. A counter byte corrupted into
-another valid code group is read as sent and adds a wrong difference, which
-shows as a protocol error.
+another valid code group is read as sent and adds a wrong difference. It shows
+as a protocol error only on a frame that is checked for a skip, so on the
+first frame after training, or after a frame without a readable counter, it
+goes unseen.
 
 LOST_FRAMES is 32 bits, saturates and has a snapshot copy like every other
 counter. It counts frames, not hits, so it stands outside the accounting
@@ -533,9 +536,10 @@ the lane. Fiber module A is links 14 to 17 (lane 1) and fiber module B is links
 32 to 35 (lane 3).
 
 Each lane holds a hit memory of 256 buckets x 9 links x 4 slots of 36 bits
-(18 block RAMs), two copies of a count memory of 256 words of nine 3-bit counts
-(one block RAM each, written together, copy W read by the writer and copy S by
-the sequencer) and an occupancy register of 256 bits.
+(18 block RAMs), two copies of a count memory of 256 words (one block RAM each,
+written together, copy W read by the writer and copy S by the sequencer) and an
+occupancy register of 256 bits. A count word holds nine 3-bit counts and their
+6-bit total, and in copy S a flag that the total is one.
 
 9.2 Ages
 --------
@@ -578,8 +582,9 @@ S2       count word arrives; take the word and occupancy bit instead from the hi
          left S3 in the previous cycle if it did, because a read and a write of one
          address in one cycle return the old word
 S3       c = occupancy ? count[link] : 0; if c = 4 drop (OVERFLOW); otherwise write
-         the count word with count[link] = c + 1 into both copies, with every other
-         count cleared when the occupancy bit was clear, and set the occupancy bit
+         the count word with count[link] = c + 1 and the total one higher into both
+         copies, with every other count cleared and the total one when the
+         occupancy bit was clear, and set the occupancy bit
 S4       write the hit at slot c unless it overflowed
 =======  ==========================================================================
 
