@@ -60,6 +60,14 @@ def identify(root):
     except NoRepository as reason:
         print(f"build_id: {reason}, so BUILD_ID 0 and BUILD_STATE 0 (unknown)", file=sys.stderr)
         return 0, 0, "", ""
+
+    # A copy of the project inside an ignored folder of another repository
+    # (a build folder) belongs to no repository.
+    if prefix and git(root, "check-ignore", "--quiet", "--", "rtl", allowed=(0, 1)).returncode == 0:
+        print(f"build_id: rtl/ is ignored by the repository around {root}, "
+              "so BUILD_ID 0 and BUILD_STATE 0 (unknown)", file=sys.stderr)
+        return 0, 0, "", ""
+
     head = git(root, "rev-parse", "--verify", "--quiet", "HEAD^{commit}", allowed=(0, 1)).stdout.strip()
     if not head:
         print("build_id: the repository has no commit, so BUILD_ID 0 and BUILD_STATE 0 (unknown)",

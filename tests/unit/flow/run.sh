@@ -385,6 +385,13 @@ expect pass build_id_no_repository      "BUILD_ID 0x00000000, BUILD_STATE 0 (unk
         "$identity/plain.json"
 mkdir -p "$identity/bin"
 ln -sf "$(python3 -c 'import sys; print(sys.executable)')" "$identity/bin/python3"
+mkdir -p "$repository"/build/copy/rtl/control
+cp "$repository"/rtl/control/global_registers.sv "$repository"/build/copy/rtl/control/
+expect pass build_id_ignored_copy       "BUILD_ID 0x00000000, BUILD_STATE 0 (unknown)" \
+    python3 scripts/build_id.py --root "$repository/build/copy" "$identity/ignored_copy.json"
+expect pass build_id_ignored_copy_why   "rtl/ is ignored by the repository around" \
+    cat "$work/build_id_ignored_copy.log"
+rm -r "$repository"/build
 expect pass build_id_no_git             "git is not installed" \
     env PATH="$PWD/$identity/bin" python3 scripts/build_id.py --root "$repository" "$identity/no_git.json"
 expect fail build_id_git_error          "build_id: ERROR git rev-parse --show-prefix: fatal: bad object HEAD" \
