@@ -4,7 +4,8 @@
 // ============================================================================
 
 module time_receiver #(
-    parameter int WIDTH = 48
+    parameter int WIDTH  = 48,
+    parameter int COPIES = 1
 ) (
     input  logic             clk,
     input  logic             rst,
@@ -15,15 +16,19 @@ module time_receiver #(
     input  logic             time_young,
     input  logic             snapshot_toggle,
 
-    output logic [WIDTH-1:0] now,
-    output logic             now_epoch,
-    output logic             now_young,
-    output logic             now_valid,
-    output logic             snapshot
+    output logic [COPIES-1:0][WIDTH-1:0] now,
+    output logic [COPIES-1:0]            now_epoch,
+    output logic [COPIES-1:0]            now_young,
+    output logic [COPIES-1:0]            now_valid,
+    output logic                         snapshot
 );
 
     if (WIDTH < 1 || WIDTH > 48) begin : width_check
         $error("time_receiver WIDTH must be 1 to 48");
+    end
+
+    if (COPIES < 1) begin : copies_check
+        $error("time_receiver COPIES must be at least 1");
     end
 
     // ------------------------------------------------------------------------
@@ -164,17 +169,45 @@ module time_receiver #(
                     binary[bit_index] = binary[bit_index] ^ chunk_prefix[chunk*CHUNK];
         end
 
-    always_ff @(posedge clk or posedge rst)
-        if (rst) begin
-            now       <= '0;
-            now_epoch <= 1'b0;
-            now_young <= 1'b0;
-            now_valid <= 1'b0;
-        end else begin
-            now       <= binary[WIDTH-1:0];
-            now_epoch <= stage_epoch;
-            now_young <= stage_young;
-            now_valid <= stage_valid;
-        end
+    // Each copy of the output stage feeds its own group of destinations, so
+    // the placer can put it beside them. keep stops synthesis from merging
+    // copies that share their input.
+    for (genvar copy = 0; copy < COPIES; copy++) begin : output_copy
+        logic [WIDTH-1:0] value;
+        logic             epoch;
+        logic             young;
+        logic             valid;
+
+        (* keep *)
+        always_ff @(posedge clk or posedge rst)
+            if (rst) begin
+                value <= '0;
+                epoch <= 1'b0;
+                young <= 1'b0;
+                valid <= 1'b0;
+            end else begin
+                value <= binary[WIDTH-1:0];
+                epoch <= stage_epoch;
+                young <= stage_young;
+                valid <= stage_valid;
+            end
+
+        assign now[copy]       = value;
+        assign now_epoch[copy] = epoch;
+        assign now_young[copy] = young;
+        assign now_valid[copy] = valid;
+    end
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        for (int copy = 1; copy < COPIES; copy++)
+            assert (now[copy] == now[0] && now_epoch[copy] == now_epoch[0]
+                    && now_young[copy] == now_young[0] && now_valid[copy] == now_valid[0])
+                else $error("time_receiver output copy %0d differs from copy 0", copy);
+`endif
 
 endmodule

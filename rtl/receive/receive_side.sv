@@ -4,38 +4,39 @@
 // ============================================================================
 
 module receive_side #(
-  parameter int SIDE  = 0,
-  parameter int LINKS = 18
+  parameter int SIDE   = 0,
+  parameter int LINKS  = 18,
+  parameter int GROUPS = (LINKS + 2) / 3
 ) (
-  input  logic                clk,
-  input  logic                rst,
-  input  logic                por,
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    por,
 
-  input  logic [LINKS*4-1:0]  rx_bits,
-  output logic [LINKS-1:0]    delay_load_n,
-  output logic [LINKS-1:0]    delay_move,
-  output logic [LINKS-1:0]    delay_direction,
+  input  logic [LINKS*4-1:0]      rx_bits,
+  output logic [LINKS-1:0]        delay_load_n,
+  output logic [LINKS-1:0]        delay_move,
+  output logic [LINKS-1:0]        delay_direction,
 
-  input  logic [15:0]         now,
-  input  logic                now_young,
-  input  logic                now_epoch,
-  input  logic                now_valid,
-  input  logic                snapshot,
-  input  logic                sort_in_reset,
+  input  logic [GROUPS-1:0][15:0] now,
+  input  logic [GROUPS-1:0]       now_young,
+  input  logic [GROUPS-1:0]       now_epoch,
+  input  logic [GROUPS-1:0]       now_valid,
+  input  logic                    snapshot,
+  input  logic                    sort_in_reset,
 
-  output logic [LINKS-1:0]    fifo_write,
-  output logic [LINKS*36-1:0] fifo_data,
-  input  logic [LINKS-1:0]    fifo_full,
+  output logic [LINKS-1:0]        fifo_write,
+  output logic [LINKS*36-1:0]     fifo_data,
+  input  logic [LINKS-1:0]        fifo_full,
 
-  input  logic                bus_request,
-  input  logic                bus_write,
-  input  logic [14:0]         bus_address,
+  input  logic                    bus_request,
+  input  logic                    bus_write,
+  input  logic [14:0]             bus_address,
   // Every writable register here is at most nine bits wide
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]         bus_write_data,
+  input  logic [31:0]             bus_write_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic                bus_done,
-  output logic [31:0]         bus_read_data
+  output logic                    bus_done,
+  output logic [31:0]             bus_read_data
 );
 
   function automatic logic [LINKS-1:0] fiber_links();
@@ -49,6 +50,7 @@ module receive_side #(
   endfunction
 
   localparam logic [LINKS-1:0] FIBER = fiber_links();
+  localparam int               GROUP = (LINKS + GROUPS - 1) / GROUPS;
 
   // ==========================================================================
   // Counter and register map
@@ -95,16 +97,20 @@ module receive_side #(
   logic        write_1;
   logic [14:0] address_1;
   logic [8:0]  data_1;
+  logic        walk_1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) request_1 <= 1'b0;
     else     request_1 <= bus_request;
 
+  // walk_1 decodes a walk table offset of this domain ahead, so that each
+  // link's walk strobe takes one gate behind the registers
   always_ff @(posedge clk)
     if (bus_request) begin
       write_1   <= bus_write;
       address_1 <= bus_address;
       data_1    <= bus_write_data[8:0];
+      walk_1    <= bus_address[14:12] == DOMAIN && bus_address[6:5] == 2'b11;
     end
 
   logic [4:0] index_1;
@@ -237,7 +243,6 @@ module receive_side #(
   logic                plan_fold;
   logic                plan_cleared;
   logic                plan_chain;
-  logic                counter_reset;
 
   logic                send;
   logic [3:0]          send_index;
@@ -268,7 +273,6 @@ module receive_side #(
   assign plan_base_index  = plan_cleared || (plan_chain && send_cleared) ? 4'd15 : plan_index;
   assign plan_fold        = fold_pending[plan_index] || snapshot_decided
                             || (take_snapshot && !plan_chain);
-  assign counter_reset    = por || do_clear;
 
   always_ff @(posedge clk or posedge por)
     if (por) begin
@@ -317,6 +321,59 @@ module receive_side #(
     end
 
   // ==========================================================================
+  // Engine copies
+  // ==========================================================================
+
+  // The visit sent to the links, the snapshot and the clear reach every
+  // accumulator of every link, so each group of links takes its own copy of
+  // them. keep stops synthesis from merging copies that share their input.
+  logic [GROUPS-1:0]      group_send;
+  logic [GROUPS-1:0][3:0] group_index;
+  logic [GROUPS-1:0][3:0] group_base_index;
+  logic [GROUPS-1:0]      group_fold;
+  logic [GROUPS-1:0]      group_chain;
+  logic [GROUPS-1:0]      group_snapshot;
+  logic [GROUPS-1:0]      group_clear;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : engine_copy
+    logic       copy_send;
+    logic [3:0] copy_index;
+    logic [3:0] copy_base_index;
+    logic       copy_fold;
+    logic       copy_chain;
+    logic       copy_snapshot;
+    logic       copy_clear;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge por)
+      if (por) begin
+        copy_send       <= 1'b0;
+        copy_index      <= '0;
+        copy_base_index <= '0;
+        copy_fold       <= 1'b0;
+        copy_chain      <= 1'b0;
+        copy_snapshot   <= 1'b0;
+        copy_clear      <= 1'b0;
+      end else begin
+        copy_send       <= plan;
+        copy_index      <= plan_index;
+        copy_base_index <= plan_base_index;
+        copy_fold       <= plan_fold;
+        copy_chain      <= plan_chain;
+        copy_snapshot   <= snapshot_decided;
+        copy_clear      <= clear_decided;
+      end
+
+    assign group_send[g]       = copy_send;
+    assign group_index[g]      = copy_index;
+    assign group_base_index[g] = copy_base_index;
+    assign group_fold[g]       = copy_fold;
+    assign group_chain[g]      = copy_chain;
+    assign group_snapshot[g]   = copy_snapshot;
+    assign group_clear[g]      = copy_clear;
+  end
+
+  // ==========================================================================
   // Read sequence
   // ==========================================================================
 
@@ -337,7 +394,7 @@ module receive_side #(
   assign request_snapshot = request_link && request_offset >= SNAPSHOT_FIRST
                             && request_offset <= SNAPSHOT_LAST;
 
-  logic [LINKS-1:0] read_select;
+  logic [LINKS-1:0] link_select;
   logic             capture_status;
   logic             capture_control;
   logic             capture_count;
@@ -357,21 +414,31 @@ module receive_side #(
   logic answer_count;
   logic answer_snapshot;
   logic capture_any;
+  logic answer_count_next;
+  logic answer_snapshot_next;
+  logic counter_read_next;
 
-  assign read_visit  = counter_read && !capture_any && send && send_index == read_index
-                       && !(snapshot_decided && send_fold);
-  assign capture_any = answer_count || answer_snapshot;
-  assign force_visit = counter_read && !capture_any;
+  assign read_visit           = counter_read && !capture_any && send && send_index == read_index
+                                && !(snapshot_decided && send_fold);
+  assign capture_any          = answer_count || answer_snapshot;
+  assign answer_count_next    = read_visit && send_fold == read_snapshot;
+  assign answer_snapshot_next = read_visit && read_snapshot && !send_fold;
+  assign counter_read_next    = request_counter || request_snapshot
+                                || (counter_read && !capture_any);
 
+  // force_visit is counter_read && !capture_any, registered from their next
+  // values to keep it out of the plan's path
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       answer_count     <= 1'b0;
       answer_snapshot  <= 1'b0;
+      force_visit      <= 1'b0;
       capture_count    <= 1'b0;
       capture_snapshot <= 1'b0;
     end else begin
-      answer_count     <= read_visit && send_fold == read_snapshot;
-      answer_snapshot  <= read_visit && read_snapshot && !send_fold;
+      answer_count     <= answer_count_next;
+      answer_snapshot  <= answer_snapshot_next;
+      force_visit      <= counter_read_next && !(answer_count_next || answer_snapshot_next);
       capture_count    <= answer_count;
       capture_snapshot <= answer_snapshot;
     end
@@ -381,7 +448,7 @@ module receive_side #(
       counter_read    <= 1'b0;
       read_snapshot   <= 1'b0;
       read_index      <= '0;
-      read_select     <= '0;
+      link_select     <= '0;
       capture_status  <= 1'b0;
       capture_control <= 1'b0;
       domain_capture  <= '0;
@@ -398,16 +465,14 @@ module receive_side #(
       end
 
       if (bus_request) begin
-        read_select <= '0;
-        read_select[request_index] <= 1'b1;
+        link_select <= '0;
+        link_select[request_index] <= 1'b1;
       end
 
+      counter_read <= counter_read_next;
       if (request_counter || request_snapshot) begin
-        counter_read  <= 1'b1;
         read_snapshot <= request_snapshot;
         read_index    <= 4'(request_offset[4:0] - 5'd8);
-      end else if (capture_any) begin
-        counter_read <= 1'b0;
       end
     end
 
@@ -451,6 +516,7 @@ module receive_side #(
   logic [LINKS-1:0] lost_full;
 
   for (genvar j = 0; j < LINKS; j++) begin : link
+    localparam int G = j / GROUP;
 
     // Control
     logic enable;
@@ -469,14 +535,15 @@ module receive_side #(
       end
 
     // Walk table accesses reach the link from a register, a cycle after the
-    // decode, while address_1 and data_1 still hold the access.
+    // decode, while address_1 and data_1 still hold the access. link_select
+    // holds the link of the access from the same edge as address_1.
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
         walk_write <= 1'b0;
         walk_read  <= 1'b0;
       end else begin
-        walk_write <= write_1 && is_walk && index_1 == 5'(j);
-        walk_read  <= read_1 && is_walk && index_1 == 5'(j);
+        walk_write <= request_1 && walk_1 && write_1 && link_select[j];
+        walk_read  <= request_1 && walk_1 && read_1 && link_select[j];
       end
 
     // Receiver
@@ -529,7 +596,7 @@ module receive_side #(
     frame_parser parser (
       .clk                  (clk),
       .rst                  (rst),
-      .link_up              (synced && now_valid),
+      .link_up              (synced && now_valid[G]),
       .link_enabled         (enable),
       .symbol_valid         (symbol_valid),
       .symbol_data          (symbol_data),
@@ -561,9 +628,9 @@ module receive_side #(
       .hit_valid       (hit_valid),
       .hit_data        (hit_data),
       .hit_damaged     (hit_damaged),
-      .now             (now),
-      .now_young       (now_young),
-      .now_epoch       (now_epoch),
+      .now             (now[G]),
+      .now_young       (now_young[G]),
+      .now_epoch       (now_epoch[G]),
       .walk_write      (walk_write),
       .walk_read       (walk_read),
       .walk_address    (offset_1[4:0]),
@@ -608,14 +675,14 @@ module receive_side #(
       .FAST     (FAST)
     ) counters (
       .clk              (clk),
-      .counter_reset    (counter_reset),
+      .counter_reset    (por || group_clear[G]),
       .events           (events),
-      .take_snapshot    (take_snapshot),
-      .plan             (send),
-      .plan_index       (send_index),
-      .plan_base_index  (send_base_index),
-      .plan_fold        (send_fold),
-      .plan_chain       (send_chain),
+      .take_snapshot    (group_snapshot[G]),
+      .plan             (group_send[G]),
+      .plan_index       (group_index[G]),
+      .plan_base_index  (group_base_index[G]),
+      .plan_fold        (group_fold[G]),
+      .plan_chain       (group_chain[G]),
       .visit_sum        (visit_sum),
       .snapshot_index   (read_index),
       .snapshot_word    (snapshot_word)
@@ -641,7 +708,7 @@ module receive_side #(
     // The count itself wraps, and a flag that the read data applies marks
     // saturation. This keeps the carry out of the sum off the 32 count bits.
     always_ff @(posedge clk)
-      if (counter_reset) begin
+      if (por || group_clear[G]) begin
         lost_count     <= '0;
         lost_saturated <= 1'b0;
         lost_high      <= 1'b0;
@@ -667,8 +734,8 @@ module receive_side #(
         lost_copy_saturated <= 1'b0;
         lost_copy_late      <= 1'b0;
       end else begin
-        lost_copy_late <= take_snapshot && lost_high;
-        if (take_snapshot && !lost_high || lost_copy_late) begin
+        lost_copy_late <= group_snapshot[G] && lost_high;
+        if (group_snapshot[G] && !lost_high || lost_copy_late) begin
           lost_copy           <= lost_count;
           lost_copy_saturated <= lost_saturated;
         end
@@ -686,8 +753,8 @@ module receive_side #(
         lost_shown       <= 1'b0;
         lost_copy_select <= 1'b0;
       end else begin
-        lost_shown       <= lost_window && read_select[j] && !lost_frames_event;
-        lost_copy_select <= lost_copy_read && read_select[j];
+        lost_shown       <= lost_window && link_select[j] && !lost_frames_event;
+        lost_copy_select <= lost_copy_read && link_select[j];
       end
 
     assign lost_word    = lost_shown ? lost_count : lost_copy_select ? lost_copy : '0;
@@ -703,8 +770,8 @@ module receive_side #(
         link_count    <= 1'b0;
         link_snapshot <= 1'b0;
       end else begin
-        link_count    <= answer_count && read_select[j];
-        link_snapshot <= answer_snapshot && read_select[j];
+        link_count    <= answer_count && link_select[j];
+        link_snapshot <= answer_snapshot && link_select[j];
       end
 
     logic [31:0] count_capture;
@@ -715,8 +782,8 @@ module receive_side #(
     always_ff @(posedge clk) begin
       count_capture    <= link_count ? visit_sum : '0;
       snapshot_capture <= link_snapshot ? snapshot_word : '0;
-      status_capture   <= capture_status && read_select[j] ? {window, tap, training, synced} : '0;
-      control_capture  <= capture_control && read_select[j] && enable;
+      status_capture   <= capture_status && link_select[j] ? {window, tap, training, synced} : '0;
+      control_capture  <= capture_control && link_select[j] && enable;
     end
 
     assign link_word[j] = count_capture | snapshot_capture | {16'h0000, status_capture}
@@ -726,9 +793,6 @@ module receive_side #(
   // ==========================================================================
   // Read data
   // ==========================================================================
-
-  localparam int GROUP  = 3;
-  localparam int GROUPS = (LINKS + GROUP - 1) / GROUP;
 
   logic              captured;
   logic [31:0]       group_or   [GROUPS];
@@ -784,5 +848,32 @@ module receive_side #(
                      : !lost_merge ? gathered_word
                      : gathered_word | gathered_previous | {32{gathered_full || gathered_previous_full}};
     end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && request_1) begin
+      assert (link_select == LINKS'(1) << index_1)
+        else $error("receive_side link select %b differs from the access to link %0d", link_select, index_1);
+      assert (walk_1 == (address_1[14:12] == DOMAIN && offset_1[6:5] == 2'b11))
+        else $error("receive_side walk decode differs from the access at %04h", address_1);
+    end
+
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (force_visit == (counter_read && !capture_any))
+        else $error("receive_side registered forced visit differs from the read state");
+
+  always_ff @(posedge clk)
+    for (int g = 0; g < GROUPS; g++)
+      assert (group_send[g] == send && group_index[g] == send_index
+              && group_base_index[g] == send_base_index && group_fold[g] == send_fold
+              && group_chain[g] == send_chain && group_snapshot[g] == take_snapshot
+              && group_clear[g] == do_clear)
+        else $error("receive_side engine copy %0d differs from the engine", g);
+`endif
 
 endmodule

@@ -19,6 +19,7 @@ module readout_top #(
 
     localparam int LINKS      = 36;
     localparam int SIDE_LINKS = 18;
+    localparam int RX_GROUPS  = 6;
     localparam int HIT_WIDTH  = 36;
 
     // ------------------------------------------------------------------------
@@ -172,23 +173,29 @@ module readout_top #(
     logic [3:0]        domain_clk;
     logic [3:0]        domain_por;
     logic [3:0]        domain_rst;
-    logic [3:0][47:0]  domain_now;
-    logic [3:0]        domain_epoch, domain_young, domain_valid, domain_snapshot;
-    logic [3:0]        bus_request, bus_write, bus_done;
-    logic [3:0][14:0]  bus_address;
-    logic [3:0][31:0]  bus_write_data, bus_read_data;
+    logic [3:2][47:0]                domain_now;
+    logic [3:2]                      domain_epoch, domain_young, domain_valid;
+    logic [1:0][RX_GROUPS-1:0][15:0] side_now;
+    logic [1:0][RX_GROUPS-1:0]       side_epoch, side_young, side_valid;
+    logic [3:0]                      domain_snapshot;
+    logic [3:0]                      bus_request, bus_write, bus_done;
+    logic [3:0][14:0]                bus_address;
+    logic [3:0][31:0]                bus_write_data, bus_read_data;
 
     assign domain_clk = {tx_clk,  sort_clk, rx_clk_r, rx_clk_l};
     assign domain_por = {por_tx,  por_sort, por_rx_r, por_rx_l};
     assign domain_rst = {rst_tx,  rst_sort, rst_rx_r, rst_rx_l};
 
     for (genvar domain = 0; domain < 4; domain++) begin : access
-        localparam int WIDTH = (domain == 3) ? 48 : 16;
+        localparam int WIDTH  = (domain == 3) ? 48 : 16;
+        localparam int COPIES = (domain < 2) ? RX_GROUPS : 1;
 
-        logic [WIDTH-1:0] now;
+        logic [COPIES-1:0][WIDTH-1:0] now;
+        logic [COPIES-1:0]            epoch, young, valid;
 
         time_receiver #(
-            .WIDTH (WIDTH)
+            .WIDTH  (WIDTH),
+            .COPIES (COPIES)
         ) time_copy (
             .clk             (domain_clk[domain]),
             .rst             (domain_por[domain]),
@@ -198,13 +205,23 @@ module readout_top #(
             .time_young      (time_young),
             .snapshot_toggle (snapshot_toggle),
             .now             (now),
-            .now_epoch       (domain_epoch[domain]),
-            .now_young       (domain_young[domain]),
-            .now_valid       (domain_valid[domain]),
+            .now_epoch       (epoch),
+            .now_young       (young),
+            .now_valid       (valid),
             .snapshot        (domain_snapshot[domain])
         );
 
-        assign domain_now[domain] = 48'(now);
+        if (domain < 2) begin : side_time
+            assign side_now[domain]   = now;
+            assign side_epoch[domain] = epoch;
+            assign side_young[domain] = young;
+            assign side_valid[domain] = valid;
+        end else begin : domain_time
+            assign domain_now[domain]   = 48'(now);
+            assign domain_epoch[domain] = epoch;
+            assign domain_young[domain] = young;
+            assign domain_valid[domain] = valid;
+        end
 
         bus_target target (
             .clk                (domain_clk[domain]),
@@ -292,7 +309,8 @@ module readout_top #(
     );
 
     receive_side #(
-        .SIDE (0)
+        .SIDE   (0),
+        .GROUPS (RX_GROUPS)
     ) receive_left (
         .clk             (rx_clk_l),
         .rst             (rst_rx_l),
@@ -301,10 +319,10 @@ module readout_top #(
         .delay_load_n    (delay_load_n[0 +: SIDE_LINKS]),
         .delay_move      (delay_move[0 +: SIDE_LINKS]),
         .delay_direction (delay_direction[0 +: SIDE_LINKS]),
-        .now             (domain_now[0][15:0]),
-        .now_young       (domain_young[0]),
-        .now_epoch       (domain_epoch[0]),
-        .now_valid       (domain_valid[0]),
+        .now             (side_now[0]),
+        .now_young       (side_young[0]),
+        .now_epoch       (side_epoch[0]),
+        .now_valid       (side_valid[0]),
         .snapshot        (domain_snapshot[0]),
         .sort_in_reset   (sort_in_reset_l),
         .fifo_write      (fifo_write[0 +: SIDE_LINKS]),
@@ -319,7 +337,8 @@ module readout_top #(
     );
 
     receive_side #(
-        .SIDE (1)
+        .SIDE   (1),
+        .GROUPS (RX_GROUPS)
     ) receive_right (
         .clk             (rx_clk_r),
         .rst             (rst_rx_r),
@@ -328,10 +347,10 @@ module readout_top #(
         .delay_load_n    (delay_load_n[SIDE_LINKS +: SIDE_LINKS]),
         .delay_move      (delay_move[SIDE_LINKS +: SIDE_LINKS]),
         .delay_direction (delay_direction[SIDE_LINKS +: SIDE_LINKS]),
-        .now             (domain_now[1][15:0]),
-        .now_young       (domain_young[1]),
-        .now_epoch       (domain_epoch[1]),
-        .now_valid       (domain_valid[1]),
+        .now             (side_now[1]),
+        .now_young       (side_young[1]),
+        .now_epoch       (side_epoch[1]),
+        .now_valid       (side_valid[1]),
         .snapshot        (domain_snapshot[1]),
         .sort_in_reset   (sort_in_reset_r),
         .fifo_write      (fifo_write[SIDE_LINKS +: SIDE_LINKS]),

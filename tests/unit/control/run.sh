@@ -59,6 +59,20 @@ build tb_time_receiver \
     "$RTL/run_control.sv" "$RTL/time_receiver.sv" \
     "$UNIT/tb_rc_driver.sv" "$UNIT/tb_time_receiver.sv"
 
+# Planted divergence: the last output copy takes the stage-1 prefix instead
+# of the binary time, which the copy assertion must report
+sed 's/^\( *value <= \)binary\[WIDTH-1:0\];/\1copy == COPIES - 1 ? chunk_prefix[WIDTH-1:0] : binary[WIDTH-1:0];/' \
+    "$RTL/time_receiver.sv" > "$BUILD/time_receiver_planted.sv"
+if cmp -s "$RTL/time_receiver.sv" "$BUILD/time_receiver_planted.sv"; then
+    echo "FAIL planted time copy: the fault found no line"
+    exit 1
+fi
+verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module tb_time_receiver -Mdir "$BUILD/tb_time_receiver_planted" -o tb_time_receiver \
+    "$UNIT/tb_control_pkg.sv" "$RTL/run_control.sv" "$BUILD/time_receiver_planted.sv" \
+    "$UNIT/tb_rc_driver.sv" "$UNIT/tb_time_receiver.sv" >"$BUILD/tb_time_receiver_planted.build.log" 2>&1 \
+    || { cat "$BUILD/tb_time_receiver_planted.build.log"; echo "FAIL build tb_time_receiver_planted"; exit 1; }
+
 build tb_control \
     "$COMMON/sync_bit.sv" "$COMMON/reset_sync.sv" \
     "$RTL/run_control.sv" "$RTL/spi_slave.sv" "$RTL/bus_master.sv" \
@@ -80,6 +94,15 @@ run_negative run_control_latency_31 "$BUILD/tb_run_control/tb_run_control" +seed
 run_negative run_control_flag_stuck "$BUILD/tb_run_control/tb_run_control" +seed=$SEED +plant_flag_stuck || status=1
 run time_receiver "$BUILD/tb_time_receiver/tb_time_receiver" +seed=$SEED || status=1
 run_negative time_receiver_ignore_hold "$BUILD/tb_time_receiver/tb_time_receiver" +seed=$SEED +ignore_hold || status=1
+if "$BUILD/tb_time_receiver_planted/tb_time_receiver" +seed=$SEED >"$BUILD/time_receiver_planted.log" 2>&1; then
+    echo "RUN FAIL time_receiver_planted_copy (diverging copy passed)"
+    status=1
+elif grep -q "output copy 5 differs" "$BUILD/time_receiver_planted.log"; then
+    echo "RUN PASS time_receiver_planted_copy (caught, $(grep -m1 -o 'time_receiver output copy.*' "$BUILD/time_receiver_planted.log"))"
+else
+    echo "RUN FAIL time_receiver_planted_copy (failed without the copy assertion)"
+    status=1
+fi
 run control "$BUILD/tb_control/tb_control" +seed=$SEED || status=1
 run_negative control_plant_tag_reset "$BUILD/tb_control/tb_control" +seed=$SEED +plant_tag_reset || status=1
 run_negative control_plant_target_reset "$BUILD/tb_control/tb_control" +seed=$SEED +plant_target_reset || status=1

@@ -84,6 +84,7 @@ module tb_time_receiver;
     localparam int LANES = 4;
     localparam int PERIOD_PS [LANES] = '{10000, 12000, 8013, 10007};
     localparam int LANE_WIDTH [LANES] = '{48, 48, 48, 15};
+    localparam int LANE_COPIES [LANES] = '{6, 1, 1, 3};
 
     bit     ignore_hold = 0;
     logic   lane_reset [LANES];
@@ -94,7 +95,8 @@ module tb_time_receiver;
     int     lane_valid_in_reset [LANES];
 
     for (genvar lane = 0; lane < LANES; lane++) begin : lanes
-        localparam int WIDTH = LANE_WIDTH[lane];
+        localparam int WIDTH  = LANE_WIDTH[lane];
+        localparam int COPIES = LANE_COPIES[lane];
 
         logic clk = 1'b0;
         always #(PERIOD_PS[lane] / 2.0 / 1000.0) clk = !clk;
@@ -114,13 +116,24 @@ module tb_time_receiver;
         assign #(((lane * 3 + 9) % 13) * 0.5) skew_young  = time_young;
         assign #(((lane * 3 + 2) % 13) * 0.5) skew_toggle = snapshot_toggle;
 
-        logic [WIDTH-1:0] now;
-        logic             now_epoch;
-        logic             now_young;
-        logic             now_valid;
-        logic             snapshot;
+        logic [COPIES-1:0][WIDTH-1:0] now_copies;
+        logic [COPIES-1:0]            epoch_copies;
+        logic [COPIES-1:0]            young_copies;
+        logic [COPIES-1:0]            valid_copies;
+        logic [WIDTH-1:0]             now;
+        logic                         now_epoch;
+        logic                         now_young;
+        logic                         now_valid;
+        logic                         snapshot;
 
-        time_receiver #(.WIDTH(WIDTH)) receiver (
+        // Copy 0 is checked here, and the receiver asserts that every other
+        // copy equals it
+        assign now       = now_copies[0];
+        assign now_epoch = epoch_copies[0];
+        assign now_young = young_copies[0];
+        assign now_valid = valid_copies[0];
+
+        time_receiver #(.WIDTH(WIDTH), .COPIES(COPIES)) receiver (
             .clk             (clk),
             .rst             (lane_reset[lane]),
             .time_gray       (skew_gray),
@@ -128,10 +141,10 @@ module tb_time_receiver;
             .time_epoch      (skew_epoch),
             .time_young      (skew_young),
             .snapshot_toggle (skew_toggle),
-            .now             (now),
-            .now_epoch       (now_epoch),
-            .now_young       (now_young),
-            .now_valid       (now_valid),
+            .now             (now_copies),
+            .now_epoch       (epoch_copies),
+            .now_young       (young_copies),
+            .now_valid       (valid_copies),
             .snapshot        (snapshot)
         );
 

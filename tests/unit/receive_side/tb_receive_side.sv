@@ -15,6 +15,7 @@ module tb_receive_side;
 
   localparam int SIDE     = `SIDE;
   localparam int LINKS    = 18;
+  localparam int GROUPS   = 6;
   localparam int COUNTERS = 11;
   localparam int BASE     = 32'h1000 * (SIDE + 1);
 
@@ -48,35 +49,36 @@ module tb_receive_side;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  logic [LINKS*4-1:0]  rx_bits;
-  logic [LINKS-1:0]    delay_load_n;
-  logic [LINKS-1:0]    delay_move;
-  logic [LINKS-1:0]    delay_direction;
-  logic [15:0]         now;
-  logic                now_young     = 1'b0;
-  logic                now_epoch     = 1'b0;
-  logic                now_valid     = 1'b0;
-  logic                snapshot      = 1'b0;
-  logic                sort_in_reset = 1'b0;
-  logic [LINKS-1:0]    fifo_write;
-  logic [LINKS*36-1:0] fifo_data;
-  logic [LINKS-1:0]    fifo_full     = '0;
-  logic                bus_request    = 1'b0;
-  logic                bus_write      = 1'b0;
-  logic [14:0]         bus_address    = '0;
-  logic [31:0]         bus_write_data = '0;
-  logic                bus_done;
-  logic [31:0]         bus_read_data;
+  logic [LINKS*4-1:0]      rx_bits;
+  logic [LINKS-1:0]        delay_load_n;
+  logic [LINKS-1:0]        delay_move;
+  logic [LINKS-1:0]        delay_direction;
+  logic [GROUPS-1:0][15:0] now;
+  logic [GROUPS-1:0]       now_young      = '0;
+  logic [GROUPS-1:0]       now_epoch      = '0;
+  logic [GROUPS-1:0]       now_valid      = '0;
+  logic                    snapshot       = 1'b0;
+  logic                    sort_in_reset  = 1'b0;
+  logic [LINKS-1:0]        fifo_write;
+  logic [LINKS*36-1:0]     fifo_data;
+  logic [LINKS-1:0]        fifo_full      = '0;
+  logic                    bus_request    = 1'b0;
+  logic                    bus_write      = 1'b0;
+  logic [14:0]             bus_address    = '0;
+  logic [31:0]             bus_write_data = '0;
+  logic                    bus_done;
+  logic [31:0]             bus_read_data;
 
   receive_side #(
-    .SIDE (SIDE)
+    .SIDE   (SIDE),
+    .GROUPS (GROUPS)
   ) dut (.*);
 
   // Ticks of 8 ns
   longint tick;
 
   assign tick = longint'($time) / 8;
-  assign now  = 16'(tick);
+  assign now  = {GROUPS{16'(tick)}};
 
   // ==========================================================================
   // Checks
@@ -250,14 +252,14 @@ module tb_receive_side;
     for (genvar k = 0; k < COUNTERS; k++) begin : counter
       always @(posedge clk)
         if (&dut.link[j].counters.accumulator[k].used.count && link_events[j][k]
-            && !dut.link[j].counters.accumulator[k].used.visited && !dut.take_snapshot
-            && !dut.counter_reset)
+            && !dut.link[j].counters.accumulator[k].used.visited
+            && !dut.link[j].counters.take_snapshot && !dut.link[j].counters.counter_reset)
           overflows++;
 
       // A snapshot adds the live accumulator to a snapshot accumulator not
       // yet folded
       always @(posedge clk)
-        if (dut.take_snapshot && !dut.counter_reset) begin
+        if (dut.link[j].counters.take_snapshot && !dut.link[j].counters.counter_reset) begin
           int sum;
           sum = (dut.link[j].counters.accumulator[k].used.folded
                  ? 0 : int'(dut.link[j].counters.accumulator[k].used.count_at_snapshot))
@@ -539,7 +541,7 @@ module tb_receive_side;
     por = 1'b0;
     rst = 1'b0;
     repeat (20) @(posedge clk);
-    now_valid = 1'b1;
+    now_valid = '1;
 
     // Power-up values
     expect_register(BASE + 32'hF80, 32'd4);
