@@ -12,6 +12,7 @@ module decoder_8b10b (
   output logic       is_k,
   output logic       code_error,
   output logic       disparity_error,
+  output logic       error,
   output logic       running_disparity
 );
 
@@ -177,13 +178,26 @@ module decoder_8b10b (
       is_k              <= 1'b0;
       code_error        <= 1'b0;
       disparity_error   <= 1'b0;
+      error             <= 1'b0;
       running_disparity <= 1'b0;
     end else if (enable) begin
       data              <= {value_3b, value_5b};
       is_k              <= control_k28 || (alternate_7 && control_x7);
       code_error        <= valid_column == 2'b00;
       disparity_error   <= valid_column != 2'b00 && !valid_column[running_disparity];
+      error             <= !valid_column[running_disparity];
       running_disparity <= disparity_after_4b;
     end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!reset)
+      assert (error == (code_error || disparity_error))
+        else $error("decoder_8b10b error flag differs from the code and disparity errors");
+`endif
 
 endmodule

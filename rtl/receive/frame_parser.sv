@@ -64,18 +64,23 @@ module frame_parser (
   logic        counter_known;
   logic [15:0] counter_expected;
   logic [5:0]  frame_bytes;
+  logic        frame_full;
   logic        too_long;
   logic [2:0]  hit_byte;
+  logic        hit_last;
   logic [31:0] hit_shift;
   logic        damaged;
 
   logic [15:0] counter_received;
   logic        counter_match;
+  logic        high_match;
   logic        header_open;
   logic        header_cut;
 
+  // The high byte is compared as it arrives. counter_expected is written only
+  // with a low byte, so the result still holds when the low byte follows.
   assign counter_received = {counter_high, symbol_data};
-  assign counter_match    = counter_received == counter_expected;
+  assign counter_match    = high_match && symbol_data == counter_expected[7:0];
   assign header_open      = field != HITS;
   assign header_cut       = in_frame && header_open;
 
@@ -116,11 +121,14 @@ module frame_parser (
       field                <= COUNTER_HIGH;
       counter_high         <= '0;
       counter_high_damaged <= 1'b0;
+      high_match           <= 1'b1;
       counter_known        <= 1'b0;
       counter_expected     <= '0;
       frame_bytes          <= '0;
+      frame_full           <= 1'b0;
       too_long             <= 1'b0;
       hit_byte             <= '0;
+      hit_last             <= 1'b0;
       hit_shift            <= '0;
       damaged              <= 1'b0;
       hit_valid            <= 1'b0;
@@ -143,33 +151,40 @@ module frame_parser (
         if (header_cut)
           counter_unread <= 1'b1;
 
-      // K28.0 opens a frame and closes an open one
-      end else if (frame_start) begin
-        frame_event          <= 1'b1;
-        protocol_error_event <= in_frame;
-        if (header_cut) begin
-          counter_known  <= 1'b0;
-          counter_unread <= 1'b1;
-        end
-        in_frame    <= 1'b1;
-        field       <= COUNTER_HIGH;
-        frame_bytes <= '0;
-        too_long    <= 1'b0;
-        hit_byte    <= '0;
-        damaged     <= 1'b0;
-
-      // K28.4 closes a frame, and a partial hit or header is an error
-      end else if (frame_end) begin
-        protocol_error_event <= !in_frame || header_open || hit_byte != '0;
-        if (header_cut) begin
-          counter_known  <= 1'b0;
-          counter_unread <= 1'b1;
-        end
-        in_frame <= 1'b0;
-
-      // K28.5 idles are allowed anywhere, every other K code is an error
+      // K codes are told apart inside their own branch, which keeps the code
+      // compares off the enables of the data byte registers
       end else if (control) begin
-        protocol_error_event <= !idle;
+
+        // K28.0 opens a frame and closes an open one
+        if (frame_start) begin
+          frame_event          <= 1'b1;
+          protocol_error_event <= in_frame;
+          if (header_cut) begin
+            counter_known  <= 1'b0;
+            counter_unread <= 1'b1;
+          end
+          in_frame    <= 1'b1;
+          field       <= COUNTER_HIGH;
+          frame_bytes <= '0;
+          frame_full  <= 1'b0;
+          too_long    <= 1'b0;
+          hit_byte    <= '0;
+          hit_last    <= 1'b0;
+          damaged     <= 1'b0;
+
+        // K28.4 closes a frame, and a partial hit or header is an error
+        end else if (frame_end) begin
+          protocol_error_event <= !in_frame || header_open || hit_byte != '0;
+          if (header_cut) begin
+            counter_known  <= 1'b0;
+            counter_unread <= 1'b1;
+          end
+          in_frame <= 1'b0;
+
+        // K28.5 idles are allowed anywhere, every other K code is an error
+        end else begin
+          protocol_error_event <= !idle;
+        end
 
       end else if (data_byte) begin
         if (!in_frame)
@@ -179,6 +194,7 @@ module frame_parser (
         else if (field == COUNTER_HIGH) begin
           counter_high         <= symbol_data;
           counter_high_damaged <= symbol_error;
+          high_match           <= symbol_data == counter_expected[15:8];
           field                <= COUNTER_LOW;
         end else if (field == COUNTER_LOW) begin
           field <= HITS;
@@ -194,22 +210,26 @@ module frame_parser (
             counter_unread       <= 1'b0;
           end
 
-        // Hit bytes
+        // Hit bytes. frame_full and hit_last hold the byte count compares,
+        // which keeps them off the path from the symbol.
         end else if (!too_long) begin
-          if (frame_bytes == 6'(FRAME_BYTES)) begin
+          if (frame_full) begin
             protocol_error_event <= 1'b1;
             too_long             <= 1'b1;
           end else begin
             frame_bytes <= frame_bytes + 1'b1;
+            frame_full  <= frame_bytes == 6'(FRAME_BYTES - 1);
             hit_shift   <= {hit_shift[23:0], symbol_data};
-            if (hit_byte == 3'd4) begin
+            if (hit_last) begin
               hit_byte    <= '0;
+              hit_last    <= 1'b0;
               damaged     <= 1'b0;
               hit_valid   <= 1'b1;
               hit_data    <= {hit_shift, symbol_data};
               hit_damaged <= damaged || symbol_error;
             end else begin
               hit_byte <= hit_byte + 1'b1;
+              hit_last <= hit_byte == 3'd3;
               damaged  <= damaged || symbol_error;
             end
           end
@@ -220,5 +240,20 @@ module frame_parser (
       if (!link_enabled)
         expected_known <= 1'b0;
     end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (field == COUNTER_LOW)
+        assert (high_match == (counter_high == counter_expected[15:8]))
+          else $error("frame_parser high counter byte compare is stale");
+      assert (frame_full == (frame_bytes == 6'(FRAME_BYTES)) && hit_last == (hit_byte == 3'd4))
+        else $error("frame_parser byte count flags differ from the counts");
+    end
+`endif
 
 endmodule

@@ -162,6 +162,7 @@ module link_receiver (
   logic       decoded_is_k;
   logic       decoded_code_error;
   logic       decoded_disparity_error;
+  logic       decoded_error;
   logic       decoded_valid;
   logic       decoded_aligned;
 
@@ -179,6 +180,7 @@ module link_receiver (
     .is_k              (decoded_is_k),
     .code_error        (decoded_code_error),
     .disparity_error   (decoded_disparity_error),
+    .error             (decoded_error),
     .running_disparity (decoded_disparity)
   );
 
@@ -194,11 +196,9 @@ module link_receiver (
   // The aligning K28.5 is decoded with an unknown running disparity, so it is
   // never counted and never passed on.
   logic counted;
-  logic decoded_error;
   logic decoded_comma;
 
   assign counted       = decoded_valid && !decoded_aligned;
-  assign decoded_error = decoded_code_error || decoded_disparity_error;
   assign decoded_comma = decoded_is_k && !decoded_code_error && decoded_data == K28_5_DATA;
 
   // ==========================================================================

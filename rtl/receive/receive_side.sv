@@ -98,19 +98,22 @@ module receive_side #(
   logic [14:0] address_1;
   logic [8:0]  data_1;
   logic        walk_1;
+  logic        domain_1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) request_1 <= 1'b0;
     else     request_1 <= bus_request;
 
-  // walk_1 decodes a walk table offset of this domain ahead, so that each
-  // link's walk strobe takes one gate behind the registers
+  // walk_1 and domain_1 decode a walk table offset and the domain registers
+  // of this domain ahead, which takes the decode out of the links' walk
+  // strobes and the domain register reads
   always_ff @(posedge clk)
     if (bus_request) begin
       write_1   <= bus_write;
       address_1 <= bus_address;
       data_1    <= bus_write_data[8:0];
       walk_1    <= bus_address[14:12] == DOMAIN && bus_address[6:5] == 2'b11;
+      domain_1  <= bus_address[14:12] == DOMAIN && bus_address[11:7] == DOMAIN_INDEX;
     end
 
   logic [4:0] index_1;
@@ -123,7 +126,7 @@ module receive_side #(
   assign index_1    = address_1[11:7];
   assign offset_1   = address_1[6:0];
   assign link_hit   = request_1 && address_1[14:12] == DOMAIN && index_1 < 5'(LINKS);
-  assign domain_hit = request_1 && address_1[14:12] == DOMAIN && index_1 == DOMAIN_INDEX;
+  assign domain_hit = request_1 && domain_1;
   assign read_1     = !write_1;
 
   logic is_status;
@@ -243,6 +246,12 @@ module receive_side #(
   logic                plan_fold;
   logic                plan_cleared;
   logic                plan_chain;
+  logic                engine_cleared;
+  logic                read_cleared;
+  logic                engine_pending;
+  logic                read_pending;
+  logic                engine_chain;
+  logic                read_chain;
 
   logic                send;
   logic [3:0]          send_index;
@@ -268,11 +277,20 @@ module receive_side #(
                             && !take_snapshot && !do_clear && !snapshot_decided;
   assign plan             = !clear_decided && !do_clear;
   assign plan_index       = force_visit ? read_index : engine_index;
-  assign plan_cleared     = cleared[plan_index];
-  assign plan_chain       = send && send_index == plan_index;
+  assign plan_cleared     = force_visit ? read_cleared : engine_cleared;
+  assign plan_chain       = force_visit ? read_chain : engine_chain;
   assign plan_base_index  = plan_cleared || (plan_chain && send_cleared) ? 4'd15 : plan_index;
-  assign plan_fold        = fold_pending[plan_index] || snapshot_decided
+  assign plan_fold        = (force_visit ? read_pending : engine_pending) || snapshot_decided
                             || (take_snapshot && !plan_chain);
+
+  // Both candidates are looked up side by side and chosen last, which keeps
+  // the forced visit off the lookups
+  assign engine_cleared   = cleared[engine_index];
+  assign read_cleared     = cleared[read_index];
+  assign engine_pending   = fold_pending[engine_index];
+  assign read_pending     = fold_pending[read_index];
+  assign engine_chain     = send && send_index == engine_index;
+  assign read_chain       = send && send_index == read_index;
 
   always_ff @(posedge clk or posedge por)
     if (por) begin
@@ -860,6 +878,8 @@ module receive_side #(
         else $error("receive_side link select %b differs from the access to link %0d", link_select, index_1);
       assert (walk_1 == (address_1[14:12] == DOMAIN && offset_1[6:5] == 2'b11))
         else $error("receive_side walk decode differs from the access at %04h", address_1);
+      assert (domain_1 == (address_1[14:12] == DOMAIN && index_1 == DOMAIN_INDEX))
+        else $error("receive_side domain decode differs from the access at %04h", address_1);
     end
 
   always_ff @(posedge clk)
