@@ -200,4 +200,11 @@ module decoder_8b10b (
         else $error("decoder_8b10b error flag differs from the code and disparity errors");
 `endif
 
+  // The flag is also proved equal for any code
+`ifdef FORMAL
+  always_ff @(posedge clk)
+    if (!reset)
+      assert (error == (code_error || disparity_error));
+`endif
+
 endmodule

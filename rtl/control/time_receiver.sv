@@ -210,4 +210,11 @@ module time_receiver #(
                 else $error("time_receiver output copy %0d differs from copy 0", copy);
 `endif
 
+    // The copies are also proved equal for any inputs
+`ifdef FORMAL
+    always_ff @(posedge clk)
+        assert (now == {COPIES{now[0]}} && now_epoch == {COPIES{now_epoch[0]}}
+                && now_young == {COPIES{now_young[0]}} && now_valid == {COPIES{now_valid[0]}});
+`endif
+
 endmodule

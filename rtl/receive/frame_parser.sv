@@ -256,4 +256,14 @@ module frame_parser (
     end
 `endif
 
+  // The flags are also proved equal to their compares for any inputs
+`ifdef FORMAL
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (field == COUNTER_LOW)
+        assert (high_match == (counter_high == counter_expected[15:8]));
+      assert (frame_full == (frame_bytes == 6'(FRAME_BYTES)) && hit_last == (hit_byte == 3'd4));
+    end
+`endif
+
 endmodule

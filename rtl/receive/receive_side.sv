@@ -896,4 +896,21 @@ module receive_side #(
         else $error("receive_side engine copy %0d differs from the engine", g);
 `endif
 
+  // The copies and decodes are also proved equal to their sources for any
+  // inputs
+`ifdef FORMAL
+  always_ff @(posedge clk) begin
+    if (!rst && request_1)
+      assert (link_select == LINKS'(1) << index_1
+              && walk_1 == (address_1[14:12] == DOMAIN && offset_1[6:5] == 2'b11)
+              && domain_1 == (address_1[14:12] == DOMAIN && index_1 == DOMAIN_INDEX));
+    if (!rst)
+      assert (force_visit == (counter_read && !capture_any));
+    assert (group_send == {GROUPS{send}} && group_index == {GROUPS{send_index}}
+            && group_base_index == {GROUPS{send_base_index}} && group_fold == {GROUPS{send_fold}}
+            && group_chain == {GROUPS{send_chain}} && group_snapshot == {GROUPS{take_snapshot}}
+            && group_clear == {GROUPS{do_clear}});
+  end
+`endif
+
 endmodule
