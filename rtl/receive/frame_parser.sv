@@ -63,11 +63,16 @@ module frame_parser (
   logic        counter_high_damaged;
   logic        counter_known;
   logic [15:0] counter_expected;
-  logic [5:0]  frame_bytes;
+  logic [6:0]  frame_bytes;
   logic        frame_full;
   logic        too_long;
   logic [2:0]  hit_byte;
   logic        hit_last;
+
+  // frame_bytes counts from 64 - FRAME_BYTES, so its bit 6 marks a full
+  // frame, and hit_last holds hit_byte == 4. Both keep compares off the
+  // path from the symbol.
+  assign frame_full = frame_bytes[6];
   logic [31:0] hit_shift;
   logic        damaged;
 
@@ -124,8 +129,7 @@ module frame_parser (
       high_match           <= 1'b1;
       counter_known        <= 1'b0;
       counter_expected     <= '0;
-      frame_bytes          <= '0;
-      frame_full           <= 1'b0;
+      frame_bytes          <= 7'(64 - FRAME_BYTES);
       too_long             <= 1'b0;
       hit_byte             <= '0;
       hit_last             <= 1'b0;
@@ -165,8 +169,7 @@ module frame_parser (
           end
           in_frame    <= 1'b1;
           field       <= COUNTER_HIGH;
-          frame_bytes <= '0;
-          frame_full  <= 1'b0;
+          frame_bytes <= 7'(64 - FRAME_BYTES);
           too_long    <= 1'b0;
           hit_byte    <= '0;
           hit_last    <= 1'b0;
@@ -210,15 +213,13 @@ module frame_parser (
             counter_unread       <= 1'b0;
           end
 
-        // Hit bytes. frame_full and hit_last hold the byte count compares,
-        // which keeps them off the path from the symbol.
+        // Hit bytes
         end else if (!too_long) begin
           if (frame_full) begin
             protocol_error_event <= 1'b1;
             too_long             <= 1'b1;
           end else begin
             frame_bytes <= frame_bytes + 1'b1;
-            frame_full  <= frame_bytes == 6'(FRAME_BYTES - 1);
             hit_shift   <= {hit_shift[23:0], symbol_data};
             if (hit_last) begin
               hit_byte    <= '0;
@@ -251,8 +252,8 @@ module frame_parser (
       if (field == COUNTER_LOW)
         assert (high_match == (counter_high == counter_expected[15:8]))
           else $error("frame_parser high counter byte compare is stale");
-      assert (frame_full == (frame_bytes == 6'(FRAME_BYTES)) && hit_last == (hit_byte == 3'd4))
-        else $error("frame_parser byte count flags differ from the counts");
+      assert (hit_last == (hit_byte == 3'd4))
+        else $error("frame_parser last hit byte flag differs from the count");
     end
 `endif
 
@@ -262,7 +263,7 @@ module frame_parser (
     if (!rst) begin
       if (field == COUNTER_LOW)
         assert (high_match == (counter_high == counter_expected[15:8]));
-      assert (frame_full == (frame_bytes == 6'(FRAME_BYTES)) && hit_last == (hit_byte == 3'd4));
+      assert (hit_last == (hit_byte == 3'd4));
     end
 `endif
 

@@ -63,8 +63,8 @@ for task in ${@:-side time parser bad_side bad_time bad_parser}; do
             "value <= copy == COPIES - 1 ? chunk_prefix[WIDTH-1:0] : binary[WIDTH-1:0];" ;;
     bad_parser)
         prove bad_parser parser frame_parser.sv \
-            "frame_full  <= frame_bytes == 6'(FRAME_BYTES - 1);" \
-            "frame_full  <= frame_bytes == 6'(FRAME_BYTES - 2);" ;;
+            "hit_last <= hit_byte == 3'd3;" \
+            "hit_last <= hit_byte == 3'd2;" ;;
     *)
         echo "FAIL $task: unknown task"
         failed=$((failed + 1))
