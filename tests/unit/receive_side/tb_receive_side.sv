@@ -289,7 +289,7 @@ module tb_receive_side;
     always @(posedge clk) begin
       if (dut.link[j].lost_frames_event && dut.link[j].lost_high) lost_overlaps++;
       if (dut.link[j].lost_copy_late) lost_late_copies++;
-      if (dut.lost_window && dut.read_select[j] && dut.link[j].lost_frames_event) lost_blanked_read++;
+      if (dut.lost_window && dut.link_select[j] && dut.link[j].lost_frames_event) lost_blanked_read++;
     end
   end
 
