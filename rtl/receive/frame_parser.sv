@@ -63,19 +63,29 @@ module frame_parser (
   logic        counter_high_damaged;
   logic        counter_known;
   logic [15:0] counter_expected;
-  logic [5:0]  frame_bytes;
+  logic [6:0]  frame_bytes;
+  logic        frame_full;
   logic        too_long;
   logic [2:0]  hit_byte;
+  logic        hit_last;
+
+  // frame_bytes counts from 64 - FRAME_BYTES, so its bit 6 marks a full
+  // frame, and hit_last holds hit_byte == 4. Both keep compares off the
+  // path from the symbol.
+  assign frame_full = frame_bytes[6];
   logic [31:0] hit_shift;
   logic        damaged;
 
   logic [15:0] counter_received;
   logic        counter_match;
+  logic        high_match;
   logic        header_open;
   logic        header_cut;
 
+  // The high byte is compared as it arrives. counter_expected is written only
+  // with a low byte, so the result still holds when the low byte follows.
   assign counter_received = {counter_high, symbol_data};
-  assign counter_match    = counter_received == counter_expected;
+  assign counter_match    = high_match && symbol_data == counter_expected[7:0];
   assign header_open      = field != HITS;
   assign header_cut       = in_frame && header_open;
 
@@ -116,11 +126,13 @@ module frame_parser (
       field                <= COUNTER_HIGH;
       counter_high         <= '0;
       counter_high_damaged <= 1'b0;
+      high_match           <= 1'b1;
       counter_known        <= 1'b0;
       counter_expected     <= '0;
-      frame_bytes          <= '0;
+      frame_bytes          <= 7'(64 - FRAME_BYTES);
       too_long             <= 1'b0;
       hit_byte             <= '0;
+      hit_last             <= 1'b0;
       hit_shift            <= '0;
       damaged              <= 1'b0;
       hit_valid            <= 1'b0;
@@ -143,33 +155,39 @@ module frame_parser (
         if (header_cut)
           counter_unread <= 1'b1;
 
-      // K28.0 opens a frame and closes an open one
-      end else if (frame_start) begin
-        frame_event          <= 1'b1;
-        protocol_error_event <= in_frame;
-        if (header_cut) begin
-          counter_known  <= 1'b0;
-          counter_unread <= 1'b1;
-        end
-        in_frame    <= 1'b1;
-        field       <= COUNTER_HIGH;
-        frame_bytes <= '0;
-        too_long    <= 1'b0;
-        hit_byte    <= '0;
-        damaged     <= 1'b0;
-
-      // K28.4 closes a frame, and a partial hit or header is an error
-      end else if (frame_end) begin
-        protocol_error_event <= !in_frame || header_open || hit_byte != '0;
-        if (header_cut) begin
-          counter_known  <= 1'b0;
-          counter_unread <= 1'b1;
-        end
-        in_frame <= 1'b0;
-
-      // K28.5 idles are allowed anywhere, every other K code is an error
+      // K codes are told apart inside their own branch, which keeps the code
+      // compares off the enables of the data byte registers
       end else if (control) begin
-        protocol_error_event <= !idle;
+
+        // K28.0 opens a frame and closes an open one
+        if (frame_start) begin
+          frame_event          <= 1'b1;
+          protocol_error_event <= in_frame;
+          if (header_cut) begin
+            counter_known  <= 1'b0;
+            counter_unread <= 1'b1;
+          end
+          in_frame    <= 1'b1;
+          field       <= COUNTER_HIGH;
+          frame_bytes <= 7'(64 - FRAME_BYTES);
+          too_long    <= 1'b0;
+          hit_byte    <= '0;
+          hit_last    <= 1'b0;
+          damaged     <= 1'b0;
+
+        // K28.4 closes a frame, and a partial hit or header is an error
+        end else if (frame_end) begin
+          protocol_error_event <= !in_frame || header_open || hit_byte != '0;
+          if (header_cut) begin
+            counter_known  <= 1'b0;
+            counter_unread <= 1'b1;
+          end
+          in_frame <= 1'b0;
+
+        // K28.5 idles are allowed anywhere, every other K code is an error
+        end else begin
+          protocol_error_event <= !idle;
+        end
 
       end else if (data_byte) begin
         if (!in_frame)
@@ -179,6 +197,7 @@ module frame_parser (
         else if (field == COUNTER_HIGH) begin
           counter_high         <= symbol_data;
           counter_high_damaged <= symbol_error;
+          high_match           <= symbol_data == counter_expected[15:8];
           field                <= COUNTER_LOW;
         end else if (field == COUNTER_LOW) begin
           field <= HITS;
@@ -196,20 +215,22 @@ module frame_parser (
 
         // Hit bytes
         end else if (!too_long) begin
-          if (frame_bytes == 6'(FRAME_BYTES)) begin
+          if (frame_full) begin
             protocol_error_event <= 1'b1;
             too_long             <= 1'b1;
           end else begin
             frame_bytes <= frame_bytes + 1'b1;
             hit_shift   <= {hit_shift[23:0], symbol_data};
-            if (hit_byte == 3'd4) begin
+            if (hit_last) begin
               hit_byte    <= '0;
+              hit_last    <= 1'b0;
               damaged     <= 1'b0;
               hit_valid   <= 1'b1;
               hit_data    <= {hit_shift, symbol_data};
               hit_damaged <= damaged || symbol_error;
             end else begin
               hit_byte <= hit_byte + 1'b1;
+              hit_last <= hit_byte == 3'd3;
               damaged  <= damaged || symbol_error;
             end
           end
@@ -220,5 +241,30 @@ module frame_parser (
       if (!link_enabled)
         expected_known <= 1'b0;
     end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (field == COUNTER_LOW)
+        assert (high_match == (counter_high == counter_expected[15:8]))
+          else $error("frame_parser high counter byte compare is stale");
+      assert (hit_last == (hit_byte == 3'd4))
+        else $error("frame_parser last hit byte flag differs from the count");
+    end
+`endif
+
+  // The flags are also proved equal to their compares for any inputs
+`ifdef FORMAL
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (field == COUNTER_LOW)
+        assert (high_match == (counter_high == counter_expected[15:8]));
+      assert (hit_last == (hit_byte == 3'd4));
+    end
+`endif
 
 endmodule
