@@ -388,7 +388,7 @@ module fiber_filter
   logic                  head_fiber;
   bucket_t               head_bucket;
   logic [BUCKET_WIDTH:0] head_tag [AHEAD];
-  logic [AHEAD_LOG2:0]   tag_slot;
+  logic [BUCKET_WIDTH:0] new_tag;
 
   lut_fifo #(
     .WIDTH      ($bits(item_t)),
@@ -404,14 +404,19 @@ module fiber_filter
     .level      (ahead_level)
   );
 
-  assign tag_slot = ahead_level - (AHEAD_LOG2+1)'(ahead_pop);
+  assign new_tag = {read_data[$bits(stored_t)-1], bucket_of_item(read_data[$bits(item_t)-1:0])};
 
+  // An arriving tag goes behind the last one. The pop arrives last, so the
+  // place is found for both of its values and the pop only selects.
   always_ff @(posedge clk)
     for (int i = 0; i < AHEAD; i++)
-      if (flight && tag_slot == (AHEAD_LOG2+1)'(i))
-        head_tag[i] <= {read_data[$bits(stored_t)-1], bucket_of_item(read_data[$bits(item_t)-1:0])};
-      else if (ahead_pop && i < AHEAD - 1)
-        head_tag[i] <= head_tag[(i + 1) % AHEAD];
+      if (ahead_pop) begin
+        if (flight && ahead_level == (AHEAD_LOG2+1)'(i + 1))
+          head_tag[i] <= new_tag;
+        else if (i < AHEAD - 1)
+          head_tag[i] <= head_tag[(i + 1) % AHEAD];
+      end else if (flight && ahead_level == (AHEAD_LOG2+1)'(i))
+        head_tag[i] <= new_tag;
 
   assign head_item                = ahead_data;
   assign {head_fiber, head_bucket} = head_tag[0];
@@ -443,13 +448,15 @@ module fiber_filter
   always_ff @(posedge clk or posedge rst)
     if (rst)
       released <= '0;
-    else begin
-      if (ahead_pop)
-        released <= {1'b0, released[1] || due[1]};
-      else
-        released <= released | due;
+    else if (ahead_pop) begin
+      released <= {1'b0, released[1] || due[1]};
       for (int i = 0; i < 2; i++)
-        if (flight && tag_slot == (AHEAD_LOG2+1)'(i))
+        if (flight && ahead_level == (AHEAD_LOG2+1)'(i + 1))
+          released[i] <= 1'b0;
+    end else begin
+      released <= released | due;
+      for (int i = 0; i < 2; i++)
+        if (flight && ahead_level == (AHEAD_LOG2+1)'(i))
           released[i] <= 1'b0;
     end
 
@@ -494,25 +501,30 @@ module fiber_filter
   assign out_valid = out_count != 2'd0;
   assign out_item  = out_buffer[0];
 
+  // The merge's pop arrives last, so the next buffer is formed for both of
+  // its values and the pop only selects
+  logic [1:0] count_kept;
+  logic [1:0] count_popped;
+  item_t      first_kept;
+  item_t      first_popped;
+  item_t      second_next;
+
+  assign count_kept   = out_count + 2'(move);
+  assign count_popped = out_count + 2'(move) - 2'd1;
+  assign first_kept   = (move && out_count == 2'd0) ? head_item : out_buffer[0];
+  assign first_popped = (move && out_count != 2'd2) ? head_item : out_buffer[1];
+  assign second_next  = (move && out_count != 2'd0) ? head_item : out_buffer[1];
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
       out_count <= '0;
     else
-      out_count <= out_count + 2'(move) - 2'(out_pop);
+      out_count <= out_pop ? count_popped : count_kept;
 
-  always_ff @(posedge clk)
-    case ({move, out_pop})
-      2'b10: out_buffer[out_count[0]] <= head_item;
-      2'b01: out_buffer[0]            <= out_buffer[1];
-      2'b11: begin
-        if (out_count == 2'd2) begin
-          out_buffer[0] <= out_buffer[1];
-          out_buffer[1] <= head_item;
-        end else
-          out_buffer[0] <= head_item;
-      end
-      default: ;
-    endcase
+  always_ff @(posedge clk) begin
+    out_buffer[0] <= out_pop ? first_popped : first_kept;
+    out_buffer[1] <= second_next;
+  end
 
   // ==========================================================================
   // Oldest busy bucket behind the output head

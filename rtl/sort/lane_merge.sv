@@ -159,7 +159,8 @@ module lane_merge
   );
 
   bucket_t                 root_bucket;
-  bucket_t                 frontier_delayed [BUSY_DELAY];
+  bucket_t                 frontier_delayed [BUSY_DELAY-1];
+  bucket_t                 last_passed;
   logic [BUSY_DELAY-1:0]   warm;
 
   assign root_bucket = root_item.hit[BUCKET_TOP:BUCKET_LOW];
@@ -171,10 +172,13 @@ module lane_merge
     else
       warm <= {warm[BUSY_DELAY-2:0], running};
 
+  // The last stage holds the bucket before the delayed frontier, the one it
+  // last passed, so that no subtractor lies in front of the crossing test
   always_ff @(posedge clk) begin
     frontier_delayed[0] <= frontier;
-    for (int i = 1; i < BUSY_DELAY; i++)
+    for (int i = 1; i < BUSY_DELAY - 1; i++)
       frontier_delayed[i] <= frontier_delayed[i-1];
+    last_passed <= frontier_delayed[BUSY_DELAY-2] - 1'b1;
   end
 
   // ==========================================================================
@@ -196,10 +200,14 @@ module lane_merge
   logic [10:0]           next_frame_age;
   logic                  next_frame_before_zero;
 
+  // The frame test is made on each source of the position, which the valid
+  // flags then select
   assign position   = root_valid      ? root_bucket
                     : root_busy_valid ? root_busy_bucket
-                    : frontier_delayed[BUSY_DELAY-1] - 1'b1;
-  assign crossing   = initialized && position[9:6] != frame;
+                    : last_passed;
+  assign crossing   = initialized && (root_valid      ? root_bucket[9:6] != frame
+                                    : root_busy_valid ? root_busy_bucket[9:6] != frame
+                                    :                   last_passed[9:6] != frame);
   assign next_frame = frame + 1'b1;
 
   // A frame began before the last zero when its first tick lies further back

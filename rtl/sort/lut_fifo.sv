@@ -55,23 +55,25 @@ module lut_fifo #(
     // The head word sits in flops and the RAM holds the words behind it. A
     // word pushed into an empty or emptying FIFO goes straight to the head,
     // and the read pointer steps over its copy in the RAM.
+    // The pop arrives last, so both of its cases are formed and it selects.
     logic                stored;
-    logic                to_head;
 
-    assign stored  = level > (DEPTH_LOG2+1)'(1);
-    assign to_head = pop ? !stored : level == '0;
+    assign stored = level > (DEPTH_LOG2+1)'(1);
 
     always_ff @(posedge clk or posedge rst)
       if (rst)
         read_pointer <= '0;
-      else if ((pop && stored) || (push && to_head))
+      else if (pop ? stored || push : push && level == '0)
         read_pointer <= read_pointer + 1'b1;
 
     always_ff @(posedge clk)
-      if (push && to_head)
+      if (pop) begin
+        if (stored)
+          head_data <= memory[read_pointer];
+        else if (push)
+          head_data <= push_data;
+      end else if (push && level == '0)
         head_data <= push_data;
-      else if (pop && stored)
-        head_data <= memory[read_pointer];
   end else begin : combinational
     always_ff @(posedge clk or posedge rst)
       if (rst)

@@ -447,12 +447,15 @@ module read_sequencer
     assign retire     = active && (expired || !any_left_q);
     assign finishing  = retire || (issue_read && single_q);
 
-    // The expiry arrives last, from this cycle's time step, so the load is
-    // written as a term without it and the expiry's own term.
-    logic load_unexpired;
+    // The time step arrives last, so the load is formed from a term without
+    // it and the step's own term, each of at most four inputs, kept apart so
+    // that synthesis does not fold the step into a deeper tree.
+    (* keep *) logic load_held;
+    (* keep *) logic load_aged;
 
-    assign load_unexpired = staged && (!active || !any_left_q || (stream_room && single_q));
-    assign load           = load_unexpired || (staged && expired);
+    assign load_held = staged && (!active || !any_left_q || (stream_room && single_q) || age_at_least[0]);
+    assign load_aged = (age_at_least[1] && step != 2'd0) || (age_at_least[2] && step[1]);
+    assign load      = load_held || (staged && load_aged);
 
     always_comb
       for (int link = 0; link < LINKS; link++)
@@ -482,8 +485,8 @@ module read_sequencer
       end else begin
         if (finishing)
           active <= 1'b0;
-        if (active)
-          remaining <= remaining - total_t'(issue_read);
+        if (active && issue_read)
+          remaining <= remaining - 1'b1;
         single_q   <= issue_read ? remaining == total_t'(2) : remaining == total_t'(1);
         any_left_q <= issue_read ? remaining >= total_t'(2) : remaining != '0;
         if (issue_read) begin
@@ -545,7 +548,13 @@ module read_sequencer
 
     // The merge's pop reaches the reservation count one cycle late, which
     // keeps the long merge decision out of this counter and only delays room
-    logic stream_popped;
+    logic                 stream_popped;
+    logic [STREAM_LOG2:0] reserved_kept;
+    logic [STREAM_LOG2:0] reserved_up;
+
+    // Both sums are formed ahead of the read decision, which only selects
+    assign reserved_kept = reserved - (STREAM_LOG2+1)'(stream_popped);
+    assign reserved_up   = reserved + 1'b1 - (STREAM_LOG2+1)'(stream_popped);
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
@@ -553,7 +562,7 @@ module read_sequencer
         stream_popped <= 1'b0;
       end else begin
         stream_popped <= stream_pop[k];
-        reserved      <= reserved + (STREAM_LOG2+1)'(issue_read) - (STREAM_LOG2+1)'(stream_popped);
+        reserved      <= issue_read ? reserved_up : reserved_kept;
       end
 
     lut_fifo #(

@@ -162,6 +162,12 @@ module tot_histogram
     bin_index_t                held [HOLD_DEPTH];
     logic [HOLD_WIDTH:0]       held_age [HOLD_DEPTH];
     logic [HOLD_WIDTH-1:0]     held_count;
+    logic [HOLD_WIDTH:0]       held_age_next [HOLD_DEPTH];
+    logic [HOLD_WIDTH-1:0]     held_count_next;
+    logic                      holding;
+    logic                      held_full;
+    logic                      held_blocked;
+    logic                      blocked_next;
     logic                      room;
     logic                      take_read;
     logic                      take_valid;
@@ -169,38 +175,55 @@ module tot_histogram
     logic                      push;
     logic                      pop;
 
+    // The held state of the next cycle is formed here, and its flags are
+    // registered, so that the take decision starts at flip-flops
     always_comb begin
-      room = !tap_valid || held_count != HOLD_WIDTH'(HOLD_DEPTH);
+      held_count_next = held_count + HOLD_WIDTH'(push) - HOLD_WIDTH'(pop);
       for (int i = 0; i < HOLD_DEPTH; i++)
-        if (i < int'(held_count) && int'(held_age[i]) + i + 1 > HOLD_DEPTH)
-          room = 1'b0;
+        if (push && i == int'(held_count) - int'(pop))
+          held_age_next[i] = (HOLD_WIDTH + 1)'(1);
+        else if (pop && i < HOLD_DEPTH - 1)
+          held_age_next[i] = held_age[(i < HOLD_DEPTH - 1) ? i + 1 : i] + 1'b1;
+        else
+          held_age_next[i] = held_age[i] + 1'b1;
+
+      blocked_next = 1'b0;
+      for (int i = 0; i < HOLD_DEPTH; i++)
+        if (i < int'(held_count_next) && int'(held_age_next[i]) + i + 1 > HOLD_DEPTH)
+          blocked_next = 1'b1;
     end
 
+    assign room       = !held_blocked && (!tap_valid || !held_full);
     assign take_read  = read_pending[k] && room;
-    assign take_valid = take_read || held_count != '0 || tap_valid;
-    assign take_index = take_read         ? read_index[k]
-                      : held_count != '0  ? held[0]
-                      :                     tap_index;
-    assign push       = tap_valid && (take_read || held_count != '0);
-    assign pop        = !take_read && held_count != '0;
+    assign take_valid = take_read || holding || tap_valid;
+    assign take_index = take_read ? read_index[k]
+                      : holding   ? held[0]
+                      :             tap_index;
+    assign push       = tap_valid && (take_read || holding);
+    assign pop        = !take_read && holding;
     assign read_taken[k] = take_read;
 
     always_ff @(posedge clk or posedge por)
-      if (por)
-        held_count <= '0;
-      else
-        held_count <= held_count + HOLD_WIDTH'(push) - HOLD_WIDTH'(pop);
+      if (por) begin
+        held_count   <= '0;
+        holding      <= 1'b0;
+        held_full    <= 1'b0;
+        held_blocked <= 1'b0;
+      end else begin
+        held_count   <= held_count_next;
+        holding      <= held_count_next != '0;
+        held_full    <= held_count_next == HOLD_WIDTH'(HOLD_DEPTH);
+        held_blocked <= blocked_next;
+      end
 
     always_ff @(posedge clk)
-      for (int i = 0; i < HOLD_DEPTH; i++)
-        if (push && i == int'(held_count) - int'(pop)) begin
-          held[i]     <= tap_index;
-          held_age[i] <= (HOLD_WIDTH + 1)'(1);
-        end else if (pop && i < HOLD_DEPTH - 1) begin
-          held[i]     <= held[(i < HOLD_DEPTH - 1) ? i + 1 : i];
-          held_age[i] <= held_age[(i < HOLD_DEPTH - 1) ? i + 1 : i] + 1'b1;
-        end else
-          held_age[i] <= held_age[i] + 1'b1;
+      for (int i = 0; i < HOLD_DEPTH; i++) begin
+        held_age[i] <= held_age_next[i];
+        if (push && i == int'(held_count) - int'(pop))
+          held[i] <= tap_index;
+        else if (pop && i < HOLD_DEPTH - 1)
+          held[i] <= held[(i < HOLD_DEPTH - 1) ? i + 1 : i];
+      end
 
     // ------------------------------------------------------------------------
     // Memories
@@ -256,11 +279,16 @@ module tot_histogram
 
     // The row and the column are also held one-hot, so that the flags of
     // the bin are picked by AND-OR trees instead of multiplexers behind the
-    // distributed RAM.
+    // distributed RAM. Both are decoded from every source of the take, which
+    // the take decision then selects.
     always_ff @(posedge clk) begin
       lookup_index  <= take_index;
-      lookup_row    <= ROWS'(1) << take_index[3:0];
-      lookup_column <= flag_row_t'(1) << take_index[8:4];
+      lookup_row    <= take_read ? ROWS'(1) << read_index[k][3:0]
+                     : holding   ? ROWS'(1) << held[0][3:0]
+                     :             ROWS'(1) << tap_index[3:0];
+      lookup_column <= take_read ? flag_row_t'(1) << read_index[k][8:4]
+                     : holding   ? flag_row_t'(1) << held[0][8:4]
+                     :             flag_row_t'(1) << tap_index[8:4];
       stored_value  <= value_memory[take_index];
     end
 
@@ -335,27 +363,36 @@ module tot_histogram
     value_t     updated;
     logic [VALUE_WIDTH:0] incremented;
 
-    logic       written_first;
     logic       written_read;
     logic       written_from_word;
-    bin_index_t written_first_index;
     value_t     written_first_value;
 
     always_ff @(posedge clk or posedge por)
       if (por) begin
         update_valid <= 1'b0;
         update_read  <= 1'b0;
+        update_write <= 1'b0;
       end else begin
         update_valid <= lookup_valid;
         update_read  <= lookup_read;
+        update_write <= lookup_write;
       end
 
     // The count before the update is chosen at the lookup, from the update
     // in progress, the one before it or the block RAM, so that the carry
     // chain starts at a register. The block RAM returns the old word for a
-    // write in the cycle of its read.
-    assign forward_first  = update_write && update_index == lookup_index;
-    assign forward_second = written_first && written_first_index == lookup_index;
+    // write in the cycle of its read. Whether the bin is that of the lookup
+    // or the update ahead is found at the take, from every source of it.
+    logic [2:0] same_lookup;
+    logic [2:0] same_update;
+
+    assign same_lookup = {tap_index == lookup_index, held[0] == lookup_index, read_index[k] == lookup_index};
+    assign same_update = {tap_index == update_index, held[0] == update_index, read_index[k] == update_index};
+
+    always_ff @(posedge clk) begin
+      forward_first  <= lookup_write && (take_read ? same_lookup[0] : holding ? same_lookup[1] : same_lookup[2]);
+      forward_second <= update_write && (take_read ? same_update[0] : holding ? same_update[1] : same_update[2]);
+    end
 
     always_ff @(posedge clk) begin
       update_index         <= lookup_index;
@@ -374,7 +411,6 @@ module tot_histogram
     // zeroed when a CLEAR came between its last touch and the SNAPSHOT. A
     // zeroed count is chosen behind the carry chain.
     assign update_zero  = (update_snapshot_read && !update_touched) ? update_clear_before : update_clear_since;
-    assign update_write = update_valid && !update_read;
 
     // A full count keeps its value through the carry out of the increment,
     // so that no wide AND lies in front of the carry chain
@@ -403,19 +439,15 @@ module tot_histogram
 
     always_ff @(posedge clk or posedge por)
       if (por) begin
-        written_first     <= 1'b0;
         written_read      <= 1'b0;
         written_from_word <= 1'b0;
       end else begin
-        written_first     <= update_write;
         written_read      <= update_valid && update_read;
         written_from_word <= update_valid && update_read && update_from_word;
       end
 
-    always_ff @(posedge clk) begin
-      written_first_index <= update_index;
+    always_ff @(posedge clk)
       written_first_value <= updated;
-    end
 
     assign answer_valid[k]     = written_read;
     assign answer_from_word[k] = written_from_word;

@@ -25,11 +25,11 @@ BUILD = ROOT / "build" / "histogram" / "faults"
 # name, original text, faulty text, equivalent
 FAULTS = [
     ("no-first-forward",
-     "assign forward_first  = update_write && update_index == lookup_index;",
-     "assign forward_first  = 1'b0;", False),
+     "forward_first  <= lookup_write && (take_read ? same_lookup[0] : holding ? same_lookup[1] : same_lookup[2]);",
+     "forward_first  <= 1'b0;", False),
     ("no-second-forward",
-     "assign forward_second = written_first && written_first_index == lookup_index;",
-     "assign forward_second = 1'b0;", False),
+     "forward_second <= update_write && (take_read ? same_update[0] : holding ? same_update[1] : same_update[2]);",
+     "forward_second <= 1'b0;", False),
     ("wrapping-count",
      ": incremented[VALUE_WIDTH-1:0] | {VALUE_WIDTH{incremented[VALUE_WIDTH]}};",
      ": incremented[VALUE_WIDTH-1:0];", False),
@@ -41,16 +41,16 @@ FAULTS = [
      "if (por)\n          snapshot_rows[r] <= 1'b0;", False),
     ("snapshot-zero-ignored",
      "snapshot_memory[update_index] <= {update_clear_before, update_base};",
-     "snapshot_memory[update_index] <= {1'b0, forwarded};", False),
+     "snapshot_memory[update_index] <= {1'b0, update_base};", False),
     ("row-flags-not-kept",
      "next_since_snapshot = (row_since_snapshot ? since_snapshot : '0) | hit;",
      "next_since_snapshot = hit;", False),
     ("tap-before-held",
-     "                      : held_count != '0  ? held[0]",
-     "                      : !tap_valid && held_count != '0 ? held[0]", False),
+     "                      : holding   ? held[0]\n                      :             tap_index;",
+     "                      : holding && !tap_valid ? held[0]\n                      :             tap_index;", False),
     ("hold-unbounded",
-     "if (i < int'(held_count) && int'(held_age[i]) + i + 1 > HOLD_DEPTH)",
-     "if (i < int'(held_count) && int'(held_age[i]) + i + 1 > HOLD_DEPTH + 1)", False),
+     "if (i < int'(held_count_next) && int'(held_age_next[i]) + i + 1 > HOLD_DEPTH)",
+     "if (i < int'(held_count_next) && int'(held_age_next[i]) + i + 1 > HOLD_DEPTH + 1)", False),
     # Equivalent: a touch in the cycle of a CLEAR that moves the clear bank
     # marks the bank that is frozen, and that bank is only read for bins
     # untouched since the SNAPSHOT, which the touched bin is not.
