@@ -123,9 +123,10 @@ table.
 | `tests/equivalence/framer/run.sh pdr pdr_full bad_pdr` | SymbiYosys proofs that the output framer equals that of release 1.0 (about 11 minutes) |
 | `tests/equivalence/framer/make_reference.sh` | rewrites the committed release 1.0 framer `tests/equivalence/framer/reference/output_framer_21e5a76.sv` from the history (`--check` compares it) |
 
-The tools are Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11.1, ecppack,
-Verilator 5.046, Icarus Verilog 13, Python 3.11 with PyYAML, and rumur from
-Debian. `build/` may be a link to a cache folder. Nothing under it is
+The tools are Yosys 0.69 with `read_slang`, SymbiYosys 0.68 (`sby`, which
+Debian does not package, so `.ci/run` stops without it), nextpnr-ecp5 0.11.1,
+ecppack and ecpunpack, Verilator 5.046, Icarus Verilog 13, Python 3.11 with
+PyYAML, and rumur from Debian. `build/` may be a link to a cache folder. Nothing under it is
 committed.
 
 ## Documents
