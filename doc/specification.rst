@@ -522,7 +522,7 @@ LOST_FRAMES is 32 bits, saturates and has a snapshot copy like every other
 counter. It counts frames, not hits, so it stands outside the accounting
 identities of section 11. A SNAPSHOT, CLEAR or read that meets an add follows
 the rules of the other counters (interface document, section 7), and the add
-and the protocol error of one frame may fall on either side of a snapshot.
+and the protocol error of one frame fall on the same side of a snapshot.
 
 9. Sorter
 =========
