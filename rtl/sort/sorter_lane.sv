@@ -298,7 +298,7 @@ module sorter_lane
   // Total of the lane's hits in the bucket
   assign s3_total_up  = s3_word.total + 1'b1;
   assign s3_new_total = !s3_occupied ? total_t'(1) : s3_overflow ? s3_word.total : s3_total_up;
-  assign s3_new_word  = '{total: s3_new_total, counts: s3_new_counts};
+  assign s3_new_word  = {s3_new_total, s3_new_counts};
 
   // An overflowing hit writes its count word back unchanged, so the count
   // write enable does not wait for the overflow test
