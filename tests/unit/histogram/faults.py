@@ -7,7 +7,8 @@
 
 Each fault is one text replacement in a copy of rtl/sort/tot_histogram.sv,
 built and run with tests/unit/histogram/run.sh. A fault counts as caught
-only when the run fails. The unchanged copy is run first and must pass. A
+only when the run fails, and a copy that does not build is a failure of the
+script. The unchanged copy is run first and must pass. A
 replacement that does not match exactly once and a fault that the run
 misses are each reported as a failure. A fault listed as equivalent must
 pass, and fails the script when it is caught.
@@ -63,13 +64,16 @@ FAULTS = [
 ]
 
 
-def run(rtl_dir: Path, build: Path) -> bool:
+def run(rtl_dir: Path, build: Path) -> str:
+    """'pass', 'fail', or 'build' when a testbench build failed."""
     env = dict(os.environ, HISTOGRAM_RTL=str(rtl_dir), HISTOGRAM_BUILD=str(build))
     result = subprocess.run([str(HERE / "run.sh")], env=env, capture_output=True, text=True)
     lines = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
     for line in lines[:3]:
         print("    " + line)
-    return result.returncode == 0
+    if any(line.endswith("does not build") for line in lines):
+        return "build"
+    return "pass" if result.returncode == 0 else "fail"
 
 
 def main() -> int:
@@ -82,7 +86,7 @@ def main() -> int:
     clean.mkdir(parents=True)
     shutil.copy(ROOT / "rtl" / "sort" / "sorter_pkg.sv", clean)
     (clean / "tot_histogram.sv").write_text(source)
-    if not run(clean, clean / "build"):
+    if run(clean, clean / "build") != "pass":
         print("FAIL unchanged design fails its testbench")
         return 1
     print("PASS unchanged design passes")
@@ -100,8 +104,13 @@ def main() -> int:
         folder.mkdir(parents=True)
         shutil.copy(ROOT / "rtl" / "sort" / "sorter_pkg.sv", folder)
         (folder / "tot_histogram.sv").write_text(source.replace(original, faulty))
-        passes = run(folder, folder / "build")
-        if equivalent and passes:
+        outcome = run(folder, folder / "build")
+        passes = outcome == "pass"
+        # A copy that does not build shows nothing about the testbench
+        if outcome == "build":
+            failures.append(name)
+            print(f"FAIL {name}: the faulty copy does not build")
+        elif equivalent and passes:
             print(f"PASS {name}: equivalent, passes")
         elif equivalent:
             failures.append(name)

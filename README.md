@@ -177,14 +177,22 @@ committed.
    counter bank about 2,100 that the estimate does not list. The receive
    sides' snapshot accumulate, which takes a second SNAPSHOT at once (RV-07),
    added about 1,600 LUT4.
-4. The whole sorter, with both filters and the histograms, does not meet
-   111 MHz out of context at speed grade 7: 105.7 / 111.4 / 107.6 / 105.1 MHz
-   on seeds 1 to 4 at 62d50d5, one of four (88.4 to 105.8 MHz with the RTL of
-   release 1.0), and at grade 8 seed 1 passes with 0.05 ns to spare
-   (`runs/sorter-ooc-speed7.md`). Routing takes 77 to 80 % of each failing
-   path: the histogram's row flag lookup and the read generator's expiry into
-   the load. In the full image sort_clk meets 83.33 MHz with at least 9.3 %
-   at grade 7 and 24.7 % at grade 8 on every seed.
+4. The whole sorter, with both filters and the histograms, does not meet 111
+   MHz out of context at speed grade 7: 110.2 / 108.4 / 112.7 / 108.3 MHz on
+   seeds 1 to 4 at 166e810, one of four (105.7 / 111.4 / 107.6 / 105.1 at
+   62d50d5, 88.4 to 105.8 MHz with the RTL of release 1.0). The histogram's
+   row-flag lookup and update, the read generator's expiry and its load from
+   the count block RAM, and the merge take were shortened. The limiting paths
+   are now the frontier decision (9.08 ns), the RETIRE sum in front of the
+   counter bank's selection (9.22 ns) and the histogram's take into its
+   one-hot row (9.23 ns), with routing 77 to 79 % of each. The seeds move by
+   up to 8 % between runs that change one unit. Registering the frontier
+   flags, keeping the histogram take apart and a counter bank taking the stale
+   heads as a carry in were each tried and lowered most seeds, so none was
+   kept. At grade 8 the sorter gives 124.4 / 118.6 / 128.0 / 128.2 MHz, four
+   of four (`runs/sorter-ooc-speed7-2.1.md`). This is the third attempt at
+   this bar (release 1.0 RTL, 62d50d5, 166e810), so the miss stays listed with
+   its best figure.
 5. A register access cannot reach rx_l, rx_r, sort or tx in the first cycle
    after a soft reset ends (the next SPI access follows 1.29 us later), so
    the first-cycle cases use PLL lock losses, which run under Verilator only.
@@ -208,12 +216,17 @@ committed.
    when named in `FLOORPLAN_REGIONS`.
 7. The four-state run watches the output ports and the SPI frames only
    (`out_tx` and `spi_miso`, the image has no other control output). Icarus
-   takes an `if` on X as false and a `case` on X as its default, so a
-   missing reset can stay hidden. The framer mode without any reset leaves
-   `out_tx` at known idle symbols and is found only by the model comparison,
-   and the framer mode cleared by power-up alone passes `reset_tx` (listed
-   in `tests/misses/four_state_plants.txt`), because neither the output
-   decoder nor the model checks the 16 idle slots after a tx release. The
+   takes an `if` on X as false and a `case` on X as its default, so a missing
+   reset can stay hidden. The framer mode without any reset leaves `out_tx` at
+   known idle symbols and is found only by the model comparison. The output
+   decoder takes the tx domain reset from the design (`dut.rst_tx`) and counts
+   the idle slots after every release, and the model check
+   `output.release_gap` fails a header after fewer than 16. The framer mode
+   cleared by power-up alone is caught on `reset_tx_gap`, whose release comes
+   130 ns before a start marker (12 idle slots, in Icarus and Verilator). It
+   still passes `reset_tx`, where even the faulty framer sends 20 idle slots
+   because the next start marker comes late, and it stays listed there in
+   `tests/misses/four_state_plants.txt` (`runs/transmit-checks-2.1.md`). The
    ref_clk soft reset case passes in Icarus but is not in the default list,
    and PLL lock losses cannot be played in Icarus.
 8. Fourteen lines of `rtl/` are never reached (`runs/coverage.md`): the
@@ -243,7 +256,9 @@ committed.
     the bucket queue and its one-cycle push, the frontier's stepping, read
     expiry at A and the stale-head drop at the merge inputs. The registered
     busy bound of the filters (frontier of two cycles before) was not
-    model-checked.
+    model-checked. The count word's total and its single flag, which the
+    writer keeps for the read generator since 27dbd39, are checked by a
+    sequencer assertion and the lane testbench, not by the model or a proof.
 15. The ref_clk reset case passes with 5 ns of margin: the first SPI frame
     taken starts 171 ns after SPI_CS_N rises, and the model allows frames to
     be ignored up to 176 ns.
@@ -259,21 +274,27 @@ committed.
     3 % more wire than at grade 8 (`runs/router2-speed7-21e5a76.md`). With
     the RTL of release 2.0 the same seed routes in 938 s, so the cause was
     not isolated further.
-19. The reference model allows either DEADLINE or SENT for 461 of the 540
-    hits of `burst_one_lane`, so that case checks the counts, the order and
-    the 5 us bound but not which hits are sent. The output budget of section
-    10 compares ages in the sort copy of the time with the framer deadline in
-    the tx copy, and the lag between the two copies is not in it
-    (`runs/rv05-dr13-cases.md`).
+19. The model still allows DEADLINE or SENT for 461 of the 540 hits of
+    `burst_one_lane`. The check `hits.deadline_drops` now judges each hit
+    dropped at the deadline against the first item behind it at the pins: that
+    item must leave at least 80 ns after the hit was 591 ticks old. It judges
+    184 of 184 drops with a least margin of 64 ns, and a framer dropping 40
+    ticks early fails it (`make top-plants`, outside CI), but one early by 8
+    ticks or less would pass, because the check assumes no lag of the tx copy
+    of the time (40 ns measured). On a case with a tx CLEAR or several
+    possible fates it often cannot judge (7 of 1,878 possible drops of
+    `burst_all_links`). Sent hits are held only by the 5 us bound
+    (`runs/transmit-checks-2.1.md`). The output budget of section 10 still
+    compares ages in the sort copy of the time with the framer deadline in the
+    tx copy, and the lag between the two copies is not in it.
 20. Hits that a sensor sends while its link is not synchronized, from a slip
-    of the sampling point until the new training ends, are lost and counted
-    nowhere. The specification allows it, since hits are taken only from a
-    synchronized link (section 8.1) and its accounting starts with the hits
-    that enter the image. In `link_phase_wander` 13 of the 20 hits of the
-    wandering link were lost in this way (`runs/drifting-links.md`). Only
-    SYNC_LOSSES shows the loss, because the frame counter, which would give
-    the number of frames lost, is not checked on the first frame after
-    synchronization.
+    of the sampling point until the new training ends, are lost and not
+    counted as hits. The frames that carried them are counted in LOST_FRAMES
+    by the first frame whose counter is read after the training (specification
+    8.4), so the loss per link can be corrected in frames, not in hits. In
+    `link_phase_wander` the wandering link reads 2 lost frames and the other
+    35 read 0 (`runs/lost-frames-cases.md`). `runs/drifting-links.md`
+    describes that case's traffic before it was cut back for an exact count.
 21. At the 0.25 ps/us of the link budget a short case moves each link by only
     3 to 15 ps during its traffic, so the short cases test phase offsets
     spread over +-250 ps rather than motion. A data edge crossing the
@@ -284,16 +305,24 @@ committed.
     release 2.0 runs of `make long`, coverage, the netlist smoke test and the
     four-state run were made after the fix, while the older records of those
     runs drifted at the faster rate (`runs/drifting-links.md`).
-22. Some grade-7 fixes rest on invariants that only a testbench checks. In
-    Yosys 0.69 a plain register copy is merged away, so the sorter's frontier
-    copies step from their own value and the histogram flush copy carries a
-    redundant term, with the equality asserted in the sorter testbench but
-    not proved. The global registers take their address a cycle before
-    `bus_request`, which the bus master guarantees and a code comment
-    states, without an assertion. The registered counter saturation flags of
-    run control were never reached in simulation. RC_ERRORS counts an error
-    one ref_clk cycle later than in release 1.0, which the specification
-    allows (`runs/control-ooc-speed7.md`).
+22. Some grade-7 fixes rest on invariants that simulation checks and no proof
+    covers. The sorter's frontier copies and the histogram flush copy, and the
+    receive side's copies of the counter engine's plan, its registered decodes
+    and the rx time copies, are proved equal to their sources by SymbiYosys
+    for any inputs (CI checks `sorter-copies` and `receive-copies`,
+    `runs/sorter-ooc-speed7-2.1.md`, `runs/receive-ooc-speed7-2.1.md`). The
+    global registers take their address and direction a cycle before
+    `bus_request`. A checker bound into `global_registers`
+    (`tb/tb_register_bus_check.sv`) stops the control unit, top-level and long
+    simulations when either moves into a request, and held on 340 requests of
+    the CI top cases. It runs under Verilator only, because Icarus has no
+    bind, and the netlist run has no `global_registers` module, so it has no
+    address check. The registered saturation flags of run control are reached
+    in the control unit test from a forced preload three counts below the
+    maximum, since 2^32 events cannot be simulated, and BUS_ERRORS, which has
+    the same flag, is never brought to saturation (`runs/checks-2.1.md`).
+    RC_ERRORS counts an error one ref_clk cycle later than in release 1.0,
+    which the specification allows (`runs/control-ooc-speed7.md`).
 23. Four units change more than a tenth of their RTL lines against release
     1.0 (lines added plus deleted): run control and timestamp 16.7 %, read
     sequencer and merge 15.6 %, output framer 11.9 %, register bus and
@@ -314,12 +343,45 @@ committed.
     margin of 365 ps per side uses the timing model's sampling window, while
     the training sweep that found 600 ps used an aperture of 100 ps
     (`doc/interface.rst` section 6, `runs/iologic-timing-probe.md`).
-25. The CI check `framer-equivalence` reads the output framer of 21e5a76 from
-    the repository's history, so a shallow clone fails it. Its PDR proofs
-    (outside CI) assume that a power-up reset always comes with the soft
-    reset and leave the FIFO, time and line-cut inputs free
+25. Closed in release 2.1. `framer-equivalence` reads the committed
+    `tests/equivalence/framer/reference/output_framer_21e5a76.sv`, written by
+    `make_reference.sh`, which compares it with the history when the clone
+    holds 21e5a76 and otherwise reports that comparison as not made. A
+    `--depth 1` clone passes the check, and a tampered copy fails the
+    comparison (`runs/transmit-checks-2.1.md`). The PDR proofs (outside CI)
+    still assume that a power-up reset always comes with the soft reset and
+    leave the FIFO, time and line-cut inputs free
     (`runs/transmit-ooc-speed7.md`).
-26. Review findings RV-11 and RV-12 (the merge age of the straddle case and
-    the output FIFO words of lanes 0 and 2) are covered by their arithmetic
-    only. No case measures the age at the merge or fills the output FIFO
-    with the 50 hits of section 10.
+26. Review findings RV-11 and RV-12 are measured by the sorter cases
+    `straddle_merge_age`, `output_fifo_window` and `output_fifo_two_lanes`
+    (`runs/checks-2.1.md`). The output FIFO is read there by a framer model in
+    the testbench, not by the RTL framer, and the model leaves out the
+    framer's input register and buffer, its deciding cycles, its 590-tick
+    limit and the lag of the tx copy of the time. The 72 output FIFO words of
+    RV-12 hold for one lane's burst (49 words used). Lanes 0 and 2 bursting at
+    once fill 62 words, 78 with the reserve, which section 10 allows while the
+    write rate is above the output capacity.
+27. LOST_FRAMES is exact only within the limits of specification 8.4. k
+    received frames in a row without a readable counter leave it k - 1 high, a
+    counter byte corrupted into another valid code group on a frame that is
+    not checked for a skip (the first after training) adds a wrong difference
+    unseen, and a training pass longer than 32.8 ms (TRAIN_STEP 1 with
+    TRAIN_DWELL 14 takes 52.4 ms) can wrap the count of a link that sends
+    empty frames (review finding RV-19). The count is added in two rx_clk
+    steps, which needs the adds of one link at least two cycles apart. The
+    symbol rate gives at least six, and only a testbench assertion checks it.
+    The top-level stimulus cannot damage a counter byte or restart a frame
+    inside its counter, and a disabled link with traffic and a retrain command
+    are tested in the unit testbenches only. Near a sync loss or a training
+    end the model gives a range, because its window for the end of training
+    runs to 15.8 us against 10.7 us measured (`runs/lost-frames-rtl.md`,
+    `runs/lost-frames-cases.md`).
+28. BUILD_ID is 32 bits of the git tree hash of `rtl/` and names the RTL only.
+    The manifest of `make package` adds the hashes of the LPF, `pnr.sh` and
+    `floorplan.py`, but not of `synth.tcl` or the tool versions. An ignored
+    `.sv` file under `rtl/` would be synthesized without being hashed, which
+    gives a warning and stops a release. When the synthesis stage is up to
+    date, its `build_id.json` names the commit checked out, although the
+    netlist came from an earlier commit with the same `rtl/` tree. The long
+    and four-state runs build with BUILD_ID 0 and no file, so a case there
+    that read BUILD_ID would fail (`runs/image-identification.md`).
