@@ -272,11 +272,16 @@ module sorter_lane
     return (count >= COUNT_WIDTH'(SLOTS)) ? COUNT_WIDTH'(SLOTS) : count + 1'b1;
   endfunction
 
+  // Icarus takes no variable part-select of a struct member
+  count_word_t s3_counts;
+
+  assign s3_counts = s3_word.counts;
+
   always_comb begin
     s3_count = '0;
     for (int k = 0; k < LINKS; k++)
       if (s3_link[k] && s3_occupied)
-        s3_count |= s3_word.counts[k*COUNT_WIDTH +: COUNT_WIDTH];
+        s3_count |= s3_counts[k*COUNT_WIDTH +: COUNT_WIDTH];
   end
 
   // A clear occupancy bit means the word holds an earlier turn, so every
@@ -289,10 +294,10 @@ module sorter_lane
     for (int k = 0; k < LINKS; k++) begin
       if (s3_link[k])
         s3_new_counts[k*COUNT_WIDTH +: COUNT_WIDTH] =
-          s3_occupied ? saturating_increment(s3_word.counts[k*COUNT_WIDTH +: COUNT_WIDTH]) : COUNT_WIDTH'(1);
+          s3_occupied ? saturating_increment(s3_counts[k*COUNT_WIDTH +: COUNT_WIDTH]) : COUNT_WIDTH'(1);
       else
         s3_new_counts[k*COUNT_WIDTH +: COUNT_WIDTH] =
-          s3_occupied ? s3_word.counts[k*COUNT_WIDTH +: COUNT_WIDTH] : '0;
+          s3_occupied ? s3_counts[k*COUNT_WIDTH +: COUNT_WIDTH] : '0;
     end
 
   // Total of the lane's hits in the bucket
