@@ -384,7 +384,7 @@ def write_document(path, rows, base, head, faults, command):
 
     text = f"""\
 .. ============================================================================
-.. unit_size.rst
+.. {Path(path).name}
 .. Unit sizes and RTL change against the base
 .. ============================================================================
 

@@ -169,3 +169,21 @@ The pipeline model has 5,169,212 states where the table above has 8,835,724,
 because the pipeline model was changed to the S4 hit write after that table
 (doc/sorter_models.rst). The models are not changed by the grade-7 timing
 fixes, which keep the sorter cycle for cycle (`runs/sorter-ooc-speed7.md`).
+
+## At the release 2.1 commit
+
+`make model` on a clean clone of 7af22f6 (models unchanged) passed, all
+eight lines PASS, on a host at a load of 20 to 35 from the release runs:
+
+    PASS bucket: 8571072 states, 22387904 rules fired in 162s, 162 s wall
+    PASS pipeline: 5169212 states, 18371384 rules fired in 112s, 113 s wall
+    PASS bucket-or-occupancy: 116737 states, 283846 rules fired in 8s, 8 s wall: fails as expected 
+    PASS bucket-busy-as-stated: 2 states, 1 rules fired in 0s, 0 s wall: fails as expected (Asserti
+    PASS pipeline-no-forward: 16817 states, 38830 rules fired in 1s, 1 s wall: fails as expected (A
+    PASS pipeline-s3-forward-only: 40593 states, 92498 rules fired in 2s, 2 s wall: fails as expect
+    PASS pipeline-read-margin-2: 10331 states, 37054 rules fired in 1s, 1 s wall: fails as expected
+    PASS pipeline-hit-read-with-count: 34408 states, 120156 rules fired in 2s, 2 s wall: fails as e
+
+The bucket model took 162 s against 45 s at 042a5e1 because of the load.
+The count word of 27dbd39 (each word also holds the lane's total and copy S a
+flag for a total of one) is not in the pipeline model.
