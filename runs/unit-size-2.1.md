@@ -27,8 +27,7 @@ line change (29.9 %) comes from the grade-7 receive fixes and LOST_FRAMES,
 the register bus from the histogram restructure (the histograms count in
 that unit) and the identification registers, and the sequencer from the
 load of the count word's total. The register bus shrinks by 1.4 % although
-two registers were added, because the histogram's bin flags became AND-OR
-trees.
+two registers were added. The cause of that was not traced.
 
 The comparison of 7af22f6 against 21e5a76 (release 1.0) was not run. The
 receive RTL of 042a5e1 equals that of 21e5a76, so the link receiver's figures
