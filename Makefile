@@ -144,8 +144,12 @@ mutants:
 # ----------------------------------------------------------------------------
 COVERAGE_JOBS ?= 4
 
+# COVERAGE_TIMEOUT_SCALE multiplies the CI time-outs of the unit checks
+COVERAGE_TIMEOUT_SCALE ?= 1
+
 coverage:
-	$(PYTHON) scripts/coverage.py --build $(abspath $(BUILD))/coverage --jobs $(COVERAGE_JOBS)
+	$(PYTHON) scripts/coverage.py --build $(abspath $(BUILD))/coverage --jobs $(COVERAGE_JOBS) \
+	    --timeout-scale $(COVERAGE_TIMEOUT_SCALE)
 
 NETLIST_CASES ?= tests/cases/netlist/smoke.yaml
 NETLIST_OPT   ?= -O0

@@ -166,6 +166,8 @@ def main():
     parser.add_argument("--exclusions", default=os.path.join(ROOT, "scripts", "coverage_exclusions.txt"))
     parser.add_argument("--skip-top", action="store_true", help="unit tests only, for a quick look")
     parser.add_argument("--only", nargs="*", default=None, help="unit checks to run, by name")
+    parser.add_argument("--timeout-scale", type=float, default=1.0,
+                        help="multiplies the CI time-outs of the unit checks, for a loaded host")
     parser.add_argument("--report-only", action="store_true", help="merge the data of the last run again")
     args = parser.parse_args()
 
@@ -212,7 +214,7 @@ def main():
                 continue
             before = len(glob.glob(os.path.join(data, "*.dat")))
             built = builds(data)
-            code, seconds = run(command, tree, os.path.join(logs, name + ".log"), timeout)
+            code, seconds = run(command, tree, os.path.join(logs, name + ".log"), timeout * args.timeout_scale)
             produced = len(glob.glob(os.path.join(data, "*.dat"))) - before
             runs.append((name, code, seconds, builds(data) - built, produced))
             print(f"{name:24s} exit {code}, {seconds:6.0f} s, {produced} data files", flush=True)
