@@ -383,3 +383,27 @@ of the design-load and capacity cases equal those of release 1.0, so the
 timing fixes changed no outcome at the stream. The bad-input self-tests of
 the summary (an unparsed stream line, a missing stream, a cut record, a
 missing final read) each failed as expected.
+
+## At the release 2.1 commit
+
+`make long` on a clean clone of 7af22f6 (LOST_FRAMES, the identification
+registers and the grade-7 receive and sorter fixes), with `BUILD` set to an
+empty folder, took about 2,600 s of wall time while eight place-and-route
+runs and the other sign-off runs shared the host (load 23 to 38). Lines of
+its summary:
+
+| Case               | Output (Mhit/s) | Input (Mhit/s) | Efficiency | Largest latency | Header spacing      | Model     | Result |
+|--------------------|-----------------|----------------|------------|-----------------|---------------------|-----------|--------|
+| design_load_long   | 24.98           | 35.14          | 78.5 %     | 3.832 us        | 0.800 to 1.420 us   | 26 pass   | pass   |
+| output_capacity    | 30.26           | 32.19          | 80.7 %     | 4.936 us        | 0.680 to 1.440 us   | 26 pass   | pass   |
+| design_load_faults | 25.14           | 35.42          | 78.7 %     | 3.816 us        | 0.580 to 1.440 us   | 26 pass   | pass   |
+| burst_all_links    | 25.07           | 199.47         | 85.6 %     | 4.940 us        | 0.660 to 2.800 us   | 26 pass   | miss   |
+| early_after_young  | 0               | 0              | 90.6 %     | 3.212 us        | 1.000 to 1.040 us   | 26 pass   | pass   |
+
+The run ended with `Known misses: 1, other failures: 0`, the listed miss
+being the first header spacing of `burst_all_links`. Every rate, latency and
+spacing equals that of release 2.0, so the sorter and receive changes moved
+no hit at the stream. The model comparison has two more checks per case (26
+against 24), among them the LOST_FRAMES counts and the judgement of each
+deadline drop. The four bad-input self-tests of the summary failed as
+expected.
