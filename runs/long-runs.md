@@ -404,6 +404,6 @@ The run ended with `Known misses: 1, other failures: 0`, the listed miss
 being the first header spacing of `burst_all_links`. Every rate, latency and
 spacing equals that of release 2.0, so the sorter and receive changes moved
 no hit at the stream. The model comparison has two more checks per case (26
-against 24), among them the LOST_FRAMES counts and the judgement of each
-deadline drop. The four bad-input self-tests of the summary failed as
+against 24), from the checks added in this release; which two was not read
+from the logs. The four bad-input self-tests of the summary failed as
 expected.
