@@ -134,3 +134,19 @@ case on the synthesized netlist at all 36 links, and ended with
 `PASS smoke: 24 passed, 0 failed` after 1,045 s of wall time on a loaded
 host. The case gained its 24th check (the frame period) with the comparison
 changes of the drifting-link work.
+
+## At the release 2.1 commit
+
+`make netlist-smoke` on a clean clone of 7af22f6 with `BUILD` set to an empty
+folder synthesized the image again (BUILD_ID 0x09f6c44a, BUILD_STATE 1, the
+values of the release synthesis), ran the smoke case on the synthesized
+netlist at all 36 links and ended with
+
+    PASS smoke: 27 passed, 0 failed
+    PASS smoke: fails against another BUILD_ID (26 passed, 1 failed)
+
+The three added checks read VERSION, BUILD_ID and BUILD_STATE and compare
+them with the synthesis stage's `build_id.json`. The second line is the
+same record judged against a file with another BUILD_ID, which must fail.
+The netlist build took 1,749 s and the simulation 420 s on a host at a load
+of 23 to 38 from the release runs.
