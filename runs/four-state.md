@@ -320,3 +320,33 @@ reaches the framer late enough that the faulty framer sends 20 idle slots. On
 the new case `reset_tx_gap`, whose release comes 130 ns before a start
 marker, the same edits (`framer_mode_power_up_only_gap`) are caught with 12
 idle slots in Icarus (transmit checks run record).
+
+## At the release 2.1 commit
+
+`make four-state` on a clean clone of 7af22f6 stopped before simulating:
+`FAIL four-state: Icarus cannot build the image`. Icarus 13 takes no
+variable part-select of a struct member (`s3_word.counts[k*COUNT_WIDTH +:
+COUNT_WIDTH]` in `sorter_lane.sv`, three lines) and no assignment pattern of
+a packed struct (`'{total: ..., counts: ...}`), both added by the sorter's
+grade-7 count word in 27dbd39. Yosys and Verilator take both. So the
+four-state run did not pass on the release commit itself.
+
+Commits 87252b7 and 7fbe281 rewrite those four lines for Icarus (a
+concatenation, and the counts taken through a plain vector first) and change
+nothing else. `sorter_lane` alone then synthesizes to 2,510 cells against
+2,512 at 7af22f6, so the two are not shown to be the same netlist. On a
+clean clone of 7fbe281, with four jobs on a host at a load of 12 to 38:
+
+    PASS four-state reset_rx_l: 319761 samples and 111 SPI frames after reset, none unknown, model comparison passed
+    PASS four-state reset_rx_r: 314567 samples and 107 SPI frames after reset, none unknown, model comparison passed
+    PASS four-state reset_sort: 482736 samples and 174 SPI frames after reset, none unknown, model comparison passed
+    PASS four-state reset_tx: 292105 samples and 102 SPI frames after reset, none unknown, model comparison passed
+
+That is 1,409,169 samples and 494 SPI frames, none unknown, the same counts
+as at 042a5e1. `make four-state-plants` on the same clone took about 29
+minutes and ended with `Known misses: 1, other failures: 0`: 5 of 6 planted
+faults caught (disparity_no_reset, miso_unknown_in_header and
+target_tag_no_reset by the unknown check, framer_mode_no_reset and
+framer_mode_power_up_only_gap by the model check), and
+framer_mode_power_up_only on `reset_tx` not caught, the listed miss of known
+issue 7.
