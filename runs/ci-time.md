@@ -158,3 +158,13 @@ The top cases (32, all passing) took 431 s and synthesis and packing ran in
 parallel. The same command on 3c0f255 took 545 s and failed one check
 (`model-unit`): the committed `burst_one_lane` case lacked the drift keys
 that the merged generator writes, and 042a5e1 regenerated it.
+
+## At the release 2.1 commit
+
+`make test` on a clean clone of 7af22f6 with an empty HOME and an empty build
+folder passed 26 of 26 checks in 540 s wall and 4,601 s CPU on 15 cores, at a
+load average of 8 to 18 while the two release runs synthesized beside it.
+The top cases (34, all passing) took 540 s, synthesis 497 s, the model's unit
+tests 218 s and the receive-side unit test 182 s. The two new checks are the
+SymbiYosys proofs of the register copies (`sorter-copies` and
+`receive-copies`).
