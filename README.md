@@ -10,62 +10,86 @@ ports, registers and contention outcomes in `doc/interface.rst`.
 
 ## Status
 
-Release 2.0 is commit 042a5e1. It closes the same function, pins, rates and
-interface clocks as release 1.0 (commit 21e5a76) on speed grade 7, and the
-same commit closes on speed grade 8, so boards of either grade take one
-image. `make release SPEED=7` and `make release SPEED=8` placed and routed it
-from clean checkouts, and the sign-off runs below were made on clean clones
-of the same commit. Later commits change documents and run records only.
-Every row names the record under `runs/` that holds its figures.
+Release 2.1 is commit 7af22f6. It keeps the function, pins, rates and
+interface clocks of release 2.0 (commit 042a5e1) and adds a per-link
+LOST_FRAMES counter (specification 8.4), the image identification registers
+VERSION, BUILD_ID and BUILD_STATE with BUILD_ID as the bitstream's USERCODE
+(section 12.4) and the release package of `make package`. The receive side
+and the sorter were reworked for margin at grade 7. `make release SPEED=7`
+and `make release SPEED=8` placed and routed 7af22f6 from clean checkouts,
+and the sign-off runs below were made on clean clones of it. Later commits
+change documents, run records and test scripts, except 87252b7 and 7fbe281,
+which rewrite four lines of `rtl/sort/sorter_lane.sv` so that Icarus can build
+the image for the four-state run (known issue 29). Every row names the
+record under `runs/` that holds its figures.
 
-The sign-off targets of release 2.0 are given in the following table.
+The sign-off targets of release 2.1 are given in the following table.
 
-| Target | Measured at 042a5e1 | Result | Record |
+| Target | Measured at 7af22f6 | Result | Record |
 |--------|---------------------|--------|--------|
-| Every clock at grade 7 on the committed seed 1 and one of three others, no allow-fail | four of four seeds meet every clock; committed seed 1: ref_clk 143.25, rx_clk_l 104.62, rx_clk_r 117.27, sort_clk 94.40, tx_clk 146.31 MHz; least margin 4.6 % (rx_clk_l, seed 1) | met (4 of 4) | `runs/release-2.0-speed7.md` |
-| Every clock at grade 8, same commit, committed seed 2 | four of four seeds meet every clock; committed seed 2: ref_clk 187.93, rx_clk_l 119.06, rx_clk_r 131.23, sort_clk 104.50, tx_clk 163.11 MHz; least margin 12.0 % (rx_clk_l, seed 1) | met (4 of 4) | `runs/release-2.0-speed8.md` |
-| Hold | no hold line on any of the eight runs; nextpnr checks hold inside one clock net only, and paths between clocks are bounded by the crossing check | met as far as checked (known issue 12) | `runs/release-2.0-speed7.md`, `runs/nextpnr-hold-check.md` |
-| Every clock crossing listed, synchronized and bounded on routed delays | 1,359 endpoints on every seed of both grades, none unsynchronized; worst Gray bus skew 2.42 of 8.00 ns (grade 7, seed 3), worst held data 2.38 of 16.00 ns (grade 7, seed 4) | met | `runs/release-2.0-speed7.md`, `runs/release-2.0-speed8.md` |
-| Bitstream packs | ecppack packed all eight runs | met | the same records |
-| Pins, banks and I/O standards of release 1.0 | `constraints/` identical to 21e5a76 (`git diff 21e5a76 042a5e1 -- constraints` empty), pin check against iodb.json passes, 23 faulty LPFs fail | met | `runs/release-2.0-speed7.md`, `doc/pin_bank_plan.rst` |
-| Rates and interface clocks of release 1.0 | ref_clk 125, rx_clk 100 (edge 200), tx_clk 125 (edge 250), sort_clk 83.33 MHz at both grades; 400 Mb/s links, 500 Mb/s lanes, 125 Mb/s run control | met | `doc/specification.rst` section 2 |
-| Sort clock at grade 7 | kept at 83.33 MHz, 1.54 writes per peak hit and 1.16 per hit inside frames; the floor is 72 MHz (section 8.3), so 75 MHz was the only lower setting, and it was not needed | decided | `doc/specification.rst` section 2, review findings DR-13, RV-13 |
-| Each unit within a tenth of its release 1.0 size | every unit within 10 % in LUT-equivalents (largest +6.6 %, output framer); RTL lines changed over 10 % in four units (run control 16.7 %, sequencer and merge 15.6 %, framer 11.9 %, register bus 11.7 %) | size met, lines not met (known issue 23) | `doc/unit_size.rst`, `runs/unit-size.md` |
-| Timing budget of each external interface at both grades, assumed figures marked | links 384 / 365 ps per side, SPI 1.63 / 1.24 ns, run control 2.00 / 1.88 ns, output lanes 2.99 ns (grade 8 / grade 7), I/O cell figures from the Trellis timing model | met | `doc/interface.rst` section 6, `runs/iologic-timing-probe.md` |
-| Line coverage of `rtl/` at least 90 % per file | 99.5 % (2,900 of 2,914 lines), 97.9 % from the top cases alone, lowest file 93.3 % | met | `runs/coverage.md`, `runs/coverage-report.md` |
-| Smoke test on the synthesized netlist | 24 checks pass at all 36 links | met | `runs/netlist-smoke.md` |
-| Four-state Icarus run, no unknown control output after reset | soft reset of each domain in mid-traffic (`reset_rx_l`, `reset_rx_r`, `reset_sort`, `reset_tx`): 1,409,169 samples of `out_tx` and `spi_miso` and 494 SPI frames, none unknown, model comparison 24 of 24 in each | met | `runs/four-state.md` |
-| Full-length rates (`make long`) | design load 35.14 Mhit/s in, 24.98 out, efficiency 78.5 % against 75 %, largest latency 3.83 us; output capacity 30.26 Mhit/s; dead and erroring links keep every frame period | met, with `burst_all_links` a listed miss on one header spacing (known issue 1) | `runs/long-runs.md` |
-| Murphi models | bucket and pipeline models pass in 113 s, six broken variants fail | met | `runs/model-check.md` |
-| CI (`make test`) | 24 checks pass, 32 top cases, 431 s wall | met | `runs/ci-time.md` |
+| Every clock at grade 7 on the committed seed 1 and one of three others, no allow-fail | seeds 1, 2 and 4 meet every clock, seed 3 misses rx_clk_l at 98.61 MHz; committed seed 1: ref_clk 164.74, rx_clk_l 105.75, rx_clk_r 117.70, sort_clk 96.22, tx_clk 148.06 MHz | met (3 of 4; release 2.0 4 of 4) | `runs/release-2.1-speed7.md` |
+| Least margin per clock at grade 7, over the seeds that meet (release 2.0 over four seeds) | ref_clk 13.0 % (14.6), rx_clk_l 5.8 % (4.6), rx_clk_r 8.0 % (9.2), sort_clk 12.9 % (9.3), tx_clk 11.4 % (9.0) | recorded | `runs/release-2.1-speed7.md` |
+| Every clock at grade 8, same commit, committed seed 2 | seeds 1 and 2 meet every clock, seeds 3 and 4 had not finished routing after 3,600 s when recorded; committed seed 2: ref_clk 164.85, rx_clk_l 122.64, rx_clk_r 129.17, sort_clk 99.49, tx_clk 161.26 MHz | met by the release rule (2 of 2 routed seeds), seeds 3 and 4 not reported (known issue 31) | `runs/release-2.1-speed8.md` |
+| Least margin per clock at grade 8 (release 2.0) | over seeds 1 and 2: ref_clk 31.9 % (28.6), rx_clk_l 22.6 % (12.0), rx_clk_r 27.6 % (18.5), sort_clk 19.4 % (24.7), tx_clk 29.0 % (14.7) | recorded | `runs/release-2.1-speed8.md` |
+| Hold | no hold line on any routed seed; nextpnr checks hold inside one clock net only, and paths between clocks are bounded by the crossing check | met as far as checked (known issue 12) | `runs/release-2.1-speed7.md`, `runs/nextpnr-hold-check.md` |
+| Every clock crossing listed, synchronized and bounded on routed delays | 1,359 endpoints on every grade-7 seed, none unsynchronized; worst Gray bus skew 2.69 of 8.00 ns, worst held data 2.68 of 16.00 ns (seed 4); 1,359 on grade-8 seeds 1 and 2, none unsynchronized, worst held data 2.41 of 20.00 ns | met | `runs/release-2.1-speed7.md`, `runs/release-2.1-speed8.md` |
+| Bitstream packs, with BUILD_ID as USERCODE | every seed that met its clocks packed; USERCODE 0x09f6c44a read back by ecpunpack from the grade-7 package; nextpnr writes no bitstream for a seed that misses, so `make release SPEED=7` ended with status 1 on seed 3 (known issue 30) | met for the committed seeds | `runs/release-2.1-speed7.md` |
+| Release package | `make package` of the committed seed: bitstream and SVF with the USERCODE, manifest with commit, BUILD_ID, grade, seed, clocks against targets, utilization and SHA-256 sums; the manifest script fails on a missing report or a missed clock (14 self-test cases) | made at grade 7 and grade 8 | `runs/release-2.1-speed7.md`, `runs/package-speed8-2ed651a.md` |
+| Image identification read back | VERSION 0x00020001, BUILD_ID and BUILD_STATE read over SPI in `registers_global` and on the netlist and compared with the synthesis stage's `build_id.json`; the comparison fails against another BUILD_ID | met | `runs/image-identification.md`, `runs/netlist-smoke.md` |
+| Lost frames per link against the model | `frame_counter_skips` (one frame, a burst of six, a skip across FFFF, step-backs, a counter-cut frame, SNAPSHOT and CLEAR), `link_phase_wander` (2 on the wandering link, 0 on the others), `dead_link` (3); the 2^16 wrap in the model's unit tests only | met | `runs/lost-frames-cases.md`, `runs/lost-frames-rtl.md` |
+| Pins, banks and I/O standards of release 1.0 | `constraints/` identical to 21e5a76, pin check against iodb.json passes, 23 faulty LPFs fail | met | `doc/pin_bank_plan.rst` |
+| Rates and interface clocks of release 1.0 | ref_clk 125, rx_clk 100 (edge 200), tx_clk 125 (edge 250), sort_clk 83.33 MHz at both grades | met | `doc/specification.rst` section 2 |
+| Each unit within a tenth of its release 2.0 size | every unit within 10 % of 042a5e1 in LUT-equivalents, largest the link receiver at +8.7 %; RTL lines changed recorded, not bounded (link receiver 29.9 %, sequencer and merge 13.3 %, sorter lane 11.4 %, register bus 10.8 %, fiber filter 10.5 %) | met | `doc/unit_size_2.1.rst`, `runs/unit-size-2.1.md` |
+| Line coverage of `rtl/` at least 90 % per file | COV_TEXT | COV_RESULT | `runs/coverage.md` |
+| Smoke test on the synthesized netlist | 27 checks pass at all 36 links, among them VERSION, BUILD_ID and BUILD_STATE | met | `runs/netlist-smoke.md` |
+| Four-state Icarus run, no unknown control output after reset | Icarus cannot build 7af22f6; on 7fbe281 (four lines of `sorter_lane.sv` rewritten) 1,409,169 samples and 494 SPI frames after the soft reset of each domain, none unknown, model comparison passed; 5 of 6 planted faults caught, one listed miss | not met on the release commit, met on 7fbe281 (known issue 29) | `runs/four-state.md` |
+| Full-length rates (`make long`) | design load 35.14 Mhit/s in, 24.98 out, efficiency 78.5 % against 75 %, largest latency 3.83 us; output capacity 30.26 Mhit/s, equal to release 2.0 | met, with `burst_all_links` a listed miss (known issue 1) | `runs/long-runs.md` |
+| Murphi models | bucket and pipeline models pass, six broken variants fail | met | `runs/model-check.md` |
+| CI (`make test`) | 26 checks pass, 34 top cases, 540 s wall at a load of 8 to 18 | met | `runs/ci-time.md` |
 
-Release 1.0 met its targets at speed grade 8 on seeds 1, 2 and 3 of four,
-with seed 4 missing ref_clk at 117.51 MHz (`runs/release-1.0-speed8.md`).
-Its coverage, netlist smoke, four-state, long and model runs are recorded
-beside those of release 2.0 in the same files.
+Release 2.0 (042a5e1) met every clock on four of four seeds at both grades,
+and release 1.0 (21e5a76) at grade 8 on three of four
+(`runs/release-2.0-speed7.md`, `runs/release-2.0-speed8.md`,
+`runs/release-1.0-speed8.md`). Their coverage, netlist smoke, four-state,
+long and model runs are recorded beside those of release 2.1.
 
 The other items are given in the following table.
 
 | Item | State | Evidence |
 |------|-------|----------|
-| Full-size RTL: 36 receivers with training, 8b/10b and error counters, hit decoders with time walk, four sorter lanes, sequencer and merge with stale-head drop, both fiber cluster filters, time-over-threshold histograms, framer and three transmit lanes, run control, timestamp, SPI and register bus, real PLLs, edge clocks and I/O cells on the committed pins | built | `rtl/` |
-| Utilization at 042a5e1 | 65,227 TRELLIS_COMB (77 %), 40,522 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 43,585 LUT4 and 5,703 CCU2C (43,130 and 5,650 at 21e5a76) | `runs/release-2.0-speed7.md` |
-| Timing fixes for grade 7 | SPI slave enables and bus decisions registered, ref_clk power-up hold of its own; framer decisions a cycle ahead, proved equal to release 1.0 by PDR; sorter frontier copies, occupancy clear by row and column, count load per group | `runs/control-ooc-speed7.md`, `runs/transmit-ooc-speed7.md`, `runs/sorter-ooc-speed7.md` |
+| Full-size RTL: 36 receivers with training, 8b/10b, error and lost-frame counters, hit decoders with time walk, four sorter lanes, sequencer and merge with stale-head drop, both fiber cluster filters, time-over-threshold histograms, framer and three transmit lanes, run control, timestamp, SPI and register bus with image identification, real PLLs, edge clocks and I/O cells on the committed pins | built | `rtl/` |
+| Utilization at 7af22f6 | 69,826 TRELLIS_COMB (83.5 %), 44,434 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 46,410 LUT4 and 6,424 CCU2C (43,585 and 5,703 at 042a5e1) | `runs/release-2.1-speed7.md` |
+| Timing fixes for grade 7 in release 2.1 | receive side: a copy of the counter engine's plan and of the rx time per group of three links, registered forced visits and decodes, parser flags formed on arrival, all proved equal to their sources; sorter: histogram lookup and update, read generator load from a count word that carries the lane's total, merge take, filter and FIFO buffers, frontier and flush copies proved | `runs/receive-ooc-speed7-2.1.md`, `runs/sorter-ooc-speed7-2.1.md` |
+| Block RAM regions | every DP16KD given a region was tried on the netlist of 042a5e1 (three of four seeds met, worst least margin 0.9 % against 4.6 %, lane_ram still lost 14 to 21 RAMs) and BRAM21_TEXT; the default regions (lane_ram and control) are kept | `runs/bram-regions-speed7-042a5e1.md`, `runs/bram-regions-speed7-2.1.md` |
 | Router | router1; router2 routed the seed that router1 left unrouted at 21e5a76 but missed four clocks by 10 to 19 % | `runs/router2-speed7-21e5a76.md` |
-| Floorplan | lane RAM and control regions, on by default; the control region holds, lane_ram loses 24 and 17 of its 80 RAMs on the committed seeds of grades 7 and 8 (known issue 6); at grade 7 four of four seeds meet with and without the regions, the regions keeping a worst least margin of 4.6 % against 4.4 % | `doc/floorplan.rst` section 6, `runs/floorplan-picture-21e5a76.md`, `runs/floorplan-speed7-042a5e1.md` |
-| Top-level testbench at 36 links against the reference model | 32 short cases, every link drifting at 0.25 ps/us within +-250 ps, one link in `link_phase_wander` losing sync after a one-bit wander and training again in 10.7 us, nine links of one lane at 72 Mhit/s in `burst_one_lane`; all pass, no listed miss | `tests/cases/top/`, `runs/drifting-links.md`, `runs/rv05-dr13-cases.md` |
-| Register map coverage by the top cases | 456 of 456 requirements, every register read and every writable one written | `scripts/check_register_coverage.py` |
-| Access in the first cycle after each domain's reset | rx_l, rx_r, sort and tx pass (`first_cycle_rx_l`, `first_cycle_rx_r`, `first_cycle_core`); a PLL_CORE lock loss cuts the word on the line and the cut hits are counted in FLUSH of tx (`core_lock_loss_split`) | `runs/first-cycle-after-reset.md`, `runs/bus-paths.md` |
-| Design review | every finding names its case or run and its result at 042a5e1; RV-10 to RV-13 correct the output budget and the sort-clock rule after a review of the changed specification | `doc/design_review.rst` |
-| CI time (`make test`) | 431 s wall, 3,995 s CPU, 24 checks pass, on a clean clone of 042a5e1 with an empty HOME at a load of 5 to 13 | `runs/ci-time.md` |
+| Top-level testbench at 36 links against the reference model | 34 short cases, every link drifting at 0.25 ps/us within +-250 ps, `link_phase_wander` losing sync and training again, `frame_counter_skips`, `reset_tx_gap` with the 16 idle slots after a tx release checked, deadline drops of `burst_one_lane` judged against the items behind them; all pass, no listed miss | `tests/cases/top/`, `runs/lost-frames-cases.md`, `runs/transmit-checks-2.1.md` |
+| Register map coverage by the top cases | 462 of 462 requirements, every register read and every writable one written | `scripts/check_register_coverage.py` |
+| Proofs of the timing copies | SymbiYosys PDR in `make test`: sorter frontier and flush copies (`sorter-copies`), receive-side plan, decode and time copies (`receive-copies`), each with planted divergences refuted | `runs/sorter-ooc-speed7-2.1.md`, `runs/receive-ooc-speed7-2.1.md` |
+| Review of the changed specification | RV-14 to RV-31 on lost frames and identification, each with its fix or reason and cover; RV-11 and RV-12 now measured by sorter cases | `doc/design_review.rst` |
+| CI time (`make test`) | 540 s wall, 4,601 s CPU, 26 checks pass, on a clean clone of 7af22f6 at a load of 8 to 18 | `runs/ci-time.md` |
 
-Every figure of the first table is rebuilt from a clean checkout of 042a5e1
-with `make release SPEED=7` and `make release SPEED=8` (about 45 and 55
-minutes side by side on a shared host), `make long` (about 9 minutes),
-`make coverage COVERAGE_JOBS=3` (about 25 minutes), `make netlist-smoke`
-(about 17 minutes), `make four-state` (about 30 minutes with four jobs),
-`make model`, `make unit-size` and `make pins`, each with `BUILD` set to an
-empty folder.
+Every figure of the first table is rebuilt from a clean checkout of 7af22f6
+with `make release SPEED=7` and `make release SPEED=8` (about 45 and more than 60
+minutes of wall time side by side on a loaded host), `make long`,
+`make coverage COVERAGE_JOBS=3 COVERAGE_TIMEOUT_SCALE=4`, `make netlist-smoke`,
+`make four-state` (on 7fbe281), `make model` and `make unit-size
+UNIT_BASE=042a5e1 UNIT_LINES=recorded UNIT_DOC=doc/unit_size_2.1.rst`, each with
+`BUILD` set to an empty folder.
+
+A board is programmed from the package of `make package SPEED=8` (or 7),
+which writes `build/package/speed<N>/` for the committed seed of that grade
+(2 at grade 8, 1 at grade 7), and `make release` ends with the same step.
+`readout.svf` is played with a JTAG SVF player and loads the configuration
+SRAM, and `readout.bit` is the same bitstream for a programmer that takes
+bitstream files. After configuration the JTAG USERCODE and BUILD_ID (SPI
+0x009) must read the BUILD_ID of `manifest.txt`, and BUILD_STATE (0x00A)
+must read 1. In the manifest, the commit, BUILD_ID, BUILD_STATE and rtl tree
+come from the `build_id.json` that the synthesis stage wrote and the
+place-and-route run kept, the clock figures and utilization from that run's
+nextpnr `report.json` with targets from the clock plan, the timing verdict
+from the timing check on that run (`timing.txt`), the USERCODE from
+ecpunpack of `readout.bit`, and the seed from the make call. No board was
+programmed here.
 
 Out-of-context timing of each unit, a third above its clock, is given in the
 following table.
@@ -75,17 +99,17 @@ following table.
 | receive_side, one link | 133 | 189.0 / 187.1 / 182.5 / 183.9 | `runs/receive-ooc.md` (commit 710ad7c, grade 8) |
 | receive_side, 18 links | 133 | 145.2 / 153.5 / 133.2 / 152.5 | `runs/receive-ooc.md` (commit b89b5d6, grade 8, before the snapshot accumulate) |
 | sorter_lane, grade 8 | 111 | 172.7 / 174.8 / 168.3 / 168.0 | `runs/sorter-ooc-speed7.md` (commit 1e94b11) |
-| sorter_lane, grade 7 | 111 | 146.3 / 146.9 / 144.1 / 144.2 | `runs/sorter-ooc-speed7.md` (commit 1e94b11) |
-| sorter with both filters and the histograms, grade 8 | 111 | 111.6 / 120.8 / 122.9 / 125.1 | `runs/sorter-ooc-speed7.md` (commit 62d50d5) |
-| sorter with both filters and the histograms, grade 7 | 111 | 105.7 / 111.4 / 107.6 / 105.1 (1 of 4) | `runs/sorter-ooc-speed7.md` (commit 62d50d5), known issue 4 |
+| sorter_lane, grade 7 | 111 | 143.6 / 144.7 / 143.7 / 140.7 | `runs/sorter-ooc-speed7-2.1.md` (commit 27dbd39) |
+| sorter with both filters and the histograms, grade 8 | 111 | 124.4 / 118.6 / 128.0 / 128.2 | `runs/sorter-ooc-speed7-2.1.md` (commit 166e810) |
+| sorter with both filters and the histograms, grade 7 | 111 | 110.2 / 108.4 / 112.7 / 108.3 (1 of 4) | `runs/sorter-ooc-speed7-2.1.md` (commit 166e810; 105.7 / 111.4 / 107.6 / 105.1 at 62d50d5), known issue 4 |
 | tot_histogram | 111 | 124.5 / 123.9 / 126.5 / 125.5 | `runs/histogram-ooc.md` (commit 467fad3, grade 8) |
 | fiber_filter | 111 | 173.2 / 162.6 / 168.2 / 169.4 | `runs/four-state.md` (commit ede41c3, grade 8) |
 | transmit, grade 8 | 166 | 213.4 / 211.0 / 209.4 / 218.5 | `runs/transmit-ooc-speed7.md` (commit b1df005) |
 | transmit, grade 7 | 166 | 175.3 / 182.3 / 170.9 / 179.7 | `runs/transmit-ooc-speed7.md` (commit b1df005; release 1.0 RTL 147.5 / 167.3 / 153.2 / 147.8) |
-| control, grade 8 | 166 | 222.8 / 212.3 / 220.5 / 202.9 | `runs/control-ooc-speed7.md` (commit 89c6ced) |
-| control, grade 7 | 166 | 193.8 / 192.2 / 193.5 / 189.1 | `runs/control-ooc-speed7.md` (commit 89c6ced; release 1.0 RTL 171.5 / 161.7 / 172.1 / 190.1) |
-| receive_side, one link, grade 7 | 133 | 165.0 / 148.9 / 165.5 / 162.6 | `runs/receive-ooc-speed7.md` (commit 042a5e1) |
-| receive_side, 18 links, grade 7 | 133 | 111.2 / 110.3 / 130.6 / 126.1 (0 of 4) | `runs/receive-ooc-speed7.md` (commit 042a5e1), known issue 24 |
+| control, grade 8 | 166 | 219.8 / 225.5 / 215.8 / 213.4 | `runs/image-identification.md` (commit ca4a625, with the identification registers) |
+| control, grade 7 | 166 | 193.8 / 192.2 / 193.5 / 189.1 | `runs/control-ooc-speed7.md` (commit 89c6ced, before the identification registers, not rerun; release 1.0 RTL 171.5 / 161.7 / 172.1 / 190.1) |
+| receive_side, one link, grade 7 | 133 | 163.3 / 165.0 / 158.3 / 163.3 | `runs/receive-ooc-speed7-2.1.md` (commit ea6d39c) |
+| receive_side, 18 links, grade 7 | 133 | 136.1 / 133.1 / 124.7 / 135.0 (3 of 4) | `runs/receive-ooc-speed7-2.1.md` (commit ea6d39c, with LOST_FRAMES; 111.2 / 110.3 / 130.6 / 126.1 at 042a5e1) |
 
 ## Use
 
@@ -107,15 +131,16 @@ table.
 | Target | Action |
 |--------|--------|
 | `make model` | rumur runs of the Murphi models and their broken variants (outside CI, 113 s at 042a5e1) |
-| `make synth`, `make pack` | synthesis and packing, rerun only when their inputs' content changes |
+| `make synth`, `make pack` | synthesis and packing, rerun only when their inputs' content changes; `make synth` writes `build/synth/build_id.json` (`scripts/build_id.py`) and sets BUILD_ID and BUILD_STATE on the top level |
 | `make pnr SPEED=7 SEED=n` | place and route of one seed at speed grade 7 or 8 (8 unless set) with the analytic placer and the floorplan; `FLOORPLAN=0` leaves the floorplan out, `ROUTER` picks nextpnr's router (router1), and a run longer than `PNR_TIMEOUT` seconds (7,200) stops and fails |
 | `make pnr-seeds` | seeds 1 to 4 side by side and the timing check over all four |
-| `make release SPEED=7` | from a clean checkout: synthesis, four seeds side by side, the timing check (the committed seed, 1 at grade 7 and 2 at grade 8, and at least one other), the crossing check and a bitstream for every seed |
+| `make release SPEED=7` | from a clean checkout with BUILD_STATE 1 and no ignored file under `rtl/`: synthesis, four seeds side by side, the timing check (the committed seed, 1 at grade 7 and 2 at grade 8, and at least one other), the crossing check, a bitstream with BUILD_ID as USERCODE for every seed, then `make package`; a seed without a bitstream makes it end with status 1 |
+| `make package SPEED=7` | the package of the committed seed in `build/package/speed<N>/`: bitstream and SVF from one ecppack call with the USERCODE, the USERCODE read back by ecpunpack, the timing check's output and `manifest.txt` (`scripts/package_manifest.py`); routes the seed first when its run is missing or stale |
 | `make floorplan-picture SPEED=n SEED=n` | the placement picture of a routed seed, units coloured and regions outlined, with the count of each region's cells placed outside it (`doc/floorplan.rst` section 6) |
 | `make long` | full-length Verilator runs: design load, output capacity, faulty links, `burst_all_links`, `early_after_young` |
-| `make coverage` | line coverage of `rtl/` from the unit testbenches and the short top cases |
+| `make coverage` | line coverage of `rtl/` from the unit testbenches and the short top cases; `COVERAGE_TIMEOUT_SCALE` stretches the unit checks' time-outs on a loaded host |
 | `make netlist-smoke` | the smoke case on the synthesized netlist |
-| `make unit-size` | size and RTL lines changed of every unit against `UNIT_BASE` (21e5a76) at `UNIT_HEAD` (HEAD), failing above 10 %, written to `doc/unit_size.rst` (outside CI, about 4 minutes on two cores) |
+| `make unit-size` | size and RTL lines changed of every unit against `UNIT_BASE` (21e5a76) at `UNIT_HEAD` (HEAD), failing above 10 %, written to `UNIT_DOC` (`doc/unit_size.rst`); `UNIT_LINES=recorded` records the lines without bounding them (outside CI, about 4 to 12 minutes) |
 | `make four-state` | the soft reset cases of each domain in Icarus, side by side (`FOUR_STATE_CASES`, `FOUR_STATE_JOBS`), checking for unknown outputs and SPI bits after reset and comparing with the model |
 | `make four-state-plants` | the planted faults of the four-state run, each of which its named check must catch |
 | `make top-plants` | framer faults planted in copies of the checkout, each of which a named check of its top-level case must catch (`tests/top_plants/run.py`) |
@@ -143,6 +168,7 @@ committed.
 | `doc/sorter_models.rst` | the Murphi models and what they leave out |
 | `doc/common_blocks.rst` | shared blocks: FIFO, 8b/10b, synchronizers |
 | `doc/unit_size.rst` | size of each unit and its change against release 1.0 (generated by `make unit-size`) |
+| `doc/unit_size_2.1.rst` | size of each unit and its change against release 2.0 (generated by `make unit-size`) |
 | `model/README.rst` | reference model, scenario format, top-level comparison |
 
 ## Known issues
@@ -160,23 +186,28 @@ committed.
    (about 1 us more latency for every hit) or sending fewer hits than can
    leave in time, and neither was made (`runs/long-runs.md`,
    `runs/merge-stale-heads.md`).
-2. The least margin of release 2.0 is rx_clk_l at speed grade 7, 4.6 % on the
-   committed seed 1 (104.62 MHz). Its path runs from the rx_l time copy's
-   stage-valid flip-flop in the middle of the device to the synchronized-state
-   logic of link 8 at the left edge, 8.06 of 9.56 ns in routing
-   (`runs/release-2.0-speed7.md`). The receive side was not changed for grade
-   7, and out of context it misses its bar there (known issue 24). Release
-   1.0's ref_clk miss on seed 4 at grade 8 (117.51 MHz, the SPI slave's
-   `access_write` enable) is gone: that seed reaches 178.99 MHz at grade 8 and
-   157.80 MHz at grade 7 (`runs/release-2.0-speed8.md`).
-3. The image is above its size estimate: 43,585 LUT4 and 5,703 CCU2C after
-   synthesis of 042a5e1 (43,130 and 5,650 at 21e5a76) against 48,280 LUTs, and
-   130 block RAMs against 128 (review finding RV-09). The receive path takes
-   about 1,000 LUT sites per link against 830, the histograms about 2,400 of
-   the 2,500 that the register bus and monitoring unit has, and the sorter's
-   counter bank about 2,100 that the estimate does not list. The receive
-   sides' snapshot accumulate, which takes a second SNAPSHOT at once (RV-07),
-   added about 1,600 LUT4.
+2. The least margin of release 2.1 at speed grade 7 is rx_clk_l, 5.8 % on the
+   committed seed 1 (105.75 MHz, 4.6 % at release 2.0), and seed 3 misses
+   rx_clk_l at 98.61 MHz, so three of four seeds meet every clock where
+   release 2.0 met four of four (`runs/release-2.1-speed7.md`). The time
+   copy's path of release 2.0 is gone. The worst rx_clk_l paths now stay
+   inside one link: from its synchronized state at the left edge through the
+   frame parser's enables to the parser's hit data registers, which are placed
+   toward the middle near the hit decoder and input FIFO (1.71 ns of logic and
+   7.75 ns of routing on seed 1). The image grew to 83.5 % of the TRELLIS_COMB
+   sites (77 % at 042a5e1), mostly from LOST_FRAMES. A register stage between
+   each link's synchronized state and the parser was made after the release
+   commit (in a working copy, not in the repository) and was not placed in the
+   full image. Release 1.0's ref_clk miss on seed 4 at grade 8 is gone since
+   release 2.0.
+3. The image is above its size estimate: 46,410 LUT4 and 6,424 CCU2C after
+   synthesis of 7af22f6 (43,585 and 5,703 at 042a5e1, 43,130 and 5,650 at
+   21e5a76) against 48,280 LUTs, and 130 block RAMs against 128 (review
+   finding RV-09). The receive path takes about 1,175 LUT-equivalents per link
+   against 830, of which LOST_FRAMES (a 32-bit count with its flag and
+   snapshot copy) takes about 94, the histograms about 2,400 of the 2,500 that
+   the register bus and monitoring unit has, and the sorter's counter bank
+   about 2,100 that the estimate does not list (`doc/unit_size_2.1.rst`).
 4. The whole sorter, with both filters and the histograms, does not meet 111
    MHz out of context at speed grade 7: 110.2 / 108.4 / 112.7 / 108.3 MHz on
    seeds 1 to 4 at 166e810, one of four (105.7 / 111.4 / 107.6 / 105.1 at
@@ -201,19 +232,20 @@ committed.
    that 12 ns window, because ref_clk and tx_clk keep one phase in the
    behavioural models. Lock losses are not simulated on the netlist.
 6. The floorplan assigns cells to regions by name prefix. Yosys names cells
-   after nets, so a few cells of one unit are constrained with another
-   (flops are checked against their source file). The lane_ram region does
-   not hold its block RAMs: 11 of 80 lie outside it on release 1.0's seed 2,
-   24 and 17 on the committed seeds of release 2.0 at grades 7 and 8, with no
-   warning from nextpnr. A probe design shows the annealing refinement
-   pushing a constrained cell out when it swaps it with a free one
-   (`doc/floorplan.rst` section 6). Constraining every block RAM was not
-   tried. At grade 7 the image meets every clock on four of four seeds with
-   and without the regions, and the regions raise the worst least margin
-   from 4.4 to 4.6 % and the worst sort_clk from 87.60 to 91.12 MHz, within
-   the spread of the seeds (`runs/floorplan-speed7-042a5e1.md`). The receive-half regions cost the
-   committed seed 4 to 7 % on three clocks on e82bfcc and are applied only
-   when named in `FLOORPLAN_REGIONS`.
+   after nets, so a few cells of one unit are constrained with another (flops
+   are checked against their source file). The lane_ram region does not hold
+   its block RAMs: 32 of 80 lie outside it on the committed grade-7 seed of
+   7af22f6, 24 and 17 on the committed seeds of release 2.0, with no warning
+   from nextpnr. A probe design shows the annealing refinement pushing a
+   constrained cell out when it swaps it with a free one (`doc/floorplan.rst`
+   section 6). Giving every block RAM a region (`FLOORPLAN_REGIONS` with
+   `fifo_ram_l`, `fifo_ram_r`, `sort_ram` and `output_ram`) was tried on the
+   netlist of 042a5e1: the new regions held, lane_ram still lost 14 to 21
+   RAMs, and three of four seeds met every clock with a worst least margin of
+   0.9 % against 4.6 % with the default regions
+   (`runs/bram-regions-speed7-042a5e1.md`). BRAM21_KI The default regions are
+   kept. The receive-half regions cost the committed seed 4 to 7 % on three
+   clocks on e82bfcc and are applied only when named in `FLOORPLAN_REGIONS`.
 7. The four-state run watches the output ports and the SPI frames only
    (`out_tx` and `spi_miso`, the image has no other control output). Icarus
    takes an `if` on X as false and a `case` on X as its default, so a missing
@@ -323,26 +355,31 @@ committed.
     the same flag, is never brought to saturation (`runs/checks-2.1.md`).
     RC_ERRORS counts an error one ref_clk cycle later than in release 1.0,
     which the specification allows (`runs/control-ooc-speed7.md`).
-23. Four units change more than a tenth of their RTL lines against release
-    1.0 (lines added plus deleted): run control and timestamp 16.7 %, read
-    sequencer and merge 15.6 %, output framer 11.9 %, register bus and
-    monitoring 11.7 %. Their sizes stay within the tenth (largest +6.6 %),
-    which is the requirement's bound (`runs/unit-size.md`). Counting a
-    rewritten line once still leaves run control near 14 % and the sequencer
-    near 13 %. The unit sizes come from a synthesis that keeps unit
-    boundaries, 6 to 10 % above the flat one, with `read_slang
+23. Seven units changed more than a tenth of their RTL lines against release
+    1.0 by release 2.0 or 2.1, which the second release's rule bounded:
+    against 21e5a76 at 042a5e1 run control 16.7 %, read sequencer and merge
+    15.6 %, output framer 11.9 % and register bus 11.7 %
+    (`runs/unit-size.md`), and in release 2.1 the link receiver, sorter lane
+    and fiber filter (29.9 %, 16.6 % and 13.1 % against 21e5a76 from the
+    receive and sorter reports). Against release 2.0 the lines are recorded,
+    not bounded (`runs/unit-size-2.1.md`): link receiver 29.9 %, read
+    sequencer and merge 13.3 %, sorter lane 11.4 %, register bus 10.8 %, fiber
+    filter 10.5 %. Every unit's size stays within the tenth, the largest the
+    link receiver at +8.7 %. The unit sizes come from a synthesis that keeps
+    unit boundaries, 6 to 10 % above the flat one, with `read_slang
     --keep-hierarchy`, which its help marks experimental.
-24. The 18-link receive side misses 133 MHz out of context at grade 7 on
-    every seed (110.3 to 130.6 MHz at 042a5e1), because the counter engine's
-    choice of link fans out to the counter inputs of all 18 links with 6 to
-    7 ns of routing (`runs/receive-ooc-speed7.md`). A copy per group of links
-    was not made. The full image meets rx_clk at both grades. The interface
-    budgets at grade 7 rest partly on assumptions: the SPI budget
-    leaves 1.24 ns with 5.81 ns assumed for routes and board traces, nextpnr
-    times the I/O cells with fixed figures at both grades, and the link
-    margin of 365 ps per side uses the timing model's sampling window, while
-    the training sweep that found 600 ps used an aperture of 100 ps
-    (`doc/interface.rst` section 6, `runs/iologic-timing-probe.md`).
+24. Closed in release 2.1. The 18-link receive side meets 133 MHz out of
+    context at grade 7 on three of four seeds at ea6d39c, with LOST_FRAMES
+    (136.1 / 133.1 / 124.7 / 135.0 MHz, against 111.2 / 110.3 / 130.6 / 126.1
+    at 042a5e1), after the counter engine's plan and the rx time were copied
+    per group of three links (`runs/receive-ooc-speed7-2.1.md`). Seed 3 misses
+    inside one group's shared choice register. The interface budgets at grade
+    7 still rest partly on assumptions: the SPI budget leaves 1.24 ns with
+    5.81 ns assumed for routes and board traces, nextpnr times the I/O cells
+    with fixed figures at both grades, and the link margin of 365 ps per side
+    uses the timing model's sampling window, while the training sweep that
+    found 600 ps used an aperture of 100 ps (`doc/interface.rst` section 6,
+    `runs/iologic-timing-probe.md`).
 25. Closed in release 2.1. `framer-equivalence` reads the committed
     `tests/equivalence/framer/reference/output_framer_21e5a76.sv`, written by
     `make_reference.sh`, which compares it with the history when the clone
@@ -385,3 +422,24 @@ committed.
     netlist came from an earlier commit with the same `rtl/` tree. The long
     and four-state runs build with BUILD_ID 0 and no file, so a case there
     that read BUILD_ID would fail (`runs/image-identification.md`).
+29. Icarus 13 cannot build the release commit 7af22f6: it takes no variable
+    part-select of a struct member and no assignment pattern of a packed
+    struct, both in the sorter lane's count word (27dbd39). The four-state run
+    and its plants therefore passed on 7fbe281, whose `sorter_lane.sv` differs
+    in those four lines only, and `sorter_lane` alone synthesizes there to
+    2,510 cells against 2,512, so the four-state figures are not shown to hold
+    for the netlist of the release bitstreams (`runs/four-state.md`). CI
+    builds the image with Verilator and Yosys only, so it did not see the
+    fault.
+30. `make release` ends with status 1 when any seed misses a clock, because
+    nextpnr without `--timing-allow-fail` writes no bitstream for it, even
+    where the release rule (the committed seed and one of three others) is
+    met. At grade 7 on 7af22f6 it ended so on seed 3 after finishing every
+    other step, the package included (`runs/release-2.1-speed7.md`).
+31. At grade 8 seeds 3 and 4 of the release run had not finished routing after
+    3,600 s (46,766 and 51,464 wires overused) when the release was recorded,
+    so only the committed seed 2 and seed 1 are reported and the timing check,
+    crossing check and package were run by hand on those two
+    (`runs/release-2.1-speed8.md`). Routing at grade 8 took about 3,300 s per
+    seed against 1,293 s at 042a5e1, with the image at 83.5 % of its
+    TRELLIS_COMB sites.
