@@ -195,11 +195,8 @@ committed.
    frame parser's enables to the parser's hit data registers, which are placed
    toward the middle near the hit decoder and input FIFO (1.71 ns of logic and
    7.75 ns of routing on seed 1). The image grew to 83.5 % of the TRELLIS_COMB
-   sites (77 % at 042a5e1), mostly from LOST_FRAMES. A register stage between
-   each link's synchronized state and the parser was made after the release
-   commit (in a working copy, not in the repository) and was not placed in the
-   full image. Release 1.0's ref_clk miss on seed 4 at grade 8 is gone since
-   release 2.0.
+   sites (77 % at 042a5e1), mostly from LOST_FRAMES. Release 1.0's ref_clk
+   miss on seed 4 at grade 8 is gone since release 2.0.
 3. The image is above its size estimate: 46,410 LUT4 and 6,424 CCU2C after
    synthesis of 7af22f6 (43,585 and 5,703 at 042a5e1, 43,130 and 5,650 at
    21e5a76) against 48,280 LUTs, and 130 block RAMs against 128 (review
