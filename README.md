@@ -40,7 +40,7 @@ The sign-off targets of release 2.1 are given in the following table.
 | Pins, banks and I/O standards of release 1.0 | `constraints/` identical to 21e5a76, pin check against iodb.json passes, 23 faulty LPFs fail | met | `doc/pin_bank_plan.rst` |
 | Rates and interface clocks of release 1.0 | ref_clk 125, rx_clk 100 (edge 200), tx_clk 125 (edge 250), sort_clk 83.33 MHz at both grades | met | `doc/specification.rst` section 2 |
 | Each unit within a tenth of its release 2.0 size | every unit within 10 % of 042a5e1 in LUT-equivalents, largest the link receiver at +8.7 %; RTL lines changed recorded, not bounded (link receiver 29.9 %, sequencer and merge 13.3 %, sorter lane 11.4 %, register bus 10.8 %, fiber filter 10.5 %) | met | `doc/unit_size_2.1.rst`, `runs/unit-size-2.1.md` |
-| Line coverage of `rtl/` at least 90 % per file | COV_TEXT | COV_RESULT | `runs/coverage.md` |
+| Line coverage of `rtl/` at least 90 % per file | 99.6 % (3,033 of 3,044 lines), 97.9 % from the top cases alone, lowest file `merge_node.sv` 93.3 % | met | `runs/coverage.md` |
 | Smoke test on the synthesized netlist | 27 checks pass at all 36 links, among them VERSION, BUILD_ID and BUILD_STATE | met | `runs/netlist-smoke.md` |
 | Four-state Icarus run, no unknown control output after reset | Icarus cannot build 7af22f6; on 7fbe281 (four lines of `sorter_lane.sv` rewritten) 1,409,169 samples and 494 SPI frames after the soft reset of each domain, none unknown, model comparison passed; 5 of 6 planted faults caught, one listed miss | not met on the release commit, met on 7fbe281 (known issue 29) | `runs/four-state.md` |
 | Full-length rates (`make long`) | design load 35.14 Mhit/s in, 24.98 out, efficiency 78.5 % against 75 %, largest latency 3.83 us; output capacity 30.26 Mhit/s, equal to release 2.0 | met, with `burst_all_links` a listed miss (known issue 1) | `runs/long-runs.md` |
@@ -258,14 +258,15 @@ committed.
    `tests/misses/four_state_plants.txt` (`runs/transmit-checks-2.1.md`). The
    ref_clk soft reset case passes in Icarus but is not in the default list,
    and PLL lock losses cannot be played in Icarus.
-8. Fourteen lines of `rtl/` are never reached (`runs/coverage.md`): the
-   output buffers of `merge_node` and `fiber_filter` taking and popping with
-   both entries full, a training search limit met near a boundary, a K28.0
-   inside an incomplete header, the saturated frontier age and two `default`
-   branches. Verilator does not count functions that end in `return`, and
-   their lines are excluded with reasons (`scripts/coverage_exclusions.txt`).
-   The Yosys ECP5 library has no behaviour for DP16KD, so the netlist run
-   uses `tests/netlist/DP16KD.sv`.
+8. Eleven lines of `rtl/` are never reached at 7af22f6 (`runs/coverage.md`):
+   the output buffer of `merge_node` taking and popping with both entries
+   full, a training search limit met near a boundary, the saturated frontier
+   age and two `default` branches. The K28.0 inside an incomplete header and
+   the fiber filter's full-buffer case of release 2.0 are now reached.
+   Verilator does not count functions that end in `return`, and their lines
+   are excluded with reasons (`scripts/coverage_exclusions.txt`). The Yosys
+   ECP5 library has no behaviour for DP16KD, so the netlist run uses
+   `tests/netlist/DP16KD.sv`.
 9. A FIFO discard that follows another within 9 Tw + 12 Tr may take up to
    10 Tw + 8 Tr (196 ns input, 184 ns output FIFO) to free its space. The
    image discards each FIFO once per sort reset.

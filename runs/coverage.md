@@ -143,3 +143,24 @@ Every file is at or above 90 %, the lowest being `merge_node.sv` at 93.3 %.
 The 14 lines never reached are the same branches as at 21e5a76 (section 2 of
 the report), at the line numbers of the changed RTL. The 150 lines more than
 at 21e5a76 come from the grade-7 timing fixes.
+
+## At the release 2.1 commit
+
+`make coverage` on a clean clone of 7af22f6 with `BUILD` set to an empty
+folder, run as `scripts/coverage.py --jobs 3 --timeout-scale 4` (the script
+of 5b6ae54, whose only change is that option), ended with `coverage: PASS`
+after about 1,900 s of wall time. A first run at the CI time-outs stopped
+when the receive-side unit test passed its 900 s under coverage at a host
+load of 38, which is why the option was added. The run covered the unit
+testbenches and the 34 short top cases of the CI list. The generated
+`runs/coverage-report.md` is that run's report.
+
+| Data | Commit | Lines covered | Of | % |
+|------|--------|---------------|----|---|
+| unit testbenches and top cases | 7af22f6 (release 2.1) | 3,033 | 3,044 | 99.6 |
+| top cases alone | 7af22f6 (release 2.1) | 2,980 | 3,044 | 97.9 |
+
+Every file is at or above 90 %, the lowest being `merge_node.sv` at 93.3 %,
+then `link_receiver.sv` at 97.0 %. The eleven lines never reached are listed at the end of the report:
+`merge_node.sv` 113-114, `link_receiver.sv` 366-370 and 438,
+`bus_master.sv` 306-307 and `read_sequencer.sv` 210.
