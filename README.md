@@ -121,8 +121,9 @@ It runs the checks of `tests/ci_checks.txt`, one per core with synthesis and
 the top-level cases first, and ends with `Checks: N passed, N failed`: the pin
 check and its faulty inputs, lint, the model's unit tests, every unit
 testbench, the short top-level cases against the reference model, a
-random-stimulus comparison of the output framer with that of release 1.0, the
-register-map coverage check, the flow scripts' self-tests, whole-design
+random-stimulus comparison of the output framer with that of release 1.0,
+SymbiYosys proofs that the sorter's and the receive side's register copies
+equal their sources, the register-map coverage check, the flow scripts' self-tests, whole-design
 synthesis (`synth_ecp5 -nowidelut`), `nextpnr-ecp5 --pack-only` with the
 cell-count check, and the planted faults of `tests/mutations/table.csv`, each
 of which a named check must catch. Other targets are given in the following
