@@ -60,7 +60,7 @@ The other items are given in the following table.
 | Full-size RTL: 36 receivers with training, 8b/10b, error and lost-frame counters, hit decoders with time walk, four sorter lanes, sequencer and merge with stale-head drop, both fiber cluster filters, time-over-threshold histograms, framer and three transmit lanes, run control, timestamp, SPI and register bus with image identification, real PLLs, edge clocks and I/O cells on the committed pins | built | `rtl/` |
 | Utilization at 7af22f6 | 69,826 TRELLIS_COMB (83.5 %), 44,434 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 46,410 LUT4 and 6,424 CCU2C (43,585 and 5,703 at 042a5e1) | `runs/release-2.1-speed7.md` |
 | Timing fixes for grade 7 in release 2.1 | receive side: a copy of the counter engine's plan and of the rx time per group of three links, registered forced visits and decodes, parser flags formed on arrival, all proved equal to their sources; sorter: histogram lookup and update, read generator load from a count word that carries the lane's total, merge take, filter and FIFO buffers, frontier and flush copies proved | `runs/receive-ooc-speed7-2.1.md`, `runs/sorter-ooc-speed7-2.1.md` |
-| Block RAM regions | every DP16KD given a region was tried on the netlist of 042a5e1 (three of four seeds met, worst least margin 0.9 % against 4.6 %, lane_ram still lost 14 to 21 RAMs) and BRAM21_TEXT; the default regions (lane_ram and control) are kept | `runs/bram-regions-speed7-042a5e1.md`, `runs/bram-regions-speed7-2.1.md` |
+| Block RAM regions | every DP16KD given a region was tried on the netlist of 042a5e1 (three of four seeds met, worst least margin 0.9 % against 4.6 %, lane_ram still lost 14 to 21 RAMs) and on 7af22f6 (four of four seeds met, worst least margin 3.5 % against 5.8 % of the meeting default seeds); the default regions (lane_ram and control) are kept | `runs/bram-regions-speed7-042a5e1.md`, `runs/bram-regions-speed7-2.1.md` |
 | Router | router1; router2 routed the seed that router1 left unrouted at 21e5a76 but missed four clocks by 10 to 19 % | `runs/router2-speed7-21e5a76.md` |
 | Top-level testbench at 36 links against the reference model | 34 short cases, every link drifting at 0.25 ps/us within +-250 ps, `link_phase_wander` losing sync and training again, `frame_counter_skips`, `reset_tx_gap` with the 16 idle slots after a tx release checked, deadline drops of `burst_one_lane` judged against the items behind them; all pass, no listed miss | `tests/cases/top/`, `runs/lost-frames-cases.md`, `runs/transmit-checks-2.1.md` |
 | Register map coverage by the top cases | 462 of 462 requirements, every register read and every writable one written | `scripts/check_register_coverage.py` |
@@ -241,7 +241,7 @@ committed.
    netlist of 042a5e1: the new regions held, lane_ram still lost 14 to 21
    RAMs, and three of four seeds met every clock with a worst least margin of
    0.9 % against 4.6 % with the default regions
-   (`runs/bram-regions-speed7-042a5e1.md`). BRAM21_KI The default regions are
+   (`runs/bram-regions-speed7-042a5e1.md`). On the netlist of 7af22f6 all four seeds met every clock with those regions, against three of four with the default set, with a worst least margin of 3.5 % against 5.8 % (`runs/bram-regions-speed7-2.1.md`), so the result changes with the netlist. The default regions are
    kept. The receive-half regions cost the committed seed 4 to 7 % on three
    clocks on e82bfcc and are applied only when named in `FLOORPLAN_REGIONS`.
 7. The four-state run watches the output ports and the SPI frames only
