@@ -177,20 +177,20 @@ holds ea6d39c).
 
 | Clock    | Target | 042a5e1 seed 1 | 7af22f6 seeds 1 / 2 / 3 / 4       | a18bdda seeds 1 / 2 / 3 / 4        |
 |----------|--------|----------------|-----------------------------------|------------------------------------|
-| ref_clk  | 125.00 | 143.25         | 164.74 / 141.20 / 151.31 / 151.01 | 143.18 / 142.11 / 129.79 / running |
-| rx_clk_l | 100.00 | 104.62         | 105.75 / 109.60 / 98.61 / 108.86  | 109.53 / 115.82 / 118.74 / running |
-| rx_clk_r | 100.00 | 117.27         | 117.70 / 115.57 / 117.50 / 107.96 | 113.88 / 113.10 / 104.46 / running |
-| sort_clk | 83.33  | 94.40          | 96.22 / 99.46 / 94.12 / 94.12     | 96.71 / 97.10 / 98.64 / running    |
-| tx_clk   | 125.00 | 146.31         | 148.06 / 141.12 / 146.65 / 139.31 | 133.16 / 144.05 / 148.28 / running |
+| ref_clk  | 125.00 | 143.25         | 164.74 / 141.20 / 151.31 / 151.01 | 143.18 / 142.11 / 129.79 / 138.26  |
+| rx_clk_l | 100.00 | 104.62         | 105.75 / 109.60 / 98.61 / 108.86  | 109.53 / 115.82 / 118.74 / 113.28  |
+| rx_clk_r | 100.00 | 117.27         | 117.70 / 115.57 / 117.50 / 107.96 | 113.88 / 113.10 / 104.46 / 112.20  |
+| sort_clk | 83.33  | 94.40          | 96.22 / 99.46 / 94.12 / 94.12     | 96.71 / 97.10 / 98.64 / 97.94      |
+| tx_clk   | 125.00 | 146.31         | 148.06 / 141.12 / 146.65 / 139.31 | 133.16 / 144.05 / 148.28 / 146.69  |
 
-At a18bdda seeds 1 to 3 meet every clock and pass the crossing check (1,359
-endpoints, none unsynchronized, no fault). The least rx_clk margin of the
-committed seed 1 is rx_clk_l at 9.5 %, against 4.6 % at release 2.0 and 5.8 %
-at 7af22f6, and over seeds 1 to 3 it is rx_clk_r at 4.5 % on seed 3. Seed 3,
-which missed rx_clk_l at 7af22f6 (98.61 MHz), reaches 118.74 MHz. Seed 4 was
-still routing when this record was written, after 3,450 s of routing with
-21,103 wires overused. The worst rx paths now end at the parser's event
-flip-flops, for example on seed 3
+At a18bdda all four seeds meet every clock and pass the crossing check
+(1,359 endpoints, none unsynchronized, no fault). The least rx_clk margin of
+the committed seed 1 is rx_clk_l at 9.5 %, against 4.6 % at release 2.0 and
+5.8 % at 7af22f6, and over the four seeds it is rx_clk_r at 4.5 % on seed 3.
+Seed 3, which missed rx_clk_l at 7af22f6 (98.61 MHz), reaches 118.74 MHz.
+Seed 4 took the longest to route, with 18,985 wires still overused after
+4,670 s of routing, and finished inside the 7,200 s limit. The worst rx
+paths now end at the parser's event flip-flops, for example on seed 3
 
     rx_clk_r: receive_right.link[13].receiver.decoder.error_TRELLIS_FF_Q (118,84) -> receive_right.link[13].parser.lost_frames_event_TRELLIS_FF_Q (99,83), 5 cells, 1.50 ns logic, 8.07 ns routing
     rx_clk_l: receive_left.link[11].receiver.synced_..._TRELLIS_FF_Q (5,73) -> receive_left.link[11].counters.accumulator[2].used.count_..._TRELLIS_FF_Q (20,52), 5 cells, 1.50 ns logic, 6.92 ns routing
@@ -221,6 +221,6 @@ The side was not placed at grade 8 after these changes. Seed 2 of c1a5f09 was
 stopped in routing when the RTL moved on, and the logs and reports of the
 c1a5f09, ea6d39c and 17830b0 runs were deleted with their build folders, so
 their figures are those read from the nextpnr logs at the time. At a18bdda
-`make pnr` packed a bitstream for seeds 1 to 3, and neither the timing check
+`make pnr` packed a bitstream for every seed, and neither the timing check
 script nor `make package` was run. The full image was not placed at grade 8
 with these changes.
