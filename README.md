@@ -20,7 +20,7 @@ and `make release SPEED=8` placed and routed 7af22f6 from clean checkouts,
 and the sign-off runs below were made on clean clones of it. Later commits
 change documents, run records and test scripts, except 87252b7 and 7fbe281,
 which rewrite four lines of `rtl/sort/sorter_lane.sv` so that Icarus can build
-the image for the four-state run (known issue 29). Every row names the
+the image for the four-state run (known issue 29). Two later receive-side timing commits (1383e79, a18bdda), which met every clock on four of four grade-7 seeds with a committed-seed rx_clk_l margin of 9.5 % (`runs/receive-ooc-speed7-2.1.md`), were taken back out of the main line, because they came after the release runs and had no full CI run; they are for the next release. Every row names the
 record under `runs/` that holds its figures.
 
 The sign-off targets of release 2.1 are given in the following table.
