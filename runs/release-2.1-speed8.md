@@ -57,3 +57,38 @@ four seeds be reported is not met at grade 8 here. Routing at grade 8 took
 about 3,300 s against 1,293 s at 042a5e1 (`runs/package-speed8-2ed651a.md`
 gives 5,593 s for seed 2 at 2ed651a), with the image at 83.5 % of its
 TRELLIS_COMB sites.
+
+## Seeds 3 and 4
+
+The release run went on after this record was first written. Seed 4
+finished routing after 5,307 s and meets every clock. Seed 3 was stopped by
+the 7,200 s limit of `pnr.sh` with its wires still overused (679 after
+6,132 s of routing), so it has no report and no bitstream, and `make
+release` ended with status 1 at "no bitstream for seed 3" (known issue 30).
+The timing check over all four seeds, committed seed first, and the crossing
+check of seed 4 were then run on the same folders:
+
+    python3 scripts/check_timing.py <r21_8>/pnr/speed8_seed2 <r21_8>/pnr/speed8_seed1 <r21_8>/pnr/speed8_seed4 <r21_8>/pnr/speed8_seed3
+    python3 scripts/check_crossings.py <r21_8>/pnr/speed8_seed4/report.json
+
+Seed 4 gives the following figures, in MHz.
+
+| Clock    | Target | Seed 4 |
+|----------|--------|--------|
+| ref_clk  | 125.00 | 178.03 |
+| rx_clk_l | 100.00 | 130.11 |
+| rx_clk_r | 100.00 | 128.93 |
+| sort_clk | 83.33  | 104.77 |
+| tx_clk   | 125.00 | 169.03 |
+
+The timing check ended with
+
+    Runs meeting every clock and hold: 3 of 4 (committed seed met, others 2 of 3)
+    Runs with faults: 1
+    Release rule (committed seed and at least one other): met
+
+where the fault is the missing report of seed 3. The least margins over
+the three routed seeds stay those of seeds 1 and 2 in the table above. The
+crossing check of seed 4 gave 1,359 endpoints, none unsynchronized. Router1
+took 3,305, 3,337 and 5,307 s on seeds 1, 2 and 4 at grade 8, against
+1,240 to 2,905 s on the four seeds at grade 7 of the same netlist.
