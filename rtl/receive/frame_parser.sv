@@ -129,22 +129,13 @@ module frame_parser (
       high_match           <= 1'b1;
       counter_known        <= 1'b0;
       counter_expected     <= '0;
-      frame_bytes          <= 7'(64 - FRAME_BYTES);
       too_long             <= 1'b0;
-      hit_byte             <= '0;
-      hit_last             <= 1'b0;
-      hit_shift            <= '0;
-      damaged              <= 1'b0;
-      hit_valid            <= 1'b0;
-      hit_data             <= '0;
-      hit_damaged          <= 1'b0;
       frame_event          <= 1'b0;
       protocol_error_event <= 1'b0;
       expected_known       <= 1'b0;
       counter_unread       <= 1'b0;
       lost_frames_event    <= 1'b0;
     end else begin
-      hit_valid            <= 1'b0;
       frame_event          <= 1'b0;
       protocol_error_event <= 1'b0;
       lost_frames_event    <= 1'b0;
@@ -167,13 +158,9 @@ module frame_parser (
             counter_known  <= 1'b0;
             counter_unread <= 1'b1;
           end
-          in_frame    <= 1'b1;
-          field       <= COUNTER_HIGH;
-          frame_bytes <= 7'(64 - FRAME_BYTES);
-          too_long    <= 1'b0;
-          hit_byte    <= '0;
-          hit_last    <= 1'b0;
-          damaged     <= 1'b0;
+          in_frame <= 1'b1;
+          field    <= COUNTER_HIGH;
+          too_long <= 1'b0;
 
         // K28.4 closes a frame, and a partial hit or header is an error
         end else if (frame_end) begin
@@ -213,27 +200,10 @@ module frame_parser (
             counter_unread       <= 1'b0;
           end
 
-        // Hit bytes
-        end else if (!too_long) begin
-          if (frame_full) begin
-            protocol_error_event <= 1'b1;
-            too_long             <= 1'b1;
-          end else begin
-            frame_bytes <= frame_bytes + 1'b1;
-            hit_shift   <= {hit_shift[23:0], symbol_data};
-            if (hit_last) begin
-              hit_byte    <= '0;
-              hit_last    <= 1'b0;
-              damaged     <= 1'b0;
-              hit_valid   <= 1'b1;
-              hit_data    <= {hit_shift, symbol_data};
-              hit_damaged <= damaged || symbol_error;
-            end else begin
-              hit_byte <= hit_byte + 1'b1;
-              hit_last <= hit_byte == 3'd3;
-              damaged  <= damaged || symbol_error;
-            end
-          end
+        // Hit bytes, taken below. The 61st is an error.
+        end else if (!too_long && frame_full) begin
+          protocol_error_event <= 1'b1;
+          too_long             <= 1'b1;
         end
       end
 
@@ -243,10 +213,68 @@ module frame_parser (
     end
 
   // ==========================================================================
+  // Hit bytes
+  // ==========================================================================
+
+  // hit_ready holds the frame state that lets a data byte into a hit, taken
+  // from the cycle before, which keeps the state decode off the symbol's path
+  // to the hit registers. The state changes only with a symbol or while
+  // link_up is low, and symbols are at least two cycles apart, so the flag is
+  // current whenever a data byte arrives.
+  logic hit_ready;
+  logic take_byte;
+
+  assign take_byte = link_up && data_byte && hit_ready && !frame_full;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      hit_ready   <= 1'b0;
+      frame_bytes <= 7'(64 - FRAME_BYTES);
+      hit_byte    <= '0;
+      hit_last    <= 1'b0;
+      hit_shift   <= '0;
+      damaged     <= 1'b0;
+      hit_valid   <= 1'b0;
+      hit_data    <= '0;
+      hit_damaged <= 1'b0;
+    end else begin
+      hit_ready <= link_up && in_frame && field == HITS && !too_long;
+      hit_valid <= 1'b0;
+
+      if (link_up && frame_start) begin
+        frame_bytes <= 7'(64 - FRAME_BYTES);
+        hit_byte    <= '0;
+        hit_last    <= 1'b0;
+        damaged     <= 1'b0;
+      end else if (take_byte) begin
+        frame_bytes <= frame_bytes + 1'b1;
+        hit_shift   <= {hit_shift[23:0], symbol_data};
+        if (hit_last) begin
+          hit_byte    <= '0;
+          hit_last    <= 1'b0;
+          damaged     <= 1'b0;
+          hit_valid   <= 1'b1;
+          hit_data    <= {hit_shift, symbol_data};
+          hit_damaged <= damaged || symbol_error;
+        end else begin
+          hit_byte <= hit_byte + 1'b1;
+          hit_last <= hit_byte == 3'd3;
+          damaged  <= damaged || symbol_error;
+        end
+      end
+    end
+
+  // ==========================================================================
   // Assertions
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  logic symbol_before;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) symbol_before <= 1'b0;
+    else     symbol_before <= symbol_valid;
+
   always_ff @(posedge clk)
     if (!rst) begin
       if (field == COUNTER_LOW)
@@ -254,6 +282,10 @@ module frame_parser (
           else $error("frame_parser high counter byte compare is stale");
       assert (hit_last == (hit_byte == 3'd4))
         else $error("frame_parser last hit byte flag differs from the count");
+      assert (!(symbol_valid && symbol_before))
+        else $error("frame_parser symbols in two cycles in a row");
+      assert (!(link_up && symbol_valid) || hit_ready == (in_frame && field == HITS && !too_long))
+        else $error("frame_parser hit byte state is stale");
     end
 `endif
 
@@ -264,6 +296,7 @@ module frame_parser (
       if (field == COUNTER_LOW)
         assert (high_match == (counter_high == counter_expected[15:8]));
       assert (hit_last == (hit_byte == 3'd4));
+      assert (!(link_up && symbol_valid) || hit_ready == (in_frame && field == HITS && !too_long));
     end
 `endif
 

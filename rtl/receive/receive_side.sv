@@ -610,11 +610,20 @@ module receive_side #(
     logic        protocol_error_event;
     logic        lost_frames_event;
     logic [15:0] lost_frames;
+    logic        time_valid;
+
+    // The time's valid flag is registered once more in the link, which keeps
+    // the route from the group's time copy off the parser's symbol decode.
+    // It rises a few cycles after power-up, long before the link can have
+    // trained, so link_up is the same as with the flag itself.
+    always_ff @(posedge clk or posedge por)
+      if (por) time_valid <= 1'b0;
+      else     time_valid <= now_valid[G];
 
     frame_parser parser (
       .clk                  (clk),
       .rst                  (rst),
-      .link_up              (synced && now_valid[G]),
+      .link_up              (synced && time_valid),
       .link_enabled         (enable),
       .symbol_valid         (symbol_valid),
       .symbol_data          (symbol_data),
@@ -881,6 +890,13 @@ module receive_side #(
       assert (domain_1 == (address_1[14:12] == DOMAIN && index_1 == DOMAIN_INDEX))
         else $error("receive_side domain decode differs from the access at %04h", address_1);
     end
+
+  for (genvar j = 0; j < LINKS; j++) begin : time_valid_check
+    always_ff @(posedge clk)
+      if (!por)
+        assert (!link[j].synced || link[j].time_valid == now_valid[j / GROUP])
+          else $error("receive_side link %0d synchronized while its time valid flag changes", j);
+  end
 
   always_ff @(posedge clk)
     if (!rst)

@@ -47,13 +47,20 @@ module parser_flags_harness (
     .running_disparity ()
   );
 
+  // The reset is asserted in the first cycle, and symbols come at most every
+  // other cycle, as from the link receiver
   logic started = 1'b0;
+  logic symbol_before = 1'b0;
 
-  always_ff @(posedge clk)
-    started <= 1'b1;
+  always_ff @(posedge clk) begin
+    started       <= 1'b1;
+    symbol_before <= symbol_valid;
+  end
 
-  always_comb
+  always_comb begin
     if (!started)
       assume (rst);
+    assume (!(symbol_valid && symbol_before));
+  end
 
 endmodule

@@ -3,8 +3,8 @@
 # run.sh
 # Receive register copies proved equal to their sources
 # ============================================================================
-# usage: [BUILD=dir] run.sh [side] [time] [parser] [bad_side] [bad_time] [bad_parser]
-# With no task, all six run. side, time and parser must pass, each bad task
+# usage: [BUILD=dir] run.sh [side] [time] [parser] [bad_side] [bad_time] [bad_parser] [bad_ready]
+# With no task, all seven run. side, time and parser must pass, each bad task
 # must be refuted.
 set -uo pipefail
 cd "$(dirname "$0")"
@@ -49,7 +49,7 @@ result_of() {
     echo "${line:-no result}"
 }
 
-for task in ${@:-side time parser bad_side bad_time bad_parser}; do
+for task in ${@:-side time parser bad_side bad_time bad_parser bad_ready}; do
     case $task in
     side|time|parser)
         prove "$task" "$task" "" "" "" ;;
@@ -65,6 +65,10 @@ for task in ${@:-side time parser bad_side bad_time bad_parser}; do
         prove bad_parser parser frame_parser.sv \
             "hit_last <= hit_byte == 3'd3;" \
             "hit_last <= hit_byte == 3'd2;" ;;
+    bad_ready)
+        prove bad_ready parser frame_parser.sv \
+            "hit_ready <= link_up && in_frame && field == HITS && !too_long;" \
+            "hit_ready <= in_frame && field == HITS && !too_long;" ;;
     *)
         echo "FAIL $task: unknown task"
         failed=$((failed + 1))

@@ -47,28 +47,37 @@ for side in 0 1; do
   fi
 done
 
-# Planted divergence: the last group's copy of the visit index follows the
-# engine's turn, which the engine copy assertion must report
-planted="$build/planted"
-mkdir -p "$planted"
-sed 's/^\( *copy_index *<= \)plan_index;/\1g == GROUPS - 1 ? engine_index : plan_index;/' \
-  "$root/rtl/receive/receive_side.sv" > "$planted/receive_side.sv"
-if cmp -s "$root/rtl/receive/receive_side.sv" "$planted/receive_side.sv"; then
-  failed=$((failed + 1)); echo "FAIL planted: the fault found no line"
-elif ! verilator --binary --timing --build-jobs 8 -Wno-fatal -Wno-lint -Wno-style -O2 -DSIDE=0 \
-       --top-module tb_receive_side -Mdir "$planted/obj" -o tb \
-       "${sources[@]/$root\/rtl\/receive\/receive_side.sv/$planted/receive_side.sv}" \
-       > "$planted/build.log" 2>&1; then
-  failed=$((failed + 1)); echo "FAIL planted: does not build"
-elif "$planted/obj/tb" > "$planted/run.log" 2>&1; then
-  failed=$((failed + 1)); echo "FAIL planted: the diverging copy passed"
-elif grep -q "engine copy 5 differs" "$planted/run.log"; then
-  passed=$((passed + 1))
-  echo "PASS planted: $(grep -m1 -o "engine copy.*" "$planted/run.log")"
-else
-  failed=$((failed + 1)); echo "FAIL planted: failed without the engine copy assertion"
-  tail -n 3 "$planted/run.log"
-fi
+# Planted faults, each of which one assertion must report: the last group's
+# copy of the visit index follows the engine's turn, and the links' time valid
+# flag is inverted, so that it differs from the group's flag once a link is
+# synchronized
+plant() {
+  local name=$1 pattern=$2 message=$3
+  local planted="$build/planted_$name"
+  mkdir -p "$planted"
+  sed "$pattern" "$root/rtl/receive/receive_side.sv" > "$planted/receive_side.sv"
+  if cmp -s "$root/rtl/receive/receive_side.sv" "$planted/receive_side.sv"; then
+    failed=$((failed + 1)); echo "FAIL planted $name: the fault found no line"
+  elif ! verilator --binary --timing --build-jobs 8 -Wno-fatal -Wno-lint -Wno-style -O2 -DSIDE=0 \
+         --top-module tb_receive_side -Mdir "$planted/obj" -o tb \
+         "${sources[@]/$root\/rtl\/receive\/receive_side.sv/$planted/receive_side.sv}" \
+         > "$planted/build.log" 2>&1; then
+    failed=$((failed + 1)); echo "FAIL planted $name: does not build"
+  elif "$planted/obj/tb" > "$planted/run.log" 2>&1; then
+    failed=$((failed + 1)); echo "FAIL planted $name: the fault passed"
+  elif grep -q "$message" "$planted/run.log"; then
+    passed=$((passed + 1))
+    echo "PASS planted $name: $(grep -m1 -o "$message.*" "$planted/run.log")"
+  else
+    failed=$((failed + 1)); echo "FAIL planted $name: failed without its assertion"
+    tail -n 3 "$planted/run.log"
+  fi
+}
+
+plant engine_copy 's/^\( *copy_index *<= \)plan_index;/\1g == GROUPS - 1 ? engine_index : plan_index;/' \
+  "engine copy 5 differs"
+plant time_valid 's/^\( *else *time_valid <= \)now_valid\[G\];/\1!now_valid[G];/' \
+  "synchronized while its time valid flag changes"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
