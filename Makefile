@@ -78,6 +78,9 @@ pnr-seeds: synth
 	    $(foreach s,$(SEED) $(filter-out $(SEED),$(SEEDS)),$(BUILD)/pnr/speed$(SPEED)_seed$(s))
 
 # Both checks run even when one fails, so that a release reports everything.
+# A seed that missed a clock or its time limit has no bitstream, and the
+# release rule of the timing check decides whether the release can stand
+# without it. Every finished seed must pass the crossing check.
 # The package of the committed seed comes last, from its finished run alone,
 # so that a failed run is not routed again.
 release:
@@ -88,9 +91,11 @@ release:
 	status=0; \
 	FIRST_RUN=0 $(MAKE) pnr-seeds || status=1; \
 	for s in $(SEEDS); do \
+	    run=$(BUILD)/pnr/speed$(SPEED)_seed$$s; \
+	    if test ! -f $$run/done; then echo "release: seed $$s did not finish, a missed seed in the timing check"; continue; fi; \
 	    echo "release: crossings of seed $$s"; \
-	    $(PYTHON) scripts/check_crossings.py $(BUILD)/pnr/speed$(SPEED)_seed$$s/report.json || status=1; \
-	    test -s $(BUILD)/pnr/speed$(SPEED)_seed$$s/readout.bit || { echo "release: no bitstream for seed $$s" >&2; status=1; }; \
+	    $(PYTHON) scripts/check_crossings.py $$run/report.json || status=1; \
+	    test -s $$run/readout.bit || { echo "release: no bitstream for seed $$s" >&2; status=1; }; \
 	done; \
 	if test -f $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)/done; then $(MAKE) package || status=1; \
 	else echo "release: no package, the committed seed's run did not finish" >&2; status=1; fi; \

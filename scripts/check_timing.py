@@ -5,7 +5,8 @@
 # ============================================================================
 # usage: check_timing.py <run directory>...
 # The first directory is the committed seed. Each holds report.json, nextpnr.log
-# and routed.json as scripts/pnr.sh writes them.
+# and routed.json as scripts/pnr.sh writes them, or the 'stopped' note of a run
+# that its time limit ended, which counts as a missed seed.
 import json
 import os
 import re
@@ -61,6 +62,14 @@ def setting_is_set(value):
 # ----------------------------------------------------------------------------
 def check_run(directory):
     faults, misses, notes, rows = [], [], [], []
+
+    # A run that pnr.sh stopped at its time limit is a missed seed
+    stopped = os.path.join(directory, "stopped")
+    if os.path.exists(stopped) and not os.path.exists(os.path.join(directory, "report.json")):
+        with open(stopped) as handle:
+            text = handle.read().strip()
+        return {"faults": [], "misses": [f"not routed: {text or 'stopped by the time limit'}"],
+                "notes": [], "rows": []}
 
     try:
         with open(os.path.join(directory, "report.json")) as handle:

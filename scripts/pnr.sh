@@ -45,7 +45,9 @@ if [[ ${FLOORPLAN:-1} == 1 ]]; then
     fi
 fi
 
-# A run stopped by the time limit leaves its log and fails with status 124.
+# A run stopped by the time limit leaves its log and a 'stopped' note, and
+# fails with status 124.
+rm -f "$dir/stopped"
 scripts/stage.sh "$dir" "${inputs[@]}" -- bash -c "
     status=0
     $regions timeout $limit nextpnr-ecp5 ${options[*]} --json $netlist --lpf $lpf \
@@ -54,7 +56,7 @@ scripts/stage.sh "$dir" "${inputs[@]}" -- bash -c "
         --write $dir/routed.json \
         --log $dir/nextpnr.log > $dir/nextpnr.stdout 2>&1 || status=\$?
     if [[ \$status == 124 ]]; then
-        echo 'pnr.sh: seed $seed stopped after $limit s, unrouted' >&2
+        echo 'pnr.sh: seed $seed stopped after $limit s, unrouted' | tee $dir/stopped >&2
         exit 124
     fi
     [[ \$status == 0 ]] || exit \$status

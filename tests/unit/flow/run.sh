@@ -100,6 +100,17 @@ expect fail timing_related_clocks       "nextpnr relates two clocks" \
     python3 scripts/check_timing.py "$timing/related_clocks"
 expect fail timing_missing_run          "cannot read report.json" \
     python3 scripts/check_timing.py "$work/no_such_run"
+mkdir -p "$timing/stopped" "$timing/stopped_stale"
+echo "pnr.sh: seed 3 stopped after 7200 s, unrouted" > "$timing/stopped/stopped"
+cp "$timing"/good/* "$timing/stopped_stale"/
+sed '/Routing complete./,$d' "$timing/good/nextpnr.log" > "$timing/stopped_stale/nextpnr.log"
+echo "pnr.sh: seed 3 stopped after 7200 s, unrouted" > "$timing/stopped_stale/stopped"
+expect pass timing_stopped_other_seed   "MISS  not routed: pnr.sh: seed 3 stopped after 7200 s" \
+    python3 scripts/check_timing.py "$good" "$timing/stopped" "$good"
+expect fail timing_stopped_committed    "NOT MET" \
+    python3 scripts/check_timing.py "$timing/stopped" "$good"
+expect fail timing_stopped_stale_report "no 'Routing complete.' line" \
+    python3 scripts/check_timing.py "$timing/stopped_stale" "$good"
 
 # ----------------------------------------------------------------------------
 # check_crossings.py
