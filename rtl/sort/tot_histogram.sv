@@ -36,6 +36,10 @@ module tot_histogram
   localparam int COLUMNS    = 2 * LINKS;
   localparam int HOLD_WIDTH = $clog2(HOLD_DEPTH + 1);
 
+  if (HOLD_DEPTH < 2) begin : depth_check
+    $error("tot_histogram needs HOLD_DEPTH of 2 or more");
+  end
+
   typedef logic [8:0]             bin_index_t;
   typedef logic [VALUE_WIDTH-1:0] value_t;
   typedef logic [COLUMNS-1:0]     flag_row_t;
@@ -165,36 +169,35 @@ module tot_histogram
     logic [HOLD_WIDTH:0]       held_age_next [HOLD_DEPTH];
     logic [HOLD_WIDTH-1:0]     held_count_next;
     logic                      holding;
-    logic                      held_full;
     logic                      held_blocked;
     logic                      blocked_next;
-    logic                      room;
     logic                      take_read;
     logic                      take_valid;
     bin_index_t                take_index;
     logic                      push;
     logic                      pop;
 
-    // The held state of the next cycle is formed here, and its flags are
-    // registered, so that the take decision starts at flip-flops
     always_comb begin
       held_count_next = held_count + HOLD_WIDTH'(push) - HOLD_WIDTH'(pop);
       for (int i = 0; i < HOLD_DEPTH; i++)
         if (push && i == int'(held_count) - int'(pop))
-          held_age_next[i] = (HOLD_WIDTH + 1)'(1);
+          held_age_next[i] = '0;
         else if (pop && i < HOLD_DEPTH - 1)
           held_age_next[i] = held_age[(i < HOLD_DEPTH - 1) ? i + 1 : i] + 1'b1;
         else
           held_age_next[i] = held_age[i] + 1'b1;
-
-      blocked_next = 1'b0;
-      for (int i = 0; i < HOLD_DEPTH; i++)
-        if (i < int'(held_count_next) && int'(held_age_next[i]) + i + 1 > HOLD_DEPTH)
-          blocked_next = 1'b1;
     end
 
-    assign room       = !held_blocked && (!tap_valid || !held_full);
-    assign take_read  = read_pending[k] && room;
+    // The age of a held write counts from zero in the cycle after its push.
+    // The age plus the place never rises from the head to the tail, so only
+    // the write at the head can block a read, a full queue is blocked, and
+    // the next block follows from the take alone. The tap stays out of the
+    // take, because its flag comes from the far end of the lane and its
+    // flush from the whole domain.
+    assign blocked_next = take_read ? holding && int'(held_age[0]) + 2 >= HOLD_DEPTH
+                        :             held_count >= HOLD_WIDTH'(2) && int'(held_age[1]) + 2 >= HOLD_DEPTH;
+
+    assign take_read  = read_pending[k] && !held_blocked;
     assign take_valid = take_read || holding || tap_valid;
     assign take_index = take_read ? read_index[k]
                       : holding   ? held[0]
@@ -207,12 +210,10 @@ module tot_histogram
       if (por) begin
         held_count   <= '0;
         holding      <= 1'b0;
-        held_full    <= 1'b0;
         held_blocked <= 1'b0;
       end else begin
         held_count   <= held_count_next;
         holding      <= held_count_next != '0;
-        held_full    <= held_count_next == HOLD_WIDTH'(HOLD_DEPTH);
         held_blocked <= blocked_next;
       end
 
@@ -224,6 +225,32 @@ module tot_histogram
         else if (pop && i < HOLD_DEPTH - 1)
           held[i] <= held[(i < HOLD_DEPTH - 1) ? i + 1 : i];
       end
+
+    // Held-write order behind the take
+    logic held_expired;
+
+    always_comb begin
+      held_expired = 1'b0;
+      for (int i = 0; i < HOLD_DEPTH; i++)
+        if (i < int'(held_count) && int'(held_age[i]) + i + 2 > HOLD_DEPTH)
+          held_expired = 1'b1;
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!por) begin
+        assert (held_blocked == held_expired)
+          else $error("tot_histogram lane %0d blocked %0d, held writes expired %0d", k, held_blocked, held_expired);
+        assert (held_count != HOLD_WIDTH'(HOLD_DEPTH) || held_blocked)
+          else $error("tot_histogram lane %0d full and not blocked", k);
+      end
+`endif
+
+`ifdef FORMAL
+    always_ff @(posedge clk)
+      if (!por)
+        assert (held_blocked == held_expired && (held_count != HOLD_WIDTH'(HOLD_DEPTH) || held_blocked));
+`endif
 
     // ------------------------------------------------------------------------
     // Memories
