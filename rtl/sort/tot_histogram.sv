@@ -289,9 +289,6 @@ module tot_histogram
     logic [1:0]           row_since_clear;
     logic                 bin_since_snapshot;
     logic [1:0]           bin_since_clear;
-    logic                 touched_since_snapshot;
-    logic                 touched_since_clear;
-    logic                 touched_before_snapshot;
     flag_row_t            next_since_snapshot;
     flag_row_t            next_since_clear [2];
 
@@ -334,10 +331,6 @@ module tot_histogram
       end
     end
 
-    assign touched_since_snapshot  = row_since_snapshot && bin_since_snapshot;
-    assign touched_since_clear     = row_since_clear[clear_bank] && bin_since_clear[clear_bank];
-    assign touched_before_snapshot = row_since_clear[snapshot_bank] && bin_since_clear[snapshot_bank];
-
     always_comb begin
       next_since_snapshot = (row_since_snapshot ? since_snapshot : '0) | hit;
       for (int b = 0; b < 2; b++)
@@ -378,12 +371,17 @@ module tot_histogram
     bin_index_t update_index;
     value_t     update_base;
     logic       update_snapshot_read;
+    logic [1:0] update_since_snapshot;
+    logic [1:0] update_row_since_clear;
+    logic [1:0] update_bin_since_clear;
+    logic       update_clear_bank;
+    logic       update_snapshot_bank;
+    logic       update_save_write;
     logic       update_touched;
     logic       update_clear_since;
     logic       update_clear_before;
     logic       update_zero;
     logic       update_save;
-    logic       update_from_word;
     logic       update_write;
     logic       forward_first;
     logic       forward_second;
@@ -422,17 +420,26 @@ module tot_histogram
     end
 
     always_ff @(posedge clk) begin
-      update_index         <= lookup_index;
-      update_base          <= forward_first  ? updated
-                            : forward_second ? written_first_value
-                            :                  stored_value;
-      update_snapshot_read <= lookup_read && read_from_snapshot;
-      update_touched       <= touched_since_snapshot;
-      update_clear_since   <= !touched_since_clear;
-      update_clear_before  <= !touched_before_snapshot;
-      update_save          <= lookup_write && !touched_since_snapshot;
-      update_from_word     <= read_from_snapshot && touched_since_snapshot;
+      update_index           <= lookup_index;
+      update_base            <= forward_first  ? updated
+                              : forward_second ? written_first_value
+                              :                  stored_value;
+      update_snapshot_read   <= lookup_read && read_from_snapshot;
+      update_save_write      <= lookup_write;
+      update_since_snapshot  <= {row_since_snapshot, bin_since_snapshot};
+      update_row_since_clear <= row_since_clear;
+      update_bin_since_clear <= bin_since_clear;
+      update_clear_bank      <= clear_bank;
+      update_snapshot_bank   <= snapshot_bank;
     end
+
+    // The row and bin halves of each flag and the banks of the lookup are
+    // registered apart and joined here, which takes the bank choice and the
+    // last AND off the path behind the distributed RAM
+    assign update_touched      = &update_since_snapshot;
+    assign update_clear_since  = !(update_row_since_clear[update_clear_bank] && update_bin_since_clear[update_clear_bank]);
+    assign update_clear_before = !(update_row_since_clear[update_snapshot_bank] && update_bin_since_clear[update_snapshot_bank]);
+    assign update_save         = update_save_write && !update_touched;
 
     // A snapshot read of a bin untouched since the SNAPSHOT takes the count,
     // zeroed when a CLEAR came between its last touch and the SNAPSHOT. A
@@ -470,7 +477,7 @@ module tot_histogram
         written_from_word <= 1'b0;
       end else begin
         written_read      <= update_valid && update_read;
-        written_from_word <= update_valid && update_read && update_from_word;
+        written_from_word <= update_valid && update_snapshot_read && update_touched;
       end
 
     always_ff @(posedge clk)
@@ -490,7 +497,8 @@ module tot_histogram
   logic                 answer_ready;
   logic                 answer_use_word;
   value_t               answer_count;
-  logic [VALUE_WIDTH:0] answer_snapshot;
+  logic [LANES-1:0][VALUE_WIDTH:0] answer_snapshot;
+  logic [VALUE_WIDTH:0] any_snapshot;
 
   always_ff @(posedge clk or posedge por)
     if (por) begin
@@ -502,26 +510,27 @@ module tot_histogram
       read_done    <= answer_ready;
       read_data    <= '0;
       if (answer_ready)
-        read_data <= 32'(answer_use_word ? (answer_snapshot[VALUE_WIDTH] ? '0 : answer_snapshot[VALUE_WIDTH-1:0])
+        read_data <= 32'(answer_use_word ? (any_snapshot[VALUE_WIDTH] ? '0 : any_snapshot[VALUE_WIDTH-1:0])
                                          : answer_count);
     end
 
-  value_t               any_value;
-  logic [VALUE_WIDTH:0] any_word;
+  value_t any_value;
 
+  // The snapshot words are registered per lane and joined behind the
+  // registers, because the block RAM outputs of the four lanes lie far apart
   always_comb begin
-    any_value = '0;
-    any_word  = '0;
+    any_value    = '0;
+    any_snapshot = '0;
     for (int k = 0; k < LANES; k++) begin
-      any_value |= answer_value[k];
-      any_word  |= answer_word[k];
+      any_value    |= answer_value[k];
+      any_snapshot |= answer_snapshot[k];
     end
   end
 
   always_ff @(posedge clk) begin
     answer_use_word <= answer_from_word != '0;
     answer_count    <= any_value;
-    answer_snapshot <= any_word;
+    answer_snapshot <= answer_word;
   end
 
   // ==========================================================================

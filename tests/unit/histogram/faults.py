@@ -50,8 +50,10 @@ FAULTS = [
      "                      : holding   ? held[0]\n                      :             tap_index;",
      "                      : holding && !tap_valid ? held[0]\n                      :             tap_index;", False),
     ("hold-unbounded",
-     "if (i < int'(held_count_next) && int'(held_age_next[i]) + i + 1 > HOLD_DEPTH)",
-     "if (i < int'(held_count_next) && int'(held_age_next[i]) + i + 1 > HOLD_DEPTH + 1)", False),
+     "holding && int'(held_age[0]) + 2 >= HOLD_DEPTH\n"
+     "                        :             held_count >= HOLD_WIDTH'(2) && int'(held_age[1]) + 2 >= HOLD_DEPTH;",
+     "holding && int'(held_age[0]) + 2 >= HOLD_DEPTH + 1\n"
+     "                        :             held_count >= HOLD_WIDTH'(2) && int'(held_age[1]) + 2 >= HOLD_DEPTH + 1;", False),
     # Equivalent: a touch in the cycle of a CLEAR that moves the clear bank
     # marks the bank that is frozen, and that bank is only read for bins
     # untouched since the SNAPSHOT, which the touched bin is not.
