@@ -289,6 +289,9 @@ module tot_histogram
     logic [1:0]           row_since_clear;
     logic                 bin_since_snapshot;
     logic [1:0]           bin_since_clear;
+    logic                 touched_since_snapshot;
+    logic                 touched_since_clear;
+    logic                 touched_before_snapshot;
     flag_row_t            next_since_snapshot;
     flag_row_t            next_since_clear [2];
 
@@ -331,6 +334,10 @@ module tot_histogram
       end
     end
 
+    assign touched_since_snapshot  = row_since_snapshot && bin_since_snapshot;
+    assign touched_since_clear     = row_since_clear[clear_bank] && bin_since_clear[clear_bank];
+    assign touched_before_snapshot = row_since_clear[snapshot_bank] && bin_since_clear[snapshot_bank];
+
     always_comb begin
       next_since_snapshot = (row_since_snapshot ? since_snapshot : '0) | hit;
       for (int b = 0; b < 2; b++)
@@ -371,18 +378,12 @@ module tot_histogram
     bin_index_t update_index;
     value_t     update_base;
     logic       update_snapshot_read;
-    logic [1:0] update_since_snapshot;
-    logic       update_row_since_clear;
-    logic       update_row_before_snapshot;
-    logic [1:0] update_bin_since_clear;
-    logic       update_clear_bank;
-    logic       update_snapshot_bank;
-    logic       update_save_write;
     logic       update_touched;
     logic       update_clear_since;
     logic       update_clear_before;
     logic       update_zero;
     logic       update_save;
+    logic       update_from_word;
     logic       update_write;
     logic       forward_first;
     logic       forward_second;
@@ -421,39 +422,27 @@ module tot_histogram
     end
 
     always_ff @(posedge clk) begin
-      update_index               <= lookup_index;
-      update_base                <= forward_first  ? updated
-                                  : forward_second ? written_first_value
-                                  :                  stored_value;
-      update_snapshot_read       <= lookup_read && read_from_snapshot;
-      update_save_write          <= lookup_write;
-      update_since_snapshot      <= {row_since_snapshot, bin_since_snapshot};
-      update_row_since_clear     <= row_since_clear[clear_bank];
-      update_row_before_snapshot <= row_since_clear[snapshot_bank];
-      update_bin_since_clear     <= bin_since_clear;
-      update_clear_bank          <= clear_bank;
-      update_snapshot_bank       <= snapshot_bank;
+      update_index         <= lookup_index;
+      update_base          <= forward_first  ? updated
+                            : forward_second ? written_first_value
+                            :                  stored_value;
+      update_snapshot_read <= lookup_read && read_from_snapshot;
+      update_touched       <= touched_since_snapshot;
+      update_clear_since   <= !touched_since_clear;
+      update_clear_before  <= !touched_before_snapshot;
+      update_save          <= lookup_write && !touched_since_snapshot;
+      update_from_word     <= read_from_snapshot && touched_since_snapshot;
     end
-
-    // The row and bin halves of each flag are registered apart and joined
-    // here, the bin's bank chosen here too, which takes the bank choice and
-    // the last AND off the path behind the distributed RAM
-    assign update_touched      = &update_since_snapshot;
-    assign update_clear_since  = !(update_row_since_clear && update_bin_since_clear[update_clear_bank]);
-    assign update_clear_before = !(update_row_before_snapshot && update_bin_since_clear[update_snapshot_bank]);
-    assign update_save         = update_save_write && !update_touched;
 
     // A snapshot read of a bin untouched since the SNAPSHOT takes the count,
     // zeroed when a CLEAR came between its last touch and the SNAPSHOT. A
-    // zeroed count is chosen behind the carry chain. Only a read takes the
-    // snapshot's zero, so the count written and forwarded takes the CLEAR
-    // flag alone, which keeps the wide select to one LUT behind registers.
+    // zeroed count is chosen behind the carry chain.
     assign update_zero  = (update_snapshot_read && !update_touched) ? update_clear_before : update_clear_since;
 
     // A full count keeps its value through the carry out of the increment,
     // so that no wide AND lies in front of the carry chain
     assign incremented  = {1'b0, update_base} + (VALUE_WIDTH+1)'(update_write);
-    assign updated      = update_clear_since ? value_t'(update_write)
+    assign updated      = update_zero ? value_t'(update_write)
                         : incremented[VALUE_WIDTH-1:0] | {VALUE_WIDTH{incremented[VALUE_WIDTH]}};
 
     always_ff @(posedge clk) begin
@@ -469,7 +458,7 @@ module tot_histogram
     always_ff @(posedge clk)
       if (update_valid && update_read) begin
         stored_word <= snapshot_memory[update_index];
-        read_value  <= update_zero ? '0 : update_base;
+        read_value  <= updated;
       end else begin
         stored_word <= '0;
         read_value  <= '0;
@@ -481,7 +470,7 @@ module tot_histogram
         written_from_word <= 1'b0;
       end else begin
         written_read      <= update_valid && update_read;
-        written_from_word <= update_valid && update_snapshot_read && update_touched;
+        written_from_word <= update_valid && update_read && update_from_word;
       end
 
     always_ff @(posedge clk)
