@@ -490,8 +490,7 @@ module tot_histogram
   logic                 answer_ready;
   logic                 answer_use_word;
   value_t               answer_count;
-  logic [LANES-1:0][VALUE_WIDTH:0] answer_snapshot;
-  logic [VALUE_WIDTH:0] any_snapshot;
+  logic [VALUE_WIDTH:0] answer_snapshot;
 
   always_ff @(posedge clk or posedge por)
     if (por) begin
@@ -503,27 +502,26 @@ module tot_histogram
       read_done    <= answer_ready;
       read_data    <= '0;
       if (answer_ready)
-        read_data <= 32'(answer_use_word ? (any_snapshot[VALUE_WIDTH] ? '0 : any_snapshot[VALUE_WIDTH-1:0])
+        read_data <= 32'(answer_use_word ? (answer_snapshot[VALUE_WIDTH] ? '0 : answer_snapshot[VALUE_WIDTH-1:0])
                                          : answer_count);
     end
 
-  value_t any_value;
+  value_t               any_value;
+  logic [VALUE_WIDTH:0] any_word;
 
-  // The snapshot words are registered per lane and joined behind the
-  // registers, because the block RAM outputs of the four lanes lie far apart
   always_comb begin
-    any_value    = '0;
-    any_snapshot = '0;
+    any_value = '0;
+    any_word  = '0;
     for (int k = 0; k < LANES; k++) begin
-      any_value    |= answer_value[k];
-      any_snapshot |= answer_snapshot[k];
+      any_value |= answer_value[k];
+      any_word  |= answer_word[k];
     end
   end
 
   always_ff @(posedge clk) begin
     answer_use_word <= answer_from_word != '0;
     answer_count    <= any_value;
-    answer_snapshot <= answer_word;
+    answer_snapshot <= any_word;
   end
 
   // ==========================================================================
