@@ -13,6 +13,7 @@
 # BUILD    build folder (default build), OUT the output folder inside it
 # UNITS    units placed, from sorter and sorter_lane (default both)
 # JOBS     nextpnr runs at a time, two threads each (default 2)
+# SDF      1 to write each routed unit's delays as SDF beside its report
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -60,13 +61,15 @@ for job in $(jobs -p); do wait "$job"; done
 # ----------------------------------------------------------------------------
 
 # A run that misses the frequency exits non-zero and still writes its report.
+sdf=
+[[ ${SDF:-0} == 1 ]] && sdf=1
 for unit in $units; do
     for seed in 1 2 3 4; do
         throttle "$jobs_max"
         nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --json "$out/$unit.json" \
             --out-of-context --placer static --freq 111 --seed "$seed" --threads 2 \
             --report "$out/${unit}_$seed.json" --write "$out/${unit}_placed_$seed.json" \
-            --placed-svg "$out/${unit}_placed_$seed.svg" \
+            --placed-svg "$out/${unit}_placed_$seed.svg" ${sdf:+--sdf "$out/${unit}_$seed.sdf"} \
             --log "$out/${unit}_$seed.log" > /dev/null 2>&1 &
     done
 done

@@ -67,6 +67,11 @@ module read_sequencer
     return result;
   endfunction
 
+  // Overdue after a time step, from the flags of age at least A, A - 1, A - 2
+  function automatic logic overdue(input logic [2:0] at_least, input logic [1:0] step);
+    return at_least[0] || (at_least[1] && step != 2'd0) || (at_least[2] && step[1]);
+  endfunction
+
   function automatic logic [7:0] set_bits(input logic valid, input ring_t index, input logic [4:0] group);
     return (valid && index[7:3] == group) ? (8'b1 << index[2:0]) : 8'b0;
   endfunction
@@ -76,26 +81,28 @@ module read_sequencer
   // ==========================================================================
 
   // avail is the read point now - R less the frontier, so avail + 1 buckets
-  // may be passed and the frontier age is avail + R. It is kept as a running
-  // sum so that the frontier loop holds no subtractor.
+  // may be passed and the frontier age is avail + R. avail_end is the same
+  // figure for the last bucket of the frontier's group, avail + position - 7.
+  // Both are kept as running sums so that the frontier loop holds no
+  // subtractor.
   logic signed [10:0]               avail;
+  logic signed [10:0]               avail_end;
   logic [4:0]                       group_next;
+  logic [4:0]                       group_ahead;
   logic [LANES-1:0][7:0]            group_bits;
+  logic [LANES-1:0][7:0]            next_bits;
 
   logic [2:0]                       position;
   logic [7:0]                       here;
   logic [4:0]                       group;
-  logic [7:0]                       any_bits;
   logic [7:0]                       from_position;
   logic                             occupied_here;
   logic [LANES-1:0]                 own_here;
+  logic [LANES-1:0]                 own_ahead;
   logic                             passable;
   logic [LANES-1:0]                 queue_room;
   logic                             pass_occupied;
   logic                             moving;
-  bucket_t                          frontier_next;
-  logic signed [10:0]               avail_next;
-  bucket_t                          delta;
   logic                             restart;
   bucket_t                          restart_bucket;
 
@@ -104,101 +111,158 @@ module read_sequencer
 
   assign position     = frontier[2:0];
   assign group        = frontier[7:3];
-  assign group_select = group_next;
+  assign group_select = group_ahead;
 
-  always_comb begin
-    any_bits = '0;
-    for (int k = 0; k < LANES; k++) begin
-      any_bits    |= group_bits[k];
-      own_here[k]  = |(group_bits[k] & here);
-    end
-  end
+  // Decision
+  // The decision reads registered flags only. own_here tells that a lane
+  // holds the frontier's bucket and own_ahead that it holds a bucket from
+  // there to the end of the group, and both already include the writer's
+  // sets of the cycle before.
+  logic rest_clear;
+  logic rest_passable;
+  logic jump_ready;
+  logic jump;
+  logic step_one;
+  logic to_next;
 
-  assign occupied_here = |(any_bits & here);
+  assign occupied_here = |own_here;
   assign passable      = !avail[10];
+  assign rest_clear    = own_ahead == '0;
+  assign rest_passable = !avail_end[10];
 
   // In one cycle the frontier stays, passes one bucket, or passes the rest
   // of its group of eight when every bucket there is clear and old enough.
-  // The age test is written on the bits of avail, so that no carry chain
-  // sits in the loop.
-  logic rest_clear;
-  logic rest_passable;
-  logic jump;
-  logic step_one;
-
-  assign rest_clear    = (any_bits & from_position) == '0;
-  assign rest_passable = !avail[10] && (avail[9:3] != '0 || {1'b0, avail[2:0]} + {1'b0, position} >= 4'd7);
-  assign jump          = running && rest_clear && rest_passable;
-
   // An occupied bucket waits only for room in the bucket queues, which are
   // deep enough to hold every bucket between the read and retire ages.
-  assign pass_occupied = running && passable && occupied_here && (&(queue_room | ~own_here));
-  assign step_one      = running && passable && (!occupied_here || pass_occupied);
+  // A jump is always a step, so a step selects between the two next
+  // values that to_next chooses, each formed ahead of the decision.
+  assign step_one      = running && passable && (&(queue_room | ~own_here));
+  assign pass_occupied = step_one && occupied_here;
+  assign jump_ready    = rest_clear && rest_passable;
+  assign jump          = running && jump_ready;
+  assign to_next       = here[7] || jump_ready;
+  assign moving        = step_one && to_next;
 
+  // Running sums
   // The time advances at most two buckets per cycle, so its two low bits
-  // give the step. The three possible next values of avail and of the
-  // frontier are formed in parallel, and the decision only selects one.
+  // give the step.
   logic [1:0]         time_step;
+  bucket_t            delta;
   logic signed [10:0] avail_stay;
   logic signed [10:0] avail_step;
   logic signed [10:0] avail_jump;
+  logic signed [10:0] avail_end_stay;
+  logic signed [10:0] avail_end_move;
 
-  assign time_step     = now_bucket_next[1:0] - now_bucket[1:0];
-  assign delta         = bucket_t'(time_step);
-  assign avail_stay    = avail + 11'(delta);
-  assign avail_step    = avail + 11'(delta) - 11'sd1;
-  assign avail_jump    = avail + 11'(delta) + 11'(position) - 11'sd8;
-  assign moving        = jump || (step_one && here[7]);
-  assign frontier_next = moving   ? {frontier[9:3] + 1'b1, 3'b000}
-                       : step_one ? frontier + 1'b1
-                       :            frontier;
-  assign avail_next    = jump ? avail_jump : step_one ? avail_step : avail_stay;
+  assign time_step      = now_bucket_next[1:0] - now_bucket[1:0];
+  assign delta          = bucket_t'(time_step);
+  assign avail_stay     = avail + 11'(delta);
+  assign avail_step     = avail + 11'(delta) - 11'sd1;
+  assign avail_jump     = avail_end + 11'(delta) - 11'sd1;
+  assign avail_end_stay = avail_end + 11'(delta);
+  assign avail_end_move = avail_end + 11'(delta) - 11'sd8;
 
+  // Next flags
+  // Each lane's flags are formed for the three outcomes from the group
+  // views and the writer's set of this cycle. The view of the group after
+  // the frontier's (next_bits) is read from the lane a group early, so that
+  // a move takes its flags from flip-flops.
+  logic [LANES-1:0] set_group;
+  logic [LANES-1:0] set_next;
+  logic [LANES-1:0] own_stay;
+  logic [LANES-1:0] own_step;
+  logic [LANES-1:0] own_move;
+  logic [LANES-1:0] ahead_stay;
+  logic [LANES-1:0] ahead_step;
+  logic [LANES-1:0] ahead_move;
+
+  for (genvar k = 0; k < LANES; k++) begin : flags
+    assign set_group[k]  = set_valid[k] && set_index[k][7:3] == group;
+    assign set_next[k]   = set_valid[k] && set_index[k][7:3] == group_next;
+    assign own_stay[k]   = own_here[k] || (set_group[k] && set_index[k][2:0] == position);
+    assign own_step[k]   = |(group_bits[k] & {here[6:0], 1'b0})
+                           || (set_group[k] && set_index[k][2:0] == position + 1'b1);
+    assign own_move[k]   = next_bits[k][0] || (set_next[k] && set_index[k][2:0] == 3'd0);
+    assign ahead_stay[k] = own_ahead[k] || (set_group[k] && set_index[k][2:0] >= position);
+    assign ahead_step[k] = |(group_bits[k] & {from_position[6:0], 1'b0})
+                           || (set_group[k] && set_index[k][2:0] > position);
+    assign ahead_move[k] = next_bits[k] != '0 || set_next[k];
+  end
+
+  // State
+  // The step is tested ahead of the restart, which never comes with a step,
+  // because the step arrives last.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      running    <= 1'b0;
-      frontier   <= '0;
-      avail      <= '0;
-      group_next <= '0;
-      group_bits <= '0;
-    end else if (!running) begin
-      running    <= 1'b1;
-      frontier   <= restart_bucket;
-      avail      <= '0;
-      group_next <= 5'(restart_bucket >> 3) + 1'b1;
-      group_bits <= '0;
+      running     <= 1'b0;
+      frontier    <= '0;
+      avail       <= '0;
+      avail_end   <= -11'sd7;
+      group_next  <= '0;
+      group_ahead <= 5'd1;
+      group_bits  <= '0;
+      next_bits   <= '0;
+      own_here    <= '0;
+      own_ahead   <= '0;
     end else begin
-      frontier   <= frontier_next;
-      avail      <= avail_next;
-      if (moving)
-        group_next <= group_next + 1'b1;
+      running <= 1'b1;
 
-      // Track the frontier's group in every lane, with the writer's set of
-      // this cycle folded in, so that the view equals the register after
-      // the edge.
+      if (step_one) begin
+        frontier  <= to_next ? {frontier[9:3] + 1'b1, 3'b000} : frontier + 1'b1;
+        avail     <= jump_ready ? avail_jump : avail_step;
+        avail_end <= to_next ? avail_end_move : avail_end_stay;
+        own_here  <= to_next ? own_move : own_step;
+        own_ahead <= to_next ? ahead_move : ahead_step;
+      end else if (restart) begin
+        frontier  <= restart_bucket;
+        avail     <= '0;
+        avail_end <= 11'(restart_bucket[2:0]) - 11'sd7;
+        own_here  <= '0;
+        own_ahead <= '0;
+      end else begin
+        avail     <= avail_stay;
+        avail_end <= avail_end_stay;
+        own_here  <= own_stay;
+        own_ahead <= ahead_stay;
+      end
+
+      if (moving) begin
+        group_next  <= group_next + 1'b1;
+        group_ahead <= group_ahead + 1'b1;
+      end else if (restart) begin
+        group_next  <= 5'(restart_bucket >> 3) + 5'd1;
+        group_ahead <= 5'(restart_bucket >> 3) + 5'd2;
+      end
+
+      // Track the frontier's group and the next group in every lane, with
+      // the writer's set of this cycle folded in, so that each view equals
+      // the lane's register after the edge.
       for (int k = 0; k < LANES; k++)
-        if (moving)
-          group_bits[k] <= occupancy_group[k] | set_bits(set_valid[k], set_index[k], group_next);
-        else
+        if (moving) begin
+          group_bits[k] <= next_bits[k] | set_bits(set_valid[k], set_index[k], group_next);
+          next_bits[k]  <= occupancy_group[k] | set_bits(set_valid[k], set_index[k], group_ahead);
+        end else if (restart) begin
+          group_bits[k] <= '0;
+          next_bits[k]  <= '0;
+        end else begin
           group_bits[k] <= group_bits[k] | set_bits(set_valid[k], set_index[k], group);
+          next_bits[k]  <= next_bits[k] | set_bits(set_valid[k], set_index[k], group_next);
+        end
     end
 
   // The frontier's place in its group is also held one-hot (here) and as a
-  // mask of it and the buckets above (from_position), so that the decision
-  // reads the group bits through an AND-OR instead of a multiplexer.
+  // mask of it and the buckets above (from_position), so that the flags
+  // read the group bits through an AND-OR instead of a multiplexer.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       here          <= 8'd1;
       from_position <= 8'hFF;
+    end else if (step_one) begin
+      here          <= to_next ? 8'd1 : here << 1;
+      from_position <= to_next ? 8'hFF : from_position << 1;
     end else if (restart) begin
       here          <= 8'd1 << restart_bucket[2:0];
       from_position <= 8'hFF << restart_bucket[2:0];
-    end else if (moving) begin
-      here          <= 8'd1;
-      from_position <= 8'hFF;
-    end else if (step_one) begin
-      here          <= here << 1;
-      from_position <= from_position << 1;
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -225,12 +289,10 @@ module read_sequencer
     always_ff @(posedge clk or posedge rst)
       if (rst)
         value <= '0;
+      else if (step_one)
+        value <= to_next ? {value[9:3] + 1'b1, 3'b000} : value + 1'b1;
       else if (restart)
         value <= restart_bucket;
-      else if (moving)
-        value <= {value[9:3] + 1'b1, 3'b000};
-      else if (step_one)
-        value <= value + 1'b1;
 
     if (k < LANES) begin : lane_copy
       assign frontier_lane[k] = value;
@@ -368,7 +430,7 @@ module read_sequencer
     logic [1:0]             slot;
     total_t                 remaining;
     logic [STREAM_LOG2:0]   reserved;
-    logic                   expired;
+    (* keep *) logic        expired;
     logic                   stream_room;
     logic [LINKS-1:0]       current;
     link_t                  current_link;
@@ -379,29 +441,34 @@ module read_sequencer
     logic [LINKS-1:0]       staged_links;
     logic [2:0]             active_age_next;
     logic [2:0]             staged_age_next;
-    logic [2:0]             age_at_least;
-    logic [1:0]             step;
+    logic [3:0]             active_expiry_next;
+    logic [3:0]             staged_expiry_next;
+    logic [3:0]             expiry;
 
     // A read issued now takes place in the next cycle, at the age of the
-    // next cycle. The age of the active bucket against the current time is
-    // kept in three flags computed a cycle ahead (at least A, A - 1, A - 2),
-    // from the staged bucket when it is loaded, and the time step to the
-    // next cycle, at most two buckets, selects among them.
-    assign step    = now_bucket_next[1:0] - now_bucket[1:0];
-    assign expired = age_at_least[0] || (age_at_least[1] && step != 2'd0)
-                   || (age_at_least[2] && step[1]);
+    // next cycle. Whether the active bucket is then overdue is computed a
+    // cycle ahead, from the staged bucket when it is loaded, for each value
+    // of the next time's two low bits, so that the time selects the flag
+    // with no subtractor in front. The time advances at most two buckets
+    // per cycle, so those bits give its step.
+    assign expired = expiry[now_bucket_next[1:0]];
 
-    always_comb
+    always_comb begin
       for (int j = 0; j < 3; j++) begin
         active_age_next[j] = age_of(now_bucket_next, active_bucket) >= RETIRE_AGE - j;
         staged_age_next[j] = age_of(now_bucket_next, staged_bucket) >= RETIRE_AGE - j;
       end
+      for (int low = 0; low < 4; low++) begin
+        active_expiry_next[low] = overdue(active_age_next, 2'(low) - now_bucket_next[1:0]);
+        staged_expiry_next[low] = overdue(staged_age_next, 2'(low) - now_bucket_next[1:0]);
+      end
+    end
 
     always_ff @(posedge clk or posedge rst)
       if (rst)
-        age_at_least <= '0;
+        expiry <= '0;
       else
-        age_at_least <= load ? staged_age_next : active_age_next;
+        expiry <= load ? staged_expiry_next : active_expiry_next;
 
     assign stream_room = reserved < (STREAM_LOG2+1)'(STREAM_DEPTH);
 
@@ -447,15 +514,13 @@ module read_sequencer
     assign retire     = active && (expired || !any_left_q);
     assign finishing  = retire || (issue_read && single_q);
 
-    // The time step arrives last, so the load is formed from a term without
-    // it and the step's own term, each of at most four inputs, kept apart so
-    // that synthesis does not fold the step into a deeper tree.
+    // The time arrives last, so the load is formed from a term without it
+    // and the expiry flag, kept apart so that synthesis does not fold the
+    // time into a deeper tree.
     (* keep *) logic load_held;
-    (* keep *) logic load_aged;
 
-    assign load_held = staged && (!active || !any_left_q || (stream_room && single_q) || age_at_least[0]);
-    assign load_aged = (age_at_least[1] && step != 2'd0) || (age_at_least[2] && step[1]);
-    assign load      = load_held || (staged && load_aged);
+    assign load_held = staged && (!active || !any_left_q || (stream_room && single_q));
+    assign load      = load_held || (staged && expired);
 
     always_comb
       for (int link = 0; link < LINKS; link++)
@@ -611,6 +676,13 @@ module read_sequencer
 
 `ifndef SYNTHESIS
     int word_total;
+    logic [2:0] age_at_least;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        age_at_least <= '0;
+      else
+        age_at_least <= load ? staged_age_next : active_age_next;
 
     always_comb begin
       word_total = 0;
@@ -632,6 +704,8 @@ module read_sequencer
         assert (!(fetch && age_of(now_bucket, head_bucket) > LAST_READ_AGE))
           else $error("lane %0d count read of bucket %0d at age %0d", k, head_bucket,
                       age_of(now_bucket, head_bucket));
+        assert (expired == overdue(age_at_least, now_bucket_next[1:0] - now_bucket[1:0]))
+          else $error("lane %0d expiry flag disagrees with the age flags", k);
         assert (stream_level <= reserved)
           else $error("lane %0d stream level exceeds reservations", k);
         assert (!(pass_occupied && own_here[k] && !queue_room[k]))
@@ -660,13 +734,22 @@ module read_sequencer
         else $error("sequencer position flags %b %b disagree with the frontier %0d", here, from_position, frontier);
       assert (frontier_lane == {LANES{frontier}} && frontier_merge == frontier)
         else $error("sequencer frontier copies disagree with the frontier %0d", frontier);
+      assert (!(jump && !step_one))
+        else $error("sequencer jump at bucket %0d without a step", frontier);
+      assert (rest_passable == (!avail[10] && (avail[9:3] != '0 || {1'b0, avail[2:0]} + {1'b0, position} >= 4'd7)))
+        else $error("sequencer group end age disagrees with avail %0d at bucket %0d", avail, frontier);
     end
 `endif
 
-  // The copies are also proved equal to the frontier for any inputs
+  // The copies and the decision's flags are also proved equal to their
+  // sources for any inputs
 `ifdef FORMAL
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     assert (frontier_lane == {LANES{frontier}} && frontier_merge == frontier);
+    assert (avail_end == avail + 11'(position) - 11'sd7 && group_ahead == group_next + 1'b1);
+    for (int k = 0; k < LANES; k++)
+      assert (own_here[k] == |(group_bits[k] & here) && own_ahead[k] == |(group_bits[k] & from_position));
+  end
 `endif
 
 endmodule

@@ -3,8 +3,8 @@
 # run.sh
 # Sorter register copies proved equal to their sources
 # ============================================================================
-# usage: [BUILD=dir] run.sh [prove] [redundant] [bad_frontier] [bad_flush]
-# With no task, all four run. prove and redundant must pass, each bad task
+# usage: [BUILD=dir] run.sh [prove] [redundant] [bad_frontier] [bad_flush] [bad_flag]
+# With no task, all five run. prove and redundant must pass, each bad task
 # must be refuted.
 set -uo pipefail
 cd "$(dirname "$0")"
@@ -49,7 +49,7 @@ result_of() {
     echo "${line:-no result}"
 }
 
-for task in ${@:-prove redundant bad_frontier bad_flush}; do
+for task in ${@:-prove redundant bad_frontier bad_flush bad_flag}; do
     case $task in
     prove)
         prove prove "" "" "" ;;
@@ -59,12 +59,16 @@ for task in ${@:-prove redundant bad_frontier bad_flush}; do
             "histogram_flush <= discard_pending || !now_valid || epoch_change;" ;;
     bad_frontier)
         prove bad_frontier read_sequencer.sv \
-            "value <= {value[9:3] + 1'b1, 3'b000};" \
+            "value <= to_next ? {value[9:3] + 1'b1, 3'b000} : value + 1'b1;" \
             "value <= value + 1'b1;" ;;
     bad_flush)
         prove bad_flush sorter.sv \
             "histogram_flush <= discard_pending || !released || !now_valid || epoch_change;" \
             "histogram_flush <= discard_pending || !released || !now_valid;" ;;
+    bad_flag)
+        prove bad_flag read_sequencer.sv \
+            "assign own_stay[k]   = own_here[k] || (set_group[k] && set_index[k][2:0] == position);" \
+            "assign own_stay[k]   = own_here[k];" ;;
     *)
         echo "FAIL $task: unknown task"
         failed=$((failed + 1))
