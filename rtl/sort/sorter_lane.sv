@@ -162,13 +162,19 @@ module sorter_lane
   fate_t                          s1_fate;
   logic                           s1_pass;
 
+  // The age tests take their own inverted copy of the bucket, so that the
+  // ring index, which also drives the occupancy and count reads, does not
+  // have to reach them. The inversion keeps synthesis from merging the
+  // copy, and the subtractions take it as ~bucket + 1.
+  bucket_t s1_bucket_inverse;
+
   assign s1_bucket = bucket_of(s1_hit);
   assign s1_ring   = s1_bucket[RING_WIDTH-1:0];
-  assign s1_age    = age_of(now_bucket, s1_bucket);
+  assign s1_age    = int'(signed'(bucket_t'(now_bucket + s1_bucket_inverse + 1'b1)));
 
   // The previous turn of the bucket is unpassed while the frontier is at or
   // behind it, that is while frontier - (bucket - 256) <= 0.
-  assign s1_busy_distance = signed'(frontier + bucket_t'(RING) - s1_bucket);
+  assign s1_busy_distance = signed'(bucket_t'(frontier + bucket_t'(RING + 1) + s1_bucket_inverse));
 
   always_comb begin
     if (s1_hit[EPOCH_BIT] != epoch)
@@ -201,16 +207,17 @@ module sorter_lane
     end
 
   always_ff @(posedge clk) begin
-    s1_hit           <= granted_hit;
-    s1_link          <= in_pop;
+    s1_hit            <= granted_hit;
+    s1_bucket_inverse <= ~bucket_of(granted_hit);
+    s1_link           <= in_pop;
 
-    s2_hit           <= s1_hit;
-    s2_link          <= s1_link;
-    s2_ring          <= s1_ring;
-    s2_fate          <= s1_fate;
-    s2_occupancy_row <= occupancy[{s1_ring[7:4], 4'b0000} +: 16];
-    s2_from_s3       <= s2_pass && s2_ring == s1_ring;
-    s2_from_s4       <= s3_pass && s3_ring == s1_ring;
+    s2_hit            <= s1_hit;
+    s2_link           <= s1_link;
+    s2_ring           <= s1_ring;
+    s2_fate           <= s1_fate;
+    s2_occupancy_row  <= occupancy[{s1_ring[7:4], 4'b0000} +: 16];
+    s2_from_s3        <= s2_pass && s2_ring == s1_ring;
+    s2_from_s4        <= s3_pass && s3_ring == s1_ring;
   end
 
   // ==========================================================================
@@ -411,6 +418,8 @@ module sorter_lane
 
   always_ff @(posedge clk)
     if (!rst) begin
+      assert (s1_bucket_inverse == ~s1_bucket)
+        else $error("lane inverted bucket copy disagrees with the bucket %0d", s1_bucket);
       assert (in_popping == (in_pop != '0))
         else $error("lane granted link %b lost its valid flag before the pop", grant);
       assert (!(s3_pass && occupancy_clear[s3_ring]))
@@ -426,6 +435,18 @@ module sorter_lane
       assert (!(s3_pass && age_of(now_bucket, s3_bucket) > WRITE_AGE + 3))
         else $error("lane write to bucket %0d at age %0d", s3_bucket, age_of(now_bucket, s3_bucket));
     end
+`endif
+
+  // The inverted bucket copy is also proved equal to its source for any
+  // inputs, once the first edge has loaded both
+`ifdef FORMAL
+  logic formal_loaded = 1'b0;
+
+  always_ff @(posedge clk) begin
+    formal_loaded <= 1'b1;
+    if (formal_loaded)
+      assert (s1_bucket_inverse == ~s1_bucket);
+  end
 `endif
 
   // ==========================================================================

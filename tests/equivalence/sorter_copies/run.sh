@@ -3,9 +3,10 @@
 # run.sh
 # Sorter register copies proved equal to their sources
 # ============================================================================
-# usage: [BUILD=dir] run.sh [prove] [redundant] [bad_frontier] [bad_flush] [bad_flag]
-# With no task, all five run. prove and redundant must pass, each bad task
-# must be refuted.
+# usage: [BUILD=dir] run.sh [prove] [redundant] [lane] [bad_frontier] [bad_flush] [bad_flag] [bad_lane]
+# With no task, all seven run. prove, redundant and lane must pass, each bad
+# task must be refuted. The lane tasks prove the lane's own copies on the
+# lane alone.
 set -uo pipefail
 cd "$(dirname "$0")"
 here=$(pwd)
@@ -23,7 +24,7 @@ failed=0
 # ----------------------------------------------------------------------------
 
 prove() {
-    local task=$1 file=$2 original=$3 replacement=$4
+    local task=$1 file=$2 original=$3 replacement=$4 script=${5:-sorter_copies}
     local proof=$work/$task
     mkdir -p "$proof/src"
     cp "$rtl"/*.sv "$proof/src/"
@@ -37,9 +38,9 @@ if text.count(original) != 1:
 open(path, "w").write(text.replace(original, replacement))
 PY
     fi
-    cp sorter_copies.sby sorter_copies_harness.sv "$proof/"
-    sed -i "s|^\.\./\.\./\.\./rtl/sort/|$proof/src/|" "$proof/sorter_copies.sby"
-    (cd "$proof" && TMPDIR=/tmp timeout 600 sby -f sorter_copies.sby > sby.log 2>&1)
+    cp "$script.sby" sorter_copies_harness.sv "$proof/"
+    sed -i "s|^\.\./\.\./\.\./rtl/sort/|$proof/src/|" "$proof/$script.sby"
+    (cd "$proof" && TMPDIR=/tmp timeout 600 sby -f "$script.sby" > sby.log 2>&1)
     return 0
 }
 
@@ -49,7 +50,7 @@ result_of() {
     echo "${line:-no result}"
 }
 
-for task in ${@:-prove redundant bad_frontier bad_flush bad_flag}; do
+for task in ${@:-prove redundant lane bad_frontier bad_flush bad_flag bad_lane}; do
     case $task in
     prove)
         prove prove "" "" "" ;;
@@ -57,6 +58,8 @@ for task in ${@:-prove redundant bad_frontier bad_flush bad_flag}; do
         prove redundant sorter.sv \
             "histogram_flush <= discard_pending || !released || !now_valid || epoch_change;" \
             "histogram_flush <= discard_pending || !now_valid || epoch_change;" ;;
+    lane)
+        prove lane "" "" "" lane_copies ;;
     bad_frontier)
         prove bad_frontier read_sequencer.sv \
             "value <= to_next ? {value[9:3] + 1'b1, 3'b000} : value + 1'b1;" \
@@ -69,6 +72,10 @@ for task in ${@:-prove redundant bad_frontier bad_flush bad_flag}; do
         prove bad_flag read_sequencer.sv \
             "assign own_stay[k]   = own_here[k] || (set_group[k] && set_index[k][2:0] == position);" \
             "assign own_stay[k]   = own_here[k];" ;;
+    bad_lane)
+        prove bad_lane sorter_lane.sv \
+            "s1_bucket_inverse <= ~bucket_of(granted_hit);" \
+            "s1_bucket_inverse <= bucket_of(granted_hit);" lane_copies ;;
     *)
         echo "FAIL $task: unknown task"
         failed=$((failed + 1))
@@ -84,7 +91,7 @@ for task in ${@:-prove redundant bad_frontier bad_flush bad_flag}; do
         # it converts the trace, which turns the summary into ERROR
         if grep -q -E 'engine_0 \(abc pdr\) returned FAIL' "$log"; then
             echo "PASS $task: refuted, $(grep -h -m1 -o 'asserted in frame [0-9]*' \
-                "$work/$task"/sorter_copies/engine_0/logfile.txt)"
+                "$work/$task"/*/engine_0/logfile.txt)"
             passed=$((passed + 1))
         else
             echo "FAIL $task: not refuted, $(result_of "$task")"
@@ -92,7 +99,7 @@ for task in ${@:-prove redundant bad_frontier bad_flush bad_flag}; do
         fi
     elif grep -q 'DONE (PASS' "$log"; then
         echo "PASS $task: $(result_of "$task"), $(grep -h -m1 -o 'Property proved.*' \
-            "$work/$task"/sorter_copies/engine_0/logfile.txt | tr -s ' ')"
+            "$work/$task"/*/engine_0/logfile.txt | tr -s ' ')"
         passed=$((passed + 1))
     else
         echo "FAIL $task: $(result_of "$task")"
