@@ -67,11 +67,6 @@ module read_sequencer
     return result;
   endfunction
 
-  // Overdue after a time step, from the flags of age at least A, A - 1, A - 2
-  function automatic logic overdue(input logic [2:0] at_least, input logic [1:0] step);
-    return at_least[0] || (at_least[1] && step != 2'd0) || (at_least[2] && step[1]);
-  endfunction
-
   function automatic logic [7:0] set_bits(input logic valid, input ring_t index, input logic [4:0] group);
     return (valid && index[7:3] == group) ? (8'b1 << index[2:0]) : 8'b0;
   endfunction
@@ -430,7 +425,7 @@ module read_sequencer
     logic [1:0]             slot;
     total_t                 remaining;
     logic [STREAM_LOG2:0]   reserved;
-    (* keep *) logic        expired;
+    logic                   expired;
     logic                   stream_room;
     logic [LINKS-1:0]       current;
     link_t                  current_link;
@@ -441,34 +436,29 @@ module read_sequencer
     logic [LINKS-1:0]       staged_links;
     logic [2:0]             active_age_next;
     logic [2:0]             staged_age_next;
-    logic [3:0]             active_expiry_next;
-    logic [3:0]             staged_expiry_next;
-    logic [3:0]             expiry;
+    logic [2:0]             age_at_least;
+    logic [1:0]             step;
 
     // A read issued now takes place in the next cycle, at the age of the
-    // next cycle. Whether the active bucket is then overdue is computed a
-    // cycle ahead, from the staged bucket when it is loaded, for each value
-    // of the next time's two low bits, so that the time selects the flag
-    // with no subtractor in front. The time advances at most two buckets
-    // per cycle, so those bits give its step.
-    assign expired = expiry[now_bucket_next[1:0]];
+    // next cycle. The age of the active bucket against the current time is
+    // kept in three flags computed a cycle ahead (at least A, A - 1, A - 2),
+    // from the staged bucket when it is loaded, and the time step to the
+    // next cycle, at most two buckets, selects among them.
+    assign step    = now_bucket_next[1:0] - now_bucket[1:0];
+    assign expired = age_at_least[0] || (age_at_least[1] && step != 2'd0)
+                   || (age_at_least[2] && step[1]);
 
-    always_comb begin
+    always_comb
       for (int j = 0; j < 3; j++) begin
         active_age_next[j] = age_of(now_bucket_next, active_bucket) >= RETIRE_AGE - j;
         staged_age_next[j] = age_of(now_bucket_next, staged_bucket) >= RETIRE_AGE - j;
       end
-      for (int low = 0; low < 4; low++) begin
-        active_expiry_next[low] = overdue(active_age_next, 2'(low) - now_bucket_next[1:0]);
-        staged_expiry_next[low] = overdue(staged_age_next, 2'(low) - now_bucket_next[1:0]);
-      end
-    end
 
     always_ff @(posedge clk or posedge rst)
       if (rst)
-        expiry <= '0;
+        age_at_least <= '0;
       else
-        expiry <= load ? staged_expiry_next : active_expiry_next;
+        age_at_least <= load ? staged_age_next : active_age_next;
 
     assign stream_room = reserved < (STREAM_LOG2+1)'(STREAM_DEPTH);
 
@@ -514,13 +504,15 @@ module read_sequencer
     assign retire     = active && (expired || !any_left_q);
     assign finishing  = retire || (issue_read && single_q);
 
-    // The time arrives last, so the load is formed from a term without it
-    // and the expiry flag, kept apart so that synthesis does not fold the
-    // time into a deeper tree.
+    // The time step arrives last, so the load is formed from a term without
+    // it and the step's own term, each of at most four inputs, kept apart so
+    // that synthesis does not fold the step into a deeper tree.
     (* keep *) logic load_held;
+    (* keep *) logic load_aged;
 
-    assign load_held = staged && (!active || !any_left_q || (stream_room && single_q));
-    assign load      = load_held || (staged && expired);
+    assign load_held = staged && (!active || !any_left_q || (stream_room && single_q) || age_at_least[0]);
+    assign load_aged = (age_at_least[1] && step != 2'd0) || (age_at_least[2] && step[1]);
+    assign load      = load_held || (staged && load_aged);
 
     always_comb
       for (int link = 0; link < LINKS; link++)
@@ -676,13 +668,6 @@ module read_sequencer
 
 `ifndef SYNTHESIS
     int word_total;
-    logic [2:0] age_at_least;
-
-    always_ff @(posedge clk or posedge rst)
-      if (rst)
-        age_at_least <= '0;
-      else
-        age_at_least <= load ? staged_age_next : active_age_next;
 
     always_comb begin
       word_total = 0;
@@ -704,8 +689,6 @@ module read_sequencer
         assert (!(fetch && age_of(now_bucket, head_bucket) > LAST_READ_AGE))
           else $error("lane %0d count read of bucket %0d at age %0d", k, head_bucket,
                       age_of(now_bucket, head_bucket));
-        assert (expired == overdue(age_at_least, now_bucket_next[1:0] - now_bucket[1:0]))
-          else $error("lane %0d expiry flag disagrees with the age flags", k);
         assert (stream_level <= reserved)
           else $error("lane %0d stream level exceeds reservations", k);
         assert (!(pass_occupied && own_here[k] && !queue_room[k]))
