@@ -109,6 +109,12 @@ FAULTS = [
      "head_valid <= push || (head_valid && !(pop && level == (DEPTH_LOG2+1)'(1)));",
      "head_valid <= push || (head_valid && !(pop && level == (DEPTH_LOG2+1)'(2)));",
      "sorter", ["lane_latency"]),
+    ("group-end-age-off", "read_sequencer.sv",
+     "avail_end <= 11'(restart_bucket[2:0]) - 11'sd7;", "avail_end <= 11'(restart_bucket[2:0]) - 11'sd6;",
+     "sorter", ["design_load"]),
+    ("bucket-copy-uninverted", "sorter_lane.sv",
+     "s1_bucket_inverse <= ~bucket_of(granted_hit);", "s1_bucket_inverse <= bucket_of(granted_hit);",
+     "lane", []),
 ]
 
 
