@@ -76,26 +76,28 @@ module read_sequencer
   // ==========================================================================
 
   // avail is the read point now - R less the frontier, so avail + 1 buckets
-  // may be passed and the frontier age is avail + R. It is kept as a running
-  // sum so that the frontier loop holds no subtractor.
+  // may be passed and the frontier age is avail + R. avail_end is the same
+  // figure for the last bucket of the frontier's group, avail + position - 7.
+  // Both are kept as running sums so that the frontier loop holds no
+  // subtractor.
   logic signed [10:0]               avail;
+  logic signed [10:0]               avail_end;
   logic [4:0]                       group_next;
+  logic [4:0]                       group_ahead;
   logic [LANES-1:0][7:0]            group_bits;
+  logic [LANES-1:0][7:0]            next_bits;
 
   logic [2:0]                       position;
   logic [7:0]                       here;
   logic [4:0]                       group;
-  logic [7:0]                       any_bits;
   logic [7:0]                       from_position;
   logic                             occupied_here;
   logic [LANES-1:0]                 own_here;
+  logic [LANES-1:0]                 own_ahead;
   logic                             passable;
   logic [LANES-1:0]                 queue_room;
   logic                             pass_occupied;
   logic                             moving;
-  bucket_t                          frontier_next;
-  logic signed [10:0]               avail_next;
-  bucket_t                          delta;
   logic                             restart;
   bucket_t                          restart_bucket;
 
@@ -104,101 +106,158 @@ module read_sequencer
 
   assign position     = frontier[2:0];
   assign group        = frontier[7:3];
-  assign group_select = group_next;
+  assign group_select = group_ahead;
 
-  always_comb begin
-    any_bits = '0;
-    for (int k = 0; k < LANES; k++) begin
-      any_bits    |= group_bits[k];
-      own_here[k]  = |(group_bits[k] & here);
-    end
-  end
+  // Decision
+  // The decision reads registered flags only. own_here tells that a lane
+  // holds the frontier's bucket and own_ahead that it holds a bucket from
+  // there to the end of the group, and both already include the writer's
+  // sets of the cycle before.
+  logic rest_clear;
+  logic rest_passable;
+  logic jump_ready;
+  logic jump;
+  logic step_one;
+  logic to_next;
 
-  assign occupied_here = |(any_bits & here);
+  assign occupied_here = |own_here;
   assign passable      = !avail[10];
+  assign rest_clear    = own_ahead == '0;
+  assign rest_passable = !avail_end[10];
 
   // In one cycle the frontier stays, passes one bucket, or passes the rest
   // of its group of eight when every bucket there is clear and old enough.
-  // The age test is written on the bits of avail, so that no carry chain
-  // sits in the loop.
-  logic rest_clear;
-  logic rest_passable;
-  logic jump;
-  logic step_one;
-
-  assign rest_clear    = (any_bits & from_position) == '0;
-  assign rest_passable = !avail[10] && (avail[9:3] != '0 || {1'b0, avail[2:0]} + {1'b0, position} >= 4'd7);
-  assign jump          = running && rest_clear && rest_passable;
-
   // An occupied bucket waits only for room in the bucket queues, which are
   // deep enough to hold every bucket between the read and retire ages.
-  assign pass_occupied = running && passable && occupied_here && (&(queue_room | ~own_here));
-  assign step_one      = running && passable && (!occupied_here || pass_occupied);
+  // A jump is always a step, so a step selects between the two next
+  // values that to_next chooses, each formed ahead of the decision.
+  assign step_one      = running && passable && (&(queue_room | ~own_here));
+  assign pass_occupied = step_one && occupied_here;
+  assign jump_ready    = rest_clear && rest_passable;
+  assign jump          = running && jump_ready;
+  assign to_next       = here[7] || jump_ready;
+  assign moving        = step_one && to_next;
 
+  // Running sums
   // The time advances at most two buckets per cycle, so its two low bits
-  // give the step. The three possible next values of avail and of the
-  // frontier are formed in parallel, and the decision only selects one.
+  // give the step.
   logic [1:0]         time_step;
+  bucket_t            delta;
   logic signed [10:0] avail_stay;
   logic signed [10:0] avail_step;
   logic signed [10:0] avail_jump;
+  logic signed [10:0] avail_end_stay;
+  logic signed [10:0] avail_end_move;
 
-  assign time_step     = now_bucket_next[1:0] - now_bucket[1:0];
-  assign delta         = bucket_t'(time_step);
-  assign avail_stay    = avail + 11'(delta);
-  assign avail_step    = avail + 11'(delta) - 11'sd1;
-  assign avail_jump    = avail + 11'(delta) + 11'(position) - 11'sd8;
-  assign moving        = jump || (step_one && here[7]);
-  assign frontier_next = moving   ? {frontier[9:3] + 1'b1, 3'b000}
-                       : step_one ? frontier + 1'b1
-                       :            frontier;
-  assign avail_next    = jump ? avail_jump : step_one ? avail_step : avail_stay;
+  assign time_step      = now_bucket_next[1:0] - now_bucket[1:0];
+  assign delta          = bucket_t'(time_step);
+  assign avail_stay     = avail + 11'(delta);
+  assign avail_step     = avail + 11'(delta) - 11'sd1;
+  assign avail_jump     = avail_end + 11'(delta) - 11'sd1;
+  assign avail_end_stay = avail_end + 11'(delta);
+  assign avail_end_move = avail_end + 11'(delta) - 11'sd8;
 
+  // Next flags
+  // Each lane's flags are formed for the three outcomes from the group
+  // views and the writer's set of this cycle. The view of the group after
+  // the frontier's (next_bits) is read from the lane a group early, so that
+  // a move takes its flags from flip-flops.
+  logic [LANES-1:0] set_group;
+  logic [LANES-1:0] set_next;
+  logic [LANES-1:0] own_stay;
+  logic [LANES-1:0] own_step;
+  logic [LANES-1:0] own_move;
+  logic [LANES-1:0] ahead_stay;
+  logic [LANES-1:0] ahead_step;
+  logic [LANES-1:0] ahead_move;
+
+  for (genvar k = 0; k < LANES; k++) begin : flags
+    assign set_group[k]  = set_valid[k] && set_index[k][7:3] == group;
+    assign set_next[k]   = set_valid[k] && set_index[k][7:3] == group_next;
+    assign own_stay[k]   = own_here[k] || (set_group[k] && set_index[k][2:0] == position);
+    assign own_step[k]   = |(group_bits[k] & {here[6:0], 1'b0})
+                           || (set_group[k] && set_index[k][2:0] == position + 1'b1);
+    assign own_move[k]   = next_bits[k][0] || (set_next[k] && set_index[k][2:0] == 3'd0);
+    assign ahead_stay[k] = own_ahead[k] || (set_group[k] && set_index[k][2:0] >= position);
+    assign ahead_step[k] = |(group_bits[k] & {from_position[6:0], 1'b0})
+                           || (set_group[k] && set_index[k][2:0] > position);
+    assign ahead_move[k] = next_bits[k] != '0 || set_next[k];
+  end
+
+  // State
+  // The step is tested ahead of the restart, which never comes with a step,
+  // because the step arrives last.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      running    <= 1'b0;
-      frontier   <= '0;
-      avail      <= '0;
-      group_next <= '0;
-      group_bits <= '0;
-    end else if (!running) begin
-      running    <= 1'b1;
-      frontier   <= restart_bucket;
-      avail      <= '0;
-      group_next <= 5'(restart_bucket >> 3) + 1'b1;
-      group_bits <= '0;
+      running     <= 1'b0;
+      frontier    <= '0;
+      avail       <= '0;
+      avail_end   <= -11'sd7;
+      group_next  <= '0;
+      group_ahead <= 5'd1;
+      group_bits  <= '0;
+      next_bits   <= '0;
+      own_here    <= '0;
+      own_ahead   <= '0;
     end else begin
-      frontier   <= frontier_next;
-      avail      <= avail_next;
-      if (moving)
-        group_next <= group_next + 1'b1;
+      running <= 1'b1;
 
-      // Track the frontier's group in every lane, with the writer's set of
-      // this cycle folded in, so that the view equals the register after
-      // the edge.
+      if (step_one) begin
+        frontier  <= to_next ? {frontier[9:3] + 1'b1, 3'b000} : frontier + 1'b1;
+        avail     <= jump_ready ? avail_jump : avail_step;
+        avail_end <= to_next ? avail_end_move : avail_end_stay;
+        own_here  <= to_next ? own_move : own_step;
+        own_ahead <= to_next ? ahead_move : ahead_step;
+      end else if (restart) begin
+        frontier  <= restart_bucket;
+        avail     <= '0;
+        avail_end <= 11'(restart_bucket[2:0]) - 11'sd7;
+        own_here  <= '0;
+        own_ahead <= '0;
+      end else begin
+        avail     <= avail_stay;
+        avail_end <= avail_end_stay;
+        own_here  <= own_stay;
+        own_ahead <= ahead_stay;
+      end
+
+      if (moving) begin
+        group_next  <= group_next + 1'b1;
+        group_ahead <= group_ahead + 1'b1;
+      end else if (restart) begin
+        group_next  <= 5'(restart_bucket >> 3) + 5'd1;
+        group_ahead <= 5'(restart_bucket >> 3) + 5'd2;
+      end
+
+      // Track the frontier's group and the next group in every lane, with
+      // the writer's set of this cycle folded in, so that each view equals
+      // the lane's register after the edge.
       for (int k = 0; k < LANES; k++)
-        if (moving)
-          group_bits[k] <= occupancy_group[k] | set_bits(set_valid[k], set_index[k], group_next);
-        else
+        if (moving) begin
+          group_bits[k] <= next_bits[k] | set_bits(set_valid[k], set_index[k], group_next);
+          next_bits[k]  <= occupancy_group[k] | set_bits(set_valid[k], set_index[k], group_ahead);
+        end else if (restart) begin
+          group_bits[k] <= '0;
+          next_bits[k]  <= '0;
+        end else begin
           group_bits[k] <= group_bits[k] | set_bits(set_valid[k], set_index[k], group);
+          next_bits[k]  <= next_bits[k] | set_bits(set_valid[k], set_index[k], group_next);
+        end
     end
 
   // The frontier's place in its group is also held one-hot (here) and as a
-  // mask of it and the buckets above (from_position), so that the decision
-  // reads the group bits through an AND-OR instead of a multiplexer.
+  // mask of it and the buckets above (from_position), so that the flags
+  // read the group bits through an AND-OR instead of a multiplexer.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       here          <= 8'd1;
       from_position <= 8'hFF;
+    end else if (step_one) begin
+      here          <= to_next ? 8'd1 : here << 1;
+      from_position <= to_next ? 8'hFF : from_position << 1;
     end else if (restart) begin
       here          <= 8'd1 << restart_bucket[2:0];
       from_position <= 8'hFF << restart_bucket[2:0];
-    end else if (moving) begin
-      here          <= 8'd1;
-      from_position <= 8'hFF;
-    end else if (step_one) begin
-      here          <= here << 1;
-      from_position <= from_position << 1;
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -225,12 +284,10 @@ module read_sequencer
     always_ff @(posedge clk or posedge rst)
       if (rst)
         value <= '0;
+      else if (step_one)
+        value <= to_next ? {value[9:3] + 1'b1, 3'b000} : value + 1'b1;
       else if (restart)
         value <= restart_bucket;
-      else if (moving)
-        value <= {value[9:3] + 1'b1, 3'b000};
-      else if (step_one)
-        value <= value + 1'b1;
 
     if (k < LANES) begin : lane_copy
       assign frontier_lane[k] = value;
@@ -660,13 +717,22 @@ module read_sequencer
         else $error("sequencer position flags %b %b disagree with the frontier %0d", here, from_position, frontier);
       assert (frontier_lane == {LANES{frontier}} && frontier_merge == frontier)
         else $error("sequencer frontier copies disagree with the frontier %0d", frontier);
+      assert (!(jump && !step_one))
+        else $error("sequencer jump at bucket %0d without a step", frontier);
+      assert (rest_passable == (!avail[10] && (avail[9:3] != '0 || {1'b0, avail[2:0]} + {1'b0, position} >= 4'd7)))
+        else $error("sequencer group end age disagrees with avail %0d at bucket %0d", avail, frontier);
     end
 `endif
 
-  // The copies are also proved equal to the frontier for any inputs
+  // The copies and the decision's flags are also proved equal to their
+  // sources for any inputs
 `ifdef FORMAL
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     assert (frontier_lane == {LANES{frontier}} && frontier_merge == frontier);
+    assert (avail_end == avail + 11'(position) - 11'sd7 && group_ahead == group_next + 1'b1);
+    for (int k = 0; k < LANES; k++)
+      assert (own_here[k] == |(group_bits[k] & here) && own_ahead[k] == |(group_bits[k] & from_position));
+  end
 `endif
 
 endmodule
