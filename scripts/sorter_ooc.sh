@@ -13,6 +13,7 @@
 # BUILD    build folder (default build), OUT the output folder inside it
 # UNITS    units placed, from sorter and sorter_lane (default both)
 # JOBS     nextpnr runs at a time, two threads each (default 2)
+# SDF      1 writes the routed delays of each run as <unit>_<seed>.sdf
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -63,10 +64,12 @@ for job in $(jobs -p); do wait "$job"; done
 for unit in $units; do
     for seed in 1 2 3 4; do
         throttle "$jobs_max"
+        sdf=()
+        [[ ${SDF:-0} == 1 ]] && sdf=(--sdf "$out/${unit}_$seed.sdf")
         nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --json "$out/$unit.json" \
             --out-of-context --placer static --freq 111 --seed "$seed" --threads 2 \
             --report "$out/${unit}_$seed.json" --write "$out/${unit}_placed_$seed.json" \
-            --placed-svg "$out/${unit}_placed_$seed.svg" \
+            --placed-svg "$out/${unit}_placed_$seed.svg" "${sdf[@]}" \
             --log "$out/${unit}_$seed.log" > /dev/null 2>&1 &
     done
 done

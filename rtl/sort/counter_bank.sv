@@ -33,6 +33,7 @@ module counter_bank
   input  logic [LANES-1:0][5:0]       lane_event,
   input  logic [4:0]                  global_event,
   input  logic [LANES-1:0][5:0]       retire_count,
+  input  logic [LANES-1:0]            retire_stale,
   input  logic [LANES-1:0][13:0]      flush_count,
 
   // FIFO discard counts, stable from discard_start until the next discard
@@ -112,6 +113,8 @@ module counter_bank
   logic           op_snap_write;
   amount_t        op_add;
   amount_t        op_event;
+  logic           op_carry;
+  logic           op_pending;
   amount_t        op_snap_add;
 
   logic           bus_pending;
@@ -219,12 +222,15 @@ module counter_bank
   amount_t [AMOUNTS-1:0]            amount_frozen;
   logic [UNITS-1:0]                 unit_increment;
   amount_t [AMOUNTS-1:0]            amount_increment;
+  logic [AMOUNTS-1:0]               amount_carry;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       unit_increment[k*6 +: 6] = lane_event[k];
       amount_increment[2*k]     = amount_t'(retire_count[k]);
       amount_increment[2*k + 1] = amount_t'(flush_count[k]);
+      amount_carry[2*k]         = retire_stale[k];
+      amount_carry[2*k + 1]     = 1'b0;
     end
     for (int g = 0; g < 5; g++)
       unit_increment[LANES*6 + g] = global_event[g];
@@ -233,7 +239,8 @@ module counter_bank
   // The visited pre-counter restarts from zero, and the event of its visit
   // cycle travels with the captured value instead. The restart, CLEAR and
   // power-up are synchronous resets, so that they map onto the flop's own
-  // reset input.
+  // reset input. A stale merge head adds to RETIRE as the carry into the
+  // pre-counter's adder, so that no second adder lies in front of it.
   always_ff @(posedge clk) begin
     for (int u = 0; u < UNITS; u++)
       if (por || clear || (visit && unit_select[u]))
@@ -244,7 +251,7 @@ module counter_bank
       if (por || clear || (visit && amount_select[a]))
         amount_count[a] <= '0;
       else
-        amount_count[a] <= amount_count[a] + amount_increment[a];
+        amount_count[a] <= amount_t'(({amount_count[a], 1'b1} + {amount_increment[a], amount_carry[a]}) >> 1);
 
     if (por) begin
       unit_frozen   <= '0;
@@ -259,26 +266,36 @@ module counter_bank
   // Captured value of the operation
   // ==========================================================================
 
-  amount_t selected_count;
-  amount_t selected_frozen;
+  // Each counter's value is chosen before the OR over every counter, so
+  // that no select follows that OR. A snapshot read takes the frozen
+  // pre-counter, which add_frozen marks one cycle ahead.
+  // A unit's one-bit event and a stale head both enter the update as the
+  // adder's carry, which keeps them out of the wide select of the amounts.
+  // At most one counter is selected, so the two never meet.
+  logic    add_frozen;
+  amount_t selected_add;
+  amount_t selected_snap_add;
   amount_t selected_event;
+  logic    selected_carry;
 
   always_comb begin
-    selected_count  = '0;
-    selected_frozen = '0;
-    selected_event  = '0;
+    selected_add      = '0;
+    selected_snap_add = '0;
+    selected_event    = '0;
+    selected_carry    = |(amount_carry & amount_select) || |(unit_increment & unit_select);
     for (int u = 0; u < UNITS; u++) begin
-      selected_count  |= amount_t'(unit_count[u])  & {AMOUNT_WIDTH{unit_select[u]}};
-      selected_frozen |= amount_t'(unit_frozen[u]) & {AMOUNT_WIDTH{unit_select[u]}};
-      selected_event  |= amount_t'(unit_increment[u] && unit_select[u]);
+      selected_add      |= (add_frozen ? amount_t'(unit_frozen[u]) : amount_t'(unit_count[u])) & {AMOUNT_WIDTH{unit_select[u]}};
+      selected_snap_add |= (snapshot ? amount_t'(unit_count[u]) : amount_t'(unit_frozen[u])) & {AMOUNT_WIDTH{unit_select[u]}};
     end
     for (int a = 0; a < AMOUNTS; a++) begin
-      selected_count  |= amount_count[a]     & {AMOUNT_WIDTH{amount_select[a]}};
-      selected_frozen |= amount_frozen[a]    & {AMOUNT_WIDTH{amount_select[a]}};
-      selected_event  |= amount_increment[a] & {AMOUNT_WIDTH{amount_select[a]}};
+      selected_add      |= (add_frozen ? amount_frozen[a] : amount_count[a]) & {AMOUNT_WIDTH{amount_select[a]}};
+      selected_snap_add |= (snapshot ? amount_count[a] : amount_frozen[a]) & {AMOUNT_WIDTH{amount_select[a]}};
+      selected_event    |= amount_increment[a] & {AMOUNT_WIDTH{amount_select[a]}};
     end
-    if (op_walk)
+    if (op_walk) begin
       selected_event = amount_t'(discard_count[op_link]);
+      selected_carry = 1'b0;
+    end
   end
 
   // ==========================================================================
@@ -323,6 +340,7 @@ module counter_bank
       op_index        <= '0;
       op_bus          <= 1'b0;
       op_bus_snapshot <= 1'b0;
+      add_frozen      <= 1'b0;
       op_walk         <= 1'b0;
       op_link         <= '0;
       op_base_zero    <= 1'b0;
@@ -330,6 +348,8 @@ module counter_bank
       op_snap_write   <= 1'b0;
       op_add          <= '0;
       op_event        <= '0;
+      op_carry        <= 1'b0;
+      op_pending      <= 1'b0;
       op_snap_add     <= '0;
       bus_pending     <= 1'b0;
       bus_index       <= '0;
@@ -360,29 +380,34 @@ module counter_bank
 
       case (step)
         STEP_CAPTURE: begin
-          step         <= STEP_HOLD;
+          step       <= STEP_HOLD;
+          op_pending <= pending_selected;
           if (op_bus) begin
             op_base_zero  <= op_bus_snapshot ? pending_selected && snap_zero_selected : cleared_selected;
             op_snap_write <= 1'b0;
-            op_add        <= !op_bus_snapshot ? selected_count
-                           : pending_selected ? selected_frozen
-                           : amount_t'(0);
+            op_add        <= selected_add;
             op_event      <= '0;
+            op_carry      <= 1'b0;
           end else begin
             op_base_zero      <= cleared_selected;
             op_snap_base_zero <= snapshot ? cleared_selected : snap_zero_selected;
             op_snap_write     <= pending_selected || snapshot;
-            op_add        <= selected_count;
+            op_add        <= selected_add;
             op_event      <= selected_event;
-            op_snap_add   <= snapshot ? selected_count
-                           : pending_selected ? selected_frozen
-                           : amount_t'(0);
+            op_carry      <= selected_carry;
+            op_snap_add   <= selected_snap_add;
           end
         end
 
+        // A snapshot read adds the frozen pre-counter only while the
+        // counter's snapshot is pending. That flag is applied here, a cycle
+        // after the capture, to keep the OR over every mark off the capture.
         STEP_HOLD: begin
           step   <= STEP_UPDATE;
-          op_add <= op_add + op_event;
+          if (add_frozen && !op_pending)
+            op_add <= '0;
+          else
+            op_add <= amount_t'(({op_add, 1'b1} + {op_event, op_carry}) >> 1);
         end
 
         STEP_UPDATE: begin
@@ -402,6 +427,7 @@ module counter_bank
         op_index        <= next_index;
         op_bus          <= next_bus;
         op_bus_snapshot <= next_bus_snapshot;
+        add_frozen      <= next_bus && next_bus_snapshot;
         op_walk         <= !next_bus && walk_active;
         op_link         <= walk_link;
         if (next_bus)
@@ -459,8 +485,10 @@ module counter_bank
         assert (!(unit_increment[u] && unit_count[u] == '1))
           else $error("counter_bank unit pre-counter %0d overflows", u);
       for (int a = 0; a < AMOUNTS; a++)
-        assert (33'(amount_count[a]) + 33'(amount_increment[a]) < 33'(2**AMOUNT_WIDTH))
+        assert (33'(amount_count[a]) + 33'(amount_increment[a]) + 33'(amount_carry[a]) < 33'(2**AMOUNT_WIDTH))
           else $error("counter_bank amount pre-counter %0d overflows", a);
+      assert (add_frozen == (op_bus && op_bus_snapshot))
+        else $error("counter_bank frozen select disagrees with the operation");
       assert (!(read_request && bus_pending))
         else $error("counter_bank read request while one is pending");
       assert (!(capture && $countones(counter_select) != 1))

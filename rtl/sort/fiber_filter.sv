@@ -501,19 +501,11 @@ module fiber_filter
   assign out_valid = out_count != 2'd0;
   assign out_item  = out_buffer[0];
 
-  // The merge's pop arrives last, so the next buffer is formed for both of
-  // its values and the pop only selects
   logic [1:0] count_kept;
   logic [1:0] count_popped;
-  item_t      first_kept;
-  item_t      first_popped;
-  item_t      second_next;
 
   assign count_kept   = out_count + 2'(move);
   assign count_popped = out_count + 2'(move) - 2'd1;
-  assign first_kept   = (move && out_count == 2'd0) ? head_item : out_buffer[0];
-  assign first_popped = (move && out_count != 2'd2) ? head_item : out_buffer[1];
-  assign second_next  = (move && out_count != 2'd0) ? head_item : out_buffer[1];
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -521,9 +513,15 @@ module fiber_filter
     else
       out_count <= out_pop ? count_popped : count_kept;
 
+  // The head item is written to the first free entry in every cycle, judged
+  // or not, and an entry beyond the count is never read. Only the count then
+  // waits for the verdict, and the merge's pop reaches the entries through
+  // their enable.
   always_ff @(posedge clk) begin
-    out_buffer[0] <= out_pop ? first_popped : first_kept;
-    out_buffer[1] <= second_next;
+    if (out_pop || out_count == 2'd0)
+      out_buffer[0] <= (out_count == 2'd2) ? out_buffer[1] : head_item;
+    if (out_count == 2'd1)
+      out_buffer[1] <= head_item;
   end
 
   // ==========================================================================

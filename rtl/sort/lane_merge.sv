@@ -197,7 +197,6 @@ module lane_merge
   bucket_t               position;
   logic                  crossing;
   logic [3:0]            next_frame;
-  logic [10:0]           next_frame_age;
   logic                  next_frame_before_zero;
 
   // The frame test is made on each source of the position, which the valid
@@ -211,9 +210,11 @@ module lane_merge
   assign next_frame = frame + 1'b1;
 
   // A frame began before the last zero when its first tick lies further back
-  // than the whole time elapsed since that zero.
-  assign next_frame_age         = now[10:0] - {next_frame, 7'b0};
-  assign next_frame_before_zero = now_young && {5'b0, next_frame_age} > now;
+  // than the whole time elapsed since that zero. That can only happen in the
+  // first 2,048 ticks, and there it means that the next frame starts after
+  // the time's own frame, so the frame numbers are compared without an
+  // adder. After frame 15 the number wraps to 0, which starts after no frame.
+  assign next_frame_before_zero = now_young && now[15:11] == '0 && frame != 4'hF && frame >= now[10:7];
 
   // ==========================================================================
   // Hit selection
@@ -326,6 +327,11 @@ module lane_merge
           assert (stale[k] == (age_of(now[10:1], stream_item[k].hit[BUCKET_TOP:BUCKET_LOW]) >= RETIRE_AGE))
             else $error("merge input %0d stale flag disagrees with the head age", k);
         end
+
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (next_frame_before_zero == (now_young && {5'b0, 11'(now[10:0] - {next_frame, 7'b0})} > now))
+        else $error("merge frame start before zero disagrees with the elapsed time");
 
   always_ff @(posedge clk)
     if (!rst && initialized)

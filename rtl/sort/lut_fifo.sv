@@ -55,25 +55,38 @@ module lut_fifo #(
     // The head word sits in flops and the RAM holds the words behind it. A
     // word pushed into an empty or emptying FIFO goes straight to the head,
     // and the read pointer steps over its copy in the RAM.
-    // The pop arrives last, so both of its cases are formed and it selects.
-    logic                stored;
+    // The head loads through its enable with a data select of its own, and
+    // the flag that words wait in the RAM is a flop, so that the late pop
+    // passes one LUT on the way to each data bit and to the enable.
+    logic stored;
+    logic head_load;
+    logic head_from_memory;
 
-    assign stored = level > (DEPTH_LOG2+1)'(1);
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        stored <= 1'b0;
+      else if (push != pop)
+        stored <= push ? level != '0 : level > (DEPTH_LOG2+1)'(2);
+
+    assign head_load        = pop ? stored || push : push && !head_valid;
+    assign head_from_memory = pop && stored;
 
     always_ff @(posedge clk or posedge rst)
       if (rst)
         read_pointer <= '0;
-      else if (pop ? stored || push : push && level == '0)
+      else if (head_load)
         read_pointer <= read_pointer + 1'b1;
 
     always_ff @(posedge clk)
-      if (pop) begin
-        if (stored)
-          head_data <= memory[read_pointer];
-        else if (push)
-          head_data <= push_data;
-      end else if (push && level == '0)
-        head_data <= push_data;
+      if (head_load)
+        head_data <= head_from_memory ? memory[read_pointer] : push_data;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!rst)
+        assert (stored == (level > (DEPTH_LOG2+1)'(1)))
+          else $error("lut_fifo stored flag disagrees with level %0d", level);
+`endif
   end else begin : combinational
     always_ff @(posedge clk or posedge rst)
       if (rst)

@@ -104,19 +104,16 @@ module merge_node
     else
       count <= count + 2'(take) - 2'(pop);
 
-  always_ff @(posedge clk)
-    case ({take, pop})
-      2'b10: buffer[count[0]] <= incoming;
-      2'b01: buffer[0]        <= buffer[1];
-      2'b11: begin
-        if (count == 2'd2) begin
-          buffer[0] <= buffer[1];
-          buffer[1] <= incoming;
-        end else
-          buffer[0] <= incoming;
-      end
-      default: ;
-    endcase
+  // An input's item is written to the first free entry in every cycle with
+  // room, taken or not, and an entry beyond the count is never read. The
+  // pop from above then only reaches the enable, and input a's take, which
+  // implies room, only the last select of each data bit.
+  always_ff @(posedge clk) begin
+    if (pop || count == 2'd0)
+      buffer[0] <= take_a ? a_item : room ? b_item : buffer[1];
+    if (count == 2'd1)
+      buffer[1] <= incoming;
+  end
 
   assign valid = count != '0;
   assign item  = buffer[0];

@@ -301,13 +301,6 @@ module sorter
     .stale_drop     (stale_drop)
   );
 
-  // RETIRE of a lane counts its unread hits and its stale merge heads
-  logic [LANES-1:0][5:0] lane_retire;
-
-  always_comb
-    for (int k = 0; k < LANES; k++)
-      lane_retire[k] = retire_count[k] + 6'(stale_drop[k]);
-
   // ==========================================================================
   // Hits held per lane, counted in FLUSH when the datapath resets
   // ==========================================================================
@@ -317,17 +310,38 @@ module sorter
   // datapath reset, when every event source is already cleared, it moves
   // to FLUSH.
   //
-  // The count takes the retire count and the stale drop as terms of its own
-  // sum instead of their sum for RETIRE, so that no carry chain lies in front
-  // of its adder. A bucket holds at most 36 hits, so that sum never wraps.
+  // The count is kept as two sums, each with one adder from registered
+  // terms. held_single takes the hits that leave one at a time, as a negated
+  // count formed in one LUT level, with the popped hit as the carry in, and
+  // held_retired takes the retire counts. Both wrap alike, so their
+  // difference is exact while fewer than 2^14 hits are held.
   logic [LANES-1:0][13:0] held;
+  logic [LANES-1:0][13:0] held_single;
+  logic [LANES-1:0][13:0] held_retired;
+  logic [LANES-1:0][13:0] held_leaving;
   logic [LANES-1:0][13:0] flush_count;
   logic [LANES-1:0][5:0]  lane_event;
   logic [4:0]             global_event;
 
+  // Minus the number of set flags, written without an adder so that every
+  // bit is one LUT of the four flags
+  function automatic logic [13:0] minus_count(input logic [3:0] flags);
+    logic odd;
+    logic two_or_three;
+    odd          = ^flags;
+    two_or_three = (flags[0] & flags[1]) ^ (flags[2] & flags[3])
+                 ^ ((flags[0] ^ flags[1]) & (flags[2] ^ flags[3]));
+    return {{12{|flags}}, !(&flags) && (two_or_three ^ odd), odd};
+  endfunction
+
   always_comb
     for (int k = 0; k < LANES; k++) begin
       lane_event[k] = fate_valid[k] ? 6'(1) << fate[k] : 6'(0);
+      held[k] = held_single[k] - held_retired[k];
+      held_leaving[k] = minus_count({fate_valid[k] && fate[k] != FATE_WRITE,
+                                     stale_drop[k],
+                                     out_event != OUT_NONE && out_event_lane == 2'(k),
+                                     (k == 1 && filter_drop[0]) || (k == 3 && filter_drop[1])});
       flush_count[k] = datapath_reset ? held[k] : 14'd0;
     end
 
@@ -337,20 +351,18 @@ module sorter
                          out_event == OUT_MERGED};
 
   always_ff @(posedge clk or posedge por)
-    if (por)
-      held <= '0;
-    else
+    if (por) begin
+      held_single  <= '0;
+      held_retired <= '0;
+    end else
       for (int k = 0; k < LANES; k++)
-        if (datapath_reset)
-          held[k] <= '0;
-        else
-          held[k] <= held[k]
-                   + 14'(popping[k])
-                   - 14'(fate_valid[k] && fate[k] != FATE_WRITE)
-                   - 14'(retire_count[k])
-                   - 14'(stale_drop[k])
-                   - 14'(out_event != OUT_NONE && out_event_lane == 2'(k))
-                   - 14'((k == 1 && filter_drop[0]) || (k == 3 && filter_drop[1]));
+        if (datapath_reset) begin
+          held_single[k]  <= '0;
+          held_retired[k] <= '0;
+        end else begin
+          held_single[k]  <= 14'(({held_single[k], 1'b1} + {held_leaving[k], popping[k]}) >> 1);
+          held_retired[k] <= held_retired[k] + 14'(retire_count[k]);
+        end
 
   // ==========================================================================
   // Counters
@@ -368,7 +380,8 @@ module sorter
     .por           (por),
     .lane_event    (lane_event),
     .global_event  (global_event),
-    .retire_count  (lane_retire),
+    .retire_count  (retire_count),
+    .retire_stale  (stale_drop),
     .flush_count   (flush_count),
     .discard_start (in_discard_done[0]),
     .discard_count (in_discard_count),

@@ -17,6 +17,7 @@ module tb_counter_bank;
   logic [LANES-1:0][5:0]         lane_event;
   logic [4:0]                    global_event;
   logic [LANES-1:0][5:0]         retire_count;
+  logic [LANES-1:0]              retire_stale;
   logic [LANES-1:0][13:0]        flush_count;
   logic                          discard_start;
   logic [LINK_COUNT-1:0][9:0]    discard_count;
@@ -62,7 +63,7 @@ module tb_counter_bank;
       for (int f = 0; f < 6; f++)
         if (lane_event[k][f])
           add(k * 32 + f, 1);
-      add(k * 32 + 6, retire_count[k]);
+      add(k * 32 + 6, retire_count[k] + retire_stale[k]);
       add(k * 32 + 7, flush_count[k]);
     end
     for (int g = 0; g < 5; g++)
@@ -105,6 +106,7 @@ module tb_counter_bank;
     lane_event    = '0;
     global_event  = '0;
     retire_count  = '0;
+    retire_stale  = '0;
     flush_count   = '0;
     discard_start = 1'b0;
     discard_count = '0;
@@ -128,6 +130,9 @@ module tb_counter_bank;
         if (load > 0 && $urandom_range(3) < load)
           lane_event[k][$urandom_range(5)] = 1'b1;
         retire_count[k] = (load == 3 && $urandom_range(3) == 0) ? 6'($urandom_range(36)) : 6'd0;
+        // An odd amount comes as its even part and a stale head
+        retire_stale[k] = retire_count[k][0];
+        retire_count[k][0] = 1'b0;
         flush_count[k]  = ($urandom_range(4999) == 0) ? 14'($urandom_range(9000)) : 14'd0;
       end
       global_event = '0;
