@@ -112,8 +112,6 @@ module counter_bank
   logic           op_snap_base_zero;
   logic           op_snap_write;
   amount_t        op_add;
-  amount_t        op_event;
-  logic           op_carry;
   logic           op_pending;
   amount_t        op_snap_add;
 
@@ -330,6 +328,20 @@ module counter_bank
     else if (snap_step)
       memory[{1'b1, op_index}] <= saturated;
 
+  // Values of the operation, loaded through the enable alone so that the
+  // wide selects reach their flops without the step's multiplexer
+  amount_t captured_add;
+  amount_t captured_event;
+  logic    captured_carry;
+
+  always_ff @(posedge clk)
+    if (capture) begin
+      captured_add   <= selected_add;
+      captured_event <= selected_event;
+      captured_carry <= selected_carry;
+      op_snap_add    <= selected_snap_add;
+    end
+
   // ==========================================================================
   // Sequencing
   // ==========================================================================
@@ -347,10 +359,7 @@ module counter_bank
       op_snap_base_zero <= 1'b0;
       op_snap_write   <= 1'b0;
       op_add          <= '0;
-      op_event        <= '0;
-      op_carry        <= 1'b0;
       op_pending      <= 1'b0;
-      op_snap_add     <= '0;
       bus_pending     <= 1'b0;
       bus_index       <= '0;
       bus_snapshot    <= 1'b0;
@@ -385,17 +394,10 @@ module counter_bank
           if (op_bus) begin
             op_base_zero  <= op_bus_snapshot ? pending_selected && snap_zero_selected : cleared_selected;
             op_snap_write <= 1'b0;
-            op_add        <= selected_add;
-            op_event      <= '0;
-            op_carry      <= 1'b0;
           end else begin
             op_base_zero      <= cleared_selected;
             op_snap_base_zero <= snapshot ? cleared_selected : snap_zero_selected;
             op_snap_write     <= pending_selected || snapshot;
-            op_add        <= selected_add;
-            op_event      <= selected_event;
-            op_carry      <= selected_carry;
-            op_snap_add   <= selected_snap_add;
           end
         end
 
@@ -407,7 +409,8 @@ module counter_bank
           if (add_frozen && !op_pending)
             op_add <= '0;
           else
-            op_add <= amount_t'(({op_add, 1'b1} + {op_event, op_carry}) >> 1);
+            op_add <= amount_t'(({captured_add, 1'b1} + {op_bus ? amount_t'(0) : captured_event,
+                                                          !op_bus && captured_carry}) >> 1);
         end
 
         STEP_UPDATE: begin
