@@ -264,31 +264,27 @@ module counter_bank
   // Captured value of the operation
   // ==========================================================================
 
-  // Each counter's value is chosen before the OR over every counter, so
-  // that no select follows that OR. A snapshot read takes the frozen
-  // pre-counter, which add_frozen marks one cycle ahead.
   // A unit's one-bit event and a stale head both enter the update as the
   // adder's carry, which keeps them out of the wide select of the amounts.
   // At most one counter is selected, so the two never meet.
-  logic    add_frozen;
-  amount_t selected_add;
-  amount_t selected_snap_add;
+  amount_t selected_count;
+  amount_t selected_frozen;
   amount_t selected_event;
   logic    selected_carry;
 
   always_comb begin
-    selected_add      = '0;
-    selected_snap_add = '0;
-    selected_event    = '0;
-    selected_carry    = |(amount_carry & amount_select) || |(unit_increment & unit_select);
+    selected_count  = '0;
+    selected_frozen = '0;
+    selected_event  = '0;
+    selected_carry  = |(amount_carry & amount_select) || |(unit_increment & unit_select);
     for (int u = 0; u < UNITS; u++) begin
-      selected_add      |= (add_frozen ? amount_t'(unit_frozen[u]) : amount_t'(unit_count[u])) & {AMOUNT_WIDTH{unit_select[u]}};
-      selected_snap_add |= (snapshot ? amount_t'(unit_count[u]) : amount_t'(unit_frozen[u])) & {AMOUNT_WIDTH{unit_select[u]}};
+      selected_count  |= amount_t'(unit_count[u])  & {AMOUNT_WIDTH{unit_select[u]}};
+      selected_frozen |= amount_t'(unit_frozen[u]) & {AMOUNT_WIDTH{unit_select[u]}};
     end
     for (int a = 0; a < AMOUNTS; a++) begin
-      selected_add      |= (add_frozen ? amount_frozen[a] : amount_count[a]) & {AMOUNT_WIDTH{amount_select[a]}};
-      selected_snap_add |= (snapshot ? amount_count[a] : amount_frozen[a]) & {AMOUNT_WIDTH{amount_select[a]}};
-      selected_event    |= amount_increment[a] & {AMOUNT_WIDTH{amount_select[a]}};
+      selected_count  |= amount_count[a]     & {AMOUNT_WIDTH{amount_select[a]}};
+      selected_frozen |= amount_frozen[a]    & {AMOUNT_WIDTH{amount_select[a]}};
+      selected_event  |= amount_increment[a] & {AMOUNT_WIDTH{amount_select[a]}};
     end
     if (op_walk) begin
       selected_event = amount_t'(discard_count[op_link]);
@@ -329,17 +325,20 @@ module counter_bank
       memory[{1'b1, op_index}] <= saturated;
 
   // Values of the operation, loaded through the enable alone so that the
-  // wide selects reach their flops without the step's multiplexer
+  // wide selects reach their flops without the step's multiplexer. A
+  // snapshot read takes the frozen pre-counter, which add_frozen marks a
+  // cycle ahead.
+  logic    add_frozen;
   amount_t captured_add;
   amount_t captured_event;
   logic    captured_carry;
 
   always_ff @(posedge clk)
     if (capture) begin
-      captured_add   <= selected_add;
+      captured_add   <= add_frozen ? selected_frozen : selected_count;
       captured_event <= selected_event;
       captured_carry <= selected_carry;
-      op_snap_add    <= selected_snap_add;
+      op_snap_add    <= snapshot ? selected_count : selected_frozen;
     end
 
   // ==========================================================================
