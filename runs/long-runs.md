@@ -407,3 +407,14 @@ no hit at the stream. The model comparison has two more checks per case (26
 against 24), from the checks added in this release; which two was not read
 from the logs. The four bad-input self-tests of the summary failed as
 expected.
+
+## At the release 2.2 commit
+
+`make long` on a clean clone of 358d8bd (the receive-side flags and the
+sort-domain timing changes of release 2.2), with `BUILD` set to an empty
+folder, took 571 s of wall time beside the two release runs. Its summary
+equals that of 7af22f6 line for line once the commit, the simulation wall
+times and the build paths are left out (compared with `diff`), so every
+rate, latency, spacing and counter above holds at 358d8bd. The run ended
+with `Known misses: 1, other failures: 0`, the listed miss again being the
+first header spacing of `burst_all_links`.
