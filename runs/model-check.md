@@ -187,3 +187,13 @@ eight lines PASS, on a host at a load of 20 to 35 from the release runs:
 The bucket model took 162 s against 45 s at 042a5e1 because of the load.
 The count word of 27dbd39 (each word also holds the lane's total and copy S a
 flag for a total of one) is not in the pipeline model.
+
+## At the release 2.2 commit
+
+`make model` on a clean clone of 358d8bd (models unchanged) passed, all
+eight lines PASS, with the same state counts as at 7af22f6 (bucket
+8,571,072 states in 34 s, pipeline 5,169,212 in 23 s, and each of the six
+broken variants failing on its assertion), in 88 s of wall time. The frontier
+flags, the histogram block rule, the carry-in counts and the merge buffers of
+release 2.2 are not in the models, which describe the bucket ring and the
+lane pipeline only.
