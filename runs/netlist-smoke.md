@@ -150,3 +150,17 @@ them with the synthesis stage's `build_id.json`. The second line is the
 same record judged against a file with another BUILD_ID, which must fail.
 The netlist build took 1,749 s and the simulation 420 s on a host at a load
 of 23 to 38 from the release runs.
+
+## At the release 2.2 commit
+
+`make netlist-smoke` on a clean clone of 358d8bd with `BUILD` set to an empty
+folder synthesized the image again (VERSION 0x00020002, BUILD_ID 0x6152d006,
+BUILD_STATE 1), passed the block RAM model check (48,571 passed, 0 failed),
+ran the smoke case on the netlist of 46,537 LUT4, 44,659 TRELLIS_FF, 6,490
+CCU2C, 900 TRELLIS_DPR16X4 and 130 DP16KD at all 36 links, and ended with
+
+    PASS smoke: 27 passed, 0 failed
+    PASS smoke: fails against another BUILD_ID (26 passed, 1 failed)
+
+The netlist build took 573 s and the simulation 247 s beside the two release
+runs, 1,326 s in all.
