@@ -164,3 +164,24 @@ Every file is at or above 90 %, the lowest being `merge_node.sv` at 93.3 %,
 then `link_receiver.sv` at 97.0 %. The eleven lines never reached are listed at the end of the report:
 `merge_node.sv` 113-114, `link_receiver.sv` 366-370 and 438,
 `bus_master.sv` 306-307 and `read_sequencer.sv` 210.
+
+## At the release 2.2 commit
+
+`make coverage COVERAGE_JOBS=3 COVERAGE_TIMEOUT_SCALE=4` on a clean clone of
+358d8bd with `BUILD` set to an empty folder ended with `coverage: PASS` after
+1,925 s of wall time beside the two release runs. A first start of the same
+run stopped when the host's disk filled, and it was run again from an empty
+folder. The generated `runs/coverage-report.md` is now that run's report.
+
+| Data | Commit | Lines covered | Of | % |
+|------|--------|---------------|----|---|
+| unit testbenches and top cases | 358d8bd (release 2.2) | 3,074 | 3,083 | 99.7 |
+| top cases alone | 358d8bd (release 2.2) | 3,021 | 3,083 | 98.0 |
+
+Every file is at or above 90 %, the lowest being `link_receiver.sv` at
+97.0 %. The merge node's buffer of release 2.2 loads an entry every cycle, so
+its two unreached lines of release 2.1 are gone. The nine lines never reached
+are `link_receiver.sv` 366-370 and 438, `bus_master.sv` 306-307 and
+`read_sequencer.sv` 269, the same code as at 7af22f6 in the receiver and bus
+master, and in the sequencer the saturated frontier age, which moved from line
+210 with the frontier rework.
