@@ -168,3 +168,12 @@ The top cases (34, all passing) took 540 s, synthesis 497 s, the model's unit
 tests 218 s and the receive-side unit test 182 s. The two new checks are the
 SymbiYosys proofs of the register copies (`sorter-copies` and
 `receive-copies`).
+
+## At the release 2.2 commit
+
+`.ci/run` on a clean clone of b8727de (the `rtl/` and `tests/` of release 2.2,
+358d8bd, with later run records) with an empty HOME and an empty build
+folder passed 27 of 27 checks in 453 s wall and 4,162 s CPU on 15 cores, at a
+load average of 4 to 15 while the grade-7 release routed beside it. The new
+check is the SymbiYosys proof of the histogram's block rule
+(`histogram-take`).
