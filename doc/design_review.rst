@@ -256,29 +256,28 @@ not yet run, and the README lists it among the known issues.
 ================================
 
 Every cover named in section 1 was run again on clean clones of commit
-7af22f6, release 2.1, with the commands in the following table. The results
-at release 2.0 (042a5e1) are given beside them.
+358d8bd, release 2.2, with the commands in the following table. The results
+at release 2.1 (7af22f6) are given beside them.
 
 ==============================================  =====================  ==============================================  =========================================
-Covers                                          Command                Result at 7af22f6                               Result at 042a5e1
+Covers                                          Command                Result at 358d8bd                               Result at 7af22f6
 ==============================================  =====================  ==============================================  =========================================
-top cases, unit tests, planted faults,          ``make test``          26 checks pass, 34 top cases, no miss           24 checks pass, 32 top cases, no miss
+top cases, unit tests, planted faults,          ``make test``          27 checks pass, 34 top cases, no miss           26 checks pass, 34 top cases, no miss
 proofs of the register copies
-sorter cases of RV-05, RV-06, RV-10 to RV-12    ``make test``          pass (sorter unit test)                         RV-05, RV-06, RV-10 pass; RV-11, RV-12
-                                                                                                                       arithmetic only
-top case of DR-13 (``burst_one_lane``)          ``make test``          pass, deadline drops judged                     pass, 83.33 MHz
-lost-frame and identification cases             ``make test``          pass (``frame_counter_skips``,                  not yet cases
-(RV-14 to RV-31)                                                       ``registers_global``, unit tests)
+sorter cases of RV-05, RV-06, RV-10 to RV-12    ``make test``          pass (sorter unit test)                         pass (sorter unit test)
+top case of DR-13 (``burst_one_lane``)          ``make test``          pass, deadline drops judged                     pass, deadline drops judged
+lost-frame and identification cases             ``make test``          pass (``frame_counter_skips``,                  pass (``frame_counter_skips``,
+(RV-14 to RV-31)                                                       ``registers_global``, unit tests)               ``registers_global``, unit tests)
 long cases (DR-10)                              ``make long``          four pass, ``burst_all_links`` listed miss      four pass, ``burst_all_links`` listed miss
 Murphi models and broken variants               ``make model``         pass, six variants fail as expected             pass, six variants fail as expected
-crossing check on routed delays (DR-09)         ``make release``       1,359 endpoints per routed seed, none failing   1,359 endpoints per seed at both grades,
-                                                                                                                       none failing
+crossing check on routed delays (DR-09)         ``make release``       1,359 endpoints per routed seed, none failing   1,359 endpoints per routed seed, none
+                                                                                                                       failing
 sort clock at grade 7 (DR-13, RV-13)            ``make release``       83.33 MHz met on four of four seeds             83.33 MHz met on four of four seeds
-                                                ``SPEED=7``            (94.12 to 99.46 MHz)                            (91.12 to 94.40 MHz)
+                                                ``SPEED=7``            (86.87 to 97.49 MHz)                            (94.12 to 99.46 MHz)
 ==============================================  =====================  ==============================================  =========================================
 
-The runs are recorded in ``runs/release-2.1-speed7.md``,
-``runs/release-2.1-speed8.md``, ``runs/long-runs.md``, ``runs/model-check.md``,
+The runs are recorded in ``runs/release-2.2-speed7.md``,
+``runs/release-2.2-speed8.md``, ``runs/long-runs.md``, ``runs/model-check.md``,
 ``runs/ci-time.md``, ``runs/checks-2.1.md`` and ``runs/lost-frames-cases.md``.
 
 3. Arithmetic Changed from the Plan

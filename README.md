@@ -10,73 +10,89 @@ ports, registers and contention outcomes in `doc/interface.rst`.
 
 ## Status
 
-Release 2.1 is commit 7af22f6. It keeps the function, pins, rates and
-interface clocks of release 2.0 (commit 042a5e1) and adds a per-link
-LOST_FRAMES counter (specification 8.4), the image identification registers
-VERSION, BUILD_ID and BUILD_STATE with BUILD_ID as the bitstream's USERCODE
-(section 12.4) and the release package of `make package`. The receive side
-and the sorter were reworked for margin at grade 7. `make release SPEED=7`
-and `make release SPEED=8` placed and routed 7af22f6 from clean checkouts,
-and the sign-off runs below were made on clean clones of it. Later commits
-change documents, run records and test scripts, except 87252b7 and 7fbe281,
-which rewrite four lines of `rtl/sort/sorter_lane.sv` so that Icarus can build
-the image for the four-state run (known issue 29). Two later receive-side timing commits (1383e79, a18bdda), which met every clock on four of four grade-7 seeds with a committed-seed rx_clk_l margin of 9.5 % (`runs/receive-ooc-speed7-2.1.md`), were taken back out of the main line, because they came after the release runs and had no full CI run; they are for the next release. Every row names the
-record under `runs/` that holds its figures.
+Release 2.2 is commit 358d8bd, and it is made at speed grade 8 only. At
+grade 7 its committed seed misses rx_clk_l by 1.3 % (98.73 MHz) while the
+three other seeds meet every clock, so the release rule is not met there and
+no grade-7 package was made (known issue 2). Release 2.1 (commit 7af22f6)
+stays the last image that met the release rule at both grades.
 
-The sign-off targets of release 2.1 are given in the following table.
+Release 2.2 keeps the function, pins, rates, interface clocks and formats of
+release 2.1 and brings the sort domain to its out-of-context bar at grade 7:
+the whole sorter with both filters and the histograms meets 111 MHz on three
+of four seeds (one of four at release 2.1). The frontier decision reads
+registered flags, the lane's S1 age tests take their own bucket copy, the
+histogram take waits on a registered block flag, and stale heads, unit events
+and popped hits enter the counter bank and the held count as adder carries.
+It also carries the receive-side flags of 1383e79 and a18bdda (the time's
+valid flag registered per link and the parser's hit-ready flag), VERSION
+0x00020002, and a release flow in which a seed stopped by its time limit
+counts as a missed seed. Every sort and receive unit testbench gives the case
+logs of release 2.1 cycle for cycle, and `make long` gives its summary line
+for line. `make release SPEED=7` and `make release SPEED=8` placed and routed
+358d8bd from clean checkouts, and the sign-off runs below were made on clean
+clones of it. Later commits change documents and run records only. Every row
+names the record under `runs/` that holds its figures.
 
-| Target | Measured at 7af22f6 | Result | Record |
+The sign-off targets of release 2.2 are given in the following table.
+
+| Target | Measured at 358d8bd | Result | Record |
 |--------|---------------------|--------|--------|
-| Every clock at grade 7 on the committed seed 1 and one of three others, no allow-fail | seeds 1, 2 and 4 meet every clock, seed 3 misses rx_clk_l at 98.61 MHz; committed seed 1: ref_clk 164.74, rx_clk_l 105.75, rx_clk_r 117.70, sort_clk 96.22, tx_clk 148.06 MHz | met (3 of 4; release 2.0 4 of 4) | `runs/release-2.1-speed7.md` |
-| Least margin per clock at grade 7, over the seeds that meet (release 2.0 over four seeds) | ref_clk 13.0 % (14.6), rx_clk_l 5.8 % (4.6), rx_clk_r 8.0 % (9.2), sort_clk 12.9 % (9.3), tx_clk 11.4 % (9.0) | recorded | `runs/release-2.1-speed7.md` |
-| Every clock at grade 8, same commit, committed seed 2 | seeds 1 and 2 meet every clock, seeds 3 and 4 had not finished routing after 3,600 s when recorded; committed seed 2: ref_clk 164.85, rx_clk_l 122.64, rx_clk_r 129.17, sort_clk 99.49, tx_clk 161.26 MHz | met by the release rule (2 of 2 routed seeds), seeds 3 and 4 not reported (known issue 31) | `runs/release-2.1-speed8.md` |
-| Least margin per clock at grade 8 (release 2.0) | over seeds 1 and 2: ref_clk 31.9 % (28.6), rx_clk_l 22.6 % (12.0), rx_clk_r 27.6 % (18.5), sort_clk 19.4 % (24.7), tx_clk 29.0 % (14.7) | recorded | `runs/release-2.1-speed8.md` |
-| Hold | no hold line on any routed seed; nextpnr checks hold inside one clock net only, and paths between clocks are bounded by the crossing check | met as far as checked (known issue 12) | `runs/release-2.1-speed7.md`, `runs/nextpnr-hold-check.md` |
-| Every clock crossing listed, synchronized and bounded on routed delays | 1,359 endpoints on every grade-7 seed, none unsynchronized; worst Gray bus skew 2.69 of 8.00 ns, worst held data 2.68 of 16.00 ns (seed 4); 1,359 on grade-8 seeds 1 and 2, none unsynchronized, worst held data 2.41 of 20.00 ns | met | `runs/release-2.1-speed7.md`, `runs/release-2.1-speed8.md` |
-| Bitstream packs, with BUILD_ID as USERCODE | every seed that met its clocks packed; USERCODE 0x09f6c44a read back by ecpunpack from the grade-7 package; nextpnr writes no bitstream for a seed that misses, so `make release SPEED=7` ended with status 1 on seed 3 (known issue 30) | met for the committed seeds | `runs/release-2.1-speed7.md` |
-| Release package | `make package` of the committed seed: bitstream and SVF with the USERCODE, manifest with commit, BUILD_ID, grade, seed, clocks against targets, utilization and SHA-256 sums; the manifest script fails on a missing report or a missed clock (14 self-test cases) | made at grade 7 and grade 8 | `runs/release-2.1-speed7.md`, `runs/package-speed8-2ed651a.md` |
-| Image identification read back | VERSION 0x00020001, BUILD_ID and BUILD_STATE read over SPI in `registers_global` and on the netlist and compared with the synthesis stage's `build_id.json`; the comparison fails against another BUILD_ID | met | `runs/image-identification.md`, `runs/netlist-smoke.md` |
+| Every clock at grade 7 on the committed seed 1 and one of three others, no allow-fail | seeds 2, 3 and 4 meet every clock; the committed seed 1 misses rx_clk_l at 98.73 MHz (ref_clk 154.18, rx_clk_r 115.93, sort_clk 96.54, tx_clk 147.71 MHz) | **not met**: the committed seed misses by 1.3 % (3 of 4 seeds meet; release 2.1 met the rule with 3 of 4, known issue 2) | `runs/release-2.2-speed7.md` |
+| Least margin per clock at grade 7, over the seeds that meet (release 2.1, release 2.0) | over seeds 2 to 4: ref_clk 25.2 % (13.0, 14.6), rx_clk_l 3.8 % (5.8, 4.6), rx_clk_r 9.0 % (8.0, 9.2), sort_clk 4.2 % (12.9, 9.3), tx_clk 11.3 % (11.4, 9.0) | recorded | `runs/release-2.2-speed7.md` |
+| Every clock at grade 8, same commit, committed seed 2 | four of four seeds meet every clock; committed seed 2: ref_clk 186.60, rx_clk_l 110.56, rx_clk_r 129.65, sort_clk 109.58, tx_clk 164.93 MHz | met (4 of 4; release 2.1 3 of 4) | `runs/release-2.2-speed8.md` |
+| Least margin per clock at grade 8, over four seeds (release 2.1, release 2.0) | ref_clk 35.2 % (31.9, 28.6), rx_clk_l 10.6 % (22.6, 12.0), rx_clk_r 19.8 % (27.6, 18.5), sort_clk 28.8 % (19.4, 24.7), tx_clk 28.0 % (29.0, 14.7) | recorded | `runs/release-2.2-speed8.md` |
+| Hold | no hold line on any routed seed; nextpnr checks hold inside one clock net only, and paths between clocks are bounded by the crossing check | met as far as checked (known issue 12) | `runs/release-2.2-speed7.md`, `runs/release-2.2-speed8.md` |
+| Every clock crossing listed, synchronized and bounded on routed delays | 1,359 endpoints on every routed seed of both grades, none unsynchronized; grade 7 worst Gray bus skew 2.85 of 8.00 ns, held data at most 2.60 ns (seed 1 checked by hand); grade 8 worst Gray bus skew 2.37 of 8.00 ns, held data at most 2.38 ns | met | `runs/release-2.2-speed7.md`, `runs/release-2.2-speed8.md` |
+| Bitstream packs, with BUILD_ID as USERCODE | every seed that met its clocks packed at both grades; the grade-7 committed seed has no bitstream because it missed a clock; USERCODE 0x6152d006 read back by ecpunpack from the grade-8 package | met | `runs/release-2.2-speed7.md`, `runs/release-2.2-speed8.md` |
+| Release package | `make package` of the committed seed: bitstream and SVF with the USERCODE, manifest with commit, BUILD_ID, grade, seed, clocks against targets, utilization and SHA-256 sums; the manifest script fails on a missing report or a missed clock (14 self-test cases) | made at grade 8 (seed 2); not made at grade 7 | `runs/release-2.2-speed7.md`, `runs/release-2.2-speed8.md` |
+| Image identification read back | VERSION 0x00020002, BUILD_ID and BUILD_STATE read over SPI in `registers_global` and on the netlist and compared with the synthesis stage's `build_id.json`; the comparison fails against another BUILD_ID | met | `runs/image-identification.md`, `runs/netlist-smoke.md` |
 | Lost frames per link against the model | `frame_counter_skips` (one frame, a burst of six, a skip across FFFF, step-backs, a counter-cut frame, SNAPSHOT and CLEAR), `link_phase_wander` (2 on the wandering link, 0 on the others), `dead_link` (3); the 2^16 wrap in the model's unit tests only | met | `runs/lost-frames-cases.md`, `runs/lost-frames-rtl.md` |
 | Pins, banks and I/O standards of release 1.0 | `constraints/` identical to 21e5a76, pin check against iodb.json passes, 23 faulty LPFs fail | met | `doc/pin_bank_plan.rst` |
 | Rates and interface clocks of release 1.0 | ref_clk 125, rx_clk 100 (edge 200), tx_clk 125 (edge 250), sort_clk 83.33 MHz at both grades | met | `doc/specification.rst` section 2 |
-| Each unit within a tenth of its release 2.0 size | every unit within 10 % of 042a5e1 in LUT-equivalents, largest the link receiver at +8.7 %; RTL lines changed recorded, not bounded (link receiver 29.9 %, sequencer and merge 13.3 %, sorter lane 11.4 %, register bus 10.8 %, fiber filter 10.5 %) | met | `doc/unit_size_2.1.rst`, `runs/unit-size-2.1.md` |
-| Line coverage of `rtl/` at least 90 % per file | 99.6 % (3,033 of 3,044 lines), 97.9 % from the top cases alone, lowest file `merge_node.sv` 93.3 % | met | `runs/coverage.md` |
+| Each unit within a tenth of its release 2.0 size | every unit within 10 % of 042a5e1 in LUT-equivalents, largest the link receiver at +8.8 % and the read sequencer and merge at +4.5 %; RTL lines changed recorded, not bounded (link receiver 34.8 %, read sequencer and merge 31.7 %, sorter lane 21.1 %, register bus 15.0 %, fiber filter 10.5 %) | met | `doc/unit_size_2.2.rst`, `runs/unit-size-2.2.md` |
+| Line coverage of `rtl/` at least 90 % per file | 99.7 % (3,074 of 3,083 lines), 98.0 % from the top cases alone, lowest file `link_receiver.sv` 97.0 % | met | `runs/coverage.md` |
 | Smoke test on the synthesized netlist | 27 checks pass at all 36 links, among them VERSION, BUILD_ID and BUILD_STATE | met | `runs/netlist-smoke.md` |
-| Four-state Icarus run, no unknown control output after reset | Icarus cannot build 7af22f6; on 7fbe281 (four lines of `sorter_lane.sv` rewritten) 1,409,169 samples and 494 SPI frames after the soft reset of each domain, none unknown, model comparison passed; 5 of 6 planted faults caught, one listed miss | not met on the release commit, met on 7fbe281 (known issue 29) | `runs/four-state.md` |
-| Full-length rates (`make long`) | design load 35.14 Mhit/s in, 24.98 out, efficiency 78.5 % against 75 %, largest latency 3.83 us; output capacity 30.26 Mhit/s, equal to release 2.0 | met, with `burst_all_links` a listed miss (known issue 1) | `runs/long-runs.md` |
+| Four-state Icarus run, no unknown control output after reset | on the release commit: 1,409,169 samples and 494 SPI frames after the soft reset of each domain, none unknown, model comparison passed; 5 of 6 planted faults caught, one listed miss | met (known issue 7) | `runs/four-state.md` |
+| Full-length rates (`make long`) | design load 35.14 Mhit/s in, 24.98 out, efficiency 78.5 % against 75 %, largest latency 3.83 us; output capacity 30.26 Mhit/s; the summary equals that of release 2.1 line for line | met, with `burst_all_links` a listed miss (known issue 1) | `runs/long-runs.md` |
 | Murphi models | bucket and pipeline models pass, six broken variants fail | met | `runs/model-check.md` |
-| CI (`make test`) | 26 checks pass, 34 top cases, 540 s wall at a load of 8 to 18 | met | `runs/ci-time.md` |
+| CI (`make test`) | 27 checks pass, 34 top cases, 453 s wall on a clean clone with an empty HOME | met | `runs/ci-time.md` |
 
-Release 2.0 (042a5e1) met every clock on four of four seeds at both grades,
-and release 1.0 (21e5a76) at grade 8 on three of four
-(`runs/release-2.0-speed7.md`, `runs/release-2.0-speed8.md`,
-`runs/release-1.0-speed8.md`). Their coverage, netlist smoke, four-state,
-long and model runs are recorded beside those of release 2.1.
+Release 2.1 (7af22f6) met every clock on three of four seeds at both grades
+(grade-7 seed 3 missed rx_clk_l at 98.61 MHz, grade-8 seed 3 was stopped
+unrouted), release 2.0 (042a5e1) on four of four at both grades, and release
+1.0 (21e5a76) at grade 8 on three of four (`runs/release-2.1-speed7.md`,
+`runs/release-2.1-speed8.md`, `runs/release-2.0-speed7.md`,
+`runs/release-2.0-speed8.md`, `runs/release-1.0-speed8.md`). Their coverage,
+netlist smoke, four-state, long and model runs are recorded beside those of
+release 2.2.
 
 The other items are given in the following table.
 
 | Item | State | Evidence |
 |------|-------|----------|
 | Full-size RTL: 36 receivers with training, 8b/10b, error and lost-frame counters, hit decoders with time walk, four sorter lanes, sequencer and merge with stale-head drop, both fiber cluster filters, time-over-threshold histograms, framer and three transmit lanes, run control, timestamp, SPI and register bus with image identification, real PLLs, edge clocks and I/O cells on the committed pins | built | `rtl/` |
-| Utilization at 7af22f6 | 69,826 TRELLIS_COMB (83.5 %), 44,434 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 46,410 LUT4 and 6,424 CCU2C (43,585 and 5,703 at 042a5e1) | `runs/release-2.1-speed7.md` |
+| Utilization at 358d8bd | 70,119 TRELLIS_COMB (83.8 %), 44,659 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 46,537 LUT4 and 6,490 CCU2C (46,410 and 6,424 at 7af22f6, 43,585 and 5,703 at 042a5e1) | `runs/release-2.2-speed8.md` |
 | Timing fixes for grade 7 in release 2.1 | receive side: a copy of the counter engine's plan and of the rx time per group of three links, registered forced visits and decodes, parser flags formed on arrival, all proved equal to their sources; sorter: histogram lookup and update, read generator load from a count word that carries the lane's total, merge take, filter and FIFO buffers, frontier and flush copies proved | `runs/receive-ooc-speed7-2.1.md`, `runs/sorter-ooc-speed7-2.1.md` |
+| Timing fixes for grade 7 in release 2.2 | sorter: frontier decision from registered flags, an inverted bucket copy for the lane's S1 age tests, histogram take from a registered block flag, stale heads, unit events and popped hits as adder carries in the counter bank and held count, buffers that load every cycle; receive side: the time's valid flag registered per link and the parser's hit-ready flag; every unit case log equal to release 2.1's | `runs/sorter-ooc-speed7-2.2.md`, `runs/receive-ooc-speed7-2.1.md` |
 | Block RAM regions | every DP16KD given a region was tried on the netlist of 042a5e1 (three of four seeds met, worst least margin 0.9 % against 4.6 %, lane_ram still lost 14 to 21 RAMs) and on 7af22f6 (four of four seeds met, worst least margin 3.5 % against 5.8 % of the meeting default seeds); the default regions (lane_ram and control) are kept | `runs/bram-regions-speed7-042a5e1.md`, `runs/bram-regions-speed7-2.1.md` |
 | Router | router1; router2 routed the seed that router1 left unrouted at 21e5a76 but missed four clocks by 10 to 19 % | `runs/router2-speed7-21e5a76.md` |
 | Top-level testbench at 36 links against the reference model | 34 short cases, every link drifting at 0.25 ps/us within +-250 ps, `link_phase_wander` losing sync and training again, `frame_counter_skips`, `reset_tx_gap` with the 16 idle slots after a tx release checked, deadline drops of `burst_one_lane` judged against the items behind them; all pass, no listed miss | `tests/cases/top/`, `runs/lost-frames-cases.md`, `runs/transmit-checks-2.1.md` |
 | Register map coverage by the top cases | 462 of 462 requirements, every register read and every writable one written | `scripts/check_register_coverage.py` |
-| Proofs of the timing copies | SymbiYosys PDR in `make test`: sorter frontier and flush copies (`sorter-copies`), receive-side plan, decode and time copies (`receive-copies`), each with planted divergences refuted | `runs/sorter-ooc-speed7-2.1.md`, `runs/receive-ooc-speed7-2.1.md` |
+| Proofs of the timing copies | SymbiYosys PDR in `make test`: sorter frontier and flush copies, the frontier flags and the lane's S1 bucket copy (`sorter-copies`), the histogram's block rule at hold depths 2 and 3 (`histogram-take`), receive-side plan, decode, time and parser flag copies (`receive-copies`), each with planted divergences refuted | `runs/sorter-frontier-speed7.md`, `runs/sorter-histogram-take-speed7.md`, `runs/receive-ooc-speed7-2.1.md` |
 | Review of the changed specification | RV-14 to RV-31 on lost frames and identification, each with its fix or reason and cover; RV-11 and RV-12 now measured by sorter cases | `doc/design_review.rst` |
-| CI time (`make test`) | 540 s wall, 4,601 s CPU, 26 checks pass, on a clean clone of 7af22f6 at a load of 8 to 18 | `runs/ci-time.md` |
+| CI time (`make test`) | 453 s wall, 4,162 s CPU, 27 checks pass, on a clean clone with the `rtl/` and `tests/` of 358d8bd at a load of 4 to 15 | `runs/ci-time.md` |
 
-Every figure of the first table is rebuilt from a clean checkout of 7af22f6
-with `make release SPEED=7` and `make release SPEED=8` (about 45 and more than 60
-minutes of wall time side by side on a loaded host), `make long`,
-`make coverage COVERAGE_JOBS=3 COVERAGE_TIMEOUT_SCALE=4`, `make netlist-smoke`,
-`make four-state` (on 7fbe281), `make model` and `make unit-size
-UNIT_BASE=042a5e1 UNIT_LINES=recorded UNIT_DOC=doc/unit_size_2.1.rst`, each with
-`BUILD` set to an empty folder.
+Every figure of the first table is rebuilt from a clean checkout of 358d8bd
+with `PNR_TIMEOUT=9000 make release SPEED=7` and `PNR_TIMEOUT=9000 make release
+SPEED=8` (101 and 52 minutes of wall time side by side on a loaded
+host), `make long`, `make coverage COVERAGE_JOBS=3 COVERAGE_TIMEOUT_SCALE=4`,
+`make netlist-smoke`, `make four-state`, `make four-state-plants`, `make model`
+and `make unit-size UNIT_BASE=042a5e1 UNIT_LINES=recorded
+UNIT_DOC=doc/unit_size_2.2.rst`, each with `BUILD` set to an empty folder.
 
-A board is programmed from the package of `make package SPEED=8` (or 7),
+A board is programmed from the package of `make package SPEED=8` (or 7; at
+release 2.2 only the grade-8 package meets the release rule, so a grade-7
+board takes the package of release 2.1),
 which writes `build/package/speed<N>/` for the committed seed of that grade
 (2 at grade 8, 1 at grade 7), and `make release` ends with the same step.
 `readout.svf` is played with a JTAG SVF player and loads the configuration
@@ -100,8 +116,8 @@ following table.
 | receive_side, 18 links | 133 | 145.2 / 153.5 / 133.2 / 152.5 | `runs/receive-ooc.md` (commit b89b5d6, grade 8, before the snapshot accumulate) |
 | sorter_lane, grade 8 | 111 | 172.7 / 174.8 / 168.3 / 168.0 | `runs/sorter-ooc-speed7.md` (commit 1e94b11) |
 | sorter_lane, grade 7 | 111 | 143.6 / 144.7 / 143.7 / 140.7 | `runs/sorter-ooc-speed7-2.1.md` (commit 27dbd39) |
-| sorter with both filters and the histograms, grade 8 | 111 | 124.4 / 118.6 / 128.0 / 128.2 | `runs/sorter-ooc-speed7-2.1.md` (commit 166e810) |
-| sorter with both filters and the histograms, grade 7 | 111 | 110.2 / 108.4 / 112.7 / 108.3 (1 of 4) | `runs/sorter-ooc-speed7-2.1.md` (commit 166e810; 105.7 / 111.4 / 107.6 / 105.1 at 62d50d5), known issue 4 |
+| sorter with both filters and the histograms, grade 8 | 111 | 104.4 / 126.6 / 134.4 / 134.2 (3 of 4) | `runs/sorter-ooc-speed7-2.2.md` (commit 358d8bd; 124.4 / 118.6 / 128.0 / 128.2 at 166e810) |
+| sorter with both filters and the histograms, grade 7 | 111 | 112.1 / 110.4 / 111.7 / 119.2 (3 of 4) | `runs/sorter-ooc-speed7-2.2.md` (commit 358d8bd; 110.2 / 108.4 / 112.7 / 108.3 at 166e810), known issue 4 |
 | tot_histogram | 111 | 124.5 / 123.9 / 126.5 / 125.5 | `runs/histogram-ooc.md` (commit 467fad3, grade 8) |
 | fiber_filter | 111 | 173.2 / 162.6 / 168.2 / 169.4 | `runs/four-state.md` (commit ede41c3, grade 8) |
 | transmit, grade 8 | 166 | 213.4 / 211.0 / 209.4 / 218.5 | `runs/transmit-ooc-speed7.md` (commit b1df005) |
@@ -109,7 +125,7 @@ following table.
 | control, grade 8 | 166 | 219.8 / 225.5 / 215.8 / 213.4 | `runs/image-identification.md` (commit ca4a625, with the identification registers) |
 | control, grade 7 | 166 | 193.8 / 192.2 / 193.5 / 189.1 | `runs/control-ooc-speed7.md` (commit 89c6ced, before the identification registers, not rerun; release 1.0 RTL 171.5 / 161.7 / 172.1 / 190.1) |
 | receive_side, one link, grade 7 | 133 | 163.3 / 165.0 / 158.3 / 163.3 | `runs/receive-ooc-speed7-2.1.md` (commit ea6d39c) |
-| receive_side, 18 links, grade 7 | 133 | 136.1 / 133.1 / 124.7 / 135.0 (3 of 4) | `runs/receive-ooc-speed7-2.1.md` (commit ea6d39c, with LOST_FRAMES; 111.2 / 110.3 / 130.6 / 126.1 at 042a5e1) |
+| receive_side, 18 links, grade 7 | 133 | 130.7 / 141.6 / 141.1 / 141.7 (3 of 4) | `runs/receive-ooc-speed7-2.1.md` (commit a18bdda, in release 2.2; 136.1 / 133.1 / 124.7 / 135.0 at ea6d39c, 111.2 / 110.3 / 130.6 / 126.1 at 042a5e1) |
 
 ## Use
 
@@ -189,17 +205,23 @@ committed.
    (about 1 us more latency for every hit) or sending fewer hits than can
    leave in time, and neither was made (`runs/long-runs.md`,
    `runs/merge-stale-heads.md`).
-2. The least margin of release 2.1 at speed grade 7 is rx_clk_l, 5.8 % on the
-   committed seed 1 (105.75 MHz, 4.6 % at release 2.0), and seed 3 misses
-   rx_clk_l at 98.61 MHz, so three of four seeds meet every clock where
-   release 2.0 met four of four (`runs/release-2.1-speed7.md`). The time
-   copy's path of release 2.0 is gone. The worst rx_clk_l paths now stay
-   inside one link: from its synchronized state at the left edge through the
-   frame parser's enables to the parser's hit data registers, which are placed
-   toward the middle near the hit decoder and input FIFO (1.71 ns of logic and
-   7.75 ns of routing on seed 1). The image grew to 83.5 % of the TRELLIS_COMB
-   sites (77 % at 042a5e1), mostly from LOST_FRAMES. Release 1.0's ref_clk
-   miss on seed 4 at grade 8 is gone since release 2.0.
+2. Release 2.2 is not made at speed grade 7. Its committed seed 1 misses
+   rx_clk_l at 98.73 MHz (1.3 %) while seeds 2 to 4 meet every clock
+   (`runs/release-2.2-speed7.md`). The failing path also limits rx_clk_l on
+   the committed seeds of both grades (9.21 ns on grade-7 seed 2, 9.05 ns on
+   grade-8 seed 2). It runs inside link 8 at the left edge, from its
+   synchronized state through the training enable and the time copy's valid
+   flag to the enable of the link's counter accumulator, with two routes of
+   2.3 to 2.8 ns. The least rx_clk_l margin over the meeting grade-7 seeds is
+   3.8 % (5.8 % at release 2.1, 4.6 % at 2.0), and at grade 8 it is 10.6 % on
+   the committed seed (22.6 % at 2.1). The fix left for the next release is a
+   registered count enable per link in front of the accumulator, which moves
+   each count by one rx_clk cycle and must be checked against the snapshot
+   rule of specification 8.4. Grade-7 seed 3 meets sort_clk by only 4.2 %,
+   through an input FIFO's block RAM read without an output register into lane
+   3's grant 24 columns away (known issue 6). The image takes 83.8 % of the
+   TRELLIS_COMB sites, and router1 took up to 4,628 s at grade 7. Release
+   1.0's ref_clk miss on seed 4 at grade 8 is gone since release 2.0.
 3. The image is above its size estimate: 46,537 LUT4 and 6,490 CCU2C after
    synthesis of 358d8bd (46,410 and 6,424 at 7af22f6, 43,585 and 5,703 at
    042a5e1, 43,130 and 5,650 at 21e5a76) against 48,280 LUTs, and 130 block
@@ -236,8 +258,10 @@ committed.
    after nets, so a few cells of one unit are constrained with another (flops
    are checked against their source file). The lane_ram region does not hold
    its block RAMs: 32 of 80 lie outside it on the committed grade-7 seed of
-   7af22f6, 24 and 17 on the committed seeds of release 2.0, with no warning
-   from nextpnr. A probe design shows the annealing refinement pushing a
+   358d8bd and of 7af22f6, 30 on the committed grade-8 seed of 358d8bd, and
+   24 and 17 on the committed seeds of release 2.0, with no warning from
+   nextpnr. On grade-7 seed 3 of 358d8bd an input FIFO's block RAM 24 columns
+   from its lane sets the least sort_clk margin (4.2 %). A probe design shows the annealing refinement pushing a
    constrained cell out when it swaps it with a free one (`doc/floorplan.rst`
    section 6). Giving every block RAM a region (`FLOORPLAN_REGIONS` with
    `fifo_ram_l`, `fifo_ram_r`, `sort_ram` and `output_ram`) was tried on the
@@ -446,11 +470,16 @@ committed.
     release commit 358d8bd itself (`runs/four-state.md`). CI builds the image
     with Verilator and Yosys only, so a construct that Icarus cannot take is
     still found only by `make four-state`.
-30. `make release` ends with status 1 when any seed misses a clock, because
-    nextpnr without `--timing-allow-fail` writes no bitstream for it, even
-    where the release rule (the committed seed and one of three others) is
-    met. At grade 7 on 7af22f6 it ended so on seed 3 after finishing every
-    other step, the package included (`runs/release-2.1-speed7.md`).
+30. Closed in release 2.2. A seed that misses a clock, or that `pnr.sh` stops
+    at its time limit (it now leaves a `stopped` note, which the timing check
+    counts as a missed seed), no longer fails `make release` by itself. The
+    timing check's release rule decides, and every finished seed must pass the
+    crossing check and have a bitstream. The flow unit test passes with a
+    stopped other seed and fails with a stopped committed seed and with a
+    stopped seed that left a stale report. At grade 7 on 358d8bd the target
+    ended with status 1 for the missed clock of the committed seed. No seed
+    reached its limit in the release runs, so the stopped path was exercised
+    by the unit test only.
 31. Closed in release 2.2. At 7af22f6 grade-8 seed 4 met every clock after
     5,307 s of routing and seed 3 was stopped unrouted by the 7,200 s limit,
     so three of four seeds met (`runs/release-2.1-speed8.md`). At 358d8bd all
