@@ -50,10 +50,14 @@ of 2.53 and 2.77 ns between LUTs (1.71 ns of logic, 8.42 ns of routing,
 10.13 ns against 10.00). The receive-side out-of-context runs at a18bdda met
 133 MHz on three of four seeds with this logic. In the whole image the
 accumulator's enable logic lies several tiles from the link at the crowded
-left edge, and its two long routes detour. The fix left for the next release is a registered
-count enable per link in front of the accumulator, which moves each count
-by one rx_clk cycle and needs the snapshot rule of specification 8.4
-checked against it.
+left edge, and its two long routes detour. A first try at the fix, after this run and not in the image, registered
+the counter events of each link in front of its accumulators (cleared with
+the group's clear). The receive-side unit test then failed 8 of 3,776 checks
+with "snapshot of 1 links matching no single cycle". LOST_FRAMES is added
+apart from the accumulators and was not delayed with them, which is the
+likely cause, though the failing checks were not traced further. The fix
+left for the next release delays both by the same rx_clk cycle and needs the
+snapshot rule of specification 8.4 checked against it.
 
 Seed 3's sort_clk margin of 4.2 % (86.87 MHz) comes from an input FIFO's
 block RAM (input FIFO 35 at (55,70)) read without an output register into
