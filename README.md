@@ -217,15 +217,16 @@ committed.
    the committed seed (22.6 % at 2.1). Registering the counter events per link
    in front of the accumulators was tried on a tree after 358d8bd and is not
    in the image: the receive-side unit test then failed 8 of 3,776 checks
-   ("snapshot of 1 links matching no single cycle"), because LOST_FRAMES,
-   which is added apart from the accumulators, was not delayed with them. The
-   fix left for the next release delays both by the same cycle and must be
-   checked against the snapshot rule of specification 8.4. Grade-7 seed 3
-   meets sort_clk by only 4.2 %, through an input FIFO's block RAM read
-   without an output register into lane 3's grant 24 columns away (known issue
-   6). The image takes 83.8 % of the TRELLIS_COMB sites, and router1 took up
-   to 4,628 s at grade 7. Release 1.0's ref_clk miss on seed 4 at grade 8 is
-   gone since release 2.0.
+   ("snapshot of 1 links matching no single cycle"). LOST_FRAMES, which is
+   added apart from the accumulators, was not delayed with them, which is the
+   likely cause, though the failing checks were not traced further. The fix
+   left for the next release delays both by the same cycle and must be checked
+   against the snapshot rule of specification 8.4. Grade-7 seed 3 meets
+   sort_clk by only 4.2 %, through an input FIFO's block RAM read without an
+   output register into lane 3's grant 24 columns away (known issue 6). The
+   image takes 83.8 % of the TRELLIS_COMB sites, and router1 took up to 4,628
+   s at grade 7. Release 1.0's ref_clk miss on seed 4 at grade 8 is gone since
+   release 2.0.
 3. The image is above its size estimate: 46,537 LUT4 and 6,490 CCU2C after
    synthesis of 358d8bd (46,410 and 6,424 at 7af22f6, 43,585 and 5,703 at
    042a5e1, 43,130 and 5,650 at 21e5a76) against 48,280 LUTs, and 130 block
