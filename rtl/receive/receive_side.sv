@@ -696,6 +696,14 @@ module receive_side #(
       events[HITS]             = written_event;
     end
 
+    // The events are registered beside the link before the accumulators,
+    // which sit in the group's counter logic, away from the link's state.
+    // A clear drops the registered events with the accumulators.
+    logic [COUNTERS-1:0] events_held;
+
+    always_ff @(posedge clk)
+      events_held <= (por || group_clear[G]) ? '0 : events;
+
     link_counters #(
       .COUNTERS (COUNTERS),
       .SATURATE (SATURATE),
@@ -703,7 +711,7 @@ module receive_side #(
     ) counters (
       .clk              (clk),
       .counter_reset    (por || group_clear[G]),
-      .events           (events),
+      .events           (events_held),
       .take_snapshot    (group_snapshot[G]),
       .plan             (group_send[G]),
       .plan_index       (group_index[G]),
@@ -721,6 +729,23 @@ module receive_side #(
     logic        lost_carry;
     logic        lost_high;
 
+    // The lost-frames gap and its event are registered with the other
+    // events, so that every count of the link moves by the same cycle and a
+    // snapshot still sees one cycle of the link. The parser holds the gap for
+    // the event's cycle only, so the registered gap is zero in the cycle
+    // after its event, as the carry step below needs.
+    logic        lost_event_held;
+    logic [15:0] lost_frames_held;
+
+    always_ff @(posedge clk)
+      if (por || group_clear[G]) begin
+        lost_event_held  <= 1'b0;
+        lost_frames_held <= '0;
+      end else begin
+        lost_event_held  <= lost_frames_event;
+        lost_frames_held <= lost_frames;
+      end
+
     // Bit 0 of the sum only carries the carry in
     /* verilator lint_off UNUSEDSIGNAL */
     logic [17:0] lost_sum;
@@ -730,7 +755,7 @@ module receive_side #(
     // bits on each of two steps. The gap enters in the cycle of its event
     // and the carry in the next, when the parser has cleared the gap. The
     // half below the adder carries the carry in, which keeps it in the chain.
-    assign lost_sum = {1'b0, lost_count[15:0], lost_carry} + {1'b0, lost_frames, lost_carry};
+    assign lost_sum = {1'b0, lost_count[15:0], lost_carry} + {1'b0, lost_frames_held, lost_carry};
 
     // The count itself wraps, and a flag that the read data applies marks
     // saturation. This keeps the carry out of the sum off the 32 count bits.
@@ -741,9 +766,9 @@ module receive_side #(
         lost_high      <= 1'b0;
         lost_carry     <= 1'b0;
       end else begin
-        lost_high  <= lost_frames_event;
-        lost_carry <= lost_frames_event && lost_sum[17];
-        if (lost_frames_event || lost_high)
+        lost_high  <= lost_event_held;
+        lost_carry <= lost_event_held && lost_sum[17];
+        if (lost_event_held || lost_high)
           lost_count <= {lost_sum[16:1], lost_count[31:16]};
         if (lost_high && lost_sum[17])
           lost_saturated <= 1'b1;
@@ -780,7 +805,7 @@ module receive_side #(
         lost_shown       <= 1'b0;
         lost_copy_select <= 1'b0;
       end else begin
-        lost_shown       <= lost_window && link_select[j] && !lost_frames_event;
+        lost_shown       <= lost_window && link_select[j] && !lost_event_held;
         lost_copy_select <= lost_copy_read && link_select[j];
       end
 
