@@ -81,6 +81,31 @@ module clock_reset #(
 
     assign power_up_reset_ref = ref_hold;
 
+    // Each start-up sequencer takes its own counter and hold as well, equal
+    // to the shared one cycle for cycle, so that the placer can keep them
+    // beside the sequencer at its edge clock. With the shared hold, the route
+    // across the device to the tx sequencer's reset was timed as a ref_clk
+    // path of 8.52 ns at speed grade 7. The I/O testbench checks every copy
+    // against the shared hold in every cycle.
+    localparam int STARTS = 3;
+
+    logic [STARTS-1:0] start_hold;
+
+    for (genvar k = 0; k < STARTS; k++) begin : start_power_up
+        /* verilator lint_off PROCASSINIT */
+        (* keep *) logic [POWER_UP_BITS-1:0] count = '0;
+        (* keep *) logic                     hold  = 1'b0;
+        /* verilator lint_on PROCASSINIT */
+
+        always_ff @(posedge ref_clk) begin
+            if (count != POWER_UP_BITS'(POWER_UP_CYCLES))
+                count <= count + 1'b1;
+            hold <= (count != POWER_UP_BITS'(POWER_UP_CYCLES));
+        end
+
+        assign start_hold[k] = hold;
+    end
+
     // ------------------------------------------------------------------------
     // PLLs
     // ------------------------------------------------------------------------
@@ -293,7 +318,7 @@ module clock_reset #(
 
     edge_clock_start rx_start_l (
         .clock     (ref_clk),
-        .reset     (power_up_hold),
+        .reset     (start_hold[0]),
         .pll_lock  (rx_lock_l),
         .eclk_stop (rx_stop_l),
         .ddr_reset (rx_ddr_reset_l)
@@ -301,7 +326,7 @@ module clock_reset #(
 
     edge_clock_start rx_start_r (
         .clock     (ref_clk),
-        .reset     (power_up_hold),
+        .reset     (start_hold[1]),
         .pll_lock  (rx_lock_r),
         .eclk_stop (rx_stop_r),
         .ddr_reset (rx_ddr_reset_r)
@@ -309,7 +334,7 @@ module clock_reset #(
 
     edge_clock_start tx_start (
         .clock     (ref_clk),
-        .reset     (power_up_hold),
+        .reset     (start_hold[2]),
         .pll_lock  (core_lock),
         .eclk_stop (tx_stop),
         .ddr_reset (tx_ddr_reset)

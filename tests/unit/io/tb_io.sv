@@ -29,6 +29,7 @@ module tb_io;
     int passed = 0;
     int hold_copy_cycles = 0;
     int hold_copy_errors = 0;
+    int start_copy_errors = 0;
     int failed = 0;
 
     task automatic report(input string name, input bit ok, input string detail);
@@ -225,11 +226,14 @@ module tb_io;
         .pad       (lane_pin)
     );
 
-    // ref_clk copy of the power-up hold
+    // ref_clk copy of the power-up hold, and the copies of the start-up
+    // sequencers
     always @(negedge ref_clk) begin
         hold_copy_cycles++;
         if (power_up_reset_ref !== power_up_reset)
             hold_copy_errors++;
+        if (clocks.start_hold !== {3{power_up_reset}})
+            start_copy_errors++;
     end
 
     always @(posedge tx_clk) begin
@@ -373,6 +377,9 @@ module tb_io;
 
         report("ref_clk power-up hold equals the shared one", hold_copy_cycles > 64 && hold_copy_errors == 0,
                $sformatf("%0d of %0d cycles differ", hold_copy_errors, hold_copy_cycles));
+        report("start-up sequencer power-up holds equal the shared one",
+               hold_copy_cycles > 64 && start_copy_errors == 0,
+               $sformatf("%0d of %0d cycles differ", start_copy_errors, hold_copy_cycles));
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
