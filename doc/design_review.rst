@@ -256,13 +256,13 @@ not yet run, and the README lists it among the known issues.
 ================================
 
 Every cover named in section 1 was run again on clean clones of commit
-358d8bd, release 2.2, with the commands in the following table. The results
-at release 2.1 (7af22f6) are given beside them.
+b6c9381, release 2.3, with the commands in the following table. The results
+at release 2.2 (358d8bd) are given beside them.
 
 ==============================================  =====================  ==============================================  =========================================
-Covers                                          Command                Result at 358d8bd                               Result at 7af22f6
+Covers                                          Command                Result at b6c9381                               Result at 358d8bd
 ==============================================  =====================  ==============================================  =========================================
-top cases, unit tests, planted faults,          ``make test``          27 checks pass, 34 top cases, no miss           26 checks pass, 34 top cases, no miss
+top cases, unit tests, planted faults,          ``make test``          27 checks pass, 34 top cases, no miss           27 checks pass, 34 top cases, no miss
 proofs of the register copies
 sorter cases of RV-05, RV-06, RV-10 to RV-12    ``make test``          pass (sorter unit test)                         pass (sorter unit test)
 top case of DR-13 (``burst_one_lane``)          ``make test``          pass, deadline drops judged                     pass, deadline drops judged
@@ -271,13 +271,13 @@ lost-frame and identification cases             ``make test``          pass (``f
 long cases (DR-10)                              ``make long``          four pass, ``burst_all_links`` listed miss      four pass, ``burst_all_links`` listed miss
 Murphi models and broken variants               ``make model``         pass, six variants fail as expected             pass, six variants fail as expected
 crossing check on routed delays (DR-09)         ``make release``       1,359 endpoints per routed seed, none failing   1,359 endpoints per routed seed, none
-                                                                                                                       failing
-sort clock at grade 7 (DR-13, RV-13)            ``make release``       83.33 MHz met on four of four seeds             83.33 MHz met on four of four seeds
-                                                ``SPEED=7``            (86.87 to 97.49 MHz)                            (94.12 to 99.46 MHz)
+                                                                       (grade-7 seed 2 not routed)                     failing
+sort clock at grade 7 (DR-13, RV-13)            ``make release``       83.33 MHz met on the three routed seeds         83.33 MHz met on four of four seeds
+                                                ``SPEED=7``            (93.38 to 93.91 MHz); seed 2 stopped unrouted   (86.87 to 97.49 MHz)
 ==============================================  =====================  ==============================================  =========================================
 
-The runs are recorded in ``runs/release-2.2-speed7.md``,
-``runs/release-2.2-speed8.md``, ``runs/long-runs.md``, ``runs/model-check.md``,
+The runs are recorded in ``runs/release-2.3-speed7.md``,
+``runs/release-2.3-speed8.md``, ``runs/long-runs.md``, ``runs/model-check.md``,
 ``runs/ci-time.md``, ``runs/checks-2.1.md`` and ``runs/lost-frames-cases.md``.
 
 3. Arithmetic Changed from the Plan

@@ -10,89 +10,88 @@ ports, registers and contention outcomes in `doc/interface.rst`.
 
 ## Status
 
-Release 2.2 is commit 358d8bd, and it is made at speed grade 8 only. At
-grade 7 its committed seed misses rx_clk_l by 1.3 % (98.73 MHz) while the
-three other seeds meet every clock, so the release rule is not met there and
-no grade-7 package was made (known issue 2). Release 2.1 (commit 7af22f6)
-stays the last image that met the release rule at both grades.
+Release 2.3 is commit b6c9381, and it is made at both speed grades. At grade
+8 four of four seeds meet every clock, and at grade 7 the committed seed 1
+and seeds 3 and 4 meet every clock while seed 2 was stopped unrouted at its
+9,000 s limit, so the release rule (the committed seed and at least one
+other) is met at both grades and both packages were made. Release 2.2
+(358d8bd) was made at grade 8 only, and release 2.1 (7af22f6) was the last
+image before this one to meet the rule at both grades.
 
-Release 2.2 keeps the function, pins, rates, interface clocks and formats of
-release 2.1 and brings the sort domain to its out-of-context bar at grade 7:
-the whole sorter with both filters and the histograms meets 111 MHz on three
-of four seeds (one of four at release 2.1). The frontier decision reads
-registered flags, the lane's S1 age tests take their own bucket copy, the
-histogram take waits on a registered block flag, and stale heads, unit events
-and popped hits enter the counter bank and the held count as adder carries.
-It also carries the receive-side flags of 1383e79 and a18bdda (the time's
-valid flag registered per link and the parser's hit-ready flag), VERSION
-0x00020002, and a release flow in which a seed stopped by its time limit
-counts as a missed seed. Every sort and receive unit testbench gives the case
-logs of release 2.1 cycle for cycle, and `make long` gives its summary line
-for line. `make release SPEED=7` and `make release SPEED=8` placed and routed
-358d8bd from clean checkouts, and the sign-off runs below were made on clean
-clones of it. Later commits change documents and run records only. Every row
-names the record under `runs/` that holds its figures.
+Release 2.3 keeps the function, pins, rates, interface clocks and formats of
+release 2.2. It registers every rx counter event, the lost-frames gap and
+its event once per link before the counters, which removes the path that
+made release 2.2 miss rx_clk_l at grade 7, and gives each start-up sequencer
+its own power-up counter and hold, which removes the ref_clk miss of the
+first 2.3 candidate 557dd63 (`runs/release-2.3-557dd63.md`). VERSION reads
+0x00020003. `make long` gives the rates, latencies and spacings of release
+2.1, and the receive-side unit test passes with every snapshot matching the
+counts of one cycle. `make release SPEED=7` and `make release SPEED=8`
+placed and routed b6c9381 from clean checkouts, and the sign-off runs below
+were made on a clean clone of it. Later commits change documents and run
+records only. Every row names the record under `runs/` that holds its
+figures.
 
-The sign-off targets of release 2.2 are given in the following table.
+The sign-off targets of release 2.3 are given in the following table.
 
-| Target | Measured at 358d8bd | Result | Record |
+| Target | Measured at b6c9381 | Result | Record |
 |--------|---------------------|--------|--------|
-| Every clock at grade 7 on the committed seed 1 and one of three others, no allow-fail | seeds 2, 3 and 4 meet every clock; the committed seed 1 misses rx_clk_l at 98.73 MHz (ref_clk 154.18, rx_clk_r 115.93, sort_clk 96.54, tx_clk 147.71 MHz) | **not met**: the committed seed misses by 1.3 % (3 of 4 seeds meet; release 2.1 met the rule with 3 of 4, known issue 2) | `runs/release-2.2-speed7.md` |
-| Least margin per clock at grade 7, over the seeds that meet (release 2.1, release 2.0) | over seeds 2 to 4: ref_clk 25.2 % (13.0, 14.6), rx_clk_l 3.8 % (5.8, 4.6), rx_clk_r 9.0 % (8.0, 9.2), sort_clk 4.2 % (12.9, 9.3), tx_clk 11.3 % (11.4, 9.0) | recorded | `runs/release-2.2-speed7.md` |
-| Every clock at grade 8, same commit, committed seed 2 | four of four seeds meet every clock; committed seed 2: ref_clk 186.60, rx_clk_l 110.56, rx_clk_r 129.65, sort_clk 109.58, tx_clk 164.93 MHz | met (4 of 4; release 2.1 3 of 4) | `runs/release-2.2-speed8.md` |
-| Least margin per clock at grade 8, over four seeds (release 2.1, release 2.0) | ref_clk 35.2 % (31.9, 28.6), rx_clk_l 10.6 % (22.6, 12.0), rx_clk_r 19.8 % (27.6, 18.5), sort_clk 28.8 % (19.4, 24.7), tx_clk 28.0 % (29.0, 14.7) | recorded | `runs/release-2.2-speed8.md` |
-| Hold | no hold line on any routed seed; nextpnr checks hold inside one clock net only, and paths between clocks are bounded by the crossing check | met as far as checked (known issue 12) | `runs/release-2.2-speed7.md`, `runs/release-2.2-speed8.md` |
-| Every clock crossing listed, synchronized and bounded on routed delays | 1,359 endpoints on every routed seed of both grades, none unsynchronized; grade 7 worst Gray bus skew 2.85 of 8.00 ns, held data at most 2.60 ns (seed 1 checked by hand); grade 8 worst Gray bus skew 2.37 of 8.00 ns, held data at most 2.38 ns | met | `runs/release-2.2-speed7.md`, `runs/release-2.2-speed8.md` |
-| Bitstream packs, with BUILD_ID as USERCODE | every seed that met its clocks packed at both grades; the grade-7 committed seed has no bitstream because it missed a clock; USERCODE 0x6152d006 read back by ecpunpack from the grade-8 package | met | `runs/release-2.2-speed7.md`, `runs/release-2.2-speed8.md` |
-| Release package | `make package` of the committed seed: bitstream and SVF with the USERCODE, manifest with commit, BUILD_ID, grade, seed, clocks against targets, utilization and SHA-256 sums; the manifest script fails on a missing report or a missed clock (14 self-test cases) | made at grade 8 (seed 2); not made at grade 7 | `runs/release-2.2-speed7.md`, `runs/release-2.2-speed8.md` |
-| Image identification read back | VERSION 0x00020002, BUILD_ID and BUILD_STATE read over SPI in `registers_global` and on the netlist and compared with the synthesis stage's `build_id.json`; the comparison fails against another BUILD_ID | met | `runs/image-identification.md`, `runs/netlist-smoke.md` |
+| Every clock at grade 7 on the committed seed 1 and one of three others, no allow-fail | seeds 1, 3 and 4 meet every clock; committed seed 1: ref_clk 161.76, rx_clk_l 110.63, rx_clk_r 102.50, sort_clk 93.38, tx_clk 135.24 MHz; seed 2 stopped unrouted by its 9,000 s limit (127,794 overused wires after 7,805 s of routing) | met (3 of 4; release 2.2 not met) | `runs/release-2.3-speed7.md` |
+| Least margin per clock at grade 7, over the seeds that meet (release 2.2 over seeds 2 to 4, 2.1, 2.0) | ref_clk 18.2 % (25.2, 13.0, 14.6), rx_clk_l 10.6 % (3.8, 5.8, 4.6), rx_clk_r 2.5 % (9.0, 8.0, 9.2), sort_clk 12.1 % (4.2, 12.9, 9.3), tx_clk 8.2 % (11.3, 11.4, 9.0) | recorded; rx_clk_r thin on the committed seed (known issue 2) | `runs/release-2.3-speed7.md` |
+| Every clock at grade 8, same commit, committed seed 2 | four of four seeds meet every clock; committed seed 2: ref_clk 170.47, rx_clk_l 118.46, rx_clk_r 124.81, sort_clk 107.16, tx_clk 171.44 MHz | met (4 of 4) | `runs/release-2.3-speed8.md` |
+| Least margin per clock at grade 8, over four seeds (release 2.2, 2.1, 2.0) | ref_clk 36.4 % (35.2, 31.9, 28.6), rx_clk_l 18.5 % (10.6, 22.6, 12.0), rx_clk_r 21.9 % (19.8, 27.6, 18.5), sort_clk 28.6 % (28.8, 19.4, 24.7), tx_clk 30.2 % (28.0, 29.0, 14.7) | recorded | `runs/release-2.3-speed8.md` |
+| Hold | no hold line on any routed seed; nextpnr checks hold inside one clock net only, and paths between clocks are bounded by the crossing check | met as far as checked (known issue 12) | `runs/release-2.3-speed7.md`, `runs/release-2.3-speed8.md` |
+| Every clock crossing listed, synchronized and bounded on routed delays | 1,359 endpoints on every routed seed of both grades, none unsynchronized; grade 7 worst Gray bus skew 2.82 of 8.00 ns, held data at most 2.57 ns; grade 8 worst Gray bus skew 2.16 of 8.00 ns, held data at most 2.69 ns | met (grade-7 seed 2 has no routed result) | `runs/release-2.3-speed7.md`, `runs/release-2.3-speed8.md` |
+| Bitstream packs, with BUILD_ID as USERCODE | every routed seed packed at both grades; USERCODE 0xf4ee9ccb read back by ecpunpack from both packages | met | `runs/release-2.3-speed7.md`, `runs/release-2.3-speed8.md` |
+| Release package | `make package` of the committed seed: bitstream and SVF with the USERCODE, manifest with commit, BUILD_ID, grade, seed, clocks against targets, utilization and SHA-256 sums; the manifest script fails on a missing report or a missed clock (14 self-test cases) | made at grade 7 (seed 1) and grade 8 (seed 2) | `runs/release-2.3-speed7.md`, `runs/release-2.3-speed8.md` |
+| Image identification read back | VERSION 0x00020003, BUILD_ID and BUILD_STATE read over SPI in `registers_global` and on the netlist and compared with the synthesis stage's `build_id.json`; the comparison fails against another BUILD_ID | met | `runs/image-identification.md`, `runs/netlist-smoke.md` |
 | Lost frames per link against the model | `frame_counter_skips` (one frame, a burst of six, a skip across FFFF, step-backs, a counter-cut frame, SNAPSHOT and CLEAR), `link_phase_wander` (2 on the wandering link, 0 on the others), `dead_link` (3); the 2^16 wrap in the model's unit tests only | met | `runs/lost-frames-cases.md`, `runs/lost-frames-rtl.md` |
 | Pins, banks and I/O standards of release 1.0 | `constraints/` identical to 21e5a76, pin check against iodb.json passes, 23 faulty LPFs fail | met | `doc/pin_bank_plan.rst` |
 | Rates and interface clocks of release 1.0 | ref_clk 125, rx_clk 100 (edge 200), tx_clk 125 (edge 250), sort_clk 83.33 MHz at both grades | met | `doc/specification.rst` section 2 |
-| Each unit within a tenth of its release 2.0 size | every unit within 10 % of 042a5e1 in LUT-equivalents, largest the link receiver at +8.8 % and the read sequencer and merge at +4.5 %; RTL lines changed recorded, not bounded (link receiver 34.8 %, read sequencer and merge 31.7 %, sorter lane 21.1 %, register bus 15.0 %, fiber filter 10.5 %) | met | `doc/unit_size_2.2.rst`, `runs/unit-size-2.2.md` |
-| Line coverage of `rtl/` at least 90 % per file | 99.7 % (3,074 of 3,083 lines), 98.0 % from the top cases alone, lowest file `link_receiver.sv` 97.0 % | met | `runs/coverage.md` |
+| Each unit within a tenth of its release 2.0 size | every unit within 10 % of 042a5e1 in LUT-equivalents, largest the link receiver at +9.0 % and run control and timestamp at +5.6 %; RTL lines changed recorded, not bounded (link receiver 36.1 %, read sequencer and merge 31.7 %, sorter lane 21.1 %, register bus 15.0 %, fiber filter 10.5 %, run control 10.3 %) | met | `doc/unit_size_2.3.rst`, `runs/unit-size-2.3.md` |
+| Line coverage of `rtl/` at least 90 % per file | 99.7 % (3,089 of 3,098 lines), 98.0 % from the top cases alone, lowest file `link_receiver.sv` 97.0 % | met | `runs/coverage.md` |
 | Smoke test on the synthesized netlist | 27 checks pass at all 36 links, among them VERSION, BUILD_ID and BUILD_STATE | met | `runs/netlist-smoke.md` |
 | Four-state Icarus run, no unknown control output after reset | on the release commit: 1,409,169 samples and 494 SPI frames after the soft reset of each domain, none unknown, model comparison passed; 5 of 6 planted faults caught, one listed miss | met (known issue 7) | `runs/four-state.md` |
-| Full-length rates (`make long`) | design load 35.14 Mhit/s in, 24.98 out, efficiency 78.5 % against 75 %, largest latency 3.83 us; output capacity 30.26 Mhit/s; the summary equals that of release 2.1 line for line | met, with `burst_all_links` a listed miss (known issue 1) | `runs/long-runs.md` |
+| Full-length rates (`make long`) | design load 35.14 Mhit/s in, 24.98 out, efficiency 78.5 % against 75 %, largest latency 3.83 us; output capacity 30.26 Mhit/s | met, with `burst_all_links` a listed miss (known issue 1) | `runs/long-runs.md` |
 | Murphi models | bucket and pipeline models pass, six broken variants fail | met | `runs/model-check.md` |
-| CI (`make test`) | 27 checks pass, 34 top cases, 453 s wall on a clean clone with an empty HOME | met | `runs/ci-time.md` |
+| CI (`make test`) | 27 checks pass, 34 top cases, 465 s wall on a clean clone with an empty HOME | met | `runs/ci-time.md` |
 
-Release 2.1 (7af22f6) met every clock on three of four seeds at both grades
-(grade-7 seed 3 missed rx_clk_l at 98.61 MHz, grade-8 seed 3 was stopped
-unrouted), release 2.0 (042a5e1) on four of four at both grades, and release
-1.0 (21e5a76) at grade 8 on three of four (`runs/release-2.1-speed7.md`,
-`runs/release-2.1-speed8.md`, `runs/release-2.0-speed7.md`,
-`runs/release-2.0-speed8.md`, `runs/release-1.0-speed8.md`). Their coverage,
-netlist smoke, four-state, long and model runs are recorded beside those of
-release 2.2.
+Release 2.2 (358d8bd) met every clock at grade 8 on four of four seeds and at
+grade 7 on three of four, but not on its committed seed, release 2.1
+(7af22f6) on three of four at both grades, release 2.0 (042a5e1) on four of
+four at both grades, and release 1.0 (21e5a76) at grade 8 on three of four
+(`runs/release-2.2-speed7.md`, `runs/release-2.2-speed8.md`,
+`runs/release-2.1-speed7.md`, `runs/release-2.1-speed8.md`,
+`runs/release-2.0-speed7.md`, `runs/release-2.0-speed8.md`,
+`runs/release-1.0-speed8.md`). Their coverage, netlist smoke, four-state,
+long and model runs are recorded beside those of release 2.3.
 
 The other items are given in the following table.
 
 | Item | State | Evidence |
 |------|-------|----------|
 | Full-size RTL: 36 receivers with training, 8b/10b, error and lost-frame counters, hit decoders with time walk, four sorter lanes, sequencer and merge with stale-head drop, both fiber cluster filters, time-over-threshold histograms, framer and three transmit lanes, run control, timestamp, SPI and register bus with image identification, real PLLs, edge clocks and I/O cells on the committed pins | built | `rtl/` |
-| Utilization at 358d8bd | 70,119 TRELLIS_COMB (83.8 %), 44,659 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 46,537 LUT4 and 6,490 CCU2C (46,410 and 6,424 at 7af22f6, 43,585 and 5,703 at 042a5e1) | `runs/release-2.2-speed8.md` |
+| Utilization at b6c9381 | 70,203 TRELLIS_COMB (83.9 %), 45,703 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 46,565 LUT4 and 6,510 CCU2C (46,537 and 6,490 at 358d8bd, 43,585 and 5,703 at 042a5e1) | `runs/release-2.3-speed8.md` |
 | Timing fixes for grade 7 in release 2.1 | receive side: a copy of the counter engine's plan and of the rx time per group of three links, registered forced visits and decodes, parser flags formed on arrival, all proved equal to their sources; sorter: histogram lookup and update, read generator load from a count word that carries the lane's total, merge take, filter and FIFO buffers, frontier and flush copies proved | `runs/receive-ooc-speed7-2.1.md`, `runs/sorter-ooc-speed7-2.1.md` |
 | Timing fixes for grade 7 in release 2.2 | sorter: frontier decision from registered flags, an inverted bucket copy for the lane's S1 age tests, histogram take from a registered block flag, stale heads, unit events and popped hits as adder carries in the counter bank and held count, buffers that load every cycle; receive side: the time's valid flag registered per link and the parser's hit-ready flag; every unit case log equal to release 2.1's | `runs/sorter-ooc-speed7-2.2.md`, `runs/receive-ooc-speed7-2.1.md` |
+| Timing fixes for grade 7 in release 2.3 | receive side: counter events, the lost-frames gap and its event registered per link (18-link side 4 of 4 seeds at 133 MHz out of context at grade 7); clock and reset: a power-up counter and hold per start-up sequencer, checked equal to the shared hold in every cycle of the I/O testbench with a planted fault | `runs/receive-ooc-speed7-2.3.md`, `runs/release-2.3-557dd63.md` |
 | Block RAM regions | every DP16KD given a region was tried on the netlist of 042a5e1 (three of four seeds met, worst least margin 0.9 % against 4.6 %, lane_ram still lost 14 to 21 RAMs) and on 7af22f6 (four of four seeds met, worst least margin 3.5 % against 5.8 % of the meeting default seeds); the default regions (lane_ram and control) are kept | `runs/bram-regions-speed7-042a5e1.md`, `runs/bram-regions-speed7-2.1.md` |
-| Router | router1; at 358d8bd it routed every seed of both grades, in 846 to 1,718 s at grade 8 and 1,502 to 4,628 s at grade 7; router2 routed the seed that router1 left unrouted at 21e5a76 but missed four clocks by 10 to 19 % | `runs/release-2.2-speed7.md`, `runs/release-2.2-speed8.md`, `runs/router2-speed7-21e5a76.md` |
+| Router | router1; at b6c9381 it routed every grade-8 seed in 765 to 3,529 s and grade-7 seeds 1, 3 and 4 in 1,280 to 4,034 s, and left grade-7 seed 2 unrouted at the 9,000 s limit (as at 557dd63); router2 routed the seed that router1 left unrouted at 21e5a76 but missed four clocks by 10 to 19 % | `runs/release-2.3-speed7.md`, `runs/release-2.3-speed8.md`, `runs/router2-speed7-21e5a76.md` |
 | Top-level testbench at 36 links against the reference model | 34 short cases, every link drifting at 0.25 ps/us within +-250 ps, `link_phase_wander` losing sync and training again, `frame_counter_skips`, `reset_tx_gap` with the 16 idle slots after a tx release checked, deadline drops of `burst_one_lane` judged against the items behind them; all pass, no listed miss | `tests/cases/top/`, `runs/lost-frames-cases.md`, `runs/transmit-checks-2.1.md` |
 | Register map coverage by the top cases | 462 of 462 requirements, every register read and every writable one written | `scripts/check_register_coverage.py` |
-| Proofs of the timing copies | SymbiYosys PDR in `make test`: sorter frontier and flush copies, the frontier flags and the lane's S1 bucket copy (`sorter-copies`), the histogram's block rule at hold depths 2 and 3 (`histogram-take`), receive-side plan, decode, time and parser flag copies (`receive-copies`), each with planted divergences refuted | `runs/sorter-frontier-speed7.md`, `runs/sorter-histogram-take-speed7.md`, `runs/receive-ooc-speed7-2.1.md` |
+| Proofs of the timing copies | SymbiYosys PDR in `make test`: sorter frontier and flush copies, the frontier flags and the lane's S1 bucket copy (`sorter-copies`), the histogram's block rule at hold depths 2 and 3 (`histogram-take`), receive-side plan, decode, time and parser flag copies (`receive-copies`), each with planted divergences refuted; the start-up sequencers' power-up holds are checked by simulation only | `runs/sorter-frontier-speed7.md`, `runs/sorter-histogram-take-speed7.md`, `runs/receive-ooc-speed7-2.1.md` |
 | Review of the changed specification | RV-14 to RV-31 on lost frames and identification, each with its fix or reason and cover; RV-11 and RV-12 now measured by sorter cases | `doc/design_review.rst` |
-| CI time (`make test`) | 453 s wall, 4,162 s CPU, 27 checks pass, on a clean clone with the `rtl/` and `tests/` of 358d8bd at a load of 4 to 15 | `runs/ci-time.md` |
+| CI time (`make test`) | 465 s wall, 4,513 s CPU, 27 checks pass, on a clean clone of b6c9381 with an empty HOME at a load of 1 to 13 | `runs/ci-time.md` |
 
-Every figure of the first table is rebuilt from a clean checkout of 358d8bd
+Every figure of the first table is rebuilt from a clean checkout of b6c9381
 with `PNR_TIMEOUT=9000 make release SPEED=7` and `PNR_TIMEOUT=9000 make release
-SPEED=8` (101 and 52 minutes of wall time side by side on a loaded
+SPEED=8` (156.5 and 75.7 minutes of wall time side by side on a loaded
 host), `make long`, `make coverage COVERAGE_JOBS=3 COVERAGE_TIMEOUT_SCALE=4`,
 `make netlist-smoke`, `make four-state`, `make four-state-plants`, `make model`
 and `make unit-size UNIT_BASE=042a5e1 UNIT_LINES=recorded
-UNIT_DOC=doc/unit_size_2.2.rst`, each with `BUILD` set to an empty folder.
+UNIT_DOC=doc/unit_size_2.3.rst`, each with `BUILD` set to an empty folder.
 
-A board is programmed from the package of `make package SPEED=8` (or 7; at
-release 2.2 only the grade-8 package meets the release rule, so a grade-7
-board takes the package of release 2.1),
+A board is programmed from the package of `make package SPEED=8` (or 7),
 which writes `build/package/speed<N>/` for the committed seed of that grade
 (2 at grade 8, 1 at grade 7), and `make release` ends with the same step.
 `readout.svf` is played with a JTAG SVF player and loads the configuration
@@ -124,8 +123,8 @@ following table.
 | transmit, grade 7 | 166 | 175.3 / 182.3 / 170.9 / 179.7 | `runs/transmit-ooc-speed7.md` (commit b1df005; release 1.0 RTL 147.5 / 167.3 / 153.2 / 147.8) |
 | control, grade 8 | 166 | 219.8 / 225.5 / 215.8 / 213.4 | `runs/image-identification.md` (commit ca4a625, with the identification registers) |
 | control, grade 7 | 166 | 193.8 / 192.2 / 193.5 / 189.1 | `runs/control-ooc-speed7.md` (commit 89c6ced, before the identification registers, not rerun; release 1.0 RTL 171.5 / 161.7 / 172.1 / 190.1) |
-| receive_side, one link, grade 7 | 133 | 163.3 / 165.0 / 158.3 / 163.3 | `runs/receive-ooc-speed7-2.1.md` (commit ea6d39c) |
-| receive_side, 18 links, grade 7 | 133 | 130.7 / 141.6 / 141.1 / 141.7 (3 of 4) | `runs/receive-ooc-speed7-2.1.md` (commit a18bdda, in release 2.2; 136.1 / 133.1 / 124.7 / 135.0 at ea6d39c, 111.2 / 110.3 / 130.6 / 126.1 at 042a5e1) |
+| receive_side, one link, grade 7 | 133 | 167.4 / 159.8 / 161.9 / 167.3 | `runs/receive-ooc-speed7-2.3.md` (commit 557dd63; 163.3 / 165.0 / 158.3 / 163.3 at ea6d39c) |
+| receive_side, 18 links, grade 7 | 133 | 135.1 / 136.5 / 138.8 / 133.0 (4 of 4) | `runs/receive-ooc-speed7-2.3.md` (commit 557dd63, in release 2.3; 130.7 / 141.6 / 141.1 / 141.7 at a18bdda, 111.2 / 110.3 / 130.6 / 126.1 at 042a5e1) |
 
 ## Use
 
@@ -188,6 +187,7 @@ committed.
 | `doc/unit_size.rst` | size of each unit and its change against release 1.0 (generated by `make unit-size`) |
 | `doc/unit_size_2.1.rst` | size of each unit and its change against release 2.0 at release 2.1 (generated by `make unit-size`) |
 | `doc/unit_size_2.2.rst` | size of each unit and its change against release 2.0 at release 2.2 (generated by `make unit-size`) |
+| `doc/unit_size_2.3.rst` | size of each unit and its change against release 2.0 at release 2.3 (generated by `make unit-size`) |
 | `model/README.rst` | reference model, scenario format, top-level comparison |
 
 ## Known issues
@@ -205,37 +205,43 @@ committed.
    (about 1 us more latency for every hit) or sending fewer hits than can
    leave in time, and neither was made (`runs/long-runs.md`,
    `runs/merge-stale-heads.md`).
-2. Release 2.2 is not made at speed grade 7. Its committed seed 1 misses
-   rx_clk_l at 98.73 MHz (1.3 %) while seeds 2 to 4 meet every clock
-   (`runs/release-2.2-speed7.md`). The failing path also limits rx_clk_l on
-   the committed seeds of both grades (9.21 ns on grade-7 seed 2, 9.05 ns on
-   grade-8 seed 2). It runs inside link 8 at the left edge, from its
-   synchronized state through the training enable and the time copy's valid
-   flag to the enable of the link's counter accumulator, with two routes of
-   2.3 to 2.8 ns. The least rx_clk_l margin over the meeting grade-7 seeds is
-   3.8 % (5.8 % at release 2.1, 4.6 % at 2.0), and at grade 8 it is 10.6 % on
-   the committed seed (22.6 % at 2.1). Registering the counter events per link
-   in front of the accumulators was tried on a tree after 358d8bd and is not
-   in the image: the receive-side unit test then failed 8 of 3,776 checks
-   ("snapshot of 1 links matching no single cycle"). LOST_FRAMES, which is
-   added apart from the accumulators, was not delayed with them, which is the
-   likely cause, though the failing checks were not traced further. The fix
-   left for the next release delays both by the same cycle and must be checked
-   against the snapshot rule of specification 8.4. Grade-7 seed 3 meets
-   sort_clk by only 4.2 %, through an input FIFO's block RAM read without an
-   output register into lane 3's grant 24 columns away (known issue 6). The
-   image takes 83.8 % of the TRELLIS_COMB sites, and router1 took up to 4,628
-   s at grade 7. Release 1.0's ref_clk miss on seed 4 at grade 8 is gone since
-   release 2.0.
-3. The image is above its size estimate: 46,537 LUT4 and 6,490 CCU2C after
-   synthesis of 358d8bd (46,410 and 6,424 at 7af22f6, 43,585 and 5,703 at
+2. The grade-7 margins of release 2.3 are thin on the receive clocks. The
+   committed seed 1 meets rx_clk_r by 2.5 % (102.50 MHz), and over the meeting
+   seeds 1, 3 and 4 the least margins are rx_clk_r 2.5 %, tx_clk 8.2 %,
+   rx_clk_l 10.6 %, sort_clk 12.1 % and ref_clk 18.2 %
+   (`runs/release-2.3-speed7.md`). The rx_clk_r path of seed 1 and the
+   rx_clk_l path of the grade-8 committed seed (18.5 %) run inside one link
+   from the receiver's synchronized state through six to eight LUT levels of
+   the receiver and frame parser to the enable of a register of the link's hit
+   decoder, with long routes toward the input FIFOs in the middle of the
+   device, where the placer puts the parser's hit path and the hit decoder
+   while the receiver stays at the edge. The first 2.3 candidate 557dd63
+   showed the same family on its grade-7 seed 1 (rx_clk_l 106.19 MHz), so it
+   comes back with the placement; registering the parser's hit strobe to the
+   decoder would cut it and was not made. The path that made release 2.2 miss
+   rx_clk_l at grade 7 (98.73 MHz on its committed seed, a link's state to its
+   counter accumulator's enable) is gone since the counter events, the
+   lost-frames gap and its event are registered per link; no rx path of the
+   release runs ends at a counter. The ref_clk miss of 557dd63 at grade 7
+   (117.38 MHz, the shared power-up hold routed 7.70 ns across the device to
+   the tx start-up sequencer) is gone since each sequencer has its own hold
+   (`runs/release-2.3-557dd63.md`). Grade-7 seed 2 did not route on either
+   netlist of release 2.3 (stopped at its limit with 127,794 overused wires at
+   b6c9381), so the grade-7 rule rests on three of four seeds. The image takes
+   83.9 % of the TRELLIS_COMB sites, and router1 took up to 4,034 s on the
+   routed grade-7 seeds. Release 1.0's ref_clk miss on seed 4 at grade 8 is
+   gone since release 2.0.
+3. The image is above its size estimate: 46,565 LUT4 and 6,510 CCU2C after
+   synthesis of b6c9381 (46,537 and 6,490 at 358d8bd, 43,585 and 5,703 at
    042a5e1, 43,130 and 5,650 at 21e5a76) against 48,280 LUTs, and 130 block
-   RAMs against 128 (review finding RV-09). The receive path takes about 1,175
+   RAMs against 128 (review finding RV-09). The receive path takes about 1,177
    LUT-equivalents per link against 830, of which LOST_FRAMES (a 32-bit count
    with its flag and snapshot copy) takes about 94, the histograms about 2,400
    of the 2,500 that the register bus and monitoring unit has, and the
    sorter's counter bank about 2,100 that the estimate does not list
-   (`doc/unit_size_2.2.rst`).
+   (`doc/unit_size_2.3.rst`). Release 2.3 adds 1,044 flip-flops against
+   358d8bd (45,703), 1,008 of them the registered counter events and
+   lost-frames inputs of the 36 links.
 4. Closed in release 2.2. The whole sorter, with both filters and the
    histograms, meets 111 MHz out of context at speed grade 7 on three of four
    seeds at 358d8bd (112.1 / 110.4 / 111.7 / 119.2 MHz, against 110.2 / 108.4
@@ -262,20 +268,25 @@ committed.
 6. The floorplan assigns cells to regions by name prefix. Yosys names cells
    after nets, so a few cells of one unit are constrained with another (flops
    are checked against their source file). The lane_ram region does not hold
-   its block RAMs: 32 of 80 lie outside it on the committed grade-7 seed of
-   358d8bd and of 7af22f6, 30 on the committed grade-8 seed of 358d8bd, and
-   24 and 17 on the committed seeds of release 2.0, with no warning from
-   nextpnr. On grade-7 seed 3 of 358d8bd an input FIFO's block RAM 24 columns
-   from its lane sets the least sort_clk margin (4.2 %). A probe design shows the annealing refinement pushing a
-   constrained cell out when it swaps it with a free one (`doc/floorplan.rst`
-   section 6). Giving every block RAM a region (`FLOORPLAN_REGIONS` with
-   `fifo_ram_l`, `fifo_ram_r`, `sort_ram` and `output_ram`) was tried on the
-   netlist of 042a5e1: the new regions held, lane_ram still lost 14 to 21
-   RAMs, and three of four seeds met every clock with a worst least margin of
-   0.9 % against 4.6 % with the default regions
-   (`runs/bram-regions-speed7-042a5e1.md`). On the netlist of 7af22f6 all four seeds met every clock with those regions, against three of four with the default set, with a worst least margin of 3.5 % against 5.8 % (`runs/bram-regions-speed7-2.1.md`), so the result changes with the netlist. The default regions are
-   kept. The receive-half regions cost the committed seed 4 to 7 % on three
-   clocks on e82bfcc and are applied only when named in `FLOORPLAN_REGIONS`.
+   its block RAMs: 33 of 80 lie outside it on the committed grade-7 seed of
+   b6c9381 and 31 on the committed grade-8 seed, 32 and 30 at 358d8bd, and 24
+   and 17 on the committed seeds of release 2.0, with no warning from nextpnr.
+   On grade-7 seed 3 of 358d8bd an input FIFO's block RAM 24 columns from its
+   lane set the least sort_clk margin (4.2 %); at b6c9381 the least grade-7
+   sort_clk margin is 12.1 %. A probe design shows the annealing refinement
+   pushing a constrained cell out when it swaps it with a free one
+   (`doc/floorplan.rst` section 6). Giving every block RAM a region
+   (`FLOORPLAN_REGIONS` with `fifo_ram_l`, `fifo_ram_r`, `sort_ram` and
+   `output_ram`) was tried on the netlist of 042a5e1: the new regions held,
+   lane_ram still lost 14 to 21 RAMs, and three of four seeds met every clock
+   with a worst least margin of 0.9 % against 4.6 % with the default regions
+   (`runs/bram-regions-speed7-042a5e1.md`). On the netlist of 7af22f6 all four
+   seeds met every clock with those regions, against three of four with the
+   default set, with a worst least margin of 3.5 % against 5.8 %
+   (`runs/bram-regions-speed7-2.1.md`), so the result changes with the
+   netlist. The default regions are kept. The receive-half regions cost the
+   committed seed 4 to 7 % on three clocks on e82bfcc and are applied only
+   when named in `FLOORPLAN_REGIONS`.
 7. The four-state run watches the output ports and the SPI frames only
    (`out_tx` and `spi_miso`, the image has no other control output). Icarus
    takes an `if` on X as false and a `case` on X as its default, so a missing
@@ -291,11 +302,10 @@ committed.
    `tests/misses/four_state_plants.txt` (`runs/transmit-checks-2.1.md`). The
    ref_clk soft reset case passes in Icarus but is not in the default list,
    and PLL lock losses cannot be played in Icarus.
-8. Nine lines of `rtl/` are never reached at 358d8bd (`runs/coverage.md`): a
-   training search limit met near a boundary, the saturated frontier age and
-   two `default` branches. The merge node's two unreached lines of release 2.1
-   went with its buffer change. Verilator does not count functions that end in
-   `return`, and their lines are excluded with reasons
+8. Nine lines of `rtl/` are never reached at b6c9381, the same as at 358d8bd
+   (`runs/coverage.md`): a training search limit met near a boundary, the
+   saturated frontier age and two `default` branches. Verilator does not count
+   functions that end in `return`, and their lines are excluded with reasons
    (`scripts/coverage_exclusions.txt`). The Yosys ECP5 library has no
    behaviour for DP16KD, so the netlist run uses `tests/netlist/DP16KD.sv`.
 9. A FIFO discard that follows another within 9 Tw + 12 Tr may take up to
@@ -396,9 +406,12 @@ committed.
     control are reached in the control unit test from a forced preload three
     counts below the maximum, since 2^32 events cannot be simulated, and
     BUS_ERRORS, which has the same flag, is never brought to saturation
-    (`runs/checks-2.1.md`). RC_ERRORS counts an error one ref_clk cycle later
-    than in release 1.0, which the specification allows
-    (`runs/control-ooc-speed7.md`).
+    (`runs/checks-2.1.md`). The power-up holds of the three start-up
+    sequencers of release 2.3 are checked equal to the shared hold in every
+    ref_clk cycle of the I/O testbench, in Verilator and Icarus, with a
+    planted fault that releases one a cycle early, and no proof covers them.
+    RC_ERRORS counts an error one ref_clk cycle later than in release 1.0,
+    which the specification allows (`runs/control-ooc-speed7.md`).
 23. Seven units changed more than a tenth of their RTL lines against release
     1.0 by release 2.0 or 2.1, which the second release's rule bounded:
     against 21e5a76 at 042a5e1 run control 16.7 %, read sequencer and merge
@@ -406,11 +419,13 @@ committed.
     (`runs/unit-size.md`), and in release 2.1 the link receiver, sorter lane
     and fiber filter (29.9 %, 16.6 % and 13.1 % against 21e5a76 from the
     receive and sorter reports). Against release 2.0 the lines are recorded,
-    not bounded. At 358d8bd they are link receiver 34.8 %, read sequencer and
-    merge 31.7 %, sorter lane 21.1 %, register bus 15.0 % and fiber filter
-    10.5 % (`runs/unit-size-2.2.md`). Every unit's size stays within the
-    tenth, the largest the link receiver at +8.8 % and the read sequencer and
-    merge at +4.5 %. The unit sizes come from a synthesis that keeps unit
+    not bounded. At b6c9381 they are link receiver 36.1 %, read sequencer and
+    merge 31.7 %, sorter lane 21.1 %, register bus 15.0 %, fiber filter 10.5 %
+    and run control 10.3 % (`runs/unit-size-2.3.md`). Every unit's size stays
+    within the tenth, the largest the link receiver at +9.0 %, 1.0 % below the
+    bound, and run control at +5.6 %. Units whose RTL did not change since
+    358d8bd gave sizes 4 to 8 LUT-equivalents apart between the two syntheses,
+    which was not traced. The unit sizes come from a synthesis that keeps unit
     boundaries, 6 to 10 % above the flat one, with `read_slang
     --keep-hierarchy`, which its help marks experimental.
 24. Closed in release 2.1. The 18-link receive side meets 133 MHz out of
@@ -476,15 +491,17 @@ committed.
     with Verilator and Yosys only, so a construct that Icarus cannot take is
     still found only by `make four-state`.
 30. Closed in release 2.2. A seed that misses a clock, or that `pnr.sh` stops
-    at its time limit (it now leaves a `stopped` note, which the timing check
+    at its time limit (it then leaves a `stopped` note, which the timing check
     counts as a missed seed), no longer fails `make release` by itself. The
     timing check's release rule decides, and every finished seed must pass the
     crossing check and have a bitstream. The flow unit test passes with a
     stopped other seed and fails with a stopped committed seed and with a
-    stopped seed that left a stale report. At grade 7 on 358d8bd the target
-    ended with status 1 for the missed clock of the committed seed. No seed
-    reached its limit in the release runs, so the stopped path was exercised
-    by the unit test only.
+    stopped seed that left a stale report. In the grade-7 release of b6c9381
+    seed 2 was stopped at its 9,000 s limit, counted as a missed seed, and the
+    target ended with status 0 and the package of seed 1
+    (`runs/release-2.3-speed7.md`). Two seeds of the first 2.3 candidate
+    557dd63 were stopped by hand without a note and counted as runs with a
+    fault, as the check should for a run that left no report.
 31. Closed in release 2.2. At 7af22f6 grade-8 seed 4 met every clock after
     5,307 s of routing and seed 3 was stopped unrouted by the 7,200 s limit,
     so three of four seeds met (`runs/release-2.1-speed8.md`). At 358d8bd all

@@ -177,3 +177,11 @@ folder passed 27 of 27 checks in 453 s wall and 4,162 s CPU on 15 cores, at a
 load average of 4 to 15 while the grade-7 release routed beside it. The new
 check is the SymbiYosys proof of the histogram's block rule
 (`histogram-take`).
+
+## At the release 2.3 commit
+
+`.ci/run` on a clean clone of b6c9381 (release 2.3) with an empty HOME and an
+empty build folder passed 27 of 27 checks in 465 s wall and 4,513 s CPU on
+15 cores, while grade-7 seed 2 of the release still routed beside it. The
+I/O unit check now includes the start-up sequencers' power-up holds and the
+planted fault `start_hold_copy`.

@@ -185,3 +185,23 @@ are `link_receiver.sv` 366-370 and 438, `bus_master.sv` 306-307 and
 `read_sequencer.sv` 269, the same code as at 7af22f6 in the receiver and bus
 master, and in the sequencer the saturated frontier age, which moved from line
 210 with the frontier rework.
+
+## At the release 2.3 commit
+
+`make coverage COVERAGE_JOBS=3 COVERAGE_TIMEOUT_SCALE=4` on a clean clone of
+b6c9381 with `BUILD` set to an empty folder ended with `coverage: PASS` after
+1,506 s of wall time beside the two release runs. The generated
+`runs/coverage-report.md` is now that run's report.
+
+| Data | Commit | Lines covered | Of | % |
+|------|--------|---------------|----|---|
+| unit testbenches and top cases | b6c9381 (release 2.3) | 3,089 | 3,098 | 99.7 |
+| top cases alone | b6c9381 (release 2.3) | 3,036 | 3,098 | 98.0 |
+
+The 15 new lines (the registered events and lost-frames inputs of the
+receive side, the start-up sequencers' power-up counters) are all reached.
+Every file is at or above 90 %, the lowest being `link_receiver.sv` at
+97.0 %, and the nine lines never reached are those of 358d8bd
+(`link_receiver.sv` 366-370 and 438, `bus_master.sv` 306-307,
+`read_sequencer.sv` 269). The first candidate 557dd63 gave 3,083 of 3,092 in
+the same way.

@@ -366,3 +366,18 @@ same clone took 931 s and ended with `Known misses: 1, other failures: 0`,
 with the same five faults caught and framer_mode_power_up_only on `reset_tx`
 the listed miss of known issue 7. A first start of both runs stopped when the
 host's disk filled, and they were run again from empty folders.
+
+## At the release 2.3 commit
+
+`make four-state` on a clean clone of b6c9381, with four jobs beside the two
+release runs, passed in 1,363 s:
+
+    PASS four-state reset_rx_l: 319761 samples and 111 SPI frames after reset, none unknown, model comparison passed
+    PASS four-state reset_rx_r: 314567 samples and 107 SPI frames after reset, none unknown, model comparison passed
+    PASS four-state reset_sort: 482736 samples and 174 SPI frames after reset, none unknown, model comparison passed
+    PASS four-state reset_tx: 292105 samples and 102 SPI frames after reset, none unknown, model comparison passed
+
+The counts are those of 358d8bd. `make four-state-plants` on the same clone
+took 842 s and ended with `Known misses: 1, other failures: 0`, with the same
+five faults caught and framer_mode_power_up_only on `reset_tx` the listed
+miss of known issue 7.

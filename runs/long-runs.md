@@ -418,3 +418,19 @@ times and the build paths are left out (compared with `diff`), so every
 rate, latency, spacing and counter above holds at 358d8bd. The run ended
 with `Known misses: 1, other failures: 0`, the listed miss again being the
 first header spacing of `burst_all_links`.
+
+## At the release 2.3 commit
+
+`make long` on a clean clone of b6c9381 (the registered rx counter events
+and the start-up sequencers' own power-up holds), with `BUILD` set to an
+empty folder, took 481 s of wall time beside the two release runs and ended
+with `Known misses: 1, other failures: 0`, the listed miss again being the
+first header spacing of `burst_all_links`. Its summary equals that of the
+first candidate 557dd63 once the commit, the simulation wall times and the
+build paths are left out (compared with `diff`; the only other difference is
+trailing space on the cut line of one bad-input message), and the rates,
+latencies, header spacings and model comparison counts of 557dd63 equal those
+of the release 2.1 table above, so every figure of that table holds at
+b6c9381. The summary of
+358d8bd was not kept, so the line-for-line comparison with release 2.2 was
+not made.

@@ -197,3 +197,10 @@ broken variants failing on its assertion), in 88 s of wall time. The frontier
 flags, the histogram block rule, the carry-in counts and the merge buffers of
 release 2.2 are not in the models, which describe the bucket ring and the
 lane pipeline only.
+
+## At the release 2.3 commit
+
+`make model` on a clean clone of b6c9381 (models unchanged) passed, all
+eight lines PASS, with the same state counts as at 358d8bd (bucket
+8,571,072 states in 36 s, pipeline 5,169,212 in 23 s, and each of the six
+broken variants failing on its assertion), in 83 s of wall time.

@@ -164,3 +164,17 @@ CCU2C, 900 TRELLIS_DPR16X4 and 130 DP16KD at all 36 links, and ended with
 
 The netlist build took 573 s and the simulation 247 s beside the two release
 runs, 1,326 s in all.
+
+## At the release 2.3 commit
+
+`make netlist-smoke` on a clean clone of b6c9381 with `BUILD` set to an empty
+folder synthesized the image again (VERSION 0x00020003, BUILD_ID 0xf4ee9ccb,
+BUILD_STATE 1), passed the block RAM model check (48,571 passed, 0 failed),
+ran the smoke case on the netlist of 46,565 LUT4, 45,703 TRELLIS_FF and
+6,510 CCU2C at all 36 links, and ended with
+
+    PASS smoke: 27 passed, 0 failed
+    PASS smoke: fails against another BUILD_ID (26 passed, 1 failed)
+
+The netlist build took 345 s and the simulation 214 s, 913 s in all beside
+the two release runs.
