@@ -264,22 +264,31 @@ module run_control (
 
     logic [48:0] time_increment;
     logic [47:0] time_next;
+    logic        hold_zeroed;
+    logic        new_epoch;
 
     assign time_increment = {1'b0, time_count} + 49'd1;
     assign time_next      = zero_now ? 48'd0 : time_increment[47:0];
 
+    // The destinations take the bus only outside hold, so a hold that holds
+    // several zeros must show them one new epoch. Only the first zero of a
+    // hold toggles it, because a second toggle would give the old epoch back.
+    assign new_epoch      = zero_now && !hold_zeroed;
+
     always_ff @(posedge clk or posedge por)
         if (por) begin
-            time_count <= '0;
-            time_gray  <= '0;
-            time_young <= 1'b1;
-            time_epoch <= 1'b0;
+            time_count  <= '0;
+            time_gray   <= '0;
+            time_young  <= 1'b1;
+            time_epoch  <= 1'b0;
+            hold_zeroed <= 1'b0;
         end else begin
-            time_count <= time_next;
-            time_gray  <= time_next ^ (time_next >> 1);
-            time_young <= zero_now || time_increment[48]
-                       || (time_young && time_count[14:0] != 15'h7FFF);
-            time_epoch <= time_epoch ^ zero_now;
+            time_count  <= time_next;
+            time_gray   <= time_next ^ (time_next >> 1);
+            time_young  <= zero_now || time_increment[48]
+                        || (time_young && time_count[14:0] != 15'h7FFF);
+            time_epoch  <= time_epoch ^ new_epoch;
+            hold_zeroed <= time_hold && (hold_zeroed || zero_now);
         end
 
     // ------------------------------------------------------------------------
