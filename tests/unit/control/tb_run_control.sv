@@ -98,6 +98,20 @@ module tb_run_control;
         return 0;
     endfunction
 
+    // RESETs in one hold give the destinations one new run, so only a zero
+    // with no earlier zero in the same unbroken hold toggles the epoch
+    function automatic bit model_first_in_hold(input longint n);
+        foreach (reset_ns[i]) begin
+            bit unbroken;
+            if (reset_ns[i] >= n) continue;
+            unbroken = 1;
+            for (longint e = reset_ns[i] + 32; e <= n + 32; e++)
+                if (!model_hold(e - 1)) unbroken = 0;
+            if (unbroken) return 0;
+        end
+        return 1;
+    endfunction
+
     always @(posedge clk) begin
         line_bit_t next;
         edge_number <= edge_number + 1;
@@ -146,7 +160,11 @@ module tb_run_control;
                     8'h10: model_state = 2'd1;
                     8'h12: model_state = 2'd2;
                     8'h13: model_state = 2'd3;
-                    8'h30: begin model_time = -1; model_epoch = !model_epoch; model_resets++; end
+                    8'h30: begin
+                        model_time = -1;
+                        if (model_first_in_hold(e - 32)) model_epoch = !model_epoch;
+                        model_resets++;
+                    end
                     8'h40: model_toggle = !model_toggle;
                     default: ;
                 endcase
@@ -211,7 +229,10 @@ module tb_run_control;
         check(time_31 != 0 && time_hold == 1, $sformatf("RESET n=%0d time %0d before the zero", n, time_31));
         wait_edge(n + 32);
         check(time_count == 0 && time_gray == 0, $sformatf("RESET n=%0d time 0 after n+32", n));
-        check(time_epoch == !epoch_31, $sformatf("RESET n=%0d epoch toggles on n+32", n));
+        if (overlapped_before)
+            check(time_epoch == epoch_31, $sformatf("RESET n=%0d in a running hold keeps the epoch on n+32", n));
+        else
+            check(time_epoch == !epoch_31, $sformatf("RESET n=%0d epoch toggles on n+32", n));
         check(time_young == 1, $sformatf("RESET n=%0d young after the zero", n));
         wait_edge(n + 33);
         check(time_count == 1, $sformatf("RESET n=%0d time 1 after n+33", n));
@@ -219,6 +240,16 @@ module tb_run_control;
         check(time_hold == 1, $sformatf("RESET n=%0d hold high after n+47", n));
         wait_edge(n + 48);
         if (!overlapped_after) check(time_hold == 0, $sformatf("RESET n=%0d hold low after n+48", n));
+    endtask
+
+    // Samples the bus once the hold of the last RESET has fallen
+    task automatic check_after_hold(input int symbol, input bit epoch_before, input int toggles);
+        longint n;
+        n = last_edge[symbol];
+        wait_edge(n + 48);
+        check(time_hold == 0 && time_count == 16 && time_epoch == (epoch_before ^ 1'(toggles)),
+              $sformatf("RESET n=%0d after the hold: hold %b time %0d epoch %b, expected time 16 and %0d epoch change%s",
+                        n, time_hold, time_count, time_epoch, toggles, toggles == 1 ? "" : "s"));
     endtask
 
     task automatic check_state_edge(input int symbol, input logic [1:0] state);
@@ -261,6 +292,8 @@ module tb_run_control;
     int         symbol;
     int         first_reset;
     int         second_reset;
+    int         third_reset;
+    bit         epoch_before;
     int         errors_expected;
     int         commands_expected;
     int         resets_expected;
@@ -324,8 +357,13 @@ module tb_run_control;
         // Two RESETs inside one hold window
         // --------------------------------------------------------------------
 
+        // The pairs lie 10, 20 and 30 edges apart. The destinations take the
+        // time only outside hold, so they must see one epoch change and the
+        // time counted from the second zero.
+
         for (int gap = 0; gap < 3; gap++) begin
             idles(int'($urandom_range(2, 0)));
+            epoch_before = time_epoch;
             first_reset = push_command(8'h30);
             idles(gap);
             second_reset = push_command(8'h30);
@@ -333,8 +371,47 @@ module tb_run_control;
                 check_reset_edges(first_reset, 0, 1);
                 check_reset_edges(second_reset, 1, 0);
             join
+            check_after_hold(second_reset, epoch_before, 1);
             drain();
         end
+
+        // --------------------------------------------------------------------
+        // Three RESETs back to back
+        // --------------------------------------------------------------------
+
+        idles(int'($urandom_range(2, 0)));
+        epoch_before = time_epoch;
+        first_reset = push_command(8'h30);
+        second_reset = push_command(8'h30);
+        third_reset = push_command(8'h30);
+        fork
+            check_reset_edges(first_reset, 0, 1);
+            check_reset_edges(second_reset, 1, 1);
+            check_reset_edges(third_reset, 1, 0);
+        join
+        check_after_hold(third_reset, epoch_before, 1);
+        drain();
+
+        // --------------------------------------------------------------------
+        // Two RESETs 40 edges apart
+        // --------------------------------------------------------------------
+
+        // The first hold falls on n + 48, eight edges before the second
+        // rises, so each hold carries its own epoch change.
+
+        idles(int'($urandom_range(2, 0)));
+        epoch_before = time_epoch;
+        first_reset = push_command(8'h30);
+        idles(3);
+        second_reset = push_command(8'h30);
+        fork
+            check_reset_edges(first_reset, 0, 0);
+            check_reset_edges(second_reset, 0, 0);
+        join
+        check(last_edge[second_reset] - last_edge[first_reset] == 40,
+              $sformatf("separate RESETs %0d edges apart", last_edge[second_reset] - last_edge[first_reset]));
+        check_after_hold(second_reset, epoch_before, 2);
+        drain();
 
         // --------------------------------------------------------------------
         // Bit slip and realignment
