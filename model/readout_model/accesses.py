@@ -56,12 +56,10 @@ def _status_value(model, issue):
             mask &= ~(1 << bit)
     epoch_lo = model.epoch_of(lo - 200.0)
     epoch_hi = model.epoch_of(hi + 200.0)
-    if epoch_lo == epoch_hi:
+    if epoch_lo == epoch_hi and model.first_zero(epoch_lo + 1) > hi + 200.0:
         mask |= 1 << 8
         value |= ((1 + epoch_lo) & 1) << 8
-        zero = model.next_zero(epoch_lo)
-        hold = (zero - (c.RC_LATENCY - c.RC_HOLD_RISE) * c.TICK_NS,
-                zero + (c.RC_HOLD_FALL - c.RC_LATENCY) * c.TICK_NS)
+        hold = model.hold_window(epoch_lo + 1) if epoch_lo + 1 < len(model.zeros) else (INF, INF)
         near_hold = hi + 50.0 > hold[0] - 50.0 and lo < hold[1] + 50.0
         previous = model.zeros[epoch_lo] + (c.RC_HOLD_FALL - c.RC_LATENCY) * c.TICK_NS
         if not near_hold and lo > previous + 50.0:

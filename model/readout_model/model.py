@@ -10,7 +10,7 @@ from dataclasses import dataclass, field
 from . import constants as c
 from . import registers as reg
 from . import timeline as tl
-from .scenario import fiber_channel, output_word, zero_times_ps
+from .scenario import fiber_channel, hold_zero_times_ps, output_word, zero_times_ps
 
 INF = math.inf
 
@@ -92,6 +92,7 @@ class Model:
     def __init__(self, scenario):
         self.scenario = scenario
         self.zeros = [z / 1000.0 for z in zero_times_ps(scenario)]
+        self.hold_zeros = [(first / 1000.0, last / 1000.0) for first, last in hold_zero_times_ps(scenario)]
         self.final_addresses = []
         self.accesses, self.spi_end = tl.schedule(scenario, [])
         self.resets = tl.lock_windows(scenario, tl.reset_windows(self.accesses))
@@ -124,6 +125,15 @@ class Model:
 
     def next_zero(self, epoch):
         return self.zeros[epoch + 1] if epoch + 1 < len(self.zeros) else INF
+
+    def first_zero(self, epoch):
+        return self.hold_zeros[epoch][0] if epoch < len(self.hold_zeros) else INF
+
+    def hold_window(self, epoch):
+        """Hold on the ref_clk bus before the run of this epoch starts."""
+        first, last = self.hold_zeros[epoch]
+        return (first - (c.RC_LATENCY - c.RC_HOLD_RISE) * c.TICK_NS,
+                last + (c.RC_HOLD_FALL - c.RC_LATENCY) * c.TICK_NS)
 
     def walk(self, link, tot):
         return self.scenario.walk.get(link, [0] * 32)[tot]
@@ -249,12 +259,12 @@ class Model:
         epoch = self.epoch_of(arrival)
         variants = [(epoch, self.tick(arrival, epoch), self.tick(arrival, epoch))]
         for k in range(1, len(self.zeros)):
-            zero = self.zeros[k]
-            hold = (zero - (c.RC_LATENCY - c.RC_HOLD_RISE) * c.TICK_NS,
-                    zero + (c.RC_HOLD_FALL - c.RC_LATENCY) * c.TICK_NS + c.SYNC_DELAY_NS[1])
+            first = self.first_zero(k)
+            hold = self.hold_window(k)
+            hold = (hold[0], hold[1] + c.SYNC_DELAY_NS[1])
             if rx[0] - 40.0 <= hold[1] and hold[0] <= rx[1] + 40.0:
                 frozen = self.tick(hold[0], k - 1)
-                variants.append((k - 1, frozen, max(frozen, self.tick(min(arrival, zero - 1.0), k - 1))))
+                variants.append((k - 1, frozen, max(frozen, self.tick(min(arrival, first - 1.0), k - 1))))
                 variants.append((k, 0, max(0, self.tick(arrival, k))))
         outcomes = {}
         for epoch, now_lo, now_hi in variants:
@@ -332,22 +342,25 @@ class Model:
                 plan.stages.append(options)
                 return
 
-        # bucket age at the writer
+        # bucket age at the writer, whose time stands still in a hold
         ages = set()
+        hold_start = self.hold_window(plan.epoch + 1)[0] if zero < INF else INF
         steps = max(2, int((write[1] - write[0]) / 4.0))
         for n in range(steps + 1):
             moment = write[0] + (write[1] - write[0]) * n / steps
             if moment >= zero:
                 continue
-            for lag in range(0, 6):
-                now = self.tick(moment, plan.epoch) - lag
-                age = ((now >> 1) - plan.bucket + 512) % 1024 - 512
-                if age < -c.SORT_F:
-                    ages.add("EARLY")
-                elif age > c.SORT_W:
-                    ages.add("LATE")
-                else:
-                    ages.add("OK")
+            seen = {self.tick(moment, plan.epoch), self.tick(min(moment, hold_start), plan.epoch)}
+            for base in seen:
+                for lag in range(0, 6):
+                    now = base - lag
+                    age = ((now >> 1) - plan.bucket + 512) % 1024 - 512
+                    if age < -c.SORT_F:
+                        ages.add("EARLY")
+                    elif age > c.SORT_W:
+                        ages.add("LATE")
+                    else:
+                        ages.add("OK")
         for result in ("EARLY", "LATE"):
             if result in ages:
                 options.append(_option(f"SORT_{result}", [Inc(f"{lane}.{result}", *write)]))
@@ -447,6 +460,15 @@ class Model:
             plan.read = (fast, slow)
             plan.merge = (merge, slow + c.READ_PIPE_NS[1])
 
+            # The sort time stands still from the start of the next hold, so
+            # a bucket due after it waits for the new epoch and its flush. A
+            # hold of several RESETs starts at the first of them.
+            hold_start = self.hold_window(plan.epoch + 1)[0] if plan.epoch + 1 < len(self.zeros) else INF
+            frozen = fast >= hold_start and plan.write[1] < plan.switch[0]
+            if slow >= hold_start:
+                plan.read = (fast, max(slow, plan.switch[1]))
+                plan.merge = (plan.merge[0], max(plan.merge[1], plan.switch[1]))
+
             lane = f"lane.{plan.lane}"
             options = []
             if plan.read[1] > retire - 2 * c.TICK_NS:
@@ -454,7 +476,8 @@ class Model:
             flush = self._flush_window(plan, plan.write[0], plan.read[1])
             if flush:
                 options.append(flush)
-            if plan.read[0] < retire + 3 * c.TICK_NS and not self._flush_certain(plan, plan.write[1], plan.read[0]):
+            if (plan.read[0] < retire + 3 * c.TICK_NS and not frozen
+                    and not self._flush_certain(plan, plan.write[1], plan.read[0])):
                 options.append(_option("READ", go=True))
             if not options:
                 options.append(_option("READ", go=True))

@@ -234,9 +234,22 @@ def _walk_table(data):
     return table
 
 
-def zero_ticks(commands):
-    """Act ticks of every RESET after the first zero, in order."""
-    return sorted(cmd.act_tick for cmd in commands if cmd.name == "RESET")
+def reset_holds(commands):
+    """First and last zero tick of each hold after the power-up zero.
+
+    A RESET whose hold rises before the running one falls joins it. Every
+    RESET zeros the time, but the destinations take the bus only outside
+    hold, so each hold starts one new run, timed from its last zero.
+    """
+    holds = []
+    for tick in sorted(cmd.act_tick for cmd in commands if cmd.name == "RESET"):
+        if tick <= 0:
+            continue
+        if holds and tick - holds[-1][1] <= c.RC_HOLD_FALL - c.RC_HOLD_RISE:
+            holds[-1] = (holds[-1][0], tick)
+        else:
+            holds.append((tick, tick))
+    return holds
 
 
 def normalize(data):
@@ -422,7 +435,13 @@ def normalize(data):
 # Time base
 # ----------------------------------------------------------------------------
 def zero_times_ps(scenario):
-    return [0] + [tick * c.TICK_NS * 1000 for tick in zero_ticks(scenario.commands) if tick > 0]
+    return [0] + [last * c.TICK_NS * 1000 for _, last in reset_holds(scenario.commands)]
+
+
+def hold_zero_times_ps(scenario):
+    """First and last zero of the hold that starts each run."""
+    return [(0, 0)] + [(first * c.TICK_NS * 1000, last * c.TICK_NS * 1000)
+                       for first, last in reset_holds(scenario.commands)]
 
 
 def epoch_at(scenario, time_ps):

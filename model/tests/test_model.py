@@ -236,6 +236,27 @@ class ResetTest(unittest.TestCase):
         plan = [p for p in model.plans if p.hit.label == "new"][0]
         self.assertEqual(plan.epoch, 1)
 
+    def test_resets_in_one_hold_start_one_run(self):
+        run_control = [{"t": 10960, "cmd": "RESET"}, {"t": 11040, "cmd": "RESET"},
+                       {"t": 17040, "cmd": "RESET"}, {"t": 17120, "cmd": "RESET"},
+                       {"t": 21040, "cmd": "RESET"}, {"t": 21360, "cmd": "RESET"}]
+        hits = [{"t": 12000, "age": 20, "label": "after the pair"},
+                {"t": 14400, "ts": 386, "label": "due inside the next hold"}]
+        model = model_of({8: {"hits": hits}}, run_control=run_control, duration_ns=26000)
+        self.assertEqual(model.zeros, [0.0, 11040.0, 17120.0, 21040.0, 21360.0])
+        self.assertEqual(model.hold_window(1), (10960.0 - 128.0, 11040.0 + 128.0))
+        plan = [p for p in model.plans if p.hit.label == "after the pair"][0]
+        self.assertEqual(plan.epoch, 1)
+        self.assertEqual(outcomes(model, "after the pair"), {"SENT"})
+        self.assertEqual(plan.hit.ts, model.tick(plan.hit.arrival_ps / 1000.0) - 20)
+
+        # The sort time stands still from the first RESET of a pair, so a
+        # bucket due between that and the end of the hold is flushed
+        plan = [p for p in model.plans if p.hit.label == "due inside the next hold"][0]
+        due = model._bucket_time(plan, c.SORT_R + 1)
+        self.assertTrue(model.hold_window(2)[0] < due < model.hold_window(2)[1])
+        self.assertEqual(outcomes(model, "due inside the next hold"), {"FLUSH"})
+
     def test_sort_reset_refuses_fifo_writes(self):
         model = model_of({1: {"hits": [{"t": 8000, "age": 20, "label": "during"},
                                        {"t": 30000, "age": 20, "label": "after"}]}},
