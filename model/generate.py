@@ -258,6 +258,34 @@ def timestamp_reset(rng):
     return data
 
 
+@case("reset_pair", "RESET pairs 10 edges apart in light traffic, one new run each")
+def reset_pair(rng):
+    # A RESET long before, then pairs of RESETs in consecutive symbols, each
+    # pair 6 us after the one before. Both commands of a pair share one hold,
+    # so the destinations must start one run, timed from the second zero.
+    data = base("reset_pair", 45, 42000)
+    single_ns = 2000.0
+    pairs_ns = [8000.0, 14000.0, 20000.0]
+    data["run_control"] = [{"t": single_ns, "cmd": "RESET", "label": "single"}]
+    for number, first_ns in enumerate(pairs_ns):
+        second_ns = first_ns + c.RC_SYMBOL_TICKS * c.TICK_NS
+        data["run_control"] += [{"t": first_ns, "cmd": "RESET", "label": f"pair {number} first"},
+                                {"t": second_ns, "cmd": "RESET", "label": f"pair {number} second"}]
+
+    # Ages of 20 to 220 ticks, within the 2 us arrival window. A hit never
+    # reaches back past the last zero, so every hit belongs to one run.
+    zeros_ns = [0.0, single_ns] + [first_ns + c.RC_SYMBOL_TICKS * c.TICK_NS for first_ns in pairs_ns]
+    for link in (0, 5, 11, 20, 24, 30):
+        hits = []
+        for time in poisson(rng, 1.0, 300, 41000):
+            since = int((time - max(z for z in zeros_ns if z <= time)) / c.TICK_NS) - 12
+            age = min(rng.randint(20, 220), since)
+            if age >= 8:
+                hits.append({"t": time, "age": age, "tot": rng.randrange(32)})
+        add(data, link, hits=hits)
+    return data
+
+
 @case("late_wrap", "Hits more than 16.4 us late")
 def late_wrap(rng):
     data = base("late_wrap", 23, 22000)
