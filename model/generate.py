@@ -258,7 +258,7 @@ def timestamp_reset(rng):
     return data
 
 
-@case("reset_pair", "RESET pairs 10 edges apart in light traffic, one new run each")
+@case("reset_pair", "RESET pairs inside one hold in light traffic")
 def reset_pair(rng):
     # A RESET long before, then pairs of RESETs in consecutive symbols, each
     # pair 6 us after the one before. Both commands of a pair share one hold,
