@@ -6,7 +6,9 @@
 # usage: expect_misses.py <miss list file> -- <command ...>
 # The command prints "PASS name..." and "FAIL name..." lines. It passes only
 # when every FAIL is listed, every listed check ran and still fails, and the
-# command printed at least one PASS line.
+# command printed at least one PASS line. A name "case/check" is one check of
+# a case, so a listed check covers that check alone, and a FAIL of the bare
+# case name is a failure of the case that no listed check covers.
 import re
 import subprocess
 import sys
@@ -37,7 +39,8 @@ def main():
     for name in sorted(failed - set(listed)):
         faults.append(f"unlisted failure {name}")
     for name in sorted(set(listed) - failed):
-        state = "now passes" if name in passed else "did not run"
+        case = name.partition("/")[0]
+        state = "now passes" if name in passed or case in passed else "did not run"
         faults.append(f"listed miss {name} {state}; update the list")
     for name in sorted(failed & set(listed)):
         print(f"MISS {name}: {listed[name]}")

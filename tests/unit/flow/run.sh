@@ -185,6 +185,30 @@ expect pass misses_still_fails          "MISS beta" \
 expect fail misses_now_passes           "listed miss alpha now passes" \
     python3 scripts/expect_misses.py "$cases/misses/now_passes.txt" -- printf 'PASS alpha\nFAIL beta\n'
 
+# Misses listed as one check of a case
+spacing='FAIL burst_all_links/frame_header_spacing: 0.660 to 2.800 us; target 0.512 to 1.536 us\n'
+expect pass misses_check_still_fails    "MISS burst_all_links/frame_header_spacing" \
+    python3 scripts/expect_misses.py "$cases/misses/listed_check.txt" -- \
+    printf "PASS design_load_long: 0 failed of 11 checks\n${spacing}PASS burst_all_links/deadline: 4.940 us\n"
+expect fail misses_check_case_line      "unlisted failure burst_all_links" \
+    python3 scripts/expect_misses.py "$cases/misses/listed_check.txt" -- \
+    printf 'PASS design_load_long: 0 failed checks\nFAIL burst_all_links: 3 failed checks (frame spacing, largest latency 7.4 us against 5.0 us, identity.tx)\n'
+expect fail misses_check_other_checks   "unlisted failure burst_all_links/deadline" \
+    python3 scripts/expect_misses.py "$cases/misses/listed_check.txt" -- \
+    printf "PASS design_load_long: 0 failed of 11 checks\n${spacing}FAIL burst_all_links/deadline: 7.400 us; target <= 5.0 us\nFAIL burst_all_links/identity.tx: MERGED 851 against tx outcomes 850; target equal\n"
+expect fail misses_check_case_error     "unlisted failure burst_all_links" \
+    python3 scripts/expect_misses.py "$cases/misses/listed_check.txt" -- \
+    printf "PASS design_load_long: 0 failed of 11 checks\n${spacing}FAIL burst_all_links: record has no ZERO or END line\n"
+expect fail misses_check_now_passes     "listed miss burst_all_links/frame_header_spacing now passes" \
+    python3 scripts/expect_misses.py "$cases/misses/listed_check.txt" -- \
+    printf 'PASS design_load_long: 0 failed of 11 checks\nPASS burst_all_links: 0 failed of 8 checks\n'
+expect fail misses_check_passes_alone   "listed miss burst_all_links/frame_header_spacing now passes" \
+    python3 scripts/expect_misses.py "$cases/misses/listed_check.txt" -- \
+    printf 'PASS burst_all_links/frame_header_spacing: 0.660 to 1.360 us\nFAIL burst_all_links/deadline: 7.400 us\n'
+expect fail misses_check_not_run        "listed miss burst_all_links/frame_header_spacing did not run" \
+    python3 scripts/expect_misses.py "$cases/misses/listed_check.txt" -- \
+    printf 'PASS design_load_long: 0 failed of 11 checks\n'
+
 # ----------------------------------------------------------------------------
 # mutate.py
 # ----------------------------------------------------------------------------
