@@ -50,6 +50,7 @@ if [[ -n ${ONE:-} ]]; then
     nice -n 5 "$OBJ/Vreadout_tb" +stimulus="$WORK/stimulus" +record="$WORK/record.txt" +stream="$WORK/stream.txt" \
         +limit_ps=$((LIMIT_US * 1000000)) >"$WORK/simulation.log" 2>&1
     STATUS=$?
+    echo "$STATUS" >"$WORK/exit_status"
     echo "$(( $(date +%s) - START ))" >"$WORK/wall_seconds"
     echo "simulation of $ONE: exit $STATUS, $(cat "$WORK/wall_seconds") s"
     exit $STATUS
@@ -115,12 +116,16 @@ printf '%s\n' "${CASES[@]}" | xargs -P "$JOBS" -I{} sh -c \
 failed=0
 for name in "${CASES[@]}"; do
     WORK=$OUT/$name
-    grep -q "^$name: PASS" "$WORK/summary.md" 2>/dev/null || failed=$((failed + 1))
+    STATUS=$(cat "$WORK/exit_status" 2>/dev/null || echo "not recorded")
+    if ! grep -q "^$name: PASS" "$WORK/summary.md" 2>/dev/null || [[ $STATUS != 0 ]]; then
+        failed=$((failed + 1))
+    fi
     if [[ -s $WORK/summary.md ]]; then
         cat "$WORK/summary.md" >>"$SUMMARY"
     else
         printf '## %s\n\nFAIL: no summary written\n\n%s: FAIL, no summary\n' "$name" "$name" >>"$SUMMARY"
     fi
+    [[ $STATUS == 0 ]] || echo "$name: FAIL, simulation exit status $STATUS" >>"$SUMMARY"
     printf '\nSimulated at commit %s.' "$(cat "$WORK/commit" 2>/dev/null || echo unknown)" >>"$SUMMARY"
     SPEED=$(grep -o 'walltime [0-9.]* s; speed [0-9.]* [a-z]*/s' "$WORK/simulation.log" 2>/dev/null)
     CPU=$(grep -o 'cpu [0-9.]* s' "$WORK/simulation.log" 2>/dev/null)
@@ -160,6 +165,6 @@ else
     echo "bad_input_checks: FAIL, no record of $BASE to corrupt" >>"$SUMMARY"
     failed=$((failed + 1))
 fi
-sed -nE 's/^([a-z_0-9]+): (PASS|FAIL), (.*)/\2 \1: \3/p' "$SUMMARY"
+sed -nE 's/^([a-z_0-9]+(\/[A-Za-z_0-9.]+)?): (PASS|FAIL), (.*)/\3 \1: \4/p' "$SUMMARY"
 echo "summary in $SUMMARY"
 [[ $failed -eq 0 ]]

@@ -41,12 +41,14 @@ class Summary:
         self.rows = []
         self.failed = 0
 
-    def check(self, item, ok, value, target=""):
-        self.rows.append((item, value, target, "pass" if ok else "FAIL"))
+    def check(self, key, item, ok, value, target=""):
+        if any(row[4] == key for row in self.rows):
+            raise Failure(f"check {key} given twice")
+        self.rows.append((item, value, target, "pass" if ok else "FAIL", key))
         self.failed += not ok
 
     def figure(self, item, value):
-        self.rows.append((item, value, "", ""))
+        self.rows.append((item, value, "", "", ""))
 
 
 # ----------------------------------------------------------------------------
@@ -111,7 +113,7 @@ def summarize(args, summary):
     record = record_module.parse(args.record)
     with open(args.compare_log, "w") as log:
         result = compare_module.compare(model, record, out=lambda text: print(text, file=log))
-    summary.check("comparison with the model", result.failed == 0 and result.passed > 0,
+    summary.check("model_comparison", "comparison with the model", result.failed == 0 and result.passed > 0,
                   f"{result.passed} passed, {result.failed} failed", "0 failed")
     if record.zero_ps is None or record.end_ps is None:
         raise Failure("record has no ZERO or END line, the simulation did not finish")
@@ -137,13 +139,13 @@ def summarize(args, summary):
     # Frame spacing
     gaps = [(b[0] - a[0]) / 1e6 for a, b in zip(inside, inside[1:])]
     low, high = targets["frame_spacing_us"]
-    summary.check("frame header spacing", low <= min(gaps) and max(gaps) <= high,
+    summary.check("frame_header_spacing", "frame header spacing", low <= min(gaps) and max(gaps) <= high,
                   f"{min(gaps):.3f} to {max(gaps):.3f} us, mean {sum(gaps) / len(gaps):.4f} us",
                   f"{low} to {high} us")
     frames = [f for f in record.frames if f.header_ps >= first_ps][:len(inside)]
     skipped = [f"0x{b.timestamp:x} after 0x{a.timestamp:x}" for a, b in zip(frames, frames[1:])
                if b.timestamp - a.timestamp != c.FRAME_TICKS]
-    summary.check("frame periods in order", len(frames) == len(inside) and not skipped,
+    summary.check("frame_periods", "frame periods in order", len(frames) == len(inside) and not skipped,
                   f"{len(frames)} frames" + (f", {', '.join(skipped[:3])}" if skipped else ""),
                   "one per period")
     lags = [(f.header_ps - zero) / 1e6 - f.timestamp * c.TICK_NS / 1000.0 for f in frames]
@@ -156,7 +158,7 @@ def summarize(args, summary):
     output_rate = len(window_hits) / span_us
     if "output_rate" in targets:
         low, high = targets["output_rate"]
-        summary.check("output rate", low <= output_rate <= high, f"{output_rate:.2f} Mhit/s",
+        summary.check("output_rate", "output rate", low <= output_rate <= high, f"{output_rate:.2f} Mhit/s",
                       f"{low} to {high} Mhit/s")
     else:
         summary.figure("output rate", f"{output_rate:.2f} Mhit/s")
@@ -167,7 +169,7 @@ def summarize(args, summary):
     input_rate = sum(1 for t in arrivals if window_ns[0] <= t < window_ns[1]) / span_us
     if "input_rate" in targets:
         low, high = targets["input_rate"]
-        summary.check("input rate", low <= input_rate <= high, f"{input_rate:.2f} Mhit/s",
+        summary.check("input_rate", "input rate", low <= input_rate <= high, f"{input_rate:.2f} Mhit/s",
                       f"{low} to {high} Mhit/s")
     else:
         summary.figure("input rate", f"{input_rate:.2f} Mhit/s")
@@ -182,12 +184,12 @@ def summarize(args, summary):
                    f"{used['hit']}, header {used['header']}, subheader {used['subheader']}, "
                    f"trailer {used['trailer']}, fill {used['fill']}")
     if "efficiency_min" in targets:
-        summary.check("protocol efficiency", efficiency >= targets["efficiency_min"],
+        summary.check("efficiency", "protocol efficiency", efficiency >= targets["efficiency_min"],
                       f"{100 * efficiency:.1f} %", f">= {100 * targets['efficiency_min']:.0f} %")
     else:
         summary.figure("protocol efficiency", f"{100 * efficiency:.1f} %")
     if "line_share_min" in targets:
-        summary.check("hit share of the line", line_share >= targets["line_share_min"],
+        summary.check("line_share", "hit share of the line", line_share >= targets["line_share_min"],
                       f"{100 * line_share:.1f} %", f">= {100 * targets['line_share_min']:.0f} %")
     else:
         summary.figure("hit share of the line", f"{100 * line_share:.1f} %")
@@ -215,14 +217,15 @@ def summarize(args, summary):
         worst_pins = max(worst_pins, (out_ns - plan.hit.arrival_ps / 1e3, f"link {hit.link} hit {plan.hit.uid}"))
     if not record.hits or unmatched:
         raise Failure(f"{len(record.hits)} hits recorded, {unmatched} not in the scenario")
-    summary.check("largest latency from the corrected timestamp", worst_stamp[0] <= 1000.0 * targets["deadline_us"],
+    summary.check("deadline", "largest latency from the corrected timestamp",
+                  worst_stamp[0] <= 1000.0 * targets["deadline_us"],
                   f"{worst_stamp[0] / 1000:.3f} us ({worst_stamp[1]})", f"<= {targets['deadline_us']} us")
     summary.figure("largest latency from the pins", f"{worst_pins[0] / 1000:.3f} us ({worst_pins[1]})")
 
     # Counters
     values, failed_reads = final_counters(model, record)
     unread = [key for key in DROP_COUNTERS if key not in values]
-    summary.check("final counter reads", not unread and not failed_reads, f"{len(values)} read",
+    summary.check("final_reads", "final counter reads", not unread and not failed_reads, f"{len(values)} read",
                   "every drop counter" + (f", not read {', '.join((failed_reads + unread)[:4])}"
                                           if unread or failed_reads else ""))
     totals = {}
@@ -255,10 +258,10 @@ def summarize(args, summary):
             if verdict == "NOT CHECKED":
                 summary.figure(item, f"not checked: {detail}")
             else:
-                summary.check(item, verdict == "PASS", detail or "", "equal")
+                summary.check(item, item, verdict == "PASS", detail or "", "equal")
     for item in ("identity.sort", "identity.tx"):
         if item not in found:
-            summary.check(item, False, "not evaluated", "equal")
+            summary.check(item, item, False, "not evaluated", "equal")
 
 
 def write(summary, path, error=None):
@@ -266,13 +269,26 @@ def write(summary, path, error=None):
     if error:
         lines.append(f"FAIL: {error}")
         lines.append("")
-    lines.append("| Item | Value | Target | Result |")
-    lines.append("|------|-------|--------|--------|")
-    for item, value, target, verdict in summary.rows:
-        lines.append(f"| {item} | {value} | {target} | {verdict} |")
+    lines.append("| Item | Value | Target | Result | Check |")
+    lines.append("|------|-------|--------|--------|-------|")
+    for item, value, target, verdict, key in summary.rows:
+        lines.append(f"| {item} | {value} | {target} | {verdict} | {key} |")
     failed = summary.failed + (1 if error else 0)
     lines.append("")
-    lines.append(f"{summary.name}: {'FAIL' if failed else 'PASS'}, {failed} failed checks")
+
+    # Verdict lines
+    # A failing case gets one line per check, so that a known miss can be
+    # listed as one check and every other check of the case still counts.
+    if not failed:
+        checks = sum(1 for row in summary.rows if row[4])
+        lines.append(f"{summary.name}: PASS, 0 failed of {checks} checks")
+    else:
+        for item, value, target, verdict, key in summary.rows:
+            if key:
+                target_text = f"; target {target}" if target else ""
+                lines.append(f"{summary.name}/{key}: {verdict.upper()}, {value}{target_text}")
+        if error:
+            lines.append(f"{summary.name}: FAIL, {error}")
     text = "\n".join(lines) + "\n"
     with open(path, "w") as handle:
         handle.write(text)
