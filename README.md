@@ -52,7 +52,7 @@ The sign-off targets of release 2.3 are given in the following table.
 | Line coverage of `rtl/` at least 90 % per file | 99.7 % (3,089 of 3,098 lines), 98.0 % from the top cases alone, lowest file `link_receiver.sv` 97.0 % | met | `runs/coverage.md` |
 | Smoke test on the synthesized netlist | 27 checks pass at all 36 links, among them VERSION, BUILD_ID and BUILD_STATE | met | `runs/netlist-smoke.md` |
 | Four-state Icarus run, no unknown control output after reset | on the release commit: 1,409,169 samples and 494 SPI frames after the soft reset of each domain, none unknown, model comparison passed; 5 of 6 planted faults caught, one listed miss | met (known issue 7) | `runs/four-state.md` |
-| Full-length rates (`make long`) | design load 35.14 Mhit/s in, 24.98 out, efficiency 78.5 % against 75 %, largest latency 3.83 us; output capacity 30.26 Mhit/s | met, with `burst_all_links` a listed miss (known issue 1) | `runs/long-runs.md` |
+| Full-length rates (`make long`) | design load 35.14 Mhit/s in, 24.98 out, efficiency 78.5 % against 75 %, largest latency 3.83 us; output capacity 30.26 Mhit/s | met, with the frame header spacing of `burst_all_links` a listed miss (known issue 1) | `runs/long-runs.md` |
 | Murphi models | bucket and pipeline models pass, six broken variants fail | met | `runs/model-check.md` |
 | CI (`make test`) | 27 checks pass, 34 top cases, 465 s wall on a clean clone with an empty HOME | met | `runs/ci-time.md` |
 
