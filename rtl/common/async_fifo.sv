@@ -9,6 +9,7 @@ module async_fifo #(
 ) (
   input  logic                write_clk,
   input  logic                write_reset,
+  input  logic                write_hold,
   input  logic                write_enable,
   input  logic [WIDTH-1:0]    write_data,
   output logic                full,
@@ -16,6 +17,7 @@ module async_fifo #(
 
   input  logic                read_clk,
   input  logic                read_reset,
+  input  logic                read_hold,
   input  logic                read_enable,
   output logic                read_valid,
   output logic [WIDTH-1:0]    read_data,
@@ -67,7 +69,7 @@ module async_fifo #(
   // Full when the pointers differ by the depth, which inverts the top two Gray bits
   assign full         = write_pointer_gray == {~sync_release_gray[DEPTH_LOG2 -: 2],
                                                sync_release_gray[DEPTH_LOG2-2:0]};
-  assign write_accept = write_enable && !full;
+  assign write_accept = write_enable && !write_hold && !full;
   assign write_level  = write_pointer - to_binary(sync_release_gray);
 
   always_ff @(posedge write_clk or posedge write_reset)
@@ -102,6 +104,15 @@ module async_fifo #(
   // Read side
   // ===========================================================================
 
+  // A hold is a domain reset that clears the logic driving the enables. The
+  // clear reaches them through a path that is not timed, so the enables are
+  // taken only through the hold, whose own path is.
+  logic take;
+  logic drop;
+
+  assign take = read_enable && !read_hold;
+  assign drop = discard && !read_hold;
+
   pointer_t read_address;
   pointer_t read_address_gray;
   pointer_t read_address_increment;
@@ -118,7 +129,7 @@ module async_fifo #(
   assign read_address_increment_gray = to_gray(read_address_increment);
   assign empty                       = read_address_gray == sync_write_gray;
 
-  assign fetch = !empty && (!read_valid || read_enable) && !discard;
+  assign fetch = !empty && (!read_valid || take) && !drop;
 
   // ---------------------------------------------------------------------------
   // Write pointer synchronizer
@@ -145,9 +156,9 @@ module async_fifo #(
       discard_done      <= 1'b0;
       discard_count     <= '0;
     end else begin
-      discard_done <= discard;
+      discard_done <= drop;
 
-      if (discard) begin
+      if (drop) begin
         read_address      <= write_pointer_synced;
         read_address_gray <= sync_write_gray;
       end else if (fetch) begin
@@ -155,12 +166,12 @@ module async_fifo #(
         read_address_gray <= read_address_increment_gray;
       end
 
-      if (discard) begin
+      if (drop) begin
         read_valid    <= 1'b0;
-        discard_count <= read_available + pointer_t'(read_valid && !read_enable);
+        discard_count <= read_available + pointer_t'(read_valid && !take);
       end else if (fetch) begin
         read_valid    <= 1'b1;
-      end else if (read_enable) begin
+      end else if (take) begin
         read_valid    <= 1'b0;
       end
     end
@@ -185,7 +196,7 @@ module async_fifo #(
   logic freeze;
   logic hold_jump;
 
-  assign freeze    = discard && !empty;
+  assign freeze    = drop && !empty;
   assign hold_jump = hold_request && sync_hold_ack;
 
   always_ff @(posedge read_clk or posedge read_reset)

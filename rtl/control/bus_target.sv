@@ -71,7 +71,9 @@ module bus_target (
     // ------------------------------------------------------------------------
 
     // The register blocks of a domain can sit far from its target, so their
-    // answer is registered here before it reaches the tag logic.
+    // answer is registered here before it reaches the tag logic. The domain
+    // reset clears the blocks through a path that is not timed, so the answer
+    // is taken through the reset itself while it is set.
 
     logic        local_done;
     logic [31:0] local_read_data;
@@ -81,8 +83,8 @@ module bus_target (
             local_done      <= 1'b0;
             local_read_data <= '0;
         end else begin
-            local_done      <= bus_done;
-            local_read_data <= bus_read_data;
+            local_done      <= bus_done && !rst;
+            local_read_data <= rst ? '0 : bus_read_data;
         end
 
     // ------------------------------------------------------------------------

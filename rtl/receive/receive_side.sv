@@ -125,8 +125,11 @@ module receive_side #(
 
   assign index_1    = address_1[11:7];
   assign offset_1   = address_1[6:0];
-  assign link_hit   = request_1 && address_1[14:12] == DOMAIN && index_1 < 5'(LINKS);
-  assign domain_hit = request_1 && domain_1;
+  // The rx reset clears request_1 through a path that is not timed, and the
+  // domain register strobes below are kept through it, so the decode takes
+  // the reset itself as well
+  assign link_hit   = request_1 && !rst && address_1[14:12] == DOMAIN && index_1 < 5'(LINKS);
+  assign domain_hit = request_1 && !rst && domain_1;
   assign read_1     = !write_1;
 
   logic is_status;
@@ -236,6 +239,8 @@ module receive_side #(
   logic                clear_wait;
 
   logic                force_visit;
+  logic                force_read;
+  logic                snapshot_seen;
   logic                snapshot_decided;
   logic                clear_decided;
   logic                take_snapshot;
@@ -272,7 +277,13 @@ module receive_side #(
   // A visit of the counter sent in the previous cycle is chained. It reads
   // the word that still holds that visit's base, which is word 15 after a
   // visit of a cleared counter.
-  assign snapshot_decided = (snapshot || snapshot_wait) && !take_snapshot && !do_clear;
+  // The engine is kept through an rx reset. The read sequence and the time
+  // copy that drive it are cleared through a path that is not timed, so
+  // their outputs are taken through the reset itself.
+  assign force_visit      = force_read && !rst;
+  assign snapshot_seen    = snapshot && !rst;
+
+  assign snapshot_decided = (snapshot_seen || snapshot_wait) && !take_snapshot && !do_clear;
   assign clear_decided    = (clear_request || clear_wait) && folds_done && !force_visit
                             && !take_snapshot && !do_clear && !snapshot_decided;
   assign plan             = !clear_decided && !do_clear;
@@ -312,7 +323,7 @@ module receive_side #(
       take_snapshot <= snapshot_decided;
       do_clear      <= clear_decided;
       folds_done    <= fold_pending == '0 && !snapshot_decided && !take_snapshot;
-      snapshot_wait <= (snapshot || snapshot_wait) && !snapshot_decided;
+      snapshot_wait <= (snapshot_seen || snapshot_wait) && !snapshot_decided;
       clear_wait    <= (clear_request || clear_wait) && !clear_decided;
 
       send            <= plan;
@@ -444,19 +455,19 @@ module receive_side #(
   assign counter_read_next    = request_counter || request_snapshot
                                 || (counter_read && !capture_any);
 
-  // force_visit is counter_read && !capture_any, registered from their next
+  // force_read is counter_read && !capture_any, registered from their next
   // values to keep it out of the plan's path
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       answer_count     <= 1'b0;
       answer_snapshot  <= 1'b0;
-      force_visit      <= 1'b0;
+      force_read       <= 1'b0;
       capture_count    <= 1'b0;
       capture_snapshot <= 1'b0;
     end else begin
       answer_count     <= answer_count_next;
       answer_snapshot  <= answer_snapshot_next;
-      force_visit      <= counter_read_next && !(answer_count_next || answer_snapshot_next);
+      force_read       <= counter_read_next && !(answer_count_next || answer_snapshot_next);
       capture_count    <= answer_count;
       capture_snapshot <= answer_snapshot;
     end
@@ -698,11 +709,13 @@ module receive_side #(
 
     // The events are registered beside the link before the accumulators,
     // which sit in the group's counter logic, away from the link's state.
-    // A clear drops the registered events with the accumulators.
+    // A clear drops the registered events with the accumulators. The rx
+    // reset clears the link through a path that is not timed, so its events
+    // are taken through the reset itself while it is set.
     logic [COUNTERS-1:0] events_held;
 
     always_ff @(posedge clk)
-      events_held <= (por || group_clear[G]) ? '0 : events;
+      events_held <= (por || group_clear[G] || rst) ? '0 : events;
 
     link_counters #(
       .COUNTERS (COUNTERS),
@@ -738,7 +751,7 @@ module receive_side #(
     logic [15:0] lost_frames_held;
 
     always_ff @(posedge clk)
-      if (por || group_clear[G]) begin
+      if (por || group_clear[G] || rst) begin
         lost_event_held  <= 1'b0;
         lost_frames_held <= '0;
       end else begin

@@ -144,6 +144,14 @@ module sorter
   link_t [LANES-1:0]                 write_tap_link;
   logic [LANES-1:0][4:0]             write_tap_bin;
   logic [LANES-1:0]                  popping;
+  logic [LANES*LINKS-1:0]            lane_pop;
+
+  // The FIFO pointers and the output FIFO are reset only at power-up, while
+  // the datapath reset clears the lane and merge registers through a path
+  // that is not timed. Their enables therefore pass the datapath reset
+  // itself, which is a timed register output, and the sort reset at the
+  // FIFOs.
+  assign in_pop = lane_pop & {(LANES*LINKS){!datapath_reset}};
 
   for (genvar k = 0; k < LANES; k++) begin : lane
     sorter_lane lane (
@@ -155,7 +163,7 @@ module sorter
       .frontier           (frontier_lane[k]),
       .in_valid           (in_valid[k*LINKS +: LINKS]),
       .in_data            (in_data[k*LINKS +: LINKS]),
-      .in_pop             (in_pop[k*LINKS +: LINKS]),
+      .in_pop             (lane_pop[k*LINKS +: LINKS]),
       .in_popping         (popping[k]),
       .group_select       (group_select),
       .occupancy_group    (occupancy_group[k]),
@@ -277,6 +285,9 @@ module sorter
   out_event_t        out_event;
   logic [1:0]        out_event_lane;
   logic [LANES-1:0]  stale_drop;
+  logic              merge_write;
+
+  assign out_write = merge_write && !datapath_reset;
 
   lane_merge merge (
     .clk            (clk),
@@ -294,7 +305,7 @@ module sorter
     .busy_bucket    (merge_busy_bucket),
     .out_free       (out_free),
     .tx_in_reset    (tx_in_reset),
-    .out_write      (out_write),
+    .out_write      (merge_write),
     .out_data       (out_data),
     .out_event      (out_event),
     .out_event_lane (out_event_lane),
@@ -334,21 +345,41 @@ module sorter
     return {{12{|flags}}, !(&flags) && (two_or_three ^ odd), odd};
   endfunction
 
+  // The counters and the resident counts are kept through a sort reset,
+  // while the events come from registers that the datapath reset clears
+  // through a path that is not timed. They are taken through the datapath
+  // reset and the sort reset themselves, both timed register outputs.
+  logic                   datapath_hold;
+  logic [LANES-1:0]       fate_seen;
+  logic [LANES-1:0][5:0]  retire_seen;
+  logic [LANES-1:0]       stale_seen;
+  logic [1:0]             filter_seen;
+  out_event_t             out_event_seen;
+  logic                   snapshot_seen;
+
+  assign datapath_hold  = datapath_reset || rst;
+  assign fate_seen      = fate_valid & {LANES{!datapath_hold}};
+  assign retire_seen    = datapath_hold ? '0 : retire_count;
+  assign stale_seen     = stale_drop & {LANES{!datapath_hold}};
+  assign filter_seen    = filter_drop & {2{!datapath_hold}};
+  assign out_event_seen = datapath_hold ? OUT_NONE : out_event;
+  assign snapshot_seen  = snapshot && !rst;
+
   always_comb
     for (int k = 0; k < LANES; k++) begin
-      lane_event[k] = fate_valid[k] ? 6'(1) << fate[k] : 6'(0);
+      lane_event[k] = fate_seen[k] ? 6'(1) << fate[k] : 6'(0);
       held[k] = held_single[k] - held_retired[k];
-      held_leaving[k] = minus_count({fate_valid[k] && fate[k] != FATE_WRITE,
-                                     stale_drop[k],
-                                     out_event != OUT_NONE && out_event_lane == 2'(k),
-                                     (k == 1 && filter_drop[0]) || (k == 3 && filter_drop[1])});
-      flush_count[k] = datapath_reset ? held[k] : 14'd0;
+      held_leaving[k] = minus_count({fate_seen[k] && fate[k] != FATE_WRITE,
+                                     stale_seen[k],
+                                     out_event_seen != OUT_NONE && out_event_lane == 2'(k),
+                                     (k == 1 && filter_seen[0]) || (k == 3 && filter_seen[1])});
+      flush_count[k] = datapath_hold ? held[k] : 14'd0;
     end
 
-  assign global_event = {filter_drop,
-                         out_event == OUT_REFUSED,
-                         out_event == OUT_FULL,
-                         out_event == OUT_MERGED};
+  assign global_event = {filter_seen,
+                         out_event_seen == OUT_REFUSED,
+                         out_event_seen == OUT_FULL,
+                         out_event_seen == OUT_MERGED};
 
   always_ff @(posedge clk or posedge por)
     if (por) begin
@@ -356,7 +387,7 @@ module sorter
       held_retired <= '0;
     end else
       for (int k = 0; k < LANES; k++)
-        if (datapath_reset) begin
+        if (datapath_hold) begin
           held_single[k]  <= '0;
           held_retired[k] <= '0;
         end else begin
@@ -380,13 +411,13 @@ module sorter
     .por           (por),
     .lane_event    (lane_event),
     .global_event  (global_event),
-    .retire_count  (retire_count),
-    .retire_stale  (stale_drop),
+    .retire_count  (retire_seen),
+    .retire_stale  (stale_seen),
     .flush_count   (flush_count),
     .discard_start (in_discard_done[0]),
     .discard_count (in_discard_count),
     .discard_busy  (discard_busy),
-    .snapshot      (snapshot),
+    .snapshot      (snapshot_seen),
     .clear         (clear),
     .read_request  (counter_read),
     .read_index    (counter_index),
@@ -439,11 +470,11 @@ module sorter
   tot_histogram histograms (
     .clk           (clk),
     .por           (por),
-    .write_valid   (write_tap_valid),
+    .write_valid   (write_tap_valid & {LANES{!rst}}),
     .write_link    (write_tap_link),
     .write_bin     (write_tap_bin),
-    .write_flush   (histogram_flush),
-    .snapshot      (snapshot),
+    .write_flush   (histogram_flush || rst),
+    .snapshot      (snapshot_seen),
     .clear         (clear),
     .read_request  (histogram && !bus_write),
     .read_snapshot (offset[11]),

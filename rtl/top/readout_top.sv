@@ -65,49 +65,52 @@ module readout_top #(
     logic       por_sort, rst_sort;
     logic       por_tx,   rst_tx;
 
-    domain_reset ref_reset (
-        .clk       (clock_ref),
-        .power_up  (power_up_ref),
-        .clock_bad (1'b0),
+    // The ref_clk soft reset comes from a ref_clk register
+    domain_reset #(
+        .SOFT_STAGES (0)
+    ) ref_reset (
+        .clk          (clock_ref),
+        .power_up     (power_up_ref),
+        .clock_bad    (1'b0),
         .soft_request (soft_reset[0]),
-        .por       (por_ref),
-        .rst       (rst_ref)
+        .por          (por_ref),
+        .rst          (rst_ref)
     );
 
     domain_reset rx_reset_l (
-        .clk       (rx_clk_l),
-        .power_up  (power_up),
-        .clock_bad (rx_ddr_reset_l),
+        .clk          (rx_clk_l),
+        .power_up     (power_up),
+        .clock_bad    (rx_ddr_reset_l),
         .soft_request (soft_reset[1]),
-        .por       (por_rx_l),
-        .rst       (rst_rx_l)
+        .por          (por_rx_l),
+        .rst          (rst_rx_l)
     );
 
     domain_reset rx_reset_r (
-        .clk       (rx_clk_r),
-        .power_up  (power_up),
-        .clock_bad (rx_ddr_reset_r),
+        .clk          (rx_clk_r),
+        .power_up     (power_up),
+        .clock_bad    (rx_ddr_reset_r),
         .soft_request (soft_reset[2]),
-        .por       (por_rx_r),
-        .rst       (rst_rx_r)
+        .por          (por_rx_r),
+        .rst          (rst_rx_r)
     );
 
     domain_reset sort_reset (
-        .clk       (sort_clk),
-        .power_up  (power_up),
-        .clock_bad (!core_lock),
+        .clk          (sort_clk),
+        .power_up     (power_up),
+        .clock_bad    (!core_lock),
         .soft_request (soft_reset[3]),
-        .por       (por_sort),
-        .rst       (rst_sort)
+        .por          (por_sort),
+        .rst          (rst_sort)
     );
 
     domain_reset tx_reset (
-        .clk       (tx_clk),
-        .power_up  (power_up),
-        .clock_bad (tx_ddr_reset),
+        .clk          (tx_clk),
+        .power_up     (power_up),
+        .clock_bad    (tx_ddr_reset),
         .soft_request (soft_reset[4]),
-        .por       (por_tx),
-        .rst       (rst_tx)
+        .por          (por_tx),
+        .rst          (rst_tx)
     );
 
     // ------------------------------------------------------------------------
@@ -375,9 +378,11 @@ module readout_top #(
     for (genvar link = 0; link < LINKS; link++) begin : input_fifos
         logic write_clk;
         logic write_reset;
+        logic write_hold;
 
         assign write_clk   = (link < SIDE_LINKS) ? rx_clk_l : rx_clk_r;
         assign write_reset = (link < SIDE_LINKS) ? por_rx_l : por_rx_r;
+        assign write_hold  = (link < SIDE_LINKS) ? rst_rx_l : rst_rx_r;
 
         async_fifo #(
             .WIDTH      (HIT_WIDTH),
@@ -385,12 +390,14 @@ module readout_top #(
         ) fifo (
             .write_clk     (write_clk),
             .write_reset   (write_reset),
+            .write_hold    (write_hold),
             .write_enable  (fifo_write[link]),
             .write_data    (fifo_write_data[link*HIT_WIDTH +: HIT_WIDTH]),
             .full          (fifo_full[link]),
             .write_level   (),
             .read_clk      (sort_clk),
             .read_reset    (por_sort),
+            .read_hold     (rst_sort),
             .read_enable   (in_pop[link]),
             .read_valid    (in_valid[link]),
             .read_data     (in_data[link]),
@@ -465,12 +472,14 @@ module readout_top #(
     ) output_fifo (
         .write_clk     (sort_clk),
         .write_reset   (por_sort),
+        .write_hold    (rst_sort),
         .write_enable  (out_write),
         .write_data    (out_data),
         .full          (),
         .write_level   (out_level),
         .read_clk      (tx_clk),
         .read_reset    (por_tx),
+        .read_hold     (rst_tx),
         .read_enable   (tx_fifo_pop),
         .read_valid    (tx_fifo_valid),
         .read_data     (tx_fifo_data),

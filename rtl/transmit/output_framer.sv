@@ -98,6 +98,7 @@ module output_framer #(
   // reset and emptied with the FIFO after it.
 
   mode_t       mode;
+  mode_t       mode_seen;
   logic        input_valid;
   logic [35:0] input_word;
   logic        move;
@@ -112,8 +113,14 @@ module output_framer #(
   logic [35:0] head_data;
   logic        take;
 
+  // The reset clears the mode through a path that is not timed, while the
+  // input register, the buffer and the counters are kept. They see the mode
+  // through the reset itself, a timed register output, so none of them
+  // takes a half-cleared decision.
+  assign mode_seen  = rst ? RELEASE : mode;
+
   assign move       = input_valid && buffer_count != 2'd2;
-  assign fifo_pop   = fifo_valid && (!input_valid || move) && mode != RELEASE;
+  assign fifo_pop   = fifo_valid && (!input_valid || move) && mode_seen != RELEASE;
   assign head_valid = buffer_count != 2'd0;
   assign head_data  = read_index ? buffer_1 : buffer_0;
 
@@ -448,7 +455,7 @@ module output_framer #(
     drop_epoch    = 1'b0;
     drop_outside  = 1'b0;
 
-    case (mode)
+    case (mode_seen)
       // Nothing is popped or taken while the reset holds the mode here, or
       // while the hits cut from the line are still being counted
       RELEASE:

@@ -9,6 +9,7 @@ module async_fifo #(
 ) (
   input  logic                  write_clk,
   input  logic                  write_reset,
+  input  logic                  write_hold,
   input  logic                  write_enable,
   input  logic [WIDTH-1:0]      write_data,
   output logic                  full,
@@ -16,6 +17,7 @@ module async_fifo #(
 
   input  logic                  read_clk,
   input  logic                  read_reset,
+  input  logic                  read_hold,
   input  logic                  read_enable,
   output logic                  read_valid,
   output logic [WIDTH-1:0]      read_data,
@@ -46,12 +48,14 @@ module async_fifo #(
   ) original (
     .write_clk     (write_clk),
     .write_reset   (write_reset),
+    .write_hold    (write_hold),
     .write_enable  (inner_write_enable),
     .write_data    (write_data),
     .full          (original_full),
     .write_level   (original_write_level),
     .read_clk      (read_clk),
     .read_reset    (read_reset),
+    .read_hold     (read_hold),
     .read_enable   (inner_read_enable),
     .read_valid    (original_read_valid),
     .read_data     (original_read_data),
