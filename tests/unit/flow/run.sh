@@ -210,6 +210,33 @@ expect fail misses_check_not_run        "listed miss burst_all_links/frame_heade
     printf 'PASS design_load_long: 0 failed of 11 checks\n'
 
 # ----------------------------------------------------------------------------
+# check_resets.py
+# ----------------------------------------------------------------------------
+# One small domain synthesized three ways: as the image builds it, with a kept
+# counter reading a cleared register directly, and with the soft level setting
+# the reset synchronizer asynchronously.
+resets=$work/resets
+mkdir -p "$resets"
+for variant in good KEPT_UNMASKED SOFT_ASYNC; do
+    define=""
+    [[ $variant == good ]] || define="-D$variant"
+    yosys -q -p "read_slang $define rtl/common/reset_sync.sv rtl/top/domain_reset.sv \
+        $cases/resets/reset_case.sv --top reset_case; synth_ecp5 -nowidelut -top reset_case; \
+        write_json $resets/$variant.json" > "$resets/$variant.log" 2>&1 ||
+        echo "yosys failed on $variant, see $resets/$variant.log"
+done
+expect pass resets_good                 "Reset checks: PASS" \
+    python3 scripts/check_resets.py "$resets/good.json" --domain rst_tx=tx_reset
+expect fail resets_kept_unmasked        "kept registers take an unknown value" \
+    python3 scripts/check_resets.py "$resets/KEPT_UNMASKED.json" --domain rst_tx=tx_reset
+expect fail resets_soft_async           "reset synchronizer set asynchronously by soft_in" \
+    python3 scripts/check_resets.py "$resets/SOFT_ASYNC.json" --domain rst_tx=tx_reset
+expect fail resets_no_netlist           "cannot read netlist" \
+    python3 scripts/check_resets.py "$resets/missing.json" --domain rst_tx=tx_reset
+expect fail resets_no_domain            "net rst_ref not found" \
+    python3 scripts/check_resets.py "$resets/good.json"
+
+# ----------------------------------------------------------------------------
 # mutate.py
 # ----------------------------------------------------------------------------
 # The runner copies the tracked files of its own checkout, so each case gets a
