@@ -285,7 +285,10 @@ Access while the previous access to that domain is     Not issued. Status bit 2.
 unanswered
 Walk table write while hits of that link are decoded   A hit uses the old or the new entry, never a mix.
 RESET command during hold of an earlier RESET          Each RESET zeros the timestamp at its own edge n + 32, and hold
-                                                       lasts from the first edge n + 16 to the last edge n + 48.
+                                                       lasts from the first edge n + 16 to the last edge n + 48. Only
+                                                       the first zero toggles the epoch, so the destinations start
+                                                       one run from the time after the last zero. RESET commands in
+                                                       separate holds must lie more than 1 us apart.
 SPI frame when the ref_clk soft reset begins           The frame is abandoned and nothing further is issued from it.
 Soft reset of ref_clk while an access is outstanding   The request tags keep their state. No access is issued to that
                                                        domain until its answer arrives.

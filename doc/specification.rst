@@ -146,7 +146,9 @@ Frame counter skip               accept the frame, count the frames missed (sect
 
 K28.5 is an idle anywhere, also inside a frame, and is never a protocol
 error. FRAMES counts every K28.0, a frame that is too long is counted once,
-and a data byte outside a frame once per byte. The frame counter is not
+and a data byte outside a frame once per byte. A K28.0 that ends a frame that
+is too long also counts as a K28.0 inside a frame, two protocol errors in all,
+while a frame that is too long and ends with K28.4 counts one. The frame counter is not
 checked on the first frame after the link gains synchronization, nor on the
 first frame after a frame whose counter was not read, and the frames missed
 before it are counted in LOST_FRAMES instead, unless the expected value was
@@ -234,8 +236,10 @@ trailer no two idle slots are sent in a row. After a transmit reset at least
 ----------
 
 A frame covers 64 buckets (128 ticks, 1.024 us) and is sent for every such
-period after the last timestamp zero, with or without hits. Its symbols are
-given in the following table.
+period after the last timestamp zero, with or without hits. After a sort reset
+the frames resume with the first period that begins after the restarted
+frontier, and the periods before it get no frame. Its symbols are given in the
+following table.
 
 ==========  ========  ===================================================
 Symbol      Count     Content
@@ -335,6 +339,12 @@ multi-bit step to zero. When hold drops the destination takes the bus again
 and sees the new time and the new epoch together. The epoch bit toggles on the
 edge that zeros the timestamp.
 
+RESET commands whose last bits lie at most 32 edges apart share one hold, from
+the first edge *n* + 16 to the last edge *n* + 48. Each zeros the timestamp on
+its own edge *n* + 32, but only the first zero in a hold toggles the epoch, so
+every destination sees one new run, which starts from the time after the last
+zero.
+
 Hits carry the epoch of their arrival check. The lane writer drops and counts
 every hit whose epoch is not the sort domain's current epoch. When the sort
 domain sees a new epoch it flushes the ring and the read path as a sort reset
@@ -359,11 +369,18 @@ told apart from a new one (README, known issues).
 7.1 Sources
 -----------
 
-Each clock domain has a reset synchronizer with asynchronous assertion and
-release on its own clock. Its sources are the power-up reset, the lock of the
-PLL behind the domain, and the domain's soft-reset bit in SOFT_RESET. The soft
-reset of ref_clk is a pulse of 16 cycles. The others are levels that stay set
-until cleared. Configuration registers, counters, the timestamp, the run
+Each clock domain has a reset synchronizer with release on its own clock. Its
+sources are the power-up reset, the lock of the PLL behind the domain, and the
+domain's soft-reset bit in SOFT_RESET. Power-up and a lock loss set the reset
+at once. The soft-reset bit passes a two-stage synchronizer on the domain
+clock and sets the reset on an edge of that clock. The soft reset of ref_clk
+is a pulse of 16 cycles. The others are levels that stay set until cleared.
+
+A domain reset clears its registers asynchronously, and that path from the
+clock edge through the cleared register is not timed. A register that the
+reset keeps therefore never takes the output of a cleared register directly
+while the reset is set. It takes it through the reset itself, or through the
+datapath reset of the sort domain, both timed register outputs. Configuration registers, counters, the timestamp, the run
 epoch, the register-bus request tags and the FIFO pointers are reset only at
 power-up. Counters are cleared only at power-up and by their domain's CLEAR
 register.
@@ -394,7 +411,9 @@ tx        The output lanes finish the symbols already queued (at most four slots
           send K28.5. Writes into the output FIFO are refused and counted in OUT_REFUSED.
           At release the framer empties the output FIFO word by word, counting its hits
           in the tx domain's FLUSH, sends 16 idle slots and starts with the next frame
-          header. A loss of PLL_CORE lock also stops the lanes (section 7.3).
+          header. Hits that reach the framer after the release and before the next
+          start marker are counted in FLUSH as well. A loss of PLL_CORE lock also stops
+          the lanes (section 7.3).
 ========  ================================================================================
 
 No port accepts a transfer while the logic behind it is in reset. A register
@@ -443,7 +462,8 @@ wrap from tap 127 to tap 0. If no
 setting is clean the link trains again.
 
 A synchronized link counts every code error and disparity error. When
-SYNC_LOSS_LIMIT errors fall within 256 symbols, or no K28.5 is seen for 4096
+SYNC_LOSS_LIMIT errors fall within one block of 256 symbols, the blocks counted
+from synchronization, or no K28.5 is seen for 4096
 symbols, the link counts a sync loss and trains again. Hits are taken only from
 a synchronized link.
 
@@ -463,7 +483,9 @@ time and ts the 15-bit received timestamp. The hit is accepted when d <= 250
 (2.000 us) or d >= 32760 (up to 64 ns in the future). It is late when
 250 < d < 16384 and early otherwise. The rx copy of the time lags the reference
 by at most four ticks, so a hit within six ticks of either window edge may
-either pass or be dropped, but it is always counted.
+either pass or be dropped, but it is always counted. A hit arrives when the
+last bit of its last byte reaches the pins, because a hit lasts 125 ns at the
+pins, longer than that band.
 
 The corrected timestamp of a pixel hit is ts - walk[link][tot] modulo 2^11, from
 a 32-entry table per link of 5-bit values (0 to 31 ticks, 248 ns). Fiber hits
@@ -753,8 +775,9 @@ A hit popped in that cycle is discarded with them and counted in FLUSH,
 because the lane's datapath is reset for that one cycle. Clearing the
 occupancy bits on the flush wins over an S3 write that sets one in the same
 cycle. Each lane keeps a count of its resident hits, which gives the FLUSH
-increment. The epoch is one bit, so two RESET commands must lie further apart
-than the largest input FIFO latency (1 us is ample).
+increment. RESET commands that share one hold start one run (section 6.3).
+The epoch is one bit, so RESET commands in separate holds must lie more than
+1 us apart, which is longer than the largest input FIFO latency.
 
 10. Latency and Ring Budget
 ===========================
@@ -864,7 +887,7 @@ Counter                     Domain    Scope        Counts
 CODE_ERRORS                 rx        link         8b/10b code errors while synchronized
 DISPARITY_ERRORS            rx        link         disparity errors while synchronized
 PROTOCOL_ERRORS             rx        link         rows of section 3.3
-SYNC_LOSSES                 rx        link         losses of synchronization
+SYNC_LOSSES                 rx        link         losses of synchronization, not retrain commands or receive resets
 FRAMES                      rx        link         frames received
 HIT_ERRORS                  rx        link         hits with bad parity or type
 PRE_RESET                   rx        link         hits older than the last zero
@@ -946,7 +969,8 @@ Bit    Meaning
 0      target domain in reset, not performed
 =====  ==================================================================
 
-A read that fails returns data 0. A frame that ends early issues nothing. Bits
+A read that fails returns data 0. A frame that ends before its issue point
+issues nothing, and a write frame cut after SCK 48 is performed. Bits
 0 and 2 can be set together. SPI_CS_N must fall at least 8 ns before the first
 rising SCK edge. A write of 1 to SOFT_RESET bit 0 starts the 16-cycle ref_clk
 reset when SPI_CS_N rises, so the frame that wrote it still returns its
@@ -990,12 +1014,14 @@ except for the histograms, whose copies are given with them.
 Offset   Name          Mode  Content
 =======  ============  ====  ==========================================================
 0x000    ID            R     0x52444F31
-0x001    VERSION       R     31:16 release major, 15:0 release minor (0x00020003)
+0x001    VERSION       R     31:16 release major, 15:0 release minor (0x00020004)
 0x002    STATUS        R     0 PLL_RX_L lock, 1 PLL_RX_R lock, 2 PLL_CORE lock,
                              4 to 7 rx_l, rx_r, sort, tx in reset, 8 epoch,
                              9 hold, 11:10 run state
-0x003    SOFT_RESET    RW    0 ref_clk (pulse), 1 rx_l, 2 rx_r, 3 sort, 4 tx
-0x004    TIME_LOW      R     timestamp 31:0, latches 47:32 for TIME_HIGH
+0x003    SOFT_RESET    RW    0 ref_clk (pulse, reads 0), 1 rx_l, 2 rx_r, 3 sort, 4 tx
+0x004    TIME_LOW      R     timestamp 31:0, latches 47:32 for TIME_HIGH. The time is
+                             taken one ref_clk cycle before STATUS would be taken in
+                             the same access.
 0x005    TIME_HIGH     R     timestamp 47:32 as latched
 0x006    SCRATCH       RW    any value
 0x007    SNAPSHOT      W     any write takes a snapshot in every domain
@@ -1014,7 +1040,7 @@ given in the following table. Domain-wide receive registers are at index 31.
 =============  ==================  ====  ====================================================
 Offset         Name                Mode  Content
 =============  ==================  ====  ====================================================
-0x00           LINK_STATUS         R     0 synchronized, 1 training, 8:2 tap, 15:9 window
+0x00           LINK_STATUS         R     0 synchronized, 1 training, 8:2 tap, 15:9 width of the widest clean run in taps
 0x01           LINK_CONTROL        RW    0 enable (1), 1 retrain (write 1, self-clearing)
 0x08           CODE_ERRORS         R     counter
 0x09           DISPARITY_ERRORS    R     counter
@@ -1028,7 +1054,7 @@ Offset         Name                Mode  Content
 0x11           LOST                R     counter
 0x12           HITS                R     counter
 0x13           LOST_FRAMES         R     counter of frames missed (section 8.4)
-0x60-0x7F      WALK[0..31]         RW    correction in ticks for time over threshold 0 to 31
+0x60-0x7F      WALK[0..31]         RW    correction in ticks for time over threshold 0 to 31, 0 after power-up
 31, 0x00       TRAIN_STEP          RW    tap step, 1 to 16, default 4
 31, 0x01       TRAIN_DWELL         RW    log2 of symbols per setting, 4 to 14, default 10
 31, 0x02       SYNC_LOSS_LIMIT     RW    errors in 256 symbols, default 16
@@ -1096,7 +1122,7 @@ sets status bit 3. Addresses 0x6000 to 0x7FFF return status bit 3 at once.
 12.4 Image identification
 --------------------------
 
-VERSION gives the release of the image, 2.3 in this release. BUILD_ID holds
+VERSION gives the release of the image, 2.4 in this release. BUILD_ID holds
 the first eight hexadecimal digits of the git tree hash of the rtl/ folder
 from which the image was synthesized. The hash covers the names, modes and
 content of the files, so an image rebuilt from unchanged RTL keeps its
