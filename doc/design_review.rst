@@ -17,7 +17,9 @@ requirements alone, with concrete cases worked through them, and RV-11 to
 RV-13 are the faults that review showed. The sections of release 2.1 on lost
 frames and image identification (3.3, 8.1, 8.4, 11, 12.3, 12.4 and 13) were
 reviewed in the same way before their RTL was tested, and RV-14 to RV-31 are
-its findings. Each finding below has a concrete
+its findings. RV-32 and RV-33 are faults of release 2.3, shown by the cases
+given with them, and release 2.4 changes sections 6.3, 7.1 and 9.9 to mend
+them. Each finding below has a concrete
 failing case, the fix taken into the specification, and the test or run that
 covers it. Section 2 gives the result of every cover at the release commit. A cover marked *open* is
 not yet run, and the README lists it among the known issues.
@@ -251,6 +253,16 @@ not yet run, and the README lists it among the known issues.
      - State 0 said "BUILD_ID reads 0" and also "whatever BUILD_ID reads", and value 3 was not assigned.
      - Section 12.4 gives BUILD_ID 0 in state 0 and marks value 3 reserved.
      - text; netlist smoke test and top case ``registers_global`` read both registers
+   * - RV-32
+     - serious
+     - Two RESET symbols ten edges apart. Both zeros fall inside one hold, the epoch toggles twice, and every destination sees the old epoch with a time that has jumped back, so the sorter neither flushes nor restarts and no hit of the next 20 us leaves.
+     - Only the first zero of a hold toggles the epoch. RESET commands in one hold start one run, and commands in separate holds lie more than 1 us apart (specification 6.3, 9.9).
+     - top case ``reset_pair``; run-control unit test with pairs 10, 20 and 30 edges apart, three back to back and two 40 edges apart
+   * - RV-33
+     - serious
+     - SOFT_RESET bit 4 written while the framer pops. The tx reset rises at a point of the tx_clk cycle set by the ref_clk launch, and the output FIFO's read address, kept through the reset, samples a pop enable that is changing.
+     - Each soft reset passes a synchronizer and sets its domain reset on an edge of the domain clock, and every kept register takes cleared logic through the reset itself (specification 7.1).
+     - ``scripts/check_resets.py`` on the synthesized netlist in ``make test``, with flow self-tests; top cases ``reset_rx_l``, ``reset_rx_r``, ``reset_sort``, ``reset_tx``
 
 2. Results at the Release Commit
 ================================
