@@ -100,11 +100,17 @@ module framer_miter #(
       assume (por && rst);
     if (por)
       assume (rst);
+  end
+
+  // The outputs are compared at the clock edge that takes them. The framer
+  // sees its reset through the reset itself as well as through the cleared
+  // mode, so a reset raised between edges reaches pop a delta cycle earlier
+  // than in the reference.
+  always @(posedge clk)
     if (started) begin
       assert (pop[0] == pop[1]);
       assert (symbols[0] == symbols[1]);
       assert (events[0] == events[1]);
     end
-  end
 
 endmodule
