@@ -35,7 +35,6 @@ DOMAINS = {
 }
 ASYNC_SOURCES = ("power_up", "power_up_ref", "rx_ddr_reset_l", "rx_ddr_reset_r", "tx_ddr_reset",
                  "core_lock")
-SOFT_NAME = re.compile(r"soft_reset|reset_levels|ref_reset_pulse")
 DRAWS = 8
 X = 2
 
@@ -303,6 +302,22 @@ def kept_state(netlist, flop, por_bits, sequential):
     return bool(fanin_sources(netlist, lsr, sequential) & por_bits)
 
 
+def source_name(netlist, bit):
+    """The register behind a net, by the alias that names a soft reset where one does."""
+    aliases = [n for n in netlist.bit_names.get(bit, []) if "$" not in n]
+    soft = [n for n in aliases if "soft" in n]
+    if soft:
+        return re.sub(r"_TRELLIS_FF_Q.*$|_LUT4_.*$", "", min(soft, key=len))
+    if bit not in netlist.driver:
+        return str(bit)
+    cell = netlist.driver[bit][0]
+    name = register_name(netlist, cell)
+    if netlist.cells[cell]["type"] == "TRELLIS_FF":
+        clocks = [n for n in netlist.bit_names.get(netlist.pin(cell, "CLK"), []) if "$" not in n]
+        name += f" on {min(clocks, key=len) if clocks else 'an unnamed clock'}"
+    return name
+
+
 def register_name(netlist, flop):
     aliases = [n for n in netlist.bit_names.get(netlist.pin(flop, "Q"), []) if "$" not in n]
     name = min(aliases, key=len) if aliases else flop
@@ -357,11 +372,9 @@ def main():
         for stage in stage_flops:
             if netlist.cells[stage]["parameters"].get("SRMODE", "").strip() == "ASYNC":
                 async_sources |= fanin_sources(netlist, netlist.pin(stage, "LSR"), sequential | allowed)
-        soft = sorted({name for bit in async_sources for name in netlist.bit_names.get(bit, [])
-                       if SOFT_NAME.search(name)})
         foreign = sorted(bit for bit in async_sources if bit not in allowed)
-        if soft or foreign:
-            shown = soft or [",".join(netlist.bit_names.get(b, [str(b)])[:1]) for b in foreign]
+        if foreign:
+            shown = sorted({source_name(netlist, b) for b in foreign})
             print(f"FAIL {reset_name}: reset synchronizer set asynchronously by {', '.join(shown[:4])}")
             failures += 1
         else:
