@@ -56,8 +56,14 @@ first edge. A loss of lock repeats the sequence.
 =========
 
 The power-up reset lasts 1024 ref_clk cycles after configuration. Every domain
-derives two resets from it, as given in the following table. Both assert
-asynchronously and release on two edges of the domain's clock. The ref_clk
+derives two resets from it, as given in the following table. Power-up and the
+lock or start-sequence sources assert them asynchronously, and both release on
+two edges of the domain's clock. The SOFT_RESET bits of rx_l, rx_r, sort and
+tx pass a two-flop synchronizer on the domain clock and set the domain reset
+on an edge of that clock, and the ref_clk pulse sets it on a ref_clk edge.
+A register kept through the domain reset reads the logic that the reset
+clears only through the reset itself (specification, section 7.1), which
+`scripts/check_resets.py` checks on the synthesized netlist in `make test`. The ref_clk
 domain takes the power-up reset from its own counter, which releases on the
 same edge as the shared one that holds the PLLs, the start sequencers and
 the other domains. A single hold flip-flop is placed between its loads at
@@ -124,7 +130,8 @@ launch on the edge that launches its qualifier. Its register is enabled at the
 earliest on the third destination edge after that, which leaves two
 destination periods. A block RAM port takes only signals of its own clock, and
 a word is read only after its write pointer has crossed, so the RAM itself
-needs no routed bound. Reset assertion is asynchronous by design and its
+needs no routed bound. Reset assertion from power-up and lock sources is
+asynchronous by design, a soft reset asserts after its synchronizer, and the
 release is synchronized by the stages behind it.
 
 3.2 Crossings of the image
@@ -158,7 +165,8 @@ rx, sort, tx         ref_clk           domain in reset               (a)    none
 sort_clk             rx_clk_l,         sort in reset                 (a)    none, one bit       two flops
                      rx_clk_r
 tx_clk               sort_clk          tx in reset                   (a)    none, one bit       two flops
-ref_clk              every domain      power-up and soft resets      (d)    none                reset synchronizer
+ref_clk              every domain      power-up reset                (d)    none                reset synchronizer
+ref_clk              rx, sort, tx      soft reset level              (a)    none, one bit       two flops, then a synchronous set
 ref_clk              tx_clk            output cell reset to framer   (d)    none                reset synchronizer (line_cut)
 ref_clk              rx, tx DDR cells  DDR register reset            (d)    none                start sequence, edge clock stopped
 ref_clk              clock control     divider reset, ECLK stop      (f)    none                start sequence

@@ -379,12 +379,14 @@ Port            Width  Dir  Clock      Meaning
 ==============  =====  ===  =========  =================================================
 write_clk       1      in   n/a        write clock
 write_reset     1      in   write_clk  power-on reset of the write side
+write_hold      1      in   write_clk  refuse every write, the write side's domain reset
 write_enable    1      in   write_clk  write write_data in this cycle
 write_data      WIDTH  in   write_clk  word to write
 full            1      out  write_clk  no space, a write is refused
 write_level     L+1    out  write_clk  words not yet released to the write side
 read_clk        1      in   n/a        read clock
 read_reset      1      in   read_clk   power-on reset of the read side
+read_hold       1      in   read_clk   ignore read_enable and discard, the read side's domain reset
 read_enable     1      in   read_clk   take the head word in this cycle
 read_valid      1      out  read_clk   read_data holds the head word
 read_data       WIDTH  out  read_clk   head word
@@ -397,8 +399,10 @@ discard_count   L+1    out  read_clk   words dropped by the last discard
 8.2 Writing
 -----------
 
-A word is stored on a rising edge of write_clk with write_enable high and full
-low. With full high the word is refused and nothing changes, and the writer
+A word is stored on a rising edge of write_clk with write_enable high, full
+low and write_hold low. write_hold and read_hold take the domain reset of
+each side, whose clear of the writer's and reader's logic is not timed, so
+the pointers, which only power-up resets, take no enable while it is set. With full high the word is refused and nothing changes, and the writer
 counts the refusal itself. full and write_level are functions of write-side
 registers only, with no path from write_enable.
 
