@@ -362,8 +362,11 @@ module sorter
   assign retire_seen    = datapath_hold ? '0 : retire_count;
   assign stale_seen     = stale_drop & {LANES{!datapath_hold}};
   assign filter_seen    = filter_drop & {2{!datapath_hold}};
-  assign out_event_seen = datapath_hold ? OUT_NONE : out_event;
   assign snapshot_seen  = snapshot && !rst;
+
+  always_comb
+    if (datapath_hold) out_event_seen = OUT_NONE;
+    else               out_event_seen = out_event;
 
   always_comb
     for (int k = 0; k < LANES; k++) begin

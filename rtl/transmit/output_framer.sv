@@ -117,7 +117,9 @@ module output_framer #(
   // input register, the buffer and the counters are kept. They see the mode
   // through the reset itself, a timed register output, so none of them
   // takes a half-cleared decision.
-  assign mode_seen  = rst ? RELEASE : mode;
+  always_comb
+    if (rst) mode_seen = RELEASE;
+    else     mode_seen = mode;
 
   assign move       = input_valid && buffer_count != 2'd2;
   assign fifo_pop   = fifo_valid && (!input_valid || move) && mode_seen != RELEASE;
