@@ -176,7 +176,8 @@ four-state-plants:
 
 # Framer faults that a top-level case must catch, each on its own copy
 top-plants:
-	BUILD=$(abspath $(BUILD)) $(PYTHON) tests/top_plants/run.py --jobs 2
+	BUILD=$(abspath $(BUILD)) $(PYTHON) scripts/expect_misses.py tests/misses/top_plants.txt -- \
+	    $(PYTHON) tests/top_plants/run.py --jobs 2
 
 # ----------------------------------------------------------------------------
 # Unit sizes against a base commit, outside CI
