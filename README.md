@@ -140,14 +140,15 @@ random-stimulus comparison of the output framer with that of release 1.0,
 SymbiYosys proofs that the sorter's and the receive side's register copies
 equal their sources and that the histogram's block rule equals the rule it
 replaced, the register-map coverage check, the flow scripts' self-tests, whole-design
-synthesis (`synth_ecp5 -nowidelut`), `nextpnr-ecp5 --pack-only` with the
-cell-count check, and the planted faults of `tests/mutations/table.csv`, each
+synthesis (`synth_ecp5 -nowidelut`), the soft-reset check on the synthesized
+netlist (`scripts/check_resets.py`, `runs/soft-reset-assertion.md`),
+`nextpnr-ecp5 --pack-only` with the cell-count check, and the planted faults of `tests/mutations/table.csv`, each
 of which a named check must catch. Other targets are given in the following
 table.
 
 | Target | Action |
 |--------|--------|
-| `make model` | rumur runs of the Murphi models and their broken variants (outside CI, 113 s at 042a5e1) |
+| `make model` | rumur runs of the Murphi models and their broken variants (outside CI, 94 s at 286f2e7) |
 | `make synth`, `make pack` | synthesis and packing, rerun only when their inputs' content changes; `make synth` writes `build/synth/build_id.json` (`scripts/build_id.py`) and sets BUILD_ID and BUILD_STATE on the top level |
 | `make pnr SPEED=7 SEED=n` | place and route of one seed at speed grade 7 or 8 (8 unless set) with the analytic placer and the floorplan; `FLOORPLAN=0` leaves the floorplan out, `ROUTER` picks nextpnr's router (router1), and a run longer than `PNR_TIMEOUT` seconds (7,200) stops, leaves a `stopped` note in its folder and fails |
 | `make pnr-seeds` | seeds 1 to 4 side by side and the timing check over all four |
@@ -193,7 +194,9 @@ committed.
 ## Known issues
 
 1. `burst_all_links` (every link at its line limit) is a listed miss on the
-   spacing of the first frame header of the burst. Each merge input drops a
+   spacing of the first frame header of the burst. The miss list names that
+   one check (`burst_all_links/frame_header_spacing`), so any other failed
+   check of the case fails `make long` (`runs/long-gate.md`). Each merge input drops a
    head of bucket age A or more in parallel with the merge (specification
    9.5), so the stream follows time, 282 of 851 merged hits are sent, every
    hit is sent or counted and headers come 0.66 to 1.36 us apart from the
@@ -524,3 +527,22 @@ committed.
     trees), the counter bank's snapshot read into its block RAM address (9.01
     ns in one run) and the fiber filter window's enables (9.27 ns in one run),
     all from the records of the three changes.
+33. The soft-reset check (`scripts/check_resets.py`) judges registers with a
+    power-up reset only. At the first edge of a domain reset 1,809, 1,812,
+    2,222 and 54 registers without any reset take an unknown value in rx_l,
+    rx_r, sort and tx, and at the second edge 10 kept registers of tx read
+    them: the lanes' symbols through the framer's queue, whose entries beyond
+    the queue count are never sent. That qualification by a flag the reset
+    holds is not followed by the check. Its rule 2 is three-valued simulation
+    over eight random draws of the other sources, not a proof. The sort
+    domain's datapath reset, set synchronously at a new epoch, reaches the
+    same kept registers through the same terms but is not a root of the check,
+    and with it as a root four histogram registers fail, because the check
+    cannot see that the histogram's flush copy equals the datapath reset,
+    which a simulation assertion checks. A PLL lock loss still sets the domain
+    resets asynchronously (`runs/soft-reset-assertion.md`).
+34. RESET commands in separate holds must lie more than 1 us apart
+    (specification 9.9), because the epoch is one bit and a hit checked before
+    the first could pass the writer's epoch test after the second. Commands
+    between 33 edges and 1 us apart are outside the specification, and no
+    case plays them.

@@ -22,5 +22,5 @@ reset terms on the registered link events, the counter engine and the
 domain register decode, and the input FIFOs' write hold. It is now 0.3 %
 below its bound of a tenth. The read sequencer and merge grow by the sort
 event, flush and pop terms (+72), the register bus by the bus targets'
-answer terms (+138). The lines changed against release 2.0 are recorded,
+answer terms and the histogram tap (+138), which were not split further. The lines changed against release 2.0 are recorded,
 not bounded.
