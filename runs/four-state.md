@@ -381,3 +381,27 @@ The counts are those of 358d8bd. `make four-state-plants` on the same clone
 took 842 s and ended with `Known misses: 1, other failures: 0`, with the same
 five faults caught and framer_mode_power_up_only on `reset_tx` the listed
 miss of known issue 7.
+
+## At the release 2.4 commit
+
+`make four-state` on a clean clone of b1077c1, with four jobs beside the two
+release runs, passed in 1,880 s:
+
+    PASS four-state reset_rx_l: 319761 samples and 111 SPI frames after reset, none unknown, model comparison passed
+    PASS four-state reset_rx_r: 314567 samples and 107 SPI frames after reset, none unknown, model comparison passed
+    PASS four-state reset_sort: 482709 samples and 174 SPI frames after reset, none unknown, model comparison passed
+    PASS four-state reset_tx: 292109 samples and 102 SPI frames after reset, none unknown, model comparison passed
+
+The first candidate 286f2e7 did not build in Icarus, which refused the enum
+ternaries of the new sort-event and framer-mode masks ("This assignment
+requires an explicit cast"). b1077c1 writes them as `if` statements.
+
+`make four-state-plants` on the same clone (1,151 s) caught four of the six
+faults and missed both framer_mode_power_up_only cases. The framer now reads
+its mode through the tx reset, so a mode register cleared by power-up alone
+steps to DRAIN while the reset holds, leaves it at the release one cycle
+ahead of the design, and the 16 idle slots still come. On `reset_tx_gap`,
+where release 2.3 caught the fault with 12 idle slots, the model comparison
+now passes. Both cases are listed misses in
+`tests/misses/four_state_plants.txt` from the next commit on, and no
+replacement fault was drawn.

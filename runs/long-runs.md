@@ -434,3 +434,17 @@ of the release 2.1 table above, so every figure of that table holds at
 b6c9381. The summary of
 358d8bd was not kept, so the line-for-line comparison with release 2.2 was
 not made.
+
+## At the release 2.4 commit
+
+`make long` on a clean clone of b1077c1, with `BUILD` set to an empty folder,
+took 616 s of wall time beside the two release runs. The miss gate now names
+one check of a case (`runs/long-gate.md`), and the run ended with
+`Known misses: 1, other failures: 0`, the miss being
+`burst_all_links/frame_header_spacing` (0.660 to 2.800 us against 0.512 to
+1.536 us) while the other seven checks of that case passed: the model
+comparison (26 of 26), frame periods, the deadline (4.940 us), final reads
+and the three identities. Design load gave 35.14 Mhit/s in, 24.98 out,
+78.5 % efficiency and 3.832 us largest latency, output capacity 30.26 Mhit/s,
+the figures of release 2.3. The same run on the first candidate 286f2e7 gave
+the same lines.

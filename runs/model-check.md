@@ -204,3 +204,12 @@ lane pipeline only.
 eight lines PASS, with the same state counts as at 358d8bd (bucket
 8,571,072 states in 36 s, pipeline 5,169,212 in 23 s, and each of the six
 broken variants failing on its assertion), in 83 s of wall time.
+
+## At the release 2.4 commit
+
+`make model` on a clean clone of b1077c1 (models unchanged) passed, all
+eight lines PASS, with the same state counts as at b6c9381 (bucket
+8,571,072 states in 35 s, pipeline 5,169,212 in 24 s, and each of the six
+broken variants failing on its assertion), in 99 s of wall time. rumur was
+installed from Debian for the run. The run-control change of release 2.4 is
+outside the models, which describe the bucket ring and the lane pipeline.

@@ -178,3 +178,16 @@ ran the smoke case on the netlist of 46,565 LUT4, 45,703 TRELLIS_FF and
 
 The netlist build took 345 s and the simulation 214 s, 913 s in all beside
 the two release runs.
+
+## At the release 2.4 commit
+
+`make netlist-smoke` on a clean clone of b1077c1 with `BUILD` set to an empty
+folder synthesized the image again (VERSION 0x00020004, BUILD_ID 0xde75ec5f,
+BUILD_STATE 1), passed the block RAM model check (48,571 passed, 0 failed),
+ran the smoke case on the netlist of 46,858 LUT4, 45,712 TRELLIS_FF and
+6,510 CCU2C at all 36 links, and ended with
+
+    PASS smoke: 27 passed, 0 failed
+    PASS smoke: fails against another BUILD_ID (26 passed, 1 failed)
+
+The simulation took 275 s, 1,244 s in all beside the two release runs.
