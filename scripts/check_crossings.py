@@ -32,7 +32,9 @@ RAM_PORT = re.compile(r"(DI[AB]|AD[AB]|CE[AB]|OCE[AB]|WE[AB]|CS[AB]|RST[AB])\d*$
 # can carry a LUT's name. Only synchronizers are found by name:
 #   sync_              first stage of a synchronizer, kept; one register name
 #                      per synchronized bus and source clock. It must feed
-#                      flip-flop data inputs and nothing else.
+#                      flip-flop data inputs and nothing else. A later stage
+#                      may take the name of its output net and is found by
+#                      its data input and shared reset.
 #   sync_reset_stages  reset synchronizer stage; the last stage may take the
 #                      parent's net name and is found by its data input
 # Held data is found from the routed netlist alone. Its register takes the
@@ -240,6 +242,13 @@ def classify(crossing, data_driver, rams, netlist, first_stages):
         if RESET_STAGE_NAME in cell or RESET_STAGE_NAME in data_driver.get(cell, ""):
             return "d", "reset synchronizer stage"
         if SYNC_NAME in cell:
+            return "d", "synchronizer stage reset"
+        # A later stage can take the name of the net it drives. It is found
+        # by its data input, straight from a sync_ stage on the same reset.
+        stage = data_driver.get(cell, "")
+        if (SYNC_NAME in stage and netlist.kind(stage) == "TRELLIS_FF"
+                and netlist.input_bit(cell, "LSR") is not None
+                and netlist.input_bit(cell, "LSR") == netlist.input_bit(stage, "LSR")):
             return "d", "synchronizer stage reset"
         if (netlist.kind(cell) in IO_REGISTERS and from_register
                 and netlist.kind(driver) == "TRELLIS_FF" and netlist.stopped_from(cell, driver)):

@@ -140,6 +140,8 @@ expect fail crossings_first_stage_logic "(synchronizer first stage drives logic)
     python3 scripts/check_crossings.py $(crossing_case first_stage_logic)
 expect fail crossings_reset_non_sync    "(asynchronous reset of a register that is no synchronizer stage)" \
     python3 scripts/check_crossings.py $(crossing_case reset_non_sync)
+expect fail crossings_reset_after_sync  "sort_reset.soft_follower_TRELLIS_FF_Q.LSR (asynchronous reset of a register that is no synchronizer stage)" \
+    python3 scripts/check_crossings.py $(crossing_case reset_after_sync)
 expect fail crossings_ddr_clock_running "link_rx[0]\$tr_io\$IOL.LSR (asynchronous reset of a register that is no synchronizer stage)" \
     python3 scripts/check_crossings.py $(crossing_case ddr_clock_running)
 expect fail crossings_ram_port          "(crossing into a block RAM port)" \

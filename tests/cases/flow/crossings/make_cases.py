@@ -183,6 +183,16 @@ def good():
     design.wire("sort_reset.power_up_sync.sync_reset_stages_TRELLIS_FF_Q_0",
                 "sort_reset.power_up_sync.sync_reset_stages_TRELLIS_FF_Q_1", "M", (0.4, 0.5))
 
+    # Soft-reset level synchronizer, whose second stage takes its net's name
+    design.ff("control_path.registers.reset_levels_TRELLIS_FF_Q", "ref")
+    design.ff("sort_reset.soft_sync.sync_soft_TRELLIS_FF_Q", "sort")
+    design.ff("sort_reset.soft_seen_TRELLIS_FF_Q", "sort")
+    design.wire("control_path.registers.reset_levels_TRELLIS_FF_Q", "sort_reset.soft_sync.sync_soft_TRELLIS_FF_Q",
+                "M", (1.5, 1.6))
+    design.wire("sort_reset.soft_sync.sync_soft_TRELLIS_FF_Q", "sort_reset.soft_seen_TRELLIS_FF_Q", "M", (0.4, 0.5))
+    for stage in ("sort_reset.soft_sync.sync_soft_TRELLIS_FF_Q", "sort_reset.soft_seen_TRELLIS_FF_Q"):
+        design.wire("clocks.power_up_hold_TRELLIS_FF_Q", stage, "LSR", (2.0, 2.1))
+
     # Input FIFO: dual-clock RAM, release pointer and hold request, sort_clk to rx_clk
     design.ff("receive.link_data_TRELLIS_FF_Q", "rx")
     design.ff("input_fifos[0].fifo.read_address_TRELLIS_FF_Q", "sort")
@@ -296,6 +306,15 @@ def reset_non_sync(design):
     design.wire("clocks.power_up_hold_TRELLIS_FF_Q", "sort.lane_state_TRELLIS_FF_Q", "LSR", (2.2, 2.3))
 
 
+def reset_after_sync(design):
+    design.ff("control_path.registers.other_reset_TRELLIS_FF_Q", "ref")
+    design.ff("sort_reset.soft_follower_TRELLIS_FF_Q", "sort")
+    design.wire("sort_reset.soft_sync.sync_soft_TRELLIS_FF_Q", "sort_reset.soft_follower_TRELLIS_FF_Q", "M",
+                (0.4, 0.5))
+    design.wire("control_path.registers.other_reset_TRELLIS_FF_Q", "sort_reset.soft_follower_TRELLIS_FF_Q", "LSR",
+                (2.0, 2.1))
+
+
 def ddr_clock_running(design):
     design.ff("receive.link_state_TRELLIS_FF_Q", "rx")
     design.wire("receive.link_state_TRELLIS_FF_Q", "clocks.rx_sync_l", "STOP", (1.9, 2.0))
@@ -329,6 +348,7 @@ FAULTS = {
     "mixed_sources": mixed_sources,
     "first_stage_logic": first_stage_logic,
     "reset_non_sync": reset_non_sync,
+    "reset_after_sync": reset_after_sync,
     "ddr_clock_running": ddr_clock_running,
     "ram_crossing": ram_crossing,
     "discard": discard,
