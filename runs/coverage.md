@@ -205,3 +205,28 @@ Every file is at or above 90 %, the lowest being `link_receiver.sv` at
 (`link_receiver.sv` 366-370 and 438, `bus_master.sv` 306-307,
 `read_sequencer.sv` 269). The first candidate 557dd63 gave 3,083 of 3,092 in
 the same way.
+
+## At the release 2.4 commit
+
+`make coverage BUILD=<empty folder>` on a clean clone of b1077c1 ended with
+`coverage: PASS` after 1,651 s of wall time beside the two release runs. The
+generated `runs/coverage-report.md` is now that run's report.
+
+| Data | Commit | Lines covered | Of | % |
+|------|--------|---------------|----|---|
+| unit testbenches and top cases | b1077c1 (release 2.4) | 3,106 | 3,115 | 99.7 |
+| top cases alone | b1077c1 (release 2.4) | 3,053 | 3,115 | 98.0 |
+
+The 17 new lines (the soft-reset synchronizer, the epoch flag of run control
+and the reset terms of the framer, sorter, receive side and bus targets) are
+all reached. Every file is at or above 90 %, the lowest being
+`link_receiver.sv` at 97.0 %, and the nine lines never reached are those of
+b6c9381.
+
+A first run of the same target with `BUILD` left as the checkout's `build`
+link failed with "rtl/common/pulse_sync.sv has procedural blocks but no
+coverage points". The unit runs recorded their sources under the link's
+target path while the report looked them up under the link, and
+`pulse_sync.sv`, which only a unit testbench instantiates, was found under
+neither. With `BUILD` given as the real folder every path agrees. The script
+was not changed.
