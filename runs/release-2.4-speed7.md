@@ -31,8 +31,9 @@ Seed 2 routed in 1,653 s. Seeds 1, 3 and 4 stopped with 216,146, 123,447
 and 190,546 overused wires after about 8,000 s of routing. In each of them
 router1 took about 1 s per thousand arcs for the first half hour and then
 100 to 500 s, the stall seen on grade-7 seed 2 of release 2.3 (127,794
-overused wires). The placer's estimates of these seeds were close to those
-of seed 2, and the stall was not traced to a region or a net. The rx_clk_l
+overused wires). After placement the estimates of the stalled seeds were
+within about 16 % of seed 2's on every clock (seed 1 sort_clk 64.77 against
+76.77 MHz, the lowest), and the stall was not traced to a region or a net. The rx_clk_l
 path of seed 2 is the family of known issue 2 (a link's receiver data through
 its parser to a register of its hit decoder, 1.92 ns of logic and 7.40 ns of
 routing); the tx_clk path starts at the tx domain reset, as at grade 8.
