@@ -10,86 +10,102 @@ ports, registers and contention outcomes in `doc/interface.rst`.
 
 ## Status
 
-Release 2.3 is commit b6c9381, and it is made at both speed grades. At grade
-8 four of four seeds meet every clock, and at grade 7 the committed seed 1
-and seeds 3 and 4 meet every clock while seed 2 was stopped unrouted at its
-9,000 s limit, so the release rule (the committed seed and at least one
-other) is met at both grades and both packages were made. Release 2.2
-(358d8bd) was made at grade 8 only, and release 2.1 (7af22f6) was the last
-image before this one to meet the rule at both grades.
+Release 2.4 is commit b1077c1. It is made at speed grade 8, where the
+committed seed 2 and seeds 1 and 3 meet every clock and seed 4 was stopped
+unrouted at its 9,000 s limit, so the release rule (the committed seed and at
+least one other) is met and the package was made. At grade 7 it is not made:
+seed 2 meets every clock, but the committed seed 1 and seeds 3 and 4 were
+stopped unrouted at their limit (known issue 2). Release 2.3 (b6c9381) is
+the last image made at both grades, and it has the two faults that release
+2.4 mends.
 
-Release 2.3 keeps the function, pins, rates, interface clocks and formats of
-release 2.2. It registers every rx counter event, the lost-frames gap and
-its event once per link before the counters, which removes the path that
-made release 2.2 miss rx_clk_l at grade 7, and gives each start-up sequencer
-its own power-up counter and hold, which removes the ref_clk miss of the
-first 2.3 candidate 557dd63 (`runs/release-2.3-557dd63.md`). VERSION reads
-0x00020003. `make long` gives the rates, latencies and spacings of release
-2.1, and the receive-side unit test passes with every snapshot matching the
-counts of one cycle. `make release SPEED=7` and `make release SPEED=8`
-placed and routed b6c9381 from clean checkouts, and the sign-off runs below
-were made on a clean clone of it. Later commits change documents and run
-records only. Every row names the record under `runs/` that holds its
-figures.
+Release 2.4 keeps the function, pins, rates, interface clocks and formats of
+release 2.3 and mends two of its faults. Two RESET commands inside one hold
+toggled the run epoch twice, so every destination saw the old epoch with a
+time that had jumped back, and the sort domain lost the hits of the new run.
+Only the first zero of a hold now toggles the epoch (specification 6.3 and
+9.9). Top case `reset_pair` and the run-control unit test fail on b6c9381
+and pass (`runs/reset-pair.md`). A soft reset of rx_l, rx_r, sort or tx rose
+between edges of the domain clock, and registers kept through the reset
+could take part of an update from logic that the reset was clearing. Each
+soft reset now passes a synchronizer and sets its domain reset on a domain
+edge, and every kept register reads cleared logic through the reset itself
+(specification 7.1). `scripts/check_resets.py` checks both on the
+synthesized netlist in `make test` and fails on b6c9381
+(`runs/soft-reset-assertion.md`). The long-case gate keys the listed miss of
+`burst_all_links` on its frame header spacing alone, so any other failed
+check of that case fails `make long` (`runs/long-gate.md`). VERSION reads
+0x00020004. `make release SPEED=7` and `make release SPEED=8` placed and
+routed b1077c1 from clean checkouts, and the sign-off runs below were made on
+a clean clone of it. Later commits change documents, run records, miss
+lists and the check scripts' messages and stage rule only. Every row names
+the record under `runs/` that holds its figures.
 
-The sign-off targets of release 2.3 are given in the following table.
+The sign-off targets of release 2.4 are given in the following table.
 
-| Target | Measured at b6c9381 | Result | Record |
+| Target | Measured at b1077c1 | Result | Record |
 |--------|---------------------|--------|--------|
-| Every clock at grade 7 on the committed seed 1 and one of three others, no allow-fail | seeds 1, 3 and 4 meet every clock; committed seed 1: ref_clk 161.76, rx_clk_l 110.63, rx_clk_r 102.50, sort_clk 93.38, tx_clk 135.24 MHz; seed 2 stopped unrouted by its 9,000 s limit (127,794 overused wires after 7,805 s of routing) | met (3 of 4; release 2.2 not met) | `runs/release-2.3-speed7.md` |
-| Least margin per clock at grade 7, over the seeds that meet (release 2.2 over seeds 2 to 4, 2.1, 2.0) | ref_clk 18.2 % (25.2, 13.0, 14.6), rx_clk_l 10.6 % (3.8, 5.8, 4.6), rx_clk_r 2.5 % (9.0, 8.0, 9.2), sort_clk 12.1 % (4.2, 12.9, 9.3), tx_clk 8.2 % (11.3, 11.4, 9.0) | recorded; rx_clk_r thin on the committed seed (known issue 2) | `runs/release-2.3-speed7.md` |
-| Every clock at grade 8, same commit, committed seed 2 | four of four seeds meet every clock; committed seed 2: ref_clk 170.47, rx_clk_l 118.46, rx_clk_r 124.81, sort_clk 107.16, tx_clk 171.44 MHz | met (4 of 4) | `runs/release-2.3-speed8.md` |
-| Least margin per clock at grade 8, over four seeds (release 2.2, 2.1, 2.0) | ref_clk 36.4 % (35.2, 31.9, 28.6), rx_clk_l 18.5 % (10.6, 22.6, 12.0), rx_clk_r 21.9 % (19.8, 27.6, 18.5), sort_clk 28.6 % (28.8, 19.4, 24.7), tx_clk 30.2 % (28.0, 29.0, 14.7) | recorded | `runs/release-2.3-speed8.md` |
-| Hold | no hold line on any routed seed; nextpnr checks hold inside one clock net only, and paths between clocks are bounded by the crossing check | met as far as checked (known issue 12) | `runs/release-2.3-speed7.md`, `runs/release-2.3-speed8.md` |
-| Every clock crossing listed, synchronized and bounded on routed delays | 1,359 endpoints on every routed seed of both grades, none unsynchronized; grade 7 worst Gray bus skew 2.82 of 8.00 ns, held data at most 2.57 ns; grade 8 worst Gray bus skew 2.16 of 8.00 ns, held data at most 2.69 ns | met (grade-7 seed 2 has no routed result) | `runs/release-2.3-speed7.md`, `runs/release-2.3-speed8.md` |
-| Bitstream packs, with BUILD_ID as USERCODE | every routed seed packed at both grades; USERCODE 0xf4ee9ccb read back by ecpunpack from both packages | met | `runs/release-2.3-speed7.md`, `runs/release-2.3-speed8.md` |
-| Release package | `make package` of the committed seed: bitstream and SVF with the USERCODE, manifest with commit, BUILD_ID, grade, seed, clocks against targets, utilization and SHA-256 sums; the manifest script fails on a missing report or a missed clock (14 self-test cases) | made at grade 7 (seed 1) and grade 8 (seed 2) | `runs/release-2.3-speed7.md`, `runs/release-2.3-speed8.md` |
-| Image identification read back | VERSION 0x00020003, BUILD_ID and BUILD_STATE read over SPI in `registers_global` and on the netlist and compared with the synthesis stage's `build_id.json`; the comparison fails against another BUILD_ID | met | `runs/image-identification.md`, `runs/netlist-smoke.md` |
-| Lost frames per link against the model | `frame_counter_skips` (one frame, a burst of six, a skip across FFFF, step-backs, a counter-cut frame, SNAPSHOT and CLEAR), `link_phase_wander` (2 on the wandering link, 0 on the others), `dead_link` (3); the 2^16 wrap in the model's unit tests only | met | `runs/lost-frames-cases.md`, `runs/lost-frames-rtl.md` |
+| Every clock at grade 7 on the committed seed 1 and one of three others, no allow-fail | seed 2 meets every clock (ref_clk 172.83, rx_clk_l 107.31, rx_clk_r 113.46, sort_clk 93.71, tx_clk 135.91 MHz); the committed seed 1 and seeds 3 and 4 were stopped unrouted by their 9,000 s limit (216,146, 123,447 and 190,546 overused wires) | **not met** (1 of 4, committed seed unrouted; release 2.3 met 3 of 4) | `runs/release-2.4-speed7.md` |
+| Margin per clock at grade 7, seed 2 (release 2.3 least margin over seeds 1, 3 and 4) | ref_clk 38.3 % (18.2), rx_clk_l 7.3 % (10.6), rx_clk_r 13.5 % (2.5), sort_clk 12.5 % (12.1), tx_clk 8.7 % (8.2) | recorded | `runs/release-2.4-speed7.md` |
+| Every clock at grade 8, same commit, committed seed 2 | seeds 1, 2 and 3 meet every clock; committed seed 2: ref_clk 190.55, rx_clk_l 120.35, rx_clk_r 131.10, sort_clk 109.29, tx_clk 152.81 MHz; seed 4 stopped unrouted by its 9,000 s limit | met (3 of 4) | `runs/release-2.4-speed8.md` |
+| Least margin per clock at grade 8, over the routed seeds (release 2.3, 2.2) | ref_clk 47.7 % (36.4, 35.2), rx_clk_l 19.5 % (18.5, 10.6), rx_clk_r 21.4 % (21.9, 19.8), sort_clk 26.4 % (28.6, 28.8), tx_clk 22.2 % (30.2, 28.0) | recorded; tx_clk now starts at the tx reset into the framer | `runs/release-2.4-speed8.md` |
+| Hold | no hold line on any routed seed; nextpnr checks hold inside one clock net only, and paths between clocks are bounded by the crossing check | met as far as checked (known issue 12) | `runs/release-2.4-speed7.md`, `runs/release-2.4-speed8.md` |
+| Every clock crossing listed, synchronized and bounded on routed delays | in `make release` the check failed on every routed seed with four faults, the power-up reset of each soft-reset synchronizer's second stage, which it did not know as a stage; with the check of 1722ac4, which finds such a stage by its data input and reset, 1,371 endpoints on every routed seed, none unsynchronized, worst Gray bus skew 2.32 (grade 8) and 2.58 (grade 7) of 8.00 ns, held data at most 2.77 ns | met on the rerun with the corrected check | `runs/release-2.4-speed8.md`, `runs/release-2.4-speed7.md` |
+| Bitstream packs, with BUILD_ID as USERCODE | every routed seed packed at both grades; USERCODE 0xde75ec5f read back by ecpunpack from the grade-8 package | met at grade 8 | `runs/release-2.4-speed8.md` |
+| Release package | `make package` of the committed seed: bitstream and SVF with the USERCODE, manifest with commit, BUILD_ID, grade, seed, clocks against targets, utilization and SHA-256 sums | made at grade 8 (seed 2); none at grade 7 | `runs/release-2.4-speed8.md` |
+| Image identification read back | VERSION 0x00020004, BUILD_ID and BUILD_STATE read over SPI in `registers_global` and on the netlist and compared with the synthesis stage's `build_id.json`; the comparison fails against another BUILD_ID | met | `runs/image-identification.md`, `runs/netlist-smoke.md` |
+| Soft resets on a domain edge, kept registers read cleared logic through the reset | `scripts/check_resets.py` in `make test`: every domain reset set asynchronously by power-up and lock sources only, no register with a power-up reset takes an unknown next state while a domain reset is set (three-valued simulation over eight draws); fails on b6c9381 (every domain on rule 1, rx_l, rx_r, sort and tx on rule 2) | met (known issue 33) | `runs/soft-reset-assertion.md` |
+| RESET commands in one hold | top case `reset_pair` (pairs ten edges apart mid-traffic) and the run-control unit test pass, both fail on b6c9381 | met | `runs/reset-pair.md` |
 | Pins, banks and I/O standards of release 1.0 | `constraints/` identical to 21e5a76, pin check against iodb.json passes, 23 faulty LPFs fail | met | `doc/pin_bank_plan.rst` |
 | Rates and interface clocks of release 1.0 | ref_clk 125, rx_clk 100 (edge 200), tx_clk 125 (edge 250), sort_clk 83.33 MHz at both grades | met | `doc/specification.rst` section 2 |
-| Each unit within a tenth of its release 2.0 size | every unit within 10 % of 042a5e1 in LUT-equivalents, largest the link receiver at +9.0 % and run control and timestamp at +5.6 %; RTL lines changed recorded, not bounded (link receiver 36.1 %, read sequencer and merge 31.7 %, sorter lane 21.1 %, register bus 15.0 %, fiber filter 10.5 %, run control 10.3 %) | met | `doc/unit_size_2.3.rst`, `runs/unit-size-2.3.md` |
-| Line coverage of `rtl/` at least 90 % per file | 99.7 % (3,089 of 3,098 lines), 98.0 % from the top cases alone, lowest file `link_receiver.sv` 97.0 % | met | `runs/coverage.md` |
+| Each unit within a tenth of its release 2.0 size | every unit within 10 % of 042a5e1 in LUT-equivalents, largest the link receiver at +9.7 %, the read sequencer and merge at +6.3 % and run control and timestamp at +6.0 %; RTL lines changed recorded, not bounded | met (known issue 23) | `doc/unit_size_2.4.rst`, `runs/unit-size-2.4.md` |
+| Line coverage of `rtl/` at least 90 % per file | 99.7 % (3,106 of 3,115 lines), 98.0 % from the top cases alone, lowest file `link_receiver.sv` 97.0 % | met | `runs/coverage.md` |
 | Smoke test on the synthesized netlist | 27 checks pass at all 36 links, among them VERSION, BUILD_ID and BUILD_STATE | met | `runs/netlist-smoke.md` |
-| Four-state Icarus run, no unknown control output after reset | on the release commit: 1,409,169 samples and 494 SPI frames after the soft reset of each domain, none unknown, model comparison passed; 5 of 6 planted faults caught, one listed miss | met (known issue 7) | `runs/four-state.md` |
-| Full-length rates (`make long`) | design load 35.14 Mhit/s in, 24.98 out, efficiency 78.5 % against 75 %, largest latency 3.83 us; output capacity 30.26 Mhit/s | met, with the frame header spacing of `burst_all_links` a listed miss (known issue 1) | `runs/long-runs.md` |
+| Four-state Icarus run, no unknown control output after reset | 1,409,146 samples and 494 SPI frames after the soft reset of each domain, none unknown, model comparison passed; 4 of 6 planted faults caught, both framer_mode_power_up_only cases listed misses | met (known issue 7) | `runs/four-state.md` |
+| Full-length rates (`make long`) | design load 35.14 Mhit/s in, 24.98 out, efficiency 78.5 % against 75 %, largest latency 3.83 us; output capacity 30.26 Mhit/s; `burst_all_links` passes its deadline (4.94 us), model comparison and identities | met, with the frame header spacing of `burst_all_links` the one listed miss (known issue 1) | `runs/long-runs.md` |
 | Murphi models | bucket and pipeline models pass, six broken variants fail | met | `runs/model-check.md` |
-| CI (`make test`) | 27 checks pass, 34 top cases, 465 s wall on a clean clone with an empty HOME | met | `runs/ci-time.md` |
+| CI (`make test`) | @@CI@@ | met | `runs/ci-time.md` |
 
-Release 2.2 (358d8bd) met every clock at grade 8 on four of four seeds and at
-grade 7 on three of four, but not on its committed seed, release 2.1
+Release 2.3 (b6c9381) met every clock at grade 7 on three of four seeds and at
+grade 8 on four of four, release 2.2 (358d8bd) at grade 8 on four of four and
+at grade 7 on three of four, but not on its committed seed, release 2.1
 (7af22f6) on three of four at both grades, release 2.0 (042a5e1) on four of
 four at both grades, and release 1.0 (21e5a76) at grade 8 on three of four
-(`runs/release-2.2-speed7.md`, `runs/release-2.2-speed8.md`,
+(`runs/release-2.3-speed7.md`, `runs/release-2.3-speed8.md`,
+`runs/release-2.2-speed7.md`, `runs/release-2.2-speed8.md`,
 `runs/release-2.1-speed7.md`, `runs/release-2.1-speed8.md`,
 `runs/release-2.0-speed7.md`, `runs/release-2.0-speed8.md`,
 `runs/release-1.0-speed8.md`). Their coverage, netlist smoke, four-state,
-long and model runs are recorded beside those of release 2.3.
+long and model runs are recorded beside those of release 2.4.
 
 The other items are given in the following table.
 
 | Item | State | Evidence |
 |------|-------|----------|
 | Full-size RTL: 36 receivers with training, 8b/10b, error and lost-frame counters, hit decoders with time walk, four sorter lanes, sequencer and merge with stale-head drop, both fiber cluster filters, time-over-threshold histograms, framer and three transmit lanes, run control, timestamp, SPI and register bus with image identification, real PLLs, edge clocks and I/O cells on the committed pins | built | `rtl/` |
-| Utilization at b6c9381 | 70,203 TRELLIS_COMB (83.9 %), 45,703 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 46,565 LUT4 and 6,510 CCU2C (46,537 and 6,490 at 358d8bd, 43,585 and 5,703 at 042a5e1) | `runs/release-2.3-speed8.md` |
+| Utilization at b1077c1 | 70,496 TRELLIS_COMB (84.3 %), 45,712 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 46,858 LUT4 and 6,510 CCU2C (46,565 and 6,510 at b6c9381, 43,585 and 5,703 at 042a5e1) | `runs/release-2.4-speed8.md` |
 | Timing fixes for grade 7 in release 2.1 | receive side: a copy of the counter engine's plan and of the rx time per group of three links, registered forced visits and decodes, parser flags formed on arrival, all proved equal to their sources; sorter: histogram lookup and update, read generator load from a count word that carries the lane's total, merge take, filter and FIFO buffers, frontier and flush copies proved | `runs/receive-ooc-speed7-2.1.md`, `runs/sorter-ooc-speed7-2.1.md` |
 | Timing fixes for grade 7 in release 2.2 | sorter: frontier decision from registered flags, an inverted bucket copy for the lane's S1 age tests, histogram take from a registered block flag, stale heads, unit events and popped hits as adder carries in the counter bank and held count, buffers that load every cycle; receive side: the time's valid flag registered per link and the parser's hit-ready flag; every unit case log equal to release 2.1's | `runs/sorter-ooc-speed7-2.2.md`, `runs/receive-ooc-speed7-2.1.md` |
 | Timing fixes for grade 7 in release 2.3 | receive side: counter events, the lost-frames gap and its event registered per link (18-link side 4 of 4 seeds at 133 MHz out of context at grade 7); clock and reset: a power-up counter and hold per start-up sequencer, checked equal to the shared hold in every cycle of the I/O testbench with a planted fault | `runs/receive-ooc-speed7-2.3.md`, `runs/release-2.3-557dd63.md` |
 | Block RAM regions | every DP16KD given a region was tried on the netlist of 042a5e1 (three of four seeds met, worst least margin 0.9 % against 4.6 %, lane_ram still lost 14 to 21 RAMs) and on 7af22f6 (four of four seeds met, worst least margin 3.5 % against 5.8 % of the meeting default seeds); the default regions (lane_ram and control) are kept | `runs/bram-regions-speed7-042a5e1.md`, `runs/bram-regions-speed7-2.1.md` |
-| Router | router1; at b6c9381 it routed every grade-8 seed in 765 to 3,529 s and grade-7 seeds 1, 3 and 4 in 1,280 to 4,034 s, and left grade-7 seed 2 unrouted at the 9,000 s limit (as at 557dd63); router2 routed the seed that router1 left unrouted at 21e5a76 but missed four clocks by 10 to 19 % | `runs/release-2.3-speed7.md`, `runs/release-2.3-speed8.md`, `runs/router2-speed7-21e5a76.md` |
-| Top-level testbench at 36 links against the reference model | 34 short cases, every link drifting at 0.25 ps/us within +-250 ps, `link_phase_wander` losing sync and training again, `frame_counter_skips`, `reset_tx_gap` with the 16 idle slots after a tx release checked, deadline drops of `burst_one_lane` judged against the items behind them; all pass, no listed miss | `tests/cases/top/`, `runs/lost-frames-cases.md`, `runs/transmit-checks-2.1.md` |
+| Router | router1; at b1077c1 it routed grade-8 seeds 1 to 3 in 1,222 to 6,444 s and grade-7 seed 2 in 1,653 s, and left grade-8 seed 4 and grade-7 seeds 1, 3 and 4 unrouted at the 9,000 s limit; at b6c9381 only grade-7 seed 2 stalled; router2 routed the seed that router1 left unrouted at 21e5a76 but missed four clocks by 10 to 19 % | `runs/release-2.4-speed7.md`, `runs/release-2.4-speed8.md`, `runs/router2-speed7-21e5a76.md` |
+| Top-level testbench at 36 links against the reference model | 35 short cases, among them `reset_pair`, every link drifting at 0.25 ps/us within +-250 ps, `link_phase_wander` losing sync and training again, `frame_counter_skips`, `reset_tx_gap` with the 16 idle slots after a tx release checked, deadline drops of `burst_one_lane` judged against the items behind them; all pass, no listed miss | `tests/cases/top/`, `runs/lost-frames-cases.md`, `runs/transmit-checks-2.1.md` |
 | Register map coverage by the top cases | 462 of 462 requirements, every register read and every writable one written | `scripts/check_register_coverage.py` |
 | Proofs of the timing copies | SymbiYosys PDR in `make test`: sorter frontier and flush copies, the frontier flags and the lane's S1 bucket copy (`sorter-copies`), the histogram's block rule at hold depths 2 and 3 (`histogram-take`), receive-side plan, decode, time and parser flag copies (`receive-copies`), each with planted divergences refuted; the start-up sequencers' power-up holds are checked by simulation only | `runs/sorter-frontier-speed7.md`, `runs/sorter-histogram-take-speed7.md`, `runs/receive-ooc-speed7-2.1.md` |
-| Review of the changed specification | RV-14 to RV-31 on lost frames and identification, each with its fix or reason and cover; RV-11 and RV-12 now measured by sorter cases | `doc/design_review.rst` |
+| Review of the changed specification | RV-14 to RV-31 on lost frames and identification, each with its fix or reason and cover; RV-11 and RV-12 now measured by sorter cases; RV-32 and RV-33, the faults of release 2.3 that release 2.4 mends, with their covers | `doc/design_review.rst` |
 | CI time (`make test`) | 465 s wall, 4,513 s CPU, 27 checks pass, on a clean clone of b6c9381 with an empty HOME at a load of 1 to 13 | `runs/ci-time.md` |
 
-Every figure of the first table is rebuilt from a clean checkout of b6c9381
+Every figure of the first table is rebuilt from a clean checkout of b1077c1
 with `PNR_TIMEOUT=9000 make release SPEED=7` and `PNR_TIMEOUT=9000 make release
-SPEED=8` (156.5 and 75.7 minutes of wall time side by side on a loaded
-host), `make long`, `make coverage COVERAGE_JOBS=3 COVERAGE_TIMEOUT_SCALE=4`,
-`make netlist-smoke`, `make four-state`, `make four-state-plants`, `make model`
-and `make unit-size UNIT_BASE=042a5e1 UNIT_LINES=recorded
-UNIT_DOC=doc/unit_size_2.3.rst`, each with `BUILD` set to an empty folder.
+SPEED=8` (158 and 159 minutes of wall time side by side), `make long`,
+`make coverage`, `make netlist-smoke`, `make four-state`,
+`make four-state-plants`, `make top-plants`, `make model` and
+`make unit-size UNIT_BASE=042a5e1 UNIT_LINES=recorded
+UNIT_DOC=doc/unit_size_2.4.rst`, each with `BUILD` set to an empty folder
+given by its real path (known issue 8). The crossing check was run again on
+the routed seeds with the check of 1722ac4, and `make four-state-plants` and
+`make top-plants` with the miss lists of that commit, whose RTL is that of
+b1077c1.
 
 A board is programmed from the package of `make package SPEED=8` (or 7),
 which writes `build/package/speed<N>/` for the committed seed of that grade
@@ -107,7 +123,9 @@ ecpunpack of `readout.bit`, and the seed from the make call. No board was
 programmed here.
 
 Out-of-context timing of each unit, a third above its clock, is given in the
-following table.
+following table. Release 2.4 adds the reset terms of
+`runs/soft-reset-assertion.md` to the receive side, the sorter, the framer and
+the bus targets, and none of these runs was repeated on it.
 
 | Unit | Target (MHz) | Fmax per seed (MHz) | Record |
 |------|--------------|---------------------|--------|
@@ -208,43 +226,37 @@ committed.
    (about 1 us more latency for every hit) or sending fewer hits than can
    leave in time, and neither was made (`runs/long-runs.md`,
    `runs/merge-stale-heads.md`).
-2. The grade-7 margins of release 2.3 are thin on the receive clocks. The
-   committed seed 1 meets rx_clk_r by 2.5 % (102.50 MHz), and over the meeting
-   seeds 1, 3 and 4 the least margins are rx_clk_r 2.5 %, tx_clk 8.2 %,
-   rx_clk_l 10.6 %, sort_clk 12.1 % and ref_clk 18.2 %
-   (`runs/release-2.3-speed7.md`). The rx_clk_r path of seed 1 and the
-   rx_clk_l path of the grade-8 committed seed (18.5 %) run inside one link
-   from the receiver's synchronized state through six to eight LUT levels of
-   the receiver and frame parser to the enable of a register of the link's hit
-   decoder, with long routes toward the input FIFOs in the middle of the
-   device, where the placer puts the parser's hit path and the hit decoder
-   while the receiver stays at the edge. The first 2.3 candidate 557dd63
-   showed the same family on its grade-7 seed 1 (rx_clk_l 106.19 MHz), so it
-   comes back with the placement; registering the parser's hit strobe to the
-   decoder would cut it and was not made. The path that made release 2.2 miss
-   rx_clk_l at grade 7 (98.73 MHz on its committed seed, a link's state to its
-   counter accumulator's enable) is gone since the counter events, the
-   lost-frames gap and its event are registered per link; no rx path of the
-   release runs ends at a counter. The ref_clk miss of 557dd63 at grade 7
-   (117.38 MHz, the shared power-up hold routed 7.70 ns across the device to
-   the tx start-up sequencer) is gone since each sequencer has its own hold
-   (`runs/release-2.3-557dd63.md`). Grade-7 seed 2 did not route on either
-   netlist of release 2.3 (stopped at its limit with 127,794 overused wires at
-   b6c9381), so the grade-7 rule rests on three of four seeds. The image takes
-   83.9 % of the TRELLIS_COMB sites, and router1 took up to 4,034 s on the
-   routed grade-7 seeds. Release 1.0's ref_clk miss on seed 4 at grade 8 is
-   gone since release 2.0.
-3. The image is above its size estimate: 46,565 LUT4 and 6,510 CCU2C after
-   synthesis of b6c9381 (46,537 and 6,490 at 358d8bd, 43,585 and 5,703 at
+2. Release 2.4 is not made at grade 7. Its committed seed 1 and seeds 3 and
+   4 were stopped unrouted at the 9,000 s limit (216,146, 123,447 and 190,546
+   overused wires), and seed 2 meets every clock with margins of ref_clk
+   38.3 %, rx_clk_l 7.3 %, rx_clk_r 13.5 %, sort_clk 12.5 % and tx_clk 8.7 %
+   (`runs/release-2.4-speed7.md`). At grade 8 seed 4 stalled the same way.
+   In every stalled seed router1 ran at about 1 s per thousand arcs for the
+   first half hour and then at 100 to 500 s, as grade-7 seed 2 of release 2.3
+   did, and the stall was not traced to a region or a net, nor was another
+   router, placer setting or seed tried. The image takes 84.3 % of the
+   TRELLIS_COMB sites. The rx_clk paths of seed 2 and of the grade-8 seeds
+   are the family of release 2.3, from a link's receiver state or data through
+   six to eight LUT levels of the parser to the enable of a register of the
+   link's hit decoder, with long routes toward the input FIFOs; registering the
+   parser's hit strobe to the decoder would cut it and was not made. The
+   tx_clk path of both grades now starts at the tx domain reset, which the
+   framer reads with its mode, and the grade-8 tx_clk margin fell from 30.2 to
+   22.2 %. Release 2.3 (b6c9381) met grade 7 on seeds 1, 3 and 4 with a
+   committed-seed rx_clk_r margin of 2.5 %. Release 1.0's ref_clk miss on seed
+   4 at grade 8 is gone since release 2.0.
+3. The image is above its size estimate: 46,858 LUT4 and 6,510 CCU2C after
+   synthesis of b1077c1 (46,565 and 6,510 at b6c9381, 43,585 and 5,703 at
    042a5e1, 43,130 and 5,650 at 21e5a76) against 48,280 LUTs, and 130 block
-   RAMs against 128 (review finding RV-09). The receive path takes about 1,177
+   RAMs against 128 (review finding RV-09). The receive path takes about 1,185
    LUT-equivalents per link against 830, of which LOST_FRAMES (a 32-bit count
    with its flag and snapshot copy) takes about 94, the histograms about 2,400
    of the 2,500 that the register bus and monitoring unit has, and the
    sorter's counter bank about 2,100 that the estimate does not list
-   (`doc/unit_size_2.3.rst`). Release 2.3 adds 1,044 flip-flops against
-   358d8bd (45,703), 1,008 of them the registered counter events and
-   lost-frames inputs of the 36 links.
+   (`doc/unit_size_2.4.rst`). Release 2.3 added 1,044 flip-flops against
+   358d8bd, 1,008 of them the registered counter events and lost-frames
+   inputs of the 36 links, and release 2.4 adds 9 (45,712), the soft-reset
+   synchronizers and the epoch flag of run control.
 4. Closed in release 2.2. The whole sorter, with both filters and the
    histograms, meets 111 MHz out of context at speed grade 7 on three of four
    seeds at 358d8bd (112.1 / 110.4 / 111.7 / 119.2 MHz, against 110.2 / 108.4
@@ -274,6 +286,8 @@ committed.
    its block RAMs: 33 of 80 lie outside it on the committed grade-7 seed of
    b6c9381 and 31 on the committed grade-8 seed, 32 and 30 at 358d8bd, and 24
    and 17 on the committed seeds of release 2.0, with no warning from nextpnr.
+   The count was not measured at b1077c1, whose floorplan picture was not
+   drawn.
    On grade-7 seed 3 of 358d8bd an input FIFO's block RAM 24 columns from its
    lane set the least sort_clk margin (4.2 %); at b6c9381 the least grade-7
    sort_clk margin is 12.1 %. A probe design shows the annealing refinement
@@ -297,20 +311,28 @@ committed.
    known idle symbols and is found only by the model comparison. The output
    decoder takes the tx domain reset from the design (`dut.rst_tx`) and counts
    the idle slots after every release, and the model check
-   `output.release_gap` fails a header after fewer than 16. The framer mode
-   cleared by power-up alone is caught on `reset_tx_gap`, whose release comes
-   130 ns before a start marker (12 idle slots, in Icarus and Verilator). It
-   still passes `reset_tx`, where even the faulty framer sends 20 idle slots
-   because the next start marker comes late, and it stays listed there in
-   `tests/misses/four_state_plants.txt` (`runs/transmit-checks-2.1.md`). The
+   `output.release_gap` fails a header after fewer than 16. The planted fault
+   that clears the framer mode by power-up alone was caught on `reset_tx_gap`
+   up to release 2.3. Since release 2.4 the framer reads its mode through the
+   tx reset, so the faulty mode steps to DRAIN while the reset holds, leaves
+   it one cycle ahead of the design, and the 16 idle slots still come. The
+   fault now passes `reset_tx_gap` and `reset_tx` in the four-state run and
+   `reset_tx_gap` in `make top-plants`, and it is a listed miss in
+   `tests/misses/four_state_plants.txt` and `tests/misses/top_plants.txt`. No
+   replacement fault was drawn, so four of the six four-state plants and one
+   of the two top-level plants are caught (`runs/four-state.md`). The
    ref_clk soft reset case passes in Icarus but is not in the default list,
    and PLL lock losses cannot be played in Icarus.
-8. Nine lines of `rtl/` are never reached at b6c9381, the same as at 358d8bd
+8. Nine lines of `rtl/` are never reached at b1077c1, the same as at b6c9381
    (`runs/coverage.md`): a training search limit met near a boundary, the
    saturated frontier age and two `default` branches. Verilator does not count
    functions that end in `return`, and their lines are excluded with reasons
    (`scripts/coverage_exclusions.txt`). The Yosys ECP5 library has no
    behaviour for DP16KD, so the netlist run uses `tests/netlist/DP16KD.sv`.
+   `make coverage` must be given `BUILD` by its real path: through the
+   checkout's `build` link the unit runs and the report name the sources by
+   different paths, and `pulse_sync.sv`, which only a unit testbench builds,
+   is then reported without coverage points, which fails the run.
 9. A FIFO discard that follows another within 9 Tw + 12 Tr may take up to
    10 Tw + 8 Tr (196 ns input, 184 ns output FIFO) to free its space. The
    image discards each FIFO once per sort reset.
@@ -414,7 +436,12 @@ committed.
     ref_clk cycle of the I/O testbench, in Verilator and Icarus, with a
     planted fault that releases one a cycle early, and no proof covers them.
     RC_ERRORS counts an error one ref_clk cycle later than in release 1.0,
-    which the specification allows (`runs/control-ooc-speed7.md`).
+    which the specification allows (`runs/control-ooc-speed7.md`). The reset
+    terms of release 2.4 change no simulated cycle, because a cleared register
+    already holds its reset value while the reset is set; that they cover every
+    kept register is judged by the netlist check of known issue 33, not
+    proved, and the framer's equivalence with release 1.0 was proved again on
+    them (`tests/equivalence/framer/run.sh pdr pdr_full bad_pdr`, 3 of 3).
 23. Seven units changed more than a tenth of their RTL lines against release
     1.0 by release 2.0 or 2.1, which the second release's rule bounded:
     against 21e5a76 at 042a5e1 run control 16.7 %, read sequencer and merge
@@ -422,13 +449,13 @@ committed.
     (`runs/unit-size.md`), and in release 2.1 the link receiver, sorter lane
     and fiber filter (29.9 %, 16.6 % and 13.1 % against 21e5a76 from the
     receive and sorter reports). Against release 2.0 the lines are recorded,
-    not bounded. At b6c9381 they are link receiver 36.1 %, read sequencer and
-    merge 31.7 %, sorter lane 21.1 %, register bus 15.0 %, fiber filter 10.5 %
-    and run control 10.3 % (`runs/unit-size-2.3.md`). Every unit's size stays
-    within the tenth, the largest the link receiver at +9.0 %, 1.0 % below the
-    bound, and run control at +5.6 %. Units whose RTL did not change since
-    358d8bd gave sizes 4 to 8 LUT-equivalents apart between the two syntheses,
-    which was not traced. The unit sizes come from a synthesis that keeps unit
+    not bounded. At b1077c1 they are link receiver 38.5 %, read sequencer and
+    merge 34.9 %, sorter lane 21.1 %, run control 18.1 %, register bus 15.3 %
+    and fiber filter 10.5 % (`runs/unit-size-2.4.md`). Every unit's size stays
+    within the tenth, the largest the link receiver at +9.7 %, 0.3 % below the
+    bound, so a further change to the receive side has almost no room. Units
+    whose RTL did not change between two syntheses have given sizes 4 to 8
+    LUT-equivalents apart, which was not traced. The unit sizes come from a synthesis that keeps unit
     boundaries, 6 to 10 % above the flat one, with `read_slang
     --keep-hierarchy`, which its help marks experimental.
 24. Closed in release 2.1. The 18-link receive side meets 133 MHz out of

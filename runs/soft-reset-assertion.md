@@ -85,5 +85,12 @@ With the change, `make test` on a clean clone of 45df0b1 passed 27 of 28
 checks. The framer equivalence failed, because its miter compared pop in
 zero time and the framer now sees a reset raised between edges a delta cycle
 before its reference. The miter compares at the clock edge from 286f2e7 on,
-and the random runs pass 8 of 8 with the planted fault still caught. The
-framer's SymbiYosys tasks (pdr) were not run.
+and the random runs pass 8 of 8 with the planted fault still caught. On the
+RTL of b1077c1, `tests/equivalence/framer/run.sh pdr pdr_full bad_pdr`
+passed 3 of 3 (the full-deskew proof in 489 s, the planted fault found in
+frame 20), so the framer with its mode read through the reset still equals
+that of release 1.0.
+
+The first release candidate 286f2e7 did not build in Icarus, which refused
+the enum ternaries of the sorter's event mask and the framer's mode mask.
+b1077c1 writes both as `if` statements.
