@@ -268,29 +268,35 @@ not yet run, and the README lists it among the known issues.
 ================================
 
 Every cover named in section 1 was run again on clean clones of commit
-b6c9381, release 2.3, with the commands in the following table. The results
-at release 2.2 (358d8bd) are given beside them.
+b1077c1, release 2.4, with the commands in the following table. The results
+at release 2.3 (b6c9381) are given beside them.
 
 ==============================================  =====================  ==============================================  =========================================
-Covers                                          Command                Result at b6c9381                               Result at 358d8bd
+Covers                                          Command                Result at b1077c1                               Result at b6c9381
 ==============================================  =====================  ==============================================  =========================================
-top cases, unit tests, planted faults,          ``make test``          27 checks pass, 34 top cases, no miss           27 checks pass, 34 top cases, no miss
+top cases, unit tests, planted faults,          ``make test``          28 checks pass, 35 top cases, no miss           27 checks pass, 34 top cases, no miss
 proofs of the register copies
 sorter cases of RV-05, RV-06, RV-10 to RV-12    ``make test``          pass (sorter unit test)                         pass (sorter unit test)
 top case of DR-13 (``burst_one_lane``)          ``make test``          pass, deadline drops judged                     pass, deadline drops judged
 lost-frame and identification cases             ``make test``          pass (``frame_counter_skips``,                  pass (``frame_counter_skips``,
 (RV-14 to RV-31)                                                       ``registers_global``, unit tests)               ``registers_global``, unit tests)
-long cases (DR-10)                              ``make long``          four pass, ``burst_all_links`` listed miss      four pass, ``burst_all_links`` listed miss
+RESET pair in one hold (RV-32)                  ``make test``          pass (``reset_pair``, run-control unit test)    fails (both)
+soft-reset assertion (RV-33)                    ``make test``          pass (``resets``, flow self-tests)              fails (``scripts/check_resets.py``)
+long cases (DR-10)                              ``make long``          four pass, ``burst_all_links`` listed miss on   four pass, ``burst_all_links`` listed miss
+                                                                       its header spacing alone
 Murphi models and broken variants               ``make model``         pass, six variants fail as expected             pass, six variants fail as expected
-crossing check on routed delays (DR-09)         ``make release``       1,359 endpoints per routed seed, none failing   1,359 endpoints per routed seed, none
-                                                                       (grade-7 seed 2 not routed)                     failing
-sort clock at grade 7 (DR-13, RV-13)            ``make release``       83.33 MHz met on the three routed seeds         83.33 MHz met on four of four seeds
-                                                ``SPEED=7``            (93.38 to 93.91 MHz); seed 2 stopped unrouted   (86.87 to 97.49 MHz)
+crossing check on routed delays (DR-09)         ``make release``       1,371 endpoints per routed seed, none failing   1,359 endpoints per routed seed, none
+                                                                       with the check of 1722ac4 (four faults on the   failing (grade-7 seed 2 not routed)
+                                                                       new synchronizer stage with the check of
+                                                                       b1077c1)
+sort clock at grade 7 (DR-13, RV-13)            ``make release``       83.33 MHz met on seed 2 (93.71 MHz); seeds 1,   83.33 MHz met on the three routed seeds
+                                                ``SPEED=7``            3 and 4 stopped unrouted                        (93.38 to 93.91 MHz); seed 2 unrouted
 ==============================================  =====================  ==============================================  =========================================
 
-The runs are recorded in ``runs/release-2.3-speed7.md``,
-``runs/release-2.3-speed8.md``, ``runs/long-runs.md``, ``runs/model-check.md``,
-``runs/ci-time.md``, ``runs/checks-2.1.md`` and ``runs/lost-frames-cases.md``.
+The runs are recorded in ``runs/release-2.4-speed7.md``,
+``runs/release-2.4-speed8.md``, ``runs/long-runs.md``, ``runs/model-check.md``,
+``runs/ci-time.md``, ``runs/reset-pair.md`` and
+``runs/soft-reset-assertion.md``.
 
 3. Arithmetic Changed from the Plan
 ===================================

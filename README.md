@@ -64,7 +64,7 @@ The sign-off targets of release 2.4 are given in the following table.
 | Four-state Icarus run, no unknown control output after reset | 1,409,146 samples and 494 SPI frames after the soft reset of each domain, none unknown, model comparison passed; 4 of 6 planted faults caught, both framer_mode_power_up_only cases listed misses | met (known issue 7) | `runs/four-state.md` |
 | Full-length rates (`make long`) | design load 35.14 Mhit/s in, 24.98 out, efficiency 78.5 % against 75 %, largest latency 3.83 us; output capacity 30.26 Mhit/s; `burst_all_links` passes its deadline (4.94 us), model comparison and identities | met, with the frame header spacing of `burst_all_links` the one listed miss (known issue 1) | `runs/long-runs.md` |
 | Murphi models | bucket and pipeline models pass, six broken variants fail | met | `runs/model-check.md` |
-| CI (`make test`) | @@CI@@ | met | `runs/ci-time.md` |
+| CI (`make test`) | 28 checks pass, 35 top cases, 506 s wall on a clean clone of 1722ac4 (the RTL of b1077c1) with an empty HOME | met | `runs/ci-time.md` |
 
 Release 2.3 (b6c9381) met every clock at grade 7 on three of four seeds and at
 grade 8 on four of four, release 2.2 (358d8bd) at grade 8 on four of four and
@@ -93,7 +93,7 @@ The other items are given in the following table.
 | Register map coverage by the top cases | 462 of 462 requirements, every register read and every writable one written | `scripts/check_register_coverage.py` |
 | Proofs of the timing copies | SymbiYosys PDR in `make test`: sorter frontier and flush copies, the frontier flags and the lane's S1 bucket copy (`sorter-copies`), the histogram's block rule at hold depths 2 and 3 (`histogram-take`), receive-side plan, decode, time and parser flag copies (`receive-copies`), each with planted divergences refuted; the start-up sequencers' power-up holds are checked by simulation only | `runs/sorter-frontier-speed7.md`, `runs/sorter-histogram-take-speed7.md`, `runs/receive-ooc-speed7-2.1.md` |
 | Review of the changed specification | RV-14 to RV-31 on lost frames and identification, each with its fix or reason and cover; RV-11 and RV-12 now measured by sorter cases; RV-32 and RV-33, the faults of release 2.3 that release 2.4 mends, with their covers | `doc/design_review.rst` |
-| CI time (`make test`) | 465 s wall, 4,513 s CPU, 27 checks pass, on a clean clone of b6c9381 with an empty HOME at a load of 1 to 13 | `runs/ci-time.md` |
+| CI time (`make test`) | 506 s wall, 5,469 s CPU, 28 checks pass, on a clean clone of 1722ac4 with an empty HOME | `runs/ci-time.md` |
 
 Every figure of the first table is rebuilt from a clean checkout of b1077c1
 with `PNR_TIMEOUT=9000 make release SPEED=7` and `PNR_TIMEOUT=9000 make release

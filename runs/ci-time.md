@@ -185,3 +185,16 @@ empty build folder passed 27 of 27 checks in 465 s wall and 4,513 s CPU on
 15 cores, while grade-7 seed 2 of the release still routed beside it. The
 I/O unit check now includes the start-up sequencers' power-up holds and the
 planted fault `start_hold_copy`.
+
+## At the release 2.4 commits
+
+`.ci/run` on a clean clone of 1722ac4 (the RTL of release 2.4, b1077c1, with
+the corrected crossing check and the miss lists) with an empty HOME and an
+empty build folder passed 28 of 28 checks in 506 s wall and 5,469 s CPU on
+15 cores. The new check is `resets`, the soft-reset check on the synthesized
+netlist (8 s after synthesis), and the top-level cases now include
+`reset_pair`. A first run on 45df0b1 failed `framer-equivalence`, whose
+miter compared pop in zero time (`runs/soft-reset-assertion.md`); the miter
+compares at the clock edge since 286f2e7. On this host `.ci/run` also
+installs nothing: rumur, which `make model` needs, is not used by CI and was
+installed by hand for the sign-off run.
