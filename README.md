@@ -37,9 +37,10 @@ synthesized netlist in `make test` and fails on b6c9381
 check of that case fails `make long` (`runs/long-gate.md`). VERSION reads
 0x00020004. `make release SPEED=7` and `make release SPEED=8` placed and
 routed b1077c1 from clean checkouts, and the sign-off runs below were made on
-a clean clone of it. Later commits change documents, run records, miss
-lists and the check scripts' messages and stage rule only. Every row names
-the record under `runs/` that holds its figures.
+a clean clone of it. Later commits change no RTL: they add documents, run
+records, two miss-list entries with the miss gate on `make top-plants`, the
+reset check's message and the crossing check's stage rule with its flow case.
+Every row names the record under `runs/` that holds its figures.
 
 The sign-off targets of release 2.4 are given in the following table.
 
