@@ -104,6 +104,7 @@ Parameter     Type   Default  Meaning
 ============  =====  =======  ====================================================
 SOURCES       int    1        number of reset sources, ORed
 STAGES        int    2        number of flip-flops, at least 2
+COPIES        int    1        identical copies of the last stage, at least 1
 ============  =====  =======  ====================================================
 
 ==========  =======  ===  ======  ==================================================
@@ -111,7 +112,8 @@ Port        Width    Dir  Clock   Meaning
 ==========  =======  ===  ======  ==================================================
 clk         1        in   n/a     destination clock
 reset_in    SOURCES  in   async   reset sources, active high
-reset_out   1        out  clk     reset of the destination domain, active high
+reset_out   COPIES   out  clk     reset of the destination domain, active high; every
+                                 bit is the same register, copied
 ==========  =======  ===  ======  ==================================================
 
 4.2 Timing
@@ -121,7 +123,14 @@ reset_out rises within the OR gate and flip-flop set delays of any source
 rising, whether clk runs or not. After the last source falls, reset_out falls
 on the STAGES-th rising edge of clk, or one edge later when the release lands
 in the setup window of the first stage. The stages are
-``sync_reset_stages[0]`` to ``sync_reset_stages[STAGES-1]``.
+``sync_reset_stages[0]`` to ``sync_reset_stages[STAGES-2]`` and the last
+stage ``sync_reset_stages_last``, one flip-flop for each copy. Each copy is a
+register of its own in synthesis (``keep`` on its process), so that a domain
+reset can be split among its loads and no one net has to reach every
+register of the domain. All copies take the same data and set, so they
+change on the same edge; the unit test checks that the copies are equal
+after every change, and its netlist check that synthesis keeps three copies
+apart and fails on copies that it merges.
 
 4.3 Hazards
 -----------

@@ -1014,7 +1014,7 @@ except for the histograms, whose copies are given with them.
 Offset   Name          Mode  Content
 =======  ============  ====  ==========================================================
 0x000    ID            R     0x52444F31
-0x001    VERSION       R     31:16 release major, 15:0 release minor (0x00020004)
+0x001    VERSION       R     31:16 release major, 15:0 release minor (0x00020005)
 0x002    STATUS        R     0 PLL_RX_L lock, 1 PLL_RX_R lock, 2 PLL_CORE lock,
                              4 to 7 rx_l, rx_r, sort, tx in reset, 8 epoch,
                              9 hold, 11:10 run state
@@ -1122,7 +1122,7 @@ sets status bit 3. Addresses 0x6000 to 0x7FFF return status bit 3 at once.
 12.4 Image identification
 --------------------------
 
-VERSION gives the release of the image, 2.4 in this release. BUILD_ID holds
+VERSION gives the release of the image, 2.5 in this release. BUILD_ID holds
 the first eight hexadecimal digits of the git tree hash of the rtl/ folder
 from which the image was synthesized. The hash covers the names, modes and
 content of the files, so an image rebuilt from unchanged RTL keeps its

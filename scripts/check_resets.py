@@ -242,9 +242,9 @@ def fanin_sources(netlist, bit, stop):
     return sources
 
 
-def cleared_set(netlist, reset_bit):
+def cleared_set(netlist, reset_bits):
     """Flip-flops cleared asynchronously by the reset, and the nets it reaches."""
-    reached, cleared, stack = set(), set(), [reset_bit]
+    reached, cleared, stack = set(), set(), list(reset_bits)
     while stack:
         bit = stack.pop()
         if isinstance(bit, str) or bit in reached:
@@ -357,17 +357,28 @@ def main():
     rng = random.Random(1)
 
     for reset_name, synchronizer in domains.items():
+        # A domain reset may come in identical copies, the bits of the
+        # synchronizer's output rst; the named net is one of them.
         reset_bit = netlist.net(reset_name)
-        if reset_bit not in netlist.driver or netlist.cells[netlist.driver[reset_bit][0]]["type"] != "TRELLIS_FF":
+        reset_bits = {reset_bit}
+        copies = netlist.names.get(f"{synchronizer}.rst", [])
+        if copies and reset_bit in copies:
+            reset_bits.update(b for b in copies if not isinstance(b, str))
+        drivers = [netlist.driver.get(bit, (None,))[0] for bit in sorted(reset_bits)]
+        if any(d is None or netlist.cells[d]["type"] != "TRELLIS_FF" for d in drivers):
             print(f"FAIL {reset_name}: not driven by a flip-flop")
             failures += 1
             continue
         reset_flop = netlist.driver[reset_bit][0]
         clock = netlist.pin(reset_flop, "CLK")
+        if any(netlist.pin(d, "CLK") != clock for d in drivers):
+            print(f"FAIL {reset_name}: copies on different clocks")
+            failures += 1
+            continue
 
         # Rule 1: asynchronous sources of the synchronizer
         stage_flops = [n for n in flops if (n.startswith(synchronizer + ".") and netlist.pin(n, "CLK") == clock)
-                       or n == reset_flop]
+                       or n in drivers]
         async_sources = set()
         for stage in stage_flops:
             if netlist.cells[stage]["parameters"].get("SRMODE", "").strip() == "ASYNC":
@@ -381,7 +392,7 @@ def main():
             print(f"PASS {reset_name}: synchronizer set asynchronously only by power-up and lock sources")
 
         # Rule 2: registers on the same clock that the reset keeps
-        cleared, _ = cleared_set(netlist, reset_bit)
+        cleared, _ = cleared_set(netlist, reset_bits)
         domain = [f for f in flops if f not in cleared and netlist.pin(f, "CLK") == clock]
         kept = [f for f in domain if kept_state(netlist, f, por_bits, sequential)]
         kept_set = set(kept)
@@ -392,7 +403,7 @@ def main():
         for values in draws:
             leaves = dict(values)
             leaves.update({bit: X for bit in cleared_outputs})
-            leaves[reset_bit] = 1
+            leaves.update({bit: 1 for bit in reset_bits})
             evaluator = Evaluator(netlist, leaves)
             for flop in data:
                 if flop not in tainted and next_state(netlist, evaluator, flop) == X:
@@ -408,13 +419,14 @@ def main():
         for values in draws:
             leaves = dict(values)
             leaves.update({bit: X for bit in tainted_outputs})
-            leaves[reset_bit] = 1
+            leaves.update({bit: 1 for bit in reset_bits})
             evaluator = Evaluator(netlist, leaves)
             for flop in kept:
                 if flop not in unknown and flop not in later and next_state(netlist, evaluator, flop) == X:
                     later.add(flop)
         verdict = "FAIL" if unknown else "PASS"
-        print(f"{verdict} {reset_name}: {len(cleared)} registers cleared, {len(unknown)} of {len(kept)} kept "
+        print(f"{verdict} {reset_name}: {len(reset_bits)} copies, {len(cleared)} registers cleared, "
+              f"{len(unknown)} of {len(kept)} kept "
               f"registers take an unknown value at the first edge")
         print(f"NOTE {reset_name}: {len(tainted)} data registers without reset take an unknown value at the "
               f"first edge, {len(later)} kept registers read them at the second (not judged)")

@@ -10,6 +10,8 @@ module receive_side #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  // Copies of rst, one for each link, so that no one net reaches every link
+  input  logic [LINKS-1:0]        link_rst,
   input  logic                    por,
 
   input  logic [LINKS*4-1:0]      rx_bits,
@@ -547,6 +549,11 @@ module receive_side #(
   for (genvar j = 0; j < LINKS; j++) begin : link
     localparam int G = j / GROUP;
 
+    // This link's copy of the rx reset
+    logic link_reset;
+
+    assign link_reset = link_rst[j];
+
     // Control
     logic enable;
     logic retrain;
@@ -566,8 +573,8 @@ module receive_side #(
     // Walk table accesses reach the link from a register, a cycle after the
     // decode, while address_1 and data_1 still hold the access. link_select
     // holds the link of the access from the same edge as address_1.
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
+    always_ff @(posedge clk or posedge link_reset)
+      if (link_reset) begin
         walk_write <= 1'b0;
         walk_read  <= 1'b0;
       end else begin
@@ -590,7 +597,7 @@ module receive_side #(
 
     link_receiver receiver (
       .clk                   (clk),
-      .rst                   (rst),
+      .rst                   (link_reset),
       .rx_bits               (rx_bits[4*j +: 4]),
       .delay_load_n          (delay_load_n[j]),
       .delay_move            (delay_move[j]),
@@ -633,7 +640,7 @@ module receive_side #(
 
     frame_parser parser (
       .clk                  (clk),
-      .rst                  (rst),
+      .rst                  (link_reset),
       .link_up              (synced && time_valid),
       .link_enabled         (enable),
       .symbol_valid         (symbol_valid),
@@ -662,7 +669,7 @@ module receive_side #(
       .FIBER (FIBER[j])
     ) decoder (
       .clk             (clk),
-      .rst             (rst),
+      .rst             (link_reset),
       .hit_valid       (hit_valid),
       .hit_data        (hit_data),
       .hit_damaged     (hit_damaged),
@@ -715,7 +722,7 @@ module receive_side #(
     logic [COUNTERS-1:0] events_held;
 
     always_ff @(posedge clk)
-      events_held <= (por || group_clear[G] || rst) ? '0 : events;
+      events_held <= (por || group_clear[G] || link_reset) ? '0 : events;
 
     link_counters #(
       .COUNTERS (COUNTERS),
@@ -751,7 +758,7 @@ module receive_side #(
     logic [15:0] lost_frames_held;
 
     always_ff @(posedge clk)
-      if (por || group_clear[G] || rst) begin
+      if (por || group_clear[G] || link_reset) begin
         lost_event_held  <= 1'b0;
         lost_frames_held <= '0;
       end else begin
@@ -813,8 +820,8 @@ module receive_side #(
     logic        lost_copy_select;
     logic [31:0] lost_word;
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
+    always_ff @(posedge clk or posedge link_reset)
+      if (link_reset) begin
         lost_shown       <= 1'b0;
         lost_copy_select <= 1'b0;
       end else begin
@@ -830,8 +837,8 @@ module receive_side #(
     logic        link_count;
     logic        link_snapshot;
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
+    always_ff @(posedge clk or posedge link_reset)
+      if (link_reset) begin
         link_count    <= 1'b0;
         link_snapshot <= 1'b0;
       end else begin

@@ -80,6 +80,7 @@ module sorter
   // The held counters sample the datapath reset synchronously on purpose
   /* verilator lint_off SYNCASYNCNET */
   logic datapath_reset;
+  logic datapath_reset_sequencer;
   /* verilator lint_on SYNCASYNCNET */
   logic released;
   logic histogram_flush;
@@ -92,6 +93,9 @@ module sorter
   assign discard_issue = released && discard_pending && !discard_busy;
   assign in_discard    = {(LANES*LINKS){discard_issue}};
 
+  // Kept, like the sequencer's copy below, so that synthesis merges neither
+  // into the other
+  (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       released        <= 1'b0;
@@ -103,6 +107,15 @@ module sorter
         discard_pending <= 1'b0;
       datapath_reset <= discard_pending || !now_valid || epoch_change;
     end
+
+  // The read sequencer takes an identical copy of the datapath reset, so
+  // that neither net reaches every register of the datapath.
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      datapath_reset_sequencer <= 1'b1;
+    else
+      datapath_reset_sequencer <= discard_pending || !now_valid || epoch_change;
 
   // The histograms' tap takes a copy of the datapath reset, whose own net
   // spans the whole domain. The discard stays pending until after release,
@@ -200,7 +213,7 @@ module sorter
 
   read_sequencer sequencer (
     .clk                (clk),
-    .rst                (datapath_reset),
+    .rst                (datapath_reset_sequencer),
     .now_bucket         (now_bucket),
     .now_bucket_next    (now_bucket_next),
     .running            (running),
@@ -564,6 +577,8 @@ module sorter
           else $error("sorter lane %0d RETIRE term wraps", k);
       assert (histogram_flush == datapath_reset)
         else $error("sorter histogram flush copy disagrees with the datapath reset");
+      assert (datapath_reset_sequencer == datapath_reset)
+        else $error("sorter sequencer copy disagrees with the datapath reset");
       assert (!(datapath_reset && in_pop != '0))
         else $error("sorter pops an input FIFO during its reset");
       if (running)
@@ -574,10 +589,13 @@ module sorter
     end
 `endif
 
-  // The flush copy is also proved equal to the datapath reset for any inputs
+  // The flush and sequencer copies are also proved equal to the datapath
+  // reset for any inputs
 `ifdef FORMAL
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     assert (histogram_flush == datapath_reset);
+    assert (datapath_reset_sequencer == datapath_reset);
+  end
 `endif
 
 endmodule

@@ -4,22 +4,30 @@
 // ============================================================================
 
 module domain_reset #(
-    parameter int SOFT_STAGES = 2
+    parameter int SOFT_STAGES = 2,
+    // Identical copies of each reset, so that no one net reaches every
+    // register of the domain
+    parameter int POR_COPIES  = 1,
+    parameter int RST_COPIES  = 1
 ) (
-    input  logic clk,
-    input  logic power_up,
-    input  logic clock_bad,
-    input  logic soft_request,
-    output logic por,
-    output logic rst
+    input  logic                  clk,
+    input  logic                  power_up,
+    input  logic                  clock_bad,
+    input  logic                  soft_request,
+    output logic [POR_COPIES-1:0] por,
+    output logic [RST_COPIES-1:0] rst
 );
 
     if (SOFT_STAGES == 1 || SOFT_STAGES < 0) begin : stages_check
         $error("domain_reset SOFT_STAGES must be 0 or at least 2");
     end
+    if (POR_COPIES < 1 || RST_COPIES < 1) begin : copies_check
+        $error("domain_reset needs at least one copy of each reset");
+    end
 
     reset_sync #(
-        .SOURCES (1)
+        .SOURCES (1),
+        .COPIES  (POR_COPIES)
     ) power_up_sync (
         .clk       (clk),
         .reset_in  (power_up),
@@ -54,16 +62,34 @@ module domain_reset #(
     // ------------------------------------------------------------------------
 
     (* keep *)
-    logic [1:0] sync_reset_stages;
-    logic       hard_reset;
+    logic                  sync_reset_stages;
+    (* keep *)
+    logic [RST_COPIES-1:0] sync_reset_stages_last;
+    logic                  hard_reset;
 
     assign hard_reset = power_up || clock_bad;
 
     always_ff @(posedge clk or posedge hard_reset)
-        if (hard_reset)     sync_reset_stages <= '1;
-        else if (soft_seen) sync_reset_stages <= '1;
-        else                sync_reset_stages <= {sync_reset_stages[0], 1'b0};
+        if (hard_reset)     sync_reset_stages <= 1'b1;
+        else if (soft_seen) sync_reset_stages <= 1'b1;
+        else                sync_reset_stages <= 1'b0;
 
-    assign rst = sync_reset_stages[1];
+    // The second stage is copied, each copy kept apart in synthesis
+    for (genvar k = 0; k < RST_COPIES; k++) begin : last
+        (* keep *)
+        always_ff @(posedge clk or posedge hard_reset)
+            if (hard_reset)     sync_reset_stages_last[k] <= 1'b1;
+            else if (soft_seen) sync_reset_stages_last[k] <= 1'b1;
+            else                sync_reset_stages_last[k] <= sync_reset_stages;
+    end
+
+    assign rst = sync_reset_stages_last;
+
+`ifndef SYNTHESIS
+    // Every copy is the same register
+    always_ff @(posedge clk)
+        assert (rst == {RST_COPIES{rst[0]}} && por == {POR_COPIES{por[0]}})
+            else $error("domain_reset copies disagree: por %b rst %b", por, rst);
+`endif
 
 endmodule

@@ -58,12 +58,18 @@ module readout_top #(
     // Domain resets
     // ------------------------------------------------------------------------
 
-    logic [4:0] soft_reset;
-    logic       por_ref,  rst_ref;
-    logic       por_rx_l, rst_rx_l;
-    logic       por_rx_r, rst_rx_r;
-    logic       por_sort, rst_sort;
-    logic       por_tx,   rst_tx;
+    // The rx and sort resets come in identical copies, each register of a
+    // copy on the same clock edge, so that no reset net has to reach every
+    // register of its domain. Copy 0 keeps the plain name.
+    logic [4:0]            soft_reset;
+    logic                  por_ref,  rst_ref;
+    logic                  por_rx_l, rst_rx_l;
+    logic                  por_rx_r, rst_rx_r;
+    logic                  por_sort, rst_sort;
+    logic                  por_tx,   rst_tx;
+    logic                  por_rx_l_fifos, por_rx_r_fifos;
+    logic [1:0]            por_sort_fifos;
+    logic [SIDE_LINKS-1:0] rst_rx_l_links, rst_rx_r_links;
 
     // The ref_clk soft reset comes from a ref_clk register
     domain_reset #(
@@ -77,30 +83,38 @@ module readout_top #(
         .rst          (rst_ref)
     );
 
-    domain_reset rx_reset_l (
+    domain_reset #(
+        .POR_COPIES (2),
+        .RST_COPIES (SIDE_LINKS + 1)
+    ) rx_reset_l (
         .clk          (rx_clk_l),
         .power_up     (power_up),
         .clock_bad    (rx_ddr_reset_l),
         .soft_request (soft_reset[1]),
-        .por          (por_rx_l),
-        .rst          (rst_rx_l)
+        .por          ({por_rx_l_fifos, por_rx_l}),
+        .rst          ({rst_rx_l_links, rst_rx_l})
     );
 
-    domain_reset rx_reset_r (
+    domain_reset #(
+        .POR_COPIES (2),
+        .RST_COPIES (SIDE_LINKS + 1)
+    ) rx_reset_r (
         .clk          (rx_clk_r),
         .power_up     (power_up),
         .clock_bad    (rx_ddr_reset_r),
         .soft_request (soft_reset[2]),
-        .por          (por_rx_r),
-        .rst          (rst_rx_r)
+        .por          ({por_rx_r_fifos, por_rx_r}),
+        .rst          ({rst_rx_r_links, rst_rx_r})
     );
 
-    domain_reset sort_reset (
+    domain_reset #(
+        .POR_COPIES (3)
+    ) sort_reset (
         .clk          (sort_clk),
         .power_up     (power_up),
         .clock_bad    (!core_lock),
         .soft_request (soft_reset[3]),
-        .por          (por_sort),
+        .por          ({por_sort_fifos, por_sort}),
         .rst          (rst_sort)
     );
 
@@ -317,6 +331,7 @@ module readout_top #(
     ) receive_left (
         .clk             (rx_clk_l),
         .rst             (rst_rx_l),
+        .link_rst        (rst_rx_l_links),
         .por             (por_rx_l),
         .rx_bits         (rx_bits[0 +: SIDE_LINKS*4]),
         .delay_load_n    (delay_load_n[0 +: SIDE_LINKS]),
@@ -345,6 +360,7 @@ module readout_top #(
     ) receive_right (
         .clk             (rx_clk_r),
         .rst             (rst_rx_r),
+        .link_rst        (rst_rx_r_links),
         .por             (por_rx_r),
         .rx_bits         (rx_bits[SIDE_LINKS*4 +: SIDE_LINKS*4]),
         .delay_load_n    (delay_load_n[SIDE_LINKS +: SIDE_LINKS]),
@@ -381,7 +397,7 @@ module readout_top #(
         logic write_hold;
 
         assign write_clk   = (link < SIDE_LINKS) ? rx_clk_l : rx_clk_r;
-        assign write_reset = (link < SIDE_LINKS) ? por_rx_l : por_rx_r;
+        assign write_reset = (link < SIDE_LINKS) ? por_rx_l_fifos : por_rx_r_fifos;
         assign write_hold  = (link < SIDE_LINKS) ? rst_rx_l : rst_rx_r;
 
         async_fifo #(
@@ -396,7 +412,7 @@ module readout_top #(
             .full          (fifo_full[link]),
             .write_level   (),
             .read_clk      (sort_clk),
-            .read_reset    (por_sort),
+            .read_reset    (por_sort_fifos[link / SIDE_LINKS]),
             .read_hold     (rst_sort),
             .read_enable   (in_pop[link]),
             .read_valid    (in_valid[link]),

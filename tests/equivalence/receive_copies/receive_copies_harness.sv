@@ -24,6 +24,10 @@ module receive_copies_harness #(
   input  logic [31:0]             bus_write_data
 );
 
+  // The link copies of the reset are the reset itself, as in the image
+  logic [LINKS-1:0]    link_rst;
+  assign link_rst = {LINKS{rst}};
+
   logic [LINKS-1:0]    delay_load_n;
   logic [LINKS-1:0]    delay_move;
   logic [LINKS-1:0]    delay_direction;

@@ -32,6 +32,8 @@ def main():
     parser.add_argument("--label", required=True)
     parser.add_argument("--block-rams", type=int, help="exact number of block RAM cells")
     parser.add_argument("--sync", nargs="*", default=[], help="synchronizer net names")
+    parser.add_argument("--copies", nargs="*", default=[], metavar="NAME=N",
+                        help="a net of N register copies, each bit from a flip-flop of its own")
     arguments = parser.parse_args()
 
     try:
@@ -69,6 +71,21 @@ def main():
         results.append(report(kept and registered, f"{arguments.label}.sync_name.{name}",
                               f"{key}, {len(net['bits'])} bits, keep {'set' if kept else 'missing'}, "
                               f"{'every bit' if registered else 'not every bit'} driven by a flip-flop"))
+
+    # Register copies that synthesis must not merge
+    for item in arguments.copies:
+        name, _, count = item.partition("=")
+        nets = [(key, net) for key, net in module["netnames"].items()
+                if key == name or key.endswith("." + name)]
+        if not nets or not count.isdigit():
+            results.append(report(False, f"{arguments.label}.copies.{name}", "net not in the netlist or no count"))
+            continue
+        key, net = nets[0]
+        bits = net["bits"]
+        own = len(bits) == int(count) and len(set(bits)) == len(bits) and all(bit in outputs for bit in bits)
+        results.append(report(own, f"{arguments.label}.copies.{name}",
+                              f"{key}, {len(bits)} bits on {len(set(bits))} nets, expected {count} copies, "
+                              f"{'each' if own else 'not each'} from a flip-flop of its own"))
 
     if not results:
         report(False, f"{arguments.label}.netlist", "nothing was checked")

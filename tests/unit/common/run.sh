@@ -137,6 +137,13 @@ if selected sync; then
         synthesize $top $(sources sync_bit.sv reset_sync.sv pulse_sync.sv) &
         SYNTHESES[$top]=$!
     done
+    # Three copies of the last stage, and a bad input whose copies merge
+    yosys -q -l "$BUILD/reset_sync_copies.yosys.log" \
+        -p "read_slang -G COPIES=3 $(sources reset_sync.sv) --top reset_sync; synth_ecp5 -nowidelut -top reset_sync; write_json $BUILD/reset_sync_copies.json" \
+        > /dev/null 2>&1 &
+    SYNTHESES[reset_sync_copies]=$!
+    synthesize merged_copies "$ROOT/tests/cases/common/merged_copies.sv" &
+    SYNTHESES[merged_copies]=$!
 fi
 
 if selected code; then
@@ -231,7 +238,7 @@ for label in code fifo_w100_r83 fifo_w83_r100 fifo_w83_r125 fifo_w125_r83 fifo_d
     fi
 done
 
-for top in async_fifo sync_bit reset_sync pulse_sync; do
+for top in async_fifo sync_bit reset_sync pulse_sync reset_sync_copies merged_copies; do
     [ -n "${SYNTHESES[$top]:-}" ] || continue
     if ! wait "${SYNTHESES[$top]}"; then
         fail "synth.$top" "Yosys failed, see $BUILD/$top.yosys.log"
@@ -244,8 +251,22 @@ for top in async_fifo sync_bit reset_sync pulse_sync; do
         sync_bit)   arguments=(--label sync_bit.netlist --sync sync_stages) ;;
         reset_sync) arguments=(--label reset_sync.netlist --sync sync_reset_stages) ;;
         pulse_sync) arguments=(--label pulse_sync.netlist --sync sync_toggle.sync_stages) ;;
+        reset_sync_copies) arguments=(--label reset_sync_copies.netlist --sync sync_reset_stages
+                                      --copies sync_reset_stages_last=3) ;;
+        merged_copies)
+            # The copy check must fail on copies that synthesis merged
+            if python3 "$UNIT/check_netlist.py" "$BUILD/merged_copies.json" --top merged_copies \
+                    --label merged_copies --copies copies=3 > "$BUILD/merged_copies.netlist.log" 2>&1; then
+                fail "netlist.copies_bad_input" "merged copies passed, see $BUILD/merged_copies.netlist.log"
+            elif grep -q "^FAIL merged_copies.copies.copies: .* bits on 1 nets" "$BUILD/merged_copies.netlist.log"; then
+                echo "PASS netlist.copies_bad_input: merged copies caught ($(grep -c '^FAIL' "$BUILD/merged_copies.netlist.log") failing check)" | tee -a "$RESULTS"
+            else
+                fail "netlist.copies_bad_input" "no result, see $BUILD/merged_copies.netlist.log"
+            fi
+            continue ;;
     esac
-    python3 "$UNIT/check_netlist.py" "$BUILD/$top.json" --top $top "${arguments[@]}" > "$BUILD/$top.netlist.log" 2>&1
+    [ "$top" = reset_sync_copies ] && top_name=reset_sync || top_name=$top
+    python3 "$UNIT/check_netlist.py" "$BUILD/$top.json" --top $top_name "${arguments[@]}" > "$BUILD/$top.netlist.log" 2>&1
     emit "$BUILD/$top.netlist.log"
     grep -qE "^(PASS|FAIL) " "$BUILD/$top.netlist.log" || fail "netlist.$top" "no result, see $BUILD/$top.netlist.log"
 done

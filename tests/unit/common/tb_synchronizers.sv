@@ -119,7 +119,8 @@ endmodule
 // ============================================================================
 module reset_sync_bench #(
   parameter int SOURCES = 1,
-  parameter int STAGES  = 2
+  parameter int STAGES  = 2,
+  parameter int COPIES  = 1
 ) (
   output bit done
 );
@@ -127,7 +128,8 @@ module reset_sync_bench #(
 
   localparam longint PERIOD = 8_000;
 
-  string tag = $sformatf("reset_sync.n%0d_s%0d", SOURCES, STAGES);
+  string tag = COPIES > 1 ? $sformatf("reset_sync.n%0d_s%0d_c%0d", SOURCES, STAGES, COPIES)
+                          : $sformatf("reset_sync.n%0d_s%0d", SOURCES, STAGES);
 
   logic clk = 1'b0;
   bit   running = 1'b1;
@@ -143,16 +145,29 @@ module reset_sync_bench #(
   end
 
   logic [SOURCES-1:0] reset_in = '0;
+  logic [COPIES-1:0]  reset_copies;
   logic               reset_out;
 
   reset_sync #(
     .SOURCES (SOURCES),
-    .STAGES  (STAGES)
+    .STAGES  (STAGES),
+    .COPIES  (COPIES)
   ) dut (
     .clk       (clk),
     .reset_in  (reset_in),
-    .reset_out (reset_out)
+    .reset_out (reset_copies)
   );
+
+  assign reset_out = reset_copies[0];
+
+  // Every copy is the same register: judged 1 ps after every change
+  if (COPIES > 1) begin : copies_check
+    always @(reset_copies) begin
+      #1;
+      note({tag, ".copies_equal"}, reset_copies == {COPIES{reset_copies[0]}},
+           $sformatf("reset copies %b differ", reset_copies));
+    end
+  end
 
   // Time of every fall of reset_out, and whether it was on a clock edge
   longint fall_time = -1;
@@ -536,7 +551,7 @@ endmodule
 module tb_synchronizers;
   import common_check_pkg::*;
 
-  bit [12:0] done;
+  bit [13:0] done;
 
   sync_bit_bench   #(.STAGES(2), .RESET_VALUE(1'b0)) sync_bit_2_0 (.done(done[0]));
   sync_bit_bench   #(.STAGES(3), .RESET_VALUE(1'b1)) sync_bit_3_1 (.done(done[1]));
@@ -545,6 +560,7 @@ module tb_synchronizers;
   reset_sync_bench #(.SOURCES(1), .STAGES(2)) reset_sync_1_2 (.done(done[3]));
   reset_sync_bench #(.SOURCES(3), .STAGES(2)) reset_sync_3_2 (.done(done[4]));
   reset_sync_bench #(.SOURCES(2), .STAGES(3)) reset_sync_2_3 (.done(done[5]));
+  reset_sync_bench #(.SOURCES(2), .STAGES(2), .COPIES(3)) reset_sync_2_2_c3 (.done(done[13]));
 
   // The image's crossings run at their minimum spacing. The equal-period pair
   // runs its destination slightly fast, so that two source cycles still cover

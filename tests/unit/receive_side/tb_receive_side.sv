@@ -49,6 +49,10 @@ module tb_receive_side;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // Every link takes the same reset, as the copies of the image do
+  logic [LINKS-1:0]        link_rst;
+  assign link_rst = {LINKS{rst}};
+
   logic [LINKS*4-1:0]      rx_bits;
   logic [LINKS-1:0]        delay_load_n;
   logic [LINKS-1:0]        delay_move;
