@@ -87,16 +87,22 @@ tx        power-up, PLL_CORE start sequence,  counters, output FIFO read pointer
 
 The rx and sort resets are split among their loads in identical copies of
 the last synchronizer stage (``reset_sync`` COPIES, ``domain_reset``
-POR_COPIES and RST_COPIES), each a flip-flop of its own on the same edge:
-each rx domain reset in 19 copies, one for the side's own logic and one for
-each link, each rx power-up reset in two (receive side, input FIFO write
-sides), and the sort power-up reset in three (sorter and bus access, read
-sides of the input FIFOs of links 0 to 17 and of links 18 to 35). The sorter
-gives its read sequencer a copy of the datapath reset of its own. Before the
+POR_COPIES and RST_COPIES), each a flip-flop of its own on the same edge,
+which the placer can put near its loads: each rx domain reset in 19 copies,
+one for the side's own logic and one for each link; each rx power-up reset in
+nine (bus access, the side's own logic, input FIFO write sides and one for
+each group of three links, which share their counter clears); the sort power-up reset in three (sorter and bus access, read sides of
+the input FIFOs of links 0 to 17 and of links 18 to 35); and the tx domain
+reset in two (bus access and output FIFO, transmitter). The sorter gives its
+read sequencer a copy of the datapath reset of its own. Before the
 split, the rx domain resets reached about 8,400 registers each, and router1
 (nextpnr's default router) repeats work in proportion to a net's loads for
 every arc of that net that it routes again, which stopped three of four
-grade-7 seeds of release 2.4 unrouted at 9,000 s. Every copy is the same
+grade-7 seeds of release 2.4 unrouted at 9,000 s. With the rx and sort
+copies alone every seed routed, but the grade-7 critical paths of tx_clk and
+of the rx clocks started at the one tx reset flip-flop and at the rx power-up
+copy shared with the bus access, both placed far from the framer and the
+links; the transmitter and link group copies mend that. Every copy is the same
 register: ``domain_reset`` and the sorter assert it in simulation, the
 sorter's proof asserts it formally, and the common unit test checks it for
 ``reset_sync``.

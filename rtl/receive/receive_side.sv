@@ -13,6 +13,9 @@ module receive_side #(
   // Copies of rst, one for each link, so that no one net reaches every link
   input  logic [LINKS-1:0]        link_rst,
   input  logic                    por,
+  // Copies of por, one for each group of links, whose links share their
+  // counter clears
+  input  logic [GROUPS-1:0]       group_por,
 
   input  logic [LINKS*4-1:0]      rx_bits,
   output logic [LINKS-1:0]        delay_load_n,
@@ -549,10 +552,13 @@ module receive_side #(
   for (genvar j = 0; j < LINKS; j++) begin : link
     localparam int G = j / GROUP;
 
-    // This link's copy of the rx reset
+    // This link's copy of the rx domain reset and its group's copy of the
+    // power-up reset
     logic link_reset;
+    logic link_power_up;
 
-    assign link_reset = link_rst[j];
+    assign link_reset    = link_rst[j];
+    assign link_power_up = group_por[G];
 
     // Control
     logic enable;
@@ -560,8 +566,8 @@ module receive_side #(
     logic walk_write;
     logic walk_read;
 
-    always_ff @(posedge clk or posedge por)
-      if (por) begin
+    always_ff @(posedge clk or posedge link_power_up)
+      if (link_power_up) begin
         enable  <= 1'b1;
         retrain <= 1'b0;
       end else begin
@@ -634,8 +640,8 @@ module receive_side #(
     // the route from the group's time copy off the parser's symbol decode.
     // It rises a few cycles after power-up, long before the link can have
     // trained, so link_up is the same as with the flag itself.
-    always_ff @(posedge clk or posedge por)
-      if (por) time_valid <= 1'b0;
+    always_ff @(posedge clk or posedge link_power_up)
+      if (link_power_up) time_valid <= 1'b0;
       else     time_valid <= now_valid[G];
 
     frame_parser parser (
@@ -722,7 +728,7 @@ module receive_side #(
     logic [COUNTERS-1:0] events_held;
 
     always_ff @(posedge clk)
-      events_held <= (por || group_clear[G] || link_reset) ? '0 : events;
+      events_held <= (link_power_up || group_clear[G] || link_reset) ? '0 : events;
 
     link_counters #(
       .COUNTERS (COUNTERS),
@@ -730,7 +736,7 @@ module receive_side #(
       .FAST     (FAST)
     ) counters (
       .clk              (clk),
-      .counter_reset    (por || group_clear[G]),
+      .counter_reset    (link_power_up || group_clear[G]),
       .events           (events_held),
       .take_snapshot    (group_snapshot[G]),
       .plan             (group_send[G]),
@@ -758,7 +764,7 @@ module receive_side #(
     logic [15:0] lost_frames_held;
 
     always_ff @(posedge clk)
-      if (por || group_clear[G] || link_reset) begin
+      if (link_power_up || group_clear[G] || link_reset) begin
         lost_event_held  <= 1'b0;
         lost_frames_held <= '0;
       end else begin
@@ -780,7 +786,7 @@ module receive_side #(
     // The count itself wraps, and a flag that the read data applies marks
     // saturation. This keeps the carry out of the sum off the 32 count bits.
     always_ff @(posedge clk)
-      if (por || group_clear[G]) begin
+      if (link_power_up || group_clear[G]) begin
         lost_count     <= '0;
         lost_saturated <= 1'b0;
         lost_high      <= 1'b0;
@@ -801,7 +807,7 @@ module receive_side #(
     logic        lost_copy_late;
 
     always_ff @(posedge clk)
-      if (por) begin
+      if (link_power_up) begin
         lost_copy           <= '0;
         lost_copy_saturated <= 1'b0;
         lost_copy_late      <= 1'b0;

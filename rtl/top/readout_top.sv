@@ -60,16 +60,20 @@ module readout_top #(
 
     // The rx and sort resets come in identical copies, each register of a
     // copy on the same clock edge, so that no reset net has to reach every
-    // register of its domain. Copy 0 keeps the plain name.
+    // register of its domain, and each copy can be placed near its loads.
+    // Copy 0 keeps the plain name.
     logic [4:0]            soft_reset;
     logic                  por_ref,  rst_ref;
     logic                  por_rx_l, rst_rx_l;
     logic                  por_rx_r, rst_rx_r;
     logic                  por_sort, rst_sort;
     logic                  por_tx,   rst_tx;
+    logic                  por_rx_l_side, por_rx_r_side;
     logic                  por_rx_l_fifos, por_rx_r_fifos;
+    logic [RX_GROUPS-1:0]  por_rx_l_groups, por_rx_r_groups;
     logic [1:0]            por_sort_fifos;
     logic [SIDE_LINKS-1:0] rst_rx_l_links, rst_rx_r_links;
+    logic                  rst_tx_transmit;
 
     // The ref_clk soft reset comes from a ref_clk register
     domain_reset #(
@@ -84,26 +88,26 @@ module readout_top #(
     );
 
     domain_reset #(
-        .POR_COPIES (2),
+        .POR_COPIES (RX_GROUPS + 3),
         .RST_COPIES (SIDE_LINKS + 1)
     ) rx_reset_l (
         .clk          (rx_clk_l),
         .power_up     (power_up),
         .clock_bad    (rx_ddr_reset_l),
         .soft_request (soft_reset[1]),
-        .por          ({por_rx_l_fifos, por_rx_l}),
+        .por          ({por_rx_l_groups, por_rx_l_fifos, por_rx_l_side, por_rx_l}),
         .rst          ({rst_rx_l_links, rst_rx_l})
     );
 
     domain_reset #(
-        .POR_COPIES (2),
+        .POR_COPIES (RX_GROUPS + 3),
         .RST_COPIES (SIDE_LINKS + 1)
     ) rx_reset_r (
         .clk          (rx_clk_r),
         .power_up     (power_up),
         .clock_bad    (rx_ddr_reset_r),
         .soft_request (soft_reset[2]),
-        .por          ({por_rx_r_fifos, por_rx_r}),
+        .por          ({por_rx_r_groups, por_rx_r_fifos, por_rx_r_side, por_rx_r}),
         .rst          ({rst_rx_r_links, rst_rx_r})
     );
 
@@ -118,13 +122,15 @@ module readout_top #(
         .rst          (rst_sort)
     );
 
-    domain_reset tx_reset (
+    domain_reset #(
+        .RST_COPIES (2)
+    ) tx_reset (
         .clk          (tx_clk),
         .power_up     (power_up),
         .clock_bad    (tx_ddr_reset),
         .soft_request (soft_reset[4]),
         .por          (por_tx),
-        .rst          (rst_tx)
+        .rst          ({rst_tx_transmit, rst_tx})
     );
 
     // ------------------------------------------------------------------------
@@ -332,7 +338,8 @@ module readout_top #(
         .clk             (rx_clk_l),
         .rst             (rst_rx_l),
         .link_rst        (rst_rx_l_links),
-        .por             (por_rx_l),
+        .por             (por_rx_l_side),
+        .group_por       (por_rx_l_groups),
         .rx_bits         (rx_bits[0 +: SIDE_LINKS*4]),
         .delay_load_n    (delay_load_n[0 +: SIDE_LINKS]),
         .delay_move      (delay_move[0 +: SIDE_LINKS]),
@@ -361,7 +368,8 @@ module readout_top #(
         .clk             (rx_clk_r),
         .rst             (rst_rx_r),
         .link_rst        (rst_rx_r_links),
-        .por             (por_rx_r),
+        .por             (por_rx_r_side),
+        .group_por       (por_rx_r_groups),
         .rx_bits         (rx_bits[SIDE_LINKS*4 +: SIDE_LINKS*4]),
         .delay_load_n    (delay_load_n[SIDE_LINKS +: SIDE_LINKS]),
         .delay_move      (delay_move[SIDE_LINKS +: SIDE_LINKS]),
@@ -507,7 +515,7 @@ module readout_top #(
 
     transmit transmitter (
         .clk                (tx_clk),
-        .rst                (rst_tx),
+        .rst                (rst_tx_transmit),
         .por                (por_tx),
         .line_reset         (tx_ddr_reset),
         .now                (domain_now[3]),

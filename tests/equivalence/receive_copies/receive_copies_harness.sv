@@ -24,9 +24,11 @@ module receive_copies_harness #(
   input  logic [31:0]             bus_write_data
 );
 
-  // The link copies of the reset are the reset itself, as in the image
+  // The link copies of the resets are the resets themselves, as in the image
   logic [LINKS-1:0]    link_rst;
   assign link_rst = {LINKS{rst}};
+  logic [GROUPS-1:0]   group_por;
+  assign group_por = {GROUPS{por}};
 
   logic [LINKS-1:0]    delay_load_n;
   logic [LINKS-1:0]    delay_move;

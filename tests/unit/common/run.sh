@@ -254,12 +254,14 @@ for top in async_fifo sync_bit reset_sync pulse_sync reset_sync_copies merged_co
         reset_sync_copies) arguments=(--label reset_sync_copies.netlist --sync sync_reset_stages
                                       --copies sync_reset_stages_last=3) ;;
         merged_copies)
-            # The copy check must fail on copies that synthesis merged
+            # The copy check must fail on copies that synthesis merged. This
+            # tests the check itself, not the blocks, so it is a note when it
+            # holds and a failure when it does not.
             if python3 "$UNIT/check_netlist.py" "$BUILD/merged_copies.json" --top merged_copies \
                     --label merged_copies --copies copies=3 > "$BUILD/merged_copies.netlist.log" 2>&1; then
                 fail "netlist.copies_bad_input" "merged copies passed, see $BUILD/merged_copies.netlist.log"
             elif grep -q "^FAIL merged_copies.copies.copies: .* bits on 1 nets" "$BUILD/merged_copies.netlist.log"; then
-                echo "PASS netlist.copies_bad_input: merged copies caught ($(grep -c '^FAIL' "$BUILD/merged_copies.netlist.log") failing check)" | tee -a "$RESULTS"
+                echo "NOTE netlist.copies_bad_input: merged copies caught ($(grep -c '^FAIL' "$BUILD/merged_copies.netlist.log") failing check)" | tee -a "$RESULTS"
             else
                 fail "netlist.copies_bad_input" "no result, see $BUILD/merged_copies.netlist.log"
             fi

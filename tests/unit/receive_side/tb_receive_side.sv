@@ -49,9 +49,11 @@ module tb_receive_side;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  // Every link takes the same reset, as the copies of the image do
+  // Every link takes the same resets, as the copies of the image do
   logic [LINKS-1:0]        link_rst;
   assign link_rst = {LINKS{rst}};
+  logic [GROUPS-1:0]       group_por;
+  assign group_por = {GROUPS{por}};
 
   logic [LINKS*4-1:0]      rx_bits;
   logic [LINKS-1:0]        delay_load_n;
