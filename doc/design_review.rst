@@ -19,7 +19,8 @@ frames and image identification (3.3, 8.1, 8.4, 11, 12.3, 12.4 and 13) were
 reviewed in the same way before their RTL was tested, and RV-14 to RV-31 are
 its findings. RV-32 and RV-33 are faults of release 2.3, shown by the cases
 given with them, and release 2.4 changes sections 6.3, 7.1 and 9.9 to mend
-them. Each finding below has a concrete
+them. RV-34 is the fault that kept release 2.4 from routing at grade 7, and
+release 2.5 mends it in the RTL. Each finding below has a concrete
 failing case, the fix taken into the specification, and the test or run that
 covers it. Section 2 gives the result of every cover at the release commit. A cover marked *open* is
 not yet run, and the README lists it among the known issues.
@@ -263,6 +264,11 @@ not yet run, and the README lists it among the known issues.
      - SOFT_RESET bit 4 written while the framer pops. The tx reset rises at a point of the tx_clk cycle set by the ref_clk launch, and the output FIFO's read address, kept through the reset, samples a pop enable that is changing.
      - Each soft reset passes a synchronizer and sets its domain reset on an edge of the domain clock, and every kept register takes cleared logic through the reset itself (specification 7.1).
      - ``scripts/check_resets.py`` on the synthesized netlist in ``make test``, with flow self-tests; top cases ``reset_rx_l``, ``reset_rx_r``, ``reset_sort``, ``reset_tx``
+   * - RV-34
+     - serious
+     - ``make release SPEED=7`` of release 2.4: the committed seed 1 and seeds 3 and 4 stop unrouted at 9,000 s. Each rx domain reset reaches about 8,400 registers, and router1's work on one rip-up of a net grows with the square of its loads.
+     - The rx, sort and tx resets are split into identical copies of the last synchronizer stage, each placed near its loads, and the sorter's read sequencer takes a copy of the datapath reset (clock and reset plan, section 2). The image is the same cycle for cycle.
+     - ``make release SPEED=7`` and ``SPEED=8`` (every seed routed); common unit test (three-copy synchronizer, copies kept apart in synthesis, merged copies caught); copy assertions in ``domain_reset`` and the sorter, and in the sorter proof
 
 2. Results at the Release Commit
 ================================

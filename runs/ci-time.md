@@ -198,3 +198,16 @@ miter compared pop in zero time (`runs/soft-reset-assertion.md`); the miter
 compares at the clock edge since 286f2e7. On this host `.ci/run` also
 installs nothing: rumur, which `make model` needs, is not used by CI and was
 installed by hand for the sign-off run.
+
+## At the release 2.5 commits
+
+`.ci/run` on a clean clone of 6a68efa (the first reset copies) with an empty
+HOME and an empty build folder passed 28 of 28 checks in 816 s wall and
+5,999 s CPU on 15 cores, at a load average of 23 to 28 while both grades of
+its release placed beside it. On a clean clone of 254b9d2 (release 2.5) it
+passed 28 of 28 in 905 s wall and 6,661 s CPU, beside both release runs and
+the sign-off chains (load average 20 to 29); the top cases took 905 s,
+synthesis 466 s. Without the runs beside it, release 2.4 took 506 s. The
+common unit test now also runs a three-copy reset synchronizer, the netlist
+check that its copies stay apart, and that check on a case whose copies
+merge.
