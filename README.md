@@ -10,63 +10,57 @@ ports, registers and contention outcomes in `doc/interface.rst`.
 
 ## Status
 
-Release 2.4 is commit b1077c1. It is made at speed grade 8, where the
-committed seed 2 and seeds 1 and 3 meet every clock and seed 4 was stopped
-unrouted at its 9,000 s limit, so the release rule (the committed seed and at
-least one other) is met and the package was made. At grade 7 it is not made:
-seed 2 meets every clock, but the committed seed 1 and seeds 3 and 4 were
-stopped unrouted at their limit (known issue 2). Release 2.3 (b6c9381) is
-the last image made at both grades, and it has the two faults that release
-2.4 mends.
+Release 2.5 is commit 254b9d2. It is made at speed grade 8, where all four
+seeds meet every clock and the package of the committed seed 2 was made. At
+grade 7 it is not made: every seed now routes, and seeds 2, 3 and 4 meet
+every clock, but the committed seed 1 misses rx_clk_l at 97.32 MHz against
+100 MHz (known issue 2), so the release rule (the committed seed and at least
+one other) is not met. Release 2.3 (b6c9381) is the last image made at both
+grades, and it has the two faults that release 2.4 mended.
 
-Release 2.4 keeps the function, pins, rates, interface clocks and formats of
-release 2.3 and mends two of its faults. Two RESET commands inside one hold
-toggled the run epoch twice, so every destination saw the old epoch with a
-time that had jumped back, and the sort domain lost the hits of the new run.
-Only the first zero of a hold now toggles the epoch (specification 6.3 and
-9.9). Top case `reset_pair` and the run-control unit test fail on b6c9381
-and pass (`runs/reset-pair.md`). A soft reset of rx_l, rx_r, sort or tx rose
-between edges of the domain clock, and registers kept through the reset
-could take part of an update from logic that the reset was clearing. Each
-soft reset now passes a synchronizer and sets its domain reset on a domain
-edge, and every kept register reads cleared logic through the reset itself
-(specification 7.1). `scripts/check_resets.py` checks both on the
-synthesized netlist in `make test` and fails on b6c9381
-(`runs/soft-reset-assertion.md`). The long-case gate keys the listed miss of
-`burst_all_links` on its frame header spacing alone, so any other failed
-check of that case fails `make long` (`runs/long-gate.md`). VERSION reads
-0x00020004. `make release SPEED=7` and `make release SPEED=8` placed and
-routed b1077c1 from clean checkouts, and the sign-off runs below were made on
-a clean clone of it. Later commits change no RTL: they add documents, run
-records, two miss-list entries with the miss gate on `make top-plants`, the
-reset check's message and the crossing check's stage rule with its flow case.
+Release 2.5 keeps the function, pins, rates, interface clocks and formats of
+release 2.4 and changes no cycle of the image. Release 2.4 (b1077c1) did not
+route at grade 7: its committed seed and two others stopped at the 9,000 s
+limit. The cause was the size of the reset nets: each rx domain reset reached
+about 8,400 registers, and router1's work on a rip-up of a net grows with the
+square of its loads. The rx, sort and tx resets now come in identical copies
+of the last synchronizer stage, each placed near its loads, and the largest
+reset net has 1,690 loads (`doc/clock_reset_plan.rst` section 2,
+`runs/reset-copies-6a68efa.md`, review finding RV-34). Every seed of both
+grades routed in about 20 to 40 minutes. VERSION reads 0x00020005.
+`make release SPEED=7` and `make release SPEED=8` placed and routed 254b9d2
+from clean checkouts, and the sign-off runs below were made on clean clones
+of it. Later commits change no RTL: they add the run records and documents.
 Every row names the record under `runs/` that holds its figures.
 
-The sign-off targets of release 2.4 are given in the following table.
+The sign-off targets of release 2.5 are given in the following table.
 
-| Target | Measured at b1077c1 | Result | Record |
+| Target | Measured at 254b9d2 | Result | Record |
 |--------|---------------------|--------|--------|
-| Every clock at grade 7 on the committed seed 1 and one of three others, no allow-fail | seed 2 meets every clock (ref_clk 172.83, rx_clk_l 107.31, rx_clk_r 113.46, sort_clk 93.71, tx_clk 135.91 MHz); the committed seed 1 and seeds 3 and 4 were stopped unrouted by their 9,000 s limit (216,146, 123,447 and 190,546 overused wires) | **not met** (1 of 4, committed seed unrouted; release 2.3 met 3 of 4) | `runs/release-2.4-speed7.md` |
-| Margin per clock at grade 7, seed 2 (release 2.3 least margin over seeds 1, 3 and 4) | ref_clk 38.3 % (18.2), rx_clk_l 7.3 % (10.6), rx_clk_r 13.5 % (2.5), sort_clk 12.5 % (12.1), tx_clk 8.7 % (8.2) | recorded | `runs/release-2.4-speed7.md` |
-| Every clock at grade 8, same commit, committed seed 2 | seeds 1, 2 and 3 meet every clock; committed seed 2: ref_clk 190.55, rx_clk_l 120.35, rx_clk_r 131.10, sort_clk 109.29, tx_clk 152.81 MHz; seed 4 stopped unrouted by its 9,000 s limit | met (3 of 4) | `runs/release-2.4-speed8.md` |
-| Least margin per clock at grade 8, over the routed seeds (release 2.3, 2.2) | ref_clk 47.7 % (36.4, 35.2), rx_clk_l 19.5 % (18.5, 10.6), rx_clk_r 21.4 % (21.9, 19.8), sort_clk 26.4 % (28.6, 28.8), tx_clk 22.2 % (30.2, 28.0) | recorded; tx_clk now starts at the tx reset into the framer | `runs/release-2.4-speed8.md` |
-| Hold | no hold line on any routed seed; nextpnr checks hold inside one clock net only, and paths between clocks are bounded by the crossing check | met as far as checked (known issue 12) | `runs/release-2.4-speed7.md`, `runs/release-2.4-speed8.md` |
-| Every clock crossing listed, synchronized and bounded on routed delays | in `make release` the check failed on every routed seed with four faults, the power-up reset of each soft-reset synchronizer's second stage, which it did not know as a stage; with the check of 1722ac4, which finds such a stage by its data input and reset, 1,371 endpoints on every routed seed, none unsynchronized, worst Gray bus skew 2.32 (grade 8) and 2.58 (grade 7) of 8.00 ns, held data at most 2.77 ns | met on the rerun with the corrected check | `runs/release-2.4-speed8.md`, `runs/release-2.4-speed7.md` |
-| Bitstream packs, with BUILD_ID as USERCODE | every routed seed packed at both grades; USERCODE 0xde75ec5f read back by ecpunpack from the grade-8 package | met at grade 8 | `runs/release-2.4-speed8.md` |
-| Release package | `make package` of the committed seed: bitstream and SVF with the USERCODE, manifest with commit, BUILD_ID, grade, seed, clocks against targets, utilization and SHA-256 sums | made at grade 8 (seed 2); none at grade 7 | `runs/release-2.4-speed8.md` |
-| Image identification read back | VERSION 0x00020004, BUILD_ID and BUILD_STATE read over SPI in `registers_global` and on the netlist and compared with the synthesis stage's `build_id.json`; the comparison fails against another BUILD_ID | met | `runs/image-identification.md`, `runs/netlist-smoke.md` |
-| Soft resets on a domain edge, kept registers read cleared logic through the reset | `scripts/check_resets.py` in `make test`: every domain reset set asynchronously by power-up and lock sources only, no register with a power-up reset takes an unknown next state while a domain reset is set (three-valued simulation over eight draws); fails on b6c9381 (every domain on rule 1, rx_l, rx_r, sort and tx on rule 2) | met (known issue 33) | `runs/soft-reset-assertion.md` |
-| RESET commands in one hold | top case `reset_pair` (pairs ten edges apart mid-traffic) and the run-control unit test pass, both fail on b6c9381 | met | `runs/reset-pair.md` |
+| Every clock at grade 7 on the committed seed 1 and one of three others, no allow-fail | seeds 2, 3 and 4 meet every clock; the committed seed 1 routes and misses rx_clk_l (97.32 MHz) | **not met** (3 of 4, committed seed missed) | `runs/release-2.5-speed7.md` |
+| Least margin per clock at grade 7 over seeds 2 to 4 | ref_clk 21.1 %, rx_clk_l 8.4 %, rx_clk_r 12.9 %, sort_clk 8.3 %, tx_clk 10.3 % | recorded | `runs/release-2.5-speed7.md` |
+| Every clock at grade 8, same commit, committed seed 2 | seeds 1 to 4 meet every clock; committed seed 2: ref_clk 175.35, rx_clk_l 126.92, rx_clk_r 131.75, sort_clk 103.78, tx_clk 158.28 MHz | met (4 of 4) | `runs/release-2.5-speed8.md` |
+| Least margin per clock at grade 8 over the four seeds | ref_clk 25.4 %, rx_clk_l 17.2 %, rx_clk_r 22.8 %, sort_clk 24.5 %, tx_clk 20.0 % | recorded | `runs/release-2.5-speed8.md` |
+| Hold | no hold line on any routed seed; nextpnr checks hold inside one clock net only, and paths between clocks are bounded by the crossing check | met as far as checked (known issue 12) | `runs/release-2.5-speed7.md`, `runs/release-2.5-speed8.md` |
+| Every clock crossing listed, synchronized and bounded on routed delays | 1,426 endpoints on every finished seed of both grades, none unsynchronized, worst Gray bus skew 2.41 of 8.00 ns, held data at most 2.90 ns | met | `runs/release-2.5-speed8.md`, `runs/release-2.5-speed7.md` |
+| Bitstream packs, with BUILD_ID as USERCODE | every finished seed packed; USERCODE 0x5e87ca46 read back by ecpunpack from the grade-8 package | met at grade 8 | `runs/release-2.5-speed8.md` |
+| Release package | `make package` of the committed seed: bitstream and SVF with the USERCODE, manifest with commit, BUILD_ID, grade, seed, clocks, utilization and SHA-256 sums | made at grade 8 (seed 2); none at grade 7 | `runs/release-2.5-speed8.md` |
+| Image identification read back | VERSION 0x00020005, BUILD_ID and BUILD_STATE over SPI in `registers_global` and on the netlist; the netlist comparison fails against another BUILD_ID | met | `runs/signoff-2.5.md` |
+| Reset copies | `domain_reset` and the sorter assert their copies equal in every simulation, the sorter proof asserts its copy; the common unit test checks a three-copy synchronizer, that synthesis keeps the copies apart, and fails on merged copies | met | `runs/reset-copies-6a68efa.md` |
+| Soft resets on a domain edge, kept registers read cleared logic through the reset | `scripts/check_resets.py` in `make test`, now over every copy of a domain reset | met (known issue 33) | `runs/soft-reset-assertion.md` |
+| RESET commands in one hold | top case `reset_pair` and the run-control unit test pass | met | `runs/reset-pair.md` |
 | Pins, banks and I/O standards of release 1.0 | `constraints/` identical to 21e5a76, pin check against iodb.json passes, 23 faulty LPFs fail | met | `doc/pin_bank_plan.rst` |
 | Rates and interface clocks of release 1.0 | ref_clk 125, rx_clk 100 (edge 200), tx_clk 125 (edge 250), sort_clk 83.33 MHz at both grades | met | `doc/specification.rst` section 2 |
-| Each unit within a tenth of its release 2.0 size | every unit within 10 % of 042a5e1 in LUT-equivalents, largest the link receiver at +9.7 %, the read sequencer and merge at +6.3 % and run control and timestamp at +6.0 %; RTL lines changed recorded, not bounded | met (known issue 23) | `doc/unit_size_2.4.rst`, `runs/unit-size-2.4.md` |
-| Line coverage of `rtl/` at least 90 % per file | 99.7 % (3,106 of 3,115 lines), 98.0 % from the top cases alone, lowest file `link_receiver.sv` 97.0 % | met | `runs/coverage.md` |
-| Smoke test on the synthesized netlist | 27 checks pass at all 36 links, among them VERSION, BUILD_ID and BUILD_STATE | met | `runs/netlist-smoke.md` |
-| Four-state Icarus run, no unknown control output after reset | 1,409,146 samples and 494 SPI frames after the soft reset of each domain, none unknown, model comparison passed; 4 of 6 planted faults caught, both framer_mode_power_up_only cases listed misses | met (known issue 7) | `runs/four-state.md` |
-| Full-length rates (`make long`) | design load 35.14 Mhit/s in, 24.98 out, efficiency 78.5 % against 75 %, largest latency 3.83 us; output capacity 30.26 Mhit/s; `burst_all_links` passes its deadline (4.94 us), model comparison and identities | met, with the frame header spacing of `burst_all_links` the one listed miss (known issue 1) | `runs/long-runs.md` |
-| Murphi models | bucket and pipeline models pass, six broken variants fail | met | `runs/model-check.md` |
-| CI (`make test`) | 28 checks pass, 35 top cases, 506 s wall on a clean clone of 1722ac4 (the RTL of b1077c1) with an empty HOME | met | `runs/ci-time.md` |
+| Each unit within a tenth of its release 2.0 size | every unit within 10 % of 042a5e1 in LUT-equivalents, largest the link receiver at +9.6 % | met (known issue 23) | `doc/unit_size_2.5.rst`, `runs/signoff-2.5.md` |
+| Line coverage of `rtl/` at least 90 % per file | 99.7 % (3,119 of 3,128 lines), 98.0 % from the top cases alone | met | `runs/signoff-2.5.md` |
+| Smoke test on the synthesized netlist | 27 checks pass at all 36 links | met | `runs/signoff-2.5.md` |
+| Four-state Icarus run, no unknown control output after reset | 4 of 4 cases, none unknown, model comparison passed; planted faults with the two framer_mode_power_up_only cases listed misses | met (known issue 7) | `runs/signoff-2.5.md` |
+| Full-length rates (`make long`) | one known miss (frame header spacing of `burst_all_links`), no other failure | met, with the listed miss (known issue 1) | `runs/signoff-2.5.md`, `runs/long-runs.md` |
+| Murphi models | pass, broken variants fail | met | `runs/signoff-2.5.md` |
+| CI (`make test`) | 28 checks pass on a clean clone of 254b9d2 with an empty HOME, 905 s wall beside the release runs | met | `runs/ci-time.md` |
 
+Release 2.4 (b1077c1) was made at grade 8 on three of four seeds and not at
+grade 7 (`runs/release-2.4-speed7.md`, `runs/release-2.4-speed8.md`).
 Release 2.3 (b6c9381) met every clock at grade 7 on three of four seeds and at
 grade 8 on four of four, release 2.2 (358d8bd) at grade 8 on four of four and
 at grade 7 on three of four, but not on its committed seed, release 2.1
@@ -84,29 +78,25 @@ The other items are given in the following table.
 | Item | State | Evidence |
 |------|-------|----------|
 | Full-size RTL: 36 receivers with training, 8b/10b, error and lost-frame counters, hit decoders with time walk, four sorter lanes, sequencer and merge with stale-head drop, both fiber cluster filters, time-over-threshold histograms, framer and three transmit lanes, run control, timestamp, SPI and register bus with image identification, real PLLs, edge clocks and I/O cells on the committed pins | built | `rtl/` |
-| Utilization at b1077c1 | 70,496 TRELLIS_COMB (84.3 %), 45,712 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 46,858 LUT4 and 6,510 CCU2C (46,565 and 6,510 at b6c9381, 43,585 and 5,703 at 042a5e1) | `runs/release-2.4-speed8.md` |
+| Utilization at 254b9d2 | 70,389 TRELLIS_COMB (84 %), 45,770 FF (46,927 LUT4 after synthesis); at b1077c1 70,496 TRELLIS_COMB (84.3 %), 45,712 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 46,858 LUT4 and 6,510 CCU2C (46,565 and 6,510 at b6c9381, 43,585 and 5,703 at 042a5e1) | `runs/release-2.5-speed8.md`, `runs/release-2.4-speed8.md` |
 | Timing fixes for grade 7 in release 2.1 | receive side: a copy of the counter engine's plan and of the rx time per group of three links, registered forced visits and decodes, parser flags formed on arrival, all proved equal to their sources; sorter: histogram lookup and update, read generator load from a count word that carries the lane's total, merge take, filter and FIFO buffers, frontier and flush copies proved | `runs/receive-ooc-speed7-2.1.md`, `runs/sorter-ooc-speed7-2.1.md` |
 | Timing fixes for grade 7 in release 2.2 | sorter: frontier decision from registered flags, an inverted bucket copy for the lane's S1 age tests, histogram take from a registered block flag, stale heads, unit events and popped hits as adder carries in the counter bank and held count, buffers that load every cycle; receive side: the time's valid flag registered per link and the parser's hit-ready flag; every unit case log equal to release 2.1's | `runs/sorter-ooc-speed7-2.2.md`, `runs/receive-ooc-speed7-2.1.md` |
 | Timing fixes for grade 7 in release 2.3 | receive side: counter events, the lost-frames gap and its event registered per link (18-link side 4 of 4 seeds at 133 MHz out of context at grade 7); clock and reset: a power-up counter and hold per start-up sequencer, checked equal to the shared hold in every cycle of the I/O testbench with a planted fault | `runs/receive-ooc-speed7-2.3.md`, `runs/release-2.3-557dd63.md` |
 | Block RAM regions | every DP16KD given a region was tried on the netlist of 042a5e1 (three of four seeds met, worst least margin 0.9 % against 4.6 %, lane_ram still lost 14 to 21 RAMs) and on 7af22f6 (four of four seeds met, worst least margin 3.5 % against 5.8 % of the meeting default seeds); the default regions (lane_ram and control) are kept | `runs/bram-regions-speed7-042a5e1.md`, `runs/bram-regions-speed7-2.1.md` |
-| Router | router1; at b1077c1 it routed grade-8 seeds 1 to 3 in 1,222 to 6,444 s and grade-7 seed 2 in 1,653 s, and left grade-8 seed 4 and grade-7 seeds 1, 3 and 4 unrouted at the 9,000 s limit; at b6c9381 only grade-7 seed 2 stalled; router2 routed the seed that router1 left unrouted at 21e5a76 but missed four clocks by 10 to 19 % | `runs/release-2.4-speed7.md`, `runs/release-2.4-speed8.md`, `runs/router2-speed7-21e5a76.md` |
+| Router | router1; at 254b9d2 it routed every seed of both grades, each in about 20 to 40 minutes; at b1077c1 it routed grade-8 seeds 1 to 3 in 1,222 to 6,444 s and grade-7 seed 2 in 1,653 s, and left grade-8 seed 4 and grade-7 seeds 1, 3 and 4 unrouted at the 9,000 s limit; at b6c9381 only grade-7 seed 2 stalled; router2 routed the seed that router1 left unrouted at 21e5a76 but missed four clocks by 10 to 19 % | `runs/release-2.4-speed7.md`, `runs/release-2.4-speed8.md`, `runs/router2-speed7-21e5a76.md` |
 | Top-level testbench at 36 links against the reference model | 35 short cases, among them `reset_pair`, every link drifting at 0.25 ps/us within +-250 ps, `link_phase_wander` losing sync and training again, `frame_counter_skips`, `reset_tx_gap` with the 16 idle slots after a tx release checked, deadline drops of `burst_one_lane` judged against the items behind them; all pass, no listed miss | `tests/cases/top/`, `runs/lost-frames-cases.md`, `runs/transmit-checks-2.1.md` |
 | Register map coverage by the top cases | 462 of 462 requirements, every register read and every writable one written | `scripts/check_register_coverage.py` |
 | Proofs of the timing copies | SymbiYosys PDR in `make test`: sorter frontier and flush copies, the frontier flags and the lane's S1 bucket copy (`sorter-copies`), the histogram's block rule at hold depths 2 and 3 (`histogram-take`), receive-side plan, decode, time and parser flag copies (`receive-copies`), each with planted divergences refuted; the start-up sequencers' power-up holds are checked by simulation only | `runs/sorter-frontier-speed7.md`, `runs/sorter-histogram-take-speed7.md`, `runs/receive-ooc-speed7-2.1.md` |
 | Review of the changed specification | RV-14 to RV-31 on lost frames and identification, each with its fix or reason and cover; RV-11 and RV-12 now measured by sorter cases; RV-32 and RV-33, the faults of release 2.3 that release 2.4 mends, with their covers | `doc/design_review.rst` |
 | CI time (`make test`) | 506 s wall, 5,469 s CPU, 28 checks pass, on a clean clone of 1722ac4 with an empty HOME | `runs/ci-time.md` |
 
-Every figure of the first table is rebuilt from a clean checkout of b1077c1
+Every figure of the first table is rebuilt from a clean checkout of 254b9d2
 with `PNR_TIMEOUT=9000 make release SPEED=7` and `PNR_TIMEOUT=9000 make release
-SPEED=8` (158 and 159 minutes of wall time side by side), `make long`,
-`make coverage`, `make netlist-smoke`, `make four-state`,
-`make four-state-plants`, `make top-plants`, `make model` and
-`make unit-size UNIT_BASE=042a5e1 UNIT_LINES=recorded
-UNIT_DOC=doc/unit_size_2.4.rst`, each with `BUILD` set to an empty folder
-given by its real path (known issue 8). The crossing check was run again on
-the routed seeds with the check of 1722ac4, and `make four-state-plants` and
-`make top-plants` with the miss lists of that commit, whose RTL is that of
-b1077c1.
+SPEED=8` (57 minutes each, side by side), `make long`, `make coverage`,
+`make netlist-smoke`, `make four-state`, `make four-state-plants`,
+`make top-plants`, `make model` and `make unit-size UNIT_BASE=042a5e1
+UNIT_LINES=recorded UNIT_DOC=doc/unit_size_2.5.rst`, each with `BUILD` set to
+an empty folder given by its real path (known issue 8).
 
 A board is programmed from the package of `make package SPEED=8` (or 7),
 which writes `build/package/speed<N>/` for the committed seed of that grade
@@ -124,7 +114,8 @@ ecpunpack of `readout.bit`, and the seed from the make call. No board was
 programmed here.
 
 Out-of-context timing of each unit, a third above its clock, is given in the
-following table. Release 2.4 adds the reset terms of
+following table. None of these runs was repeated on releases 2.4 or 2.5 (whose
+reset copies change no logic level). Release 2.4 adds the reset terms of
 `runs/soft-reset-assertion.md` to the receive side, the sorter, the framer and
 the bus targets, and none of these runs was repeated on it.
 
@@ -208,6 +199,7 @@ committed.
 | `doc/unit_size_2.1.rst` | size of each unit and its change against release 2.0 at release 2.1 (generated by `make unit-size`) |
 | `doc/unit_size_2.2.rst` | size of each unit and its change against release 2.0 at release 2.2 (generated by `make unit-size`) |
 | `doc/unit_size_2.3.rst` | size of each unit and its change against release 2.0 at release 2.3 (generated by `make unit-size`) |
+| `doc/unit_size_2.4.rst`, `doc/unit_size_2.5.rst` | the same at releases 2.4 and 2.5 (generated by `make unit-size`) |
 | `model/README.rst` | reference model, scenario format, top-level comparison |
 
 ## Known issues
@@ -227,25 +219,19 @@ committed.
    (about 1 us more latency for every hit) or sending fewer hits than can
    leave in time, and neither was made (`runs/long-runs.md`,
    `runs/merge-stale-heads.md`).
-2. Release 2.4 is not made at grade 7. Its committed seed 1 and seeds 3 and
-   4 were stopped unrouted at the 9,000 s limit (216,146, 123,447 and 190,546
-   overused wires), and seed 2 meets every clock with margins of ref_clk
-   38.3 %, rx_clk_l 7.3 %, rx_clk_r 13.5 %, sort_clk 12.5 % and tx_clk 8.7 %
-   (`runs/release-2.4-speed7.md`). At grade 8 seed 4 stalled the same way.
-   In every stalled seed router1 ran at about 1 s per thousand arcs for the
-   first half hour and then at 100 to 500 s, as grade-7 seed 2 of release 2.3
-   did, and the stall was not traced to a region or a net, nor was another
-   router, placer setting or seed tried. The image takes 84.3 % of the
-   TRELLIS_COMB sites. The rx_clk paths of seed 2 and of the grade-8 seeds
-   are the family of release 2.3, from a link's receiver state or data through
-   six to eight LUT levels of the parser to the enable of a register of the
-   link's hit decoder, with long routes toward the input FIFOs; registering the
-   parser's hit strobe to the decoder would cut it and was not made. The
-   tx_clk path of both grades now starts at the tx domain reset, which the
-   framer reads with its mode, and the grade-8 tx_clk margin fell from 30.2 to
-   22.2 %. Release 2.3 (b6c9381) met grade 7 on seeds 1, 3 and 4 with a
-   committed-seed rx_clk_r margin of 2.5 %. Release 1.0's ref_clk miss on seed
-   4 at grade 8 is gone since release 2.0.
+2. Release 2.5 is not made at grade 7. Every seed routes, and seeds 2, 3 and
+   4 meet every clock (least margins rx_clk_l 8.4 %, sort_clk 8.3 %), but the
+   committed seed 1 reaches 97.32 MHz on rx_clk_l against 100 MHz
+   (`runs/release-2.5-speed7.md`). Its path is the family of release 2.3 and
+   2.4: from a link's receiver state through the parser's counter and error
+   decode to a register enable of the link, 1.50 ns of logic and 8.77 ns of
+   routing across a spread placement of the link. Registering the parser's
+   hit strobe and error events toward the decoder would cut it and was not
+   made; the committed seed was not changed. The router stall of release 2.4
+   (three of four grade-7 seeds and grade-8 seed 4 unrouted at 9,000 s) is
+   gone with the reset copies (`runs/reset-copies-6a68efa.md`). The image
+   takes 84 % of the TRELLIS_COMB sites. Release 2.3 (b6c9381) met grade 7 on
+   seeds 1, 3 and 4.
 3. The image is above its size estimate: 46,858 LUT4 and 6,510 CCU2C after
    synthesis of b1077c1 (46,565 and 6,510 at b6c9381, 43,585 and 5,703 at
    042a5e1, 43,130 and 5,650 at 21e5a76) against 48,280 LUTs, and 130 block
