@@ -299,6 +299,15 @@ sort clock at grade 7 (DR-13, RV-13)            ``make release``       83.33 MHz
                                                 ``SPEED=7``            3 and 4 stopped unrouted                        (93.38 to 93.91 MHz); seed 2 unrouted
 ==============================================  =====================  ==============================================  =========================================
 
+At release 2.5 (254b9d2) ``make test`` passes 28 checks on a clean clone,
+and the cover of RV-34 was run: ``make release SPEED=7`` and ``SPEED=8``
+routed every seed of both grades (release 2.4 left four of eight unrouted),
+grade 8 met every clock on four of four seeds, and grade 7 on seeds 2, 3 and
+4 but not on the committed seed 1 (rx_clk_l 97.32 MHz); the common unit test
+and the sorter proof pass with the copy checks (``runs/release-2.5-speed7.md``,
+``runs/release-2.5-speed8.md``, ``runs/signoff-2.5.md``). The other covers
+were not rerun on 254b9d2 apart from the sign-off targets of that record.
+
 The runs are recorded in ``runs/release-2.4-speed7.md``,
 ``runs/release-2.4-speed8.md``, ``runs/long-runs.md``, ``runs/model-check.md``,
 ``runs/ci-time.md``, ``runs/reset-pair.md`` and
