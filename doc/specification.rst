@@ -803,9 +803,9 @@ waits until age R = W + 4 = 178. The newest tick of a bucket at age R is
 355 ticks (2.84 us) old, and the frontier passes the bucket 24 ns later, when
 that tick is 2.864 us old (section 9.4).
 
-The worst case from pins to the write is made of 90 ns in the receiver and
+The worst case from pins to the write is made of 100 ns in the receiver and
 decoder, 48 ns across the input FIFO, 108 ns of round-robin wait and 24 ns to
-S1, which is 270 ns against the 500 ns allowed.
+S1, which is 280 ns against the 500 ns allowed.
 
 The arrival test accepts hits up to 8 ticks in the future, and the sort copy
 of the time may lag the rx copy by up to five ticks, so the writer keeps bucket
@@ -1014,7 +1014,7 @@ except for the histograms, whose copies are given with them.
 Offset   Name          Mode  Content
 =======  ============  ====  ==========================================================
 0x000    ID            R     0x52444F31
-0x001    VERSION       R     31:16 release major, 15:0 release minor (0x00020005)
+0x001    VERSION       R     31:16 release major, 15:0 release minor (0x00020006)
 0x002    STATUS        R     0 PLL_RX_L lock, 1 PLL_RX_R lock, 2 PLL_CORE lock,
                              4 to 7 rx_l, rx_r, sort, tx in reset, 8 epoch,
                              9 hold, 11:10 run state
@@ -1122,7 +1122,7 @@ sets status bit 3. Addresses 0x6000 to 0x7FFF return status bit 3 at once.
 12.4 Image identification
 --------------------------
 
-VERSION gives the release of the image, 2.5 in this release. BUILD_ID holds
+VERSION gives the release of the image, 2.6 in this release. BUILD_ID holds
 the first eight hexadecimal digits of the git tree hash of the rtl/ folder
 from which the image was synthesized. The hash covers the names, modes and
 content of the files, so an image rebuilt from unchanged RTL keeps its

@@ -408,7 +408,7 @@ def reset_sort(rng):
         [("read", 0x3801, "first access after reset"), ("read", 0x3803, "frontier restarted"),
          ("read", 0x004, "time after")], [], 45000.0)
     # The rx side sees the release two rx_clk edges after the sort domain, and
-    # a hit reaches its FIFO up to 90 ns after its last bit, so the sweep of
+    # a hit reaches its FIFO up to 100 ns after its last bit, so the sweep of
     # 14 links per side puts one FIFO write into every 10 ns rx_clk cycle
     # from 300 ns before to 200 ns after the release.
     sides = [list(range(0, 14)), list(range(18, 32))]

@@ -61,7 +61,7 @@ SNAPSHOT_OFFSET = 0x20
 # Global registers
 # ----------------------------------------------------------------------------
 ID_VALUE       = 0x52444F31
-VERSION_VALUE  = 0x00020005
+VERSION_VALUE  = 0x00020006
 ADDR_ID        = 0x000
 ADDR_VERSION   = 0x001
 ADDR_BUILD_ID    = 0x009

@@ -80,7 +80,7 @@ class IdentificationTest(unittest.TestCase):
         raise AssertionError(f"no access to 0x{address:03x}")
 
     def test_ideal_record_carries_the_file(self):
-        self.assertEqual(self.read_data(reg.ADDR_VERSION), 0x00020005)
+        self.assertEqual(self.read_data(reg.ADDR_VERSION), 0x00020006)
         self.assertEqual(self.read_data(reg.ADDR_BUILD_ID), 0xA5C30F96)
         self.assertEqual(self.read_data(reg.ADDR_BUILD_STATE), 1)
 
@@ -99,7 +99,7 @@ class IdentificationTest(unittest.TestCase):
         self.assertTrue(any(f.startswith("FAIL registers.accesses") and "0x000a" in f for f in failures), failures)
 
     def test_wrong_version_fails(self):
-        lines = [line.replace(" 20005 80", " 10000 80") if line.split()[4:5] == ["1"] else line
+        lines = [line.replace(" 20006 80", " 10000 80") if line.split()[4:5] == ["1"] else line
                  for line in self.lines]
         self.assertNotEqual(lines, self.lines)
         report, failures = self.run_with(self.built, lines)

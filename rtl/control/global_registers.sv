@@ -61,7 +61,7 @@ module global_registers #(
     localparam logic [11:0] SNAPSHOT_OFFSET     = 12'h020;
 
     localparam logic [31:0] VALUE_ID      = 32'h52444F31;
-    localparam logic [31:0] VALUE_VERSION = 32'h00020005;
+    localparam logic [31:0] VALUE_VERSION = 32'h00020006;
 
     localparam int REF_RESET_CYCLES = 16;
 

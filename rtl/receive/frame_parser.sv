@@ -31,21 +31,51 @@ module frame_parser (
   localparam int FRAME_BYTES = 60;
 
   // ==========================================================================
-  // Symbol classes
+  // Symbol stage
   // ==========================================================================
 
-  // A symbol with a code or disparity error is a data byte of unknown value
-  logic control;
-  logic frame_start;
-  logic frame_end;
-  logic idle;
-  logic data_byte;
+  // Every input is registered once, with the symbol classes decoded ahead of
+  // the register. This keeps the route from the link receiver's decoder off
+  // the parser's enables, and the parser runs one cycle behind its inputs.
+  // A symbol with a code or disparity error is a data byte of unknown value.
+  logic       symbol_control;
+  logic       link_up_q;
+  logic       link_enabled_q;
+  logic       symbol_valid_q;
+  logic [7:0] symbol_data_q;
+  logic       symbol_error_q;
+  logic       control;
+  logic       frame_start;
+  logic       frame_end;
+  logic       idle;
+  logic       data_byte;
 
-  assign control     = symbol_valid && symbol_is_k && !symbol_error;
-  assign frame_start = control && symbol_data == K28_0;
-  assign frame_end   = control && symbol_data == K28_4;
-  assign idle        = control && symbol_data == K28_5;
-  assign data_byte   = symbol_valid && !control;
+  assign symbol_control = symbol_valid && symbol_is_k && !symbol_error;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      link_up_q      <= 1'b0;
+      link_enabled_q <= 1'b0;
+      symbol_valid_q <= 1'b0;
+      symbol_data_q  <= '0;
+      symbol_error_q <= 1'b0;
+      control        <= 1'b0;
+      frame_start    <= 1'b0;
+      frame_end      <= 1'b0;
+      idle           <= 1'b0;
+      data_byte      <= 1'b0;
+    end else begin
+      link_up_q      <= link_up;
+      link_enabled_q <= link_enabled;
+      symbol_valid_q <= symbol_valid;
+      symbol_data_q  <= symbol_data;
+      symbol_error_q <= symbol_error;
+      control        <= symbol_control;
+      frame_start    <= symbol_control && symbol_data == K28_0;
+      frame_end      <= symbol_control && symbol_data == K28_4;
+      idle           <= symbol_control && symbol_data == K28_5;
+      data_byte      <= symbol_valid && !symbol_control;
+    end
 
   // ==========================================================================
   // Frame state
@@ -84,8 +114,8 @@ module frame_parser (
 
   // The high byte is compared as it arrives. counter_expected is written only
   // with a low byte, so the result still holds when the low byte follows.
-  assign counter_received = {counter_high, symbol_data};
-  assign counter_match    = high_match && symbol_data == counter_expected[7:0];
+  assign counter_received = {counter_high, symbol_data_q};
+  assign counter_match    = high_match && symbol_data_q == counter_expected[7:0];
   assign header_open      = field != HITS;
   assign header_cut       = in_frame && header_open;
 
@@ -114,8 +144,8 @@ module frame_parser (
   // flip-flops' own synchronous reset.
   logic counter_read;
 
-  assign counter_read = link_up && data_byte && in_frame && field == COUNTER_LOW
-                        && !counter_high_damaged && !symbol_error;
+  assign counter_read = link_up_q && data_byte && in_frame && field == COUNTER_LOW
+                        && !counter_high_damaged && !symbol_error_q;
 
   always_ff @(posedge clk)
     lost_frames <= counter_read ? counter_gap[16:1] : '0;
@@ -140,7 +170,7 @@ module frame_parser (
       protocol_error_event <= 1'b0;
       lost_frames_event    <= 1'b0;
 
-      if (!link_up) begin
+      if (!link_up_q) begin
         in_frame      <= 1'b0;
         counter_known <= 1'b0;
         if (header_cut)
@@ -182,13 +212,13 @@ module frame_parser (
 
         // Frame counter, not checked after an unknown reference
         else if (field == COUNTER_HIGH) begin
-          counter_high         <= symbol_data;
-          counter_high_damaged <= symbol_error;
-          high_match           <= symbol_data == counter_expected[15:8];
+          counter_high         <= symbol_data_q;
+          counter_high_damaged <= symbol_error_q;
+          high_match           <= symbol_data_q == counter_expected[15:8];
           field                <= COUNTER_LOW;
         end else if (field == COUNTER_LOW) begin
           field <= HITS;
-          if (counter_high_damaged || symbol_error) begin
+          if (counter_high_damaged || symbol_error_q) begin
             counter_known  <= 1'b0;
             counter_unread <= 1'b1;
           end else begin
@@ -208,7 +238,7 @@ module frame_parser (
       end
 
       // A disabled link forgets the expected counter
-      if (!link_enabled)
+      if (!link_enabled_q)
         expected_known <= 1'b0;
     end
 
@@ -219,12 +249,12 @@ module frame_parser (
   // hit_ready holds the frame state that lets a data byte into a hit, taken
   // from the cycle before, which keeps the state decode off the symbol's path
   // to the hit registers. The state changes only with a symbol or while
-  // link_up is low, and symbols are at least two cycles apart, so the flag is
-  // current whenever a data byte arrives.
+  // link_up_q is low, and symbols are at least two cycles apart, so the flag
+  // is current whenever a data byte arrives.
   logic hit_ready;
   logic take_byte;
 
-  assign take_byte = link_up && data_byte && hit_ready && !frame_full;
+  assign take_byte = link_up_q && data_byte && hit_ready && !frame_full;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -238,28 +268,28 @@ module frame_parser (
       hit_data    <= '0;
       hit_damaged <= 1'b0;
     end else begin
-      hit_ready <= link_up && in_frame && field == HITS && !too_long;
+      hit_ready <= link_up_q && in_frame && field == HITS && !too_long;
       hit_valid <= 1'b0;
 
-      if (link_up && frame_start) begin
+      if (link_up_q && frame_start) begin
         frame_bytes <= 7'(64 - FRAME_BYTES);
         hit_byte    <= '0;
         hit_last    <= 1'b0;
         damaged     <= 1'b0;
       end else if (take_byte) begin
         frame_bytes <= frame_bytes + 1'b1;
-        hit_shift   <= {hit_shift[23:0], symbol_data};
+        hit_shift   <= {hit_shift[23:0], symbol_data_q};
         if (hit_last) begin
           hit_byte    <= '0;
           hit_last    <= 1'b0;
           damaged     <= 1'b0;
           hit_valid   <= 1'b1;
-          hit_data    <= {hit_shift, symbol_data};
-          hit_damaged <= damaged || symbol_error;
+          hit_data    <= {hit_shift, symbol_data_q};
+          hit_damaged <= damaged || symbol_error_q;
         end else begin
           hit_byte <= hit_byte + 1'b1;
           hit_last <= hit_byte == 3'd3;
-          damaged  <= damaged || symbol_error;
+          damaged  <= damaged || symbol_error_q;
         end
       end
     end
@@ -273,7 +303,7 @@ module frame_parser (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) symbol_before <= 1'b0;
-    else     symbol_before <= symbol_valid;
+    else     symbol_before <= symbol_valid_q;
 
   always_ff @(posedge clk)
     if (!rst) begin
@@ -282,9 +312,9 @@ module frame_parser (
           else $error("frame_parser high counter byte compare is stale");
       assert (hit_last == (hit_byte == 3'd4))
         else $error("frame_parser last hit byte flag differs from the count");
-      assert (!(symbol_valid && symbol_before))
+      assert (!(symbol_valid_q && symbol_before))
         else $error("frame_parser symbols in two cycles in a row");
-      assert (!(link_up && symbol_valid) || hit_ready == (in_frame && field == HITS && !too_long))
+      assert (!(link_up_q && symbol_valid_q) || hit_ready == (in_frame && field == HITS && !too_long))
         else $error("frame_parser hit byte state is stale");
     end
 `endif
@@ -296,7 +326,7 @@ module frame_parser (
       if (field == COUNTER_LOW)
         assert (high_match == (counter_high == counter_expected[15:8]));
       assert (hit_last == (hit_byte == 3'd4));
-      assert (!(link_up && symbol_valid) || hit_ready == (in_frame && field == HITS && !too_long));
+      assert (!(link_up_q && symbol_valid_q) || hit_ready == (in_frame && field == HITS && !too_long));
     end
 `endif
 

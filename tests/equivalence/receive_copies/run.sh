@@ -67,7 +67,7 @@ for task in ${@:-side time parser bad_side bad_time bad_parser bad_ready}; do
             "hit_last <= hit_byte == 3'd2;" ;;
     bad_ready)
         prove bad_ready parser frame_parser.sv \
-            "hit_ready <= link_up && in_frame && field == HITS && !too_long;" \
+            "hit_ready <= link_up_q && in_frame && field == HITS && !too_long;" \
             "hit_ready <= in_frame && field == HITS && !too_long;" ;;
     *)
         echo "FAIL $task: unknown task"

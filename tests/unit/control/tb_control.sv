@@ -411,7 +411,7 @@ module tb_control;
         // --------------------------------------------------------------------
 
         expect_read(15'h0000, 32'h52444F31, 8'h80, "ID");
-        expect_read(15'h0001, 32'h00020005, 8'h80, "VERSION");
+        expect_read(15'h0001, 32'h00020006, 8'h80, "VERSION");
         expect_read(15'h0009, BUILD_ID, 8'h80, "BUILD_ID");
         expect_read(15'h000A, 32'(BUILD_STATE), 8'h80, "BUILD_STATE");
         expect_write(15'h0009, 32'h0, 8'h88, "write to read-only BUILD_ID");
