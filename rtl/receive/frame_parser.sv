@@ -34,13 +34,13 @@ module frame_parser (
   // Symbol stage
   // ==========================================================================
 
-  // Every input is registered once, with the symbol classes decoded ahead of
-  // the register. This keeps the route from the link receiver's decoder off
-  // the parser's enables, and the parser runs one cycle behind its inputs.
-  // A symbol with a code or disparity error is a data byte of unknown value.
+  // The symbol and link_up are registered once, with the symbol classes
+  // decoded ahead of the register. This keeps the route from the link
+  // receiver's decoder off the parser's enables, and the parser runs one
+  // cycle behind the symbol. A symbol with a code or disparity error is a
+  // data byte of unknown value.
   logic       symbol_control;
   logic       link_up_q;
-  logic       link_enabled_q;
   logic       symbol_valid_q;
   logic [7:0] symbol_data_q;
   logic       symbol_error_q;
@@ -55,7 +55,6 @@ module frame_parser (
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       link_up_q      <= 1'b0;
-      link_enabled_q <= 1'b0;
       symbol_valid_q <= 1'b0;
       symbol_data_q  <= '0;
       symbol_error_q <= 1'b0;
@@ -66,7 +65,6 @@ module frame_parser (
       data_byte      <= 1'b0;
     end else begin
       link_up_q      <= link_up;
-      link_enabled_q <= link_enabled;
       symbol_valid_q <= symbol_valid;
       symbol_data_q  <= symbol_data;
       symbol_error_q <= symbol_error;
@@ -238,7 +236,7 @@ module frame_parser (
       end
 
       // A disabled link forgets the expected counter
-      if (!link_enabled_q)
+      if (!link_enabled)
         expected_known <= 1'b0;
     end
 
