@@ -20,10 +20,12 @@ reviewed in the same way before their RTL was tested, and RV-14 to RV-31 are
 its findings. RV-32 and RV-33 are faults of release 2.3, shown by the cases
 given with them, and release 2.4 changes sections 6.3, 7.1 and 9.9 to mend
 them. RV-34 is the fault that kept release 2.4 from routing at grade 7, and
-release 2.5 mends it in the RTL. Each finding below has a concrete
-failing case, the fix taken into the specification, and the test or run that
-covers it. Section 2 gives the result of every cover at the release commit. A cover marked *open* is
-not yet run, and the README lists it among the known issues.
+release 2.5 mends it in the RTL. RV-35 is the timing miss of release 2.5's
+committed grade-7 seed, which release 2.6 mends in the RTL and in section 10.
+Each finding below has a concrete failing case, the fix taken into the
+specification, and the test or run that covers it. Section 2 gives the result
+of every cover at the release commit. A cover marked *open* is not yet run,
+and the README lists it among the known issues.
 
 .. list-table::
    :header-rows: 1
@@ -269,6 +271,11 @@ not yet run, and the README lists it among the known issues.
      - ``make release SPEED=7`` of release 2.4: the committed seed 1 and seeds 3 and 4 stop unrouted at 9,000 s. Each rx domain reset reaches about 8,400 registers, and router1's work on one rip-up of a net grows with the square of its loads.
      - The rx, sort and tx resets are split into identical copies of the last synchronizer stage, each placed near its loads, and the sorter's read sequencer takes a copy of the datapath reset (clock and reset plan, section 2). The image is the same cycle for cycle.
      - ``make release SPEED=7`` and ``SPEED=8`` (every seed routed); common unit test (three-copy synchronizer, copies kept apart in synthesis, merged copies caught); copy assertions in ``domain_reset`` and the sorter, and in the sorter proof
+   * - RV-35
+     - serious
+     - ``make release SPEED=7`` of release 2.5: the committed seed 1 misses rx_clk_l at 97.32 MHz. The path runs from link 7's receiver decoder through the parser's symbol decode to the enable of its frame byte counter, four LUTs with 8.77 ns of routing, and 13 of the 16 rx_clk critical paths of the eight routed seeds run from the receiver's decoder flops into the parser.
+     - The parser registers the symbol and link_up on arrival, with the symbol classes decoded ahead of the register, and runs one rx_clk cycle behind them. The pins-to-write budget of section 10 takes 100 ns in the receiver and decoder, 280 ns of the 500 ns allowed.
+     - ``make release SPEED=7`` and ``SPEED=8``; ``receive-copies`` proves the parser's flags on the registered inputs, with its planted fault; top-level cases against the model's 500 ns pins-to-write bound; receive side out of context at grade 7 (``runs/receive-ooc-speed7-2.6.md``)
 
 2. Results at the Release Commit
 ================================
@@ -307,6 +314,17 @@ grade 8 met every clock on four of four seeds, and grade 7 on seeds 2, 3 and
 and the sorter proof pass with the copy checks (``runs/release-2.5-speed7.md``,
 ``runs/release-2.5-speed8.md``, ``runs/signoff-2.5.md``). The other covers
 were not rerun on 254b9d2 apart from the sign-off targets of that record.
+
+At release 2.6 (6f71009) ``make test`` passes 28 checks, and the cover of
+RV-35 was run: ``make release SPEED=7`` and ``SPEED=8`` met every clock on
+four of four seeds at both grades, the committed grade-7 seed at 120.79 MHz on
+rx_clk_l, and no rx_clk critical path runs from the receiver's decoder into
+the parser. ``receive-copies`` passes 7 of 7 with its planted faults refuted,
+and the top cases, ``make long``, the four-state run and the netlist smoke
+test pass as at release 2.5 (``runs/release-2.6-speed7.md``,
+``runs/release-2.6-speed8.md``, ``runs/signoff-2.6.md``). The receive side
+out of context at grade 7 meets 133 MHz on one seed of four before and after
+the change (``runs/receive-ooc-speed7-2.6.md``).
 
 The runs are recorded in ``runs/release-2.4-speed7.md``,
 ``runs/release-2.4-speed8.md``, ``runs/long-runs.md``, ``runs/model-check.md``,

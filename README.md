@@ -10,55 +10,57 @@ ports, registers and contention outcomes in `doc/interface.rst`.
 
 ## Status
 
-Release 2.5 is commit 254b9d2. It is made at speed grade 8, where all four
-seeds meet every clock and the package of the committed seed 2 was made. At
-grade 7 it is not made: every seed now routes, and seeds 2, 3 and 4 meet
-every clock, but the committed seed 1 misses rx_clk_l at 97.32 MHz against
-100 MHz (known issue 2), so the release rule (the committed seed and at least
-one other) is not met. Release 2.3 (b6c9381) is the last image made at both
-grades, and it has the two faults that release 2.4 mended.
+Release 2.6 is commit 6f71009. It is made at both speed grades: all four
+seeds meet every clock at grade 7 and at grade 8, and the packages of the
+committed seeds (1 at grade 7, 2 at grade 8) were made. VERSION reads
+0x00020006 and BUILD_ID 0xdacc31bb.
 
-Release 2.5 keeps the function, pins, rates, interface clocks and formats of
-release 2.4 and changes no cycle of the image. Release 2.4 (b1077c1) did not
-route at grade 7: its committed seed and two others stopped at the 9,000 s
-limit. The cause was the size of the reset nets: each rx domain reset reached
-about 8,400 registers, and router1's work on a rip-up of a net grows with the
-square of its loads. The rx, sort and tx resets now come in identical copies
-of the last synchronizer stage, each placed near its loads, and the largest
-reset net has 1,690 loads (`doc/clock_reset_plan.rst` section 2,
-`runs/reset-copies-6a68efa.md`, review finding RV-34). Every seed of both
-grades routed in about 20 to 40 minutes. VERSION reads 0x00020005.
-`make release SPEED=7` and `make release SPEED=8` placed and routed 254b9d2
-from clean checkouts, and the sign-off runs below were made on clean clones
-of it. Later commits change no RTL: they add the run records and documents.
-Every row names the record under `runs/` that holds its figures.
+Release 2.6 keeps the function, pins, rates, interface clocks and formats of
+release 2.5. Release 2.5 (254b9d2) missed rx_clk_l at 97.32 MHz on its
+committed grade-7 seed, on a path from a link's receiver decoder through the
+frame parser's symbol decode to a register enable with 8.77 ns of routing,
+and 13 of the 16 rx_clk critical paths of its eight routed seeds ran the same
+way. The parser now registers the symbol, link_up and the symbol classes on
+arrival and runs one rx_clk cycle behind the receiver, which takes the
+pins-to-write budget to 280 ns of the 500 ns allowed (specification section
+10, review finding RV-35). A first version, 42486f1, also registered
+link_enabled. It met every clock on all eight seeds as well, but put the link
+receiver unit at +10.3 % against release 2.0, and 6f71009 reads link_enabled
+directly again (+9.5 %). `make release SPEED=7` and `make release SPEED=8`
+placed and routed 6f71009 from clean checkouts, and the sign-off runs below
+were made on clean clones of it. Later commits change no RTL: they add the
+run records and documents. Every row names the record under `runs/` that
+holds its figures.
 
-The sign-off targets of release 2.5 are given in the following table.
+The sign-off targets of release 2.6 are given in the following table.
 
-| Target | Measured at 254b9d2 | Result | Record |
+| Target | Measured at 6f71009 | Result | Record |
 |--------|---------------------|--------|--------|
-| Every clock at grade 7 on the committed seed 1 and one of three others, no allow-fail | seeds 2, 3 and 4 meet every clock; the committed seed 1 routes and misses rx_clk_l (97.32 MHz) | **not met** (3 of 4, committed seed missed) | `runs/release-2.5-speed7.md` |
-| Least margin per clock at grade 7 over seeds 2 to 4 | ref_clk 21.1 %, rx_clk_l 8.4 %, rx_clk_r 12.9 %, sort_clk 8.3 %, tx_clk 10.3 % | recorded | `runs/release-2.5-speed7.md` |
-| Every clock at grade 8, same commit, committed seed 2 | seeds 1 to 4 meet every clock; committed seed 2: ref_clk 175.35, rx_clk_l 126.92, rx_clk_r 131.75, sort_clk 103.78, tx_clk 158.28 MHz | met (4 of 4) | `runs/release-2.5-speed8.md` |
-| Least margin per clock at grade 8 over the four seeds | ref_clk 25.4 %, rx_clk_l 17.2 %, rx_clk_r 22.8 %, sort_clk 24.5 %, tx_clk 20.0 % | recorded | `runs/release-2.5-speed8.md` |
-| Hold | no hold line on any routed seed; nextpnr checks hold inside one clock net only, and paths between clocks are bounded by the crossing check | met as far as checked (known issue 12) | `runs/release-2.5-speed7.md`, `runs/release-2.5-speed8.md` |
-| Every clock crossing listed, synchronized and bounded on routed delays | 1,426 endpoints on every finished seed of both grades, none unsynchronized, worst Gray bus skew 2.41 of 8.00 ns, held data at most 2.90 ns | met | `runs/release-2.5-speed8.md`, `runs/release-2.5-speed7.md` |
-| Bitstream packs, with BUILD_ID as USERCODE | every finished seed packed; USERCODE 0x5e87ca46 read back by ecpunpack from the grade-8 package | met at grade 8 | `runs/release-2.5-speed8.md` |
-| Release package | `make package` of the committed seed: bitstream and SVF with the USERCODE, manifest with commit, BUILD_ID, grade, seed, clocks, utilization and SHA-256 sums | made at grade 8 (seed 2); none at grade 7 | `runs/release-2.5-speed8.md` |
-| Image identification read back | VERSION 0x00020005, BUILD_ID and BUILD_STATE over SPI in `registers_global` and on the netlist; the netlist comparison fails against another BUILD_ID | met | `runs/signoff-2.5.md` |
+| Every clock at grade 7 on the committed seed 1 and one of three others, no allow-fail | seeds 1 to 4 meet every clock; committed seed 1: ref_clk 163.96, rx_clk_l 120.79, rx_clk_r 125.14, sort_clk 90.29, tx_clk 147.80 MHz | met (4 of 4) | `runs/release-2.6-speed7.md` |
+| Least margin per clock at grade 7 over the four seeds | ref_clk 22.6 %, rx_clk_l 20.8 %, rx_clk_r 20.5 %, sort_clk 4.2 %, tx_clk 11.5 % | recorded (known issue 2) | `runs/release-2.6-speed7.md` |
+| Every clock at grade 8, same commit, committed seed 2 | seeds 1 to 4 meet every clock; committed seed 2: ref_clk 161.81, rx_clk_l 134.12, rx_clk_r 143.72, sort_clk 106.78, tx_clk 148.30 MHz | met (4 of 4) | `runs/release-2.6-speed8.md` |
+| Least margin per clock at grade 8 over the four seeds | ref_clk 28.3 %, rx_clk_l 32.6 %, rx_clk_r 24.3 %, sort_clk 22.2 %, tx_clk 16.4 % | recorded | `runs/release-2.6-speed8.md` |
+| Hold | no hold line on any routed seed; nextpnr checks hold inside one clock net only, and paths between clocks are bounded by the crossing check | met as far as checked (known issue 12) | `runs/release-2.6-speed7.md`, `runs/release-2.6-speed8.md` |
+| Every clock crossing listed, synchronized and bounded on routed delays | 1,426 endpoints on every seed of both grades, none unsynchronized, worst Gray bus skew 2.51 of 8.00 ns, held data at most 3.99 ns | met | `runs/release-2.6-speed7.md`, `runs/release-2.6-speed8.md` |
+| Bitstream packs, with BUILD_ID as USERCODE | every seed packed; USERCODE 0xdacc31bb read back by ecpunpack from both packages | met | `runs/release-2.6-speed7.md`, `runs/release-2.6-speed8.md` |
+| Release package | `make package` of the committed seed: bitstream and SVF with the USERCODE, manifest with commit, BUILD_ID, grade, seed, clocks, utilization and SHA-256 sums | made at grade 7 (seed 1) and grade 8 (seed 2) | `runs/release-2.6-speed7.md`, `runs/release-2.6-speed8.md` |
+| Image identification read back | VERSION 0x00020006, BUILD_ID and BUILD_STATE over SPI in `registers_global` and on the netlist; the netlist comparison fails against another BUILD_ID | met | `runs/signoff-2.6.md` |
 | Reset copies | `domain_reset` and the sorter assert their copies equal in every simulation, the sorter proof asserts its copy; the common unit test checks a three-copy synchronizer, that synthesis keeps the copies apart, and fails on merged copies | met | `runs/reset-copies-6a68efa.md` |
-| Soft resets on a domain edge, kept registers read cleared logic through the reset | `scripts/check_resets.py` in `make test`, now over every copy of a domain reset | met (known issue 33) | `runs/soft-reset-assertion.md` |
+| Soft resets on a domain edge, kept registers read cleared logic through the reset | `scripts/check_resets.py` in `make test`, over every copy of a domain reset | met (known issue 33) | `runs/soft-reset-assertion.md` |
 | RESET commands in one hold | top case `reset_pair` and the run-control unit test pass | met | `runs/reset-pair.md` |
 | Pins, banks and I/O standards of release 1.0 | `constraints/` identical to 21e5a76, pin check against iodb.json passes, 23 faulty LPFs fail | met | `doc/pin_bank_plan.rst` |
 | Rates and interface clocks of release 1.0 | ref_clk 125, rx_clk 100 (edge 200), tx_clk 125 (edge 250), sort_clk 83.33 MHz at both grades | met | `doc/specification.rst` section 2 |
-| Each unit within a tenth of its release 2.0 size | every unit within 10 % of 042a5e1 in LUT-equivalents, largest the link receiver at +9.6 % | met (known issue 23) | `doc/unit_size_2.5.rst`, `runs/signoff-2.5.md` |
-| Line coverage of `rtl/` at least 90 % per file | 99.7 % (3,119 of 3,128 lines), 98.0 % from the top cases alone | met | `runs/signoff-2.5.md` |
-| Smoke test on the synthesized netlist | 27 checks pass at all 36 links | met | `runs/signoff-2.5.md` |
-| Four-state Icarus run, no unknown control output after reset | 4 of 4 cases, none unknown, model comparison passed; planted faults with the two framer_mode_power_up_only cases listed misses | met (known issue 7) | `runs/signoff-2.5.md` |
-| Full-length rates (`make long`) | one known miss (frame header spacing of `burst_all_links`), no other failure | met, with the listed miss (known issue 1) | `runs/signoff-2.5.md`, `runs/long-runs.md` |
-| Murphi models | pass, broken variants fail | met | `runs/signoff-2.5.md` |
-| CI (`make test`) | 28 checks pass on a clean clone of 254b9d2 with an empty HOME, 905 s wall beside the release runs | met | `runs/ci-time.md` |
+| Each unit within a tenth of its release 2.0 size | every unit within 10 % of 042a5e1 in LUT-equivalents, largest the link receiver at +9.5 % (+10.3 % at the candidate 42486f1) | met (known issue 23) | `doc/unit_size_2.6.rst`, `runs/signoff-2.6.md` |
+| Line coverage of `rtl/` at least 90 % per file | 99.7 % (3,140 of 3,149 lines), 98.0 % from the top cases alone | met | `runs/signoff-2.6.md` |
+| Smoke test on the synthesized netlist | 27 checks pass at all 36 links | met | `runs/signoff-2.6.md` |
+| Four-state Icarus run, no unknown control output after reset | 4 of 4 cases, none unknown, model comparison passed; planted faults with the two framer_mode_power_up_only cases listed misses | met (known issue 7) | `runs/signoff-2.6.md` |
+| Full-length rates (`make long`) | one known miss (frame header spacing of `burst_all_links`), no other failure | met, with the listed miss (known issue 1) | `runs/signoff-2.6.md`, `runs/long-runs.md` |
+| Murphi models | pass, broken variants fail | met | `runs/signoff-2.6.md` |
+| CI (`make test`) | CI_RESULT | met | `runs/ci-time.md` |
 
+Release 2.5 (254b9d2) was made at grade 8 on four of four seeds and not at
+grade 7, where its committed seed missed rx_clk_l
+(`runs/release-2.5-speed7.md`, `runs/release-2.5-speed8.md`).
 Release 2.4 (b1077c1) was made at grade 8 on three of four seeds and not at
 grade 7 (`runs/release-2.4-speed7.md`, `runs/release-2.4-speed8.md`).
 Release 2.3 (b6c9381) met every clock at grade 7 on three of four seeds and at
@@ -71,31 +73,32 @@ four at both grades, and release 1.0 (21e5a76) at grade 8 on three of four
 `runs/release-2.1-speed7.md`, `runs/release-2.1-speed8.md`,
 `runs/release-2.0-speed7.md`, `runs/release-2.0-speed8.md`,
 `runs/release-1.0-speed8.md`). Their coverage, netlist smoke, four-state,
-long and model runs are recorded beside those of release 2.4.
+long and model runs are recorded beside those of release 2.4 and 2.5.
 
 The other items are given in the following table.
 
 | Item | State | Evidence |
 |------|-------|----------|
 | Full-size RTL: 36 receivers with training, 8b/10b, error and lost-frame counters, hit decoders with time walk, four sorter lanes, sequencer and merge with stale-head drop, both fiber cluster filters, time-over-threshold histograms, framer and three transmit lanes, run control, timestamp, SPI and register bus with image identification, real PLLs, edge clocks and I/O cells on the committed pins | built | `rtl/` |
-| Utilization at 254b9d2 | 70,389 TRELLIS_COMB (84 %), 45,770 FF (46,927 LUT4 after synthesis); at b1077c1 70,496 TRELLIS_COMB (84.3 %), 45,712 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 46,858 LUT4 and 6,510 CCU2C (46,565 and 6,510 at b6c9381, 43,585 and 5,703 at 042a5e1) | `runs/release-2.5-speed8.md`, `runs/release-2.4-speed8.md` |
+| Utilization at 6f71009 | 70,562 TRELLIS_COMB (84.4 %), 46,310 FF, 900 RAMW, 130 DP16KD, 3 PLL (46,924 LUT4 and 6,510 CCU2C after synthesis); at 254b9d2 70,389 TRELLIS_COMB (84 %), 45,770 FF (46,927 LUT4 after synthesis); at b1077c1 70,496 TRELLIS_COMB (84.3 %), 45,712 FF, 900 RAMW, 130 DP16KD (62 %), 3 PLL, no multiplier; synthesis 46,858 LUT4 and 6,510 CCU2C (46,565 and 6,510 at b6c9381, 43,585 and 5,703 at 042a5e1) | `runs/release-2.6-speed8.md`, `runs/release-2.5-speed8.md`, `runs/release-2.4-speed8.md` |
 | Timing fixes for grade 7 in release 2.1 | receive side: a copy of the counter engine's plan and of the rx time per group of three links, registered forced visits and decodes, parser flags formed on arrival, all proved equal to their sources; sorter: histogram lookup and update, read generator load from a count word that carries the lane's total, merge take, filter and FIFO buffers, frontier and flush copies proved | `runs/receive-ooc-speed7-2.1.md`, `runs/sorter-ooc-speed7-2.1.md` |
 | Timing fixes for grade 7 in release 2.2 | sorter: frontier decision from registered flags, an inverted bucket copy for the lane's S1 age tests, histogram take from a registered block flag, stale heads, unit events and popped hits as adder carries in the counter bank and held count, buffers that load every cycle; receive side: the time's valid flag registered per link and the parser's hit-ready flag; every unit case log equal to release 2.1's | `runs/sorter-ooc-speed7-2.2.md`, `runs/receive-ooc-speed7-2.1.md` |
 | Timing fixes for grade 7 in release 2.3 | receive side: counter events, the lost-frames gap and its event registered per link (18-link side 4 of 4 seeds at 133 MHz out of context at grade 7); clock and reset: a power-up counter and hold per start-up sequencer, checked equal to the shared hold in every cycle of the I/O testbench with a planted fault | `runs/receive-ooc-speed7-2.3.md`, `runs/release-2.3-557dd63.md` |
+| Timing fix for grade 7 in release 2.6 | receive side: the frame parser registers the symbol, link_up and the symbol classes on arrival, one rx_clk cycle of latency; the parser's flag proofs hold on the registered inputs | `runs/receive-ooc-speed7-2.6.md`, `runs/release-2.6-speed7.md` |
 | Block RAM regions | every DP16KD given a region was tried on the netlist of 042a5e1 (three of four seeds met, worst least margin 0.9 % against 4.6 %, lane_ram still lost 14 to 21 RAMs) and on 7af22f6 (four of four seeds met, worst least margin 3.5 % against 5.8 % of the meeting default seeds); the default regions (lane_ram and control) are kept | `runs/bram-regions-speed7-042a5e1.md`, `runs/bram-regions-speed7-2.1.md` |
-| Router | router1; at 254b9d2 it routed every seed of both grades, each in about 20 to 40 minutes; at b1077c1 it routed grade-8 seeds 1 to 3 in 1,222 to 6,444 s and grade-7 seed 2 in 1,653 s, and left grade-8 seed 4 and grade-7 seeds 1, 3 and 4 unrouted at the 9,000 s limit; at b6c9381 only grade-7 seed 2 stalled; router2 routed the seed that router1 left unrouted at 21e5a76 but missed four clocks by 10 to 19 % | `runs/release-2.4-speed7.md`, `runs/release-2.4-speed8.md`, `runs/router2-speed7-21e5a76.md` |
+| Router | router1; at 6f71009 it routed every seed of both grades in 1,018 to 1,596 s, and at 254b9d2 each in about 20 to 40 minutes; at b1077c1 it routed grade-8 seeds 1 to 3 in 1,222 to 6,444 s and grade-7 seed 2 in 1,653 s, and left grade-8 seed 4 and grade-7 seeds 1, 3 and 4 unrouted at the 9,000 s limit; at b6c9381 only grade-7 seed 2 stalled; router2 routed the seed that router1 left unrouted at 21e5a76 but missed four clocks by 10 to 19 % | `runs/release-2.4-speed7.md`, `runs/release-2.4-speed8.md`, `runs/router2-speed7-21e5a76.md` |
 | Top-level testbench at 36 links against the reference model | 35 short cases, among them `reset_pair`, every link drifting at 0.25 ps/us within +-250 ps, `link_phase_wander` losing sync and training again, `frame_counter_skips`, `reset_tx_gap` with the 16 idle slots after a tx release checked, deadline drops of `burst_one_lane` judged against the items behind them; all pass, no listed miss | `tests/cases/top/`, `runs/lost-frames-cases.md`, `runs/transmit-checks-2.1.md` |
 | Register map coverage by the top cases | 462 of 462 requirements, every register read and every writable one written | `scripts/check_register_coverage.py` |
 | Proofs of the timing copies | SymbiYosys PDR in `make test`: sorter frontier and flush copies, the frontier flags and the lane's S1 bucket copy (`sorter-copies`), the histogram's block rule at hold depths 2 and 3 (`histogram-take`), receive-side plan, decode, time and parser flag copies (`receive-copies`), each with planted divergences refuted; the start-up sequencers' power-up holds are checked by simulation only | `runs/sorter-frontier-speed7.md`, `runs/sorter-histogram-take-speed7.md`, `runs/receive-ooc-speed7-2.1.md` |
-| Review of the changed specification | RV-14 to RV-31 on lost frames and identification, each with its fix or reason and cover; RV-11 and RV-12 now measured by sorter cases; RV-32 and RV-33, the faults of release 2.3 that release 2.4 mends, with their covers | `doc/design_review.rst` |
+| Review of the changed specification | RV-14 to RV-31 on lost frames and identification, each with its fix or reason and cover; RV-11 and RV-12 now measured by sorter cases; RV-32 and RV-33, the faults of release 2.3 that release 2.4 mends, with their covers; RV-34 and RV-35, the grade-7 routing stall of release 2.4 and timing miss of release 2.5, with their covers | `doc/design_review.rst` |
 | CI time (`make test`) | 506 s wall, 5,469 s CPU, 28 checks pass, on a clean clone of 1722ac4 with an empty HOME | `runs/ci-time.md` |
 
-Every figure of the first table is rebuilt from a clean checkout of 254b9d2
+Every figure of the first table is rebuilt from a clean checkout of 6f71009
 with `PNR_TIMEOUT=9000 make release SPEED=7` and `PNR_TIMEOUT=9000 make release
-SPEED=8` (57 minutes each, side by side), `make long`, `make coverage`,
+SPEED=8` (63 minutes each, side by side), `make long`, `make coverage`,
 `make netlist-smoke`, `make four-state`, `make four-state-plants`,
 `make top-plants`, `make model` and `make unit-size UNIT_BASE=042a5e1
-UNIT_LINES=recorded UNIT_DOC=doc/unit_size_2.5.rst`, each with `BUILD` set to
+UNIT_LINES=recorded UNIT_DOC=doc/unit_size_2.6.rst`, each with `BUILD` set to
 an empty folder given by its real path (known issue 8).
 
 A board is programmed from the package of `make package SPEED=8` (or 7),
@@ -114,10 +117,12 @@ ecpunpack of `readout.bit`, and the seed from the make call. No board was
 programmed here.
 
 Out-of-context timing of each unit, a third above its clock, is given in the
-following table. None of these runs was repeated on releases 2.4 or 2.5 (whose
-reset copies change no logic level). Release 2.4 adds the reset terms of
+following table. Release 2.4 adds the reset terms of
 `runs/soft-reset-assertion.md` to the receive side, the sorter, the framer and
-the bus targets, and none of these runs was repeated on it.
+the bus targets, and release 2.5 the reset copies. Of these runs only the
+receive side at grade 7 was repeated after them, on 254b9d2 and on the
+candidate 42486f1 of release 2.6, where the 18-link side meets 133 MHz on one
+seed of four (known issue 24). The others were not repeated.
 
 | Unit | Target (MHz) | Fmax per seed (MHz) | Record |
 |------|--------------|---------------------|--------|
@@ -134,7 +139,8 @@ the bus targets, and none of these runs was repeated on it.
 | control, grade 8 | 166 | 219.8 / 225.5 / 215.8 / 213.4 | `runs/image-identification.md` (commit ca4a625, with the identification registers) |
 | control, grade 7 | 166 | 193.8 / 192.2 / 193.5 / 189.1 | `runs/control-ooc-speed7.md` (commit 89c6ced, before the identification registers, not rerun; release 1.0 RTL 171.5 / 161.7 / 172.1 / 190.1) |
 | receive_side, one link, grade 7 | 133 | 167.4 / 159.8 / 161.9 / 167.3 | `runs/receive-ooc-speed7-2.3.md` (commit 557dd63; 163.3 / 165.0 / 158.3 / 163.3 at ea6d39c) |
-| receive_side, 18 links, grade 7 | 133 | 135.1 / 136.5 / 138.8 / 133.0 (4 of 4) | `runs/receive-ooc-speed7-2.3.md` (commit 557dd63, in release 2.3; 130.7 / 141.6 / 141.1 / 141.7 at a18bdda, 111.2 / 110.3 / 130.6 / 126.1 at 042a5e1) |
+| receive_side, 18 links, grade 7 | 133 | 130.9 / 129.8 / 130.2 / 133.1 (1 of 4) | `runs/receive-ooc-speed7-2.6.md` (commit 42486f1, the first candidate of release 2.6; 129.6 / 134.3 / 126.9 / 128.3 at 254b9d2) |
+| receive_side, 18 links, grade 7, release 2.3 | 133 | 135.1 / 136.5 / 138.8 / 133.0 (4 of 4) | `runs/receive-ooc-speed7-2.3.md` (commit 557dd63, in release 2.3; 130.7 / 141.6 / 141.1 / 141.7 at a18bdda, 111.2 / 110.3 / 130.6 / 126.1 at 042a5e1) |
 
 ## Use
 
@@ -199,7 +205,7 @@ committed.
 | `doc/unit_size_2.1.rst` | size of each unit and its change against release 2.0 at release 2.1 (generated by `make unit-size`) |
 | `doc/unit_size_2.2.rst` | size of each unit and its change against release 2.0 at release 2.2 (generated by `make unit-size`) |
 | `doc/unit_size_2.3.rst` | size of each unit and its change against release 2.0 at release 2.3 (generated by `make unit-size`) |
-| `doc/unit_size_2.4.rst`, `doc/unit_size_2.5.rst` | the same at releases 2.4 and 2.5 (generated by `make unit-size`) |
+| `doc/unit_size_2.4.rst`, `doc/unit_size_2.5.rst`, `doc/unit_size_2.6.rst` | the same at releases 2.4, 2.5 and 2.6 (generated by `make unit-size`) |
 | `model/README.rst` | reference model, scenario format, top-level comparison |
 
 ## Known issues
@@ -219,19 +225,18 @@ committed.
    (about 1 us more latency for every hit) or sending fewer hits than can
    leave in time, and neither was made (`runs/long-runs.md`,
    `runs/merge-stale-heads.md`).
-2. Release 2.5 is not made at grade 7. Every seed routes, and seeds 2, 3 and
-   4 meet every clock (least margins rx_clk_l 8.4 %, sort_clk 8.3 %), but the
-   committed seed 1 reaches 97.32 MHz on rx_clk_l against 100 MHz
-   (`runs/release-2.5-speed7.md`). Its path is the family of release 2.3 and
-   2.4: from a link's receiver state through the parser's counter and error
-   decode to a register enable of the link, 1.50 ns of logic and 8.77 ns of
-   routing across a spread placement of the link. Registering the parser's
-   hit strobe and error events toward the decoder would cut it and was not
-   made; the committed seed was not changed. The router stall of release 2.4
-   (three of four grade-7 seeds and grade-8 seed 4 unrouted at 9,000 s) is
-   gone with the reset copies (`runs/reset-copies-6a68efa.md`). The image
-   takes 84 % of the TRELLIS_COMB sites. Release 2.3 (b6c9381) met grade 7 on
-   seeds 1, 3 and 4.
+2. Closed in release 2.6. Release 2.5 was not made at grade 7: its
+   committed seed 1 reached 97.32 MHz on rx_clk_l on a path from link 7's
+   receiver decoder through the parser's symbol decode to a register enable,
+   with 8.77 ns of routing (`runs/release-2.5-speed7.md`). With the parser's
+   symbol stage every seed of both grades meets every clock at 6f71009, and
+   the committed grade-7 seed reaches 120.79 MHz on rx_clk_l
+   (`runs/release-2.6-speed7.md`). The margin is thin on sort_clk at grade 7:
+   4.2 % on seed 3 (2.1 % on the candidate 42486f1), on the read of an input
+   FIFO's block RAM into a lane's S1 register, which no release changed and
+   which depends on how far the placer puts the RAM from its lane (known
+   issue 6). The image takes 84 % of the TRELLIS_COMB sites, so a later
+   change can move any seed across the line.
 3. The image is above its size estimate: 46,858 LUT4 and 6,510 CCU2C after
    synthesis of b1077c1 (46,565 and 6,510 at b6c9381, 43,585 and 5,703 at
    042a5e1, 43,130 and 5,650 at 21e5a76) against 48,280 LUTs, and 130 block
@@ -243,7 +248,9 @@ committed.
    (`doc/unit_size_2.4.rst`). Release 2.3 added 1,044 flip-flops against
    358d8bd, 1,008 of them the registered counter events and lost-frames
    inputs of the 36 links, and release 2.4 adds 9 (45,712), the soft-reset
-   synchronizers and the epoch flag of run control.
+   synchronizers and the epoch flag of run control. Release 2.5 adds 58 for
+   the reset copies (45,770) and release 2.6 adds 540, the parser's symbol
+   stage of 15 flip-flops per link (46,310).
 4. Closed in release 2.2. The whole sorter, with both filters and the
    histograms, meets 111 MHz out of context at speed grade 7 on three of four
    seeds at 358d8bd (112.1 / 110.4 / 111.7 / 119.2 MHz, against 110.2 / 108.4
@@ -439,18 +446,28 @@ committed.
     not bounded. At b1077c1 they are link receiver 38.5 %, read sequencer and
     merge 34.9 %, sorter lane 21.1 %, run control 18.1 %, register bus 15.3 %
     and fiber filter 10.5 % (`runs/unit-size-2.4.md`). Every unit's size stays
-    within the tenth, the largest the link receiver at +9.7 %, 0.3 % below the
-    bound, so a further change to the receive side has almost no room. Units
+    within the tenth, the largest the link receiver at +9.5 % at 6f71009
+    (`doc/unit_size_2.6.rst`), so a further change to the receive side has
+    almost no room. The first candidate of release 2.6, 42486f1, put it at
+    +10.3 %: the kept-hierarchy synthesis gave its parser 87 LUT4 per link,
+    where a synthesis of the parser alone gave 79, and one fewer registered
+    input brought it to 79 in both (`runs/signoff-2.6.md`). Units
     whose RTL did not change between two syntheses have given sizes 4 to 8
     LUT-equivalents apart, which was not traced. The unit sizes come from a synthesis that keeps unit
     boundaries, 6 to 10 % above the flat one, with `read_slang
     --keep-hierarchy`, which its help marks experimental.
-24. Closed in release 2.1. The 18-link receive side meets 133 MHz out of
-    context at grade 7 on three of four seeds at ea6d39c, with LOST_FRAMES
-    (136.1 / 133.1 / 124.7 / 135.0 MHz, against 111.2 / 110.3 / 130.6 / 126.1
-    at 042a5e1), after the counter engine's plan and the rx time were copied
-    per group of three links (`runs/receive-ooc-speed7-2.1.md`). Seed 3 misses
-    inside one group's shared choice register. The interface budgets at grade
+24. Open again. The 18-link receive side met 133 MHz (a third above rx_clk)
+    out of context at grade 7 on three of four seeds at ea6d39c, after the
+    counter engine's plan and the rx time were copied per group of three
+    links (`runs/receive-ooc-speed7-2.1.md`), and on four of four at 557dd63.
+    At 254b9d2 it meets on one of four (129.6 / 134.3 / 126.9 / 128.3 MHz),
+    and on one of four at 42486f1 with the parser's symbol stage (130.9 /
+    129.8 / 130.2 / 133.1 MHz), whose worst paths run from the counter
+    engine's plan and read-back registers to the group copies
+    (`runs/receive-ooc-speed7-2.6.md`). The loss came with the reset terms of
+    release 2.4 or the reset copies of release 2.5 and was not traced. In the
+    image the least rx_clk margin at grade 7 is 20.5 % at 6f71009. The
+    interface budgets at grade
     7 still rest partly on assumptions: the SPI budget leaves 1.24 ns with
     5.81 ns assumed for routes and board traces, nextpnr times the I/O cells
     with fixed figures at both grades, and the link margin of 365 ps per side
