@@ -56,7 +56,7 @@ The sign-off targets of release 2.6 are given in the following table.
 | Four-state Icarus run, no unknown control output after reset | 4 of 4 cases, none unknown, model comparison passed; planted faults with the two framer_mode_power_up_only cases listed misses | met (known issue 7) | `runs/signoff-2.6.md` |
 | Full-length rates (`make long`) | one known miss (frame header spacing of `burst_all_links`), no other failure | met, with the listed miss (known issue 1) | `runs/signoff-2.6.md`, `runs/long-runs.md` |
 | Murphi models | pass, broken variants fail | met | `runs/signoff-2.6.md` |
-| CI (`make test`) | CI_RESULT | met | `runs/ci-time.md` |
+| CI (`make test`) | 28 checks pass on a clean clone of 8abbbe2 (the RTL of 6f71009 with its records) with an empty HOME, 828 s wall | met | `runs/ci-time.md` |
 
 Release 2.5 (254b9d2) was made at grade 8 on four of four seeds and not at
 grade 7, where its committed seed missed rx_clk_l

@@ -211,3 +211,16 @@ synthesis 466 s. Without the runs beside it, release 2.4 took 506 s. The
 common unit test now also runs a three-copy reset synchronizer, the netlist
 check that its copies stay apart, and that check on a case whose copies
 merge.
+
+## At the release 2.6 commits
+
+`.ci/run` on a clean clone of 42486f1 (the first candidate of release 2.6)
+with an empty HOME and an empty build folder passed 28 of 28 checks in 938 s
+wall and 8,416 s CPU, started as both grades of its release finished routing.
+On a clean clone of 8abbbe2, which holds the RTL of release 2.6 (6f71009) and
+its records, it passed 28 of 28 in 828 s wall and 7,417 s CPU on an idle host;
+the top cases took 828 s and synthesis 441 s. `make test` on the working tree
+of 6f71009 beside both release runs passed 28 of 28 in 1,634 s. A first
+`make test` on the working tree of 42486f1 failed `receive-copies` only,
+because the line of its planted fault had been renamed with the parser's
+registered link_up (`runs/receive-ooc-speed7-2.6.md`).
