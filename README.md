@@ -16,21 +16,15 @@ committed seeds (1 at grade 7, 2 at grade 8) were made. VERSION reads
 0x00020006 and BUILD_ID 0xdacc31bb.
 
 Release 2.6 keeps the function, pins, rates, interface clocks and formats of
-release 2.5. Release 2.5 (254b9d2) missed rx_clk_l at 97.32 MHz on its
-committed grade-7 seed, on a path from a link's receiver decoder through the
-frame parser's symbol decode to a register enable with 8.77 ns of routing,
-and 13 of the 16 rx_clk critical paths of its eight routed seeds ran the same
-way. The parser now registers the symbol, link_up and the symbol classes on
-arrival and runs one rx_clk cycle behind the receiver, which takes the
-pins-to-write budget to 280 ns of the 500 ns allowed (specification section
-10, review finding RV-35). A first version, 42486f1, also registered
-link_enabled. It met every clock on all eight seeds as well, but put the link
-receiver unit at +10.3 % against release 2.0, and 6f71009 reads link_enabled
-directly again (+9.5 %). `make release SPEED=7` and `make release SPEED=8`
-placed and routed 6f71009 from clean checkouts, and the sign-off runs below
-were made on clean clones of it. Later commits change no RTL: they add the
-run records and documents. Every row names the record under `runs/` that
-holds its figures.
+release 2.5. The frame parser registers the symbol, link_up and the symbol
+classes on arrival and runs one rx_clk cycle behind the receiver, which takes
+the pins-to-write budget to 280 ns of the 500 ns allowed (specification
+section 10, review finding RV-35). `make release SPEED=7` and `make release
+SPEED=8` placed and routed 6f71009 from clean checkouts, and the sign-off runs
+below were made on clean clones of it. Later commits change no RTL: they add
+the run records and documents. Every row names the record under `runs/` that
+holds its figures, and the records of releases 2.5 and 2.6 give the path that
+release 2.5 missed and the first candidate of release 2.6.
 
 The sign-off targets of release 2.6 are given in the following table.
 
@@ -91,7 +85,6 @@ The other items are given in the following table.
 | Register map coverage by the top cases | 462 of 462 requirements, every register read and every writable one written | `scripts/check_register_coverage.py` |
 | Proofs of the timing copies | SymbiYosys PDR in `make test`: sorter frontier and flush copies, the frontier flags and the lane's S1 bucket copy (`sorter-copies`), the histogram's block rule at hold depths 2 and 3 (`histogram-take`), receive-side plan, decode, time and parser flag copies (`receive-copies`), each with planted divergences refuted; the start-up sequencers' power-up holds are checked by simulation only | `runs/sorter-frontier-speed7.md`, `runs/sorter-histogram-take-speed7.md`, `runs/receive-ooc-speed7-2.1.md` |
 | Review of the changed specification | RV-14 to RV-31 on lost frames and identification, each with its fix or reason and cover; RV-11 and RV-12 now measured by sorter cases; RV-32 and RV-33, the faults of release 2.3 that release 2.4 mends, with their covers; RV-34 and RV-35, the grade-7 routing stall of release 2.4 and timing miss of release 2.5, with their covers | `doc/design_review.rst` |
-| CI time (`make test`) | 506 s wall, 5,469 s CPU, 28 checks pass, on a clean clone of 1722ac4 with an empty HOME | `runs/ci-time.md` |
 
 Every figure of the first table is rebuilt from a clean checkout of 6f71009
 with `PNR_TIMEOUT=9000 make release SPEED=7` and `PNR_TIMEOUT=9000 make release
