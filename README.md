@@ -113,8 +113,8 @@ Out-of-context timing of each unit, a third above its clock, is given in the
 following table. Release 2.4 adds the reset terms of
 `runs/soft-reset-assertion.md` to the receive side, the sorter, the framer and
 the bus targets, and release 2.5 the reset copies. Of these runs only the
-receive side at grade 7 was repeated after them, on 254b9d2 and on the
-candidate 42486f1 of release 2.6, where the 18-link side meets 133 MHz on one
+receive side at grade 7 was repeated after them, on b1077c1, 254b9d2, the
+candidate 42486f1 and 6f71009, where the 18-link side meets 133 MHz on one
 seed of four (known issue 24). The others were not repeated.
 
 | Unit | Target (MHz) | Fmax per seed (MHz) | Record |
@@ -132,7 +132,7 @@ seed of four (known issue 24). The others were not repeated.
 | control, grade 8 | 166 | 219.8 / 225.5 / 215.8 / 213.4 | `runs/image-identification.md` (commit ca4a625, with the identification registers) |
 | control, grade 7 | 166 | 193.8 / 192.2 / 193.5 / 189.1 | `runs/control-ooc-speed7.md` (commit 89c6ced, before the identification registers, not rerun; release 1.0 RTL 171.5 / 161.7 / 172.1 / 190.1) |
 | receive_side, one link, grade 7 | 133 | 167.4 / 159.8 / 161.9 / 167.3 | `runs/receive-ooc-speed7-2.3.md` (commit 557dd63; 163.3 / 165.0 / 158.3 / 163.3 at ea6d39c) |
-| receive_side, 18 links, grade 7 | 133 | 130.9 / 129.8 / 130.2 / 133.1 (1 of 4) | `runs/receive-ooc-speed7-2.6.md` (commit 42486f1, the first candidate of release 2.6; 129.6 / 134.3 / 126.9 / 128.3 at 254b9d2) |
+| receive_side, 18 links, grade 7 | 133 | 125.6 / 125.2 / 134.3 / 121.9 (1 of 4) | `runs/receive-ooc-speed7-trace.md` (commit 6f71009, release 2.6; 130.6 / 128.1 / 134.2 / 129.9 at b1077c1, 130.9 / 129.8 / 130.2 / 133.1 at 42486f1 in `runs/receive-ooc-speed7-2.6.md`, 129.6 / 134.3 / 126.9 / 128.3 at 254b9d2) |
 | receive_side, 18 links, grade 7, release 2.3 | 133 | 135.1 / 136.5 / 138.8 / 133.0 (4 of 4) | `runs/receive-ooc-speed7-2.3.md` (commit 557dd63, in release 2.3; 130.7 / 141.6 / 141.1 / 141.7 at a18bdda, 111.2 / 110.3 / 130.6 / 126.1 at 042a5e1) |
 
 ## Use
@@ -450,19 +450,19 @@ committed.
     boundaries, 6 to 10 % above the flat one, with `read_slang
     --keep-hierarchy`, which its help marks experimental.
 24. Open again. The 18-link receive side met 133 MHz (a third above rx_clk)
-    out of context at grade 7 on three of four seeds at ea6d39c, after the
-    counter engine's plan and the rx time were copied per group of three
-    links (`runs/receive-ooc-speed7-2.1.md`), and on four of four at 557dd63.
-    At 254b9d2 it meets on one of four (129.6 / 134.3 / 126.9 / 128.3 MHz),
-    and on one of four at 42486f1 with the parser's symbol stage (130.9 /
-    129.8 / 130.2 / 133.1 MHz), whose worst paths run from the counter
-    engine's plan and read-back registers to the group copies
-    (`runs/receive-ooc-speed7-2.6.md`). The loss came with the reset terms of
-    release 2.4 or the reset copies of release 2.5 and was not traced. In the
-    image the least rx_clk margin at grade 7 is 20.5 % at 6f71009. The
-    interface budgets at grade
-    7 still rest partly on assumptions: the SPI budget leaves 1.24 ns with
-    5.81 ns assumed for routes and board traces, nextpnr times the I/O cells
+    out of context at grade 7 on four of four seeds at 557dd63 (release 2.3),
+    and on one of four at b1077c1 (release 2.4), 254b9d2 (release 2.5),
+    42486f1 and 6f71009 (release 2.6: 125.6 / 125.2 / 134.3 / 121.9 MHz). A
+    rerun of 557dd63 gave its recorded figures seed for seed, so the loss came
+    with the reset terms of release 2.4, which put the rx reset into the
+    counter engine's plan decode. There the worst paths of both commits run
+    six cells from the engine's request registers to the group copies, with
+    more routing at b1077c1. At 6f71009 they run inside one link, whose logic
+    the placer split over up to 48 columns, which the pins prevent in the
+    image (`runs/receive-ooc-speed7-trace.md`). No trial without the reset
+    terms was made. In the image the least rx_clk margin at grade 7 is 20.5 %
+    at 6f71009. The interface budgets at grade 7 still rest partly on
+    assumptions: the SPI budget leaves 1.24 ns with 5.81 ns assumed for routes and board traces, nextpnr times the I/O cells
     with fixed figures at both grades, and the link margin of 365 ps per side
     uses the timing model's sampling window, while the training sweep that
     found 600 ps used an aperture of 100 ps (`doc/interface.rst` section 6,
